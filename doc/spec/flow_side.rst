@@ -1,0 +1,447 @@
+.. ==========================================================================
+.. flow_side.rst: flow selector, ack path, retransmit and descriptor output
+.. ==========================================================================
+
+Flow side
+=========
+
+1 Design
+--------
+
+The flow side turns granted packets into descriptors and acks into retired
+packets. ``txe_select`` keeps the in-flight count, credit and enable of every
+flow in flip-flops, picks the least-loaded open flow of a peer in one cycle
+and assigns the next PSN from FSS. ``txe_ack`` owns FAS, WB and the four PMM
+banks (through ``txe_pmm``). It checks each ack against the flow's window,
+updates OLDEST and the selective-ack map, and retires packets through PMM
+reads. ``txe_rtx`` scans the per-flow deadlines and resends the unacknowledged
+packets of a flow that times out. ``txe_desc_out`` queues new and
+retransmitted descriptors and drives the descriptor port.
+
+The units and the state they hold are listed below.
+
+==================  ==========================================  ================================
+Module              State                                        Memories
+==================  ==========================================  ================================
+``txe_select``      count, credit, enable of 256 flows           FSS (``u_fss_ram``)
+``txe_ack``         ack skid, stages 2 to 4, job queue, retire   FAS (``u_fas_ram``), WB (``u_wb_ram``)
+``txe_pmm``         four bank queues with their data registers   ``u_pmm_bank0`` to ``u_pmm_bank3``
+``txe_rtx``         256 deadlines of 6 bits, scan, burst         none
+``txe_desc_out``    new FIFO (8), retransmit FIFO (2), output    none
+==================  ==========================================  ================================
+
+``txe_pmm`` is instantiated inside ``txe_ack``. Each PMM bank has its own
+``txe_pmm_queue``.
+
+2 Memory words
+--------------
+
+2.1 FSS
+^^^^^^^
+
+FSS word ``a`` holds flows ``2a`` and ``2a + 1``. Its layout, as read through
+FSS_DEBUG, is given below.
+
+=======  ==============  ===========================================
+Bits     Field           Meaning
+=======  ==============  ===========================================
+23:0     NEXT_PSN        next PSN of flow ``2a``
+31:24    0
+55:32    NEXT_PSN        next PSN of flow ``2a + 1``
+63:56    0
+=======  ==============  ===========================================
+
+The credit is kept in flip-flops and is read through FLOW_CONFIG, so FSS
+holds no credit field.
+
+2.2 FAS
+^^^^^^^
+
+FAS word ``a`` holds flows ``2a`` (bits 31:0) and ``2a + 1`` (bits 63:32).
+The layout of one half is given below.
+
+=======  ==============  ===================================================
+Bits     Field           Meaning
+=======  ==============  ===================================================
+23:0     OLDEST          oldest unacknowledged PSN
+29:24    STAMP           tick count when the deadline was last re-armed by
+                         an ack that moved OLDEST or by a confirmed expiry
+31:30    0
+=======  ==============  ===================================================
+
+2.3 WB
+^^^^^^
+
+WB word ``a`` holds the 32-bit selective-ack map of flow ``2a`` in bits 31:0
+and of flow ``2a + 1`` in bits 63:32. Bit ``i`` set means that PSN
+``OLDEST + i`` was acknowledged selectively and has been retired. Bits at or
+beyond the span are 0.
+
+2.4 PMM
+^^^^^^^
+
+A packet with PSN ``p`` on flow ``f`` is mapped to bank
+``b = (p[1:0] + f[1:0] + f[3:2]) mod 4``, word ``f`` and slot ``s = p[4:2]``
+of that word. The eight slots of a word are 16 bits each, slot ``s`` at bits
+``16s + 15`` to ``16s``. The slot layout is given below.
+
+=======  ==============  ==========================================
+Bits     Field           Meaning
+=======  ==============  ==========================================
+15:6     TAG             chunk tag
+5:1      INDEX           packet index within the chunk
+0        CHUNK_LAST      last packet of the chunk
+=======  ==============  ==========================================
+
+PMM_DEBUG quarter ``k`` returns bits ``32k + 31`` to ``32k`` of the word,
+which are slots ``2k`` and ``2k + 1``. A slot of a packet that is no longer
+in flight holds its last value or 0, because a write without a read
+(section 5.2) clears the other slots of the word.
+
+3 Flow selector
+---------------
+
+3.1 Pipeline
+^^^^^^^^^^^^
+
+The message side registers its pick at the end of cycle 3. The selector's
+schedule for that pick is given below. Cycle numbers follow the plan's
+uncontended send schedule, in which the work request was accepted at the
+edge that starts cycle 0.
+
+=====  ==================================================================
+Cycle  Step
+=====  ==================================================================
+4      open check, least-loaded flow, count update, FSS read of
+       ``{peer, flow[1]}``, pick result registered
+5      FSS data registered (both PSN fields)
+6      PSN forwarded and assigned, FSS write of ``PSN + 1`` (one half by
+       mask), PMM slot write queued, descriptor registered
+7      descriptor taken into the output register (empty FIFOs)
+8      ``desc_valid`` is 1
+=====  ==================================================================
+
+A flow is open when ENABLE is 1 and its count is below ``min(CREDIT, 32)``.
+Among the open flows of the peer the lowest count wins, and the lower flow
+number wins a tie. The count of the chosen flow rises at the end of cycle 4.
+An ack decrement that arrives in the same cycle is applied with it, so the
+next selection sees both.
+
+3.2 Peer room
+^^^^^^^^^^^^^
+
+``peer_room`` is registered from the counts, credits and enables of the same
+cycle. It reads 0 for every peer while any of the conditions below holds, so
+that the message side stops offering packets:
+
+- CONTROL.ENABLE is 0.
+- A PMM bank queue holds 5 or more requests (``slot_write_stop``).
+- The new-descriptor FIFO holds 3 or more descriptors (``new_desc_stop``).
+- A ring read of FSS waits for the read port.
+
+A pick made before the room fell is still selected. Up to four slot writes
+and five new descriptors can follow the stop, which sets the stop levels.
+
+3.3 FSS forwarding
+^^^^^^^^^^^^^^^^^^
+
+A grant in cycle ``c`` reads FSS in ``c`` and writes it in ``c + 2``. The
+write lands at the end of ``c + 2`` and a read of the same word in that
+cycle does not see it, so the grants of cycles ``c + 1`` and ``c + 2`` read a
+stale PSN. Stage 6 therefore keeps the written PSN of the last two grants
+with their flow numbers and takes the newer match. Ring reads of FSS use
+the same forwarding for both halves.
+
+4 Ack path
+----------
+
+4.1 Pipeline
+^^^^^^^^^^^^
+
+An ack record is taken into a two-entry skid buffer on the free-running
+clock. ``ack_ready`` is registered and is 1 only when the skid buffer can
+take one more record at the next edge and ``core_ready`` is 1. The stages of
+one operation are given below.
+
+=====  ====================================================================
+Stage  Step
+=====  ====================================================================
+1      issue, FAS and WB read of word ``flow[7:1]``
+2      read data registered, MBZ check registered
+3      forwarding, ``D = CUM_PSN - OLDEST``, span check
+4      new map and retire mask, FAS and WB write of one half by mask,
+       job queued, credit, re-arm and error results registered
+=====  ====================================================================
+
+Stage 1 issues, in order of priority, a ring read of FAS or WB, a
+retransmit probe, or the ack at the head of the skid buffer. An ack is
+issued only when the job queue (4 entries) has room for a job from every ack
+in stages 2 to 4 and this one.
+
+The span used at stage 3 is the selector's count of the flow less the
+advance ``D`` of every accepted ack whose decrement has not reached the
+selector: the one in stage 4 and those in the job queue. An ack with
+``D`` greater than that span is dropped (section 3.2 of the interface).
+
+4.2 FAS and WB forwarding
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An operation that reads in cycle ``c`` writes in ``c + 3``, and the write
+lands at the end of that cycle. The operations that read in ``c + 1``,
+``c + 2`` and ``c + 3`` therefore miss it. Stage 3 takes, in order, the
+value being written by stage 4 in the same cycle, the value written one
+cycle earlier and the value written two cycles earlier, each matched by
+flow number. Because every source holds one flow, the two flows of a word
+never overwrite each other, and each write sets one half through the mask.
+
+4.3 Map update and retire mask
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Positions below are counted from the old OLDEST. With the old map ``M``,
+the advance ``D`` and the span ``S``:
+
+- SACK bit ``i`` is placed at position ``D + 1 + i`` and kept only below
+  ``S``.
+- The retire mask is the positions below ``D`` and the placed SACK bits,
+  less ``M``.
+- The new map is ``M`` OR the placed SACK bits, shifted down by ``D``.
+
+An accepted ack with ``D > 0`` or a non-zero retire mask becomes a job of
+flow, ``OLDEST[4:0]``, ``D`` and the 32-bit mask. An accepted ack with
+``D > 0`` writes STAMP and re-arms the deadline.
+
+4.4 Job queue and span decrement
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At the head of the job queue the mask is rotated to PSN positions and split
+into one 8-bit slot mask per bank. The job leaves the queue in the cycle in
+which every bank it needs accepts a retire read, and ``span_dec`` carries
+its ``D`` to the selector in that same cycle. The selector can reuse a slot
+only after this decrement, so a reuse write always enters a bank queue
+behind the retire read of the same slot.
+
+4.5 Retire group
+^^^^^^^^^^^^^^^^
+
+Each bank drives ``RETIRE_WIDTH / 4`` lanes of the retire group (2 for the
+default of 8). In a cycle in which the group register is empty or taken by
+``retire_ready``, each bank offers the lowest set slots of its mask, either
+straight from the bank in the cycle the read data arrives or from its data
+register. Slots that are not taken stay in the data register. A lane's tag
+is the slot's TAG, and ``retire_single`` is set when INDEX is 0 and
+CHUNK_LAST is 1.
+
+5 PMM banks
+-----------
+
+5.1 Bank queue
+^^^^^^^^^^^^^^
+
+Every bank has one in-order queue of 10 requests. A slot write from the
+selector and one read can enter in one cycle, the write first. The reads
+are, in order of priority, the retire reads of the job at the head of the
+job queue, a retransmit slot read and a ring read. A read enters only while
+the queue holds 4 requests or fewer, and the selector is stopped at 5, so
+the queue never overflows.
+
+5.2 Port schedule
+^^^^^^^^^^^^^^^^^
+
+The head of each queue is served as listed below. One request is served per
+cycle unless stated.
+
+========================  ======================================================
+Request                   Port use
+========================  ======================================================
+slot write, full          one write cycle, with the other slots of the word 0
+slot write, merged        read, wait one cycle, write the merged word
+retire read               one read cycle, slots offered in the next cycle
+retransmit slot read      one read cycle, slot registered in the next cycle
+ring read                 one read cycle, quarter registered in the next cycle
+========================  ======================================================
+
+A slot write is full when the flow has at most 4 packets in flight after
+the grant. Its earlier slots in the same word then lie behind OLDEST, and
+their retire reads were queued before the grant (section 4.4). A retire read
+or a merged write starts only when the data register will be empty at the
+next edge.
+
+5.3 Ordering in place of forwarding
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each bank serves its queue in order and holds the bank from the read to the
+write of a merged slot write. A read therefore never passes a queued write
+of its bank, and the forwarding window of the PMM slot read-modify-write is
+zero cycles. A retransmit or ring read sees every slot write queued before
+it.
+
+6 Retransmit timer
+------------------
+
+6.1 Time base and deadlines
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A tick lasts ``max(RTX_PRESCALE, 15) + 1`` cycles, and the tick count
+``now`` has 6 bits. The prescaler and the tick count run only while some
+flow has packets in flight. A deadline is loaded with
+``now + max(RTX_TIMEOUT, 1) + 1`` when:
+
+- The selector grants a packet on a flow whose span was 0.
+- An accepted ack moves OLDEST.
+- An expiry of the flow is confirmed.
+
+A flow has expired when it has packets in flight and
+``(now - deadline) mod 64`` is below 32. The deadline is then between
+RTX_TIMEOUT and RTX_TIMEOUT + 1 ticks behind its load. Six bits are needed
+because a deadline can lie 32 ticks ahead of ``now``.
+
+6.2 Scan
+^^^^^^^^
+
+The scan checks 16 flows a cycle, so a sweep of all 256 flows takes 16
+cycles, which is never longer than a tick. When a group has expired flows
+the sweep holds that group. Each hit is checked again against its deadline,
+and the lowest one is sent as a probe into stage 1 of the ack pipeline when
+no probe or burst is in progress.
+
+The probe reads FAS and WB with the ack pipeline's forwarding. It is
+confirmed at stage 4 when the flow's span is not 0 and ``probe_live`` is 1.
+``probe_live`` falls when the flow's deadline is loaded after the probe was
+started, because an ack that moved OLDEST first re-arms the flow. A
+confirmed probe writes STAMP, counts CNT_TIMEOUT, re-arms the deadline and
+starts the burst.
+
+6.3 Burst
+^^^^^^^^^
+
+The burst walks the PSNs from the probe's OLDEST for the probe's span, one
+packet at a time: PMM slot read, MT chunk read, descriptor. The burst keeps
+the flow's OLDEST and map, updated from every accepted ack on the flow. A
+PSN behind OLDEST or with its map bit set is skipped, and the check is made
+again while the descriptor waits for the retransmit FIFO. The descriptor
+carries FLOW, PSN, the chunk's QUEUE, COOKIE and MTU, INDEX
+``32 * chunk_number + slot INDEX``, FIRST when INDEX is 0, LAST when
+CHUNK_LAST and ``chunk_last`` are both 1, TAG, and RETRANSMIT 1.
+
+An accepted ack reaches the burst's copy of OLDEST and the map 5 cycles
+after the ack transfer with an empty skid buffer. A retransmit that passed
+the check before then is in the retransmit FIFO (2 entries) or the output
+register, so it leaves within about 10 cycles of the ack when
+``desc_ready`` is 1.
+
+7 Descriptor output
+-------------------
+
+The output register is loaded when it is empty or when ``desc_ready`` is 1,
+in the same cycle. The retransmit FIFO goes first, then the new FIFO. A
+descriptor that arrives while both FIFOs are empty goes straight into the
+output register. ``desc_valid`` and the output register are on the
+free-running clock and are cleared by ``rst_early``. CNT_DESC_NEW and
+CNT_DESC_RTX count transfers by the RETRANSMIT bit.
+
+8 Register ranges
+-----------------
+
+Each unit answers its own addresses. The ownership is listed below. A write
+to a read-only address answers with ``reg_error``.
+
+==================  ====================  ==============================
+Address             Register              Unit
+==================  ====================  ==============================
+0x0021              CNT_DESC_NEW          ``txe_desc_out``
+0x0022              CNT_DESC_RTX          ``txe_desc_out``
+0x0023              CNT_ACK               ``txe_ack``
+0x0024              CNT_ACK_DROP          ``txe_ack``
+0x0026              CNT_TIMEOUT           ``txe_rtx``
+0x1000 to 0x10FF    FLOW_CONFIG           ``txe_select``
+0x3000 to 0x30FF    FSS_DEBUG             ``txe_select``
+0x3100 to 0x31FF    FAS_DEBUG             ``txe_ack``
+0x3200 to 0x32FF    WB_DEBUG              ``txe_ack``
+0x4000 to 0x4FFF    PMM_DEBUG             ``txe_ack``
+==================  ====================  ==============================
+
+The ring's effect on each memory is listed below.
+
+===========  ===============================================================
+Memory       Ring access
+===========  ===============================================================
+FSS          waits for a cycle without a pick, with ``peer_room`` at 0
+FAS, WB      takes stage 1 for one cycle, and the ack at the skid head waits
+PMM          one request in the bank queue and one read cycle of the bank
+===========  ===============================================================
+
+A FLOW_CONFIG write takes effect at the end of the cycle in which
+``reg_valid`` is 1, and a selection in that cycle uses the old value.
+
+9 Meeting on one flow or word
+-----------------------------
+
+The outcomes where requests meet are listed below.
+
+==========================================  ===================================================
+Requests                                    Outcome
+==========================================  ===================================================
+grant and ack decrement on one flow         both applied in one cycle
+ring FLOW_CONFIG write and ack credit       the ring write is kept
+two acks on one flow, back to back          the second sees the first's OLDEST, map and span
+acks on both flows of one word              each writes its own half by mask
+probe and ack on one flow                   an ack ahead of the probe cancels the expiry
+ack during a burst of its flow              acked PSNs of the burst are skipped or dropped
+slot reuse and retire read of one slot      the retire read is queued first (section 4.4)
+retransmit read and queued slot write       the read is served after the write
+==========================================  ===================================================
+
+10 Readings of the contract
+---------------------------
+
+The points below are not fixed by the interface and are decided here.
+
+1. The selector never stalls a pick. Back pressure from the PMM queues, the
+   new-descriptor FIFO, CONTROL.ENABLE and a pending FSS ring read holds
+   ``peer_room`` at 0 for every peer (section 3.2). A pick already made is
+   still granted if a flow is open.
+2. Each PMM bank drives ``RETIRE_WIDTH / 4`` retire lanes, rounded down.
+   Retired slots that crowd into one bank take more cycles than
+   ``ceil(retired / RETIRE_WIDTH)``. The job queue absorbs up to four acks,
+   so ``ack_ready`` falls only when it is full.
+3. FAS STAMP has 6 bits. An expiry is confirmed against the deadline loads
+   that follow the probe, not against STAMP, which is kept for debug.
+4. A burst sends one packet at a time, and the scan holds while a burst
+   runs. The 64-cycle scan delay therefore holds only while no other flow's
+   burst is in progress.
+5. FLOW_CONFIG.CREDIT is stored as written (0 to 63) and acts as
+   ``min(CREDIT, 32)``. An ack's CREDIT is stored the same way.
+6. A ring write of FLOW_CONFIG and an ack credit load on one flow in one
+   cycle keep the ring value.
+7. The span decrement of an ack reaches the selector when its retire reads
+   are queued, which can be some cycles after OLDEST moved in FAS.
+
+11 Flow-side signals
+--------------------
+
+The signals between the flow-side units are listed below. Every signal
+leaves a register unless it is marked combinational.
+
+=============================  ==========  =====  ==================================================
+Signal                         From, to    Width  Meaning
+=============================  ==========  =====  ==================================================
+``flow_span``                  S > A, R    1536   count of flow ``f`` at bits ``6f + 5`` to ``6f``
+``span_dec_valid/flow/count``  A > S       1/8/6  OLDEST advance of a job (combinational)
+``credit_load_*``              A > S       1/8/6  CREDIT of an accepted ack
+``slot_write_*``               S > A       1/8/5  flow, PSN[4:0], full flag, 16-bit slot value
+``slot_write_stop``            A > S       1      a bank queue holds 5 or more (combinational)
+``timer_arm_valid/flow``       S > R       1/8    grant on a flow with span 0
+``timer_rearm_valid/flow``     A > R       1/8    accepted ack moved OLDEST
+``timer_now``                  R > A       6      tick count, written as STAMP
+``probe_valid/flow/ready``     R, A        1/8/1  probe request and its issue (ready combinational)
+``probe_live``                 R > A       1      no deadline load since the probe (combinational)
+``probe_done/confirmed/...``   A > R       1/1    OLDEST, span and map seen by the probe
+``flow_update_*``              A > R       1/8    new OLDEST and map of an accepted ack
+``rtx_slot_read_*``            R, A        1/8/5  slot read request, ready combinational
+``rtx_slot_valid/data``        A > R       1/16   slot value
+``new_desc_valid/data``        S > D       1/128  new descriptor, no ready
+``new_desc_stop``              D > S       1      new FIFO holds 3 or more (combinational)
+``rtx_desc_valid/data/ready``  R, D        1/128  retransmit descriptor (valid and ready combinational)
+=============================  ==========  =====  ==================================================
+
+S is ``txe_select``, A ``txe_ack``, R ``txe_rtx`` and D ``txe_desc_out``.

@@ -1,0 +1,420 @@
+.. ==========================================================================
+.. message_side.rst: intake, segmenter, tags and completion reorder
+.. ==========================================================================
+
+=============
+Message side
+=============
+
+1 Design
+========
+
+The message side accepts work requests, keeps every posted message in the
+message table (MT), cuts messages into chunks of up to 32 packets, offers one
+packet a cycle to the flow side, counts retired packets down per chunk and
+returns completions in posting order per queue. It is built from
+``txe_intake`` (port, QC, segmenter and queue pick), ``txe_tags`` (free map of
+the 1,024 chunk tags), ``txe_cpl`` (done map, queue heads, completion walk and
+completion port) and ``txe_mt`` inside ``txe_cpl`` (the four MT banks, their
+arbiter and the read-modify-write write-back). The SRAM instances are
+``u_qc_ram`` in ``txe_intake`` and ``u_mt_bank0`` to ``u_mt_bank3`` in
+``txe_mt``.
+
+Every tag holds one MT word. A queue's messages form a list through the NEXT
+field of their words: each chunk points to the next chunk of its message, and
+the last chunk points to the next message of the queue. Each queue owns one
+pre-allocated tail tag, where its next message will be written. ``txe_cpl``
+holds each queue's head tag, the oldest chunk not yet completed, and
+``txe_intake`` holds each queue's tail and its current chunk.
+
+2 Memory words
+==============
+
+2.1 MT word
+-----------
+
+The MT word is listed below as the MT_DEBUG window returns it (half 0 is bits
+31:0).
+
+=======  ============  ========================================================
+Bits     Field         Meaning
+=======  ============  ========================================================
+6:0      QUEUE         send queue
+12:7     PEER          destination peer
+28:13    COOKIE        cookie of the work request
+31:29    MTU           MTU code taken when the request was accepted
+41:32    NEXT          next chunk of the message, or next message of the queue
+42       PENDING       NEXT not yet known (no tag was free at posting)
+43       WAIT          chunk is not the last one and has no next-chunk tag
+44       ERROR         zero-packet chunk of a DISABLED or MALFORMED request
+51:45    CHUNK         chunk number within the message (1 in an ERROR word)
+58:52    LAST          number of the message's last chunk (0 in an ERROR word)
+63:59    COUNT         see below
+=======  ============  ========================================================
+
+COUNT holds the packets of the message's last chunk minus one until the chunk
+is loaded by the segmenter. From then on it holds the packets of this chunk not
+yet retired, minus one, and is counted down by retire events. In an ERROR word
+COUNT[1:0] is the completion status. A chunk is the last of its message when
+ERROR is set or CHUNK equals LAST. The word is never reset, so no field is
+trusted before the intake writes it.
+
+2.2 QC word
+-----------
+
+QC holds one word per queue. Only bit 0 (ENABLE) is stored. Every other bit is
+written 0, reads 0 through the QC register, and ignores ring writes, so a ring
+write of half 0 is a plain write and a ring access to half 1 does not use the
+port.
+
+3 Intake pipeline
+=================
+
+3.1 Schedule
+------------
+
+The uncontended schedule of one work request is given below in cycles after
+the port transfer at edge T (cycle k lies between edges T + k and
+T + k + 1). Cycles 4 to 8 belong to the flow side and are shown for the total.
+
+=====  =====================================================================
+Cycle  Step
+=====  =====================================================================
+0      request in the port register (MBZ check and ``cfg_mtu`` captured)
+1      stage 1: QC read
+2      stage 2: QC data used and registered, packet count, tags taken, queue
+       tail updated, MT entry write queued, segmenter loaded
+3      queue pick, pick registered at the end of the cycle
+4      pick visible to the flow side, flow selection
+5 - 7  FSS read, PSN assignment, descriptor arbitration
+8      ``desc_valid`` 1, sampled by the source at edge T + 9
+=====  =====================================================================
+
+Tags are taken in cycle 2 rather than cycle 1, because the number of tags a
+request needs depends on the QC enable bit and on the queue's state. This
+moves no step of the schedule.
+
+3.2 Port and stage 2
+--------------------
+
+``wr_ready`` is a register with a one-entry skid behind the port register. It
+is 0 from ``rst_early`` until ``core_ready`` and falls when the port register
+and skid are both held. The MBZ bits are OR'ed into one malformed flag at the
+port. The packet count minus one is ``(LENGTH - 1) >> (8 + MTU)`` and 0 for
+LENGTH 0.
+
+Stage 2 holds a request while any of the conditions below is true, and the
+hold reaches ``wr_ready`` through the port register and skid.
+
+==============================================  =============================
+Condition                                       Reason
+==============================================  =============================
+queue tail pending and no tag free              the entry needs a fresh tag
+earlier post operations still queued            one post in the channel
+load engine writing a queue's state             one writer per queue
+load running for the same queue                 the load reads the tail
+cancel from the walk for the same queue         tail and pending change
+pick result of the same queue in this cycle     the chunk end reads the link
+==============================================  =============================
+
+3.3 Tags taken by a post
+------------------------
+
+A post takes up to two tags from the two prefetched tags of ``txe_tags``. The
+outcomes are listed below.
+
+===============================  ================  ===========================
+Queue tail                       Entry written at  NEXT of the entry
+===============================  ================  ===========================
+free tail, a tag free            tail              fresh tag, the new tail
+free tail, no tag free           tail              PENDING, tail stays
+pending tail, two tags free      first tag         second tag, the new tail
+pending tail, one tag free       first tag         PENDING at the new entry
+===============================  ================  ===========================
+
+With a pending tail, the old tail's NEXT is then written by a LINK operation
+(read-modify-write) to the new entry. A message of more than one chunk posted
+to an idle queue is loaded at once and takes one more tag for its second chunk
+if one is free, otherwise its first chunk is written with WAIT.
+
+4 Segmenter and queue pick
+==========================
+
+4.1 Per-queue state
+-------------------
+
+Each queue keeps its current chunk in flip-flops. The state is listed below.
+
+==========  =====  =========================================================
+Field       Bits   Meaning
+==========  =====  =========================================================
+state       3      IDLE, SEND, LOAD, REUSE (load of the same tag), WAIT
+tag         10     current chunk
+index       12     packet index of the next packet (chunk number and slot)
+total       12     packets of the message minus one
+peer        6      destination peer
+cookie      16     cookie
+mtu         3      MTU code
+link        10     tag of the next chunk or next message
+follow      3      CHUNK, WAIT, VALID, NONE (next message not posted), PENDING
+tail        10     queue tail tag
+pending     1      tail NEXT not yet known
+==========  =====  =========================================================
+
+4.2 Pick
+--------
+
+A queue is eligible in cycle t when it is in SEND, ``cfg_enable`` is 1, it has
+no pick in the pick register or with its result arriving in cycle t, and its
+peer is open. A peer is open when its ``peer_room`` exceeds the number of this
+side's picks to it in cycles t - 1 and t - 2. One eligible queue is picked by
+round robin and its fields are registered as the pick. A queue is therefore
+offered at most one packet every three cycles, and the aggregate rate is one a
+cycle with three or more queues sending.
+
+A grant advances the index. On the grant of a chunk's last packet the queue
+goes to LOAD (follow CHUNK, or VALID at the end of a message), to WAIT (follow
+WAIT), or to IDLE (follow NONE or PENDING). A refusal changes nothing.
+
+4.3 Load engine
+---------------
+
+One load runs at a time, chosen by round robin among queues in LOAD or REUSE.
+It reads the MT word of ``link`` (or of ``tag`` for REUSE) through the intake
+channel, so the read follows every earlier write and LINK of the intake. At the
+response it loads the chunk into the queue's state and, for a chunk that is
+not its message's last, takes a tag for the next chunk, writes that chunk's
+word (NEXT and PENDING copied from the loaded word) and rewrites the loaded
+word with NEXT set to it and COUNT set to 31. If the pending tail of the queue
+was the loaded chunk it moves to the new chunk. With no tag free the loaded
+word is rewritten with WAIT. For a last chunk, follow becomes PENDING when
+PENDING is set, NONE when NEXT equals the queue's tail and the tail is not
+pending, and VALID otherwise. An ERROR word is stepped over: its successor is
+loaded next, and its done event is sent now (section 6.3).
+
+4.4 MT channel
+--------------
+
+The intake sends one operation a cycle to ``txe_cpl`` on ``mt_valid``,
+``mt_op`` (0 READ, 1 WRITE, 2 LINK), ``mt_tag`` and ``mt_wdata`` (LINK:
+bits 9:0 new NEXT, bits 16:10 queue). ``mt_ready`` is combinational from the
+MT arbiter. Post operations and load operations take turns when both wait.
+Read data returns on ``mt_rvalid`` and ``mt_rdata`` two cycles after the
+grant.
+
+5 Message table access
+======================
+
+5.1 Clients and priority
+------------------------
+
+Each bank serves one operation a cycle. Clients are served in the order below.
+
+========  ===========================  ====================================
+Priority  Client                       Operation
+========  ===========================  ====================================
+1         RMW write-back               write, two cycles after its read
+2         ring (MT_DEBUG)              read
+3         intake channel               read, write, LINK read
+4         countdown                    DEC read
+5         chunk read (retransmission)  read
+6         walk, ready queue            read of a head
+7         walk, speculative            read of the next tag
+========  ===========================  ====================================
+
+A plain write is not granted in the cycle after an RMW read of its bank,
+because the write-back would land after it with data read before it. The walk
+picks only queues whose head bank is not taken by clients 1 to 5, so its
+read is always granted. In the full-load workload a bank sees one entry write
+and one walk read a cycle, and the walk avoids the bank of the write.
+
+5.2 Read-modify-write and forwarding
+------------------------------------
+
+An RMW (DEC or LINK) reads at cycle l, modifies the registered bank output at
+l + 1 and writes at l + 2. The forwarding window follows from this depth: a
+read at l + 1 is the only read that can miss the write, because the port is
+busy at l + 2 and a read from l + 3 on sees the array. Each bank therefore
+compares the address of its previous read with the pending write-back and
+returns the write-back word instead. This applies to every client, including a
+second RMW of the same word at l + 1, which then modifies the forwarded word.
+
+5.3 Ring access
+---------------
+
+The registers of the message side are owned as listed below.
+
+=================  =========  =================================================
+Address            Unit       Access
+=================  =========  =================================================
+0x0020 CNT_WR      intake     read, counts requests leaving the port register
+0x2000 + 2q + h    intake     QC, one QC port cycle for half 0
+0x0025 CNT_CPL     cpl        read, counts completion transfers
+0x5000 + ...       cpl        MT_DEBUG, one bank port cycle
+=================  =========  =================================================
+
+A ring access takes the port for one cycle at the highest priority after an
+RMW write-back (MT) or the init sequence (QC) and stalls the pipeline that
+would have used the port in that cycle. Writes to read-only addresses end with
+``reg_error``.
+
+6 Completion path
+=================
+
+6.1 Countdown and done events
+-----------------------------
+
+A retire group is taken into a stage register with a one-group skid behind the
+registered ``retire_ready``. Each cycle the stage issues one DEC for its first
+non-single tag with the count of equal tags in the group, and up to two done
+events. The two done ports take, in order: the DEC result (port A), the
+zero-packet done from the intake (port B), then single-packet retires. A DEC
+reaching zero gives a done event at l + 2. The group leaves when every packet
+is handled.
+
+6.2 Walk
+--------
+
+A queue is ready when its head tag is done. The walk has three stages, listed
+below.
+
+=====  =====================================================================
+Stage  Step
+=====  =====================================================================
+R      read of a ready queue's head (round robin), or the speculative read
+D      bank output registered. A speculative entry is kept when its tag is
+       done (done map or an event of this cycle); else it is discarded
+P      completion, tag free, head to NEXT, ready from the done lookup of NEXT
+=====  =====================================================================
+
+The speculative read is issued in stage D from the bank output's NEXT when no
+queue is ready, the entry in D is kept and continues (not a pending last
+chunk, not a WAIT chunk), the bank is free and the completion FIFO has room.
+The SRAM-to-SRAM path therefore holds only the bank decode, the grant and the
+address mux. One queue completes back to back at one a cycle this way, and
+different queues complete at one a cycle through stage R. The done lookup in P
+includes the events of the same cycle, so a done event and a head advance on
+one tag in the same cycle make the queue ready at once.
+
+6.3 Zero-packet chunks
+----------------------
+
+A DISABLED or MALFORMED request is written as an ERROR word. Its done event is
+sent after its entry write is granted when the segmenter will never read it
+(queue idle, or the current message is the queue's last), and otherwise by the
+load engine when it steps over the word. The walk therefore never frees an
+entry that the segmenter still has to read.
+
+6.4 Completion port
+-------------------
+
+Completions enter a four-entry FIFO and leave through the output register on
+``clk``, which ``cpl_ready`` loads and pops in the same cycle. A walk read is
+issued only while the FIFO has room for it and for the reads already in
+flight.
+
+7 Tag life cycle
+================
+
+7.1 Normal operation
+--------------------
+
+After reset tag q is the tail of queue q and tags 128 to 1,023 are free.
+``txe_tags`` keeps two free tags prefetched in registers and refills one a
+cycle by a find-first over the free map, so a tag taken in cycle t is replaced
+in cycle t + 1. A tag is taken as a queue's new tail, as the entry of a post to
+a pending tail, or as a next chunk. The walk frees it after its chunk
+completes, and the done bit is cleared at the same time.
+
+7.2 Exhaustion
+--------------
+
+With no tag free, the cases below occur. Each keeps the queue usable and
+cannot deadlock.
+
+=============================================  ================================
+Case                                           Outcome
+=============================================  ================================
+post, queue tail free                          entry at the tail, NEXT PENDING
+post, queue tail pending, no tag               request held at stage 2
+post, queue tail pending, tag free             entry at the fresh tag, LINK of
+                                               the old tail to it
+chunk load, no tag for the next chunk          chunk written with WAIT
+walk reaches a done WAIT chunk                 tag kept, reuse event, the
+                                               segmenter reloads the same tag
+                                               with the next chunk
+walk reaches a done last chunk with PENDING    completion sent, tag kept as
+                                               the queue's empty head, cancel
+                                               event to the intake
+=============================================  ================================
+
+A WAIT chunk takes no tag that frees later: it always reuses its own tag once
+every packet of it has been retired. Every chunk ahead of it in the queue is
+already sent, so the walk reaches it, and reuse needs no free tag.
+
+A cancel clears the intake's pending flag when the pending tail is still the
+cancelled tag, and the intake then sends ``unpark`` so that the walk forgets
+the parked head. When the intake has already issued a LINK for that tag, the
+LINK write-back finds the queue parked and makes it ready. The walk then reads
+the head again, sends no second completion, frees the tag and moves to the
+linked message. The two decisions cannot cross, because a LINK read after the
+walk's read of the same word writes back after the walk's stage P.
+
+8 Signals between the message-side units
+========================================
+
+The signals below are added to the common signals of every unit. Every signal
+leaves a register except those marked combinational.
+
+=====================  ======  ================================================
+Signal                 Dir     Meaning
+=====================  ======  ================================================
+``tag_ready[1:0]``     T>I     prefetched tags present (bit 1 implies bit 0)
+``tag_next0``, ``1``   T>I     prefetched tags
+``tag_take[1:0]``      I>T     combinational: 01 takes tag 0, 11 takes both
+``tag_demand``         I>T     the intake may take tags (root gate of tags)
+``free_valid``, tag    C>T     tag freed by the walk
+``mt_*``               I<>C    MT channel (section 4.4), ``mt_ready``
+                               combinational
+``zero_done_*``        I>C     done event of a zero-packet chunk
+``reuse_*``            C>I     walk reached a done WAIT chunk of the queue
+``cancel_*``           C>I     walk cancelled a pending tail (queue, tag)
+``unpark_*``           I>C     the cancel was taken, the head is a plain tail
+=====================  ======  ================================================
+
+``txe_tags`` has no register range and no ``reg_*`` signals.
+
+9 Readings of the contract
+==========================
+
+The points below were not fixed by the interface and the unit interfaces, and
+were decided as stated.
+
+- The QC register exposes only ENABLE, so QC stores only bit 0.
+- CNT_WR counts requests as they leave the port register, which is once per
+  accepted request.
+- A MALFORMED or DISABLED request takes a tag and a place in its queue like
+  any other, so its completion keeps posting order.
+- ``pick_index`` of a packet is ``32 * CHUNK + slot``, and ``pick_last`` is
+  set on the last slot of the last chunk.
+- A queue is offered at most one packet every three cycles (section 4.2).
+- A single-packet chunk is one whose only packet has slot 0 and the chunk-last
+  flag, and is never counted down in MT.
+
+10 Verification status
+======================
+
+The units were linted with ``verilator --lint-only -Wall`` and read with
+``read_slang`` in Yosys. A unit testbench outside the repository connected the
+three units to a flow-side model that grants every pick and retires packets
+after 12 to 31 cycles in random groups of up to eight. It checked packet order
+per queue, completion order, cookie and status per queue, and CNT_CPL, with a
+disabled queue and malformed requests, on 8 queues with messages up to 12
+packets, 2 queues with messages up to 79 packets and tags exhausted, and 128
+queues with single-packet messages back to back (5,000 completions in about
+5,200 cycles including the retire latency). The exhausted runs reached chunk reuse,
+posts to pending tails with LINK, and one cancel, but never a LINK that found
+its queue parked. The ring was exercised only for a QC write and a CNT_CPL
+read. Chunk reads, ring stalls on MT, resets in mid
+traffic, the top-level schedule of section 3.1 and the full-load figure were
+not run here.

@@ -1,0 +1,212 @@
+.. ==========================================================================
+.. specification.rst: lundy_txe datasheet and micro-architecture
+.. ==========================================================================
+
+==========================
+lundy_txe specification
+==========================
+
+1 Design
+========
+
+``lundy_txe`` is the reliable-datagram send engine of one 400 Gb/s port of an
+RDMA NIC. It accepts work requests from 128 send queues, cuts each message
+into packets, sends every packet on the least-loaded open flow of its
+destination peer, retires packets from cumulative and selective acks,
+retransmits on timeout, and returns one completion per work request in
+posting order. The NIC carries two engines, one per port, so the hardened
+block, its pin order and its abstract views are delivered for two instances.
+
+The block is flat. It runs at 900 MHz in the asap7 kit at the SS corner
+(0.63 V, 100 C), with about 50,000 standard cells and 12 SRAM macros. The
+ports, record formats, registers and the behaviour seen at the ports are
+given in the interface document. This document gives the implementation.
+
+2 Parameters
+============
+
+The main parameters are listed below.
+
+==================  ========  ================================================
+Parameter           Value     Meaning
+==================  ========  ================================================
+``NUM_QUEUES``      128       send queues
+``NUM_PEERS``       64        active peers
+``FLOWS_PER_PEER``  4         flows to each peer, 256 flows in all
+``WINDOW``          32        packets in flight per flow
+``NUM_TAGS``        1024      message chunks in flight
+``CHUNK_PACKETS``   32        packets per chunk; a longer message takes
+                              one tag per chunk
+``RETIRE_WIDTH``    8         packets retired per ack cycle, legal 4 to 16
+PSN width           24 bits   serial arithmetic modulo 2^24
+==================  ========  ================================================
+
+``RETIRE_WIDTH`` is a parameter of ``lundy_txe``. The ack retire throughput
+follows it: an ack that retires ``n`` packets holds the ack pipeline for
+``ceil(n / RETIRE_WIDTH)`` cycles. Its value is set from the first
+synthesis (section 9).
+
+3 Units
+=======
+
+The units and their planned sizes are listed below. The cell estimates
+include scan flip-flops.
+
+================  =================================  ==========================================  ======
+Module            Unit                               Main state                                  Cells
+================  =================================  ==========================================  ======
+``txe_intake``    descriptor intake and segmenter    work request skid, per-queue current        10,000
+                                                     message and link, QC interface
+``txe_tags``      tag allocator                      1,024-bit free map with a find-first         3,000
+``txe_select``    flow selector                      per-flow in-flight count, credit and         9,000
+                                                     enable, FSS read-modify-write, PMM slot
+                                                     writes
+``txe_ack``       ack demultiplexer                  ack skid, FAS and WB read-modify-write,     10,000
+                                                     retire of RETIRE_WIDTH packets
+``txe_cpl``       completion reorder                 done map, head tag per queue, MT walk        7,000
+``txe_rtx``       retransmit timer scan              coarse deadline per flow, retransmit         3,000
+                                                     queue
+``txe_desc_out``  descriptor arbiter                 new and retransmit FIFOs, output register    3,000
+``txe_ring``      register ring slave                frame handling, crossing, global             3,000
+                                                     registers
+``lundy_txe``     top                                reset pipelines, init sequencer, root        2,000
+                                                     clock gates
+================  =================================  ==========================================  ======
+
+The units form a message side (intake, tags, completion, with MT and QC) and
+a flow side (selector, ack, retransmit, descriptor output, with FSS, FAS, WB
+and PMM). Section 5 gives their pipelines and section 4 the signals between
+them.
+
+4 Memories
+==========
+
+The 12 macros are listed below with their clients. The access rates are per
+cycle in the full-load workload, with single-packet messages and no loss.
+
+=======  ======================  =====  ================================  ==============================  =================
+Memory   Macro                   Count  Contents                          Clients                         Full-load use
+=======  ======================  =====  ================================  ==============================  =================
+FSS      ``fakeregfile_128x64``  1      next PSN, two flows a word        selector, ring, init            1 read, 1 write
+FAS      ``fakeregfile_128x64``  1      oldest PSN and timer stamp, two   ack, retransmit, ring, init     1 read, 1 write
+                                        flows a word
+WB       ``fakeregfile_128x64``  1      32-bit selective-ack map, two     ack, retransmit, ring, init     1 read, 1 write
+                                        flows a word
+PMM      ``fakeram_256x128``     4      eight 16-bit packet slots a word  selector, ack, retransmit, ring 3 of 4 bank cycles
+MT       ``fakeram_256x64``      4      message chunk entry               intake, completion, ack         2 of 4 bank cycles
+                                                                          countdown, retransmit, ring
+QC       ``fakeram7_128x64``     1      queue context                     intake, ring, init              1 read
+=======  ======================  =====  ================================  ==============================  =================
+
+A packet's PMM bank is ``(PSN[1:0] + flow[1:0] + flow[3:2]) mod 4``. Bank b
+at address f holds the eight slots of flow f that map to it, and the slot
+within the word is ``PSN[4:2]``. Consecutive packets of one flow, the four
+flows of one peer, and consecutive peers therefore use different banks, even
+when they move in step from reset, and one retire reads each bank at most
+once. A slot holds the chunk's tag (10 bits), the packet's index within the
+chunk (5 bits) and a chunk-last flag. The MT bank of a tag is ``tag[1:0]``.
+
+.. include:: spec/unit_interfaces.rst
+
+5 Pipelines
+===========
+
+.. include:: spec/message_side.rst
+
+.. include:: spec/flow_side.rst
+
+6 Clocks, resets and the register ring
+======================================
+
+.. include:: spec/infrastructure.rst
+
+7 Timing budgets
+================
+
+The budgets below hold at SS (0.63 V, 100 C) with 30 ps setup uncertainty
+and 5% OCV on cells and nets. A scan flip-flop gives about 78 ps from clock
+to output and needs 25 ps of setup. The SRAM views are typical only, so they
+carry 10% derate, which gives about 240 ps from clock to output and 55 ps of
+setup. Port delays count from the mean clock arrival at the registers, so the
+tree's insertion delay is not subtracted. The period is 1,111 ps.
+
+==============================================  ==========================================
+Path                                            Budget for logic and wire
+==============================================  ==========================================
+register to register                            1111 - 30 - 78 - 25 - 5% OCV, about 930 ps
+SRAM read to register                           1111 - 30 - 240 - 25 - OCV, about 770 ps
+SRAM read to SRAM input (walk's next read)      1111 - 30 - 240 - 55 - OCV, about 740 ps
+``wr_`` input (400 ps) to its port register     1111 - 400 - 30 - 25, about 650 ps
+register to ``desc_`` output (450 ps)           1111 - 450 - 30 - 78, about 550 ps
+==============================================  ==========================================
+
+Port registers are placed within about 20 um of their pins. SLVT cells are
+used only where a path fails with LVT, and stay within 25% of all cells.
+
+8 Floorplan
+===========
+
+The outline is a 3:2 rectangle at 53% starting utilization, counting the
+scan netlist's cells and the macros. The macro areas are listed below, from
+the kit's abstracts.
+
+=======================  ==============  =====  ===========
+Macro                    Size (um)       Count  Area (um2)
+=======================  ==============  =====  ===========
+``fakeram_256x128``      16.72 x 84.00   4      5,618
+``fakeram_256x64``       16.72 x 42.00   4      2,809
+``fakeram7_128x64``      16.72 x 21.60   1      361
+``fakeregfile_128x64``   8.36 x 33.60    3      843
+Total                                           9,631
+=======================  ==============  =====  ===========
+
+With the planned 8,500 um2 of standard cells, the core is
+(9,631 + 8,500) / 0.53 = 34,200 um2, which is about 226 x 151 um. The outline
+is fixed at RTL freeze from the synthesized area of the frozen netlist.
+
+The macros follow the data flow. The four MT banks form a 2 x 2 stack
+(84 um tall) against the north edge in the west half, next to the intake and
+completion logic that own them. The four PMM banks form a row against the
+north edge in the east half, above the selector that writes them, as two
+mirrored pairs that share a channel. FAS and WB sit at the north centre,
+under the ack pins and beside the ack logic. FSS is in the east centre next
+to the selector, and QC in the west beside the intake. Every macro's pins are
+on one side on M4, and that side faces a channel of at least 12 um that
+opens towards its logic and holds the hold buffers on its inputs. Work
+requests and completions have their pins on the west edge, descriptors on
+the east, acks on the north and the ring, clocks, resets and scan on the
+south. The root clock gates are placed at the core centre.
+
+9 Power
+=======
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh for
+power only, which M6 reaches through stacked vias. Each macro gets M5
+straps over its M4 supply pins. VDD and VSS bumps alternate on a 50 um
+checkerboard over the block. Each bump lands on a 16 um pad, and it feeds
+the grid where the rail's M9 straps cross the pad.
+
+The requirement of 3% static drop at 1.25 times the full-load power is held
+as 2.4% at the full-load power, because static drop scales with the current.
+The SRAM power in the analysis is the requirements' estimate, counted once
+for every port that is used every cycle, so a two-port 128x64 counts 4 mW.
+
+Every unit has a root clock gate whose enable is the unit's registered busy
+signal, OR'ed with the registered valid of requests arriving from other
+units and with its ring access. Synthesis adds leaf gates on register
+enables. In idle only the gate enables, the port registers, the reset
+pipeline and the ring slave's input stage are clocked, and no SRAM enable
+toggles. Idle, partial-load and full-load power is measured on the routed
+netlist from the testbench runs ``test=idle``, ``test=partial_load`` and
+``test=full_load``.
+
+10 Test
+=======
+
+Every flip-flop is a scan flip-flop. There are 16 chains: 15 on ``clk``,
+balanced within 10% of each other, and one on ``ring_clk``. No chain crosses
+a clock domain, and none ends on a synchronizer's first stage. Chains are
+stitched by placement within one root-gate domain where possible, and a
+chain that crosses root-gate domains has a lockup latch there. SRAM enables
+are held low while ``scan_en`` is 1. Every clock gate's test enable is
+``scan_en``.

@@ -1,0 +1,828 @@
+// ==========================================================================
+// txe_ack.sv: ack demultiplexer, window update and packet retire
+// ==========================================================================
+
+module txe_ack #(
+  parameter int RETIRE_WIDTH = 8
+) (
+  input  logic                       clk,
+  input  logic                       gclk,
+  input  logic                       rst,
+  input  logic                       rst_early,
+  input  logic                       scan_en,
+  output logic                       wake,
+
+  // ------------------------------------------------------------------------
+  // Register access
+  // ------------------------------------------------------------------------
+  input  logic                       reg_valid,
+  input  logic                       reg_write,
+  input  logic [15:0]                reg_addr,
+  input  logic [31:0]                reg_wdata,
+  output logic                       reg_done,
+  output logic                       reg_error,
+  output logic [31:0]                reg_rdata,
+
+  input  logic                       init_valid,
+  input  logic [6:0]                 init_addr,
+  input  logic                       core_ready,
+  output logic                       err_ack_window,
+  output logic                       err_ack_malformed,
+
+  // ------------------------------------------------------------------------
+  // Ack port
+  // ------------------------------------------------------------------------
+  input  logic                       ack_valid,
+  output logic                       ack_ready,
+  input  logic [95:0]                ack_data,
+
+  // ------------------------------------------------------------------------
+  // Selector interface
+  // ------------------------------------------------------------------------
+  input  logic [1535:0]              flow_span,
+  output logic                       span_dec_valid,
+  output logic [7:0]                 span_dec_flow,
+  output logic [5:0]                 span_dec_count,
+  output logic                       credit_load_valid,
+  output logic [7:0]                 credit_load_flow,
+  output logic [5:0]                 credit_load_value,
+  input  logic                       slot_write_valid,
+  input  logic [7:0]                 slot_write_flow,
+  input  logic [4:0]                 slot_write_psn,
+  input  logic                       slot_write_full,
+  input  logic [15:0]                slot_write_value,
+  output logic                       slot_write_stop,
+
+  // ------------------------------------------------------------------------
+  // Retransmit interface
+  // ------------------------------------------------------------------------
+  input  logic [5:0]                 timer_now,
+  output logic                       timer_rearm_valid,
+  output logic [7:0]                 timer_rearm_flow,
+  input  logic                       probe_valid,
+  input  logic [7:0]                 probe_flow,
+  output logic                       probe_ready,
+  input  logic                       probe_live,
+  output logic                       probe_done,
+  output logic                       probe_confirmed,
+  output logic [23:0]                probe_oldest,
+  output logic [5:0]                 probe_span,
+  output logic [31:0]                probe_map,
+  output logic                       flow_update_valid,
+  output logic [7:0]                 flow_update_flow,
+  output logic [23:0]                flow_update_oldest,
+  output logic [31:0]                flow_update_map,
+  input  logic                       rtx_slot_read_valid,
+  input  logic [7:0]                 rtx_slot_read_flow,
+  input  logic [4:0]                 rtx_slot_read_psn,
+  output logic                       rtx_slot_read_ready,
+  output logic                       rtx_slot_valid,
+  output logic [15:0]                rtx_slot_data,
+
+  // ------------------------------------------------------------------------
+  // Retire events to the message side
+  // ------------------------------------------------------------------------
+  output logic [RETIRE_WIDTH-1:0]    retire_valid,
+  output logic [10*RETIRE_WIDTH-1:0] retire_tag,
+  output logic [RETIRE_WIDTH-1:0]    retire_single,
+  input  logic                       retire_ready
+);
+
+  localparam int JOB_DEPTH = 4;
+
+  // Each bank drives its own lanes of the retire group.
+  localparam int BANK_LANES = RETIRE_WIDTH / 4;
+
+  localparam logic [1:0] OP_ACK   = 2'd0;
+  localparam logic [1:0] OP_PROBE = 2'd1;
+  localparam logic [1:0] OP_FAS   = 2'd2;
+  localparam logic [1:0] OP_WB    = 2'd3;
+
+  localparam logic [15:0] ADDR_CNT_ACK      = 16'h0023;
+  localparam logic [15:0] ADDR_CNT_ACK_DROP = 16'h0024;
+
+  // ------------------------------------------------------------------------
+  // Ack skid buffer
+  // ------------------------------------------------------------------------
+  // Two entries on the free-running clock. ack_ready is registered and
+  // promises room for one more record at the next edge.
+  logic [95:0] skid_entry [2];
+  logic        skid_read_pointer;
+  logic        skid_write_pointer;
+  logic [1:0]  skid_count;
+  logic [1:0]  skid_count_next;
+  logic        skid_push;
+  logic        skid_pop;
+  logic [95:0] skid_head;
+
+  assign skid_push       = ack_valid && ack_ready;
+  assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+  assign skid_head       = skid_entry[skid_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      ack_ready <= 1'b0;
+    end else begin
+      ack_ready <= core_ready && !rst && (skid_count_next <= 2'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_read_pointer  <= 1'b0;
+      skid_write_pointer <= 1'b0;
+      skid_count         <= '0;
+    end else begin
+      if (skid_push) begin
+        skid_write_pointer <= !skid_write_pointer;
+      end
+      if (skid_pop) begin
+        skid_read_pointer <= !skid_read_pointer;
+      end
+      skid_count <= skid_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_push) begin
+      skid_entry[skid_write_pointer] <= ack_data;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Ring access decode
+  // ------------------------------------------------------------------------
+  logic access_fas;
+  logic access_wb;
+  logic access_pmm;
+  logic access_counter;
+  logic ring_fas_pending;
+  logic ring_pmm_pending;
+
+  assign access_fas     = reg_addr[15:8] == 8'h31;
+  assign access_wb      = reg_addr[15:8] == 8'h32;
+  assign access_pmm     = reg_addr[15:12] == 4'h4;
+  assign access_counter = (reg_addr == ADDR_CNT_ACK) || (reg_addr == ADDR_CNT_ACK_DROP);
+
+  // ------------------------------------------------------------------------
+  // Stage 1: issue and FAS/WB read
+  // ------------------------------------------------------------------------
+  // Order of the read port: a ring read, then a retransmit probe, then an
+  // ack. An ack is issued only when the job queue can take the job of
+  // every ack already in the pipeline.
+  logic       s2_valid;
+  logic [1:0] s2_op;
+  logic       s3_valid;
+  logic [1:0] s3_op;
+  logic       s4_valid;
+  logic [1:0] s4_op;
+  logic [2:0] job_count;
+  logic       job_pop;
+  logic [2:0] acks_in_flight;
+  logic       job_room;
+  logic       issue_ring;
+  logic       issue_probe;
+  logic       issue_ack;
+  logic       issue;
+  logic [1:0] issue_op;
+  logic [7:0] issue_flow;
+
+  assign acks_in_flight = {2'd0, s2_valid && (s2_op == OP_ACK)}
+                        + {2'd0, s3_valid && (s3_op == OP_ACK)}
+                        + {2'd0, s4_valid && (s4_op == OP_ACK)};
+  assign job_room       = ({1'b0, job_count} - {3'd0, job_pop} + {1'b0, acks_in_flight})
+                        < 4'(JOB_DEPTH);
+
+  assign issue_ring  = ring_fas_pending;
+  assign issue_probe = !issue_ring && probe_valid;
+  assign issue_ack   = !issue_ring && !probe_valid && (skid_count != 2'd0) && job_room;
+  assign issue       = issue_ring || issue_probe || issue_ack;
+  assign skid_pop    = issue_ack;
+  assign probe_ready = issue_probe;
+
+  always_comb begin
+    issue_op   = OP_ACK;
+    issue_flow = skid_head[7:0];
+    if (issue_ring) begin
+      issue_op   = access_wb ? OP_WB : OP_FAS;
+      issue_flow = reg_addr[7:0];
+    end else if (issue_probe) begin
+      issue_op   = OP_PROBE;
+      issue_flow = probe_flow;
+    end
+  end
+
+  logic [63:0] fas_read_data;
+  logic [63:0] wb_read_data;
+
+  // ------------------------------------------------------------------------
+  // Stage 2: read data
+  // ------------------------------------------------------------------------
+  logic [7:0]  s2_flow;
+  logic [23:0] s2_cum;
+  logic [31:0] s2_sack;
+  logic [5:0]  s2_credit;
+  logic        s2_credit_valid;
+  logic        s2_malformed;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (issue) begin
+      s2_op           <= issue_op;
+      s2_flow         <= issue_flow;
+      s2_cum          <= skid_head[31:8];
+      s2_sack         <= skid_head[63:32];
+      s2_credit       <= skid_head[69:64];
+      s2_credit_valid <= skid_head[70];
+      s2_malformed    <= skid_head[95:71] != 25'd0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 3: forwarding and window check
+  // ------------------------------------------------------------------------
+  logic [7:0]  s3_flow;
+  logic [23:0] s3_cum;
+  logic [31:0] s3_sack;
+  logic [5:0]  s3_credit;
+  logic        s3_credit_valid;
+  logic        s3_malformed;
+  logic [63:0] s3_fas_word;
+  logic [63:0] s3_wb_word;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (s2_valid) begin
+      s3_op           <= s2_op;
+      s3_flow         <= s2_flow;
+      s3_cum          <= s2_cum;
+      s3_sack         <= s2_sack;
+      s3_credit       <= s2_credit;
+      s3_credit_valid <= s2_credit_valid;
+      s3_malformed    <= s2_malformed;
+      s3_fas_word     <= fas_read_data;
+      s3_wb_word      <= wb_read_data;
+    end
+  end
+
+  // Writes of the three operations ahead have not landed when this read
+  // was taken: the one in stage 4 (still being computed) and the two
+  // before it, kept by flow in last and older.
+  logic        s4_writes;
+  logic [7:0]  s4_flow;
+  logic [23:0] s4_new_oldest;
+  logic [5:0]  s4_new_stamp;
+  logic [31:0] s4_new_map;
+  logic        last_valid;
+  logic [7:0]  last_flow;
+  logic [23:0] last_oldest;
+  logic [5:0]  last_stamp;
+  logic [31:0] last_map;
+  logic        older_valid;
+  logic [7:0]  older_flow;
+  logic [23:0] older_oldest;
+  logic [5:0]  older_stamp;
+  logic [31:0] older_map;
+
+  typedef struct packed {
+    logic [5:0]  stamp;
+    logic [23:0] oldest;
+    logic [31:0] map;
+  } flow_state_t;
+
+  function automatic flow_state_t forward_state(input logic [7:0]  flow,
+                                                input flow_state_t stored,
+                                                input logic        hit4_valid,
+                                                input logic [7:0]  hit4_flow,
+                                                input flow_state_t hit4,
+                                                input logic        hit1_valid,
+                                                input logic [7:0]  hit1_flow,
+                                                input flow_state_t hit1,
+                                                input logic        hit2_valid,
+                                                input logic [7:0]  hit2_flow,
+                                                input flow_state_t hit2);
+    if (hit4_valid && (hit4_flow == flow)) begin
+      return hit4;
+    end else if (hit1_valid && (hit1_flow == flow)) begin
+      return hit1;
+    end else if (hit2_valid && (hit2_flow == flow)) begin
+      return hit2;
+    end
+    return stored;
+  endfunction
+
+  flow_state_t s4_state_new;
+  flow_state_t last_state;
+  flow_state_t older_state;
+  flow_state_t s3_state;
+  flow_state_t s3_state_low;
+  flow_state_t s3_state_high;
+
+  assign s4_state_new = '{stamp: s4_new_stamp, oldest: s4_new_oldest, map: s4_new_map};
+  assign last_state   = '{stamp: last_stamp, oldest: last_oldest, map: last_map};
+  assign older_state  = '{stamp: older_stamp, oldest: older_oldest, map: older_map};
+
+  assign s3_state_low  = forward_state({s3_flow[7:1], 1'b0},
+                                       '{stamp: s3_fas_word[29:24],
+                                         oldest: s3_fas_word[23:0],
+                                         map: s3_wb_word[31:0]},
+                                       s4_writes, s4_flow, s4_state_new,
+                                       last_valid, last_flow, last_state,
+                                       older_valid, older_flow, older_state);
+  assign s3_state_high = forward_state({s3_flow[7:1], 1'b1},
+                                       '{stamp: s3_fas_word[61:56],
+                                         oldest: s3_fas_word[55:32],
+                                         map: s3_wb_word[63:32]},
+                                       s4_writes, s4_flow, s4_state_new,
+                                       last_valid, last_flow, last_state,
+                                       older_valid, older_flow, older_state);
+  assign s3_state      = s3_flow[0] ? s3_state_high : s3_state_low;
+
+  // The span is the selector's count less the advance of every accepted
+  // ack whose decrement has not reached the selector yet: the one in stage
+  // 4 and those in the job queue.
+  logic [7:0]  job_flow   [JOB_DEPTH];
+  logic [5:0]  job_advance[JOB_DEPTH];
+  logic [2:0]  job_read_pointer;
+  logic        s4_accept;
+  logic [5:0]  s4_advance;
+  logic [5:0]  s3_count;
+  logic [6:0]  s3_pending;
+  logic [23:0] s3_advance_full;
+  logic [5:0]  s3_span;
+  logic        s3_in_window;
+  logic        s3_accept;
+
+  assign s3_count = flow_span[6*s3_flow +: 6];
+
+  always_comb begin
+    s3_pending = (s4_valid && s4_accept && (s4_flow == s3_flow)) ? {1'b0, s4_advance} : 7'd0;
+    for (int entry = 0; entry < JOB_DEPTH; entry++) begin
+      if ((3'(entry) < job_count)
+          && (job_flow[2'(job_read_pointer + 3'(entry))] == s3_flow)) begin
+        s3_pending = s3_pending + {1'b0, job_advance[2'(job_read_pointer + 3'(entry))]};
+      end
+    end
+  end
+
+  assign s3_span         = s3_count - s3_pending[5:0];
+  assign s3_advance_full = s3_cum - s3_state.oldest;
+  assign s3_in_window    = (s3_advance_full[23:6] == 18'd0) && (s3_advance_full[5:0] <= s3_span);
+  assign s3_accept       = (s3_op == OP_ACK) && !s3_malformed && s3_in_window;
+
+  // ------------------------------------------------------------------------
+  // Stage 4: map update and retire mask
+  // ------------------------------------------------------------------------
+  logic        s4_malformed;
+  logic        s4_window_drop;
+  logic [23:0] s4_cum;
+  logic [31:0] s4_sack;
+  logic [5:0]  s4_credit;
+  logic        s4_credit_valid;
+  logic [5:0]  s4_span;
+  logic [5:0]  s4_stamp;
+  logic [23:0] s4_oldest;
+  logic [31:0] s4_map;
+  logic [31:0] s4_ring_data;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (s3_valid) begin
+      s4_op           <= s3_op;
+      s4_flow         <= s3_flow;
+      s4_accept       <= s3_accept;
+      s4_malformed    <= (s3_op == OP_ACK) && s3_malformed;
+      s4_window_drop  <= (s3_op == OP_ACK) && !s3_malformed && !s3_in_window;
+      s4_advance      <= s3_advance_full[5:0];
+      s4_cum          <= s3_cum;
+      s4_sack         <= s3_sack;
+      s4_credit       <= s3_credit;
+      s4_credit_valid <= s3_credit_valid;
+      s4_span         <= s3_span;
+      s4_stamp        <= s3_state.stamp;
+      s4_oldest       <= s3_state.oldest;
+      s4_map          <= s3_state.map;
+    end
+  end
+
+  // Ring reads take both halves of the word, forwarded like the rest.
+  always_ff @(posedge gclk) begin
+    if (s3_valid) begin
+      if (s3_op == OP_WB) begin
+        s4_ring_data <= reg_addr[0] ? s3_state_high.map : s3_state_low.map;
+      end else if (reg_addr[0]) begin
+        s4_ring_data <= {2'd0, s3_state_high.stamp, s3_state_high.oldest};
+      end else begin
+        s4_ring_data <= {2'd0, s3_state_low.stamp, s3_state_low.oldest};
+      end
+    end
+  end
+
+  logic [31:0] span_mask;
+  logic [31:0] advance_mask;
+  logic [31:0] sack_placed;
+  logic [31:0] acked;
+  logic [31:0] retire_mask;
+  logic [31:0] map_placed;
+  logic        probe_hit;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      span_mask[bit_index]    = 6'(bit_index) < s4_span;
+      advance_mask[bit_index] = 6'(bit_index) < s4_advance;
+    end
+  end
+
+  // SACK bit i stands for PSN CUM + 1 + i, that is position advance + 1 + i
+  // from the old OLDEST. Positions at or beyond the span are ignored.
+  assign sack_placed = ({s4_sack[30:0], 1'b0} << s4_advance) & span_mask;
+  assign acked       = advance_mask | sack_placed;
+  assign retire_mask = acked & ~s4_map;
+  assign map_placed  = s4_map | sack_placed;
+
+  assign probe_hit     = (s4_op == OP_PROBE) && probe_live && (s4_span != 6'd0);
+  assign s4_writes     = s4_valid && (s4_accept || probe_hit);
+  assign s4_new_oldest = s4_accept ? s4_cum : s4_oldest;
+  assign s4_new_stamp  = ((s4_accept && (s4_advance != 6'd0)) || probe_hit) ? timer_now : s4_stamp;
+  assign s4_new_map    = s4_accept ? (map_placed >> s4_advance) : s4_map;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      last_valid  <= 1'b0;
+      older_valid <= 1'b0;
+    end else begin
+      last_valid  <= s4_writes;
+      older_valid <= last_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    last_flow    <= s4_flow;
+    last_oldest  <= s4_new_oldest;
+    last_stamp   <= s4_new_stamp;
+    last_map     <= s4_new_map;
+    older_flow   <= last_flow;
+    older_oldest <= last_oldest;
+    older_stamp  <= last_stamp;
+    older_map    <= last_map;
+  end
+
+  // ------------------------------------------------------------------------
+  // FAS and WB
+  // ------------------------------------------------------------------------
+  logic        fas_write_enable;
+  logic        wb_write_enable;
+  logic [6:0]  write_address;
+  logic [63:0] fas_write_data;
+  logic [63:0] wb_write_data;
+  logic [63:0] half_mask;
+
+  assign half_mask        = s4_flow[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign fas_write_enable = init_valid || s4_writes;
+  assign wb_write_enable  = init_valid || (s4_valid && s4_accept);
+  assign write_address    = init_valid ? init_addr : s4_flow[7:1];
+  assign fas_write_data   = init_valid ? 64'd0
+                          : {2{2'd0, s4_new_stamp, s4_new_oldest}};
+  assign wb_write_data    = init_valid ? 64'd0 : {2{s4_new_map}};
+
+  txe_regfile_128x64 u_fas_ram (
+    .clk           (gclk),
+    .scan_en       (scan_en),
+    .read_enable   (issue),
+    .read_address  (issue_flow[7:1]),
+    .read_data     (fas_read_data),
+    .write_enable  (fas_write_enable),
+    .write_address (write_address),
+    .write_data    (fas_write_data),
+    .write_mask    (init_valid ? {64{1'b1}} : half_mask)
+  );
+
+  txe_regfile_128x64 u_wb_ram (
+    .clk           (gclk),
+    .scan_en       (scan_en),
+    .read_enable   (issue),
+    .read_address  (issue_flow[7:1]),
+    .read_data     (wb_read_data),
+    .write_enable  (wb_write_enable),
+    .write_address (write_address),
+    .write_data    (wb_write_data),
+    .write_mask    (init_valid ? {64{1'b1}} : half_mask)
+  );
+
+  // ------------------------------------------------------------------------
+  // Stage 4 results
+  // ------------------------------------------------------------------------
+  logic [31:0] count_ack;
+  logic [31:0] count_drop;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      credit_load_valid <= 1'b0;
+      timer_rearm_valid <= 1'b0;
+      probe_done        <= 1'b0;
+      flow_update_valid <= 1'b0;
+      err_ack_window    <= 1'b0;
+      err_ack_malformed <= 1'b0;
+      count_ack         <= '0;
+      count_drop        <= '0;
+    end else begin
+      credit_load_valid <= s4_valid && s4_accept && s4_credit_valid;
+      timer_rearm_valid <= s4_valid && s4_accept && (s4_advance != 6'd0);
+      probe_done        <= s4_valid && (s4_op == OP_PROBE);
+      flow_update_valid <= s4_valid && s4_accept;
+      err_ack_window    <= s4_valid && s4_window_drop;
+      err_ack_malformed <= s4_valid && s4_malformed;
+      if (s4_valid && s4_accept) begin
+        count_ack <= count_ack + 32'd1;
+      end
+      if (s4_valid && (s4_window_drop || s4_malformed)) begin
+        count_drop <= count_drop + 32'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (s4_valid) begin
+      credit_load_flow   <= s4_flow;
+      credit_load_value  <= s4_credit;
+      timer_rearm_flow   <= s4_flow;
+      probe_confirmed    <= probe_hit;
+      probe_oldest       <= s4_oldest;
+      probe_span         <= s4_span;
+      probe_map          <= s4_map;
+      flow_update_flow   <= s4_flow;
+      flow_update_oldest <= s4_new_oldest;
+      flow_update_map    <= s4_new_map;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Job queue
+  // ------------------------------------------------------------------------
+  // A job is an accepted ack that advances OLDEST or retires packets. At
+  // its head the PMM reads of all its banks are queued, and the span
+  // decrement goes to the selector in the same cycle.
+  logic [4:0]  job_base  [JOB_DEPTH];
+  logic [31:0] job_mask  [JOB_DEPTH];
+  logic [2:0]  job_write_pointer;
+  logic        job_push;
+  logic [7:0]  head_flow;
+  logic [4:0]  head_base;
+  logic [31:0] head_mask;
+  logic [5:0]  head_advance;
+  logic [31:0] head_rotated;
+  logic [31:0] head_banks;
+  logic        head_valid;
+  logic        retire_push_ready;
+
+  assign job_push     = s4_valid && s4_accept && ((s4_advance != 6'd0) || (retire_mask != 32'd0));
+  assign head_valid   = job_count != 3'd0;
+  assign head_flow    = job_flow[job_read_pointer[1:0]];
+  assign head_base    = job_base[job_read_pointer[1:0]];
+  assign head_mask    = job_mask[job_read_pointer[1:0]];
+  assign head_advance = job_advance[job_read_pointer[1:0]];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      job_read_pointer  <= '0;
+      job_write_pointer <= '0;
+      job_count         <= '0;
+    end else begin
+      if (job_push) begin
+        job_write_pointer <= job_write_pointer + 3'd1;
+      end
+      if (job_pop) begin
+        job_read_pointer <= job_read_pointer + 3'd1;
+      end
+      job_count <= job_count + {2'd0, job_push} - {2'd0, job_pop};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (job_push) begin
+      job_flow[job_write_pointer[1:0]]    <= s4_flow;
+      job_base[job_write_pointer[1:0]]    <= s4_oldest[4:0];
+      job_mask[job_write_pointer[1:0]]    <= retire_mask;
+      job_advance[job_write_pointer[1:0]] <= s4_advance;
+    end
+  end
+
+  // Position i of the mask is PSN base + i. Its bank is that PSN's low bits
+  // plus the flow's, and its slot within the word is PSN[4:2].
+  logic [1:0] head_flow_sum;
+
+  assign head_rotated  = (head_mask << head_base) | (head_mask >> (6'd32 - {1'b0, head_base}));
+  assign head_flow_sum = head_flow[1:0] + head_flow[3:2];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0] lane;
+      lane = 2'(bank) - head_flow_sum;
+      for (int slot = 0; slot < 8; slot++) begin
+        head_banks[8*bank + slot] = head_rotated[{3'(slot), lane}];
+      end
+    end
+  end
+
+  assign job_pop        = head_valid && retire_push_ready;
+  assign span_dec_valid = job_pop && (head_advance != 6'd0);
+  assign span_dec_flow  = head_flow;
+  assign span_dec_count = head_advance;
+
+  // ------------------------------------------------------------------------
+  // PMM
+  // ------------------------------------------------------------------------
+  logic [3:0]   bank_retire_valid;
+  logic [31:0]  bank_retire_mask;
+  logic [511:0] bank_retire_word;
+  logic [31:0]  bank_retire_take;
+  logic         pmm_idle;
+  logic         pmm_ring_ready;
+  logic         pmm_ring_valid;
+  logic [31:0]  pmm_ring_data;
+
+  txe_pmm u_pmm (
+    .clk               (gclk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .slot_write_valid  (slot_write_valid),
+    .slot_write_flow   (slot_write_flow),
+    .slot_write_psn    (slot_write_psn),
+    .slot_write_full   (slot_write_full),
+    .slot_write_value  (slot_write_value),
+    .slot_write_stop   (slot_write_stop),
+    .retire_push_valid (head_valid),
+    .retire_push_flow  (head_flow),
+    .retire_push_mask  (head_banks),
+    .retire_push_ready (retire_push_ready),
+    .retire_valid      (bank_retire_valid),
+    .retire_mask       (bank_retire_mask),
+    .retire_word       (bank_retire_word),
+    .retire_take       (bank_retire_take),
+    .slot_read_valid   (rtx_slot_read_valid),
+    .slot_read_flow    (rtx_slot_read_flow),
+    .slot_read_psn     (rtx_slot_read_psn),
+    .slot_read_ready   (rtx_slot_read_ready),
+    .slot_valid        (rtx_slot_valid),
+    .slot_data         (rtx_slot_data),
+    .ring_read_valid   (ring_pmm_pending),
+    .ring_read_bank    (reg_addr[11:10]),
+    .ring_read_word    (reg_addr[9:2]),
+    .ring_read_quarter (reg_addr[1:0]),
+    .ring_read_ready   (pmm_ring_ready),
+    .ring_valid        (pmm_ring_valid),
+    .ring_data         (pmm_ring_data),
+    .idle              (pmm_idle)
+  );
+
+  // ------------------------------------------------------------------------
+  // Retire group
+  // ------------------------------------------------------------------------
+  // Every bank takes the lowest set slots of its mask into its own lanes.
+  // The group register is loaded when it is empty or being taken.
+  logic                      group_load;
+  logic [RETIRE_WIDTH-1:0]   group_valid;
+  logic [10*RETIRE_WIDTH-1:0] group_tag;
+  logic [RETIRE_WIDTH-1:0]   group_single;
+
+  assign group_load = (retire_valid == '0) || retire_ready;
+
+  always_comb begin
+    group_valid      = '0;
+    group_tag        = '0;
+    group_single     = '0;
+    bank_retire_take = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [7:0] remaining;
+      remaining = bank_retire_valid[bank] ? bank_retire_mask[8*bank +: 8] : 8'd0;
+      for (int lane = 0; lane < BANK_LANES; lane++) begin
+        logic [7:0]  lowest;
+        logic [15:0] slot_word;
+        lowest    = remaining & (~remaining + 8'd1);
+        remaining = remaining & ~lowest;
+        slot_word = '0;
+        for (int slot = 0; slot < 8; slot++) begin
+          if (lowest[slot]) begin
+            slot_word = bank_retire_word[128*bank + 16*slot +: 16];
+          end
+        end
+        group_valid[bank*BANK_LANES + lane]           = lowest != 8'd0;
+        group_tag[10*(bank*BANK_LANES + lane) +: 10]  = slot_word[15:6];
+        group_single[bank*BANK_LANES + lane]          = (slot_word[5:1] == 5'd0) && slot_word[0];
+        if (group_load) begin
+          bank_retire_take[8*bank +: 8] = bank_retire_take[8*bank +: 8] | lowest;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      retire_valid <= '0;
+    end else if (group_load) begin
+      retire_valid <= group_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (group_load) begin
+      retire_tag    <= group_tag;
+      retire_single <= group_single;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Register access
+  // ------------------------------------------------------------------------
+  logic unused_bits;
+
+  // SACK bit 31 always lies beyond the window; FAS bits 31:30 of each half
+  // are stored as 0.
+  assign unused_bits = ^{reg_wdata, s4_sack[31], s3_fas_word[63:62], s3_fas_word[31:30]};
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      ring_fas_pending <= 1'b0;
+      ring_pmm_pending <= 1'b0;
+    end else begin
+      if (reg_valid && !reg_write && (access_fas || access_wb)) begin
+        ring_fas_pending <= 1'b1;
+      end else if (issue_ring) begin
+        ring_fas_pending <= 1'b0;
+      end
+      if (reg_valid && !reg_write && access_pmm) begin
+        ring_pmm_pending <= 1'b1;
+      end else if (pmm_ring_ready) begin
+        ring_pmm_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      reg_done  <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_done  <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+      if (reg_valid && reg_write) begin
+        reg_done  <= 1'b1;
+        reg_error <= 1'b1;
+      end
+      if (reg_valid && !reg_write && access_counter) begin
+        reg_done  <= 1'b1;
+        reg_rdata <= reg_addr[0] ? count_ack : count_drop;
+      end
+      if (s4_valid && ((s4_op == OP_FAS) || (s4_op == OP_WB))) begin
+        reg_done  <= 1'b1;
+        reg_rdata <= s4_ring_data;
+      end
+      if (pmm_ring_valid) begin
+        reg_done  <= 1'b1;
+        reg_rdata <= pmm_ring_data;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Root gate enable
+  // ------------------------------------------------------------------------
+  assign wake = rst || init_valid || (skid_count != 2'd0) || s2_valid || s3_valid || s4_valid
+             || last_valid || older_valid || head_valid || !pmm_idle || (retire_valid != '0)
+             || credit_load_valid || timer_rearm_valid || probe_done || flow_update_valid
+             || err_ack_window || err_ack_malformed || ring_fas_pending || ring_pmm_pending
+             || reg_done || slot_write_valid || probe_valid || rtx_slot_read_valid;
+
+  // ------------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------------
+  job_queue_no_overflow: assert property (@(posedge gclk)
+    rst || !job_push || (job_count != 3'(JOB_DEPTH)) || job_pop);
+
+  retire_width_legal: assert property (@(posedge gclk)
+    (RETIRE_WIDTH >= 4) && (RETIRE_WIDTH <= 16));
+
+endmodule

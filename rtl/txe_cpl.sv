@@ -1,0 +1,717 @@
+// ==========================================================================
+// txe_cpl.sv: per-queue completion reorder and message table
+// ==========================================================================
+
+module txe_cpl
+  import txe_pkg::STATUS_OK, txe_pkg::NUM_QUEUES, txe_pkg::NUM_TAGS;
+#(
+  parameter int RETIRE_WIDTH = 8
+)
+(
+  input  logic                      clk,
+  input  logic                      gclk,
+  input  logic                      rst,
+  input  logic                      rst_early,
+  input  logic                      scan_en,
+  output logic                      wake,
+
+  // ------------------------------------------------------------------------
+  // Register access (CNT_CPL, MT_DEBUG)
+  // ------------------------------------------------------------------------
+  input  logic                      reg_valid,
+  input  logic                      reg_write,
+  input  logic [15:0]               reg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]               reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                      reg_done,
+  output logic                      reg_error,
+  output logic [31:0]               reg_rdata,
+
+  // ------------------------------------------------------------------------
+  // Completion port
+  // ------------------------------------------------------------------------
+  output logic                      cpl_valid,
+  input  logic                      cpl_ready,
+  output logic [63:0]               cpl_data,
+
+  // ------------------------------------------------------------------------
+  // Retire events from the ack path
+  // ------------------------------------------------------------------------
+  input  logic [RETIRE_WIDTH-1:0]   retire_valid,
+  input  logic [10*RETIRE_WIDTH-1:0] retire_tag,
+  input  logic [RETIRE_WIDTH-1:0]   retire_single,
+  output logic                      retire_ready,
+
+  // ------------------------------------------------------------------------
+  // Chunk reads for retransmission
+  // ------------------------------------------------------------------------
+  input  logic                      chunk_read_valid,
+  input  logic [9:0]                chunk_read_tag,
+  output logic                      chunk_read_ready,
+  output logic                      chunk_valid,
+  output logic [6:0]                chunk_queue,
+  output logic [15:0]               chunk_cookie,
+  output logic [6:0]                chunk_number,
+  output logic                      chunk_last,
+  output logic [2:0]                chunk_mtu,
+
+  // ------------------------------------------------------------------------
+  // MT requests from the intake (mt_ready is combinational)
+  // ------------------------------------------------------------------------
+  input  logic                      mt_valid,
+  input  logic [1:0]                mt_op,
+  input  logic [9:0]                mt_tag,
+  input  logic [63:0]               mt_wdata,
+  output logic                      mt_ready,
+  output logic                      mt_rvalid,
+  output logic [63:0]               mt_rdata,
+
+  // ------------------------------------------------------------------------
+  // Chunk events with the intake
+  // ------------------------------------------------------------------------
+  input  logic                      zero_done_valid,
+  input  logic [9:0]                zero_done_tag,
+  output logic                      reuse_valid,
+  output logic [6:0]                reuse_queue,
+  output logic                      cancel_valid,
+  output logic [6:0]                cancel_queue,
+  output logic [9:0]                cancel_tag,
+  input  logic                      unpark_valid,
+  input  logic [6:0]                unpark_queue,
+
+  // ------------------------------------------------------------------------
+  // Tag free
+  // ------------------------------------------------------------------------
+  output logic                      free_valid,
+  output logic [9:0]                free_tag
+);
+
+
+  localparam int CPL_DEPTH = 4;
+
+  // MT word fields
+  localparam int F_NEXT    = 32;
+  localparam int F_PENDING = 42;
+  localparam int F_WAIT    = 43;
+  localparam int F_ERROR   = 44;
+  localparam int F_CHUNK   = 45;
+  localparam int F_LAST    = 52;
+  localparam int F_COUNT   = 59;
+
+  logic [3:0]   bank_taken;
+  logic [255:0] bank_data;
+  logic         mt_busy;
+
+  // ------------------------------------------------------------------------
+  // Register access
+  // ------------------------------------------------------------------------
+  logic        ring_pending;
+  logic        ring_read_wait;
+  logic        ring_half;
+  logic        ring_grant;
+  logic        ring_mt;
+  logic [31:0] count_cpl;
+  logic        cpl_fire;
+
+  assign ring_mt = reg_addr[15:11] == 5'b01010;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      ring_pending   <= 1'b0;
+      ring_read_wait <= 1'b0;
+      reg_done       <= 1'b0;
+      reg_error      <= 1'b0;
+      reg_rdata      <= '0;
+    end else begin
+      reg_done  <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+      if (reg_valid) begin
+        if (!reg_write && ring_mt) begin
+          ring_pending <= 1'b1;
+        end else begin
+          reg_done  <= 1'b1;
+          reg_error <= reg_write || reg_addr != 16'h0025;
+          reg_rdata <= (!reg_write && reg_addr == 16'h0025) ? count_cpl : '0;
+        end
+      end
+      if (ring_pending && ring_grant) begin
+        ring_pending   <= 1'b0;
+        ring_read_wait <= 1'b1;
+        ring_half      <= reg_addr[0];
+      end
+      if (ring_read_wait) begin
+        ring_read_wait <= 1'b0;
+        reg_done       <= 1'b1;
+        reg_rdata      <= ring_half ? bank_data[64*reg_addr[10:9] + 32 +: 32]
+                                    : bank_data[64*reg_addr[10:9] +: 32];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      count_cpl <= '0;
+    end else if (cpl_fire) begin
+      count_cpl <= count_cpl + 32'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Retire groups
+  // ------------------------------------------------------------------------
+  logic                      stage_valid;
+  logic [RETIRE_WIDTH-1:0]   stage_bits;
+  logic [RETIRE_WIDTH-1:0]   stage_single;
+  logic [10*RETIRE_WIDTH-1:0] stage_tag;
+  logic                      skid_valid;
+  logic [RETIRE_WIDTH-1:0]   skid_bits;
+  logic [RETIRE_WIDTH-1:0]   skid_single;
+  logic [10*RETIRE_WIDTH-1:0] skid_tag;
+  logic                      retire_take;
+  logic                      stage_free;
+  logic [RETIRE_WIDTH-1:0]   handled;
+  logic [RETIRE_WIDTH-1:0]   pending_dec;
+  logic [RETIRE_WIDTH-1:0]   pending_single;
+  logic [RETIRE_WIDTH-1:0]   dec_match;
+  logic [9:0]                dec_tag;
+  logic [4:0]                dec_count;
+  logic                      dec_grant;
+  logic [RETIRE_WIDTH-1:0]   single_first;
+  logic [RETIRE_WIDTH-1:0]   single_second;
+  logic [9:0]                single_first_tag;
+  logic [9:0]                single_second_tag;
+  logic [RETIRE_WIDTH-1:0]   single_taken;
+
+  assign retire_take    = retire_ready & |retire_valid;
+  assign pending_dec    = stage_bits & ~stage_single;
+  assign pending_single = stage_bits & stage_single;
+
+  // Countdown of one distinct tag per cycle, merging its equal tags
+  always_comb begin
+    dec_tag   = '0;
+    for (int i = RETIRE_WIDTH - 1; i >= 0; i--) begin
+      if (pending_dec[i]) begin
+        dec_tag   = stage_tag[10*i +: 10];
+      end
+    end
+  end
+
+  always_comb begin
+    dec_count = '1;
+    for (int i = 0; i < RETIRE_WIDTH; i++) begin
+      dec_match[i] = pending_dec[i] && stage_tag[10*i +: 10] == dec_tag;
+      dec_count    = dec_count + 5'(dec_match[i]);
+    end
+  end
+
+  // First two single-packet chunks
+  always_comb begin
+    single_first      = '0;
+    single_first_tag  = '0;
+    for (int i = RETIRE_WIDTH - 1; i >= 0; i--) begin
+      if (pending_single[i]) begin
+        single_first     = RETIRE_WIDTH'(1) << i;
+        single_first_tag = stage_tag[10*i +: 10];
+      end
+    end
+  end
+
+  always_comb begin
+    single_second     = '0;
+    single_second_tag = '0;
+    for (int i = RETIRE_WIDTH - 1; i >= 0; i--) begin
+      if (pending_single[i] && !single_first[i]) begin
+        single_second     = RETIRE_WIDTH'(1) << i;
+        single_second_tag = stage_tag[10*i +: 10];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Done events, two per cycle
+  // ------------------------------------------------------------------------
+  logic       dec_done_valid;
+  logic [9:0] dec_done_tag;
+  logic       event_a_valid;
+  logic [9:0] event_a_tag;
+  logic       event_b_valid;
+  logic [9:0] event_b_tag;
+
+  always_comb begin
+    single_taken  = '0;
+    event_a_valid = dec_done_valid;
+    event_a_tag   = dec_done_tag;
+    event_b_valid = zero_done_valid;
+    event_b_tag   = zero_done_tag;
+    if (!dec_done_valid && !zero_done_valid) begin
+      event_a_valid = |single_first;
+      event_a_tag   = single_first_tag;
+      event_b_valid = |single_second;
+      event_b_tag   = single_second_tag;
+      single_taken  = single_first | single_second;
+    end else if (!dec_done_valid) begin
+      event_a_valid = |single_first;
+      event_a_tag   = single_first_tag;
+      single_taken  = single_first;
+    end else if (!zero_done_valid) begin
+      event_b_valid = |single_first;
+      event_b_tag   = single_first_tag;
+      single_taken  = single_first;
+    end
+  end
+
+  assign handled    = single_taken | (dec_grant ? dec_match : '0);
+  assign stage_free = !stage_valid || (stage_bits & ~handled) == '0;
+
+  always_ff @(posedge gclk) begin
+    if (rst || rst_early) begin
+      retire_ready <= 1'b0;
+    end else begin
+      retire_ready <= !(skid_valid ? !stage_free || retire_take : !stage_free && retire_take);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+      skid_valid  <= 1'b0;
+    end else begin
+      if (stage_free) begin
+        stage_valid <= skid_valid || retire_take;
+        skid_valid  <= skid_valid && retire_take;
+      end else begin
+        skid_valid  <= skid_valid || retire_take;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (stage_free && skid_valid) begin
+      stage_bits   <= skid_bits;
+      stage_single <= skid_single;
+      stage_tag    <= skid_tag;
+    end else if (stage_free && retire_take) begin
+      stage_bits   <= retire_valid;
+      stage_single <= retire_single;
+      stage_tag    <= retire_tag;
+    end else begin
+      stage_bits   <= stage_bits & ~handled;
+    end
+    if (retire_take && (skid_valid || !stage_free)) begin
+      skid_bits   <= retire_valid;
+      skid_single <= retire_single;
+      skid_tag    <= retire_tag;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Chunk reads for retransmission
+  // ------------------------------------------------------------------------
+  logic [1:0] chunk_count;
+  logic [9:0] chunk_tag0;
+  logic [9:0] chunk_tag1;
+  logic       chunk_take;
+  logic       chunk_grant;
+  logic       chunk_wait;
+  logic [1:0] chunk_bank;
+  logic [1:0] chunk_count_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] chunk_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign chunk_take       = chunk_read_valid & chunk_read_ready;
+  assign chunk_count_next = chunk_count + 2'(chunk_take) - 2'(chunk_grant);
+
+  always_ff @(posedge gclk) begin
+    if (rst || rst_early) begin
+      chunk_read_ready <= 1'b0;
+    end else begin
+      chunk_read_ready <= chunk_count_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      chunk_count <= '0;
+      chunk_wait  <= 1'b0;
+      chunk_valid <= 1'b0;
+    end else begin
+      chunk_count <= chunk_count_next;
+      chunk_wait  <= chunk_grant;
+      chunk_valid <= chunk_wait;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (chunk_grant) begin
+      chunk_tag0 <= (chunk_count == 2'd2) ? chunk_tag1 : chunk_read_tag;
+      chunk_bank <= chunk_tag0[1:0];
+    end else if (chunk_take && chunk_count == 2'd0) begin
+      chunk_tag0 <= chunk_read_tag;
+    end
+    if (chunk_take && (chunk_count_next == 2'd2)) begin
+      chunk_tag1 <= chunk_read_tag;
+    end
+  end
+
+  assign chunk_word = bank_data[64*chunk_bank +: 64];
+
+  always_ff @(posedge gclk) begin
+    if (chunk_wait) begin
+      chunk_queue  <= chunk_word[6:0];
+      chunk_cookie <= chunk_word[28:13];
+      chunk_mtu    <= chunk_word[31:29];
+      chunk_number <= chunk_word[F_CHUNK +: 7];
+      chunk_last   <= chunk_word[F_CHUNK +: 7] == chunk_word[F_LAST +: 7];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Intake read responses
+  // ------------------------------------------------------------------------
+  logic       intake_grant;
+  logic       intake_wait;
+  logic [1:0] intake_bank;
+
+  assign mt_ready = intake_grant;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      intake_wait <= 1'b0;
+      mt_rvalid   <= 1'b0;
+    end else begin
+      intake_wait <= intake_grant && mt_op == 2'd0;
+      mt_rvalid   <= intake_wait;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    intake_bank <= mt_tag[1:0];
+    if (intake_wait) begin
+      mt_rdata <= bank_data[64*intake_bank +: 64];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Queue heads and done map
+  // ------------------------------------------------------------------------
+  logic [9:0]            head [NUM_QUEUES];
+  logic [NUM_QUEUES-1:0] ready;
+  logic [NUM_QUEUES-1:0] parked;
+  logic [NUM_TAGS-1:0]   done_map;
+  logic                  link_done_valid;
+  logic [6:0]            link_done_queue;
+
+  // Walk stages
+  logic                  walk_valid;
+  logic [9:0]            walk_tag;
+  logic [6:0]            walk_queue;
+  logic                  walk_grant;
+  logic                  spec_valid;
+  logic [9:0]            spec_tag;
+  logic                  spec_grant;
+  logic                  read_valid;
+  logic                  read_spec;
+  logic [6:0]            read_queue;
+  logic [9:0]            read_tag;
+  logic [63:0]           read_word;
+  logic                  read_good;
+  logic                  read_last;
+  logic                  read_continues;
+  logic                  entry_valid;
+  logic [6:0]            entry_queue;
+  logic [9:0]            entry_tag;
+  logic [63:0]           entry;
+  logic                  entry_last;
+  logic                  entry_advance;
+  logic                  entry_cancel;
+  logic                  entry_reuse;
+  logic                  entry_complete;
+  logic                  entry_parked;
+  logic [9:0]            entry_next;
+  logic [9:0]            lookup_tag;
+  logic                  lookup_done;
+
+  // Done lookup, with the events of this cycle
+  assign entry_next  = entry[F_NEXT +: 10];
+  assign lookup_tag  = read_spec ? read_tag : entry_next;
+  assign lookup_done = done_map[lookup_tag]
+                     | (event_a_valid && event_a_tag == lookup_tag)
+                     | (event_b_valid && event_b_tag == lookup_tag);
+
+  // ------------------------------------------------------------------------
+  // Walk: pick a ready queue
+  // ------------------------------------------------------------------------
+  logic [NUM_QUEUES-1:0] candidate;
+  logic [NUM_QUEUES-1:0] candidate_upper;
+  logic [6:0]            rr_pointer;
+  logic [2:0]            fifo_count;
+  logic                  credit;
+
+  assign credit = 4'(fifo_count) + 4'(read_valid) + 4'(entry_valid) + 4'd1 <= 4'(CPL_DEPTH);
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      candidate[q] = ready[q]
+                   && !(read_valid && read_queue == 7'(q))
+                   && !(entry_valid && entry_queue == 7'(q))
+                   && !bank_taken[head[q][1:0]];
+      candidate_upper[q] = candidate[q] && 7'(q) >= rr_pointer;
+    end
+  end
+
+  always_comb begin
+    walk_queue = '0;
+    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
+      if (candidate[q]) begin
+        walk_queue = 7'(q);
+      end
+    end
+    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
+      if (candidate_upper[q]) begin
+        walk_queue = 7'(q);
+      end
+    end
+  end
+
+  assign walk_valid = |candidate && credit;
+  assign walk_tag   = head[walk_queue];
+
+  // Speculative continuation when no other queue is ready
+  assign read_word  = bank_data[64*read_tag[1:0] +: 64];
+  assign read_good  = !read_spec || lookup_done;
+  assign read_last  = read_word[F_ERROR] || read_word[F_CHUNK +: 7] == read_word[F_LAST +: 7];
+  assign read_continues = read_last ? !read_word[F_PENDING] : !read_word[F_WAIT];
+  assign spec_valid = read_valid && read_good && read_continues && !(|candidate) && credit;
+  assign spec_tag   = read_word[F_NEXT +: 10];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      read_valid  <= 1'b0;
+      entry_valid <= 1'b0;
+      rr_pointer  <= '0;
+    end else begin
+      read_valid  <= walk_grant || spec_grant;
+      entry_valid <= read_valid && read_good;
+      if (walk_grant) begin
+        rr_pointer <= walk_queue + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (walk_grant) begin
+      read_spec  <= 1'b0;
+      read_queue <= walk_queue;
+      read_tag   <= walk_tag;
+    end else begin
+      read_spec  <= 1'b1;
+      read_tag   <= spec_tag;
+    end
+    entry_queue <= read_queue;
+    entry_tag   <= read_tag;
+    entry       <= read_word;
+  end
+
+  // ------------------------------------------------------------------------
+  // Walk: process the registered entry
+  // ------------------------------------------------------------------------
+  assign entry_parked   = parked[entry_queue];
+  assign entry_last     = entry[F_ERROR] || entry[F_CHUNK +: 7] == entry[F_LAST +: 7];
+  assign entry_cancel   = !entry_parked && entry_last && entry[F_PENDING];
+  assign entry_reuse    = !entry_parked && !entry_last && entry[F_WAIT];
+  assign entry_advance  = !entry_cancel && !entry_reuse;
+  assign entry_complete = !entry_parked && entry_last;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        head[q] <= 10'(q);
+      end
+      ready  <= '0;
+      parked <= '0;
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (entry_valid && entry_queue == 7'(q)) begin
+          if (entry_advance) begin
+            head[q] <= entry_next;
+          end
+          ready[q]  <= entry_advance && lookup_done;
+          parked[q] <= entry_cancel;
+        end else begin
+          if ((event_a_valid && event_a_tag == head[q]) || (event_b_valid && event_b_tag == head[q])) begin
+            ready[q] <= 1'b1;
+          end
+          if (link_done_valid && link_done_queue == 7'(q) && parked[q]) begin
+            ready[q] <= 1'b1;
+          end
+          if (unpark_valid && unpark_queue == 7'(q)) begin
+            parked[q] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Done map set and clear, decoded by group and bit
+  logic [31:0] set_a_group;
+  logic [31:0] set_a_bit;
+  logic [31:0] set_b_group;
+  logic [31:0] set_b_bit;
+  logic [31:0] clear_group;
+  logic [31:0] clear_bit;
+
+  assign set_a_group = event_a_valid ? 32'(1) << event_a_tag[9:5] : '0;
+  assign set_a_bit   = 32'(1) << event_a_tag[4:0];
+  assign set_b_group = event_b_valid ? 32'(1) << event_b_tag[9:5] : '0;
+  assign set_b_bit   = 32'(1) << event_b_tag[4:0];
+  assign clear_group = entry_valid ? 32'(1) << entry_tag[9:5] : '0;
+  assign clear_bit   = 32'(1) << entry_tag[4:0];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      done_map <= '0;
+    end else begin
+      for (int g = 0; g < 32; g++) begin
+        for (int b = 0; b < 32; b++) begin
+          done_map[32*g + b] <= (done_map[32*g + b] & ~(clear_group[g] & clear_bit[b]))
+                              | (set_a_group[g] & set_a_bit[b])
+                              | (set_b_group[g] & set_b_bit[b]);
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Tag free and events to the intake
+  // ------------------------------------------------------------------------
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      free_valid   <= 1'b0;
+      cancel_valid <= 1'b0;
+      reuse_valid  <= 1'b0;
+    end else begin
+      free_valid   <= entry_valid && entry_advance;
+      cancel_valid <= entry_valid && entry_cancel;
+      reuse_valid  <= entry_valid && entry_reuse;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    free_tag     <= entry_tag;
+    cancel_tag   <= entry_tag;
+    cancel_queue <= entry_queue;
+    reuse_queue  <= entry_queue;
+  end
+
+  // ------------------------------------------------------------------------
+  // Completion FIFO and output register
+  // ------------------------------------------------------------------------
+  logic [31:0] fifo_data [CPL_DEPTH];
+  logic [1:0]  fifo_read;
+  logic [1:0]  fifo_write;
+  logic        fifo_push;
+  logic        fifo_pop;
+  logic [31:0] completion;
+  logic [1:0]  status;
+
+  assign status     = entry[F_ERROR] ? entry[F_COUNT +: 2] : STATUS_OK;
+  assign completion = {entry[28:13], 6'd0, status, 1'b0, entry_queue};
+  assign fifo_push  = entry_valid && entry_complete;
+  assign fifo_pop   = fifo_count != 3'd0 && (!cpl_valid || cpl_ready);
+  assign cpl_fire   = cpl_valid && cpl_ready;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      fifo_count <= '0;
+      fifo_read  <= '0;
+      fifo_write <= '0;
+    end else begin
+      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+      fifo_read  <= fifo_read + 2'(fifo_pop);
+      fifo_write <= fifo_write + 2'(fifo_push);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (fifo_push) begin
+      fifo_data[fifo_write] <= completion;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || rst_early) begin
+      cpl_valid <= 1'b0;
+    end else if (!cpl_valid || cpl_ready) begin
+      cpl_valid <= fifo_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      cpl_data <= {32'd0, fifo_data[fifo_read]};
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Message table
+  // ------------------------------------------------------------------------
+  txe_mt u_mt (
+    .clk             (gclk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .ring_valid      (ring_pending),
+    .ring_tag        ({reg_addr[8:1], reg_addr[10:9]}),
+    .ring_grant      (ring_grant),
+    .intake_valid    (mt_valid),
+    .intake_op       (mt_op),
+    .intake_tag      (mt_tag),
+    .intake_wdata    (mt_wdata),
+    .intake_grant    (intake_grant),
+    .dec_valid       (stage_valid && |pending_dec),
+    .dec_tag         (dec_tag),
+    .dec_count       (dec_count),
+    .dec_grant       (dec_grant),
+    .chunk_valid     (chunk_count != 2'd0),
+    .chunk_tag       (chunk_tag0),
+    .chunk_grant     (chunk_grant),
+    .walk_valid      (walk_valid),
+    .walk_tag        (walk_tag),
+    .walk_grant      (walk_grant),
+    .spec_valid      (spec_valid),
+    .spec_tag        (spec_tag),
+    .spec_grant      (spec_grant),
+    .bank_taken      (bank_taken),
+    .bank_data       (bank_data),
+    .dec_done_valid  (dec_done_valid),
+    .dec_done_tag    (dec_done_tag),
+    .link_done_valid (link_done_valid),
+    .link_done_queue (link_done_queue),
+    .busy            (mt_busy)
+  );
+
+  // ------------------------------------------------------------------------
+  // Root gate enable
+  // ------------------------------------------------------------------------
+  assign wake = |ready | read_valid | entry_valid | fifo_count != 3'd0 | cpl_valid
+              | stage_valid | skid_valid | chunk_count != 2'd0 | chunk_wait | mt_busy
+              | ring_pending | ring_read_wait | free_valid | cancel_valid | reuse_valid
+              | mt_valid | zero_done_valid | unpark_valid | |retire_valid | chunk_read_valid
+              | reg_valid;
+
+  // ------------------------------------------------------------------------
+  // Invariants
+  // ------------------------------------------------------------------------
+  always_ff @(posedge gclk) begin
+    if (!rst) begin
+      assert (!walk_valid || walk_grant) else $error("txe_cpl: walk read refused");
+      assert (!(entry_valid && entry_parked && entry[F_PENDING]))
+        else $error("txe_cpl: parked queue advanced before its link");
+      assert (!(fifo_push && fifo_count == 3'(CPL_DEPTH) && !fifo_pop))
+        else $error("txe_cpl: completion FIFO overflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,250 @@
+// ==========================================================================
+// txe_desc_out.sv: descriptor queues and output port
+// ==========================================================================
+
+module txe_desc_out (
+  input  logic            clk,
+  input  logic            gclk,
+  input  logic            rst,
+  input  logic            rst_early,
+  input  logic            scan_en,
+  output logic            wake,
+
+  // ------------------------------------------------------------------------
+  // Register access
+  // ------------------------------------------------------------------------
+  input  logic            reg_valid,
+  input  logic            reg_write,
+  input  logic [15:0]     reg_addr,
+  input  logic [31:0]     reg_wdata,
+  output logic            reg_done,
+  output logic            reg_error,
+  output logic [31:0]     reg_rdata,
+
+  // ------------------------------------------------------------------------
+  // Descriptor sources
+  // ------------------------------------------------------------------------
+  input  logic            new_desc_valid,
+  input  logic [127:0]    new_desc_data,
+  output logic            new_desc_stop,
+  input  logic            rtx_desc_valid,
+  input  logic [127:0]    rtx_desc_data,
+  output logic            rtx_desc_ready,
+
+  // ------------------------------------------------------------------------
+  // Descriptor port
+  // ------------------------------------------------------------------------
+  output logic            desc_valid,
+  input  logic            desc_ready,
+  output logic [127:0]    desc_data
+);
+
+  // Bits 127:83 of a descriptor are always 0, so only 83 bits are stored.
+  localparam int DESC_BITS  = 83;
+  localparam int NEW_DEPTH  = 8;
+  localparam int RTX_DEPTH  = 2;
+
+  // A new descriptor can arrive up to five cycles after the stop is raised:
+  // one for the message side to see the room fall and four more through
+  // the selector.
+  localparam int NEW_STOP_LEVEL = NEW_DEPTH - 5;
+
+  localparam logic [15:0] ADDR_CNT_DESC_NEW = 16'h0021;
+  localparam logic [15:0] ADDR_CNT_DESC_RTX = 16'h0022;
+
+  logic unused_scan_en;
+  logic unused_new_high;
+  logic unused_rtx_high;
+
+  assign unused_scan_en  = scan_en;
+  assign unused_new_high = |new_desc_data[127:DESC_BITS];
+  assign unused_rtx_high = |rtx_desc_data[127:DESC_BITS];
+
+  // ------------------------------------------------------------------------
+  // New descriptor FIFO
+  // ------------------------------------------------------------------------
+  logic [DESC_BITS-1:0] new_entry [NEW_DEPTH];
+  logic [2:0]           new_read_pointer;
+  logic [2:0]           new_write_pointer;
+  logic [3:0]           new_count;
+  logic                 new_push;
+  logic                 new_pop;
+  logic                 new_bypass;
+
+  // ------------------------------------------------------------------------
+  // Retransmit descriptor FIFO
+  // ------------------------------------------------------------------------
+  logic [DESC_BITS-1:0] rtx_entry [RTX_DEPTH];
+  logic                 rtx_read_pointer;
+  logic                 rtx_write_pointer;
+  logic [1:0]           rtx_count;
+  logic                 rtx_push;
+  logic                 rtx_pop;
+  logic                 rtx_bypass;
+
+  // ------------------------------------------------------------------------
+  // Output arbitration
+  // ------------------------------------------------------------------------
+  // desc_ready acts in the cycle it is sampled: it frees the output register
+  // and pops the winning FIFO at the same edge.
+  logic                 output_free;
+  logic                 load_output;
+  logic [DESC_BITS-1:0] next_output;
+  logic                 transfer;
+
+  assign output_free = !desc_valid || desc_ready;
+  assign transfer    = desc_valid && desc_ready;
+
+  always_comb begin
+    rtx_pop     = 1'b0;
+    rtx_bypass  = 1'b0;
+    new_pop     = 1'b0;
+    new_bypass  = 1'b0;
+    load_output = 1'b0;
+    next_output = new_desc_data[DESC_BITS-1:0];
+
+    if (output_free) begin
+      if (rtx_count != 2'd0) begin
+        rtx_pop     = 1'b1;
+        load_output = 1'b1;
+        next_output = rtx_entry[rtx_read_pointer];
+      end else if (rtx_desc_valid) begin
+        rtx_bypass  = 1'b1;
+        load_output = 1'b1;
+        next_output = rtx_desc_data[DESC_BITS-1:0];
+      end else if (new_count != 4'd0) begin
+        new_pop     = 1'b1;
+        load_output = 1'b1;
+        next_output = new_entry[new_read_pointer];
+      end else if (new_desc_valid) begin
+        new_bypass  = 1'b1;
+        load_output = 1'b1;
+      end
+    end
+  end
+
+  assign new_push = new_desc_valid && !new_bypass;
+  assign rtx_push = rtx_desc_valid && rtx_desc_ready && !rtx_bypass;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      new_read_pointer  <= '0;
+      new_write_pointer <= '0;
+      new_count         <= '0;
+    end else begin
+      if (new_push) begin
+        new_write_pointer <= new_write_pointer + 3'd1;
+      end
+      if (new_pop) begin
+        new_read_pointer <= new_read_pointer + 3'd1;
+      end
+      new_count <= new_count + {3'd0, new_push} - {3'd0, new_pop};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (new_push) begin
+      new_entry[new_write_pointer] <= new_desc_data[DESC_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      rtx_read_pointer  <= '0;
+      rtx_write_pointer <= '0;
+      rtx_count         <= '0;
+    end else begin
+      if (rtx_push) begin
+        rtx_write_pointer <= !rtx_write_pointer;
+      end
+      if (rtx_pop) begin
+        rtx_read_pointer <= !rtx_read_pointer;
+      end
+      rtx_count <= rtx_count + {1'b0, rtx_push} - {1'b0, rtx_pop};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rtx_push) begin
+      rtx_entry[rtx_write_pointer] <= rtx_desc_data[DESC_BITS-1:0];
+    end
+  end
+
+  assign rtx_desc_ready = rtx_count != RTX_DEPTH[1:0];
+  assign new_desc_stop  = new_count >= NEW_STOP_LEVEL[3:0];
+
+  // The stop level leaves room for every descriptor already in the selector
+  new_fifo_no_overflow: assert property (@(posedge gclk)
+    rst || !new_push || new_count != NEW_DEPTH[3:0]);
+
+  // ------------------------------------------------------------------------
+  // Output register
+  // ------------------------------------------------------------------------
+  logic [DESC_BITS-1:0] output_data;
+
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      desc_valid <= 1'b0;
+    end else if (output_free) begin
+      desc_valid <= load_output;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_output) begin
+      output_data <= next_output;
+    end
+  end
+
+  assign desc_data = {{(128 - DESC_BITS){1'b0}}, output_data};
+
+  // ------------------------------------------------------------------------
+  // Counters
+  // ------------------------------------------------------------------------
+  logic [31:0] count_new;
+  logic [31:0] count_rtx;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_new <= '0;
+      count_rtx <= '0;
+    end else if (transfer) begin
+      if (output_data[txe_pkg::DESC_RETRANSMIT]) begin
+        count_rtx <= count_rtx + 32'd1;
+      end else begin
+        count_new <= count_new + 32'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Register access
+  // ------------------------------------------------------------------------
+  logic unused_reg_wdata;
+
+  assign unused_reg_wdata = |reg_wdata;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      reg_done  <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_done  <= reg_valid;
+      reg_error <= reg_valid && reg_write;
+      reg_rdata <= '0;
+      if (reg_valid && !reg_write) begin
+        if (reg_addr == ADDR_CNT_DESC_NEW) begin
+          reg_rdata <= count_new;
+        end
+        if (reg_addr == ADDR_CNT_DESC_RTX) begin
+          reg_rdata <= count_rtx;
+        end
+      end
+    end
+  end
+
+  assign wake = desc_valid || new_desc_valid || rtx_desc_valid
+             || (new_count != 4'd0) || (rtx_count != 2'd0) || reg_done || rst;
+
+endmodule

@@ -1,0 +1,1003 @@
+// ==========================================================================
+// txe_intake.sv: work request intake and segmenter
+// ==========================================================================
+
+module txe_intake
+  import txe_pkg::STATUS_OK, txe_pkg::STATUS_DISABLED, txe_pkg::STATUS_MALFORMED,
+         txe_pkg::NUM_QUEUES, txe_pkg::NUM_PEERS;
+(
+  input  logic            clk,
+  input  logic            gclk,
+  input  logic            rst,
+  input  logic            rst_early,
+  input  logic            scan_en,
+  output logic            wake,
+
+  // ------------------------------------------------------------------------
+  // Register access (CNT_WR, QC)
+  // ------------------------------------------------------------------------
+  input  logic            reg_valid,
+  input  logic            reg_write,
+  input  logic [15:0]     reg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]     reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic            reg_done,
+  output logic            reg_error,
+  output logic [31:0]     reg_rdata,
+
+  input  logic            init_valid,
+  input  logic [6:0]      init_addr,
+  input  logic            core_ready,
+  input  logic            cfg_enable,
+  input  logic [2:0]      cfg_mtu,
+  output logic            err_wr_malformed,
+  output logic            err_wr_disabled,
+
+  // ------------------------------------------------------------------------
+  // Work request port
+  // ------------------------------------------------------------------------
+  input  logic            wr_valid,
+  output logic            wr_ready,
+  input  logic [127:0]    wr_data,
+
+  // ------------------------------------------------------------------------
+  // Queue pick to the flow selector
+  // ------------------------------------------------------------------------
+  output logic            pick_valid,
+  output logic [6:0]      pick_queue,
+  output logic [5:0]      pick_peer,
+  output logic [9:0]      pick_tag,
+  output logic [4:0]      pick_slot,
+  output logic            pick_chunk_last,
+  output logic [11:0]     pick_index,
+  output logic            pick_last,
+  output logic [15:0]     pick_cookie,
+  output logic [2:0]      pick_mtu,
+  input  logic            pick_result_valid,
+  input  logic            pick_result_grant,
+  input  logic [6:0]      pick_result_queue,
+  input  logic [127:0]    peer_room,
+
+  // ------------------------------------------------------------------------
+  // Tag allocation (tag_take is combinational)
+  // ------------------------------------------------------------------------
+  input  logic [1:0]      tag_ready,
+  input  logic [9:0]      tag_next0,
+  input  logic [9:0]      tag_next1,
+  output logic [1:0]      tag_take,
+  output logic            tag_demand,
+
+  // ------------------------------------------------------------------------
+  // MT requests to the completion unit (mt_ready is combinational)
+  // ------------------------------------------------------------------------
+  output logic            mt_valid,
+  output logic [1:0]      mt_op,
+  output logic [9:0]      mt_tag,
+  output logic [63:0]     mt_wdata,
+  input  logic            mt_ready,
+  input  logic            mt_rvalid,
+  input  logic [63:0]     mt_rdata,
+
+  // ------------------------------------------------------------------------
+  // Chunk events with the completion unit
+  // ------------------------------------------------------------------------
+  output logic            zero_done_valid,
+  output logic [9:0]      zero_done_tag,
+  input  logic            reuse_valid,
+  input  logic [6:0]      reuse_queue,
+  input  logic            cancel_valid,
+  input  logic [6:0]      cancel_queue,
+  input  logic [9:0]      cancel_tag,
+  output logic            unpark_valid,
+  output logic [6:0]      unpark_queue
+);
+
+
+  localparam logic [1:0] OP_READ  = 2'd0;
+  localparam logic [1:0] OP_WRITE = 2'd1;
+  localparam logic [1:0] OP_LINK  = 2'd2;
+
+  // Segmenter states
+  localparam logic [2:0] SEG_IDLE  = 3'd0;
+  localparam logic [2:0] SEG_SEND  = 3'd1;
+  localparam logic [2:0] SEG_LOAD  = 3'd2;
+  localparam logic [2:0] SEG_REUSE = 3'd3;
+  localparam logic [2:0] SEG_WAIT  = 3'd4;
+
+  // What follows the current chunk
+  localparam logic [2:0] LINK_CHUNK   = 3'd0;
+  localparam logic [2:0] LINK_WAIT    = 3'd1;
+  localparam logic [2:0] LINK_VALID   = 3'd2;
+  localparam logic [2:0] LINK_NONE    = 3'd3;
+  localparam logic [2:0] LINK_PENDING = 3'd4;
+
+  // MT word fields
+  localparam int F_NEXT    = 32;
+  localparam int F_PENDING = 42;
+  localparam int F_WAIT    = 43;
+  localparam int F_ERROR   = 44;
+  localparam int F_CHUNK   = 45;
+  localparam int F_LAST    = 52;
+  localparam int F_COUNT   = 59;
+
+  // ------------------------------------------------------------------------
+  // Port register and skid
+  // ------------------------------------------------------------------------
+  // Request as held in the pipeline: malformed, MTU, cookie, length, peer, queue
+  localparam int REQ_BITS = 1 + 3 + 16 + 20 + 6 + 7;
+
+  logic [REQ_BITS-1:0] wr_packed;
+  logic                wr_take;
+  logic                port_valid;
+  logic [REQ_BITS-1:0] port_request;
+  logic                skid_valid;
+  logic [REQ_BITS-1:0] skid_request;
+  logic                port_pop;
+
+  assign wr_packed = {(wr_data[7] | |wr_data[15:14] | |wr_data[47:36] | |wr_data[127:64]),
+                      cfg_mtu, wr_data[63:48], wr_data[35:16], wr_data[13:8], wr_data[6:0]};
+  assign wr_take   = wr_valid & wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || rst_early) begin
+      wr_ready   <= 1'b0;
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (!port_valid || port_pop) begin
+        port_valid <= skid_valid || wr_take;
+        skid_valid <= 1'b0;
+      end else begin
+        skid_valid <= skid_valid || wr_take;
+      end
+      wr_ready <= core_ready && !(port_valid && !port_pop && (skid_valid || wr_take));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_valid || port_pop) begin
+      port_request <= skid_valid ? skid_request : wr_packed;
+    end
+    if (wr_take && !skid_valid) begin
+      skid_request <= wr_packed;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 1: QC read
+  // ------------------------------------------------------------------------
+  logic                s1_valid;
+  logic [REQ_BITS-1:0] s1_request;
+  logic                s1_advance;
+  logic                s2_ready;
+  logic                qc_ring;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]         qc_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]          qc_address;
+  logic                qc_enable;
+  logic                qc_write;
+  logic [63:0]         qc_write_data;
+
+  assign s1_advance = s1_valid && s2_ready && !init_valid && !qc_ring;
+  assign port_pop   = port_valid && (!s1_valid || s1_advance);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else if (!s1_valid || s1_advance) begin
+      s1_valid <= port_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!s1_valid || s1_advance) begin
+      s1_request <= port_request;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Register access
+  // ------------------------------------------------------------------------
+  logic        ring_pending;
+  logic        ring_wait;
+  logic        ring_qc;
+  logic [31:0] count_wr;
+
+  assign ring_qc = reg_addr[15:8] == 8'h20 && !reg_addr[0];
+  assign qc_ring = ring_pending && !init_valid;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      ring_pending <= 1'b0;
+      ring_wait    <= 1'b0;
+      reg_done     <= 1'b0;
+      reg_error    <= 1'b0;
+      reg_rdata    <= '0;
+    end else begin
+      reg_done  <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+      if (reg_valid) begin
+        if (ring_qc) begin
+          ring_pending <= 1'b1;
+        end else begin
+          reg_done  <= 1'b1;
+          reg_error <= reg_addr[15:8] != 8'h20 && (reg_write || reg_addr != 16'h0020);
+          reg_rdata <= (!reg_write && reg_addr == 16'h0020) ? count_wr : '0;
+        end
+      end
+      if (qc_ring) begin
+        ring_pending <= 1'b0;
+        ring_wait    <= !reg_write;
+        reg_done     <= reg_write;
+      end
+      if (ring_wait) begin
+        ring_wait <= 1'b0;
+        reg_done  <= 1'b1;
+        reg_rdata <= {31'd0, qc_data[0]};
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      count_wr <= '0;
+    end else if (s1_advance) begin
+      count_wr <= count_wr + 32'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // QC port: init, then ring, then stage 1
+  // ------------------------------------------------------------------------
+  // Only ENABLE is stored, so a ring write needs no read-modify-write.
+  always_comb begin
+    qc_enable     = 1'b1;
+    qc_write      = 1'b1;
+    qc_address    = init_addr;
+    qc_write_data = 64'd1;
+    if (init_valid) begin
+      qc_enable = 1'b1;
+    end else if (qc_ring) begin
+      qc_write      = reg_write;
+      qc_address    = reg_addr[7:1];
+      qc_write_data = {63'd0, reg_wdata[0]};
+    end else begin
+      qc_enable  = s1_advance;
+      qc_write   = 1'b0;
+      qc_address = s1_request[6:0];
+    end
+  end
+
+  txe_sram_128x64 u_qc_ram (
+    .clk        (gclk),
+    .scan_en    (scan_en),
+    .enable     (qc_enable),
+    .write      (qc_write),
+    .address    (qc_address),
+    .write_data (qc_write_data),
+    .read_data  (qc_data)
+  );
+
+  // ------------------------------------------------------------------------
+  // Per-queue state
+  // ------------------------------------------------------------------------
+  logic [9:0]  tail       [NUM_QUEUES];
+  logic        pending    [NUM_QUEUES];
+  logic [2:0]  seg_state  [NUM_QUEUES];
+  logic [9:0]  seg_tag    [NUM_QUEUES];
+  logic [11:0] seg_index  [NUM_QUEUES];
+  logic [11:0] seg_total  [NUM_QUEUES];
+  logic [5:0]  seg_peer   [NUM_QUEUES];
+  logic [15:0] seg_cookie [NUM_QUEUES];
+  logic [2:0]  seg_mtu    [NUM_QUEUES];
+  logic [9:0]  seg_link   [NUM_QUEUES];
+  logic [2:0]  seg_follow [NUM_QUEUES];
+
+  // ------------------------------------------------------------------------
+  // Stage 2: checks, tags and entry
+  // ------------------------------------------------------------------------
+  logic                s2_valid;
+  logic [REQ_BITS-1:0] s2_request;
+  logic                s2_qc_fresh;
+  logic                s2_qc_held;
+  logic                s2_enabled;
+  logic [6:0]          s2_queue;
+  logic [5:0]          s2_peer;
+  logic [19:0]         s2_length;
+  logic [15:0]         s2_cookie;
+  logic [2:0]          s2_mtu;
+  logic                s2_malformed;
+  logic [1:0]          s2_status;
+  logic [11:0]         s2_total;
+  logic                s2_pending;
+  logic [9:0]          s2_tail;
+  logic [2:0]          s2_seg;
+  logic                s2_direct;
+  logic                s2_multi;
+  logic                s2_post;
+  logic                s2_block;
+  logic [9:0]          s2_entry_tag;
+  logic                s2_next_fresh;
+  logic [9:0]          s2_next_tag;
+  logic                s2_chunk_fresh;
+  logic [9:0]          s2_chunk_tag;
+  logic [1:0]          s2_take;
+  logic [63:0]         s2_word;
+  logic [63:0]         s2_first_word;
+  logic [63:0]         s2_chunk_word;
+
+  assign {s2_malformed, s2_mtu, s2_cookie, s2_length, s2_peer, s2_queue} = s2_request;
+
+  assign s2_enabled = s2_qc_fresh ? qc_data[0] : s2_qc_held;
+  assign s2_status  = s2_malformed ? STATUS_MALFORMED : (!s2_enabled ? STATUS_DISABLED : STATUS_OK);
+
+  // Packets minus one: (LENGTH - 1) / MTU, and 0 for an empty message
+  logic [19:0] s2_length_less;
+  assign s2_length_less = s2_length - 20'd1;
+  assign s2_total = (s2_length == '0) ? '0 : 12'((s2_length_less >> 8) >> s2_mtu);
+
+  assign s2_pending = pending[s2_queue];
+  assign s2_tail    = tail[s2_queue];
+  assign s2_seg     = seg_state[s2_queue];
+  assign s2_multi   = s2_status == STATUS_OK && s2_total[11:5] != '0;
+  assign s2_direct  = s2_status == STATUS_OK && s2_seg == SEG_IDLE;
+
+  // A zero-packet message is done at once unless the segmenter will still
+  // read its entry on the way to its successor, in which case the load
+  // engine marks it done when it steps over it. Either way the walk cannot
+  // free the entry before the segmenter is past it.
+  logic s2_follows_last;
+  logic s2_zero_now;
+
+  assign s2_follows_last = s2_seg == SEG_SEND
+                         && (seg_follow[s2_queue] == LINK_NONE || seg_follow[s2_queue] == LINK_PENDING);
+  assign s2_zero_now     = s2_status != STATUS_OK && (s2_seg == SEG_IDLE || s2_follows_last);
+
+  // Tags: the entry (when the tail is pending), the new tail, the second chunk
+  always_comb begin
+    s2_take        = '0;
+    s2_entry_tag   = s2_tail;
+    s2_next_fresh  = 1'b0;
+    s2_next_tag    = tag_next0;
+    s2_chunk_fresh = 1'b0;
+    s2_chunk_tag   = tag_next1;
+    if (s2_pending) begin
+      s2_entry_tag  = tag_next0;
+      s2_next_fresh = tag_ready[1];
+      s2_next_tag   = tag_next1;
+      s2_take       = tag_ready[1] ? 2'b11 : {1'b0, tag_ready[0]};
+    end else begin
+      s2_next_fresh  = tag_ready[0];
+      s2_chunk_fresh = s2_direct && s2_multi && tag_ready[1];
+      s2_take        = {s2_chunk_fresh, tag_ready[0]};
+    end
+  end
+
+  // Entry word of the first chunk
+  always_comb begin
+    s2_word                   = '0;
+    s2_word[6:0]              = s2_queue;
+    s2_word[12:7]             = s2_peer;
+    s2_word[28:13]            = s2_cookie;
+    s2_word[31:29]            = s2_mtu;
+    s2_word[F_NEXT +: 10]     = s2_next_tag;
+    s2_word[F_PENDING]        = !s2_next_fresh;
+    s2_word[F_ERROR]          = s2_status != STATUS_OK;
+    s2_word[F_CHUNK +: 7]     = (s2_status != STATUS_OK) ? 7'd1 : 7'd0;
+    s2_word[F_LAST +: 7]      = (s2_status != STATUS_OK) ? 7'd0 : s2_total[11:5];
+    s2_word[F_COUNT +: 5]     = (s2_status != STATUS_OK) ? {3'd0, s2_status} : s2_total[4:0];
+  end
+
+  // A multi-chunk message loaded at once links its second chunk here
+  always_comb begin
+    s2_first_word  = s2_word;
+    s2_chunk_word  = s2_word;
+    if (s2_direct && s2_multi) begin
+      s2_first_word[F_COUNT +: 5] = 5'd31;
+      if (s2_chunk_fresh) begin
+        s2_first_word[F_NEXT +: 10] = s2_chunk_tag;
+        s2_first_word[F_PENDING]    = 1'b0;
+      end else begin
+        s2_first_word[F_WAIT] = 1'b1;
+      end
+    end
+    s2_chunk_word[F_CHUNK +: 7] = 7'd1;
+  end
+
+  // ------------------------------------------------------------------------
+  // MT request channel
+  // ------------------------------------------------------------------------
+  logic        post_link_valid;
+  logic [9:0]  post_link_tag;
+  logic [16:0] post_link_data;
+  logic        post_first_valid;
+  logic        post_first_zero;
+  logic [9:0]  post_first_tag;
+  logic [63:0] post_first_word;
+  logic        post_chunk_valid;
+  logic [9:0]  post_chunk_tag;
+  logic [63:0] post_chunk_word;
+  logic        post_busy;
+  logic        channel_free;
+  logic        mt_zero;
+
+  // Load engine
+  logic        load_skip;
+  logic        load_fresh;
+  logic        load_busy;
+  logic        load_read;
+  logic        load_wait;
+  logic        load_process;
+  logic        load_reuse;
+  logic [6:0]  load_queue;
+  logic [9:0]  load_tag;
+  logic        load_first_valid;
+  logic [9:0]  load_first_tag;
+  logic [63:0] load_first_word;
+  logic        load_chunk_valid;
+  logic [9:0]  load_chunk_tag;
+  logic [63:0] load_chunk_word;
+
+  assign channel_free = !mt_valid || mt_ready;
+  assign post_busy    = post_link_valid || post_first_valid || post_chunk_valid;
+
+  // Posted requests wait for a running load of their queue and for a pick
+  // result of their queue arriving in this cycle, so that one writer owns a
+  // queue's link state.
+  logic pick_valid_old;
+  logic [6:0] pick_queue_old;
+
+  logic post_more;
+
+  logic post_emit;
+  logic load_op;
+  logic load_turn;
+
+  // Post and load operations take turns when both wait, so that neither a
+  // steady stream of posts nor a run of loads stalls the other.
+  assign load_op   = load_read || load_chunk_valid || load_first_valid;
+  assign post_emit = channel_free && post_busy && !(load_op && load_turn);
+  assign post_more = 2'(post_link_valid) + 2'(post_first_valid) + 2'(post_chunk_valid) > 2'(post_emit);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      load_turn <= 1'b0;
+    end else if (channel_free && load_op) begin
+      load_turn <= post_emit;
+    end
+  end
+
+  assign s2_block = (s2_pending && !tag_ready[0])
+                  || post_more
+                  || load_process
+                  || (load_busy && load_queue == s2_queue)
+                  || (cancel_valid && cancel_queue == s2_queue)
+                  || (pick_valid_old && pick_queue_old == s2_queue);
+
+  assign s2_post  = s2_valid && !s2_block;
+  assign s2_ready = !s2_valid || s2_post;
+  assign tag_take = s2_post ? s2_take : {1'b0, load_process && load_fresh && !load_skip};
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s2_valid    <= 1'b0;
+      s2_qc_fresh <= 1'b0;
+    end else begin
+      if (s2_ready) begin
+        s2_valid <= s1_advance;
+      end
+      s2_qc_fresh <= s1_advance;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (s1_advance) begin
+      s2_request <= s1_request;
+    end
+    if (s2_qc_fresh) begin
+      s2_qc_held <= qc_data[0];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      err_wr_malformed <= 1'b0;
+      err_wr_disabled  <= 1'b0;
+    end else begin
+      err_wr_malformed <= s2_post && s2_status == STATUS_MALFORMED;
+      err_wr_disabled  <= s2_post && s2_status == STATUS_DISABLED;
+    end
+  end
+
+  // Post operations: link of a pending tail, first entry, second chunk
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      post_link_valid  <= 1'b0;
+      post_first_valid <= 1'b0;
+      post_chunk_valid <= 1'b0;
+    end else if (s2_post) begin
+      post_link_valid  <= s2_pending;
+      post_first_valid <= 1'b1;
+      post_chunk_valid <= s2_chunk_fresh;
+    end else if (post_emit) begin
+      if (post_link_valid) begin
+        post_link_valid <= 1'b0;
+      end else if (post_first_valid) begin
+        post_first_valid <= 1'b0;
+      end else begin
+        post_chunk_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (s2_post) begin
+      post_link_tag   <= s2_tail;
+      post_link_data  <= {s2_queue, s2_entry_tag};
+      post_first_tag  <= s2_entry_tag;
+      post_first_zero <= s2_zero_now;
+      post_first_word <= s2_first_word;
+      post_chunk_tag  <= s2_chunk_tag;
+      post_chunk_word <= s2_chunk_word;
+    end
+  end
+
+  // One operation a cycle into the MT channel
+  logic        emit_load_read;
+  logic        emit_load_first;
+  logic        emit_load_chunk;
+
+  assign emit_load_read  = !post_emit && load_read;
+  assign emit_load_chunk = !post_emit && !load_read && load_chunk_valid;
+  assign emit_load_first = !post_emit && !load_read && !load_chunk_valid && load_first_valid;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      mt_valid <= 1'b0;
+    end else if (channel_free) begin
+      mt_valid <= post_busy || load_op;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (channel_free) begin
+      mt_zero  <= 1'b0;
+      mt_wdata <= {47'd0, post_link_data};
+      if (post_emit && post_link_valid) begin
+        mt_op  <= OP_LINK;
+        mt_tag <= post_link_tag;
+      end else if (post_emit && post_first_valid) begin
+        mt_op    <= OP_WRITE;
+        mt_tag   <= post_first_tag;
+        mt_wdata <= post_first_word;
+        mt_zero  <= post_first_zero;
+      end else if (post_emit) begin
+        mt_op    <= OP_WRITE;
+        mt_tag   <= post_chunk_tag;
+        mt_wdata <= post_chunk_word;
+      end else if (load_read) begin
+        mt_op  <= OP_READ;
+        mt_tag <= load_tag;
+      end else if (load_chunk_valid) begin
+        mt_op    <= OP_WRITE;
+        mt_tag   <= load_chunk_tag;
+        mt_wdata <= load_chunk_word;
+      end else begin
+        mt_op    <= OP_WRITE;
+        mt_tag   <= load_first_tag;
+        mt_wdata <= load_first_word;
+      end
+    end
+  end
+
+  // The done event of a zero-packet chunk follows its entry write, or the
+  // load that stepped over it.
+  logic       skip_done;
+  logic [9:0] skip_tag;
+  logic       zero_write;
+
+  assign zero_write = mt_valid && mt_ready && mt_zero;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      zero_done_valid <= 1'b0;
+      skip_done       <= 1'b0;
+    end else begin
+      zero_done_valid <= zero_write || skip_done;
+      skip_done       <= (load_process && load_skip) || (skip_done && zero_write);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    zero_done_tag <= zero_write ? mt_tag : skip_tag;
+    if (load_process) begin
+      skip_tag <= load_tag;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Load engine: next chunk or next message from MT
+  // ------------------------------------------------------------------------
+  logic [NUM_QUEUES-1:0] load_request;
+  logic [NUM_QUEUES-1:0] load_request_upper;
+  logic [6:0]            load_pointer;
+  logic [6:0]            load_select;
+  logic                  load_start;
+  logic [63:0]           load_word;
+  logic [63:0]           load_base;
+  logic [6:0]            load_chunk;
+  logic                  load_last;
+  logic [2:0]            load_follow;
+  logic [4:0]            load_last_count;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      load_request[q]       = seg_state[q] == SEG_LOAD || seg_state[q] == SEG_REUSE;
+      load_request_upper[q] = load_request[q] && 7'(q) >= load_pointer;
+    end
+  end
+
+  always_comb begin
+    load_select = '0;
+    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
+      if (load_request[q]) begin
+        load_select = 7'(q);
+      end
+    end
+    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
+      if (load_request_upper[q]) begin
+        load_select = 7'(q);
+      end
+    end
+  end
+
+  assign load_start = !load_busy && !skip_done && |load_request;
+
+  // Entry fields: from MT for a new chunk or message, from the segmenter for
+  // a reused tag, whose count field has been used up by the countdown. The
+  // segmenter index already points at the first packet of the next chunk.
+  assign load_word = mt_rdata;
+
+  always_comb begin
+    load_base = load_word;
+    load_last_count = load_word[F_COUNT +: 5];
+    if (load_reuse) begin
+      load_base[12:7]         = seg_peer[load_queue];
+      load_base[28:13]        = seg_cookie[load_queue];
+      load_base[31:29]        = seg_mtu[load_queue];
+      load_base[F_CHUNK +: 7] = seg_index[load_queue][11:5];
+      load_base[F_LAST +: 7]  = seg_total[load_queue][11:5];
+      load_last_count         = seg_total[load_queue][4:0];
+    end
+  end
+
+  assign load_chunk = load_base[F_CHUNK +: 7];
+  assign load_last  = load_chunk == load_base[F_LAST +: 7];
+  assign load_skip  = !load_reuse && load_word[F_ERROR];
+  assign load_fresh = !load_last && tag_ready[0];
+
+  always_comb begin
+    if (load_skip || load_last) begin
+      if (load_word[F_PENDING]) begin
+        load_follow = LINK_PENDING;
+      end else if (load_word[F_NEXT +: 10] == tail[load_queue] && !pending[load_queue]) begin
+        load_follow = LINK_NONE;
+      end else begin
+        load_follow = LINK_VALID;
+      end
+    end else begin
+      load_follow = load_fresh ? LINK_CHUNK : LINK_WAIT;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      load_busy        <= 1'b0;
+      load_read        <= 1'b0;
+      load_wait        <= 1'b0;
+      load_process     <= 1'b0;
+      load_first_valid <= 1'b0;
+      load_chunk_valid <= 1'b0;
+      load_pointer     <= '0;
+    end else begin
+      if (load_start) begin
+        load_busy    <= 1'b1;
+        load_read    <= 1'b1;
+        load_pointer <= load_select + 7'd1;
+      end
+      if (emit_load_read && channel_free) begin
+        load_read <= 1'b0;
+        load_wait <= 1'b1;
+      end
+      if (load_wait && mt_rvalid) begin
+        load_wait    <= 1'b0;
+        load_process <= 1'b1;
+      end
+      if (load_process) begin
+        load_process     <= 1'b0;
+        load_chunk_valid <= !load_skip && !load_last && load_fresh;
+        load_first_valid <= !load_skip && (!load_last || load_reuse);
+        load_busy        <= !load_skip && (!load_last || load_reuse);
+      end
+      if (emit_load_chunk && channel_free) begin
+        load_chunk_valid <= 1'b0;
+      end
+      if (emit_load_first && channel_free) begin
+        load_first_valid <= 1'b0;
+        load_busy        <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (load_start) begin
+      load_queue <= load_select;
+      load_reuse <= seg_state[load_select] == SEG_REUSE;
+      load_tag   <= seg_state[load_select] == SEG_REUSE ? seg_tag[load_select] : seg_link[load_select];
+    end
+    if (load_process) begin
+      load_first_tag                 <= load_tag;
+      load_first_word                <= load_base;
+      load_first_word[F_COUNT +: 5]  <= load_last ? load_last_count : 5'd31;
+      load_first_word[F_WAIT]        <= !load_last && !load_fresh;
+      load_chunk_tag                 <= tag_next0;
+      load_chunk_word                <= load_base;
+      load_chunk_word[F_CHUNK +: 7]  <= load_chunk + 7'd1;
+      load_chunk_word[F_COUNT +: 5]  <= load_last_count;
+      if (load_fresh) begin
+        load_first_word[F_NEXT +: 10] <= tag_next0;
+        load_first_word[F_PENDING]    <= 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Queue pick
+  // ------------------------------------------------------------------------
+  logic [63:0]           peer_open;
+  logic [NUM_QUEUES-1:0] eligible;
+  logic [NUM_QUEUES-1:0] eligible_upper;
+  logic [6:0]            pick_pointer;
+  logic [6:0]            pick_select;
+  logic                  pick_any;
+  logic [5:0]            pick_peer_old;
+  logic                  pick_chunk_last_old;
+  logic                  pick_last_old;
+  logic [11:0]           select_index;
+  logic [11:0]           select_total;
+  logic                  select_last_chunk;
+  logic [4:0]            select_last_slot;
+
+  // A peer is offered a packet only when its room exceeds the picks of the
+  // two previous cycles, which its room does not yet include.
+  always_comb begin
+    for (int p = 0; p < NUM_PEERS; p++) begin
+      logic [1:0] recent;
+      recent = 2'(pick_valid && pick_peer == 6'(p)) + 2'(pick_valid_old && pick_peer_old == 6'(p));
+      peer_open[p] = peer_room[2*p +: 2] > recent;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      eligible[q] = seg_state[q] == SEG_SEND
+                  && peer_open[seg_peer[q]]
+                  && !(pick_valid && pick_queue == 7'(q))
+                  && !(pick_valid_old && pick_queue_old == 7'(q));
+      eligible_upper[q] = eligible[q] && 7'(q) >= pick_pointer;
+    end
+  end
+
+  always_comb begin
+    pick_select = '0;
+    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
+      if (eligible[q]) begin
+        pick_select = 7'(q);
+      end
+    end
+    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
+      if (eligible_upper[q]) begin
+        pick_select = 7'(q);
+      end
+    end
+  end
+
+  assign pick_any          = cfg_enable && |eligible;
+  assign select_index      = seg_index[pick_select];
+  assign select_total      = seg_total[pick_select];
+  assign select_last_chunk = select_index[11:5] == select_total[11:5];
+  assign select_last_slot  = select_last_chunk ? select_total[4:0] : 5'd31;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      pick_valid     <= 1'b0;
+      pick_valid_old <= 1'b0;
+      pick_pointer   <= '0;
+    end else begin
+      pick_valid     <= pick_any;
+      pick_valid_old <= pick_valid;
+      if (pick_any) begin
+        pick_pointer <= pick_select + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    pick_queue          <= pick_select;
+    pick_peer           <= seg_peer[pick_select];
+    pick_tag            <= seg_tag[pick_select];
+    pick_slot           <= select_index[4:0];
+    pick_index          <= select_index;
+    pick_chunk_last     <= select_index[4:0] == select_last_slot;
+    pick_last           <= select_last_chunk && select_index[4:0] == select_last_slot;
+    pick_cookie         <= seg_cookie[pick_select];
+    pick_mtu            <= seg_mtu[pick_select];
+    pick_queue_old      <= pick_queue;
+    pick_peer_old       <= pick_peer;
+    pick_chunk_last_old <= pick_chunk_last;
+    pick_last_old       <= pick_last;
+  end
+
+  // ------------------------------------------------------------------------
+  // Per-queue state update
+  // ------------------------------------------------------------------------
+  logic       grant;
+  logic [2:0] grant_follow;
+
+  assign grant        = pick_result_valid && pick_result_grant;
+  assign grant_follow = seg_follow[pick_queue_old];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        tail[q]      <= 10'(q);
+        pending[q]   <= 1'b0;
+        seg_state[q] <= SEG_IDLE;
+      end
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        // Post
+        if (s2_post && s2_queue == 7'(q)) begin
+          if (s2_next_fresh) begin
+            tail[q]    <= s2_next_tag;
+            pending[q] <= 1'b0;
+          end else begin
+            tail[q]    <= s2_entry_tag;
+            pending[q] <= 1'b1;
+          end
+          if (s2_direct) begin
+            seg_state[q] <= SEG_SEND;
+          end
+        end
+
+        // Pending link cancelled by the walk
+        if (cancel_valid && cancel_queue == 7'(q) && pending[q] && tail[q] == cancel_tag) begin
+          pending[q] <= 1'b0;
+        end
+
+        // Load result
+        if (load_process && load_queue == 7'(q)) begin
+          if (load_skip) begin
+            seg_state[q] <= (load_follow == LINK_VALID) ? SEG_LOAD : SEG_IDLE;
+          end else begin
+            seg_state[q] <= SEG_SEND;
+          end
+          if (load_fresh && !load_skip && pending[q] && tail[q] == load_tag) begin
+            tail[q] <= tag_next0;
+          end
+        end
+
+        // Chunk reuse
+        if (reuse_valid && reuse_queue == 7'(q)) begin
+          seg_state[q] <= SEG_REUSE;
+        end
+
+        // Grant of the last packet of a chunk
+        if (grant && pick_queue_old == 7'(q) && pick_chunk_last_old) begin
+          if (pick_last_old) begin
+            seg_state[q] <= (grant_follow == LINK_VALID) ? SEG_LOAD : SEG_IDLE;
+          end else begin
+            seg_state[q] <= (grant_follow == LINK_CHUNK) ? SEG_LOAD : SEG_WAIT;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (s2_post && s2_queue == 7'(q)) begin
+        if (s2_direct) begin
+          seg_tag[q]    <= s2_entry_tag;
+          seg_index[q]  <= '0;
+          seg_total[q]  <= s2_total;
+          seg_peer[q]   <= s2_peer;
+          seg_cookie[q] <= s2_cookie;
+          seg_mtu[q]    <= s2_mtu;
+          if (s2_multi) begin
+            seg_link[q]   <= s2_chunk_tag;
+            seg_follow[q] <= s2_chunk_fresh ? LINK_CHUNK : LINK_WAIT;
+          end else begin
+            seg_link[q]   <= s2_next_tag;
+            seg_follow[q] <= s2_next_fresh ? LINK_NONE : LINK_PENDING;
+          end
+        end else if (s2_follows_last && s2_zero_now) begin
+          seg_link[q]   <= s2_next_tag;
+          seg_follow[q] <= s2_next_fresh ? LINK_NONE : LINK_PENDING;
+        end else if (s2_follows_last) begin
+          seg_link[q]   <= s2_entry_tag;
+          seg_follow[q] <= LINK_VALID;
+        end
+      end
+
+      if (load_process && load_queue == 7'(q)) begin
+        seg_link[q]   <= load_fresh && !load_skip ? tag_next0 : load_word[F_NEXT +: 10];
+        seg_follow[q] <= load_follow;
+        if (!load_skip) begin
+          seg_tag[q]    <= load_tag;
+          seg_index[q]  <= {load_chunk, 5'd0};
+          seg_total[q]  <= {load_base[F_LAST +: 7], load_last_count};
+          seg_peer[q]   <= load_base[12:7];
+          seg_cookie[q] <= load_base[28:13];
+          seg_mtu[q]    <= load_base[31:29];
+        end
+      end
+
+      if (grant && pick_queue_old == 7'(q)) begin
+        seg_index[q] <= seg_index[q] + 12'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Cancelled pending links release the parked queue
+  // ------------------------------------------------------------------------
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      unpark_valid <= 1'b0;
+    end else begin
+      unpark_valid <= cancel_valid && pending[cancel_queue] && tail[cancel_queue] == cancel_tag;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    unpark_queue <= cancel_queue;
+  end
+
+  // ------------------------------------------------------------------------
+  // Root gate enable and tag demand
+  // ------------------------------------------------------------------------
+  logic [NUM_QUEUES-1:0] queue_busy;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      queue_busy[q] = seg_state[q] != SEG_IDLE;
+    end
+  end
+
+  assign tag_demand = s2_valid | load_process;
+
+  assign wake = port_valid | skid_valid | s1_valid | s2_valid | post_busy | mt_valid
+              | load_busy | |queue_busy | pick_valid | pick_valid_old | ring_pending
+              | ring_wait | reg_valid | init_valid | pick_result_valid | reuse_valid
+              | cancel_valid | mt_rvalid | zero_done_valid | skip_done | unpark_valid
+              | err_wr_malformed | err_wr_disabled;
+
+  // ------------------------------------------------------------------------
+  // Invariants
+  // ------------------------------------------------------------------------
+  always_ff @(posedge gclk) begin
+    if (!rst) begin
+      assert (!pick_result_valid || pick_result_queue == pick_queue_old)
+        else $error("txe_intake: pick result for another queue");
+      assert (!reuse_valid || seg_state[reuse_queue] == SEG_WAIT)
+        else $error("txe_intake: chunk reuse for a queue that is not waiting");
+      assert (!(mt_valid && mt_ready && mt_op == OP_READ) || load_wait || load_read)
+        else $error("txe_intake: stray MT read");
+    end
+  end
+
+endmodule

@@ -1,0 +1,312 @@
+// ==========================================================================
+// txe_mt.sv: message table banks, arbitration and RMW forwarding
+// ==========================================================================
+
+module txe_mt (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            scan_en,
+
+  // ------------------------------------------------------------------------
+  // Clients in priority order
+  // ------------------------------------------------------------------------
+  input  logic            ring_valid,
+  input  logic [9:0]      ring_tag,
+  output logic            ring_grant,
+
+  input  logic            intake_valid,
+  input  logic [1:0]      intake_op,
+  input  logic [9:0]      intake_tag,
+  input  logic [63:0]     intake_wdata,
+  output logic            intake_grant,
+
+  input  logic            dec_valid,
+  input  logic [9:0]      dec_tag,
+  input  logic [4:0]      dec_count,        // packets retired minus one
+  output logic            dec_grant,
+
+  input  logic            chunk_valid,
+  input  logic [9:0]      chunk_tag,
+  output logic            chunk_grant,
+
+  input  logic            walk_valid,
+  input  logic [9:0]      walk_tag,
+  output logic            walk_grant,
+
+  // Speculative walk read, addressed from the bank output of this cycle
+  input  logic            spec_valid,
+  input  logic [9:0]      spec_tag,
+  output logic            spec_grant,
+
+  // Banks taken this cycle by every client above the walk
+  output logic [3:0]      bank_taken,
+
+  // ------------------------------------------------------------------------
+  // Read data of each bank, valid in the cycle after its read
+  // ------------------------------------------------------------------------
+  output logic [255:0]    bank_data,
+
+  // ------------------------------------------------------------------------
+  // RMW results
+  // ------------------------------------------------------------------------
+  output logic            dec_done_valid,
+  output logic [9:0]      dec_done_tag,
+  output logic            link_done_valid,
+  output logic [6:0]      link_done_queue,
+
+  output logic            busy
+);
+
+  localparam logic [1:0] OP_READ  = 2'd0;
+  localparam logic [1:0] OP_WRITE = 2'd1;
+  localparam logic [1:0] OP_LINK  = 2'd2;
+
+  logic [3:0]  ring_bank;
+  logic [3:0]  intake_bank;
+  logic [3:0]  dec_bank;
+  logic [3:0]  chunk_bank;
+  logic [3:0]  walk_bank;
+  logic [3:0]  spec_bank;
+
+  logic [3:0]  write_busy;
+  logic [3:0]  rmw_read_last;
+  logic [3:0]  ring_take;
+  logic [3:0]  intake_take;
+  logic [3:0]  dec_take;
+  logic [3:0]  chunk_take;
+  logic [3:0]  walk_take;
+  logic [3:0]  spec_take;
+  logic        intake_is_write;
+  logic        intake_is_rmw;
+
+  // One-hot bank of every client
+  assign ring_bank   = 4'(1) << ring_tag[1:0];
+  assign intake_bank = 4'(1) << intake_tag[1:0];
+  assign dec_bank    = 4'(1) << dec_tag[1:0];
+  assign chunk_bank  = 4'(1) << chunk_tag[1:0];
+  assign walk_bank   = 4'(1) << walk_tag[1:0];
+  assign spec_bank   = 4'(1) << spec_tag[1:0];
+
+  assign intake_is_write = intake_op == OP_WRITE;
+  assign intake_is_rmw   = intake_op == OP_LINK;
+
+  // ------------------------------------------------------------------------
+  // Per-bank grant
+  // ------------------------------------------------------------------------
+  // A plain write waits one cycle after an RMW read of its bank, because
+  // the RMW write-back would land after it with data read before it.
+  assign ring_take   = {4{ring_valid}} & ring_bank & ~write_busy;
+  assign intake_take = {4{intake_valid}} & intake_bank & ~write_busy & ~ring_take
+                     & ~({4{intake_is_write}} & rmw_read_last);
+  assign dec_take    = {4{dec_valid}} & dec_bank & ~write_busy & ~ring_take & ~intake_take;
+  assign chunk_take  = {4{chunk_valid}} & chunk_bank & ~write_busy & ~ring_take & ~intake_take
+                     & ~dec_take;
+  assign bank_taken  = write_busy | ring_take | intake_take | dec_take | chunk_take;
+  assign walk_take   = {4{walk_valid}} & walk_bank & ~bank_taken;
+  assign spec_take   = {4{spec_valid}} & spec_bank & ~bank_taken & ~walk_take;
+
+  assign ring_grant   = |ring_take;
+  assign intake_grant = |intake_take;
+  assign dec_grant    = |dec_take;
+  assign chunk_grant  = |chunk_take;
+  assign walk_grant   = |walk_take;
+  assign spec_grant   = |spec_take;
+
+  // ------------------------------------------------------------------------
+  // Banks
+  // ------------------------------------------------------------------------
+  logic [7:0]  write_address [4];
+  logic [63:0] write_word    [4];
+  logic [6:0]  write_queue   [4];
+  logic [3:0]  write_link;
+
+  logic [7:0]  read_address  [4];
+  logic [3:0]  read_last;
+  logic [3:0]  read_is_dec;
+  logic [3:0]  read_is_link;
+  logic [4:0]  read_count    [4];
+  logic [9:0]  read_next     [4];
+  logic [6:0]  read_queue    [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic        enable;
+    logic        write;
+    logic [7:0]  address;
+    logic [63:0] data_in;
+    logic [63:0] data_out;
+    logic [63:0] word;
+    logic [63:0] modified;
+    logic [4:0]  count;
+
+    always_comb begin
+      address = walk_tag[9:2];
+      if (write_busy[b]) begin
+        address = write_address[b];
+      end else if (ring_take[b]) begin
+        address = ring_tag[9:2];
+      end else if (intake_take[b]) begin
+        address = intake_tag[9:2];
+      end else if (dec_take[b]) begin
+        address = dec_tag[9:2];
+      end else if (chunk_take[b]) begin
+        address = chunk_tag[9:2];
+      end else if (spec_take[b]) begin
+        address = spec_tag[9:2];
+      end
+    end
+
+    assign enable  = write_busy[b] | ring_take[b] | intake_take[b] | dec_take[b] | chunk_take[b]
+                   | walk_take[b] | spec_take[b];
+    assign write   = write_busy[b] | (intake_take[b] & intake_is_write);
+    assign data_in = write_busy[b] ? write_word[b] : intake_wdata;
+
+    if (b == 0) begin : g_b0
+      txe_sram_256x64 u_mt_bank0 (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .enable     (enable),
+        .write      (write),
+        .address    (address),
+        .write_data (data_in),
+        .read_data  (data_out)
+      );
+    end else if (b == 1) begin : g_b1
+      txe_sram_256x64 u_mt_bank1 (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .enable     (enable),
+        .write      (write),
+        .address    (address),
+        .write_data (data_in),
+        .read_data  (data_out)
+      );
+    end else if (b == 2) begin : g_b2
+      txe_sram_256x64 u_mt_bank2 (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .enable     (enable),
+        .write      (write),
+        .address    (address),
+        .write_data (data_in),
+        .read_data  (data_out)
+      );
+    end else begin : g_b3
+      txe_sram_256x64 u_mt_bank3 (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .enable     (enable),
+        .write      (write),
+        .address    (address),
+        .write_data (data_in),
+        .read_data  (data_out)
+      );
+    end
+
+    // Read stage
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_last[b]    <= 1'b0;
+        read_is_dec[b]  <= 1'b0;
+        read_is_link[b] <= 1'b0;
+      end else begin
+        read_last[b]    <= enable & ~write;
+        read_is_dec[b]  <= dec_take[b];
+        read_is_link[b] <= intake_take[b] & intake_is_rmw;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (enable & ~write) begin
+        read_address[b] <= address;
+        read_count[b]   <= dec_count;
+        read_next[b]    <= intake_wdata[9:0];
+        read_queue[b]   <= intake_wdata[16:10];
+      end
+    end
+
+    // Forward the write that lands in this cycle
+    assign word = (write_busy[b] && write_address[b] == read_address[b]) ? write_word[b] : data_out;
+    assign bank_data[64*b +: 64] = word;
+
+    // Modify
+    assign count = word[63:59] - read_count[b] - 5'd1;
+
+    always_comb begin
+      modified = word;
+      if (read_is_link[b]) begin
+        modified[41:32] = read_next[b];
+        modified[42]    = 1'b0;
+      end else begin
+        modified[63:59] = count;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_busy[b]    <= 1'b0;
+        rmw_read_last[b] <= 1'b0;
+        write_link[b]    <= 1'b0;
+      end else begin
+        write_busy[b]    <= read_last[b] & (read_is_dec[b] | read_is_link[b]);
+        rmw_read_last[b] <= dec_take[b] | (intake_take[b] & intake_is_rmw);
+        write_link[b]    <= read_last[b] & read_is_link[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_last[b] & (read_is_dec[b] | read_is_link[b])) begin
+        write_address[b] <= read_address[b];
+        write_word[b]    <= modified;
+        write_queue[b]   <= read_queue[b];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Chunk done from the countdown
+  // ------------------------------------------------------------------------
+  // The count holds packets left minus one, so the chunk is done when the
+  // subtraction of the packets retired (minus one) gives exactly zero.
+  logic [3:0] dec_zero;
+  logic [9:0] dec_zero_tag;
+
+  always_comb begin
+    dec_zero     = '0;
+    dec_zero_tag = '0;
+    for (int b = 0; b < 4; b++) begin
+      dec_zero[b] = read_last[b] & read_is_dec[b]
+                  & (bank_data[64*b + 59 +: 5] == read_count[b]);
+      if (read_last[b] & read_is_dec[b]) begin
+        dec_zero_tag = {read_address[b], 2'(b)};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dec_done_valid <= 1'b0;
+    end else begin
+      dec_done_valid <= |dec_zero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dec_done_tag <= dec_zero_tag;
+  end
+
+  // ------------------------------------------------------------------------
+  // Link write-back, reported in the cycle it lands
+  // ------------------------------------------------------------------------
+  always_comb begin
+    link_done_valid = |(write_busy & write_link);
+    link_done_queue = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (write_busy[b] & write_link[b]) begin
+        link_done_queue = write_queue[b];
+      end
+    end
+  end
+
+  assign busy = |read_last | |write_busy | dec_done_valid;
+
+endmodule

@@ -1,0 +1,305 @@
+// ==========================================================================
+// txe_pmm_queue.sv: request queue and port control of one PMM bank
+// ==========================================================================
+
+module txe_pmm_queue (
+  input  logic          clk,
+  input  logic          rst,
+
+  // ------------------------------------------------------------------------
+  // Requests
+  // ------------------------------------------------------------------------
+  input  logic          write_push,
+  input  logic [7:0]    write_flow,
+  input  logic [2:0]    write_slot,
+  input  logic [15:0]   write_value,
+  input  logic          write_full,
+  input  logic          read_push,
+  input  logic [1:0]    read_kind,
+  input  logic [7:0]    read_flow,
+  input  logic [7:0]    read_info,
+  output logic          write_stop,
+  output logic          read_room,
+  output logic          idle,
+
+  // ------------------------------------------------------------------------
+  // Read results
+  // ------------------------------------------------------------------------
+  output logic          retire_valid,
+  output logic [7:0]    retire_mask,
+  output logic [127:0]  retire_word,
+  input  logic [7:0]    retire_take,
+  output logic          slot_valid,
+  output logic [15:0]   slot_data,
+  output logic          ring_valid,
+  output logic [31:0]   ring_data,
+
+  // ------------------------------------------------------------------------
+  // SRAM port
+  // ------------------------------------------------------------------------
+  output logic          ram_enable,
+  output logic          ram_write,
+  output logic [7:0]    ram_address,
+  output logic [127:0]  ram_write_data,
+  input  logic [127:0]  ram_read_data
+);
+
+  localparam int DEPTH = 10;
+
+  localparam logic [1:0] KIND_WRITE  = 2'd0;
+  localparam logic [1:0] KIND_RETIRE = 2'd1;
+  localparam logic [1:0] KIND_SLOT   = 2'd2;
+  localparam logic [1:0] KIND_RING   = 2'd3;
+
+  // ------------------------------------------------------------------------
+  // Request FIFO
+  // ------------------------------------------------------------------------
+  // A slot write and a read can enter in one cycle; the write goes first.
+  // Reads keep the queue at most three deep, and the write stop is raised
+  // at three, because up to four writes are already in the selector.
+  logic [1:0]  entry_kind  [DEPTH];
+  logic [7:0]  entry_flow  [DEPTH];
+  logic [15:0] entry_value [DEPTH];
+  logic [2:0]  entry_slot  [DEPTH];
+  logic        entry_full  [DEPTH];
+  logic [3:0]  read_pointer;
+  logic [3:0]  write_pointer;
+  logic [3:0]  level;
+  logic        pop;
+  logic [1:0]  push_count;
+
+  assign push_count = {1'b0, write_push} + {1'b0, read_push};
+  assign write_stop = level >= 4'(DEPTH - 5);
+  assign read_room  = level <= 4'(DEPTH - 6);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      level         <= '0;
+    end else begin
+      write_pointer <= wrap(write_pointer + {2'd0, push_count});
+      read_pointer  <= wrap(read_pointer + {3'd0, pop});
+      level         <= level + {2'd0, push_count} - {3'd0, pop};
+    end
+  end
+
+  function automatic logic [3:0] wrap(input logic [3:0] pointer);
+    return (pointer >= 4'(DEPTH)) ? pointer - 4'(DEPTH) : pointer;
+  endfunction
+
+  logic [3:0] read_entry;
+
+  assign read_entry = wrap(write_pointer + {3'd0, write_push});
+
+  always_ff @(posedge clk) begin
+    if (write_push) begin
+      entry_kind[write_pointer]  <= KIND_WRITE;
+      entry_flow[write_pointer]  <= write_flow;
+      entry_slot[write_pointer]  <= write_slot;
+      entry_value[write_pointer] <= write_value;
+      entry_full[write_pointer]  <= write_full;
+    end
+    if (read_push) begin
+      entry_kind[read_entry]  <= read_kind;
+      entry_flow[read_entry]  <= read_flow;
+      entry_slot[read_entry]  <= read_info[2:0];
+      entry_value[read_entry] <= {8'd0, read_info};
+      entry_full[read_entry]  <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Head of queue
+  // ------------------------------------------------------------------------
+  logic [1:0]  head_kind;
+  logic [7:0]  head_flow;
+  logic [2:0]  head_slot;
+  logic [15:0] head_value;
+  logic        head_full;
+  logic        head_valid;
+
+  assign head_valid = level != 4'd0;
+  assign head_kind  = entry_kind[read_pointer];
+  assign head_flow  = entry_flow[read_pointer];
+  assign head_slot  = entry_slot[read_pointer];
+  assign head_value = entry_value[read_pointer];
+  assign head_full  = entry_full[read_pointer];
+
+  // ------------------------------------------------------------------------
+  // Data register
+  // ------------------------------------------------------------------------
+  // A retire read offers its slots straight from the bank in the cycle the
+  // data arrives. Slots not taken then wait in one 128-bit register, which
+  // also holds a slot word between the read and the write of a
+  // read-modify-write. A read is started only if the register is empty at
+  // the next edge.
+  logic         data_valid;
+  logic         data_merge;
+  logic [7:0]   data_mask;
+  logic [127:0] data_word;
+  logic         source_valid;
+  logic [7:0]   source_mask;
+  logic [7:0]   source_left;
+  logic         data_free;
+  logic         merge_phase_read;
+  logic         merge_phase_write;
+  logic         in_flight_retire;
+  logic [7:0]   in_flight_mask;
+
+  assign source_valid = in_flight_retire || (data_valid && !data_merge);
+  assign source_mask  = in_flight_retire ? in_flight_mask : data_mask;
+  assign source_left  = source_mask & ~retire_take;
+  assign data_free    = !data_merge && (!source_valid || (source_left == 8'd0));
+
+  // ------------------------------------------------------------------------
+  // Port schedule
+  // ------------------------------------------------------------------------
+  logic in_flight_merge;
+  logic in_flight_slot;
+  logic in_flight_ring;
+  logic [2:0] in_flight_slot_index;
+  logic [1:0] in_flight_quarter;
+  logic [2:0] merge_slot;
+  logic [15:0] merge_value;
+
+  logic issue_write_full;
+  logic issue_merge_read;
+  logic issue_merge_write;
+  logic issue_retire;
+  logic issue_slot;
+  logic issue_ring;
+
+  // A read-modify-write holds the head for three cycles: read, data,
+  // write. Nothing else uses the bank between its read and its write, so
+  // no later request can see the word before the write has landed.
+  assign merge_phase_read  = head_valid && (head_kind == KIND_WRITE) && !head_full
+                          && data_free && !in_flight_merge;
+  assign merge_phase_write = data_valid && data_merge;
+
+  assign issue_merge_write = merge_phase_write;
+  assign issue_merge_read  = merge_phase_read;
+  assign issue_write_full  = head_valid && (head_kind == KIND_WRITE) && head_full
+                          && !data_merge && !in_flight_merge;
+  assign issue_retire      = head_valid && (head_kind == KIND_RETIRE) && data_free
+                          && !in_flight_merge;
+  assign issue_slot        = head_valid && (head_kind == KIND_SLOT) && !data_merge
+                          && !in_flight_merge;
+  assign issue_ring        = head_valid && (head_kind == KIND_RING) && !data_merge
+                          && !in_flight_merge;
+
+  assign pop = issue_merge_write || issue_write_full || issue_retire
+            || issue_slot || issue_ring;
+
+  logic [127:0] merged_word;
+  logic [127:0] full_word;
+
+  always_comb begin
+    merged_word = data_word;
+    merged_word[16*merge_slot +: 16] = merge_value;
+    full_word = '0;
+    full_word[16*head_slot +: 16] = head_value;
+  end
+
+  assign ram_enable     = issue_merge_write || issue_write_full || issue_merge_read
+                       || issue_retire || issue_slot || issue_ring;
+  assign ram_write      = issue_merge_write || issue_write_full;
+  assign ram_address    = head_flow;
+  assign ram_write_data = issue_merge_write ? merged_word : full_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_flight_retire <= 1'b0;
+      in_flight_merge  <= 1'b0;
+      in_flight_slot   <= 1'b0;
+      in_flight_ring   <= 1'b0;
+    end else begin
+      in_flight_retire <= issue_retire;
+      in_flight_merge  <= issue_merge_read;
+      in_flight_slot   <= issue_slot;
+      in_flight_ring   <= issue_ring;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_retire) begin
+      in_flight_mask <= head_value[7:0];
+    end
+    if (issue_slot) begin
+      in_flight_slot_index <= head_slot;
+    end
+    if (issue_ring) begin
+      in_flight_quarter <= head_slot[1:0];
+    end
+    if (issue_merge_read) begin
+      merge_slot  <= head_slot;
+      merge_value <= head_value;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Read data capture
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_valid <= 1'b0;
+      data_merge <= 1'b0;
+      data_mask  <= '0;
+    end else if (in_flight_merge) begin
+      data_valid <= 1'b1;
+      data_merge <= 1'b1;
+      data_mask  <= '0;
+    end else if (issue_merge_write) begin
+      data_valid <= 1'b0;
+      data_merge <= 1'b0;
+    end else if (source_valid) begin
+      data_valid <= source_left != 8'd0;
+      data_mask  <= source_left;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_flight_retire || in_flight_merge) begin
+      data_word <= ram_read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= 1'b0;
+      ring_valid <= 1'b0;
+    end else begin
+      slot_valid <= in_flight_slot;
+      ring_valid <= in_flight_ring;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_flight_slot) begin
+      slot_data <= ram_read_data[16*in_flight_slot_index +: 16];
+    end
+    if (in_flight_ring) begin
+      ring_data <= ram_read_data[32*in_flight_quarter +: 32];
+    end
+  end
+
+  assign retire_valid = source_valid;
+  assign retire_mask  = source_mask;
+  assign retire_word  = in_flight_retire ? ram_read_data : data_word;
+
+  assign idle = (level == 4'd0) && !data_valid && !in_flight_retire && !in_flight_merge
+             && !in_flight_slot && !in_flight_ring && !slot_valid && !ring_valid;
+
+  // ------------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------------
+  queue_no_overflow: assert property (@(posedge clk)
+    rst || ({1'b0, level} + {3'd0, push_count} <= 5'(DEPTH)));
+
+  take_only_held_slots: assert property (@(posedge clk)
+    rst || ((retire_take & ~(source_valid ? source_mask : 8'd0)) == 8'd0));
+
+  one_retire_source: assert property (@(posedge clk)
+    rst || !(in_flight_retire && data_valid));
+
+endmodule

@@ -1,0 +1,599 @@
+// ==========================================================================
+// txe_select.sv: flow selector and next PSN assignment
+// ==========================================================================
+
+module txe_select (
+  input  logic            clk,
+  input  logic            gclk,
+  input  logic            rst,
+  input  logic            rst_early,
+  input  logic            scan_en,
+  output logic            wake,
+
+  // ------------------------------------------------------------------------
+  // Register access
+  // ------------------------------------------------------------------------
+  input  logic            reg_valid,
+  input  logic            reg_write,
+  input  logic [15:0]     reg_addr,
+  input  logic [31:0]     reg_wdata,
+  output logic            reg_done,
+  output logic            reg_error,
+  output logic [31:0]     reg_rdata,
+
+  input  logic            init_valid,
+  input  logic [6:0]      init_addr,
+  input  logic            cfg_enable,
+
+  // ------------------------------------------------------------------------
+  // Queue pick from the message side
+  // ------------------------------------------------------------------------
+  input  logic            pick_valid,
+  input  logic [6:0]      pick_queue,
+  input  logic [5:0]      pick_peer,
+  input  logic [9:0]      pick_tag,
+  input  logic [4:0]      pick_slot,
+  input  logic            pick_chunk_last,
+  input  logic [11:0]     pick_index,
+  input  logic            pick_last,
+  input  logic [15:0]     pick_cookie,
+  input  logic [2:0]      pick_mtu,
+  output logic            pick_result_valid,
+  output logic            pick_result_grant,
+  output logic [6:0]      pick_result_queue,
+  output logic [127:0]    peer_room,
+
+  // ------------------------------------------------------------------------
+  // Span and credit updates from the ack path
+  // ------------------------------------------------------------------------
+  input  logic            span_dec_valid,
+  input  logic [7:0]      span_dec_flow,
+  input  logic [5:0]      span_dec_count,
+  input  logic            credit_load_valid,
+  input  logic [7:0]      credit_load_flow,
+  input  logic [5:0]      credit_load_value,
+
+  // ------------------------------------------------------------------------
+  // Count array and timer arm
+  // ------------------------------------------------------------------------
+  output logic [1535:0]   flow_span,
+  output logic            timer_arm_valid,
+  output logic [7:0]      timer_arm_flow,
+
+  // ------------------------------------------------------------------------
+  // PMM slot write
+  // ------------------------------------------------------------------------
+  output logic            slot_write_valid,
+  output logic [7:0]      slot_write_flow,
+  output logic [4:0]      slot_write_psn,
+  output logic            slot_write_full,
+  output logic [15:0]     slot_write_value,
+  input  logic            slot_write_stop,
+
+  // ------------------------------------------------------------------------
+  // New descriptor
+  // ------------------------------------------------------------------------
+  output logic            new_desc_valid,
+  output logic [127:0]    new_desc_data,
+  input  logic            new_desc_stop
+);
+
+  localparam int FLOWS = 256;
+  localparam int PEERS = 64;
+
+  localparam logic [5:0] CREDIT_RESET = 6'd32;
+
+  // ------------------------------------------------------------------------
+  // Per-flow state
+  // ------------------------------------------------------------------------
+  logic [5:0] count  [FLOWS];
+  logic [5:0] credit [FLOWS];
+  logic       enable [FLOWS];
+  logic       open   [FLOWS];
+  logic [1:0] room   [FLOWS];
+
+  // A flow is open below min(credit, 32). Its room is the number of free
+  // slots, saturated at 3.
+  for (genvar flow = 0; flow < FLOWS; flow++) begin : g_open
+    logic [5:0] limit;
+    logic [5:0] free_slots;
+
+    assign limit      = (credit[flow] > 6'd32) ? 6'd32 : credit[flow];
+    assign free_slots = limit - count[flow];
+    assign open[flow] = enable[flow] && (count[flow] < limit);
+    assign room[flow] = !open[flow]           ? 2'd0
+                      : (free_slots >= 6'd3) ? 2'd3
+                      : free_slots[1:0];
+
+    assign flow_span[6*flow +: 6] = count[flow];
+  end
+
+  // ------------------------------------------------------------------------
+  // Least-loaded open flow of the picked peer
+  // ------------------------------------------------------------------------
+  logic [5:0] candidate_count [4];
+  logic       candidate_open  [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      candidate_count[i] = count[{pick_peer, 2'(i)}];
+      candidate_open[i]  = open[{pick_peer, 2'(i)}];
+    end
+  end
+
+  // Pairs first, then the two winners. A tie keeps the lower flow number.
+  logic       low_pick;
+  logic       high_pick;
+  logic       low_open;
+  logic       high_open;
+  logic [5:0] low_count;
+  logic [5:0] high_count;
+  logic [1:0] chosen;
+  logic       grant;
+
+  assign low_pick   = !candidate_open[0]
+                   || (candidate_open[1] && (candidate_count[1] < candidate_count[0]));
+  assign high_pick  = !candidate_open[2]
+                   || (candidate_open[3] && (candidate_count[3] < candidate_count[2]));
+  assign low_open   = candidate_open[0] || candidate_open[1];
+  assign high_open  = candidate_open[2] || candidate_open[3];
+  assign low_count  = low_pick  ? candidate_count[1] : candidate_count[0];
+  assign high_count = high_pick ? candidate_count[3] : candidate_count[2];
+
+  always_comb begin
+    if (!low_open || (high_open && (high_count < low_count))) begin
+      chosen = {1'b1, high_pick};
+    end else begin
+      chosen = {1'b0, low_pick};
+    end
+  end
+
+  assign grant = pick_valid && (low_open || high_open);
+
+  // ------------------------------------------------------------------------
+  // Count update
+  // ------------------------------------------------------------------------
+  // The grant and an ack decrement can hit one flow in the same cycle; both
+  // are applied, so the next selection sees the two together.
+  logic [7:0] grant_flow;
+  logic [5:0] grant_count;
+  logic       dec_same_flow;
+  logic [5:0] grant_base;
+  logic [5:0] grant_next;
+  logic [5:0] dec_base;
+  logic [5:0] dec_next;
+
+  assign grant_flow    = {pick_peer, chosen};
+  assign grant_count   = candidate_count[chosen];
+  assign dec_same_flow = span_dec_valid && (span_dec_flow == grant_flow);
+  assign grant_base    = dec_same_flow ? (grant_count - span_dec_count) : grant_count;
+  assign grant_next    = grant_base + 6'd1;
+  assign dec_base      = count[span_dec_flow];
+  assign dec_next      = dec_base - span_dec_count;
+
+  // ------------------------------------------------------------------------
+  // Register access decode
+  // ------------------------------------------------------------------------
+  logic       access_config;
+  logic       access_fss;
+  logic       config_write;
+  logic [7:0] config_flow;
+
+  assign access_config = reg_addr[15:8] == 8'h10;
+  assign access_fss    = reg_addr[15:8] == 8'h30;
+  assign config_write  = reg_valid && reg_write && access_config;
+  assign config_flow   = reg_addr[7:0];
+
+  // ------------------------------------------------------------------------
+  // Per-flow registers
+  // ------------------------------------------------------------------------
+  logic [FLOWS-1:0] grant_select;
+  logic [FLOWS-1:0] dec_select;
+  logic [FLOWS-1:0] config_select;
+  logic [FLOWS-1:0] credit_select;
+
+  assign grant_select  = grant             ? (FLOWS'(1) << grant_flow)       : '0;
+  assign dec_select    = span_dec_valid    ? (FLOWS'(1) << span_dec_flow)    : '0;
+  assign config_select = config_write      ? (FLOWS'(1) << config_flow)      : '0;
+  assign credit_select = credit_load_valid ? (FLOWS'(1) << credit_load_flow) : '0;
+
+  for (genvar flow = 0; flow < FLOWS; flow++) begin : g_flow
+    logic grant_hit;
+    logic dec_hit;
+    logic config_hit;
+    logic credit_hit;
+
+    assign grant_hit  = grant_select[flow];
+    assign dec_hit    = dec_select[flow];
+    assign config_hit = config_select[flow];
+    assign credit_hit = credit_select[flow];
+
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        count[flow] <= '0;
+      end else if (grant_hit) begin
+        count[flow] <= grant_next;
+      end else if (dec_hit) begin
+        count[flow] <= dec_next;
+      end
+    end
+
+    // A ring write and an ack credit on one flow in one cycle: the ring
+    // write is kept.
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        credit[flow] <= CREDIT_RESET;
+        enable[flow] <= 1'b1;
+      end else if (config_hit) begin
+        credit[flow] <= reg_wdata[5:0];
+        enable[flow] <= reg_wdata[8];
+      end else if (credit_hit) begin
+        credit[flow] <= credit_load_value;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Pick result, timer arm and peer room
+  // ------------------------------------------------------------------------
+  logic fss_ring_pending;
+  logic room_stop;
+
+  // Room reads 0 while the descriptor or PMM queues are near full, while
+  // descriptors are disabled, and while a ring read waits for the FSS read
+  // port, so that the message side stops offering packets.
+  assign room_stop = !cfg_enable || slot_write_stop || new_desc_stop || fss_ring_pending;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      pick_result_valid <= 1'b0;
+      pick_result_grant <= 1'b0;
+      pick_result_queue <= '0;
+      timer_arm_valid   <= 1'b0;
+      timer_arm_flow    <= '0;
+    end else begin
+      pick_result_valid <= pick_valid;
+      pick_result_grant <= grant;
+      pick_result_queue <= pick_queue;
+      timer_arm_valid   <= grant && (grant_base == 6'd0);
+      timer_arm_flow    <= grant_flow;
+    end
+  end
+
+  for (genvar peer = 0; peer < PEERS; peer++) begin : g_room
+    logic [3:0] room_sum;
+
+    assign room_sum = {2'd0, room[4*peer]}     + {2'd0, room[4*peer + 1]}
+                    + {2'd0, room[4*peer + 2]} + {2'd0, room[4*peer + 3]};
+
+    always_ff @(posedge gclk) begin
+      if (rst || room_stop) begin
+        peer_room[2*peer +: 2] <= 2'd0;
+      end else begin
+        peer_room[2*peer +: 2] <= (room_sum >= 4'd3) ? 2'd3 : room_sum[1:0];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // FSS read, cycle of the grant
+  // ------------------------------------------------------------------------
+  logic        fss_ring_read;
+  logic        fss_read_enable;
+  logic [6:0]  fss_read_address;
+  logic [63:0] fss_read_data;
+
+  // The ring takes the read port in a cycle without a pick. Its pending
+  // flag holds the room at 0 until then.
+  assign fss_ring_read    = fss_ring_pending && !pick_valid;
+  assign fss_read_enable  = grant || fss_ring_read;
+  assign fss_read_address = grant ? grant_flow[7:1] : reg_addr[7:1];
+
+  // ------------------------------------------------------------------------
+  // Stage 5: FSS data
+  // ------------------------------------------------------------------------
+  logic        s5_valid;
+  logic        s5_ring;
+  logic [7:0]  s5_flow;
+  logic        s5_full;
+  logic [6:0]  s5_queue;
+  logic [9:0]  s5_tag;
+  logic [4:0]  s5_slot;
+  logic        s5_chunk_last;
+  logic [11:0] s5_index;
+  logic        s5_last;
+  logic [15:0] s5_cookie;
+  logic [2:0]  s5_mtu;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s5_valid <= 1'b0;
+      s5_ring  <= 1'b0;
+    end else begin
+      s5_valid <= grant;
+      s5_ring  <= fss_ring_read;
+    end
+  end
+
+  // With no packet outstanding on the flow the slot word holds no other
+  // live slot, so the PMM bank writes it without a read.
+  always_ff @(posedge gclk) begin
+    if (grant) begin
+      s5_flow       <= grant_flow;
+      s5_full       <= grant_next <= 6'd4;
+      s5_queue      <= pick_queue;
+      s5_tag        <= pick_tag;
+      s5_slot       <= pick_slot;
+      s5_chunk_last <= pick_chunk_last;
+      s5_index      <= pick_index;
+      s5_last       <= pick_last;
+      s5_cookie     <= pick_cookie;
+      s5_mtu        <= pick_mtu;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 6: PSN assignment
+  // ------------------------------------------------------------------------
+  logic        s6_valid;
+  logic        s6_ring;
+  logic [7:0]  s6_flow;
+  logic        s6_full;
+  logic [6:0]  s6_queue;
+  logic [9:0]  s6_tag;
+  logic [4:0]  s6_slot;
+  logic        s6_chunk_last;
+  logic [11:0] s6_index;
+  logic        s6_last;
+  logic [15:0] s6_cookie;
+  logic [2:0]  s6_mtu;
+  logic [47:0] s6_word;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s6_valid <= 1'b0;
+      s6_ring  <= 1'b0;
+    end else begin
+      s6_valid <= s5_valid;
+      s6_ring  <= s5_ring;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (s5_valid || s5_ring) begin
+      s6_word <= {fss_read_data[55:32], fss_read_data[23:0]};
+    end
+    if (s5_valid) begin
+      s6_flow       <= s5_flow;
+      s6_full       <= s5_full;
+      s6_queue      <= s5_queue;
+      s6_tag        <= s5_tag;
+      s6_slot       <= s5_slot;
+      s6_chunk_last <= s5_chunk_last;
+      s6_index      <= s5_index;
+      s6_last       <= s5_last;
+      s6_cookie     <= s5_cookie;
+      s6_mtu        <= s5_mtu;
+    end
+  end
+
+  // The writes of the two previous grants have not landed when this
+  // grant's read was taken, so they are forwarded by flow.
+  logic        last_valid;
+  logic [7:0]  last_flow;
+  logic [23:0] last_psn;
+  logic        older_valid;
+  logic [7:0]  older_flow;
+  logic [23:0] older_psn;
+
+  function automatic logic [23:0] forward_psn(input logic [7:0]  flow,
+                                              input logic [23:0] stored,
+                                              input logic        last_hit_valid,
+                                              input logic [7:0]  last_hit_flow,
+                                              input logic [23:0] last_hit_psn,
+                                              input logic        older_hit_valid,
+                                              input logic [7:0]  older_hit_flow,
+                                              input logic [23:0] older_hit_psn);
+    if (last_hit_valid && (last_hit_flow == flow)) begin
+      return last_hit_psn;
+    end else if (older_hit_valid && (older_hit_flow == flow)) begin
+      return older_hit_psn;
+    end
+    return stored;
+  endfunction
+
+  logic [23:0] s6_psn;
+  logic [23:0] s6_psn_next;
+  logic [23:0] ring_psn_low;
+  logic [23:0] ring_psn_high;
+
+  assign s6_psn = forward_psn(s6_flow,
+                              s6_flow[0] ? s6_word[47:24] : s6_word[23:0],
+                              last_valid, last_flow, last_psn,
+                              older_valid, older_flow, older_psn);
+  assign s6_psn_next = s6_psn + 24'd1;
+
+  assign ring_psn_low  = forward_psn({reg_addr[7:1], 1'b0}, s6_word[23:0],
+                                     last_valid, last_flow, last_psn,
+                                     older_valid, older_flow, older_psn);
+  assign ring_psn_high = forward_psn({reg_addr[7:1], 1'b1}, s6_word[47:24],
+                                     last_valid, last_flow, last_psn,
+                                     older_valid, older_flow, older_psn);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      last_valid  <= 1'b0;
+      older_valid <= 1'b0;
+    end else begin
+      last_valid  <= s6_valid;
+      older_valid <= last_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    last_flow  <= s6_flow;
+    last_psn   <= s6_psn_next;
+    older_flow <= last_flow;
+    older_psn  <= last_psn;
+  end
+
+  // ------------------------------------------------------------------------
+  // FSS write
+  // ------------------------------------------------------------------------
+  logic        fss_write_enable;
+  logic [6:0]  fss_write_address;
+  logic [63:0] fss_write_data;
+  logic [63:0] fss_write_mask;
+
+  assign fss_write_enable  = s6_valid || init_valid;
+  assign fss_write_address = init_valid ? init_addr : s6_flow[7:1];
+  assign fss_write_data    = init_valid ? 64'd0 : {8'd0, s6_psn_next, 8'd0, s6_psn_next};
+  assign fss_write_mask    = init_valid ? {64{1'b1}}
+                           : s6_flow[0] ? {{32{1'b1}}, 32'd0}
+                           : {32'd0, {32{1'b1}}};
+
+  txe_regfile_128x64 u_fss_ram (
+    .clk           (gclk),
+    .scan_en       (scan_en),
+    .read_enable   (fss_read_enable),
+    .read_address  (fss_read_address),
+    .read_data     (fss_read_data),
+    .write_enable  (fss_write_enable),
+    .write_address (fss_write_address),
+    .write_data    (fss_write_data),
+    .write_mask    (fss_write_mask)
+  );
+
+  // ------------------------------------------------------------------------
+  // PMM slot write and new descriptor
+  // ------------------------------------------------------------------------
+  assign slot_write_valid = s6_valid;
+  assign slot_write_flow  = s6_flow;
+  assign slot_write_psn   = s6_psn[4:0];
+  assign slot_write_full  = s6_full;
+  assign slot_write_value = {s6_tag, s6_slot, s6_chunk_last};
+
+  logic [82:0] descriptor;
+
+  assign descriptor = {s6_tag,
+                       s6_mtu,
+                       1'b0,
+                       s6_last,
+                       s6_index == 12'd0,
+                       s6_index,
+                       s6_cookie,
+                       s6_queue,
+                       s6_psn,
+                       s6_flow};
+
+  always_ff @(posedge gclk) begin
+    if (rst_early) begin
+      new_desc_valid <= 1'b0;
+    end else begin
+      new_desc_valid <= s6_valid;
+    end
+  end
+
+  logic [82:0] new_desc_low;
+
+  always_ff @(posedge gclk) begin
+    if (s6_valid) begin
+      new_desc_low <= descriptor;
+    end
+  end
+
+  assign new_desc_data = {45'd0, new_desc_low};
+
+  // ------------------------------------------------------------------------
+  // Register access
+  // ------------------------------------------------------------------------
+  logic [5:0] config_credit;
+  logic       config_enable;
+  logic [5:0] config_span;
+
+  assign config_credit = credit[config_flow];
+  assign config_enable = enable[config_flow];
+  assign config_span   = count[config_flow];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      fss_ring_pending <= 1'b0;
+    end else if (reg_valid && !reg_write && access_fss) begin
+      fss_ring_pending <= 1'b1;
+    end else if (fss_ring_read) begin
+      fss_ring_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      reg_done  <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_done  <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+      if (reg_valid && access_config) begin
+        reg_done <= 1'b1;
+        if (!reg_write) begin
+          reg_rdata <= {10'd0, config_span, 7'd0, config_enable, 2'd0, config_credit};
+        end
+      end
+      if (reg_valid && reg_write && !access_config) begin
+        reg_done  <= 1'b1;
+        reg_error <= 1'b1;
+      end
+      if (s6_ring) begin
+        reg_done  <= 1'b1;
+        reg_rdata <= {8'd0, reg_addr[0] ? ring_psn_high : ring_psn_low};
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Root gate enable
+  // ------------------------------------------------------------------------
+  logic enable_seen;
+  logic stop_seen;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      enable_seen <= 1'b1;
+      stop_seen   <= 1'b0;
+    end else begin
+      enable_seen <= cfg_enable;
+      stop_seen   <= slot_write_stop || new_desc_stop;
+    end
+  end
+
+  assign wake = rst || pick_valid || span_dec_valid || credit_load_valid || init_valid
+             || pick_result_valid || timer_arm_valid || s5_valid || s5_ring
+             || s6_valid || s6_ring || last_valid || older_valid || new_desc_valid
+             || fss_ring_pending || reg_done || slot_write_stop || new_desc_stop
+             || stop_seen || (enable_seen != cfg_enable);
+
+  // ------------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------------
+  logic [5:0] grant_limit;
+  logic       unused_clk;
+  logic       unused_wdata;
+  logic       unused_fss_bits;
+
+  assign grant_limit = (credit[grant_flow] > 6'd32) ? 6'd32 : credit[grant_flow];
+  assign unused_clk      = clk;
+  assign unused_wdata    = ^{reg_wdata[31:9], reg_wdata[7:6]};
+  assign unused_fss_bits = ^{fss_read_data[63:56], fss_read_data[31:24]};
+
+  // No span ever exceeds min(credit, 32): a grant is given only below it.
+  span_within_credit: assert property (@(posedge gclk)
+    rst || !grant || (grant_next <= grant_limit));
+
+  span_never_negative: assert property (@(posedge gclk)
+    rst || !span_dec_valid || (dec_base >= span_dec_count));
+
+  init_without_grant: assert property (@(posedge gclk)
+    rst || !(init_valid && s6_valid));
+
+endmodule

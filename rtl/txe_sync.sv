@@ -1,0 +1,25 @@
+// ==========================================================================
+// txe_sync.sv: two-flop synchronizer
+// ==========================================================================
+
+module txe_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  // No reset on either stage, so nothing but the clock touches the first
+  // flop of each bit.
+  logic [WIDTH-1:0] sync_stage1;
+  logic [WIDTH-1:0] sync_stage2;
+
+  always_ff @(posedge clk) begin
+    sync_stage1 <= async_in;
+    sync_stage2 <= sync_stage1;
+  end
+
+  assign sync_out = sync_stage2;
+
+endmodule

@@ -1,0 +1,142 @@
+// ==========================================================================
+// txe_tags.sv: message chunk tag free map
+// ==========================================================================
+
+module txe_tags
+  import txe_pkg::NUM_TAGS, txe_pkg::NUM_QUEUES;
+(
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic            clk,
+  input  logic            gclk,
+  input  logic            rst,
+  input  logic            rst_early,
+  input  logic            scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic            wake,
+
+  // ------------------------------------------------------------------------
+  // Allocation to the intake
+  // ------------------------------------------------------------------------
+  output logic [1:0]      tag_ready,
+  output logic [9:0]      tag_next0,
+  output logic [9:0]      tag_next1,
+  input  logic [1:0]      tag_take,
+  input  logic            tag_demand,
+
+  // ------------------------------------------------------------------------
+  // Free from the completion walk
+  // ------------------------------------------------------------------------
+  input  logic            free_valid,
+  input  logic [9:0]      free_tag
+);
+
+  logic [NUM_TAGS-1:0] free_map;
+  logic [31:0]         group_any;
+  logic [4:0]          first_group;
+  logic                found;
+  logic [31:0]         group_bits;
+  logic [4:0]          first_bit;
+  logic [9:0]          found_tag;
+  logic [1:0]          ready_kept;
+  logic [9:0]          kept_tag0;
+  logic                refill;
+
+  // ------------------------------------------------------------------------
+  // Find first free tag
+  // ------------------------------------------------------------------------
+  always_comb begin
+    for (int g = 0; g < 32; g++) begin
+      group_any[g] = |free_map[32*g +: 32];
+    end
+  end
+
+  always_comb begin
+    first_group = '0;
+    for (int g = 31; g >= 0; g--) begin
+      if (group_any[g]) begin
+        first_group = 5'(g);
+      end
+    end
+  end
+
+  assign found      = |group_any;
+  assign group_bits = free_map[32*first_group +: 32];
+
+  always_comb begin
+    first_bit = '0;
+    for (int b = 31; b >= 0; b--) begin
+      if (group_bits[b]) begin
+        first_bit = 5'(b);
+      end
+    end
+  end
+
+  assign found_tag = {first_group, first_bit};
+
+  // ------------------------------------------------------------------------
+  // Prefetch slots
+  // ------------------------------------------------------------------------
+  always_comb begin
+    case (tag_take)
+      2'b01:   ready_kept = {1'b0, tag_ready[1]};
+      2'b11:   ready_kept = 2'b00;
+      default: ready_kept = tag_ready;
+    endcase
+  end
+
+  assign kept_tag0 = tag_take[0] ? tag_next1 : tag_next0;
+  assign refill    = found & ~ready_kept[1];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      tag_ready <= '0;
+    end else begin
+      tag_ready <= ready_kept | {refill & ready_kept[0], refill & ~ready_kept[0]};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    tag_next0 <= (refill & ~ready_kept[0]) ? found_tag : kept_tag0;
+    if (refill & ready_kept[0]) begin
+      tag_next1 <= found_tag;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Free map
+  // ------------------------------------------------------------------------
+  logic [31:0] clear_group;
+  logic [31:0] clear_bit;
+  logic [31:0] set_group;
+  logic [31:0] set_bit;
+
+  assign clear_group = refill ? 32'(1) << first_group : '0;
+  assign clear_bit   = 32'(1) << first_bit;
+  assign set_group   = free_valid ? 32'(1) << free_tag[9:5] : '0;
+  assign set_bit     = 32'(1) << free_tag[4:0];
+
+  // Tags 0 to 127 start as the tail tags of queues 0 to 127.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      free_map <= {{(NUM_TAGS - NUM_QUEUES){1'b1}}, {NUM_QUEUES{1'b0}}};
+    end else begin
+      for (int g = 0; g < 32; g++) begin
+        for (int b = 0; b < 32; b++) begin
+          free_map[32*g + b] <= (free_map[32*g + b] & ~(clear_group[g] & clear_bit[b]))
+                              | (set_group[g] & set_bit[b]);
+        end
+      end
+    end
+  end
+
+  assign wake = ~&tag_ready | tag_demand | free_valid;
+
+
+  // A freed tag is never free already.
+  always_ff @(posedge gclk) begin
+    if (!rst && free_valid) begin
+      assert (!free_map[free_tag]) else $error("txe_tags: tag %0d freed twice", free_tag);
+    end
+  end
+
+endmodule
