@@ -27,34 +27,34 @@ All ports of the core interfaces are sampled on the rising edge of ``clk``.
 The ring ports are sampled on the rising edge of ``ring_clk``. The ports are
 listed below.
 
-=================  ===  =====  ==========  =========================================
-Port               Dir  Width  Clock       Description
-=================  ===  =====  ==========  =========================================
-``clk``            in   1      own         core clock, 900 MHz
-``rst_n``          in   1      clk         synchronous reset of the core, active low
-``wr_valid``       in   1      clk         work request valid
-``wr_ready``       out  1      clk         work request ready (registered)
-``wr_data``        in   128    clk         work request (section 3.1)
-``ack_valid``      in   1      clk         ack record valid
-``ack_ready``      out  1      clk         ack record ready (registered)
-``ack_data``       in   96     clk         ack record (section 3.2)
-``desc_valid``     out  1      clk         descriptor valid
-``desc_ready``     in   1      clk         descriptor ready
-``desc_data``      out  128    clk         descriptor (section 3.3)
-``cpl_valid``      out  1      clk         completion valid
-``cpl_ready``      in   1      clk         completion ready
-``cpl_data``       out  64     clk         completion (section 3.4)
-``ring_clk``       in   1      own         register ring clock, 100 MHz
-``ring_rst_n``     in   1      ring_clk    synchronous reset of the ring slave, active low
-``ring_in_valid``  in   1      ring_clk    frame present on ``ring_in_data``
-``ring_in_data``   in   64     ring_clk    incoming ring frame (section 5)
-``ring_out_valid`` out  1      ring_clk    frame present on ``ring_out_data``
-``ring_out_data``  out  64     ring_clk    outgoing ring frame
-``ring_node_id``   in   6      static      node number of this engine (strap)
-``scan_en``        in   1      none        scan shift enable
-``scan_in``        in   16     none        scan chain inputs
-``scan_out``       out  16     none        scan chain outputs
-=================  ===  =====  ==========  =========================================
+===================  ===  =====  ==========  =========================================
+Port                 Dir  Width  Clock       Description
+===================  ===  =====  ==========  =========================================
+``clk``              in   1      own         core clock, 900 MHz
+``rst_n``            in   1      clk         synchronous reset of the core, active low
+``wr_valid``         in   1      clk         work request valid
+``wr_ready``         out  1      clk         work request ready (registered)
+``wr_data``          in   128    clk         work request (section 3.1)
+``ack_valid``        in   1      clk         ack record valid
+``ack_ready``        out  1      clk         ack record ready (registered)
+``ack_data``         in   96     clk         ack record (section 3.2)
+``desc_valid``       out  1      clk         descriptor valid
+``desc_ready``       in   1      clk         descriptor ready
+``desc_data``        out  128    clk         descriptor (section 3.3)
+``cpl_valid``        out  1      clk         completion valid
+``cpl_ready``        in   1      clk         completion ready
+``cpl_data``         out  64     clk         completion (section 3.4)
+``ring_clk``         in   1      own         register ring clock, 100 MHz
+``ring_rst_n``       in   1      ring_clk    synchronous reset of the ring slave, active low
+``ring_in_valid``    in   1      ring_clk    frame present on ``ring_in_data``
+``ring_in_data``     in   64     ring_clk    incoming ring frame (section 5)
+``ring_out_valid``   out  1      ring_clk    frame present on ``ring_out_data``
+``ring_out_data``    out  64     ring_clk    outgoing ring frame
+``ring_node_id``     in   6      static      node number of this engine (strap)
+``scan_en``          in   1      none        scan shift enable
+``scan_in``          in   16     none        scan chain inputs
+``scan_out``         out  16     none        scan chain outputs
+===================  ===  =====  ==========  =========================================
 
 ``clk`` and ``ring_clk`` are asynchronous. Each valid/ready interface
 transfers one record on every rising edge of ``clk`` at which both valid and
@@ -362,35 +362,35 @@ OP ERROR and changes nothing.
 Registers are 32 bits wide at 16-bit word addresses. The registers are
 listed below. Unlisted bits read 0 and ignore writes.
 
-==============  ============  ====  =========  ====================================
-Address         Name          Type  Reset      Fields
-==============  ============  ====  =========  ====================================
-0x0000          RING_ID       RO    0x54584531 identification
-0x0001          RING_STATUS   RO    1          [0] CORE_RESET: core in reset or init
-0x0010          CONTROL       RW    0x41       [0] ENABLE, [6:4] MTU
-0x0011          RTX_TIMEOUT   RW    8          [4:0] timeout in ticks, 0 acts as 1
-0x0012          RTX_PRESCALE  RW    255        [15:0] tick is PRESCALE + 1 cycles
-0x0013          ERROR         W1C   0          [0] ACK_WINDOW, [1] ACK_MALFORMED,
-                                               [2] WR_MALFORMED, [3] WR_DISABLED
-0x0020          CNT_WR        RO    0          work requests accepted
-0x0021          CNT_DESC_NEW  RO    0          new descriptors sent
-0x0022          CNT_DESC_RTX  RO    0          retransmitted descriptors sent
-0x0023          CNT_ACK       RO    0          ack records accepted
-0x0024          CNT_ACK_DROP  RO    0          ack records dropped
-0x0025          CNT_CPL       RO    0          completions sent
-0x0026          CNT_TIMEOUT   RO    0          retransmit timeouts
-0x1000 + f      FLOW_CONFIG   RW    0x120      [5:0] CREDIT, [8] ENABLE,
-                                               [21:16] SPAN (read only)
-0x2000 + 2q+h   QC            RW    1          queue context word q, half h
-                                               (h 0: bits 31:0), [0] ENABLE
-0x3000 + 2a+h   FSS_DEBUG     RO    -          FSS word a (0 to 127), half h
-0x3100 + 2a+h   FAS_DEBUG     RO    -          FAS word a, half h
-0x3200 + 2a+h   WB_DEBUG      RO    -          WB word a, half h
-0x4000 + ...    PMM_DEBUG     RO    -          PMM bank b, word a, quarter k:
-                                               0x4000 + 1024b + 4a + k
-0x5000 + ...    MT_DEBUG      RO    -          MT bank b, word a, half h:
-                                               0x5000 + 512b + 2a + h
-==============  ============  ====  =========  ====================================
+==============  ============  ====  ==========  ====================================
+Address         Name          Type  Reset       Fields
+==============  ============  ====  ==========  ====================================
+0x0000          RING_ID       RO    0x54584531  identification
+0x0001          RING_STATUS   RO    1           [0] CORE_RESET: core in reset or init
+0x0010          CONTROL       RW    0x41        [0] ENABLE, [6:4] MTU
+0x0011          RTX_TIMEOUT   RW    8           [4:0] timeout in ticks, 0 acts as 1
+0x0012          RTX_PRESCALE  RW    255         [15:0] tick is PRESCALE + 1 cycles
+0x0013          ERROR         W1C   0           [0] ACK_WINDOW, [1] ACK_MALFORMED,
+                                                [2] WR_MALFORMED, [3] WR_DISABLED
+0x0020          CNT_WR        RO    0           work requests accepted
+0x0021          CNT_DESC_NEW  RO    0           new descriptors sent
+0x0022          CNT_DESC_RTX  RO    0           retransmitted descriptors sent
+0x0023          CNT_ACK       RO    0           ack records accepted
+0x0024          CNT_ACK_DROP  RO    0           ack records dropped
+0x0025          CNT_CPL       RO    0           completions sent
+0x0026          CNT_TIMEOUT   RO    0           retransmit timeouts
+0x1000 + f      FLOW_CONFIG   RW    0x120       [5:0] CREDIT, [8] ENABLE,
+                                                [21:16] SPAN (read only)
+0x2000 + 2q+h   QC            RW    1           queue context word q, half h
+                                                (h 0: bits 31:0), [0] ENABLE
+0x3000 + 2a+h   FSS_DEBUG     RO    -           FSS word a (0 to 127), half h
+0x3100 + 2a+h   FAS_DEBUG     RO    -           FAS word a, half h
+0x3200 + 2a+h   WB_DEBUG      RO    -           WB word a, half h
+0x4000 + ...    PMM_DEBUG     RO    -           PMM bank b, word a, quarter k:
+                                                0x4000 + 1024b + 4a + k
+0x5000 + ...    MT_DEBUG      RO    -           MT bank b, word a, half h:
+                                                0x5000 + 512b + 2a + h
+==============  ============  ====  ==========  ====================================
 
 CONTROL.ENABLE 0 stops new descriptors. Work requests are still accepted,
 acks retire packets, retransmits and completions still leave. CONTROL.MTU

@@ -75,8 +75,7 @@ Module            Unit                               Main state                 
 
 The units form a message side (intake, tags, completion, with MT and QC) and
 a flow side (selector, ack, retransmit, descriptor output, with FSS, FAS, WB
-and PMM). Section 5 gives their pipelines and section 4 the signals between
-them.
+and PMM). Section 5 names the documents that give their pipelines.
 
 4 Memories
 ==========
@@ -84,19 +83,19 @@ them.
 The 12 macros are listed below with their clients. The access rates are per
 cycle in the full-load workload, with single-packet messages and no loss.
 
-=======  ======================  =====  ================================  ==============================  =================
-Memory   Macro                   Count  Contents                          Clients                         Full-load use
-=======  ======================  =====  ================================  ==============================  =================
-FSS      ``fakeregfile_128x64``  1      next PSN, two flows a word        selector, ring, init            1 read, 1 write
-FAS      ``fakeregfile_128x64``  1      oldest PSN and timer stamp, two   ack, retransmit, ring, init     1 read, 1 write
+=======  ======================  =====  ================================  =================================  ==================
+Memory   Macro                   Count  Contents                          Clients                            Full-load use
+=======  ======================  =====  ================================  =================================  ==================
+FSS      ``fakeregfile_128x64``  1      next PSN, two flows a word        selector, ring, init               1 read, 1 write
+FAS      ``fakeregfile_128x64``  1      oldest PSN and timer stamp, two   ack, retransmit, ring, init        1 read, 1 write
                                         flows a word
-WB       ``fakeregfile_128x64``  1      32-bit selective-ack map, two     ack, retransmit, ring, init     1 read, 1 write
+WB       ``fakeregfile_128x64``  1      32-bit selective-ack map, two     ack, retransmit, ring, init        1 read, 1 write
                                         flows a word
-PMM      ``fakeram_256x128``     4      eight 16-bit packet slots a word  selector, ack, retransmit, ring 3 of 4 bank cycles
-MT       ``fakeram_256x64``      4      message chunk entry               intake, completion, ack         2 of 4 bank cycles
+PMM      ``fakeram_256x128``     4      eight 16-bit packet slots a word  selector, ack, retransmit, ring    3 of 4 bank cycles
+MT       ``fakeram_256x64``      4      message chunk entry               intake, completion, ack            2 of 4 bank cycles
                                                                           countdown, retransmit, ring
-QC       ``fakeram7_128x64``     1      queue context                     intake, ring, init              1 read
-=======  ======================  =====  ================================  ==============================  =================
+QC       ``fakeram7_128x64``     1      queue context                     intake, ring, init                 1 read
+=======  ======================  =====  ================================  =================================  ==================
 
 A packet's PMM bank is ``(PSN[1:0] + flow[1:0] + flow[3:2]) mod 4``. Bank b
 at address f holds the eight slots of flow f that map to it, and the slot
@@ -106,19 +105,21 @@ when they move in step from reset, and one retire reads each bank at most
 once. A slot holds the chunk's tag (10 bits), the packet's index within the
 chunk (5 bits) and a chunk-last flag. The MT bank of a tag is ``tag[1:0]``.
 
-.. include:: spec/unit_interfaces.rst
-
 5 Pipelines
 ===========
 
-.. include:: spec/message_side.rst
-
-.. include:: spec/flow_side.rst
+The pipelines are specified unit by unit in the two companion documents
+*Message side* (intake, segmenter, tags, completion reorder, MT and QC) and
+*Flow side* (flow selector, ack path, retransmit scan, descriptor output,
+FSS, FAS, WB and PMM). The signals between the two sides are given in the
+companion document *Unit interfaces*.
 
 6 Clocks, resets and the register ring
 ======================================
 
-.. include:: spec/infrastructure.rst
+The clocks, the root clock gates, the reset pipelines of both domains, the
+init sequence and the register ring slave are specified in the companion
+document *Clocks, resets and register ring*.
 
 7 Timing budgets
 ================

@@ -2,12 +2,16 @@
 .. infrastructure.rst: clocks, resets, init and the register ring slave
 .. ==========================================================================
 
-6.1 Clocks
-----------
+=================================
+Clocks, resets and register ring
+=================================
+
+1 Clocks
+========
 
 The core runs on ``clk`` (1.111 ns) and the ring slave's frame logic on
 ``ring_clk`` (10 ns). The two clocks are asynchronous and meet only inside
-``txe_ring``, through the four synchronized signals of section 6.6.
+``txe_ring``, through the four synchronized signals of section 6.
 
 The pipelines of each unit run on its ``gclk``, the output of the unit's root
 clock gate. The following logic stays on the free-running ``clk``, because it
@@ -21,8 +25,8 @@ must capture the first transfer after idle or keep the gates working:
 
 Synthesis adds leaf gates on register enables on both kinds of clock.
 
-6.2 Root clock gates
---------------------
+2 Root clock gates
+==================
 
 Every unit has one ``txe_clock_gate``, placed at the core centre. The
 wrapper holds one ``ICGx4_ASAP7_75t_R``, whose latch follows the enable while
@@ -49,8 +53,8 @@ the AND as one characterised cell. The testbench and the gate-level
 simulation build its model from the kit's Liberty state table, so the
 project keeps no model of the cell.
 
-6.3 Memory wrappers
--------------------
+3 Memory wrappers
+=================
 
 Each macro sits behind a wrapper whose macro instance is named
 ``u_macro``. The wrappers are listed below.
@@ -77,8 +81,8 @@ names and directions of the kit's LEF views. They replace the kit's own
 models, which OR a write into the stored word or, for the register file,
 have other ports.
 
-6.4 Resets
-----------
+4 Resets
+========
 
 Both resets are synchronous and active low. Each is registered at its pin
 and pipelined by ``txe_reset``, in which stage 0 is the port register. The
@@ -104,8 +108,8 @@ ring stages 1, 2   ring_clk    pipeline                            request toggl
 The ready and valid registers are therefore held low for the whole reset,
 even when ``rst_n`` is low for a single cycle and stage 0 with it.
 
-6.4.1 Core reset schedule
-~~~~~~~~~~~~~~~~~~~~~~~~~
+4.1 Core reset schedule
+-----------------------
 
 Let E be the first rising edge of ``clk`` that samples ``rst_n`` low and R
 the first that samples it high again. "At edge X" below means that the
@@ -138,8 +142,8 @@ it rises, which is within the R + 140 of the interface. RING_STATUS.CORE_RESET
 reads 0 after ``core_in_reset`` has crossed two ``ring_clk`` flops, about
 two ring cycles after R + 133.
 
-6.4.2 Ring reset schedule
-~~~~~~~~~~~~~~~~~~~~~~~~~
+4.2 Ring reset schedule
+-----------------------
 
 Let E' be the first rising edge of ``ring_clk`` that samples ``ring_rst_n``
 low and R' the first that samples it high again. The schedule is listed
@@ -153,15 +157,15 @@ E' + 1             ``ring_out_valid`` is 0 and ``ring_in`` is ignored from this
                    edge on; the access state returns to idle, so a pending
                    access or a waiting response is dropped; ``ring_in_reset``
                    is set
-E' + 2 to R' + 2   the request toggle is loaded (section 6.7)
+E' + 2 to R' + 2   the request toggle is loaded (section 7)
 R'                 ring stage 0 is cleared
 R' + 1             the first frame after the reset is handled normally
 R' + 3             ``ring_in_reset`` is cleared; a request taken at R' + 1
                    flips the request toggle here at the earliest
 =================  ==============================================================
 
-6.5 Init sequence
------------------
+5 Init sequence
+===============
 
 The init sequencer ``txe_init`` drives ``init_valid`` for 128 cycles, with
 ``init_addr`` counting 0 to 127, starting in the cycle after ``rst_early``
@@ -172,15 +176,15 @@ next reset. While ``core_ready`` is 0, ``core_in_reset`` is 1, so no ring
 access reaches a memory during init and a write from the ring is never
 overwritten by it.
 
-6.6 Register ring slave
------------------------
+6 Register ring slave
+=====================
 
 ``txe_ring`` contains the frame logic on ``ring_clk`` (``txe_ring_frame``),
 the access logic and global registers on ``clk`` (``txe_ring_core``) and two
 ``txe_sync`` instances between them.
 
-6.6.1 Frame handling
-~~~~~~~~~~~~~~~~~~~~
+6.1 Frame handling
+------------------
 
 The frame on ``ring_in`` is decoded as it arrives and loaded into the
 ``ring_out`` register at the same edge, so a forwarded frame leaves one
@@ -207,8 +211,8 @@ RING_STATUS.CORE_RESET is the synchronized ``core_in_reset``. Every other
 address goes to the core, unless the slave sees ``core_in_reset``, in which
 case the request is answered ERROR without an access.
 
-6.6.2 Crossing
-~~~~~~~~~~~~~~
+6.2 Crossing
+------------
 
 The request uses a toggle handshake. The ring side flips ``request_toggle``
 with the address, write flag and data held in its own registers, and the
@@ -255,8 +259,8 @@ after its request. A unit must answer every ``reg_valid`` with one
 ``reg_done``, because the slave waits for it without a limit. A write gets
 DATA 0 in its response.
 
-6.6.3 Address map
-~~~~~~~~~~~~~~~~~
+6.3 Address map
+---------------
 
 The core side gives each unit ``reg_valid`` only for its own ranges. The
 ranges are listed below. Every listed range is fully decoded.
@@ -284,8 +288,8 @@ any other         unmapped                         answered ERROR
 A unit answers a write to one of its read-only registers with
 ``reg_error``, and the response is ERROR.
 
-6.6.4 Global registers
-~~~~~~~~~~~~~~~~~~~~~~
+6.4 Global registers
+--------------------
 
 CONTROL, RTX_TIMEOUT, RTX_PRESCALE and ERROR live in ``txe_ring_core`` on
 ``clk`` and are reset by ``rst``. They drive ``cfg_enable``, ``cfg_mtu``,
@@ -295,8 +299,8 @@ outputs carry the value in effect, so a timeout of 0 drives 1 and a prescale
 below 15 drives 15. The four error pulses set their ERROR bits. An error
 pulse in the cycle of a write that clears its bit leaves the bit set.
 
-6.7 Handshake across resets
----------------------------
+7 Handshake across resets
+=========================
 
 Each side loads its toggle during its own reset, and each ignores the
 other's toggle while the other's status is set. The rules are as follows.
@@ -345,8 +349,8 @@ first request after ``rst_n``               executed once RING_STATUS reads 0
 A four-state simulation from power-up, with each reset held for one cycle
 or more of its clock, ends with both toggles at 0.
 
-6.8 Readings of the interface
------------------------------
+8 Readings of the interface
+===========================
 
 The points below are not fixed by the interface document and are decided
 here.
@@ -358,4 +362,4 @@ here.
 - Frames with KIND 0 or 3 are not requests and are forwarded unchanged.
 - The interface's "first reset stage" for ``rst_early`` is read as a
   signal that rises with the first stage and falls with the last, as in
-  section 6.4.
+  section 4.

@@ -2,6 +2,7 @@
 .. unit_interfaces.rst: signals between the units of lundy_txe
 .. ==========================================================================
 
+===============
 Unit interfaces
 ===============
 
@@ -12,8 +13,8 @@ The units are split into a message side (``txe_intake``, ``txe_tags``,
 gates and the ring slave ``txe_ring``. Every signal below leaves a register
 unless it is marked combinational.
 
-Common signals
---------------
+1 Common signals
+================
 
 Every unit has the signals listed below.
 
@@ -54,8 +55,8 @@ write their default word at ``init_addr`` in each of those cycles.
 and takes one-cycle error pulses ``err_ack_window``, ``err_ack_malformed``,
 ``err_wr_malformed`` and ``err_wr_disabled``.
 
-Queue pick to flow selection
-----------------------------
+2 Queue pick to flow selection
+==============================
 
 The message side picks one queue per cycle and the flow side grants or
 refuses it. The signals are listed below.
@@ -92,8 +93,8 @@ cycle t + 1, nor the pick that the message side registers in cycle t + 1. The
 message side therefore offers a packet to a peer only when the peer's room
 exceeds the number of its own picks to that peer in the two previous cycles.
 
-Retire events
--------------
+3 Retire events
+===============
 
 The flow side reports every retired packet to the message side, up to
 ``RETIRE_WIDTH`` per cycle. The signals are listed below.
@@ -111,8 +112,8 @@ A group stays on the signals until ``retire_ready`` is 1. A packet marked
 single completes its chunk directly. The message side counts the other
 chunks down in MT, merging equal tags of one group.
 
-Chunk read for retransmission
------------------------------
+4 Chunk read for retransmission
+===============================
 
 The flow side reads the chunk fields of a tag from MT to build a
 retransmitted descriptor. The signals are listed below.
