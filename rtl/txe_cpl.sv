@@ -437,7 +437,17 @@ module txe_cpl
   // Done lookup, with the events of this cycle
   assign entry_next  = entry[F_NEXT +: 10];
   assign lookup_tag  = read_spec ? read_tag : entry_next;
-  assign lookup_done = done_map[lookup_tag]
+  // The done map is read by a one-hot group select and then by bit.
+  logic [31:0] lookup_bits;
+
+  always_comb begin
+    lookup_bits = '0;
+    for (int g = 0; g < 32; g++) begin
+      lookup_bits |= done_map[32*g +: 32] & {32{lookup_tag[9:5] == 5'(g)}};
+    end
+  end
+
+  assign lookup_done = lookup_bits[lookup_tag[4:0]]
                      | (event_a_valid && event_a_tag == lookup_tag)
                      | (event_b_valid && event_b_tag == lookup_tag);
 
@@ -477,7 +487,13 @@ module txe_cpl
   end
 
   assign walk_valid = |candidate && credit;
-  assign walk_tag   = head[walk_queue];
+
+  always_comb begin
+    walk_tag = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      walk_tag |= head[q] & {10{walk_queue == 7'(q)}};
+    end
+  end
 
   // Speculative continuation when no other queue is ready
   assign read_word  = bank_data[64*read_tag[1:0] +: 64];
@@ -695,11 +711,11 @@ module txe_cpl
   // ------------------------------------------------------------------------
   // Root gate enable
   // ------------------------------------------------------------------------
-  assign wake = |ready | read_valid | entry_valid | fifo_count != 3'd0 | cpl_valid
-              | stage_valid | skid_valid | chunk_count != 2'd0 | chunk_wait | mt_busy
+  assign wake = rst | |ready | read_valid | entry_valid | fifo_count != 3'd0 | cpl_valid
+              | stage_valid | skid_valid | chunk_count != 2'd0 | chunk_wait | chunk_valid | mt_rvalid | mt_busy
               | ring_pending | ring_read_wait | free_valid | cancel_valid | reuse_valid
               | mt_valid | zero_done_valid | unpark_valid | |retire_valid | chunk_read_valid
-              | reg_valid;
+              | reg_valid | reg_done;
 
   // ------------------------------------------------------------------------
   // Invariants

@@ -40,14 +40,12 @@ module txe_desc_out (
 );
 
   // Bits 127:83 of a descriptor are always 0, so only 83 bits are stored.
-  localparam int DESC_BITS  = 83;
-  localparam int NEW_DEPTH  = 8;
-  localparam int RTX_DEPTH  = 2;
+  localparam int DESC_BITS = 83;
 
-  // A new descriptor can arrive up to five cycles after the stop is raised:
-  // one for the message side to see the room fall and four more through
-  // the selector.
-  localparam int NEW_STOP_LEVEL = NEW_DEPTH - 5;
+  // Five descriptors can follow the stop: one cycle for the message side to
+  // see the room fall and four through the selector.
+  localparam int NEW_STOP_LEVEL = 1;
+  localparam int NEW_DEPTH      = NEW_STOP_LEVEL + 5;
 
   localparam logic [15:0] ADDR_CNT_DESC_NEW = 16'h0021;
   localparam logic [15:0] ADDR_CNT_DESC_RTX = 16'h0022;
@@ -61,58 +59,38 @@ module txe_desc_out (
   assign unused_rtx_high = |rtx_desc_data[127:DESC_BITS];
 
   // ------------------------------------------------------------------------
-  // New descriptor FIFO
-  // ------------------------------------------------------------------------
-  logic [DESC_BITS-1:0] new_entry [NEW_DEPTH];
-  logic [2:0]           new_read_pointer;
-  logic [2:0]           new_write_pointer;
-  logic [3:0]           new_count;
-  logic                 new_push;
-  logic                 new_pop;
-  logic                 new_bypass;
-
-  // ------------------------------------------------------------------------
-  // Retransmit descriptor FIFO
-  // ------------------------------------------------------------------------
-  logic [DESC_BITS-1:0] rtx_entry [RTX_DEPTH];
-  logic                 rtx_read_pointer;
-  logic                 rtx_write_pointer;
-  logic [1:0]           rtx_count;
-  logic                 rtx_push;
-  logic                 rtx_pop;
-  logic                 rtx_bypass;
-
-  // ------------------------------------------------------------------------
   // Output arbitration
   // ------------------------------------------------------------------------
   // desc_ready acts in the cycle it is sampled: it frees the output register
-  // and pops the winning FIFO at the same edge.
+  // and pops the winning source at the same edge. A retransmit is held in
+  // txe_rtx until the output register takes it, so it needs no FIFO here.
   logic                 output_free;
   logic                 load_output;
   logic [DESC_BITS-1:0] next_output;
   logic                 transfer;
+  logic [2:0]           new_read_pointer;
+  logic [2:0]           new_write_pointer;
+  logic [2:0]           new_count;
+  logic                 new_push;
+  logic                 new_pop;
+  logic                 new_bypass;
+  logic [DESC_BITS-1:0] new_entry [NEW_DEPTH];
 
-  assign output_free = !desc_valid || desc_ready;
-  assign transfer    = desc_valid && desc_ready;
+  assign output_free    = !desc_valid || desc_ready;
+  assign transfer       = desc_valid && desc_ready;
+  assign rtx_desc_ready = output_free;
 
   always_comb begin
-    rtx_pop     = 1'b0;
-    rtx_bypass  = 1'b0;
     new_pop     = 1'b0;
     new_bypass  = 1'b0;
     load_output = 1'b0;
     next_output = new_desc_data[DESC_BITS-1:0];
 
     if (output_free) begin
-      if (rtx_count != 2'd0) begin
-        rtx_pop     = 1'b1;
-        load_output = 1'b1;
-        next_output = rtx_entry[rtx_read_pointer];
-      end else if (rtx_desc_valid) begin
-        rtx_bypass  = 1'b1;
+      if (rtx_desc_valid) begin
         load_output = 1'b1;
         next_output = rtx_desc_data[DESC_BITS-1:0];
-      end else if (new_count != 4'd0) begin
+      end else if (new_count != 3'd0) begin
         new_pop     = 1'b1;
         load_output = 1'b1;
         next_output = new_entry[new_read_pointer];
@@ -123,8 +101,15 @@ module txe_desc_out (
     end
   end
 
-  assign new_push = new_desc_valid && !new_bypass;
-  assign rtx_push = rtx_desc_valid && rtx_desc_ready && !rtx_bypass;
+  // ------------------------------------------------------------------------
+  // New descriptor FIFO
+  // ------------------------------------------------------------------------
+  function automatic logic [2:0] advance(input logic [2:0] pointer);
+    return (pointer == 3'(NEW_DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
+  endfunction
+
+  assign new_push      = new_desc_valid && !new_bypass;
+  assign new_desc_stop = new_count >= 3'(NEW_STOP_LEVEL);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -133,12 +118,12 @@ module txe_desc_out (
       new_count         <= '0;
     end else begin
       if (new_push) begin
-        new_write_pointer <= new_write_pointer + 3'd1;
+        new_write_pointer <= advance(new_write_pointer);
       end
       if (new_pop) begin
-        new_read_pointer <= new_read_pointer + 3'd1;
+        new_read_pointer <= advance(new_read_pointer);
       end
-      new_count <= new_count + {3'd0, new_push} - {3'd0, new_pop};
+      new_count <= new_count + {2'd0, new_push} - {2'd0, new_pop};
     end
   end
 
@@ -148,34 +133,8 @@ module txe_desc_out (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      rtx_read_pointer  <= '0;
-      rtx_write_pointer <= '0;
-      rtx_count         <= '0;
-    end else begin
-      if (rtx_push) begin
-        rtx_write_pointer <= !rtx_write_pointer;
-      end
-      if (rtx_pop) begin
-        rtx_read_pointer <= !rtx_read_pointer;
-      end
-      rtx_count <= rtx_count + {1'b0, rtx_push} - {1'b0, rtx_pop};
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rtx_push) begin
-      rtx_entry[rtx_write_pointer] <= rtx_desc_data[DESC_BITS-1:0];
-    end
-  end
-
-  assign rtx_desc_ready = rtx_count != RTX_DEPTH[1:0];
-  assign new_desc_stop  = new_count >= NEW_STOP_LEVEL[3:0];
-
-  // The stop level leaves room for every descriptor already in the selector
   new_fifo_no_overflow: assert property (@(posedge gclk)
-    rst || !new_push || new_count != NEW_DEPTH[3:0]);
+    rst || !new_push || (new_count != 3'(NEW_DEPTH)));
 
   // ------------------------------------------------------------------------
   // Output register
@@ -245,6 +204,6 @@ module txe_desc_out (
   end
 
   assign wake = desc_valid || new_desc_valid || rtx_desc_valid
-             || (new_count != 4'd0) || (rtx_count != 2'd0) || reg_done || rst;
+             || (new_count != 3'd0) || reg_done || rst;
 
 endmodule

@@ -284,17 +284,132 @@ module txe_intake
   // ------------------------------------------------------------------------
   // Per-queue state
   // ------------------------------------------------------------------------
-  logic [9:0]  tail       [NUM_QUEUES];
-  logic        pending    [NUM_QUEUES];
+  // Every field is written through one of a few shared ports (queue select
+  // plus broadcast data) and read through one-hot AND-OR ports, so that no
+  // field has a per-queue multiplexer of its own.
+  typedef struct packed {
+    logic [9:0]  tag;
+    logic [6:0]  chunk;
+    logic [4:0]  last_count;
+    logic        last_chunk;
+    logic [5:0]  peer;
+    logic [15:0] cookie;
+    logic [2:0]  mtu;
+  } chunk_t;
+
+  chunk_t      seg_chunk  [NUM_QUEUES];
+  logic [4:0]  seg_slot   [NUM_QUEUES];
   logic [2:0]  seg_state  [NUM_QUEUES];
-  logic [9:0]  seg_tag    [NUM_QUEUES];
-  logic [11:0] seg_index  [NUM_QUEUES];
-  logic [11:0] seg_total  [NUM_QUEUES];
-  logic [5:0]  seg_peer   [NUM_QUEUES];
-  logic [15:0] seg_cookie [NUM_QUEUES];
-  logic [2:0]  seg_mtu    [NUM_QUEUES];
   logic [9:0]  seg_link   [NUM_QUEUES];
   logic [2:0]  seg_follow [NUM_QUEUES];
+  logic [9:0]  tail       [NUM_QUEUES];
+  logic        pending    [NUM_QUEUES];
+
+  // Queue selects
+  logic [6:0]            s2_queue;
+  logic [6:0]            main_queue;
+  logic [NUM_QUEUES-1:0] main_hit;
+  logic [NUM_QUEUES-1:0] grant_hit;
+  logic [NUM_QUEUES-1:0] picked_hit;
+  logic [NUM_QUEUES-1:0] reuse_hit;
+  logic [NUM_QUEUES-1:0] cancel_hit;
+  logic [NUM_QUEUES-1:0] start_hit;
+  logic [NUM_QUEUES-1:0] pick_hit;
+
+  logic                  pick_valid_old;
+  logic [6:0]            pick_queue_old;
+  logic                  load_process;
+  logic [6:0]            load_queue;
+  logic [6:0]            load_select;
+  logic [6:0]            pick_select;
+
+  // The post and the load result never meet in one cycle (stage 2 holds
+  // while a load result is processed), so they share the main port.
+  assign main_queue = load_process ? load_queue : s2_queue;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      main_hit[q]   = main_queue == 7'(q);
+      grant_hit[q]  = pick_queue_old == 7'(q);
+      picked_hit[q] = pick_queue == 7'(q);
+      reuse_hit[q]  = reuse_queue == 7'(q);
+      cancel_hit[q] = cancel_queue == 7'(q);
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      start_hit[q] = load_select == 7'(q);
+      pick_hit[q]  = pick_select == 7'(q);
+    end
+  end
+
+  // Main read port: stage 2, or the load result
+  logic [9:0] port_tail;
+  logic       port_pending;
+  logic [2:0] port_state;
+  logic [2:0] port_follow;
+  logic [4:0] port_last_count;
+
+  always_comb begin
+    port_tail       = '0;
+    port_pending    = 1'b0;
+    port_state      = '0;
+    port_follow     = '0;
+    port_last_count = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      port_tail       |= tail[q] & {10{main_hit[q]}};
+      port_pending    |= pending[q] & main_hit[q];
+      port_state      |= seg_state[q] & {3{main_hit[q]}};
+      port_follow     |= seg_follow[q] & {3{main_hit[q]}};
+      port_last_count |= seg_chunk[q].last_count & {5{main_hit[q]}};
+    end
+  end
+
+  // Load start port
+  logic [9:0] start_link;
+  logic [9:0] start_tag;
+  logic       start_reuse;
+
+  always_comb begin
+    start_link  = '0;
+    start_tag   = '0;
+    start_reuse = 1'b0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      start_link  |= seg_link[q] & {10{start_hit[q]}};
+      start_tag   |= seg_chunk[q].tag & {10{start_hit[q]}};
+      start_reuse |= seg_state[q] == SEG_REUSE && start_hit[q];
+    end
+  end
+
+  // Grant and cancel ports
+  logic [2:0] grant_follow;
+  logic [9:0] cancel_tail;
+  logic       cancel_pending;
+
+  always_comb begin
+    grant_follow   = '0;
+    cancel_tail    = '0;
+    cancel_pending = 1'b0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      grant_follow   |= seg_follow[q] & {3{grant_hit[q]}};
+      cancel_tail    |= tail[q] & {10{cancel_hit[q]}};
+      cancel_pending |= pending[q] & cancel_hit[q];
+    end
+  end
+
+  // Pick port
+  chunk_t     pick_row;
+  logic [4:0] pick_row_slot;
+
+  always_comb begin
+    pick_row      = '0;
+    pick_row_slot = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      pick_row      |= seg_chunk[q] & {$bits(chunk_t){pick_hit[q]}};
+      pick_row_slot |= seg_slot[q] & {5{pick_hit[q]}};
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Stage 2: checks, tags and entry
@@ -304,7 +419,6 @@ module txe_intake
   logic                s2_qc_fresh;
   logic                s2_qc_held;
   logic                s2_enabled;
-  logic [6:0]          s2_queue;
   logic [5:0]          s2_peer;
   logic [19:0]         s2_length;
   logic [15:0]         s2_cookie;
@@ -339,9 +453,9 @@ module txe_intake
   assign s2_length_less = s2_length - 20'd1;
   assign s2_total = (s2_length == '0) ? '0 : 12'((s2_length_less >> 8) >> s2_mtu);
 
-  assign s2_pending = pending[s2_queue];
-  assign s2_tail    = tail[s2_queue];
-  assign s2_seg     = seg_state[s2_queue];
+  assign s2_pending = port_pending;
+  assign s2_tail    = port_tail;
+  assign s2_seg     = port_state;
   assign s2_multi   = s2_status == STATUS_OK && s2_total[11:5] != '0;
   assign s2_direct  = s2_status == STATUS_OK && s2_seg == SEG_IDLE;
 
@@ -353,7 +467,7 @@ module txe_intake
   logic s2_zero_now;
 
   assign s2_follows_last = s2_seg == SEG_SEND
-                         && (seg_follow[s2_queue] == LINK_NONE || seg_follow[s2_queue] == LINK_PENDING);
+                         && (port_follow == LINK_NONE || port_follow == LINK_PENDING);
   assign s2_zero_now     = s2_status != STATUS_OK && (s2_seg == SEG_IDLE || s2_follows_last);
 
   // Tags: the entry (when the tail is pending), the new tail, the second chunk
@@ -430,9 +544,7 @@ module txe_intake
   logic        load_busy;
   logic        load_read;
   logic        load_wait;
-  logic        load_process;
   logic        load_reuse;
-  logic [6:0]  load_queue;
   logic [9:0]  load_tag;
   logic        load_first_valid;
   logic [9:0]  load_first_tag;
@@ -447,8 +559,6 @@ module txe_intake
   // Posted requests wait for a running load of their queue and for a pick
   // result of their queue arriving in this cycle, so that one writer owns a
   // queue's link state.
-  logic pick_valid_old;
-  logic [6:0] pick_queue_old;
 
   logic post_more;
 
@@ -624,7 +734,6 @@ module txe_intake
   logic [NUM_QUEUES-1:0] load_request;
   logic [NUM_QUEUES-1:0] load_request_upper;
   logic [6:0]            load_pointer;
-  logic [6:0]            load_select;
   logic                  load_start;
   logic [63:0]           load_word;
   logic [63:0]           load_base;
@@ -656,21 +765,18 @@ module txe_intake
 
   assign load_start = !load_busy && !skip_done && |load_request;
 
-  // Entry fields: from MT for a new chunk or message, from the segmenter for
-  // a reused tag, whose count field has been used up by the countdown. The
-  // segmenter index already points at the first packet of the next chunk.
+  // A reused tag is reloaded from its own word, which still holds the
+  // message fields and the chunk number of the chunk before. Only the
+  // packet count of the last chunk has been used up by the countdown, and
+  // it comes from the queue state.
   assign load_word = mt_rdata;
 
   always_comb begin
     load_base = load_word;
     load_last_count = load_word[F_COUNT +: 5];
     if (load_reuse) begin
-      load_base[12:7]         = seg_peer[load_queue];
-      load_base[28:13]        = seg_cookie[load_queue];
-      load_base[31:29]        = seg_mtu[load_queue];
-      load_base[F_CHUNK +: 7] = seg_index[load_queue][11:5];
-      load_base[F_LAST +: 7]  = seg_total[load_queue][11:5];
-      load_last_count         = seg_total[load_queue][4:0];
+      load_base[F_CHUNK +: 7] = load_word[F_CHUNK +: 7] + 7'd1;
+      load_last_count         = port_last_count;
     end
   end
 
@@ -683,7 +789,7 @@ module txe_intake
     if (load_skip || load_last) begin
       if (load_word[F_PENDING]) begin
         load_follow = LINK_PENDING;
-      end else if (load_word[F_NEXT +: 10] == tail[load_queue] && !pending[load_queue]) begin
+      end else if (load_word[F_NEXT +: 10] == port_tail && !port_pending) begin
         load_follow = LINK_NONE;
       end else begin
         load_follow = LINK_VALID;
@@ -735,8 +841,8 @@ module txe_intake
   always_ff @(posedge gclk) begin
     if (load_start) begin
       load_queue <= load_select;
-      load_reuse <= seg_state[load_select] == SEG_REUSE;
-      load_tag   <= seg_state[load_select] == SEG_REUSE ? seg_tag[load_select] : seg_link[load_select];
+      load_reuse <= start_reuse;
+      load_tag   <= start_reuse ? start_tag : start_link;
     end
     if (load_process) begin
       load_first_tag                 <= load_tag;
@@ -758,17 +864,15 @@ module txe_intake
   // Queue pick
   // ------------------------------------------------------------------------
   logic [63:0]           peer_open;
+  logic [NUM_QUEUES-1:0] peer_ready;
   logic [NUM_QUEUES-1:0] eligible;
   logic [NUM_QUEUES-1:0] eligible_upper;
   logic [6:0]            pick_pointer;
-  logic [6:0]            pick_select;
   logic                  pick_any;
   logic [5:0]            pick_peer_old;
+  logic [4:0]            pick_slot_old;
   logic                  pick_chunk_last_old;
   logic                  pick_last_old;
-  logic [11:0]           select_index;
-  logic [11:0]           select_total;
-  logic                  select_last_chunk;
   logic [4:0]            select_last_slot;
 
   // A peer is offered a packet only when its room exceeds the picks of the
@@ -781,12 +885,24 @@ module txe_intake
     end
   end
 
+  // Peer lookup per queue, by group of eight peers and then by peer
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      logic [7:0] group;
+      group = '0;
+      for (int g = 0; g < 8; g++) begin
+        group |= peer_open[8*g +: 8] & {8{seg_chunk[q].peer[5:3] == 3'(g)}};
+      end
+      peer_ready[q] = group[seg_chunk[q].peer[2:0]];
+    end
+  end
+
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       eligible[q] = seg_state[q] == SEG_SEND
-                  && peer_open[seg_peer[q]]
-                  && !(pick_valid && pick_queue == 7'(q))
-                  && !(pick_valid_old && pick_queue_old == 7'(q));
+                  && peer_ready[q]
+                  && !(pick_valid && picked_hit[q])
+                  && !(pick_valid_old && grant_hit[q]);
       eligible_upper[q] = eligible[q] && 7'(q) >= pick_pointer;
     end
   end
@@ -805,11 +921,8 @@ module txe_intake
     end
   end
 
-  assign pick_any          = cfg_enable && |eligible;
-  assign select_index      = seg_index[pick_select];
-  assign select_total      = seg_total[pick_select];
-  assign select_last_chunk = select_index[11:5] == select_total[11:5];
-  assign select_last_slot  = select_last_chunk ? select_total[4:0] : 5'd31;
+  assign pick_any         = cfg_enable && |eligible;
+  assign select_last_slot = pick_row.last_chunk ? pick_row.last_count : 5'd31;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -827,16 +940,17 @@ module txe_intake
 
   always_ff @(posedge gclk) begin
     pick_queue          <= pick_select;
-    pick_peer           <= seg_peer[pick_select];
-    pick_tag            <= seg_tag[pick_select];
-    pick_slot           <= select_index[4:0];
-    pick_index          <= select_index;
-    pick_chunk_last     <= select_index[4:0] == select_last_slot;
-    pick_last           <= select_last_chunk && select_index[4:0] == select_last_slot;
-    pick_cookie         <= seg_cookie[pick_select];
-    pick_mtu            <= seg_mtu[pick_select];
+    pick_peer           <= pick_row.peer;
+    pick_tag            <= pick_row.tag;
+    pick_slot           <= pick_row_slot;
+    pick_index          <= {pick_row.chunk, pick_row_slot};
+    pick_chunk_last     <= pick_row_slot == select_last_slot;
+    pick_last           <= pick_row.last_chunk && pick_row_slot == select_last_slot;
+    pick_cookie         <= pick_row.cookie;
+    pick_mtu            <= pick_row.mtu;
     pick_queue_old      <= pick_queue;
     pick_peer_old       <= pick_peer;
+    pick_slot_old       <= pick_slot;
     pick_chunk_last_old <= pick_chunk_last;
     pick_last_old       <= pick_last;
   end
@@ -845,10 +959,81 @@ module txe_intake
   // Per-queue state update
   // ------------------------------------------------------------------------
   logic       grant;
-  logic [2:0] grant_follow;
+  logic       grant_end;
+  logic [2:0] grant_state;
 
-  assign grant        = pick_result_valid && pick_result_grant;
-  assign grant_follow = seg_follow[pick_queue_old];
+  assign grant     = pick_result_valid && pick_result_grant;
+  assign grant_end = grant && pick_chunk_last_old;
+
+  always_comb begin
+    if (pick_last_old) begin
+      grant_state = (grant_follow == LINK_VALID) ? SEG_LOAD : SEG_IDLE;
+    end else begin
+      grant_state = (grant_follow == LINK_CHUNK) ? SEG_LOAD : SEG_WAIT;
+    end
+  end
+
+  // Main port data
+  logic       main_state_write;
+  logic [2:0] main_state;
+  logic       main_chunk_write;
+  chunk_t     main_chunk;
+  logic       main_link_write;
+  logic [9:0] main_link;
+  logic [2:0] main_follow;
+  logic       main_tail_write;
+  logic [9:0] main_tail;
+  logic       main_pending;
+  logic       cancel_clear;
+
+  always_comb begin
+    main_chunk = '0;
+    if (load_process) begin
+      main_state_write      = 1'b1;
+      main_state            = load_skip ? ((load_follow == LINK_VALID) ? SEG_LOAD : SEG_IDLE) : SEG_SEND;
+      main_chunk_write      = !load_skip;
+      main_chunk.tag        = load_tag;
+      main_chunk.chunk      = load_chunk;
+      main_chunk.last_count = load_last_count;
+      main_chunk.last_chunk = load_last;
+      main_chunk.peer       = load_base[12:7];
+      main_chunk.cookie     = load_base[28:13];
+      main_chunk.mtu        = load_base[31:29];
+      main_link_write       = 1'b1;
+      main_link             = (load_fresh && !load_skip) ? tag_next0 : load_word[F_NEXT +: 10];
+      main_follow           = load_follow;
+      main_tail_write       = load_fresh && !load_skip && port_pending && port_tail == load_tag;
+      main_tail             = tag_next0;
+      main_pending          = 1'b1;
+    end else begin
+      main_state_write      = s2_post && s2_direct;
+      main_state            = SEG_SEND;
+      main_chunk_write      = s2_post && s2_direct;
+      main_chunk.tag        = s2_entry_tag;
+      main_chunk.chunk      = '0;
+      main_chunk.last_count = s2_total[4:0];
+      main_chunk.last_chunk = s2_total[11:5] == '0;
+      main_chunk.peer       = s2_peer;
+      main_chunk.cookie     = s2_cookie;
+      main_chunk.mtu        = s2_mtu;
+      main_link_write       = s2_post && (s2_direct || s2_follows_last);
+      if (s2_direct && s2_multi) begin
+        main_link   = s2_chunk_tag;
+        main_follow = s2_chunk_fresh ? LINK_CHUNK : LINK_WAIT;
+      end else if (s2_direct || s2_zero_now) begin
+        main_link   = s2_next_tag;
+        main_follow = s2_next_fresh ? LINK_NONE : LINK_PENDING;
+      end else begin
+        main_link   = s2_entry_tag;
+        main_follow = LINK_VALID;
+      end
+      main_tail_write       = s2_post;
+      main_tail             = s2_next_fresh ? s2_next_tag : s2_entry_tag;
+      main_pending          = !s2_next_fresh;
+    end
+  end
+
+  assign cancel_clear = cancel_valid && cancel_pending && cancel_tail == cancel_tag;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -859,49 +1044,20 @@ module txe_intake
       end
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        // Post
-        if (s2_post && s2_queue == 7'(q)) begin
-          if (s2_next_fresh) begin
-            tail[q]    <= s2_next_tag;
-            pending[q] <= 1'b0;
-          end else begin
-            tail[q]    <= s2_entry_tag;
-            pending[q] <= 1'b1;
-          end
-          if (s2_direct) begin
-            seg_state[q] <= SEG_SEND;
-          end
+        if (main_tail_write && main_hit[q]) begin
+          tail[q]    <= main_tail;
+          pending[q] <= main_pending;
         end
-
-        // Pending link cancelled by the walk
-        if (cancel_valid && cancel_queue == 7'(q) && pending[q] && tail[q] == cancel_tag) begin
+        if (cancel_clear && cancel_hit[q]) begin
           pending[q] <= 1'b0;
         end
 
-        // Load result
-        if (load_process && load_queue == 7'(q)) begin
-          if (load_skip) begin
-            seg_state[q] <= (load_follow == LINK_VALID) ? SEG_LOAD : SEG_IDLE;
-          end else begin
-            seg_state[q] <= SEG_SEND;
-          end
-          if (load_fresh && !load_skip && pending[q] && tail[q] == load_tag) begin
-            tail[q] <= tag_next0;
-          end
-        end
-
-        // Chunk reuse
-        if (reuse_valid && reuse_queue == 7'(q)) begin
+        if (grant_end && grant_hit[q]) begin
+          seg_state[q] <= grant_state;
+        end else if (reuse_valid && reuse_hit[q]) begin
           seg_state[q] <= SEG_REUSE;
-        end
-
-        // Grant of the last packet of a chunk
-        if (grant && pick_queue_old == 7'(q) && pick_chunk_last_old) begin
-          if (pick_last_old) begin
-            seg_state[q] <= (grant_follow == LINK_VALID) ? SEG_LOAD : SEG_IDLE;
-          end else begin
-            seg_state[q] <= (grant_follow == LINK_CHUNK) ? SEG_LOAD : SEG_WAIT;
-          end
+        end else if (main_state_write && main_hit[q]) begin
+          seg_state[q] <= main_state;
         end
       end
     end
@@ -909,45 +1065,17 @@ module txe_intake
 
   always_ff @(posedge gclk) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (s2_post && s2_queue == 7'(q)) begin
-        if (s2_direct) begin
-          seg_tag[q]    <= s2_entry_tag;
-          seg_index[q]  <= '0;
-          seg_total[q]  <= s2_total;
-          seg_peer[q]   <= s2_peer;
-          seg_cookie[q] <= s2_cookie;
-          seg_mtu[q]    <= s2_mtu;
-          if (s2_multi) begin
-            seg_link[q]   <= s2_chunk_tag;
-            seg_follow[q] <= s2_chunk_fresh ? LINK_CHUNK : LINK_WAIT;
-          end else begin
-            seg_link[q]   <= s2_next_tag;
-            seg_follow[q] <= s2_next_fresh ? LINK_NONE : LINK_PENDING;
-          end
-        end else if (s2_follows_last && s2_zero_now) begin
-          seg_link[q]   <= s2_next_tag;
-          seg_follow[q] <= s2_next_fresh ? LINK_NONE : LINK_PENDING;
-        end else if (s2_follows_last) begin
-          seg_link[q]   <= s2_entry_tag;
-          seg_follow[q] <= LINK_VALID;
-        end
+      if (main_chunk_write && main_hit[q]) begin
+        seg_chunk[q] <= main_chunk;
       end
-
-      if (load_process && load_queue == 7'(q)) begin
-        seg_link[q]   <= load_fresh && !load_skip ? tag_next0 : load_word[F_NEXT +: 10];
-        seg_follow[q] <= load_follow;
-        if (!load_skip) begin
-          seg_tag[q]    <= load_tag;
-          seg_index[q]  <= {load_chunk, 5'd0};
-          seg_total[q]  <= {load_base[F_LAST +: 7], load_last_count};
-          seg_peer[q]   <= load_base[12:7];
-          seg_cookie[q] <= load_base[28:13];
-          seg_mtu[q]    <= load_base[31:29];
-        end
+      if (main_link_write && main_hit[q]) begin
+        seg_link[q]   <= main_link;
+        seg_follow[q] <= main_follow;
       end
-
-      if (grant && pick_queue_old == 7'(q)) begin
-        seg_index[q] <= seg_index[q] + 12'd1;
+      if (grant && grant_hit[q]) begin
+        seg_slot[q] <= pick_slot_old + 5'd1;
+      end else if (main_chunk_write && main_hit[q]) begin
+        seg_slot[q] <= '0;
       end
     end
   end
@@ -959,7 +1087,7 @@ module txe_intake
     if (rst) begin
       unpark_valid <= 1'b0;
     end else begin
-      unpark_valid <= cancel_valid && pending[cancel_queue] && tail[cancel_queue] == cancel_tag;
+      unpark_valid <= cancel_clear;
     end
   end
 
@@ -980,11 +1108,11 @@ module txe_intake
 
   assign tag_demand = s2_valid | load_process;
 
-  assign wake = port_valid | skid_valid | s1_valid | s2_valid | post_busy | mt_valid
+  assign wake = rst | port_valid | skid_valid | s1_valid | s2_valid | post_busy | mt_valid
               | load_busy | |queue_busy | pick_valid | pick_valid_old | ring_pending
               | ring_wait | reg_valid | init_valid | pick_result_valid | reuse_valid
               | cancel_valid | mt_rvalid | zero_done_valid | skip_done | unpark_valid
-              | err_wr_malformed | err_wr_disabled;
+              | err_wr_malformed | err_wr_disabled | reg_done;
 
   // ------------------------------------------------------------------------
   // Invariants
@@ -997,6 +1125,8 @@ module txe_intake
         else $error("txe_intake: chunk reuse for a queue that is not waiting");
       assert (!(mt_valid && mt_ready && mt_op == OP_READ) || load_wait || load_read)
         else $error("txe_intake: stray MT read");
+      assert (!(grant_end && reuse_valid && reuse_queue == pick_queue_old))
+        else $error("txe_intake: chunk end and reuse of one queue in one cycle");
     end
   end
 

@@ -173,6 +173,7 @@ module txe_rtx (
   logic             probe_start;
   logic             probe_outstanding;
   logic             burst_active;
+  logic             held_valid;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -195,7 +196,7 @@ module txe_rtx (
     end
   end
 
-  assign probe_start = (live_hits != '0) && !probe_valid && !probe_outstanding && !burst_active;
+  assign probe_start = (live_hits != '0) && !probe_valid && !probe_outstanding && !held_valid;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -275,17 +276,17 @@ module txe_rtx (
   // ------------------------------------------------------------------------
   // Timeout count and re-arm
   // ------------------------------------------------------------------------
-  logic        burst_start;
+  logic        expiry_confirmed;
   logic [31:0] count_timeout;
 
-  assign burst_start = probe_done && probe_confirmed;
-  assign expiry_load = burst_start;
-  assign expiry_flow = probe_flow;
+  assign expiry_confirmed = probe_done && probe_confirmed;
+  assign expiry_load      = expiry_confirmed;
+  assign expiry_flow      = probe_flow;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       count_timeout <= '0;
-    end else if (burst_start) begin
+    end else if (expiry_confirmed) begin
       count_timeout <= count_timeout + 32'd1;
     end
   end
@@ -293,28 +294,13 @@ module txe_rtx (
   // ------------------------------------------------------------------------
   // Burst
   // ------------------------------------------------------------------------
-  typedef enum logic [2:0] {
-    PACKET_PICK,
-    PACKET_READ,
-    PACKET_SLOT,
-    PACKET_CHUNK,
-    PACKET_RESPONSE,
-    PACKET_SEND
-  } packet_state_t;
-
-  packet_state_t state;
-  logic [7:0]    burst_flow;
-  logic [23:0]   burst_psn;
-  logic [5:0]    burst_left;
-  logic [23:0]   window_oldest;
-  logic [31:0]   window_map;
-  logic [23:0]   packet_psn;
-  logic [15:0]   packet_slot;
-  logic [6:0]    packet_queue;
-  logic [15:0]   packet_cookie;
-  logic [6:0]    packet_chunk;
-  logic          packet_chunk_last;
-  logic [2:0]    packet_mtu;
+  // A confirmed expiry is held until the walker and stage A are free, so the
+  // next flow's probe runs while the previous burst is still sending. The
+  // walker steps through the span one PSN a cycle and feeds stage A (slot
+  // read), stage B (chunk read) and stage C (descriptor offer). Each stage
+  // has at most one read outstanding, so every response belongs to exactly
+  // one stage. Packets of the burst before the current one can still sit in
+  // B and C, and they are checked against their own copy of the window.
 
   // A packet is dropped once an ack has passed it or marked it received.
   function automatic logic acknowledged(input logic [23:0] psn,
@@ -325,118 +311,259 @@ module txe_rtx (
     return (offset[23:5] != 19'd0) || map[offset[4:0]];
   endfunction
 
-  logic pick_skip;
-  logic send_drop;
+  function automatic logic updates(input logic [7:0] flow);
+    return flow_update_valid && (flow_update_flow == flow);
+  endfunction
 
-  assign pick_skip = acknowledged(burst_psn, window_oldest, window_map);
-  assign send_drop = acknowledged(packet_psn, window_oldest, window_map);
+  // Held expiry. The walk covers the span seen by the probe from the
+  // OLDEST seen by the probe, and only the window copy follows later acks.
+  logic [7:0]  held_flow;
+  logic [23:0] held_start;
+  logic [23:0] held_oldest;
+  logic [5:0]  held_span;
+  logic [31:0] held_map;
+
+  // Walker and window copies
+  logic [7:0]  burst_flow;
+  logic [23:0] burst_psn;
+  logic [5:0]  burst_left;
+  logic [23:0] window_oldest;
+  logic [31:0] window_map;
+  logic [7:0]  drain_flow;
+  logic [23:0] drain_oldest;
+  logic [31:0] drain_map;
+
+  // Stage A: slot read
+  logic        a_valid;
+  logic [23:0] a_psn;
+  logic        a_requested;
+  logic        a_have;
+  logic [15:0] a_slot;
+
+  // Stage B: chunk read
+  logic        b_valid;
+  logic        b_old;
+  logic [7:0]  b_flow;
+  logic [23:0] b_psn;
+  logic [15:0] b_slot;
+  logic        b_requested;
+  logic        b_have;
+  logic [6:0]  b_queue;
+  logic [15:0] b_cookie;
+  logic [6:0]  b_chunk;
+  logic        b_chunk_last;
+  logic [2:0]  b_mtu;
+
+  // Stage C: descriptor offer
+  logic        c_valid;
+  logic        c_old;
+  logic [7:0]  c_flow;
+  logic [23:0] c_psn;
+  logic [15:0] c_slot;
+  logic [6:0]  c_queue;
+  logic [15:0] c_cookie;
+  logic [6:0]  c_chunk;
+  logic        c_chunk_last;
+  logic [2:0]  c_mtu;
+
+  logic        c_drop;
+  logic        c_pop;
+  logic        c_free;
+  logic        b_arrive;
+  logic        b_move;
+  logic        b_free;
+  logic        a_arrive;
+  logic        a_ready;
+  logic        a_drop;
+  logic        a_move;
+  logic        a_free;
+  logic        walk_step;
+  logic        walk_skip;
+  logic        walk_load;
+  logic        burst_begin;
+
+  // Stage C
+  assign c_drop = c_old ? acknowledged(c_psn, drain_oldest, drain_map)
+                        : acknowledged(c_psn, window_oldest, window_map);
+  assign c_pop  = c_valid && (c_drop || rtx_desc_ready);
+  assign c_free = !c_valid || c_pop;
+
+  // Stage B
+  assign b_arrive = b_valid && b_requested && !b_have && chunk_valid;
+  assign b_move   = b_valid && (b_have || b_arrive) && c_free;
+  assign b_free   = !b_valid || b_move;
+
+  // Stage A, which always holds a packet of the current burst
+  assign a_arrive = a_valid && a_requested && !a_have && rtx_slot_valid;
+  assign a_ready  = a_valid && (a_have || a_arrive);
+  assign a_drop   = a_ready && acknowledged(a_psn, window_oldest, window_map);
+  assign a_move   = a_ready && !a_drop && b_free;
+  assign a_free   = !a_valid || a_move || a_drop;
+
+  // Walker
+  assign walk_step   = (burst_left != 6'd0) && a_free;
+  assign walk_skip   = walk_step && acknowledged(burst_psn, window_oldest, window_map);
+  assign walk_load   = walk_step && !walk_skip;
+  assign burst_begin = held_valid && (burst_left == 6'd0) && !a_valid
+                    && !(b_valid && b_old) && !(c_valid && c_old);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      burst_active <= 1'b0;
-      state        <= PACKET_PICK;
+      held_valid <= 1'b0;
+      burst_left <= '0;
+      a_valid    <= 1'b0;
+      b_valid    <= 1'b0;
+      c_valid    <= 1'b0;
     end else begin
-      if (burst_start) begin
-        burst_active <= 1'b1;
-        state        <= PACKET_PICK;
-      end else if (burst_active) begin
-        case (state)
-          PACKET_PICK: begin
-            if (burst_left == 6'd0) begin
-              burst_active <= 1'b0;
-            end else if (!pick_skip) begin
-              state <= PACKET_READ;
-            end
-          end
-          PACKET_READ: begin
-            if (rtx_slot_read_ready) begin
-              state <= PACKET_SLOT;
-            end
-          end
-          PACKET_SLOT: begin
-            if (rtx_slot_valid) begin
-              state <= PACKET_CHUNK;
-            end
-          end
-          PACKET_CHUNK: begin
-            if (chunk_read_ready) begin
-              state <= PACKET_RESPONSE;
-            end
-          end
-          PACKET_RESPONSE: begin
-            if (chunk_valid) begin
-              state <= PACKET_SEND;
-            end
-          end
-          default: begin
-            if (send_drop || rtx_desc_ready) begin
-              state <= PACKET_PICK;
-            end
-          end
-        endcase
+      if (expiry_confirmed) begin
+        held_valid <= 1'b1;
+      end else if (burst_begin) begin
+        held_valid <= 1'b0;
+      end
+
+      if (burst_begin) begin
+        burst_left <= held_span;
+      end else if (walk_step) begin
+        burst_left <= burst_left - 6'd1;
+      end
+
+      if (walk_load) begin
+        a_valid <= 1'b1;
+      end else if (a_free) begin
+        a_valid <= 1'b0;
+      end
+
+      if (a_move) begin
+        b_valid <= 1'b1;
+      end else if (b_move) begin
+        b_valid <= 1'b0;
+      end
+
+      if (b_move) begin
+        c_valid <= 1'b1;
+      end else if (c_pop) begin
+        c_valid <= 1'b0;
       end
     end
   end
 
+  // Held expiry and window copies, each kept up to date by accepted acks
   always_ff @(posedge gclk) begin
-    if (burst_start) begin
-      burst_flow    <= probe_flow;
-      burst_psn     <= probe_oldest;
-      burst_left    <= probe_span;
-      window_oldest <= probe_oldest;
-      window_map    <= probe_map;
+    if (expiry_confirmed) begin
+      held_flow   <= probe_flow;
+      held_start  <= probe_oldest;
+      held_oldest <= probe_oldest;
+      held_span   <= probe_span;
+      held_map    <= probe_map;
+    end else if (updates(held_flow)) begin
+      held_oldest <= flow_update_oldest;
+      held_map    <= flow_update_map;
+    end
+
+    if (burst_begin) begin
+      burst_flow    <= held_flow;
+      burst_psn     <= held_start;
+      window_oldest <= updates(held_flow) ? flow_update_oldest : held_oldest;
+      window_map    <= updates(held_flow) ? flow_update_map : held_map;
+      drain_flow    <= burst_flow;
+      drain_oldest  <= updates(burst_flow) ? flow_update_oldest : window_oldest;
+      drain_map     <= updates(burst_flow) ? flow_update_map : window_map;
     end else begin
-      if (burst_active && (state == PACKET_PICK) && (burst_left != 6'd0)) begin
-        burst_psn  <= burst_psn + 24'd1;
-        burst_left <= burst_left - 6'd1;
+      if (walk_step) begin
+        burst_psn <= burst_psn + 24'd1;
       end
-      if (flow_update_valid && (flow_update_flow == burst_flow)) begin
+      if (updates(burst_flow)) begin
         window_oldest <= flow_update_oldest;
         window_map    <= flow_update_map;
       end
+      if (updates(drain_flow)) begin
+        drain_oldest <= flow_update_oldest;
+        drain_map    <= flow_update_map;
+      end
     end
   end
 
+  // Stage registers
   always_ff @(posedge gclk) begin
-    if ((state == PACKET_PICK) && burst_active) begin
-      packet_psn <= burst_psn;
+    if (walk_load) begin
+      a_psn       <= burst_psn;
+      a_requested <= 1'b0;
+      a_have      <= 1'b0;
+    end else begin
+      if (rtx_slot_read_valid && rtx_slot_read_ready) begin
+        a_requested <= 1'b1;
+      end
+      if (a_arrive) begin
+        a_have <= 1'b1;
+        a_slot <= rtx_slot_data;
+      end
     end
-    if ((state == PACKET_SLOT) && rtx_slot_valid) begin
-      packet_slot <= rtx_slot_data;
+
+    if (a_move) begin
+      b_old       <= 1'b0;
+      b_flow      <= burst_flow;
+      b_psn       <= a_psn;
+      b_slot      <= a_have ? a_slot : rtx_slot_data;
+      b_requested <= 1'b0;
+      b_have      <= 1'b0;
+    end else begin
+      if (burst_begin) begin
+        b_old <= 1'b1;
+      end
+      if (chunk_read_valid && chunk_read_ready) begin
+        b_requested <= 1'b1;
+      end
+      if (b_arrive) begin
+        b_have       <= 1'b1;
+        b_queue      <= chunk_queue;
+        b_cookie     <= chunk_cookie;
+        b_chunk      <= chunk_number;
+        b_chunk_last <= chunk_last;
+        b_mtu        <= chunk_mtu;
+      end
     end
-    if ((state == PACKET_RESPONSE) && chunk_valid) begin
-      packet_queue      <= chunk_queue;
-      packet_cookie     <= chunk_cookie;
-      packet_chunk      <= chunk_number;
-      packet_chunk_last <= chunk_last;
-      packet_mtu        <= chunk_mtu;
+
+    if (b_move) begin
+      c_old        <= b_old || burst_begin;
+      c_flow       <= b_flow;
+      c_psn        <= b_psn;
+      c_slot       <= b_slot;
+      c_queue      <= b_have ? b_queue : chunk_queue;
+      c_cookie     <= b_have ? b_cookie : chunk_cookie;
+      c_chunk      <= b_have ? b_chunk : chunk_number;
+      c_chunk_last <= b_have ? b_chunk_last : chunk_last;
+      c_mtu        <= b_have ? b_mtu : chunk_mtu;
+    end else if (burst_begin) begin
+      c_old <= 1'b1;
     end
   end
 
-  assign rtx_slot_read_valid = burst_active && (state == PACKET_READ);
+  assign burst_active = held_valid || (burst_left != 6'd0) || a_valid || b_valid || c_valid;
+
+  assign rtx_slot_read_valid = a_valid && !a_requested;
   assign rtx_slot_read_flow  = burst_flow;
-  assign rtx_slot_read_psn   = packet_psn[4:0];
-  assign chunk_read_valid    = burst_active && (state == PACKET_CHUNK);
-  assign chunk_read_tag      = packet_slot[15:6];
+  assign rtx_slot_read_psn   = a_psn[4:0];
+  assign chunk_read_valid    = b_valid && !b_requested;
+  assign chunk_read_tag      = b_slot[15:6];
 
   // ------------------------------------------------------------------------
   // Retransmitted descriptor
   // ------------------------------------------------------------------------
   logic [11:0] packet_index;
 
-  assign packet_index   = {packet_chunk, packet_slot[5:1]};
-  assign rtx_desc_valid = burst_active && (state == PACKET_SEND) && !send_drop;
+  assign packet_index   = {c_chunk, c_slot[5:1]};
+  assign rtx_desc_valid = c_valid && !c_drop;
   assign rtx_desc_data  = {45'd0,
-                           packet_slot[15:6],
-                           packet_mtu,
+                           c_slot[15:6],
+                           c_mtu,
                            1'b1,
-                           packet_slot[0] && packet_chunk_last,
+                           c_slot[0] && c_chunk_last,
                            packet_index == 12'd0,
                            packet_index,
-                           packet_cookie,
-                           packet_queue,
-                           packet_psn,
-                           burst_flow};
+                           c_cookie,
+                           c_queue,
+                           c_psn,
+                           c_flow};
 
   // ------------------------------------------------------------------------
   // Register access
@@ -465,9 +592,12 @@ module txe_rtx (
   // Assertions
   // ------------------------------------------------------------------------
   one_slot_read: assert property (@(posedge gclk)
-    rst || !rtx_slot_valid || (state == PACKET_SLOT));
+    rst || !rtx_slot_valid || (a_valid && a_requested && !a_have));
 
   one_chunk_read: assert property (@(posedge gclk)
-    rst || !chunk_valid || (state == PACKET_RESPONSE));
+    rst || !chunk_valid || (b_valid && b_requested && !b_have));
+
+  one_held_expiry: assert property (@(posedge gclk)
+    rst || !(expiry_confirmed && held_valid));
 
 endmodule

@@ -554,16 +554,22 @@ module txe_select (
   // ------------------------------------------------------------------------
   // Root gate enable
   // ------------------------------------------------------------------------
+  // A span decrement or an ack credit changes the flow state at the edge
+  // that ends its cycle, and the peer room is registered from that state
+  // one edge later. room_refresh keeps the clock for that second edge.
   logic enable_seen;
   logic stop_seen;
+  logic room_refresh;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      enable_seen <= 1'b1;
-      stop_seen   <= 1'b0;
+      enable_seen  <= 1'b1;
+      stop_seen    <= 1'b0;
+      room_refresh <= 1'b0;
     end else begin
-      enable_seen <= cfg_enable;
-      stop_seen   <= slot_write_stop || new_desc_stop;
+      enable_seen  <= cfg_enable;
+      stop_seen    <= slot_write_stop || new_desc_stop;
+      room_refresh <= span_dec_valid || credit_load_valid;
     end
   end
 
@@ -571,7 +577,7 @@ module txe_select (
              || pick_result_valid || timer_arm_valid || s5_valid || s5_ring
              || s6_valid || s6_ring || last_valid || older_valid || new_desc_valid
              || fss_ring_pending || reg_done || slot_write_stop || new_desc_stop
-             || stop_seen || (enable_seen != cfg_enable);
+             || stop_seen || room_refresh || (enable_seen != cfg_enable);
 
   // ------------------------------------------------------------------------
   // Assertions

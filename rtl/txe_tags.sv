@@ -32,9 +32,11 @@ module txe_tags
 
   logic [NUM_TAGS-1:0] free_map;
   logic [31:0]         group_any;
+  logic [31:0]         group_first;
   logic [4:0]          first_group;
   logic                found;
   logic [31:0]         group_bits;
+  logic [31:0]         bit_first;
   logic [4:0]          first_bit;
   logic [9:0]          found_tag;
   logic [1:0]          ready_kept;
@@ -44,6 +46,8 @@ module txe_tags
   // ------------------------------------------------------------------------
   // Find first free tag
   // ------------------------------------------------------------------------
+  // Group and bit are found one-hot, and the one-hot group selects the
+  // group's bits and later clears the found bit.
   always_comb begin
     for (int g = 0; g < 32; g++) begin
       group_any[g] = |free_map[32*g +: 32];
@@ -51,26 +55,40 @@ module txe_tags
   end
 
   always_comb begin
-    first_group = '0;
-    for (int g = 31; g >= 0; g--) begin
-      if (group_any[g]) begin
-        first_group = 5'(g);
-      end
+    logic seen;
+    seen = 1'b0;
+    for (int g = 0; g < 32; g++) begin
+      group_first[g] = group_any[g] && !seen;
+      seen           = seen || group_any[g];
     end
   end
-
-  assign found      = |group_any;
-  assign group_bits = free_map[32*first_group +: 32];
 
   always_comb begin
-    first_bit = '0;
-    for (int b = 31; b >= 0; b--) begin
-      if (group_bits[b]) begin
-        first_bit = 5'(b);
-      end
+    group_bits = '0;
+    for (int g = 0; g < 32; g++) begin
+      group_bits |= free_map[32*g +: 32] & {32{group_first[g]}};
     end
   end
 
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int b = 0; b < 32; b++) begin
+      bit_first[b] = group_bits[b] && !seen;
+      seen         = seen || group_bits[b];
+    end
+  end
+
+  always_comb begin
+    first_group = '0;
+    first_bit   = '0;
+    for (int i = 0; i < 32; i++) begin
+      first_group |= group_first[i] ? 5'(i) : 5'd0;
+      first_bit   |= bit_first[i] ? 5'(i) : 5'd0;
+    end
+  end
+
+  assign found     = |group_any;
   assign found_tag = {first_group, first_bit};
 
   // ------------------------------------------------------------------------
@@ -106,12 +124,10 @@ module txe_tags
   // Free map
   // ------------------------------------------------------------------------
   logic [31:0] clear_group;
-  logic [31:0] clear_bit;
   logic [31:0] set_group;
   logic [31:0] set_bit;
 
-  assign clear_group = refill ? 32'(1) << first_group : '0;
-  assign clear_bit   = 32'(1) << first_bit;
+  assign clear_group = refill ? group_first : '0;
   assign set_group   = free_valid ? 32'(1) << free_tag[9:5] : '0;
   assign set_bit     = 32'(1) << free_tag[4:0];
 
@@ -122,14 +138,14 @@ module txe_tags
     end else begin
       for (int g = 0; g < 32; g++) begin
         for (int b = 0; b < 32; b++) begin
-          free_map[32*g + b] <= (free_map[32*g + b] & ~(clear_group[g] & clear_bit[b]))
+          free_map[32*g + b] <= (free_map[32*g + b] & ~(clear_group[g] & bit_first[b]))
                               | (set_group[g] & set_bit[b]);
         end
       end
     end
   end
 
-  assign wake = ~&tag_ready | tag_demand | free_valid;
+  assign wake = rst | ~&tag_ready | tag_demand | free_valid;
 
 
   // A freed tag is never free already.

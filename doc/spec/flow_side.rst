@@ -27,7 +27,7 @@ Module              State                                        Memories
 ``txe_ack``         ack skid, stages 2 to 4, job queue, retire   FAS (``u_fas_ram``), WB (``u_wb_ram``)
 ``txe_pmm``         four bank queues with their data registers   ``u_pmm_bank0`` to ``u_pmm_bank3``
 ``txe_rtx``         256 deadlines of 6 bits, scan, burst         none
-``txe_desc_out``    new FIFO (8), retransmit FIFO (2), output    none
+``txe_desc_out``    new FIFO (6), output register                none
 ==================  ==========================================  ================================
 
 ``txe_pmm`` is instantiated inside ``txe_ack``. Each PMM bank has its own
@@ -136,7 +136,7 @@ that the message side stops offering packets:
 
 - CONTROL.ENABLE is 0.
 - A PMM bank queue holds 5 or more requests (``slot_write_stop``).
-- The new-descriptor FIFO holds 3 or more descriptors (``new_desc_stop``).
+- The new-descriptor FIFO holds a descriptor (``new_desc_stop``).
 - A ring read of FSS waits for the read port.
 
 A pick made before the room fell is still selected. Up to four slot writes
@@ -325,17 +325,25 @@ CHUNK_LAST and ``chunk_last`` are both 1, TAG, and RETRANSMIT 1.
 
 An accepted ack reaches the burst's copy of OLDEST and the map 5 cycles
 after the ack transfer with an empty skid buffer. A retransmit that passed
-the check before then is in the retransmit FIFO (2 entries) or the output
-register, so it leaves within about 10 cycles of the ack when
-``desc_ready`` is 1.
+the check before then is already in the output register, so it leaves
+within about 6 cycles of the ack when ``desc_ready`` is 1.
 
 7 Descriptor output
 -------------------
 
 The output register is loaded when it is empty or when ``desc_ready`` is 1,
-in the same cycle. The retransmit FIFO goes first, then the new FIFO. A
-descriptor that arrives while both FIFOs are empty goes straight into the
-output register. ``desc_valid`` and the output register are on the
+in the same cycle. A retransmitted descriptor goes first, then the new FIFO.
+``rtx_desc_ready`` is the load condition itself, so a retransmit waits in
+``txe_rtx``, where its drop check is repeated every cycle, and
+``txe_desc_out`` holds no retransmit FIFO. A new descriptor that arrives
+while the new FIFO is empty and no retransmit is offered goes straight into
+the output register.
+
+New descriptors have no ready. ``new_desc_stop`` is raised while the new
+FIFO holds a descriptor, and up to five more can arrive after it: one while
+the message side sees ``peer_room`` fall and four in the selector. The FIFO
+therefore holds 1 + 5 = 6 entries. With ``desc_ready`` held at 1 the FIFO
+fills only behind a retransmit, which costs one cycle without a pick. ``desc_valid`` and the output register are on the
 free-running clock and are cleared by ``rst_early``. CNT_DESC_NEW and
 CNT_DESC_RTX count transfers by the RETRANSMIT bit.
 
@@ -440,7 +448,7 @@ Signal                         From, to    Width  Meaning
 ``rtx_slot_read_*``            R, A        1/8/5  slot read request, ready combinational
 ``rtx_slot_valid/data``        A > R       1/16   slot value
 ``new_desc_valid/data``        S > D       1/128  new descriptor, no ready
-``new_desc_stop``              D > S       1      new FIFO holds 3 or more (combinational)
+``new_desc_stop``              D > S       1      new FIFO is not empty (combinational)
 ``rtx_desc_valid/data/ready``  R, D        1/128  retransmit descriptor (valid and ready combinational)
 =============================  ==========  =====  ==================================================
 

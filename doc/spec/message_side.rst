@@ -143,15 +143,18 @@ if one is free, otherwise its first chunk is written with WAIT.
 4.1 Per-queue state
 -------------------
 
-Each queue keeps its current chunk in flip-flops. The state is listed below.
+Each queue keeps its current chunk in flip-flops, 80 bits a queue. The
+fields are listed below.
 
 ==========  =====  =========================================================
 Field       Bits   Meaning
 ==========  =====  =========================================================
 state       3      IDLE, SEND, LOAD, REUSE (load of the same tag), WAIT
 tag         10     current chunk
-index       12     packet index of the next packet (chunk number and slot)
-total       12     packets of the message minus one
+chunk       7      chunk number of the current chunk
+slot        5      slot of the next packet in the chunk
+last_count  5      packets of the message's last chunk minus one
+last_chunk  1      the current chunk is the message's last
 peer        6      destination peer
 cookie      16     cookie
 mtu         3      MTU code
@@ -160,6 +163,33 @@ follow      3      CHUNK, WAIT, VALID, NONE (next message not posted), PENDING
 tail        10     queue tail tag
 pending     1      tail NEXT not yet known
 ==========  =====  =========================================================
+
+The packet index of the next packet is ``32 * chunk + slot``. The last slot of
+the current chunk is ``last_count`` in the last chunk and 31 in every other
+chunk.
+
+Every field is written through a shared port, a queue select with broadcast
+data, so each flip-flop is a plain enable flop. The ports are listed below.
+
+=============  ================================  =============================
+Port           Source                            Fields
+=============  ================================  =============================
+main           post in stage 2, or load result   every field except slot
+                                                 (slot is cleared)
+grant          pick result                       slot, and state at the end
+                                                 of a chunk
+reuse          ``reuse_valid``                   state
+cancel         ``cancel_valid``                  pending (cleared)
+=============  ================================  =============================
+
+A post and a load result never share a cycle, because stage 2 holds while a
+load result is processed. A grant, a reuse and a main write meet only on
+different queues.
+
+The fields are read through one-hot AND-OR ports: the pick port (every chunk
+field and slot), the main port (tail, pending, state, follow and last_count
+for stage 2 or the load result), the load start port (link, tag, state), the
+grant port (follow) and the cancel port (tail, pending).
 
 4.2 Pick
 --------
@@ -187,7 +217,10 @@ not its message's last, takes a tag for the next chunk, writes that chunk's
 word (NEXT and PENDING copied from the loaded word) and rewrites the loaded
 word with NEXT set to it and COUNT set to 31. If the pending tail of the queue
 was the loaded chunk it moves to the new chunk. With no tag free the loaded
-word is rewritten with WAIT. For a last chunk, follow becomes PENDING when
+word is rewritten with WAIT. A REUSE load reads the WAIT word of its own tag,
+which still holds the message fields, NEXT, PENDING and LAST. The chunk
+number is one more than the word's CHUNK, and the packet count of the last
+chunk comes from ``last_count`` because the countdown has used up COUNT. For a last chunk, follow becomes PENDING when
 PENDING is set, NONE when NEXT equals the queue's tail and the tail is not
 pending, and VALID otherwise. An ERROR word is stepped over: its successor is
 loaded next, and its done event is sent now (section 6.3).
@@ -418,3 +451,12 @@ its queue parked. The ring was exercised only for a QC write and a CNT_CPL
 read. Chunk reads, ring stalls on MT, resets in mid
 traffic, the top-level schedule of section 3.1 and the full-load figure were
 not run here.
+
+After the per-queue state of ``txe_intake`` was moved onto shared write
+ports and one-hot read ports (section 4.1), the same unit testbench was run on
+eight configurations, and every run gave the same descriptor, completion and
+cycle counts as the RTL before the change. The top-level testbench stops in
+every run except ``test=idle`` with a tag freed twice or a completion for a
+queue with no request waiting, after about 300 to 500 cycles. The message
+side before the change stops at the same cycle with the same message, so
+these failures are not explained by the change. They are not resolved here.
