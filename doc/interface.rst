@@ -248,11 +248,20 @@ high. Retransmits leave ahead of new descriptors when both are ready.
 -----------------
 
 When desc_ready or cpl_ready is low, the engine holds its output and stalls
-internally. wr_ready falls when the intake can take no more requests, which
-happens when no tag is free or the intake pipeline is stalled. ack_ready
-falls while an ack retires more than ``RETIRE_WIDTH`` (8) packets, for
-``ceil(retired / 8) - 1`` extra cycles, and while a ring access or a
-retransmit scan takes the ack pipeline's memories.
+internally. wr_ready falls when the intake pipeline is stalled or when the
+request in front finds no tag. ack_ready can fall while the retire work of
+earlier acks is queued, which happens when acks retire more than
+``RETIRE_WIDTH`` (8) packets a cycle on average, and while a ring access or
+a retransmit scan takes the ack pipeline's memories.
+
+The engine has 1,024 tags. One tag is held by every message chunk in flight,
+and each queue keeps one more tag in reserve as its tail. A request takes a
+free tag if there is one. Otherwise it takes its own queue's reserved tail,
+and that queue then has none until a tag frees. A request to a queue whose
+tail is already taken, while no tag is free, waits at the port with wr_ready
+0 until a completion frees a tag, and the requests behind it wait too. So at
+least 896 messages can be in flight in any pattern, and 1,024 when each of
+the last 128 falls on a queue of its own.
 
 4.4 Meeting on one resource
 ---------------------------
