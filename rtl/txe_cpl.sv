@@ -712,10 +712,10 @@ module txe_cpl
   // Root gate enable
   // ------------------------------------------------------------------------
   assign wake = rst | |ready | read_valid | entry_valid | fifo_count != 3'd0 | cpl_valid
-              | stage_valid | skid_valid | chunk_count != 2'd0 | chunk_wait | chunk_valid | mt_rvalid | mt_busy
-              | ring_pending | ring_read_wait | free_valid | cancel_valid | reuse_valid
-              | mt_valid | zero_done_valid | unpark_valid | |retire_valid | chunk_read_valid
-              | reg_valid | reg_done;
+              | stage_valid | skid_valid | chunk_count != 2'd0 | chunk_wait | chunk_valid
+              | mt_rvalid | mt_busy | ring_pending | ring_read_wait | free_valid | cancel_valid
+              | reuse_valid | mt_valid | zero_done_valid | unpark_valid | |retire_valid
+              | chunk_read_valid | reg_valid | reg_done;
 
   // ------------------------------------------------------------------------
   // Invariants

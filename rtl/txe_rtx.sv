@@ -174,6 +174,7 @@ module txe_rtx (
   logic             probe_outstanding;
   logic             burst_active;
   logic             held_valid;
+  logic             held_room;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -183,7 +184,9 @@ module txe_rtx (
   end
 
   // The sweep holds its group while hits are pending, so each hit is
-  // checked again against its deadline before its probe is sent.
+  // checked again against its deadline before its probe is sent. The group
+  // advances with its last probe, so a group whose flows keep expiring
+  // cannot hold the sweep and starve the other groups.
   assign live_hits  = hits & lane_expired;
   assign lowest_hit = live_hits & (~live_hits + 16'd1);
 
@@ -196,7 +199,8 @@ module txe_rtx (
     end
   end
 
-  assign probe_start = (live_hits != '0) && !probe_valid && !probe_outstanding && !held_valid;
+  assign probe_start = (live_hits != '0) && !probe_valid && (!probe_outstanding || probe_done)
+                    && held_room;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -214,6 +218,9 @@ module txe_rtx (
       scan_group <= scan_group + 4'd1;
     end else if (probe_start) begin
       hits <= live_hits & ~lowest_hit;
+      if ((live_hits & ~lowest_hit) == '0) begin
+        scan_group <= scan_group + 4'd1;
+      end
     end
   end
 
@@ -315,13 +322,16 @@ module txe_rtx (
     return flow_update_valid && (flow_update_flow == flow);
   endfunction
 
-  // Held expiry. The walk covers the span seen by the probe from the
-  // OLDEST seen by the probe, and only the window copy follows later acks.
-  logic [7:0]  held_flow;
-  logic [23:0] held_start;
-  logic [23:0] held_oldest;
-  logic [5:0]  held_span;
-  logic [31:0] held_map;
+  // Held expiries, two deep, so that a probe can start as the one before it
+  // ends. The walk covers the span seen by the probe from the OLDEST seen by
+  // the probe, and only the window copy follows later acks.
+  logic [1:0]  held_count;
+  logic [1:0]  held_count_next;
+  logic [7:0]  held_flow   [2];
+  logic [23:0] held_start  [2];
+  logic [23:0] held_oldest [2];
+  logic [5:0]  held_span   [2];
+  logic [31:0] held_map    [2];
 
   // Walker and window copies
   logic [7:0]  burst_flow;
@@ -368,7 +378,6 @@ module txe_rtx (
 
   logic        c_drop;
   logic        c_pop;
-  logic        c_free;
   logic        b_arrive;
   logic        b_move;
   logic        b_free;
@@ -386,11 +395,12 @@ module txe_rtx (
   assign c_drop = c_old ? acknowledged(c_psn, drain_oldest, drain_map)
                         : acknowledged(c_psn, window_oldest, window_map);
   assign c_pop  = c_valid && (c_drop || rtx_desc_ready);
-  assign c_free = !c_valid || c_pop;
 
-  // Stage B
+  // Stage B. A packet enters C only when C is empty, so desc_ready, which
+  // arrives late from the port, ends at the C register and does not reach
+  // the stages and the walker behind it.
   assign b_arrive = b_valid && b_requested && !b_have && chunk_valid;
-  assign b_move   = b_valid && (b_have || b_arrive) && c_free;
+  assign b_move   = b_valid && (b_have || b_arrive) && !c_valid;
   assign b_free   = !b_valid || b_move;
 
   // Stage A, which always holds a packet of the current burst
@@ -404,25 +414,34 @@ module txe_rtx (
   assign walk_step   = (burst_left != 6'd0) && a_free;
   assign walk_skip   = walk_step && acknowledged(burst_psn, window_oldest, window_map);
   assign walk_load   = walk_step && !walk_skip;
-  assign burst_begin = held_valid && (burst_left == 6'd0) && !a_valid
+  assign burst_begin = held_valid && (burst_left == 6'd0) && a_free
                     && !(b_valid && b_old) && !(c_valid && c_old);
+
+  // A new probe needs a free entry when it ends, and starts only when at
+  // most two PSNs are still to be walked ahead of it. A probe that ran far
+  // ahead of its burst would miss the packets sent on its flow meanwhile.
+  logic [7:0] walk_ahead;
+
+  assign held_valid      = held_count != 2'd0;
+  assign held_count_next = held_count + 2'(expiry_confirmed) - 2'(burst_begin);
+  assign walk_ahead      = 8'(burst_left)
+                         + ((held_count != 2'd0) ? 8'(held_span[0]) : 8'd0)
+                         + ((held_count == 2'd2) ? 8'(held_span[1]) : 8'd0)
+                         + (expiry_confirmed ? 8'(probe_span) : 8'd0);
+  assign held_room       = (held_count_next <= 2'd1) && (walk_ahead <= 8'd2);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      held_valid <= 1'b0;
+      held_count <= '0;
       burst_left <= '0;
       a_valid    <= 1'b0;
       b_valid    <= 1'b0;
       c_valid    <= 1'b0;
     end else begin
-      if (expiry_confirmed) begin
-        held_valid <= 1'b1;
-      end else if (burst_begin) begin
-        held_valid <= 1'b0;
-      end
+      held_count <= held_count_next;
 
       if (burst_begin) begin
-        burst_left <= held_span;
+        burst_left <= held_span[0];
       end else if (walk_step) begin
         burst_left <= burst_left - 6'd1;
       end
@@ -449,22 +468,29 @@ module txe_rtx (
 
   // Held expiry and window copies, each kept up to date by accepted acks
   always_ff @(posedge gclk) begin
-    if (expiry_confirmed) begin
-      held_flow   <= probe_flow;
-      held_start  <= probe_oldest;
-      held_oldest <= probe_oldest;
-      held_span   <= probe_span;
-      held_map    <= probe_map;
-    end else if (updates(held_flow)) begin
-      held_oldest <= flow_update_oldest;
-      held_map    <= flow_update_map;
+    for (int entry = 0; entry < 2; entry++) begin
+      logic [1:0] source;
+      source = 2'(entry) + 2'(burst_begin);
+      if (expiry_confirmed && (held_count - 2'(burst_begin) == 2'(entry))) begin
+        held_flow[entry]   <= probe_flow;
+        held_start[entry]  <= probe_oldest;
+        held_oldest[entry] <= probe_oldest;
+        held_span[entry]   <= probe_span;
+        held_map[entry]    <= probe_map;
+      end else if (source < 2'd2) begin
+        held_flow[entry]   <= held_flow[source[0]];
+        held_start[entry]  <= held_start[source[0]];
+        held_span[entry]   <= held_span[source[0]];
+        held_oldest[entry] <= updates(held_flow[source[0]]) ? flow_update_oldest : held_oldest[source[0]];
+        held_map[entry]    <= updates(held_flow[source[0]]) ? flow_update_map : held_map[source[0]];
+      end
     end
 
     if (burst_begin) begin
-      burst_flow    <= held_flow;
-      burst_psn     <= held_start;
-      window_oldest <= updates(held_flow) ? flow_update_oldest : held_oldest;
-      window_map    <= updates(held_flow) ? flow_update_map : held_map;
+      burst_flow    <= held_flow[0];
+      burst_psn     <= held_start[0];
+      window_oldest <= updates(held_flow[0]) ? flow_update_oldest : held_oldest[0];
+      window_map    <= updates(held_flow[0]) ? flow_update_map : held_map[0];
       drain_flow    <= burst_flow;
       drain_oldest  <= updates(burst_flow) ? flow_update_oldest : window_oldest;
       drain_map     <= updates(burst_flow) ? flow_update_map : window_map;
@@ -500,7 +526,7 @@ module txe_rtx (
     end
 
     if (a_move) begin
-      b_old       <= 1'b0;
+      b_old       <= burst_begin;
       b_flow      <= burst_flow;
       b_psn       <= a_psn;
       b_slot      <= a_have ? a_slot : rtx_slot_data;
@@ -597,7 +623,7 @@ module txe_rtx (
   one_chunk_read: assert property (@(posedge gclk)
     rst || !chunk_valid || (b_valid && b_requested && !b_have));
 
-  one_held_expiry: assert property (@(posedge gclk)
-    rst || !(expiry_confirmed && held_valid));
+  held_no_overflow: assert property (@(posedge gclk)
+    rst || !(expiry_confirmed && (held_count == 2'd2) && !burst_begin));
 
 endmodule

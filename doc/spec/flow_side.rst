@@ -301,25 +301,55 @@ because a deadline can lie 32 ticks ahead of ``now``.
 The scan checks 16 flows a cycle, so a sweep of all 256 flows takes 16
 cycles, which is never longer than a tick. When a group has expired flows
 the sweep holds that group. Each hit is checked again against its deadline,
-and the lowest one is sent as a probe into stage 1 of the ack pipeline when
-no probe or burst is in progress.
+and the lowest one is sent as a probe into stage 1 of the ack pipeline.
+One probe is in flight at a time, and the next one can start in the cycle
+in which the previous one ends. A probe starts only when one of the two
+held-expiry entries will be free at its end and at most two PSNs are still
+to be walked ahead of it, because a probe that ran far ahead of its burst
+would leave out the packets sent on its flow in the meantime. The sweep
+moves on with the probe of the group's last hit, so a group whose flows
+keep expiring never holds the sweep for longer than its own hits.
 
 The probe reads FAS and WB with the ack pipeline's forwarding. It is
 confirmed at stage 4 when the flow's span is not 0 and ``probe_live`` is 1.
 ``probe_live`` falls when the flow's deadline is loaded after the probe was
 started, because an ack that moved OLDEST first re-arms the flow. A
 confirmed probe writes STAMP, counts CNT_TIMEOUT, re-arms the deadline and
-starts the burst.
+is held until the burst can start.
 
 6.3 Burst
 ^^^^^^^^^
 
-The burst walks the PSNs from the probe's OLDEST for the probe's span, one
-packet at a time: PMM slot read, MT chunk read, descriptor. The burst keeps
-the flow's OLDEST and map, updated from every accepted ack on the flow. A
-PSN behind OLDEST or with its map bit set is skipped, and the check is made
-again while the descriptor waits for the retransmit FIFO. The descriptor
-carries FLOW, PSN, the chunk's QUEUE, COOKIE and MTU, INDEX
+Confirmed expiries wait in a two-entry queue, and the head starts its burst
+when the walker is idle and stage A is free or passing its packet on. The
+walker steps through the PSNs from the probe's OLDEST for the probe's span,
+one PSN a cycle, and passes each packet through the three stages listed
+below.
+
+=====  ===================================================================
+Stage  Step
+=====  ===================================================================
+A      PMM slot read (``rtx_slot_read_*``), slot value held
+B      MT chunk read (``chunk_read_*``), chunk fields held
+C      descriptor offered on ``rtx_desc_valid`` until the output takes it
+=====  ===================================================================
+
+Each stage has at most one read outstanding, so a response always belongs
+to the packet in its stage, and a packet moves on as soon as the next stage
+is free. Stage A sets the pace at about one packet every four cycles. The
+probe of the next expired flow runs while a burst is sending, so one-packet
+bursts of different flows follow each other about every five cycles.
+
+The burst keeps the flow's OLDEST and map, updated from every accepted ack
+on the flow. A PSN behind OLDEST or with its map bit set is skipped by the
+walker or dropped in stage A, and stage C makes the check again every cycle
+while the descriptor waits for the output register. Packets of the previous
+burst can still be in stages B and C when the next burst starts, so a second
+copy of the window follows their flow until they have left. A burst starts
+only when no packet of the burst before the previous one is left. A packet
+enters stage C only when C is empty, so ``desc_ready`` ends at the C
+register. The descriptor carries FLOW,
+PSN, the chunk's QUEUE, COOKIE and MTU, INDEX
 ``32 * chunk_number + slot INDEX``, FIRST when INDEX is 0, LAST when
 CHUNK_LAST and ``chunk_last`` are both 1, TAG, and RETRANSMIT 1.
 
@@ -414,9 +444,11 @@ The points below are not fixed by the interface and are decided here.
    so ``ack_ready`` falls only when it is full.
 3. FAS STAMP has 6 bits. An expiry is confirmed against the deadline loads
    that follow the probe, not against STAMP, which is kept for debug.
-4. A burst sends one packet at a time, and the scan holds while a burst
-   runs. The 64-cycle scan delay therefore holds only while no other flow's
-   burst is in progress.
+4. Bursts of different flows are sent one after the other. A flow that
+   expires while other flows' bursts are queued waits for them, so the
+   64-cycle scan delay holds when the bursts ahead of it are short, which
+   is the case in the loss workloads of ``test=retransmit`` and
+   ``test=random``.
 5. FLOW_CONFIG.CREDIT is stored as written (0 to 63) and acts as
    ``min(CREDIT, 32)``. An ack's CREDIT is stored the same way.
 6. A ring write of FLOW_CONFIG and an ack credit load on one flow in one

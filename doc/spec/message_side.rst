@@ -455,8 +455,16 @@ not run here.
 After the per-queue state of ``txe_intake`` was moved onto shared write
 ports and one-hot read ports (section 4.1), the same unit testbench was run on
 eight configurations, and every run gave the same descriptor, completion and
-cycle counts as the RTL before the change. The top-level testbench stops in
-every run except ``test=idle`` with a tag freed twice or a completion for a
-queue with no request waiting, after about 300 to 500 cycles. The message
-side before the change stops at the same cycle with the same message, so
-these failures are not explained by the change. They are not resolved here.
+cycle counts as the RTL before the change.
+
+The top-level testbench first stopped in every run with a tag freed twice or
+a completion for a queue with no request waiting. The cause was the root
+gates: ``wake`` of ``txe_intake``, ``txe_cpl`` and ``txe_tags`` did not
+include ``rst``, so from power-up the gated clocks never ran during reset,
+every tail and head tag stayed at 0 and every queue posted at tag 0. Three
+pulse registers (``reg_done``, ``chunk_valid`` and ``mt_rvalid``) could also
+stick when the gate closed behind them. With both fixed (unit interfaces,
+section 1), every top-level run passes except ``test=order``. That run stops in its second tag phase, where one queue gets
+a second request while its tail is pending and no tag is free, which
+section 7.2 holds at stage 2 and the testbench expects to be taken. This is
+open.

@@ -42,7 +42,14 @@ Signal              Dir  Meaning
 A unit's ``gclk`` runs only while its ``wake`` is 1, so a unit must keep its
 busy register set while it holds work, and every request to another unit must
 stay valid until that unit takes it. ``reg_valid`` is also OR'ed into the
-unit's root gate enable by the top.
+unit's root gate enable by the top. Two more terms are part of every
+``wake``, because the gate would otherwise close at the wrong edge:
+
+- ``rst``, so that the unit is clocked while it is reset, even from power-up
+  with every busy register at 0.
+- Every one-cycle pulse register on ``gclk`` that another unit reads
+  (``reg_done``, ``chunk_valid``, ``mt_rvalid`` and the like), so that the
+  edge that clears it is not gated off.
 
 The top's init sequencer drives ``init_valid`` for 128 cycles after ``rst``
 falls, with ``init_addr`` counting 0 to 127. The owners of FSS, FAS, WB and QC
