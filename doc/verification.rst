@@ -1,0 +1,301 @@
+.. ==========================================================================
+.. verification.rst: top-level testbench and test plan of lundy_txe
+.. ==========================================================================
+
+=============================
+lundy_txe verification plan
+=============================
+
+1 Testbench
+===========
+
+``lundy_txe_tb`` (``tb/lundy_txe_tb.sv``) is a self-checking testbench of the
+whole block. It is written from the interface document alone: it drives and
+observes the ports, never reaches inside the design, and judges every
+transfer against its own model of what the interface document allows. Every
+run is built once by Verilator (``--binary --timing``) and selected by a
+``+test=NAME`` plusarg. sign-off adds ``+period_ns`` for ``clk``.
+
+The bench is built from the parts listed below.
+
+===================  =========================================================
+Part                 Function
+===================  =========================================================
+Clocks               ``clk`` at ``+period_ns`` (1.111 ns), ``ring_clk`` at
+                     10 ns with a 3.7 ns offset, so the two phases drift
+Port drivers         valid/ready sources for work requests and acks, ready
+                     patterns for descriptors and completions, the two resets
+Request generator    full-load, partial-load and random posting patterns
+Network model        a receiver per flow that turns delivered descriptors into
+                     cumulative and selective acks, with delay, reordering,
+                     packet loss, ack loss and credit updates per run
+Scoreboard           messages, flows, packets, retransmit bursts, registers
+                     and counters, as described in section 2
+Ring master          requests for this node, foreign frames for other nodes,
+                     and a checker of every slot on ``ring_out``
+===================  =========================================================
+
+Inputs change a quarter period after the rising edge of their clock, and all
+outputs are sampled at the rising edge, so no input races a clock gate.
+Every bench variable has a stated initial value, and no output is judged
+before edge E + 2 of the first reset, so the runs also hold from the random
+starts of the gate-level simulations. Random choices come from a
+xorshift generator that the bench seeds itself (``+seed=N`` in
+``test=random``, default 7).
+
+A run ends with ``BENCH PASS`` when no check failed. A failed check prints
+``BENCH FAIL`` with the cycle, the port, the expected and the seen value, and
+the run stops after ten failures. Every run has a watchdog of 20,000 to
+120,000 core cycles. ``+trace`` adds one line per transfer for the reference
+model's checker: ``TXN <cycle> WR|ACK|DESC|CPL|RINGIN|RINGOUT <hex>``, with
+the record in full width, most significant digit first. ``<cycle>`` counts
+rising edges of ``clk`` from time 0, also for the ring lines. Transfers at
+edges E and E + 1 of a core reset and ring frames during a ring reset are not
+traced.
+
+2 Scoreboard rules
+==================
+
+The scoreboard enforces the rules listed below. Each rule is checked at every
+transfer of every run unless the table says otherwise.
+
+===========================================  ================================
+Rule                                         Interface document
+===========================================  ================================
+Every accepted work request gets exactly     section 4.1
+one completion, per queue in posting order,
+with its cookie and status (OK, DISABLED,
+MALFORMED)
+An OK completion leaves only after an ack    sections 3.2 and 3.4
+transferred at an earlier edge retired
+every packet of the message
+Every packet of an OK message leaves once    sections 3.1, 3.3 and 4.1
+as a new descriptor, in index order, with
+the message's QUEUE, COOKIE and MTU, and
+FIRST, LAST and INDEX as computed from
+LENGTH and the MTU taken at acceptance
+Messages of one queue are sent in posting    section 4.1
+order
+New PSNs are consecutive on each flow from   section 4.1
+0 after reset, the flow is one of the
+message peer's four, and reserved bits are 0
+The span never exceeds 32, nor the credit    section 4.1
+in force (see section 4)
+No new descriptor on a disabled flow, nor    sections 4.1 and 6
+while CONTROL.ENABLE is 0 (see section 4)
+The least-loaded open flow, lowest number    section 4.1
+first, is chosen (only for peers that a run
+marks as quiet, see section 4)
+A retransmit repeats the original            section 4.2
+descriptor with RETRANSMIT set, for a PSN
+already sent as new
+No retransmit more than 24 cycles after an   section 4.2
+ack that retired the packet, while
+desc_ready stayed 1
+Retransmits of one timeout come in PSN       section 4.2
+order, skip only retired packets, and
+repeat each packet once
+Retransmit timing: no burst earlier than     section 4.2
+RTX_TIMEOUT ticks less 16 cycles after the
+deadline was armed, and none missing later
+than RTX_TIMEOUT + 1 ticks plus 112 cycles
+plus 16 cycles for every retransmit sent
+since the arm (runs ``test=retransmit``,
+``errors`` and ``window``)
+An ack is dropped for MBZ bits, or when      section 3.2
+D exceeds the span; otherwise it retires
+the covered packets and loads the credit
+desc_valid and cpl_valid hold their record   section 2
+while ready is 0
+Ready and valid outputs are 0 from edge      section 4.5
+E + 1 of a core reset; wr_ready and
+ack_ready rise by edge R + 140; transfers
+at edges E and E + 1 are discarded
+Ring frames not addressed to this node are   section 5.2
+forwarded unchanged one cycle later; empty
+slots stay empty unless a response fills
+them; a request taken off leaves its slot
+empty; a second request gets BUSY in its
+own slot; each request gets one response
+within 80 ring cycles
+Responses carry KIND 2, this node, the       sections 5.1 and 5.2
+request's TAG and ADDRESS, and DATA 0 for
+writes and errors
+Register values, field masks and access      sections 5.3 and 6
+types; counters and ERROR exact when the
+block is quiet
+===========================================  ================================
+
+The network model only acknowledges descriptors that it has received, so
+every ack that it sends is legal at the time the engine processes it. The
+acks that a run makes by hand are either legal in the same way or illegal by
+a margin that does not depend on the engine's pipeline (a cumulative PSN
+behind OLDEST, or at least 33 beyond it), or are sent while the flow is
+quiet.
+
+3 Runs
+======
+
+The twelve runs are listed below with what they drive, what they add to the
+scoreboard, and the review finding that each covers.
+
+=================  =================================  ==============================  =======
+Run                Drives                             Checks beyond the scoreboard    Review
+=================  =================================  ==============================  =======
+``full_load``      all 128 queues post single-packet  at least 995 descriptors, acks  R1
+                   requests to all 64 peers, one a    and requests per 1,000 cycles
+                   cycle, an ack for every            over 4,000 cycles after an
+                   descriptor 6 cycles later, both    800-cycle warm-up
+                   ready inputs held at 1
+``partial_load``   32 queues post one request every   one descriptor for each         R6
+                   4 cycles, acks as in full load     request in the window
+``idle``           random traffic, a drain, 3,000     request and ack taken at the    R6
+                   idle cycles, then a request, an    first edge after the idle, the
+                   ack with a credit and a ring read  credit and counters read back
+                   together
+``latency``        32 requests one at a time to       first descriptor at most 9      \-
+                   random queues and peers, 1 to 40   cycles after the request
+                   packets, MTU changed every 8       transfer edge; least-loaded
+                                                      flow choice
+``order``          long requests (40 to 100 packets   completion gaps of one queue    R3, R5,
+                   at 256 bytes) ahead of short ones  printed; at least 1,024         R9
+                   on one queue with other queues     requests taken with no ack;
+                   posting; 48 completions of one     the long message and the
+                   queue released together; 1,100     pending-link message complete
+                   requests with acks held; a long    and the queue stays usable
+                   message with no free tag for its
+                   next chunk; a request completing
+                   with its link pending
+``retransmit``     RTX_TIMEOUT 3, RTX_PRESCALE 15;    exactly one retransmit for one  R11
+                   one lost packet; a flow losing     loss; three timeouts while the
+                   everything; a cumulative ack in    flow loses everything; timing
+                   the middle of a 32-packet burst;   checks on
+                   8% packet and 20% ack loss on 32
+                   flows
+``backpressure``   desc_ready and cpl_ready toggling  output records held while ready R7
+                   every cycle, then random at 50%,   is 0; every transfer counted
+                   15% and 10%, with gaps in          once
+                   wr_valid and ack_valid and 2%
+                   packet loss
+``errors``         every group of MBZ bits in work    status and order of             R12
+                   requests; a disabled queue; an     completions, ERROR bits,
+                   ack with MBZ bits; cumulative PSN  counters, credit unchanged by
+                   beyond NEXT, at NEXT and behind    dropped acks; packets beyond
+                   OLDEST; selective bits beyond the  the span are retransmitted
+                   span
+``ring``           every register field, unmapped     read-back values and masks,     \-
+                   addresses, writes to read-only     ERROR for unmapped and
+                   registers, two and more requests   read-only, BUSY, debug windows
+                   back to back, 40% to 80% foreign   readable, SPAN of busy flows
+                   frames, ``ring_node_id`` 42
+``window``         a peer held at 32 on all four      128 packets in flight exactly   R2, R4
+                   flows; credits and enables from    and other peers unaffected;
+                   the ring and from an ack; credits  exact packet counts under each
+                   lowered by the ring on a busy      credit; least-loaded choice;
+                   peer; partial acks; acks of one    completion of the chunk;
+                   chunk on four flows in             retransmits that skip the
+                   consecutive cycles; selective      selectively acked packets
+                   acks on both flows of a word
+                   back to back
+``resets``         core reset alone, ring reset       RING_STATUS and ERROR during    R8, R10,
+                   alone with a write pending in the  the core reset; the waiting     R14
+                   core and frames during the reset,  request and ack taken at the
+                   both together, and a ring write    first ready edge; a QC write
+                   pending when the core reset        in the first access that
+                   starts, all in mid-traffic         RING_STATUS allows; reset
+                                                      values; exactly one ERROR
+``random``         four phases of random posting,     the whole scoreboard            \-
+                   lengths, MTU, loss, ack loss, ack
+                   credits, ready patterns and
+                   gaps, with ring events (counter
+                   and debug reads, credit, enable,
+                   QC and CONTROL.ENABLE writes,
+                   illegal acks)
+=================  =================================  ==============================  =======
+
+Every run starts from both resets, ends with a drain in which the network
+heals and every request must complete, and then reads the counters and ERROR
+and compares them exactly. The runs print the figures listed below.
+
+================================  ===========  ==============================
+Figure                            Run          Meaning
+================================  ===========  ==============================
+``desc_per_kcycle``               full_load    descriptors per 1,000 cycles
+``ack_per_kcycle``                full_load    acks per 1,000 cycles
+``wr_per_kcycle``                 full_load    requests per 1,000 cycles
+``steady_start_ns``,              full_load,   measurement window, for power
+``steady_end_ns``                 partial_load
+``idle_start_ns``,                idle         idle window, for power
+``idle_end_ns``
+``latency_max_cycles``            latency      worst request-to-descriptor
+``order_completion_gap_max``      order        worst gap between completions
+                                               of one queue, not judged
+``order_requests_in_flight``      order        requests taken with no ack
+``cycles``                        every run    core cycles of the run
+================================  ===========  ==============================
+
+4 Readings of the interface document
+====================================
+
+Where the interface document leaves a rule open, the bench takes the
+strictest reading that the document supports. These readings are listed
+below.
+
+1. A retransmit never leaves before the new descriptor of the same PSN.
+   Section 4.2 says that a packet is sent again, which needs a first send.
+2. A packet granted under an old credit, enable or CONTROL.ENABLE may still
+   leave. The old value is allowed from the ring request until 40 descriptor
+   slots after the response, and from an ack transfer for 40 slots. A slot is
+   an edge with desc_ready 1 at which no retransmit is taken.
+3. The retransmit timing window allows 16 cycles before and 48 cycles after
+   section 4.2's bounds, for the descriptor pipeline and the ack pipeline.
+   Section 4.2 bounds the moment a timeout is taken, which the ports show
+   only when its burst leaves, and it gives no retransmit rate. The late
+   bound therefore grows by 16 cycles for every retransmit sent since the
+   deadline was armed. A timeout is taken to include every packet that left
+   64 cycles before the burst's first retransmit.
+4. The ring output is a register: a frame sampled at edge t is on
+   ``ring_out`` for edge t + 1. At a ring reset, the frame sampled at E' is
+   handled normally, frames sampled at E' + 1 to R' are ignored, and the frame
+   sampled at R' + 1 is the first handled. A response may fill the slot of
+   edge E' + 1.
+5. A ring request is pending from the edge that takes it until its response
+   leaves. A request that arrives while a response waits for a slot gets
+   BUSY.
+6. A ring read request carries random DATA, which the slave must ignore.
+7. A ring reset alone leaves every core register as it was. A write pending
+   in the core at a ring reset may or may not have taken effect, and no
+   response may appear for it after edge E' + 1.
+8. A ring request sampled one or two core edges before the core reset starts
+   is pending when it starts and gets ERROR.
+9. QC words have only ENABLE, so every other bit of both halves reads 0. A
+   ring write of CREDIT reads back as written, while a credit above 32
+   loaded from an ack may read back as 32.
+10. A tag is free unless it holds a chunk in flight, so at least 1,024
+    single-chunk requests are taken before wr_ready falls for lack of tags.
+11. CNT_TIMEOUT counts at least the retransmit bursts seen at the port.
+12. A request taken while a QC or MTU write is in flight may see either
+    value, so the bench stops posting during such writes.
+
+5 Limits of the bench
+=====================
+
+The bench does not check the following.
+
+- The completion rate of a single queue is printed, not judged, because the
+  interface document gives no rate.
+- The contents of the debug windows are not compared, only their status,
+  because their layouts are in the specification.
+- RING_STATUS is compared only once the core is known to be ready, and during
+  a core reset, because the crossing delay of the status is not specified.
+- Credits from acks and the ring are judged with the grace of reading 2, so a
+  credit violation shorter than 40 slots after a change is not seen.
+- A timeout taken late while other bursts are leaving is seen only when it
+  exceeds the allowance of reading 3.
+- The scan ports are held at 0.
+
+6 Status
+========
+
+Runs that fail on the current RTL are listed in ``tb/pending`` with their
+reason, one row each, and stay in the run list.

@@ -1,0 +1,15 @@
+# ==========================================================================
+# detail_route.tcl: detailed routing on M2 to M7
+# ==========================================================================
+
+source flow/open.tcl
+open_stage $::env(STAGE_IN)
+
+set reports [file join [file dirname $::env(STAGE_OUT)] reports]
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# ASAP7 carries no antenna rules, so this only records that none apply.
+check_antennas -report_file $reports/5_route_antennas.rpt
+
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,41 @@
+# ==========================================================================
+# global_route.tcl: global routing and repair on routed parasitics
+# ==========================================================================
+
+source flow/open.tcl
+source flow/report.tcl
+open_stage $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+
+# --------------------------------------------------------------------------
+# Global routing
+# --------------------------------------------------------------------------
+set reports [file join [file dirname $::env(STAGE_OUT)] reports]
+file mkdir $reports
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# --------------------------------------------------------------------------
+# Repair on global-route parasitics
+# --------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+global_connect
+estimate_parasitics -global_routing
+stage_report 5_1_global_route
+write_guides [file rootname $::env(STAGE_OUT)].guide
+write_db $::env(STAGE_OUT)

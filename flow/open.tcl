@@ -1,0 +1,46 @@
+# ==========================================================================
+# open.tcl: corners, database and constraints for every stage
+# ==========================================================================
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+# The FF and SS views of a few XOR cells differ in their arcs.
+suppress_message STA 1111
+set_thread_count $::env(THREADS)
+
+proc open_stage {path} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+    read_db $path
+
+    # The platform leaves M8 and M9 without resistance, which stops the
+    # drop analysis. Their values come from the kit's extraction rules.
+    source $::env(SETRC_TCL)
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# The flow times scan_en free so that shift paths get hold repair too. A
+# constraint that names nothing stops the stage.
+proc read_constraints {} {
+    set ::flow_scan_free 1
+    sta::redirect_string_begin
+    read_sdc constraints/lundy_txe_func.sdc
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    if {[regexp {not found|STA-03[0-9][0-9]} $messages]} {
+        error "read_constraints: the SDC names objects that do not exist"
+    }
+
+    # scan_en only switches in shift, where it has 6 ns of a 10 ns cycle.
+    # The functional SDC holds it by case analysis, so without this bound
+    # the flow would build its tree for the 1.111 ns period.
+    set_max_delay 6000 -from [get_ports scan_en]
+}

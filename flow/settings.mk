@@ -1,0 +1,87 @@
+# ==========================================================================
+# settings.mk: lundy_txe flow settings by stage
+# ==========================================================================
+
+export DESIGN          = lundy_txe
+export THREADS         = 8
+export PLATFORM_DIR    = /opt/orfs/flow/platforms/asap7
+export SCRIPTS_DIR     = /opt/orfs/flow/scripts
+
+# --------------------------------------------------------------------------
+# Kit
+# --------------------------------------------------------------------------
+LIB_DIR                = $(PLATFORM_DIR)/lib/NLDM
+export VT_LIST         = L R SL
+export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS         = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_MASTERS   = fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_128x64
+export MACRO_LEFS      = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export MACRO_LIBS      = $(foreach m,$(MACRO_MASTERS),$(LIB_DIR)/$(m).lib)
+
+vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_$(2)_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_$(2)_nldm_220123.lib
+export SLOW_LIB_FILES  = $(foreach vt,$(VT_LIST),$(call vt_libs,$(vt),SS)) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(foreach vt,$(VT_LIST),$(call vt_libs,$(vt),FF)) $(MACRO_LIBS)
+export SETRC_TCL       = $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Flops, clock buffers and ties come from the first flavour.
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+export SYNTH_PERIOD_PS = 1111
+export DFF_LIB_FILE    = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export LEAF_GATE_CELL  = ICGx1_ASAP7_75t_R
+export LEAF_GATE_MIN   = 4
+export TIEHI_CELL      = TIEHIx1_ASAP7_75t_L H
+export TIELO_CELL      = TIELOx1_ASAP7_75t_L L
+export ABC_DRIVER_CELL = BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF     = 3.898
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+export CORE_UTILIZATION  = 0.53
+export CORE_ASPECT       = 1.5
+export CORE_MARGIN_UM    = 2.16
+export MACRO_CHANNEL_UM  = 14.0
+export MACRO_HALO_UM     = 2.0
+export PIN_ORDER         = flow/lundy_txe.pins
+export PIN_LAYER_H       = M4
+export PIN_LAYER_V       = M5
+export TAP_CELL          = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE_UM   = 25
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+export BUMP_PITCH_UM     = 50.0
+export BUMP_PAD_UM       = 16.0
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+export SCAN_CHAINS       = 16
+export SCAN_RING_CHAIN   = 15
+export LOCKUP_CELL       = DLLx1_ASAP7_75t_L
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+export PLACE_DENSITY     = 0.62
+export MAX_FANOUT        = 24
+export SETUP_MARGIN_PS   = 0
+export PLACE_TNS_PERCENT = 10
+export HOLD_MARGIN_PS    = 15
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_LAYER   = M4

@@ -1,0 +1,31 @@
+=====================
+lundy_txe flow runs
+=====================
+
+1. Runs
+=======
+
+Each run below was made with ``make`` from this repository, with 8 threads.
+Setup figures are at the SS corner and hold figures at the FF corner, both
+in the functional mode as the flow times it (``scan_en`` free). Placement
+figures come from estimated parasitics, so they are estimates. The table
+lists the stage that each run reached and its figures there.
+
+===  ==========================  ===========  =========  ===========  =========  ==========  =====  ============
+Run  What changed                Stage        WNS (ps)   TNS (ns)     Hold (ps)  Overflow    DRC    Area (um2)
+===  ==========================  ===========  =========  ===========  =========  ==========  =====  ============
+01   first synthesis             synthesis    n/a        n/a          n/a        n/a         n/a    31,247
+02   first placement             place        -824.5     -5,997       +0.4       n/a         n/a    34,222
+===  ==========================  ===========  =========  ===========  =========  ==========  =====  ============
+
+Area is that of standard cells and SRAMs. Overflow is the global router's
+and DRC the detailed router's count, neither of which was reached yet.
+
+2. Records
+==========
+
+The records of the runs are listed below.
+
+* ``01_flow_synthesis.rst``: cell counts per unit and the flat netlist.
+* ``02_first_placement.rst``: floorplan, grid, scan and placement of the
+  first netlist.

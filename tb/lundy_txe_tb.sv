@@ -1,0 +1,2804 @@
+// ==========================================================================
+// lundy_txe_tb.sv: self-checking top-level testbench of lundy_txe
+// ==========================================================================
+
+`timescale 1ns / 1ps
+
+module lundy_txe_tb;
+
+  import txe_pkg::*;
+
+  // ------------------------------------------------------------------------
+  // Limits and constants
+  // ------------------------------------------------------------------------
+  localparam int     MESSAGE_LIMIT    = 65536;
+  localparam int     SLOTS            = 64;
+  localparam int     GRACE            = 40;
+  localparam int     RTX_AFTER_ACK    = 24;
+  localparam int     LATENCY_LIMIT    = 9;
+  localparam int     READY_LIMIT      = 140;
+  localparam int     RING_REPLY_LIMIT = 80;
+  localparam int     ERROR_LIMIT      = 10;
+  localparam int     TIMER_EARLY      = 16;
+  localparam int     TIMER_LATE       = 48;
+  localparam int     BURST_LATENCY    = 64;
+  localparam int     RTX_SLOT         = 16;
+  localparam int     STEADY_WARMUP    = 800;
+  localparam int     STEADY_CYCLES    = 4000;
+  localparam int     IDLE_CYCLES      = 3000;
+  localparam longint NEVER            = 64'h3fff_ffff_ffff_ffff;
+
+  localparam logic [31:0] RING_ID_VALUE = 32'h5458_4531;
+
+  localparam int READY_HIGH   = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam int GENERATOR_OFF     = 0;
+  localparam int GENERATOR_FULL    = 1;
+  localparam int GENERATOR_PARTIAL = 2;
+  localparam int GENERATOR_RANDOM  = 3;
+
+  localparam int EXPECT_NONE  = 0;
+  localparam int EXPECT_FRAME = 1;
+  localparam int EXPECT_EMPTY = 2;
+  localparam int EXPECT_SLOT  = 3;
+  localparam int EXPECT_QUIET = 4;
+
+  localparam logic [15:0] REG_RING_ID      = 16'h0000;
+  localparam logic [15:0] REG_RING_STATUS  = 16'h0001;
+  localparam logic [15:0] REG_CONTROL      = 16'h0010;
+  localparam logic [15:0] REG_RTX_TIMEOUT  = 16'h0011;
+  localparam logic [15:0] REG_RTX_PRESCALE = 16'h0012;
+  localparam logic [15:0] REG_ERROR        = 16'h0013;
+  localparam logic [15:0] REG_CNT_WR       = 16'h0020;
+  localparam logic [15:0] REG_CNT_DESC_NEW = 16'h0021;
+  localparam logic [15:0] REG_CNT_DESC_RTX = 16'h0022;
+  localparam logic [15:0] REG_CNT_ACK      = 16'h0023;
+  localparam logic [15:0] REG_CNT_ACK_DROP = 16'h0024;
+  localparam logic [15:0] REG_CNT_CPL      = 16'h0025;
+  localparam logic [15:0] REG_CNT_TIMEOUT  = 16'h0026;
+  localparam logic [15:0] REG_FLOW_CONFIG  = 16'h1000;
+  localparam logic [15:0] REG_QC           = 16'h2000;
+
+  // ------------------------------------------------------------------------
+  // Ports and design
+  // ------------------------------------------------------------------------
+  logic         clk            = 1'b0;
+  logic         rst_n          = 1'b0;
+  logic         wr_valid       = 1'b0;
+  logic         wr_ready;
+  logic [127:0] wr_data        = '0;
+  logic         ack_valid      = 1'b0;
+  logic         ack_ready;
+  logic [95:0]  ack_data       = '0;
+  logic         desc_valid;
+  logic         desc_ready     = 1'b0;
+  logic [127:0] desc_data;
+  logic         cpl_valid;
+  logic         cpl_ready      = 1'b0;
+  logic [63:0]  cpl_data;
+  logic         ring_clk       = 1'b0;
+  logic         ring_rst_n     = 1'b0;
+  logic         ring_in_valid  = 1'b0;
+  logic [63:0]  ring_in_data   = '0;
+  logic         ring_out_valid;
+  logic [63:0]  ring_out_data;
+  logic [5:0]   ring_node_id   = 6'd13;
+  logic         scan_en        = 1'b0;
+  logic [15:0]  scan_in        = '0;
+  logic [15:0]  scan_out;
+
+  lundy_txe dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .wr_valid       (wr_valid),
+    .wr_ready       (wr_ready),
+    .wr_data        (wr_data),
+    .ack_valid      (ack_valid),
+    .ack_ready      (ack_ready),
+    .ack_data       (ack_data),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .cpl_data       (cpl_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_node_id   (ring_node_id),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ------------------------------------------------------------------------
+  // Run options
+  // ------------------------------------------------------------------------
+  string  test_name    = "";
+  bit     trace        = 1'b0;
+  real    core_period  = 1.111;
+  real    drive_delay  = 0.25;
+  longint cycle        = 0;
+  longint ring_cycle   = 0;
+  longint watchdog     = 200000;
+  int     error_count  = 0;
+  bit     run_finished = 1'b0;
+
+  // ------------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------------
+  initial begin : core_clock
+    real high_time;
+    void'($value$plusargs("period_ns=%f", core_period));
+    drive_delay = core_period / 4.0;
+    high_time   = core_period / 2.0;
+    forever begin
+      #(core_period - high_time) clk = 1'b1;
+      #(high_time) clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts off the core clock's phase, so the two drift.
+  initial begin : ring_clock
+    #(3.7);
+    forever begin
+      ring_clk = 1'b1;
+      #(5.0);
+      ring_clk = 1'b0;
+      #(5.0);
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Random numbers
+  // ------------------------------------------------------------------------
+  longint unsigned random_state = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    int unsigned width;
+    if (high <= low) return low;
+    width = unsigned'(high - low + 1);
+    return low + int'(random32() % width);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Failure reporting
+  // ------------------------------------------------------------------------
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= ERROR_LIMIT)
+      $display("BENCH FAIL cycle %0d (%0t): %s", cycle, $realtime, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (run_finished) return;
+    run_finished = 1'b1;
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL test=%s errors=%0d", test_name, error_count);
+    $finish;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Register model
+  // ------------------------------------------------------------------------
+  bit          control_enable;
+  logic [2:0]  control_mtu;
+  logic [4:0]  rtx_timeout;
+  logic [15:0] rtx_prescale;
+  logic [3:0]  error_bits;
+  logic [31:0] count_wr;
+  logic [31:0] count_desc_new;
+  logic [31:0] count_desc_rtx;
+  logic [31:0] count_ack;
+  logic [31:0] count_ack_drop;
+  logic [31:0] count_cpl;
+  int          bursts_seen;
+  bit          queue_enable [NUM_QUEUES];
+  logic [5:0]  flow_credit [NUM_FLOWS];
+  bit          flow_credit_by_ack [NUM_FLOWS];
+  bit          flow_enable [NUM_FLOWS];
+  bit          core_registers_ready = 1'b0;
+
+  // Grace windows are counted in descriptor slots, that is edges at which
+  // desc_ready is 1 and no retransmit is taken, because packets granted
+  // under an old setting can wait in the output queue behind them.
+  longint      new_slot_count = 0;
+  int          credit_grace_value [NUM_FLOWS];
+  longint      credit_grace_until [NUM_FLOWS];
+  longint      enable_grace_until [NUM_FLOWS];
+  longint      control_grace_until = -1;
+
+  // ------------------------------------------------------------------------
+  // Messages
+  // ------------------------------------------------------------------------
+  logic [6:0]  message_queue      [MESSAGE_LIMIT];
+  logic [5:0]  message_peer       [MESSAGE_LIMIT];
+  logic [15:0] message_cookie     [MESSAGE_LIMIT];
+  logic [1:0]  message_status     [MESSAGE_LIMIT];
+  logic [2:0]  message_mtu        [MESSAGE_LIMIT];
+  int          message_packets    [MESSAGE_LIMIT];
+  int          message_sent       [MESSAGE_LIMIT];
+  int          message_retired    [MESSAGE_LIMIT];
+  longint      message_posted     [MESSAGE_LIMIT];
+  longint      message_first_desc [MESSAGE_LIMIT];
+  longint      message_completed  [MESSAGE_LIMIT];
+  int          message_count = 0;
+  int          outstanding   = 0;
+  int          posted_list  [NUM_QUEUES][$];
+  int          sending_list [NUM_QUEUES][$];
+  longint      last_completion_cycle [NUM_QUEUES];
+  logic [7:0]  last_new_flow [NUM_QUEUES];
+
+  // ------------------------------------------------------------------------
+  // Flows and packets
+  // ------------------------------------------------------------------------
+  logic [23:0]  flow_next   [NUM_FLOWS];
+  logic [23:0]  flow_oldest [NUM_FLOWS];
+  bit           packet_valid        [NUM_FLOWS][SLOTS];
+  logic [23:0]  packet_psn          [NUM_FLOWS][SLOTS];
+  logic [127:0] packet_desc         [NUM_FLOWS][SLOTS];
+  int           packet_message      [NUM_FLOWS][SLOTS];
+  bit           packet_retired      [NUM_FLOWS][SLOTS];
+  longint       packet_retire_cycle [NUM_FLOWS][SLOTS];
+  longint       packet_sent_cycle   [NUM_FLOWS][SLOTS];
+  bit           strict_choice [NUM_PEERS];
+
+  // Retransmit timer and bursts, as seen at the ports
+  bit           check_rtx_timing = 1'b0;
+  longint       timer_arm          [NUM_FLOWS];
+  longint       timer_rtx_base     [NUM_FLOWS];
+  longint       total_retransmits = 0;
+  longint       timer_arm_previous [NUM_FLOWS];
+  bit           timer_arm_by_ack   [NUM_FLOWS];
+  bit           timer_reported     [NUM_FLOWS];
+  bit           burst_active       [NUM_FLOWS];
+  logic [23:0]  burst_last_psn     [NUM_FLOWS];
+  longint       burst_last_cycle   [NUM_FLOWS];
+  longint       burst_start        [NUM_FLOWS];
+  int           retransmit_seen    [NUM_FLOWS];
+
+  // ------------------------------------------------------------------------
+  // Network model
+  // ------------------------------------------------------------------------
+  logic [23:0] receiver_cum  [NUM_FLOWS];
+  logic [31:0] receiver_map  [NUM_FLOWS];
+  bit          flow_blackhole [NUM_FLOWS];
+  bit          ack_mute       [NUM_FLOWS];
+  int          drop_psn       [NUM_FLOWS];
+  int          net_drop_percent     = 0;
+  int          net_rtx_drop_percent = 0;
+  int          net_ack_loss_percent = 0;
+  int          net_delay_min        = 4;
+  int          net_delay_max        = 4;
+  int          net_credit_percent   = 0;
+  int          net_credit_low       = 1;
+  int          net_credit_high      = 32;
+  bit          net_hold             = 1'b0;
+  logic [95:0] ack_list_data [$];
+  longint      ack_list_due  [$];
+  logic [95:0] ack_manual    [$];
+
+  // ------------------------------------------------------------------------
+  // Port drivers
+  // ------------------------------------------------------------------------
+  logic [127:0] wr_list [$];
+  bit           wr_from_list          = 1'b0;
+  int           last_list_id          = -1;
+  bit           wr_pause              = 1'b0;
+  int           wr_gap_percent        = 0;
+  int           ack_gap_percent       = 0;
+  int           desc_ready_mode       = READY_HIGH;
+  int           desc_ready_percent    = 50;
+  int           cpl_ready_mode        = READY_HIGH;
+  int           cpl_ready_percent     = 50;
+  int           generator_mode        = GENERATOR_OFF;
+  longint       generator_count       = 0;
+  int           generator_percent     = 50;
+  int           generator_queue_low   = 0;
+  int           generator_queue_high  = NUM_QUEUES - 1;
+  int           generator_peer_low    = 0;
+  int           generator_peer_high   = NUM_PEERS - 1;
+  int           generator_max_packets = 4;
+  int           generator_long_percent = 0;
+  int           generator_long_packets = 100;
+  int           generator_malformed_percent = 0;
+  bit           generator_skip [NUM_QUEUES];
+
+  bit           core_reset_hold   = 1'b1;
+  int           core_reset_count  = 0;
+  logic         rst_n_next        = 1'b0;
+  logic         wr_valid_next     = 1'b0;
+  logic [127:0] wr_data_next      = '0;
+  logic         ack_valid_next    = 1'b0;
+  logic [95:0]  ack_data_next     = '0;
+  logic         desc_ready_next   = 1'b0;
+  logic         cpl_ready_next    = 1'b0;
+
+  // ------------------------------------------------------------------------
+  // Core monitor state
+  // ------------------------------------------------------------------------
+  bit           core_in_reset     = 1'b0;
+  bit           core_judged       = 1'b0;
+  longint       edge_reset        = -100;
+  longint       edge_release      = -100;
+  bit           waiting_wr_ready  = 1'b0;
+  bit           waiting_ack_ready = 1'b0;
+  longint       wr_ready_rise     = -1;
+  longint       ack_ready_rise    = -1;
+  longint       last_wr_fire      = -1;
+  longint       last_ack_fire     = -1;
+  longint       first_wr_after_release  = -1;
+  longint       first_ack_after_release = -1;
+  longint       last_desc_low     = 0;
+  bit           desc_hold         = 1'b0;
+  logic [127:0] desc_hold_data    = '0;
+  bit           cpl_hold          = 1'b0;
+  logic [63:0]  cpl_hold_data     = '0;
+  bit           window_open       = 1'b0;
+  longint       window_desc       = 0;
+  longint       window_ack        = 0;
+  longint       window_wr         = 0;
+
+  // ------------------------------------------------------------------------
+  // Ring state
+  // ------------------------------------------------------------------------
+  bit           ring_reset_hold     = 1'b1;
+  int           ring_reset_request  = 0;
+  int           ring_reset_state    = 0;
+  int           ring_reset_left     = 0;
+  bit           ring_reset_noise    = 1'b0;
+  bit           ring_quiet          = 1'b0;
+  int           ring_foreign_percent = 0;
+  logic [63:0]  ring_master [$];
+  logic [63:0]  ring_responses [$];
+  longint       ring_response_cycles [$];
+  bit           ring_lock           = 1'b0;
+  bit           ring_background     = 1'b1;
+  logic [5:0]   ring_tag            = 6'd0;
+  int           ring_epoch          = 0;
+  int           ring_core_reset_tag = -1;
+  longint       ring_core_reset_at  = -1;
+  logic         ring_rst_n_next     = 1'b0;
+  logic         ring_in_valid_next  = 1'b0;
+  logic [63:0]  ring_in_data_next   = '0;
+  bit           ring_in_reset       = 1'b0;
+  bit           ring_judged         = 1'b0;
+  longint       ring_reset_edge     = -100;
+  int           ring_expect         = EXPECT_NONE;
+  bit           ring_expect_busy    = 1'b0;
+  logic [63:0]  ring_expect_frame   = '0;
+  bit           ring_pending        = 1'b0;
+  logic [63:0]  ring_pending_frame  = '0;
+  int           ring_pending_age    = 0;
+  longint       ring_last_request   = -1;
+
+  // ------------------------------------------------------------------------
+  // Field helpers
+  // ------------------------------------------------------------------------
+  function automatic int mtu_bytes(logic [2:0] code);
+    return 256 << ((code > 3'd4) ? 4 : int'(code));
+  endfunction
+
+  function automatic int packets_of(logic [19:0] length, logic [2:0] code);
+    int size;
+    size = mtu_bytes(code);
+    if (length == 0) return 1;
+    return (int'(length) + size - 1) / size;
+  endfunction
+
+  function automatic int effective_credit(logic [5:0] credit);
+    return (credit > 6'd32) ? 32 : int'(credit);
+  endfunction
+
+  // PSN distance modulo 2^24
+  function automatic int psn_distance(logic [23:0] later, logic [23:0] earlier);
+    logic [23:0] distance;
+    distance = later - earlier;
+    return int'(distance);
+  endfunction
+
+  function automatic int span_of(int flow);
+    return psn_distance(flow_next[flow], flow_oldest[flow]);
+  endfunction
+
+  function automatic int credit_limit(int flow);
+    int limit;
+    limit = effective_credit(flow_credit[flow]);
+    if (new_slot_count <= credit_grace_until[flow] && credit_grace_value[flow] > limit)
+      limit = credit_grace_value[flow];
+    return limit;
+  endfunction
+
+  function automatic bit flow_grace(int flow);
+    return new_slot_count <= credit_grace_until[flow] || new_slot_count <= enable_grace_until[flow];
+  endfunction
+
+  function automatic int timeout_min_cycles();
+    int ticks;
+    int tick;
+    ticks = (rtx_timeout == 0) ? 1 : int'(rtx_timeout);
+    tick  = ((rtx_prescale < 16'd15) ? 15 : int'(rtx_prescale)) + 1;
+    return ticks * tick;
+  endfunction
+
+  function automatic int timeout_max_cycles();
+    int tick;
+    tick = ((rtx_prescale < 16'd15) ? 15 : int'(rtx_prescale)) + 1;
+    return timeout_min_cycles() + tick + 64;
+  endfunction
+
+  function automatic logic [127:0] make_work_request(int queue, int peer, int length, logic [15:0] cookie);
+    logic [127:0] record;
+    record        = '0;
+    record[6:0]   = queue[6:0];
+    record[13:8]  = peer[5:0];
+    record[35:16] = length[19:0];
+    record[63:48] = cookie;
+    return record;
+  endfunction
+
+  // Bit n of the work request MBZ fields, n from 0 to 78
+  function automatic int malformed_bit(int n);
+    if (n == 0) return 7;
+    if (n < 3) return 13 + n;
+    if (n < 15) return 33 + n;
+    return 49 + n;
+  endfunction
+
+  function automatic logic [95:0] make_ack(int flow, logic [23:0] cum, logic [31:0] sack,
+                                           int credit, bit credit_valid);
+    logic [95:0] record;
+    record        = '0;
+    record[7:0]   = flow[7:0];
+    record[31:8]  = cum;
+    record[63:32] = sack;
+    record[69:64] = credit[5:0];
+    record[70]    = credit_valid;
+    return record;
+  endfunction
+
+  function automatic int length_for(int packets, logic [2:0] code);
+    int size;
+    size = mtu_bytes(code);
+    if (packets <= 1) return random_range(0, size);
+    return (packets - 1) * size + random_range(1, size);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Reset of the bench's view of the core
+  // ------------------------------------------------------------------------
+  function automatic void clear_core_model();
+    control_enable       = 1'b1;
+    control_mtu          = 3'd4;
+    rtx_timeout          = 5'd8;
+    rtx_prescale         = 16'd255;
+    error_bits           = '0;
+    count_wr             = '0;
+    count_desc_new       = '0;
+    count_desc_rtx       = '0;
+    count_ack            = '0;
+    count_ack_drop       = '0;
+    count_cpl            = '0;
+    bursts_seen          = 0;
+    control_grace_until  = -1;
+    outstanding          = 0;
+    core_registers_ready = 1'b0;
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      queue_enable[queue] = 1'b1;
+      posted_list[queue].delete();
+      sending_list[queue].delete();
+      last_completion_cycle[queue] = -1;
+      last_new_flow[queue] = '0;
+    end
+    for (int flow = 0; flow < NUM_FLOWS; flow++) begin
+      flow_credit[flow]        = 6'd32;
+      flow_credit_by_ack[flow] = 1'b0;
+      flow_enable[flow]        = 1'b1;
+      credit_grace_value[flow] = 0;
+      credit_grace_until[flow] = -1;
+      enable_grace_until[flow] = -1;
+      flow_next[flow]          = '0;
+      flow_oldest[flow]        = '0;
+      receiver_cum[flow]       = '0;
+      receiver_map[flow]       = '0;
+      timer_arm[flow]          = 0;
+      timer_rtx_base[flow]     = 0;
+      timer_arm_previous[flow] = 0;
+      timer_arm_by_ack[flow]   = 1'b0;
+      timer_reported[flow]     = 1'b0;
+      burst_active[flow]       = 1'b0;
+      burst_last_psn[flow]     = '0;
+      burst_last_cycle[flow]   = 0;
+      burst_start[flow]        = 0;
+      retransmit_seen[flow]    = 0;
+      drop_psn[flow]           = -1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        packet_valid[flow][slot]   = 1'b0;
+        packet_retired[flow][slot] = 1'b0;
+      end
+    end
+    ack_list_data.delete();
+    ack_list_due.delete();
+    ack_manual.delete();
+    wr_list.delete();
+  endfunction
+
+  initial begin : bench_setup
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    for (int flow = 0; flow < NUM_FLOWS; flow++) begin
+      flow_blackhole[flow] = 1'b0;
+      ack_mute[flow]       = 1'b0;
+    end
+    for (int queue = 0; queue < NUM_QUEUES; queue++)
+      generator_skip[queue] = 1'b0;
+    for (int peer = 0; peer < NUM_PEERS; peer++)
+      strict_choice[peer] = 1'b0;
+    clear_core_model();
+  end
+
+  // ------------------------------------------------------------------------
+  // Scoreboard: work requests
+  // ------------------------------------------------------------------------
+  function automatic void on_work_request(logic [127:0] record);
+    int id;
+    int queue;
+    bit malformed;
+    queue     = int'(record[6:0]);
+    malformed = record[7] || (|record[15:14]) || (|record[47:36]) || (|record[127:64]);
+    if (outstanding >= MESSAGE_LIMIT - 1) begin
+      fail("bench message table is full");
+      return;
+    end
+    id = message_count % MESSAGE_LIMIT;
+    message_count++;
+    message_queue[id]      = record[6:0];
+    message_peer[id]       = record[13:8];
+    message_cookie[id]     = record[63:48];
+    message_mtu[id]        = control_mtu;
+    message_packets[id]    = packets_of(record[35:16], control_mtu);
+    message_sent[id]       = 0;
+    message_retired[id]    = 0;
+    message_posted[id]     = cycle;
+    message_first_desc[id] = -1;
+    message_completed[id]  = -1;
+    if (malformed) begin
+      message_status[id] = STATUS_MALFORMED;
+      error_bits[2] = 1'b1;
+    end else if (!queue_enable[queue]) begin
+      message_status[id] = STATUS_DISABLED;
+      error_bits[3] = 1'b1;
+    end else begin
+      message_status[id] = STATUS_OK;
+      sending_list[queue].push_back(id);
+    end
+    posted_list[queue].push_back(id);
+    count_wr++;
+    outstanding++;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Scoreboard: completions
+  // ------------------------------------------------------------------------
+  function automatic void on_completion(logic [63:0] record);
+    int id;
+    int queue;
+    queue = int'(record[6:0]);
+    if (record[7] || (|record[15:10]) || (|record[63:32]))
+      fail($sformatf("CPL %h: reserved bits are not 0", record));
+    if (posted_list[queue].size() == 0) begin
+      fail($sformatf("CPL %h: queue %0d has no work request waiting for a completion", record, queue));
+      return;
+    end
+    id = posted_list[queue].pop_front();
+    if (record[9:8] != message_status[id] || record[31:16] != message_cookie[id])
+      fail($sformatf("CPL queue %0d: expected status %0d cookie %h (posted at cycle %0d), seen status %0d cookie %h",
+                     queue, message_status[id], message_cookie[id], message_posted[id], record[9:8], record[31:16]));
+    if (message_status[id] == STATUS_OK && message_retired[id] < message_packets[id])
+      fail($sformatf("CPL queue %0d cookie %h: only %0d of %0d packets acknowledged", queue,
+                     message_cookie[id], message_retired[id], message_packets[id]));
+    message_completed[id] = cycle;
+    last_completion_cycle[queue] = cycle;
+    count_cpl++;
+    outstanding--;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Scoreboard: acknowledgement of packets
+  // ------------------------------------------------------------------------
+  function automatic void retire_packet(int flow, logic [23:0] psn);
+    int slot;
+    int id;
+    slot = int'(psn[5:0]);
+    if (!packet_valid[flow][slot] || packet_psn[flow][slot] != psn || packet_retired[flow][slot]) return;
+    packet_retired[flow][slot]      = 1'b1;
+    packet_retire_cycle[flow][slot] = cycle;
+    id = packet_message[flow][slot];
+    if (id >= 0) message_retired[id]++;
+  endfunction
+
+  function automatic bit psn_retired(int flow, logic [23:0] psn);
+    logic [23:0] ahead;
+    int slot;
+    ahead = psn - flow_oldest[flow];
+    if (int'(ahead) >= span_of(flow)) return 1'b1;
+    slot = int'(psn[5:0]);
+    if (packet_valid[flow][slot] && packet_psn[flow][slot] == psn) return packet_retired[flow][slot];
+    return 1'b1;
+  endfunction
+
+  function automatic void set_ack_credit(int flow, logic [5:0] credit);
+    int limit;
+    limit = credit_limit(flow);
+    credit_grace_value[flow] = (effective_credit(credit) > limit) ? effective_credit(credit) : limit;
+    credit_grace_until[flow] = new_slot_count + GRACE;
+    flow_credit[flow]        = credit;
+    flow_credit_by_ack[flow] = 1'b1;
+  endfunction
+
+  function automatic void on_ack(logic [95:0] record);
+    int flow;
+    logic [23:0] cum;
+    logic [23:0] distance;
+    int span;
+    flow     = int'(record[7:0]);
+    cum      = record[31:8];
+    distance = cum - flow_oldest[flow];
+    span     = span_of(flow);
+    if (|record[95:71]) begin
+      error_bits[1] = 1'b1;
+      count_ack_drop++;
+      return;
+    end
+    if (int'(distance) > span) begin
+      error_bits[0] = 1'b1;
+      count_ack_drop++;
+      return;
+    end
+    count_ack++;
+    if (record[70]) set_ack_credit(flow, record[69:64]);
+    for (logic [23:0] psn = flow_oldest[flow]; psn != cum; psn++)
+      retire_packet(flow, psn);
+    for (int i = 0; i < 32; i++)
+      if (record[32 + i] && int'(distance) + 1 + i < span)
+        retire_packet(flow, cum + 24'(1 + i));
+    if (distance != 0) begin
+      flow_oldest[flow] = cum;
+      timer_arm_previous[flow] = timer_arm[flow];
+      timer_arm[flow]          = cycle;
+      timer_rtx_base[flow]     = total_retransmits;
+      timer_arm_by_ack[flow]   = 1'b1;
+      timer_reported[flow]     = 1'b0;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Network model: receiver and ack generation
+  // ------------------------------------------------------------------------
+  function automatic void queue_network_ack(int flow);
+    logic [95:0] record;
+    record = make_ack(flow, receiver_cum[flow], receiver_map[flow], 0, 1'b0);
+    if (net_credit_percent > 0 && chance(net_credit_percent)) begin
+      record[69:64] = 6'(random_range(net_credit_low, net_credit_high));
+      record[70]    = 1'b1;
+    end
+    ack_list_data.push_back(record);
+    ack_list_due.push_back(cycle + random_range(net_delay_min, net_delay_max));
+  endfunction
+
+  function automatic void deliver(int flow, logic [23:0] psn, bit retransmit);
+    logic [23:0] distance;
+    if (flow_blackhole[flow]) return;
+    if (!retransmit && drop_psn[flow] >= 0 && psn == 24'(drop_psn[flow])) begin
+      drop_psn[flow] = -1;
+      return;
+    end
+    if (chance(retransmit ? net_rtx_drop_percent : net_drop_percent)) return;
+    distance = psn - receiver_cum[flow];
+    if (distance == 0) begin
+      receiver_cum[flow]++;
+      while (receiver_map[flow][0]) begin
+        receiver_map[flow] = receiver_map[flow] >> 1;
+        receiver_cum[flow]++;
+      end
+      receiver_map[flow] = receiver_map[flow] >> 1;
+    end else if (distance <= 24'd32) begin
+      receiver_map[flow][distance - 1] = 1'b1;
+    end
+    if (!ack_mute[flow] && !chance(net_ack_loss_percent)) queue_network_ack(flow);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Scoreboard: descriptors
+  // ------------------------------------------------------------------------
+  function automatic int expected_flow(int peer);
+    int best;
+    int best_span;
+    int flow;
+    int span;
+    best      = -1;
+    best_span = 1000;
+    for (int k = 0; k < FLOWS_PER_PEER; k++) begin
+      flow = peer * FLOWS_PER_PEER + k;
+      span = span_of(flow);
+      if (flow_enable[flow] && span < WINDOW && span < effective_credit(flow_credit[flow]) && span < best_span) begin
+        best      = flow;
+        best_span = span;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic void check_burst_end(int flow);
+    logic [23:0] psn;
+    logic [23:0] behind;
+    int slot;
+    psn    = burst_last_psn[flow] + 24'd1;
+    behind = flow_oldest[flow] - psn;
+    if (behind != 0 && behind < 24'd64) psn = flow_oldest[flow];
+    while (psn_distance(psn, flow_oldest[flow]) < span_of(flow)) begin
+      slot = int'(psn[5:0]);
+      if (packet_valid[flow][slot] && packet_psn[flow][slot] == psn && !packet_retired[flow][slot] &&
+          packet_sent_cycle[flow][slot] <= burst_start[flow] - BURST_LATENCY)
+        fail($sformatf("DESC flow %0d: the retransmit burst of cycle %0d left out PSN %0d", flow, burst_start[flow], psn));
+      psn++;
+    end
+  endfunction
+
+  function automatic void track_retransmit(int flow, logic [23:0] psn);
+    logic [23:0] step;
+    bit continuing;
+    longint base;
+    step       = psn - burst_last_psn[flow];
+    continuing = burst_active[flow] && step >= 24'd1 && step < 24'd64;
+    if (check_rtx_timing && cycle - burst_last_cycle[flow] > longint'(timeout_min_cycles() / 2))
+      continuing = 1'b0;
+    if (continuing) begin
+      for (logic [23:0] skipped = burst_last_psn[flow] + 24'd1; skipped != psn; skipped++)
+        if (!psn_retired(flow, skipped))
+          fail($sformatf("DESC flow %0d: retransmit burst skipped unacknowledged PSN %0d", flow, skipped));
+    end else begin
+      if (burst_active[flow] && check_rtx_timing) check_burst_end(flow);
+      if (check_rtx_timing) begin
+        base = (timer_arm_by_ack[flow] && cycle - timer_arm[flow] < 24) ? timer_arm_previous[flow] : timer_arm[flow];
+        if (cycle - base < longint'(timeout_min_cycles() - TIMER_EARLY))
+          fail($sformatf("DESC flow %0d: retransmit at cycle %0d, %0d cycles after the deadline was armed, timeout is %0d",
+                         flow, cycle, cycle - base, timeout_min_cycles()));
+      end
+      for (logic [23:0] skipped = flow_oldest[flow]; skipped != psn && (psn - skipped) < 24'd64; skipped++)
+        if (!psn_retired(flow, skipped))
+          fail($sformatf("DESC flow %0d: retransmit burst starts at PSN %0d but PSN %0d is unacknowledged", flow, psn, skipped));
+      bursts_seen++;
+      burst_active[flow]       = 1'b1;
+      burst_start[flow]        = cycle;
+      timer_arm_previous[flow] = timer_arm[flow];
+      timer_arm[flow]          = cycle;
+      timer_rtx_base[flow]     = total_retransmits;
+      timer_arm_by_ack[flow]   = 1'b0;
+      timer_reported[flow]     = 1'b0;
+    end
+    burst_last_psn[flow]   = psn;
+    burst_last_cycle[flow] = cycle;
+  endfunction
+
+  function automatic void on_new_descriptor(logic [127:0] record);
+    int flow;
+    int queue;
+    int id;
+    int index;
+    int slot;
+    int span_before;
+    int span_after;
+    int limit;
+    int expected;
+    logic [23:0] psn;
+    flow  = int'(record[7:0]);
+    psn   = record[31:8];
+    queue = int'(record[38:32]);
+    index = int'(record[66:55]);
+    count_desc_new++;
+    id = -1;
+    if (sending_list[queue].size() == 0) begin
+      fail($sformatf("DESC %h: new packet of queue %0d, which has no packet left to send", record, queue));
+    end else begin
+      id = sending_list[queue][0];
+      if (record[54:39] != message_cookie[id] || index != message_sent[id] ||
+          record[67] != (message_sent[id] == 0) || record[68] != (message_sent[id] == message_packets[id] - 1) ||
+          record[72:70] != message_mtu[id] || record[7:2] != message_peer[id])
+        fail($sformatf("DESC %h: queue %0d expected cookie %h index %0d of %0d mtu %0d peer %0d, seen cookie %h index %0d first %0d last %0d mtu %0d flow %0d",
+                       record, queue, message_cookie[id], message_sent[id], message_packets[id], message_mtu[id],
+                       message_peer[id], record[54:39], index, record[67], record[68], record[72:70], flow));
+    end
+    if (psn != flow_next[flow])
+      fail($sformatf("DESC flow %0d: new PSN %0d, expected %0d", flow, psn, flow_next[flow]));
+    span_before = span_of(flow);
+    span_after  = psn_distance(psn + 24'd1, flow_oldest[flow]);
+    limit       = credit_limit(flow);
+    if (span_after > WINDOW)
+      fail($sformatf("DESC flow %0d: span %0d exceeds the window of 32", flow, span_after));
+    else if (span_after > limit)
+      fail($sformatf("DESC flow %0d: span %0d exceeds the credit %0d", flow, span_after, limit));
+    if (!flow_enable[flow] && new_slot_count > enable_grace_until[flow])
+      fail($sformatf("DESC flow %0d: new packet on a disabled flow", flow));
+    if (!control_enable && new_slot_count > control_grace_until)
+      fail("DESC: new packet while CONTROL.ENABLE is 0");
+    expected = flow;
+    if (strict_choice[flow / FLOWS_PER_PEER]) begin
+      expected = expected_flow(flow / FLOWS_PER_PEER);
+      for (int k = 0; k < FLOWS_PER_PEER; k++)
+        if (flow_grace((flow / FLOWS_PER_PEER) * FLOWS_PER_PEER + k)) expected = flow;
+      if (expected != flow)
+        fail($sformatf("DESC queue %0d: packet sent on flow %0d, the least-loaded open flow is %0d", queue, flow, expected));
+    end
+    slot = int'(psn[5:0]);
+    packet_valid[flow][slot]      = 1'b1;
+    packet_psn[flow][slot]        = psn;
+    packet_desc[flow][slot]       = record;
+    packet_message[flow][slot]    = id;
+    packet_retired[flow][slot]    = 1'b0;
+    packet_sent_cycle[flow][slot] = cycle;
+    if (span_before == 0) begin
+      timer_arm_previous[flow] = timer_arm[flow];
+      timer_arm[flow]          = cycle;
+      timer_rtx_base[flow]     = total_retransmits;
+      timer_arm_by_ack[flow]   = 1'b0;
+      timer_reported[flow]     = 1'b0;
+    end
+    flow_next[flow] = psn + 24'd1;
+    if (id >= 0) begin
+      if (message_sent[id] == 0) message_first_desc[id] = cycle;
+      message_sent[id]++;
+      if (message_sent[id] == message_packets[id]) void'(sending_list[queue].pop_front());
+    end
+    last_new_flow[queue] = record[7:0];
+  endfunction
+
+  function automatic void on_retransmit(logic [127:0] record);
+    int flow;
+    int slot;
+    logic [23:0] psn;
+    logic [127:0] difference;
+    flow = int'(record[7:0]);
+    psn  = record[31:8];
+    slot = int'(psn[5:0]);
+    count_desc_rtx++;
+    total_retransmits++;
+    retransmit_seen[flow]++;
+    if (!packet_valid[flow][slot] || packet_psn[flow][slot] != psn) begin
+      fail($sformatf("DESC %h: retransmit of flow %0d PSN %0d, which was never sent", record, flow, psn));
+      return;
+    end
+    difference = record ^ packet_desc[flow][slot];
+    if (difference != (128'd1 << 69))
+      fail($sformatf("DESC %h: retransmit differs from the original %h", record, packet_desc[flow][slot]));
+    if (packet_retired[flow][slot] && last_desc_low < packet_retire_cycle[flow][slot] &&
+        cycle - packet_retire_cycle[flow][slot] > RTX_AFTER_ACK)
+      fail($sformatf("DESC flow %0d PSN %0d: retransmitted %0d cycles after the ack of cycle %0d",
+                     flow, psn, cycle - packet_retire_cycle[flow][slot], packet_retire_cycle[flow][slot]));
+    track_retransmit(flow, psn);
+  endfunction
+
+  function automatic void on_descriptor(logic [127:0] record);
+    if (|record[127:83]) fail($sformatf("DESC %h: reserved bits are not 0", record));
+    if (record[69]) on_retransmit(record);
+    else on_new_descriptor(record);
+    deliver(int'(record[7:0]), record[31:8], record[69]);
+  endfunction
+
+  // The port shows a timeout only when its burst leaves, so every retransmit
+  // sent since the arm extends the limit by RTX_SLOT cycles.
+  function automatic void check_timers();
+    longint limit;
+    for (int flow = 0; flow < NUM_FLOWS; flow++) begin
+      limit = longint'(timeout_max_cycles() + TIMER_LATE) + RTX_SLOT * (total_retransmits - timer_rtx_base[flow]);
+      if (span_of(flow) != 0 && !timer_reported[flow] && last_desc_low < timer_arm[flow] &&
+          cycle - timer_arm[flow] > limit) begin
+        fail($sformatf("DESC flow %0d: no retransmit %0d cycles after the deadline was armed at cycle %0d (span %0d)",
+                       flow, cycle - timer_arm[flow], timer_arm[flow], span_of(flow)));
+        timer_reported[flow] = 1'b1;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Work request generator
+  // ------------------------------------------------------------------------
+  function automatic bit generate_work_request(output logic [127:0] record);
+    int queue;
+    int peer;
+    int packets;
+    int round;
+    record = '0;
+    case (generator_mode)
+      GENERATOR_FULL: begin
+        queue = int'(generator_count % NUM_QUEUES);
+        round = int'(generator_count / NUM_QUEUES);
+        peer  = (queue * 3 + round * 7) % NUM_PEERS;
+        record = make_work_request(queue, peer, random_range(0, 256), 16'(random32()));
+      end
+      GENERATOR_PARTIAL: begin
+        if (cycle % 4 != 0) return 1'b0;
+        queue = int'(generator_count % 32) * 4;
+        peer  = int'((generator_count * 5 + generator_count / 32) % NUM_PEERS);
+        record = make_work_request(queue, peer, random_range(0, 256), 16'(random32()));
+      end
+      GENERATOR_RANDOM: begin
+        if (!chance(generator_percent)) return 1'b0;
+        queue = random_range(generator_queue_low, generator_queue_high);
+        if (generator_skip[queue]) return 1'b0;
+        peer    = random_range(generator_peer_low, generator_peer_high);
+        packets = chance(generator_long_percent) ? random_range(33, generator_long_packets)
+                                                 : random_range(1, generator_max_packets);
+        record = make_work_request(queue, peer, length_for(packets, control_mtu), 16'(random32()));
+        if (chance(generator_malformed_percent)) record[malformed_bit(random_range(0, 78))] = 1'b1;
+      end
+      default: return 1'b0;
+    endcase
+    generator_count++;
+    return 1'b1;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Core monitor and drivers
+  // ------------------------------------------------------------------------
+  always @(posedge clk) begin : core_monitor
+    bit discard;
+    bit wr_fire;
+    bit ack_fire;
+    bit desc_fire;
+    bit cpl_fire;
+    bit found;
+    logic [127:0] next_record;
+    cycle = cycle + 1;
+
+    // Reset edges
+    if (!rst_n) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        edge_reset    = cycle;
+        clear_core_model();
+        wr_valid_next  = 1'b0;
+        ack_valid_next = 1'b0;
+      end
+    end else if (core_in_reset) begin
+      core_in_reset     = 1'b0;
+      edge_release      = cycle;
+      first_wr_after_release  = -1;
+      first_ack_after_release = -1;
+      waiting_wr_ready  = 1'b1;
+      waiting_ack_ready = 1'b1;
+    end
+    if (!core_judged && core_in_reset && cycle >= edge_reset + 2) core_judged = 1'b1;
+    discard = core_in_reset || cycle <= edge_reset + 1;
+
+    // Outputs held at 0 in reset, ready rising after it
+    if (core_judged && cycle >= edge_reset + 2) begin
+      if (core_in_reset) begin
+        if (wr_ready || ack_ready || desc_valid || cpl_valid)
+          fail($sformatf("reset edge %0d: wr_ready %0d ack_ready %0d desc_valid %0d cpl_valid %0d, expected all 0",
+                         edge_reset, wr_ready, ack_ready, desc_valid, cpl_valid));
+      end else begin
+        if (waiting_wr_ready && wr_ready) begin
+          waiting_wr_ready = 1'b0;
+          wr_ready_rise    = cycle;
+        end
+        if (waiting_ack_ready && ack_ready) begin
+          waiting_ack_ready = 1'b0;
+          ack_ready_rise    = cycle;
+        end
+        if ((waiting_wr_ready || waiting_ack_ready) && cycle > edge_release + READY_LIMIT + 1) begin
+          fail($sformatf("reset released at edge %0d: wr_ready %0d ack_ready %0d still 0 at edge %0d",
+                         edge_release, wr_ready, ack_ready, cycle));
+          waiting_wr_ready  = 1'b0;
+          waiting_ack_ready = 1'b0;
+        end
+      end
+    end
+
+    // Transfers
+    wr_fire   = wr_valid && wr_ready;
+    ack_fire  = ack_valid && ack_ready;
+    desc_fire = desc_valid && desc_ready;
+    cpl_fire  = cpl_valid && cpl_ready;
+    if (core_judged && !discard) begin
+      if (desc_hold && (!desc_valid || desc_data != desc_hold_data))
+        fail($sformatf("DESC: valid %0d data %h changed before the transfer of %h", desc_valid, desc_data, desc_hold_data));
+      if (cpl_hold && (!cpl_valid || cpl_data != cpl_hold_data))
+        fail($sformatf("CPL: valid %0d data %h changed before the transfer of %h", cpl_valid, cpl_data, cpl_hold_data));
+      if (trace) begin
+        if (wr_fire)   $display("TXN %0d WR %032h", cycle, wr_data);
+        if (ack_fire)  $display("TXN %0d ACK %024h", cycle, ack_data);
+        if (desc_fire) $display("TXN %0d DESC %032h", cycle, desc_data);
+        if (cpl_fire)  $display("TXN %0d CPL %016h", cycle, cpl_data);
+      end
+      if (cpl_fire)  on_completion(cpl_data);
+      if (desc_fire) on_descriptor(desc_data);
+      if (ack_fire) begin
+        on_ack(ack_data);
+        last_ack_fire = cycle;
+        if (first_ack_after_release < 0 && cycle > edge_release) first_ack_after_release = cycle;
+      end
+      if (wr_fire) begin
+        on_work_request(wr_data);
+        last_wr_fire = cycle;
+        if (wr_from_list) last_list_id = (message_count - 1) % MESSAGE_LIMIT;
+        if (first_wr_after_release < 0 && cycle > edge_release) first_wr_after_release = cycle;
+      end
+      if (!desc_ready) last_desc_low = cycle;
+      else if (!(desc_fire && desc_data[69])) new_slot_count++;
+      if (window_open) begin
+        if (desc_fire) window_desc++;
+        if (ack_fire)  window_ack++;
+        if (wr_fire)   window_wr++;
+      end
+      if (check_rtx_timing && cycle % 8 == 0) check_timers();
+    end
+    desc_hold     = !core_in_reset && desc_valid && !desc_ready;
+    desc_hold_data = desc_data;
+    cpl_hold      = !core_in_reset && cpl_valid && !cpl_ready;
+    cpl_hold_data = cpl_data;
+
+    // Work request driver
+    if (wr_fire || !wr_valid_next) begin
+      wr_valid_next = 1'b0;
+      if (!wr_pause && !(wr_gap_percent > 0 && chance(wr_gap_percent))) begin
+        if (wr_list.size() > 0) begin
+          wr_data_next  = wr_list.pop_front();
+          wr_valid_next = 1'b1;
+          wr_from_list  = 1'b1;
+        end else if (generator_mode != GENERATOR_OFF && generate_work_request(next_record)) begin
+          wr_data_next  = next_record;
+          wr_valid_next = 1'b1;
+          wr_from_list  = 1'b0;
+        end
+      end
+    end
+
+    // Ack driver
+    if (ack_fire || !ack_valid_next) begin
+      ack_valid_next = 1'b0;
+      if (!(ack_gap_percent > 0 && chance(ack_gap_percent))) begin
+        if (ack_manual.size() > 0) begin
+          ack_data_next  = ack_manual.pop_front();
+          ack_valid_next = 1'b1;
+        end else if (!net_hold) begin
+          found = 1'b0;
+          for (int i = 0; i < ack_list_data.size() && !found; i++)
+            if (ack_list_due[i] <= cycle) begin
+              ack_data_next  = ack_list_data[i];
+              ack_valid_next = 1'b1;
+              ack_list_data.delete(i);
+              ack_list_due.delete(i);
+              found = 1'b1;
+            end
+        end
+      end
+    end
+
+    // Ready inputs and reset
+    case (desc_ready_mode)
+      READY_TOGGLE: desc_ready_next = !desc_ready_next;
+      READY_RANDOM: desc_ready_next = chance(desc_ready_percent);
+      default:      desc_ready_next = 1'b1;
+    endcase
+    case (cpl_ready_mode)
+      READY_TOGGLE: cpl_ready_next = !cpl_ready_next;
+      READY_RANDOM: cpl_ready_next = chance(cpl_ready_percent);
+      default:      cpl_ready_next = 1'b1;
+    endcase
+    if (ring_core_reset_at >= 0) begin
+      core_reset_count   = int'(ring_core_reset_at);
+      ring_core_reset_at = -1;
+    end
+    rst_n_next = !(core_reset_hold || core_reset_count > 0);
+    if (core_reset_count > 0) core_reset_count--;
+
+    if (cycle > watchdog) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog));
+      finish_run();
+    end
+    if (error_count >= ERROR_LIMIT) finish_run();
+  end
+
+  // Inputs change a quarter period after the edge, away from every clock gate.
+  always @(posedge clk) begin : core_drive
+    #(drive_delay);
+    rst_n      = rst_n_next;
+    wr_valid   = wr_valid_next;
+    wr_data    = wr_data_next;
+    ack_valid  = ack_valid_next;
+    ack_data   = ack_data_next;
+    desc_ready = desc_ready_next;
+    cpl_ready  = cpl_ready_next;
+  end
+
+  // ------------------------------------------------------------------------
+  // Ring monitor and driver
+  // ------------------------------------------------------------------------
+  function automatic logic [63:0] busy_frame(logic [63:0] request);
+    logic [63:0] frame;
+    frame        = request;
+    frame[63:62] = 2'b10;
+    frame[61:56] = ring_node_id;
+    frame[55:54] = RING_BUSY;
+    frame[31:0]  = '0;
+    return frame;
+  endfunction
+
+  function automatic void check_response(logic [63:0] frame);
+    bit write;
+    write = ring_pending_frame[54];
+    if (frame[63:62] != 2'b10 || frame[61:56] != ring_node_id || frame[53:48] != ring_pending_frame[53:48] ||
+        frame[47:32] != ring_pending_frame[47:32] || (frame[55:54] != RING_OK && frame[55:54] != RING_ERROR) ||
+        ((write || frame[55:54] == RING_ERROR) && frame[31:0] != 0))
+      fail($sformatf("RINGOUT %h: not a valid response to request %h", frame, ring_pending_frame));
+  endfunction
+
+  function automatic int expect_from_input(logic valid, logic [63:0] frame);
+    ring_expect_busy = 1'b0;
+    if (!valid) return ring_pending ? EXPECT_SLOT : EXPECT_EMPTY;
+    if (frame[63:62] == 2'b01 && frame[61:56] == ring_node_id) begin
+      ring_last_request = ring_cycle;
+      if (ring_core_reset_tag >= 0 && frame[53:48] == 6'(ring_core_reset_tag)) begin
+        ring_core_reset_at  = 100;
+        ring_core_reset_tag = -1;
+      end
+      if (ring_pending) begin
+        ring_expect_frame = busy_frame(frame);
+        ring_expect_busy  = 1'b1;
+        return EXPECT_FRAME;
+      end
+      ring_pending       = 1'b1;
+      ring_pending_frame = frame;
+      ring_pending_age   = 0;
+      return EXPECT_EMPTY;
+    end
+    ring_expect_frame = frame;
+    return EXPECT_FRAME;
+  endfunction
+
+  function automatic logic [63:0] foreign_frame();
+    logic [63:0] frame;
+    frame = {random32(), random32()};
+    if (frame[63:62] == 2'b01 && frame[61:56] == ring_node_id) frame[56] = !frame[56];
+    return frame;
+  endfunction
+
+  always @(posedge ring_clk) begin : ring_monitor
+    ring_cycle = ring_cycle + 1;
+
+    // Output against the expectation of the previous edge
+    if (ring_judged) begin
+      if (trace && ring_out_valid) $display("TXN %0d RINGOUT %016h", cycle, ring_out_data);
+      case (ring_expect)
+        EXPECT_FRAME:
+          if (!ring_out_valid || ring_out_data != ring_expect_frame)
+            fail($sformatf("RINGOUT: expected frame %h one cycle after ring_in, seen valid %0d data %h",
+                           ring_expect_frame, ring_out_valid, ring_out_data));
+          else if (ring_expect_busy) begin
+            ring_responses.push_back(ring_out_data);
+            ring_response_cycles.push_back(cycle);
+          end
+        EXPECT_EMPTY, EXPECT_QUIET:
+          if (ring_out_valid)
+            fail($sformatf("RINGOUT %h: expected an empty slot (%s)", ring_out_data,
+                           ring_expect == EXPECT_QUIET ? "ring reset" : "no response waiting"));
+        EXPECT_SLOT:
+          if (ring_out_valid) begin
+            check_response(ring_out_data);
+            ring_responses.push_back(ring_out_data);
+            ring_response_cycles.push_back(cycle);
+            ring_pending = 1'b0;
+          end
+        default: ;
+      endcase
+      if (ring_pending) begin
+        ring_pending_age++;
+        if (ring_pending_age == RING_REPLY_LIMIT)
+          fail($sformatf("RING: no response to request %h after %0d ring cycles", ring_pending_frame, RING_REPLY_LIMIT));
+      end
+    end
+
+    // Reset edges and the expectation for the next edge
+    if (!ring_rst_n) begin
+      if (!ring_in_reset) begin
+        ring_in_reset   = 1'b1;
+        ring_reset_edge = ring_cycle;
+        ring_expect     = expect_from_input(ring_in_valid, ring_in_data);
+      end else begin
+        ring_expect      = EXPECT_QUIET;
+        ring_expect_busy = 1'b0;
+        if (ring_pending) ring_epoch++;
+        ring_pending = 1'b0;
+      end
+    end else if (ring_in_reset) begin
+      ring_in_reset    = 1'b0;
+      ring_expect      = EXPECT_QUIET;
+      ring_expect_busy = 1'b0;
+      ring_pending  = 1'b0;
+      ring_epoch++;
+    end else begin
+      if (trace && ring_judged && ring_in_valid) $display("TXN %0d RINGIN %016h", cycle, ring_in_data);
+      ring_expect = expect_from_input(ring_in_valid, ring_in_data);
+    end
+    if (!ring_judged && ring_in_reset && ring_cycle >= ring_reset_edge + 1) ring_judged = 1'b1;
+
+    // Driver
+    ring_in_valid_next = 1'b0;
+    ring_in_data_next  = '0;
+    ring_rst_n_next    = !ring_reset_hold;
+    if (ring_reset_state == 0 && ring_reset_request > 0) begin
+      ring_rst_n_next    = 1'b0;
+      ring_reset_left    = ring_reset_request;
+      ring_reset_request = 0;
+      ring_reset_state   = 1;
+    end else if (ring_reset_state == 1) begin
+      ring_rst_n_next = 1'b0;
+      if (ring_reset_noise && chance(60)) begin
+        ring_in_valid_next = 1'b1;
+        ring_in_data_next  = {random32(), random32()};
+      end
+      ring_reset_left--;
+      if (ring_reset_left == 0) ring_reset_state = 2;
+    end else if (ring_reset_state == 2) begin
+      ring_reset_state = 0;
+    end else if (!ring_reset_hold && !ring_quiet) begin
+      if (ring_master.size() > 0) begin
+        ring_in_valid_next = 1'b1;
+        ring_in_data_next  = ring_master.pop_front();
+      end else if (ring_foreign_percent > 0 && chance(ring_foreign_percent)) begin
+        ring_in_valid_next = 1'b1;
+        ring_in_data_next  = foreign_frame();
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin : ring_drive
+    #(1.0);
+    ring_rst_n    = ring_rst_n_next;
+    ring_in_valid = ring_in_valid_next;
+    ring_in_data  = ring_in_data_next;
+  end
+
+  // ------------------------------------------------------------------------
+  // Waiting
+  // ------------------------------------------------------------------------
+  task automatic tick(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic ring_tick(input int cycles);
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
+  function automatic bit core_idle();
+    if (outstanding != 0 || wr_list.size() != 0 || wr_valid || ack_valid) return 1'b0;
+    if (ack_list_data.size() != 0 || ack_manual.size() != 0 || desc_valid || cpl_valid) return 1'b0;
+    for (int flow = 0; flow < NUM_FLOWS; flow++)
+      if (flow_next[flow] != flow_oldest[flow]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic report_stuck(string where);
+    int shown;
+    shown = 0;
+    fail($sformatf("%s: %0d work requests without completion, %0d acks queued", where, outstanding, ack_list_data.size()));
+    for (int queue = 0; queue < NUM_QUEUES && shown < 4; queue++)
+      if (posted_list[queue].size() != 0) begin
+        $display("  queue %0d: %0d waiting, head cookie %h sent %0d of %0d retired %0d status %0d",
+                 queue, posted_list[queue].size(), message_cookie[posted_list[queue][0]],
+                 message_sent[posted_list[queue][0]], message_packets[posted_list[queue][0]],
+                 message_retired[posted_list[queue][0]], message_status[posted_list[queue][0]]);
+        shown++;
+      end
+    shown = 0;
+    for (int flow = 0; flow < NUM_FLOWS && shown < 4; flow++)
+      if (flow_next[flow] != flow_oldest[flow]) begin
+        $display("  flow %0d: oldest %0d next %0d receiver %0d credit %0d enable %0d",
+                 flow, flow_oldest[flow], flow_next[flow], receiver_cum[flow], flow_credit[flow], flow_enable[flow]);
+        shown++;
+      end
+  endtask
+
+  task automatic open_network();
+    net_drop_percent     = 0;
+    net_rtx_drop_percent = 0;
+    net_ack_loss_percent = 0;
+    net_hold             = 1'b0;
+    for (int flow = 0; flow < NUM_FLOWS; flow++) begin
+      flow_blackhole[flow] = 1'b0;
+      drop_psn[flow]       = -1;
+      if (ack_mute[flow]) begin
+        ack_mute[flow] = 1'b0;
+        if (flow_next[flow] != flow_oldest[flow]) queue_network_ack(flow);
+      end
+    end
+  endtask
+
+  // Stop the sources, heal the network and wait until every work request
+  // has completed and every flow is empty.
+  task automatic drain(input int limit);
+    longint start;
+    generator_mode = GENERATOR_OFF;
+    open_network();
+    start = cycle;
+    while (!core_idle()) begin
+      tick(1);
+      if (cycle - start > limit) begin
+        report_stuck("drain");
+        return;
+      end
+    end
+    tick(40);
+    if (!core_idle() || desc_valid || cpl_valid) report_stuck("drain, after 40 quiet cycles");
+  endtask
+
+  task automatic wait_posted(input int limit);
+    longint start;
+    start = cycle;
+    while (wr_list.size() != 0 || (wr_valid_next && wr_from_list)) begin
+      tick(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("work requests not taken: %0d queued, wr_ready %0d", wr_list.size(), wr_ready));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(input int id, input int limit);
+    longint start;
+    start = cycle;
+    while (message_sent[id] < message_packets[id]) begin
+      tick(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("queue %0d cookie %h: %0d of %0d packets sent after %0d cycles",
+                       message_queue[id], message_cookie[id], message_sent[id], message_packets[id], limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_completed(input int id, input int limit);
+    longint start;
+    start = cycle;
+    while (message_completed[id] < 0) begin
+      tick(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("queue %0d cookie %h: no completion after %0d cycles",
+                       message_queue[id], message_cookie[id], limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic pause_posting();
+    longint start;
+    wr_pause = 1'b1;
+    start    = cycle;
+    while (wr_valid) begin
+      tick(1);
+      if (cycle - start > 5000) begin
+        fail("work request not taken while posting is paused");
+        return;
+      end
+    end
+    tick(2);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Ring accesses
+  // ------------------------------------------------------------------------
+  // A request counts as lost when a ring reset follows its departure.
+  task automatic ring_exchange(input logic [63:0] frame, output logic [1:0] status,
+                               output logic [31:0] read_data, output bit lost);
+    int epoch;
+    int waited;
+    bit found;
+    status    = RING_ERROR;
+    read_data = '0;
+    lost      = 1'b0;
+    found     = 1'b0;
+    waited    = 0;
+    ring_master.push_back(frame);
+    while (ring_master.size() != 0) ring_tick(1);
+    epoch = ring_epoch;
+    while (!found && !lost) begin
+      for (int i = 0; i < ring_responses.size() && !found; i++)
+        if (ring_responses[i][53:48] == frame[53:48]) begin
+          status    = ring_responses[i][55:54];
+          read_data = ring_responses[i][31:0];
+          ring_responses.delete(i);
+          ring_response_cycles.delete(i);
+          found = 1'b1;
+        end
+      if (!found && ring_epoch != epoch) lost = 1'b1;
+      if (!found && !lost) begin
+        ring_tick(1);
+        waited++;
+        if (waited > 2 * RING_REPLY_LIMIT) begin
+          fail($sformatf("RING: request %h got no response", frame));
+          lost = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task automatic ring_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             output logic [1:0] status, output logic [31:0] read_data, output bit lost);
+    logic [63:0] frame;
+    while (ring_lock) ring_tick(1);
+    ring_lock = 1'b1;
+    frame     = {2'b01, ring_node_id, 1'b0, write, ring_tag, address, write ? data : random32()};
+    ring_tag  = ring_tag + 6'd1;
+    ring_exchange(frame, status, read_data, lost);
+    ring_lock = 1'b0;
+  endtask
+
+  function automatic bit core_address(logic [15:0] address);
+    return address > 16'h0001;
+  endfunction
+
+  // 0 unmapped, 1 read only, 2 read and write
+  function automatic int register_kind(logic [15:0] address);
+    if (address <= 16'h0001) return 1;
+    if (address >= 16'h0010 && address <= 16'h0013) return 2;
+    if (address >= 16'h0020 && address <= 16'h0026) return 1;
+    if (address >= 16'h1000 && address <= 16'h10ff) return 2;
+    if (address >= 16'h2000 && address <= 16'h20ff) return 2;
+    if (address >= 16'h3000 && address <= 16'h32ff) return 1;
+    if (address >= 16'h4000 && address <= 16'h4fff) return 1;
+    if (address >= 16'h5000 && address <= 16'h57ff) return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [1:0] expected_status(bit write, logic [15:0] address);
+    if (core_address(address) && !core_registers_ready) return RING_ERROR;
+    if (register_kind(address) == 0) return RING_ERROR;
+    if (write && register_kind(address) != 2) return RING_ERROR;
+    return RING_OK;
+  endfunction
+
+  // Value of a register as the model holds it. exact is 0 where the model
+  // can't know it (debug windows, or counters while traffic runs).
+  function automatic logic [31:0] model_value(logic [15:0] address, bit quiet, output bit exact);
+    int flow;
+    logic [31:0] value;
+    value = '0;
+    exact = 1'b1;
+    if (address == REG_RING_ID) value = RING_ID_VALUE;
+    else if (address == REG_RING_STATUS) value = core_registers_ready ? 32'd0 : 32'd1;
+    else if (address == REG_CONTROL) value = {25'd0, control_mtu, 3'd0, control_enable};
+    else if (address == REG_RTX_TIMEOUT) value = {27'd0, rtx_timeout};
+    else if (address == REG_RTX_PRESCALE) value = {16'd0, rtx_prescale};
+    else if (address == REG_ERROR) begin
+      value = {28'd0, error_bits};
+      exact = quiet;
+    end else if (address >= REG_CNT_WR && address <= REG_CNT_TIMEOUT) begin
+      exact = quiet;
+      case (address)
+        REG_CNT_WR:       value = count_wr;
+        REG_CNT_DESC_NEW: value = count_desc_new;
+        REG_CNT_DESC_RTX: value = count_desc_rtx;
+        REG_CNT_ACK:      value = count_ack;
+        REG_CNT_ACK_DROP: value = count_ack_drop;
+        REG_CNT_CPL:      value = count_cpl;
+        default:          exact = 1'b0;
+      endcase
+    end else if (address >= REG_FLOW_CONFIG && address <= REG_FLOW_CONFIG + 16'h00ff) begin
+      flow  = int'(address[7:0]);
+      value = {10'd0, quiet ? 6'(span_of(flow)) : 6'd0, 7'd0, flow_enable[flow], 2'd0, flow_credit[flow]};
+    end else if (address >= REG_QC && address <= REG_QC + 16'h00ff) begin
+      value = address[0] ? 32'd0 : {31'd0, queue_enable[address[7:1]]};
+    end else exact = 1'b0;
+    return value;
+  endfunction
+
+  task automatic reg_read(input logic [15:0] address, output logic [1:0] status, output logic [31:0] data);
+    bit lost;
+    ring_access(1'b0, address, 32'd0, status, data, lost);
+    if (lost) fail($sformatf("RING: read of %h lost to a ring reset", address));
+  endtask
+
+  // Read and compare with the model. With quiet set, counters, ERROR and SPAN
+  // are compared too, because the block is settled.
+  task automatic reg_check(input logic [15:0] address, input bit quiet);
+    logic [1:0] status;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit exact;
+    int flow;
+    reg_read(address, status, data);
+    if (status != expected_status(1'b0, address)) begin
+      fail($sformatf("RING read %h: status %0d, expected %0d", address, status, expected_status(1'b0, address)));
+      return;
+    end
+    if (status != RING_OK) begin
+      if (data != 0) fail($sformatf("RING read %h: error response carries data %h", address, data));
+      return;
+    end
+    value = model_value(address, quiet, exact);
+    if (!exact) return;
+    mask = 32'hffff_ffff;
+    if (address >= REG_FLOW_CONFIG && address <= REG_FLOW_CONFIG + 16'h00ff) begin
+      flow = int'(address[7:0]);
+      if (!quiet) mask[21:16] = '0;
+      // A credit above 32 loaded from an ack acts as 32 and may be stored as 32.
+      if (flow_credit_by_ack[flow] && flow_credit[flow] > 6'd32 && data[5:0] == 6'd32) mask[5:0] = '0;
+    end
+    if ((data & mask) != (value & mask))
+      fail($sformatf("RING read %h: data %h, expected %h", address, data, value));
+  endtask
+
+  task automatic reg_expect(input bit write, input logic [15:0] address, input logic [31:0] write_data,
+                            input logic [1:0] expected, input bit check_data, input logic [31:0] expected_data);
+    logic [1:0] status;
+    logic [31:0] data;
+    bit lost;
+    ring_access(write, address, write_data, status, data, lost);
+    if (lost) fail($sformatf("RING access to %h lost to a ring reset", address));
+    else if (status != expected)
+      fail($sformatf("RING %s %h: status %0d, expected %0d", write ? "write" : "read", address, status, expected));
+    else if ((check_data || status != RING_OK || write) && data != (write || status != RING_OK ? 32'd0 : expected_data))
+      fail($sformatf("RING %s %h: data %h, expected %h", write ? "write" : "read", address, data,
+                     write || status != RING_OK ? 32'd0 : expected_data));
+  endtask
+
+  function automatic void apply_write(logic [15:0] address, logic [31:0] data);
+    int flow;
+    if (address == REG_CONTROL) begin
+      control_enable = data[0];
+      control_mtu    = (data[6:4] > 3'd4) ? 3'd4 : data[6:4];
+    end else if (address == REG_RTX_TIMEOUT) rtx_timeout = data[4:0];
+    else if (address == REG_RTX_PRESCALE) rtx_prescale = data[15:0];
+    else if (address == REG_ERROR) error_bits = error_bits & ~data[3:0];
+    else if (address >= REG_FLOW_CONFIG && address <= REG_FLOW_CONFIG + 16'h00ff) begin
+      flow = int'(address[7:0]);
+      flow_credit[flow]        = data[5:0];
+      flow_credit_by_ack[flow] = 1'b0;
+      flow_enable[flow]        = data[8];
+    end else if (address >= REG_QC && address <= REG_QC + 16'h00ff) begin
+      if (!address[0]) queue_enable[address[7:1]] = data[0];
+    end
+  endfunction
+
+  // Write through the model. Settings that the engine may pick up at any
+  // point between request and response are graced from the request on.
+  // Posting stops while a write changes the MTU or a posting queue's QC,
+  // because a request taken meanwhile may see either value.
+  task automatic reg_set(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] status;
+    logic [31:0] unused;
+    logic [1:0] expected;
+    bit lost;
+    bit paused;
+    int flow;
+    int limit;
+    flow   = int'(address[7:0]);
+    paused = 1'b0;
+    if (!wr_pause && core_registers_ready &&
+        ((address == REG_CONTROL && ((data[6:4] > 3'd4) ? 3'd4 : data[6:4]) != control_mtu) ||
+         (address >= REG_QC && address <= REG_QC + 16'h00ff && !address[0] &&
+          !generator_skip[address[7:1]] && data[0] != queue_enable[address[7:1]]))) begin
+      pause_posting();
+      paused = 1'b1;
+    end
+    if (address >= REG_FLOW_CONFIG && address <= REG_FLOW_CONFIG + 16'h00ff) begin
+      limit = credit_limit(flow);
+      credit_grace_value[flow] = (effective_credit(data[5:0]) > limit) ? effective_credit(data[5:0]) : limit;
+      credit_grace_until[flow] = NEVER;
+      enable_grace_until[flow] = NEVER;
+    end
+    if (address == REG_CONTROL) control_grace_until = NEVER;
+    expected = expected_status(1'b1, address);
+    ring_access(1'b1, address, data, status, unused, lost);
+    if (lost) fail($sformatf("RING write %h lost to a ring reset", address));
+    else if (status != expected)
+      fail($sformatf("RING write %h data %h: status %0d, expected %0d", address, data, status, expected));
+    else if (unused != 0)
+      fail($sformatf("RING write %h: response data %h, expected 0", address, unused));
+    if (!lost && status == RING_OK) apply_write(address, data);
+    if (address >= REG_FLOW_CONFIG && address <= REG_FLOW_CONFIG + 16'h00ff) begin
+      credit_grace_until[flow] = new_slot_count + GRACE;
+      enable_grace_until[flow] = new_slot_count + GRACE;
+    end
+    if (address == REG_CONTROL) control_grace_until = new_slot_count + GRACE;
+    if (paused) wr_pause = 1'b0;
+  endtask
+
+  task automatic set_flow(input int flow, input int credit, input bit enable);
+    reg_set(REG_FLOW_CONFIG + 16'(flow), {23'd0, enable, 2'd0, 6'(credit)});
+  endtask
+
+  task automatic set_queue(input int queue, input bit enable);
+    pause_posting();
+    reg_set(REG_QC + 16'(2 * queue), {31'd0, enable});
+    wr_pause = 1'b0;
+  endtask
+
+  task automatic set_mtu(input int code);
+    pause_posting();
+    reg_set(REG_CONTROL, {25'd0, 3'(code), 3'd0, control_enable});
+    wr_pause = 1'b0;
+  endtask
+
+  task automatic set_timeout(input int ticks, input int prescale);
+    reg_set(REG_RTX_TIMEOUT, 32'(ticks));
+    reg_set(REG_RTX_PRESCALE, 32'(prescale));
+  endtask
+
+  task automatic check_counters();
+    logic [1:0] status;
+    logic [31:0] data;
+    reg_check(REG_CNT_WR, 1'b1);
+    reg_check(REG_CNT_DESC_NEW, 1'b1);
+    reg_check(REG_CNT_DESC_RTX, 1'b1);
+    reg_check(REG_CNT_ACK, 1'b1);
+    reg_check(REG_CNT_ACK_DROP, 1'b1);
+    reg_check(REG_CNT_CPL, 1'b1);
+    reg_check(REG_ERROR, 1'b1);
+    reg_read(REG_CNT_TIMEOUT, status, data);
+    if (status != RING_OK || int'(data) < bursts_seen)
+      fail($sformatf("CNT_TIMEOUT: status %0d value %0d, at least %0d timeouts were seen", status, data, bursts_seen));
+    if (status == RING_OK && count_desc_rtx == 0 && data != 0)
+      fail($sformatf("CNT_TIMEOUT is %0d with no retransmit sent", data));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------------
+  task automatic wait_core_ready();
+    logic [1:0] status;
+    logic [31:0] data;
+    longint start;
+    int reads;
+    start = cycle;
+    while (core_in_reset || waiting_wr_ready || waiting_ack_ready) begin
+      tick(1);
+      if (cycle - start > 2000) begin
+        fail("core reset: ready never rose");
+        return;
+      end
+    end
+    reads = 0;
+    data  = 32'd1;
+    while (data[0]) begin
+      reg_read(REG_RING_STATUS, status, data);
+      if (status != RING_OK) fail($sformatf("RING_STATUS read: status %0d", status));
+      if (++reads > 40) begin
+        fail("RING_STATUS.CORE_RESET never cleared");
+        return;
+      end
+    end
+    core_registers_ready = 1'b1;
+  endtask
+
+  task automatic startup();
+    core_reset_hold = 1'b1;
+    ring_reset_hold = 1'b1;
+    tick(12);
+    ring_tick(3);
+    ring_reset_hold = 1'b0;
+    core_reset_hold = 1'b0;
+    wait_core_ready();
+    reg_check(REG_RING_ID, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Posting helpers
+  // ------------------------------------------------------------------------
+  task automatic post(input int queue, input int peer, input int packets);
+    wr_list.push_back(make_work_request(queue, peer, length_for(packets, control_mtu), 16'(random32())));
+  endtask
+
+  // Post one request and return its message number once it is taken.
+  task automatic post_one(input int queue, input int peer, input int packets, output int id);
+    wait_posted(4000);
+    post(queue, peer, packets);
+    wait_posted(4000);
+    id = last_list_id;
+  endtask
+
+  // A hand-made ack that covers packets the receiver has not seen moves the
+  // receiver with it, so that its own later acks stay in the window.
+  task automatic send_ack(input int flow, input logic [23:0] cum, input logic [31:0] sack,
+                          input int credit, input bit credit_valid);
+    logic [23:0] ahead;
+    logic [23:0] distance;
+    logic [23:0] psn;
+    ahead = cum - receiver_cum[flow];
+    if (ahead != 0 && ahead < 24'd64 && (flow_next[flow] - cum) < 24'd64) begin
+      receiver_map[flow] = (ahead >= 24'd32) ? 32'd0 : receiver_map[flow] >> ahead;
+      receiver_cum[flow] = cum;
+    end
+    for (int i = 0; i < 32; i++) begin
+      psn      = cum + 24'(1 + i);
+      distance = psn - receiver_cum[flow];
+      if (sack[i] && (flow_next[flow] - psn) != 0 && (flow_next[flow] - psn) < 24'd64 &&
+          distance >= 24'd1 && distance <= 24'd32)
+        receiver_map[flow][distance - 1] = 1'b1;
+    end
+    ack_manual.push_back(make_ack(flow, cum, sack, credit, credit_valid));
+  endtask
+
+  task automatic wait_acks_taken(input int limit);
+    longint start;
+    start = cycle;
+    while (ack_manual.size() != 0 || ack_valid) begin
+      tick(1);
+      if (cycle - start > limit) begin
+        fail("acks not taken");
+        return;
+      end
+    end
+    tick(30);
+  endtask
+
+  task automatic mute_peer(input int peer, input bit mute);
+    for (int k = 0; k < FLOWS_PER_PEER; k++) begin
+      ack_mute[peer * FLOWS_PER_PEER + k] = mute;
+      if (!mute && flow_next[peer * FLOWS_PER_PEER + k] != flow_oldest[peer * FLOWS_PER_PEER + k])
+        queue_network_ack(peer * FLOWS_PER_PEER + k);
+    end
+  endtask
+
+  task automatic release_held_acks();
+    net_hold = 1'b0;
+  endtask
+
+  task automatic measure_window(input int warmup, input int cycles, output real start_ns, output real end_ns);
+    tick(warmup);
+    window_desc = 0;
+    window_ack  = 0;
+    window_wr   = 0;
+    start_ns    = $realtime;
+    window_open = 1'b1;
+    tick(cycles);
+    window_open = 1'b0;
+    end_ns      = $realtime;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: full_load
+  // ------------------------------------------------------------------------
+  task automatic test_full_load();
+    real start_ns;
+    real end_ns;
+    longint desc_rate;
+    longint ack_rate;
+    longint wr_rate;
+    net_delay_min  = 6;
+    net_delay_max  = 6;
+    generator_mode = GENERATOR_FULL;
+    measure_window(STEADY_WARMUP, STEADY_CYCLES, start_ns, end_ns);
+    desc_rate = window_desc * 1000 / STEADY_CYCLES;
+    ack_rate  = window_ack * 1000 / STEADY_CYCLES;
+    wr_rate   = window_wr * 1000 / STEADY_CYCLES;
+    $display("FIGURE desc_per_kcycle %0d", desc_rate);
+    $display("FIGURE ack_per_kcycle %0d", ack_rate);
+    $display("FIGURE wr_per_kcycle %0d", wr_rate);
+    $display("FIGURE steady_start_ns %0.3f", start_ns);
+    $display("FIGURE steady_end_ns %0.3f", end_ns);
+    if (desc_rate < 995 || ack_rate < 995 || wr_rate < 995)
+      fail($sformatf("full load: %0d descriptors, %0d acks and %0d work requests per 1,000 cycles, 995 each required",
+                     desc_rate, ack_rate, wr_rate));
+    drain(4000);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: partial_load
+  // ------------------------------------------------------------------------
+  task automatic test_partial_load();
+    real start_ns;
+    real end_ns;
+    net_delay_min  = 6;
+    net_delay_max  = 6;
+    generator_mode = GENERATOR_PARTIAL;
+    measure_window(STEADY_WARMUP / 2, STEADY_CYCLES, start_ns, end_ns);
+    $display("FIGURE steady_start_ns %0.3f", start_ns);
+    $display("FIGURE steady_end_ns %0.3f", end_ns);
+    $display("FIGURE partial_wr_per_kcycle %0d", window_wr * 1000 / STEADY_CYCLES);
+    if (window_desc + 4 < window_wr || window_desc > window_wr + 4)
+      fail($sformatf("partial load: %0d descriptors for %0d single-packet requests in the window", window_desc, window_wr));
+    drain(4000);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: idle
+  // ------------------------------------------------------------------------
+  task automatic test_idle();
+    int id;
+    int flow;
+    longint wake;
+    logic [1:0] status;
+    logic [31:0] data;
+    net_delay_min         = 2;
+    net_delay_max         = 20;
+    generator_mode        = GENERATOR_RANDOM;
+    generator_percent     = 60;
+    generator_max_packets = 6;
+    tick(1500);
+    drain(6000);
+    check_counters();
+    tick(100);
+    $display("FIGURE idle_start_ns %0.3f", $realtime);
+    tick(IDLE_CYCLES);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+
+    // First cycle after the idle: one request, one ack and one ring read
+    flow = 4 * 21 + 1;
+    wake = cycle;
+    id   = message_count % MESSAGE_LIMIT;
+    post(40, 21, 1);
+    send_ack(flow, flow_oldest[flow], 32'd0, 7, 1'b1);
+    fork
+      reg_expect(1'b0, REG_CONTROL, 32'd0, RING_OK, 1'b1, 32'h41);
+    join_none
+    tick(3);
+    if (last_wr_fire != wake + 2 || last_ack_fire != wake + 2)
+      fail($sformatf("idle wake-up: request taken at edge %0d and ack at edge %0d, both expected at edge %0d",
+                     last_wr_fire, last_ack_fire, wake + 2));
+    wait_completed(id, 2000);
+    drain(2000);
+    reg_check(REG_FLOW_CONFIG + 16'(flow), 1'b1);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: latency
+  // ------------------------------------------------------------------------
+  task automatic test_latency();
+    int id;
+    int queue;
+    int peer;
+    int packets;
+    int latency;
+    int worst;
+    worst = 0;
+    for (int round = 0; round < 32; round++) begin
+      if (round % 8 == 4) set_mtu(random_range(0, 4));
+      queue   = random_range(0, NUM_QUEUES - 1);
+      peer    = random_range(0, NUM_PEERS - 1);
+      packets = (round % 4 == 0) ? random_range(2, 40) : 1;
+      strict_choice[peer] = 1'b1;
+      net_hold = 1'b1;
+      post_one(queue, peer, packets, id);
+      wait_sent(id, 2000);
+      latency = int'(message_first_desc[id] - message_posted[id]);
+      if (latency > worst) worst = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("latency: request on queue %0d taken at edge %0d, first descriptor at edge %0d (%0d cycles)",
+                       queue, message_posted[id], message_first_desc[id], latency));
+      strict_choice[peer] = 1'b0;
+      release_held_acks();
+      wait_completed(id, 3000);
+      tick(40);
+    end
+    $display("FIGURE latency_max_cycles %0d", worst);
+    drain(4000);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: order
+  // ------------------------------------------------------------------------
+  task automatic fill_tags(input int count, input int skip_queue, input int skip_peer);
+    int queue;
+    int peer;
+    for (int i = 0; i < count; i++) begin
+      queue = i % NUM_QUEUES;
+      if (queue == skip_queue) queue = (queue + 1) % NUM_QUEUES;
+      peer = (i * 7) % NUM_PEERS;
+      if (peer == skip_peer) peer = (peer + 1) % NUM_PEERS;
+      post(queue, peer, 1);
+    end
+  endtask
+
+  task automatic wait_intake_stall(input int quiet, input int limit);
+    longint start;
+    tick(20);
+    start = cycle;
+    while (cycle - last_wr_fire < quiet && wr_list.size() != 0) begin
+      tick(1);
+      if (cycle - start > limit) return;
+    end
+  endtask
+
+  task automatic test_order();
+    int id;
+    int first;
+    int taken;
+    int long_id;
+    int unsent;
+    int gap;
+    int worst_gap;
+    longint previous;
+    set_mtu(0);
+    set_timeout(31, 65535);
+
+    // Long messages ahead of short ones on one queue, other queues busy
+    net_delay_min = 2;
+    net_delay_max = 30;
+    post(5, 9, 100);
+    post(5, 9, 1);
+    post(5, 10, 2);
+    post(5, 9, 40);
+    post(6, 11, 70);
+    post(6, 12, 1);
+    generator_mode         = GENERATOR_RANDOM;
+    generator_percent      = 40;
+    generator_queue_low    = 7;
+    generator_max_packets  = 3;
+    generator_long_percent = 5;
+    generator_long_packets = 80;
+    tick(2500);
+    generator_queue_low = 0;
+    drain(8000);
+
+    // One queue completing back to back
+    net_hold = 1'b1;
+    first = message_count % MESSAGE_LIMIT;
+    for (int i = 0; i < 48; i++) post(9, 7, 1);
+    wait_posted(2000);
+    wait_sent((first + 47) % MESSAGE_LIMIT, 2000);
+    release_held_acks();
+    wait_completed((first + 47) % MESSAGE_LIMIT, 3000);
+    worst_gap = 0;
+    previous  = message_completed[first];
+    for (int i = 1; i < 48; i++) begin
+      gap = int'(message_completed[(first + i) % MESSAGE_LIMIT] - previous);
+      if (gap > worst_gap) worst_gap = gap;
+      previous = message_completed[(first + i) % MESSAGE_LIMIT];
+    end
+    $display("FIGURE order_completion_gap_max %0d", worst_gap);
+    drain(4000);
+
+    // Every tag in use
+    net_hold = 1'b1;
+    first = message_count;
+    fill_tags(1100, -1, -1);
+    wait_intake_stall(400, 6000);
+    taken = message_count - first;
+    $display("FIGURE order_requests_in_flight %0d", taken);
+    if (taken < NUM_TAGS)
+      fail($sformatf("tags: intake stalled after %0d requests with no ack, %0d tags exist", taken, NUM_TAGS));
+    unsent = 0;
+    for (int queue = 0; queue < NUM_QUEUES; queue++) unsent += sending_list[queue].size();
+    if (unsent > taken - NUM_TAGS)
+      fail($sformatf("tags: %0d of %0d requests never sent a packet with no ack outstanding", unsent, taken));
+    release_held_acks();
+    drain(12000);
+
+    // A long message whose next chunk finds no free tag
+    net_hold = 1'b1;
+    fill_tags(1000, 3, 2);
+    wait_posted(4000);
+    long_id = message_count % MESSAGE_LIMIT;
+    post(3, 2, 70);
+    post(3, 2, 1);
+    post(3, 5, 2);
+    fill_tags(40, 3, 2);
+    tick(600);
+    release_held_acks();
+    drain(12000);
+    post_one(3, 2, 1, id);
+    wait_completed(id, 2000);
+    if (message_completed[long_id] < 0) fail("tags: long message never completed");
+
+    // A message completing while its link to the next tag is pending
+    net_hold = 1'b0;
+    for (int peer = 0; peer < NUM_PEERS - 1; peer++) mute_peer(peer, 1'b1);
+    fill_tags(1023, 7, 63);
+    wait_posted(4000);
+    post_one(7, 63, 1, id);
+    post(7, 63, 2);
+    wait_completed(id, 3000);
+    tick(200);
+    for (int peer = 0; peer < NUM_PEERS - 1; peer++) mute_peer(peer, 1'b0);
+    drain(12000);
+    post_one(7, 63, 3, id);
+    wait_completed(id, 2000);
+    drain(2000);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: retransmit
+  // ------------------------------------------------------------------------
+  task automatic wait_retransmit(input int flow, input int count, input int limit);
+    longint start;
+    start = cycle;
+    while (retransmit_seen[flow] < count) begin
+      tick(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("flow %0d: %0d retransmits seen, %0d expected within %0d cycles",
+                       flow, retransmit_seen[flow], count, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_retransmit();
+    int id;
+    int flow;
+    int bursts;
+    flow = 4 * 5;
+    set_timeout(3, 15);
+    for (int k = 1; k < 4; k++) set_flow(flow + k, 32, 1'b0);
+    net_delay_min = 3;
+    net_delay_max = 8;
+    check_rtx_timing = 1'b1;
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      timer_arm[f]      = cycle;
+      timer_rtx_base[f] = total_retransmits;
+    end
+
+    // One packet lost inside a message: only it is sent again
+    drop_psn[flow] = int'(flow_next[flow]) + 2;
+    post_one(1, 5, 8, id);
+    wait_completed(id, 2000);
+    if (retransmit_seen[flow] != 1)
+      fail($sformatf("flow %0d: %0d retransmits for one lost packet", flow, retransmit_seen[flow]));
+
+    // Everything lost for three timeout periods
+    flow_blackhole[flow] = 1'b1;
+    bursts = bursts_seen;
+    post_one(2, 5, 4, id);
+    wait_retransmit(flow, retransmit_seen[flow] + 12, 2000);
+    flow_blackhole[flow] = 1'b0;
+    wait_completed(id, 2000);
+    if (bursts_seen - bursts < 3) fail($sformatf("flow %0d: %0d timeouts seen, 3 expected", flow, bursts_seen - bursts));
+
+    // A cumulative ack in the middle of a burst
+    flow_blackhole[flow] = 1'b1;
+    post_one(3, 5, 32, id);
+    wait_sent(id, 2000);
+    wait_retransmit(flow, retransmit_seen[flow] + 1, 2000);
+    send_ack(flow, flow_oldest[flow] + 24'd20, 32'h0000_0005, 0, 1'b0);
+    flow_blackhole[flow] = 1'b0;
+    wait_completed(id, 3000);
+    drain(3000);
+    for (int k = 1; k < 4; k++) set_flow(flow + k, 32, 1'b1);
+
+    // Loss of packets and acks on many flows
+    net_drop_percent       = 8;
+    net_rtx_drop_percent   = 8;
+    net_ack_loss_percent   = 20;
+    generator_mode         = GENERATOR_RANDOM;
+    generator_percent      = 30;
+    generator_peer_high    = 7;
+    generator_max_packets  = 6;
+    tick(3000);
+    drain(8000);
+    check_rtx_timing = 1'b0;
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: backpressure
+  // ------------------------------------------------------------------------
+  task automatic test_backpressure();
+    set_mtu(2);
+    set_timeout(8, 63);
+    net_delay_min         = 2;
+    net_delay_max         = 12;
+    net_drop_percent      = 2;
+    generator_mode        = GENERATOR_RANDOM;
+    generator_percent     = 70;
+    generator_max_packets = 4;
+    wr_gap_percent        = 30;
+    ack_gap_percent       = 30;
+
+    desc_ready_mode = READY_TOGGLE;
+    cpl_ready_mode  = READY_TOGGLE;
+    tick(2000);
+    desc_ready_mode    = READY_RANDOM;
+    cpl_ready_mode     = READY_RANDOM;
+    desc_ready_percent = 50;
+    cpl_ready_percent  = 50;
+    tick(2000);
+    desc_ready_percent = 15;
+    cpl_ready_percent  = 85;
+    wr_gap_percent     = 0;
+    tick(2000);
+    desc_ready_mode   = READY_TOGGLE;
+    generator_percent = 30;
+    cpl_ready_percent = 10;
+    ack_gap_percent   = 70;
+    tick(1500);
+    generator_mode     = GENERATOR_OFF;
+    cpl_ready_percent  = 40;
+    desc_ready_percent = 40;
+    desc_ready_mode    = READY_RANDOM;
+    tick(1500);
+    desc_ready_mode = READY_HIGH;
+    cpl_ready_mode  = READY_HIGH;
+    wr_gap_percent  = 0;
+    ack_gap_percent = 0;
+    drain(6000);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: errors
+  // ------------------------------------------------------------------------
+  task automatic test_errors();
+    int id;
+    int flow;
+    logic [127:0] record;
+    logic [95:0] ack;
+    set_timeout(2, 15);
+    net_delay_min = 2;
+    net_delay_max = 6;
+
+    // Malformed requests between good ones
+    for (int n = 0; n < 79; n += 6) begin
+      post(10, 3, 1);
+      record = make_work_request(10, 4, 100, 16'(random32()));
+      record[malformed_bit(n)] = 1'b1;
+      wr_list.push_back(record);
+      post(11, 4, 2);
+    end
+    drain(4000);
+    reg_check(REG_ERROR, 1'b1);
+    reg_set(REG_ERROR, 32'h0000_0004);
+    reg_check(REG_ERROR, 1'b1);
+
+    // Disabled queue
+    set_queue(20, 1'b0);
+    post(20, 6, 1);
+    post(21, 6, 1);
+    record = make_work_request(20, 6, 0, 16'(random32()));
+    record[malformed_bit(30)] = 1'b1;
+    wr_list.push_back(record);
+    post(20, 6, 3);
+    drain(3000);
+    reg_check(REG_QC + 16'd40, 1'b1);
+    reg_check(REG_ERROR, 1'b1);
+    reg_set(REG_ERROR, 32'h0000_000c);
+    set_queue(20, 1'b1);
+    post_one(20, 6, 2, id);
+    wait_completed(id, 2000);
+    drain(2000);
+
+    // Malformed ack that would retire a packet and load a credit
+    mute_peer(2, 1'b1);
+    post_one(12, 2, 1, id);
+    wait_sent(id, 1000);
+    flow = int'(last_new_flow[12]);
+    tick(20);
+    ack = make_ack(flow, flow_next[flow], 32'd0, 5, 1'b1);
+    ack[71 + random_range(0, 24)] = 1'b1;
+    ack_manual.push_back(ack);
+    wait_acks_taken(500);
+    reg_check(REG_FLOW_CONFIG + 16'(flow), 1'b1);
+    reg_check(REG_ERROR, 1'b1);
+
+    // Cumulative PSN beyond NEXT, then at NEXT
+    send_ack(flow, flow_next[flow] + 24'd1, 32'd0, 9, 1'b1);
+    send_ack(flow, flow_next[flow] + 24'd40, 32'd0, 9, 1'b1);
+    wait_acks_taken(500);
+    if (message_completed[id] >= 0) fail("errors: an ack beyond NEXT completed a message");
+    send_ack(flow, flow_next[flow], 32'd0, 20, 1'b1);
+    wait_acks_taken(500);
+    wait_completed(id, 1000);
+    reg_check(REG_FLOW_CONFIG + 16'(flow), 1'b1);
+
+    // Cumulative PSN behind OLDEST
+    send_ack(flow, flow_oldest[flow] - 24'd1, 32'd0, 3, 1'b1);
+    send_ack(flow, flow_oldest[flow] - 24'd200, 32'd0, 3, 1'b1);
+    wait_acks_taken(500);
+    reg_check(REG_FLOW_CONFIG + 16'(flow), 1'b1);
+    reg_check(REG_ERROR, 1'b1);
+    mute_peer(2, 1'b0);
+    set_flow(flow, 32, 1'b1);
+    drain(2000);
+    check_counters();
+    reg_set(REG_ERROR, 32'h0000_000f);
+
+    // Selective bits beyond the span are ignored
+    flow = 4 * 3;
+    for (int k = 1; k < 4; k++) set_flow(flow + k, 32, 1'b0);
+    mute_peer(3, 1'b1);
+    check_rtx_timing = 1'b1;
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      timer_arm[f]      = cycle;
+      timer_rtx_base[f] = total_retransmits;
+    end
+    post_one(13, 3, 1, id);
+    wait_sent(id, 1000);
+    tick(10);
+    send_ack(flow, flow_oldest[flow], 32'hffff_ffff, 0, 1'b0);
+    wait_acks_taken(500);
+    post(13, 3, 1);
+    post(14, 3, 1);
+    post(15, 3, 1);
+    wait_posted(1000);
+    tick(20);
+    send_ack(flow, flow_oldest[flow] + 24'd1, 32'd0, 0, 1'b0);
+    wait_acks_taken(500);
+    wait_retransmit(flow, retransmit_seen[flow] + 3, 1000);
+    mute_peer(3, 1'b0);
+    drain(3000);
+    check_rtx_timing = 1'b0;
+    for (int k = 1; k < 4; k++) set_flow(flow + k, 32, 1'b1);
+    check_counters();
+    reg_set(REG_ERROR, 32'h0000_000f);
+    reg_check(REG_ERROR, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: ring
+  // ------------------------------------------------------------------------
+  task automatic test_ring();
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [15:0] unmapped [14];
+    logic [15:0] read_only [9];
+    logic [15:0] windows [10];
+    int id;
+    unmapped  = '{16'h0002, 16'h000f, 16'h0014, 16'h001f, 16'h0027, 16'h0100, 16'h10ff + 16'd1,
+                  16'h1fff, 16'h2100, 16'h3300, 16'h5800, 16'h6000, 16'h8000, 16'hffff};
+    read_only = '{REG_RING_ID, REG_RING_STATUS, REG_CNT_WR, REG_CNT_ACK, REG_CNT_TIMEOUT,
+                  16'h3000, 16'h31ff, 16'h4abc, 16'h57ff};
+    windows   = '{16'h3000, 16'h30ff, 16'h3100, 16'h31ff, 16'h3200, 16'h32ff, 16'h4000, 16'h4fff,
+                  16'h5000, 16'h57ff};
+    ring_foreign_percent  = 40;
+    generator_mode        = GENERATOR_RANDOM;
+    generator_percent     = 10;
+    generator_queue_low   = 64;
+    net_delay_min         = 2;
+    net_delay_max         = 10;
+
+    // Identification and status
+    reg_check(REG_RING_ID, 1'b0);
+    reg_check(REG_RING_STATUS, 1'b0);
+
+    // Configuration fields
+    reg_set(REG_CONTROL, 32'hffff_ffff);
+    reg_check(REG_CONTROL, 1'b0);
+    reg_set(REG_CONTROL, 32'h0000_0031);
+    reg_check(REG_CONTROL, 1'b0);
+    reg_set(REG_CONTROL, 32'h0000_0051);
+    reg_check(REG_CONTROL, 1'b0);
+    reg_set(REG_CONTROL, 32'h0000_0041);
+    reg_set(REG_RTX_TIMEOUT, 32'hffff_ffff);
+    reg_check(REG_RTX_TIMEOUT, 1'b0);
+    reg_set(REG_RTX_TIMEOUT, 32'd8);
+    reg_set(REG_RTX_PRESCALE, 32'hffff_ffff);
+    reg_check(REG_RTX_PRESCALE, 1'b0);
+    reg_set(REG_RTX_PRESCALE, 32'd255);
+    reg_check(REG_RTX_PRESCALE, 1'b0);
+    reg_set(REG_FLOW_CONFIG + 16'd37 * 4, 32'hffff_ffff);
+    reg_check(REG_FLOW_CONFIG + 16'd37 * 4, 1'b0);
+    reg_set(REG_FLOW_CONFIG + 16'd255, 32'h0000_0005);
+    reg_check(REG_FLOW_CONFIG + 16'd255, 1'b0);
+    reg_set(REG_FLOW_CONFIG + 16'd37 * 4, 32'h0000_0120);
+    reg_set(REG_FLOW_CONFIG + 16'd255, 32'h0000_0120);
+    reg_check(REG_FLOW_CONFIG, 1'b0);
+    generator_skip[77] = 1'b1;
+    generator_skip[127] = 1'b1;
+    pause_posting();
+    reg_set(REG_QC + 16'd154, 32'hffff_fffe);
+    reg_check(REG_QC + 16'd154, 1'b0);
+    reg_set(REG_QC + 16'd154, 32'h0000_0001);
+    reg_check(REG_QC + 16'd154, 1'b0);
+    reg_set(REG_QC + 16'd255, 32'hffff_ffff);
+    reg_check(REG_QC + 16'd255, 1'b0);
+    reg_check(REG_QC + 16'd254, 1'b0);
+    wr_pause = 1'b0;
+    generator_skip[77] = 1'b0;
+    generator_skip[127] = 1'b0;
+
+    // Debug windows, unmapped addresses and read-only registers
+    foreach (windows[i]) reg_check(windows[i], 1'b0);
+    foreach (unmapped[i]) begin
+      reg_expect(1'b0, unmapped[i], 32'd0, RING_ERROR, 1'b1, 32'd0);
+      reg_expect(1'b1, unmapped[i], 32'hffff_ffff, RING_ERROR, 1'b1, 32'd0);
+    end
+    foreach (read_only[i]) reg_expect(1'b1, read_only[i], 32'hffff_ffff, RING_ERROR, 1'b1, 32'd0);
+    reg_check(REG_RING_ID, 1'b0);
+    reg_check(REG_RING_STATUS, 1'b0);
+
+    // A second request while one is pending
+    for (int round = 0; round < 4; round++) begin
+      while (ring_lock) ring_tick(1);
+      ring_lock = 1'b1;
+      first  = {2'b01, ring_node_id, 2'b00, ring_tag, REG_CONTROL, random32()};
+      second = {2'b01, ring_node_id, 2'b00, ring_tag + 6'd1, REG_RTX_TIMEOUT, random32()};
+      ring_tag = ring_tag + 6'd2;
+      ring_master.push_back(first);
+      for (int k = 0; k < round; k++) ring_master.push_back(foreign_frame());
+      ring_master.push_back(second);
+      ring_tick(RING_REPLY_LIMIT / 2);
+      if (ring_responses.size() != 2 ||
+          !((ring_responses[0][53:48] == second[53:48] && ring_responses[0][55:54] == RING_BUSY &&
+             ring_responses[1][53:48] == first[53:48] && ring_responses[1][55:54] == RING_OK &&
+             ring_responses[1][31:0] == 32'h41) ||
+            (ring_responses[1][53:48] == second[53:48] && ring_responses[1][55:54] == RING_BUSY &&
+             ring_responses[0][53:48] == first[53:48] && ring_responses[0][55:54] == RING_OK &&
+             ring_responses[0][31:0] == 32'h41)))
+        fail($sformatf("RING busy case %0d: %0d responses, expected OK for %h and BUSY for %h",
+                       round, ring_responses.size(), first, second));
+      ring_responses.delete();
+      ring_response_cycles.delete();
+      ring_lock = 1'b0;
+    end
+
+    // Counters and error bits after traffic, with a busy ring
+    ring_foreign_percent = 80;
+    record_malformed();
+    tick(2000);
+    ring_foreign_percent = 30;
+    drain(4000);
+    check_counters();
+    reg_set(REG_ERROR, 32'h0000_0004);
+    reg_check(REG_ERROR, 1'b1);
+
+    // SPAN of flows with packets in flight
+    mute_peer(9, 1'b1);
+    post_one(30, 9, 6, id);
+    wait_sent(id, 2000);
+    tick(40);
+    for (int k = 0; k < 4; k++) reg_check(REG_FLOW_CONFIG + 16'(36 + k), 1'b1);
+    mute_peer(9, 1'b0);
+    drain(2000);
+    ring_foreign_percent = 0;
+  endtask
+
+  task automatic record_malformed();
+    logic [127:0] record;
+    record = make_work_request(70, 1, 10, 16'hbad0);
+    record[100] = 1'b1;
+    wr_list.push_back(record);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: window
+  // ------------------------------------------------------------------------
+  task automatic test_window();
+    int id;
+    int flow;
+    int sent;
+    int first_flow;
+    set_timeout(31, 65535);
+    set_mtu(0);
+
+    // Every flow of a peer at the window, other peers going ahead
+    mute_peer(4, 1'b1);
+    strict_choice[4] = 1'b1;
+    post_one(2, 4, 200, id);
+    for (int i = 0; i < 20; i++) post(40 + i, 20 + i, 2);
+    tick(1500);
+    if (message_sent[id] != 4 * WINDOW)
+      fail($sformatf("window: %0d packets in flight to peer 4, expected %0d", message_sent[id], 4 * WINDOW));
+    for (int i = 0; i < 20; i++)
+      if (posted_list[40 + i].size() != 0) fail($sformatf("window: queue %0d held behind a full peer", 40 + i));
+    strict_choice[4] = 1'b0;
+    mute_peer(4, 1'b0);
+    wait_completed(id, 6000);
+    drain(4000);
+
+    // Credit and enable from the ring, credit from an ack
+    first_flow = 4 * 4;
+    set_flow(first_flow + 0, 3, 1'b1);
+    set_flow(first_flow + 1, 0, 1'b1);
+    set_flow(first_flow + 2, 5, 1'b1);
+    set_flow(first_flow + 3, 32, 1'b0);
+    tick(60);
+    mute_peer(4, 1'b1);
+    strict_choice[4] = 1'b1;
+    post_one(3, 4, 20, id);
+    tick(300);
+    if (message_sent[id] != 8) fail($sformatf("credit: %0d packets sent, credits allow 8", message_sent[id]));
+    set_flow(first_flow + 1, 2, 1'b1);
+    tick(300);
+    if (message_sent[id] != 10) fail($sformatf("credit: %0d packets sent, credits allow 10", message_sent[id]));
+    send_ack(first_flow, flow_oldest[first_flow], 32'd0, 6, 1'b1);
+    wait_acks_taken(200);
+    tick(200);
+    if (message_sent[id] != 13) fail($sformatf("credit from ack: %0d packets sent, credits allow 13", message_sent[id]));
+    reg_check(REG_FLOW_CONFIG + 16'(first_flow), 1'b1);
+    strict_choice[4] = 1'b0;
+    for (int k = 0; k < 4; k++) set_flow(first_flow + k, 32, 1'b1);
+    mute_peer(4, 1'b0);
+    wait_completed(id, 4000);
+    drain(4000);
+
+    // Credit lowered by the ring while the peer is at its limits
+    first_flow    = 4 * 6;
+    net_delay_min = 30;
+    net_delay_max = 60;
+    for (int i = 0; i < 6; i++) post(60 + i, 6, 60);
+    tick(200);
+    for (int round = 0; round < 16; round++) begin
+      flow = first_flow + random_range(0, 3);
+      set_flow(flow, random_range(0, 8), 1'b1);
+      tick(random_range(5, 60));
+      set_flow(flow, (round % 3 == 0) ? 31 : 32, 1'b1);
+    end
+    for (int k = 0; k < 4; k++) set_flow(first_flow + k, 32, 1'b1);
+    drain(10000);
+
+    // Least-loaded choice after partial acks
+    first_flow    = 4 * 7;
+    net_delay_min = 2;
+    net_delay_max = 6;
+    mute_peer(7, 1'b1);
+    strict_choice[7] = 1'b1;
+    for (int round = 0; round < 12; round++) begin
+      post(70 + round % 4, 7, random_range(1, 6));
+      wait_posted(500);
+      tick(40);
+      strict_choice[7] = 1'b0;
+      flow = first_flow + random_range(0, 3);
+      if (flow_next[flow] != flow_oldest[flow])
+        send_ack(flow, flow_oldest[flow] + 24'(random_range(1, span_of(flow))), 32'd0, 0, 1'b0);
+      wait_acks_taken(200);
+      strict_choice[7] = 1'b1;
+    end
+    strict_choice[7] = 1'b0;
+    mute_peer(7, 1'b0);
+    drain(4000);
+
+    // Acks of one chunk on four flows in consecutive cycles
+    first_flow = 4 * 8;
+    mute_peer(8, 1'b1);
+    post_one(4, 8, 8, id);
+    wait_sent(id, 1000);
+    tick(10);
+    for (int k = 0; k < 4; k++) send_ack(first_flow + k, flow_next[first_flow + k], 32'd0, 0, 1'b0);
+    wait_completed(id, 500);
+    mute_peer(8, 1'b0);
+    drain(2000);
+
+    // Acks for both flows of a word, back to back
+    set_timeout(2, 15);
+    set_flow(first_flow + 2, 32, 1'b0);
+    set_flow(first_flow + 3, 32, 1'b0);
+    mute_peer(8, 1'b1);
+    check_rtx_timing = 1'b1;
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      timer_arm[f]      = cycle;
+      timer_rtx_base[f] = total_retransmits;
+    end
+    post_one(5, 8, 8, id);
+    wait_sent(id, 1000);
+    tick(10);
+    send_ack(first_flow, flow_oldest[first_flow], 32'h0000_0002, 0, 1'b0);
+    send_ack(first_flow + 1, flow_oldest[first_flow + 1], 32'h0000_0001, 0, 1'b0);
+    send_ack(first_flow, flow_oldest[first_flow], 32'h0000_0001, 0, 1'b0);
+    send_ack(first_flow + 1, flow_oldest[first_flow + 1] + 24'd1, 32'd0, 0, 1'b0);
+    wait_acks_taken(200);
+    sent = retransmit_seen[first_flow] + retransmit_seen[first_flow + 1];
+    tick(400);
+    if (retransmit_seen[first_flow] + retransmit_seen[first_flow + 1] == sent)
+      fail("window: no retransmit after selective acks on flows of one word");
+    mute_peer(8, 1'b0);
+    drain(3000);
+    check_rtx_timing = 1'b0;
+    set_flow(first_flow + 2, 32, 1'b1);
+    set_flow(first_flow + 3, 32, 1'b1);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: resets
+  // ------------------------------------------------------------------------
+  task automatic reset_traffic();
+    net_delay_min         = 2;
+    net_delay_max         = 12;
+    generator_mode        = GENERATOR_RANDOM;
+    generator_percent     = 50;
+    generator_max_packets = 4;
+  endtask
+
+  task automatic check_ready_after_reset(string which);
+    if (first_wr_after_release != wr_ready_rise)
+      fail($sformatf("%s: wr_ready rose at edge %0d but the waiting request was taken at edge %0d",
+                     which, wr_ready_rise, first_wr_after_release));
+    if (first_ack_after_release != ack_ready_rise)
+      fail($sformatf("%s: ack_ready rose at edge %0d but the waiting ack was taken at edge %0d",
+                     which, ack_ready_rise, first_ack_after_release));
+  endtask
+
+  // A request and an ack wait at the ports through the reset.
+  task automatic present_during_reset();
+    while (!core_in_reset) tick(1);
+    tick(3);
+    post(0, 0, 1);
+    send_ack(0, 24'd0, 32'd0, 32, 1'b1);
+  endtask
+
+  task automatic test_resets();
+    logic [1:0] status;
+    logic [31:0] data;
+    logic [63:0] frame;
+    bit lost;
+    int id;
+    set_timeout(4, 15);
+    reset_traffic();
+    generator_skip[9] = 1'b1;
+    fork
+      begin
+        while (!run_finished) begin
+          if (ring_background) begin
+            ring_access(1'b0, REG_RING_ID, 32'd0, status, data, lost);
+            if (!lost && (status != RING_OK || data != RING_ID_VALUE))
+              fail($sformatf("RING_ID read: status %0d data %h", status, data));
+          end
+          ring_tick(random_range(5, 30));
+        end
+      end
+    join_none
+
+    // Core reset alone in mid-traffic
+    reg_set(REG_CONTROL, 32'h0000_0021);
+    reg_set(REG_FLOW_CONFIG + 16'd3, 32'h0000_0107);
+    set_queue(5, 1'b0);
+    tick(1500);
+    ring_background  = 1'b0;
+    core_reset_count = 100;
+    present_during_reset();
+    ring_tick(4);
+    reg_expect(1'b0, REG_RING_STATUS, 32'd0, RING_OK, 1'b1, 32'd1);
+    reg_expect(1'b0, REG_CONTROL, 32'd0, RING_ERROR, 1'b1, 32'd0);
+    ring_background = 1'b1;
+    wait_core_ready();
+    reg_set(REG_QC + 16'd18, 32'd0);
+    check_ready_after_reset("core reset");
+    reg_check(REG_QC + 16'd18, 1'b0);
+    reg_check(REG_CONTROL, 1'b0);
+    reg_check(REG_QC + 16'd10, 1'b0);
+    reg_check(REG_FLOW_CONFIG + 16'd3, 1'b0);
+    post_one(9, 1, 1, id);
+    wait_completed(id, 3000);
+    set_queue(9, 1'b1);
+    tick(1000);
+    drain(6000);
+    check_counters();
+
+    // Ring reset alone, with a write pending in the core
+    set_timeout(4, 15);
+    reset_traffic();
+    reg_set(REG_FLOW_CONFIG + 16'd3, 32'h0000_0107);
+    ring_background = 1'b0;
+    while (ring_lock) ring_tick(1);
+    ring_lock = 1'b1;
+    frame     = {2'b01, ring_node_id, 2'b01, ring_tag, REG_RTX_PRESCALE, 32'd20};
+    ring_tag  = ring_tag + 6'd1;
+    ring_master.push_back(frame);
+    while (ring_master.size() != 0) ring_tick(1);
+    ring_reset_noise   = 1'b1;
+    ring_reset_request = 6;
+    while (ring_reset_state == 0) ring_tick(1);
+    frame    = {2'b01, ring_node_id, 2'b00, ring_tag, REG_RTX_PRESCALE, random32()};
+    ring_tag = ring_tag + 6'd1;
+    ring_exchange(frame, status, data, lost);
+    ring_reset_noise = 1'b0;
+    ring_lock = 1'b0;
+    if (lost || status != RING_OK || (data != 32'd15 && data != 32'd20))
+      fail($sformatf("ring reset: first read after it gave status %0d data %h lost %0d, expected 15 or 20",
+                     status, data, lost));
+    else apply_write(REG_RTX_PRESCALE, data);
+    ring_responses.delete();
+    ring_response_cycles.delete();
+    ring_background = 1'b1;
+    reg_check(REG_FLOW_CONFIG + 16'd3, 1'b0);
+    reg_check(REG_RING_ID, 1'b0);
+    tick(1000);
+    drain(6000);
+    check_counters();
+
+    // Both resets together in mid-traffic
+    reset_traffic();
+    generator_skip[10] = 1'b1;
+    tick(1000);
+    ring_background    = 1'b0;
+    core_reset_count   = 20;
+    ring_reset_request = 3;
+    present_during_reset();
+    while (ring_reset_state != 0 || ring_in_reset) ring_tick(1);
+    ring_background = 1'b1;
+    wait_core_ready();
+    reg_set(REG_QC + 16'd20, 32'd0);
+    check_ready_after_reset("both resets");
+    reg_check(REG_QC + 16'd20, 1'b0);
+    reg_set(REG_QC + 16'd20, 32'd1);
+    tick(1000);
+    drain(6000);
+    check_counters();
+
+    // A ring write pending when the core reset starts
+    reset_traffic();
+    tick(500);
+    ring_background = 1'b0;
+    while (ring_lock) ring_tick(1);
+    ring_lock = 1'b1;
+    frame     = {2'b01, ring_node_id, 2'b01, ring_tag, REG_CONTROL, 32'h0000_0021};
+    ring_core_reset_tag = int'(ring_tag);
+    ring_tag  = ring_tag + 6'd1;
+    ring_exchange(frame, status, data, lost);
+    ring_lock = 1'b0;
+    if (lost || status != RING_ERROR || data != 0)
+      fail($sformatf("core reset with a ring write pending: status %0d data %h lost %0d, expected one ERROR",
+                     status, data, lost));
+    reg_expect(1'b0, REG_CONTROL, 32'd0, RING_ERROR, 1'b1, 32'd0);
+    ring_tick(5);
+    if (ring_responses.size() != 0) fail("core reset: a second response arrived");
+    ring_background = 1'b1;
+    wait_core_ready();
+    reg_check(REG_CONTROL, 1'b0);
+    tick(500);
+    drain(6000);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: random
+  // ------------------------------------------------------------------------
+  int changed_flows [$];
+
+  task automatic random_ring_event();
+    int flow;
+    int queue;
+    logic [95:0] ack;
+    case (random_range(0, 7))
+      0: reg_check(16'h0020 + 16'(random_range(0, 6)), 1'b0);
+      1: reg_check(16'h3000 + 16'(random_range(0, 16'h2ff)), 1'b0);
+      2: begin
+        flow = random_range(0, NUM_FLOWS - 1);
+        changed_flows.push_back(flow);
+        set_flow(flow, random_range(1, 32), 1'b1);
+      end
+      3: begin
+        flow = random_range(0, NUM_FLOWS - 1);
+        changed_flows.push_back(flow);
+        set_flow(flow, 32, chance(50));
+      end
+      4: begin
+        queue = random_range(0, NUM_QUEUES - 1);
+        generator_skip[queue] = 1'b1;
+        set_queue(queue, !queue_enable[queue]);
+        generator_skip[queue] = 1'b0;
+      end
+      5: begin
+        flow = random_range(0, NUM_FLOWS - 1);
+        ack  = make_ack(flow, flow_oldest[flow] - 24'(random_range(40, 1000)), random32(), 1, 1'b1);
+        if (chance(50)) begin
+          ack[31:8] = flow_next[flow] + 24'(random_range(33, 1000));
+        end
+        if (chance(30)) ack[71 + random_range(0, 24)] = 1'b1;
+        ack_manual.push_back(ack);
+      end
+      6: begin
+        reg_set(REG_CONTROL, {25'd0, control_mtu, 3'd0, 1'b0});
+        tick(random_range(20, 200));
+        reg_set(REG_CONTROL, {25'd0, control_mtu, 3'd0, 1'b1});
+      end
+      default: reg_check(REG_FLOW_CONFIG + 16'(random_range(0, 255)), 1'b0);
+    endcase
+  endtask
+
+  task automatic test_random();
+    int seed;
+    seed = 7;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (longint'(seed) * 64'h9e37_79b9_7f4a_7c15);
+    void'(random32());
+    set_timeout(random_range(2, 6), random_range(15, 40));
+    for (int phase = 0; phase < 4; phase++) begin
+      set_mtu(random_range(0, 4));
+      net_delay_min               = random_range(1, 10);
+      net_delay_max               = net_delay_min + random_range(0, 30);
+      net_drop_percent            = random_range(0, 5);
+      net_rtx_drop_percent        = random_range(0, 5);
+      net_ack_loss_percent        = random_range(0, 10);
+      net_credit_percent          = random_range(0, 5);
+      net_credit_low              = 2;
+      net_credit_high             = 40;
+      generator_mode              = GENERATOR_RANDOM;
+      generator_percent           = random_range(8, 25);
+      generator_max_packets       = random_range(1, 6);
+      generator_long_percent      = random_range(0, 2);
+      generator_long_packets      = 90;
+      generator_malformed_percent = 2;
+      desc_ready_mode             = random_range(0, 2);
+      cpl_ready_mode              = random_range(0, 2);
+      desc_ready_percent          = random_range(30, 90);
+      cpl_ready_percent           = random_range(30, 90);
+      wr_gap_percent              = random_range(0, 30);
+      ack_gap_percent             = random_range(0, 20);
+      for (int step = 0; step < 8; step++) begin
+        tick(random_range(100, 400));
+        random_ring_event();
+      end
+      generator_mode = GENERATOR_OFF;
+      net_credit_percent = 0;
+      while (changed_flows.size() != 0) set_flow(changed_flows.pop_front(), 32, 1'b1);
+      for (int queue = 0; queue < NUM_QUEUES; queue++)
+        if (!queue_enable[queue]) set_queue(queue, 1'b1);
+      if (!control_enable) reg_set(REG_CONTROL, {25'd0, control_mtu, 3'd0, 1'b1});
+      net_credit_percent = 100;
+      net_credit_low     = 32;
+      net_credit_high    = 32;
+      drain(10000);
+      net_credit_percent = 0;
+    end
+    desc_ready_mode = READY_HIGH;
+    cpl_ready_mode  = READY_HIGH;
+    wr_gap_percent  = 0;
+    ack_gap_percent = 0;
+    drain(2000);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Main sequence
+  // ------------------------------------------------------------------------
+  initial begin : main
+    #(0.01);
+    case (test_name)
+      "full_load":    watchdog = 20000;
+      "partial_load": watchdog = 20000;
+      "idle":         watchdog = 30000;
+      "latency":      watchdog = 40000;
+      "order":        watchdog = 120000;
+      "retransmit":   watchdog = 60000;
+      "backpressure": watchdog = 60000;
+      "errors":       watchdog = 60000;
+      "ring":         watchdog = 60000;
+      "window":       watchdog = 80000;
+      "resets":       watchdog = 80000;
+      "random":       watchdog = 120000;
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+        finish_run();
+      end
+    endcase
+    ring_node_id = (test_name == "ring") ? 6'd42 : 6'd13;
+    startup();
+    case (test_name)
+      "full_load":    test_full_load();
+      "partial_load": test_partial_load();
+      "idle":         test_idle();
+      "latency":      test_latency();
+      "order":        test_order();
+      "retransmit":   test_retransmit();
+      "backpressure": test_backpressure();
+      "errors":       test_errors();
+      "ring":         test_ring();
+      "window":       test_window();
+      "resets":       test_resets();
+      "random":       test_random();
+      default: ;
+    endcase
+    if (outstanding != 0) fail($sformatf("end of test: %0d work requests without completion", outstanding));
+    ring_background = 1'b0;
+    for (int i = 0; i < RING_REPLY_LIMIT && (ring_lock || ring_pending); i++) ring_tick(1);
+    if (ring_pending) fail("end of test: a ring request has no response");
+    finish_run();
+  end
+
+endmodule
