@@ -17,6 +17,8 @@
     "rtl/txe_intake.sv",
     "rtl/txe_mt.sv",
     "rtl/txe_cpl.sv",
+    "rtl/txe_select_read.sv",
+    "rtl/txe_select_state.sv",
     "rtl/txe_select.sv",
     "rtl/txe_pmm_queue.sv",
     "rtl/txe_pmm.sv",

@@ -431,8 +431,10 @@ module lundy_txe #(
   // ========================================================================
   // Flow side
   // ========================================================================
-  // Count array, span and credit updates
-  logic [1535:0] flow_span;
+  // Span read, busy flows and credit updates
+  logic [7:0]    span_read_flow;
+  logic [5:0]    span_read_count;
+  logic [255:0]  flow_busy;
   logic          span_dec_valid;
   logic [7:0]    span_dec_flow;
   logic [5:0]    span_dec_count;
@@ -519,7 +521,9 @@ module lundy_txe #(
     .credit_load_valid (credit_load_valid),
     .credit_load_flow  (credit_load_flow),
     .credit_load_value (credit_load_value),
-    .flow_span         (flow_span),
+    .span_read_flow    (span_read_flow),
+    .span_read_count   (span_read_count),
+    .flow_busy         (flow_busy),
     .timer_arm_valid   (timer_arm_valid),
     .timer_arm_flow    (timer_arm_flow),
     .slot_write_valid  (slot_write_valid),
@@ -555,7 +559,8 @@ module lundy_txe #(
     .ack_valid           (ack_valid),
     .ack_ready           (ack_ready),
     .ack_data            (ack_data),
-    .flow_span           (flow_span),
+    .span_read_flow      (span_read_flow),
+    .span_read_count     (span_read_count),
     .span_dec_valid      (span_dec_valid),
     .span_dec_flow       (span_dec_flow),
     .span_dec_count      (span_dec_count),
@@ -612,7 +617,7 @@ module lundy_txe #(
     .reg_rdata           (rtx_reg_rdata),
     .cfg_rtx_timeout     (cfg_rtx_timeout),
     .cfg_rtx_prescale    (cfg_rtx_prescale),
-    .flow_span           (flow_span),
+    .flow_busy           (flow_busy),
     .timer_arm_valid     (timer_arm_valid),
     .timer_arm_flow      (timer_arm_flow),
     .timer_rearm_valid   (timer_rearm_valid),

@@ -39,7 +39,8 @@ module txe_ack #(
   // ------------------------------------------------------------------------
   // Selector interface
   // ------------------------------------------------------------------------
-  input  logic [1535:0]              flow_span,
+  output logic [7:0]                 span_read_flow,
+  input  logic [5:0]                 span_read_count,
   output logic                       span_dec_valid,
   output logic [7:0]                 span_dec_flow,
   output logic [5:0]                 span_dec_count,
@@ -367,7 +368,8 @@ module txe_ack #(
   logic        s3_in_window;
   logic        s3_accept;
 
-  assign s3_count = flow_span[6*s3_flow +: 6];
+  assign span_read_flow = s3_flow;
+  assign s3_count       = span_read_count;
 
   always_comb begin
     s3_pending = (s4_valid && s4_accept && (s4_flow == s3_flow)) ? {1'b0, s4_advance} : 7'd0;

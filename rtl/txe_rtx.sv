@@ -27,7 +27,7 @@ module txe_rtx (
   // ------------------------------------------------------------------------
   // Deadline events
   // ------------------------------------------------------------------------
-  input  logic [1535:0]   flow_span,
+  input  logic [255:0]    flow_busy,
   input  logic            timer_arm_valid,
   input  logic [7:0]      timer_arm_flow,
   input  logic            timer_rearm_valid,
@@ -105,9 +105,7 @@ module txe_rtx (
   logic [5:0]       deadline_value;
   logic [4:0]       timeout;
 
-  for (genvar flow = 0; flow < FLOWS; flow++) begin : g_busy
-    assign busy[flow] = flow_span[6*flow +: 6] != 6'd0;
-  end
+  assign busy = flow_busy;
 
   assign any_busy       = busy != '0;
   assign prescale_limit = (cfg_rtx_prescale < PRESCALE_MIN) ? PRESCALE_MIN : cfg_rtx_prescale;

@@ -54,9 +54,11 @@ module txe_select (
   input  logic [5:0]      credit_load_value,
 
   // ------------------------------------------------------------------------
-  // Count array and timer arm
+  // Span read, busy flows and timer arm
   // ------------------------------------------------------------------------
-  output logic [1535:0]   flow_span,
+  input  logic [7:0]      span_read_flow,
+  output logic [5:0]      span_read_count,
+  output logic [255:0]    flow_busy,
   output logic            timer_arm_valid,
   output logic [7:0]      timer_arm_flow,
 
@@ -78,46 +80,109 @@ module txe_select (
   input  logic            new_desc_stop
 );
 
-  localparam int FLOWS = 256;
-  localparam int PEERS = 64;
-
-  localparam logic [5:0] CREDIT_RESET = 6'd32;
-
   // ------------------------------------------------------------------------
-  // Per-flow state
+  // Room of one flow
   // ------------------------------------------------------------------------
-  logic [5:0] count  [FLOWS];
-  logic [5:0] credit [FLOWS];
-  logic       enable [FLOWS];
-  logic       open   [FLOWS];
-  logic [1:0] room   [FLOWS];
-
-  // A flow is open below min(credit, 32). Its room is the number of free
-  // slots, saturated at 3.
-  for (genvar flow = 0; flow < FLOWS; flow++) begin : g_open
+  // A credit above 32 acts as 32. The room is the number of free slots of
+  // an open flow, saturated at 3.
+  function automatic logic [1:0] room_of(input logic [5:0] count,
+                                         input logic [5:0] credit,
+                                         input logic       enable);
     logic [5:0] limit;
     logic [5:0] free_slots;
+    limit      = credit[5] ? 6'd32 : credit;
+    free_slots = limit - count;
+    if (!enable || (count >= limit)) begin
+      return 2'd0;
+    end else if (free_slots >= 6'd3) begin
+      return 2'd3;
+    end
+    return free_slots[1:0];
+  endfunction
 
-    assign limit      = (credit[flow] > 6'd32) ? 6'd32 : credit[flow];
-    assign free_slots = limit - count[flow];
-    assign open[flow] = enable[flow] && (count[flow] < limit);
-    assign room[flow] = !open[flow]           ? 2'd0
-                      : (free_slots >= 6'd3) ? 2'd3
-                      : free_slots[1:0];
+  // ------------------------------------------------------------------------
+  // Register access decode
+  // ------------------------------------------------------------------------
+  logic       access_config;
+  logic       access_fss;
+  logic [7:0] config_flow;
+  logic       config_write;
+  logic       config_read;
 
-    assign flow_span[6*flow +: 6] = count[flow];
-  end
+  assign access_config = reg_addr[15:8] == 8'h10;
+  assign access_fss    = reg_addr[15:8] == 8'h30;
+  assign config_flow   = reg_addr[7:0];
+  assign config_write  = reg_valid && reg_write && access_config;
+  assign config_read   = reg_valid && !reg_write && access_config;
+
+  // ------------------------------------------------------------------------
+  // Flow state array
+  // ------------------------------------------------------------------------
+  logic         fss_ring_pending;
+  logic         config_read_pending;
+  logic [5:0]   peer_address;
+
+  logic         grant_write;
+  logic [1:0]   grant_member;
+  logic [7:0]   grant_data;
+  logic         dec_write;
+  logic [7:0]   dec_data;
+  logic         config_port_write;
+  logic [7:0]   config_port_flow;
+  logic [7:0]   config_port_data;
+  logic [6:0]   config_port_setting;
+
+  logic [5:0]   peer_count     [4];
+  logic [1:0]   peer_room_code [4];
+  logic [5:0]   peer_credit    [4];
+  logic         peer_enable    [4];
+  logic [5:0]   dec_count;
+  logic [5:0]   dec_credit;
+  logic         dec_enable;
+  logic [5:0]   config_port_count;
+  logic         config_port_enable;
+  logic [127:0] room_sum;
+
+  // A FLOW_CONFIG read takes the peer read port in a cycle without a pick.
+  assign peer_address = pick_valid ? pick_peer : reg_addr[7:2];
+
+  txe_select_state u_state (
+    .clk                  (gclk),
+    .rst                  (rst),
+    .peer_address         (peer_address),
+    .peer_count           (peer_count),
+    .peer_room            (peer_room_code),
+    .peer_credit          (peer_credit),
+    .peer_enable          (peer_enable),
+    .grant_write          (grant_write),
+    .grant_member         (grant_member),
+    .grant_data           (grant_data),
+    .dec_flow             (span_dec_flow),
+    .dec_count            (dec_count),
+    .dec_credit           (dec_credit),
+    .dec_enable           (dec_enable),
+    .dec_write            (dec_write),
+    .dec_data             (dec_data),
+    .config_flow          (config_port_flow),
+    .config_count         (config_port_count),
+    .config_enable        (config_port_enable),
+    .config_write         (config_port_write),
+    .config_data          (config_port_data),
+    .config_setting       (config_port_setting),
+    .span_read_flow       (span_read_flow),
+    .span_read_count      (span_read_count),
+    .flow_busy            (flow_busy),
+    .room_sum             (room_sum)
+  );
 
   // ------------------------------------------------------------------------
   // Least-loaded open flow of the picked peer
   // ------------------------------------------------------------------------
-  logic [5:0] candidate_count [4];
-  logic       candidate_open  [4];
+  logic candidate_open [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      candidate_count[i] = count[{pick_peer, 2'(i)}];
-      candidate_open[i]  = open[{pick_peer, 2'(i)}];
+      candidate_open[i] = peer_room_code[i] != 2'd0;
     end
   end
 
@@ -132,13 +197,13 @@ module txe_select (
   logic       grant;
 
   assign low_pick   = !candidate_open[0]
-                   || (candidate_open[1] && (candidate_count[1] < candidate_count[0]));
+                   || (candidate_open[1] && (peer_count[1] < peer_count[0]));
   assign high_pick  = !candidate_open[2]
-                   || (candidate_open[3] && (candidate_count[3] < candidate_count[2]));
+                   || (candidate_open[3] && (peer_count[3] < peer_count[2]));
   assign low_open   = candidate_open[0] || candidate_open[1];
   assign high_open  = candidate_open[2] || candidate_open[3];
-  assign low_count  = low_pick  ? candidate_count[1] : candidate_count[0];
-  assign high_count = high_pick ? candidate_count[3] : candidate_count[2];
+  assign low_count  = low_pick  ? peer_count[1] : peer_count[0];
+  assign high_count = high_pick ? peer_count[3] : peer_count[2];
 
   always_comb begin
     if (!low_open || (high_open && (high_count < low_count))) begin
@@ -151,98 +216,108 @@ module txe_select (
   assign grant = pick_valid && (low_open || high_open);
 
   // ------------------------------------------------------------------------
-  // Count update
+  // Credit and enable writes
   // ------------------------------------------------------------------------
-  // The grant and an ack decrement can hit one flow in the same cycle; both
-  // are applied, so the next selection sees the two together.
-  logic [7:0] grant_flow;
-  logic [5:0] grant_count;
-  logic       dec_same_flow;
-  logic [5:0] grant_base;
-  logic [5:0] grant_next;
-  logic [5:0] dec_base;
-  logic [5:0] dec_next;
+  // A ring write waits while an ack loads the credit of another flow, and
+  // wins over an ack credit on the same flow. reg_addr and reg_wdata are
+  // held by the ring until reg_done.
+  logic config_write_wait;
+  logic config_write_active;
+  logic config_write_apply;
+  logic credit_apply;
+  logic credit_conflict;
 
-  assign grant_flow    = {pick_peer, chosen};
-  assign grant_count   = candidate_count[chosen];
-  assign dec_same_flow = span_dec_valid && (span_dec_flow == grant_flow);
-  assign grant_base    = dec_same_flow ? (grant_count - span_dec_count) : grant_count;
-  assign grant_next    = grant_base + 6'd1;
-  assign dec_base      = count[span_dec_flow];
-  assign dec_next      = dec_base - span_dec_count;
+  assign config_write_active = config_write || config_write_wait;
+  assign credit_conflict     = credit_load_valid && (credit_load_flow != config_flow);
+  assign config_write_apply  = config_write_active && !credit_conflict;
+  assign credit_apply        = credit_load_valid && !config_write_apply;
 
-  // ------------------------------------------------------------------------
-  // Register access decode
-  // ------------------------------------------------------------------------
-  logic       access_config;
-  logic       access_fss;
-  logic       config_write;
-  logic [7:0] config_flow;
-
-  assign access_config = reg_addr[15:8] == 8'h10;
-  assign access_fss    = reg_addr[15:8] == 8'h30;
-  assign config_write  = reg_valid && reg_write && access_config;
-  assign config_flow   = reg_addr[7:0];
-
-  // ------------------------------------------------------------------------
-  // Per-flow registers
-  // ------------------------------------------------------------------------
-  logic [FLOWS-1:0] grant_select;
-  logic [FLOWS-1:0] dec_select;
-  logic [FLOWS-1:0] config_select;
-  logic [FLOWS-1:0] credit_select;
-
-  assign grant_select  = grant             ? (FLOWS'(1) << grant_flow)       : '0;
-  assign dec_select    = span_dec_valid    ? (FLOWS'(1) << span_dec_flow)    : '0;
-  assign config_select = config_write      ? (FLOWS'(1) << config_flow)      : '0;
-  assign credit_select = credit_load_valid ? (FLOWS'(1) << credit_load_flow) : '0;
-
-  for (genvar flow = 0; flow < FLOWS; flow++) begin : g_flow
-    logic grant_hit;
-    logic dec_hit;
-    logic config_hit;
-    logic credit_hit;
-
-    assign grant_hit  = grant_select[flow];
-    assign dec_hit    = dec_select[flow];
-    assign config_hit = config_select[flow];
-    assign credit_hit = credit_select[flow];
-
-    always_ff @(posedge gclk) begin
-      if (rst) begin
-        count[flow] <= '0;
-      end else if (grant_hit) begin
-        count[flow] <= grant_next;
-      end else if (dec_hit) begin
-        count[flow] <= dec_next;
-      end
-    end
-
-    // A ring write and an ack credit on one flow in one cycle: the ring
-    // write is kept.
-    always_ff @(posedge gclk) begin
-      if (rst) begin
-        credit[flow] <= CREDIT_RESET;
-        enable[flow] <= 1'b1;
-      end else if (config_hit) begin
-        credit[flow] <= reg_wdata[5:0];
-        enable[flow] <= reg_wdata[8];
-      end else if (credit_hit) begin
-        credit[flow] <= credit_load_value;
-      end
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      config_write_wait <= 1'b0;
+    end else begin
+      config_write_wait <= config_write_active && !config_write_apply;
     end
   end
+
+  logic [5:0] new_credit;
+  logic       new_enable;
+
+  assign config_port_write   = config_write_apply || credit_apply;
+  assign config_port_flow    = config_write_apply ? config_flow : credit_load_flow;
+  assign new_credit          = config_write_apply ? reg_wdata[5:0] : credit_load_value;
+  assign new_enable          = config_write_apply ? reg_wdata[8] : config_port_enable;
+  assign config_port_setting = {new_enable, new_credit};
+
+  // ------------------------------------------------------------------------
+  // Count and room updates
+  // ------------------------------------------------------------------------
+  // Each write port recomputes the room of its flow from the values that
+  // flow has after every update of this cycle, so two ports that meet on
+  // one flow write the same count and room.
+  logic [7:0] grant_flow;
+  logic       grant_hits_dec;
+  logic       grant_hits_config;
+  logic       dec_hits_grant;
+  logic       dec_hits_config;
+  logic       config_hits_grant;
+  logic       config_hits_dec;
+
+  assign grant_flow        = {pick_peer, chosen};
+  assign grant_hits_dec    = span_dec_valid && (span_dec_flow == grant_flow);
+  assign grant_hits_config = config_port_write && (config_port_flow == grant_flow);
+  assign dec_hits_grant    = grant && (grant_flow == span_dec_flow);
+  assign dec_hits_config   = config_port_write && (config_port_flow == span_dec_flow);
+  assign config_hits_grant = grant && (grant_flow == config_port_flow);
+  assign config_hits_dec   = span_dec_valid && (span_dec_flow == config_port_flow);
+
+  // Grant port
+  logic [5:0] grant_count;
+  logic [5:0] grant_base;
+  logic [5:0] grant_next;
+  logic [5:0] grant_credit;
+  logic       grant_enable;
+
+  assign grant_count  = peer_count[chosen];
+  assign grant_base   = grant_hits_dec ? (grant_count - span_dec_count) : grant_count;
+  assign grant_next   = grant_base + 6'd1;
+  assign grant_credit = grant_hits_config ? new_credit : peer_credit[chosen];
+  assign grant_enable = grant_hits_config ? new_enable : peer_enable[chosen];
+  assign grant_write  = grant;
+  assign grant_member = chosen;
+  assign grant_data   = {room_of(grant_next, grant_credit, grant_enable), grant_next};
+
+  // Decrement port
+  logic [5:0] dec_base;
+  logic [5:0] dec_next;
+  logic [5:0] dec_credit_final;
+  logic       dec_enable_final;
+
+  assign dec_base         = dec_count - span_dec_count;
+  assign dec_next         = dec_hits_grant ? (dec_base + 6'd1) : dec_base;
+  assign dec_credit_final = dec_hits_config ? new_credit : dec_credit;
+  assign dec_enable_final = dec_hits_config ? new_enable : dec_enable;
+  assign dec_write        = span_dec_valid;
+  assign dec_data         = {room_of(dec_next, dec_credit_final, dec_enable_final), dec_next};
+
+  // Credit port
+  logic [5:0] config_count_up;
+  logic [5:0] config_next;
+
+  assign config_count_up  = config_hits_grant ? (config_port_count + 6'd1) : config_port_count;
+  assign config_next      = config_hits_dec ? (config_count_up - span_dec_count) : config_count_up;
+  assign config_port_data = {room_of(config_next, new_credit, new_enable), config_next};
 
   // ------------------------------------------------------------------------
   // Pick result, timer arm and peer room
   // ------------------------------------------------------------------------
-  logic fss_ring_pending;
   logic room_stop;
 
   // Room reads 0 while the descriptor or PMM queues are near full, while
-  // descriptors are disabled, and while a ring read waits for the FSS read
+  // descriptors are disabled, and while a ring read waits for the peer read
   // port, so that the message side stops offering packets.
-  assign room_stop = !cfg_enable || slot_write_stop || new_desc_stop || fss_ring_pending;
+  assign room_stop = !cfg_enable || slot_write_stop || new_desc_stop
+                  || fss_ring_pending || config_read_pending;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -260,18 +335,11 @@ module txe_select (
     end
   end
 
-  for (genvar peer = 0; peer < PEERS; peer++) begin : g_room
-    logic [3:0] room_sum;
-
-    assign room_sum = {2'd0, room[4*peer]}     + {2'd0, room[4*peer + 1]}
-                    + {2'd0, room[4*peer + 2]} + {2'd0, room[4*peer + 3]};
-
-    always_ff @(posedge gclk) begin
-      if (rst || room_stop) begin
-        peer_room[2*peer +: 2] <= 2'd0;
-      end else begin
-        peer_room[2*peer +: 2] <= (room_sum >= 4'd3) ? 2'd3 : room_sum[1:0];
-      end
+  always_ff @(posedge gclk) begin
+    if (rst || room_stop) begin
+      peer_room <= '0;
+    end else begin
+      peer_room <= room_sum;
     end
   end
 
@@ -507,21 +575,23 @@ module txe_select (
   // ------------------------------------------------------------------------
   // Register access
   // ------------------------------------------------------------------------
-  logic [5:0] config_credit;
-  logic       config_enable;
-  logic [5:0] config_span;
+  logic config_read_active;
+  logic config_read_slot;
 
-  assign config_credit = credit[config_flow];
-  assign config_enable = enable[config_flow];
-  assign config_span   = count[config_flow];
+  assign config_read_active = config_read || config_read_pending;
+  assign config_read_slot   = config_read_active && !pick_valid;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      fss_ring_pending <= 1'b0;
-    end else if (reg_valid && !reg_write && access_fss) begin
-      fss_ring_pending <= 1'b1;
-    end else if (fss_ring_read) begin
-      fss_ring_pending <= 1'b0;
+      fss_ring_pending    <= 1'b0;
+      config_read_pending <= 1'b0;
+    end else begin
+      if (reg_valid && !reg_write && access_fss) begin
+        fss_ring_pending <= 1'b1;
+      end else if (fss_ring_read) begin
+        fss_ring_pending <= 1'b0;
+      end
+      config_read_pending <= config_read_active && !config_read_slot;
     end
   end
 
@@ -534,11 +604,13 @@ module txe_select (
       reg_done  <= 1'b0;
       reg_error <= 1'b0;
       reg_rdata <= '0;
-      if (reg_valid && access_config) begin
+      if (config_write_apply) begin
         reg_done <= 1'b1;
-        if (!reg_write) begin
-          reg_rdata <= {10'd0, config_span, 7'd0, config_enable, 2'd0, config_credit};
-        end
+      end
+      if (config_read_slot) begin
+        reg_done  <= 1'b1;
+        reg_rdata <= {10'd0, peer_count[reg_addr[1:0]], 7'd0, peer_enable[reg_addr[1:0]],
+                      2'd0, peer_credit[reg_addr[1:0]]};
       end
       if (reg_valid && reg_write && !access_config) begin
         reg_done  <= 1'b1;
@@ -576,7 +648,8 @@ module txe_select (
   assign wake = rst || pick_valid || span_dec_valid || credit_load_valid || init_valid
              || pick_result_valid || timer_arm_valid || s5_valid || s5_ring
              || s6_valid || s6_ring || last_valid || older_valid || new_desc_valid
-             || fss_ring_pending || reg_done || slot_write_stop || new_desc_stop
+             || fss_ring_pending || config_read_pending || config_write_wait
+             || reg_done || slot_write_stop || new_desc_stop
              || stop_seen || room_refresh || (enable_seen != cfg_enable);
 
   // ------------------------------------------------------------------------
@@ -587,19 +660,26 @@ module txe_select (
   logic       unused_wdata;
   logic       unused_fss_bits;
 
-  assign grant_limit = (credit[grant_flow] > 6'd32) ? 6'd32 : credit[grant_flow];
-  assign unused_clk      = clk;
-  assign unused_wdata    = ^{reg_wdata[31:9], reg_wdata[7:6]};
-  assign unused_fss_bits = ^{fss_read_data[63:56], fss_read_data[31:24]};
+  assign grant_limit       = peer_credit[chosen][5] ? 6'd32 : peer_credit[chosen];
+  assign unused_clk        = clk;
+  assign unused_wdata      = ^{reg_wdata[31:9], reg_wdata[7:6]};
+  assign unused_fss_bits   = ^{fss_read_data[63:56], fss_read_data[31:24]};
 
   // No span ever exceeds min(credit, 32): a grant is given only below it.
   span_within_credit: assert property (@(posedge gclk)
     rst || !grant || (grant_next <= grant_limit));
 
   span_never_negative: assert property (@(posedge gclk)
-    rst || !span_dec_valid || (dec_base >= span_dec_count));
+    rst || !span_dec_valid || (dec_count >= span_dec_count));
 
   init_without_grant: assert property (@(posedge gclk)
     rst || !(init_valid && s6_valid));
+
+  // The stored room codes of the peer being read match their fields.
+  for (genvar member = 0; member < 4; member++) begin : g_room_check
+    room_code_exact: assert property (@(posedge gclk)
+      rst || (peer_room_code[member] == room_of(peer_count[member], peer_credit[member],
+                                                 peer_enable[member])));
+  end
 
 endmodule

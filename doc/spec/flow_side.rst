@@ -9,21 +9,21 @@ Flow side
 --------
 
 The flow side turns granted packets into descriptors and acks into retired
-packets. ``txe_select`` keeps the in-flight count, credit and enable of every
-flow in flip-flops, picks the least-loaded open flow of a peer in one cycle
-and assigns the next PSN from FSS. ``txe_ack`` owns FAS, WB and the four PMM
-banks (through ``txe_pmm``). It checks each ack against the flow's window,
-updates OLDEST and the selective-ack map, and retires packets through PMM
-reads. ``txe_rtx`` scans the per-flow deadlines and resends the unacknowledged
-packets of a flow that times out. ``txe_desc_out`` queues new and
-retransmitted descriptors and drives the descriptor port.
+packets. ``txe_select`` keeps the in-flight count, credit, enable and room of
+every flow in flip-flops, picks the least-loaded open flow of a peer in one
+cycle and assigns the next PSN from FSS. ``txe_ack`` owns FAS, WB and the
+four PMM banks (through ``txe_pmm``). It checks each ack against the flow's
+window, updates OLDEST and the selective-ack map, and retires packets
+through PMM reads. ``txe_rtx`` scans the per-flow deadlines and resends the
+unacknowledged packets of a flow that times out. ``txe_desc_out`` queues new
+and retransmitted descriptors and drives the descriptor port.
 
 The units and the state they hold are listed below.
 
 ==================  ==========================================  ================================
 Module              State                                        Memories
 ==================  ==========================================  ================================
-``txe_select``      count, credit, enable of 256 flows           FSS (``u_fss_ram``)
+``txe_select``      count, credit, enable, room of 256 flows     FSS (``u_fss_ram``)
 ``txe_ack``         ack skid, stages 2 to 4, job queue, retire   FAS (``u_fas_ram``), WB (``u_wb_ram``)
 ``txe_pmm``         four bank queues with their data registers   ``u_pmm_bank0`` to ``u_pmm_bank3``
 ``txe_rtx``         256 deadlines of 6 bits, scan, burst         none
@@ -31,7 +31,9 @@ Module              State                                        Memories
 ==================  ==========================================  ================================
 
 ``txe_pmm`` is instantiated inside ``txe_ack``. Each PMM bank has its own
-``txe_pmm_queue``.
+``txe_pmm_queue``. The flow state array of ``txe_select`` is
+``txe_select_state``, with one ``txe_select_read`` multiplexer for each read
+port.
 
 2 Memory words
 --------------
@@ -130,14 +132,14 @@ next selection sees both.
 3.2 Peer room
 ^^^^^^^^^^^^^
 
-``peer_room`` is registered from the counts, credits and enables of the same
-cycle. It reads 0 for every peer while any of the conditions below holds, so
+``peer_room`` is registered from the room codes of the same cycle (section
+3.4). It reads 0 for every peer while any of the conditions below holds, so
 that the message side stops offering packets:
 
 - CONTROL.ENABLE is 0.
 - A PMM bank queue holds 5 or more requests (``slot_write_stop``).
 - The new-descriptor FIFO holds a descriptor (``new_desc_stop``).
-- A ring read of FSS waits for the read port.
+- A ring read of FSS or FLOW_CONFIG waits for a cycle without a pick.
 
 A pick made before the room fell is still selected. Up to four slot writes
 and five new descriptors can follow the stop, which sets the stop levels.
@@ -151,6 +153,38 @@ cycle does not see it, so the grants of cycles ``c + 1`` and ``c + 2`` read a
 stale PSN. Stage 6 therefore keeps the written PSN of the last two grants
 with their flow numbers and takes the newer match. Ring reads of FSS use
 the same forwarding for both halves.
+
+3.4 Flow state array
+^^^^^^^^^^^^^^^^^^^^
+
+Each flow has a count (6 bits), CREDIT (6 bits), ENABLE and a room code
+(2 bits) in flip-flops. The room code is ``min(3, min(CREDIT, 32) - count)``
+while the flow is open and 0 otherwise. It is computed when the flow is
+written, from the values that the flow has after every update of that
+cycle, so it is exact. The open check, the least-loaded choice and
+``peer_room`` read the stored codes and do no arithmetic per flow.
+
+The ports of the array are listed below. Every read is a one-hot
+multiplexer, and every write computes the new word once for its flow.
+
+=========  ===============================  ===============================  ================================
+Port       Flow                             Read                             Write
+=========  ===============================  ===============================  ================================
+grant      ``{pick_peer, chosen}``          count, room, CREDIT, ENABLE of   count, room
+                                            the peer's four flows
+decrement  ``span_dec_flow``                count, CREDIT, ENABLE            count, room
+credit     ack credit or FLOW_CONFIG write  count, ENABLE                    CREDIT, ENABLE, count, room
+span       ``span_read_flow``               count                            none
+=========  ===============================  ===============================  ================================
+
+Ports that meet on one flow each compute the count and room that the flow
+has after all updates of the cycle, so they write the same word. A grant
+writes ``count + 1``, less a decrement of the same flow. A credit lowered
+below the span gives room 0 and leaves the count, so later decrements stay
+exact. A FLOW_CONFIG read uses the grant port's read of ``reg_addr[7:2]``.
+The fields are stored as ``room ^ 3``, ``CREDIT ^ 32`` and the inverse of
+ENABLE, so that the reset clears every flop through the write data and
+leaves room 3, CREDIT 32 and ENABLE 1.
 
 4 Ack path
 ----------
@@ -178,10 +212,11 @@ retransmit probe, or the ack at the head of the skid buffer. An ack is
 issued only when the job queue (4 entries) has room for a job from every ack
 in stages 2 to 4 and this one.
 
-The span used at stage 3 is the selector's count of the flow less the
-advance ``D`` of every accepted ack whose decrement has not reached the
-selector: the one in stage 4 and those in the job queue. An ack with
-``D`` greater than that span is dropped (section 3.2 of the interface).
+The span used at stage 3 is the selector's count of the flow, read through
+``span_read_flow`` in the same cycle, less the advance ``D`` of every
+accepted ack whose decrement has not reached the selector: the one in stage
+4 and those in the job queue. An ack with ``D`` greater than that span is
+dropped (section 3.2 of the interface).
 
 4.2 FAS and WB forwarding
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -404,12 +439,18 @@ The ring's effect on each memory is listed below.
 Memory       Ring access
 ===========  ===============================================================
 FSS          waits for a cycle without a pick, with ``peer_room`` at 0
+FLOW_CONFIG  a read waits for a cycle without a pick, with ``peer_room`` at 0
 FAS, WB      takes stage 1 for one cycle, and the ack at the skid head waits
 PMM          one request in the bank queue and one read cycle of the bank
 ===========  ===============================================================
 
 A FLOW_CONFIG write takes effect at the end of the cycle in which
-``reg_valid`` is 1, and a selection in that cycle uses the old value.
+``reg_valid`` is 1, and a selection in that cycle uses the old value. The
+array has one credit write port, so when an ack loads the credit of another
+flow in that cycle, the write waits for the first cycle without such a
+load. ``reg_done`` follows the cycle in which the write takes effect. A
+FLOW_CONFIG read returns the flow as it is in the first cycle without a
+pick.
 
 9 Meeting on one flow or word
 -----------------------------
@@ -421,6 +462,7 @@ Requests                                    Outcome
 ==========================================  ===================================================
 grant and ack decrement on one flow         both applied in one cycle
 ring FLOW_CONFIG write and ack credit       the ring write is kept
+ring write and ack credit of other flows    the ring write waits for a cycle without a credit load
 two acks on one flow, back to back          the second sees the first's OLDEST, map and span
 acks on both flows of one word              each writes its own half by mask
 probe and ack on one flow                   an ack ahead of the probe cancels the expiry
@@ -435,9 +477,9 @@ retransmit read and queued slot write       the read is served after the write
 The points below are not fixed by the interface and are decided here.
 
 1. The selector never stalls a pick. Back pressure from the PMM queues, the
-   new-descriptor FIFO, CONTROL.ENABLE and a pending FSS ring read holds
-   ``peer_room`` at 0 for every peer (section 3.2). A pick already made is
-   still granted if a flow is open.
+   new-descriptor FIFO, CONTROL.ENABLE and a pending FSS or FLOW_CONFIG
+   ring read holds ``peer_room`` at 0 for every peer (section 3.2). A pick
+   already made is still granted if a flow is open.
 2. Each PMM bank drives ``RETIRE_WIDTH / 4`` retire lanes, rounded down.
    Retired slots that crowd into one bank take more cycles than
    ``ceil(retired / RETIRE_WIDTH)``. The job queue absorbs up to four acks,
@@ -465,7 +507,8 @@ leaves a register unless it is marked combinational.
 =============================  ==========  =====  ==================================================
 Signal                         From, to    Width  Meaning
 =============================  ==========  =====  ==================================================
-``flow_span``                  S > A, R    1536   count of flow ``f`` at bits ``6f + 5`` to ``6f``
+``span_read_flow/count``       A, S        8/6    count of the flow in ack stage 3 (count combinational)
+``flow_busy``                  S > R       256    flow ``f`` has packets in flight (combinational)
 ``span_dec_valid/flow/count``  A > S       1/8/6  OLDEST advance of a job (combinational)
 ``credit_load_*``              A > S       1/8/6  CREDIT of an accepted ack
 ``slot_write_*``               S > A       1/8/5  flow, PSN[4:0], full flag, 16-bit slot value
