@@ -10,8 +10,9 @@ lundy_txe verification plan
 ===========
 
 ``lundy_txe_tb`` (``tb/lundy_txe_tb.sv``) is a self-checking testbench of the
-whole block. It is written from the interface document alone: it drives and
-observes the ports, never reaches inside the design, and judges every
+whole block. It is written from the interface document, with the expected
+outcomes of the protocol models' cases taken from doc/models.rst. It drives
+and observes the ports, never reaches inside the design, and judges every
 transfer against its own model of what the interface document allows. Every
 run is built once by Verilator (``--binary --timing``) and selected by a
 ``+test=NAME`` plusarg. sign-off adds ``+period_ns`` for ``clk``.
@@ -142,7 +143,7 @@ scoreboard, and the review finding that each covers.
 =================  =================================  ==============================  =======
 Run                Drives                             Checks beyond the scoreboard    Review
 =================  =================================  ==============================  =======
-``full_load``      all 128 queues post single-packet  at least 995 descriptors, acks  R1
+``full_load``      all 128 queues post single-packet  at least 995 descriptors, acks  R1, S6
                    requests to all 64 peers, one a    and requests per 1,000 cycles
                    cycle, an ack for every            over 4,000 cycles after an
                    descriptor 6 cycles later, both    800-cycle warm-up
@@ -158,20 +159,25 @@ Run                Drives                             Checks beyond the scoreboa
                    packets, MTU changed every 8       transfer edge; least-loaded
                                                       flow choice
 ``order``          long requests (40 to 100 packets   completion gaps of one queue    R3, R5,
-                   at 256 bytes) ahead of short ones  printed; at least 1,024         R9
-                   on one queue with other queues     requests taken with no ack;
-                   posting; 48 completions of one     the long message and the
-                   queue released together; 1,100     pending-link message complete
-                   requests with acks held; a long    and the queue stays usable
-                   message with no free tag for its
-                   next chunk; a request completing
-                   with its link pending
-``retransmit``     RTX_TIMEOUT 3, RTX_PRESCALE 15;    exactly one retransmit for one  R11
+                   at 256 bytes) ahead of short ones  printed; exactly the requests   R9, S1,
+                   on one queue with other queues     that section 4.3 gives a tag    S2
+                   posting; 48 completions of one     are sent, the rest wait with
+                   queue released together; three     wr_ready 0; 1,024 in flight
+                   tag patterns with acks held;       when the last 128 fall on
+                   one completion freeing a tag for   distinct queues; two waiting
+                   a waiting request; two 33-packet   requests taken after one tag
+                   messages with no tag for their     frees; packet 32 of both long
+                   second chunk (B1, B2); a request   messages sent with only their
+                   completing with its link pending   first chunks acked; every
+                                                      message completes
+``retransmit``     RTX_TIMEOUT 3, RTX_PRESCALE 15;    exactly one retransmit for one  R11, S3
                    one lost packet; a flow losing     loss; three timeouts while the
-                   everything; a cumulative ack in    flow loses everything; timing
-                   the middle of a 32-packet burst;   checks on
-                   8% packet and 20% ack loss on 32
-                   flows
+                   everything; one unacked packet     flow loses everything; in B3,
+                   for 2,560 cycles at RTX_TIMEOUT    retransmits at least 192 cycles
+                   4 and RTX_PRESCALE 63 (B3); a      apart and CNT_TIMEOUT rising by
+                   cumulative ack in the middle of a  one for each; timing checks on
+                   32-packet burst; 8% packet and
+                   20% ack loss on 32 flows
 ``backpressure``   desc_ready and cpl_ready toggling  output records held while ready R7
                    every cycle, then random at 50%,   is 0; every transfer counted
                    15% and 10%, with gaps in          once
@@ -183,7 +189,7 @@ Run                Drives                             Checks beyond the scoreboa
                    beyond NEXT, at NEXT and behind    dropped acks; packets beyond
                    OLDEST; selective bits beyond the  the span are retransmitted
                    span
-``ring``           every register field, unmapped     read-back values and masks,     \-
+``ring``           every register field, unmapped     read-back values and masks,     S4
                    addresses, writes to read-only     ERROR for unmapped and
                    registers, two and more requests   read-only, BUSY, debug windows
                    back to back, 40% to 80% foreign   readable, SPAN of busy flows
@@ -194,11 +200,16 @@ Run                Drives                             Checks beyond the scoreboa
                    lowered by the ring on a busy      credit; least-loaded choice;
                    peer; partial acks; acks of one    completion of the chunk;
                    chunk on four flows in             retransmits that skip the
-                   consecutive cycles; selective      selectively acked packets
-                   acks on both flows of a word
-                   back to back
+                   consecutive cycles; selective      selectively acked packets; no
+                   acks on both flows of a word       completion before the last
+                   back to back; a duplicate ack      flow is acked, SPAN 0 read
+                   three cycles later, alone (B4)     back on every acked flow
+                   and across a 17-packet retire
+                   (B5); a four-packet chunk acked
+                   on four flows, then one word
+                   back to back (B6)
 ``resets``         core reset alone, ring reset       RING_STATUS and ERROR during    R8, R10,
-                   alone with a write pending in the  the core reset; the waiting     R14
+                   alone with a write pending in the  the core reset; the waiting     R14, S5
                    core and frames during the reset,  request and ack taken at the
                    both together, and a ring write    first ready edge; a QC write
                    pending when the core reset        in the first access that
@@ -215,7 +226,10 @@ Run                Drives                             Checks beyond the scoreboa
 
 Every run starts from both resets, ends with a drain in which the network
 heals and every request must complete, and then reads the counters and ERROR
-and compares them exactly. The runs print the figures listed below.
+and compares them exactly. ``test=resets`` also reads RING_ID in the
+background. Before each reset and at the end of the run the background reader
+is stopped, and the bench waits until its last access has had its response,
+so every request is still checked for exactly one response. The runs print the figures listed below.
 
 ================================  ===========  ==============================
 Figure                            Run          Meaning
@@ -230,7 +244,12 @@ Figure                            Run          Meaning
 ``latency_max_cycles``            latency      worst request-to-descriptor
 ``order_completion_gap_max``      order        worst gap between completions
                                                of one queue, not judged
-``order_requests_in_flight``      order        requests taken with no ack
+``order_requests_in_flight``      order        requests in flight with no ack
+                                               when the last 128 fall on
+                                               distinct queues
+``order_tags_in_turn``,           order        requests in flight with no ack
+``order_tags_distinct_tail``,                  in each tag pattern
+``order_tags_random``
 ``cycles``                        every run    core cycles of the run
 ================================  ===========  ==============================
 
@@ -271,11 +290,23 @@ below.
 9. QC words have only ENABLE, so every other bit of both halves reads 0. A
    ring write of CREDIT reads back as written, while a credit above 32
    loaded from an ack may read back as 32.
-10. A tag is free unless it holds a chunk in flight, so at least 1,024
-    single-chunk requests are taken before wr_ready falls for lack of tags.
+10. Section 4.3 is applied as a count. After a drain every queue holds its
+    reserved tail and 896 tags are free. A request takes a free tag, else its
+    queue's tail, else it waits with every request behind it. A single-packet
+    request is in flight once its descriptor has left, so with acks held the
+    number of new descriptors must equal this count exactly, and it is never
+    below 896. A waiting request may still be transferred into the port's
+    skid buffer, so up to 4 transfers beyond the count are allowed, but
+    wr_ready must be 0 from 20 cycles after the last request with a tag. A
+    completion that frees one tag while only one queue has lost its tail lets
+    exactly the requests through that one more free tag would.
 11. CNT_TIMEOUT counts at least the retransmit bursts seen at the port.
 12. A request taken while a QC or MTU write is in flight may see either
     value, so the bench stops posting during such writes.
+13. A message's next chunk never waits for a free tag once every packet of
+    its current chunk is retired (doc/models.rst, rule 1 of section 4), so in
+    case B1 packet 32 of both long messages must leave while the other
+    requests' acks are held.
 
 5 Limits of the bench
 =====================
@@ -294,7 +325,35 @@ The bench does not check the following.
   exceeds the allowance of reading 3.
 - The scan ports are held at 0.
 
-6 Status
+6 Model and review cases
+========================
+
+The cases that the protocol models found (doc/models.rst, section 5) and the
+second review's cases (doc/design_review.rst, section 3) are held by the runs
+listed below.
+
+======  ================  ===================================================
+Case    Run               Step of the run
+======  ================  ===================================================
+B1      ``order``         long messages whose next chunk finds no free tag
+B2      ``order``         the same, no completion before the last packets
+B3      ``retransmit``    one retransmission per 256-cycle timeout period
+B4      ``window``        duplicate ack three cycles later
+B5      ``window``        duplicate ack across a 17-packet retire
+B6      ``window``        one chunk acked on four flows, then one word
+S1      ``order``         as B1
+S2      ``order``         a message completing while its link is pending
+S3      ``retransmit``    as B3
+S4      ``ring``          a second request while one is pending
+S5      ``resets``        both resets together in mid-traffic
+S6      ``full_load``     the throughput checks
+======  ================  ===================================================
+
+In B1 the request on queue 3 is presented in the cycle after the completion
+that frees the tag, because a bench source can only react to a transfer at
+the next edge.
+
+7 Status
 ========
 
 Runs that fail on the current RTL are listed in ``tb/pending`` with their

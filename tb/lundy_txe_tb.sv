@@ -23,6 +23,12 @@ module lundy_txe_tb;
   localparam int     TIMER_LATE       = 48;
   localparam int     BURST_LATENCY    = 64;
   localparam int     RTX_SLOT         = 16;
+  localparam int     TAG_SETTLE       = 20;
+  localparam int     TAG_WAIT         = 400;
+  localparam int     TAG_SKID         = 4;
+  localparam int     TAG_BEHIND       = 8;
+  localparam int     RTX_PERIOD_MIN   = 192;
+  localparam int     RTX_PERIOD_COUNT = 6;
   localparam int     STEADY_WARMUP    = 800;
   localparam int     STEADY_CYCLES    = 4000;
   localparam int     IDLE_CYCLES      = 3000;
@@ -373,6 +379,7 @@ module lundy_txe_tb;
   longint       ring_response_cycles [$];
   bit           ring_lock           = 1'b0;
   bit           ring_background     = 1'b1;
+  bit           ring_background_busy = 1'b0;
   logic [5:0]   ring_tag            = 6'd0;
   int           ring_epoch          = 0;
   int           ring_core_reset_tag = -1;
@@ -1442,6 +1449,22 @@ module lundy_txe_tb;
     end
   endtask
 
+  // The background reader marks itself busy before it looks at
+  // ring_background, so an access that it starts in the same time step as
+  // the stop is waited for as well.
+  task automatic stop_ring_background();
+    int waited;
+    ring_background = 1'b0;
+    waited = 0;
+    while (ring_background_busy || ring_lock || ring_pending) begin
+      ring_tick(1);
+      if (++waited > 3 * RING_REPLY_LIMIT) begin
+        fail("RING: background access still open after the stop");
+        return;
+      end
+    end
+  endtask
+
   task automatic ring_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                              output logic [1:0] status, output logic [31:0] read_data, output bit lost);
     logic [63:0] frame;
@@ -1903,37 +1926,113 @@ module lundy_txe_tb;
   // ------------------------------------------------------------------------
   // Test: order
   // ------------------------------------------------------------------------
-  task automatic fill_tags(input int count, input int skip_queue, input int skip_peer);
-    int queue;
-    int peer;
-    for (int i = 0; i < count; i++) begin
-      queue = i % NUM_QUEUES;
-      if (queue == skip_queue) queue = (queue + 1) % NUM_QUEUES;
-      peer = (i * 7) % NUM_PEERS;
-      if (peer == skip_peer) peer = (peer + 1) % NUM_PEERS;
-      post(queue, peer, 1);
-    end
+  // Single-packet requests on queues queue_low to queue_high and peers
+  // peer_low to peer_high, both in turn
+  task automatic fill_tags(input int count, input int queue_low, input int queue_high,
+                           input int peer_low, input int peer_high);
+    for (int i = 0; i < count; i++)
+      post(queue_low + i % (queue_high - queue_low + 1), peer_low + i % (peer_high - peer_low + 1), 1);
   endtask
 
-  task automatic wait_intake_stall(input int quiet, input int limit);
+  task automatic wait_all_sent(input int limit);
     longint start;
-    tick(20);
+    int unsent;
     start = cycle;
-    while (cycle - last_wr_fire < quiet && wr_list.size() != 0) begin
+    do begin
+      unsent = 0;
+      for (int queue = 0; queue < NUM_QUEUES; queue++) unsent += sending_list[queue].size();
+      if (unsent == 0) break;
       tick(1);
-      if (cycle - start > limit) return;
+    end while (cycle - start <= limit);
+    if (unsent != 0) fail($sformatf("tags: %0d requests taken but not sent after %0d cycles", unsent, limit));
+  endtask
+
+  // Requests that a tag count allows, in order, from a quiet engine: 896 free
+  // tags and every queue's reserved tail. The first request that finds
+  // neither waits, and every request behind it waits too.
+  function automatic int tags_allow(int queues [$], int from, ref int free_tags, ref bit reserved [NUM_QUEUES]);
+    int taken;
+    taken = 0;
+    for (int i = from; i < queues.size(); i++) begin
+      if (free_tags > 0) free_tags--;
+      else if (reserved[queues[i]]) reserved[queues[i]] = 1'b0;
+      else break;
+      taken++;
     end
+    return taken;
+  endfunction
+
+  // Post the requests with acks held and check that exactly the expected
+  // number leaves as descriptors. The rest must wait with wr_ready low.
+  task automatic expect_taken(input int expected, input int desc_base, input int transfer_base,
+                              input int pending, string pattern);
+    longint start;
+    int ready_high;
+    start = cycle;
+    while (int'(count_desc_new) - desc_base < expected && cycle - start < 8000) tick(1);
+    if (int'(count_desc_new) - desc_base != expected)
+      fail($sformatf("tags, %s: %0d requests sent, %0d expected", pattern, int'(count_desc_new) - desc_base, expected));
+    if (pending == 0) return;
+
+    tick(TAG_SETTLE);
+    ready_high = 0;
+    for (int i = 0; i < TAG_WAIT; i++) begin
+      if (wr_ready && wr_valid) ready_high++;
+      tick(1);
+    end
+    if (int'(count_desc_new) - desc_base != expected)
+      fail($sformatf("tags, %s: %0d requests sent, only %0d have a tag", pattern,
+                     int'(count_desc_new) - desc_base, expected));
+    if (ready_high != 0)
+      fail($sformatf("tags, %s: wr_ready high for %0d cycles while a request waits for a tag", pattern, ready_high));
+    if (message_count - transfer_base > expected + TAG_SKID)
+      fail($sformatf("tags, %s: %0d transfers for %0d requests with a tag", pattern,
+                     message_count - transfer_base, expected));
+  endtask
+
+  task automatic run_tag_pattern(input int queues [$], string pattern, output int taken);
+    int free_tags;
+    bit reserved [NUM_QUEUES];
+    int desc_base;
+    int transfer_base;
+    free_tags = NUM_TAGS - NUM_QUEUES;
+    for (int queue = 0; queue < NUM_QUEUES; queue++) reserved[queue] = 1'b1;
+    taken = tags_allow(queues, 0, free_tags, reserved);
+    desc_base     = int'(count_desc_new);
+    transfer_base = message_count;
+    net_hold = 1'b1;
+    foreach (queues[i]) post(queues[i], i % NUM_PEERS, 1);
+    expect_taken(taken, desc_base, transfer_base, queues.size() - taken, pattern);
+    $display("FIGURE order_tags_%s %0d", pattern, taken);
+    if (taken < NUM_TAGS - NUM_QUEUES)
+      fail($sformatf("tags, %s: %0d requests in flight, at least 896 expected", pattern, taken));
+  endtask
+
+  // Ack the packet of a single-packet message that is the oldest on its flow.
+  task automatic ack_message(input int id);
+    for (int flow = 0; flow < NUM_FLOWS; flow++)
+      if (flow_next[flow] != flow_oldest[flow] && packet_message[flow][flow_oldest[flow][5:0]] == id) begin
+        send_ack(flow, flow_oldest[flow] + 24'd1, 32'd0, 0, 1'b0);
+        return;
+      end
+    fail($sformatf("tags: message of queue %0d cookie %h is not the oldest packet of any flow",
+                   message_queue[id], message_cookie[id]));
   endtask
 
   task automatic test_order();
     int id;
     int first;
     int taken;
-    int long_id;
-    int unsent;
     int gap;
     int worst_gap;
+    int long_first;
+    int long_second;
+    int desc_base;
+    int free_tags;
+    bit reserved [NUM_QUEUES];
+    int queues [$];
     longint previous;
+    longint start;
     set_mtu(0);
     set_timeout(31, 65535);
 
@@ -1974,45 +2073,99 @@ module lundy_txe_tb;
     $display("FIGURE order_completion_gap_max %0d", worst_gap);
     drain(4000);
 
-    // Every tag in use
-    net_hold = 1'b1;
-    first = message_count;
-    fill_tags(1100, -1, -1);
-    wait_intake_stall(400, 6000);
-    taken = message_count - first;
-    $display("FIGURE order_requests_in_flight %0d", taken);
-    if (taken < NUM_TAGS)
-      fail($sformatf("tags: intake stalled after %0d requests with no ack, %0d tags exist", taken, NUM_TAGS));
-    unsent = 0;
-    for (int queue = 0; queue < NUM_QUEUES; queue++) unsent += sending_list[queue].size();
-    if (unsent > taken - NUM_TAGS)
-      fail($sformatf("tags: %0d of %0d requests never sent a packet with no ack outstanding", unsent, taken));
+    // Tags: every queue in turn, then a queue whose tail is taken
+    first = message_count % MESSAGE_LIMIT;
+    queues.delete();
+    for (int i = 0; i < NUM_TAGS - NUM_QUEUES; i++) queues.push_back(i % NUM_QUEUES);
+    queues.push_back(10);
+    queues.push_back(10);
+    for (int i = 0; i < 2 + TAG_BEHIND; i++) queues.push_back(11);
+    run_tag_pattern(queues, "in_turn", taken);
+
+    // A completion frees one tag, which lets exactly two waiting requests in
+    desc_base = int'(count_desc_new);
+    ack_message(first);
+    wait_completed(first, 2000);
+    start = cycle;
+    while (int'(count_desc_new) - desc_base < 2 && cycle - start < 2000) tick(1);
+    tick(TAG_WAIT);
+    if (int'(count_desc_new) - desc_base != 2)
+      fail($sformatf("tags: %0d waiting requests sent after one tag freed, 2 expected", int'(count_desc_new) - desc_base));
+    if (wr_ready && wr_valid) fail("tags: wr_ready high while a request to queue 11 waits for a tag");
     release_held_acks();
     drain(12000);
 
-    // A long message whose next chunk finds no free tag
-    net_hold = 1'b1;
-    fill_tags(1000, 3, 2);
-    wait_posted(4000);
-    long_id = message_count % MESSAGE_LIMIT;
-    post(3, 2, 70);
-    post(3, 2, 1);
-    post(3, 5, 2);
-    fill_tags(40, 3, 2);
-    tick(600);
+    // Tags: 896 requests on 16 queues, then one on every queue
+    queues.delete();
+    for (int i = 0; i < NUM_TAGS - NUM_QUEUES; i++) queues.push_back(i % 16);
+    for (int i = 0; i < NUM_QUEUES; i++) queues.push_back((i * 37 + 5) % NUM_QUEUES);
+    for (int i = 0; i < TAG_BEHIND; i++) queues.push_back(i * 11);
+    run_tag_pattern(queues, "distinct_tail", taken);
+    $display("FIGURE order_requests_in_flight %0d", taken);
+    if (taken != NUM_TAGS)
+      fail($sformatf("tags: %0d requests in flight when the last 128 fall on distinct queues, 1,024 expected", taken));
     release_held_acks();
     drain(12000);
-    post_one(3, 2, 1, id);
+
+    // Tags: random queues
+    queues.delete();
+    for (int i = 0; i < NUM_TAGS; i++) queues.push_back(random_range(0, NUM_QUEUES - 1));
+    run_tag_pattern(queues, "random", taken);
+    release_held_acks();
+    drain(12000);
+
+    // Long messages whose next chunk finds no free tag
+    net_hold = 1'b1;
+    first = message_count % MESSAGE_LIMIT;
+    fill_tags(NUM_TAGS - NUM_QUEUES - 1, 2, NUM_QUEUES - 1, 2, NUM_PEERS - 1);
+    wait_posted(4000);
+    wait_all_sent(2000);
+    long_first = message_count % MESSAGE_LIMIT;
+    post(0, 0, CHUNK_PACKETS + 1);
+    post(0, 0, 1);
+    post(1, 1, CHUNK_PACKETS + 1);
+    wait_posted(2000);
+    long_second = (long_first + 2) % MESSAGE_LIMIT;
+    start = cycle;
+    while ((message_sent[long_first] < CHUNK_PACKETS || message_sent[long_second] < CHUNK_PACKETS) &&
+           cycle - start < 2000)
+      tick(1);
+    if (message_sent[long_first] < CHUNK_PACKETS || message_sent[long_second] < CHUNK_PACKETS)
+      fail($sformatf("tags: first chunks of the long messages sent %0d and %0d of 32 packets",
+                     message_sent[long_first], message_sent[long_second]));
+    for (int flow = 0; flow < 2 * FLOWS_PER_PEER; flow++)
+      if (flow_next[flow] != flow_oldest[flow]) send_ack(flow, flow_next[flow], 32'd0, 0, 1'b0);
+    wait_acks_taken(500);
+    tick(300);
+    if (message_completed[long_first] >= 0 || message_completed[long_second] >= 0 ||
+        message_completed[(long_first + 1) % MESSAGE_LIMIT] >= 0)
+      fail("tags: a long message or the request behind it completed before its last packet was sent");
+
+    // One tag frees, and a request on a queue with its tail competes for it
+    ack_message(first);
+    wait_completed(first, 2000);
+    post(3, 3, 1);
+    start = cycle;
+    while ((message_sent[long_first] <= CHUNK_PACKETS || message_sent[long_second] <= CHUNK_PACKETS) &&
+           cycle - start < 2000)
+      tick(1);
+    if (message_sent[long_first] <= CHUNK_PACKETS || message_sent[long_second] <= CHUNK_PACKETS)
+      fail($sformatf("tags: last packets of the long messages not sent (%0d and %0d of 33) with their first chunks acked",
+                     message_sent[long_first], message_sent[long_second]));
+    wait_posted(2000);
+    release_held_acks();
+    drain(12000);
+    post_one(0, 0, 1, id);
     wait_completed(id, 2000);
-    if (message_completed[long_id] < 0) fail("tags: long message never completed");
 
     // A message completing while its link to the next tag is pending
-    net_hold = 1'b0;
     for (int peer = 0; peer < NUM_PEERS - 1; peer++) mute_peer(peer, 1'b1);
-    fill_tags(1023, 7, 63);
+    fill_tags(NUM_TAGS - NUM_QUEUES, 8, NUM_QUEUES - 1, 0, NUM_PEERS - 2);
     wait_posted(4000);
+    wait_all_sent(2000);
     post_one(7, 63, 1, id);
-    post(7, 63, 2);
+    wait_completed(id, 3000);
+    post_one(7, 63, 2, id);
     wait_completed(id, 3000);
     tick(200);
     for (int peer = 0; peer < NUM_PEERS - 1; peer++) mute_peer(peer, 1'b0);
@@ -2043,6 +2196,13 @@ module lundy_txe_tb;
     int id;
     int flow;
     int bursts;
+    int seen;
+    int retransmits;
+    longint last;
+    longint start;
+    logic [1:0] status;
+    logic [31:0] timeouts;
+    logic [31:0] data;
     flow = 4 * 5;
     set_timeout(3, 15);
     for (int k = 1; k < 4; k++) set_flow(flow + k, 32, 1'b0);
@@ -2070,6 +2230,7 @@ module lundy_txe_tb;
     wait_completed(id, 2000);
     if (bursts_seen - bursts < 3) fail($sformatf("flow %0d: %0d timeouts seen, 3 expected", flow, bursts_seen - bursts));
 
+
     // A cumulative ack in the middle of a burst
     flow_blackhole[flow] = 1'b1;
     post_one(3, 5, 32, id);
@@ -2091,6 +2252,34 @@ module lundy_txe_tb;
     generator_max_packets  = 6;
     tick(3000);
     drain(8000);
+
+    // One retransmission per 256-cycle timeout period
+    set_timeout(4, 63);
+    reg_read(REG_CNT_TIMEOUT, status, timeouts);
+    flow_blackhole[flow] = 1'b1;
+    post_one(4, 5, 1, id);
+    wait_sent(id, 500);
+    seen        = retransmit_seen[flow];
+    retransmits = 0;
+    last        = -1;
+    start       = cycle;
+    while (message_completed[id] < 0 && cycle - start < 4000) begin
+      tick(1);
+      if (cycle - start >= 2560) flow_blackhole[flow] = 1'b0;
+      if (retransmit_seen[flow] != seen) begin
+        if (last >= 0 && cycle - last < RTX_PERIOD_MIN)
+          fail($sformatf("flow %0d: retransmits %0d cycles apart, timeout period is 256", flow, cycle - last));
+        retransmits += retransmit_seen[flow] - seen;
+        seen = retransmit_seen[flow];
+        last = cycle;
+      end
+    end
+    flow_blackhole[flow] = 1'b0;
+    wait_completed(id, 1000);
+    reg_read(REG_CNT_TIMEOUT, status, data);
+    if (retransmits < RTX_PERIOD_COUNT || status != RING_OK || data - timeouts != 32'(retransmits))
+      fail($sformatf("flow %0d: %0d retransmits in 2,560 cycles, CNT_TIMEOUT rose by %0d", flow, retransmits,
+                     data - timeouts));
     check_rtx_timing = 1'b0;
     check_counters();
   endtask
@@ -2379,6 +2568,7 @@ module lundy_txe_tb;
   // ------------------------------------------------------------------------
   task automatic test_window();
     int id;
+    int long_id;
     int flow;
     int sent;
     int first_flow;
@@ -2500,6 +2690,75 @@ module lundy_txe_tb;
     check_rtx_timing = 1'b0;
     set_flow(first_flow + 2, 32, 1'b1);
     set_flow(first_flow + 3, 32, 1'b1);
+    set_timeout(31, 65535);
+
+    // Duplicate ack three cycles later, on an idle ack pipeline
+    first_flow = 4 * 10;
+    mute_peer(10, 1'b1);
+    post_one(11, 10, 2, id);
+    wait_sent(id, 500);
+    tick(30);
+    if (span_of(first_flow) != 1 || span_of(first_flow + 1) != 1)
+      fail($sformatf("duplicate ack: spans %0d and %0d on flows %0d and %0d, 1 and 1 expected",
+                     span_of(first_flow), span_of(first_flow + 1), first_flow, first_flow + 1));
+    send_ack(first_flow, flow_oldest[first_flow] + 24'd1, 32'd0, 0, 1'b0);
+    send_ack(44, flow_oldest[44], 32'd0, 0, 1'b0);
+    send_ack(45, flow_oldest[45], 32'd0, 0, 1'b0);
+    send_ack(first_flow, flow_oldest[first_flow] + 24'd1, 32'd0, 0, 1'b0);
+    wait_acks_taken(200);
+    if (message_completed[id] >= 0) fail("duplicate ack: completion before the second flow was acked");
+    reg_check(REG_FLOW_CONFIG + 16'(first_flow), 1'b1);
+    mute_peer(10, 1'b0);
+    wait_completed(id, 500);
+
+    // Duplicate ack across a 17-packet retire on a third flow
+    for (int k = 1; k < 4; k++) set_flow(48 + k, 32, 1'b0);
+    mute_peer(12, 1'b1);
+    mute_peer(10, 1'b1);
+    post_one(12, 12, 17, long_id);
+    wait_sent(long_id, 500);
+    post_one(11, 10, 2, id);
+    wait_sent(id, 500);
+    tick(30);
+    send_ack(first_flow, flow_oldest[first_flow] + 24'd1, 32'd0, 0, 1'b0);
+    send_ack(48, flow_oldest[48] + 24'd17, 32'd0, 0, 1'b0);
+    send_ack(45, flow_oldest[45], 32'd0, 0, 1'b0);
+    send_ack(first_flow, flow_oldest[first_flow] + 24'd1, 32'd0, 0, 1'b0);
+    wait_acks_taken(200);
+    wait_completed(long_id, 500);
+    if (message_completed[id] >= 0) fail("duplicate ack after a long retire: completion before the second flow was acked");
+    reg_check(REG_FLOW_CONFIG + 16'(first_flow), 1'b1);
+    reg_check(REG_FLOW_CONFIG + 16'd48, 1'b1);
+    mute_peer(10, 1'b0);
+    wait_completed(id, 500);
+    mute_peer(12, 1'b0);
+    for (int k = 1; k < 4; k++) set_flow(48 + k, 32, 1'b1);
+    drain(2000);
+
+    // One chunk acked on four flows in consecutive cycles, then one word back to back
+    first_flow = 4 * 13;
+    mute_peer(13, 1'b1);
+    post_one(13, 13, 4, id);
+    wait_sent(id, 500);
+    tick(30);
+    for (int k = 0; k < 4; k++) send_ack(first_flow + k, flow_next[first_flow + k], 32'd0, 0, 1'b0);
+    wait_acks_taken(200);
+    wait_completed(id, 500);
+    for (int k = 0; k < 4; k++) reg_check(REG_FLOW_CONFIG + 16'(first_flow + k), 1'b1);
+    post_one(14, 13, 4, id);
+    wait_sent(id, 500);
+    tick(30);
+    send_ack(first_flow + 2, flow_next[first_flow + 2], 32'd0, 0, 1'b0);
+    send_ack(first_flow + 3, flow_next[first_flow + 3], 32'd0, 0, 1'b0);
+    wait_acks_taken(200);
+    if (message_completed[id] >= 0) fail("four-flow chunk: completion with two flows unacknowledged");
+    send_ack(first_flow, flow_next[first_flow], 32'd0, 0, 1'b0);
+    send_ack(first_flow + 1, flow_next[first_flow + 1], 32'd0, 0, 1'b0);
+    wait_acks_taken(200);
+    wait_completed(id, 500);
+    for (int k = 0; k < 4; k++) reg_check(REG_FLOW_CONFIG + 16'(first_flow + k), 1'b1);
+    mute_peer(13, 1'b0);
+    drain(2000);
     check_counters();
   endtask
 
@@ -2543,11 +2802,13 @@ module lundy_txe_tb;
     fork
       begin
         while (!run_finished) begin
+          ring_background_busy = 1'b1;
           if (ring_background) begin
             ring_access(1'b0, REG_RING_ID, 32'd0, status, data, lost);
             if (!lost && (status != RING_OK || data != RING_ID_VALUE))
               fail($sformatf("RING_ID read: status %0d data %h", status, data));
           end
+          ring_background_busy = 1'b0;
           ring_tick(random_range(5, 30));
         end
       end
@@ -2558,7 +2819,7 @@ module lundy_txe_tb;
     reg_set(REG_FLOW_CONFIG + 16'd3, 32'h0000_0107);
     set_queue(5, 1'b0);
     tick(1500);
-    ring_background  = 1'b0;
+    stop_ring_background();
     core_reset_count = 100;
     present_during_reset();
     ring_tick(4);
@@ -2583,8 +2844,7 @@ module lundy_txe_tb;
     set_timeout(4, 15);
     reset_traffic();
     reg_set(REG_FLOW_CONFIG + 16'd3, 32'h0000_0107);
-    ring_background = 1'b0;
-    while (ring_lock) ring_tick(1);
+    stop_ring_background();
     ring_lock = 1'b1;
     frame     = {2'b01, ring_node_id, 2'b01, ring_tag, REG_RTX_PRESCALE, 32'd20};
     ring_tag  = ring_tag + 6'd1;
@@ -2615,7 +2875,7 @@ module lundy_txe_tb;
     reset_traffic();
     generator_skip[10] = 1'b1;
     tick(1000);
-    ring_background    = 1'b0;
+    stop_ring_background();
     core_reset_count   = 20;
     ring_reset_request = 3;
     present_during_reset();
@@ -2633,8 +2893,7 @@ module lundy_txe_tb;
     // A ring write pending when the core reset starts
     reset_traffic();
     tick(500);
-    ring_background = 1'b0;
-    while (ring_lock) ring_tick(1);
+    stop_ring_background();
     ring_lock = 1'b1;
     frame     = {2'b01, ring_node_id, 2'b01, ring_tag, REG_CONTROL, 32'h0000_0021};
     ring_core_reset_tag = int'(ring_tag);
@@ -2795,9 +3054,8 @@ module lundy_txe_tb;
       default: ;
     endcase
     if (outstanding != 0) fail($sformatf("end of test: %0d work requests without completion", outstanding));
-    ring_background = 1'b0;
-    for (int i = 0; i < RING_REPLY_LIMIT && (ring_lock || ring_pending); i++) ring_tick(1);
-    if (ring_pending) fail("end of test: a ring request has no response");
+    stop_ring_background();
+    if (ring_pending || ring_lock) fail("end of test: a ring request has no response");
     finish_run();
   end
 
