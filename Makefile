@@ -15,8 +15,35 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 ODBPY    := openroad -python -no_splash -threads $(THREADS) -exit
 RUN      := env PYTHONDONTWRITEBYTECODE=1
 
-.PHONY: all synth units floorplan place cts route final gds ci-place check-floorplan check-floorplan-faults \
-        power-sources early signoff bench model clean
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+# Each stage depends on a stamp that changes only when the content of its
+# inputs does, so a fresh checkout over a kept build folder redoes only the
+# stages whose inputs differ.
+STAMPS := $(BUILD)/stamps
+stamp   = $(STAMPS)/$(1).sha
+
+INPUTS_synth     = $(DESIGN_JSON) $(SOURCES) flow/synth.tcl flow/settings.mk
+INPUTS_scan      = flow/scan_replace.py flow/flowdb.py flow/settings.mk
+INPUTS_floorplan = flow/floorplan.py flow/flowdb.py $(PIN_ORDER) flow/settings.mk
+INPUTS_grid      = flow/power_grid.tcl flow/open.tcl flow/settings.mk
+INPUTS_gpl       = flow/global_place.tcl flow/open.tcl $(wildcard constraints/*.sdc) flow/settings.mk
+INPUTS_stitch    = flow/scan_stitch.py flow/flowdb.py flow/settings.mk
+INPUTS_place     = flow/place.tcl flow/open.tcl flow/report.tcl $(wildcard constraints/*.sdc) flow/settings.mk
+INPUTS_cts       = flow/cts.tcl flow/open.tcl flow/report.tcl $(wildcard constraints/*.sdc) flow/settings.mk
+INPUTS_groute    = flow/global_route.tcl flow/open.tcl flow/report.tcl flow/settings.mk
+INPUTS_droute    = flow/detail_route.tcl flow/open.tcl flow/settings.mk
+INPUTS_finish    = flow/finish.tcl flow/open.tcl flow/report.tcl flow/settings.mk
+INPUTS_gds       = flow/stream_gds.py flow/settings.mk
+
+$(STAMPS)/%.sha: FORCE
+	@python3 flow/stamp.py $@ $(INPUTS_$*)
+
+FORCE:
+
+.PHONY: all synth units floorplan place cts route final gds ci ci-place check-floorplan check-floorplan-faults \
+        power-sources early signoff bench model count clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -27,11 +54,11 @@ all: final
 synth: $(BUILD)/synth.v
 units: $(BUILD)/units/synth_units.rpt
 
-$(BUILD)/synth.v: $(DESIGN_JSON) $(SOURCES) flow/synth.tcl
+$(BUILD)/synth.v: $(call stamp,synth)
 	@mkdir -p $(LOGS)
 	OUT_DIR=$(BUILD) SYNTH_FLAT=1 yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
 
-$(BUILD)/units/synth_units.rpt: $(DESIGN_JSON) $(SOURCES) flow/synth.tcl
+$(BUILD)/units/synth_units.rpt: $(call stamp,synth)
 	@mkdir -p $(BUILD)/units $(LOGS)
 	OUT_DIR=$(BUILD)/units SYNTH_FLAT=0 yosys -q -l $(LOGS)/1_units.log -c flow/synth.tcl
 
@@ -40,14 +67,14 @@ $(BUILD)/units/synth_units.rpt: $(DESIGN_JSON) $(SOURCES) flow/synth.tcl
 # --------------------------------------------------------------------------
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_1_scan.odb: $(BUILD)/synth.v flow/scan_replace.py flow/flowdb.py
+$(BUILD)/2_1_scan.odb: $(BUILD)/synth.v $(call stamp,scan)
 	@mkdir -p $(LOGS)
 	$(RUN) $(ODBPY) -log $(LOGS)/2_1_scan.log flow/scan_replace.py $< $@
 
-$(BUILD)/2_2_floorplan.odb: $(BUILD)/2_1_scan.odb flow/floorplan.py flow/flowdb.py $(PIN_ORDER)
+$(BUILD)/2_2_floorplan.odb: $(BUILD)/2_1_scan.odb $(call stamp,floorplan)
 	$(RUN) $(ODBPY) -log $(LOGS)/2_2_floorplan.log flow/floorplan.py $< $@
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/2_2_floorplan.odb flow/power_grid.tcl flow/open.tcl
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_2_floorplan.odb $(call stamp,grid)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/2_3_power_grid.log flow/power_grid.tcl
 
 # Bump feed points for the drop analysis, written into the configuration
@@ -60,13 +87,13 @@ power-sources: $(BUILD)/2_floorplan.odb flow/power_sources.py
 # --------------------------------------------------------------------------
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/3_1_global_place.odb: $(BUILD)/2_floorplan.odb flow/global_place.tcl
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_floorplan.odb $(call stamp,gpl)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/3_1_global_place.log flow/global_place.tcl
 
-$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global_place.odb flow/scan_stitch.py flow/flowdb.py
+$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global_place.odb $(call stamp,stitch)
 	$(RUN) $(ODBPY) -log $(LOGS)/3_2_scan.log flow/scan_stitch.py $< $@
 
-$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb flow/place.tcl flow/open.tcl flow/report.tcl constraints/*.sdc
+$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb $(call stamp,place)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/3_3_place.log flow/place.tcl
 
 # --------------------------------------------------------------------------
@@ -77,19 +104,19 @@ route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/open.tcl flow/report.tcl
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call stamp,cts)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
 
-$(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/open.tcl flow/report.tcl
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb $(call stamp,groute)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/5_1_global_route.log flow/global_route.tcl
 
-$(BUILD)/5_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/open.tcl
+$(BUILD)/5_route.odb: $(BUILD)/5_1_global_route.odb $(call stamp,droute)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/5_2_detail_route.log flow/detail_route.tcl
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl flow/open.tcl flow/report.tcl
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(call stamp,finish)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(call stamp,gds)
 	$(RUN) $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/6_final.def $@
 
 # --------------------------------------------------------------------------
@@ -101,9 +128,23 @@ check-floorplan: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $< --out build/signoff-early -j $(THREADS)
 
-ci-place: $(BUILD)/3_place.odb
-	$(MAKE) check-floorplan
-	$(MAKE) early
+# CI stops after chain stitching on the globally placed database: repair and
+# detailed placement take longer than CI's budget.
+ci-place: $(BUILD)/3_2_scan.odb
+	$(RUN) $(ODBPY) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.py $<
+	signoff run $(CONFIG) --early $< --out build/signoff-early -j $(THREADS)
+
+# The function checks, the flow through global placement and the floorplan
+# check with its planted faults
+ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function -j $(THREADS)
+	$(MAKE) ci-place
+	$(MAKE) check-floorplan-faults FAULT_BASE=$(BUILD)/3_2_scan.odb
+
+# Per-unit cell count without clock gates, as in the first synthesis record
+count:
+	@mkdir -p $(BUILD)
+	COUNT_REPORT=$(BUILD)/count.rpt yosys -q -c scripts/count_cells.tcl
 
 signoff:
 	rm -rf $(BUILD)
@@ -117,7 +158,8 @@ model:
 	model/murphi/run.sh
 
 # The floorplan check must fail on a database with planted faults.
-check-floorplan-faults: $(BUILD)/3_place.odb
+FAULT_BASE ?= $(BUILD)/3_place.odb
+check-floorplan-faults: $(FAULT_BASE)
 	@mkdir -p $(BUILD)/faults
 	$(RUN) $(ODBPY) tests/cases/floorplan_faults/plant.py $< $(BUILD)/faults/3_place.odb
 	cp $(BUILD)/2_floorplan.odb $(BUILD)/faults/2_floorplan.odb

@@ -107,10 +107,49 @@ The queue pick, the 128-way selection of the picked queue's state and the
 selector's count array each take about 1.8 ns of logic in one cycle. Repair
 cannot close paths of this depth, so the RTL must pipeline them.
 
-5. Open
+5. Checks
+=========
+
+``signoff run signoff/lundy_txe.toml --early build/lundy_txe/3_place.odb``
+took 5 min 22 s on 4 cores and ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 38 s
+   PASS  exceptions   3 of 3 items passed, 318 s
+   PASS  constrained  19 of 19 items passed, 318 s
+   PASS  sdc          21 of 21 items passed, 319 s
+   SIGNOFF PARTIAL lundy_txe (not signed off): 5 passed; ...
+
+An earlier early run on ``synth.v`` had failed ``sdc`` because an early
+``-cell_check`` derate of 0.90 on the SRAMs shortened their hold checks
+("the derate helps, by 10%"). That derate was removed from the SDC.
+
+``make check-floorplan-faults`` planted three faults in a copy of the
+database (PMM bank 0 turned R180, ``ack_valid`` moved to the south edge,
+chain 3 cut after its first flip-flop), and ``check_floorplan.py`` failed
+on each::
+
+   FAIL  macro u_ack.u_pmm.u_pmm_bank0.u_macro: orientation R180 keeps the pins on M4 tracks
+   FAIL  pins: every port on its interface's edge below M8 ['ack_valid (not on the north edge)']
+   FAIL  scan: chains traced from scan_in to scan_out ['chain 3: 0 successors after 1 flops']
+   check_floorplan: 7 failures
+
+The tie cell that synthesis leaves for constants drove 168 buffers across
+the die with a slew of 8.4 ns. Later runs give each load its own tie
+(``repair_tie_fanout``) before global placement.
+
+6. Open
 =======
 
 * Setup misses by 0.82 ns at placement, an RTL matter.
 * The flow from RTL to ``3_place.odb`` takes about an hour (31 minutes of
   synthesis), three times what CI aims at.
-* The clock tree, routing and later stages were not run on this netlist.
+* ``cts.tcl`` was run once on this placement with 3 threads. The root
+  gates moved to the core centre, the tree was built, the 15 SRAM clock
+  pins were hung on leaves of their own trees, and the SDC was read again
+  with ``clock_tree_built`` set, without error. With propagated clocks the
+  setup repair then started from a WNS of -885.1 ps at a leaf clock gate
+  enable (``_311225_/ENA``) and 15,912 violating endpoints, and was
+  stopped after 15 minutes without a finished pass. No clock tree figures
+  were reported.
+* Global and detailed routing, fill and GDS streaming were not run.

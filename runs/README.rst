@@ -19,13 +19,16 @@ Run  What changed                Stage        WNS (ps)   TNS (ns)     Hold (ps) 
 ===  ==========================  ===========  =========  ===========  =========  ==========  =====  ============
 
 Area is that of standard cells and SRAMs. Overflow is the global router's
-and DRC the detailed router's count, neither of which was reached yet.
+and DRC the detailed router's count, neither of which was reached yet. The
+placement picture of run 02 is ``3_place.png``.
 
 2. Records
 ==========
 
 The records of the runs are listed below.
 
+* ``first_synthesis.rst``: the count of the first full RTL by
+  ``scripts/count_cells.tcl``, without clock gates.
 * ``01_flow_synthesis.rst``: cell counts per unit and the flat netlist.
 * ``02_first_placement.rst``: floorplan, grid, scan and placement of the
   first netlist.
