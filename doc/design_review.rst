@@ -155,7 +155,7 @@ and each was worked through on the specification before it was accepted.
      - moderate
      - With both resets asserted the handshake toggles copy each other and never settle.
      - A side in reset loads 0 while the other side also reads in reset.
-     - ``test=resets``, joint reset; four-state simulation after reset
+     - ``test=resets``, joint reset (the four-state simulation after reset is not yet in the project)
    * - S6
      - serious
      - Peers in step send 64 consecutive slot writes to one PMM bank.

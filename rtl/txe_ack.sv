@@ -257,6 +257,21 @@ module txe_ack #(
   logic        s3_malformed;
   logic [63:0] s3_fas_word;
   logic [63:0] s3_wb_word;
+  logic        s3_match_s4;
+  logic        s3_match_last;
+  logic        s3_match_older;
+  logic [5:0]  s3_count;
+  logic        s3_dec_valid;
+  logic [7:0]  s3_dec_flow;
+  logic [5:0]  s3_dec_count;
+
+  // Forwarding compares, made one stage early against the operations that
+  // will be in stage 4, last and older when this one reaches stage 3. The
+  // pipeline never holds, so those are the operations now in stage 3,
+  // stage 4 and last. Only the word is compared here, and the half is
+  // taken from the source flow in stage 3.
+  logic [7:0]  s4_flow;
+  logic [7:0]  last_flow;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -277,24 +292,42 @@ module txe_ack #(
       s3_malformed    <= s2_malformed;
       s3_fas_word     <= fas_read_data;
       s3_wb_word      <= wb_read_data;
+      s3_match_s4     <= s2_flow[7:1] == s3_flow[7:1];
+      s3_match_last   <= s2_flow[7:1] == s4_flow[7:1];
+      s3_match_older  <= s2_flow[7:1] == last_flow[7:1];
+      s3_count        <= span_read_count;
     end
+  end
+
+  // The selector's count is read in stage 2. A decrement sent in that cycle
+  // is not in it, and its job has left the queue by stage 3, so it is kept
+  // here for one cycle and subtracted like a queued job.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s3_dec_valid <= 1'b0;
+    end else begin
+      s3_dec_valid <= span_dec_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    s3_dec_flow  <= span_dec_flow;
+    s3_dec_count <= span_dec_count;
   end
 
   // Writes of the three operations ahead have not landed when this read
   // was taken: the one in stage 4 (still being computed) and the two
   // before it, kept by flow in last and older.
   logic        s4_writes;
-  logic [7:0]  s4_flow;
   logic [23:0] s4_new_oldest;
   logic [5:0]  s4_new_stamp;
   logic [31:0] s4_new_map;
   logic        last_valid;
-  logic [7:0]  last_flow;
   logic [23:0] last_oldest;
   logic [5:0]  last_stamp;
   logic [31:0] last_map;
   logic        older_valid;
-  logic [7:0]  older_flow;
+  logic        older_half;
   logic [23:0] older_oldest;
   logic [5:0]  older_stamp;
   logic [31:0] older_map;
@@ -305,22 +338,22 @@ module txe_ack #(
     logic [31:0] map;
   } flow_state_t;
 
-  function automatic flow_state_t forward_state(input logic [7:0]  flow,
+  function automatic flow_state_t forward_state(input logic        half,
                                                 input flow_state_t stored,
                                                 input logic        hit4_valid,
-                                                input logic [7:0]  hit4_flow,
+                                                input logic        hit4_half,
                                                 input flow_state_t hit4,
                                                 input logic        hit1_valid,
-                                                input logic [7:0]  hit1_flow,
+                                                input logic        hit1_half,
                                                 input flow_state_t hit1,
                                                 input logic        hit2_valid,
-                                                input logic [7:0]  hit2_flow,
+                                                input logic        hit2_half,
                                                 input flow_state_t hit2);
-    if (hit4_valid && (hit4_flow == flow)) begin
+    if (hit4_valid && (hit4_half == half)) begin
       return hit4;
-    end else if (hit1_valid && (hit1_flow == flow)) begin
+    end else if (hit1_valid && (hit1_half == half)) begin
       return hit1;
-    end else if (hit2_valid && (hit2_flow == flow)) begin
+    end else if (hit2_valid && (hit2_half == half)) begin
       return hit2;
     end
     return stored;
@@ -337,46 +370,57 @@ module txe_ack #(
   assign last_state   = '{stamp: last_stamp, oldest: last_oldest, map: last_map};
   assign older_state  = '{stamp: older_stamp, oldest: older_oldest, map: older_map};
 
-  assign s3_state_low  = forward_state({s3_flow[7:1], 1'b0},
+  logic hit4_valid;
+  logic hit_last_valid;
+  logic hit_older_valid;
+
+  assign hit4_valid      = s4_writes && s3_match_s4;
+  assign hit_last_valid  = last_valid && s3_match_last;
+  assign hit_older_valid = older_valid && s3_match_older;
+
+  assign s3_state_low  = forward_state(1'b0,
                                        '{stamp: s3_fas_word[29:24],
                                          oldest: s3_fas_word[23:0],
                                          map: s3_wb_word[31:0]},
-                                       s4_writes, s4_flow, s4_state_new,
-                                       last_valid, last_flow, last_state,
-                                       older_valid, older_flow, older_state);
-  assign s3_state_high = forward_state({s3_flow[7:1], 1'b1},
+                                       hit4_valid, s4_flow[0], s4_state_new,
+                                       hit_last_valid, last_flow[0], last_state,
+                                       hit_older_valid, older_half, older_state);
+  assign s3_state_high = forward_state(1'b1,
                                        '{stamp: s3_fas_word[61:56],
                                          oldest: s3_fas_word[55:32],
                                          map: s3_wb_word[63:32]},
-                                       s4_writes, s4_flow, s4_state_new,
-                                       last_valid, last_flow, last_state,
-                                       older_valid, older_flow, older_state);
+                                       hit4_valid, s4_flow[0], s4_state_new,
+                                       hit_last_valid, last_flow[0], last_state,
+                                       hit_older_valid, older_half, older_state);
   assign s3_state      = s3_flow[0] ? s3_state_high : s3_state_low;
 
   // The span is the selector's count less the advance of every accepted
-  // ack whose decrement has not reached the selector yet: the one in stage
-  // 4 and those in the job queue.
+  // ack whose decrement was not in that count: the one in stage 4, those in
+  // the job queue and the one sent in the cycle of the read.
   logic [7:0]  job_flow   [JOB_DEPTH];
   logic [5:0]  job_advance[JOB_DEPTH];
+  logic [JOB_DEPTH-1:0] job_held;
   logic [2:0]  job_read_pointer;
   logic        s4_accept;
   logic [5:0]  s4_advance;
-  logic [5:0]  s3_count;
   logic [6:0]  s3_pending;
   logic [23:0] s3_advance_full;
   logic [5:0]  s3_span;
   logic        s3_in_window;
   logic        s3_accept;
 
-  assign span_read_flow = s3_flow;
-  assign s3_count       = span_read_count;
+  assign span_read_flow = s2_flow;
 
+  // Job entries are summed by position, each with its own held bit, so no
+  // pointer arithmetic is in the path.
   always_comb begin
     s3_pending = (s4_valid && s4_accept && (s4_flow == s3_flow)) ? {1'b0, s4_advance} : 7'd0;
+    if (s3_dec_valid && (s3_dec_flow == s3_flow)) begin
+      s3_pending = s3_pending + {1'b0, s3_dec_count};
+    end
     for (int entry = 0; entry < JOB_DEPTH; entry++) begin
-      if ((3'(entry) < job_count)
-          && (job_flow[2'(job_read_pointer + 3'(entry))] == s3_flow)) begin
-        s3_pending = s3_pending + {1'b0, job_advance[2'(job_read_pointer + 3'(entry))]};
+      if (job_held[entry] && (job_flow[entry] == s3_flow)) begin
+        s3_pending = s3_pending + {1'b0, job_advance[entry]};
       end
     end
   end
@@ -484,7 +528,7 @@ module txe_ack #(
     last_oldest  <= s4_new_oldest;
     last_stamp   <= s4_new_stamp;
     last_map     <= s4_new_map;
-    older_flow   <= last_flow;
+    older_half   <= last_flow[0];
     older_oldest <= last_oldest;
     older_stamp  <= last_stamp;
     older_map    <= last_map;
@@ -604,6 +648,20 @@ module txe_ack #(
   assign head_base    = job_base[job_read_pointer[1:0]];
   assign head_mask    = job_mask[job_read_pointer[1:0]];
   assign head_advance = job_advance[job_read_pointer[1:0]];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      job_held <= '0;
+    end else begin
+      for (int entry = 0; entry < JOB_DEPTH; entry++) begin
+        if (job_push && (job_write_pointer[1:0] == 2'(entry))) begin
+          job_held[entry] <= 1'b1;
+        end else if (job_pop && (job_read_pointer[1:0] == 2'(entry))) begin
+          job_held[entry] <= 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (rst) begin

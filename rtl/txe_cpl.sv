@@ -88,7 +88,7 @@ module txe_cpl
 );
 
 
-  localparam int CPL_DEPTH = 4;
+  localparam int CPL_DEPTH = 6;
 
   // MT word fields
   localparam int F_NEXT    = 32;
@@ -107,6 +107,7 @@ module txe_cpl
   // Register access
   // ------------------------------------------------------------------------
   logic        ring_pending;
+  logic        ring_issue;
   logic        ring_read_wait;
   logic        ring_half;
   logic        ring_grant;
@@ -119,6 +120,7 @@ module txe_cpl
   always_ff @(posedge gclk) begin
     if (rst) begin
       ring_pending   <= 1'b0;
+      ring_issue     <= 1'b0;
       ring_read_wait <= 1'b0;
       reg_done       <= 1'b0;
       reg_error      <= 1'b0;
@@ -136,10 +138,11 @@ module txe_cpl
           reg_rdata <= (!reg_write && reg_addr == 16'h0025) ? count_cpl : '0;
         end
       end
+      ring_issue     <= ring_pending && ring_grant;
+      ring_read_wait <= ring_issue;
       if (ring_pending && ring_grant) begin
-        ring_pending   <= 1'b0;
-        ring_read_wait <= 1'b1;
-        ring_half      <= reg_addr[0];
+        ring_pending <= 1'b0;
+        ring_half    <= reg_addr[0];
       end
       if (ring_read_wait) begin
         ring_read_wait <= 1'b0;
@@ -150,10 +153,22 @@ module txe_cpl
     end
   end
 
+  // A transfer is counted one cycle after it, so that cpl_ready only loads
+  // one flop here.
+  logic cpl_fired;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cpl_fired <= 1'b0;
+    end else begin
+      cpl_fired <= cpl_fire;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       count_cpl <= '0;
-    end else if (cpl_fire) begin
+    end else if (cpl_fired) begin
       count_cpl <= count_cpl + 32'd1;
     end
   end
@@ -178,6 +193,10 @@ module txe_cpl
   logic [9:0]                dec_tag;
   logic [4:0]                dec_count;
   logic                      dec_grant;
+  logic                      dec_load;
+  logic                      dec_request_valid;
+  logic [9:0]                dec_request_tag;
+  logic [4:0]                dec_request_count;
   logic [RETIRE_WIDTH-1:0]   single_first;
   logic [RETIRE_WIDTH-1:0]   single_second;
   logic [9:0]                single_first_tag;
@@ -262,7 +281,28 @@ module txe_cpl
     end
   end
 
-  assign handled    = single_taken | (dec_grant ? dec_match : '0);
+  // The countdown of the next tag is registered before it meets the MT
+  // arbiter, and the tag leaves the stage when it is registered.
+  assign dec_load = stage_valid && |pending_dec && (!dec_request_valid || dec_grant);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      dec_request_valid <= 1'b0;
+    end else if (dec_load) begin
+      dec_request_valid <= 1'b1;
+    end else if (dec_grant) begin
+      dec_request_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (dec_load) begin
+      dec_request_tag   <= dec_tag;
+      dec_request_count <= dec_count;
+    end
+  end
+
+  assign handled    = single_taken | (dec_load ? dec_match : '0);
   assign stage_free = !stage_valid || (stage_bits & ~handled) == '0;
 
   always_ff @(posedge gclk) begin
@@ -314,7 +354,11 @@ module txe_cpl
   logic [9:0] chunk_tag1;
   logic       chunk_take;
   logic       chunk_grant;
+  logic       chunk_request_valid;
+  logic [9:0] chunk_request_tag;
+  logic       chunk_issue;
   logic       chunk_wait;
+  logic [1:0] chunk_issue_bank;
   logic [1:0] chunk_bank;
   logic [1:0] chunk_count_next;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -323,6 +367,11 @@ module txe_cpl
 
   assign chunk_take       = chunk_read_valid & chunk_read_ready;
   assign chunk_count_next = chunk_count + 2'(chunk_take) - 2'(chunk_grant);
+
+  // A request taken with none queued goes to the arbiter in the same cycle,
+  // which keeps the response three cycles after the take.
+  assign chunk_request_valid = (chunk_count != 2'd0) || chunk_take;
+  assign chunk_request_tag   = (chunk_count != 2'd0) ? chunk_tag0 : chunk_read_tag;
 
   always_ff @(posedge gclk) begin
     if (rst || rst_early) begin
@@ -335,25 +384,28 @@ module txe_cpl
   always_ff @(posedge gclk) begin
     if (rst) begin
       chunk_count <= '0;
+      chunk_issue <= 1'b0;
       chunk_wait  <= 1'b0;
       chunk_valid <= 1'b0;
     end else begin
       chunk_count <= chunk_count_next;
-      chunk_wait  <= chunk_grant;
+      chunk_issue <= chunk_grant;
+      chunk_wait  <= chunk_issue;
       chunk_valid <= chunk_wait;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (chunk_grant) begin
-      chunk_tag0 <= (chunk_count == 2'd2) ? chunk_tag1 : chunk_read_tag;
-      chunk_bank <= chunk_tag0[1:0];
+      chunk_tag0       <= (chunk_count == 2'd2) ? chunk_tag1 : chunk_read_tag;
+      chunk_issue_bank <= chunk_request_tag[1:0];
     end else if (chunk_take && chunk_count == 2'd0) begin
       chunk_tag0 <= chunk_read_tag;
     end
     if (chunk_take && (chunk_count_next == 2'd2)) begin
       chunk_tag1 <= chunk_read_tag;
     end
+    chunk_bank <= chunk_issue_bank;
   end
 
   assign chunk_word = bank_data[64*chunk_bank +: 64];
@@ -372,23 +424,28 @@ module txe_cpl
   // Intake read responses
   // ------------------------------------------------------------------------
   logic       intake_grant;
+  logic       intake_issue;
   logic       intake_wait;
+  logic [1:0] intake_issue_bank;
   logic [1:0] intake_bank;
 
   assign mt_ready = intake_grant;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      intake_wait <= 1'b0;
-      mt_rvalid   <= 1'b0;
+      intake_issue <= 1'b0;
+      intake_wait  <= 1'b0;
+      mt_rvalid    <= 1'b0;
     end else begin
-      intake_wait <= intake_grant && mt_op == 2'd0;
-      mt_rvalid   <= intake_wait;
+      intake_issue <= intake_grant && mt_op == 2'd0;
+      intake_wait  <= intake_issue;
+      mt_rvalid    <= intake_wait;
     end
   end
 
   always_ff @(posedge gclk) begin
-    intake_bank <= mt_tag[1:0];
+    intake_issue_bank <= mt_tag[1:0];
+    intake_bank       <= intake_issue_bank;
     if (intake_wait) begin
       mt_rdata <= bank_data[64*intake_bank +: 64];
     end
@@ -409,6 +466,9 @@ module txe_cpl
   logic [9:0]            walk_tag;
   logic [6:0]            walk_queue;
   logic                  walk_grant;
+  logic                  walk_issue_valid;
+  logic [6:0]            walk_issue_queue;
+  logic [9:0]            walk_issue_tag;
   logic                  spec_valid;
   logic [9:0]            spec_tag;
   logic                  spec_grant;
@@ -418,13 +478,12 @@ module txe_cpl
   logic [9:0]            read_tag;
   logic [63:0]           read_word;
   logic                  read_good;
-  logic                  read_last;
-  logic                  read_continues;
   logic                  entry_valid;
   logic [6:0]            entry_queue;
   logic [9:0]            entry_tag;
   logic [63:0]           entry;
   logic                  entry_last;
+  logic                  entry_continues;
   logic                  entry_advance;
   logic                  entry_cancel;
   logic                  entry_reuse;
@@ -434,9 +493,11 @@ module txe_cpl
   logic [9:0]            lookup_tag;
   logic                  lookup_done;
 
-  // Done lookup, with the events of this cycle
+  // Done lookup, with the events of this cycle. A speculative read in R is
+  // kept only when it follows the valid entry in P, whose NEXT is then the
+  // tag of that read, so one lookup serves both stages.
   assign entry_next  = entry[F_NEXT +: 10];
-  assign lookup_tag  = read_spec ? read_tag : entry_next;
+  assign lookup_tag  = entry_next;
   // The done map is read by a one-hot group select and then by bit.
   logic [31:0] lookup_bits;
 
@@ -458,13 +519,17 @@ module txe_cpl
   logic [NUM_QUEUES-1:0] candidate_upper;
   logic [6:0]            rr_pointer;
   logic [2:0]            fifo_count;
-  logic                  credit;
+  logic                  walk_credit;
+  logic                  spec_credit;
 
-  assign credit = 4'(fifo_count) + 4'(read_valid) + 4'(entry_valid) + 4'd1 <= 4'(CPL_DEPTH);
+  assign spec_credit = 4'(fifo_count) + 4'(read_valid) + 4'(entry_valid) + 4'd1 <= 4'(CPL_DEPTH);
+  assign walk_credit = 4'(fifo_count) + 4'(walk_issue_valid) + 4'(read_valid) + 4'(entry_valid)
+                     + 4'(spec_valid) + 4'd1 <= 4'(CPL_DEPTH);
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       candidate[q] = ready[q]
+                   && !(walk_issue_valid && walk_issue_queue == 7'(q))
                    && !(read_valid && read_queue == 7'(q))
                    && !(entry_valid && entry_queue == 7'(q))
                    && !bank_taken[head[q][1:0]];
@@ -486,7 +551,7 @@ module txe_cpl
     end
   end
 
-  assign walk_valid = |candidate && credit;
+  assign walk_valid = |candidate && walk_credit;
 
   always_comb begin
     walk_tag = '0;
@@ -495,22 +560,26 @@ module txe_cpl
     end
   end
 
-  // Speculative continuation when no other queue is ready
+  // Speculative continuation in a cycle with no issued walk read. The read
+  // is sent before its entry is known to be done or to continue, so that
+  // only the bank select and the address mux follow the bank output. A
+  // read that turns out not to follow is discarded a cycle later, and no
+  // read is continued from a read whose own entry in P is not valid.
   assign read_word  = bank_data[64*read_tag[1:0] +: 64];
-  assign read_good  = !read_spec || lookup_done;
-  assign read_last  = read_word[F_ERROR] || read_word[F_CHUNK +: 7] == read_word[F_LAST +: 7];
-  assign read_continues = read_last ? !read_word[F_PENDING] : !read_word[F_WAIT];
-  assign spec_valid = read_valid && read_good && read_continues && !(|candidate) && credit;
+  assign read_good  = !read_spec || (entry_valid && entry_continues && lookup_done);
+  assign spec_valid = read_valid && (!read_spec || entry_valid) && !walk_issue_valid && spec_credit;
   assign spec_tag   = read_word[F_NEXT +: 10];
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      read_valid  <= 1'b0;
-      entry_valid <= 1'b0;
-      rr_pointer  <= '0;
+      walk_issue_valid <= 1'b0;
+      read_valid       <= 1'b0;
+      entry_valid      <= 1'b0;
+      rr_pointer       <= '0;
     end else begin
-      read_valid  <= walk_grant || spec_grant;
-      entry_valid <= read_valid && read_good;
+      walk_issue_valid <= walk_grant;
+      read_valid       <= walk_issue_valid || spec_grant;
+      entry_valid      <= read_valid && read_good;
       if (walk_grant) begin
         rr_pointer <= walk_queue + 7'd1;
       end
@@ -519,9 +588,16 @@ module txe_cpl
 
   always_ff @(posedge gclk) begin
     if (walk_grant) begin
+      walk_issue_queue <= walk_queue;
+      walk_issue_tag   <= walk_tag;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (walk_issue_valid) begin
       read_spec  <= 1'b0;
-      read_queue <= walk_queue;
-      read_tag   <= walk_tag;
+      read_queue <= walk_issue_queue;
+      read_tag   <= walk_issue_tag;
     end else begin
       read_spec  <= 1'b1;
       read_tag   <= spec_tag;
@@ -536,6 +612,7 @@ module txe_cpl
   // ------------------------------------------------------------------------
   assign entry_parked   = parked[entry_queue];
   assign entry_last     = entry[F_ERROR] || entry[F_CHUNK +: 7] == entry[F_LAST +: 7];
+  assign entry_continues = entry_last ? !entry[F_PENDING] : !entry[F_WAIT];
   assign entry_cancel   = !entry_parked && entry_last && entry[F_PENDING];
   assign entry_reuse    = !entry_parked && !entry_last && entry[F_WAIT];
   assign entry_advance  = !entry_cancel && !entry_reuse;
@@ -626,8 +703,8 @@ module txe_cpl
   // Completion FIFO and output register
   // ------------------------------------------------------------------------
   logic [31:0] fifo_data [CPL_DEPTH];
-  logic [1:0]  fifo_read;
-  logic [1:0]  fifo_write;
+  logic [2:0]  fifo_read;
+  logic [2:0]  fifo_write;
   logic        fifo_push;
   logic        fifo_pop;
   logic [31:0] completion;
@@ -646,8 +723,12 @@ module txe_cpl
       fifo_write <= '0;
     end else begin
       fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
-      fifo_read  <= fifo_read + 2'(fifo_pop);
-      fifo_write <= fifo_write + 2'(fifo_push);
+      if (fifo_pop) begin
+        fifo_read <= (fifo_read == 3'(CPL_DEPTH - 1)) ? 3'd0 : fifo_read + 3'd1;
+      end
+      if (fifo_push) begin
+        fifo_write <= (fifo_write == 3'(CPL_DEPTH - 1)) ? 3'd0 : fifo_write + 3'd1;
+      end
     end
   end
 
@@ -686,12 +767,12 @@ module txe_cpl
     .intake_tag      (mt_tag),
     .intake_wdata    (mt_wdata),
     .intake_grant    (intake_grant),
-    .dec_valid       (stage_valid && |pending_dec),
-    .dec_tag         (dec_tag),
-    .dec_count       (dec_count),
+    .dec_valid       (dec_request_valid),
+    .dec_tag         (dec_request_tag),
+    .dec_count       (dec_request_count),
     .dec_grant       (dec_grant),
-    .chunk_valid     (chunk_count != 2'd0),
-    .chunk_tag       (chunk_tag0),
+    .chunk_valid     (chunk_request_valid),
+    .chunk_tag       (chunk_request_tag),
     .chunk_grant     (chunk_grant),
     .walk_valid      (walk_valid),
     .walk_tag        (walk_tag),
@@ -711,11 +792,12 @@ module txe_cpl
   // ------------------------------------------------------------------------
   // Root gate enable
   // ------------------------------------------------------------------------
-  assign wake = rst | |ready | read_valid | entry_valid | fifo_count != 3'd0 | cpl_valid
-              | stage_valid | skid_valid | chunk_count != 2'd0 | chunk_wait | chunk_valid
-              | mt_rvalid | mt_busy | ring_pending | ring_read_wait | free_valid | cancel_valid
-              | reuse_valid | mt_valid | zero_done_valid | unpark_valid | |retire_valid
-              | chunk_read_valid | reg_valid | reg_done;
+  assign wake = rst | |ready | walk_issue_valid | read_valid | entry_valid | fifo_count != 3'd0
+              | cpl_valid | cpl_fired | stage_valid | skid_valid | dec_request_valid
+              | chunk_count != 2'd0 | chunk_issue | chunk_wait | chunk_valid | intake_issue
+              | intake_wait | mt_rvalid | mt_busy | ring_pending | ring_issue | ring_read_wait
+              | free_valid | cancel_valid | reuse_valid | mt_valid | zero_done_valid | unpark_valid
+              | |retire_valid | chunk_read_valid | reg_valid | reg_done;
 
   // ------------------------------------------------------------------------
   // Invariants

@@ -64,42 +64,45 @@ module txe_desc_out (
   // desc_ready acts in the cycle it is sampled: it frees the output register
   // and pops the winning source at the same edge. A retransmit is held in
   // txe_rtx until the output register takes it, so it needs no FIFO here.
+  // Every register update is formed for both values of desc_ready, and
+  // desc_ready selects between them through one gate, because the port
+  // leaves little more than half the cycle. The kept nets stop synthesis
+  // from merging desc_ready back into the logic ahead of the select.
   logic                 output_free;
   logic                 load_output;
+  (* keep *) logic      load_if_ready;
+  (* keep *) logic      load_if_waiting;
   logic [DESC_BITS-1:0] next_output;
-  logic                 transfer;
   logic [2:0]           new_read_pointer;
   logic [2:0]           new_write_pointer;
   logic [2:0]           new_count;
   logic                 new_push;
-  logic                 new_pop;
   logic                 new_bypass;
+  logic                 choose_rtx;
+  logic                 choose_pop;
+  logic                 choose_bypass;
   logic [DESC_BITS-1:0] new_entry [NEW_DEPTH];
 
   assign output_free    = !desc_valid || desc_ready;
-  assign transfer       = desc_valid && desc_ready;
   assign rtx_desc_ready = output_free;
 
-  always_comb begin
-    new_pop     = 1'b0;
-    new_bypass  = 1'b0;
-    load_output = 1'b0;
-    next_output = new_desc_data[DESC_BITS-1:0];
+  assign choose_rtx    = rtx_desc_valid;
+  assign choose_pop    = !rtx_desc_valid && (new_count != 3'd0);
+  assign choose_bypass = !rtx_desc_valid && (new_count == 3'd0) && new_desc_valid;
 
-    if (output_free) begin
-      if (rtx_desc_valid) begin
-        load_output = 1'b1;
-        next_output = rtx_desc_data[DESC_BITS-1:0];
-      end else if (new_count != 3'd0) begin
-        new_pop     = 1'b1;
-        load_output = 1'b1;
-        next_output = new_entry[new_read_pointer];
-      end else if (new_desc_valid) begin
-        new_bypass  = 1'b1;
-        load_output = 1'b1;
-      end
+  always_comb begin
+    next_output = new_desc_data[DESC_BITS-1:0];
+    if (choose_rtx) begin
+      next_output = rtx_desc_data[DESC_BITS-1:0];
+    end else if (choose_pop) begin
+      next_output = new_entry[new_read_pointer];
     end
   end
+
+  assign load_if_ready   = choose_rtx || choose_pop || choose_bypass;
+  assign load_if_waiting = !desc_valid && load_if_ready;
+  assign load_output     = desc_ready ? load_if_ready : load_if_waiting;
+  assign new_bypass      = output_free && choose_bypass;
 
   // ------------------------------------------------------------------------
   // New descriptor FIFO
@@ -111,24 +114,48 @@ module txe_desc_out (
   assign new_push      = new_desc_valid && !new_bypass;
   assign new_desc_stop = new_count >= 3'(NEW_STOP_LEVEL);
 
+  logic [2:0]            count_if_free;
+  logic [2:0]            count_if_held;
+  logic [2:0]            write_if_free;
+  logic [2:0]            write_if_held;
+  logic [2:0]            read_if_free;
+  (* keep *) logic [2:0] count_if_waiting;
+  (* keep *) logic [2:0] write_if_waiting;
+  (* keep *) logic [2:0] read_if_waiting;
+  (* keep *) logic [2:0] count_if_ready;
+  (* keep *) logic [2:0] write_if_ready;
+  (* keep *) logic [2:0] read_if_ready;
+
+  assign count_if_free = new_count + {2'd0, new_desc_valid && !choose_bypass} - {2'd0, choose_pop};
+  assign count_if_held = new_count + {2'd0, new_desc_valid};
+  assign write_if_free = (new_desc_valid && !choose_bypass) ? advance(new_write_pointer)
+                                                          : new_write_pointer;
+  assign write_if_held = new_desc_valid ? advance(new_write_pointer) : new_write_pointer;
+  assign read_if_free  = choose_pop ? advance(new_read_pointer) : new_read_pointer;
+
+  assign count_if_ready   = count_if_free;
+  assign write_if_ready   = write_if_free;
+  assign read_if_ready    = read_if_free;
+  assign count_if_waiting = desc_valid ? count_if_held : count_if_free;
+  assign write_if_waiting = desc_valid ? write_if_held : write_if_free;
+  assign read_if_waiting  = desc_valid ? new_read_pointer : read_if_free;
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       new_read_pointer  <= '0;
       new_write_pointer <= '0;
       new_count         <= '0;
     end else begin
-      if (new_push) begin
-        new_write_pointer <= advance(new_write_pointer);
-      end
-      if (new_pop) begin
-        new_read_pointer <= advance(new_read_pointer);
-      end
-      new_count <= new_count + {2'd0, new_push} - {2'd0, new_pop};
+      new_read_pointer  <= desc_ready ? read_if_ready : read_if_waiting;
+      new_write_pointer <= desc_ready ? write_if_ready : write_if_waiting;
+      new_count         <= desc_ready ? count_if_ready : count_if_waiting;
     end
   end
 
+  // A descriptor is written at the write pointer even when it bypasses the
+  // FIFO. That entry is free, and the pointer only advances on a push.
   always_ff @(posedge gclk) begin
-    if (new_push) begin
+    if (new_desc_valid) begin
       new_entry[new_write_pointer] <= new_desc_data[DESC_BITS-1:0];
     end
   end
@@ -140,12 +167,15 @@ module txe_desc_out (
   // Output register
   // ------------------------------------------------------------------------
   logic [DESC_BITS-1:0] output_data;
+  (* keep *) logic      valid_if_waiting;
+
+  assign valid_if_waiting = desc_valid || load_if_ready;
 
   always_ff @(posedge clk) begin
     if (rst_early) begin
       desc_valid <= 1'b0;
-    end else if (output_free) begin
-      desc_valid <= load_output;
+    end else begin
+      desc_valid <= desc_ready ? load_if_ready : valid_if_waiting;
     end
   end
 
@@ -160,18 +190,33 @@ module txe_desc_out (
   // ------------------------------------------------------------------------
   // Counters
   // ------------------------------------------------------------------------
+  // A transfer is counted one cycle after it, so that desc_ready only
+  // loads two flops here.
   logic [31:0] count_new;
   logic [31:0] count_rtx;
+  logic        transfer_new;
+  logic        transfer_rtx;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      transfer_new <= 1'b0;
+      transfer_rtx <= 1'b0;
+    end else begin
+      transfer_new <= desc_valid && desc_ready && !output_data[txe_pkg::DESC_RETRANSMIT];
+      transfer_rtx <= desc_valid && desc_ready && output_data[txe_pkg::DESC_RETRANSMIT];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count_new <= '0;
       count_rtx <= '0;
-    end else if (transfer) begin
-      if (output_data[txe_pkg::DESC_RETRANSMIT]) begin
-        count_rtx <= count_rtx + 32'd1;
-      end else begin
+    end else begin
+      if (transfer_new) begin
         count_new <= count_new + 32'd1;
+      end
+      if (transfer_rtx) begin
+        count_rtx <= count_rtx + 32'd1;
       end
     end
   end
@@ -204,6 +249,6 @@ module txe_desc_out (
   end
 
   assign wake = desc_valid || new_desc_valid || rtx_desc_valid
-             || (new_count != 3'd0) || reg_done || rst;
+             || (new_count != 3'd0) || transfer_new || transfer_rtx || reg_done || rst;
 
 endmodule

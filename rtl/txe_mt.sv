@@ -8,7 +8,7 @@ module txe_mt (
   input  logic            scan_en,
 
   // ------------------------------------------------------------------------
-  // Clients in priority order
+  // Clients in priority order, each granted for the next cycle
   // ------------------------------------------------------------------------
   input  logic            ring_valid,
   input  logic [9:0]      ring_tag,
@@ -34,11 +34,12 @@ module txe_mt (
   output logic            walk_grant,
 
   // Speculative walk read, addressed from the bank output of this cycle
+  // into a bank that the issued grants leave idle
   input  logic            spec_valid,
   input  logic [9:0]      spec_tag,
   output logic            spec_grant,
 
-  // Banks taken this cycle by every client above the walk
+  // Banks requested for the next cycle by every client above the walk
   output logic [3:0]      bank_taken,
 
   // ------------------------------------------------------------------------
@@ -66,18 +67,26 @@ module txe_mt (
   logic [3:0]  dec_bank;
   logic [3:0]  chunk_bank;
   logic [3:0]  walk_bank;
-  logic [3:0]  spec_bank;
 
   logic [3:0]  write_busy;
-  logic [3:0]  rmw_read_last;
+  logic [3:0]  write_next;
   logic [3:0]  ring_take;
   logic [3:0]  intake_take;
   logic [3:0]  dec_take;
   logic [3:0]  chunk_take;
-  logic [3:0]  walk_take;
   logic [3:0]  spec_take;
   logic        intake_is_write;
   logic        intake_is_rmw;
+
+  logic [3:0]  issue_use;
+  logic [3:0]  issue_write;
+  logic [3:0]  issue_dec;
+  logic [3:0]  issue_link;
+  logic [3:0]  issue_walk;
+  logic [7:0]  issue_address [4];
+  logic [7:0]  issue_walk_address;
+  logic [4:0]  issue_count;
+  logic [63:0] issue_wdata;
 
   // One-hot bank of every client
   assign ring_bank   = 4'(1) << ring_tag[1:0];
@@ -85,32 +94,94 @@ module txe_mt (
   assign dec_bank    = 4'(1) << dec_tag[1:0];
   assign chunk_bank  = 4'(1) << chunk_tag[1:0];
   assign walk_bank   = 4'(1) << walk_tag[1:0];
-  assign spec_bank   = 4'(1) << spec_tag[1:0];
 
   assign intake_is_write = intake_op == OP_WRITE;
   assign intake_is_rmw   = intake_op == OP_LINK;
 
   // ------------------------------------------------------------------------
-  // Per-bank grant
+  // Per-bank grant for the next cycle
   // ------------------------------------------------------------------------
-  // A plain write waits one cycle after an RMW read of its bank, because
-  // the RMW write-back would land after it with data read before it.
-  assign ring_take   = {4{ring_valid}} & ring_bank & ~write_busy;
-  assign intake_take = {4{intake_valid}} & intake_bank & ~write_busy & ~ring_take
-                     & ~({4{intake_is_write}} & rmw_read_last);
-  assign dec_take    = {4{dec_valid}} & dec_bank & ~write_busy & ~ring_take & ~intake_take;
-  assign chunk_take  = {4{chunk_valid}} & chunk_bank & ~write_busy & ~ring_take & ~intake_take
+  // Grants are registered and the banks are accessed one cycle later, so
+  // the write-back of an RMW read in this cycle's bank access is already
+  // known here. A plain write is refused while an RMW read is issued to its
+  // bank, because the write-back would land after it with data read before
+  // it.
+  logic [3:0] read_last;
+  logic [3:0] read_is_dec;
+  logic [3:0] read_is_link;
+
+  assign write_next  = read_last & (read_is_dec | read_is_link);
+  assign ring_take   = {4{ring_valid}} & ring_bank & ~write_next;
+  assign intake_take = {4{intake_valid}} & intake_bank & ~write_next & ~ring_take
+                     & ~({4{intake_is_write}} & (issue_dec | issue_link));
+  assign dec_take    = {4{dec_valid}} & dec_bank & ~write_next & ~ring_take & ~intake_take;
+  assign chunk_take  = {4{chunk_valid}} & chunk_bank & ~write_next & ~ring_take & ~intake_take
                      & ~dec_take;
-  assign bank_taken  = write_busy | ring_take | intake_take | dec_take | chunk_take;
-  assign walk_take   = {4{walk_valid}} & walk_bank & ~bank_taken;
-  assign spec_take   = {4{spec_valid}} & spec_bank & ~bank_taken & ~walk_take;
+
+  // The walk avoids every bank requested above it, granted or not, so that
+  // its pick does not wait for the grants.
+  assign bank_taken  = write_next | ({4{ring_valid}} & ring_bank)
+                     | ({4{intake_valid}} & intake_bank) | ({4{dec_valid}} & dec_bank)
+                     | ({4{chunk_valid}} & chunk_bank);
 
   assign ring_grant   = |ring_take;
   assign intake_grant = |intake_take;
   assign dec_grant    = |dec_take;
   assign chunk_grant  = |chunk_take;
-  assign walk_grant   = |walk_take;
-  assign spec_grant   = |spec_take;
+  assign walk_grant   = walk_valid;
+
+  // ------------------------------------------------------------------------
+  // Issue registers
+  // ------------------------------------------------------------------------
+  logic [7:0] read_address [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_use   <= '0;
+      issue_write <= '0;
+      issue_dec   <= '0;
+      issue_link  <= '0;
+      issue_walk  <= '0;
+    end else begin
+      issue_use   <= write_next | ring_take | intake_take | dec_take | chunk_take;
+      issue_write <= write_next | (intake_take & {4{intake_is_write}});
+      issue_dec   <= dec_take;
+      issue_link  <= intake_take & {4{intake_is_rmw}};
+      issue_walk  <= {4{walk_valid}} & walk_bank;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_issue
+    always_ff @(posedge clk) begin
+      if (write_next[b]) begin
+        issue_address[b] <= read_address[b];
+      end else if (ring_take[b]) begin
+        issue_address[b] <= ring_tag[9:2];
+      end else if (intake_take[b]) begin
+        issue_address[b] <= intake_tag[9:2];
+      end else if (dec_take[b]) begin
+        issue_address[b] <= dec_tag[9:2];
+      end else begin
+        issue_address[b] <= chunk_tag[9:2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_walk_address <= walk_tag[9:2];
+    if (dec_valid) begin
+      issue_count <= dec_count;
+    end
+    if (intake_valid) begin
+      issue_wdata <= intake_wdata;
+    end
+  end
+
+  // The speculative walk read takes a bank left idle by the issued grants,
+  // and only when no walk read of a ready queue is issued.
+  assign spec_take  = {4{spec_valid && issue_walk == 4'd0}} & (4'(1) << spec_tag[1:0])
+                    & ~issue_use;
+  assign spec_grant = |spec_take;
 
   // ------------------------------------------------------------------------
   // Banks
@@ -120,10 +191,6 @@ module txe_mt (
   logic [6:0]  write_queue   [4];
   logic [3:0]  write_link;
 
-  logic [7:0]  read_address  [4];
-  logic [3:0]  read_last;
-  logic [3:0]  read_is_dec;
-  logic [3:0]  read_is_link;
   logic [4:0]  read_count    [4];
   logic [9:0]  read_next     [4];
   logic [6:0]  read_queue    [4];
@@ -138,27 +205,20 @@ module txe_mt (
     logic [63:0] modified;
     logic [4:0]  count;
 
+    // Address mux: speculative read, issued walk read, other grants
     always_comb begin
-      address = walk_tag[9:2];
-      if (write_busy[b]) begin
-        address = write_address[b];
-      end else if (ring_take[b]) begin
-        address = ring_tag[9:2];
-      end else if (intake_take[b]) begin
-        address = intake_tag[9:2];
-      end else if (dec_take[b]) begin
-        address = dec_tag[9:2];
-      end else if (chunk_take[b]) begin
-        address = chunk_tag[9:2];
-      end else if (spec_take[b]) begin
+      if (spec_take[b]) begin
         address = spec_tag[9:2];
+      end else if (issue_walk[b]) begin
+        address = issue_walk_address;
+      end else begin
+        address = issue_address[b];
       end
     end
 
-    assign enable  = write_busy[b] | ring_take[b] | intake_take[b] | dec_take[b] | chunk_take[b]
-                   | walk_take[b] | spec_take[b];
-    assign write   = write_busy[b] | (intake_take[b] & intake_is_write);
-    assign data_in = write_busy[b] ? write_word[b] : intake_wdata;
+    assign enable  = issue_use[b] | issue_walk[b] | spec_take[b];
+    assign write   = issue_write[b];
+    assign data_in = write_busy[b] ? write_word[b] : issue_wdata;
 
     if (b == 0) begin : g_b0
       txe_sram_256x64 u_mt_bank0 (
@@ -210,17 +270,17 @@ module txe_mt (
         read_is_link[b] <= 1'b0;
       end else begin
         read_last[b]    <= enable & ~write;
-        read_is_dec[b]  <= dec_take[b];
-        read_is_link[b] <= intake_take[b] & intake_is_rmw;
+        read_is_dec[b]  <= issue_dec[b];
+        read_is_link[b] <= issue_link[b];
       end
     end
 
     always_ff @(posedge clk) begin
       if (enable & ~write) begin
         read_address[b] <= address;
-        read_count[b]   <= dec_count;
-        read_next[b]    <= intake_wdata[9:0];
-        read_queue[b]   <= intake_wdata[16:10];
+        read_count[b]   <= issue_count;
+        read_next[b]    <= issue_wdata[9:0];
+        read_queue[b]   <= issue_wdata[16:10];
       end
     end
 
@@ -243,18 +303,16 @@ module txe_mt (
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        write_busy[b]    <= 1'b0;
-        rmw_read_last[b] <= 1'b0;
-        write_link[b]    <= 1'b0;
+        write_busy[b] <= 1'b0;
+        write_link[b] <= 1'b0;
       end else begin
-        write_busy[b]    <= read_last[b] & (read_is_dec[b] | read_is_link[b]);
-        rmw_read_last[b] <= dec_take[b] | (intake_take[b] & intake_is_rmw);
-        write_link[b]    <= read_last[b] & read_is_link[b];
+        write_busy[b] <= write_next[b];
+        write_link[b] <= read_last[b] & read_is_link[b];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (read_last[b] & (read_is_dec[b] | read_is_link[b])) begin
+      if (write_next[b]) begin
         write_address[b] <= read_address[b];
         write_word[b]    <= modified;
         write_queue[b]   <= read_queue[b];
@@ -307,6 +365,9 @@ module txe_mt (
     end
   end
 
-  assign busy = |read_last | |write_busy | dec_done_valid;
+  walk_bank_free: assert property (@(posedge clk)
+    rst || !walk_valid || ((walk_bank & bank_taken) == 4'd0));
+
+  assign busy = |read_last | |write_busy | dec_done_valid | |issue_use | |issue_walk;
 
 endmodule

@@ -65,22 +65,75 @@ module txe_pmm_queue (
   logic [3:0]  read_pointer;
   logic [3:0]  write_pointer;
   logic [3:0]  level;
+  logic [3:0]  stored;
   logic        pop;
   logic [1:0]  push_count;
 
-  assign push_count = {1'b0, write_push} + {1'b0, read_push};
-  assign write_stop = level >= 4'(DEPTH - 5);
-  assign read_room  = level <= 4'(DEPTH - 6);
+  // Requests are registered before they are written into the FIFO, because
+  // the bank decode of the pushes arrives late. level counts them from the
+  // push, so the stop and the room are as early as without the register.
+  // With the FIFO empty the first held request is the head and is served
+  // straight from the register, so an idle bank adds no cycle.
+  logic        write_push_held;
+  logic [7:0]  write_flow_held;
+  logic [2:0]  write_slot_held;
+  logic [15:0] write_value_held;
+  logic        write_full_held;
+  logic        read_push_held;
+  logic [1:0]  read_kind_held;
+  logic [7:0]  read_flow_held;
+  logic [7:0]  read_info_held;
+  logic [1:0]  stored_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_push_held <= 1'b0;
+      read_push_held  <= 1'b0;
+    end else begin
+      write_push_held <= write_push;
+      read_push_held  <= read_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_push) begin
+      write_flow_held  <= write_flow;
+      write_slot_held  <= write_slot;
+      write_value_held <= write_value;
+      write_full_held  <= write_full;
+    end
+    if (read_push) begin
+      read_kind_held <= read_kind;
+      read_flow_held <= read_flow;
+      read_info_held <= read_info;
+    end
+  end
+
+  logic        bypass;
+  logic        bypass_pop;
+  logic        store_write;
+  logic        store_read;
+
+  assign bypass       = (stored == 4'd0) && (write_push_held || read_push_held);
+  assign bypass_pop   = bypass && pop;
+  assign store_write  = write_push_held && !bypass_pop;
+  assign store_read   = read_push_held && !(bypass_pop && !write_push_held);
+  assign push_count   = {1'b0, write_push} + {1'b0, read_push};
+  assign stored_count = {1'b0, store_write} + {1'b0, store_read};
+  assign write_stop   = level >= 4'(DEPTH - 5);
+  assign read_room    = level <= 4'(DEPTH - 6);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer  <= '0;
       write_pointer <= '0;
       level         <= '0;
+      stored        <= '0;
     end else begin
-      write_pointer <= wrap(write_pointer + {2'd0, push_count});
-      read_pointer  <= wrap(read_pointer + {3'd0, pop});
+      write_pointer <= wrap(write_pointer + {2'd0, stored_count});
+      read_pointer  <= wrap(read_pointer + {3'd0, pop && !bypass});
       level         <= level + {2'd0, push_count} - {3'd0, pop};
+      stored        <= stored + {2'd0, stored_count} - {3'd0, pop && !bypass};
     end
   end
 
@@ -90,21 +143,21 @@ module txe_pmm_queue (
 
   logic [3:0] read_entry;
 
-  assign read_entry = wrap(write_pointer + {3'd0, write_push});
+  assign read_entry = wrap(write_pointer + {3'd0, store_write});
 
   always_ff @(posedge clk) begin
-    if (write_push) begin
+    if (store_write) begin
       entry_kind[write_pointer]  <= KIND_WRITE;
-      entry_flow[write_pointer]  <= write_flow;
-      entry_slot[write_pointer]  <= write_slot;
-      entry_value[write_pointer] <= write_value;
-      entry_full[write_pointer]  <= write_full;
+      entry_flow[write_pointer]  <= write_flow_held;
+      entry_slot[write_pointer]  <= write_slot_held;
+      entry_value[write_pointer] <= write_value_held;
+      entry_full[write_pointer]  <= write_full_held;
     end
-    if (read_push) begin
-      entry_kind[read_entry]  <= read_kind;
-      entry_flow[read_entry]  <= read_flow;
-      entry_slot[read_entry]  <= read_info[2:0];
-      entry_value[read_entry] <= {8'd0, read_info};
+    if (store_read) begin
+      entry_kind[read_entry]  <= read_kind_held;
+      entry_flow[read_entry]  <= read_flow_held;
+      entry_slot[read_entry]  <= read_info_held[2:0];
+      entry_value[read_entry] <= {8'd0, read_info_held};
       entry_full[read_entry]  <= 1'b0;
     end
   end
@@ -119,12 +172,27 @@ module txe_pmm_queue (
   logic        head_full;
   logic        head_valid;
 
-  assign head_valid = level != 4'd0;
-  assign head_kind  = entry_kind[read_pointer];
-  assign head_flow  = entry_flow[read_pointer];
-  assign head_slot  = entry_slot[read_pointer];
-  assign head_value = entry_value[read_pointer];
-  assign head_full  = entry_full[read_pointer];
+  always_comb begin
+    head_valid = (stored != 4'd0) || write_push_held || read_push_held;
+    head_kind  = entry_kind[read_pointer];
+    head_flow  = entry_flow[read_pointer];
+    head_slot  = entry_slot[read_pointer];
+    head_value = entry_value[read_pointer];
+    head_full  = entry_full[read_pointer];
+    if (bypass && write_push_held) begin
+      head_kind  = KIND_WRITE;
+      head_flow  = write_flow_held;
+      head_slot  = write_slot_held;
+      head_value = write_value_held;
+      head_full  = write_full_held;
+    end else if (bypass) begin
+      head_kind  = read_kind_held;
+      head_flow  = read_flow_held;
+      head_slot  = read_info_held[2:0];
+      head_value = {8'd0, read_info_held};
+      head_full  = 1'b0;
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Data register

@@ -163,6 +163,11 @@ module txe_rtx (
   // Scan
   // ------------------------------------------------------------------------
   logic [3:0]       scan_group;
+  logic [3:0]       scan_group_following;
+  logic             scan_advance;
+  logic [LANES-1:0] lane_busy;
+  logic [5:0]       lane_deadline [LANES];
+  logic [LANES-1:0] lane_loaded;
   logic [LANES-1:0] lane_expired;
   logic [LANES-1:0] hits;
   logic [LANES-1:0] live_hits;
@@ -174,10 +179,72 @@ module txe_rtx (
   logic             held_valid;
   logic             held_room;
 
+  // The lanes of the group are registered, taken from the following group
+  // when the sweep advances. A lane read a cycle ago misses a deadline load
+  // of that cycle, which always leaves the flow unexpired, so such a lane
+  // is masked instead.
+  logic [2:0]       load_last_valid;
+  logic [7:0]       load_last_flow [3];
+  logic [15:0]      group_select;
+  logic [15:0]      following_select;
+  logic [LANES-1:0] busy_current;
+  logic [LANES-1:0] busy_following;
+  logic [5:0]       deadline_current   [LANES];
+  logic [5:0]       deadline_following [LANES];
+
+  assign scan_group_following = scan_group + 4'd1;
+  assign group_select         = 16'(1) << scan_group;
+  assign following_select     = {group_select[14:0], group_select[15]};
+
+  // Both candidate groups are selected by one-hot AND-OR, and scan_advance
+  // picks between them last.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_expired[lane] = busy[{scan_group, 4'(lane)}]
-                        && (6'(now - deadline[{scan_group, 4'(lane)}]) < 6'd32);
+      busy_current[lane]         = 1'b0;
+      busy_following[lane]       = 1'b0;
+      deadline_current[lane]     = '0;
+      deadline_following[lane]   = '0;
+      for (int group = 0; group < 16; group++) begin
+        busy_current[lane]       |= group_select[group] & busy[16*group + lane];
+        busy_following[lane]     |= following_select[group] & busy[16*group + lane];
+        deadline_current[lane]   |= {6{group_select[group]}} & deadline[16*group + lane];
+        deadline_following[lane] |= {6{following_select[group]}} & deadline[16*group + lane];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      lane_busy       <= '0;
+      load_last_valid <= '0;
+    end else begin
+      lane_busy       <= scan_advance ? busy_following : busy_current;
+      load_last_valid <= {expiry_load, timer_rearm_valid, timer_arm_valid};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_deadline[lane] <= scan_advance ? deadline_following[lane] : deadline_current[lane];
+    end
+    load_last_flow[0] <= timer_arm_flow;
+    load_last_flow[1] <= timer_rearm_flow;
+    load_last_flow[2] <= expiry_flow;
+  end
+
+  always_comb begin
+    lane_loaded = '0;
+    for (int event_index = 0; event_index < 3; event_index++) begin
+      if (load_last_valid[event_index] && (load_last_flow[event_index][7:4] == scan_group)) begin
+        lane_loaded = lane_loaded | (LANES'(1) << load_last_flow[event_index][3:0]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_expired[lane] = lane_busy[lane] && !lane_loaded[lane]
+                        && (6'(now - lane_deadline[lane]) < 6'd32);
     end
   end
 
@@ -200,24 +267,33 @@ module txe_rtx (
   assign probe_start = (live_hits != '0) && !probe_valid && (!probe_outstanding || probe_done)
                     && held_room;
 
+  always_comb begin
+    scan_advance = 1'b0;
+    if (hits == '0) begin
+      scan_advance = any_busy && (lane_expired == '0);
+    end else if (live_hits == '0) begin
+      scan_advance = 1'b1;
+    end else if (probe_start) begin
+      scan_advance = (live_hits & ~lowest_hit) == '0;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       scan_group <= '0;
       hits       <= '0;
-    end else if (hits == '0) begin
-      if (any_busy) begin
-        hits <= lane_expired;
-        if (lane_expired == '0) begin
-          scan_group <= scan_group + 4'd1;
-        end
+    end else begin
+      if (scan_advance) begin
+        scan_group <= scan_group_following;
       end
-    end else if (live_hits == '0) begin
-      hits       <= '0;
-      scan_group <= scan_group + 4'd1;
-    end else if (probe_start) begin
-      hits <= live_hits & ~lowest_hit;
-      if ((live_hits & ~lowest_hit) == '0) begin
-        scan_group <= scan_group + 4'd1;
+      if (hits == '0) begin
+        if (any_busy) begin
+          hits <= lane_expired;
+        end
+      end else if (live_hits == '0) begin
+        hits <= '0;
+      end else if (probe_start) begin
+        hits <= live_hits & ~lowest_hit;
       end
     end
   end

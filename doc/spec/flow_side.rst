@@ -201,8 +201,9 @@ one operation are given below.
 Stage  Step
 =====  ====================================================================
 1      issue, FAS and WB read of word ``flow[7:1]``
-2      read data registered, MBZ check registered
-3      forwarding, ``D = CUM_PSN - OLDEST``, span check
+2      read data registered, MBZ check registered, forwarding compares
+       and the selector's count of the flow registered
+3      forwarding select, ``D = CUM_PSN - OLDEST``, span check
 4      new map and retire mask, FAS and WB write of one half by mask,
        job queued, credit, re-arm and error results registered
 =====  ====================================================================
@@ -213,10 +214,12 @@ issued only when the job queue (4 entries) has room for a job from every ack
 in stages 2 to 4 and this one.
 
 The span used at stage 3 is the selector's count of the flow, read through
-``span_read_flow`` in the same cycle, less the advance ``D`` of every
-accepted ack whose decrement has not reached the selector: the one in stage
-4 and those in the job queue. An ack with ``D`` greater than that span is
-dropped (section 3.2 of the interface).
+``span_read_flow`` in stage 2 and registered, less the advance ``D`` of
+every accepted ack whose decrement was not in that count: the one in stage
+4, those in the job queue and the decrement sent in the cycle of the read.
+An ack with ``D`` greater than that span is dropped (section 3.2 of the
+interface). A grant in the cycle of the read is not in the count. Its packet
+has not yet left the descriptor port, so no valid ack can cover it.
 
 4.2 FAS and WB forwarding
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -228,6 +231,13 @@ value being written by stage 4 in the same cycle, the value written one
 cycle earlier and the value written two cycles earlier, each matched by
 flow number. Because every source holds one flow, the two flows of a word
 never overwrite each other, and each write sets one half through the mask.
+
+The word compares are made one stage early. Since the pipeline never holds,
+the three sources of an operation in stage 3 are the operations that were in
+stages 3 and 4 and the write of the previous cycle when it was in stage 2.
+Stage 2 compares its word with theirs and registers the result, and stage 3
+selects by that result, the source's half bit and whether the source writes.
+The forwarding compare is thus not in series with the span check.
 
 4.3 Map update and retire mask
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -277,7 +287,12 @@ selector and one read can enter in one cycle, the write first. The reads
 are, in order of priority, the retire reads of the job at the head of the
 job queue, a retransmit slot read and a ring read. A read enters only while
 the queue holds 4 requests or fewer, and the selector is stopped at 5, so
-the queue never overflows.
+the queue never overflows. Requests are registered for one cycle before
+they are written into the queue. They count towards these limits from the
+cycle they enter, so the limits are the same as without the register. While
+the queue is empty the first registered request is its head, so a request to
+an idle bank is served in the cycle after it enters, as it would be without
+the register.
 
 5.2 Port schedule
 ^^^^^^^^^^^^^^^^^
@@ -333,17 +348,23 @@ because a deadline can lie 32 ticks ahead of ``now``.
 6.2 Scan
 ^^^^^^^^
 
-The scan checks 16 flows a cycle, so a sweep of all 256 flows takes 16
-cycles, which is never longer than a tick. When a group has expired flows
-the sweep holds that group. Each hit is checked again against its deadline,
-and the lowest one is sent as a probe into stage 1 of the ack pipeline.
-One probe is in flight at a time, and the next one can start in the cycle
-in which the previous one ends. A probe starts only when one of the two
-held-expiry entries will be free at its end and at most two PSNs are still
-to be walked ahead of it, because a probe that ran far ahead of its burst
-would leave out the packets sent on its flow in the meantime. The sweep
-moves on with the probe of the group's last hit, so a group whose flows
-keep expiring never holds the sweep for longer than its own hits.
+The scan checks 16 flows a cycle, so a sweep of all 256 flows takes 16 cycles,
+which is never longer than a tick. When a group has expired flows the sweep
+holds that group. The deadlines and in-flight bits of the group are registered
+one cycle ahead, from the following group in the cycle in which the sweep
+moves on. A flow whose deadline was loaded in the previous cycle is taken as
+not expired. This is exact, because a loaded deadline lies at least one tick
+ahead of ``now``. A change of in-flight state is seen one cycle late, and a
+probe of a flow whose span has just reached 0 is not confirmed. Each hit is
+checked again against its deadline, and the lowest one is sent as a probe into
+stage 1 of the ack pipeline. One probe is in flight at a time, and the next
+one can start in the cycle in which the previous one ends. A probe starts only
+when one of the two held-expiry entries will be free at its end and at most
+two PSNs are still to be walked ahead of it, because a probe that ran far
+ahead of its burst would leave out the packets sent on its flow in the
+meantime. The sweep moves on with the probe of the group's last hit, so a
+group whose flows keep expiring never holds the sweep for longer than its own
+hits.
 
 The probe reads FAS and WB with the ack pipeline's forwarding. It is
 confirmed at stage 4 when the flow's span is not 0 and ``probe_live`` is 1.
@@ -410,7 +431,15 @@ the message side sees ``peer_room`` fall and four in the selector. The FIFO
 therefore holds 1 + 5 = 6 entries. With ``desc_ready`` held at 1 the FIFO
 fills only behind a retransmit, which costs one cycle without a pick. ``desc_valid`` and the output register are on the
 free-running clock and are cleared by ``rst_early``. CNT_DESC_NEW and
-CNT_DESC_RTX count transfers by the RETRANSMIT bit.
+CNT_DESC_RTX count transfers by the RETRANSMIT bit, one cycle after the
+transfer.
+
+``desc_ready`` arrives 450 ps into the cycle. The source choice, the output
+load, the FIFO pointers and the count are therefore formed from registers
+and the source valids for both values of ``desc_ready``, which selects
+between them last. A new descriptor is written at the write pointer whenever
+it arrives, and the pointer advances only when it is not taken straight into
+the output register.
 
 8 Register ranges
 -----------------
@@ -507,7 +536,7 @@ leaves a register unless it is marked combinational.
 =============================  ==========  =====  ==================================================
 Signal                         From, to    Width  Meaning
 =============================  ==========  =====  ==================================================
-``span_read_flow/count``       A, S        8/6    count of the flow in ack stage 3 (count combinational)
+``span_read_flow/count``       A, S        8/6    count of the flow in ack stage 2 (count combinational)
 ``flow_busy``                  S > R       256    flow ``f`` has packets in flight (combinational)
 ``span_dec_valid/flow/count``  A > S       1/8/6  OLDEST advance of a job (combinational)
 ``credit_load_*``              A > S       1/8/6  CREDIT of an accepted ack

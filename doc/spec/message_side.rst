@@ -231,9 +231,9 @@ loaded next, and its done event is sent now (section 6.3).
 The intake sends one operation a cycle to ``txe_cpl`` on ``mt_valid``,
 ``mt_op`` (0 READ, 1 WRITE, 2 LINK), ``mt_tag`` and ``mt_wdata`` (LINK:
 bits 9:0 new NEXT, bits 16:10 queue). ``mt_ready`` is combinational from the
-MT arbiter. Post operations and load operations take turns when both wait.
-Read data returns on ``mt_rvalid`` and ``mt_rdata`` two cycles after the
-grant.
+MT arbiter and grants the bank for the next cycle. Post operations and load
+operations take turns when both wait. Read data returns on ``mt_rvalid`` and
+``mt_rdata`` three cycles after the grant.
 
 5 Message table access
 ======================
@@ -241,7 +241,10 @@ grant.
 5.1 Clients and priority
 ------------------------
 
-Each bank serves one operation a cycle. Clients are served in the order below.
+Each bank serves one operation a cycle. Grants are decided one cycle ahead
+of the bank access and registered with the address, so each bank input is
+driven from registers through the address mux alone. Clients are served in
+the order below.
 
 ========  ===========================  ====================================
 Priority  Client                       Operation
@@ -256,10 +259,16 @@ Priority  Client                       Operation
 ========  ===========================  ====================================
 
 A plain write is not granted in the cycle after an RMW read of its bank,
-because the write-back would land after it with data read before it. The walk
-picks only queues whose head bank is not taken by clients 1 to 5, so its
-read is always granted. In the full-load workload a bank sees one entry write
-and one walk read a cycle, and the walk avoids the bank of the write.
+because the write-back would land after it with data read before it. The
+write-back of an RMW read is known when the grants for its cycle are made.
+The walk picks only queues whose head bank is not requested by clients 1 to
+5, granted or not, so its read is always granted. A chunk read taken while
+none is queued meets the arbiter in the cycle it is taken, so its response
+still follows three cycles after the take. The speculative read is the one
+client that is not registered. It is addressed from the bank output in the
+cycle of its access and takes a bank that the registered grants leave idle.
+In the full-load workload a bank sees one entry write and one walk read a
+cycle, and the walk avoids the bank of the write.
 
 5.2 Read-modify-write and forwarding
 ------------------------------------
@@ -298,36 +307,45 @@ would have used the port in that cycle. Writes to read-only addresses end with
 -----------------------------
 
 A retire group is taken into a stage register with a one-group skid behind the
-registered ``retire_ready``. Each cycle the stage issues one DEC for its first
-non-single tag with the count of equal tags in the group, and up to two done
-events. The two done ports take, in order: the DEC result (port A), the
-zero-packet done from the intake (port B), then single-packet retires. A DEC
-reaching zero gives a done event at l + 2. The group leaves when every packet
-is handled.
+registered ``retire_ready``. Each cycle the stage moves the DEC of its first
+non-single tag, with the count of equal tags in the group, into a request
+register that is empty or being granted, and sends up to two done events. The
+request register is what meets the MT arbiter. The two done ports take, in
+order: the DEC result (port A), the zero-packet done from the intake (port B),
+then single-packet retires. A DEC reaching zero gives a done event at l + 2.
+The group leaves when every packet is handled.
 
 6.2 Walk
 --------
 
-A queue is ready when its head tag is done. The walk has three stages, listed
+A queue is ready when its head tag is done. The walk has four stages, listed
 below.
 
 =====  =====================================================================
 Stage  Step
 =====  =====================================================================
-R      read of a ready queue's head (round robin), or the speculative read
-D      bank output registered. A speculative entry is kept when its tag is
-       done (done map or an event of this cycle); else it is discarded
+S      pick of a ready queue (round robin), grant and head tag registered
+R      read of the picked head, or the speculative read
+D      bank output registered. A speculative entry is kept when the entry in
+       P is valid and continues (not a pending last chunk, not a WAIT chunk)
+       and the speculative tag is done (done map or an event of this
+       cycle); else it is discarded
 P      completion, tag free, head to NEXT, ready from the done lookup of NEXT
 =====  =====================================================================
 
 The speculative read is issued in stage D from the bank output's NEXT when no
-queue is ready, the entry in D is kept and continues (not a pending last
-chunk, not a WAIT chunk), the bank is free and the completion FIFO has room.
-The SRAM-to-SRAM path therefore holds only the bank decode, the grant and the
-address mux. One queue completes back to back at one a cycle this way, and
-different queues complete at one a cycle through stage R. The done lookup in P
-includes the events of the same cycle, so a done event and a head advance on
-one tag in the same cycle make the queue ready at once.
+picked read is in stage R, the read in D is not a speculative read behind a
+discarded entry, the bank is free and the completion FIFO has room. It is
+sent before the entry in D is known to be done or to continue, and it is
+discarded one cycle later when it does not follow. At most one such read is
+wasted, because no read continues from a discarded one. The SRAM-to-SRAM path
+therefore holds only the bank select, the bank decode and the address mux.
+One queue completes back to back at one a cycle this way, and different
+queues complete at one a cycle through stage S. A speculative read in D
+always continues the valid entry in P, so one done lookup of the NEXT of P
+serves both stages. It includes the events of the same cycle, so a done
+event and a head advance on one tag in the same cycle make the queue ready
+at once.
 
 6.3 Zero-packet chunks
 ----------------------
@@ -341,10 +359,13 @@ entry that the segmenter still has to read.
 6.4 Completion port
 -------------------
 
-Completions enter a four-entry FIFO and leave through the output register on
+Completions enter a six-entry FIFO and leave through the output register on
 ``clk``, which ``cpl_ready`` loads and pops in the same cycle. A walk read is
 issued only while the FIFO has room for it and for the reads already in
-flight.
+flight. A pick counts the picked read in R, the reads in D and P and a
+speculative read that may be issued in the same cycle, so the walk needs
+five entries to complete one a cycle with ``cpl_ready`` held at 1. CNT_CPL
+counts a transfer one cycle after it.
 
 7 Tag life cycle
 ================
