@@ -8,32 +8,63 @@ acks, retransmits on timeout and returns completions in posting order. It is
 one flat block, `lundy_txe`, in the asap7 kit at 900 MHz, with 12 SRAM
 macros.
 
-**Status: not signed off.** See the table below and `signoff/pending`.
+![Placed lundy_txe, cells coloured by unit (run 02)](runs/3_place.png)
+
+**Status: not signed off.** The RTL is complete at full size and passes all
+twelve testbench runs. The block is placed on its designed floorplan, but
+it is about three times the planned size and misses setup at placement by
+0.82 ns, so the RTL is being pipelined and cut down before the clock tree
+and routing. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
-FIGURES
+Figures come from the runs named in each row; `runs/README.rst` lists the
+runs with the commit of each.
+
+| Target (requirements)                         | Limit                  | Measured                           | Run                         |
+|-----------------------------------------------|------------------------|------------------------------------|-----------------------------|
+| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000                               | bench `test=full_load`, f5cd927 |
+| Acks per 1,000 cycles, full load              | 995 or more            | 1000                               | bench `test=full_load`, f5cd927 |
+| Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, f5cd927 |
+| Testbench runs                                | all pass               | 12 of 12                           | bench, f5cd927              |
+| Standard cells                                | about 50,000 (limit 150,000 logic cells) | 170,773 (151,700 without ABC buffers) | run 01 |
+| Setup at SS, func, after placement            | within 56 ps of 0      | -824.5 ps, 14,947 endpoints        | run 02                      |
+| Hold at FF, func, after placement             | 0 or more              | +0.4 ps (estimated parasitics)     | run 02                      |
+| Outline                                       | 3:2 at 53%             | 306.99 x 204.66 um, 53.05%         | run 02                      |
+| SLVT share of cells                           | 25% at most            | 15%                                | run 02                      |
+| Scan chains                                   | 16, clk chains within 10% | 15 x 1,708 or 1,709 on clk, 149 on ring_clk | run 02           |
+| Setup and hold in both modes, SS and FF       | met, routed            | not run yet                        |                             |
+| Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | not run yet                        |                             |
+| Idle standard-cell power                      | 15% of full load       | not run yet                        |                             |
+| Partial-load standard-cell power              | 40% of full load       | not run yet                        |                             |
 
 ## Building
 
 The project needs these tools on the PATH: `signoff` (the sign-off
-command), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus
-Verilog, KLayout, Python 3, and the OpenROAD-flow-scripts asap7 platform in
-`$FLOW_HOME`. `rumur` (Debian package) runs the protocol models.
+command, whose checks are the project's sign-off), OpenROAD and OpenSTA,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python
+module (`$PYTHON_EXE`), Python 3, and the OpenROAD-flow-scripts asap7
+platform under `/opt/orfs/flow`. `rumur` (Debian package) runs the protocol
+models. `build/` may be a link to a folder outside the checkout; every
+stage is judged by the content of its inputs, so a kept build folder is
+reused after a fresh checkout.
 
-| Command         | What it does                                                     |
-|-----------------|------------------------------------------------------------------|
-| `make ci`       | the test command: lock, design, bench and mutants, the flow through global placement, early sign-off and the floorplan check |
-| `make bench`    | the testbench runs on the RTL                                    |
-| `make model`    | the Murphi protocol models                                       |
-| `make place`    | synthesis, floorplan, scan, placement                            |
-| `make signoff`  | every stage to GDS from a clean checkout, then full sign-off     |
+| Command        | What it does                                                                |
+|----------------|-----------------------------------------------------------------------------|
+| `make ci`      | the test command: lock, design, bench and mutants, the flow through global placement and chain stitching, the floorplan check with its planted faults, and the early sign-off |
+| `make bench`   | the testbench runs on the RTL                                               |
+| `make model`   | the Murphi protocol models (outside CI)                                     |
+| `make place`   | synthesis, scan replacement, floorplan, grid, placement and repair          |
+| `make count`   | per-unit cell count of the RTL                                              |
+| `make signoff` | every stage to GDS from an empty build folder, then the full sign-off      |
 
 ## Documents
 
-- `doc/specification.rst`: the datasheet and micro-architecture
+- `doc/specification.rst`: the datasheet, with its companion documents in
+  `doc/spec/` for the units, their interfaces, clocks, resets and the ring
 - `doc/interface.rst`: ports, record formats, registers, behaviour at the ports
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/verification.rst`: the test plan
 - `doc/models.rst`: the protocol models and the reference model
+- `doc/integration.rst`: notes for chip integration
 - `runs/`: the run table and the records of the runs that decided something
