@@ -169,6 +169,7 @@ module txe_intake
   // ------------------------------------------------------------------------
   logic                s1_valid;
   logic [REQ_BITS-1:0] s1_request;
+  logic [NUM_QUEUES-1:0] s1_hit;
   logic                s1_advance;
   logic                s2_ready;
   logic                qc_ring;
@@ -194,6 +195,9 @@ module txe_intake
   always_ff @(posedge gclk) begin
     if (!s1_valid || s1_advance) begin
       s1_request <= port_request;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        s1_hit[q] <= port_request[6:0] == 7'(q);
+      end
     end
   end
 
@@ -241,11 +245,28 @@ module txe_intake
     end
   end
 
+  // The count follows the request by one cycle, so that its adder is off the
+  // stage 2 hold path. The upper half counts on a registered carry, which is
+  // set when the lower half reaches all ones, so no carry crosses 32 bits in
+  // one cycle.
+  logic        count_wr_step;
+  logic        count_wr_carry;
+  logic [15:0] count_wr_low;
+
+  assign count_wr_low = count_wr[15:0] + 16'(count_wr_step);
+
   always_ff @(posedge gclk) begin
     if (rst) begin
-      count_wr <= '0;
-    end else if (s1_advance) begin
-      count_wr <= count_wr + 32'd1;
+      count_wr_step  <= 1'b0;
+      count_wr_carry <= 1'b0;
+      count_wr       <= '0;
+    end else begin
+      count_wr_step  <= s1_advance;
+      count_wr_carry <= &count_wr_low;
+      count_wr[15:0] <= count_wr_low;
+      if (count_wr_step && count_wr_carry) begin
+        count_wr[31:16] <= count_wr[31:16] + 16'd1;
+      end
     end
   end
 
@@ -307,92 +328,128 @@ module txe_intake
 
   // Queue selects
   logic [6:0]            s2_queue;
-  logic [6:0]            main_queue;
+  logic [NUM_QUEUES-1:0] s2_hit;
   logic [NUM_QUEUES-1:0] main_hit;
   logic [NUM_QUEUES-1:0] grant_hit;
-  logic [NUM_QUEUES-1:0] picked_hit;
   logic [NUM_QUEUES-1:0] reuse_hit;
   logic [NUM_QUEUES-1:0] cancel_hit;
-  logic [NUM_QUEUES-1:0] start_hit;
-  logic [NUM_QUEUES-1:0] pick_hit;
+  logic                  cancel_clear;
+  logic                  grant_end;
 
   logic                  pick_valid_old;
   logic [6:0]            pick_queue_old;
+  logic [NUM_QUEUES-1:0] pick_hit;
+  logic [NUM_QUEUES-1:0] pick_hit_old;
+  logic                  choice_valid;
+  logic [NUM_QUEUES-1:0] choice_hit;
   logic                  load_process;
   logic [6:0]            load_queue;
-  logic [6:0]            load_select;
-  logic [6:0]            pick_select;
+  logic [NUM_QUEUES-1:0] load_hit;
+  logic                  load_next_valid;
+  logic [NUM_QUEUES-1:0] load_next_hit;
 
-  // The post and the load result never meet in one cycle (stage 2 holds
-  // while a load result is processed), so they share the main port.
-  assign main_queue = load_process ? load_queue : s2_queue;
+  // The selects of the write ports are one-hot registers, so that no
+  // per-queue enable waits for a decoder. A post and a load result never meet
+  // in one cycle (stage 2 holds while a load result is processed), so they
+  // share the main write port.
+  assign main_hit  = load_process ? load_hit : s2_hit;
+  assign grant_hit = pick_hit_old;
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      main_hit[q]   = main_queue == 7'(q);
-      grant_hit[q]  = pick_queue_old == 7'(q);
-      picked_hit[q] = pick_queue == 7'(q);
       reuse_hit[q]  = reuse_queue == 7'(q);
       cancel_hit[q] = cancel_queue == 7'(q);
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      start_hit[q] = load_select == 7'(q);
-      pick_hit[q]  = pick_select == 7'(q);
+  // OR of the lower bits, in log depth
+  function automatic logic [NUM_QUEUES-1:0] below(input logic [NUM_QUEUES-1:0] request);
+    logic [NUM_QUEUES-1:0] seen;
+    seen = request << 1;
+    for (int step = 1; step < NUM_QUEUES; step = step * 2) begin
+      seen = seen | (seen << step);
     end
-  end
+    return seen;
+  endfunction
 
-  // Main read port: stage 2, or the load result
+  function automatic logic [2*NUM_QUEUES-1:0] below_twice(input logic [2*NUM_QUEUES-1:0] request);
+    logic [2*NUM_QUEUES-1:0] seen;
+    seen = request << 1;
+    for (int step = 1; step < 2 * NUM_QUEUES; step = step * 2) begin
+      seen = seen | (seen << step);
+    end
+    return seen;
+  endfunction
+
+  // State after the grant of a chunk's last packet
+  function automatic logic [2:0] end_state(input logic message_end, input logic [2:0] follow);
+    if (message_end) begin
+      return (follow == LINK_VALID) ? SEG_LOAD : SEG_IDLE;
+    end
+    return (follow == LINK_CHUNK) ? SEG_LOAD : SEG_WAIT;
+  endfunction
+
+  function automatic logic [6:0] encode(input logic [NUM_QUEUES-1:0] hit);
+    logic [6:0] index;
+    index = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      index |= 7'(q) & {7{hit[q]}};
+    end
+    return index;
+  endfunction
+
+  // Stage 1 read port
   logic [9:0] port_tail;
   logic       port_pending;
   logic [2:0] port_state;
   logic [2:0] port_follow;
-  logic [4:0] port_last_count;
 
   always_comb begin
-    port_tail       = '0;
-    port_pending    = 1'b0;
-    port_state      = '0;
-    port_follow     = '0;
-    port_last_count = '0;
+    port_tail    = '0;
+    port_pending = 1'b0;
+    port_state   = '0;
+    port_follow  = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      port_tail       |= tail[q] & {10{main_hit[q]}};
-      port_pending    |= pending[q] & main_hit[q];
-      port_state      |= seg_state[q] & {3{main_hit[q]}};
-      port_follow     |= seg_follow[q] & {3{main_hit[q]}};
-      port_last_count |= seg_chunk[q].last_count & {5{main_hit[q]}};
+      port_tail    |= tail[q] & {10{s1_hit[q]}};
+      port_pending |= pending[q] & s1_hit[q];
+      port_state   |= seg_state[q] & {3{s1_hit[q]}};
+      port_follow  |= seg_follow[q] & {3{s1_hit[q]}};
     end
   end
 
-  // Load start port
+  // Load start and load result ports
   logic [9:0] start_link;
   logic [9:0] start_tag;
   logic       start_reuse;
+  logic [9:0] result_tail;
+  logic       result_pending;
+  logic [4:0] result_last_count;
 
   always_comb begin
-    start_link  = '0;
-    start_tag   = '0;
-    start_reuse = 1'b0;
+    start_link        = '0;
+    start_tag         = '0;
+    start_reuse       = 1'b0;
+    result_tail       = '0;
+    result_pending    = 1'b0;
+    result_last_count = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      start_link  |= seg_link[q] & {10{start_hit[q]}};
-      start_tag   |= seg_chunk[q].tag & {10{start_hit[q]}};
-      start_reuse |= seg_state[q] == SEG_REUSE && start_hit[q];
+      start_link        |= seg_link[q] & {10{load_next_hit[q]}};
+      start_tag         |= seg_chunk[q].tag & {10{load_next_hit[q]}};
+      start_reuse       |= seg_state[q] == SEG_REUSE && load_next_hit[q];
+      result_tail       |= tail[q] & {10{load_hit[q]}};
+      result_pending    |= pending[q] & load_hit[q];
+      result_last_count |= seg_chunk[q].last_count & {5{load_hit[q]}};
     end
   end
 
-  // Grant and cancel ports
-  logic [2:0] grant_follow;
+  // Cancel port
   logic [9:0] cancel_tail;
   logic       cancel_pending;
 
   always_comb begin
-    grant_follow   = '0;
     cancel_tail    = '0;
     cancel_pending = 1'b0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      grant_follow   |= seg_follow[q] & {3{grant_hit[q]}};
       cancel_tail    |= tail[q] & {10{cancel_hit[q]}};
       cancel_pending |= pending[q] & cancel_hit[q];
     end
@@ -406,8 +463,8 @@ module txe_intake
     pick_row      = '0;
     pick_row_slot = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      pick_row      |= seg_chunk[q] & {$bits(chunk_t){pick_hit[q]}};
-      pick_row_slot |= seg_slot[q] & {5{pick_hit[q]}};
+      pick_row      |= seg_chunk[q] & {$bits(chunk_t){choice_hit[q]}};
+      pick_row_slot |= seg_slot[q] & {5{choice_hit[q]}};
     end
   end
 
@@ -429,6 +486,7 @@ module txe_intake
   logic                s2_pending;
   logic [9:0]          s2_tail;
   logic [2:0]          s2_seg;
+  logic [2:0]          s2_follow;
   logic                s2_direct;
   logic                s2_multi;
   logic                s2_post;
@@ -453,9 +511,6 @@ module txe_intake
   assign s2_length_less = s2_length - 20'd1;
   assign s2_total = (s2_length == '0) ? '0 : 12'((s2_length_less >> 8) >> s2_mtu);
 
-  assign s2_pending = port_pending;
-  assign s2_tail    = port_tail;
-  assign s2_seg     = port_state;
   assign s2_multi   = s2_status == STATUS_OK && s2_total[11:5] != '0;
   assign s2_direct  = s2_status == STATUS_OK && s2_seg == SEG_IDLE;
 
@@ -467,7 +522,7 @@ module txe_intake
   logic s2_zero_now;
 
   assign s2_follows_last = s2_seg == SEG_SEND
-                         && (port_follow == LINK_NONE || port_follow == LINK_PENDING);
+                         && (s2_follow == LINK_NONE || s2_follow == LINK_PENDING);
   assign s2_zero_now     = s2_status != STATUS_OK && (s2_seg == SEG_IDLE || s2_follows_last);
 
   // Tags: the entry (when the tail is pending), the new tail, the second chunk
@@ -606,6 +661,9 @@ module txe_intake
   always_ff @(posedge gclk) begin
     if (s1_advance) begin
       s2_request <= s1_request;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        s2_hit[q] <= s1_request[6:0] == 7'(q);
+      end
     end
     if (s2_qc_fresh) begin
       s2_qc_held <= qc_data[0];
@@ -732,9 +790,18 @@ module txe_intake
   // Load engine: next chunk or next message from MT
   // ------------------------------------------------------------------------
   logic [NUM_QUEUES-1:0] load_request;
+  logic [NUM_QUEUES-1:0] seg_state_send;
   logic [NUM_QUEUES-1:0] load_request_upper;
-  logic [6:0]            load_pointer;
+  logic [NUM_QUEUES-1:0] load_upper_below;
+  logic [NUM_QUEUES-1:0] load_all_below;
+  logic [NUM_QUEUES-1:0] load_select;
+  logic [NUM_QUEUES-1:0] load_mask;
   logic                  load_start;
+  logic                  load_take;
+  logic [NUM_QUEUES-1:0] load_open;
+  logic [9:0]            load_tail;
+  logic                  load_pending;
+  logic [4:0]            load_queue_last_count;
   logic [63:0]           load_word;
   logic [63:0]           load_base;
   logic [6:0]            load_chunk;
@@ -744,26 +811,25 @@ module txe_intake
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      load_request[q]       = seg_state[q] == SEG_LOAD || seg_state[q] == SEG_REUSE;
-      load_request_upper[q] = load_request[q] && 7'(q) >= load_pointer;
+      load_request[q]   = seg_state[q] == SEG_LOAD || seg_state[q] == SEG_REUSE;
+      seg_state_send[q] = seg_state[q] == SEG_SEND;
     end
   end
 
-  always_comb begin
-    load_select = '0;
-    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (load_request[q]) begin
-        load_select = 7'(q);
-      end
-    end
-    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (load_request_upper[q]) begin
-        load_select = 7'(q);
-      end
-    end
-  end
+  // The next load is chosen ahead by round robin and held as a one-hot
+  // select, so that a load starts from registers. A queue stays in LOAD or
+  // REUSE until its own load result, so the held choice stays valid.
+  assign load_take          = !load_next_valid || load_start;
+  assign load_open          = load_request
+                            & ~(load_hit & {NUM_QUEUES{load_busy}})
+                            & ~(load_next_hit & {NUM_QUEUES{load_start}});
+  assign load_request_upper = load_open & load_mask;
+  assign load_upper_below   = below(load_request_upper);
+  assign load_all_below     = below(load_open);
+  assign load_select        = |load_request_upper ? (load_request_upper & ~load_upper_below)
+                                                  : (load_open & ~load_all_below);
 
-  assign load_start = !load_busy && !skip_done && |load_request;
+  assign load_start = !load_busy && !skip_done && load_next_valid;
 
   // A reused tag is reloaded from its own word, which still holds the
   // message fields and the chunk number of the chunk before. Only the
@@ -776,7 +842,7 @@ module txe_intake
     load_last_count = load_word[F_COUNT +: 5];
     if (load_reuse) begin
       load_base[F_CHUNK +: 7] = load_word[F_CHUNK +: 7] + 7'd1;
-      load_last_count         = port_last_count;
+      load_last_count         = load_queue_last_count;
     end
   end
 
@@ -789,7 +855,7 @@ module txe_intake
     if (load_skip || load_last) begin
       if (load_word[F_PENDING]) begin
         load_follow = LINK_PENDING;
-      end else if (load_word[F_NEXT +: 10] == port_tail && !port_pending) begin
+      end else if (load_word[F_NEXT +: 10] == load_tail && !load_pending) begin
         load_follow = LINK_NONE;
       end else begin
         load_follow = LINK_VALID;
@@ -802,17 +868,23 @@ module txe_intake
   always_ff @(posedge gclk) begin
     if (rst) begin
       load_busy        <= 1'b0;
+      load_next_valid  <= 1'b0;
       load_read        <= 1'b0;
       load_wait        <= 1'b0;
       load_process     <= 1'b0;
       load_first_valid <= 1'b0;
       load_chunk_valid <= 1'b0;
-      load_pointer     <= '0;
+      load_mask        <= '0;
     end else begin
+      if (load_take) begin
+        load_next_valid <= |load_open;
+        if (|load_open) begin
+          load_mask <= |load_request_upper ? load_upper_below : load_all_below;
+        end
+      end
       if (load_start) begin
-        load_busy    <= 1'b1;
-        load_read    <= 1'b1;
-        load_pointer <= load_select + 7'd1;
+        load_busy <= 1'b1;
+        load_read <= 1'b1;
       end
       if (emit_load_read && channel_free) begin
         load_read <= 1'b0;
@@ -839,10 +911,19 @@ module txe_intake
   end
 
   always_ff @(posedge gclk) begin
+    if (load_take) begin
+      load_next_hit <= load_select;
+    end
     if (load_start) begin
-      load_queue <= load_select;
+      load_hit   <= load_next_hit;
+      load_queue <= encode(load_next_hit);
       load_reuse <= start_reuse;
       load_tag   <= start_reuse ? start_tag : start_link;
+    end
+    if (load_wait) begin
+      load_tail             <= result_tail;
+      load_pending          <= result_pending && !(cancel_clear && cancel_queue == load_queue);
+      load_queue_last_count <= result_last_count;
     end
     if (load_process) begin
       load_first_tag                 <= load_tag;
@@ -863,20 +944,38 @@ module txe_intake
   // ------------------------------------------------------------------------
   // Queue pick
   // ------------------------------------------------------------------------
-  logic [63:0]           peer_open;
+  logic [NUM_PEERS-1:0]  peer_open;
   logic [NUM_QUEUES-1:0] peer_ready;
   logic [NUM_QUEUES-1:0] eligible;
   logic [NUM_QUEUES-1:0] eligible_upper;
-  logic [6:0]            pick_pointer;
-  logic                  pick_any;
+  logic [2*NUM_QUEUES-1:0] eligible_twice;
+  logic [2*NUM_QUEUES-1:0] eligible_first;
+  logic [NUM_QUEUES-1:0] eligible_upper_below;
+  logic [NUM_QUEUES-1:0] eligible_below;
+  logic [NUM_QUEUES-1:0] pick_mask;
+  logic [NUM_QUEUES-1:0] choice_select;
+  logic                  choice_any;
+  logic                  round_valid;
+  logic [NUM_QUEUES-1:0] round_hit;
+  logic                  direct_valid;
+  logic [NUM_QUEUES-1:0] direct_hit;
+  logic                  direct_offer;
+  logic [1:0]            choice_room;
+  logic [1:0]            choice_recent;
+  logic                  choice_open;
+  logic [NUM_QUEUES-1:0] chunk_end_hit;
+  logic                  choice_ended;
   logic [5:0]            pick_peer_old;
   logic [4:0]            pick_slot_old;
   logic                  pick_chunk_last_old;
   logic                  pick_last_old;
   logic [4:0]            select_last_slot;
 
-  // A peer is offered a packet only when its room exceeds the picks of the
-  // two previous cycles, which its room does not yet include.
+  // Arbitration, first cycle
+  // The pick takes two cycles, a round robin into a one-hot choice and then
+  // the field read of the choice. The peer test of the first cycle is
+  // registered per queue one cycle early, so it can pass a peer that the
+  // second cycle refuses.
   always_comb begin
     for (int p = 0; p < NUM_PEERS; p++) begin
       logic [1:0] recent;
@@ -886,60 +985,95 @@ module txe_intake
   end
 
   // Peer lookup per queue, by group of eight peers and then by peer
-  always_comb begin
+  always_ff @(posedge gclk) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       logic [7:0] group;
       group = '0;
       for (int g = 0; g < 8; g++) begin
         group |= peer_open[8*g +: 8] & {8{seg_chunk[q].peer[5:3] == 3'(g)}};
       end
-      peer_ready[q] = group[seg_chunk[q].peer[2:0]];
+      peer_ready[q] <= group[seg_chunk[q].peer[2:0]];
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      eligible[q] = seg_state[q] == SEG_SEND
-                  && peer_ready[q]
-                  && !(pick_valid && picked_hit[q])
-                  && !(pick_valid_old && grant_hit[q]);
-      eligible_upper[q] = eligible[q] && 7'(q) >= pick_pointer;
-    end
-  end
+  assign eligible = seg_state_send
+                  & peer_ready
+                  & ~choice_hit
+                  & ~pick_hit;
 
-  always_comb begin
-    pick_select = '0;
-    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (eligible[q]) begin
-        pick_select = 7'(q);
+  // Round robin as one find-first over the masked and the full request side
+  // by side, so that no wide multiplexer follows it. The lower prefix ORs
+  // give the next mask.
+  assign eligible_upper = eligible & pick_mask;
+  assign eligible_twice = {eligible, eligible_upper};
+  assign eligible_first = eligible_twice & ~below_twice(eligible_twice);
+  assign choice_select  = eligible_first[NUM_QUEUES +: NUM_QUEUES] | eligible_first[0 +: NUM_QUEUES];
+  assign choice_any     = cfg_enable && |eligible;
+  assign choice_valid   = round_valid || direct_valid;
+  assign choice_hit     = round_hit | direct_hit;
+
+  assign eligible_upper_below = below(eligible_upper);
+  assign eligible_below       = below(eligible);
+
+  // A message posted to an idle queue becomes the choice at once when no
+  // other queue is eligible. This keeps the uncontended schedule at the
+  // length of a one-cycle pick.
+  assign direct_offer = cfg_enable && s2_post && s2_direct;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      round_valid  <= 1'b0;
+      direct_valid <= 1'b0;
+      pick_mask    <= '0;
+    end else begin
+      round_valid  <= choice_any;
+      direct_valid <= direct_offer && !choice_any;
+      if (choice_any) begin
+        pick_mask <= |eligible_upper ? eligible_upper_below : eligible_below;
       end
     end
-    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (eligible_upper[q]) begin
-        pick_select = 7'(q);
-      end
-    end
   end
 
-  assign pick_any         = cfg_enable && |eligible;
+  // The one-hot registers are 0 without a choice, except the round robin
+  // choice while cfg_enable is 0, so they exclude their queues unmasked. A
+  // dropped choice therefore keeps its queue out for one more cycle.
+  always_ff @(posedge gclk) begin
+    round_hit  <= choice_select;
+    direct_hit <= s2_hit & {NUM_QUEUES{direct_offer && !choice_any}};
+  end
+
+  // Field read, second cycle
+  // The peer is tested again against the room of this cycle and the two
+  // picks that it does not yet include. A choice that fails is dropped and
+  // its queue stays eligible.
+  assign choice_room   = peer_room[2*pick_row.peer +: 2];
+  assign choice_recent = 2'(pick_valid && pick_peer == pick_row.peer)
+                       + 2'(pick_valid_old && pick_peer_old == pick_row.peer);
+  assign choice_open   = choice_room > choice_recent;
+
+  // A queue can be chosen in the cycle its pick result arrives. If that
+  // result ended its chunk, the choice is dropped here.
+  always_ff @(posedge gclk) begin
+    chunk_end_hit <= pick_hit_old & {NUM_QUEUES{grant_end}};
+  end
+
+  assign choice_ended = |(chunk_end_hit & choice_hit);
+
   assign select_last_slot = pick_row.last_chunk ? pick_row.last_count : 5'd31;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       pick_valid     <= 1'b0;
       pick_valid_old <= 1'b0;
-      pick_pointer   <= '0;
     end else begin
-      pick_valid     <= pick_any;
+      pick_valid     <= cfg_enable && choice_valid && choice_open && !choice_ended;
       pick_valid_old <= pick_valid;
-      if (pick_any) begin
-        pick_pointer <= pick_select + 7'd1;
-      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    pick_queue          <= pick_select;
+    pick_queue          <= encode(choice_hit);
+    pick_hit            <= choice_hit;
     pick_peer           <= pick_row.peer;
     pick_tag            <= pick_row.tag;
     pick_slot           <= pick_row_slot;
@@ -949,6 +1083,7 @@ module txe_intake
     pick_cookie         <= pick_row.cookie;
     pick_mtu            <= pick_row.mtu;
     pick_queue_old      <= pick_queue;
+    pick_hit_old        <= pick_hit;
     pick_peer_old       <= pick_peer;
     pick_slot_old       <= pick_slot;
     pick_chunk_last_old <= pick_chunk_last;
@@ -959,19 +1094,10 @@ module txe_intake
   // Per-queue state update
   // ------------------------------------------------------------------------
   logic       grant;
-  logic       grant_end;
-  logic [2:0] grant_state;
 
   assign grant     = pick_result_valid && pick_result_grant;
   assign grant_end = grant && pick_chunk_last_old;
 
-  always_comb begin
-    if (pick_last_old) begin
-      grant_state = (grant_follow == LINK_VALID) ? SEG_LOAD : SEG_IDLE;
-    end else begin
-      grant_state = (grant_follow == LINK_CHUNK) ? SEG_LOAD : SEG_WAIT;
-    end
-  end
 
   // Main port data
   logic       main_state_write;
@@ -984,7 +1110,6 @@ module txe_intake
   logic       main_tail_write;
   logic [9:0] main_tail;
   logic       main_pending;
-  logic       cancel_clear;
 
   always_comb begin
     main_chunk = '0;
@@ -1002,7 +1127,7 @@ module txe_intake
       main_link_write       = 1'b1;
       main_link             = (load_fresh && !load_skip) ? tag_next0 : load_word[F_NEXT +: 10];
       main_follow           = load_follow;
-      main_tail_write       = load_fresh && !load_skip && port_pending && port_tail == load_tag;
+      main_tail_write       = load_fresh && !load_skip && load_pending && load_tail == load_tag;
       main_tail             = tag_next0;
       main_pending          = 1'b1;
     end else begin
@@ -1053,7 +1178,7 @@ module txe_intake
         end
 
         if (grant_end && grant_hit[q]) begin
-          seg_state[q] <= grant_state;
+          seg_state[q] <= end_state(pick_last_old, seg_follow[q]);
         end else if (reuse_valid && reuse_hit[q]) begin
           seg_state[q] <= SEG_REUSE;
         end else if (main_state_write && main_hit[q]) begin
@@ -1078,6 +1203,51 @@ module txe_intake
         seg_slot[q] <= '0;
       end
     end
+  end
+
+  // Queue state of stage 2
+  // Stage 2 works from its own copy of its queue's tail, pending, state and
+  // follow, read in stage 1 and kept current with every write to that queue,
+  // so that a post does not read and write the per-queue state in one cycle.
+  logic [6:0] copy_queue;
+  logic [6:0] main_queue;
+  logic [9:0] copy_tail;
+  logic       copy_pending;
+  logic [2:0] copy_state;
+  logic [2:0] copy_follow;
+
+  assign copy_queue = s1_advance ? s1_request[6:0] : s2_queue;
+  assign main_queue = load_process ? load_queue : s2_queue;
+
+  always_comb begin
+    copy_tail    = s1_advance ? port_tail : s2_tail;
+    copy_pending = s1_advance ? port_pending : s2_pending;
+    copy_state   = s1_advance ? port_state : s2_seg;
+    copy_follow  = s1_advance ? port_follow : s2_follow;
+    if (main_tail_write && main_queue == copy_queue) begin
+      copy_tail    = main_tail;
+      copy_pending = main_pending;
+    end
+    if (cancel_clear && cancel_queue == copy_queue) begin
+      copy_pending = 1'b0;
+    end
+    if (grant_end && pick_queue_old == copy_queue) begin
+      copy_state = end_state(pick_last_old, copy_follow);
+    end else if (reuse_valid && reuse_queue == copy_queue) begin
+      copy_state = SEG_REUSE;
+    end else if (main_state_write && main_queue == copy_queue) begin
+      copy_state = main_state;
+    end
+    if (main_link_write && main_queue == copy_queue) begin
+      copy_follow = main_follow;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    s2_tail    <= copy_tail;
+    s2_pending <= copy_pending;
+    s2_seg     <= copy_state;
+    s2_follow  <= copy_follow;
   end
 
   // ------------------------------------------------------------------------
@@ -1109,10 +1279,10 @@ module txe_intake
   assign tag_demand = s2_valid | load_process;
 
   assign wake = rst | port_valid | skid_valid | s1_valid | s2_valid | post_busy | mt_valid
-              | load_busy | |queue_busy | pick_valid | pick_valid_old | ring_pending
+              | load_busy | |queue_busy | choice_valid | pick_valid | pick_valid_old | ring_pending
               | ring_wait | reg_valid | init_valid | pick_result_valid | reuse_valid
               | cancel_valid | mt_rvalid | zero_done_valid | skip_done | unpark_valid
-              | err_wr_malformed | err_wr_disabled | reg_done;
+              | err_wr_malformed | err_wr_disabled | reg_done | count_wr_step;
 
   // ------------------------------------------------------------------------
   // Invariants

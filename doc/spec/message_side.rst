@@ -83,8 +83,9 @@ Cycle  Step
 0      request in the port register (MBZ check and ``cfg_mtu`` captured)
 1      stage 1: QC read
 2      stage 2: QC data used and registered, packet count, tags taken, queue
-       tail updated, MT entry write queued, segmenter loaded
-3      queue pick, pick registered at the end of the cycle
+       tail updated, MT entry write queued, segmenter loaded, queue taken
+       as the pick choice
+3      field read of the choice, pick registered at the end of the cycle
 4      pick visible to the flow side, flow selection
 5 - 7  FSS read, PSN assignment, descriptor arbitration
 8      ``desc_valid`` 1, sampled by the source at edge T + 9
@@ -93,6 +94,16 @@ Cycle  Step
 Tags are taken in cycle 2 rather than cycle 1, because the number of tags a
 request needs depends on the QC enable bit and on the queue's state. This
 moves no step of the schedule.
+
+The queue pick takes two cycles (section 4.2). A message posted to an idle
+queue skips the first of them when no other queue is eligible, which gives
+the schedule above. With other queues sending, the first packet waits for
+the round robin and leaves at least one cycle later.
+
+Stage 1 also reads the tail, pending, state and follow fields of its queue
+into stage 2, which keeps this copy current with every write to the queue
+while it holds the request. Stage 2 therefore decides a post from registers
+and only writes the per-queue state.
 
 3.2 Port and stage 2
 --------------------
@@ -187,20 +198,52 @@ load result is processed. A grant, a reuse and a main write meet only on
 different queues.
 
 The fields are read through one-hot AND-OR ports: the pick port (every chunk
-field and slot), the main port (tail, pending, state, follow and last_count
-for stage 2 or the load result), the load start port (link, tag, state), the
-grant port (follow) and the cancel port (tail, pending).
+field and slot of the choice), the stage 1 port (tail, pending, state and
+follow), the load start port (link, tag, state), the load result port (tail,
+pending, last_count) and the cancel port (tail, pending). Except for the
+cancel port and the reuse write, every queue select is a one-hot register
+loaded in the cycle before it is used, so that no decoder lies in front of
+the per-queue write enables.
+The main port writes through the load select while a load result is
+processed and through the stage 2 select otherwise. The state after the
+grant of a chunk's last packet is derived in each queue from its own follow
+field.
 
 4.2 Pick
 --------
 
-A queue is eligible in cycle t when it is in SEND, ``cfg_enable`` is 1, it has
-no pick in the pick register or with its result arriving in cycle t, and its
-peer is open. A peer is open when its ``peer_room`` exceeds the number of this
-side's picks to it in cycles t - 1 and t - 2. One eligible queue is picked by
-round robin and its fields are registered as the pick. A queue is therefore
-offered at most one packet every three cycles, and the aggregate rate is one a
-cycle with three or more queues sending.
+The pick takes two cycles. In the first, one eligible queue is chosen by
+round robin, starting after the previous choice, and registered as a one-hot
+choice. In the second, the fields of the choice are read through the pick
+port and registered as the pick, which the flow side sees in the next cycle.
+
+A queue is eligible when it is in SEND, it is neither the choice nor the
+queue in the pick register, and its peer passes the first room test. A queue
+whose pick result arrives in the same cycle is eligible, and its choice is
+dropped in the second cycle when that result was the grant of the chunk's
+last packet. The choice becomes the pick only when ``cfg_enable`` is 1 and
+its peer passes the second room test. A dropped choice leaves the queue
+eligible for a later pick.
+
+The two room tests are listed below. Both compare ``peer_room`` with picks
+that it does not yet include.
+
+======  =============================================  ======================
+Test    Condition                                      Use
+======  =============================================  ======================
+first   the second test as it stood in the previous    filter for the round
+        cycle, registered per queue                    robin, may pass a peer
+                                                       that the second test
+                                                       refuses
+second  ``peer_room`` of this cycle exceeds the        decides the offer
+        number of picks to the peer in the pick
+        register and in the pick of the cycle before
+======  =============================================  ======================
+
+A message posted to an idle queue is taken as the choice in the cycle of its
+post when no queue is eligible, without the round robin and the first test.
+A queue is offered at most one packet every three cycles, and the aggregate
+rate is one a cycle with three or more queues sending.
 
 A grant advances the index. On the grant of a chunk's last packet the queue
 goes to LOAD (follow CHUNK, or VALID at the end of a message), to WAIT (follow
@@ -209,10 +252,17 @@ WAIT), or to IDLE (follow NONE or PENDING). A refusal changes nothing.
 4.3 Load engine
 ---------------
 
-One load runs at a time, chosen by round robin among queues in LOAD or REUSE.
-It reads the MT word of ``link`` (or of ``tag`` for REUSE) through the intake
-channel, so the read follows every earlier write and LINK of the intake. At the
-response it loads the chunk into the queue's state and, for a chunk that is
+One load runs at a time. The next load is chosen ahead by round robin among
+queues in LOAD or REUSE, other than the queue being loaded, and held as a
+one-hot select. A queue leaves LOAD and REUSE only through its own load
+result, so the held choice stays valid, and a load starts from registers.
+It reads the MT word of ``link`` (or of ``tag`` for REUSE) through the
+intake channel, so the read follows every earlier write and LINK of the
+intake. While the read is outstanding, the queue's tail, pending and
+last_count are copied from the load result port every cycle, and a cancel of
+the queue in that cycle clears the copied pending. The response is applied
+from these copies, so the load result only writes the per-queue state. At
+the response it loads the chunk into the queue's state and, for a chunk that is
 not its message's last, takes a tag for the next chunk, writes that chunk's
 word (NEXT and PENDING copied from the loaded word) and rewrites the loaded
 word with NEXT set to it and COUNT set to 31. If the pending tail of the queue
@@ -446,7 +496,7 @@ were decided as stated.
 
 - The QC register exposes only ENABLE, so QC stores only bit 0.
 - CNT_WR counts requests as they leave the port register, which is once per
-  accepted request.
+  accepted request. The count is updated one cycle after the request leaves.
 - A MALFORMED or DISABLED request takes a tag and a place in its queue like
   any other, so its completion keeps posting order.
 - ``pick_index`` of a packet is ``32 * CHUNK + slot``, and ``pick_last`` is
@@ -489,3 +539,10 @@ section 1), every top-level run passes except ``test=order``. That run stops in 
 a second request while its tail is pending and no tag is free, which
 section 7.2 holds at stage 2 and the testbench expects to be taken. This is
 open.
+
+The queue pick, the load start and the post decision of stage 2 were then
+spread over more cycles to meet the clock at the slow corner (sections 3.1
+and 4.1 to 4.3). With the other units unchanged, every top-level run gave the
+same result as before the change. ``test=latency`` still reports 9 cycles,
+and ``test=full_load`` reports 1,000 descriptors and 1,000 acks per 1,000
+cycles.
