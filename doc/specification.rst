@@ -42,9 +42,13 @@ PSN width           24 bits   serial arithmetic modulo 2^24
 ==================  ========  ================================================
 
 ``RETIRE_WIDTH`` is a parameter of ``lundy_txe``. The ack retire throughput
-follows it: an ack that retires ``n`` packets holds the ack pipeline for
-``ceil(n / RETIRE_WIDTH)`` cycles. Its value is set from the first
-synthesis (section 9).
+follows it: the retire stage takes up to ``RETIRE_WIDTH`` packets a cycle,
+and the retire work of larger acks queues behind it. The first synthesis
+counted 200,655 cells without clock gates, of which the retire lanes and
+the PMM bank queues that ``RETIRE_WIDTH`` sizes were about 15,000, so no
+value from 4 to 16 brings the block near the estimate of 50,000. The value
+stays at 8, which keeps a full window's ack (32 packets) to four cycles of
+retire work, and the size is reduced in the units instead.
 
 3 Units
 =======
