@@ -36,6 +36,7 @@ INPUTS_groute    = flow/global_route.tcl flow/open.tcl flow/report.tcl flow/sett
 INPUTS_droute    = flow/detail_route.tcl flow/open.tcl flow/settings.mk
 INPUTS_finish    = flow/finish.tcl flow/open.tcl flow/report.tcl flow/settings.mk
 INPUTS_gds       = flow/stream_gds.py flow/settings.mk
+INPUTS_ci        = flow/ci_legalize.tcl flow/open.tcl $(wildcard constraints/*.sdc) flow/settings.mk
 
 $(STAMPS)/%.sha: FORCE
 	@python3 flow/stamp.py $@ $(INPUTS_$*)
@@ -128,10 +129,13 @@ check-floorplan: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $< --out build/signoff-early -j $(THREADS)
 
-# CI stops after chain stitching on the globally placed database: repair and
-# detailed placement take longer than CI's budget.
-ci-place: $(BUILD)/3_2_scan.odb
-	$(RUN) $(ODBPY) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.py $<
+# CI stops after chain stitching and a plain legalization of the globally
+# placed database: repair takes longer than CI's budget.
+$(BUILD)/3_ci.odb: $(BUILD)/3_2_scan.odb $(call stamp,ci)
+	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/3_ci.log flow/ci_legalize.tcl
+
+ci-place: $(BUILD)/3_ci.odb
+	$(RUN) $(ODBPY) -log $(LOGS)/check_floorplan_ci.log scripts/check_floorplan.py $<
 	signoff run $(CONFIG) --early $< --out build/signoff-early -j $(THREADS)
 
 # The function checks, the flow through global placement and the floorplan
@@ -139,7 +143,7 @@ ci-place: $(BUILD)/3_2_scan.odb
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function -j $(THREADS)
 	$(MAKE) ci-place
-	$(MAKE) check-floorplan-faults FAULT_BASE=$(BUILD)/3_2_scan.odb
+	$(MAKE) check-floorplan-faults FAULT_BASE=$(BUILD)/3_ci.odb
 
 # Per-unit cell count without clock gates, as in the first synthesis record
 count:

@@ -44,3 +44,26 @@ proc read_constraints {} {
     # the flow would build its tree for the 1.111 ns period.
     set_max_delay 6000 -from [get_ports scan_en]
 }
+
+# Every endpoint must be constrained, and every cell on the supply grid.
+proc check_gates {} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    set setup_text [sta::redirect_string_end]
+    puts $setup_text
+    if {[string trim $setup_text] ne ""} {
+        error "check_gates: check_setup reports problems"
+    }
+    set floating 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "check_gates: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+                incr floating
+            }
+        }
+    }
+    if {$floating > 0} {
+        error "check_gates: $floating supply pins are unconnected"
+    }
+}

@@ -35,26 +35,7 @@ estimate_parasitics -placement
 # --------------------------------------------------------------------------
 # CI gates
 # --------------------------------------------------------------------------
-# Every endpoint must be constrained, and every cell on the supply grid.
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-set setup_text [sta::redirect_string_end]
-puts $setup_text
-if {[string trim $setup_text] ne ""} {
-    error "place: check_setup reports problems"
-}
-set floating 0
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            puts "place: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
-            incr floating
-        }
-    }
-}
-if {$floating > 0} {
-    error "place: $floating supply pins are unconnected"
-}
+check_gates
 
 stage_report 3_place
 write_db $::env(STAGE_OUT)

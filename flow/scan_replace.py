@@ -51,6 +51,30 @@ if refused:
     sys.exit("scan_replace: registers without a scan twin:\n  " + "\n  ".join(refused))
 
 # --------------------------------------------------------------------------
+# Leaf gates with a constant enable
+# --------------------------------------------------------------------------
+# Optimization can tie a leaf gate's enable high after clockgate has made
+# it. OpenSTA passes no edge through such a gate, so its registers would be
+# untimed; they go back on the gate's own clock and the gate is removed.
+bypassed = 0
+for inst in list(block.getInsts()):
+    if not flowdb.is_clock_gate(inst) or inst.getName().startswith("u_root_gate_"):
+        continue
+    enable = inst.findITerm("ENA").getNet()
+    drivers = [] if enable is None else [term for term in enable.getITerms() if term.isOutputSignal()]
+    if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("TIEHI"):
+        continue
+    clock = inst.findITerm("CLK").getNet()
+    gated = inst.findITerm("GCLK").getNet()
+    for term in list(gated.getITerms()):
+        if term.getInst() != inst:
+            term.disconnect()
+            term.connect(clock)
+    odb.dbInst.destroy(inst)
+    odb.dbNet.destroy(gated)
+    bypassed += 1
+
+# --------------------------------------------------------------------------
 # Clock gate test enables
 # --------------------------------------------------------------------------
 # Synthesis ties the leaf gates' SE low. Every gate must open in shift, so
@@ -78,5 +102,6 @@ for inst in list(block.getInsts()):
 
 for master, count in sorted(swapped.items()):
     print(f"scan_replace: {count:6d} x {master}")
+print(f"scan_replace: {bypassed} leaf clock gates with a constant enable removed")
 print(f"scan_replace: {moved} clock gate test enables moved to scan_en")
 design.writeDb(output)

@@ -262,11 +262,16 @@ module txe_pmm_queue (
   logic [127:0] merged_word;
   logic [127:0] full_word;
 
+  // Each slot is selected by a compare on a constant offset. Yosys writes a
+  // part select at a variable offset as a select at a negative base, which
+  // the netlist simulation in Verilator reads from bit 0. Every write above
+  // slot 0 would then store zero.
   always_comb begin
-    merged_word = data_word;
-    merged_word[16*merge_slot +: 16] = merge_value;
-    full_word = '0;
-    full_word[16*head_slot +: 16] = head_value;
+    for (int slot = 0; slot < 8; slot++) begin
+      merged_word[16*slot +: 16] = (merge_slot == 3'(slot)) ? merge_value
+                                                             : data_word[16*slot +: 16];
+      full_word[16*slot +: 16]   = (head_slot == 3'(slot)) ? head_value : 16'd0;
+    end
   end
 
   assign ram_enable     = issue_merge_write || issue_write_full || issue_merge_read
