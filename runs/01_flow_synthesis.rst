@@ -38,7 +38,7 @@ Unit                      Cells       Plan      Area (um2)
 ``txe_desc_out``          2,435       3,000     353
 ``txe_ring``              1,225       3,000     168
 top, init and resets      160         2,000     20
-**Total**                 **177,285** 50,000    22,452
+**Total**                 177,285     50,000    22,452
 ========================  ==========  ========  ==========
 
 ``txe_ack`` includes the four PMM request queues (3,648 to 3,668 cells

@@ -17,8 +17,10 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
 00   8741ab5  per-unit count, no gating   synthesis    n/a        n/a          n/a        n/a         n/a    n/a
 01   8741ab5  first synthesis             synthesis    n/a        n/a          n/a        n/a         n/a    31,247
 02   8741ab5  first placement             place        -824.5     -5,997       +0.4       n/a         n/a    34,222
+03   4994955  restructure and pipelining  place (a)    -1,205.5   -5,024       +1.3       n/a         n/a    33,388
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =====  ============
 
+(a) legalized after ``repair_design`` only; setup repair was stopped.
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record.
 
@@ -36,3 +38,5 @@ The records of the runs are listed below.
 * ``01_flow_synthesis.rst``: cell counts per unit and the flat netlist.
 * ``02_first_placement.rst``: floorplan, grid, scan and placement of the
   first netlist.
+* ``03_timing_pass.rst``: the restructured selector and the pipelined
+  paths, placed without setup repair.

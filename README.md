@@ -8,31 +8,35 @@ acks, retransmits on timeout and returns completions in posting order. It is
 one flat block, `lundy_txe`, in the asap7 kit at 900 MHz, with 12 SRAM
 macros.
 
-![Placed lundy_txe, cells coloured by unit (run 02)](runs/3_place.png)
+![Placed lundy_txe, cells coloured by unit (run 03)](runs/03_place.png)
 
 **Status: not signed off.** The RTL is complete at full size and passes all
 twelve testbench runs. The block is placed on its designed floorplan, but
 it is about three times the planned size and misses setup at placement by
-0.82 ns, so the RTL is being pipelined and cut down before the clock tree
-and routing. `signoff/pending` lists every open item with its figure.
+1.2 ns, so the RTL is being pipelined and cut down before the clock tree
+and routing, which have not been run. `signoff/pending` lists every open
+item with its figure.
 
 ## Targets and results
 
-Figures come from the runs named in each row; `runs/README.rst` lists the
-runs with the commit of each.
+Figures come from the runs named in each row. Bench and mutant figures are
+from `signoff run signoff/lundy_txe.toml --only design,bench,mutants` at
+the commit named; `runs/README.rst` lists the flow runs with the commit of
+the RTL that each read.
 
 | Target (requirements)                         | Limit                  | Measured                           | Run                         |
 |-----------------------------------------------|------------------------|------------------------------------|-----------------------------|
-| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000                               | bench `test=full_load`, f5cd927 |
-| Acks per 1,000 cycles, full load              | 995 or more            | 1000                               | bench `test=full_load`, f5cd927 |
-| Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, f5cd927 |
-| Testbench runs                                | all pass               | 12 of 12                           | bench, f5cd927              |
-| Standard cells                                | about 50,000 (limit 150,000 logic cells) | 170,773 (151,700 without ABC buffers) | run 01 |
-| Setup at SS, func, after placement            | within 56 ps of 0      | -824.5 ps, 14,947 endpoints        | run 02                      |
-| Hold at FF, func, after placement             | 0 or more              | +0.4 ps (estimated parasitics)     | run 02                      |
-| Outline                                       | 3:2 at 53%             | 306.99 x 204.66 um, 53.05%         | run 02                      |
-| SLVT share of cells                           | 25% at most            | 15%                                | run 02                      |
-| Scan chains                                   | 16, clk chains within 10% | 15 x 1,708 or 1,709 on clk, 149 on ring_clk | run 02           |
+| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000                               | bench `test=full_load`, fb9a707 |
+| Acks per 1,000 cycles, full load              | 995 or more            | 1000                               | bench `test=full_load`, fb9a707 |
+| Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, fb9a707 |
+| Testbench runs                                | all pass               | 12 of 12                           | bench, fb9a707              |
+| Mutants caught, all modules / control         | 26 of 30 / 14 of 20    | 24 of 30 / 15 of 20                | mutants, fb9a707            |
+| Standard cells                                | about 50,000 (limit 150,000 logic cells) | 146,895 (131,401 without ABC buffers and ties) | run 03 |
+| Setup at SS, func, after placement            | within 56 ps of 0      | -1,205.5 ps without setup repair   | run 03                      |
+| Hold at FF, func, after placement             | 0 or more              | +1.3 ps (estimated parasitics)     | run 03                      |
+| Outline                                       | 3:2 at 53%             | 302.13 x 201.42 um, 53.00%         | run 03                      |
+| SLVT share of cells                           | 25% at most            | 14%                                | run 03                      |
+| Scan chains                                   | 16, clk chains within 10% | 15 x 1,911 or 1,912 on clk, one on ring_clk | run 03           |
 | Setup and hold in both modes, SS and FF       | met, routed            | not run yet                        |                             |
 | Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | not run yet                        |                             |
 | Idle standard-cell power                      | 15% of full load       | not run yet                        |                             |
