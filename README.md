@@ -14,8 +14,9 @@ macros.
 twelve testbench runs. The block is placed on its designed floorplan, but
 it is about three times the planned size and misses setup at placement by
 1.2 ns, so the RTL is being pipelined and cut down before the clock tree
-and routing, which have not been run. `signoff/pending` lists every open
-item with its figure.
+and routing. The clock tree, routing, fill and GDS stages are written but
+have never been run, so `make signoff` is untried and no whole sign-off run
+exists. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
