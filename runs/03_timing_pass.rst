@@ -60,7 +60,10 @@ selector state array, loop through its own write port   -1,205.5    1,025
 ``u_intake.load_busy`` to ``load_mask``                 -462.5      6
 ======================================================  ==========  =========
 
-The queue pick's field read, the MT arbiter, the ack window check and the
+The completion walk's speculative read (review R5) meets setup with
++161.9 ps: from ``u_mt_bank0`` read data (239.8 ps after the clock) through
+the bank select and address mux to ``u_mt_bank2/addr_in[7]`` at 864.1 ps,
+against a required time of 1,026.0 ps. The queue pick's field read, the MT arbiter, the ack window check and the
 descriptor counters no longer appear among the worst groups; the intake's
 worst is now -474 ps where run 02 read -824 ps. Two causes remain. The
 selector's state array closes its loop through the grant, the stored room
