@@ -116,7 +116,9 @@ detailed_placement
 # Post-tree repair
 # --------------------------------------------------------------------------
 repair_clock_nets
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+if {$::env(SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose

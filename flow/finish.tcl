@@ -30,5 +30,9 @@ write_verilog $stem.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stem.spef
-read_spef $stem.spef
+
+# Each corner reads the extraction itself: one read leaves the fast corner's
+# hold a few picoseconds off sign-off's.
+read_spef -corner slow $stem.spef
+read_spef -corner fast $stem.spef
 stage_report 6_final

@@ -21,7 +21,9 @@ repair_design
 # --------------------------------------------------------------------------
 # Setup repair
 # --------------------------------------------------------------------------
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(PLACE_TNS_PERCENT)
+if {$::env(SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(PLACE_TNS_PERCENT)
+}
 
 # --------------------------------------------------------------------------
 # Legalization

@@ -75,6 +75,10 @@ export LOCKUP_CELL       = DLLx1_ASAP7_75t_L
 # --------------------------------------------------------------------------
 export PLACE_DENSITY     = 0.62
 export MAX_FANOUT        = 24
+
+# Setup repair is left out while the RTL still holds paths of twice the
+# period: in run 03 it had not finished one pass after 30 minutes.
+export SETUP_REPAIR      = 0
 export SETUP_MARGIN_PS   = 0
 export PLACE_TNS_PERCENT = 10
 export HOLD_MARGIN_PS    = 15
