@@ -43,7 +43,7 @@ $(STAMPS)/%.sha: FORCE
 
 FORCE:
 
-.PHONY: all synth units floorplan place cts route final gds ci ci-place check-floorplan check-floorplan-faults \
+.PHONY: all synth units floorplan place cts route final gds views ci ci-place check-floorplan check-floorplan-faults \
         power-sources early signoff bench model count clean FORCE
 .DELETE_ON_ERROR:
 
@@ -119,6 +119,17 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(call stamp,finish)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(call stamp,gds)
 	$(RUN) $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/6_final.def $@
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+# GDS, netlist and SPEF come from the finish stage; LEF, Liberty and SDC
+# from one session per corner.
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/lundy_txe_slow.lib $(VIEWS)/lundy_txe_fast.lib
+
+$(VIEWS)/lundy_txe_%.lib: $(BUILD)/6_final.odb flow/views.tcl
+	STAGE_IN=$< VIEW_CORNER=$* VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(LOGS)/7_views_$*.log flow/views.tcl
 
 # --------------------------------------------------------------------------
 # Checks

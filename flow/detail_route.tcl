@@ -4,6 +4,7 @@
 
 source flow/open.tcl
 open_stage $::env(STAGE_IN)
+set_thread_count $::env(ROUTE_THREADS)
 
 set reports [file join [file dirname $::env(STAGE_OUT)] reports]
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \

@@ -89,3 +89,6 @@ export HOLD_MARGIN_PS    = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_LAYER   = M4
+
+# Detailed routing is most of the run and runs alone, so it takes 12 threads.
+export ROUTE_THREADS     = 12
