@@ -87,9 +87,9 @@ module lundy_txe #(
   // ========================================================================
   // Register ring slave
   // ========================================================================
-  logic        reg_write;
-  logic [15:0] reg_addr;
-  logic [31:0] reg_wdata;
+  logic        unit_write [txe_pkg::RING_UNITS];
+  logic [15:0] unit_addr  [txe_pkg::RING_UNITS];
+  logic [31:0] unit_wdata [txe_pkg::RING_UNITS];
   logic        reg_done;
   logic        reg_error;
   logic [31:0] reg_rdata;
@@ -148,9 +148,9 @@ module lundy_txe #(
     .rst                (rst),
     .rst_early          (rst_early),
     .core_in_reset      (core_in_reset),
-    .reg_write          (reg_write),
-    .reg_addr           (reg_addr),
-    .reg_wdata          (reg_wdata),
+    .unit_write         (unit_write),
+    .unit_addr          (unit_addr),
+    .unit_wdata         (unit_wdata),
     .reg_valid_intake   (intake_reg_valid),
     .reg_valid_select   (select_reg_valid),
     .reg_valid_ack      (ack_reg_valid),
@@ -309,9 +309,9 @@ module lundy_txe #(
     .scan_en           (scan_en),
     .wake              (intake_wake),
     .reg_valid         (intake_reg_valid),
-    .reg_write         (reg_write),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
+    .reg_write         (unit_write[txe_pkg::RING_UNIT_INTAKE]),
+    .reg_addr          (unit_addr[txe_pkg::RING_UNIT_INTAKE]),
+    .reg_wdata         (unit_wdata[txe_pkg::RING_UNIT_INTAKE]),
     .reg_done          (intake_reg_done),
     .reg_error         (intake_reg_error),
     .reg_rdata         (intake_reg_rdata),
@@ -386,9 +386,9 @@ module lundy_txe #(
     .scan_en          (scan_en),
     .wake             (cpl_wake),
     .reg_valid        (cpl_reg_valid),
-    .reg_write        (reg_write),
-    .reg_addr         (reg_addr),
-    .reg_wdata        (reg_wdata),
+    .reg_write        (unit_write[txe_pkg::RING_UNIT_CPL]),
+    .reg_addr         (unit_addr[txe_pkg::RING_UNIT_CPL]),
+    .reg_wdata        (unit_wdata[txe_pkg::RING_UNIT_CPL]),
     .reg_done         (cpl_reg_done),
     .reg_error        (cpl_reg_error),
     .reg_rdata        (cpl_reg_rdata),
@@ -492,9 +492,9 @@ module lundy_txe #(
     .scan_en           (scan_en),
     .wake              (select_wake),
     .reg_valid         (select_reg_valid),
-    .reg_write         (reg_write),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
+    .reg_write         (unit_write[txe_pkg::RING_UNIT_SELECT]),
+    .reg_addr          (unit_addr[txe_pkg::RING_UNIT_SELECT]),
+    .reg_wdata         (unit_wdata[txe_pkg::RING_UNIT_SELECT]),
     .reg_done          (select_reg_done),
     .reg_error         (select_reg_error),
     .reg_rdata         (select_reg_rdata),
@@ -545,9 +545,9 @@ module lundy_txe #(
     .scan_en             (scan_en),
     .wake                (ack_wake),
     .reg_valid           (ack_reg_valid),
-    .reg_write           (reg_write),
-    .reg_addr            (reg_addr),
-    .reg_wdata           (reg_wdata),
+    .reg_write           (unit_write[txe_pkg::RING_UNIT_ACK]),
+    .reg_addr            (unit_addr[txe_pkg::RING_UNIT_ACK]),
+    .reg_wdata           (unit_wdata[txe_pkg::RING_UNIT_ACK]),
     .reg_done            (ack_reg_done),
     .reg_error           (ack_reg_error),
     .reg_rdata           (ack_reg_rdata),
@@ -609,9 +609,9 @@ module lundy_txe #(
     .scan_en             (scan_en),
     .wake                (rtx_wake),
     .reg_valid           (rtx_reg_valid),
-    .reg_write           (reg_write),
-    .reg_addr            (reg_addr),
-    .reg_wdata           (reg_wdata),
+    .reg_write           (unit_write[txe_pkg::RING_UNIT_RTX]),
+    .reg_addr            (unit_addr[txe_pkg::RING_UNIT_RTX]),
+    .reg_wdata           (unit_wdata[txe_pkg::RING_UNIT_RTX]),
     .reg_done            (rtx_reg_done),
     .reg_error           (rtx_reg_error),
     .reg_rdata           (rtx_reg_rdata),
@@ -664,9 +664,9 @@ module lundy_txe #(
     .scan_en        (scan_en),
     .wake           (desc_out_wake),
     .reg_valid      (desc_out_reg_valid),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
+    .reg_write      (unit_write[txe_pkg::RING_UNIT_DESC_OUT]),
+    .reg_addr       (unit_addr[txe_pkg::RING_UNIT_DESC_OUT]),
+    .reg_wdata      (unit_wdata[txe_pkg::RING_UNIT_DESC_OUT]),
     .reg_done       (desc_out_reg_done),
     .reg_error      (desc_out_reg_error),
     .reg_rdata      (desc_out_reg_rdata),

@@ -76,6 +76,14 @@ package txe_pkg;
   localparam logic [1:0] FRAME_REQUEST  = 2'b01;
   localparam logic [1:0] FRAME_RESPONSE = 2'b10;
 
+  localparam int RING_UNITS         = 6;
+  localparam int RING_UNIT_INTAKE   = 0;
+  localparam int RING_UNIT_SELECT   = 1;
+  localparam int RING_UNIT_ACK      = 2;
+  localparam int RING_UNIT_CPL      = 3;
+  localparam int RING_UNIT_RTX      = 4;
+  localparam int RING_UNIT_DESC_OUT = 5;
+
   localparam logic [1:0] RING_OK    = 2'd0;
   localparam logic [1:0] RING_ERROR = 2'd1;
   localparam logic [1:0] RING_BUSY  = 2'd2;

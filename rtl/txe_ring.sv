@@ -2,7 +2,9 @@
 // txe_ring.sv: register ring slave
 // ==========================================================================
 
-module txe_ring (
+module txe_ring
+  import txe_pkg::*;
+(
   // ------------------------------------------------------------------------
   // Ring side
   // ------------------------------------------------------------------------
@@ -22,9 +24,9 @@ module txe_ring (
   input  logic        rst_early,
   input  logic        core_in_reset,
 
-  output logic        reg_write,
-  output logic [15:0] reg_addr,
-  output logic [31:0] reg_wdata,
+  output logic        unit_write [RING_UNITS],
+  output logic [15:0] unit_addr  [RING_UNITS],
+  output logic [31:0] unit_wdata [RING_UNITS],
   output logic        reg_valid_intake,
   output logic        reg_valid_select,
   output logic        reg_valid_ack,
@@ -112,9 +114,9 @@ module txe_ring (
     .done_toggle         (done_toggle),
     .response_error      (response_error),
     .response_data       (response_data),
-    .reg_write           (reg_write),
-    .reg_addr            (reg_addr),
-    .reg_wdata           (reg_wdata),
+    .unit_write          (unit_write),
+    .unit_addr           (unit_addr),
+    .unit_wdata          (unit_wdata),
     .reg_valid_intake    (reg_valid_intake),
     .reg_valid_select    (reg_valid_select),
     .reg_valid_ack       (reg_valid_ack),

@@ -2,7 +2,9 @@
 // txe_ring_core.sv: ring access execution and global registers
 // ==========================================================================
 
-module txe_ring_core (
+module txe_ring_core
+  import txe_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_early,
@@ -17,9 +19,9 @@ module txe_ring_core (
   output logic        response_error,
   output logic [31:0] response_data,
 
-  output logic        reg_write,
-  output logic [15:0] reg_addr,
-  output logic [31:0] reg_wdata,
+  output logic        unit_write [RING_UNITS],
+  output logic [15:0] unit_addr  [RING_UNITS],
+  output logic [31:0] unit_wdata [RING_UNITS],
   output logic        reg_valid_intake,
   output logic        reg_valid_select,
   output logic        reg_valid_ack,
@@ -39,6 +41,10 @@ module txe_ring_core (
   input  logic        err_wr_malformed,
   input  logic        err_wr_disabled
 );
+
+  logic        reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
 
   // ------------------------------------------------------------------------
   // Address map
@@ -112,6 +118,28 @@ module txe_ring_core (
       reg_addr  <= request_address;
       reg_write <= request_write;
       reg_wdata <= request_data;
+    end
+  end
+
+  // Each unit gets its own copy of the access, loaded with its reg_valid and
+  // held until the next access to it. The copies sit near their units, so
+  // the held address no longer crosses the die inside the access cycle.
+  logic [RING_UNITS-1:0] unit_hit;
+
+  assign unit_hit[RING_UNIT_INTAKE]   = hit_intake;
+  assign unit_hit[RING_UNIT_SELECT]   = hit_select;
+  assign unit_hit[RING_UNIT_ACK]      = hit_ack;
+  assign unit_hit[RING_UNIT_CPL]      = hit_cpl;
+  assign unit_hit[RING_UNIT_RTX]      = hit_rtx;
+  assign unit_hit[RING_UNIT_DESC_OUT] = hit_desc_out;
+
+  for (genvar unit = 0; unit < RING_UNITS; unit++) begin : g_unit_copy
+    always_ff @(posedge clk) begin
+      if (core_state == CORE_DISPATCH && unit_hit[unit]) begin
+        unit_addr[unit]  <= reg_addr;
+        unit_write[unit] <= reg_write;
+        unit_wdata[unit] <= reg_wdata;
+      end
     end
   end
 

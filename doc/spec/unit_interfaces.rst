@@ -31,9 +31,9 @@ Signal              Dir  Meaning
                          registered valid of every request arriving from another
                          unit (combinational OR of registers)
 ``reg_valid``       in   one-cycle pulse: a ring access inside the unit's range
-``reg_write``       in   held with reg_valid until reg_done
-``reg_addr``        in   16 bits, held
-``reg_wdata``       in   32 bits, held
+``reg_write``       in   loaded with reg_valid, held until the unit's next access
+``reg_addr``        in   16 bits, loaded with reg_valid, held
+``reg_wdata``       in   32 bits, loaded with reg_valid, held
 ``reg_done``        out  one-cycle pulse that ends the access
 ``reg_error``       out  with reg_done: write to a read-only register
 ``reg_rdata``       out  32 bits with reg_done, 0 otherwise
@@ -50,6 +50,12 @@ unit's root gate enable by the top. Two more terms are part of every
 - Every one-cycle pulse register on ``gclk`` that another unit reads
   (``reg_done``, ``chunk_valid``, ``mt_rvalid`` and the like), so that the
   edge that clears it is not gated off.
+
+The ring core gives every unit its own copy of ``reg_write``, ``reg_addr``
+and ``reg_wdata``. A copy is loaded at the edge that raises the unit's
+``reg_valid`` and changes only at the unit's next access. Each copy is placed
+near its unit, so the access no longer crosses the die from the ring core in
+the cycle in which the unit decodes it.
 
 The top's init sequencer drives ``init_valid`` for 128 cycles after ``rst``
 falls, with ``init_addr`` counting 0 to 127. The owners of FSS, FAS, WB and QC
