@@ -155,6 +155,7 @@ ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function -j $(THREADS)
 	$(MAKE) ci-place
 	$(MAKE) check-floorplan-faults FAULT_BASE=$(BUILD)/3_ci.odb
+	$(MAKE) power-ratios-fault vt-mix-fault
 
 # Per-unit cell count without clock gates, as in the first synthesis record
 count:
@@ -163,8 +164,9 @@ count:
 
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) final gds check-floorplan
+	$(MAKE) final gds views check-floorplan vt-mix
 	signoff run $(CONFIG) -j $(THREADS)
+	$(MAKE) power-ratios
 
 bench:
 	signoff run $(CONFIG) --only design,bench --out build/signoff-bench
@@ -192,3 +194,8 @@ clean:
 runs/%.png: $(BUILD)/%.odb flow/picture_dump.py flow/picture.py
 	$(RUN) $(ODBPY) flow/picture_dump.py $< $(BUILD)/$*.boxes
 	$(RUN) $(PYTHON_EXE) flow/picture.py $(BUILD)/$*.boxes $@
+
+# --------------------------------------------------------------------------
+# Own checks
+# --------------------------------------------------------------------------
+include flow/checks_power.mk

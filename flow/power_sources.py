@@ -72,7 +72,10 @@ for net, found in points.items():
 # --------------------------------------------------------------------------
 # Configuration block
 # --------------------------------------------------------------------------
+# The workload and its window come from [vars], so that each workload is
+# measured by a -D on the command line.
 lines = [BEGIN, f"# Bumps at {pitch:g} um pitch on {pad:g} um pads, from {source}.", "[power]"]
+lines += ['workload = "$workload"', 'from_ns  = "$window_start"', 'to_ns    = "$window_end"']
 for net, found in points.items():
     lines.append(f"sources.{net} = [")
     for fx, fy in found:

@@ -5,6 +5,13 @@
 include = "signoff/lundy_txe.limits.toml"
 design  = "design.json"
 
+# The power run's workload and the FIGURE lines that bound its steady state.
+# make power-ratios measures the other workloads with -D, one --out folder each.
+[vars]
+workload     = "test=full_load"
+window_start = "steady_start_ns"
+window_end   = "steady_end_ns"
+
 [files]
 synth = "build/lundy_txe/synth.v"
 odb   = "build/lundy_txe/6_final.odb"
@@ -84,6 +91,9 @@ reason = "lockup latches where a chain passes from one root clock gate domain to
 # --- begin: written by flow/power_sources.py, do not edit by hand ---
 # Bumps at 50 um pitch on 16 um pads, from build/lundy_txe/2_floorplan.odb.
 [power]
+workload = "$workload"
+from_ns  = "$window_start"
+to_ns    = "$window_end"
 sources.VDD = [
   ["M9", 25.760, 21.000],
   ["M9", 25.760, 25.000],
