@@ -119,7 +119,9 @@ repair_clock_nets
 if {$::env(SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+if {$::env(HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+}
 detailed_placement
 check_placement -verbose
 global_connect

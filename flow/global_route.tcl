@@ -31,7 +31,9 @@ estimate_parasitics -global_routing
 if {$::env(SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+if {$::env(HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

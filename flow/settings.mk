@@ -80,6 +80,10 @@ export MAX_FANOUT        = 24
 # period: in run 03 it had not finished one pass after 30 minutes.
 export SETUP_REPAIR      = 0
 export SETUP_MARGIN_PS   = 0
+
+# Hold repair is left out of the first pass to GDS: after the tree it found
+# 17,366 endpoints and had not reported a first iteration in 40 minutes.
+export HOLD_REPAIR       = 0
 export PLACE_TNS_PERCENT = 10
 export HOLD_MARGIN_PS    = 15
 
