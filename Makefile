@@ -24,19 +24,20 @@ RUN      := env PYTHONDONTWRITEBYTECODE=1
 STAMPS := $(BUILD)/stamps
 stamp   = $(STAMPS)/$(1).sha
 
-INPUTS_synth     = $(DESIGN_JSON) $(SOURCES) flow/synth.tcl flow/settings.mk
-INPUTS_scan      = flow/scan_replace.py flow/flowdb.py flow/settings.mk
-INPUTS_floorplan = flow/floorplan.py flow/flowdb.py $(PIN_ORDER) flow/settings.mk
-INPUTS_grid      = flow/power_grid.tcl flow/open.tcl flow/settings.mk
-INPUTS_gpl       = flow/global_place.tcl flow/open.tcl $(wildcard constraints/*.sdc) flow/settings.mk
-INPUTS_stitch    = flow/scan_stitch.py flow/flowdb.py flow/settings.mk
-INPUTS_place     = flow/place.tcl flow/open.tcl flow/report.tcl $(wildcard constraints/*.sdc) flow/settings.mk
-INPUTS_cts       = flow/cts.tcl flow/open.tcl flow/report.tcl $(wildcard constraints/*.sdc) flow/settings.mk
-INPUTS_groute    = flow/global_route.tcl flow/open.tcl flow/report.tcl flow/settings.mk
-INPUTS_droute    = flow/detail_route.tcl flow/open.tcl flow/settings.mk
-INPUTS_finish    = flow/finish.tcl flow/open.tcl flow/report.tcl flow/settings.mk
-INPUTS_gds       = flow/stream_gds.py flow/settings.mk
-INPUTS_ci        = flow/ci_legalize.tcl flow/open.tcl $(wildcard constraints/*.sdc) flow/settings.mk
+SET = flow/settings.mk\#Kit
+INPUTS_synth     = $(DESIGN_JSON) $(SOURCES) flow/synth.tcl $(SET),Synthesis
+INPUTS_scan      = flow/scan_replace.py flow/flowdb.py $(SET),Synthesis,Scan
+INPUTS_floorplan = flow/floorplan.py flow/flowdb.py $(PIN_ORDER) $(SET),Floorplan
+INPUTS_grid      = flow/power_grid.tcl flow/open.tcl $(SET),Floorplan,Power\ grid
+INPUTS_gpl       = flow/global_place.tcl flow/open.tcl $(wildcard constraints/*.sdc) $(SET),Floorplan,Placement,Routing
+INPUTS_stitch    = flow/scan_stitch.py flow/flowdb.py $(SET),Scan
+INPUTS_place     = flow/place.tcl flow/open.tcl flow/report.tcl $(wildcard constraints/*.sdc) $(SET),Placement,Routing
+INPUTS_cts       = flow/cts.tcl flow/open.tcl flow/report.tcl $(wildcard constraints/*.sdc) $(SET),Placement,Routing
+INPUTS_groute    = flow/global_route.tcl flow/open.tcl flow/report.tcl $(SET),Placement,Routing
+INPUTS_droute    = flow/detail_route.tcl flow/open.tcl $(SET),Routing
+INPUTS_finish    = flow/finish.tcl flow/open.tcl flow/report.tcl $(SET),Routing
+INPUTS_gds       = flow/stream_gds.py $(SET)
+INPUTS_ci        = flow/ci_legalize.tcl flow/open.tcl $(wildcard constraints/*.sdc) $(SET),Placement,Routing
 
 $(STAMPS)/%.sha: FORCE
 	@python3 flow/stamp.py $@ $(INPUTS_$*)
@@ -199,3 +200,4 @@ runs/%.png: $(BUILD)/%.odb flow/picture_dump.py flow/picture.py
 # Own checks
 # --------------------------------------------------------------------------
 include flow/checks_power.mk
+include flow/checks_scan.mk

@@ -51,53 +51,69 @@ foreach inst [$block getInsts] {
 # Clock tree
 # --------------------------------------------------------------------------
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+# Levels are balanced across the leaf clock gates, so gated and free
+# registers of one root gate see the same depth.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
     -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# Nearest leaf of the tree below each SRAM's former clock net
-proc tree_leaves {net} {
+# Register leaves of the tree below each SRAM's former clock net: nets that
+# clock flops directly. In run 04 any leaf could be taken, and an MT SRAM
+# hung on a far leaf of the clock gates' tree was clocked 218 ps after the
+# flops that write it.
+proc register_leaves {net} {
     set leaves {}
-    set driven 0
+    set buffers 0
+    set flops 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
-            set inst [$iterm getInst]
-            if {[string match "clkbuf*" [$inst getName]] || [string match "clkload*" [$inst getName]]} {
-                set output [$inst getFirstOutput]
-                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    lappend leaves {*}[tree_leaves [$output getNet]]
-                    incr driven
-                }
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "clkbuf*" [$inst getName]] || [string match "clkload*" [$inst getName]]
+            || [string match "delaybuf*" [$inst getName]]} {
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend leaves {*}[register_leaves [$output getNet]]
+                incr buffers
             }
+        } elseif {[string match "SDF*" $master] || [string match "DFF*" $master]} {
+            incr flops
         }
     }
-    if {$driven == 0} {
-        return [list $net]
+    if {$flops > 0} {
+        lappend leaves $net
     }
     return $leaves
 }
 
 foreach entry $sram_clock_pins {
     lassign $entry iterm net
-    set pin_box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set pin_x [$box xMin]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
     set best NULL
     set best_distance 1e18
-    foreach leaf [tree_leaves $net] {
+    foreach leaf [register_leaves $net] {
         set source NULL
         foreach candidate [$leaf getITerms] {
             if {[$candidate isOutputSignal]} { set source $candidate }
         }
         if {$source eq "NULL"} continue
         lassign [$source getAvgXY] found x y
-        set distance [expr {abs($x - [$pin_box xMin]) + abs($y - ([$pin_box yMin] + [$pin_box yMax]) / 2)}]
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
             set best $leaf
             set best_distance $distance
         }
     }
     if {$best eq "NULL"} {
-        set best $net
+        error "cts: no register leaf below [$net getName] for [[$iterm getInst] getName]"
     }
     $iterm connect $best
+    puts [format "cts: %s clock on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins hung on register tree leaves"
 

@@ -81,11 +81,11 @@ export MAX_FANOUT        = 24
 export SETUP_REPAIR      = 0
 export SETUP_MARGIN_PS   = 0
 
-# Hold repair is left out of the first pass to GDS: after the tree it found
-# 17,366 endpoints and had not reported a first iteration in 40 minutes.
-export HOLD_REPAIR       = 0
+# Run 04 left hold repair out: after its tree, repair found 17,366 endpoints
+# and had not reported a first iteration in 40 minutes.
+export HOLD_REPAIR       = 1
 export PLACE_TNS_PERCENT = 10
-export HOLD_MARGIN_PS    = 15
+export HOLD_MARGIN_PS    = 5
 
 # --------------------------------------------------------------------------
 # Routing
