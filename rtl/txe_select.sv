@@ -103,17 +103,27 @@ module txe_select (
   // ------------------------------------------------------------------------
   // Register access decode
   // ------------------------------------------------------------------------
-  logic       access_config;
-  logic       access_fss;
-  logic [7:0] config_flow;
-  logic       config_write;
-  logic       config_read;
+  // The ring core's copy of the access for this unit is loaded with
+  // reg_valid and held until the next access, so it is decoded directly.
+  logic       ring_config;
+  logic       ring_fss;
+  logic       ring_write;
+  logic [7:0] ring_flow;
+  logic [5:0] ring_credit;
+  logic       ring_enable;
 
-  assign access_config = reg_addr[15:8] == 8'h10;
-  assign access_fss    = reg_addr[15:8] == 8'h30;
-  assign config_flow   = reg_addr[7:0];
-  assign config_write  = reg_valid && reg_write && access_config;
-  assign config_read   = reg_valid && !reg_write && access_config;
+  assign ring_config = reg_addr[15:8] == 8'h10;
+  assign ring_fss    = reg_addr[15:8] == 8'h30;
+  assign ring_write  = reg_write;
+  assign ring_flow   = reg_addr[7:0];
+  assign ring_credit = reg_wdata[5:0];
+  assign ring_enable = reg_wdata[8];
+
+  logic config_write;
+  logic config_read;
+
+  assign config_write = reg_valid && ring_write && ring_config;
+  assign config_read  = reg_valid && !ring_write && ring_config;
 
   // ------------------------------------------------------------------------
   // Flow state array
@@ -123,7 +133,7 @@ module txe_select (
   logic [5:0]   peer_address;
 
   logic         grant_write;
-  logic [1:0]   grant_member;
+  logic [7:0]   grant_flow;
   logic [7:0]   grant_data;
   logic         dec_write;
   logic [7:0]   dec_data;
@@ -144,7 +154,7 @@ module txe_select (
   logic [127:0] room_sum;
 
   // A FLOW_CONFIG read takes the peer read port in a cycle without a pick.
-  assign peer_address = pick_valid ? pick_peer : reg_addr[7:2];
+  assign peer_address = pick_valid ? pick_peer : ring_flow[7:2];
 
   txe_select_state u_state (
     .clk                  (gclk),
@@ -155,7 +165,7 @@ module txe_select (
     .peer_credit          (peer_credit),
     .peer_enable          (peer_enable),
     .grant_write          (grant_write),
-    .grant_member         (grant_member),
+    .grant_flow           (grant_flow),
     .grant_data           (grant_data),
     .dec_flow             (span_dec_flow),
     .dec_count            (dec_count),
@@ -176,61 +186,19 @@ module txe_select (
   );
 
   // ------------------------------------------------------------------------
-  // Least-loaded open flow of the picked peer
-  // ------------------------------------------------------------------------
-  logic candidate_open [4];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      candidate_open[i] = peer_room_code[i] != 2'd0;
-    end
-  end
-
-  // Pairs first, then the two winners. A tie keeps the lower flow number.
-  logic       low_pick;
-  logic       high_pick;
-  logic       low_open;
-  logic       high_open;
-  logic [5:0] low_count;
-  logic [5:0] high_count;
-  logic [1:0] chosen;
-  logic       grant;
-
-  assign low_pick   = !candidate_open[0]
-                   || (candidate_open[1] && (peer_count[1] < peer_count[0]));
-  assign high_pick  = !candidate_open[2]
-                   || (candidate_open[3] && (peer_count[3] < peer_count[2]));
-  assign low_open   = candidate_open[0] || candidate_open[1];
-  assign high_open  = candidate_open[2] || candidate_open[3];
-  assign low_count  = low_pick  ? peer_count[1] : peer_count[0];
-  assign high_count = high_pick ? peer_count[3] : peer_count[2];
-
-  always_comb begin
-    if (!low_open || (high_open && (high_count < low_count))) begin
-      chosen = {1'b1, high_pick};
-    end else begin
-      chosen = {1'b0, low_pick};
-    end
-  end
-
-  assign grant = pick_valid && (low_open || high_open);
-
-  // ------------------------------------------------------------------------
   // Credit and enable writes
   // ------------------------------------------------------------------------
   // A ring write waits while an ack loads the credit of another flow, and
-  // wins over an ack credit on the same flow. reg_addr and reg_wdata are
-  // held by the ring until reg_done.
+  // wins over an ack credit on the same flow. The port's flow is therefore
+  // the ack's whenever an ack credit is offered.
   logic config_write_wait;
   logic config_write_active;
   logic config_write_apply;
-  logic credit_apply;
   logic credit_conflict;
 
   assign config_write_active = config_write || config_write_wait;
-  assign credit_conflict     = credit_load_valid && (credit_load_flow != config_flow);
+  assign credit_conflict     = credit_load_valid && (credit_load_flow != ring_flow);
   assign config_write_apply  = config_write_active && !credit_conflict;
-  assign credit_apply        = credit_load_valid && !config_write_apply;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -243,70 +211,168 @@ module txe_select (
   logic [5:0] new_credit;
   logic       new_enable;
 
-  assign config_port_write   = config_write_apply || credit_apply;
-  assign config_port_flow    = config_write_apply ? config_flow : credit_load_flow;
-  assign new_credit          = config_write_apply ? reg_wdata[5:0] : credit_load_value;
-  assign new_enable          = config_write_apply ? reg_wdata[8] : config_port_enable;
+  assign config_port_write   = config_write_active || credit_load_valid;
+  assign config_port_flow    = credit_load_valid ? credit_load_flow : ring_flow;
+  assign new_credit          = config_write_apply ? ring_credit : credit_load_value;
+  assign new_enable          = config_write_apply ? ring_enable : config_port_enable;
   assign config_port_setting = {new_enable, new_credit};
 
   // ------------------------------------------------------------------------
-  // Count and room updates
+  // Updates that meet the picked peer
   // ------------------------------------------------------------------------
-  // Each write port recomputes the room of its flow from the values that
-  // flow has after every update of this cycle, so two ports that meet on
-  // one flow write the same count and room.
-  logic [7:0] grant_flow;
-  logic       grant_hits_dec;
-  logic       grant_hits_config;
-  logic       dec_hits_grant;
+  // These compares do not wait for the array read.
+  logic [3:0] member_dec;
+  logic [3:0] member_config;
   logic       dec_hits_config;
-  logic       config_hits_grant;
   logic       config_hits_dec;
 
-  assign grant_flow        = {pick_peer, chosen};
-  assign grant_hits_dec    = span_dec_valid && (span_dec_flow == grant_flow);
-  assign grant_hits_config = config_port_write && (config_port_flow == grant_flow);
-  assign dec_hits_grant    = grant && (grant_flow == span_dec_flow);
-  assign dec_hits_config   = config_port_write && (config_port_flow == span_dec_flow);
-  assign config_hits_grant = grant && (grant_flow == config_port_flow);
-  assign config_hits_dec   = span_dec_valid && (span_dec_flow == config_port_flow);
+  always_comb begin
+    for (int member = 0; member < 4; member++) begin
+      member_dec[member]    = span_dec_valid && (span_dec_flow == {pick_peer, 2'(member)});
+      member_config[member] = config_port_write && (config_port_flow == {pick_peer, 2'(member)});
+    end
+  end
 
+  assign dec_hits_config = config_port_write && (config_port_flow == span_dec_flow);
+  assign config_hits_dec = span_dec_valid && (config_port_flow == span_dec_flow);
+
+  // ------------------------------------------------------------------------
+  // Grant word of every member
+  // ------------------------------------------------------------------------
+  // Each member's word after a grant is built beside the choice, with the
+  // decrement and credit of this cycle that meet it, and the choice only
+  // selects one.
+  logic [5:0] dec_step;
+  logic [5:0] member_next   [4];
+  logic [5:0] member_credit [4];
+  logic       member_enable [4];
+  logic [7:0] member_word   [4];
+  logic       member_full   [4];
+  logic       member_first  [4];
+
+  assign dec_step = 6'd1 - span_dec_count;
+
+  always_comb begin
+    for (int member = 0; member < 4; member++) begin
+      member_next[member]   = peer_count[member] + (member_dec[member] ? dec_step : 6'd1);
+      member_credit[member] = member_config[member] ? new_credit : peer_credit[member];
+      member_enable[member] = (member_config[member] && config_write_apply) ? ring_enable
+                                                                            : peer_enable[member];
+      member_word[member]   = {room_of(member_next[member], member_credit[member],
+                                       member_enable[member]),
+                               member_next[member]};
+      member_full[member]   = member_next[member] <= 6'd4;
+      member_first[member]  = member_next[member] == 6'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Least-loaded open flow of the picked peer
+  // ------------------------------------------------------------------------
+  // Every pair is compared at once. A member wins when no open member has
+  // a lower count, and a tie keeps the lower flow number.
+  logic       candidate_open [4];
+  logic       low_wins [4][4];
+  logic [3:0] chosen_hot;
+  logic [1:0] chosen;
+  logic       grant;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      candidate_open[i] = peer_room_code[i] != 2'd0;
+    end
+  end
+
+  always_comb begin
+    for (int low = 0; low < 4; low++) begin
+      for (int high = 0; high < 4; high++) begin
+        low_wins[low][high] = (low < high) && (peer_count[low] <= peer_count[high]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int member = 0; member < 4; member++) begin
+      chosen_hot[member] = candidate_open[member];
+      for (int other = 0; other < 4; other++) begin
+        if (other < member) begin
+          chosen_hot[member] = chosen_hot[member]
+                            && (!candidate_open[other] || !low_wins[other][member]);
+        end
+        if (other > member) begin
+          chosen_hot[member] = chosen_hot[member]
+                            && (!candidate_open[other] || low_wins[member][other]);
+        end
+      end
+    end
+  end
+
+  assign chosen = {chosen_hot[3] || chosen_hot[2], chosen_hot[3] || chosen_hot[1]};
+  assign grant  = pick_valid && (candidate_open[0] || candidate_open[1]
+                              || candidate_open[2] || candidate_open[3]);
+
+  // ------------------------------------------------------------------------
   // Grant port
-  logic [5:0] grant_count;
-  logic [5:0] grant_base;
+  // ------------------------------------------------------------------------
+  logic       grant_full;
+  logic       grant_first;
+  logic       dec_hits_grant;
+  logic       config_hits_grant;
   logic [5:0] grant_next;
-  logic [5:0] grant_credit;
-  logic       grant_enable;
 
-  assign grant_count  = peer_count[chosen];
-  assign grant_base   = grant_hits_dec ? (grant_count - span_dec_count) : grant_count;
-  assign grant_next   = grant_base + 6'd1;
-  assign grant_credit = grant_hits_config ? new_credit : peer_credit[chosen];
-  assign grant_enable = grant_hits_config ? new_enable : peer_enable[chosen];
-  assign grant_write  = grant;
-  assign grant_member = chosen;
-  assign grant_data   = {room_of(grant_next, grant_credit, grant_enable), grant_next};
+  always_comb begin
+    grant_data  = '0;
+    grant_full  = 1'b0;
+    grant_first = 1'b0;
+    for (int member = 0; member < 4; member++) begin
+      grant_data  = grant_data | (member_word[member] & {8{chosen_hot[member]}});
+      grant_full  = grant_full || (member_full[member] && chosen_hot[member]);
+      grant_first = grant_first || (member_first[member] && chosen_hot[member]);
+    end
+  end
 
+  assign grant_write       = grant;
+  assign grant_flow        = {pick_peer, chosen};
+  assign grant_next        = grant_data[5:0];
+  assign dec_hits_grant    = pick_valid && ((chosen_hot & member_dec) != 4'd0);
+  assign config_hits_grant = pick_valid && ((chosen_hot & member_config) != 4'd0);
+
+  // ------------------------------------------------------------------------
   // Decrement port
+  // ------------------------------------------------------------------------
+  // Both results are formed, and a grant of the same flow picks the one
+  // with the increment.
   logic [5:0] dec_base;
-  logic [5:0] dec_next;
+  logic [5:0] dec_up;
   logic [5:0] dec_credit_final;
   logic       dec_enable_final;
+  logic [7:0] dec_word_base;
+  logic [7:0] dec_word_up;
 
   assign dec_base         = dec_count - span_dec_count;
-  assign dec_next         = dec_hits_grant ? (dec_base + 6'd1) : dec_base;
+  assign dec_up           = dec_count + dec_step;
   assign dec_credit_final = dec_hits_config ? new_credit : dec_credit;
-  assign dec_enable_final = dec_hits_config ? new_enable : dec_enable;
+  assign dec_enable_final = (dec_hits_config && config_write_apply) ? ring_enable : dec_enable;
+  assign dec_word_base    = {room_of(dec_base, dec_credit_final, dec_enable_final), dec_base};
+  assign dec_word_up      = {room_of(dec_up, dec_credit_final, dec_enable_final), dec_up};
   assign dec_write        = span_dec_valid;
-  assign dec_data         = {room_of(dec_next, dec_credit_final, dec_enable_final), dec_next};
+  assign dec_data         = dec_hits_grant ? dec_word_up : dec_word_base;
 
+  // ------------------------------------------------------------------------
   // Credit port
-  logic [5:0] config_count_up;
-  logic [5:0] config_next;
+  // ------------------------------------------------------------------------
+  logic [5:0] config_base;
+  logic [5:0] config_up;
+  logic [7:0] config_word_base;
+  logic [7:0] config_word_up;
 
-  assign config_count_up  = config_hits_grant ? (config_port_count + 6'd1) : config_port_count;
-  assign config_next      = config_hits_dec ? (config_count_up - span_dec_count) : config_count_up;
-  assign config_port_data = {room_of(config_next, new_credit, new_enable), config_next};
+  assign config_base      = config_hits_dec ? (config_port_count - span_dec_count)
+                                            : config_port_count;
+  assign config_up        = config_hits_dec ? (config_port_count + dec_step)
+                                            : (config_port_count + 6'd1);
+  assign config_word_base = {room_of(config_base, new_credit, new_enable), config_base};
+  assign config_word_up   = {room_of(config_up, new_credit, new_enable), config_up};
+  assign config_port_data = config_hits_grant ? config_word_up : config_word_base;
 
   // ------------------------------------------------------------------------
   // Pick result, timer arm and peer room
@@ -330,7 +396,7 @@ module txe_select (
       pick_result_valid <= pick_valid;
       pick_result_grant <= grant;
       pick_result_queue <= pick_queue;
-      timer_arm_valid   <= grant && (grant_base == 6'd0);
+      timer_arm_valid   <= grant && grant_first;
       timer_arm_flow    <= grant_flow;
     end
   end
@@ -352,10 +418,11 @@ module txe_select (
   logic [63:0] fss_read_data;
 
   // The ring takes the read port in a cycle without a pick. Its pending
-  // flag holds the room at 0 until then.
+  // flag holds the room at 0 until then. The address follows pick_valid
+  // rather than the later grant, because a refused pick does not read.
   assign fss_ring_read    = fss_ring_pending && !pick_valid;
   assign fss_read_enable  = grant || fss_ring_read;
-  assign fss_read_address = grant ? grant_flow[7:1] : reg_addr[7:1];
+  assign fss_read_address = pick_valid ? grant_flow[7:1] : ring_flow[7:1];
 
   // ------------------------------------------------------------------------
   // Stage 5: FSS data
@@ -388,7 +455,7 @@ module txe_select (
   always_ff @(posedge gclk) begin
     if (grant) begin
       s5_flow       <= grant_flow;
-      s5_full       <= grant_next <= 6'd4;
+      s5_full       <= grant_full;
       s5_queue      <= pick_queue;
       s5_tag        <= pick_tag;
       s5_slot       <= pick_slot;
@@ -481,10 +548,10 @@ module txe_select (
                               older_valid, older_flow, older_psn);
   assign s6_psn_next = s6_psn + 24'd1;
 
-  assign ring_psn_low  = forward_psn({reg_addr[7:1], 1'b0}, s6_word[23:0],
+  assign ring_psn_low  = forward_psn({ring_flow[7:1], 1'b0}, s6_word[23:0],
                                      last_valid, last_flow, last_psn,
                                      older_valid, older_flow, older_psn);
-  assign ring_psn_high = forward_psn({reg_addr[7:1], 1'b1}, s6_word[47:24],
+  assign ring_psn_high = forward_psn({ring_flow[7:1], 1'b1}, s6_word[47:24],
                                      last_valid, last_flow, last_psn,
                                      older_valid, older_flow, older_psn);
 
@@ -586,7 +653,7 @@ module txe_select (
       fss_ring_pending    <= 1'b0;
       config_read_pending <= 1'b0;
     end else begin
-      if (reg_valid && !reg_write && access_fss) begin
+      if (reg_valid && !ring_write && ring_fss) begin
         fss_ring_pending <= 1'b1;
       end else if (fss_ring_read) begin
         fss_ring_pending <= 1'b0;
@@ -609,16 +676,16 @@ module txe_select (
       end
       if (config_read_slot) begin
         reg_done  <= 1'b1;
-        reg_rdata <= {10'd0, peer_count[reg_addr[1:0]], 7'd0, peer_enable[reg_addr[1:0]],
-                      2'd0, peer_credit[reg_addr[1:0]]};
+        reg_rdata <= {10'd0, peer_count[ring_flow[1:0]], 7'd0, peer_enable[ring_flow[1:0]],
+                      2'd0, peer_credit[ring_flow[1:0]]};
       end
-      if (reg_valid && reg_write && !access_config) begin
+      if (reg_valid && ring_write && !ring_config) begin
         reg_done  <= 1'b1;
         reg_error <= 1'b1;
       end
       if (s6_ring) begin
         reg_done  <= 1'b1;
-        reg_rdata <= {8'd0, reg_addr[0] ? ring_psn_high : ring_psn_low};
+        reg_rdata <= {8'd0, ring_flow[0] ? ring_psn_high : ring_psn_low};
       end
     end
   end
@@ -656,12 +723,10 @@ module txe_select (
   // Assertions
   // ------------------------------------------------------------------------
   logic [5:0] grant_limit;
-  logic       unused_clk;
   logic       unused_wdata;
   logic       unused_fss_bits;
 
   assign grant_limit       = peer_credit[chosen][5] ? 6'd32 : peer_credit[chosen];
-  assign unused_clk        = clk;
   assign unused_wdata      = ^{reg_wdata[31:9], reg_wdata[7:6]};
   assign unused_fss_bits   = ^{fss_read_data[63:56], fss_read_data[31:24]};
 

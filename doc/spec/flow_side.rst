@@ -114,9 +114,11 @@ edge that starts cycle 0.
 =====  ==================================================================
 Cycle  Step
 =====  ==================================================================
-4      open check, least-loaded flow, count update, FSS read of
-       ``{peer, flow[1]}``, pick result registered
-5      FSS data registered (both PSN fields)
+4      open check, least-loaded flow, new word of the chosen flow into
+       the grant's pending register, FSS read of ``{peer, flow[1]}``,
+       pick result registered
+5      new word written from the pending register into the flow state
+       array, FSS data registered (both PSN fields)
 6      PSN forwarded and assigned, FSS write of ``PSN + 1`` (one half by
        mask), PMM slot write queued, descriptor registered
 7      descriptor taken into the output register (empty FIFOs)
@@ -127,7 +129,8 @@ A flow is open when ENABLE is 1 and its count is below ``min(CREDIT, 32)``.
 Among the open flows of the peer the lowest count wins, and the lower flow
 number wins a tie. The count of the chosen flow rises at the end of cycle 4.
 An ack decrement that arrives in the same cycle is applied with it, so the
-next selection sees both.
+next selection sees both. The array itself holds the new count from cycle 6,
+and a read in cycle 5 takes it from the pending register (section 3.5).
 
 3.2 Peer room
 ^^^^^^^^^^^^^
@@ -164,8 +167,10 @@ written, from the values that the flow has after every update of that
 cycle, so it is exact. The open check, the least-loaded choice and
 ``peer_room`` read the stored codes and do no arithmetic per flow.
 
-The ports of the array are listed below. Every read is a one-hot
-multiplexer, and every write computes the new word once for its flow.
+The state of a flow in a cycle is the word of its pending register when one
+of the three pending registers holds that flow (section 3.5), and the array
+word otherwise. Every read returns this state, so each port sees the updates
+of all earlier cycles. The ports of the array are listed below.
 
 =========  ===============================  ===============================  ================================
 Port       Flow                             Read                             Write
@@ -181,10 +186,86 @@ Ports that meet on one flow each compute the count and room that the flow
 has after all updates of the cycle, so they write the same word. A grant
 writes ``count + 1``, less a decrement of the same flow. A credit lowered
 below the span gives room 0 and leaves the count, so later decrements stay
-exact. A FLOW_CONFIG read uses the grant port's read of ``reg_addr[7:2]``.
+exact. The grant port forms the new word of each of the four flows beside
+the choice, with the decrement and credit that meet that flow, and the
+choice selects one. The decrement and credit ports form their word with and
+without the increment, and a grant of the same flow selects the first.
+
 The fields are stored as ``room ^ 3``, ``CREDIT ^ 32`` and the inverse of
 ENABLE, so that the reset clears every flop through the write data and
-leaves room 3, CREDIT 32 and ENABLE 1.
+leaves room 3, CREDIT 32 and ENABLE 1. The read multiplexers take the
+stored words complemented, because the library flop has only an inverted
+output.
+
+3.5 Pending writes and forwarding
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each write port loads a pending register with its flow and new word at the
+edge that ends its cycle. The credit port also holds the new CREDIT and
+ENABLE. The array takes the three pending words at the next edge, so every
+write of the array comes from a register. This keeps the selection loop
+within the pending registers and the choice, and leaves the 64-to-1 peer
+read and the write to 256 flows as separate register-to-register paths.
+The pending registers are listed below.
+
+==================  ============================  =============================
+Register            Loaded from                   Contents
+==================  ============================  =============================
+grant pending       grant port, cycle ``c``       flow, count, room
+decrement pending   decrement port, cycle ``c``   flow, count, room
+credit pending      credit port, cycle ``c``      flow, count, room, CREDIT,
+                                                  ENABLE
+==================  ============================  =============================
+
+A word is pending for exactly one cycle, ``c + 1``, and the array holds it
+from ``c + 2``. Pending registers that hold the same flow hold the same word
+(section 3.4), so their words are OR'ed wherever they meet. A write still
+pending when ``rst`` is asserted is dropped, and the reset clears the array
+and the pending flags at the same edge.
+
+Every reader of the array sees the state of the current cycle. The readers
+and the way each one takes a pending word are listed below.
+
+=================================  ==================================  ================================================
+Reader                             Address                             Forwarding
+=================================  ==================================  ================================================
+grant (peer read, four flows)      ``pick_peer``                       ``{peer, member}`` compared with each pending
+                                                                       flow, per member
+FLOW_CONFIG read                   ``reg_addr[7:2]`` in a cycle        as the grant read, member ``reg_addr[1:0]``
+                                   without a pick
+decrement                          ``span_dec_flow``                   flow compared with each pending flow
+credit                             ``credit_load_flow`` when an ack    flow compared with each pending flow, CREDIT
+                                   credit is offered, else             and ENABLE from the credit pending register
+                                   ``reg_addr[7:0]``
+span (``span_read_count``)         ``span_read_flow``                  flow compared with each pending flow
+``flow_busy``                      every flow                          decode of each pending flow, per flow
+``peer_room``                      every flow                          decode of each pending flow, per flow
+=================================  ==================================  ================================================
+
+The compares do not wait for the array read. The grant, decrement and
+credit reads also return CREDIT and ENABLE, which only the credit pending
+register can hold.
+
+3.6 Register access
+^^^^^^^^^^^^^^^^^^^
+
+The selector decodes its own copy of the access (unit interfaces, section
+on the ring), which the ring core loads with ``reg_valid`` and holds until
+the next access to the selector. Every use of the access in the selector
+reads that copy.
+
+A FLOW_CONFIG write is applied in its ``reg_valid`` cycle and ``reg_done``
+follows at the next edge. While an ack loads the credit of another flow, the
+write waits. An ack credit of the same flow is replaced by the ring's
+CREDIT. The credit port's flow is therefore ``credit_load_flow`` whenever an
+ack credit is offered, and ``reg_addr[7:0]`` otherwise. A write to any
+address other than FLOW_CONFIG is answered ERROR at the next edge.
+
+A FLOW_CONFIG read and an FSS_DEBUG read each wait for a cycle without a
+pick (section 3.2). The FLOW_CONFIG read then takes the peer read port and
+returns the state of that cycle, and ``reg_done`` follows at the next edge.
+The FSS_DEBUG read takes the FSS read port, and ``reg_done`` follows at the
+third edge with the forwarding of section 3.3.
 
 4 Ack path
 ----------
