@@ -110,6 +110,8 @@ module txe_cpl
   logic        ring_issue;
   logic        ring_read_wait;
   logic        ring_half;
+  logic [9:0]  ring_tag;
+  logic [63:0] ring_word;
   logic        ring_grant;
   logic        ring_mt;
   logic [31:0] count_cpl;
@@ -142,14 +144,28 @@ module txe_cpl
       ring_read_wait <= ring_issue;
       if (ring_pending && ring_grant) begin
         ring_pending <= 1'b0;
-        ring_half    <= reg_addr[0];
       end
       if (ring_read_wait) begin
         ring_read_wait <= 1'b0;
         reg_done       <= 1'b1;
-        reg_rdata      <= ring_half ? bank_data[64*reg_addr[10:9] + 32 +: 32]
-                                    : bank_data[64*reg_addr[10:9] +: 32];
+        reg_rdata      <= ring_half ? ring_word[63:32] : ring_word[31:0];
       end
+    end
+  end
+
+  // MT_DEBUG tag and half, taken with reg_valid so that the ring's address
+  // does not reach the MT arbiter and the walk pick behind it
+  always_ff @(posedge gclk) begin
+    if (reg_valid) begin
+      ring_tag  <= {reg_addr[8:1], reg_addr[10:9]};
+      ring_half <= reg_addr[0];
+    end
+  end
+
+  always_comb begin
+    ring_word = '0;
+    for (int b = 0; b < 4; b++) begin
+      ring_word |= bank_data[64*b +: 64] & {64{ring_tag[1:0] == 2'(b)}};
     end
   end
 
@@ -463,15 +479,16 @@ module txe_cpl
 
   // Walk stages
   logic                  walk_valid;
-  logic [9:0]            walk_tag;
   logic [6:0]            walk_queue;
-  logic                  walk_grant;
   logic                  walk_issue_valid;
   logic [6:0]            walk_issue_queue;
+  logic [NUM_QUEUES-1:0] walk_issue_hit;
   logic [9:0]            walk_issue_tag;
   logic                  spec_valid;
   logic [9:0]            spec_tag;
-  logic                  spec_grant;
+  logic                  direct_valid;
+  logic [9:0]            direct_tag;
+  logic                  direct_grant;
   logic                  read_valid;
   logic                  read_spec;
   logic [6:0]            read_queue;
@@ -515,48 +532,65 @@ module txe_cpl
   // ------------------------------------------------------------------------
   // Walk: pick a ready queue
   // ------------------------------------------------------------------------
-  logic [NUM_QUEUES-1:0] candidate;
-  logic [NUM_QUEUES-1:0] candidate_upper;
-  logic [6:0]            rr_pointer;
-  logic [2:0]            fifo_count;
-  logic                  walk_credit;
-  logic                  spec_credit;
+  logic [NUM_QUEUES-1:0]   candidate;
+  logic [NUM_QUEUES-1:0]   candidate_upper;
+  logic [2*NUM_QUEUES-1:0] candidate_twice;
+  logic [2*NUM_QUEUES-1:0] candidate_first;
+  logic [NUM_QUEUES-1:0]   walk_hit;
+  logic [6:0]              walk_last;
+  logic [2:0]              fifo_count;
+  logic                    walk_credit;
+  logic                    spec_credit;
 
   assign spec_credit = 4'(fifo_count) + 4'(read_valid) + 4'(entry_valid) + 4'd1 <= 4'(CPL_DEPTH);
   assign walk_credit = 4'(fifo_count) + 4'(walk_issue_valid) + 4'(read_valid) + 4'(entry_valid)
                      + 4'(spec_valid) + 4'd1 <= 4'(CPL_DEPTH);
 
+  // OR of the lower bits, in log depth
+  function automatic logic [2*NUM_QUEUES-1:0] below_twice(input logic [2*NUM_QUEUES-1:0] request);
+    logic [2*NUM_QUEUES-1:0] seen;
+    seen = request << 1;
+    for (int step = 1; step < 2 * NUM_QUEUES; step = step * 2) begin
+      seen = seen | (seen << step);
+    end
+    return seen;
+  endfunction
+
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       candidate[q] = ready[q]
-                   && !(walk_issue_valid && walk_issue_queue == 7'(q))
+                   && !walk_issue_hit[q]
                    && !(read_valid && read_queue == 7'(q))
                    && !(entry_valid && entry_queue == 7'(q))
                    && !bank_taken[head[q][1:0]];
-      candidate_upper[q] = candidate[q] && 7'(q) >= rr_pointer;
+      candidate_upper[q] = candidate[q] && 7'(q) > walk_last;
     end
   end
+
+  // Round robin as one find-first over the queues above the last pick and
+  // over all queues side by side. bank_taken arrives late from the MT
+  // clients, so only the encoder of the queue follows the pick here. The
+  // head tag is read from the registered queue in stage R.
+  assign candidate_twice = {candidate, candidate_upper};
+  assign candidate_first = candidate_twice & ~below_twice(candidate_twice);
+  assign walk_hit        = candidate_first[NUM_QUEUES +: NUM_QUEUES] | candidate_first[0 +: NUM_QUEUES];
+  assign walk_valid      = |candidate && walk_credit;
 
   always_comb begin
     walk_queue = '0;
-    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (candidate[q]) begin
-        walk_queue = 7'(q);
-      end
-    end
-    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (candidate_upper[q]) begin
-        walk_queue = 7'(q);
-      end
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      walk_queue |= 7'(q) & {7{walk_hit[q]}};
     end
   end
 
-  assign walk_valid = |candidate && walk_credit;
-
+  // Head of the picked queue in stage R. The queue is in none of the
+  // stages R, D and P when it is picked, so its head cannot move before
+  // this read.
   always_comb begin
-    walk_tag = '0;
+    walk_issue_tag = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      walk_tag |= head[q] & {10{walk_queue == 7'(q)}};
+      walk_issue_hit[q] = walk_issue_valid && walk_issue_queue == 7'(q);
+      walk_issue_tag   |= head[q] & {10{walk_issue_hit[q]}};
     end
   end
 
@@ -570,26 +604,31 @@ module txe_cpl
   assign spec_valid = read_valid && (!read_spec || entry_valid) && !walk_issue_valid && spec_credit;
   assign spec_tag   = read_word[F_NEXT +: 10];
 
+  // Both walk reads use the MT port that is addressed in the cycle of the
+  // access. The read of a picked head needs no registered grant, because
+  // its bank was left out of every request that could be granted for R.
+  assign direct_valid = walk_issue_valid || spec_valid;
+  assign direct_tag   = walk_issue_valid ? walk_issue_tag : spec_tag;
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       walk_issue_valid <= 1'b0;
       read_valid       <= 1'b0;
       entry_valid      <= 1'b0;
-      rr_pointer       <= '0;
+      walk_last        <= 7'(NUM_QUEUES - 1);
     end else begin
-      walk_issue_valid <= walk_grant;
-      read_valid       <= walk_issue_valid || spec_grant;
+      walk_issue_valid <= walk_valid;
+      read_valid       <= direct_grant;
       entry_valid      <= read_valid && read_good;
-      if (walk_grant) begin
-        rr_pointer <= walk_queue + 7'd1;
+      if (walk_valid) begin
+        walk_last <= walk_queue;
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (walk_grant) begin
+    if (walk_valid) begin
       walk_issue_queue <= walk_queue;
-      walk_issue_tag   <= walk_tag;
     end
   end
 
@@ -755,12 +794,18 @@ module txe_cpl
   // ------------------------------------------------------------------------
   // Message table
   // ------------------------------------------------------------------------
+  // Both walk reads go through the spec port, so the registered walk port
+  // is tied off.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic walk_port_grant;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   txe_mt u_mt (
     .clk             (gclk),
     .rst             (rst),
     .scan_en         (scan_en),
     .ring_valid      (ring_pending),
-    .ring_tag        ({reg_addr[8:1], reg_addr[10:9]}),
+    .ring_tag        (ring_tag),
     .ring_grant      (ring_grant),
     .intake_valid    (mt_valid),
     .intake_op       (mt_op),
@@ -774,12 +819,12 @@ module txe_cpl
     .chunk_valid     (chunk_request_valid),
     .chunk_tag       (chunk_request_tag),
     .chunk_grant     (chunk_grant),
-    .walk_valid      (walk_valid),
-    .walk_tag        (walk_tag),
-    .walk_grant      (walk_grant),
-    .spec_valid      (spec_valid),
-    .spec_tag        (spec_tag),
-    .spec_grant      (spec_grant),
+    .walk_valid      (1'b0),
+    .walk_tag        (10'd0),
+    .walk_grant      (walk_port_grant),
+    .spec_valid      (direct_valid),
+    .spec_tag        (direct_tag),
+    .spec_grant      (direct_grant),
     .bank_taken      (bank_taken),
     .bank_data       (bank_data),
     .dec_done_valid  (dec_done_valid),
@@ -804,7 +849,7 @@ module txe_cpl
   // ------------------------------------------------------------------------
   always_ff @(posedge gclk) begin
     if (!rst) begin
-      assert (!walk_valid || walk_grant) else $error("txe_cpl: walk read refused");
+      assert (!walk_issue_valid || direct_grant) else $error("txe_cpl: walk read refused");
       assert (!(entry_valid && entry_parked && entry[F_PENDING]))
         else $error("txe_cpl: parked queue advanced before its link");
       assert (!(fifo_push && fifo_count == 3'(CPL_DEPTH) && !fifo_pop))

@@ -318,7 +318,7 @@ module txe_intake
     logic [2:0]  mtu;
   } chunk_t;
 
-  chunk_t      seg_chunk  [NUM_QUEUES];
+  chunk_t [NUM_QUEUES-1:0] seg_chunk;
   logic [4:0]  seg_slot   [NUM_QUEUES];
   logic [2:0]  seg_state  [NUM_QUEUES];
   logic [9:0]  seg_link   [NUM_QUEUES];
@@ -818,11 +818,14 @@ module txe_intake
 
   // The next load is chosen ahead by round robin and held as a one-hot
   // select, so that a load starts from registers. A queue stays in LOAD or
-  // REUSE until its own load result, so the held choice stays valid.
+  // REUSE until its own load result, so the held choice stays valid. The
+  // held choice is left out of the round robin whenever it is valid, which
+  // gives the same result as leaving it out on load_start because the round
+  // robin is only taken while none is held or one starts.
   assign load_take          = !load_next_valid || load_start;
   assign load_open          = load_request
                             & ~(load_hit & {NUM_QUEUES{load_busy}})
-                            & ~(load_next_hit & {NUM_QUEUES{load_start}});
+                            & ~(load_next_hit & {NUM_QUEUES{load_next_valid}});
   assign load_request_upper = load_open & load_mask;
   assign load_upper_below   = below(load_request_upper);
   assign load_all_below     = below(load_open);
@@ -945,6 +948,7 @@ module txe_intake
   // Queue pick
   // ------------------------------------------------------------------------
   logic [NUM_PEERS-1:0]  peer_open;
+  logic [NUM_QUEUES-1:0] peer_now;
   logic [NUM_QUEUES-1:0] peer_ready;
   logic [NUM_QUEUES-1:0] eligible;
   logic [NUM_QUEUES-1:0] eligible_upper;
@@ -960,8 +964,6 @@ module txe_intake
   logic                  direct_valid;
   logic [NUM_QUEUES-1:0] direct_hit;
   logic                  direct_offer;
-  logic [1:0]            choice_room;
-  logic [1:0]            choice_recent;
   logic                  choice_open;
   logic [NUM_QUEUES-1:0] chunk_end_hit;
   logic                  choice_ended;
@@ -985,15 +987,19 @@ module txe_intake
   end
 
   // Peer lookup per queue, by group of eight peers and then by peer
-  always_ff @(posedge gclk) begin
+  always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       logic [7:0] group;
       group = '0;
       for (int g = 0; g < 8; g++) begin
         group |= peer_open[8*g +: 8] & {8{seg_chunk[q].peer[5:3] == 3'(g)}};
       end
-      peer_ready[q] <= group[seg_chunk[q].peer[2:0]];
+      peer_now[q] = group[seg_chunk[q].peer[2:0]];
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    peer_ready <= peer_now;
   end
 
   assign eligible = seg_state_send
@@ -1045,11 +1051,9 @@ module txe_intake
   // Field read, second cycle
   // The peer is tested again against the room of this cycle and the two
   // picks that it does not yet include. A choice that fails is dropped and
-  // its queue stays eligible.
-  assign choice_room   = peer_room[2*pick_row.peer +: 2];
-  assign choice_recent = 2'(pick_valid && pick_peer == pick_row.peer)
-                       + 2'(pick_valid_old && pick_peer_old == pick_row.peer);
-  assign choice_open   = choice_room > choice_recent;
+  // its queue stays eligible. The test is taken from the per-queue lookup
+  // through the one-hot choice, so it does not wait for the field read.
+  assign choice_open = |(choice_hit & peer_now);
 
   // A queue can be chosen in the cycle its pick result arrives. If that
   // result ended its chunk, the choice is dropped here.
@@ -1188,10 +1192,17 @@ module txe_intake
     end
   end
 
+  // The peer lookup reads the stored chunk in the cycle of a load, so the
+  // chunks are reset, through the shared write word, to keep that first
+  // lookup known after power-up.
+  chunk_t chunk_word;
+
+  assign chunk_word = rst ? '0 : main_chunk;
+
   always_ff @(posedge gclk) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (main_chunk_write && main_hit[q]) begin
-        seg_chunk[q] <= main_chunk;
+      if (rst || (main_chunk_write && main_hit[q])) begin
+        seg_chunk[q] <= chunk_word;
       end
       if (main_link_write && main_hit[q]) begin
         seg_link[q]   <= main_link;

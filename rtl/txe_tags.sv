@@ -42,15 +42,22 @@ module txe_tags
   logic [1:0]          ready_kept;
   logic [9:0]          kept_tag0;
   logic                refill;
+  logic [31:0]         taken_group;
+  logic [31:0]         taken_bit;
+  logic                taken_rest;
+  logic                taken_seen;
 
   // ------------------------------------------------------------------------
   // Find first free tag
   // ------------------------------------------------------------------------
-  // Group and bit are found one-hot, and the one-hot group selects the
-  // group's bits and later clears the found bit.
+  // The tag moved into a prefetch slot is cleared in the map one cycle
+  // later, so that tag_take, which arrives late from the intake, loads a
+  // few flops here instead of the whole map. Until then the find skips it:
+  // its group counts as free only with another free tag (taken_rest), and
+  // its bit is masked after the group select.
   always_comb begin
     for (int g = 0; g < 32; g++) begin
-      group_any[g] = |free_map[32*g +: 32];
+      group_any[g] = taken_group[g] ? taken_rest : |free_map[32*g +: 32];
     end
   end
 
@@ -63,11 +70,14 @@ module txe_tags
     end
   end
 
+  assign taken_seen = |(group_first & taken_group);
+
   always_comb begin
     group_bits = '0;
     for (int g = 0; g < 32; g++) begin
       group_bits |= free_map[32*g +: 32] & {32{group_first[g]}};
     end
+    group_bits &= ~(taken_bit & {32{taken_seen}});
   end
 
   always_comb begin
@@ -123,13 +133,26 @@ module txe_tags
   // ------------------------------------------------------------------------
   // Free map
   // ------------------------------------------------------------------------
-  logic [31:0] clear_group;
   logic [31:0] set_group;
   logic [31:0] set_bit;
 
-  assign clear_group = refill ? group_first : '0;
-  assign set_group   = free_valid ? 32'(1) << free_tag[9:5] : '0;
-  assign set_bit     = 32'(1) << free_tag[4:0];
+  assign set_group = free_valid ? 32'(1) << free_tag[9:5] : '0;
+  assign set_bit   = 32'(1) << free_tag[4:0];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      taken_group <= '0;
+    end else begin
+      taken_group <= group_first & {32{refill}};
+    end
+  end
+
+  // Free tags left in the group of the taken tag, including a tag freed in
+  // the same cycle
+  always_ff @(posedge gclk) begin
+    taken_bit  <= bit_first;
+    taken_rest <= |(group_bits & ~bit_first) || |(group_first & set_group);
+  end
 
   // Tags 0 to 127 start as the tail tags of queues 0 to 127.
   always_ff @(posedge gclk) begin
@@ -138,7 +161,7 @@ module txe_tags
     end else begin
       for (int g = 0; g < 32; g++) begin
         for (int b = 0; b < 32; b++) begin
-          free_map[32*g + b] <= (free_map[32*g + b] & ~(clear_group[g] & bit_first[b]))
+          free_map[32*g + b] <= (free_map[32*g + b] & ~(taken_group[g] & taken_bit[b]))
                               | (set_group[g] & set_bit[b]);
         end
       end

@@ -240,6 +240,11 @@ second  ``peer_room`` of this cycle exceeds the        decides the offer
         register and in the pick of the cycle before
 ======  =============================================  ======================
 
+Both tests use one peer lookup per queue, which gives every queue's peer the
+result of the second test in the current cycle. The first test registers it,
+and the second reads it through the one-hot choice, so the offer does not
+wait for the field read.
+
 A message posted to an idle queue is taken as the choice in the cycle of its
 post when no queue is eligible, without the round robin and the first test.
 A queue is offered at most one packet every three cycles, and the aggregate
@@ -253,9 +258,13 @@ WAIT), or to IDLE (follow NONE or PENDING). A refusal changes nothing.
 ---------------
 
 One load runs at a time. The next load is chosen ahead by round robin among
-queues in LOAD or REUSE, other than the queue being loaded, and held as a
-one-hot select. A queue leaves LOAD and REUSE only through its own load
-result, so the held choice stays valid, and a load starts from registers.
+queues in LOAD or REUSE, other than the queue being loaded and the held
+choice, and held as a one-hot select. A queue leaves LOAD and REUSE only
+through its own load result, so the held choice stays valid, and a load
+starts from registers. The round robin runs only while no choice is held or
+the held one starts, so leaving out the held choice whenever one is held
+gives the same order as leaving it out when it starts, and keeps the start
+decision off the round robin.
 It reads the MT word of ``link`` (or of ``tag`` for REUSE) through the
 intake channel, so the read follows every earlier write and LINK of the
 intake. While the read is outstanding, the queue's tail, pending and
@@ -291,10 +300,11 @@ operations take turns when both wait. Read data returns on ``mt_rvalid`` and
 5.1 Clients and priority
 ------------------------
 
-Each bank serves one operation a cycle. Grants are decided one cycle ahead
-of the bank access and registered with the address, so each bank input is
-driven from registers through the address mux alone. Clients are served in
-the order below.
+Each bank serves one operation a cycle. Grants of clients 1 to 5 are decided
+one cycle ahead of the bank access and registered with the address, so each
+bank input is driven from registers through the address mux alone. The two
+walk reads are addressed in the cycle of the access instead (section 6.2).
+Clients are served in the order below.
 
 ========  ===========================  ====================================
 Priority  Client                       Operation
@@ -312,13 +322,15 @@ A plain write is not granted in the cycle after an RMW read of its bank,
 because the write-back would land after it with data read before it. The
 write-back of an RMW read is known when the grants for its cycle are made.
 The walk picks only queues whose head bank is not requested by clients 1 to
-5, granted or not, so its read is always granted. A chunk read taken while
-none is queued meets the arbiter in the cycle it is taken, so its response
-still follows three cycles after the take. The speculative read is the one
-client that is not registered. It is addressed from the bank output in the
-cycle of its access and takes a bank that the registered grants leave idle.
-In the full-load workload a bank sees one entry write and one walk read a
-cycle, and the walk avoids the bank of the write.
+5, granted or not. Every grant for the next cycle is among these requests,
+so the read of a picked head always finds its bank idle. A chunk read taken
+while none is queued meets the arbiter in the cycle it is taken, so its
+response still follows three cycles after the take. Both walk reads use the
+port that is addressed in the cycle of the access and takes a bank that the
+registered grants leave idle. The read of a picked head is addressed from
+the registered queue through the head mux, and the speculative read from the
+bank output. In the full-load workload a bank sees one entry write and one
+walk read a cycle, and the walk avoids the bank of the write.
 
 5.2 Read-modify-write and forwarding
 ------------------------------------
@@ -348,7 +360,10 @@ Address            Unit       Access
 A ring access takes the port for one cycle at the highest priority after an
 RMW write-back (MT) or the init sequence (QC) and stalls the pipeline that
 would have used the port in that cycle. Writes to read-only addresses end with
-``reg_error``.
+``reg_error``. ``txe_cpl`` registers the MT_DEBUG tag and half in the cycle of
+``reg_valid``, so the MT arbiter and the walk pick behind it see a local
+register and not the ring's address. This takes no cycle, because the
+request meets the arbiter one cycle after ``reg_valid`` in either case.
 
 6 Completion path
 =================
@@ -374,8 +389,9 @@ below.
 =====  =====================================================================
 Stage  Step
 =====  =====================================================================
-S      pick of a ready queue (round robin), grant and head tag registered
-R      read of the picked head, or the speculative read
+S      pick of a ready queue (round robin), queue registered
+R      head tag of the picked queue read through the head mux, read of the
+       picked head, or the speculative read
 D      bank output registered. A speculative entry is kept when the entry in
        P is valid and continues (not a pending last chunk, not a WAIT chunk)
        and the speculative tag is done (done map or an event of this
@@ -396,6 +412,11 @@ always continues the valid entry in P, so one done lookup of the NEXT of P
 serves both stages. It includes the events of the same cycle, so a done
 event and a head advance on one tag in the same cycle make the queue ready
 at once.
+
+The pick of stage S ends in the encoded queue, because the banks requested
+by the MT clients arrive late in the cycle. The head mux follows in stage R
+from the registered queue. The picked queue is in none of the stages R, D
+and P when it is picked, so its head cannot move before stage R reads it.
 
 6.3 Zero-packet chunks
 ----------------------
@@ -429,6 +450,16 @@ cycle by a find-first over the free map, so a tag taken in cycle t is replaced
 in cycle t + 1. A tag is taken as a queue's new tail, as the entry of a post to
 a pending tail, or as a next chunk. The walk frees it after its chunk
 completes, and the done bit is cleared at the same time.
+
+The refill depends on ``tag_take``, which comes late in the cycle through the
+intake's stage 2 and the MT arbiter. The tag moved into a prefetch register
+is therefore cleared in the free map one cycle later, and only its group and
+bit are registered at the refill. The find in that cycle skips it. Its group
+counts as free only when another tag of the group was free or was freed in
+the refill cycle, and its bit is masked after the group select. The window
+ends at the next edge of the unit's clock, where the clear lands. A freed
+tag is never in a prefetch register, so a set and the delayed clear never
+meet on one bit.
 
 7.2 Exhaustion
 --------------
