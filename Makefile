@@ -156,7 +156,7 @@ ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function -j $(THREADS)
 	$(MAKE) ci-place
 	$(MAKE) check-floorplan-faults FAULT_BASE=$(BUILD)/3_ci.odb
-	$(MAKE) power-ratios-fault vt-mix-fault
+	$(MAKE) four-state four-state-fault power-ratios-fault vt-mix-fault
 
 # Per-unit cell count without clock gates, as in the first synthesis record
 count:
@@ -165,9 +165,10 @@ count:
 
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) final gds views check-floorplan vt-mix
-	signoff run $(CONFIG) -j $(THREADS)
-	$(MAKE) power-ratios
+	$(MAKE) final gds views
+	signoff run $(CONFIG) -j $(THREADS); verdict=$$?; \
+	$(MAKE) -k check-floorplan vt-mix scan-shift four-state power-ratios; checks=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0
 
 bench:
 	signoff run $(CONFIG) --only design,bench --out build/signoff-bench

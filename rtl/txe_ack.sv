@@ -365,10 +365,24 @@ module txe_ack #(
   flow_state_t s3_state;
   flow_state_t s3_state_low;
   flow_state_t s3_state_high;
+  flow_state_t s3_stored_low;
+  flow_state_t s3_stored_high;
 
-  assign s4_state_new = '{stamp: s4_new_stamp, oldest: s4_new_oldest, map: s4_new_map};
-  assign last_state   = '{stamp: last_stamp, oldest: last_oldest, map: last_map};
-  assign older_state  = '{stamp: older_stamp, oldest: older_oldest, map: older_map};
+  assign s4_state_new.stamp    = s4_new_stamp;
+  assign s4_state_new.oldest   = s4_new_oldest;
+  assign s4_state_new.map      = s4_new_map;
+  assign last_state.stamp      = last_stamp;
+  assign last_state.oldest     = last_oldest;
+  assign last_state.map        = last_map;
+  assign older_state.stamp     = older_stamp;
+  assign older_state.oldest    = older_oldest;
+  assign older_state.map       = older_map;
+  assign s3_stored_low.stamp   = s3_fas_word[29:24];
+  assign s3_stored_low.oldest  = s3_fas_word[23:0];
+  assign s3_stored_low.map     = s3_wb_word[31:0];
+  assign s3_stored_high.stamp  = s3_fas_word[61:56];
+  assign s3_stored_high.oldest = s3_fas_word[55:32];
+  assign s3_stored_high.map    = s3_wb_word[63:32];
 
   logic hit4_valid;
   logic hit_last_valid;
@@ -379,16 +393,12 @@ module txe_ack #(
   assign hit_older_valid = older_valid && s3_match_older;
 
   assign s3_state_low  = forward_state(1'b0,
-                                       '{stamp: s3_fas_word[29:24],
-                                         oldest: s3_fas_word[23:0],
-                                         map: s3_wb_word[31:0]},
+                                       s3_stored_low,
                                        hit4_valid, s4_flow[0], s4_state_new,
                                        hit_last_valid, last_flow[0], last_state,
                                        hit_older_valid, older_half, older_state);
   assign s3_state_high = forward_state(1'b1,
-                                       '{stamp: s3_fas_word[61:56],
-                                         oldest: s3_fas_word[55:32],
-                                         map: s3_wb_word[63:32]},
+                                       s3_stored_high,
                                        hit4_valid, s4_flow[0], s4_state_new,
                                        hit_last_valid, last_flow[0], last_state,
                                        hit_older_valid, older_half, older_state);

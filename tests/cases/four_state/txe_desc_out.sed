@@ -1,0 +1,2 @@
+# Descriptor FIFO count left without its reset
+/^      new_count         <= '0;$/d
