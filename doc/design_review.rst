@@ -155,9 +155,56 @@ and each was worked through on the specification before it was accepted.
      - moderate
      - With both resets asserted the handshake toggles copy each other and never settle.
      - A side in reset loads 0 while the other side also reads in reset.
-     - ``test=resets``, joint reset (the four-state simulation after reset is not yet in the project)
+     - ``test=resets``, joint reset; ``make four-state`` from all-unknown state
    * - S6
      - serious
      - Peers in step send 64 consecutive slot writes to one PMM bank.
      - The peer's low bits are added into the PMM bank function.
      - reference model bank study; ``test=full_load``
+
+4 Review of the timing restructure
+==================================
+
+The pipelined selector state array, the ring copies in every unit, and the
+completion, tag and intake path changes were reviewed against the
+specification. The selector and the tag unit were also simulated against
+their earlier RTL with the same random inputs (seven seeds of 200,000 cycles
+and five of 300,000), and matched in every cycle outside reset. The
+completion walk, the intake and the ring copies were reviewed by reading
+only. No serious case was found. The minor cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - minor
+     - The MT's registered walk port is tied off by the completion unit but still built, with its address mux term and an assertion that can no longer fail.
+     - Open: remove the port and name the direct port as the walk's read port.
+     - none yet
+   * - T2
+     - minor
+     - The completion unit's MT_DEBUG tag register duplicates its ring copy, which is held through the access (11 flops).
+     - Open: read the tag from the ring copy.
+     - none yet
+   * - T3
+     - minor
+     - The selector's free-running clock input became unread and lint reported it.
+     - Marked unused, as before the change.
+     - Verilator lint
+   * - T4
+     - minor
+     - A state write made in the cycle before ``rst`` rises is dropped, so span and busy reads during reset differ from the earlier RTL. Every reader is in reset in the same cycles.
+     - None needed.
+     - selector simulation against the earlier RTL
+   * - T5
+     - minor
+     - The message-side document counts the speculative walk read without the 2:1 tag mux ahead of its bank decode, and its MT client table still lists two walk reads.
+     - Open: correct sections 5.1 and 6.2 of the message-side document.
+     - none yet
+

@@ -1193,15 +1193,22 @@ module txe_intake
   end
 
   // The peer lookup reads the stored chunk in the cycle of a load, so the
-  // chunks are reset, through the shared write word, to keep that first
-  // lookup known after power-up.
+  // chunks are cleared, through the shared write word, to keep that first
+  // lookup known after power-up. The clear is a local copy of rst, one
+  // cycle late, so the reset tree stays off the 128 write enables. No chunk
+  // is written in the cycle after reset, because init holds wr_ready at 0.
+  logic   chunk_clear;
   chunk_t chunk_word;
 
-  assign chunk_word = rst ? '0 : main_chunk;
+  always_ff @(posedge gclk) begin
+    chunk_clear <= rst;
+  end
+
+  assign chunk_word = chunk_clear ? '0 : main_chunk;
 
   always_ff @(posedge gclk) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (rst || (main_chunk_write && main_hit[q])) begin
+      if (chunk_clear || (main_chunk_write && main_hit[q])) begin
         seg_chunk[q] <= chunk_word;
       end
       if (main_link_write && main_hit[q]) begin

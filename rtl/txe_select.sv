@@ -723,10 +723,12 @@ module txe_select (
   // Assertions
   // ------------------------------------------------------------------------
   logic [5:0] grant_limit;
+  logic       unused_clk;
   logic       unused_wdata;
   logic       unused_fss_bits;
 
   assign grant_limit       = peer_credit[chosen][5] ? 6'd32 : peer_credit[chosen];
+  assign unused_clk        = clk;
   assign unused_wdata      = ^{reg_wdata[31:9], reg_wdata[7:6]};
   assign unused_fss_bits   = ^{fss_read_data[63:56], fss_read_data[31:24]};
 
