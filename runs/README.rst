@@ -18,9 +18,16 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
 01   8741ab5  first synthesis             synthesis    n/a        n/a          n/a        n/a         n/a    31,247
 02   8741ab5  first placement             place        -824.5     -5,997       +0.4       n/a         n/a    34,222
 03   4994955  restructure and pipelining  place (a)    -1,205.5   -5,024       +1.3       n/a         n/a    33,388
+04   b3aba2b  first tree, setup repair    CTS (b)      -1,151.7   -6,098       -158.3     78,481 (c)  n/a    35,030
+              left out
+05   7204d6f  selector writes pipelined,  CTS (b)      -873.0     -6,076       -161.5     83,687 (c)  n/a    35,455
+              ring copies per unit
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =====  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
+(b) after the clock tree, without setup or hold repair; run 05 ran with
+4 threads.
+(c) a global routing probe of two overflow iterations without pin access.
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record.
 
@@ -40,3 +47,7 @@ The records of the runs are listed below.
   first netlist.
 * ``03_timing_pass.rst``: the restructured selector and the pipelined
   paths, placed without setup repair.
+* ``04_first_tree.rst``: three clock trees on run 03's RTL and the global
+  routing that stopped on them.
+* ``05_select_pipeline.rst``: the selector's writes taken out of its loop,
+  the ring copies, placement at -769.7 ps and the routing hot spot.

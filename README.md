@@ -8,40 +8,46 @@ acks, retransmits on timeout and returns completions in posting order. It is
 one flat block, `lundy_txe`, in the asap7 kit at 900 MHz, with 12 SRAM
 macros.
 
-![Placed lundy_txe, cells coloured by unit (run 03)](runs/03_place.png)
+![Placed lundy_txe, cells coloured by unit (run 05)](runs/05_place.png)
 
 **Status: not signed off.** The RTL is complete at full size and passes all
-twelve testbench runs. The block is placed on its designed floorplan, but
-it is about three times the planned size and misses setup at placement by
-1.2 ns, so the RTL is being pipelined and cut down before the clock tree
-and routing. The clock tree, routing, fill and GDS stages are written but
-have never been run, so `make signoff` is untried and no whole sign-off run
-exists. `signoff/pending` lists every open item with its figure.
+twelve testbench runs. The block is placed on its designed floorplan and
+has a clock tree, but it misses setup by 770 ps at placement, and global
+routing overflows in the flow selector's state array, so no detailed route,
+GDS or whole sign-off run exists yet. The selector's state array is the next
+RTL work: it holds both the worst setup path and the routing hot spot.
+`signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
 Figures come from the runs named in each row. Bench and mutant figures are
 from `signoff run signoff/lundy_txe.toml --only design,bench,mutants` at
 the commit named; `runs/README.rst` lists the flow runs with the commit of
-the RTL that each read.
+the RTL that each read. The own checks' figures come from the make targets
+named, at the commit or on the run named. Nothing in the table comes from a
+routed database: none exists yet.
 
 | Target (requirements)                         | Limit                  | Measured                           | Run                         |
 |-----------------------------------------------|------------------------|------------------------------------|-----------------------------|
-| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000                               | bench `test=full_load`, fb9a707 |
-| Acks per 1,000 cycles, full load              | 995 or more            | 1000                               | bench `test=full_load`, fb9a707 |
-| Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, fb9a707 |
-| Testbench runs                                | all pass               | 12 of 12                           | bench, fb9a707              |
+| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000                               | bench `test=full_load`, 8a1f824 |
+| Acks per 1,000 cycles, full load              | 995 or more            | 1000                               | bench `test=full_load`, 8a1f824 |
+| Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, 8a1f824 |
+| Testbench runs                                | all pass               | 12 of 12                           | bench, 8a1f824              |
 | Mutants caught, all modules / control         | 26 of 30 / 14 of 20    | 24 of 30 / 15 of 20                | mutants, fb9a707            |
-| Standard cells                                | about 50,000 (limit 150,000 logic cells) | 146,895 (131,401 without ABC buffers and ties) | run 03 |
-| Setup at SS, func, after placement            | within 56 ps of 0      | -1,205.5 ps without setup repair   | run 03                      |
-| Hold at FF, func, after placement             | 0 or more              | +1.3 ps (estimated parasitics)     | run 03                      |
+| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 150,747 (134,910 without buffers and ties) | synthesis, 7204d6f |
+| Setup at SS, func, after placement            | within 56 ps of 0      | -769.7 ps without setup repair     | run 05                      |
+| Setup at SS, func, after the clock tree       | met, routed            | -873.0 ps without repair           | run 05                      |
+| Hold at FF, func, after the clock tree        | 0 or more              | -161.5 ps without repair           | run 05                      |
+| Global routing overflow                       | 0                      | 83,687 (probe)                     | run 05                      |
 | Outline                                       | 3:2 at 53%             | 302.13 x 201.42 um, 53.00%         | run 03                      |
-| SLVT share of cells                           | 25% at most            | 14%                                | run 03                      |
-| Scan chains                                   | 16, clk chains within 10% | 15 x 1,911 or 1,912 on clk, one on ring_clk | run 03           |
-| Setup and hold in both modes, SS and FF       | met, routed            | not run yet                        |                             |
-| Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | not run yet                        |                             |
-| Idle standard-cell power                      | 15% of full load       | not run yet                        |                             |
-| Partial-load standard-cell power              | 40% of full load       | not run yet                        |                             |
+| SLVT share of cells                           | 25% at most            | 12.7% after the clock tree         | run 05, `make vt-mix`       |
+| Scan chains                                   | 16, clk chains within 10% | 15 x 1,925 or 1,926 on clk, 149 on ring_clk | run 05             |
+| Scan shift through every chain                | all chains pass        | 16 of 16 on run 04's placed netlist | `make scan-shift`          |
+| Control outputs known after reset (Icarus)    | none unknown           | none unknown                       | `make four-state`, 8a1f824  |
+| Setup and hold in both modes, SS and FF       | met, routed            | not reached                        |                             |
+| Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | not reached                        |                             |
+| Idle standard-cell power                      | 15% of full load       | not reached                        |                             |
+| Partial-load standard-cell power              | 40% of full load       | not reached                        |                             |
 
 ## Building
 
@@ -56,12 +62,16 @@ reused after a fresh checkout.
 
 | Command        | What it does                                                                |
 |----------------|-----------------------------------------------------------------------------|
-| `make ci`      | the test command: lock, design, bench and mutants, the flow through global placement and chain stitching, the floorplan check with its planted faults, and the early sign-off |
+| `make ci`      | the test command: lock, design, bench and mutants, the flow through global placement and chain stitching, the floorplan check with its planted faults, the early sign-off, the four-state simulation, and the planted failing inputs of the project's own checks |
 | `make bench`   | the testbench runs on the RTL                                               |
 | `make model`   | the Murphi protocol models (outside CI)                                     |
 | `make place`   | synthesis, scan replacement, floorplan, grid, placement and repair          |
 | `make count`   | per-unit cell count of the RTL                                              |
-| `make signoff` | every stage to GDS from an empty build folder, then the full sign-off      |
+| `make gds`     | every stage to the streamed GDS; `make views` adds the LEF, Liberty and SDC |
+| `make four-state` | the four-state reset simulation of the RTL in Icarus                     |
+| `make scan-shift` | a shift through every scan chain of the final netlist (`SHIFT_NETLIST=` for another) |
+| `make vt-mix`, `make power-ratios` | the Vt mix and the idle and partial-load power ratios on the final database |
+| `make signoff` | every stage to GDS from an empty build folder, the full sign-off, then the project's own checks |
 
 ## Documents
 
