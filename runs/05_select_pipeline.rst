@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 05: pipelined selector writes and unit ring copies
-=====================================================
+======================================================
 
 1. Run
 ======
@@ -20,15 +20,15 @@ ties, against 145,450.
 Placement, with ``repair_design`` and legalization only, compares with run
 03 and run 04 as follows.
 
-=========================  ==========  ==========  ==========
-Figure                     Run 03      Run 04      Run 05
-=========================  ==========  ==========  ==========
-Setup WNS, SS, func (ps)   -1,205.5    -1,068.0    -769.7
-Setup TNS, SS, func (ns)   -5,024      -4,834      -3,932
-Hold WNS, FF, func (ps)    +1.3        +1.2        +1.2
-Cell area with SRAMs (um2) 33,388      33,193      33,569
-SLVT share of cells        14%         13.0%       13.3%
-=========================  ==========  ==========  ==========
+===========================  ==========  ==========  ==========
+Figure                       Run 03      Run 04      Run 05
+===========================  ==========  ==========  ==========
+Setup WNS, SS, func (ps)     -1,205.5    -1,068.0    -769.7
+Setup TNS, SS, func (ns)     -5,024      -4,834      -3,932
+Hold WNS, FF, func (ps)      +1.3        +1.2        +1.2
+Cell area with SRAMs (um2)   33,388      33,193      33,569
+SLVT share of cells          14%         13.0%       13.3%
+===========================  ==========  ==========  ==========
 
 The selector's loop through its own write port, run 03's worst path, is
 gone, and so are the ring's held address and the intake's round robin from
@@ -67,18 +67,26 @@ Figure                     Value
 =========================  ===============
 Setup WNS, SS, func        -873.0 ps
 Setup TNS, SS, func        -6,076 ns
-Hold WNS, FF, func         -161.5 ps
-Insertion at SS            276 to 716 ps
+Hold WNS, SS and FF, func  -161.5 ps (-113.9 ps at FF)
+Clock arrival, clk flops   592 to 750 ps at SS
 Cell area with SRAMs       35,455 um2 (57%)
 SLVT share of cells        12.7%
 =========================  ===============
 
-The latest clock arrives at the reset pipeline's first stage on the free
-clock, 716 ps after the tree's root, and the earliest at intake flops behind
-leaf gates. The free clock's registers get delay buffers (278 in all) to
-match the latency that the tree builder expects below the root gates, and
-overshoot it. The worst hold path is the ``rst_n`` input into that first
-stage. The 16 chains hold 15 x 1,925 or 1,926 flops on ``clk`` and 149 on
+The arrivals come from each scan flop's clock pin at SS. By unit and by
+leaf gate they lie within 100 ps of each other, between 592 ps (intake
+flops behind leaf gates) and 750 ps (free flops of the ack unit), and the
+tree builder added 278 delay buffers to balance the free clock's registers
+against the root gates' branches. (``report_clock_latency`` gives 276 to
+716 ps, but it takes its minimum from the FF corner.) The worst hold paths
+start at input ports: ``rst_n`` into the reset pipeline's first stage at
+-113.9 ps and ``ack_data`` into the ack skid buffer at -82.6 ps, whose flops
+are clocked later than the mean arrival that the port budgets count from.
+Those are the worst at FF. The report's worst hold slack, -161.5 ps, comes
+from the SS corner, the only other corner loaded, where the same spread of
+arrivals is wider in time.
+
+The 16 chains hold 15 x 1,925 or 1,926 flops on ``clk`` and 149 on
 ``ring_clk``, with 7 lockup latches.
 
 4. Global routing probe
@@ -95,9 +103,9 @@ make 35,394 of the report's names.
 The selector's flow state array is now both the worst setup path and the
 routing hot spot, so it is the next RTL work: the pick must not pass
 through a 64-to-1 read of 60 bits in the selection cycle, and the array's
-three 256-to-1 read ports need fewer wires. The tree needs the free clock's
-delay balancing checked against the real latency below the root gates, and
-hold repair must finish before routing starts.
+three 256-to-1 read ports need fewer wires. Hold repair must finish before
+routing starts, so its 9,105 endpoints need a cause by class (scan links,
+input ports, SRAM pins) before the next tree.
 
 6. Not checked
 ==============

@@ -26,8 +26,9 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
 (b) after the clock tree, without setup or hold repair; run 05 ran with
-4 threads.
+    4 threads.
 (c) a global routing probe of two overflow iterations without pin access.
+
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record.
 
