@@ -34,10 +34,9 @@ detailed_placement
 # SRAM clock pins
 # --------------------------------------------------------------------------
 # The SRAMs stay on the tree, as sinks of the root gates' gate-level tree.
-# Run 04 took their clock pins off and hung each on the nearest register
-# leaf afterwards, but a 25 fF clock pin 40 um from that leaf's buffer was
-# clocked about 400 ps after the flops that write it (hold -158 ps at PMM
-# write data). On the gate-level tree an SRAM is clocked about one leaf gate
+# Run 04 took their clock pins off and hung each on a leaf afterwards, but
+# a 25 fF clock pin 40 um from that leaf's buffer was clocked up to 218 ps
+# after the flops that write it (hold -160 ps at MT write data). On the gate-level tree an SRAM is clocked about one leaf gate
 # ahead of its flops, which costs setup into the SRAM and no hold.
 
 # --------------------------------------------------------------------------

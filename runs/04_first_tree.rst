@@ -25,15 +25,17 @@ Cell area with SRAMs       33,193 um2 (55%)
 =============
 
 The tree was built three times on the same placement. The table gives the
-tree's figures with estimated parasitics, setup at SS and hold at FF.
+tree's figures with estimated parasitics: the latest clock arrival at SS,
+and for tree d the span over every scan flop of ``clk``, setup WNS at SS,
+and hold WNS over both corners.
 
 =======  =============================================  ==============  =========  =========  ============
 Tree     Settings                                       Insertion (ps)  WNS (ps)   Hold (ps)  Area (um2)
 =======  =============================================  ==============  =========  =========  ============
 a        stock tree, double-spaced wires, SRAM clocks   up to 742       n/a        -160.3     n/a
          hung on the nearest leaf
-c        trees on the clock ports and root gates only   189 to 1,493    -1,640.7   -1,040.1   33,557
-d        every net, default spacing, levels balanced    287 to 799      -1,151.7   -158.3     35,030
+c        trees on the clock ports and root gates only   up to 1,493     -1,640.7   -1,040.1   33,557
+d        every net, default spacing, levels balanced    626 to 766      -1,151.7   -158.3     35,030
          across leaf gates, SRAM clocks on register
          leaves
 =======  =============================================  ==============  =========  =========  ============
@@ -58,10 +60,11 @@ Tree c built no tree below the leaf gates. A gate that enables a whole
 on ``u_intake.s1_request``, so tree c was dropped.
 
 Tree d kept the stock structure with default wire spacing and
-``-balance_levels``, and chose register leaves for the SRAM clocks. The SRAM
-clocks still came last: ``u_ack.u_pmm.u_pmm_bank3`` at 799 ps against 287 ps
-at the earliest flop, which gave hold -158.3 ps at its write data. From
-run 05 on the SRAMs stay on the tree as sinks.
+``-balance_levels``, and chose register leaves for the SRAM clocks. The
+flops of ``clk`` then lie within 140 ps of each other, but the SRAM clocks
+still came last: ``u_ack.u_pmm.u_pmm_bank3`` at 799 ps, against 626 ps at
+the earliest flop, which gave hold -158.3 ps at its write data. From run 05
+on the SRAMs stay on the tree as sinks.
 
 3. Global routing
 =================
