@@ -73,7 +73,10 @@ export LOCKUP_CELL       = DLLx1_ASAP7_75t_L
 # --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------
-export PLACE_DENSITY     = 0.62
+# Global placement spreads to just above the 54% that the cells fill. At
+# 0.62 the selector's array packed to the target, and routing overflowed
+# there (39,218 at placement in run 05, against 24,964 at 0.56).
+export PLACE_DENSITY     = 0.56
 export MAX_FANOUT        = 24
 
 # Setup repair is left out while the RTL still holds paths of twice the
