@@ -22,11 +22,14 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               left out
 05   7204d6f  selector writes pipelined,  CTS (b)      -873.0     -6,076       -161.5     83,687 (c)  n/a    35,455
               ring copies per unit
+06a  7204d6f  placement density 0.56      CTS (b)      -839.1     -6,930       -177.6     64,210 (c)  n/a    35,519
+06b  d562bd0  leaf gates for 16 flops     CTS (b)      -873.1     -3,147       -123.7     59,071 (c)  n/a    36,652
+              or more
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =====  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
-(b) after the clock tree, without setup or hold repair; run 05 ran with
-    4 threads.
+(b) after the clock tree, without setup or hold repair; runs 05 and 06
+    ran with 4 threads.
 (c) a global routing probe of two overflow iterations without pin access.
 
 The RTL column names the commit whose RTL the run read. The flow scripts of
@@ -52,3 +55,5 @@ The records of the runs are listed below.
   routing that stopped on them.
 * ``05_select_pipeline.rst``: the selector's writes taken out of its loop,
   the ring copies, placement at -769.7 ps and the routing hot spot.
+* ``06_routing_probes.rst``: placement density and leaf clock gates against
+  the overflow over the selector.

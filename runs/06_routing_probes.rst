@@ -1,0 +1,70 @@
+=========================================================
+Run 06: placement density and leaf gates against overflow
+=========================================================
+
+1. Runs
+=======
+
+Run 05's global routing probe overflowed by 83,687 after the clock tree,
+almost all on the horizontal layers over the selector's state array. Two
+settings were tried against that, each from run 05's flow and settings
+with one change, and judged by the same probe: global routing with a 0.25
+layer adjustment, two overflow iterations and no pin access. Both ran with 4
+threads.
+
+========  ==========================================  ===========
+Variant   Change                                      RTL
+========  ==========================================  ===========
+06a       ``PLACE_DENSITY`` 0.56 instead of 0.62      7204d6f
+06b       ``LEAF_GATE_MIN`` 16 instead of 4           d562bd0
+========  ==========================================  ===========
+
+The RTL of 06b adds the intake's local chunk clear (commit 8a1f824) to that
+of 06a, which changes neither the probe's hot spot nor its clock gates.
+
+2. Results
+==========
+
+The probe's total overflow and the setup figures compare as follows. The
+placement probe runs without a clock tree, so its clock nets are ideal.
+
+=================================  ==========  ==========  ==========
+Figure                             Run 05      06a         06b
+=================================  ==========  ==========  ==========
+Cells after synthesis              150,747     150,747     172,584
+Leaf clock gates                   1,575       1,575       276
+Setup WNS at placement (ps)        -769.7      -727.5      -694.6
+Setup TNS at placement (ns)        -3,932      -4,194      -1,740
+Overflow at placement              39,218      24,964      n/a
+Setup WNS after the tree (ps)      -873.0      -839.1      -873.1
+Hold WNS after the tree (ps)       -161.5      -177.6      -123.7
+Overflow after the tree            83,687      64,210      59,071
+=================================  ==========  ==========  ==========
+
+The tree adds about 40,000 overflow in both of run 05's settings, and the
+added overflow lies in the same place as the rest, over the selector's
+state array, whose per-flow word enables each got a leaf gate with a tree
+of up to three BUFx12. In 06a, 12.7% of the net names in the overflow report
+are clock nets, against 0.1% at placement. With fewer leaf gates (06b) the
+tree adds less, but synthesis then puts a feedback multiplexer on every
+flop it no longer gates, for 21,800 more cells. The TNS at placement falls
+by more than half in 06b, which suggests that the leaf gates' enable pins,
+checked ahead of the tree, were many of the violating endpoints (the
+endpoints were not counted by kind).
+
+3. Decision
+===========
+
+The density of 0.56 is kept from commit 5cdcf93: it lowers overflow by a
+third at placement and a quarter after the tree, and improves setup.
+``LEAF_GATE_MIN`` stays at 4, since 06b costs 14% more cells and clocks
+every ungated flop in idle, against the idle power budget. Neither setting
+brings the overflow near zero. The selector's state array needs fewer
+wires, and the tree below its leaf gates fewer buffers, before detailed
+routing is worth starting.
+
+4. Not checked
+==============
+
+Neither variant went past the probe. Hold repair, the shift mode and the
+combination of both settings were not run.
