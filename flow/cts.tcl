@@ -67,7 +67,8 @@ detailed_placement
 # --------------------------------------------------------------------------
 repair_clock_nets
 if {$::env(SETUP_REPAIR)} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+        -max_passes $::env(REPAIR_MAX_PASSES)
 }
 if {$::env(HOLD_REPAIR)} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)

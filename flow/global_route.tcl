@@ -29,7 +29,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 if {$::env(SETUP_REPAIR)} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+        -max_passes $::env(REPAIR_MAX_PASSES)
 }
 if {$::env(HOLD_REPAIR)} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)

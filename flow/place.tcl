@@ -22,7 +22,8 @@ repair_design
 # Setup repair
 # --------------------------------------------------------------------------
 if {$::env(SETUP_REPAIR)} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(PLACE_TNS_PERCENT)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+        -max_passes $::env(REPAIR_MAX_PASSES)
 }
 
 # --------------------------------------------------------------------------

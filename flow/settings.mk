@@ -79,16 +79,19 @@ export LOCKUP_CELL       = DLLx1_ASAP7_75t_L
 export PLACE_DENSITY     = 0.56
 export MAX_FANOUT        = 24
 
-# Setup repair is left out while the RTL still holds paths of twice the
-# period: in run 03 it had not finished one pass after 30 minutes.
-export SETUP_REPAIR      = 0
-export SETUP_MARGIN_PS   = 0
+# Setup repair works on the worst endpoint, for at most 200 passes. Run
+# 03's repair of the worst 10% had not finished a pass in 30 minutes; on
+# run 05's placement this bound took 8 minutes from -769.7 to -500.0 ps.
+export SETUP_REPAIR       = 1
+export REPAIR_TNS_PERCENT = 0
+export REPAIR_MAX_PASSES  = 200
+export SETUP_MARGIN_PS    = 0
 
-# Run 04 left hold repair out: after its tree, repair found 17,366 endpoints
-# and had not reported a first iteration in 40 minutes.
-export HOLD_REPAIR       = 1
-export PLACE_TNS_PERCENT = 10
-export HOLD_MARGIN_PS    = 5
+# Hold repair is on, but after the trees of runs 04 and 05 it found 9,105
+# to 17,366 endpoints and did not report a first iteration in 15 to 40
+# minutes. The tree must leave fewer misses before a run can finish.
+export HOLD_REPAIR        = 1
+export HOLD_MARGIN_PS     = 5
 
 # --------------------------------------------------------------------------
 # Routing
