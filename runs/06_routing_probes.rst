@@ -52,18 +52,37 @@ by more than half in 06b, which suggests that the leaf gates' enable pins,
 checked ahead of the tree, were many of the violating endpoints (the
 endpoints were not counted by kind).
 
-3. Decision
-===========
+3. Setup repair probe
+=====================
+
+Setup repair had been left out since run 03, whose repair of the worst 10%
+of endpoints did not finish a pass in 30 minutes. On run 05's placed
+database, repair of the worst endpoint only (``-repair_tns 0``), bounded
+to 200 passes, ran as follows::
+
+   Iter | ... |   WNS    |  StTNS    |   EnTNS    | Endpts | Worst
+      0*| ... | -769.664 | -310887.2 | -3931884.8 |  17877 | u_select.u_state.grant_word[7]
+   final| ... | -500.049 | -250650.9 | -2422721.0 |  15942 | u_select.u_state.config_word[6]
+
+It took 456 s, resized 1,096 cells and added 8 buffers, for 4 um2. Which
+cells carried the gain was not read. The worst endpoint moved from the
+grant word to the credit word, both behind the selector's 64-to-1 peer
+read.
+
+4. Decision
+============
 
 The density of 0.56 is kept from commit 5cdcf93: it lowers overflow by a
-third at placement and a quarter after the tree, and improves setup.
+third at placement and a quarter after the tree, and improves setup. Setup
+repair is on again from commit a61d4e8, on the worst endpoint for at most
+200 passes at placement, after the tree and at global routing.
 ``LEAF_GATE_MIN`` stays at 4, since 06b costs 14% more cells and clocks
 every ungated flop in idle, against the idle power budget. Neither setting
 brings the overflow near zero. The selector's state array needs fewer
 wires, and the tree below its leaf gates fewer buffers, before detailed
 routing is worth starting.
 
-4. Not checked
+5. Not checked
 ==============
 
 Neither variant went past the probe. Hold repair, the shift mode and the

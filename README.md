@@ -35,7 +35,7 @@ routed database: none exists yet.
 | Testbench runs                                | all pass               | 12 of 12                           | bench, 8a1f824              |
 | Mutants caught, all modules / control         | 26 of 30 / 14 of 20    | 25 of 30 / 16 of 20                | mutants, 8a1f824            |
 | Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 150,747 (134,910 without buffers and ties) | synthesis, 7204d6f |
-| Setup at SS, func, after placement            | within 56 ps of 0      | -769.7 ps without setup repair     | run 05                      |
+| Setup at SS, func, after placement            | within 56 ps of 0      | -769.7 ps without setup repair, -500.0 ps with repair of the worst endpoint | runs 05 and 06 |
 | Setup at SS, func, after the clock tree       | met, routed            | -873.0 ps without repair           | run 05                      |
 | Hold at FF, func, after the clock tree        | 0 or more              | -161.5 ps without repair           | run 05                      |
 | Global routing overflow                       | 0                      | 83,687 (probe)                     | run 05                      |
