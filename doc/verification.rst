@@ -79,7 +79,8 @@ Messages of one queue are sent in posting    section 4.1
 order
 New PSNs are consecutive on each flow from   section 4.1
 0 after reset, the flow is one of the
-message peer's four, and reserved bits are 0
+message peer's four, and reserved bits
+are 0
 The span never exceeds 32, nor the credit    section 4.1
 in force (see section 4)
 No new descriptor on a disabled flow, nor    sections 4.1 and 6
@@ -106,6 +107,9 @@ since the arm (runs ``test=retransmit``,
 An ack is dropped for MBZ bits, or when      section 3.2
 D exceeds the span; otherwise it retires
 the covered packets and loads the credit
+A TAG is carried by one chunk only, from     section 4.3
+its first descriptor until every packet of
+the chunk is retired
 desc_valid and cpl_valid hold their record   section 2
 while ready is 0
 Ready and valid outputs are 0 from edge      section 4.5
@@ -146,8 +150,9 @@ Run                Drives                             Checks beyond the scoreboa
 ``full_load``      all 128 queues post single-packet  at least 995 descriptors, acks  R1, S6
                    requests to all 64 peers, one a    and requests per 1,000 cycles
                    cycle, an ack for every            over 4,000 cycles after an
-                   descriptor 6 cycles later, both    800-cycle warm-up
-                   ready inputs held at 1
+                   descriptor 6 cycles later, both    800-cycle warm-up; CNT_WR
+                   ready inputs held at 1, until      exact beyond 65,536
+                   65,600 requests are taken
 ``partial_load``   32 queues post one request every   one descriptor for each         R6
                    4 cycles, acks as in full load     request in the window
 ``idle``           random traffic, a drain, 3,000     request and ack taken at the    R6
@@ -163,37 +168,57 @@ Run                Drives                             Checks beyond the scoreboa
                    on one queue with other queues     that section 4.3 gives a tag    S2
                    posting; 48 completions of one     are sent, the rest wait with
                    queue released together; three     wr_ready 0; 1,024 in flight
-                   tag patterns with acks held;       when the last 128 fall on
-                   one completion freeing a tag for   distinct queues; two waiting
-                   a waiting request; two 33-packet   requests taken after one tag
+                   tag patterns with acks held; one   when the last 128 fall on
+                   completion freeing a tag for a     distinct queues; two waiting
+                   waiting request; two 33-packet     requests taken after one tag
                    messages with no tag for their     frees; packet 32 of both long
-                   second chunk (B1, B2); a request   messages sent with only their
-                   completing with its link pending   first chunks acked; every
-                                                      message completes
+                   second chunk (B1, B2); the first   messages sent with only their
+                   chunk of a 40-packet message       first chunks acked; the freed
+                   acked while no tag is free, then   tag reaches one chunk only;
+                   two rounds on two queues;          the message behind each
+                   33-packet messages on queues 0     33-packet one waits for its
+                   and 52 loaded with no tag for      packet 32; every message
+                   their second chunk and a message   completes
+                   posted behind each; a request
+                   completing with its link pending
 ``retransmit``     RTX_TIMEOUT 3, RTX_PRESCALE 15;    exactly one retransmit for one  R11, S3
                    one lost packet; a flow losing     loss; three timeouts while the
                    everything; one unacked packet     flow loses everything; in B3,
-                   for 2,560 cycles at RTX_TIMEOUT    retransmits at least 192 cycles
-                   4 and RTX_PRESCALE 63 (B3); a      apart and CNT_TIMEOUT rising by
-                   cumulative ack in the middle of a  one for each; timing checks on
-                   32-packet burst; 8% packet and
-                   20% ack loss on 32 flows
-``backpressure``   desc_ready and cpl_ready toggling  output records held while ready R7
-                   every cycle, then random at 50%,   is 0; every transfer counted
-                   15% and 10%, with gaps in          once
+                   for 2,560 cycles at RTX_TIMEOUT 4  retransmits at least 192
+                   and RTX_PRESCALE 63 (B3); a        cycles apart and CNT_TIMEOUT
+                   cumulative ack in the middle of a  rising by one for each; timing
+                   32-packet burst; bursts over six   checks on, except in the
+                   queues' packets on one flow with   bursts at 40% desc_ready and
+                   desc_ready at 40%; RTX_TIMEOUT 0   under the stream of acks,
+                   and RTX_PRESCALE 7, with acks      where each retransmit must
+                   moving OLDEST by one packet every  still equal its original and
+                   2 to 8 cycles on four flows that   no packet is sent again more
+                   time out every 16 cycles; 8%       than 24 cycles after the ack
+                   packet and 20% ack loss on 32      that retired it; RTX_TIMEOUT
+                   flows                              and RTX_PRESCALE read back as
+                                                      written
+``backpressure``   desc_ready and cpl_ready toggling  output records held while       R7
+                   every cycle, then random at 50%,   ready is 0; every transfer
+                   15% and 10%, with gaps in          counted once
                    wr_valid and ack_valid and 2%
                    packet loss
 ``errors``         every group of MBZ bits in work    status and order of             R12
-                   requests; a disabled queue; an     completions, ERROR bits,
-                   ack with MBZ bits; cumulative PSN  counters, credit unchanged by
-                   beyond NEXT, at NEXT and behind    dropped acks; packets beyond
-                   OLDEST; selective bits beyond the  the span are retransmitted
+                   requests; a disabled queue; a      completions, ERROR bits,
+                   DISABLED and a MALFORMED request   counters, credit unchanged by
+                   of 100 packets, each the first on  dropped acks; the MT_DEBUG
+                   its queue since reset; an ack      words of the two refused
+                   with MBZ bits; cumulative PSN      requests; packets beyond the
+                   beyond NEXT, at NEXT and behind    span are retransmitted
+                   OLDEST; selective bits beyond the
                    span
 ``ring``           every register field, unmapped     read-back values and masks,     S4
                    addresses, writes to read-only     ERROR for unmapped and
                    registers, two and more requests   read-only, BUSY, debug windows
-                   back to back, 40% to 80% foreign   readable, SPAN of busy flows
-                   frames, ``ring_node_id`` 42
+                   back to back, 40% to 80% foreign   readable, SPAN of busy flows;
+                   frames, ``ring_node_id`` 42; FSS,  a debug read with scan_en 1
+                   FAS and WB debug reads with        returns the previous read's
+                   scan_en 1                          word, and the memory is
+                                                      unchanged after it
 ``window``         a peer held at 32 on all four      128 packets in flight exactly   R2, R4
                    flows; credits and enables from    and other peers unaffected;
                    the ring and from an ack; credits  exact packet counts under each
@@ -203,18 +228,24 @@ Run                Drives                             Checks beyond the scoreboa
                    consecutive cycles; selective      selectively acked packets; no
                    acks on both flows of a word       completion before the last
                    back to back; a duplicate ack      flow is acked, SPAN 0 read
-                   three cycles later, alone (B4)     back on every acked flow
-                   and across a 17-packet retire
-                   (B5); a four-packet chunk acked
-                   on four flows, then one word
-                   back to back (B6)
+                   three cycles later, alone (B4)     back on every acked flow;
+                   and across a 17-packet retire      packets of peers 17 to 24 sent
+                   (B5); a four-packet chunk acked    on their three open flows;
+                   on four flows, then one word       nothing sent to peer 25 after
+                   back to back (B6); peers 17 to 24  the acks
+                   with flow 2 at credit 2 and flow
+                   3 disabled; acks on peer 25 with
+                   all its flows disabled
 ``resets``         core reset alone, ring reset       RING_STATUS and ERROR during    R8, R10,
                    alone with a write pending in the  the core reset; the waiting     R14, S5
                    core and frames during the reset,  request and ack taken at the
                    both together, and a ring write    first ready edge; a QC write
                    pending when the core reset        in the first access that
-                   starts, all in mid-traffic         RING_STATUS allows; reset
-                                                      values; exactly one ERROR
+                   starts, all in mid-traffic; a      RING_STATUS allows; reset
+                   ring reset alone while a           values; exactly one ERROR; no
+                   FLOW_CONFIG write waits in the     response for the dropped write
+                   core behind 300 acks that load     and exact reads after it
+                   credits on another flow
 ``random``         four phases of random posting,     the whole scoreboard            \-
                    lengths, MTU, loss, ack loss, ack
                    credits, ready patterns and
@@ -231,27 +262,27 @@ background. Before each reset and at the end of the run the background reader
 is stopped, and the bench waits until its last access has had its response,
 so every request is still checked for exactly one response. The runs print the figures listed below.
 
-================================  ===========  ==============================
-Figure                            Run          Meaning
-================================  ===========  ==============================
-``desc_per_kcycle``               full_load    descriptors per 1,000 cycles
-``ack_per_kcycle``                full_load    acks per 1,000 cycles
-``wr_per_kcycle``                 full_load    requests per 1,000 cycles
-``steady_start_ns``,              full_load,   measurement window, for power
+================================  =============  ==============================
+Figure                            Run            Meaning
+================================  =============  ==============================
+``desc_per_kcycle``               full_load      descriptors per 1,000 cycles
+``ack_per_kcycle``                full_load      acks per 1,000 cycles
+``wr_per_kcycle``                 full_load      requests per 1,000 cycles
+``steady_start_ns``,              full_load,     measurement window, for power
 ``steady_end_ns``                 partial_load
-``idle_start_ns``,                idle         idle window, for power
+``idle_start_ns``,                idle           idle window, for power
 ``idle_end_ns``
-``latency_max_cycles``            latency      worst request-to-descriptor
-``order_completion_gap_max``      order        worst gap between completions
-                                               of one queue, not judged
-``order_requests_in_flight``      order        requests in flight with no ack
-                                               when the last 128 fall on
-                                               distinct queues
-``order_tags_in_turn``,           order        requests in flight with no ack
-``order_tags_distinct_tail``,                  in each tag pattern
+``latency_max_cycles``            latency        worst request-to-descriptor
+``order_completion_gap_max``      order          worst gap between completions
+                                                 of one queue, not judged
+``order_requests_in_flight``      order          requests in flight with no ack
+                                                 when the last 128 fall on
+                                                 distinct queues
+``order_tags_in_turn``,           order          requests in flight with no ack
+``order_tags_distinct_tail``,                    in each tag pattern
 ``order_tags_random``
-``cycles``                        every run    core cycles of the run
-================================  ===========  ==============================
+``cycles``                        every run      core cycles of the run
+================================  =============  ==============================
 
 4 Readings of the interface document
 ====================================
@@ -307,6 +338,18 @@ below.
     its current chunk is retired (doc/models.rst, rule 1 of section 4), so in
     case B1 packet 32 of both long messages must leave while the other
     requests' acks are held.
+14. The specification keeps every memory enable low while scan_en is 1 and
+    a register file's output until its next read (*Clocks, resets and
+    register ring*, sections 2 and 3). With the block quiet, a debug read of
+    FSS, FAS or WB in shift therefore returns the word of the previous read
+    of that memory, and the memory is unchanged afterwards. Flops are not
+    scanned in the RTL, so no other effect of scan_en is judged.
+15. A DISABLED or MALFORMED request is stored as an ERROR word at its
+    queue's tail, which after a reset is tag q for queue q, and the word
+    stays as written until the tag is taken again (*Message side*, sections
+    2.1 and 7.1). The bench reads it through MT_DEBUG right after the
+    completion and compares QUEUE, PEER, COOKIE, MTU, WAIT, ERROR, CHUNK,
+    LAST and the status in COUNT.
 
 5 Limits of the bench
 =====================
@@ -315,15 +358,18 @@ The bench does not check the following.
 
 - The completion rate of a single queue is printed, not judged, because the
   interface document gives no rate.
-- The contents of the debug windows are not compared, only their status,
-  because their layouts are in the specification.
+- The contents of the debug windows are compared only for the ERROR words
+  of reading 15 and across scan_en (reading 14). Elsewhere only their status
+  is checked.
 - RING_STATUS is compared only once the core is known to be ready, and during
   a core reset, because the crossing delay of the status is not specified.
 - Credits from acks and the ring are judged with the grace of reading 2, so a
   credit violation shorter than 40 slots after a change is not seen.
 - A timeout taken late while other bursts are leaving is seen only when it
   exceeds the allowance of reading 3.
-- The scan ports are held at 0.
+- scan_en is raised only around single debug reads in ``test=ring``.
+  scan_in is held at 0 and scan_out is not observed, because the chains
+  exist only in the netlist after stitching.
 
 6 Model and review cases
 ========================

@@ -268,6 +268,10 @@ module lundy_txe_tb;
   longint       packet_sent_cycle   [NUM_FLOWS][SLOTS];
   bit           strict_choice [NUM_PEERS];
 
+  // Chunk that holds each tag, and its packets not yet retired
+  int           tag_chunk [NUM_TAGS];
+  int           tag_left  [NUM_TAGS];
+
   // Retransmit timer and bursts, as seen at the ports
   bit           check_rtx_timing = 1'b0;
   longint       timer_arm          [NUM_FLOWS];
@@ -543,6 +547,10 @@ module lundy_txe_tb;
         packet_retired[flow][slot] = 1'b0;
       end
     end
+    for (int tag = 0; tag < NUM_TAGS; tag++) begin
+      tag_chunk[tag] = -1;
+      tag_left[tag]  = 0;
+    end
     ack_list_data.delete();
     ack_list_due.delete();
     ack_manual.delete();
@@ -632,15 +640,23 @@ module lundy_txe_tb;
   // ------------------------------------------------------------------------
   // Scoreboard: acknowledgement of packets
   // ------------------------------------------------------------------------
+  function automatic int chunk_key(int id, int index);
+    return id * 128 + index / CHUNK_PACKETS;
+  endfunction
+
   function automatic void retire_packet(int flow, logic [23:0] psn);
     int slot;
     int id;
+    int tag;
     slot = int'(psn[5:0]);
     if (!packet_valid[flow][slot] || packet_psn[flow][slot] != psn || packet_retired[flow][slot]) return;
     packet_retired[flow][slot]      = 1'b1;
     packet_retire_cycle[flow][slot] = cycle;
     id = packet_message[flow][slot];
-    if (id >= 0) message_retired[id]++;
+    if (id < 0) return;
+    message_retired[id]++;
+    tag = int'(packet_desc[flow][slot][82:73]);
+    if (tag_chunk[tag] == chunk_key(id, int'(packet_desc[flow][slot][66:55])) && tag_left[tag] > 0) tag_left[tag]--;
   endfunction
 
   function automatic bit psn_retired(int flow, logic [23:0] psn);
@@ -817,6 +833,8 @@ module lundy_txe_tb;
     int span_after;
     int limit;
     int expected;
+    int tag;
+    int key;
     logic [23:0] psn;
     flow  = int'(record[7:0]);
     psn   = record[31:8];
@@ -837,6 +855,20 @@ module lundy_txe_tb;
     end
     if (psn != flow_next[flow])
       fail($sformatf("DESC flow %0d: new PSN %0d, expected %0d", flow, psn, flow_next[flow]));
+
+    // A tag belongs to one chunk from its first packet until its last retires.
+    if (id >= 0) begin
+      tag = int'(record[82:73]);
+      key = chunk_key(id, index);
+      if (tag_chunk[tag] != key) begin
+        if (tag_left[tag] > 0)
+          fail($sformatf("DESC %h: tag %0d is still held by another chunk with %0d packets unacknowledged",
+                         record, tag, tag_left[tag]));
+        tag_chunk[tag] = key;
+        tag_left[tag]  = message_packets[id] - (index / CHUNK_PACKETS) * CHUNK_PACKETS;
+        if (tag_left[tag] > CHUNK_PACKETS) tag_left[tag] = CHUNK_PACKETS;
+      end
+    end
     span_before = span_of(flow);
     span_after  = psn_distance(psn + 24'd1, flow_oldest[flow]);
     limit       = credit_limit(flow);
@@ -1824,6 +1856,9 @@ module lundy_txe_tb;
     if (desc_rate < 995 || ack_rate < 995 || wr_rate < 995)
       fail($sformatf("full load: %0d descriptors, %0d acks and %0d work requests per 1,000 cycles, 995 each required",
                      desc_rate, ack_rate, wr_rate));
+
+    // Go on until CNT_WR has counted past 2^16, so its upper half is read too
+    while (count_wr < 32'h0001_0040) tick(100);
     drain(4000);
     check_counters();
   endtask
@@ -2019,7 +2054,27 @@ module lundy_txe_tb;
                    message_queue[id], message_cookie[id]));
   endtask
 
+  // Ack every packet of message id with an index below limit. The message
+  // must be the only traffic on its peer's flows.
+  task automatic ack_first_packets(input int id, input int limit);
+    int flow;
+    int slot;
+    logic [23:0] psn;
+    for (int k = 0; k < FLOWS_PER_PEER; k++) begin
+      flow = int'(message_peer[id]) * FLOWS_PER_PEER + k;
+      psn  = flow_oldest[flow];
+      while (psn != flow_next[flow]) begin
+        slot = int'(psn[5:0]);
+        if (packet_message[flow][slot] != id || int'(packet_desc[flow][slot][66:55]) >= limit) break;
+        psn++;
+      end
+      if (psn != flow_oldest[flow]) send_ack(flow, psn, 32'd0, 0, 1'b0);
+    end
+  endtask
+
   task automatic test_order();
+    int long_id;
+    int after_id;
     int id;
     int first;
     int taken;
@@ -2158,6 +2213,62 @@ module lundy_txe_tb;
     post_one(0, 0, 1, id);
     wait_completed(id, 2000);
 
+    // A chunk that is not its message's last frees its tag while no other
+    // tag is free. The freed tag must go to one new chunk only.
+    net_hold = 1'b1;
+    post_one(20, 5, 40, long_id);
+    wait_sent(long_id, 2000);
+    fill_tags(NUM_TAGS - NUM_QUEUES - 2, 30, NUM_QUEUES - 1, 8, NUM_PEERS - 1);
+    wait_posted(4000);
+    wait_all_sent(2000);
+    ack_first_packets(long_id, CHUNK_PACKETS);
+    wait_acks_taken(500);
+    tick(60);
+    post(21, 6, 1);
+    post(22, 6, 1);
+    wait_posted(2000);
+    tick(20);
+    post(21, 6, 1);
+    post(22, 6, 1);
+    tick(300);
+    if (message_completed[long_id] >= 0) fail("tags: a 40-packet message completed with 8 packets unacknowledged");
+    release_held_acks();
+    drain(12000);
+
+    // Chunks loaded with no tag for their next chunk, each with the next
+    // message of its queue posted behind it, on queues 0 and 52
+    net_hold = 1'b1;
+    fill_tags(400, 2, 51, 2, NUM_PEERS - 1);
+    fill_tags(NUM_TAGS - NUM_QUEUES - 4 - 400, 53, NUM_QUEUES - 1, 2, NUM_PEERS - 1);
+    wait_posted(4000);
+    wait_all_sent(2000);
+    first = message_count % MESSAGE_LIMIT;
+    post(0, 0, 1);
+    post(52, 1, 1);
+    post(0, 0, CHUNK_PACKETS + 1);
+    post(52, 1, CHUNK_PACKETS + 1);
+    post(0, 0, 1);
+    post(52, 1, 1);
+    wait_posted(2000);
+    start = cycle;
+    while ((message_sent[(first + 2) % MESSAGE_LIMIT] < CHUNK_PACKETS ||
+            message_sent[(first + 3) % MESSAGE_LIMIT] < CHUNK_PACKETS) && cycle - start < 2000)
+      tick(1);
+    tick(40);
+    for (int k = 2; k < 4; k++) begin
+      long_id  = (first + k) % MESSAGE_LIMIT;
+      after_id = (first + k + 2) % MESSAGE_LIMIT;
+      if (message_sent[long_id] != CHUNK_PACKETS || message_sent[after_id] != 0)
+        fail($sformatf("tags: queue %0d sent %0d packets of its 33-packet message and %0d of the next one with no free tag, 32 and 0 expected",
+                       message_queue[long_id], message_sent[long_id], message_sent[after_id]));
+    end
+    for (int flow = 0; flow < 2 * FLOWS_PER_PEER; flow++)
+      if (flow_next[flow] != flow_oldest[flow]) send_ack(flow, flow_next[flow], 32'd0, 0, 1'b0);
+    wait_acks_taken(500);
+    for (int k = 2; k < 6; k++) wait_sent((first + k) % MESSAGE_LIMIT, 2000);
+    release_held_acks();
+    drain(12000);
+
     // A message completing while its link to the next tag is pending
     for (int peer = 0; peer < NUM_PEERS - 1; peer++) mute_peer(peer, 1'b1);
     fill_tags(NUM_TAGS - NUM_QUEUES, 8, NUM_QUEUES - 1, 0, NUM_PEERS - 2);
@@ -2194,6 +2305,7 @@ module lundy_txe_tb;
 
   task automatic test_retransmit();
     int id;
+    int first;
     int flow;
     int bursts;
     int seen;
@@ -2239,7 +2351,28 @@ module lundy_txe_tb;
     send_ack(flow, flow_oldest[flow] + 24'd20, 32'h0000_0005, 0, 1'b0);
     flow_blackhole[flow] = 1'b0;
     wait_completed(id, 3000);
+
+    // Bursts over packets of six queues with desc_ready mostly low, so a
+    // retransmit waits at the port with the next one behind it. Burst timing
+    // is not judged here, because the port delays each burst by a random time.
+    check_rtx_timing = 1'b0;
+    flow_blackhole[flow] = 1'b1;
+    first = message_count % MESSAGE_LIMIT;
+    for (int queue = 20; queue < 26; queue++) post(queue, 5, 2);
+    wait_posted(1000);
+    for (int i = 0; i < 6; i++) wait_sent((first + i) % MESSAGE_LIMIT, 1000);
+    desc_ready_mode    = READY_RANDOM;
+    desc_ready_percent = 40;
+    wait_retransmit(flow, retransmit_seen[flow] + 24, 4000);
+    desc_ready_mode = READY_HIGH;
+    flow_blackhole[flow] = 1'b0;
+    for (int i = 0; i < 6; i++) wait_completed((first + i) % MESSAGE_LIMIT, 3000);
     drain(3000);
+    check_rtx_timing = 1'b1;
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      timer_arm[f]      = cycle;
+      timer_rtx_base[f] = total_retransmits;
+    end
     for (int k = 1; k < 4; k++) set_flow(flow + k, 32, 1'b1);
 
     // Loss of packets and acks on many flows
@@ -2252,6 +2385,40 @@ module lundy_txe_tb;
     generator_max_packets  = 6;
     tick(3000);
     drain(8000);
+
+    // RTX_TIMEOUT 0 and RTX_PRESCALE 7 act as one tick of 16 cycles
+    set_timeout(0, 7);
+    reg_check(REG_RTX_TIMEOUT, 1'b1);
+    reg_check(REG_RTX_PRESCALE, 1'b1);
+    for (int k = 0; k < 4; k++) flow_blackhole[flow + k] = 1'b1;
+    post_one(5, 5, 3, id);
+    wait_sent(id, 500);
+    wait_retransmit(flow, retransmit_seen[flow] + 3, 1000);
+    for (int k = 0; k < 4; k++) flow_blackhole[flow + k] = 1'b0;
+    wait_completed(id, 1000);
+    drain(2000);
+
+    // Acks that move OLDEST by one packet every few cycles, while timeouts
+    // of 16 cycles start bursts on the same four flows. Timing is not judged,
+    // because the acks re-arm the deadlines faster than the scan visits them.
+    check_rtx_timing = 1'b0;
+    for (int k = 0; k < 4; k++) flow_blackhole[flow + k] = 1'b1;
+    post_one(6, 5, 40, id);
+    wait_sent(id, 500);
+    for (int round = 0; round < 10; round++)
+      for (int k = 0; k < 4; k++) begin
+        if (flow_next[flow + k] != flow_oldest[flow + k])
+          send_ack(flow + k, flow_oldest[flow + k] + 24'd1, 32'd0, 0, 1'b0);
+        tick(random_range(2, 8));
+      end
+    for (int k = 0; k < 4; k++) flow_blackhole[flow + k] = 1'b0;
+    wait_completed(id, 2000);
+    drain(2000);
+    check_rtx_timing = 1'b1;
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      timer_arm[f]      = cycle;
+      timer_rtx_base[f] = total_retransmits;
+    end
 
     // One retransmission per 256-cycle timeout period
     set_timeout(4, 63);
@@ -2332,6 +2499,27 @@ module lundy_txe_tb;
   // ------------------------------------------------------------------------
   // Test: errors
   // ------------------------------------------------------------------------
+  // A refused request is stored as a zero-packet word at its queue's tail,
+  // which after reset is the tag of the queue's own number.
+  task automatic check_error_word(input int tag, input int id);
+    logic [15:0] address;
+    logic [1:0]  status;
+    logic [31:0] low;
+    logic [31:0] high;
+    address = 16'h5000 + 16'(512 * (tag % 4) + 2 * (tag / 4));
+    reg_read(address, status, low);
+    if (status != RING_OK) fail($sformatf("MT_DEBUG read %h: status %0d", address, status));
+    reg_read(address + 16'd1, status, high);
+    if (status != RING_OK) fail($sformatf("MT_DEBUG read %h: status %0d", address + 16'd1, status));
+    if (low[6:0] != message_queue[id] || low[12:7] != message_peer[id] || low[28:13] != message_cookie[id] ||
+        low[31:29] != message_mtu[id])
+      fail($sformatf("MT word of tag %0d: bits 31:0 %h, expected queue %0d peer %0d cookie %h mtu %0d",
+                     tag, low, message_queue[id], message_peer[id], message_cookie[id], message_mtu[id]));
+    if (!high[12] || high[11] || high[19:13] != 7'd1 || high[26:20] != 7'd0 || high[28:27] != message_status[id])
+      fail($sformatf("MT word of tag %0d: bits 63:32 %h, expected ERROR 1, WAIT 0, CHUNK 1, LAST 0, status %0d",
+                     tag, high, message_status[id]));
+  endtask
+
   task automatic test_errors();
     int id;
     int flow;
@@ -2370,6 +2558,21 @@ module lundy_txe_tb;
     post_one(20, 6, 2, id);
     wait_completed(id, 2000);
     drain(2000);
+
+    // Refused requests of 100 packets, first on their queues since reset
+    set_queue(22, 1'b0);
+    post_one(22, 7, 100, id);
+    wait_completed(id, 1000);
+    check_error_word(22, id);
+    record = make_work_request(23, 7, length_for(100, control_mtu), 16'(random32()));
+    record[malformed_bit(40)] = 1'b1;
+    wr_list.push_back(record);
+    wait_posted(1000);
+    id = last_list_id;
+    wait_completed(id, 1000);
+    check_error_word(23, id);
+    set_queue(22, 1'b1);
+    reg_set(REG_ERROR, 32'h0000_000c);
 
     // Malformed ack that would retire a packet and load a credit
     mute_peer(2, 1'b1);
@@ -2554,6 +2757,53 @@ module lundy_txe_tb;
     mute_peer(9, 1'b0);
     drain(2000);
     ring_foreign_percent = 0;
+
+    // Debug reads of FSS, FAS and WB with scan_en 1. Flow 44 holds two
+    // packets and a selective ack, flow 200 is idle.
+    set_timeout(31, 65535);
+    for (int k = 1; k < 4; k++) set_flow(44 + k, 32, 1'b0);
+    mute_peer(11, 1'b1);
+    post_one(31, 11, 2, id);
+    wait_sent(id, 1000);
+    tick(20);
+    send_ack(44, flow_oldest[44], 32'h0000_0001, 0, 1'b0);
+    wait_acks_taken(200);
+    pause_posting();
+    check_scan_read(16'h3000 + 16'd44, 16'h3000 + 16'd200);
+    check_scan_read(16'h3100 + 16'd44, 16'h3100 + 16'd200);
+    check_scan_read(16'h3200 + 16'd44, 16'h3200 + 16'd200);
+    wr_pause = 1'b0;
+    mute_peer(11, 1'b0);
+    wait_completed(id, 1000);
+    for (int k = 1; k < 4; k++) set_flow(44 + k, 32, 1'b1);
+    set_timeout(8, 255);
+    drain(2000);
+    check_counters();
+  endtask
+
+  // The wrappers hold every memory enable low while scan_en is 1, and a
+  // register file keeps its output until the next read. A debug read in
+  // shift therefore returns the word of the port's previous read, here the
+  // busy word, and the idle word reads back unchanged once scan_en is 0.
+  task automatic check_scan_read(input logic [15:0] busy_address, input logic [15:0] idle_address);
+    logic [1:0]  status;
+    logic [31:0] busy_word;
+    logic [31:0] idle_word;
+    logic [31:0] data;
+    reg_read(idle_address, status, idle_word);
+    reg_read(busy_address, status, busy_word);
+    tick(2);
+    scan_en = 1'b1;
+    reg_read(idle_address, status, data);
+    tick(2);
+    scan_en = 1'b0;
+    if (status != RING_OK || data != busy_word)
+      fail($sformatf("RING read %h with scan_en 1: status %0d data %h, expected the previous read's %h",
+                     idle_address, status, data, busy_word));
+    reg_read(idle_address, status, data);
+    if (status != RING_OK || data != idle_word)
+      fail($sformatf("RING read %h after scan_en 1: status %0d data %h, expected %h as before",
+                     idle_address, status, data, idle_word));
   endtask
 
   task automatic record_malformed();
@@ -2759,6 +3009,44 @@ module lundy_txe_tb;
     for (int k = 0; k < 4; k++) reg_check(REG_FLOW_CONFIG + 16'(first_flow + k), 1'b1);
     mute_peer(13, 1'b0);
     drain(2000);
+
+    // Peers with one flow closed and one two packets from its credit
+    for (int peer = 17; peer < 25; peer++) begin
+      set_flow(4 * peer + 2, 2, 1'b1);
+      set_flow(4 * peer + 3, 32, 1'b0);
+    end
+    tick(60);
+    for (int peer = 17; peer < 25; peer++) begin
+      mute_peer(peer, 1'b1);
+      strict_choice[peer] = 1'b1;
+      post_one(80 + peer, peer, 3, id);
+      wait_sent(id, 300);
+      strict_choice[peer] = 1'b0;
+    end
+    for (int peer = 17; peer < 25; peer++) begin
+      set_flow(4 * peer + 2, 32, 1'b1);
+      set_flow(4 * peer + 3, 32, 1'b1);
+      mute_peer(peer, 1'b0);
+    end
+    drain(2000);
+
+    // Acks on disabled flows open none of them
+    first_flow = 4 * 25;
+    mute_peer(25, 1'b1);
+    post_one(91, 25, 2, id);
+    wait_sent(id, 500);
+    for (int k = 0; k < 4; k++) set_flow(first_flow + k, 32, 1'b0);
+    tick(60);
+    post_one(92, 25, 2, long_id);
+    for (int k = 0; k < 2; k++) send_ack(first_flow + k, flow_next[first_flow + k], 32'd0, 0, 1'b0);
+    wait_acks_taken(200);
+    tick(200);
+    if (message_sent[long_id] != 0)
+      fail($sformatf("window: %0d packets sent to peer 25 with every flow disabled", message_sent[long_id]));
+    for (int k = 0; k < 4; k++) set_flow(first_flow + k, 32, 1'b1);
+    mute_peer(25, 1'b0);
+    wait_completed(long_id, 1000);
+    drain(2000);
     check_counters();
   endtask
 
@@ -2869,6 +3157,33 @@ module lundy_txe_tb;
     reg_check(REG_RING_ID, 1'b0);
     tick(1000);
     drain(6000);
+    check_counters();
+
+    // Ring reset alone while a FLOW_CONFIG write waits in the core behind
+    // a run of credit loads on another flow. The write rewrites the value in
+    // force, so it may or may not take effect. No response may come for it,
+    // and the next access must be executed normally.
+    stop_ring_background();
+    for (int i = 0; i < 300; i++) ack_manual.push_back(make_ack(120, flow_oldest[120], 32'd0, 32, 1'b1));
+    tick(20);
+    ring_lock = 1'b1;
+    frame     = {2'b01, ring_node_id, 2'b01, ring_tag, REG_FLOW_CONFIG + 16'd121, 32'h0000_0120};
+    ring_tag  = ring_tag + 6'd1;
+    ring_master.push_back(frame);
+    while (ring_master.size() != 0) ring_tick(1);
+    ring_reset_request = 6;
+    while (ring_reset_state == 0) ring_tick(1);
+    while (ring_reset_state != 0 || ring_in_reset) ring_tick(1);
+    ring_responses.delete();
+    ring_response_cycles.delete();
+    ring_lock = 1'b0;
+    reg_check(REG_CONTROL, 1'b0);
+    reg_check(REG_RTX_PRESCALE, 1'b0);
+    wait_acks_taken(1000);
+    reg_check(REG_FLOW_CONFIG + 16'd121, 1'b0);
+    reg_check(REG_CONTROL, 1'b0);
+    ring_background = 1'b1;
+    drain(2000);
     check_counters();
 
     // Both resets together in mid-traffic
@@ -3019,7 +3334,7 @@ module lundy_txe_tb;
   initial begin : main
     #(0.01);
     case (test_name)
-      "full_load":    watchdog = 20000;
+      "full_load":    watchdog = 80000;
       "partial_load": watchdog = 20000;
       "idle":         watchdog = 30000;
       "latency":      watchdog = 40000;
