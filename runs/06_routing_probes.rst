@@ -82,7 +82,30 @@ brings the overflow near zero. The selector's state array needs fewer
 wires, and the tree below its leaf gates fewer buffers, before detailed
 routing is worth starting.
 
-5. Not checked
+5. Selector alternatives
+========================
+
+Two other forms of the selector's pick were tried against the pending
+writes of run 05, each bench-clean and matched against the current
+selector in a differential simulation, and neither was kept.
+
+========================================  ====================================================
+Form                                      Result
+========================================  ====================================================
+copy of the picked peer's four flows,     placed at -775.3 ps on the whole block (run 05:
+read a cycle ahead from the intake's      -769.7 ps); the path moves to the intake's pick
+next pick                                 multiplexer and the 64-to-1 read
+registered 11-bit choice per peer, read   pick to grant word -20.9 ps in a placement of the
+64-to-1 at the pick                       selector alone (was -113.4 ps), but 54,141 cells
+                                          against 29,107 and routing overflow 93,466 against
+                                          8,996 for the selector alone
+========================================  ====================================================
+
+The per-peer choice needs CREDIT and ENABLE for every flow of every peer.
+A three-bit room code per flow, min(4, free slots), would fold them in and
+remove most of its multiplexers. That is the next form to try.
+
+6. Not checked
 ==============
 
 Neither variant went past the probe. Hold repair, the shift mode and the

@@ -12,9 +12,9 @@ macros.
 
 **Status: not signed off.** The RTL is complete at full size and passes all
 twelve testbench runs. The block is placed on its designed floorplan and
-has a clock tree, but it misses setup by 770 ps at placement, and global
-routing overflows in the flow selector's state array, so no detailed route,
-GDS or whole sign-off run exists yet. The selector's state array is the next
+has a clock tree, but it misses setup by 500 ps at placement after a
+bounded repair, and global routing overflows over the flow selector's state
+array, so no detailed route, GDS or whole sign-off run exists yet. The selector's state array is the next
 RTL work: it holds both the worst setup path and the routing hot spot.
 `signoff/pending` lists every open item with its figure.
 
@@ -37,9 +37,9 @@ routed database: none exists yet.
 | Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 150,747 (134,910 without buffers and ties) | synthesis, 7204d6f |
 | Setup at SS, func, after placement            | within 56 ps of 0      | -769.7 ps without setup repair, -500.0 ps with repair of the worst endpoint | runs 05 and 06 |
 | Setup at SS, func, after the clock tree       | met, routed            | -873.0 ps without repair           | run 05                      |
-| Hold at FF, func, after the clock tree        | 0 or more              | -161.5 ps without repair           | run 05                      |
-| Global routing overflow                       | 0                      | 83,687 (probe)                     | run 05                      |
-| Outline                                       | 3:2 at 53%             | 302.13 x 201.42 um, 53.00%         | run 03                      |
+| Hold, func, after the clock tree              | 0 or more              | -113.9 ps at FF, -161.5 ps at SS, without repair | run 05         |
+| Global routing overflow after the tree        | 0                      | 64,210 (probe)                     | run 06a                     |
+| Outline                                       | 3:2 at 53%             | core 304.56 x 203.04 um at 53%     | run 05                      |
 | SLVT share of cells                           | 25% at most            | 12.7% after the clock tree         | run 05, `make vt-mix`       |
 | Scan chains                                   | 16, clk chains within 10% | 15 x 1,925 or 1,926 on clk, 149 on ring_clk | run 05             |
 | Scan shift through every chain                | all chains pass        | 16 of 16 on run 04's placed netlist | `make scan-shift`          |
