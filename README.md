@@ -29,11 +29,11 @@ routed database: none exists yet.
 
 | Target (requirements)                         | Limit                  | Measured                           | Run                         |
 |-----------------------------------------------|------------------------|------------------------------------|-----------------------------|
-| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000                               | bench `test=full_load`, 8a1f824 |
-| Acks per 1,000 cycles, full load              | 995 or more            | 1000                               | bench `test=full_load`, 8a1f824 |
-| Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, 8a1f824 |
-| Testbench runs                                | all pass               | 12 of 12                           | bench, 8a1f824              |
-| Mutants caught, all modules / control         | 26 of 30 / 14 of 20    | 25 of 30 / 16 of 20                | mutants, 8a1f824            |
+| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000                               | bench `test=full_load`, 7b2fa03 |
+| Acks per 1,000 cycles, full load              | 995 or more            | 1000                               | bench `test=full_load`, 7b2fa03 |
+| Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, 7b2fa03 |
+| Testbench runs                                | all pass               | 12 of 12                           | bench, 7b2fa03              |
+| Mutants caught, all modules / control         | 26 of 30 / 14 of 20    | 29 of 30 / 19 of 20                | mutants, 7b2fa03            |
 | Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 150,747 (134,910 without buffers and ties) | synthesis, 7204d6f |
 | Setup at SS, func, after placement            | within 56 ps of 0      | -769.7 ps without setup repair, -500.0 ps with repair of the worst endpoint | runs 05 and 06 |
 | Setup at SS, func, after the clock tree       | met, routed            | -873.0 ps without repair           | run 05                      |
