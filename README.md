@@ -20,9 +20,9 @@ RTL work: it holds both the worst setup path and the routing hot spot.
 
 ## Targets and results
 
-Figures come from the runs named in each row. Bench and mutant figures are
-from `signoff run signoff/lundy_txe.toml --only design,bench,mutants` at
-the commit named; `runs/README.rst` lists the flow runs with the commit of
+Figures come from the runs named in each row. Bench, mutant and coverage
+figures are from `signoff run signoff/lundy_txe.toml --only
+design,bench,mutants` (coverage from `--only coverage`) at the commit named; `runs/README.rst` lists the flow runs with the commit of
 the RTL that each read. The own checks' figures come from the make targets
 named, at the commit or on the run named. Nothing in the table comes from a
 routed database: none exists yet.
@@ -34,6 +34,7 @@ routed database: none exists yet.
 | Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, 7b2fa03 |
 | Testbench runs                                | all pass               | 12 of 12                           | bench, 7b2fa03              |
 | Mutants caught, all modules / control         | 26 of 30 / 14 of 20    | 29 of 30 / 19 of 20                | mutants, 7b2fa03            |
+| Coverage, lines and branches                  | 90% each               | check passes; 6 points left, listed in its uncovered.txt | coverage, 7b2fa03 |
 | Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 150,747 (134,910 without buffers and ties) | synthesis, 7204d6f |
 | Setup at SS, func, after placement            | within 56 ps of 0      | -769.7 ps without setup repair, -500.0 ps with repair of the worst endpoint | runs 05 and 06 |
 | Setup at SS, func, after the clock tree       | met, routed            | -873.0 ps without repair           | run 05                      |
