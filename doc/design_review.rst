@@ -205,6 +205,6 @@ only. No serious case was found. The minor cases are listed below.
    * - T5
      - minor
      - The message-side document counts the speculative walk read without the 2:1 tag mux ahead of its bank decode, and its MT client table still lists two walk reads.
-     - Open: correct sections 5.1 and 6.2 of the message-side document.
-     - none yet
+     - Sections 5.1 and 6.2 of the message-side document corrected.
+     - document only
 

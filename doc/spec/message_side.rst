@@ -314,8 +314,8 @@ Priority  Client                       Operation
 3         intake channel               read, write, LINK read
 4         countdown                    DEC read
 5         chunk read (retransmission)  read
-6         walk, ready queue            read of a head
-7         walk, speculative            read of the next tag
+6         walk                         read of a picked head, else the
+                                       speculative read of the next tag
 ========  ===========================  ====================================
 
 A plain write is not granted in the cycle after an RMW read of its bank,
@@ -405,7 +405,9 @@ discarded entry, the bank is free and the completion FIFO has room. It is
 sent before the entry in D is known to be done or to continue, and it is
 discarded one cycle later when it does not follow. At most one such read is
 wasted, because no read continues from a discarded one. The SRAM-to-SRAM path
-therefore holds only the bank select, the bank decode and the address mux.
+therefore holds only the bank select, the 2:1 tag mux between the picked head
+and the speculative tag (its select is a register), the bank decode and the
+address mux.
 One queue completes back to back at one a cycle this way, and different
 queues complete at one a cycle through stage S. A speculative read in D
 always continues the valid entry in P, so one done lookup of the NEXT of P
