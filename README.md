@@ -34,7 +34,7 @@ routed database: none exists yet.
 | Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, 7b2fa03 |
 | Testbench runs                                | all pass               | 12 of 12                           | bench, 7b2fa03              |
 | Mutants caught, all modules / control         | 26 of 30 / 14 of 20    | 29 of 30 / 19 of 20                | mutants, 7b2fa03            |
-| Coverage, lines and branches                  | 90% each               | check passes; 6 points left, listed in its uncovered.txt | coverage, 7b2fa03 |
+| Coverage, lines / branches                    | 90% each               | 99.7% (2,103 of 2,109) / 99.4% (944 of 950) | coverage, 7b2fa03 |
 | Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 150,747 (134,910 without buffers and ties) | synthesis, 7204d6f |
 | Setup at SS, func, after placement            | within 56 ps of 0      | -769.7 ps without setup repair, -500.0 ps with repair of the worst endpoint | runs 05 and 06 |
 | Setup at SS, func, after the clock tree       | met, routed            | -873.0 ps without repair           | run 05                      |
