@@ -27,8 +27,11 @@ Setup WNS, SS, func (ps)     -1,205.5    -1,068.0    -769.7
 Setup TNS, SS, func (ns)     -5,024      -4,834      -3,932
 Hold WNS, FF, func (ps)      +1.3        +1.2        +1.2
 Cell area with SRAMs (um2)   33,388      33,193      33,569
-SLVT share of cells          14%         13.0%       13.3%
+SLVT share of cells (a)      14%         13.6%       13.9%
 ===========================  ==========  ==========  ==========
+
+(a) by ``make vt-mix`` for runs 04 and 05, by the stage report (taps
+counted) for run 03.
 
 The selector's loop through its own write port, run 03's worst path, is
 gone, and so are the ring's held address and the intake's round robin from
@@ -70,7 +73,7 @@ Setup TNS, SS, func        -6,076 ns
 Hold WNS, SS and FF, func  -161.5 ps (-113.9 ps at FF)
 Clock arrival, clk flops   592 to 750 ps at SS
 Cell area with SRAMs       35,455 um2 (57%)
-SLVT share of cells        12.7%
+SLVT share of cells        13.5%
 =========================  ===============
 
 The arrivals come from each scan flop's clock pin at SS. By unit and by

@@ -41,7 +41,7 @@ routed database: none exists yet.
 | Hold, func, after the clock tree              | 0 or more              | -113.9 ps at FF, -161.5 ps at SS, without repair | run 05         |
 | Global routing overflow after the tree        | 0                      | 64,210 (probe)                     | run 06a                     |
 | Outline                                       | 3:2 at 53%             | core 304.56 x 203.04 um at 53%     | run 05                      |
-| SLVT share of cells                           | 25% at most            | 12.7% after the clock tree         | run 05, `make vt-mix`       |
+| SLVT share of cells                           | 25% at most            | 13.5% after the clock tree         | run 05, `make vt-mix`       |
 | Scan chains                                   | 16, clk chains within 10% | 15 x 1,925 or 1,926 on clk, 149 on ring_clk | run 05             |
 | Scan shift through every chain                | all chains pass        | 16 of 16 on run 04's placed netlist | `make scan-shift`          |
 | Control outputs known after reset (Icarus)    | none unknown           | none unknown                       | `make four-state`, 8a1f824  |
