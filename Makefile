@@ -44,7 +44,7 @@ $(STAMPS)/%.sha: FORCE
 
 FORCE:
 
-.PHONY: all synth units floorplan place cts route final gds views ci ci-place check-floorplan check-floorplan-faults \
+.PHONY: all synth units floorplan place cts route final gds views ci ci-place check-floorplan check-floorplan-faults ir-estimate \
         power-sources early signoff bench model count clean FORCE
 .DELETE_ON_ERROR:
 
@@ -137,6 +137,10 @@ $(VIEWS)/lundy_txe_%.lib: $(BUILD)/6_final.odb flow/views.tcl
 # --------------------------------------------------------------------------
 check-floorplan: $(BUILD)/3_place.odb
 	$(RUN) $(ODBPY) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.py $<
+
+# Early static drop of the placed grid, with the cells' power spread by area
+ir-estimate: $(BUILD)/3_place.odb flow/ir_estimate.tcl
+	STAGE_IN=$< STAGE_OUT=$(BUILD)/ir_estimate $(OPENROAD) -log $(LOGS)/ir_estimate.log flow/ir_estimate.tcl
 
 early: $(BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $< --out build/signoff-early -j $(THREADS)

@@ -196,6 +196,30 @@ as 2.4% at the full-load power, because static drop scales with the current.
 The SRAM power in the analysis is the requirements' estimate, counted once
 for every port that is used every cycle, so a two-port 128x64 counts 4 mW.
 
+The straps of each rail are listed below. M6 VSS and VDD straps lie 2.7 um
+apart, and each has an M8 strap of its own net centred over it, joined by
+stacked VIA67 and VIA78 cuts on every eighth M7 track. The M8 and M9 straps
+are 1.6 um wide with 1.1 um between them, since the kit limits these layers
+to 2 um of width and the spacing table asks for 1 um beside wide straps.
+
+=======  ==========  ============  ==========================
+Layer    Width (um)  Pitch (um)    Use
+=======  ==========  ============  ==========================
+M1, M2   0.018       0.27          cell rails
+M5       0.120       5.4           vertical, VDD and VSS pair
+M6       0.288       5.4           horizontal
+M8       1.600       5.4           horizontal, over M6
+M9       1.600       5.4           vertical, bump feed
+=======  ==========  ============  ==========================
+
+The mesh was sized by ``make ir-estimate``, which spreads the standard
+cells' full-load power over them by area and adds sign-off's SRAM
+estimates. On run 12's placement it read 3.91% on VDD and 2.94% on VSS with
+the earlier mesh (1.6 um straps at 10.8 um for each rail on M8 and M9),
+where sign-off's own analysis of run 09 read 4.08% and 2.80%. With the mesh
+above it read 2.10% and 1.58%. The peak lies under FAS and WB at the north
+centre, the farthest point from a bump row.
+
 Every unit has a root clock gate whose enable is an OR of the unit's own
 valid and busy registers, the valid of requests arriving from other units
 and its ring access. Synthesis adds leaf gates on register

@@ -23,19 +23,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 # Core grid
 # --------------------------------------------------------------------------
-# M8 straps sit exactly over M6 straps of their own net, every other M6 pair
-# for each rail, so M6 joins M8 by stacked vias where they overlap and M7
-# carries no supply straps. Offsets are strap centres: M6 VSS centres lie
-# 0.513 um plus multiples of 5.4 um above the core edge, VDD 0.384 um higher.
+# Every M6 strap has an M8 strap of its net above it, so M6 joins M8 by
+# stacked vias where they overlap and M7 carries no supply straps. M6 VSS
+# and VDD straps lie 2.7 um apart, which leaves room for 1.6 um M8 straps
+# 1.1 um apart, and M9 matches M8. Offsets are the VSS strap centres, with
+# VDD 2.7 um above or to the right.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -nets VDD -width 1.600 -pitch 10.8 -offset 0.897
-add_pdn_stripe -grid core -layer M8 -nets VSS -width 1.600 -pitch 10.8 -offset 5.913
-add_pdn_stripe -grid core -layer M9 -nets VDD -width 1.600 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -nets VSS -width 1.600 -pitch 10.8 -offset 7.400
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.100 -pitch 5.4 -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

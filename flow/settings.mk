@@ -63,6 +63,13 @@ export TAP_DISTANCE_UM   = 25
 export BUMP_PITCH_UM     = 50.0
 export BUMP_PAD_UM       = 16.0
 
+# Early drop estimate: sign-off's sheet and cut resistances, run 09's
+# standard-cell power at full load, and sign-off's SRAM estimates.
+export IR_LAYER_OHMS     = V0 0.0 M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 \
+                           M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3
+export IR_CELL_POWER_MW  = 39.0
+export IR_SRAM_POWER_MW  = fas_ram 8.97 wb_ram 8.97 fss_ram 8.97 pmm_bank 7.57 mt_bank 5.56 qc_ram 4.55
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
