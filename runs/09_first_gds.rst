@@ -96,13 +96,58 @@ and every run but ``test=ring`` on the final netlist::
    fail final/test=ring: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 11621
    (12921996): CPL 00000000e16c0336: queue 54 has no work request waiting for a completion
 
-Its cause was not found in this session. The rtl check was killed by the
-kernel for memory (15.7 GB) while CI ran beside it. ``make scan-shift`` on
+Its cause is given in section 5. The rtl check was killed by the kernel
+for memory (15.7 GB) while CI ran beside it. ``make scan-shift`` on
 a netlist written from the renamed database shifted through all 16 chains
 (29,039 flops, 449 s). Power and IR had not finished when this record was
 written.
 
-5. Outcome
+5. The ring run on the final netlist
+====================================
+
+``test=ring`` fails on the final netlist because the bench raises
+``scan_en`` while the block runs, not because of a race or a fault in the
+netlist. Its debug reads of FSS, FAS and WB in shift hold ``scan_en`` at 1
+for 72 to 81 cycles each (reading 14 of the verification plan). In the RTL
+and the synthesized netlist ``scan_en`` reaches only the clock gates' test
+enables and the SRAM wrappers. In the stitched netlist it also selects the
+scan input of all 29,039 flops, so the whole core shifts. The interface
+requires ``scan_en`` to be 0 in functional operation (*lundy_txe
+interface*, section 2), so the step is outside it on a stitched netlist.
+
+Both gate-level benches were rebuilt with a probe that prints every flop at
+each falling edge of ``clk``, and ``test=ring`` was run from the all-ones
+start. Flops were matched by their names in the two netlists, and the
+number that differ is given below. ``scan_en`` rises after the rising edge
+of cycle 11,619.
+
+=============  ===============  ==========================================
+Cycles         scan_en          Flops that differ from the synthesized run
+=============  ===============  ==========================================
+0 to 11,618    0                0
+11,619         1 after the edge 0
+11,620         1                21,714, in every unit
+11,621         1                7,268
+=============  ===============  ==========================================
+
+At the edge of cycle 11,620, 28,913 of the 29,016 flops whose scan input
+comes straight from another flop took the value shifted from that flop.
+The other 103 are clocked from ``ring_clk``, which had no edge in that
+cycle. ``desc_valid``
+took the value of ``u_desc_out.output_data[56]`` and ``cpl_valid`` that of
+``u_ring.u_core.unit_addr[36]``, so a descriptor and a completion that
+nothing had requested reached the ports at cycle 11,621::
+
+   BENCH FAIL cycle 11621 (12921996): CPL 00000000e16c0336: queue 54 has no
+   work request waiting for a completion
+
+With ``scan_en`` forced to 0 in the same rebuilt benches, the final netlist
+runs to cycle 13,407 exactly as the synthesized one does. Both then fail
+only the three checks of the reads in shift, which see the current word in
+place of the previous read's. The bench's ``scan_en`` step has to change,
+and the row in ``signoff/pending`` stays until it does.
+
+6. Outcome
 ==========
 
 The flow now reaches a GDS and every sign-off check runs on it. The
