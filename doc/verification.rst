@@ -195,8 +195,11 @@ Run                Drives                             Checks beyond the scoreboa
                    2 to 8 cycles on four flows that   no packet is sent again more
                    time out every 16 cycles; 8%       than 24 cycles after the ack
                    packet and 20% ack loss on 32      that retired it; RTX_TIMEOUT
-                   flows                              and RTX_PRESCALE read back as
-                                                      written
+                   flows; a four-packet burst on      and RTX_PRESCALE read back as
+                   flow 24 held by desc_ready at 0    written; the held burst sends
+                   for 24 cycles, right after a       all four packets in PSN order
+                   burst on flow 20 at least 40 PSNs  within 100 cycles of
+                   away                               desc_ready rising
 ``backpressure``   desc_ready and cpl_ready toggling  output records held while       R7
                    every cycle, then random at 50%,   ready is 0; every transfer
                    15% and 10%, with gaps in          counted once

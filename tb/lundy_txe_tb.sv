@@ -29,6 +29,10 @@ module lundy_txe_tb;
   localparam int     TAG_BEHIND       = 8;
   localparam int     RTX_PERIOD_MIN   = 192;
   localparam int     RTX_PERIOD_COUNT = 6;
+  localparam int     HELD_GAP         = 40;
+  localparam int     HELD_PACKETS     = 4;
+  localparam int     HELD_CYCLES      = 24;
+  localparam int     HELD_LIMIT       = 100;
   localparam int     STEADY_WARMUP    = 800;
   localparam int     STEADY_CYCLES    = 4000;
   localparam int     IDLE_CYCLES      = 3000;
@@ -39,6 +43,7 @@ module lundy_txe_tb;
   localparam int READY_HIGH   = 0;
   localparam int READY_TOGGLE = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_LOW    = 3;
 
   localparam int GENERATOR_OFF     = 0;
   localparam int GENERATOR_FULL    = 1;
@@ -285,6 +290,8 @@ module lundy_txe_tb;
   longint       burst_last_cycle   [NUM_FLOWS];
   longint       burst_start        [NUM_FLOWS];
   int           retransmit_seen    [NUM_FLOWS];
+  bit           log_retransmits   = 1'b0;
+  logic [31:0]  retransmit_log    [$];
 
   // ------------------------------------------------------------------------
   // Network model
@@ -922,6 +929,7 @@ module lundy_txe_tb;
     count_desc_rtx++;
     total_retransmits++;
     retransmit_seen[flow]++;
+    if (log_retransmits) retransmit_log.push_back(record[31:0]);
     if (!packet_valid[flow][slot] || packet_psn[flow][slot] != psn) begin
       fail($sformatf("DESC %h: retransmit of flow %0d PSN %0d, which was never sent", record, flow, psn));
       return;
@@ -1137,6 +1145,7 @@ module lundy_txe_tb;
     case (desc_ready_mode)
       READY_TOGGLE: desc_ready_next = !desc_ready_next;
       READY_RANDOM: desc_ready_next = chance(desc_ready_percent);
+      READY_LOW:    desc_ready_next = 1'b0;
       default:      desc_ready_next = 1'b1;
     endcase
     case (cpl_ready_mode)
@@ -2310,11 +2319,14 @@ module lundy_txe_tb;
     int bursts;
     int seen;
     int retransmits;
+    int other;
+    int gap;
     longint last;
     longint start;
     logic [1:0] status;
     logic [31:0] timeouts;
     logic [31:0] data;
+    logic [23:0] first_psn;
     flow = 4 * 5;
     set_timeout(3, 15);
     for (int k = 1; k < 4; k++) set_flow(flow + k, 32, 1'b0);
@@ -2448,6 +2460,54 @@ module lundy_txe_tb;
       fail($sformatf("flow %0d: %0d retransmits in 2,560 cycles, CNT_TIMEOUT rose by %0d", flow, retransmits,
                      data - timeouts));
     check_rtx_timing = 1'b0;
+
+    // A burst held by desc_ready right after a burst on another flow. The
+    // PSNs of the two flows are kept more than a window apart, so a held
+    // packet judged against the earlier flow's window would look acked.
+    other = 4 * 6;
+    for (int k = 1; k < 4; k++) set_flow(other + k, 32, 1'b0);
+    gap = psn_distance(flow_next[other], flow_next[flow] + 24'd1);
+    if (gap < HELD_GAP || gap > (1 << 24) - HELD_GAP) begin
+      post_one(8, 6, 2 * HELD_GAP, id);
+      wait_completed(id, 2000);
+    end
+    drop_psn[flow] = int'(flow_next[flow]);
+    post_one(7, 5, 1, id);
+    wait_retransmit(flow, retransmit_seen[flow] + 1, 1000);
+    wait_completed(id, 1000);
+
+    flow_blackhole[other] = 1'b1;
+    post_one(9, 6, HELD_PACKETS, id);
+    wait_sent(id, 500);
+    first_psn       = flow_oldest[other];
+    desc_ready_mode = READY_LOW;
+    start           = cycle;
+    while (!(desc_valid && desc_data[69] && desc_data[7:0] == 8'(other))) begin
+      tick(1);
+      if (cycle - start > 1000) begin
+        fail($sformatf("flow %0d: no retransmit at the port %0d cycles after its packets left", other, cycle - start));
+        break;
+      end
+    end
+    tick(HELD_CYCLES);
+    retransmit_log.delete();
+    log_retransmits = 1'b1;
+    desc_ready_mode = READY_HIGH;
+    tick(HELD_LIMIT);
+    log_retransmits = 1'b0;
+    seen = 0;
+    foreach (retransmit_log[i]) begin
+      if (retransmit_log[i][7:0] != 8'(other)) continue;
+      if (retransmit_log[i][31:8] != first_psn + 24'(seen))
+        fail($sformatf("DESC flow %0d: held burst sent PSN %0d where PSN %0d was next",
+                       other, retransmit_log[i][31:8], first_psn + 24'(seen)));
+      seen++;
+    end
+    if (seen != HELD_PACKETS)
+      fail($sformatf("DESC flow %0d: held burst sent %0d of %0d unacknowledged packets within %0d cycles of desc_ready",
+                     other, seen, HELD_PACKETS, HELD_LIMIT));
+    flow_blackhole[other] = 1'b0;
+    wait_completed(id, 2000);
     check_counters();
   endtask
 
