@@ -53,18 +53,57 @@ proc place_clock_roots {block root_buffer} {
 }
 
 # --------------------------------------------------------------------------
+# Clock trunk
+# --------------------------------------------------------------------------
+# The clock port lies on the south edge and the roots at the core centre.
+# Left to the repair of long clock wires, that wire got four buffers after
+# balancing, with the roots hung at different points of the chain (run 12:
+# root gate clocks 105 to 214 ps). The trunk is built here instead, at even
+# steps, and its last buffer drives every root.
+proc build_clock_trunk {block root_buffer step_um} {
+    set clock_net [$block findNet clk]
+    set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sinks [clock_sinks $clock_net]
+    lassign [[lindex $sinks 0] getAvgXY] ok root_x root_y
+    set distance [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]
+    set stages [expr {max(1, int(ceil(double($distance) / [$block micronsToDbu $step_um])))}]
+
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    set driven $clock_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block [clock_master $root_buffer] "clk_trunk_$stage"]
+        set output [odb::dbNet_create $block "clk_trunk_${stage}_y"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $driven
+        [$buffer findITerm Y] connect $output
+        set x [expr {$port_x + ($root_x - $port_x) * $stage / $stages}]
+        set y [expr {$port_y + ($root_y - $port_y) * $stage / $stages}]
+        $buffer setLocation $x [expr {$y - [[$buffer getMaster] getHeight]}]
+        $buffer setPlacementStatus PLACED
+        set driven $output
+    }
+    foreach iterm $sinks {
+        $iterm connect $driven
+    }
+    puts "clock_structure: trunk of $stages buffers over [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um"
+}
+
+# --------------------------------------------------------------------------
 # Branch balancing
 # --------------------------------------------------------------------------
 # The tree builder does not balance separate root nets against each other,
 # nor a root gate's registers against its leaf gates. Each branch below a
 # root net is delayed by a chain of buffers until its mean register
 # arrival at the slow corner meets the latest branch's.
-proc branch_sinks {iterm limit} {
+proc branch_sinks {iterm} {
     set found {}
     set queue [list $iterm]
-    while {[llength $queue] > 0 && [llength $found] < $limit} {
-        set sink [lindex $queue 0]
-        set queue [lrange $queue 1 end]
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set sink [lindex $queue $index]
         set inst [$sink getInst]
         set master_name [[$inst getMaster] getName]
         if {![is_gate $inst] && ![string match BUF* $master_name] && ![string match INV* $master_name]} {
@@ -85,7 +124,7 @@ proc branch_sinks {iterm limit} {
 proc branch_arrival {iterm} {
     set total 0.0
     set count 0
-    foreach name [branch_sinks $iterm 400] {
+    foreach name [branch_sinks $iterm] {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
             continue
@@ -150,6 +189,136 @@ proc balance_branches {block root_nets cell stage_delay tolerance} {
             incr added $stages
         }
     }
-    puts [format "clock_structure: %d branches, target %.1f ps, %d delay buffers" [llength $branches] $target $added]
+    puts [format "clock_structure: %s %d branches, target %.1f ps, %d delay buffers" [clock format [clock seconds] -format %T] [llength $branches] $target $added]
+    return $added
+}
+
+# --------------------------------------------------------------------------
+# Leaf balancing
+# --------------------------------------------------------------------------
+# Each tree is built with its leaf gates as plain sinks, so registers behind
+# a leaf gate are clocked a gate delay and a net later than registers on the
+# same leaf buffer (run 12: 70 to 130 ps from the 5th to the 95th
+# percentile within a unit). Direct sinks that share a leaf net with gates
+# get a delay chain of their own, and then every leaf buffer is delayed to
+# the 95th percentile of the leaves' mean arrivals. ring_clk keeps its own
+# tree.
+proc sink_arrivals {iterm} {
+    set arrivals {}
+    foreach name [branch_sinks $iterm] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+proc delay_group {block driver_net sinks stages cell name} {
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    set driven $driver_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block [clock_master $cell] "clkgroup_${name}_$stage"]
+        set output [odb::dbNet_create $block "clkgroup_${name}_${stage}_y"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $driven
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set driven $output
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $driven
+    }
+}
+
+proc balance_leaves {block cell stage_delay tolerance} {
+    estimate_parasitics -placement
+    puts "clock_structure: [clock format [clock seconds] -format %T] leaf balancing starts"
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_leaf_* [$inst getName]] && ![string match *ring_clk* [$inst getName]]} {
+            lappend leaves $inst
+        }
+    }
+
+    # Direct sinks against the gates on the same leaf net. Every leaf is
+    # measured before any is changed, so that timing is updated once.
+    set splits {}
+    foreach leaf $leaves {
+        set net [[$leaf findITerm Y] getNet]
+        set direct {}
+        set direct_arrivals {}
+        set gate_arrivals {}
+        foreach iterm [clock_sinks $net] {
+            set arrivals [sink_arrivals $iterm]
+            if {[llength $arrivals] == 0} {
+                continue
+            }
+            if {[is_gate [$iterm getInst]]} {
+                lappend gate_arrivals [mean $arrivals]
+            } else {
+                lappend direct $iterm
+                lappend direct_arrivals {*}$arrivals
+            }
+        }
+        if {[llength $direct] == 0 || [llength $gate_arrivals] == 0} {
+            continue
+        }
+        set gap [expr {[mean $gate_arrivals] - [mean $direct_arrivals]}]
+        set stages [expr {int(($gap - $tolerance) / $stage_delay + 0.5)}]
+        if {$stages > 0} {
+            lappend splits [list $net $direct $stages [$leaf getName]]
+        }
+    }
+    set added 0
+    foreach split $splits {
+        lassign $split net direct stages name
+        delay_group $block $net $direct $stages $cell $name
+        incr added $stages
+    }
+    set groups [llength $splits]
+    puts "clock_structure: [clock format [clock seconds] -format %T] $groups direct groups split"
+    estimate_parasitics -placement
+
+    # Every leaf buffer against the others
+    set means {}
+    foreach leaf $leaves {
+        set arrivals [sink_arrivals [$leaf findITerm A]]
+        if {[llength $arrivals] > 0} {
+            lappend means [list $leaf [mean $arrivals]]
+        }
+    }
+    set sorted [lsort -real -index 1 $means]
+    set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}] 1]
+    set delayed 0
+    foreach entry $means {
+        lassign $entry leaf arrival
+        set stages [expr {int(($target - $arrival - $tolerance) / $stage_delay + 0.5)}]
+        if {$stages > 0} {
+            delay_branch $block [$leaf findITerm A] $stages $cell
+            incr delayed
+            incr added $stages
+        }
+    }
+    puts [format "clock_structure: %d direct groups split, %d of %d leaves delayed to %.1f ps, %d delay buffers" \
+        $groups $delayed [llength $leaves] $target $added]
     return $added
 }

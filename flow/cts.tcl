@@ -15,6 +15,7 @@ source flow/clock_structure.tcl
 # Roots and leaf gates
 # --------------------------------------------------------------------------
 set root_nets [place_clock_roots $block $::env(CLOCK_ROOT_BUFFER)]
+build_clock_trunk $block $::env(CLOCK_ROOT_BUFFER) $::env(CLOCK_TRUNK_STEP_UM)
 build_leaf_gates $block $::env(LEAF_GATE_FANOUT)
 detailed_placement
 
@@ -28,16 +29,23 @@ detailed_placement
 set_wire_rc -clock -layer M5
 
 # A tree is built below each root gate, the ungated branch and ring_clk,
-# and none below the leaf gates. The builder's own balancing of gate
-# insertion delay added 19 buffers (475 ps) to the ungated branch in run
-# 07, so it is left off and the branches are balanced afterwards.
-clock_tree_synthesis -clk_nets [concat $root_nets ring_clk] -no_insertion_delay \
+# and none below the leaf gates. In run 07 the builder's balancing of gate
+# insertion delay added 19 buffers (475 ps) to the ungated branch, when the
+# branches shared one tree. With a tree for each root net it balances the
+# leaf gates' registers against the plain ones inside each tree: run 13
+# went from -353.6 ps at placement to -253.9 ps after the tree with it.
+set insertion_flag [expr {$::env(CLOCK_GATE_INSERTION) ? "" : "-no_insertion_delay"}]
+clock_tree_synthesis -clk_nets [concat $root_nets ring_clk] {*}$insertion_flag \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none \
     -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+repair_clock_nets
+if {$::env(CLOCK_LEAF_BALANCE)} {
+    balance_leaves $block $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_DELAY_STAGE_PS) $::env(CLOCK_BALANCE_TOLERANCE_PS)
+}
 for {set round 0} {$round < 2} {incr round} {
     balance_branches $block $root_nets $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_DELAY_STAGE_PS) \
         $::env(CLOCK_BALANCE_TOLERANCE_PS)
@@ -56,7 +64,6 @@ estimate_parasitics -placement
 # --------------------------------------------------------------------------
 # Post-tree repair
 # --------------------------------------------------------------------------
-repair_clock_nets
 if {$::env(SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
         -max_passes $::env(REPAIR_MAX_PASSES)

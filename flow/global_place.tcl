@@ -12,7 +12,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */[lindex $::env(TIELO_CELL) 0]/[lindex $::env(TIELO_CELL) 1]] 0]
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */[lindex $::env(TIEHI_CELL) 0]/[lindex $::env(TIEHI_CELL) 1]] 0]
 
-global_placement -density $::env(PLACE_DENSITY) -routability_driven
+# ABC buffers every net with more than ten loads by a chain of BUFx2,
+# built without placement: in run 12 the worst paths crossed four to six
+# of them (55 ps each), from the completion's reuse_valid to the intake
+# root gate and from the ack's credit_load_flow into the selector. They
+# are removed here, and placement's repair builds trees by location.
+remove_buffers
+
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
 
 estimate_parasitics -placement
 report_worst_slack -max

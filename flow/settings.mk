@@ -104,12 +104,19 @@ export HOLD_MARGIN_PS     = 5
 # Clock tree
 # --------------------------------------------------------------------------
 # Leaf gates drive their registers directly, split into copies of at most
-# this many. Branches are balanced with buffers of about 20 ps at SS.
+# this many. Branches are balanced with buffers of about 20 ps at SS. The
+# trunk from the clock port to the roots has a buffer every 35 um. The tree
+# builder balances leaf gates against plain registers inside each tree
+# (CLOCK_GATE_INSERTION), and balance_leaves, which splits and delays leaf
+# nets by script instead, is left off.
 export CLOCK_ROOT_BUFFER          = BUFx12_ASAP7_75t_L
 export LEAF_GATE_FANOUT           = 24
 export CLOCK_DELAY_BUFFER         = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_STAGE_PS       = 20
 export CLOCK_BALANCE_TOLERANCE_PS = 10
+export CLOCK_TRUNK_STEP_UM        = 35
+export CLOCK_LEAF_BALANCE         = 0
+export CLOCK_GATE_INSERTION       = 1
 
 # --------------------------------------------------------------------------
 # Routing
