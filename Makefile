@@ -158,7 +158,7 @@ ci-place: $(BUILD)/3_ci.odb
 # check with its planted faults
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function -j $(THREADS)
-	$(MAKE) ci-place
+	$(MAKE) ci-place GPL_TIMING_DRIVEN=0
 	$(MAKE) check-floorplan-faults FAULT_BASE=$(BUILD)/3_ci.odb
 	$(MAKE) four-state four-state-fault power-ratios-fault vt-mix-fault
 

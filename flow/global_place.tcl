@@ -19,7 +19,8 @@ repair_tie_fanout -separation 0 [lindex [get_lib_pins */[lindex $::env(TIEHI_CEL
 # are removed here, and placement's repair builds trees by location.
 remove_buffers
 
-global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
+set timing_flag [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement -density $::env(PLACE_DENSITY) -routability_driven {*}$timing_flag
 
 estimate_parasitics -placement
 report_worst_slack -max

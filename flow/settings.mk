@@ -84,7 +84,13 @@ export LOCKUP_CELL       = DLLx1_ASAP7_75t_L
 # 0.62 the selector's array packed to the target, and routing overflowed
 # there (39,218 at placement in run 05, against 24,964 at 0.56).
 export PLACE_DENSITY     = 0.56
+
 export MAX_FANOUT        = 24
+
+# Timing-driven placement took run 13's global placement from 4 to about
+# 20 minutes. CI, which checks constraints and legality there, turns it off.
+GPL_TIMING_DRIVEN       ?= 1
+export GPL_TIMING_DRIVEN
 
 # Setup repair works on the worst endpoint, for at most 200 passes. Run
 # 03's repair of the worst 10% had not finished a pass in 30 minutes; on
