@@ -137,13 +137,12 @@ module txe_select (
 
   logic         grant_write;
   logic [7:0]   grant_flow;
-  logic [7:0]   grant_data;
   logic         dec_write;
-  logic [7:0]   dec_data;
+  logic [5:0]   dec_base;
+  logic [5:0]   dec_credit_final;
+  logic         dec_enable_final;
   logic         config_port_write;
   logic [7:0]   config_port_flow;
-  logic [7:0]   config_port_data;
-  logic [6:0]   config_port_setting;
 
   logic [5:0]   peer_count     [4];
   logic [1:0]   peer_room_code [4];
@@ -155,6 +154,12 @@ module txe_select (
   logic [5:0]   config_port_count;
   logic         config_port_enable;
   logic [127:0] room_sum;
+  logic [3:0]   chosen_hot;
+  logic [5:0]   member_next   [4];
+  logic [5:0]   member_credit [4];
+  logic         member_enable [4];
+  logic [5:0]   new_credit;
+  logic         new_enable;
 
   // A FLOW_CONFIG read takes the peer read port in a cycle without a pick.
   assign peer_address = pick_valid ? pick_peer : ring_flow[7:2];
@@ -168,20 +173,25 @@ module txe_select (
     .peer_credit          (peer_credit),
     .peer_enable          (peer_enable),
     .grant_write          (grant_write),
-    .grant_flow           (grant_flow),
-    .grant_data           (grant_data),
+    .grant_peer           (pick_peer),
+    .grant_hot            (chosen_hot),
+    .grant_count          (member_next),
+    .grant_credit         (member_credit),
+    .grant_enable         (member_enable),
     .dec_flow             (span_dec_flow),
     .dec_count            (dec_count),
     .dec_credit           (dec_credit),
     .dec_enable           (dec_enable),
     .dec_write            (dec_write),
-    .dec_data             (dec_data),
+    .dec_new_count        (dec_base),
+    .dec_new_credit       (dec_credit_final),
+    .dec_new_enable       (dec_enable_final),
     .config_flow          (config_port_flow),
     .config_count         (config_port_count),
     .config_enable        (config_port_enable),
     .config_write         (config_port_write),
-    .config_data          (config_port_data),
-    .config_setting       (config_port_setting),
+    .config_new_credit    (new_credit),
+    .config_new_enable    (new_enable),
     .span_read_flow       (span_read_flow),
     .span_read_count      (span_read_count),
     .flow_busy            (flow_busy),
@@ -211,14 +221,10 @@ module txe_select (
     end
   end
 
-  logic [5:0] new_credit;
-  logic       new_enable;
-
-  assign config_port_write   = config_write_active || credit_load_valid;
-  assign config_port_flow    = credit_load_valid ? credit_load_flow : ring_flow;
-  assign new_credit          = config_write_apply ? ring_credit : credit_load_value;
-  assign new_enable          = config_write_apply ? ring_enable : config_port_enable;
-  assign config_port_setting = {new_enable, new_credit};
+  assign config_port_write = config_write_active || credit_load_valid;
+  assign config_port_flow  = credit_load_valid ? credit_load_flow : ring_flow;
+  assign new_credit        = config_write_apply ? ring_credit : credit_load_value;
+  assign new_enable        = config_write_apply ? ring_enable : config_port_enable;
 
   // ------------------------------------------------------------------------
   // Updates that meet the picked peer
@@ -227,7 +233,6 @@ module txe_select (
   logic [3:0] member_dec;
   logic [3:0] member_config;
   logic       dec_hits_config;
-  logic       config_hits_dec;
 
   always_comb begin
     for (int member = 0; member < 4; member++) begin
@@ -237,21 +242,17 @@ module txe_select (
   end
 
   assign dec_hits_config = config_port_write && (config_port_flow == span_dec_flow);
-  assign config_hits_dec = span_dec_valid && (config_port_flow == span_dec_flow);
 
   // ------------------------------------------------------------------------
   // Grant word of every member
   // ------------------------------------------------------------------------
-  // Each member's word after a grant is built beside the choice, with the
-  // decrement and credit of this cycle that meet it, and the choice only
-  // selects one.
+  // Each member's count after a grant is formed beside the choice, with the
+  // decrement and credit of this cycle that meet it. All four go to the
+  // grant's pending register with the one-hot choice, which selects there.
   logic [5:0] dec_step;
-  logic [5:0] member_next   [4];
-  logic [5:0] member_credit [4];
-  logic       member_enable [4];
-  logic [7:0] member_word   [4];
-  logic       member_full   [4];
-  logic       member_first  [4];
+  logic       member_full  [4];
+  logic       member_idle  [4];
+  logic       member_first [4];
 
   assign dec_step = 6'd1 - span_dec_count;
 
@@ -261,11 +262,10 @@ module txe_select (
       member_credit[member] = member_config[member] ? new_credit : peer_credit[member];
       member_enable[member] = (member_config[member] && config_write_apply) ? ring_enable
                                                                             : peer_enable[member];
-      member_word[member]   = {room_of(member_next[member], member_credit[member],
-                                       member_enable[member]),
-                               member_next[member]};
-      member_full[member]   = member_next[member] <= 6'd4;
-      member_first[member]  = member_next[member] == 6'd1;
+      member_full[member]   = member_dec[member] ? (peer_count[member] <= span_dec_count + 6'd3)
+                                                 : (peer_count[member] <= 6'd3);
+      member_idle[member]   = peer_count[member] == 6'd0;
+      member_first[member]  = member_dec[member] && (peer_count[member] == span_dec_count);
     end
   end
 
@@ -276,7 +276,6 @@ module txe_select (
   // a lower count, and a tie keeps the lower flow number.
   logic       candidate_open [4];
   logic       low_wins [4][4];
-  logic [3:0] chosen_hot;
   logic [1:0] chosen;
   logic       grant;
 
@@ -317,94 +316,66 @@ module txe_select (
   // ------------------------------------------------------------------------
   // Grant port
   // ------------------------------------------------------------------------
-  logic       grant_full;
-  logic       grant_first;
-  logic       dec_hits_grant;
-  logic       config_hits_grant;
-  logic [5:0] grant_next;
-
-  always_comb begin
-    grant_data  = '0;
-    grant_full  = 1'b0;
-    grant_first = 1'b0;
-    for (int member = 0; member < 4; member++) begin
-      grant_data  = grant_data | (member_word[member] & {8{chosen_hot[member]}});
-      grant_full  = grant_full || (member_full[member] && chosen_hot[member]);
-      grant_first = grant_first || (member_first[member] && chosen_hot[member]);
-    end
-  end
-
-  assign grant_write       = grant;
-  assign grant_flow        = {pick_peer, chosen};
-  assign grant_next        = grant_data[5:0];
-  assign dec_hits_grant    = pick_valid && ((chosen_hot & member_dec) != 4'd0);
-  assign config_hits_grant = pick_valid && ((chosen_hot & member_config) != 4'd0);
+  assign grant_write = grant;
+  assign grant_flow  = {pick_peer, chosen};
 
   // ------------------------------------------------------------------------
   // Decrement port
   // ------------------------------------------------------------------------
-  // Both results are formed, and a grant of the same flow picks the one
-  // with the increment.
-  logic [5:0] dec_base;
-  logic [5:0] dec_up;
-  logic [5:0] dec_credit_final;
-  logic       dec_enable_final;
-  logic [7:0] dec_word_base;
-  logic [7:0] dec_word_up;
-
+  // The decrement's word leaves out a grant of the same flow, whose own
+  // word includes the decrement and takes precedence in the array.
   assign dec_base         = dec_count - span_dec_count;
-  assign dec_up           = dec_count + dec_step;
   assign dec_credit_final = dec_hits_config ? new_credit : dec_credit;
   assign dec_enable_final = (dec_hits_config && config_write_apply) ? ring_enable : dec_enable;
-  assign dec_word_base    = {room_of(dec_base, dec_credit_final, dec_enable_final), dec_base};
-  assign dec_word_up      = {room_of(dec_up, dec_credit_final, dec_enable_final), dec_up};
   assign dec_write        = span_dec_valid;
-  assign dec_data         = dec_hits_grant ? dec_word_up : dec_word_base;
-
-  // ------------------------------------------------------------------------
-  // Credit port
-  // ------------------------------------------------------------------------
-  logic [5:0] config_base;
-  logic [5:0] config_up;
-  logic [7:0] config_word_base;
-  logic [7:0] config_word_up;
-
-  assign config_base      = config_hits_dec ? (config_port_count - span_dec_count)
-                                            : config_port_count;
-  assign config_up        = config_hits_dec ? (config_port_count + dec_step)
-                                            : (config_port_count + 6'd1);
-  assign config_word_base = {room_of(config_base, new_credit, new_enable), config_base};
-  assign config_word_up   = {room_of(config_up, new_credit, new_enable), config_up};
-  assign config_port_data = config_hits_grant ? config_word_up : config_word_base;
 
   // ------------------------------------------------------------------------
   // Busy flow count
   // ------------------------------------------------------------------------
   // The retransmit unit's gate needs the OR of every flow's busy bit in the
   // cycle it is used, so the flows with a count above 0 are counted here and
-  // the OR is registered from the next count. A grant always leaves its flow
-  // busy, so it sets the flag through the last gate.
+  // the OR is registered from the count. The count is kept one cycle behind
+  // and corrected by the registered events of the last cycle, so that it
+  // does not wait for the choice. A grant wakes a flow exactly when an open
+  // flow of the peer is idle, because an idle flow is then the least loaded.
+  // A decrement that empties its flow leaves it busy when the grant takes
+  // the same flow, which is known only from the registered choice.
+  logic [8:0] busy_flows_last;
   logic [8:0] busy_flows;
   logic       grant_wakes;
-  logic       dec_idles;
-  logic [3:0] member_idle;
+  logic       dec_empties;
+  logic       wake_seen;
+  logic       empty_seen;
+  logic       empty_granted;
+  logic [3:0] dec_member_seen;
+  logic [3:0] chosen_seen;
 
   always_comb begin
+    grant_wakes = 1'b0;
     for (int member = 0; member < 4; member++) begin
-      member_idle[member] = peer_count[member] == 6'd0;
+      grant_wakes = grant_wakes || (candidate_open[member] && member_idle[member]);
     end
   end
 
-  assign grant_wakes = pick_valid && ((chosen_hot & member_idle) != 4'd0);
-  assign dec_idles   = span_dec_valid && !dec_hits_grant && (dec_base == 6'd0);
+  assign dec_empties   = span_dec_valid && (dec_count == span_dec_count);
+  assign empty_granted = (dec_member_seen & chosen_seen) != 4'd0;
+  assign busy_flows    = busy_flows_last + {8'd0, wake_seen} - {8'd0, empty_seen && !empty_granted};
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      busy_flows <= '0;
-      busy_any   <= 1'b0;
+      busy_flows_last <= '0;
+      wake_seen       <= 1'b0;
+      empty_seen      <= 1'b0;
+      dec_member_seen <= '0;
+      chosen_seen     <= '0;
+      busy_any        <= 1'b0;
     end else begin
-      busy_flows <= busy_flows + {8'd0, grant_wakes} - {8'd0, dec_idles};
-      busy_any   <= grant || (busy_flows > 9'd1) || ((busy_flows == 9'd1) && !dec_idles);
+      busy_flows_last <= busy_flows;
+      wake_seen       <= pick_valid && grant_wakes;
+      empty_seen      <= dec_empties;
+      dec_member_seen <= member_dec & {4{pick_valid}};
+      chosen_seen     <= chosen_hot & {4{pick_valid}};
+      busy_any        <= grant || (busy_flows > 9'd1) || ((busy_flows == 9'd1) && !dec_empties);
     end
   end
 
@@ -419,6 +390,30 @@ module txe_select (
   assign room_stop = !cfg_enable || slot_write_stop || new_desc_stop
                   || fss_ring_pending || config_read_pending;
 
+  // The timer is armed without the choice. When an open flow of the peer
+  // is idle, the lowest such flow is the one granted. Otherwise only a flow
+  // that the decrement of this cycle empties can leave span 0 with the
+  // grant, and it is armed whether or not it is granted. When it is not,
+  // it ends the cycle idle, and the deadline of an idle flow is unused.
+  logic [3:0] arm_idle;
+  logic [3:0] arm_emptied;
+  logic       arm_valid;
+  logic [1:0] arm_member;
+
+  always_comb begin
+    for (int member = 0; member < 4; member++) begin
+      arm_idle[member]    = candidate_open[member] && member_idle[member];
+      arm_emptied[member] = candidate_open[member] && member_first[member];
+    end
+  end
+
+  assign arm_valid  = pick_valid && ((arm_idle != 4'd0) || (arm_emptied != 4'd0));
+  assign arm_member = arm_idle[0] ? 2'd0
+                    : arm_idle[1] ? 2'd1
+                    : arm_idle[2] ? 2'd2
+                    : arm_idle[3] ? 2'd3
+                    : {arm_emptied[3] || arm_emptied[2], arm_emptied[3] || arm_emptied[1]};
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       pick_result_valid <= 1'b0;
@@ -430,8 +425,8 @@ module txe_select (
       pick_result_valid <= pick_valid;
       pick_result_grant <= grant;
       pick_result_queue <= pick_queue;
-      timer_arm_valid   <= grant && grant_first;
-      timer_arm_flow    <= grant_flow;
+      timer_arm_valid   <= arm_valid;
+      timer_arm_flow    <= {pick_peer, arm_member};
     end
   end
 
@@ -464,7 +459,7 @@ module txe_select (
   logic        s5_valid;
   logic        s5_ring;
   logic [7:0]  s5_flow;
-  logic        s5_full;
+  logic [3:0]  s5_full;
   logic [6:0]  s5_queue;
   logic [9:0]  s5_tag;
   logic [4:0]  s5_slot;
@@ -489,7 +484,7 @@ module txe_select (
   always_ff @(posedge gclk) begin
     if (grant) begin
       s5_flow       <= grant_flow;
-      s5_full       <= grant_full;
+      s5_full       <= {member_full[3], member_full[2], member_full[1], member_full[0]};
       s5_queue      <= pick_queue;
       s5_tag        <= pick_tag;
       s5_slot       <= pick_slot;
@@ -517,6 +512,14 @@ module txe_select (
   logic [15:0] s6_cookie;
   logic [2:0]  s6_mtu;
   logic [47:0] s6_word;
+  logic        s6_hit_last;
+  logic        s6_hit_older;
+  logic        last_valid;
+  logic [7:0]  last_flow;
+  logic [23:0] last_psn;
+  logic        older_valid;
+  logic [7:0]  older_flow;
+  logic [23:0] older_psn;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -534,7 +537,7 @@ module txe_select (
     end
     if (s5_valid) begin
       s6_flow       <= s5_flow;
-      s6_full       <= s5_full;
+      s6_full       <= s5_full[s5_flow[1:0]];
       s6_queue      <= s5_queue;
       s6_tag        <= s5_tag;
       s6_slot       <= s5_slot;
@@ -543,18 +546,15 @@ module txe_select (
       s6_last       <= s5_last;
       s6_cookie     <= s5_cookie;
       s6_mtu        <= s5_mtu;
+      s6_hit_last   <= s6_valid && (s6_flow == s5_flow);
+      s6_hit_older  <= last_valid && (last_flow == s5_flow);
     end
   end
 
   // The writes of the two previous grants have not landed when this
-  // grant's read was taken, so they are forwarded by flow.
-  logic        last_valid;
-  logic [7:0]  last_flow;
-  logic [23:0] last_psn;
-  logic        older_valid;
-  logic [7:0]  older_flow;
-  logic [23:0] older_psn;
-
+  // grant's read was taken, so they are forwarded by flow. A grant's
+  // compares are made in stage 5 against the grants that will be one and
+  // two ahead of it in stage 6. Ring reads compare in stage 6.
   function automatic logic [23:0] forward_psn(input logic [7:0]  flow,
                                               input logic [23:0] stored,
                                               input logic        last_hit_valid,
@@ -576,10 +576,10 @@ module txe_select (
   logic [23:0] ring_psn_low;
   logic [23:0] ring_psn_high;
 
-  assign s6_psn = forward_psn(s6_flow,
-                              s6_flow[0] ? s6_word[47:24] : s6_word[23:0],
-                              last_valid, last_flow, last_psn,
-                              older_valid, older_flow, older_psn);
+  assign s6_psn      = s6_hit_last  ? last_psn
+                     : s6_hit_older ? older_psn
+                     : s6_flow[0]   ? s6_word[47:24]
+                     : s6_word[23:0];
   assign s6_psn_next = s6_psn + 24'd1;
 
   assign ring_psn_low  = forward_psn({ring_flow[7:1], 1'b0}, s6_word[23:0],
@@ -783,6 +783,19 @@ module txe_select (
   busy_count_exact: assert property (@(posedge clk)
     !reset_seen || rst || (busy_flows == 9'($countones(flow_busy))));
 
+  // The timer arm and the busy count agree with the choice.
+  arm_matches_grant: assert property (@(posedge gclk)
+    rst || !grant
+        || ((member_next[chosen] == 6'd1) == (arm_valid && (arm_member == chosen))));
+
+  wake_matches_choice: assert property (@(posedge gclk)
+    rst || !grant || (grant_wakes == member_idle[chosen]));
+
+  forward_matches_flow: assert property (@(posedge gclk)
+    rst || !s6_valid
+        || ((s6_hit_last == (last_valid && (last_flow == s6_flow)))
+            && (s6_hit_older == (older_valid && (older_flow == s6_flow)))));
+
   busy_any_exact: assert property (@(posedge clk)
     !reset_seen || rst || (busy_any == (flow_busy != '0)));
 
@@ -796,10 +809,13 @@ module txe_select (
 
   // No span ever exceeds min(credit, 32): a grant is given only below it.
   span_within_credit: assert property (@(posedge gclk)
-    rst || !grant || (grant_next <= grant_limit));
+    rst || !grant || (member_next[chosen] <= grant_limit));
 
   span_never_negative: assert property (@(posedge gclk)
     rst || !span_dec_valid || (dec_count >= span_dec_count));
+
+  full_matches_count: assert property (@(posedge gclk)
+    rst || !grant || (member_full[chosen] == (member_next[chosen] <= 6'd4)));
 
   init_without_grant: assert property (@(posedge gclk)
     rst || !(init_valid && s6_valid));

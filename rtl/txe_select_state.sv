@@ -15,8 +15,11 @@ module txe_select_state (
   output logic [5:0]      peer_credit [4],
   output logic            peer_enable [4],
   input  logic            grant_write,
-  input  logic [7:0]      grant_flow,
-  input  logic [7:0]      grant_data,
+  input  logic [5:0]      grant_peer,
+  input  logic [3:0]      grant_hot,
+  input  logic [5:0]      grant_count  [4],
+  input  logic [5:0]      grant_credit [4],
+  input  logic            grant_enable [4],
 
   // ------------------------------------------------------------------------
   // Decrement read and write
@@ -26,7 +29,9 @@ module txe_select_state (
   output logic [5:0]      dec_credit,
   output logic            dec_enable,
   input  logic            dec_write,
-  input  logic [7:0]      dec_data,
+  input  logic [5:0]      dec_new_count,
+  input  logic [5:0]      dec_new_credit,
+  input  logic            dec_new_enable,
 
   // ------------------------------------------------------------------------
   // Credit read and write
@@ -35,8 +40,8 @@ module txe_select_state (
   output logic [5:0]      config_count,
   output logic            config_enable,
   input  logic            config_write,
-  input  logic [7:0]      config_data,
-  input  logic [6:0]      config_setting,
+  input  logic [5:0]      config_new_credit,
+  input  logic            config_new_enable,
 
   // ------------------------------------------------------------------------
   // Span read, busy flows and peer room
@@ -49,6 +54,23 @@ module txe_select_state (
 
   localparam int FLOWS = 256;
   localparam int PEERS = 64;
+
+  // A credit above 32 acts as 32. The room is the number of free slots of
+  // an open flow, saturated at 3.
+  function automatic logic [1:0] room_of(input logic [5:0] count,
+                                         input logic [5:0] credit,
+                                         input logic       enable);
+    logic [5:0] limit;
+    logic [5:0] free_slots;
+    limit      = credit[5] ? 6'd32 : credit;
+    free_slots = limit - count;
+    if (!enable || (count >= limit)) begin
+      return 2'd0;
+    end else if (free_slots >= 6'd3) begin
+      return 2'd3;
+    end
+    return free_slots[1:0];
+  endfunction
 
   // ------------------------------------------------------------------------
   // Stored words
@@ -70,21 +92,29 @@ module txe_select_state (
   // Pending writes
   // ------------------------------------------------------------------------
   // A port's write lands in the array one edge after the port takes it.
-  // Until then the word waits here, close to the selection logic, and
-  // every read takes it from here. The array's 64:1 read and its write
-  // fan-out are then separate register-to-register paths, and the grant
-  // loop closes through grant_word alone. Ports that meet on one flow
-  // carry the same word, so the pending words are OR'ed.
+  // Until then the word waits here and every read takes it from here. The
+  // ports register count, CREDIT and ENABLE only, and the room of a pending
+  // word is formed from these registers in its pending cycle. The grant
+  // port registers the new count of all four flows of the peer with the
+  // one-hot choice, so that neither the room nor the choice's select lies
+  // on the selection loop.
   logic       grant_pending;
-  logic [7:0] grant_pending_flow;
-  logic [7:0] grant_word;
+  logic [5:0] grant_pending_peer;
+  logic [3:0] grant_pending_hot;
+  logic [5:0] grant_word_count  [4];
+  logic [5:0] grant_word_credit [4];
+  logic       grant_word_enable [4];
   logic       dec_pending;
   logic [7:0] dec_pending_flow;
-  logic [7:0] dec_word;
+  logic [5:0] dec_word_count;
+  logic [5:0] dec_word_credit;
+  logic       dec_word_enable;
   logic       config_pending;
   logic [7:0] config_pending_flow;
-  logic [7:0] config_word;
+  logic [5:0] config_word_count;
   logic [6:0] setting_word;
+  logic [5:0] config_word_credit;
+  logic       config_word_enable;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,17 +130,22 @@ module txe_select_state (
 
   always_ff @(posedge clk) begin
     if (grant_write) begin
-      grant_pending_flow <= grant_flow;
-      grant_word         <= grant_data ^ 8'hC0;
+      grant_pending_peer <= grant_peer;
+      grant_pending_hot  <= grant_hot;
+      grant_word_count   <= grant_count;
+      grant_word_credit  <= grant_credit;
+      grant_word_enable  <= grant_enable;
     end
     if (dec_write) begin
       dec_pending_flow <= dec_flow;
-      dec_word         <= dec_data ^ 8'hC0;
+      dec_word_count   <= dec_new_count;
+      dec_word_credit  <= dec_new_credit;
+      dec_word_enable  <= dec_new_enable;
     end
     if (config_write) begin
       config_pending_flow <= config_flow;
-      config_word         <= config_data ^ 8'hC0;
-      setting_word        <= config_setting ^ 7'h60;
+      config_word_count   <= config_count;
+      setting_word        <= {!config_new_enable, config_new_credit ^ 6'd32};
     end
   end
 
@@ -119,16 +154,49 @@ module txe_select_state (
   logic grant_live;
   logic dec_live;
   logic config_live;
-  logic grant_busy;
-  logic dec_busy;
-  logic config_busy;
 
   assign grant_live  = grant_pending && !rst;
   assign dec_live    = dec_pending && !rst;
   assign config_live = config_pending && !rst;
-  assign grant_busy  = grant_word[5:0] != 6'd0;
-  assign dec_busy    = dec_word[5:0] != 6'd0;
-  assign config_busy = config_word[5:0] != 6'd0;
+
+  // Room of the pending words
+  logic [1:0] grant_word_room [4];
+  logic [1:0] dec_word_room;
+  logic [1:0] config_word_room;
+
+  always_comb begin
+    for (int member = 0; member < 4; member++) begin
+      grant_word_room[member] = room_of(grant_word_count[member], grant_word_credit[member],
+                                        grant_word_enable[member]);
+    end
+  end
+
+  assign dec_word_room    = room_of(dec_word_count, dec_word_credit, dec_word_enable);
+  assign config_word_room = room_of(config_word_count, config_word_credit, config_word_enable);
+
+  // Pending words in the stored form {room ^ 3, count}, and the chosen
+  // flow's word for the readers that address one flow
+  logic [7:0] grant_word_member [4];
+  logic [7:0] grant_pending_flow;
+  logic [7:0] grant_word;
+  logic [7:0] dec_word;
+  logic [7:0] config_word;
+
+  always_comb begin
+    grant_word = '0;
+    for (int member = 0; member < 4; member++) begin
+      grant_word_member[member] = {grant_word_room[member] ^ 2'd3, grant_word_count[member]};
+      grant_word = grant_word | (grant_word_member[member] & {8{grant_pending_hot[member]}});
+    end
+  end
+
+  assign grant_pending_flow = {grant_pending_peer,
+                               grant_pending_hot[3] || grant_pending_hot[2],
+                               grant_pending_hot[3] || grant_pending_hot[1]};
+  assign dec_word           = {dec_word_room ^ 2'd3, dec_word_count};
+  assign config_word        = {config_word_room ^ 2'd3, config_word_count};
+  assign config_word_credit = setting_word[5:0] ^ 6'd32;
+  assign config_word_enable = !setting_word[6];
 
   // ------------------------------------------------------------------------
   // Address decode
@@ -154,7 +222,10 @@ module txe_select_state (
   // ------------------------------------------------------------------------
   // The read multiplexers take the words complemented. The library flop
   // has only an inverted output, which then drives them without an
-  // inverter on every bit.
+  // inverter on every bit. A flow held by more than one pending register
+  // takes the grant's word first and the decrement's next, because the
+  // grant's word includes a decrement and a credit of its cycle and the
+  // decrement's includes the credit.
   logic [FLOWS*15-1:0] full_words;
   logic [FLOWS*13-1:0] dec_words;
   logic [FLOWS*7-1:0]  config_words;
@@ -168,14 +239,16 @@ module txe_select_state (
   end
 
   // Peer read, one multiplexer for each of the four flows
+  logic peer_grant;
+
+  assign peer_grant = grant_live && (grant_pending_peer == peer_address);
+
   for (genvar member = 0; member < 4; member++) begin : g_peer_read
     logic [PEERS*15-1:0] member_words;
     logic [14:0]         member_value;
-    logic                peer_grant;
-    logic                peer_dec;
-    logic                peer_config;
-    logic                pending_hit;
-    logic [7:0]          pending_usage;
+    logic                member_grant;
+    logic                member_dec;
+    logic                member_config;
     logic [7:0]          member_usage;
     logic [6:0]          member_setting;
 
@@ -189,15 +262,14 @@ module txe_select_state (
       .value  (member_value)
     );
 
-    assign peer_grant     = grant_live && (grant_pending_flow == {peer_address, 2'(member)});
-    assign peer_dec       = dec_live && (dec_pending_flow == {peer_address, 2'(member)});
-    assign peer_config    = config_live && (config_pending_flow == {peer_address, 2'(member)});
-    assign pending_hit    = peer_grant || peer_dec || peer_config;
-    assign pending_usage  = (grant_word & {8{peer_grant}})
-                          | (dec_word & {8{peer_dec}})
-                          | (config_word & {8{peer_config}});
-    assign member_usage   = pending_hit ? pending_usage : ~member_value[7:0];
-    assign member_setting = peer_config ? setting_word : ~member_value[14:8];
+    assign member_grant   = peer_grant && grant_pending_hot[member];
+    assign member_dec     = dec_live && (dec_pending_flow == {peer_address, 2'(member)});
+    assign member_config  = config_live && (config_pending_flow == {peer_address, 2'(member)});
+    assign member_usage   = member_grant  ? grant_word_member[member]
+                          : member_dec    ? dec_word
+                          : member_config ? config_word
+                          : ~member_value[7:0];
+    assign member_setting = member_config ? setting_word : ~member_value[14:8];
 
     assign peer_count[member]  = member_usage[5:0];
     assign peer_room[member]   = member_usage[7:6] ^ 2'd3;
@@ -228,62 +300,77 @@ module txe_select_state (
     .value  (span_value)
   );
 
-  // Pending words for the three flow reads
-  logic dec_grant;
-  logic dec_dec;
-  logic dec_config;
-  logic config_grant;
-  logic config_dec;
-  logic config_config;
-  logic span_grant;
-  logic span_dec;
-  logic span_config;
+  function automatic logic [5:0] pending_count(input logic [7:0] flow,
+                                               input logic [5:0] stored,
+                                               input logic       grant_hit_valid,
+                                               input logic [7:0] grant_hit_flow,
+                                               input logic [5:0] grant_hit_count,
+                                               input logic       dec_hit_valid,
+                                               input logic [7:0] dec_hit_flow,
+                                               input logic [5:0] dec_hit_count,
+                                               input logic       config_hit_valid,
+                                               input logic [7:0] config_hit_flow,
+                                               input logic [5:0] config_hit_count);
+    if (grant_hit_valid && (grant_hit_flow == flow)) begin
+      return grant_hit_count;
+    end else if (dec_hit_valid && (dec_hit_flow == flow)) begin
+      return dec_hit_count;
+    end else if (config_hit_valid && (config_hit_flow == flow)) begin
+      return config_hit_count;
+    end
+    return stored;
+  endfunction
 
-  assign dec_grant     = grant_live && (grant_pending_flow == dec_flow);
-  assign dec_dec       = dec_live && (dec_pending_flow == dec_flow);
-  assign dec_config    = config_live && (config_pending_flow == dec_flow);
-  assign config_grant  = grant_live && (grant_pending_flow == config_flow);
-  assign config_dec    = dec_live && (dec_pending_flow == config_flow);
-  assign config_config = config_live && (config_pending_flow == config_flow);
-  assign span_grant    = grant_live && (grant_pending_flow == span_read_flow);
-  assign span_dec      = dec_live && (dec_pending_flow == span_read_flow);
-  assign span_config   = config_live && (config_pending_flow == span_read_flow);
-
-  logic [5:0] dec_pending_count;
-  logic [5:0] config_pending_count;
-  logic [5:0] span_pending_count;
+  logic       dec_config;
+  logic       config_config;
   logic [6:0] dec_setting;
-  logic       config_setting_enable;
 
-  assign dec_pending_count    = (grant_word[5:0] & {6{dec_grant}})
-                              | (dec_word[5:0] & {6{dec_dec}})
-                              | (config_word[5:0] & {6{dec_config}});
-  assign config_pending_count = (grant_word[5:0] & {6{config_grant}})
-                              | (dec_word[5:0] & {6{config_dec}})
-                              | (config_word[5:0] & {6{config_config}});
-  assign span_pending_count   = (grant_word[5:0] & {6{span_grant}})
-                              | (dec_word[5:0] & {6{span_dec}})
-                              | (config_word[5:0] & {6{span_config}});
-  assign dec_setting          = dec_config ? setting_word : ~dec_value[12:6];
-  assign config_setting_enable = config_config ? setting_word[6] : ~config_value[6];
+  assign dec_config    = config_live && (config_pending_flow == dec_flow);
+  assign config_config = config_live && (config_pending_flow == config_flow);
+  assign dec_setting   = dec_config ? setting_word : ~dec_value[12:6];
 
-  assign dec_count       = (dec_grant || dec_dec || dec_config) ? dec_pending_count
-                                                                : ~dec_value[5:0];
+  assign dec_count       = pending_count(dec_flow, ~dec_value[5:0],
+                                         grant_live, grant_pending_flow, grant_word[5:0],
+                                         dec_live, dec_pending_flow, dec_word_count,
+                                         config_live, config_pending_flow, config_word_count);
   assign dec_credit      = dec_setting[5:0] ^ 6'd32;
   assign dec_enable      = !dec_setting[6];
-  assign config_count    = (config_grant || config_dec || config_config) ? config_pending_count
-                                                                         : ~config_value[5:0];
-  assign config_enable   = !config_setting_enable;
-  assign span_read_count = (span_grant || span_dec || span_config) ? span_pending_count
-                                                                   : ~span_value;
+  assign config_count    = pending_count(config_flow, ~config_value[5:0],
+                                         grant_live, grant_pending_flow, grant_word[5:0],
+                                         dec_live, dec_pending_flow, dec_word_count,
+                                         config_live, config_pending_flow, config_word_count);
+  assign config_enable   = config_config ? config_word_enable : config_value[6];
+  assign span_read_count = pending_count(span_read_flow, ~span_value,
+                                         grant_live, grant_pending_flow, grant_word[5:0],
+                                         dec_live, dec_pending_flow, dec_word_count,
+                                         config_live, config_pending_flow, config_word_count);
 
   // ------------------------------------------------------------------------
   // Array writes from the pending registers
   // ------------------------------------------------------------------------
   logic [6:0]         setting_source;
   logic [2*FLOWS-1:0] flow_room;
+  logic [PEERS-1:0]   grant_peer_hit;
+  logic [3:0]         grant_word_busy;
+  logic               dec_word_busy;
+  logic               config_word_busy;
+
+  always_comb begin
+    for (int member = 0; member < 4; member++) begin
+      grant_word_busy[member] = grant_word_count[member] != 6'd0;
+    end
+  end
+
+  assign dec_word_busy    = dec_word_count != 6'd0;
+  assign config_word_busy = config_word_count != 6'd0;
 
   assign setting_source = rst ? 7'd0 : setting_word;
+
+  always_comb begin
+    for (int peer = 0; peer < PEERS; peer++) begin
+      grant_peer_hit[peer] = grant_live && (grant_pending_peer == 6'(peer));
+    end
+  end
 
   for (genvar flow = 0; flow < FLOWS; flow++) begin : g_flow
     logic       grant_hit;
@@ -292,13 +379,14 @@ module txe_select_state (
     logic       pending_hit;
     logic [7:0] pending_usage;
 
-    assign grant_hit     = grant_live && (grant_pending_flow == 8'(flow));
+    assign grant_hit     = grant_peer_hit[flow / 4] && grant_pending_hot[flow % 4];
     assign dec_hit       = dec_live && (dec_pending_flow == 8'(flow));
     assign config_hit    = config_live && (config_pending_flow == 8'(flow));
     assign pending_hit   = grant_hit || dec_hit || config_hit;
-    assign pending_usage = (grant_word & {8{grant_hit}})
-                         | (dec_word & {8{dec_hit}})
-                         | (config_word & {8{config_hit}});
+    assign pending_usage = grant_hit  ? grant_word_member[flow % 4]
+                         : dec_hit    ? dec_word
+                         : config_hit ? config_word
+                         : 8'd0;
 
     // During rst no hit is set, so the pending word is 0.
     always_ff @(posedge clk) begin
@@ -328,10 +416,10 @@ module txe_select_state (
     // Busy flows and room codes see the pending word.
     assign flow_room[2*flow +: 2] = pending_hit ? ~pending_usage[7:6] : ~usage[flow][7:6];
 
-    assign flow_busy[flow] = pending_hit ? ((grant_busy && grant_hit)
-                                            || (dec_busy && dec_hit)
-                                            || (config_busy && config_hit))
-                                         : (usage[flow][5:0] != 6'd0);
+    assign flow_busy[flow] = grant_hit  ? grant_word_busy[flow % 4]
+                           : dec_hit    ? dec_word_busy
+                           : config_hit ? config_word_busy
+                           : (usage[flow][5:0] != 6'd0);
   end
 
   // ------------------------------------------------------------------------
@@ -363,16 +451,29 @@ module txe_select_state (
       !reset_seen || ((count_copy_n[flow] == ~usage[flow][5:0]) && (setting_copy_n[flow] == ~setting[flow])));
   end
 
+  grant_one_flow: assert property (@(posedge clk)
+    rst || !grant_pending || $onehot(grant_pending_hot));
+
+  // A grant's count is one above the decrement's and the credit's of the
+  // same flow and cycle, less the decrement where it meets one.
   grant_meets_dec: assert property (@(posedge clk)
     rst || !(grant_pending && dec_pending && (grant_pending_flow == dec_pending_flow))
-        || (grant_word == dec_word));
+        || (grant_word[5:0] == dec_word_count + 6'd1));
 
   grant_meets_config: assert property (@(posedge clk)
     rst || !(grant_pending && config_pending && (grant_pending_flow == config_pending_flow))
-        || (grant_word == config_word));
+        || (dec_pending && (dec_pending_flow == config_pending_flow))
+        || (grant_word[5:0] == config_word_count + 6'd1));
 
+  // A decrement and a credit of one flow carry the same CREDIT and ENABLE.
   dec_meets_config: assert property (@(posedge clk)
     rst || !(dec_pending && config_pending && (dec_pending_flow == config_pending_flow))
-        || (dec_word == config_word));
+        || ((dec_word_credit == config_word_credit) && (dec_word_enable == config_word_enable)));
+
+  // The grant's word of its flow carries the credit of that cycle.
+  grant_meets_setting: assert property (@(posedge clk)
+    rst || !(grant_pending && config_pending && (grant_pending_flow == config_pending_flow))
+        || ((grant_word_credit[config_pending_flow[1:0]] == config_word_credit)
+            && (grant_word_enable[config_pending_flow[1:0]] == config_word_enable)));
 
 endmodule

@@ -114,11 +114,12 @@ edge that starts cycle 0.
 =====  ==================================================================
 Cycle  Step
 =====  ==================================================================
-4      open check, least-loaded flow, new word of the chosen flow into
-       the grant's pending register, FSS read of ``{peer, flow[1]}``,
-       pick result registered
-5      new word written from the pending register into the flow state
-       array, FSS data registered (both PSN fields)
+4      open check, least-loaded flow, new counts of the peer's four flows
+       and the one-hot choice into the grant's pending register, FSS read
+       of ``{peer, flow[1]}``, pick result registered
+5      room of the pending word formed, new word written from the pending
+       register into the flow state array, FSS data registered (both PSN
+       fields), forwarding compares registered
 6      PSN forwarded and assigned, FSS write of ``PSN + 1`` (one half by
        mask), PMM slot write queued, descriptor registered
 7      descriptor taken into the output register (empty FIFOs)
@@ -154,20 +155,24 @@ A grant in cycle ``c`` reads FSS in ``c`` and writes it in ``c + 2``. The
 write lands at the end of ``c + 2`` and a read of the same word in that
 cycle does not see it, so the grants of cycles ``c + 1`` and ``c + 2`` read a
 stale PSN. Stage 6 therefore keeps the written PSN of the last two grants
-with their flow numbers and takes the newer match. Ring reads of FSS use
-the same forwarding for both halves.
+with their flow numbers and takes the newer match. The flow compares are
+made in stage 5, against the grants that will be one and two cycles ahead
+when the grant reaches stage 6, and registered with the grant. Ring reads
+of FSS use the same forwarding for both halves, with their compares made in
+stage 6.
 
 3.4 Flow state array
 ^^^^^^^^^^^^^^^^^^^^
 
 Each flow has a count (6 bits), CREDIT (6 bits), ENABLE and a room code
 (2 bits) in flip-flops. The room code is ``min(3, min(CREDIT, 32) - count)``
-while the flow is open and 0 otherwise. It is computed when the flow is
-written, from the values that the flow has after every update of that
-cycle, so it is exact. The open check, the least-loaded choice and
-``peer_room`` read the stored codes and do no arithmetic per flow.
+while the flow is open and 0 otherwise. It is computed in the cycle in which
+the flow's new word is pending (section 3.5), from the values that the flow
+has after every update of the cycle that formed the word, so it is exact.
+The open check, the least-loaded choice and ``peer_room`` read the stored
+codes and do no arithmetic per flow.
 
-The state of a flow in a cycle is the word of its pending register when one
+The state of a flow in a cycle is the word of a pending register when one
 of the three pending registers holds that flow (section 3.5), and the array
 word otherwise. Every read returns this state, so each port sees the updates
 of all earlier cycles. The ports of the array are listed below.
@@ -182,14 +187,18 @@ credit     ack credit or FLOW_CONFIG write  count, ENABLE                    CRE
 span       ``span_read_flow``               count                            none
 =========  ===============================  ===============================  ================================
 
-Ports that meet on one flow each compute the count and room that the flow
-has after all updates of the cycle, so they write the same word. A grant
-writes ``count + 1``, less a decrement of the same flow. A credit lowered
+A grant writes ``count + 1``, less a decrement of the same flow, with the
+CREDIT and ENABLE of a credit write of the same flow. A decrement writes
+``count - D`` with the CREDIT and ENABLE of a credit write of the same flow,
+and leaves out a grant. A credit write keeps the count. A credit lowered
 below the span gives room 0 and leaves the count, so later decrements stay
-exact. The grant port forms the new word of each of the four flows beside
-the choice, with the decrement and credit that meet that flow, and the
-choice selects one. The decrement and credit ports form their word with and
-without the increment, and a grant of the same flow selects the first.
+exact. Where ports meet on one flow, the grant's word therefore holds every
+update of the cycle and the decrement's every update but the grant, and
+the flow takes the grant's word first and the decrement's next (section
+3.5). The grant port forms the new count of each of the four flows beside
+the choice, with the decrement and credit that meet that flow, and
+registers all four with the one-hot choice. So neither the decrement and
+credit ports nor the grant's own word wait for the choice.
 
 The decrement, credit and span ports read a second copy of the count,
 CREDIT and ENABLE of every flow (13 bits), which the same pending registers
@@ -208,28 +217,31 @@ output.
 3.5 Pending writes and forwarding
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each write port loads a pending register with its flow and new word at the
-edge that ends its cycle. The credit port also holds the new CREDIT and
-ENABLE. The array takes the three pending words at the next edge, so every
-write of the array comes from a register. This keeps the selection loop
-within the pending registers and the choice, and leaves the 64-to-1 peer
-read and the write to 256 flows as separate register-to-register paths.
-The pending registers are listed below.
+Each write port loads a pending register with its flow, new count, CREDIT
+and ENABLE at the edge that ends its cycle. The room code of a pending word
+is formed in its pending cycle from these registers. The array takes the
+three pending words at the next edge, so every write of the array comes
+from a register. This keeps the selection loop within the pending registers
+and the choice, and leaves the 64-to-1 peer read, the room arithmetic and
+the write to 256 flows as separate register-to-register paths. The pending
+registers are listed below.
 
-==================  ============================  =============================
+==================  ============================  =================================
 Register            Loaded from                   Contents
-==================  ============================  =============================
-grant pending       grant port, cycle ``c``       flow, count, room
-decrement pending   decrement port, cycle ``c``   flow, count, room
-credit pending      credit port, cycle ``c``      flow, count, room, CREDIT,
-                                                  ENABLE
-==================  ============================  =============================
+==================  ============================  =================================
+grant pending       grant port, cycle ``c``       peer, one-hot choice, and count,
+                                                  CREDIT, ENABLE of each of the
+                                                  peer's four flows
+decrement pending   decrement port, cycle ``c``   flow, count, CREDIT, ENABLE
+credit pending      credit port, cycle ``c``      flow, count, CREDIT, ENABLE
+==================  ============================  =================================
 
 A word is pending for exactly one cycle, ``c + 1``, and the array holds it
-from ``c + 2``. Pending registers that hold the same flow hold the same word
-(section 3.4), so their words are OR'ed wherever they meet. A write still
-pending when ``rst`` is asserted is dropped, and the reset clears the array
-and the pending flags at the same edge.
+from ``c + 2``. A flow held by more than one pending register takes the
+grant's word, else the decrement's (section 3.4). Its CREDIT and ENABLE are
+the same in every pending register that holds it. A write still pending
+when ``rst`` is asserted is dropped, and the reset clears the array and the
+pending flags at the same edge.
 
 Every reader of the array sees the state of the current cycle. The readers
 and the way each one takes a pending word are listed below.
@@ -237,8 +249,10 @@ and the way each one takes a pending word are listed below.
 =================================  ==================================  ================================================
 Reader                             Address                             Forwarding
 =================================  ==================================  ================================================
-grant (peer read, four flows)      ``pick_peer``                       ``{peer, member}`` compared with each pending
-                                                                       flow, per member
+grant (peer read, four flows)      ``pick_peer``                       peer compared with the grant's peer and
+                                                                       member taken by its choice bit, ``{peer,
+                                                                       member}`` compared with the other pending
+                                                                       flows, per member
 FLOW_CONFIG read                   ``reg_addr[7:2]`` in a cycle        as the grant read, member ``reg_addr[1:0]``
                                    without a pick
 decrement                          ``span_dec_flow``                   flow compared with each pending flow
@@ -274,6 +288,35 @@ pick (section 3.2). The FLOW_CONFIG read then takes the peer read port and
 returns the state of that cycle, and ``reg_done`` follows at the next edge.
 The FSS_DEBUG read takes the FSS read port, and ``reg_done`` follows at the
 third edge with the forwarding of section 3.3.
+
+3.7 Busy flows and timer arm
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``busy_any`` is registered from a count of the flows whose count is above 0.
+The events that change the count are registered and the count is corrected
+by them one cycle later, so that neither waits for the choice. The events
+are listed below.
+
+=============  ==========================================================
+Event          Condition in cycle ``c``
+=============  ==========================================================
+wake           a pick, and an open flow of the peer has count 0
+empty          a decrement with ``D`` equal to the flow's count
+=============  ==========================================================
+
+A grant wakes a flow exactly when an open flow of the peer is idle, because
+an idle flow is then the least loaded. An empty event lowers the count in
+``c + 1`` unless the registered choice shows that the grant of cycle ``c``
+took the same flow. ``busy_any`` is registered from the corrected count of
+cycle ``c``, the grant and the empty event of that cycle, and equals the OR
+of ``flow_busy`` in every cycle.
+
+``timer_arm_valid`` is registered without the choice. When an open flow of
+the peer has count 0, the lowest such flow is the one granted and is armed.
+Otherwise the only flow that a grant can take off span 0 is the open flow
+that the decrement of the same cycle empties, and that flow is armed
+whether or not it is granted. When it is not, it ends the cycle with count
+0, and the deadline of such a flow is never used before its next arm.
 
 4 Ack path
 ----------
@@ -425,7 +468,8 @@ A tick lasts ``max(RTX_PRESCALE, 15) + 1`` cycles, and the tick count
 flow has packets in flight. A deadline is loaded with
 ``now + max(RTX_TIMEOUT, 1) + 1`` when:
 
-- The selector grants a packet on a flow whose span was 0.
+- The selector grants a packet on a flow whose span was 0, or a pick meets
+  an ack decrement that empties an open flow of the peer (section 3.7).
 - An accepted ack moves OLDEST.
 - An expiry of the flow is confirmed.
 
@@ -631,7 +675,7 @@ Signal                         From, to    Width  Meaning
 ``credit_load_*``              A > S       1/8/6  CREDIT of an accepted ack
 ``slot_write_*``               S > A       1/8/5  flow, PSN[4:0], full flag, 16-bit slot value
 ``slot_write_stop``            A > S       1      a bank queue holds 5 or more (combinational)
-``timer_arm_valid/flow``       S > R       1/8    grant on a flow with span 0
+``timer_arm_valid/flow``       S > R       1/8    flow that can leave span 0 (section 3.7)
 ``timer_rearm_valid/flow``     A > R       1/8    accepted ack moved OLDEST
 ``timer_now``                  R > A       6      tick count, written as STAMP
 ``probe_valid/flow/ready``     R, A        1/8/1  probe request and its issue (ready combinational)
