@@ -165,11 +165,10 @@ module txe_rtx (
   // Scan
   // ------------------------------------------------------------------------
   logic [3:0]       scan_group;
-  logic [3:0]       scan_group_following;
+  logic [15:0]      scan_hot;
   logic             scan_advance;
   logic [LANES-1:0] lane_busy;
-  logic [5:0]       lane_deadline [LANES];
-  logic [LANES-1:0] lane_loaded;
+  logic [LANES-1:0] lane_late;
   logic [LANES-1:0] lane_expired;
   logic [LANES-1:0] hits;
   logic [LANES-1:0] hits_next;
@@ -177,86 +176,115 @@ module txe_rtx (
   logic [LANES-1:0] live_hits;
   logic [LANES-1:0] lowest_hit;
   logic [3:0]       lowest_lane;
+  logic             live_single;
+  logic [1:0]       live_count;
   logic             probe_start;
   logic             probe_outstanding;
   logic             held_valid;
   logic             held_room;
 
-  // The lanes of the group are registered, taken from the following group
-  // when the sweep advances. A lane read a cycle ago misses a deadline load
-  // of that cycle, which always leaves the flow unexpired, so such a lane
-  // is masked instead.
-  logic [2:0]       load_last_valid;
-  logic [7:0]       load_last_flow [3];
-  logic [15:0]      group_select;
-  logic [15:0]      following_select;
+  // The in-flight bit and the deadline check of each lane of the group are
+  // registered, formed from the following group in the cycle in which the
+  // sweep advances. The check uses the tick count of the cycle before its
+  // use. A lane whose deadline is loaded in that cycle is taken as not
+  // expired, because the load always leaves the flow unexpired.
+  logic [15:0]      following_hot;
   logic [LANES-1:0] busy_current;
   logic [LANES-1:0] busy_following;
-  logic [5:0]       deadline_current   [LANES];
-  logic [5:0]       deadline_following [LANES];
+  logic [LANES-1:0] late_current;
+  logic [LANES-1:0] late_following;
+  logic [15:0]      load_group [3];
+  logic [LANES-1:0] load_lane  [3];
+  logic [2:0]       load_valid;
+  logic [7:0]       load_flow  [3];
 
-  assign scan_group_following = scan_group + 4'd1;
-  assign group_select         = 16'(1) << scan_group;
-  assign following_select     = {group_select[14:0], group_select[15]};
+  assign following_hot = {scan_hot[14:0], scan_hot[15]};
+  assign load_valid    = {expiry_load, timer_rearm_valid, timer_arm_valid};
+  assign load_flow[0]  = timer_arm_flow;
+  assign load_flow[1]  = timer_rearm_flow;
+  assign load_flow[2]  = expiry_flow;
+
+  always_comb begin
+    for (int event_index = 0; event_index < 3; event_index++) begin
+      load_group[event_index] = 16'(1) << load_flow[event_index][7:4];
+      load_lane[event_index]  = LANES'(1) << load_flow[event_index][3:0];
+    end
+  end
 
   // Both candidate groups are selected by one-hot AND-OR, and scan_advance
   // picks between them last.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      busy_current[lane]         = 1'b0;
-      busy_following[lane]       = 1'b0;
-      deadline_current[lane]     = '0;
-      deadline_following[lane]   = '0;
+      logic       busy_now;
+      logic       busy_after;
+      logic [5:0] deadline_now;
+      logic [5:0] deadline_after;
+      logic [5:0] late_now;
+      logic [5:0] late_after;
+      logic       loaded_now;
+      logic       loaded_after;
+      busy_now       = 1'b0;
+      busy_after     = 1'b0;
+      deadline_now   = '0;
+      deadline_after = '0;
       for (int group = 0; group < 16; group++) begin
-        busy_current[lane]       |= group_select[group] & busy[16*group + lane];
-        busy_following[lane]     |= following_select[group] & busy[16*group + lane];
-        deadline_current[lane]   |= {6{group_select[group]}} & deadline[16*group + lane];
-        deadline_following[lane] |= {6{following_select[group]}} & deadline[16*group + lane];
+        busy_now       |= scan_hot[group] & busy[16*group + lane];
+        busy_after     |= following_hot[group] & busy[16*group + lane];
+        deadline_now   |= {6{scan_hot[group]}} & deadline[16*group + lane];
+        deadline_after |= {6{following_hot[group]}} & deadline[16*group + lane];
       end
+      loaded_now   = 1'b0;
+      loaded_after = 1'b0;
+      for (int event_index = 0; event_index < 3; event_index++) begin
+        loaded_now   |= load_valid[event_index] && load_lane[event_index][lane]
+                     && ((load_group[event_index] & scan_hot) != '0);
+        loaded_after |= load_valid[event_index] && load_lane[event_index][lane]
+                     && ((load_group[event_index] & following_hot) != '0);
+      end
+      late_now             = now - deadline_now;
+      late_after           = now - deadline_after;
+      busy_current[lane]   = busy_now;
+      busy_following[lane] = busy_after;
+      late_current[lane]   = !loaded_now && !late_now[5];
+      late_following[lane] = !loaded_after && !late_after[5];
     end
   end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      lane_busy       <= '0;
-      load_last_valid <= '0;
+      lane_busy <= '0;
+      lane_late <= '0;
     end else begin
-      lane_busy       <= scan_advance ? busy_following : busy_current;
-      load_last_valid <= {expiry_load, timer_rearm_valid, timer_arm_valid};
+      lane_busy <= scan_advance ? busy_following : busy_current;
+      lane_late <= scan_advance ? late_following : late_current;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_deadline[lane] <= scan_advance ? deadline_following[lane] : deadline_current[lane];
-    end
-    load_last_flow[0] <= timer_arm_flow;
-    load_last_flow[1] <= timer_rearm_flow;
-    load_last_flow[2] <= expiry_flow;
-  end
+  assign lane_expired = lane_busy & lane_late;
 
-  always_comb begin
-    lane_loaded = '0;
-    for (int event_index = 0; event_index < 3; event_index++) begin
-      if (load_last_valid[event_index] && (load_last_flow[event_index][7:4] == scan_group)) begin
-        lane_loaded = lane_loaded | (LANES'(1) << load_last_flow[event_index][3:0]);
-      end
+  // Hit count capped at 2, formed as a tree so that the sweep's advance
+  // does not wait for the lowest hit
+  function automatic logic [1:0] count_capped(input logic [LANES-1:0] bits);
+    logic [1:0] level [2*LANES];
+    for (int leaf = 0; leaf < LANES; leaf++) begin
+      level[LANES + leaf] = {1'b0, bits[leaf]};
     end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_expired[lane] = lane_busy[lane] && !lane_loaded[lane]
-                        && (6'(now - lane_deadline[lane]) < 6'd32);
+    for (int node = LANES - 1; node > 0; node--) begin
+      level[node][0] = level[2*node][0] || level[2*node + 1][0];
+      level[node][1] = level[2*node][1] || level[2*node + 1][1]
+                    || (level[2*node][0] && level[2*node + 1][0]);
     end
-  end
+    return level[1];
+  endfunction
 
   // The sweep holds its group while hits are pending, so each hit is
   // checked again against its deadline before its probe is sent. The group
   // advances with its last probe, so a group whose flows keep expiring
   // cannot hold the sweep and starve the other groups.
-  assign live_hits  = hits & lane_expired;
-  assign lowest_hit = live_hits & (~live_hits + 16'd1);
+  assign live_hits   = hits & lane_expired;
+  assign lowest_hit  = live_hits & (~live_hits + 16'd1);
+  assign live_count  = count_capped(live_hits);
+  assign live_single = !live_count[1];
 
   always_comb begin
     lowest_lane = '0;
@@ -277,15 +305,17 @@ module txe_rtx (
     end else if (live_hits == '0) begin
       scan_advance = 1'b1;
     end else if (probe_start) begin
-      scan_advance = (live_hits & ~lowest_hit) == '0;
+      scan_advance = live_single;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       scan_group <= '0;
+      scan_hot   <= 16'd1;
     end else if (scan_advance) begin
-      scan_group <= scan_group_following;
+      scan_group <= scan_group + 4'd1;
+      scan_hot   <= following_hot;
     end
   end
 
@@ -394,13 +424,32 @@ module txe_rtx (
   // one stage. Packets of the burst before the current one can still sit in
   // B and C, and they are checked against their own copy of the window.
 
-  // A packet is dropped once an ack has passed it or marked it received.
+  // A packet is dropped once an ack has passed it or marked it received,
+  // that is when PSN - OLDEST is 32 or more or its map bit is set. The
+  // distance is not formed. Bits 23:5 of the PSN must equal those of OLDEST,
+  // or exceed them by 1 when the low five bits borrow, and the second
+  // compare is made without a carry chain: a + ~b is 0 exactly when every
+  // bit of a ^ ~b equals the OR of the bits below it.
   function automatic logic acknowledged(input logic [23:0] psn,
                                         input logic [23:0] oldest,
                                         input logic [31:0] map);
-    logic [23:0] offset;
-    offset = psn - oldest;
-    return (offset[23:5] != 19'd0) || map[offset[4:0]];
+    logic [4:0]  offset_low;
+    logic        borrow;
+    logic [18:0] high;
+    logic [18:0] high_inverse;
+    logic        high_equal;
+    logic        high_next;
+    offset_low   = psn[4:0] - oldest[4:0];
+    borrow       = psn[4:0] < oldest[4:0];
+    high         = psn[23:5];
+    high_inverse = ~oldest[23:5];
+    high_equal   = high == oldest[23:5];
+    high_next    = (high[0] ^ high_inverse[0]) == 1'b0;
+    for (int bit_index = 1; bit_index < 19; bit_index++) begin
+      high_next = high_next && ((high[bit_index] ^ high_inverse[bit_index])
+                                == (high[bit_index - 1] || high_inverse[bit_index - 1]));
+    end
+    return !(borrow ? high_next : high_equal) || map[offset_low];
   endfunction
 
   function automatic logic updates(input logic [7:0] flow);
@@ -466,7 +515,6 @@ module txe_rtx (
   logic [2:0]  c_mtu;
 
   logic        c_drop;
-  logic        c_pop;
   logic        c_old_next;
   logic [23:0] c_psn_next;
   logic        b_arrive;
@@ -485,7 +533,6 @@ module txe_rtx (
   // Stage C
   assign c_drop = c_old ? acknowledged(c_psn, drain_oldest, drain_map)
                         : acknowledged(c_psn, window_oldest, window_map);
-  assign c_pop  = c_valid && (c_drop || rtx_desc_ready);
 
   assign c_old_next = b_move ? (b_old || burst_begin) : (c_old || burst_begin);
   assign c_psn_next = b_move ? b_psn : c_psn;
@@ -504,38 +551,59 @@ module txe_rtx (
   assign a_move   = a_ready && !a_drop && b_free;
   assign a_free   = !a_valid || a_move || a_drop;
 
+  // The walker and the burst start wait for stage A to be empty or to have
+  // its packet and a free stage B. A packet dropped while B is taken frees
+  // A one cycle later, so the drop check stays off these paths.
+  logic a_open;
+
+  assign a_open = !a_valid || (a_ready && b_free);
+
   // Walker
-  assign walk_step   = (burst_left != 6'd0) && a_free;
+  assign walk_step   = (burst_left != 6'd0) && a_open;
   assign walk_skip   = walk_step && acknowledged(burst_psn, window_oldest, window_map);
   assign walk_load   = walk_step && !walk_skip;
-  assign burst_begin = held_valid && (burst_left == 6'd0) && a_free
+  assign burst_begin = held_valid && (burst_left == 6'd0) && a_open
                     && !(b_valid && b_old) && !(c_valid && c_old);
 
   // A new probe needs a free entry when it ends, and starts only when at
   // most two PSNs are still to be walked ahead of it. A probe that ran far
   // ahead of its burst would miss the packets sent on its flow meanwhile.
-  logic [7:0] walk_ahead;
+  // The entry count leaves out a burst that starts in the same cycle, so
+  // that the probe start does not wait for the burst. With at most one
+  // entry taken, the PSNs ahead are the walker's and those of that entry or
+  // of the probe ending now.
+  logic [5:0] queued_span;
+  logic       walk_short;
 
   assign held_valid      = held_count != 2'd0;
   assign held_count_next = held_count + 2'(expiry_confirmed) - 2'(burst_begin);
-  assign walk_ahead      = 8'(burst_left)
-                         + ((held_count != 2'd0) ? 8'(held_span[0]) : 8'd0)
-                         + ((held_count == 2'd2) ? 8'(held_span[1]) : 8'd0)
-                         + (expiry_confirmed ? 8'(probe_span) : 8'd0);
-  assign held_room       = (held_count_next <= 2'd1) && (walk_ahead <= 8'd2);
+  assign queued_span     = (held_count != 2'd0) ? held_span[0]
+                         : expiry_confirmed     ? probe_span
+                         : 6'd0;
+  assign walk_short      = (burst_left[5:2] == 4'd0) && (queued_span[5:2] == 4'd0)
+                        && ({1'b0, burst_left[1:0]} + {1'b0, queued_span[1:0]} <= 3'd2);
+  assign held_room       = ((held_count == 2'd0) || ((held_count == 2'd1) && !expiry_confirmed))
+                        && walk_short;
 
-  // Burst state, formed as next values for the busy flag below
-  logic [5:0] burst_left_next;
-  logic       a_valid_next;
-  logic       b_valid_next;
-  logic       c_valid_next;
-  logic       burst_busy;
+  // Burst state, formed as next values for the busy flag below.
+  // rtx_desc_ready follows desc_ready, which arrives late in the cycle, so
+  // stage C and the busy flag are formed for both of its values and it
+  // selects last. The kept nets stop synthesis from merging it back.
+  logic [5:0]       burst_left_next;
+  logic             a_valid_next;
+  logic             b_valid_next;
+  logic             c_valid_next;
+  logic             c_stays;
+  (* keep *) logic  c_valid_if_ready;
+  (* keep *) logic  c_valid_if_waiting;
+  (* keep *) logic  busy_if_ready;
+  (* keep *) logic  busy_if_waiting;
+  logic             burst_busy;
 
   always_comb begin
     burst_left_next = burst_left;
     a_valid_next    = a_valid;
     b_valid_next    = b_valid;
-    c_valid_next    = c_valid;
 
     if (burst_begin) begin
       burst_left_next = held_span[0];
@@ -555,19 +623,20 @@ module txe_rtx (
       b_valid_next = 1'b0;
     end
 
-    if (b_move) begin
-      c_valid_next = 1'b1;
-    end else if (c_pop) begin
-      c_valid_next = 1'b0;
-    end
-
     if (rst) begin
       burst_left_next = '0;
       a_valid_next    = 1'b0;
       b_valid_next    = 1'b0;
-      c_valid_next    = 1'b0;
     end
   end
+
+  assign c_stays            = c_valid && !c_drop;
+  assign c_valid_if_ready   = !rst && b_move;
+  assign c_valid_if_waiting = !rst && (b_move || c_stays);
+  assign c_valid_next       = rtx_desc_ready ? c_valid_if_ready : c_valid_if_waiting;
+  assign busy_if_ready      = !rst && ((held_count_next != 2'd0) || (burst_left_next != 6'd0)
+                                       || a_valid_next || b_valid_next || b_move);
+  assign busy_if_waiting    = busy_if_ready || c_valid_if_waiting;
 
   always_ff @(posedge gclk) begin
     held_count <= rst ? 2'd0 : held_count_next;
@@ -575,8 +644,7 @@ module txe_rtx (
     a_valid    <= a_valid_next;
     b_valid    <= b_valid_next;
     c_valid    <= c_valid_next;
-    burst_busy <= !rst && ((held_count_next != 2'd0) || (burst_left_next != 6'd0)
-                           || a_valid_next || b_valid_next || c_valid_next);
+    burst_busy <= rtx_desc_ready ? busy_if_ready : busy_if_waiting;
   end
 
   // Held expiry and window copies, each kept up to date by accepted acks
@@ -703,14 +771,40 @@ module txe_rtx (
   assign packet_index   = {c_chunk, c_slot[5:1]};
   // The offer is registered from the next state of stage C and its window,
   // because desc_valid and the arbiter's gate enable take it within the
-  // cycle and the window compare alone fills half of it.
+  // cycle and the window compare alone fills half of it. Both next PSNs are
+  // checked against every window that the copies can take, and the window
+  // and PSN are selected after the checks.
   logic        offer_next;
-  logic [23:0] offer_oldest;
-  logic [31:0] offer_map;
+  logic [3:0]  acked_b;
+  logic [3:0]  acked_c;
+  logic [3:0]  acked_next;
+  logic        window_update;
+  logic        drain_update;
+  logic        head_update;
+  logic        window_next_acked;
+  logic        drain_next_acked;
+  logic        offer_acked;
 
-  assign offer_oldest = c_old_next ? drain_oldest_next : window_oldest_next;
-  assign offer_map    = c_old_next ? drain_map_next : window_map_next;
-  assign offer_next   = c_valid_next && !acknowledged(c_psn_next, offer_oldest, offer_map);
+  // Windows in order: accepted ack, held head, window copy, drain copy
+  assign acked_b[0]    = acknowledged(b_psn, flow_update_oldest, flow_update_map);
+  assign acked_b[1]    = acknowledged(b_psn, held_oldest[0], held_map[0]);
+  assign acked_b[2]    = acknowledged(b_psn, window_oldest, window_map);
+  assign acked_b[3]    = acknowledged(b_psn, drain_oldest, drain_map);
+  assign acked_c[0]    = acknowledged(c_psn, flow_update_oldest, flow_update_map);
+  assign acked_c[1]    = acknowledged(c_psn, held_oldest[0], held_map[0]);
+  assign acked_c[2]    = acknowledged(c_psn, window_oldest, window_map);
+  assign acked_c[3]    = acknowledged(c_psn, drain_oldest, drain_map);
+  assign acked_next    = b_move ? acked_b : acked_c;
+  assign window_update = updates(burst_flow);
+  assign drain_update  = updates(drain_flow);
+  assign head_update   = updates(held_flow[0]);
+
+  assign window_next_acked = burst_begin ? (head_update ? acked_next[0] : acked_next[1])
+                                         : (window_update ? acked_next[0] : acked_next[2]);
+  assign drain_next_acked  = burst_begin ? (window_update ? acked_next[0] : acked_next[2])
+                                         : (drain_update ? acked_next[0] : acked_next[3]);
+  assign offer_acked       = c_old_next ? drain_next_acked : window_next_acked;
+  assign offer_next        = c_valid_next && !offer_acked;
 
   always_ff @(posedge gclk) begin
     rtx_desc_valid <= offer_next;
@@ -778,11 +872,33 @@ module txe_rtx (
   offer_exact: assert property (@(posedge clk)
     !reset_seen || (rtx_desc_valid == (c_valid && !c_drop)));
 
+  // The drop check without the distance agrees with the distance.
+  function automatic logic acknowledged_by_distance(input logic [23:0] psn,
+                                                    input logic [23:0] oldest,
+                                                    input logic [31:0] map);
+    logic [23:0] offset;
+    offset = psn - oldest;
+    return (offset[23:5] != 19'd0) || map[offset[4:0]];
+  endfunction
+
+  drop_check_exact: assert property (@(posedge gclk)
+    rst || !c_valid
+        || (c_drop == (c_old ? acknowledged_by_distance(c_psn, drain_oldest, drain_map)
+                             : acknowledged_by_distance(c_psn, window_oldest, window_map))));
+
+  walk_check_exact: assert property (@(posedge gclk)
+    rst || (burst_left == 6'd0)
+        || (acknowledged(burst_psn, window_oldest, window_map)
+            == acknowledged_by_distance(burst_psn, window_oldest, window_map)));
+
   one_slot_read: assert property (@(posedge gclk)
     rst || !rtx_slot_valid || (a_valid && a_requested && !a_have));
 
   one_chunk_read: assert property (@(posedge gclk)
     rst || !chunk_valid || (b_valid && b_requested && !b_have));
+
+  scan_hot_matches: assert property (@(posedge gclk)
+    rst || (scan_hot == (16'(1) << scan_group)));
 
   held_no_overflow: assert property (@(posedge gclk)
     rst || !(expiry_confirmed && (held_count == 2'd2) && !burst_begin));

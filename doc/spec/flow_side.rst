@@ -483,21 +483,23 @@ because a deadline can lie 32 ticks ahead of ``now``.
 
 The scan checks 16 flows a cycle, so a sweep of all 256 flows takes 16 cycles,
 which is never longer than a tick. When a group has expired flows the sweep
-holds that group. The deadlines and in-flight bits of the group are registered
-one cycle ahead, from the following group in the cycle in which the sweep
-moves on. A flow whose deadline was loaded in the previous cycle is taken as
-not expired. This is exact, because a loaded deadline lies at least one tick
-ahead of ``now``. A change of in-flight state is seen one cycle late, and a
-probe of a flow whose span has just reached 0 is not confirmed. Each hit is
-checked again against its deadline, and the lowest one is sent as a probe into
+holds that group. The in-flight bit and the deadline check of each flow of the
+group are registered one cycle ahead, from the following group in the cycle in
+which the sweep moves on, and the check uses the tick count of that cycle. A
+flow whose deadline is loaded in that cycle is taken as not expired. This is
+exact, because a loaded deadline lies at least one tick ahead of ``now``. A
+change of in-flight state and a new tick are seen one cycle late, and a probe
+of a flow whose span has just reached 0 is not confirmed. Each hit is checked
+again against its registered check, and the lowest one is sent as a probe into
 stage 1 of the ack pipeline. One probe is in flight at a time, and the next
 one can start in the cycle in which the previous one ends. A probe starts only
-when one of the two held-expiry entries will be free at its end and at most
-two PSNs are still to be walked ahead of it, because a probe that ran far
-ahead of its burst would leave out the packets sent on its flow in the
-meantime. The sweep moves on with the probe of the group's last hit, so a
-group whose flows keep expiring never holds the sweep for longer than its own
-hits.
+when at most one of the two held-expiry entries is taken, counting the entry
+of a probe that ends in the same cycle and not the one that a burst start
+frees in it, and at most two PSNs are still to be walked ahead of it, because
+a probe that ran far ahead of its burst would leave out the packets sent on
+its flow in the meantime. The probe start therefore never waits for the burst.
+The sweep moves on with the probe of the group's last hit, so a group whose
+flows keep expiring never holds the sweep for longer than its own hits.
 
 The probe reads FAS and WB with the ack pipeline's forwarding. It is
 confirmed at stage 4 when the flow's span is not 0 and ``probe_live`` is 1.
@@ -510,7 +512,7 @@ is held until the burst can start.
 ^^^^^^^^^
 
 Confirmed expiries wait in a two-entry queue, and the head starts its burst
-when the walker is idle and stage A is free or passing its packet on. The
+when the walker is idle and stage A is empty or can pass its packet on. The
 walker steps through the PSNs from the probe's OLDEST for the probe's span,
 one PSN a cycle, and passes each packet through the three stages listed
 below.
@@ -541,6 +543,17 @@ register. The descriptor carries FLOW,
 PSN, the chunk's QUEUE, COOKIE and MTU, INDEX
 ``32 * chunk_number + slot INDEX``, FIRST when INDEX is 0, LAST when
 CHUNK_LAST and ``chunk_last`` are both 1, TAG, and RETRANSMIT 1.
+
+The drop check does not form ``PSN - OLDEST``. A PSN lies in the window when
+its bits 23:5 equal those of OLDEST, or exceed them by 1 when bits 4:0 of
+the PSN are below those of OLDEST, and the second compare is made without a
+carry chain. ``rtx_desc_valid`` is registered from the next state of stage
+C. Both PSNs that can enter that state are checked against every window that
+the burst and drain copies can take, and the PSN and window are selected
+after the checks. The walker and the burst start wait for stage A to be
+empty or to hold its slot with stage B free, so the drop check of stage A
+does not reach them. Stage C's next state and the burst's busy flag are
+formed for both values of ``rtx_desc_ready``, which selects last.
 
 An accepted ack reaches the burst's copy of OLDEST and the map 5 cycles
 after the ack transfer with an empty skid buffer. A retransmit that passed
