@@ -42,6 +42,10 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
 12   759b6e1  copy of count and setting   groute (i)   -322.4     -656         -106.6     2,051       n/a      36,768
               for the flow reads, with
               run 11's enables
+13   759b6e1  synthesis buffers removed,  CTS          -253.9     -216         -67.7      n/a         n/a      37,160
+              timing-driven placement,
+              clock trunk, gate insertion
+              delay in the tree (13b)
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
