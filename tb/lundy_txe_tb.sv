@@ -2643,6 +2643,41 @@ module lundy_txe_tb;
   // ------------------------------------------------------------------------
   // Test: ring
   // ------------------------------------------------------------------------
+  localparam int CHAIN_PROBE_CYCLES = 4096;
+
+  bit scan_chains_seen = 1'b0;
+
+  // Shifts ones and then zeros with scan_en 1 and the port checks off, and
+  // records whether scan_out ever leaves 0. Each phase is longer than any
+  // chain on either clock, so a stitched chain shows a 1 in one of the two
+  // phases whatever its polarity. The RTL and the synthesized netlist tie
+  // scan_out low. Both domains are reset afterwards because a stitched
+  // netlist has shifted every flop.
+  task automatic probe_scan_chains();
+    logic [15:0] active;
+    active      = '0;
+    core_judged = 1'b0;
+    ring_judged = 1'b0;
+    scan_en     = 1'b1;
+    for (int phase = 0; phase < 2; phase++) begin
+      scan_in = (phase == 0) ? '1 : '0;
+      repeat (CHAIN_PROBE_CYCLES) begin
+        tick(1);
+        active = active | scan_out;
+      end
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    scan_chains_seen = active != '0;
+    if (scan_chains_seen)
+      $display("BENCH NOTE cycle %0d: scan_out %h active in shift, so the netlist has stitched chains",
+               cycle, active);
+    else
+      $display("BENCH NOTE cycle %0d: scan_out held at 0 through %0d shift cycles, so no chain is stitched",
+               cycle, 2 * CHAIN_PROBE_CYCLES);
+    startup();
+  endtask
+
   task automatic test_ring();
     logic [63:0] first;
     logic [63:0] second;
@@ -2656,6 +2691,7 @@ module lundy_txe_tb;
                   16'h3000, 16'h31ff, 16'h4abc, 16'h57ff};
     windows   = '{16'h3000, 16'h30ff, 16'h3100, 16'h31ff, 16'h3200, 16'h32ff, 16'h4000, 16'h4fff,
                   16'h5000, 16'h57ff};
+    probe_scan_chains();
     ring_foreign_percent  = 40;
     generator_mode        = GENERATOR_RANDOM;
     generator_percent     = 10;
@@ -2769,9 +2805,14 @@ module lundy_txe_tb;
     send_ack(44, flow_oldest[44], 32'h0000_0001, 0, 1'b0);
     wait_acks_taken(200);
     pause_posting();
-    check_scan_read(16'h3000 + 16'd44, 16'h3000 + 16'd200);
-    check_scan_read(16'h3100 + 16'd44, 16'h3100 + 16'd200);
-    check_scan_read(16'h3200 + 16'd44, 16'h3200 + 16'd200);
+    if (scan_chains_seen) begin
+      $display("BENCH SKIP cycle %0d: FSS, FAS and WB reads with scan_en 1, which shifts every flop of a stitched netlist",
+               cycle);
+    end else begin
+      check_scan_read(16'h3000 + 16'd44, 16'h3000 + 16'd200);
+      check_scan_read(16'h3100 + 16'd44, 16'h3100 + 16'd200);
+      check_scan_read(16'h3200 + 16'd44, 16'h3200 + 16'd200);
+    end
     wr_pause = 1'b0;
     mute_peer(11, 1'b0);
     wait_completed(id, 1000);
