@@ -20,19 +20,20 @@ $(BUILD)/3_2_scan.chains: $(BUILD)/3_2_scan.odb ;
 scan-shift: $(SHIFT_NETLIST) $(SHIFT_CHAINS)
 	$(RUN) python3 scripts/scan_shift.py $(SHIFT_NETLIST) $(SHIFT_CHAINS) $(SHIFT_DIR)
 
-# One run on a netlist with a chain cut, one on a listing that lacks a
-# flop. The second reuses the compiled netlist of scan-shift.
+# One run on a netlist with a chain cut and the FSS write enable ungated,
+# one on a listing that lacks a flop. The second reuses the compiled
+# netlist of scan-shift.
 SHIFT_FAULTS := $(SHIFT_DIR)/faults
 scan-shift-fault: $(SHIFT_NETLIST) $(SHIFT_CHAINS)
 	@mkdir -p $(SHIFT_FAULTS)
 	$(RUN) python3 tests/cases/scan_shift/plant.py $(SHIFT_NETLIST) $(SHIFT_CHAINS) $(SHIFT_FAULTS)
-	! $(RUN) python3 scripts/scan_shift.py $(SHIFT_FAULTS)/cut.v $(SHIFT_CHAINS) $(SHIFT_FAULTS)/cut \
-	    > $(SHIFT_FAULTS)/cut.log 2>&1
+	! $(RUN) python3 scripts/scan_shift.py $(SHIFT_FAULTS)/planted.v $(SHIFT_CHAINS) $(SHIFT_FAULTS)/planted \
+	    > $(SHIFT_FAULTS)/planted.log 2>&1
 	! $(RUN) python3 scripts/scan_shift.py $(SHIFT_NETLIST) $(SHIFT_FAULTS)/short.chains $(SHIFT_FAULTS)/short \
 	    --model $(SHIFT_DIR)/model > $(SHIFT_FAULTS)/short.log 2>&1
 	while IFS='|' read -r log line; do grep -F "FAIL  " $(SHIFT_FAULTS)/$$log.log | grep -qF "$$line" || \
 	    { echo "missing in $$log.log: $$line"; exit 1; }; done < tests/cases/scan_shift/expected.txt
-	@echo "scan_shift caught the cut chain and the short listing"
+	@echo "scan_shift caught the cut chain, the ungated SRAM enable and the short listing"
 
 # --------------------------------------------------------------------------
 # Four-state reset check

@@ -317,11 +317,45 @@ for index in range(chain_count):
     print(f"scan_shift: FAIL  {index:6d}  {length:6d}  {polarity:10s}  {seen_text}  {reason}")
     failed_chains += 1
 
-for fault in listing_faults:
+# --------------------------------------------------------------------------
+# SRAM enables
+# --------------------------------------------------------------------------
+# The harness binds a counter to every enable pin of every macro. Each macro
+# must report both of its pins, and each pin must see clock edges, because a
+# macro whose clock stops in shift has not been checked.
+macro_count = sum(masters.get(name, 0) for name in macro_models)
+enable_line = re.compile(r"^scan_shift: enable (\w+) (\d+) (\d+) (\S+) (.+)$")
+enables = {}
+for line in open(os.path.join(arguments.work, "run.log")):
+    match = enable_line.match(line.strip())
+    if match:
+        pin, edges, active, first, path = match.groups()
+        macro = path.rsplit(".", 1)[0].replace("\\", "").replace(" ", "")
+        enables.setdefault(macro, {})[pin] = (int(edges), int(active), float(first))
+print(f"scan_shift: {'':6s}{'pin':8s}  {'edges':>6s}  {'active':>6s}  macro")
+enable_faults = []
+for macro in sorted(enables):
+    for pin, (edges, active, first) in sorted(enables[macro].items()):
+        if edges == 0:
+            enable_faults.append(f"{macro} {pin} saw no clock edge in shift")
+            verdict = "FAIL"
+        elif active:
+            enable_faults.append(f"{macro} {pin} high at {active} of {edges} shift edges, first at {first:.1f} ns")
+            verdict = "FAIL"
+        else:
+            verdict = "PASS"
+        print(f"scan_shift: {verdict}  {pin:8s}  {edges:6d}  {active:6d}  {macro}")
+pins_seen = sum(len(pins) for pins in enables.values())
+if len(enables) != macro_count or pins_seen != 2 * macro_count:
+    enable_faults.append(f"{len(enables)} macros and {pins_seen} enable pins reported, "
+                         f"expected {macro_count} and {2 * macro_count}")
+
+for fault in listing_faults + enable_faults:
     print(f"scan_shift: FAIL  {fault}")
 elapsed = time.time() - started
-if failed_chains or listing_faults:
+if failed_chains or listing_faults or enable_faults:
     print(f"scan_shift: FAIL  {failed_chains} of {chain_count} chains, {len(listing_faults)} listing faults, "
-          f"{elapsed:.0f} s")
+          f"{len(enable_faults)} SRAM enable faults, {elapsed:.0f} s")
     sys.exit(1)
-print(f"scan_shift: PASS  {chain_count} chains, {len(listed)} flops, {elapsed:.0f} s")
+print(f"scan_shift: PASS  {chain_count} chains, {len(listed)} flops, "
+      f"{2 * macro_count} SRAM enables low at every shift edge, {elapsed:.0f} s")

@@ -86,3 +86,40 @@ module scan_shift_tb;
   end
 
 endmodule
+
+// ==========================================================================
+// SRAM enables in shift
+// ==========================================================================
+// scan_en is 1 for the whole run, so every edge of a macro clock is a shift
+// edge, and any enable seen high at one of them is a fault of the gating.
+module scan_shift_enable_check #(
+  parameter string PIN = ""
+) (
+  input logic clock,
+  input logic enable
+);
+
+  longint edges  = 0;
+  longint active = 0;
+  realtime first = -1;
+
+  always @(posedge clock) begin
+    edges++;
+    if (enable !== 1'b0) begin
+      if (active == 0) first = $realtime;
+      active++;
+    end
+  end
+
+  final $display("scan_shift: enable %s %0d %0d %0.1f %m", PIN, edges, active, first);
+
+endmodule
+
+bind fakeram_256x128    scan_shift_enable_check #("ce_in")  ce_check  (.clock(clk),  .enable(ce_in));
+bind fakeram_256x128    scan_shift_enable_check #("we_in")  we_check  (.clock(clk),  .enable(we_in));
+bind fakeram_256x64     scan_shift_enable_check #("ce_in")  ce_check  (.clock(clk),  .enable(ce_in));
+bind fakeram_256x64     scan_shift_enable_check #("we_in")  we_check  (.clock(clk),  .enable(we_in));
+bind fakeram7_128x64    scan_shift_enable_check #("ce_in")  ce_check  (.clock(clk),  .enable(ce_in));
+bind fakeram7_128x64    scan_shift_enable_check #("we_in")  we_check  (.clock(clk),  .enable(we_in));
+bind fakeregfile_128x64 scan_shift_enable_check #("ren_in") ren_check (.clock(rclk), .enable(ren_in));
+bind fakeregfile_128x64 scan_shift_enable_check #("wen_in") wen_check (.clock(wclk), .enable(wen_in));
