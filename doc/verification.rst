@@ -211,14 +211,15 @@ Run                Drives                             Checks beyond the scoreboa
                    beyond NEXT, at NEXT and behind    span are retransmitted
                    OLDEST; selective bits beyond the
                    span
-``ring``           every register field, unmapped     read-back values and masks,     S4
-                   addresses, writes to read-only     ERROR for unmapped and
-                   registers, two and more requests   read-only, BUSY, debug windows
-                   back to back, 40% to 80% foreign   readable, SPAN of busy flows;
-                   frames, ``ring_node_id`` 42; FSS,  a debug read with scan_en 1
-                   FAS and WB debug reads with        returns the previous read's
-                   scan_en 1                          word, and the memory is
-                                                      unchanged after it
+``ring``           a scan chain probe and both        read-back values and masks,     S4
+                   resets; every register field,      ERROR for unmapped and
+                   unmapped addresses, writes to      read-only, BUSY, debug windows
+                   read-only registers, two and more  readable, SPAN of busy flows;
+                   requests back to back, 40% to 80%  a debug read with scan_en 1
+                   foreign frames, ``ring_node_id``   returns the previous read's
+                   42; FSS, FAS and WB debug reads    word, and the memory is
+                   with scan_en 1 where no chain is   unchanged after it
+                   stitched
 ``window``         a peer held at 32 on all four      128 packets in flight exactly   R2, R4
                    flows; credits and enables from    and other peers unaffected;
                    the ring and from an ack; credits  exact packet counts under each
@@ -342,8 +343,20 @@ below.
     a register file's output until its next read (*Clocks, resets and
     register ring*, sections 2 and 3). With the block quiet, a debug read of
     FSS, FAS or WB in shift therefore returns the word of the previous read
-    of that memory, and the memory is unchanged afterwards. Flops are not
-    scanned in the RTL, so no other effect of scan_en is judged.
+    of that memory, and the memory is unchanged afterwards. This holds only
+    where scan_en reaches no flop, as in the RTL and the synthesized
+    netlist. In the final netlist every flop loads its scan input while
+    scan_en is 1, and the interface document requires scan_en to be 0 in
+    functional operation (*lundy_txe interface*, section 2). ``test=ring``
+    therefore starts with a chain probe. It holds scan_en at 1 with the port
+    checks off, shifts ones and then zeros for 4,096 core cycles each, and
+    records whether scan_out ever leaves 0. Each phase is longer than any
+    chain on either clock, so a stitched chain of either polarity shows a 1.
+    Both domains are then reset as at the start of every run. Where scan_out
+    stayed at 0 the run prints ``BENCH NOTE`` with the cycle count and makes
+    the three reads in shift. Where it did not, the run prints ``BENCH
+    SKIP`` with the reason and leaves the three reads out. No other effect of
+    scan_en is judged by the bench.
 15. A DISABLED or MALFORMED request is stored as an ERROR word at its
     queue's tail, which after a reset is tag q for queue q, and the word
     stays as written until the tag is taken again (*Message side*, sections
@@ -367,9 +380,18 @@ The bench does not check the following.
   credit violation shorter than 40 slots after a change is not seen.
 - A timeout taken late while other bursts are leaving is seen only when it
   exceeds the allowance of reading 3.
-- scan_en is raised only around single debug reads in ``test=ring``.
-  scan_in is held at 0 and scan_out is not observed, because the chains
-  exist only in the netlist after stitching.
+- scan_en is raised only in ``test=ring``, for the chain probe and around
+  single debug reads. The chains themselves are not checked by the bench,
+  because they exist only after stitching. ``make scan-shift`` shifts a
+  random pattern through every chain of the final netlist.
+- On a netlist with stitched chains the reads in shift of reading 14 are
+  skipped, so the gate-level runs do not check the memory enables in shift.
+  ``make scan-shift`` checks them on the final netlist instead. It counts the
+  edges of every SRAM macro's clock in shift at which ``ce_in``, ``we_in``,
+  ``ren_in`` or ``wen_in`` is 1, and fails on any such edge and on a macro
+  whose clock has no edge. ``make scan-shift-fault`` shows it failing on a
+  copy of the netlist in which the scan_en term of the FSS write enable's
+  gate is tied off.
 
 6 Model and review cases
 ========================
