@@ -283,6 +283,7 @@ module lundy_txe #(
   logic         cancel_valid;
   logic [6:0]   cancel_queue;
   logic [9:0]   cancel_tag;
+  logic [127:0] event_queue_hit;
   logic         unpark_valid;
   logic [6:0]   unpark_queue;
 
@@ -362,6 +363,7 @@ module lundy_txe #(
     .cancel_valid      (cancel_valid),
     .cancel_queue      (cancel_queue),
     .cancel_tag        (cancel_tag),
+    .event_queue_hit   (event_queue_hit),
     .unpark_valid      (unpark_valid),
     .unpark_queue      (unpark_queue)
   );
@@ -429,6 +431,7 @@ module lundy_txe #(
     .cancel_valid     (cancel_valid),
     .cancel_queue     (cancel_queue),
     .cancel_tag       (cancel_tag),
+    .event_queue_hit  (event_queue_hit),
     .unpark_valid     (unpark_valid),
     .unpark_queue     (unpark_queue),
     .free_valid       (free_valid),

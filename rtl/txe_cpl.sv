@@ -79,6 +79,7 @@ module txe_cpl
   output logic                      cancel_valid,
   output logic [6:0]                cancel_queue,
   output logic [9:0]                cancel_tag,
+  output logic [NUM_QUEUES-1:0]     event_queue_hit,
   input  logic                      unpark_valid,
   input  logic [6:0]                unpark_queue,
 
@@ -91,6 +92,7 @@ module txe_cpl
 
 
   localparam int CPL_DEPTH = 6;
+  localparam int RANK_BITS = $clog2(RETIRE_WIDTH);
 
   // MT word fields
   localparam int F_NEXT    = 32;
@@ -183,11 +185,23 @@ module txe_cpl
     end
   end
 
+  // The upper half counts on a registered carry, set when the lower half
+  // reaches all ones, so no carry crosses 32 bits in one cycle.
+  logic        count_cpl_carry;
+  logic [15:0] count_cpl_low;
+
+  assign count_cpl_low = count_cpl[15:0] + 16'(cpl_fired);
+
   always_ff @(posedge gclk) begin
     if (rst) begin
-      count_cpl <= '0;
-    end else if (cpl_fired) begin
-      count_cpl <= count_cpl + 32'd1;
+      count_cpl_carry <= 1'b0;
+      count_cpl       <= '0;
+    end else begin
+      count_cpl_carry <= &count_cpl_low;
+      count_cpl[15:0] <= count_cpl_low;
+      if (cpl_fired && count_cpl_carry) begin
+        count_cpl[31:16] <= count_cpl[31:16] + 16'd1;
+      end
     end
   end
 
@@ -215,10 +229,12 @@ module txe_cpl
   logic                      dec_request_valid;
   logic [9:0]                dec_request_tag;
   logic [4:0]                dec_request_count;
-  logic [RETIRE_WIDTH-1:0]   single_first;
-  logic [RETIRE_WIDTH-1:0]   single_second;
+  logic                      single_first_valid;
+  logic                      single_second_valid;
   logic [9:0]                single_first_tag;
   logic [9:0]                single_second_tag;
+  logic [RANK_BITS*RETIRE_WIDTH-1:0] single_rank;
+  logic [1:0]                single_used;
   logic [RETIRE_WIDTH-1:0]   single_taken;
 
   assign retire_take    = retire_ready & |retire_valid;
@@ -243,32 +259,13 @@ module txe_cpl
     end
   end
 
-  // First two single-packet chunks
-  always_comb begin
-    single_first      = '0;
-    single_first_tag  = '0;
-    for (int i = RETIRE_WIDTH - 1; i >= 0; i--) begin
-      if (pending_single[i]) begin
-        single_first     = RETIRE_WIDTH'(1) << i;
-        single_first_tag = stage_tag[10*i +: 10];
-      end
-    end
-  end
-
-  always_comb begin
-    single_second     = '0;
-    single_second_tag = '0;
-    for (int i = RETIRE_WIDTH - 1; i >= 0; i--) begin
-      if (pending_single[i] && !single_first[i]) begin
-        single_second     = RETIRE_WIDTH'(1) << i;
-        single_second_tag = stage_tag[10*i +: 10];
-      end
-    end
-  end
-
   // ------------------------------------------------------------------------
   // Done events, two per cycle
   // ------------------------------------------------------------------------
+  // Single-packet chunks leave in lane order. The first two pending ones
+  // are registers loaded from the next state of the stage, and every lane
+  // keeps its rank among the pending ones, so the done events come straight
+  // from flops.
   logic       dec_done_valid;
   logic [9:0] dec_done_tag;
   logic       event_a_valid;
@@ -277,25 +274,26 @@ module txe_cpl
   logic [9:0] event_b_tag;
 
   always_comb begin
-    single_taken  = '0;
-    event_a_valid = dec_done_valid;
-    event_a_tag   = dec_done_tag;
-    event_b_valid = zero_done_valid;
-    event_b_tag   = zero_done_tag;
+    event_a_valid = dec_done_valid || single_first_valid;
+    event_a_tag   = dec_done_valid ? dec_done_tag : single_first_tag;
+    event_b_valid = zero_done_valid || (dec_done_valid ? single_first_valid : single_second_valid);
+    if (zero_done_valid) begin
+      event_b_tag = zero_done_tag;
+    end else begin
+      event_b_tag = dec_done_valid ? single_first_tag : single_second_tag;
+    end
+  end
+
+  always_comb begin
     if (!dec_done_valid && !zero_done_valid) begin
-      event_a_valid = |single_first;
-      event_a_tag   = single_first_tag;
-      event_b_valid = |single_second;
-      event_b_tag   = single_second_tag;
-      single_taken  = single_first | single_second;
-    end else if (!dec_done_valid) begin
-      event_a_valid = |single_first;
-      event_a_tag   = single_first_tag;
-      single_taken  = single_first;
-    end else if (!zero_done_valid) begin
-      event_b_valid = |single_first;
-      event_b_tag   = single_first_tag;
-      single_taken  = single_first;
+      single_used = 2'(single_first_valid) + 2'(single_second_valid);
+    end else if (!dec_done_valid || !zero_done_valid) begin
+      single_used = 2'(single_first_valid);
+    end else begin
+      single_used = 2'd0;
+    end
+    for (int i = 0; i < RETIRE_WIDTH; i++) begin
+      single_taken[i] = pending_single[i] && single_rank[RANK_BITS*i +: RANK_BITS] < RANK_BITS'(single_used);
     end
   end
 
@@ -346,21 +344,112 @@ module txe_cpl
   end
 
   always_ff @(posedge gclk) begin
+    if (rst) begin
+      stage_bits <= '0;
+    end else if (stage_free && skid_valid) begin
+      stage_bits <= skid_bits;
+    end else if (stage_free && retire_take) begin
+      stage_bits <= retire_valid;
+    end else begin
+      stage_bits <= stage_bits & ~handled;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
     if (stage_free && skid_valid) begin
-      stage_bits   <= skid_bits;
       stage_single <= skid_single;
       stage_tag    <= skid_tag;
     end else if (stage_free && retire_take) begin
-      stage_bits   <= retire_valid;
       stage_single <= retire_single;
       stage_tag    <= retire_tag;
-    end else begin
-      stage_bits   <= stage_bits & ~handled;
     end
     if (retire_take && (skid_valid || !stage_free)) begin
       skid_bits   <= retire_valid;
       skid_single <= retire_single;
       skid_tag    <= retire_tag;
+    end
+  end
+
+  // Single-packet chunks of the next stage contents
+  function automatic logic [RANK_BITS*RETIRE_WIDTH-1:0] rank_of(input logic [RETIRE_WIDTH-1:0] singles);
+    logic [RANK_BITS-1:0] count;
+    count = '0;
+    for (int i = 0; i < RETIRE_WIDTH; i++) begin
+      rank_of[RANK_BITS*i +: RANK_BITS] = count;
+      count = count + RANK_BITS'(singles[i]);
+    end
+  endfunction
+
+  function automatic logic [10:0] single_at(input logic [RETIRE_WIDTH-1:0]           singles,
+                                            input logic [RANK_BITS*RETIRE_WIDTH-1:0] rank,
+                                            input logic [10*RETIRE_WIDTH-1:0]        tags,
+                                            input logic [RANK_BITS-1:0]              wanted);
+    single_at = '0;
+    for (int i = 0; i < RETIRE_WIDTH; i++) begin
+      if (singles[i] && rank[RANK_BITS*i +: RANK_BITS] == wanted) begin
+        single_at = {1'b1, tags[10*i +: 10]};
+      end
+    end
+  endfunction
+
+  logic [RETIRE_WIDTH-1:0]           skid_singles;
+  logic [RETIRE_WIDTH-1:0]           retire_singles;
+  logic [RANK_BITS*RETIRE_WIDTH-1:0] skid_rank;
+  logic [RANK_BITS*RETIRE_WIDTH-1:0] retire_rank;
+  logic [RANK_BITS*RETIRE_WIDTH-1:0] kept_rank;
+  logic [10:0]                       skid_first;
+  logic [10:0]                       skid_second;
+  logic [10:0]                       retire_first;
+  logic [10:0]                       retire_second;
+  logic [10:0]                       kept_first;
+  logic [10:0]                       kept_second;
+
+  assign skid_singles   = skid_bits & skid_single;
+  assign retire_singles = retire_valid & retire_single;
+  assign skid_rank      = rank_of(skid_singles);
+  assign retire_rank    = rank_of(retire_singles);
+  assign skid_first     = single_at(skid_singles, skid_rank, skid_tag, RANK_BITS'(0));
+  assign skid_second    = single_at(skid_singles, skid_rank, skid_tag, RANK_BITS'(1));
+  assign retire_first   = single_at(retire_singles, retire_rank, retire_tag, RANK_BITS'(0));
+  assign retire_second  = single_at(retire_singles, retire_rank, retire_tag, RANK_BITS'(1));
+  assign kept_first     = single_at(pending_single, single_rank, stage_tag, RANK_BITS'(single_used));
+  assign kept_second    = single_at(pending_single, single_rank, stage_tag, RANK_BITS'(single_used) + RANK_BITS'(1));
+
+  always_comb begin
+    for (int i = 0; i < RETIRE_WIDTH; i++) begin
+      kept_rank[RANK_BITS*i +: RANK_BITS] = single_rank[RANK_BITS*i +: RANK_BITS] - RANK_BITS'(single_used);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      single_first_valid  <= 1'b0;
+      single_second_valid <= 1'b0;
+    end else if (stage_free && skid_valid) begin
+      single_first_valid  <= skid_first[10];
+      single_second_valid <= skid_second[10];
+    end else if (stage_free && retire_take) begin
+      single_first_valid  <= retire_first[10];
+      single_second_valid <= retire_second[10];
+    end else begin
+      single_first_valid  <= kept_first[10];
+      single_second_valid <= kept_second[10];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (stage_free && skid_valid) begin
+      single_rank       <= skid_rank;
+      single_first_tag  <= skid_first[9:0];
+      single_second_tag <= skid_second[9:0];
+    end else if (stage_free && retire_take) begin
+      single_rank       <= retire_rank;
+      single_first_tag  <= retire_first[9:0];
+      single_second_tag <= retire_second[9:0];
+    end else begin
+      single_rank       <= kept_rank;
+      single_first_tag  <= kept_first[9:0];
+      single_second_tag <= kept_second[9:0];
     end
   end
 
@@ -483,7 +572,6 @@ module txe_cpl
 
   // Walk stages
   logic                  walk_valid;
-  logic [6:0]            walk_queue;
   logic                  walk_issue_valid;
   logic [6:0]            walk_issue_queue;
   logic [NUM_QUEUES-1:0] walk_issue_hit;
@@ -536,12 +624,14 @@ module txe_cpl
   // ------------------------------------------------------------------------
   // Walk: pick a ready queue
   // ------------------------------------------------------------------------
-  logic [NUM_QUEUES-1:0]   candidate;
-  logic [NUM_QUEUES-1:0]   candidate_upper;
+  logic [NUM_QUEUES-1:0]   walk_open;
+  logic [2*NUM_QUEUES-1:0] bank_twice [4];
+  logic [2*NUM_QUEUES-1:0] bank_below [4];
   logic [2*NUM_QUEUES-1:0] candidate_twice;
+  logic [2*NUM_QUEUES-1:0] candidate_below;
   logic [2*NUM_QUEUES-1:0] candidate_first;
   logic [NUM_QUEUES-1:0]   walk_hit;
-  logic [6:0]              walk_last;
+  logic [NUM_QUEUES-1:0]   walk_mask;
   logic [2:0]              fifo_count;
   logic                    walk_credit;
   logic                    spec_credit;
@@ -560,32 +650,40 @@ module txe_cpl
     return seen;
   endfunction
 
+  // Round robin as one find-first over the queues after the last pick and
+  // over all queues side by side. bank_taken arrives late from the MT
+  // clients, so the prefix ORs are formed for each head bank apart and the
+  // free banks are selected after them. A prefix OR of a union is the union
+  // of the prefix ORs, so the pick is the same as over the free banks alone.
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      candidate[q] = ready[q]
+      walk_open[q] = ready[q]
                    && !walk_issue_hit[q]
                    && !(read_valid && read_queue == 7'(q))
-                   && !(entry_valid && entry_queue == 7'(q))
-                   && !bank_taken[head[q][1:0]];
-      candidate_upper[q] = candidate[q] && 7'(q) > walk_last;
+                   && !(entry_valid && entry_queue == 7'(q));
     end
   end
-
-  // Round robin as one find-first over the queues above the last pick and
-  // over all queues side by side. bank_taken arrives late from the MT
-  // clients, so only the encoder of the queue follows the pick here. The
-  // head tag is read from the registered queue in stage R.
-  assign candidate_twice = {candidate, candidate_upper};
-  assign candidate_first = candidate_twice & ~below_twice(candidate_twice);
-  assign walk_hit        = candidate_first[NUM_QUEUES +: NUM_QUEUES] | candidate_first[0 +: NUM_QUEUES];
-  assign walk_valid      = |candidate && walk_credit;
 
   always_comb begin
-    walk_queue = '0;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      walk_queue |= 7'(q) & {7{walk_hit[q]}};
+    candidate_twice = '0;
+    candidate_below = '0;
+    for (int b = 0; b < 4; b++) begin
+      logic [NUM_QUEUES-1:0] open_bank;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        open_bank[q] = walk_open[q] && head[q][1:0] == 2'(b);
+      end
+      bank_twice[b] = {open_bank, open_bank & walk_mask};
+      bank_below[b] = below_twice(bank_twice[b]);
+      if (!bank_taken[b]) begin
+        candidate_twice |= bank_twice[b];
+        candidate_below |= bank_below[b];
+      end
     end
   end
+
+  assign candidate_first = candidate_twice & ~candidate_below;
+  assign walk_hit        = candidate_first[NUM_QUEUES +: NUM_QUEUES] | candidate_first[0 +: NUM_QUEUES];
+  assign walk_valid      = (candidate_below[2*NUM_QUEUES-1] || candidate_twice[2*NUM_QUEUES-1]) && walk_credit;
 
   // Head of the picked queue in stage R. The queue is in none of the
   // stages R, D and P when it is picked, so its head cannot move before
@@ -593,8 +691,7 @@ module txe_cpl
   always_comb begin
     walk_issue_tag = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      walk_issue_hit[q] = walk_issue_valid && walk_issue_queue == 7'(q);
-      walk_issue_tag   |= head[q] & {10{walk_issue_hit[q]}};
+      walk_issue_tag |= head[q] & {10{walk_issue_hit[q]}};
     end
   end
 
@@ -619,20 +716,31 @@ module txe_cpl
       walk_issue_valid <= 1'b0;
       read_valid       <= 1'b0;
       entry_valid      <= 1'b0;
-      walk_last        <= 7'(NUM_QUEUES - 1);
+      walk_mask        <= '0;
     end else begin
       walk_issue_valid <= walk_valid;
       read_valid       <= direct_grant;
       entry_valid      <= read_valid && read_good;
       if (walk_valid) begin
-        walk_last <= walk_queue;
+        walk_mask <= candidate_below[NUM_QUEUES] ? candidate_below[0 +: NUM_QUEUES]
+                                                 : candidate_below[NUM_QUEUES +: NUM_QUEUES];
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (walk_valid) begin
-      walk_issue_queue <= walk_queue;
+    if (rst) begin
+      walk_issue_hit <= '0;
+    end else begin
+      walk_issue_hit <= walk_hit & {NUM_QUEUES{walk_valid}};
+    end
+  end
+
+  // The picked queue is encoded in stage R, off the pick
+  always_comb begin
+    walk_issue_queue = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      walk_issue_queue |= 7'(q) & {7{walk_issue_hit[q]}};
     end
   end
 
@@ -703,9 +811,12 @@ module txe_cpl
     end
   end
 
+  // ready_any covers every source that can set a ready bit, so it can stay
+  // 1 for a cycle after the last ready head leaves. This keeps the 128-bit
+  // reduction of the next state off the root gate enable.
   always_ff @(posedge gclk) begin
     ready     <= ready_next;
-    ready_any <= |ready_next;
+    ready_any <= !rst && (|ready || event_a_valid || event_b_valid || entry_valid || link_done_valid);
   end
 
   // Done map set and clear, decoded by group and bit
@@ -757,6 +868,9 @@ module txe_cpl
     cancel_tag   <= entry_tag;
     cancel_queue <= entry_queue;
     reuse_queue  <= entry_queue;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      event_queue_hit[q] <= entry_queue == 7'(q);
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -866,11 +980,20 @@ module txe_cpl
     wake_reset <= rst_next;
   end
 
+  // entry_done is the OR of free_valid, cancel_valid and reuse_valid in a
+  // flop of its own, because reuse_valid also fans out to every queue of
+  // the intake.
+  logic entry_done;
+
+  always_ff @(posedge gclk) begin
+    entry_done <= !rst && entry_valid;
+  end
+
   assign wake = wake_reset | ready_any | walk_issue_valid | read_valid | entry_valid | fifo_count != 3'd0
               | cpl_valid | cpl_fired | stage_valid | skid_valid | dec_request_valid
               | chunk_count != 2'd0 | chunk_issue | chunk_wait | chunk_valid | intake_issue
               | intake_wait | mt_rvalid | mt_busy | ring_pending | ring_issue | ring_read_wait
-              | free_valid | cancel_valid | reuse_valid | mt_valid | zero_done_valid | unpark_valid
+              | entry_done | mt_valid | zero_done_valid | unpark_valid
               | retire_any | chunk_read_valid | reg_valid | reg_done;
 
   // Wake check
@@ -880,9 +1003,17 @@ module txe_cpl
     reset_seen <= reset_seen | rst;
   end
 
+  // A head can be set ready by a done event, a walk entry or a link
+  // write-back, and ready_any follows these by one cycle.
+  bit ready_recent = 1'b0;
+
+  always_ff @(posedge clk) begin
+    ready_recent <= !rst && (|ready || event_a_valid || event_b_valid || entry_valid || link_done_valid);
+  end
+
   wake_matches_reference: assert property (@(posedge clk)
     !(reset_seen || rst)
-    || (wake == (rst | |ready | walk_issue_valid | read_valid | entry_valid | fifo_count != 3'd0
+    || (wake == (rst | ready_recent | walk_issue_valid | read_valid | entry_valid | fifo_count != 3'd0
                  | cpl_valid | cpl_fired | stage_valid | skid_valid | dec_request_valid
                  | chunk_count != 2'd0 | chunk_issue | chunk_wait | chunk_valid | intake_issue
                  | intake_wait | mt_rvalid | mt_busy | ring_pending | ring_issue | ring_read_wait
@@ -892,8 +1023,28 @@ module txe_cpl
   // ------------------------------------------------------------------------
   // Invariants
   // ------------------------------------------------------------------------
+  ready_any_covers_ready: assert property (@(posedge clk) rst || !(|ready) || ready_any);
+
+  // Reference order of the single-packet chunks: lowest lanes first
+  logic [10:0] first_reference;
+  logic [10:0] second_reference;
+
+  always_comb begin
+    first_reference  = '0;
+    second_reference = '0;
+    for (int i = RETIRE_WIDTH - 1; i >= 0; i--) begin
+      if (pending_single[i]) begin
+        second_reference = first_reference;
+        first_reference  = {1'b1, stage_tag[10*i +: 10]};
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!rst) begin
+      assert ({single_first_valid, single_first_valid ? single_first_tag : 10'd0} == first_reference
+              && {single_second_valid, single_second_valid ? single_second_tag : 10'd0} == second_reference)
+        else $error("txe_cpl: single-packet chunks out of lane order");
       assert (!walk_issue_valid || direct_grant) else $error("txe_cpl: walk read refused");
       assert (!(entry_valid && entry_parked && entry[F_PENDING]))
         else $error("txe_cpl: parked queue advanced before its link");

@@ -90,6 +90,7 @@ module txe_intake
   input  logic            cancel_valid,
   input  logic [6:0]      cancel_queue,
   input  logic [9:0]      cancel_tag,
+  input  logic [127:0]    event_queue_hit,
   output logic            unpark_valid,
   output logic [6:0]      unpark_queue
 );
@@ -323,7 +324,6 @@ module txe_intake
   logic [4:0]  seg_slot   [NUM_QUEUES];
   logic [2:0]  seg_state  [NUM_QUEUES];
   logic [2:0]  seg_state_next [NUM_QUEUES];
-  logic        queue_any_next;
   logic        queue_any_busy;
   logic [9:0]  seg_link   [NUM_QUEUES];
   logic [2:0]  seg_follow [NUM_QUEUES];
@@ -359,23 +359,11 @@ module txe_intake
   assign main_hit  = load_process ? load_hit : s2_hit;
   assign grant_hit = pick_hit_old;
 
-  always_comb begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      reuse_hit[q]  = reuse_queue == 7'(q);
-      cancel_hit[q] = cancel_queue == 7'(q);
-    end
-  end
+  // reuse_queue and cancel_queue come with their one-hot form
+  assign reuse_hit  = event_queue_hit;
+  assign cancel_hit = event_queue_hit;
 
   // OR of the lower bits, in log depth
-  function automatic logic [NUM_QUEUES-1:0] below(input logic [NUM_QUEUES-1:0] request);
-    logic [NUM_QUEUES-1:0] seen;
-    seen = request << 1;
-    for (int step = 1; step < NUM_QUEUES; step = step * 2) begin
-      seen = seen | (seen << step);
-    end
-    return seen;
-  endfunction
-
   function automatic logic [2*NUM_QUEUES-1:0] below_twice(input logic [2*NUM_QUEUES-1:0] request);
     logic [2*NUM_QUEUES-1:0] seen;
     seen = request << 1;
@@ -476,17 +464,20 @@ module txe_intake
   // Stage 2: checks, tags and entry
   // ------------------------------------------------------------------------
   logic                s2_valid;
+  // The length is used in stage 1 only.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [REQ_BITS-1:0] s2_request;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                s2_qc_fresh;
   logic                s2_qc_held;
   logic                s2_enabled;
   logic [5:0]          s2_peer;
-  logic [19:0]         s2_length;
   logic [15:0]         s2_cookie;
   logic [2:0]          s2_mtu;
   logic                s2_malformed;
   logic [1:0]          s2_status;
   logic [11:0]         s2_total;
+  logic                s2_long;
   logic                s2_pending;
   logic [9:0]          s2_tail;
   logic [2:0]          s2_seg;
@@ -505,17 +496,13 @@ module txe_intake
   logic [63:0]         s2_first_word;
   logic [63:0]         s2_chunk_word;
 
-  assign {s2_malformed, s2_mtu, s2_cookie, s2_length, s2_peer, s2_queue} = s2_request;
+  assign {s2_malformed, s2_mtu, s2_cookie} = s2_request[52:33];
+  assign {s2_peer, s2_queue}              = s2_request[12:0];
 
   assign s2_enabled = s2_qc_fresh ? qc_data[0] : s2_qc_held;
   assign s2_status  = s2_malformed ? STATUS_MALFORMED : (!s2_enabled ? STATUS_DISABLED : STATUS_OK);
 
-  // Packets minus one: (LENGTH - 1) / MTU, and 0 for an empty message
-  logic [19:0] s2_length_less;
-  assign s2_length_less = s2_length - 20'd1;
-  assign s2_total = (s2_length == '0) ? '0 : 12'((s2_length_less >> 8) >> s2_mtu);
-
-  assign s2_multi   = s2_status == STATUS_OK && s2_total[11:5] != '0;
+  assign s2_multi   = s2_status == STATUS_OK && s2_long;
   assign s2_direct  = s2_status == STATUS_OK && s2_seg == SEG_IDLE;
 
   // A zero-packet message is done at once unless the segmenter will still
@@ -597,6 +584,7 @@ module txe_intake
   logic        post_pending;
   logic        channel_free;
   logic        mt_zero;
+  logic        hold_valid;
 
   // Load engine
   logic        load_skip;
@@ -613,7 +601,7 @@ module txe_intake
   logic [9:0]  load_chunk_tag;
   logic [63:0] load_chunk_word;
 
-  assign channel_free = !mt_valid || mt_ready;
+  assign channel_free = !hold_valid;
   assign post_busy    = post_link_valid || post_first_valid || post_chunk_valid;
 
   // Posted requests wait for a running load of their queue and for a pick
@@ -663,9 +651,23 @@ module txe_intake
     end
   end
 
+  // Packets minus one, (LENGTH - 1) / MTU and 0 for an empty message, taken
+  // in stage 1 so that stage 2 starts from the count
+  logic [19:0] s1_length;
+  logic [2:0]  s1_mtu;
+  logic [19:0] s1_length_less;
+  logic [11:0] s1_total;
+
+  assign s1_length      = s1_request[32:13];
+  assign s1_mtu         = s1_request[51:49];
+  assign s1_length_less = s1_length - 20'd1;
+  assign s1_total       = (s1_length == '0) ? '0 : 12'((s1_length_less >> 8) >> s1_mtu);
+
   always_ff @(posedge gclk) begin
     if (s1_advance) begin
       s2_request <= s1_request;
+      s2_total   <= s1_total;
+      s2_long    <= s1_total[11:5] != '0;
       for (int q = 0; q < NUM_QUEUES; q++) begin
         s2_hit[q] <= s1_request[6:0] == 7'(q);
       end
@@ -741,42 +743,81 @@ module txe_intake
   assign emit_load_chunk = !post_emit && !load_read && load_chunk_valid;
   assign emit_load_first = !post_emit && !load_read && !load_chunk_valid && load_first_valid;
 
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      mt_valid <= 1'b0;
-    end else if (channel_free) begin
-      mt_valid <= post_busy || load_op;
+  // The channel register has a one-entry hold behind it, so that operations
+  // are issued against a registered flag and mt_ready only moves the two
+  // registers. mt_ready comes through the MT arbiter late in the cycle.
+  logic        issue_valid;
+  logic [1:0]  issue_op;
+  logic [9:0]  issue_tag;
+  logic [63:0] issue_wdata;
+  logic        issue_zero;
+  logic        channel_move;
+  logic [1:0]  hold_op;
+  logic [9:0]  hold_tag;
+  logic [63:0] hold_wdata;
+  logic        hold_zero;
+
+  assign issue_valid  = channel_free && (post_busy || load_op);
+  assign channel_move = !mt_valid || mt_ready;
+
+  always_comb begin
+    issue_zero  = 1'b0;
+    issue_wdata = {47'd0, post_link_data};
+    if (post_emit && post_link_valid) begin
+      issue_op  = OP_LINK;
+      issue_tag = post_link_tag;
+    end else if (post_emit && post_first_valid) begin
+      issue_op    = OP_WRITE;
+      issue_tag   = post_first_tag;
+      issue_wdata = post_first_word;
+      issue_zero  = post_first_zero;
+    end else if (post_emit) begin
+      issue_op    = OP_WRITE;
+      issue_tag   = post_chunk_tag;
+      issue_wdata = post_chunk_word;
+    end else if (load_read) begin
+      issue_op  = OP_READ;
+      issue_tag = load_tag;
+    end else if (load_chunk_valid) begin
+      issue_op    = OP_WRITE;
+      issue_tag   = load_chunk_tag;
+      issue_wdata = load_chunk_word;
+    end else begin
+      issue_op    = OP_WRITE;
+      issue_tag   = load_first_tag;
+      issue_wdata = load_first_word;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (channel_free) begin
-      mt_zero  <= 1'b0;
-      mt_wdata <= {47'd0, post_link_data};
-      if (post_emit && post_link_valid) begin
-        mt_op  <= OP_LINK;
-        mt_tag <= post_link_tag;
-      end else if (post_emit && post_first_valid) begin
-        mt_op    <= OP_WRITE;
-        mt_tag   <= post_first_tag;
-        mt_wdata <= post_first_word;
-        mt_zero  <= post_first_zero;
-      end else if (post_emit) begin
-        mt_op    <= OP_WRITE;
-        mt_tag   <= post_chunk_tag;
-        mt_wdata <= post_chunk_word;
-      end else if (load_read) begin
-        mt_op  <= OP_READ;
-        mt_tag <= load_tag;
-      end else if (load_chunk_valid) begin
-        mt_op    <= OP_WRITE;
-        mt_tag   <= load_chunk_tag;
-        mt_wdata <= load_chunk_word;
-      end else begin
-        mt_op    <= OP_WRITE;
-        mt_tag   <= load_first_tag;
-        mt_wdata <= load_first_word;
+    if (rst) begin
+      mt_valid   <= 1'b0;
+      hold_valid <= 1'b0;
+    end else begin
+      if (channel_move) begin
+        mt_valid <= hold_valid || issue_valid;
       end
+      hold_valid <= channel_move ? 1'b0 : hold_valid || issue_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (channel_move && hold_valid) begin
+      mt_op    <= hold_op;
+      mt_tag   <= hold_tag;
+      mt_wdata <= hold_wdata;
+      mt_zero  <= hold_zero;
+    end else if (channel_move) begin
+      mt_op    <= issue_op;
+      mt_tag   <= issue_tag;
+      mt_wdata <= issue_wdata;
+      mt_zero  <= issue_valid && issue_zero;
+    end
+    if (!channel_move && !hold_valid) begin
+      hold_op    <= issue_op;
+      hold_tag   <= issue_tag;
+      hold_wdata <= issue_wdata;
+      hold_zero  <= issue_zero;
     end
   end
 
@@ -810,9 +851,9 @@ module txe_intake
   // ------------------------------------------------------------------------
   logic [NUM_QUEUES-1:0] load_request;
   logic [NUM_QUEUES-1:0] seg_state_send;
-  logic [NUM_QUEUES-1:0] load_request_upper;
-  logic [NUM_QUEUES-1:0] load_upper_below;
-  logic [NUM_QUEUES-1:0] load_all_below;
+  logic [2*NUM_QUEUES-1:0] load_twice;
+  logic [2*NUM_QUEUES-1:0] load_below;
+  logic [2*NUM_QUEUES-1:0] load_first;
   logic [NUM_QUEUES-1:0] load_select;
   logic [NUM_QUEUES-1:0] load_mask;
   logic                  load_start;
@@ -828,13 +869,6 @@ module txe_intake
   logic [2:0]            load_follow;
   logic [4:0]            load_last_count;
 
-  always_comb begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      load_request[q]   = seg_state[q] == SEG_LOAD || seg_state[q] == SEG_REUSE;
-      seg_state_send[q] = seg_state[q] == SEG_SEND;
-    end
-  end
-
   // The next load is chosen ahead by round robin and held as a one-hot
   // select, so that a load starts from registers. A queue stays in LOAD or
   // REUSE until its own load result, so the held choice stays valid. The
@@ -845,11 +879,10 @@ module txe_intake
   assign load_open          = load_request
                             & ~(load_hit & {NUM_QUEUES{load_busy}})
                             & ~(load_next_hit & {NUM_QUEUES{load_next_valid}});
-  assign load_request_upper = load_open & load_mask;
-  assign load_upper_below   = below(load_request_upper);
-  assign load_all_below     = below(load_open);
-  assign load_select        = |load_request_upper ? (load_request_upper & ~load_upper_below)
-                                                  : (load_open & ~load_all_below);
+  assign load_twice         = {load_open, load_open & load_mask};
+  assign load_below         = below_twice(load_twice);
+  assign load_first         = load_twice & ~load_below;
+  assign load_select        = load_first[NUM_QUEUES +: NUM_QUEUES] | load_first[0 +: NUM_QUEUES];
 
   assign load_start = !load_busy && !skip_done && load_next_valid;
 
@@ -901,7 +934,7 @@ module txe_intake
       if (load_take) begin
         load_next_valid <= |load_open;
         if (|load_open) begin
-          load_mask <= |load_request_upper ? load_upper_below : load_all_below;
+          load_mask <= load_below[NUM_QUEUES] ? load_below[0 +: NUM_QUEUES] : load_below[NUM_QUEUES +: NUM_QUEUES];
         end
       end
       if (load_start) begin
@@ -972,9 +1005,8 @@ module txe_intake
   logic [NUM_QUEUES-1:0] eligible;
   logic [NUM_QUEUES-1:0] eligible_upper;
   logic [2*NUM_QUEUES-1:0] eligible_twice;
+  logic [2*NUM_QUEUES-1:0] eligible_below;
   logic [2*NUM_QUEUES-1:0] eligible_first;
-  logic [NUM_QUEUES-1:0] eligible_upper_below;
-  logic [NUM_QUEUES-1:0] eligible_below;
   logic [NUM_QUEUES-1:0] pick_mask;
   logic [NUM_QUEUES-1:0] choice_select;
   logic                  choice_any;
@@ -1027,18 +1059,16 @@ module txe_intake
                   & ~pick_hit;
 
   // Round robin as one find-first over the masked and the full request side
-  // by side, so that no wide multiplexer follows it. The lower prefix ORs
+  // by side, so that no wide multiplexer follows it. The same prefix ORs
   // give the next mask.
   assign eligible_upper = eligible & pick_mask;
   assign eligible_twice = {eligible, eligible_upper};
-  assign eligible_first = eligible_twice & ~below_twice(eligible_twice);
+  assign eligible_below = below_twice(eligible_twice);
+  assign eligible_first = eligible_twice & ~eligible_below;
   assign choice_select  = eligible_first[NUM_QUEUES +: NUM_QUEUES] | eligible_first[0 +: NUM_QUEUES];
   assign choice_any     = cfg_enable && |eligible;
   assign choice_valid   = round_valid || direct_valid;
   assign choice_hit     = round_hit | direct_hit;
-
-  assign eligible_upper_below = below(eligible_upper);
-  assign eligible_below       = below(eligible);
 
   // A message posted to an idle queue becomes the choice at once when no
   // other queue is eligible. This keeps the uncontended schedule at the
@@ -1054,7 +1084,8 @@ module txe_intake
       round_valid  <= choice_any;
       direct_valid <= direct_offer && !choice_any;
       if (choice_any) begin
-        pick_mask <= |eligible_upper ? eligible_upper_below : eligible_below;
+        pick_mask <= eligible_below[NUM_QUEUES] ? eligible_below[0 +: NUM_QUEUES]
+                                                : eligible_below[NUM_QUEUES +: NUM_QUEUES];
       end
     end
   end
@@ -1203,6 +1234,14 @@ module txe_intake
   end
 
   // Segment states and their summary for the root gate
+  logic [NUM_QUEUES-1:0] queue_busy;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      queue_busy[q] = seg_state[q] != SEG_IDLE;
+    end
+  end
+
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       seg_state_next[q] = seg_state[q];
@@ -1218,18 +1257,18 @@ module txe_intake
     end
   end
 
-  always_comb begin
-    queue_any_next = 1'b0;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      queue_any_next = queue_any_next || (seg_state_next[q] != SEG_IDLE);
-    end
-  end
-
+  // A queue leaves IDLE only through the main port, in a cycle with stage 2
+  // or a load result, so queue_any_busy is taken from this cycle's states
+  // and those two. It can stay 1 for a cycle after the last queue idles.
+  // The requests of both round robins are flops per queue, loaded with the
+  // state, so that no state decoder is in front of them
   always_ff @(posedge gclk) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      seg_state[q] <= seg_state_next[q];
+      seg_state[q]      <= seg_state_next[q];
+      seg_state_send[q] <= seg_state_next[q] == SEG_SEND;
+      load_request[q]   <= seg_state_next[q] == SEG_LOAD || seg_state_next[q] == SEG_REUSE;
     end
-    queue_any_busy <= queue_any_next;
+    queue_any_busy <= !rst && (|queue_busy || s2_valid || load_process);
   end
 
   // The peer lookup reads the stored chunk in the cycle of a load, so the
@@ -1326,14 +1365,6 @@ module txe_intake
   // ------------------------------------------------------------------------
   // Root gate enable and tag demand
   // ------------------------------------------------------------------------
-  logic [NUM_QUEUES-1:0] queue_busy;
-
-  always_comb begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      queue_busy[q] = seg_state[q] != SEG_IDLE;
-    end
-  end
-
   assign tag_demand = s2_valid | load_process;
 
   // The gate leaves about half a cycle for its enable, so every term below
@@ -1344,23 +1375,35 @@ module txe_intake
     wake_reset <= rst_next;
   end
 
+  // reuse_valid is left out because its queue is in WAIT, which holds
+  // queue_any_busy, and the flop fans out to every queue.
   assign wake = wake_reset | port_valid | skid_valid | s1_valid | s2_valid | post_pending | mt_valid
-              | load_busy | queue_any_busy | choice_valid | pick_valid | pick_valid_old | ring_pending
-              | ring_wait | reg_valid | init_valid | pick_result_valid | reuse_valid
+              | hold_valid | load_busy | queue_any_busy | choice_valid | pick_valid | pick_valid_old
+              | ring_pending | ring_wait | reg_valid | init_valid | pick_result_valid
               | cancel_valid | mt_rvalid | zero_done_valid | skip_done | unpark_valid
               | err_wr_malformed | err_wr_disabled | reg_done | count_wr_step;
 
   // Wake check
   bit reset_seen = 1'b0;
 
+  queue_any_covers_busy: assert property (@(posedge clk) rst || !(|queue_busy) || queue_any_busy);
+
   always_ff @(posedge clk) begin
     reset_seen <= reset_seen | rst;
+  end
+
+  // A queue can leave IDLE only in a cycle with stage 2 or a load result,
+  // and queue_any_busy follows these by one cycle.
+  bit queue_recent = 1'b0;
+
+  always_ff @(posedge clk) begin
+    queue_recent <= !rst && (|queue_busy || s2_valid || load_process);
   end
 
   wake_matches_reference: assert property (@(posedge clk)
     !(reset_seen || rst)
     || (wake == (rst | port_valid | skid_valid | s1_valid | s2_valid | post_busy | mt_valid
-                 | load_busy | |queue_busy | choice_valid | pick_valid | pick_valid_old
+                 | hold_valid | load_busy | queue_recent | choice_valid | pick_valid | pick_valid_old
                  | ring_pending | ring_wait | reg_valid | init_valid | pick_result_valid
                  | reuse_valid | cancel_valid | mt_rvalid | zero_done_valid | skip_done
                  | unpark_valid | err_wr_malformed | err_wr_disabled | reg_done
@@ -1371,12 +1414,20 @@ module txe_intake
   // ------------------------------------------------------------------------
   always_ff @(posedge gclk) begin
     if (!rst) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        assert (load_request[q] == (seg_state[q] == SEG_LOAD || seg_state[q] == SEG_REUSE)
+                && seg_state_send[q] == (seg_state[q] == SEG_SEND))
+          else $error("txe_intake: request flop differs from the state");
+      end
       assert (!pick_result_valid || pick_result_queue == pick_queue_old)
         else $error("txe_intake: pick result for another queue");
       assert (!reuse_valid || seg_state[reuse_queue] == SEG_WAIT)
         else $error("txe_intake: chunk reuse for a queue that is not waiting");
       assert (!(mt_valid && mt_ready && mt_op == OP_READ) || load_wait || load_read)
         else $error("txe_intake: stray MT read");
+      assert (!(reuse_valid || cancel_valid) || (event_queue_hit == 128'(1) << cancel_queue
+                                                 && reuse_queue == cancel_queue))
+        else $error("txe_intake: one-hot queue of a walk event does not match");
       assert (!(grant_end && reuse_valid && reuse_queue == pick_queue_old))
         else $error("txe_intake: chunk end and reuse of one queue in one cycle");
     end

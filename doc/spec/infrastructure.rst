@@ -55,18 +55,30 @@ owns them (``new_desc_stop``, ``slot_write_stop``, the PMM idle flag and
 ``rtx_slot_read_valid``). Where the old term
 was a function of state, a flop is loaded from the next state at the edge
 that loads the state, so it holds exactly the value that the function has
-in the same cycle. Each unit also keeps its own copy of ``rst``, loaded from
-the reset stage before the last and marked keep, because the last stage
-drives the whole reset tree. The terms that replace logic are listed below.
+in the same cycle. Where that next state is itself deep (``ready_any`` and
+``queue_any_busy``), the flop is loaded from the present state and from every
+source that can change it, so it is 1 in every cycle in which the function
+is 1 and can stay 1 for one cycle longer. Each unit also keeps its own copy
+of ``rst``, loaded from the reset stage before the last and marked keep,
+because the last stage drives the whole reset tree. The terms that replace
+logic are listed below.
 
 ==================  =======================  ======================  ===========================
 Gate                Flop                     Owner                   Value in cycle t
 ==================  =======================  ======================  ===========================
 every gate          ``wake_reset``           the gated unit          ``rst``
-``intake``          ``queue_any_busy``       ``txe_intake``          a queue is not idle
+``intake``          ``queue_any_busy``       ``txe_intake``          in cycle t - 1, a queue was
+                                                                     not idle, or stage 2 or a
+                                                                     load result was valid
 ``intake``          ``post_pending``         ``txe_intake``          a post operation is held
 ``tags``            ``tag_short``            ``txe_tags``            a prefetch slot is empty
-``cpl``             ``ready_any``            ``txe_cpl``             a queue head is ready
+``cpl``             ``ready_any``            ``txe_cpl``             in cycle t - 1, a queue head
+                                                                     was ready, or a done event,
+                                                                     a walk entry in P or a link
+                                                                     write-back was present
+``cpl``             ``entry_done``           ``txe_cpl``             ``free_valid``,
+                                                                     ``cancel_valid`` or
+                                                                     ``reuse_valid``
 ``cpl``             ``retire_any``           ``txe_ack``             a retire lane is valid
 ``ack``             ``idle`` of each bank    ``txe_pmm_queue``       the bank has no work
 ``select``          ``span_dec_wake``        ``txe_ack``             ``span_dec_valid``
@@ -84,8 +96,12 @@ of the same flow lowers it, so the flag needs no reduction over the 256
 flows. ``span_dec_wake`` is loaded from the next head of the ack job queue
 and the next level of each PMM bank queue. Each job keeps the four banks
 that it needs, so the flag does not wait for the rotation of its mask. Every
-unit asserts in simulation that its ``wake`` equals the old OR of its state
-in every cycle from the first reset on.
+unit asserts in simulation that its ``wake`` equals the OR of its state in
+every cycle from the first reset on, with the values of the table standing
+for ``ready_any`` and ``queue_any_busy``. Each of these two units also asserts
+that its flag is 1 whenever a queue head is ready or a queue is not idle.
+``reuse_valid`` is not a term of the intake's ``wake``, because its queue is
+in WAIT and holds ``queue_any_busy`` in the same cycle.
 
 The kit cell is instantiated in the RTL, so synthesis keeps the latch and
 the AND as one characterised cell. The testbench and the gate-level

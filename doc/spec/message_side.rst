@@ -112,7 +112,8 @@ and only writes the per-queue state.
 is 0 from ``rst_early`` until ``core_ready`` and falls when the port register
 and skid are both held. The MBZ bits are OR'ed into one malformed flag at the
 port. The packet count minus one is ``(LENGTH - 1) >> (8 + MTU)`` and 0 for
-LENGTH 0.
+LENGTH 0. It is computed in stage 1 and registered with the request, so stage
+2 starts from the count.
 
 Stage 2 holds a request while any of the conditions below is true, and the
 hold reaches ``wr_ready`` through the port register and skid.
@@ -201,9 +202,12 @@ The fields are read through one-hot AND-OR ports: the pick port (every chunk
 field and slot of the choice), the stage 1 port (tail, pending, state and
 follow), the load start port (link, tag, state), the load result port (tail,
 pending, last_count) and the cancel port (tail, pending). Except for the
-cancel port and the reuse write, every queue select is a one-hot register
-loaded in the cycle before it is used, so that no decoder lies in front of
-the per-queue write enables.
+every queue select is a one-hot register loaded in the cycle before it is
+used, so that no decoder lies in front of the per-queue write enables. The
+cancel port and the reuse write use ``event_queue_hit``, which ``txe_cpl``
+registers together with ``cancel_queue`` and ``reuse_queue``. The SEND state
+and the LOAD or REUSE state, which the two round robins take as requests,
+are also kept as flops per queue and loaded from the next state with it.
 The main port writes through the load select while a load result is
 processed and through the stage 2 select otherwise. The state after the
 grant of a chunk's last packet is derived in each queue from its own follow
@@ -294,6 +298,15 @@ MT arbiter and grants the bank for the next cycle. Post operations and load
 operations take turns when both wait. Read data returns on ``mt_rvalid`` and
 ``mt_rdata`` three cycles after the grant.
 
+The channel register has a one-entry hold behind it. An operation is issued
+while the hold is empty. It enters the channel register when that register
+is empty or granted in the same cycle, and the hold otherwise, and the hold
+moves into the channel register at the next grant. ``mt_ready`` therefore
+moves only these two registers, and the issue decision, stage 2 and the
+per-queue state do not wait for the MT arbiter. Operations keep their order,
+and a refused cycle still costs one issue, because the hold is full in the
+cycle after it.
+
 5 Message table access
 ======================
 
@@ -380,6 +393,14 @@ order: the DEC result (port A), the zero-packet done from the intake (port B),
 then single-packet retires. A DEC reaching zero gives a done event at l + 2.
 The group leaves when every packet is handled.
 
+Single-packet retires leave in lane order, lowest lane first. The tags of the
+first two that are still pending are registers, and every lane keeps its rank
+among the pending single-packet lanes. Both are loaded from the next state of
+the stage: from the new group when the stage loads, and otherwise with the
+ranks lowered by the number sent in the cycle. The done events are therefore
+taken from flip-flops through a small multiplexer, and the head comparators
+and the done map set decoders follow registers.
+
 6.2 Walk
 --------
 
@@ -415,10 +436,16 @@ serves both stages. It includes the events of the same cycle, so a done
 event and a head advance on one tag in the same cycle make the queue ready
 at once.
 
-The pick of stage S ends in the encoded queue, because the banks requested
-by the MT clients arrive late in the cycle. The head mux follows in stage R
-from the registered queue. The picked queue is in none of the stages R, D
-and P when it is picked, so its head cannot move before stage R reads it.
+The pick of stage S ends in a one-hot register of the picked queue. The
+round robin keeps the queues after the last pick as a mask, taken from the
+prefix ORs of the pick. The banks requested by the MT clients arrive late in
+the cycle, so the prefix ORs are formed for the queues of each head bank
+apart, and the free banks select among them at the end. A prefix OR of a
+union is the union of the prefix ORs, so the pick equals the round robin over
+the queues of the free banks. The head mux and the encoder of the queue
+follow in stage R from the one-hot register. The picked queue is in none of
+the stages R, D and P when it is picked, so its head cannot move before
+stage R reads it.
 
 6.3 Zero-packet chunks
 ----------------------
@@ -516,6 +543,8 @@ Signal                 Dir     Meaning
 ``zero_done_*``        I>C     done event of a zero-packet chunk
 ``reuse_*``            C>I     walk reached a done WAIT chunk of the queue
 ``cancel_*``           C>I     walk cancelled a pending tail (queue, tag)
+``event_queue_hit``    C>I     one-hot form of ``cancel_queue`` and
+                               ``reuse_queue``
 ``unpark_*``           I>C     the cancel was taken, the head is a plain tail
 =====================  ======  ================================================
 
