@@ -302,9 +302,9 @@ module txe_ack #(
     end
   end
 
-  // The selector's count is read in stage 2. A decrement sent in that cycle
-  // is not in it, and its job has left the queue by stage 3, so it is kept
-  // here for one cycle and subtracted like a queued job.
+  // The selector's count is read in stage 2, and a decrement sent in that
+  // cycle is not in it. The decrement is kept for one cycle for the span
+  // check against the reference sum.
   always_ff @(posedge gclk) begin
     if (rst) begin
       s3_dec_valid <= 1'b0;
@@ -416,7 +416,9 @@ module txe_ack #(
   logic [2:0]  job_read_pointer;
   logic        s4_accept;
   logic [5:0]  s4_advance;
-  logic [6:0]  s3_pending;
+  logic [5:0]  s2_queued;
+  logic [5:0]  s3_queued;
+  logic        s4_hit;
   logic [23:0] s3_advance_full;
   logic [5:0]  s3_span;
   logic        s3_in_window;
@@ -424,21 +426,36 @@ module txe_ack #(
 
   assign span_read_flow = s2_flow;
 
-  // Job entries are summed by position, each with its own held bit, so no
-  // pointer arithmetic is in the path.
+  // The jobs and the job that stage 4 pushes at this edge are summed in
+  // stage 2, one cycle before the check. A job that pops at this edge stays
+  // in the sum, because its decrement is sent in this cycle and is not in
+  // the count read here. Job entries are summed by position, each with its
+  // own held bit, so no pointer arithmetic is in the path. The sum is taken
+  // modulo 64, like the span.
   always_comb begin
-    s3_pending = (s4_valid && s4_accept && (s4_flow == s3_flow)) ? {1'b0, s4_advance} : 7'd0;
-    if (s3_dec_valid && (s3_dec_flow == s3_flow)) begin
-      s3_pending = s3_pending + {1'b0, s3_dec_count};
-    end
+    s2_queued = (s4_valid && s4_accept && (s4_flow == s2_flow)) ? s4_advance : 6'd0;
     for (int entry = 0; entry < JOB_DEPTH; entry++) begin
-      if (job_held[entry] && (job_flow[entry] == s3_flow)) begin
-        s3_pending = s3_pending + {1'b0, job_advance[entry]};
+      if (job_held[entry] && (job_flow[entry] == s2_flow)) begin
+        s2_queued = s2_queued + job_advance[entry];
       end
     end
   end
 
-  assign s3_span         = s3_count - s3_pending[5:0];
+  always_ff @(posedge gclk) begin
+    if (s2_valid) begin
+      s3_queued <= s2_queued;
+    end
+  end
+
+  // The span is formed with and without the ack in stage 4, and that ack's
+  // flow match selects one at the end.
+  logic [5:0] s3_span_alone;
+  logic [5:0] s3_span_behind;
+
+  assign s4_hit          = s4_valid && s4_accept && s3_match_s4 && (s4_flow[0] == s3_flow[0]);
+  assign s3_span_alone   = s3_count - s3_queued;
+  assign s3_span_behind  = s3_count - s3_queued - s4_advance;
+  assign s3_span         = s4_hit ? s3_span_behind : s3_span_alone;
   assign s3_advance_full = s3_cum - s3_state.oldest;
   assign s3_in_window    = (s3_advance_full[23:6] == 18'd0) && (s3_advance_full[5:0] <= s3_span);
   assign s3_accept       = (s3_op == OP_ACK) && !s3_malformed && s3_in_window;
@@ -969,6 +986,25 @@ module txe_ack #(
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
+  // Reference span: every term summed in stage 3, with the decrement sent
+  // in the cycle of the count read kept for one cycle
+  logic [6:0] pending_reference;
+
+  always_comb begin
+    pending_reference = (s4_valid && s4_accept && (s4_flow == s3_flow)) ? {1'b0, s4_advance} : 7'd0;
+    if (s3_dec_valid && (s3_dec_flow == s3_flow)) begin
+      pending_reference = pending_reference + {1'b0, s3_dec_count};
+    end
+    for (int entry = 0; entry < JOB_DEPTH; entry++) begin
+      if (job_held[entry] && (job_flow[entry] == s3_flow)) begin
+        pending_reference = pending_reference + {1'b0, job_advance[entry]};
+      end
+    end
+  end
+
+  span_matches_reference: assert property (@(posedge clk)
+    !reset_seen || rst || !s3_valid || (s3_span == s3_count - pending_reference[5:0]));
+
   span_dec_wake_exact: assert property (@(posedge clk)
     !reset_seen || (span_dec_wake == span_dec_valid));
 

@@ -310,6 +310,14 @@ An ack with ``D`` greater than that span is dropped (section 3.2 of the
 interface). A grant in the cycle of the read is not in the count. Its packet
 has not yet left the descriptor port, so no valid ack can cover it.
 
+The advances of the job queue and of the ack that stage 4 turns into a job
+at the end of the cycle are summed in stage 2 and registered, so only a
+subtraction and the compare with ``D`` are left in stage 3. A job that leaves
+the queue in the cycle of the read stays in that sum, where it stands for the
+decrement sent in that cycle. Stage 3 forms the span both with and without
+the advance of the ack then in stage 4, and that ack's flow match selects one.
+An assertion checks the span against the sum of every term formed in stage 3.
+
 4.2 FAS and WB forwarding
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
