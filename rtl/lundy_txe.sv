@@ -71,6 +71,45 @@ module lundy_txe #(
   assign rst       = core_reset_stage[CORE_RESET_STAGES-1];
   assign rst_next  = core_reset_stage[CORE_RESET_STAGES-2];
 
+  // Every gated unit takes its own copy of the last stage, so that each tree
+  // starts near its unit. The copies are equal flops, so each block is marked
+  // keep to stop synthesis from merging them into the last stage.
+  logic intake_rst;
+  logic tags_rst;
+  logic cpl_rst;
+  logic select_rst;
+  logic ack_rst;
+  logic rtx_rst;
+  logic desc_out_rst;
+
+  (* keep *) always_ff @(posedge clk) begin
+    intake_rst <= rst_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    tags_rst <= rst_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    cpl_rst <= rst_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    select_rst <= rst_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    ack_rst <= rst_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    rtx_rst <= rst_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    desc_out_rst <= rst_next;
+  end
+
   txe_init u_init (
     .clk             (clk),
     .rst_early       (rst_early),
@@ -308,7 +347,7 @@ module lundy_txe #(
   txe_intake u_intake (
     .clk               (clk),
     .gclk              (intake_gclk),
-    .rst               (rst),
+    .rst               (intake_rst),
     .rst_next          (rst_next),
     .rst_early         (rst_early),
     .scan_en           (scan_en),
@@ -371,7 +410,7 @@ module lundy_txe #(
   txe_tags u_tags (
     .clk        (clk),
     .gclk       (tags_gclk),
-    .rst        (rst),
+    .rst        (tags_rst),
     .rst_next   (rst_next),
     .rst_early  (rst_early),
     .scan_en    (scan_en),
@@ -388,7 +427,7 @@ module lundy_txe #(
   txe_cpl #(.RETIRE_WIDTH(RETIRE_WIDTH)) u_cpl (
     .clk              (clk),
     .gclk             (cpl_gclk),
-    .rst              (rst),
+    .rst              (cpl_rst),
     .rst_next         (rst_next),
     .rst_early        (rst_early),
     .scan_en          (scan_en),
@@ -499,7 +538,7 @@ module lundy_txe #(
   txe_select u_select (
     .clk               (clk),
     .gclk              (select_gclk),
-    .rst               (rst),
+    .rst               (select_rst),
     .rst_next          (rst_next),
     .rst_early         (rst_early),
     .scan_en           (scan_en),
@@ -555,7 +594,7 @@ module lundy_txe #(
   txe_ack #(.RETIRE_WIDTH(RETIRE_WIDTH)) u_ack (
     .clk                 (clk),
     .gclk                (ack_gclk),
-    .rst                 (rst),
+    .rst                 (ack_rst),
     .rst_next            (rst_next),
     .rst_early           (rst_early),
     .scan_en             (scan_en),
@@ -622,7 +661,7 @@ module lundy_txe #(
   txe_rtx u_rtx (
     .clk                 (clk),
     .gclk                (rtx_gclk),
-    .rst                 (rst),
+    .rst                 (rtx_rst),
     .rst_next            (rst_next),
     .rst_early           (rst_early),
     .scan_en             (scan_en),
@@ -679,7 +718,7 @@ module lundy_txe #(
   txe_desc_out u_desc_out (
     .clk            (clk),
     .gclk           (desc_out_gclk),
-    .rst            (rst),
+    .rst            (desc_out_rst),
     .rst_next       (rst_next),
     .rst_early      (rst_early),
     .scan_en        (scan_en),

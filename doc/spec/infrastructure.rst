@@ -150,7 +150,9 @@ Signal             Clock       Source                              Resets
 =================  ==========  ==================================  ========================================
 ``rst_early``      clk         OR of core stages 0 to 3            ready registers, output valids, the init
                                                                    sequencer and ``core_ready``
-``rst``            clk         core stage 3                        all other core state
+``rst``            clk         core stage 3                        the core side of the ring slave
+unit ``rst``       clk         the unit's own copy of core stage   all other state of the unit
+                               3, loaded from stage 2
 ``core_in_reset``  clk         register of ``rst_early`` or not    core side of the ring handshake
                                ``core_ready``
 ring stage 0       ring_clk    port register                       frame handling and the access state
@@ -162,6 +164,12 @@ ring stages 1, 2   ring_clk    pipeline                            request toggl
 ``rst_early`` rises with the port register and falls with the last stage.
 The ready and valid registers are therefore held low for the whole reset,
 even when ``rst_n`` is low for a single cycle and stage 0 with it.
+
+Each gated unit (intake, tags, completion, selector, ack, retransmit and
+descriptor output) takes ``rst`` from a copy of the last stage of its own,
+so each reset tree starts from one flop per unit and can be placed next to
+that unit. The copies equal the last stage in every cycle. They are marked
+keep, so synthesis does not merge them.
 
 4.1 Core reset schedule
 -----------------------
