@@ -456,8 +456,62 @@ module txe_ack #(
   assign s3_span_alone   = s3_count - s3_queued;
   assign s3_span_behind  = s3_count - s3_queued - s4_advance;
   assign s3_span         = s4_hit ? s3_span_behind : s3_span_alone;
+  // D and the window check are formed against every source of OLDEST, and
+  // the forwarding select picks among the results, so the select, which
+  // waits for the probe of stage 4, is not in series with the subtraction.
+  localparam int SOURCES = 5;
+
+  logic [23:0]        s4_cum;
+  logic [23:0]        s4_oldest;
+  logic [23:0]        source_oldest [SOURCES];
+  logic [SOURCES-1:0] source_take;
+  logic [5:0]         source_advance [SOURCES];
+  logic [SOURCES-1:0] source_in_window;
+  logic [5:0]         s3_advance;
+  logic               hit4_same;
+  logic               hit_last_same;
+  logic               hit_older_same;
+
+  assign source_oldest[0] = s4_cum;
+  assign source_oldest[1] = s4_oldest;
+  assign source_oldest[2] = last_oldest;
+  assign source_oldest[3] = older_oldest;
+  assign source_oldest[4] = s3_flow[0] ? s3_stored_high.oldest : s3_stored_low.oldest;
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      logic [23:0] advance;
+      advance                  = s3_cum - source_oldest[source];
+      source_advance[source]   = advance[5:0];
+      source_in_window[source] = (advance[23:6] == 18'd0) && (advance[5:0] <= s3_span);
+    end
+  end
+
+  assign hit4_same      = hit4_valid && (s4_flow[0] == s3_flow[0]);
+  assign hit_last_same  = hit_last_valid && (last_flow[0] == s3_flow[0]);
+  assign hit_older_same = hit_older_valid && (older_half == s3_flow[0]);
+
+  always_comb begin
+    source_take = SOURCES'(1) << 4;
+    if (hit4_same) begin
+      source_take = s4_accept ? SOURCES'(1) << 0 : SOURCES'(1) << 1;
+    end else if (hit_last_same) begin
+      source_take = SOURCES'(1) << 2;
+    end else if (hit_older_same) begin
+      source_take = SOURCES'(1) << 3;
+    end
+  end
+
+  always_comb begin
+    s3_advance   = '0;
+    s3_in_window = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      s3_advance   |= source_advance[source] & {6{source_take[source]}};
+      s3_in_window |= source_in_window[source] && source_take[source];
+    end
+  end
+
   assign s3_advance_full = s3_cum - s3_state.oldest;
-  assign s3_in_window    = (s3_advance_full[23:6] == 18'd0) && (s3_advance_full[5:0] <= s3_span);
   assign s3_accept       = (s3_op == OP_ACK) && !s3_malformed && s3_in_window;
 
   // ------------------------------------------------------------------------
@@ -465,13 +519,11 @@ module txe_ack #(
   // ------------------------------------------------------------------------
   logic        s4_malformed;
   logic        s4_window_drop;
-  logic [23:0] s4_cum;
   logic [31:0] s4_sack;
   logic [5:0]  s4_credit;
   logic        s4_credit_valid;
   logic [5:0]  s4_span;
   logic [5:0]  s4_stamp;
-  logic [23:0] s4_oldest;
   logic [31:0] s4_map;
   logic [31:0] s4_ring_data;
 
@@ -490,7 +542,7 @@ module txe_ack #(
       s4_accept       <= s3_accept;
       s4_malformed    <= (s3_op == OP_ACK) && s3_malformed;
       s4_window_drop  <= (s3_op == OP_ACK) && !s3_malformed && !s3_in_window;
-      s4_advance      <= s3_advance_full[5:0];
+      s4_advance      <= s3_advance;
       s4_cum          <= s3_cum;
       s4_sack         <= s3_sack;
       s4_credit       <= s3_credit;
@@ -768,6 +820,7 @@ module txe_ack #(
   logic [1:0] next_pointer;
   logic       next_from_push;
   logic [3:0] next_banks;
+  logic [3:0] head_need;
   logic [5:0] next_advance;
   logic       span_dec_next;
 
@@ -783,6 +836,7 @@ module txe_ack #(
   assign next_pointer   = job_read_pointer[1:0] + {1'b0, job_pop};
   assign next_from_push = job_push && (job_write_pointer[1:0] == next_pointer);
   assign next_banks     = next_from_push ? push_banks : job_banks[next_pointer];
+  assign head_need      = job_banks[job_read_pointer[1:0]];
   assign next_advance   = next_from_push ? s4_advance : job_advance[next_pointer];
   assign span_dec_next  = !rst && (next_count != 3'd0) && (next_advance != 6'd0)
                        && ((next_banks & ~room_next) == 4'd0);
@@ -816,6 +870,7 @@ module txe_ack #(
     .retire_push_valid (head_valid),
     .retire_push_flow  (head_flow),
     .retire_push_mask  (head_banks),
+    .retire_push_need  (head_need),
     .retire_push_ready (retire_push_ready),
     .retire_room_next  (room_next),
     .retire_valid      (bank_retire_valid),
@@ -1001,6 +1056,11 @@ module txe_ack #(
       end
     end
   end
+
+  window_matches_reference: assert property (@(posedge clk)
+    !reset_seen || rst || !s3_valid
+    || ((s3_advance == s3_advance_full[5:0])
+        && (s3_in_window == ((s3_advance_full[23:6] == 18'd0) && (s3_advance_full[5:0] <= s3_span)))));
 
   span_matches_reference: assert property (@(posedge clk)
     !reset_seen || rst || !s3_valid || (s3_span == s3_count - pending_reference[5:0]));

@@ -241,20 +241,27 @@ module txe_cpl
   assign pending_dec    = stage_bits & ~stage_single;
   assign pending_single = stage_bits & stage_single;
 
-  // Countdown of one distinct tag per cycle, merging its equal tags
+  // Countdown of one distinct tag per cycle, merging its equal tags. The
+  // lanes' tags are compared pairwise when the group is loaded, so the match
+  // follows the first pending lane through a one-hot select.
+  logic [RETIRE_WIDTH-1:0]   dec_first;
+  logic [RETIRE_WIDTH-1:0]   dec_seen;
+  logic [RETIRE_WIDTH*RETIRE_WIDTH-1:0] stage_same;
+
   always_comb begin
-    dec_tag   = '0;
-    for (int i = RETIRE_WIDTH - 1; i >= 0; i--) begin
-      if (pending_dec[i]) begin
-        dec_tag   = stage_tag[10*i +: 10];
-      end
+    dec_seen = pending_dec << 1;
+    for (int step = 1; step < RETIRE_WIDTH; step = step * 2) begin
+      dec_seen = dec_seen | (dec_seen << step);
     end
+    dec_first = pending_dec & ~dec_seen;
   end
 
   always_comb begin
+    dec_tag   = '0;
     dec_count = '1;
     for (int i = 0; i < RETIRE_WIDTH; i++) begin
-      dec_match[i] = pending_dec[i] && stage_tag[10*i +: 10] == dec_tag;
+      dec_tag     |= stage_tag[10*i +: 10] & {10{dec_first[i]}};
+      dec_match[i] = pending_dec[i] && |(dec_first & stage_same[RETIRE_WIDTH*i +: RETIRE_WIDTH]);
       dec_count    = dec_count + 5'(dec_match[i]);
     end
   end
@@ -355,13 +362,23 @@ module txe_cpl
     end
   end
 
+  function automatic logic [RETIRE_WIDTH*RETIRE_WIDTH-1:0] same_of(input logic [10*RETIRE_WIDTH-1:0] tags);
+    for (int i = 0; i < RETIRE_WIDTH; i++) begin
+      for (int j = 0; j < RETIRE_WIDTH; j++) begin
+        same_of[RETIRE_WIDTH*i + j] = tags[10*i +: 10] == tags[10*j +: 10];
+      end
+    end
+  endfunction
+
   always_ff @(posedge gclk) begin
     if (stage_free && skid_valid) begin
       stage_single <= skid_single;
       stage_tag    <= skid_tag;
+      stage_same   <= same_of(skid_tag);
     end else if (stage_free && retire_take) begin
       stage_single <= retire_single;
       stage_tag    <= retire_tag;
+      stage_same   <= same_of(retire_tag);
     end
     if (retire_take && (skid_valid || !stage_free)) begin
       skid_bits   <= retire_valid;
@@ -589,6 +606,8 @@ module txe_cpl
   logic                  read_good;
   logic                  entry_valid;
   logic [6:0]            entry_queue;
+  logic [NUM_QUEUES-1:0] read_hit;
+  logic [NUM_QUEUES-1:0] entry_hit;
   logic [9:0]            entry_tag;
   logic [63:0]           entry;
   logic                  entry_last;
@@ -636,9 +655,22 @@ module txe_cpl
   logic                    walk_credit;
   logic                    spec_credit;
 
-  assign spec_credit = 4'(fifo_count) + 4'(read_valid) + 4'(entry_valid) + 4'd1 <= 4'(CPL_DEPTH);
-  assign walk_credit = 4'(fifo_count) + 4'(walk_issue_valid) + 4'(read_valid) + 4'(entry_valid)
-                     + 4'(spec_valid) + 4'd1 <= 4'(CPL_DEPTH);
+  // FIFO room for the reads in flight, as compares on the FIFO count and a
+  // count of the reads, so that no adder chain is in front of the pick
+  logic [CPL_DEPTH:0] fifo_room;
+  logic [2:0]         spec_reads;
+  logic [2:0]         walk_reads;
+
+  always_comb begin
+    for (int reads = 0; reads <= CPL_DEPTH; reads++) begin
+      fifo_room[reads] = 4'(fifo_count) + 4'(reads) < 4'(CPL_DEPTH);
+    end
+  end
+
+  assign spec_reads  = 3'(read_valid) + 3'(entry_valid);
+  assign walk_reads  = 3'(walk_issue_valid) + 3'(read_valid) + 3'(entry_valid) + 3'(spec_valid);
+  assign spec_credit = fifo_room[spec_reads];
+  assign walk_credit = fifo_room[walk_reads];
 
   // OR of the lower bits, in log depth
   function automatic logic [2*NUM_QUEUES-1:0] below_twice(input logic [2*NUM_QUEUES-1:0] request);
@@ -659,8 +691,8 @@ module txe_cpl
     for (int q = 0; q < NUM_QUEUES; q++) begin
       walk_open[q] = ready[q]
                    && !walk_issue_hit[q]
-                   && !(read_valid && read_queue == 7'(q))
-                   && !(entry_valid && entry_queue == 7'(q));
+                   && !(read_valid && read_hit[q])
+                   && !(entry_valid && entry_hit[q]);
     end
   end
 
@@ -748,12 +780,14 @@ module txe_cpl
     if (walk_issue_valid) begin
       read_spec  <= 1'b0;
       read_queue <= walk_issue_queue;
+      read_hit   <= walk_issue_hit;
       read_tag   <= walk_issue_tag;
     end else begin
       read_spec  <= 1'b1;
       read_tag   <= spec_tag;
     end
     entry_queue <= read_queue;
+    entry_hit   <= read_hit;
     entry_tag   <= read_tag;
     entry       <= read_word;
   end
@@ -777,7 +811,7 @@ module txe_cpl
       parked <= '0;
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (entry_valid && entry_queue == 7'(q)) begin
+        if (entry_valid && entry_hit[q]) begin
           if (entry_advance) begin
             head[q] <= entry_next;
           end
@@ -795,7 +829,7 @@ module txe_cpl
   always_comb begin
     ready_next = ready;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (entry_valid && entry_queue == 7'(q)) begin
+      if (entry_valid && entry_hit[q]) begin
         ready_next[q] = entry_advance && lookup_done;
       end else begin
         if ((event_a_valid && event_a_tag == head[q]) || (event_b_valid && event_b_tag == head[q])) begin
@@ -866,11 +900,9 @@ module txe_cpl
   always_ff @(posedge gclk) begin
     free_tag     <= entry_tag;
     cancel_tag   <= entry_tag;
-    cancel_queue <= entry_queue;
-    reuse_queue  <= entry_queue;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      event_queue_hit[q] <= entry_queue == 7'(q);
-    end
+    cancel_queue    <= entry_queue;
+    reuse_queue     <= entry_queue;
+    event_queue_hit <= entry_hit;
   end
 
   // ------------------------------------------------------------------------
@@ -1042,10 +1074,16 @@ module txe_cpl
 
   always_ff @(posedge gclk) begin
     if (!rst) begin
+      assert (spec_credit == (4'(fifo_count) + 4'(read_valid) + 4'(entry_valid) + 4'd1 <= 4'(CPL_DEPTH))
+              && walk_credit == (4'(fifo_count) + 4'(walk_issue_valid) + 4'(read_valid) + 4'(entry_valid)
+                                 + 4'(spec_valid) + 4'd1 <= 4'(CPL_DEPTH)))
+        else $error("txe_cpl: walk credit differs from the FIFO count");
       assert ({single_first_valid, single_first_valid ? single_first_tag : 10'd0} == first_reference
               && {single_second_valid, single_second_valid ? single_second_tag : 10'd0} == second_reference)
         else $error("txe_cpl: single-packet chunks out of lane order");
       assert (!walk_issue_valid || direct_grant) else $error("txe_cpl: walk read refused");
+      assert (!entry_valid || entry_hit == NUM_QUEUES'(1) << entry_queue)
+        else $error("txe_cpl: one-hot queue of the entry does not match");
       assert (!(entry_valid && entry_parked && entry[F_PENDING]))
         else $error("txe_cpl: parked queue advanced before its link");
       assert (!(fifo_push && fifo_count == 3'(CPL_DEPTH) && !fifo_pop))

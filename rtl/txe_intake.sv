@@ -618,7 +618,9 @@ module txe_intake
   // steady stream of posts nor a run of loads stalls the other.
   assign load_op   = load_read || load_chunk_valid || load_first_valid;
   assign post_emit = channel_free && post_busy && !(load_op && load_turn);
-  assign post_more = 2'(post_link_valid) + 2'(post_first_valid) + 2'(post_chunk_valid) > 2'(post_emit);
+  assign post_more = (post_link_valid && (post_first_valid || post_chunk_valid))
+                   || (post_first_valid && post_chunk_valid)
+                   || (post_busy && !post_emit);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -1306,39 +1308,55 @@ module txe_intake
   // Stage 2 works from its own copy of its queue's tail, pending, state and
   // follow, read in stage 1 and kept current with every write to that queue,
   // so that a post does not read and write the per-queue state in one cycle.
-  logic [6:0] copy_queue;
-  logic [6:0] main_queue;
-  logic [9:0] copy_tail;
-  logic       copy_pending;
-  logic [2:0] copy_state;
-  logic [2:0] copy_follow;
+  // The copy is formed for the request staying in stage 2 and for the one
+  // arriving from stage 1, each against its own queue, and s1_advance,
+  // which comes late through the hold of stage 2, selects one at the end.
+  typedef struct packed {
+    logic [9:0] tail;
+    logic       pending;
+    logic [2:0] state;
+    logic [2:0] follow;
+  } queue_copy_t;
 
-  assign copy_queue = s1_advance ? s1_request[6:0] : s2_queue;
-  assign main_queue = load_process ? load_queue : s2_queue;
+  logic [6:0]  main_queue;
+  logic [6:0]  side_queue [2];
+  queue_copy_t side_read  [2];
+  queue_copy_t side_copy  [2];
+  logic [9:0]  copy_tail;
+  logic        copy_pending;
+  logic [2:0]  copy_state;
+  logic [2:0]  copy_follow;
+
+  assign main_queue    = load_process ? load_queue : s2_queue;
+  assign side_queue[0] = s2_queue;
+  assign side_queue[1] = s1_request[6:0];
+  assign side_read[0]  = {s2_tail, s2_pending, s2_seg, s2_follow};
+  assign side_read[1]  = {port_tail, port_pending, port_state, port_follow};
 
   always_comb begin
-    copy_tail    = s1_advance ? port_tail : s2_tail;
-    copy_pending = s1_advance ? port_pending : s2_pending;
-    copy_state   = s1_advance ? port_state : s2_seg;
-    copy_follow  = s1_advance ? port_follow : s2_follow;
-    if (main_tail_write && main_queue == copy_queue) begin
-      copy_tail    = main_tail;
-      copy_pending = main_pending;
-    end
-    if (cancel_clear && cancel_queue == copy_queue) begin
-      copy_pending = 1'b0;
-    end
-    if (grant_end && pick_queue_old == copy_queue) begin
-      copy_state = end_state(pick_last_old, copy_follow);
-    end else if (reuse_valid && reuse_queue == copy_queue) begin
-      copy_state = SEG_REUSE;
-    end else if (main_state_write && main_queue == copy_queue) begin
-      copy_state = main_state;
-    end
-    if (main_link_write && main_queue == copy_queue) begin
-      copy_follow = main_follow;
+    for (int side = 0; side < 2; side++) begin
+      side_copy[side] = side_read[side];
+      if (main_tail_write && main_queue == side_queue[side]) begin
+        side_copy[side].tail    = main_tail;
+        side_copy[side].pending = main_pending;
+      end
+      if (cancel_clear && cancel_queue == side_queue[side]) begin
+        side_copy[side].pending = 1'b0;
+      end
+      if (grant_end && pick_queue_old == side_queue[side]) begin
+        side_copy[side].state = end_state(pick_last_old, side_read[side].follow);
+      end else if (reuse_valid && reuse_queue == side_queue[side]) begin
+        side_copy[side].state = SEG_REUSE;
+      end else if (main_state_write && main_queue == side_queue[side]) begin
+        side_copy[side].state = main_state;
+      end
+      if (main_link_write && main_queue == side_queue[side]) begin
+        side_copy[side].follow = main_follow;
+      end
     end
   end
+
+  assign {copy_tail, copy_pending, copy_state, copy_follow} = s1_advance ? side_copy[1] : side_copy[0];
 
   always_ff @(posedge gclk) begin
     s2_tail    <= copy_tail;

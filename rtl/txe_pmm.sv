@@ -23,6 +23,7 @@ module txe_pmm (
   input  logic          retire_push_valid,
   input  logic [7:0]    retire_push_flow,
   input  logic [31:0]   retire_push_mask,
+  input  logic [3:0]    retire_push_need,
   output logic          retire_push_ready,
   output logic [3:0]    retire_room_next,
   output logic [3:0]    retire_valid,
@@ -84,9 +85,12 @@ module txe_pmm (
   assign write_bank     = bank_of(slot_write_flow[3:0], slot_write_psn[1:0]);
   assign slot_read_bank = bank_of(slot_read_flow[3:0], slot_read_psn[1:0]);
 
-  for (genvar bank = 0; bank < 4; bank++) begin : g_need
-    assign retire_need[bank] = retire_push_mask[8*bank +: 8] != 8'd0;
-    assign write_push[bank]  = slot_write_valid && (write_bank == 2'(bank));
+  // The banks that a retire needs come with the mask, kept per job, so the
+  // push decision does not wait for the rotation of the mask.
+  assign retire_need = retire_push_need;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_push
+    assign write_push[bank] = slot_write_valid && (write_bank == 2'(bank));
   end
 
   // A retire takes every bank it needs in one cycle, so that the selector

@@ -67,6 +67,10 @@ module txe_pmm_queue (
   logic [3:0]  write_pointer;
   logic [3:0]  level;
   logic [3:0]  level_next;
+  logic [1:0]  level_change;
+  logic [3:0]  stop_after;
+  logic [3:0]  room_after;
+  logic [3:0]  empty_after;
   logic [3:0]  stored;
   logic        pop;
   logic [1:0]  push_count;
@@ -123,7 +127,7 @@ module txe_pmm_queue (
   assign push_count   = {1'b0, write_push} + {1'b0, read_push};
   assign stored_count = {1'b0, store_write} + {1'b0, store_read};
   assign level_next     = rst ? 4'd0 : level + {2'd0, push_count} - {3'd0, pop};
-  assign read_room_next = level_next <= 4'(DEPTH - 6);
+  assign read_room_next = rst || room_after[level_change];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,10 +143,25 @@ module txe_pmm_queue (
 
   // Stop and room are registered from the next level, so that they leave
   // flops and reach the selector and the ack unit's gate enable directly.
+  // The flags are formed for every change of the level that a cycle can
+  // make (one pop, up to two pushes) and selected by this cycle's pushes
+  // and pop, so that no adder is in front of them.
+  always_comb begin
+    for (int change = 0; change < 4; change++) begin
+      logic [3:0] after;
+      after               = level + 4'(change) - 4'd1;
+      stop_after[change]  = after >= 4'(DEPTH - 5);
+      room_after[change]  = after <= 4'(DEPTH - 6);
+      empty_after[change] = after == 4'd0;
+    end
+  end
+
+  assign level_change = push_count + 2'(!pop);
+
   always_ff @(posedge clk) begin
     level      <= level_next;
-    write_stop <= level_next >= 4'(DEPTH - 5);
-    read_room  <= read_room_next;
+    write_stop <= !rst && stop_after[level_change];
+    read_room  <= rst || room_after[level_change];
   end
 
   function automatic logic [3:0] wrap(input logic [3:0] pointer);
@@ -383,7 +402,7 @@ module txe_pmm_queue (
   // Idle is registered from the next state for the ack unit's gate enable.
   logic idle_next;
 
-  assign idle_next = rst || ((level_next == 4'd0) && !data_valid_next && !issue_retire
+  assign idle_next = rst || (empty_after[level_change] && !data_valid_next && !issue_retire
                              && !issue_merge_read && !issue_slot && !issue_ring
                              && !in_flight_slot && !in_flight_ring);
 
@@ -406,6 +425,13 @@ module txe_pmm_queue (
 
   room_matches_level: assert property (@(posedge clk)
     !reset_seen || ((read_room == (level <= 4'(DEPTH - 6))) && (write_stop == (level >= 4'(DEPTH - 5)))));
+
+  pop_from_level: assert property (@(posedge clk) rst || !pop || (level != 4'd0));
+
+  flags_match_level: assert property (@(posedge clk)
+    (read_room_next == (level_next <= 4'(DEPTH - 6))) && (idle_next == (rst || ((level_next == 4'd0)
+     && !data_valid_next && !issue_retire && !issue_merge_read && !issue_slot && !issue_ring
+     && !in_flight_slot && !in_flight_ring))));
 
   queue_no_overflow: assert property (@(posedge clk)
     rst || ({1'b0, level} + {3'd0, push_count} <= 5'(DEPTH)));

@@ -335,6 +335,11 @@ stages 3 and 4 and the write of the previous cycle when it was in stage 2.
 Stage 2 compares its word with theirs and registers the result, and stage 3
 selects by that result, the source's half bit and whether the source writes.
 The forwarding compare is thus not in series with the span check.
+Stage 3 also forms ``D`` and the window check against every source of OLDEST
+(``CUM_PSN`` and OLDEST of stage 4, the two earlier writes and the stored
+word) and selects among the results. Whether stage 4 writes depends on the
+retransmit probe, which is late, so the select is not in series with the
+subtraction either.
 
 4.3 Map update and retire mask
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -358,7 +363,9 @@ flow, ``OLDEST[4:0]``, ``D`` and the 32-bit mask. An accepted ack with
 At the head of the job queue the mask is rotated to PSN positions and split
 into one 8-bit slot mask per bank. The job leaves the queue in the cycle in
 which every bank it needs accepts a retire read, and ``span_dec`` carries
-its ``D`` to the selector in that same cycle. The selector can reuse a slot
+its ``D`` to the selector in that same cycle. The banks that a job needs are
+kept with it when it is queued, so the PMM takes that decision from a
+register and not from the rotated mask. The selector can reuse a slot
 only after this decrement, so a reuse write always enters a bank queue
 behind the retire read of the same slot.
 
@@ -384,7 +391,10 @@ selector and one read can enter in one cycle, the write first. The reads
 are, in order of priority, the retire reads of the job at the head of the
 job queue, a retransmit slot read and a ring read. A read enters only while
 the queue holds 4 requests or fewer, and the selector is stopped at 5, so
-the queue never overflows. Requests are registered for one cycle before
+the queue never overflows. The stop, room and idle flags of the next cycle
+are formed for each change of the level that a cycle can make, from one
+fewer to two more, and this cycle's pushes and pop select one, so no adder
+lies in front of them. Requests are registered for one cycle before
 they are written into the queue. They count towards these limits from the
 cycle they enter, so the limits are the same as without the register. While
 the queue is empty the first registered request is its head, so a request to

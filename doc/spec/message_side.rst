@@ -391,7 +391,9 @@ register that is empty or being granted, and sends up to two done events. The
 request register is what meets the MT arbiter. The two done ports take, in
 order: the DEC result (port A), the zero-packet done from the intake (port B),
 then single-packet retires. A DEC reaching zero gives a done event at l + 2.
-The group leaves when every packet is handled.
+The group leaves when every packet is handled. The tags of a group are
+compared pairwise when it enters the stage, so the lanes equal to the first
+pending DEC are found through a one-hot select of that lane.
 
 Single-packet retires leave in lane order, lowest lane first. The tags of the
 first two that are still pending are registers, and every lane keeps its rank
@@ -443,9 +445,12 @@ the cycle, so the prefix ORs are formed for the queues of each head bank
 apart, and the free banks select among them at the end. A prefix OR of a
 union is the union of the prefix ORs, so the pick equals the round robin over
 the queues of the free banks. The head mux and the encoder of the queue
-follow in stage R from the one-hot register. The picked queue is in none of
+follow in stage R from the one-hot register, and the queues in stages R and
+P are kept in one-hot form as well, so the pick, the head update and the
+events to the intake need no queue decoder. The picked queue is in none of
 the stages R, D and P when it is picked, so its head cannot move before
-stage R reads it.
+stage R reads it. The FIFO room of section 6.4 is formed as compares of the
+FIFO count with each possible number of reads in flight.
 
 6.3 Zero-packet chunks
 ----------------------
@@ -608,3 +613,15 @@ and 4.1 to 4.3). With the other units unchanged, every top-level run gave the
 same result as before the change. ``test=latency`` still reports 9 cycles,
 and ``test=full_load`` reports 1,000 descriptors and 1,000 acks per 1,000
 cycles.
+
+The logic depth of the completion and intake paths was then reduced without
+a change of any schedule (sections 4.1, 4.4, 6.1 and 6.2). The done events,
+the head comparators, the stage 2 copy and the per-queue writes now start
+from registers, ``mt_ready`` stops at the channel hold, and the walk applies
+the late MT requests after its prefix ORs. Assertions compare the registered
+single-packet order, the walk credit and the one-hot queue forms with the
+expressions they replace. Every top-level run passes with assertions,
+``test=latency`` reports 9 cycles and ``test=full_load`` 1,000 descriptors
+and 1,000 acks per 1,000 cycles. The round robins of the queue pick, the load
+engine and the walk were not shortened in the netlist, because synthesis
+maps their prefix ORs as chains of wide AND gates.
