@@ -431,15 +431,18 @@ module txe_ack #(
   // in the sum, because its decrement is sent in this cycle and is not in
   // the count read here. Job entries are summed by position, each with its
   // own held bit, so no pointer arithmetic is in the path. The sum is taken
-  // modulo 64, like the span.
+  // modulo 64, like the span, and written as one sum of masked terms so
+  // that synthesis builds an adder tree rather than a chain.
+  logic [5:0] queued_term [JOB_DEPTH+1];
+
   always_comb begin
-    s2_queued = (s4_valid && s4_accept && (s4_flow == s2_flow)) ? s4_advance : 6'd0;
     for (int entry = 0; entry < JOB_DEPTH; entry++) begin
-      if (job_held[entry] && (job_flow[entry] == s2_flow)) begin
-        s2_queued = s2_queued + job_advance[entry];
-      end
+      queued_term[entry] = job_advance[entry] & {6{job_held[entry] && (job_flow[entry] == s2_flow)}};
     end
+    queued_term[JOB_DEPTH] = s4_advance & {6{s4_valid && s4_accept && (s4_flow == s2_flow)}};
   end
+
+  assign s2_queued = queued_term[0] + queued_term[1] + queued_term[2] + queued_term[3] + queued_term[4];
 
   always_ff @(posedge gclk) begin
     if (s2_valid) begin

@@ -257,14 +257,15 @@ module txe_cpl
   end
 
   always_comb begin
-    dec_tag   = '0;
-    dec_count = '1;
+    dec_tag = '0;
     for (int i = 0; i < RETIRE_WIDTH; i++) begin
       dec_tag     |= stage_tag[10*i +: 10] & {10{dec_first[i]}};
       dec_match[i] = pending_dec[i] && |(dec_first & stage_same[RETIRE_WIDTH*i +: RETIRE_WIDTH]);
-      dec_count    = dec_count + 5'(dec_match[i]);
     end
   end
+
+  // Matches minus one, as one population count
+  assign dec_count = 5'($countones(dec_match)) - 5'd1;
 
   // ------------------------------------------------------------------------
   // Done events, two per cycle
