@@ -302,9 +302,9 @@ module txe_ack #(
     end
   end
 
-  // The selector's count is read in stage 2. A decrement sent in that cycle
-  // is not in it, and its job has left the queue by stage 3, so it is kept
-  // here for one cycle and subtracted like a queued job.
+  // The selector's count is read in stage 2, and a decrement sent in that
+  // cycle is not in it. The decrement is kept for one cycle for the span
+  // check against the reference sum.
   always_ff @(posedge gclk) begin
     if (rst) begin
       s3_dec_valid <= 1'b0;
@@ -416,7 +416,9 @@ module txe_ack #(
   logic [2:0]  job_read_pointer;
   logic        s4_accept;
   logic [5:0]  s4_advance;
-  logic [6:0]  s3_pending;
+  logic [5:0]  s2_queued;
+  logic [5:0]  s3_queued;
+  logic        s4_hit;
   logic [23:0] s3_advance_full;
   logic [5:0]  s3_span;
   logic        s3_in_window;
@@ -424,23 +426,95 @@ module txe_ack #(
 
   assign span_read_flow = s2_flow;
 
-  // Job entries are summed by position, each with its own held bit, so no
-  // pointer arithmetic is in the path.
+  // The jobs and the job that stage 4 pushes at this edge are summed in
+  // stage 2, one cycle before the check. A job that pops at this edge stays
+  // in the sum, because its decrement is sent in this cycle and is not in
+  // the count read here. Job entries are summed by position, each with its
+  // own held bit, so no pointer arithmetic is in the path. The sum is taken
+  // modulo 64, like the span, and written as one sum of masked terms so
+  // that synthesis builds an adder tree rather than a chain.
+  logic [5:0] queued_term [JOB_DEPTH+1];
+
   always_comb begin
-    s3_pending = (s4_valid && s4_accept && (s4_flow == s3_flow)) ? {1'b0, s4_advance} : 7'd0;
-    if (s3_dec_valid && (s3_dec_flow == s3_flow)) begin
-      s3_pending = s3_pending + {1'b0, s3_dec_count};
-    end
     for (int entry = 0; entry < JOB_DEPTH; entry++) begin
-      if (job_held[entry] && (job_flow[entry] == s3_flow)) begin
-        s3_pending = s3_pending + {1'b0, job_advance[entry]};
-      end
+      queued_term[entry] = job_advance[entry] & {6{job_held[entry] && (job_flow[entry] == s2_flow)}};
+    end
+    queued_term[JOB_DEPTH] = s4_advance & {6{s4_valid && s4_accept && (s4_flow == s2_flow)}};
+  end
+
+  assign s2_queued = queued_term[0] + queued_term[1] + queued_term[2] + queued_term[3] + queued_term[4];
+
+  always_ff @(posedge gclk) begin
+    if (s2_valid) begin
+      s3_queued <= s2_queued;
     end
   end
 
-  assign s3_span         = s3_count - s3_pending[5:0];
+  // The span is formed with and without the ack in stage 4, and that ack's
+  // flow match selects one at the end.
+  logic [5:0] s3_span_alone;
+  logic [5:0] s3_span_behind;
+
+  assign s4_hit          = s4_valid && s4_accept && s3_match_s4 && (s4_flow[0] == s3_flow[0]);
+  assign s3_span_alone   = s3_count - s3_queued;
+  assign s3_span_behind  = s3_count - s3_queued - s4_advance;
+  assign s3_span         = s4_hit ? s3_span_behind : s3_span_alone;
+  // D and the window check are formed against every source of OLDEST, and
+  // the forwarding select picks among the results, so the select, which
+  // waits for the probe of stage 4, is not in series with the subtraction.
+  localparam int SOURCES = 5;
+
+  logic [23:0]        s4_cum;
+  logic [23:0]        s4_oldest;
+  logic [23:0]        source_oldest [SOURCES];
+  logic [SOURCES-1:0] source_take;
+  logic [5:0]         source_advance [SOURCES];
+  logic [SOURCES-1:0] source_in_window;
+  logic [5:0]         s3_advance;
+  logic               hit4_same;
+  logic               hit_last_same;
+  logic               hit_older_same;
+
+  assign source_oldest[0] = s4_cum;
+  assign source_oldest[1] = s4_oldest;
+  assign source_oldest[2] = last_oldest;
+  assign source_oldest[3] = older_oldest;
+  assign source_oldest[4] = s3_flow[0] ? s3_stored_high.oldest : s3_stored_low.oldest;
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      logic [23:0] advance;
+      advance                  = s3_cum - source_oldest[source];
+      source_advance[source]   = advance[5:0];
+      source_in_window[source] = (advance[23:6] == 18'd0) && (advance[5:0] <= s3_span);
+    end
+  end
+
+  assign hit4_same      = hit4_valid && (s4_flow[0] == s3_flow[0]);
+  assign hit_last_same  = hit_last_valid && (last_flow[0] == s3_flow[0]);
+  assign hit_older_same = hit_older_valid && (older_half == s3_flow[0]);
+
+  always_comb begin
+    source_take = SOURCES'(1) << 4;
+    if (hit4_same) begin
+      source_take = s4_accept ? SOURCES'(1) << 0 : SOURCES'(1) << 1;
+    end else if (hit_last_same) begin
+      source_take = SOURCES'(1) << 2;
+    end else if (hit_older_same) begin
+      source_take = SOURCES'(1) << 3;
+    end
+  end
+
+  always_comb begin
+    s3_advance   = '0;
+    s3_in_window = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      s3_advance   |= source_advance[source] & {6{source_take[source]}};
+      s3_in_window |= source_in_window[source] && source_take[source];
+    end
+  end
+
   assign s3_advance_full = s3_cum - s3_state.oldest;
-  assign s3_in_window    = (s3_advance_full[23:6] == 18'd0) && (s3_advance_full[5:0] <= s3_span);
   assign s3_accept       = (s3_op == OP_ACK) && !s3_malformed && s3_in_window;
 
   // ------------------------------------------------------------------------
@@ -448,13 +522,11 @@ module txe_ack #(
   // ------------------------------------------------------------------------
   logic        s4_malformed;
   logic        s4_window_drop;
-  logic [23:0] s4_cum;
   logic [31:0] s4_sack;
   logic [5:0]  s4_credit;
   logic        s4_credit_valid;
   logic [5:0]  s4_span;
   logic [5:0]  s4_stamp;
-  logic [23:0] s4_oldest;
   logic [31:0] s4_map;
   logic [31:0] s4_ring_data;
 
@@ -473,7 +545,7 @@ module txe_ack #(
       s4_accept       <= s3_accept;
       s4_malformed    <= (s3_op == OP_ACK) && s3_malformed;
       s4_window_drop  <= (s3_op == OP_ACK) && !s3_malformed && !s3_in_window;
-      s4_advance      <= s3_advance_full[5:0];
+      s4_advance      <= s3_advance;
       s4_cum          <= s3_cum;
       s4_sack         <= s3_sack;
       s4_credit       <= s3_credit;
@@ -751,6 +823,7 @@ module txe_ack #(
   logic [1:0] next_pointer;
   logic       next_from_push;
   logic [3:0] next_banks;
+  logic [3:0] head_need;
   logic [5:0] next_advance;
   logic       span_dec_next;
 
@@ -766,6 +839,7 @@ module txe_ack #(
   assign next_pointer   = job_read_pointer[1:0] + {1'b0, job_pop};
   assign next_from_push = job_push && (job_write_pointer[1:0] == next_pointer);
   assign next_banks     = next_from_push ? push_banks : job_banks[next_pointer];
+  assign head_need      = job_banks[job_read_pointer[1:0]];
   assign next_advance   = next_from_push ? s4_advance : job_advance[next_pointer];
   assign span_dec_next  = !rst && (next_count != 3'd0) && (next_advance != 6'd0)
                        && ((next_banks & ~room_next) == 4'd0);
@@ -799,6 +873,7 @@ module txe_ack #(
     .retire_push_valid (head_valid),
     .retire_push_flow  (head_flow),
     .retire_push_mask  (head_banks),
+    .retire_push_need  (head_need),
     .retire_push_ready (retire_push_ready),
     .retire_room_next  (room_next),
     .retire_valid      (bank_retire_valid),
@@ -969,6 +1044,30 @@ module txe_ack #(
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
+  // Reference span: every term summed in stage 3, with the decrement sent
+  // in the cycle of the count read kept for one cycle
+  logic [6:0] pending_reference;
+
+  always_comb begin
+    pending_reference = (s4_valid && s4_accept && (s4_flow == s3_flow)) ? {1'b0, s4_advance} : 7'd0;
+    if (s3_dec_valid && (s3_dec_flow == s3_flow)) begin
+      pending_reference = pending_reference + {1'b0, s3_dec_count};
+    end
+    for (int entry = 0; entry < JOB_DEPTH; entry++) begin
+      if (job_held[entry] && (job_flow[entry] == s3_flow)) begin
+        pending_reference = pending_reference + {1'b0, job_advance[entry]};
+      end
+    end
+  end
+
+  window_matches_reference: assert property (@(posedge clk)
+    !reset_seen || rst || !s3_valid
+    || ((s3_advance == s3_advance_full[5:0])
+        && (s3_in_window == ((s3_advance_full[23:6] == 18'd0) && (s3_advance_full[5:0] <= s3_span)))));
+
+  span_matches_reference: assert property (@(posedge clk)
+    !reset_seen || rst || !s3_valid || (s3_span == s3_count - pending_reference[5:0]));
+
   span_dec_wake_exact: assert property (@(posedge clk)
     !reset_seen || (span_dec_wake == span_dec_valid));
 

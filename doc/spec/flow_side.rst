@@ -353,6 +353,14 @@ An ack with ``D`` greater than that span is dropped (section 3.2 of the
 interface). A grant in the cycle of the read is not in the count. Its packet
 has not yet left the descriptor port, so no valid ack can cover it.
 
+The advances of the job queue and of the ack that stage 4 turns into a job
+at the end of the cycle are summed in stage 2 and registered, so only a
+subtraction and the compare with ``D`` are left in stage 3. A job that leaves
+the queue in the cycle of the read stays in that sum, where it stands for the
+decrement sent in that cycle. Stage 3 forms the span both with and without
+the advance of the ack then in stage 4, and that ack's flow match selects one.
+An assertion checks the span against the sum of every term formed in stage 3.
+
 4.2 FAS and WB forwarding
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -370,6 +378,11 @@ stages 3 and 4 and the write of the previous cycle when it was in stage 2.
 Stage 2 compares its word with theirs and registers the result, and stage 3
 selects by that result, the source's half bit and whether the source writes.
 The forwarding compare is thus not in series with the span check.
+Stage 3 also forms ``D`` and the window check against every source of OLDEST
+(``CUM_PSN`` and OLDEST of stage 4, the two earlier writes and the stored
+word) and selects among the results. Whether stage 4 writes depends on the
+retransmit probe, which is late, so the select is not in series with the
+subtraction either.
 
 4.3 Map update and retire mask
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -393,7 +406,9 @@ flow, ``OLDEST[4:0]``, ``D`` and the 32-bit mask. An accepted ack with
 At the head of the job queue the mask is rotated to PSN positions and split
 into one 8-bit slot mask per bank. The job leaves the queue in the cycle in
 which every bank it needs accepts a retire read, and ``span_dec`` carries
-its ``D`` to the selector in that same cycle. The selector can reuse a slot
+its ``D`` to the selector in that same cycle. The banks that a job needs are
+kept with it when it is queued, so the PMM takes that decision from a
+register and not from the rotated mask. The selector can reuse a slot
 only after this decrement, so a reuse write always enters a bank queue
 behind the retire read of the same slot.
 
@@ -419,7 +434,10 @@ selector and one read can enter in one cycle, the write first. The reads
 are, in order of priority, the retire reads of the job at the head of the
 job queue, a retransmit slot read and a ring read. A read enters only while
 the queue holds 4 requests or fewer, and the selector is stopped at 5, so
-the queue never overflows. Requests are registered for one cycle before
+the queue never overflows. The stop, room and idle flags of the next cycle
+are formed for each change of the level that a cycle can make, from one
+fewer to two more, and this cycle's pushes and pop select one, so no adder
+lies in front of them. Requests are registered for one cycle before
 they are written into the queue. They count towards these limits from the
 cycle they enter, so the limits are the same as without the register. While
 the queue is empty the first registered request is its head, so a request to
