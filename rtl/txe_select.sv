@@ -106,8 +106,31 @@ module txe_select (
   // ------------------------------------------------------------------------
   // Register access decode
   // ------------------------------------------------------------------------
-  // The ring core's copy of the access for this unit is loaded with
-  // reg_valid and held until the next access, so it is decoded directly.
+  // The ring core's copy of the access sits by the ring slave, across the
+  // die. It is registered here before use, so that its decode and the peer
+  // read it addresses start at a flop beside the selector, one cycle after
+  // reg_valid.
+  logic        access_valid;
+  logic        access_write;
+  logic [15:0] access_addr;
+  logic [31:0] access_wdata;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= reg_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (reg_valid) begin
+      access_write <= reg_write;
+      access_addr  <= reg_addr;
+      access_wdata <= reg_wdata;
+    end
+  end
+
   logic       ring_config;
   logic       ring_fss;
   logic       ring_write;
@@ -115,18 +138,18 @@ module txe_select (
   logic [5:0] ring_credit;
   logic       ring_enable;
 
-  assign ring_config = reg_addr[15:8] == 8'h10;
-  assign ring_fss    = reg_addr[15:8] == 8'h30;
-  assign ring_write  = reg_write;
-  assign ring_flow   = reg_addr[7:0];
-  assign ring_credit = reg_wdata[5:0];
-  assign ring_enable = reg_wdata[8];
+  assign ring_config = access_addr[15:8] == 8'h10;
+  assign ring_fss    = access_addr[15:8] == 8'h30;
+  assign ring_write  = access_write;
+  assign ring_flow   = access_addr[7:0];
+  assign ring_credit = access_wdata[5:0];
+  assign ring_enable = access_wdata[8];
 
   logic config_write;
   logic config_read;
 
-  assign config_write = reg_valid && ring_write && ring_config;
-  assign config_read  = reg_valid && !ring_write && ring_config;
+  assign config_write = access_valid && ring_write && ring_config;
+  assign config_read  = access_valid && !ring_write && ring_config;
 
   // ------------------------------------------------------------------------
   // Flow state array
@@ -687,7 +710,7 @@ module txe_select (
       fss_ring_pending    <= 1'b0;
       config_read_pending <= 1'b0;
     end else begin
-      if (reg_valid && !ring_write && ring_fss) begin
+      if (access_valid && !ring_write && ring_fss) begin
         fss_ring_pending <= 1'b1;
       end else if (fss_ring_read) begin
         fss_ring_pending <= 1'b0;
@@ -713,7 +736,7 @@ module txe_select (
         reg_rdata <= {10'd0, peer_count[ring_flow[1:0]], 7'd0, peer_enable[ring_flow[1:0]],
                       2'd0, peer_credit[ring_flow[1:0]]};
       end
-      if (reg_valid && ring_write && !ring_config) begin
+      if (access_valid && ring_write && !ring_config) begin
         reg_done  <= 1'b1;
         reg_error <= 1'b1;
       end
@@ -757,7 +780,7 @@ module txe_select (
   assign wake = wake_reset || pick_valid || span_dec_wake || credit_load_valid || init_valid
              || pick_result_valid || timer_arm_valid || s5_valid || s5_ring
              || s6_valid || s6_ring || last_valid || older_valid || new_desc_valid
-             || fss_ring_pending || config_read_pending || config_write_wait
+             || access_valid || fss_ring_pending || config_read_pending || config_write_wait
              || reg_done || slot_write_stop || new_desc_stop
              || stop_seen || room_refresh || (enable_seen != cfg_enable);
 
@@ -773,7 +796,7 @@ module txe_select (
     || (wake == (rst || pick_valid || span_dec_valid || credit_load_valid || init_valid
                  || pick_result_valid || timer_arm_valid || s5_valid || s5_ring
                  || s6_valid || s6_ring || last_valid || older_valid || new_desc_valid
-                 || fss_ring_pending || config_read_pending || config_write_wait
+                 || access_valid || fss_ring_pending || config_read_pending || config_write_wait
                  || reg_done || slot_write_stop || new_desc_stop
                  || stop_seen || room_refresh || (enable_seen != cfg_enable))));
 
@@ -804,7 +827,7 @@ module txe_select (
   logic       unused_fss_bits;
 
   assign grant_limit       = peer_credit[chosen][5] ? 6'd32 : peer_credit[chosen];
-  assign unused_wdata      = ^{reg_wdata[31:9], reg_wdata[7:6]};
+  assign unused_wdata      = ^{access_wdata[31:9], access_wdata[7:6]};
   assign unused_fss_bits   = ^{fss_read_data[63:56], fss_read_data[31:24]};
 
   // No span ever exceeds min(credit, 32): a grant is given only below it.

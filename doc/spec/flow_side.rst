@@ -253,12 +253,12 @@ grant (peer read, four flows)      ``pick_peer``                       peer comp
                                                                        member taken by its choice bit, ``{peer,
                                                                        member}`` compared with the other pending
                                                                        flows, per member
-FLOW_CONFIG read                   ``reg_addr[7:2]`` in a cycle        as the grant read, member ``reg_addr[1:0]``
+FLOW_CONFIG read                   ``access_addr[7:2]`` in a cycle     as the grant read, member ``access_addr[1:0]``
                                    without a pick
 decrement                          ``span_dec_flow``                   flow compared with each pending flow
 credit                             ``credit_load_flow`` when an ack    flow compared with each pending flow, CREDIT
                                    credit is offered, else             and ENABLE from the credit pending register
-                                   ``reg_addr[7:0]``
+                                   ``access_addr[7:0]``
 span (``span_read_count``)         ``span_read_flow``                  flow compared with each pending flow
 ``flow_busy``                      every flow                          decode of each pending flow, per flow
 ``peer_room``                      every flow                          decode of each pending flow, per flow
@@ -271,16 +271,20 @@ register can hold.
 3.6 Register access
 ^^^^^^^^^^^^^^^^^^^
 
-The selector decodes its own copy of the access (unit interfaces, section
-on the ring), which the ring core loads with ``reg_valid`` and holds until
-the next access to the selector. Every use of the access in the selector
-reads that copy.
+The ring core loads a copy of the access for the selector with
+``reg_valid`` (unit interfaces, section on the ring). The selector
+registers that copy and ``reg_valid`` once more, as ``access_addr``,
+``access_write``, ``access_wdata`` and ``access_valid``, because the ring
+core's copy sits by the ring slave, across the die from the flow state
+array that the address selects. Every use of the access in the selector
+reads these registers, so each access below starts one cycle after
+``reg_valid``, in the ``access_valid`` cycle.
 
-A FLOW_CONFIG write is applied in its ``reg_valid`` cycle and ``reg_done``
-follows at the next edge. While an ack loads the credit of another flow, the
+A FLOW_CONFIG write is applied in its ``access_valid`` cycle and
+``reg_done`` follows at the next edge. While an ack loads the credit of another flow, the
 write waits. An ack credit of the same flow is replaced by the ring's
 CREDIT. The credit port's flow is therefore ``credit_load_flow`` whenever an
-ack credit is offered, and ``reg_addr[7:0]`` otherwise. A write to any
+ack credit is offered, and ``access_addr[7:0]`` otherwise. A write to any
 address other than FLOW_CONFIG is answered ERROR at the next edge.
 
 A FLOW_CONFIG read and an FSS_DEBUG read each wait for a cycle without a
@@ -638,7 +642,8 @@ PMM          one request in the bank queue and one read cycle of the bank
 ===========  ===============================================================
 
 A FLOW_CONFIG write takes effect at the end of the cycle in which
-``reg_valid`` is 1, and a selection in that cycle uses the old value. The
+``access_valid`` is 1, one cycle after ``reg_valid``, and a selection in
+that cycle uses the old value. The
 array has one credit write port, so when an ack loads the credit of another
 flow in that cycle, the write waits for the first cycle without such a
 load. ``reg_done`` follows the cycle in which the write takes effect. A
