@@ -12,8 +12,12 @@ estimate_parasitics -placement
 # --------------------------------------------------------------------------
 # Port buffers and electrical repair
 # --------------------------------------------------------------------------
-# scan_en reaches every scan flop and clock gate. A fanout bound makes
-# repair_design build it a buffer tree.
+# scan_en reaches every scan flop and clock gate. Left to repair_design,
+# its buffering became a chain of about 100 buffers (8.7 ns) in run 15, so
+# its tree is built by location first.
+source flow/fanout_tree.tcl
+build_fanout_tree [ord::get_db_block] scan_en $::env(SCAN_EN_BUFFERS) $::env(MAX_FANOUT)
+
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 buffer_ports
 repair_design

@@ -86,6 +86,7 @@ export LOCKUP_CELL       = DLLx1_ASAP7_75t_L
 export PLACE_DENSITY     = 0.56
 
 export MAX_FANOUT        = 24
+export SCAN_EN_BUFFERS   = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # Timing-driven placement took run 13's global placement from 4 to about
 # 20 minutes. CI, which checks constraints and legality there, turns it off.
