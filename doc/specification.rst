@@ -180,7 +180,9 @@ on one side on M4, and that side faces a channel of at least 12 um that
 opens towards its logic and holds the hold buffers on its inputs. Work
 requests and completions have their pins on the west edge, descriptors on
 the east, acks on the north and the ring, clocks, resets and scan on the
-south. The root clock gates are placed at the core centre.
+south. The root clock gates are placed at the core centre, and a trunk of
+clock buffers, one every 35 um, carries the clock from its pin on the south
+edge to them, so that every root gate is clocked from the same point.
 
 9 Power
 =======
