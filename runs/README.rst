@@ -46,6 +46,13 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               timing-driven placement,
               clock trunk, gate insertion
               delay in the tree (13b)
+14   1aa905d  selector and retransmit     CTS          -204.2     -25.6        -33.6      n/a         n/a      36,906
+              paths, doubled M8 and M9
+              mesh (placement -84.5 ps)
+15   691f218  second pass on deep paths,  place        -41.7      -0.6         n/a        n/a         n/a      n/a
+              ``scan_en`` tree by
+              location (-306.7 ps with
+              the chain)
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
@@ -101,3 +108,8 @@ The records of the runs are listed below.
   code against the overflow over the selector's array.
 * ``12_array_copy.rst``: the root gate enables from flops (run 11) and the
   copy of the array for the flow reads.
+* ``13_flow_repairs.rst``: synthesis buffers removed, the clock trunk and
+  gate insertion delay in the tree.
+* ``14_placement_met.rst``: shorter selector and retransmit paths (run 14),
+  and the ``scan_en`` tree that brought placement within 5% of the period
+  (run 15).
