@@ -44,7 +44,7 @@ $(STAMPS)/%.sha: FORCE
 
 FORCE:
 
-.PHONY: all synth units floorplan place cts route final gds views ci ci-place check-floorplan check-floorplan-faults ir-estimate \
+.PHONY: all synth units floorplan place cts route final gds views ci ci-function ci-flow ci-place check-floorplan check-floorplan-faults ir-estimate \
         power-sources early signoff bench model count clean FORCE
 .DELETE_ON_ERROR:
 
@@ -155,9 +155,15 @@ ci-place: $(BUILD)/3_ci.odb
 	signoff run $(CONFIG) --early $< --out build/signoff-early -j $(THREADS)
 
 # The function checks, the flow through global placement and the floorplan
-# check with its planted faults
+# check with its planted faults. The function checks and the flow share no
+# files, so they run side by side.
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function -j $(THREADS)
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-function -j $(THREADS)
+
+ci-flow:
 	$(MAKE) ci-place GPL_TIMING_DRIVEN=0
 	$(MAKE) check-floorplan-faults FAULT_BASE=$(BUILD)/3_ci.odb
 	$(MAKE) four-state four-state-fault power-ratios-fault vt-mix-fault

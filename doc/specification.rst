@@ -169,6 +169,22 @@ With the planned 8,500 um2 of standard cells, the core is
 (9,631 + 8,500) / 0.53 = 34,200 um2, which is about 226 x 151 um. The outline
 is fixed at RTL freeze from the synthesized area of the frozen netlist.
 
+The RTL is frozen at commit 392afa4. Its scan netlist holds 25,902 um2 of
+standard cells (167,990 cells after synthesis), so the core at 53% is
+(25,902 + 9,631) / 0.53 = 67,044 um2. The frozen outline is given below. It
+is 784 rows of 0.27 um, and the die adds a margin of 2.16 um on every side.
+
+==========  ==============  ==============
+Outline     Width (um)      Height (um)
+==========  ==============  ==============
+Core        317.52          211.68
+Die         321.84          216.00
+==========  ==============  ==============
+
+Cell area after freeze is 52.9% of this core. The flow keeps the outline from
+then on, and an RTL change after freeze needs a reason from a report, a
+review or a failing test.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the

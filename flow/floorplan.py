@@ -3,6 +3,7 @@
 # ==========================================================================
 
 import math
+import os
 import re
 import sys
 
@@ -58,6 +59,17 @@ core_target = (cell_area + macro_area) / utilization
 rows = 2 * round(math.sqrt(core_target / aspect) / ROW_HEIGHT / 2)
 core_height = rows * ROW_HEIGHT
 core_width = round(aspect * core_height / SITE_WIDTH) * SITE_WIDTH
+# From RTL freeze on the outline is a setting: the core that 53% gave on
+# the frozen netlist. The computed size is printed beside it.
+frozen_width = os.environ.get("CORE_WIDTH_UM", "")
+frozen_height = os.environ.get("CORE_HEIGHT_UM", "")
+print(f"floorplan: {utilization:.0%} of {cell_area + macro_area:.1f} um2 gives a core of"
+      f" {core_width:.2f} x {core_height:.2f} um")
+if frozen_width and frozen_height:
+    core_width = float(frozen_width)
+    core_height = float(frozen_height)
+    print(f"floorplan: frozen core {core_width:.2f} x {core_height:.2f} um,"
+          f" {(cell_area + macro_area) / (core_width * core_height):.1%} utilization")
 die_width = core_width + 2 * margin
 die_height = core_height + 2 * margin
 

@@ -49,6 +49,10 @@ export ABC_LOAD_FF     = 3.898
 export CORE_UTILIZATION  = 0.53
 export CORE_ASPECT       = 1.5
 export CORE_MARGIN_UM    = 2.16
+# RTL freeze: the core that 53% gave on the frozen netlist (167,990 cells
+# after synthesis, SRAMs included in the area); the flow keeps it.
+export CORE_WIDTH_UM     = 317.52
+export CORE_HEIGHT_UM    = 211.68
 export MACRO_CHANNEL_UM  = 14.0
 export MACRO_HALO_UM     = 2.0
 export PIN_ORDER         = flow/lundy_txe.pins
