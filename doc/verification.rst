@@ -161,8 +161,10 @@ Run                Drives                             Checks beyond the scoreboa
                    together
 ``latency``        32 requests one at a time to       first descriptor at most 9      \-
                    random queues and peers, 1 to 40   cycles after the request
-                   packets, MTU changed every 8       transfer edge; least-loaded
-                                                      flow choice
+                   packets, MTU changed every 8;      transfer edge; least-loaded
+                   then two single-packet requests    flow choice; each request on
+                   on queue 127, one at a time        queue 127 completes within
+                                                      1,000 cycles
 ``order``          long requests (40 to 100 packets   completion gaps of one queue    R3, R5,
                    at 256 bytes) ahead of short ones  printed; exactly the requests   R9, S1,
                    on one queue with other queues     that section 4.3 gives a tag    S2
@@ -258,6 +260,11 @@ Run                Drives                             Checks beyond the scoreboa
                    QC and CONTROL.ENABLE writes,
                    illegal acks)
 =================  =================================  ==============================  =======
+
+Some steps are placed by the structure in the specification rather than by
+the interface document. The second request on queue 127 in ``test=latency``
+finds no queue above the walk's last pick, so the round robin of the walk has
+to wrap (*Message side*, section 6.2).
 
 Every run starts from both resets, ends with a drain in which the network
 heals and every request must complete, and then reads the counters and ERROR

@@ -1962,6 +1962,15 @@ module lundy_txe_tb;
       wait_completed(id, 3000);
       tick(40);
     end
+
+    // The last queue completing alone twice. The second completion is
+    // picked with no queue left above the previous pick, so the walk's
+    // round robin has to wrap.
+    for (int round = 0; round < 2; round++) begin
+      post_one(NUM_QUEUES - 1, random_range(0, NUM_PEERS - 1), 1, id);
+      wait_completed(id, 1000);
+      tick(40);
+    end
     $display("FIGURE latency_max_cycles %0d", worst);
     drain(4000);
     check_counters();
