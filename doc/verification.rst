@@ -187,21 +187,25 @@ Run                Drives                             Checks beyond the scoreboa
                    one lost packet; a flow losing     loss; three timeouts while the
                    everything; one unacked packet     flow loses everything; in B3,
                    for 2,560 cycles at RTX_TIMEOUT 4  retransmits at least 192
-                   and RTX_PRESCALE 63 (B3); a        cycles apart and CNT_TIMEOUT
-                   cumulative ack in the middle of a  rising by one for each; timing
-                   32-packet burst; bursts over six   checks on, except in the
-                   queues' packets on one flow with   bursts at 40% desc_ready and
-                   desc_ready at 40%; RTX_TIMEOUT 0   under the stream of acks,
-                   and RTX_PRESCALE 7, with acks      where each retransmit must
-                   moving OLDEST by one packet every  still equal its original and
-                   2 to 8 cycles on four flows that   no packet is sent again more
-                   time out every 16 cycles; 8%       than 24 cycles after the ack
-                   packet and 20% ack loss on 32      that retired it; RTX_TIMEOUT
-                   flows; a four-packet burst on      and RTX_PRESCALE read back as
-                   flow 24 held by desc_ready at 0    written; the held burst sends
-                   for 24 cycles, right after a       all four packets in PSN order
-                   burst on flow 20 at least 40 PSNs  within 100 cycles of
-                   away                               desc_ready rising
+                   and RTX_PRESCALE 63 (B3); sixteen  cycles apart and CNT_TIMEOUT
+                   flows in turn at RTX_TIMEOUT 3     rising by one for each; two
+                   and RTX_PRESCALE 63, one in every  timeouts on each of the
+                   scan group and each on its own     sixteen flows within 1,500
+                   lane, two timeouts each; a         cycles; timing checks on,
+                   cumulative ack in the middle of a  except in the bursts at 40%
+                   32-packet burst; bursts over six   desc_ready and under the
+                   queues' packets on one flow with   stream of acks, where each
+                   desc_ready at 40%; RTX_TIMEOUT 0   retransmit must still equal
+                   and RTX_PRESCALE 7, with acks      its original and no packet is
+                   moving OLDEST by one packet every  sent again more than 24 cycles
+                   2 to 8 cycles on four flows that   after the ack that retired it;
+                   time out every 16 cycles; 8%       RTX_TIMEOUT and RTX_PRESCALE
+                   packet and 20% ack loss on 32      read back as written; the held
+                   flows; a four-packet burst on      burst sends all four packets
+                   flow 24 held by desc_ready at 0    in PSN order within 100 cycles
+                   for 24 cycles, right after a       of desc_ready rising
+                   burst on flow 20 at least 40 PSNs
+                   away
 ``backpressure``   desc_ready and cpl_ready toggling  output records held while       R7
                    every cycle, then random at 50%,   ready is 0; every transfer
                    15% and 10%, with gaps in          counted once
@@ -264,7 +268,11 @@ Run                Drives                             Checks beyond the scoreboa
 Some steps are placed by the structure in the specification rather than by
 the interface document. The second request on queue 127 in ``test=latency``
 finds no queue above the walk's last pick, so the round robin of the walk has
-to wrap (*Message side*, section 6.2).
+to wrap (*Message side*, section 6.2). The sixteen flows of
+``test=retransmit`` are flow 16g + (7g mod 16) of scan group g, so every group
+and every lane of the timer scan is timed once (*Flow side*, section 6.2).
+Each of their timeouts moves the deadline by four ticks, so bit 2 of the
+deadline is timed at both values.
 
 Every run starts from both resets, ends with a drain in which the network
 heals and every request must complete, and then reads the counters and ERROR

@@ -2330,6 +2330,8 @@ module lundy_txe_tb;
     int retransmits;
     int other;
     int gap;
+    int target;
+    int peer;
     longint last;
     longint start;
     logic [1:0] status;
@@ -2439,6 +2441,31 @@ module lundy_txe_tb;
     for (int f = 0; f < NUM_FLOWS; f++) begin
       timer_arm[f]      = cycle;
       timer_rtx_base[f] = total_retransmits;
+    end
+
+    // One flow of every scan group, each on its own lane, timing out twice
+    // at RTX_TIMEOUT 3 and RTX_PRESCALE 63. The flows below it on its peer
+    // carry one packet each and are acked by hand, so the packet lands on it.
+    // Each timeout moves the deadline by four ticks, so the two deadlines
+    // differ in bit 2.
+    set_timeout(3, 63);
+    for (int group = 0; group < 16; group++) begin
+      target = 16 * group + (7 * group) % 16;
+      peer   = target / FLOWS_PER_PEER;
+      mute_peer(peer, 1'b1);
+      flow_blackhole[target] = 1'b1;
+      for (int k = 0; k <= target % FLOWS_PER_PEER; k++) begin
+        post_one(30 + k, peer, 1, id);
+        wait_sent(id, 500);
+      end
+      for (int k = 1; k <= target % FLOWS_PER_PEER; k++)
+        send_ack(target - k, flow_next[target - k], 32'd0, 0, 1'b0);
+      wait_retransmit(target, retransmit_seen[target] + 2, 1500);
+      send_ack(target, flow_next[target], 32'd0, 0, 1'b0);
+      wait_acks_taken(200);
+      flow_blackhole[target] = 1'b0;
+      mute_peer(peer, 1'b0);
+      wait_completed(id, 500);
     end
 
     // One retransmission per 256-cycle timeout period
