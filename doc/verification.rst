@@ -217,9 +217,15 @@ Run                Drives                             Checks beyond the scoreboa
                    of 100 packets, each the first on  dropped acks; the MT_DEBUG
                    its queue since reset; an ack      words of the two refused
                    with MBZ bits; cumulative PSN      requests; packets beyond the
-                   beyond NEXT, at NEXT and behind    span are retransmitted
-                   OLDEST; selective bits beyond the
-                   span
+                   beyond NEXT, at NEXT and behind    span are retransmitted; the
+                   OLDEST; selective bits beyond the  eight messages of each round
+                   span; 32 rounds of one ack that    complete within 500 cycles
+                   retires four two-packet and then
+                   four single-packet messages on
+                   flow 36, with 24 MALFORMED
+                   requests on idle queues from 16
+                   cycles before the ack to 15 after
+                   it
 ``ring``           a scan chain probe and both        read-back values and masks,     S4
                    resets; every register field,      ERROR for unmapped and
                    unmapped addresses, writes to      read-only, BUSY, debug windows
@@ -272,7 +278,13 @@ to wrap (*Message side*, section 6.2). The sixteen flows of
 ``test=retransmit`` are flow 16g + (7g mod 16) of scan group g, so every group
 and every lane of the timer scan is timed once (*Flow side*, section 6.2).
 Each of their timeouts moves the deadline by four ticks, so bit 2 of the
-deadline is timed at both values.
+deadline is timed at both values. In ``test=errors`` every round starts at a
+PSN that is a multiple of 32, so the first retire group of the ack holds the
+eight packets of the two-packet messages and the second group the four
+single-packet retires (*Flow side*, section 4.5). Across the 32 offsets the
+done events of the malformed requests, the countdown done events and the
+single-packet retires meet in the completion stage (*Message side*, section
+6.1).
 
 Every run starts from both resets, ends with a drain in which the network
 heals and every request must complete, and then reads the counters and ERROR

@@ -33,6 +33,8 @@ module lundy_txe_tb;
   localparam int     HELD_PACKETS     = 4;
   localparam int     HELD_CYCLES      = 24;
   localparam int     HELD_LIMIT       = 100;
+  localparam int     ZERO_REQUESTS    = 24;
+  localparam int     ZERO_LEAD        = 16;
   localparam int     STEADY_WARMUP    = 800;
   localparam int     STEADY_CYCLES    = 4000;
   localparam int     IDLE_CYCLES      = 3000;
@@ -2619,6 +2621,7 @@ module lundy_txe_tb;
   task automatic test_errors();
     int id;
     int flow;
+    int first;
     logic [127:0] record;
     logic [95:0] ack;
     set_timeout(2, 15);
@@ -2734,6 +2737,54 @@ module lundy_txe_tb;
     check_counters();
     reg_set(REG_ERROR, 32'h0000_000f);
     reg_check(REG_ERROR, 1'b1);
+
+    // Malformed requests on idle queues whose done events meet countdown
+    // done events and single-packet retires in the completion stage. One
+    // cumulative ack retires four two-packet messages and four single-packet
+    // ones on flow 36 from a PSN that is a multiple of 32, so the first
+    // retire group holds the two-packet chunks and the second the others.
+    // The requests are presented from 16 cycles before the ack to 15 after it.
+    set_timeout(31, 65535);
+    flow = 4 * 9;
+    for (int k = 1; k < 4; k++) set_flow(flow + k, 32, 1'b0);
+    mute_peer(9, 1'b1);
+    for (int offset = -ZERO_LEAD; offset < ZERO_LEAD; offset++) begin
+      if (flow_next[flow][4:0] != 5'd0) begin
+        post_one(24, 9, 32 - int'(flow_next[flow][4:0]), id);
+        wait_sent(id, 1000);
+        send_ack(flow, flow_next[flow], 32'd0, 0, 1'b0);
+        wait_completed(id, 500);
+      end
+      first = message_count % MESSAGE_LIMIT;
+      for (int i = 0; i < 4; i++) post(24 + i, 9, 2);
+      wait_posted(1000);
+      for (int i = 0; i < 4; i++) wait_sent((first + i) % MESSAGE_LIMIT, 1000);
+      for (int i = 0; i < 4; i++) post(28 + i, 9, 1);
+      wait_posted(1000);
+      for (int i = 4; i < 8; i++) wait_sent((first + i) % MESSAGE_LIMIT, 1000);
+      tick(20);
+      if (offset > 0) begin
+        send_ack(flow, flow_next[flow], 32'd0, 0, 1'b0);
+        tick(offset);
+      end
+      for (int i = 0; i < ZERO_REQUESTS; i++) begin
+        record = make_work_request(64 + i, 9, 0, 16'(random32()));
+        record[malformed_bit(0)] = 1'b1;
+        wr_list.push_back(record);
+      end
+      if (offset <= 0) begin
+        tick(-offset);
+        send_ack(flow, flow_next[flow], 32'd0, 0, 1'b0);
+      end
+      wait_posted(1000);
+      wait_acks_taken(500);
+      for (int i = 0; i < 8; i++) wait_completed((first + i) % MESSAGE_LIMIT, 500);
+    end
+    mute_peer(9, 1'b0);
+    drain(2000);
+    for (int k = 1; k < 4; k++) set_flow(flow + k, 32, 1'b1);
+    set_timeout(2, 15);
+    check_counters();
   endtask
 
   // ------------------------------------------------------------------------
