@@ -161,8 +161,10 @@ Run                Drives                             Checks beyond the scoreboa
                    together
 ``latency``        32 requests one at a time to       first descriptor at most 9      \-
                    random queues and peers, 1 to 40   cycles after the request
-                   packets, MTU changed every 8       transfer edge; least-loaded
-                                                      flow choice
+                   packets, MTU changed every 8;      transfer edge; least-loaded
+                   then two single-packet requests    flow choice; each request on
+                   on queue 127, one at a time        queue 127 completes within
+                                                      1,000 cycles
 ``order``          long requests (40 to 100 packets   completion gaps of one queue    R3, R5,
                    at 256 bytes) ahead of short ones  printed; exactly the requests   R9, S1,
                    on one queue with other queues     that section 4.3 gives a tag    S2
@@ -185,21 +187,25 @@ Run                Drives                             Checks beyond the scoreboa
                    one lost packet; a flow losing     loss; three timeouts while the
                    everything; one unacked packet     flow loses everything; in B3,
                    for 2,560 cycles at RTX_TIMEOUT 4  retransmits at least 192
-                   and RTX_PRESCALE 63 (B3); a        cycles apart and CNT_TIMEOUT
-                   cumulative ack in the middle of a  rising by one for each; timing
-                   32-packet burst; bursts over six   checks on, except in the
-                   queues' packets on one flow with   bursts at 40% desc_ready and
-                   desc_ready at 40%; RTX_TIMEOUT 0   under the stream of acks,
-                   and RTX_PRESCALE 7, with acks      where each retransmit must
-                   moving OLDEST by one packet every  still equal its original and
-                   2 to 8 cycles on four flows that   no packet is sent again more
-                   time out every 16 cycles; 8%       than 24 cycles after the ack
-                   packet and 20% ack loss on 32      that retired it; RTX_TIMEOUT
-                   flows; a four-packet burst on      and RTX_PRESCALE read back as
-                   flow 24 held by desc_ready at 0    written; the held burst sends
-                   for 24 cycles, right after a       all four packets in PSN order
-                   burst on flow 20 at least 40 PSNs  within 100 cycles of
-                   away                               desc_ready rising
+                   and RTX_PRESCALE 63 (B3); sixteen  cycles apart and CNT_TIMEOUT
+                   flows in turn at RTX_TIMEOUT 3     rising by one for each; two
+                   and RTX_PRESCALE 63, one in every  timeouts on each of the
+                   scan group and each on its own     sixteen flows within 1,500
+                   lane, two timeouts each; a         cycles; timing checks on,
+                   cumulative ack in the middle of a  except in the bursts at 40%
+                   32-packet burst; bursts over six   desc_ready and under the
+                   queues' packets on one flow with   stream of acks, where each
+                   desc_ready at 40%; RTX_TIMEOUT 0   retransmit must still equal
+                   and RTX_PRESCALE 7, with acks      its original and no packet is
+                   moving OLDEST by one packet every  sent again more than 24 cycles
+                   2 to 8 cycles on four flows that   after the ack that retired it;
+                   time out every 16 cycles; 8%       RTX_TIMEOUT and RTX_PRESCALE
+                   packet and 20% ack loss on 32      read back as written; the held
+                   flows; a four-packet burst on      burst sends all four packets
+                   flow 24 held by desc_ready at 0    in PSN order within 100 cycles
+                   for 24 cycles, right after a       of desc_ready rising
+                   burst on flow 20 at least 40 PSNs
+                   away
 ``backpressure``   desc_ready and cpl_ready toggling  output records held while       R7
                    every cycle, then random at 50%,   ready is 0; every transfer
                    15% and 10%, with gaps in          counted once
@@ -211,9 +217,15 @@ Run                Drives                             Checks beyond the scoreboa
                    of 100 packets, each the first on  dropped acks; the MT_DEBUG
                    its queue since reset; an ack      words of the two refused
                    with MBZ bits; cumulative PSN      requests; packets beyond the
-                   beyond NEXT, at NEXT and behind    span are retransmitted
-                   OLDEST; selective bits beyond the
-                   span
+                   beyond NEXT, at NEXT and behind    span are retransmitted; the
+                   OLDEST; selective bits beyond the  eight messages of each round
+                   span; 32 rounds of one ack that    complete within 500 cycles
+                   retires four two-packet and then
+                   four single-packet messages on
+                   flow 36, with 24 MALFORMED
+                   requests on idle queues from 16
+                   cycles before the ack to 15 after
+                   it
 ``ring``           a scan chain probe and both        read-back values and masks,     S4
                    resets; every register field,      ERROR for unmapped and
                    unmapped addresses, writes to      read-only, BUSY, debug windows
@@ -258,6 +270,21 @@ Run                Drives                             Checks beyond the scoreboa
                    QC and CONTROL.ENABLE writes,
                    illegal acks)
 =================  =================================  ==============================  =======
+
+Some steps are placed by the structure in the specification rather than by
+the interface document. The second request on queue 127 in ``test=latency``
+finds no queue above the walk's last pick, so the round robin of the walk has
+to wrap (*Message side*, section 6.2). The sixteen flows of
+``test=retransmit`` are flow 16g + (7g mod 16) of scan group g, so every group
+and every lane of the timer scan is timed once (*Flow side*, section 6.2).
+Each of their timeouts moves the deadline by four ticks, so bit 2 of the
+deadline is timed at both values. In ``test=errors`` every round starts at a
+PSN that is a multiple of 32, so the first retire group of the ack holds the
+eight packets of the two-packet messages and the second group the four
+single-packet retires (*Flow side*, section 4.5). Across the 32 offsets the
+done events of the malformed requests, the countdown done events and the
+single-packet retires meet in the completion stage (*Message side*, section
+6.1).
 
 Every run starts from both resets, ends with a drain in which the network
 heals and every request must complete, and then reads the counters and ERROR
