@@ -8,64 +8,72 @@ acks, retransmits on timeout and returns completions in posting order. It is
 one flat block, `lundy_txe`, in the asap7 kit at 900 MHz, with 12 SRAM
 macros.
 
-![lundy_txe after the clock tree, cells coloured by unit: intake blue, selector red, ack green, completion purple, retransmit yellow, tags cyan, unassigned and repair cells white (run 12)](runs/12_cts.png)
+![lundy_txe after the clock tree, cells coloured by unit: intake blue, selector red, ack green, completion purple, retransmit yellow, tags cyan, unassigned and repair cells white (run 16)](runs/16_cts.png)
 
-**Status: not signed off.** The RTL is complete at full size and passes all
-twelve testbench runs, and CI passes in a clean clone. Run 09 took run 08's
-overflowing route through one detailed routing pass to the first GDS, and
-`signoff run` ran in full on it: lock, design, size, bench, coverage,
-mutants, grid, placement, macros, corners, sdc and antenna pass, and equiv,
-crossings and structure passed in later partial runs on the same database.
-The rest fail on the dirty route, or could not run. Since then the
-selector's decrement, credit and span reads take a copy of its flow state
-array, which brought global routing's overflow from 24,599 to 2,051, and
-every root clock gate's enable comes from flops. Run 12 reached global
-routing with both: setup is -322 ps after the tree (-460 ps in run 08), led
-by the selector's choice loop, and hold misses by 107 ps at one PMM bank's
-inputs. No clean route exists yet. `signoff/pending` lists every open item
-with its figure.
+**Status: not signed off.** The RTL is complete at full size and frozen at
+commit 392afa4, with the outline that 53% gives on its netlist (core 317.52 x
+211.68 um). It passes all twelve testbench runs, with 99.8% line and 99.6%
+branch coverage. Run 16 placed the frozen netlist at -22.1 ps of setup slack
+at SS (within the 5% of the period that placement is held to) and built its
+clock tree at -103.5 ps, led by the enables of the selector's stage 5 leaf
+clock gates and the FSS read address. Its global routing and the routes
+after it were under way when these figures were written. Run 09 (RTL
+8a1f824) is still the only run that reached a GDS and a full `signoff run`,
+over an overflowing route. The four-state check does not compile the frozen
+RTL in Icarus, so `make ci` fails at this commit (see `signoff/pending`).
+`signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
 Figures come from the runs named in each row. Bench, mutant and coverage
 figures are from `signoff run signoff/lundy_txe.toml --only
-design,bench,mutants` (coverage from `--only coverage`) at the commit named; `runs/README.rst` lists the flow runs with the commit of
-the RTL that each read. The own checks' figures come from the make targets
-named, at the commit or on the run named. Runs 08 and 09 read the RTL of
-commit 8a1f824, and run 12 that of 759b6e1.
+lock,design,bench,mutants,coverage` at commit 24ccc65, whose RTL is the
+frozen RTL of 392afa4. `runs/README.rst` lists the flow runs with the commit
+of the RTL that each read: run 09 read 8a1f824, run 12 759b6e1 and run 16
+392afa4 (flow of 24ccc65). The own checks' figures come from the make
+targets named, at the commit or on the run named.
 
 | Target (requirements)                         | Limit                  | Measured                           | Run                         |
 |-----------------------------------------------|------------------------|------------------------------------|-----------------------------|
-| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000                               | bench `test=full_load`, 759b6e1 |
-| Acks per 1,000 cycles, full load              | 995 or more            | 1000                               | bench `test=full_load`, 759b6e1 |
-| Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, 759b6e1 |
-| Testbench runs                                | all pass               | 12 of 12                           | bench, 759b6e1              |
-| Mutants caught, all modules / control         | 26 of 30 / 14 of 20    | 29 of 30 / 18 of 20                | mutants, be52bc7 (CI clone) |
-| Coverage, lines / branches                    | 90% each               | 99.7% (2,103 of 2,109) / 99.4% (944 of 950) | coverage, 7b2fa03 |
-| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 155,743 after synthesis; the size check passed on 152,021 | synthesis, 759b6e1; sign-off, run 09 |
-| Setup at SS, func, after placement            | within 56 ps of 0      | -324.6 ps after repair of the worst endpoint (200 passes) | run 12 |
-| Setup at SS, func, after the clock tree       | met, routed            | -322.4 ps after repair             | run 12                      |
-| Hold, func, after the clock tree              | 0 or more              | -106.6 ps after repair (16,869 hold buffers), at PMM bank 1's inputs | run 12 |
-| Global routing overflow                       | 0                      | 2,051 after ten passes (24,599 in run 08) | run 12                      |
+| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000                               | bench `test=full_load`, 24ccc65 |
+| Acks per 1,000 cycles, full load              | 995 or more            | 1000                               | bench `test=full_load`, 24ccc65 |
+| Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, 24ccc65 |
+| Testbench runs                                | all pass               | 12 of 12                           | bench, 24ccc65              |
+| Mutants caught, all modules / control         | 85% / 70%              | 26 of 30 (86.7%) / 20 of 20; three survivors have bench cases since (a) | mutants, 24ccc65 |
+| Coverage, lines / branches                    | 90% each               | 99.76% (2,456 of 2,462) / 99.62% (1,046 of 1,050) | coverage, 24ccc65 |
+| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 167,990 after synthesis; the size check passed on 152,021 | synthesis, run 16; sign-off, run 09 |
+| Setup at SS, func, after placement            | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps             | run 16                      |
+| Setup at SS, func, after the clock tree       | met, routed            | -103.5 ps, TNS -1.76 ns            | run 16                      |
+| Hold, func, after the clock tree              | 0 or more              | -22.7 ps at PMM bank 1's write data, TNS -0.96 ns, 14,013 hold buffers | run 16 |
+| Global routing overflow                       | 0                      | 2,051 after ten passes (24,599 in run 08) | run 12               |
 | Detailed routing violations                   | 0                      | 250,851 after one pass over run 08's overflow | run 09 |
-| Outline                                       | 3:2 at 53%             | core 311.04 x 207.36 um at 53%     | run 12                      |
+| Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
 | SLVT share of cells                           | 25% at most            | 14.2% of 180,544 cells after the clock tree and repair | run 12, `make vt-mix` |
 | Scan chains                                   | 16, clk chains within 10% | 15 x 2,151 or 2,152 on clk, 7 lockup latches | run 12, `make check-floorplan` |
-| Scan shift through every chain                | all chains pass        | 16 of 16, 29,039 flops, on run 09's final netlist (a) | `make scan-shift`, run 09 |
-| Control outputs known after reset (Icarus)    | none unknown           | none unknown                       | `make four-state`, be52bc7  |
-| CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | passes, 53 minutes on a shared machine | be52bc7                 |
+| Scan shift through every chain                | all chains pass        | 16 of 16, 29,039 flops, on run 09's final netlist (b) | `make scan-shift`, run 09 |
+| Control outputs known after reset (Icarus)    | none unknown           | Icarus cannot compile the frozen RTL (c) | `make four-state`, c757ef5 |
+| CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | fails at c757ef5 in `make four-state` (c); passed at be52bc7 in 53 minutes | c757ef5, be52bc7 |
 | Setup and hold in both modes, SS and FF       | met, routed            | setup -1,609 ps, hold -620 ps on the dirty route | run 09, sign-off |
 | DRC and LVS of the GDS                        | clean                  | 20 rules broken, 5,425 shorts on the dirty route | run 09, sign-off |
-| Full-load power (test=full_load window, TT)   | reported               | 122.9 mW with the SRAM estimates; standard cells 39.0 mW (b) | run 09, sign-off power |
-| Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | VDD 4.08%, VSS 2.80%, at the FAS and WB SRAMs | run 09, sign-off ir |
+| Full-load power (test=full_load window, TT)   | reported               | 122.9 mW with the SRAM estimates; standard cells 39.0 mW (d) | run 09, sign-off power |
+| Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | VDD 4.08%, VSS 2.80% on run 09's grid; 2.10% and 1.58% estimated for the doubled M8 and M9 mesh | run 09, sign-off ir; `make ir-estimate`, run 12 placement |
 | Idle standard-cell power                      | 15% of full load       | not reached                        |                             |
 | Partial-load standard-cell power              | 40% of full load       | not reached                        |                             |
 
-(a) written from run 09's final database after 35 nets that shared their
+(a) the lane 0 term of `u_cpl.kept_first` (test=errors), bit 2 of a
+retransmit deadline (test=retransmit) and `u_cpl.candidate_twice[255]`
+(test=latency); each run fails on a copy of the RTL with its mutant. The
+fourth survivor only keeps the selector's root gate open.
+
+(b) written from run 09's final database after 35 nets that shared their
 names with the tree's delay buffers were renamed; the flow no longer gives
 them those names.
 
-(b) sign-off's power figure (power_mw) of run 09's final netlist (dirty
+(c) the selector and intake passes after be52bc7 brought in an assignment to
+a member of an unpacked array's element and a whole unpacked array copied
+from a port, which Icarus 13 does not elaborate.
+
+(d) sign-off's power figure (power_mw) of run 09's final netlist (dirty
 route), whose SRAM part is the requirements' estimate; the standard-cell
 part is summed from its per-instance table. The activity has no cell
 delays, so glitches are left out.
@@ -83,7 +91,7 @@ reused after a fresh checkout.
 
 | Command        | What it does                                                                |
 |----------------|-----------------------------------------------------------------------------|
-| `make ci`      | the test command: lock, design, bench and mutants, the flow through global placement and chain stitching, the floorplan check with its planted faults, the early sign-off, the four-state simulation, and the planted failing inputs of the project's own checks |
+| `make ci`      | the test command: lock, design, bench, mutants and coverage, beside the flow through global placement and chain stitching, the floorplan check with its planted faults, the early sign-off, the four-state simulation, and the planted failing inputs of the project's own checks |
 | `make bench`   | the testbench runs on the RTL                                               |
 | `make model`   | the Murphi protocol models (outside CI)                                     |
 | `make place`   | synthesis, scan replacement, floorplan, grid, placement and repair          |
