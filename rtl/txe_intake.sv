@@ -1333,26 +1333,30 @@ module txe_intake
   assign side_read[0]  = {s2_tail, s2_pending, s2_seg, s2_follow};
   assign side_read[1]  = {port_tail, port_pending, port_state, port_follow};
 
+  // Icarus cannot assign a member of an unpacked array's element, so each
+  // side's copy is formed in a local struct and written whole.
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      side_copy[side] = side_read[side];
+      queue_copy_t copy;
+      copy = side_read[side];
       if (main_tail_write && main_queue == side_queue[side]) begin
-        side_copy[side].tail    = main_tail;
-        side_copy[side].pending = main_pending;
+        copy.tail    = main_tail;
+        copy.pending = main_pending;
       end
       if (cancel_clear && cancel_queue == side_queue[side]) begin
-        side_copy[side].pending = 1'b0;
+        copy.pending = 1'b0;
       end
       if (grant_end && pick_queue_old == side_queue[side]) begin
-        side_copy[side].state = end_state(pick_last_old, side_read[side].follow);
+        copy.state = end_state(pick_last_old, copy.follow);
       end else if (reuse_valid && reuse_queue == side_queue[side]) begin
-        side_copy[side].state = SEG_REUSE;
+        copy.state = SEG_REUSE;
       end else if (main_state_write && main_queue == side_queue[side]) begin
-        side_copy[side].state = main_state;
+        copy.state = main_state;
       end
       if (main_link_write && main_queue == side_queue[side]) begin
-        side_copy[side].follow = main_follow;
+        copy.follow = main_follow;
       end
+      side_copy[side] = copy;
     end
   end
 

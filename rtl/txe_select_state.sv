@@ -132,9 +132,13 @@ module txe_select_state (
     if (grant_write) begin
       grant_pending_peer <= grant_peer;
       grant_pending_hot  <= grant_hot;
-      grant_word_count   <= grant_count;
-      grant_word_credit  <= grant_credit;
-      grant_word_enable  <= grant_enable;
+      // Icarus cannot load a whole unpacked array from a port, so the
+      // members are copied one by one.
+      for (int member = 0; member < 4; member++) begin
+        grant_word_count[member]  <= grant_count[member];
+        grant_word_credit[member] <= grant_credit[member];
+        grant_word_enable[member] <= grant_enable[member];
+      end
     end
     if (dec_write) begin
       dec_pending_flow <= dec_flow;
