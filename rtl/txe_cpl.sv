@@ -744,6 +744,10 @@ module txe_cpl
   assign direct_valid = walk_issue_valid || spec_valid;
   assign direct_tag   = walk_issue_valid ? walk_issue_tag : spec_tag;
 
+  // The grant of a read continued from a discarded read is dropped at once.
+  // Its tag can come from a word that was never written (a queue's next tag
+  // before its post), which leaves the grant unknown in four-state
+  // simulation.
   always_ff @(posedge gclk) begin
     if (rst) begin
       walk_issue_valid <= 1'b0;
@@ -752,7 +756,7 @@ module txe_cpl
       walk_mask        <= '0;
     end else begin
       walk_issue_valid <= walk_valid;
-      read_valid       <= direct_grant;
+      read_valid       <= direct_grant && (walk_issue_valid || read_good);
       entry_valid      <= read_valid && read_good;
       if (walk_valid) begin
         walk_mask <= candidate_below[NUM_QUEUES] ? candidate_below[0 +: NUM_QUEUES]
