@@ -185,6 +185,12 @@ Cell area after freeze is 52.9% of this core. The flow keeps the outline from
 then on, and an RTL change after freeze needs a reason from a report, a
 review or a failing test.
 
+Two changes followed freeze, both for the failing four-state check. Commit
+67f9327 rewrites two statements that Icarus cannot elaborate in forms that
+simulate the same (proven equivalent by Yosys). Commit 8fc1776 drops the
+grant of a completion read continued from a discarded read, whose tag can be
+unknown (Message side, section 6.2).
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the

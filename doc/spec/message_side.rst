@@ -427,7 +427,11 @@ picked read is in stage R, the read in D is not a speculative read behind a
 discarded entry, the bank is free and the completion FIFO has room. It is
 sent before the entry in D is known to be done or to continue, and it is
 discarded one cycle later when it does not follow. At most one such read is
-wasted, because no read continues from a discarded one. The SRAM-to-SRAM path
+wasted, because no read continues from a discarded one. A read that is
+issued from a discarded read's NEXT (the bank access still goes out) gets no
+grant: its tag can come from a word that is not yet written, such as a
+queue's next tag before its post, and it never counts as a read in flight.
+The SRAM-to-SRAM path
 therefore holds only the bank select, the 2:1 tag mux between the picked head
 and the speculative tag (its select is a register), the bank decode and the
 address mux.

@@ -19,8 +19,11 @@ clock tree at -103.5 ps, led by the enables of the selector's stage 5 leaf
 clock gates and the FSS read address. Its global routing and the routes
 after it were under way when these figures were written. Run 09 (RTL
 8a1f824) is still the only run that reached a GDS and a full `signoff run`,
-over an overflowing route. The four-state check does not compile the frozen
-RTL in Icarus, so `make ci` fails at this commit (see `signoff/pending`).
+over an overflowing route. Two RTL changes followed freeze, both for the
+four-state check, which Icarus could not compile and which then found an
+unknown completion grant: 67f9327 (forms that Icarus elaborates, proven
+equivalent) and 8fc1776 (no grant for a read continued from a discarded
+read). Run 16 read the RTL before them.
 `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
@@ -51,8 +54,8 @@ targets named, at the commit or on the run named.
 | SLVT share of cells                           | 25% at most            | 14.2% of 180,544 cells after the clock tree and repair | run 12, `make vt-mix` |
 | Scan chains                                   | 16, clk chains within 10% | 15 x 2,151 or 2,152 on clk, 7 lockup latches | run 12, `make check-floorplan` |
 | Scan shift through every chain                | all chains pass        | 16 of 16, 29,039 flops, on run 09's final netlist (b) | `make scan-shift`, run 09 |
-| Control outputs known after reset (Icarus)    | none unknown           | Icarus cannot compile the frozen RTL (c) | `make four-state`, c757ef5 |
-| CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | fails at c757ef5 in `make four-state` (c); passed at be52bc7 in 53 minutes | c757ef5, be52bc7 |
+| Control outputs known after reset (Icarus)    | none unknown           | none unknown (871 clk samples); Icarus could not compile 392afa4 (c) | `make four-state`, 8fc1776 |
+| CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | failed at c757ef5 in `make four-state` (c); passed at be52bc7 in 53 minutes | c757ef5, be52bc7 |
 | Setup and hold in both modes, SS and FF       | met, routed            | setup -1,609 ps, hold -620 ps on the dirty route | run 09, sign-off |
 | DRC and LVS of the GDS                        | clean                  | 20 rules broken, 5,425 shorts on the dirty route | run 09, sign-off |
 | Full-load power (test=full_load window, TT)   | reported               | 122.9 mW with the SRAM estimates; standard cells 39.0 mW (d) | run 09, sign-off power |
@@ -71,7 +74,7 @@ them those names.
 
 (c) the selector and intake passes after be52bc7 brought in an assignment to
 a member of an unpacked array's element and a whole unpacked array copied
-from a port, which Icarus 13 does not elaborate.
+from a port, which Icarus 13 does not elaborate; 67f9327 rewrites both.
 
 (d) sign-off's power figure (power_mw) of run 09's final netlist (dirty
 route), whose SRAM part is the requirements' estimate; the standard-cell
