@@ -58,9 +58,53 @@ pins). Setup repair works on the worst endpoint only and left these paths.
 The hold misses that remain are at the write data of PMM banks 0 and 1
 (-22.7 ps), as in run 12.
 
-4. Not judged
-=============
+4. Global routing
+=================
 
-Global routing, with repair on its parasitics, was still in its hold
-repair after two hours when this record was written, so the run has no
-routed figures here.
+Global routing with repair on its parasitics (``GROUTE_REPAIR``) ran from
+the tree database with 8 threads. Its repair of setup finished, and its
+hold repair, which reroutes the touched nets after every buffer it adds,
+was still running after more than two and a half hours when this record
+was written. A second global routing without the repairs (16a) ran from
+the same tree database with 4 threads. It took 14 minutes in the router
+and ended without overflow after ten extra iterations::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1452879        772511           53.17%             0 /  0 /  0
+   M4             1589949        769075           48.37%             0 /  0 /  0
+   M6             1137091        387090           34.04%             0 /  0 /  0
+   Total          9123591       3588733           39.33%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2518173 um
+
+The figures of 16a on its own parasitics, against run 12's global routing,
+are given below.
+
+=================================  ==========  ==========
+Figure at global routing           Run 12      Run 16a
+=================================  ==========  ==========
+Overflow after the last pass       2,051       0
+Wirelength (m)                     3.15        2.52
+Setup WNS (ps)                     -825.5      -149.7
+Setup TNS (ns)                     n/a         -30.5
+Hold WNS (ps)                      -189.6      -77.4
+Hold TNS (ns)                      n/a         -11.5
+=================================  ==========  ==========
+
+The worst setup endpoints are the FSS read address (-149.7 ps), the
+selector's ``peer_room`` flops (-126.3 ps), the stage 5 gate's enable
+(-114.6 ps) and a retransmit lane's busy bit (-109.5 ps). The worst hold
+endpoints are scan inputs of the ring's ``unit_addr`` copies (-77.4 ps) and
+of the intake's ``seg_chunk`` flops (-55.7 ps). They are shift paths, which
+the flow times with ``scan_en`` free.
+
+5. Not done
+===========
+
+Detailed routing was not started: the routing without repair misses setup
+by 150 ps, and the one with repair had not finished. The hold repair at
+global routing is too slow at this size, so the next run repairs hold
+after the tree with a margin for the routed parasitics and leaves the
+rest to an ECO on the routed database. The FSS read address and the gate
+enables lose 100 to 150 ps to the clock (section 3), which a later clock
+for the FSS read port and the stage 5 gate can give back, since the paths
+after them have slack.

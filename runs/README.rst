@@ -53,6 +53,11 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               ``scan_en`` tree by
               location (-306.7 ps with
               the chain)
+16   392afa4  frozen RTL from an empty    CTS          -103.5     -1.76        -22.7      n/a         n/a      37,878
+              build folder (placement
+              -22.1 ps)
+16a  392afa4  run 16's tree, global       groute (j)   -149.7     -30.5        -77.4      0           n/a      37,878
+              routing without repairs
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
@@ -71,6 +76,8 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
 (h) synthesis area, SRAMs included; run 10 stopped at the probe.
 (i) timing, hold and area after the clock stage; the overflow is global
     routing's after ten iterations with pin access, before its repairs.
+(j) timing on global-route parasitics without repair after routing; area
+    is the tree's.
 
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record, except run 09,
@@ -113,3 +120,5 @@ The records of the runs are listed below.
 * ``14_placement_met.rst``: shorter selector and retransmit paths (run 14),
   and the ``scan_en`` tree that brought placement within 5% of the period
   (run 15).
+* ``16_frozen_netlist.rst``: the frozen netlist through the tree, and
+  global routing without overflow (16a).

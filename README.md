@@ -16,8 +16,11 @@ commit 392afa4, with the outline that 53% gives on its netlist (core 317.52 x
 branch coverage. Run 16 placed the frozen netlist at -22.1 ps of setup slack
 at SS (within the 5% of the period that placement is held to) and built its
 clock tree at -103.5 ps, led by the enables of the selector's stage 5 leaf
-clock gates and the FSS read address. Its global routing and the routes
-after it were under way when these figures were written. Run 09 (RTL
+clock gates and the FSS read address. Its global routing without repairs
+(16a) is the first without overflow, at -149.7 ps of setup and -77.4 ps of
+hold on its parasitics, and the global routing with repairs was still in
+its hold repair when these figures were written. No detailed route of the
+frozen netlist exists yet. Run 09 (RTL
 8a1f824) is still the only run that reached a GDS and a full `signoff run`,
 over an overflowing route. Two RTL changes followed freeze, both for the
 four-state check, which Icarus could not compile and which then found an
@@ -48,7 +51,7 @@ targets named, at the commit or on the run named.
 | Setup at SS, func, after placement            | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps             | run 16                      |
 | Setup at SS, func, after the clock tree       | met, routed            | -103.5 ps, TNS -1.76 ns            | run 16                      |
 | Hold, func, after the clock tree              | 0 or more              | -22.7 ps at PMM bank 1's write data, TNS -0.96 ns, 14,013 hold buffers | run 16 |
-| Global routing overflow                       | 0                      | 2,051 after ten passes (24,599 in run 08) | run 12               |
+| Global routing overflow                       | 0                      | 0, wirelength 2.52 m; setup -149.7 ps and hold -77.4 ps on its parasitics without repair (2,051 overflow in run 12) | run 16a |
 | Detailed routing violations                   | 0                      | 250,851 after one pass over run 08's overflow | run 09 |
 | Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
 | SLVT share of cells                           | 25% at most            | 14.2% of 180,544 cells after the clock tree and repair | run 12, `make vt-mix` |
