@@ -107,4 +107,8 @@ after the tree with a margin for the routed parasitics and leaves the
 rest to an ECO on the routed database. The FSS read address and the gate
 enables lose 100 to 150 ps to the clock (section 3), which a later clock
 for the FSS read port and the stage 5 gate can give back, since the paths
-after them have slack.
+after them have slack. On the tree database (estimated parasitics) the
+FSS read data has 830.6 ps of setup slack and 151.0 ps of hold slack, and
+the stage 5 registers have at least 842 ps of setup slack into and out of
+them, while their hold slack is -13.1 ps already, so a later gate clock
+needs hold buffers at their inputs.
