@@ -54,8 +54,8 @@ targets named, at the commit or on the run named.
 | Global routing overflow                       | 0                      | 0, wirelength 2.52 m; setup -149.7 ps and hold -77.4 ps on its parasitics without repair (2,051 overflow in run 12) | run 16a |
 | Detailed routing violations                   | 0                      | 250,851 after one pass over run 08's overflow | run 09 |
 | Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
-| SLVT share of cells                           | 25% at most            | 14.2% of 180,544 cells after the clock tree and repair | run 12, `make vt-mix` |
-| Scan chains                                   | 16, clk chains within 10% | 15 x 2,151 or 2,152 on clk, 7 lockup latches | run 12, `make check-floorplan` |
+| SLVT share of cells                           | 25% at most            | 10.2% of 186,942 cells after the clock tree and repair | run 16, `make vt-mix` |
+| Scan chains                                   | 16, clk chains within 10% | 15 x 2,219 or 2,220 on clk, 33,446 flops, 7 lockup latches | run 16, `make check-floorplan` |
 | Scan shift through every chain                | all chains pass        | 16 of 16, 29,039 flops, on run 09's final netlist (b) | `make scan-shift`, run 09 |
 | Control outputs known after reset (Icarus)    | none unknown           | none unknown (871 clk samples); Icarus could not compile 392afa4 (c) | `make four-state`, 8fc1776 |
 | CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | failed at c757ef5 in `make four-state` (c); passed at be52bc7 in 53 minutes | c757ef5, be52bc7 |
