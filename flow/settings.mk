@@ -149,4 +149,5 @@ export ROUTE_THREADS     = 12
 export GROUTE_ALLOW_CONGESTION = 1
 export GROUTE_ITERATIONS       = 10
 export GROUTE_REPAIR           = 1
+export GROUTE_HOLD_REPAIR      = 0
 export DETAIL_ROUTE_ITERATIONS = 3
