@@ -12,21 +12,34 @@ macros.
 
 **Status: not signed off.** The RTL is complete at full size and frozen at
 commit 392afa4, with the outline that 53% gives on its netlist (core 317.52 x
-211.68 um). It passes all twelve testbench runs, with 99.8% line and 99.6%
-branch coverage. Run 16 placed the frozen netlist at -22.1 ps of setup slack
-at SS (within the 5% of the period that placement is held to) and built its
-clock tree at -103.5 ps, led by the enables of the selector's stage 5 leaf
-clock gates and the FSS read address. Its global routing without repairs
-(16a) is the first without overflow, at -149.7 ps of setup and -77.4 ps of
-hold on its parasitics, and the global routing with repairs was still in
-its hold repair when these figures were written. No detailed route of the
-frozen netlist exists yet. Run 09 (RTL
-8a1f824) is still the only run that reached a GDS and a full `signoff run`,
-over an overflowing route. Two RTL changes followed freeze, both for the
-four-state check, which Icarus could not compile and which then found an
-unknown completion grant: 67f9327 (forms that Icarus elaborates, proven
-equivalent) and 8fc1776 (no grant for a read continued from a discarded
-read). Run 16 read the RTL before them.
+211.68 um). Two RTL changes followed freeze, both for the four-state check,
+which Icarus could not compile and which then found an unknown completion
+grant: 67f9327 (forms that Icarus elaborates, proven equivalent) and 8fc1776
+(no grant for a read continued from a discarded read). Run 16 read the RTL
+before them.
+
+Closed:
+
+- all twelve testbench runs, with the throughput and latency targets, and
+  99.8% line and 99.6% branch coverage at the frozen RTL;
+- placement within 5% of the period (-22.1 ps at SS, run 16);
+- global routing without overflow (run 16a, 2.52 m of wire);
+- the project's own floorplan, scan chain, Vt mix and four-state checks,
+  each seen to fail on its planted faults.
+
+Open:
+
+- setup after the tree (-103.5 ps, run 16) and on global-route parasitics
+  (-149.7 ps, run 16a), led by the selector's stage 5 leaf gate enables and
+  the FSS read address, and hold (-77.4 ps on scan inputs at global
+  routing);
+- detailed routing, GDS and a full `signoff run` of the frozen netlist: run
+  09 (RTL 8a1f824) is still the only run that reached a GDS and a full
+  sign-off run, over an overflowing route;
+- power ratios, sign-off IR drop on the doubled mesh, the scan shift on a
+  final netlist, and `make signoff` from a clean checkout;
+- CI time, far over its 20 minutes.
+
 `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
