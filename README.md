@@ -38,7 +38,7 @@ Open:
   sign-off run, over an overflowing route;
 - power ratios, sign-off IR drop on the doubled mesh, the scan shift on a
   final netlist, and `make signoff` from a clean checkout;
-- CI time, far over its 20 minutes.
+- CI time: 74 minutes against its 20.
 
 `signoff/pending` lists every open item with its figure.
 
@@ -46,20 +46,22 @@ Open:
 
 Figures come from the runs named in each row. Bench, mutant and coverage
 figures are from `signoff run signoff/lundy_txe.toml --only
-lock,design,bench,mutants,coverage` at commit 24ccc65, whose RTL is the
-frozen RTL of 392afa4. `runs/README.rst` lists the flow runs with the commit
+lock,design,bench,mutants,coverage` inside `make ci` in a clean clone of
+commit 965f325 (the frozen RTL with the two changes after freeze, and the
+bench cases for the mutant survivors); the coverage at 24ccc65, the frozen
+RTL itself, was 99.76% and 99.62%. `runs/README.rst` lists the flow runs with the commit
 of the RTL that each read: run 09 read 8a1f824, run 12 759b6e1 and run 16
 392afa4 (flow of 24ccc65). The own checks' figures come from the make
 targets named, at the commit or on the run named.
 
 | Target (requirements)                         | Limit                  | Measured                           | Run                         |
 |-----------------------------------------------|------------------------|------------------------------------|-----------------------------|
-| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000                               | bench `test=full_load`, 24ccc65 |
-| Acks per 1,000 cycles, full load              | 995 or more            | 1000                               | bench `test=full_load`, 24ccc65 |
-| Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, 24ccc65 |
-| Testbench runs                                | all pass               | 12 of 12                           | bench, 24ccc65              |
-| Mutants caught, all modules / control         | 85% / 70%              | 26 of 30 (86.7%) / 20 of 20; three survivors have bench cases since (a) | mutants, 24ccc65 |
-| Coverage, lines / branches                    | 90% each               | 99.76% (2,456 of 2,462) / 99.62% (1,046 of 1,050) | coverage, 24ccc65 |
+| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000                               | bench `test=full_load`, 965f325 |
+| Acks per 1,000 cycles, full load              | 995 or more            | 1000                               | bench `test=full_load`, 965f325 |
+| Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, 965f325 |
+| Testbench runs                                | all pass               | 12 of 12                           | bench, 965f325              |
+| Mutants caught, all modules / control         | 85% / 70%              | 29 of 30 (96.7%) / 20 of 20; 26 of 30 at 24ccc65 before the bench cases for three survivors (a) | mutants, 965f325 |
+| Coverage, lines / branches                    | 90% each               | 99.76% (2,459 of 2,465) / 99.62% (1,046 of 1,050) | coverage, 965f325 |
 | Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 167,990 after synthesis; the size check passed on 152,021 | synthesis, run 16; sign-off, run 09 |
 | Setup at SS, func, after placement            | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps             | run 16                      |
 | Setup at SS, func, after the clock tree       | met, routed            | -103.5 ps, TNS -1.76 ns            | run 16                      |
@@ -71,7 +73,7 @@ targets named, at the commit or on the run named.
 | Scan chains                                   | 16, clk chains within 10% | 15 x 2,219 or 2,220 on clk, 33,446 flops, 7 lockup latches | run 16, `make check-floorplan` |
 | Scan shift through every chain                | all chains pass        | 16 of 16, 29,039 flops, on run 09's final netlist (b) | `make scan-shift`, run 09 |
 | Control outputs known after reset (Icarus)    | none unknown           | none unknown (871 clk samples); Icarus could not compile 392afa4 (c) | `make four-state`, 8fc1776 |
-| CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | failed at c757ef5 in `make four-state` (c); passed at be52bc7 in 53 minutes | c757ef5, be52bc7 |
+| CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | passes in 74 minutes on a shared machine (mutants 73, coverage 37, the flow part about 47); failed at c757ef5 in `make four-state` (c) | 965f325 |
 | Setup and hold in both modes, SS and FF       | met, routed            | setup -1,609 ps, hold -620 ps on the dirty route | run 09, sign-off |
 | DRC and LVS of the GDS                        | clean                  | 20 rules broken, 5,425 shorts on the dirty route | run 09, sign-off |
 | Full-load power (test=full_load window, TT)   | reported               | 122.9 mW with the SRAM estimates; standard cells 39.0 mW (d) | run 09, sign-off power |
@@ -82,7 +84,8 @@ targets named, at the commit or on the run named.
 (a) the lane 0 term of `u_cpl.kept_first` (test=errors), bit 2 of a
 retransmit deadline (test=retransmit) and `u_cpl.candidate_twice[255]`
 (test=latency); each run fails on a copy of the RTL with its mutant. The
-fourth survivor only keeps the selector's root gate open.
+one survivor at 965f325 is a wake term of the selector stuck at 1, which
+only keeps its root gate open.
 
 (b) written from run 09's final database after 35 nets that shared their
 names with the tree's delay buffers were renamed; the flow no longer gives
