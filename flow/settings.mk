@@ -149,5 +149,7 @@ export ROUTE_THREADS     = 12
 export GROUTE_ALLOW_CONGESTION = 1
 export GROUTE_ITERATIONS       = 10
 export GROUTE_REPAIR           = 1
-export GROUTE_HOLD_REPAIR      = 0
-export DETAIL_ROUTE_ITERATIONS = 3
+export GROUTE_HOLD_REPAIR      = 1
+# Run 16's global routing ended without overflow, so detailed routing gets
+# more passes to clear its own violations.
+export DETAIL_ROUTE_ITERATIONS = 6

@@ -62,10 +62,9 @@ The hold misses that remain are at the write data of PMM banks 0 and 1
 =================
 
 Global routing with repair on its parasitics (``GROUTE_REPAIR``) ran from
-the tree database with 8 threads. Its repair of setup finished after
-about 80 minutes, and its hold repair, which reroutes the touched nets
-after every buffer it adds, was still running more than an hour and a
-half later, when this record was written. A second global routing without the repairs (16a) ran from
+the tree database with 8 threads and took 2 hours 36 minutes: setup
+repair took about 80 minutes, and hold repair, which reroutes the touched
+nets after every buffer it adds, about an hour for 3,475 buffers. A second global routing without the repairs (16a) ran from
 the same tree database with 4 threads. It took 14 minutes in the router
 and ended without overflow after ten extra iterations::
 
