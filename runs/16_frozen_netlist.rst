@@ -75,36 +75,52 @@ and ended without overflow after ten extra iterations::
    Total          9123591       3588733           39.33%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 2518173 um
 
-The figures of 16a on its own parasitics, against run 12's global routing,
-are given below.
+The repaired routing of run 16 took the same first route (the router is
+run with the same settings on the same database), repaired design rules
+(149 buffers), setup (19 buffers, 2,080 cells resized, 1,999 of them to
+another Vt) and hold (3,475 buffers), and rerouted incrementally without
+overflow. The figures on each run's own parasitics, against run 12's
+global routing, are given below.
 
-=================================  ==========  ==========
-Figure at global routing           Run 12      Run 16a
-=================================  ==========  ==========
-Overflow after the last pass       2,051       0
-Wirelength (m)                     3.15        2.52
-Setup WNS (ps)                     -825.5      -149.7
-Setup TNS (ns)                     n/a         -30.5
-Hold WNS (ps)                      -189.6      -77.4
-Hold TNS (ns)                      n/a         -11.5
-=================================  ==========  ==========
+=================================  ==========  ==========  ==========
+Figure at global routing           Run 12      Run 16a     Run 16
+=================================  ==========  ==========  ==========
+Repair on its parasitics           no          no          yes
+Overflow after the last pass       2,051       0           0
+Wirelength (m)                     3.15        2.52        2.52 (a)
+Setup WNS (ps)                     -825.5      -149.7      -91.3
+Setup TNS (ns)                     n/a         -30.5       -6.8
+Hold WNS (ps)                      -189.6      -77.4       +2.4
+Hold TNS (ns)                      n/a         -11.5       0
+Area (um2)                         36,768      37,878      38,157
+=================================  ==========  ==========  ==========
 
-The worst setup endpoints are the FSS read address (-149.7 ps), the
-selector's ``peer_room`` flops (-126.3 ps), the stage 5 gate's enable
-(-114.6 ps) and a retransmit lane's busy bit (-109.5 ps). The worst hold
-endpoints are scan inputs of the ring's ``unit_addr`` copies (-77.4 ps) and
-of the intake's ``seg_chunk`` flops (-55.7 ps). They are shift paths, which
-the flow times with ``scan_en`` free.
+(a) before the incremental reroutes of the repairs.
 
-5. Not done
-===========
+Before repair, the worst setup endpoints are the FSS read address
+(-149.7 ps), the selector's ``peer_room`` flops (-126.3 ps), the stage 5
+gate's enable (-114.6 ps) and a retransmit lane's busy bit (-109.5 ps), and
+the worst hold endpoints are scan inputs of the ring's ``unit_addr`` copies
+(-77.4 ps) and of the intake's ``seg_chunk`` flops (-55.7 ps), which are
+shift paths that the flow times with ``scan_en`` free. After repair only
+two structures miss by more than 48 ps, both of them the clock cases of
+section 3::
 
-Detailed routing was not started: the routing without repair misses setup
-by 150 ps, and the one with repair had not finished. The hold repair at
-global routing is too slow at this size, so the next run repairs hold
-after the tree with a margin for the routed parasitics and leaves the
-rest to an ECO on the routed database. The FSS read address and the gate
-enables lose 100 to 150 ps to the clock (section 3), which a later clock
+   u_select.u_fss_ram.u_macro/raddr_in[0] (fakeregfile_128x64) 1538.26 1629.57  -91.31 (VIOLATED)
+   _290175__copy3/ENA (ICGx3_ASAP7_75t_R) 1476.96 1548.16  -71.20 (VIOLATED)
+   u_select.u_fss_ram.u_macro/ren_in (fakeregfile_128x64) 1538.26 1604.06  -65.80 (VIOLATED)
+
+5. Detailed routing
+===================
+
+Detailed routing of run 16's repaired global route, with the six passes
+and 12 threads of commit 36cf493, had not finished when this record was
+last changed.
+
+6. Next
+=======
+
+The FSS read address and the gate enables lose 100 to 150 ps to the clock (section 3), which a later clock
 for the FSS read port and the stage 5 gate can give back, since the paths
 after them have slack. On the tree database (estimated parasitics) the
 FSS read data has 830.6 ps of setup slack and 151.0 ps of hold slack, and

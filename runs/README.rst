@@ -53,9 +53,9 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               ``scan_en`` tree by
               location (-306.7 ps with
               the chain)
-16   392afa4  frozen RTL from an empty    CTS          -103.5     -1.76        -22.7      n/a         n/a      37,878
+16   392afa4  frozen RTL from an empty    groute       -91.3      -6.8         +2.4       0           n/a      38,157
               build folder (placement
-              -22.1 ps)
+              -22.1 ps, tree -103.5 ps)
 16a  392afa4  run 16's tree, global       groute (j)   -149.7     -30.5        -77.4      0           n/a      37,878
               routing without repairs
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
@@ -120,5 +120,5 @@ The records of the runs are listed below.
 * ``14_placement_met.rst``: shorter selector and retransmit paths (run 14),
   and the ``scan_en`` tree that brought placement within 5% of the period
   (run 15).
-* ``16_frozen_netlist.rst``: the frozen netlist through the tree, and
-  global routing without overflow (16a).
+* ``16_frozen_netlist.rst``: the frozen netlist through the tree and
+  global routing without overflow, with repairs (16) and without (16a).

@@ -23,19 +23,20 @@ Closed:
 - all twelve testbench runs, with the throughput and latency targets, and
   99.8% line and 99.6% branch coverage at the frozen RTL;
 - placement within 5% of the period (-22.1 ps at SS, run 16);
-- global routing without overflow (run 16a, 2.52 m of wire);
+- global routing without overflow, and hold met on its parasitics after
+  repair (run 16, +2.4 ps);
 - the project's own floorplan, scan chain, Vt mix and four-state checks,
   each seen to fail on its planted faults.
 
 Open:
 
-- setup after the tree (-103.5 ps, run 16) and on global-route parasitics
-  (-149.7 ps, run 16a), led by the selector's stage 5 leaf gate enables and
-  the FSS read address, and hold (-77.4 ps on scan inputs at global
-  routing);
-- detailed routing, GDS and a full `signoff run` of the frozen netlist: run
-  09 (RTL 8a1f824) is still the only run that reached a GDS and a full
-  sign-off run, over an overflowing route;
+- setup on global-route parasitics after repair (-91.3 ps, TNS -6.8 ns,
+  run 16), where only the FSS read address and the selector's stage 5 leaf
+  gate enables miss by more than 48 ps, both late by their clocks;
+- detailed routing (run 16's was under way at this commit), GDS and a full
+  `signoff run` of the frozen netlist: run 09 (RTL 8a1f824) is still the
+  only run that reached a GDS and a full sign-off run, over an overflowing
+  route;
 - power ratios, sign-off IR drop on the doubled mesh, the scan shift on a
   final netlist, and `make signoff` from a clean checkout;
 - CI time: 74 minutes against its 20.
@@ -66,7 +67,8 @@ targets named, at the commit or on the run named.
 | Setup at SS, func, after placement            | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps             | run 16                      |
 | Setup at SS, func, after the clock tree       | met, routed            | -103.5 ps, TNS -1.76 ns            | run 16                      |
 | Hold, func, after the clock tree              | 0 or more              | -22.7 ps at PMM bank 1's write data, TNS -0.96 ns, 14,013 hold buffers | run 16 |
-| Global routing overflow                       | 0                      | 0, wirelength 2.52 m; setup -149.7 ps and hold -77.4 ps on its parasitics without repair (2,051 overflow in run 12) | run 16a |
+| Global routing overflow                       | 0                      | 0, wirelength 2.52 m (2,051 in run 12) | run 16, 16a |
+| Setup and hold on global-route parasitics     | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before | run 16, 16a |
 | Detailed routing violations                   | 0                      | 250,851 after one pass over run 08's overflow | run 09 |
 | Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
 | SLVT share of cells                           | 25% at most            | 10.2% of 186,942 cells after the clock tree and repair | run 16, `make vt-mix` |
