@@ -50,6 +50,12 @@ for {set round 0} {$round < 2} {incr round} {
     balance_branches $block $root_nets $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_DELAY_STAGE_PS) \
         $::env(CLOCK_BALANCE_TOLERANCE_PS)
 }
+
+# Useful skew, once the branches are balanced: later clocks for the capture
+# pins that settings.mk names, whose next stage has slack to give. Hold
+# repair below mends the paths into them.
+source flow/useful_skew.tcl
+apply_useful_skew $block $::env(CLOCK_DELAY_BUFFER) $::env(USEFUL_SKEW)
 detailed_placement
 
 # --------------------------------------------------------------------------

@@ -129,6 +129,18 @@ export CLOCK_TRUNK_STEP_UM        = 35
 export CLOCK_LEAF_BALANCE         = 0
 export CLOCK_GATE_INSERTION       = 1
 
+# Useful skew: pairs of a target and a number of CLOCK_DELAY_BUFFER stages
+# (flow/useful_skew.tcl), built after the tree and ahead of repair. Run 16
+# missed setup by more than 48 ps only at the FSS read address (-91.3 ps at
+# global routing) and at the enables of the selector's stage 5 gates
+# (-71.2 ps), both clocked early. Probes on run 16's global route, without
+# repair, gave about 30 ps a stage: 4 stages on the FSS read clock leave
+# its address above -33 ps, with 668 ps left on the read data. The stage 5
+# registers launch into the retransmit lanes' busy bits (-68.2 ps with 3
+# stages on their gates, -94.9 ps with 4), so their gates take 2 stages,
+# which splits about 80 ps between the enables and those paths.
+export USEFUL_SKEW = u_select.u_fss_ram.u_macro/rclk 4 gates:u_select.s5_* 2
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
