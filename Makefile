@@ -35,6 +35,7 @@ INPUTS_place     = flow/place.tcl flow/open.tcl flow/report.tcl $(wildcard const
 INPUTS_cts       = flow/cts.tcl flow/open.tcl flow/report.tcl $(wildcard constraints/*.sdc) flow/clock_leaf.tcl flow/clock_structure.tcl flow/useful_skew.tcl $(SET),Placement,Clock\ tree,Routing
 INPUTS_groute    = flow/global_route.tcl flow/open.tcl flow/report.tcl $(SET),Placement,Routing,Route\ passes
 INPUTS_droute    = flow/detail_route.tcl flow/open.tcl $(SET),Routing,Route\ passes
+INPUTS_eco       = flow/eco.tcl flow/open.tcl flow/report.tcl $(wildcard constraints/*.sdc) $(SET),Placement,Routing,Route\ passes
 INPUTS_finish    = flow/finish.tcl flow/open.tcl flow/report.tcl $(SET),Routing
 INPUTS_gds       = flow/stream_gds.py $(SET)
 INPUTS_ci        = flow/ci_legalize.tcl flow/open.tcl $(wildcard constraints/*.sdc) $(SET),Placement,Routing
@@ -44,7 +45,7 @@ $(STAMPS)/%.sha: FORCE
 
 FORCE:
 
-.PHONY: all synth units floorplan place cts route final gds views ci ci-function ci-flow ci-place check-floorplan check-floorplan-faults ir-estimate \
+.PHONY: all synth units floorplan place cts route eco final gds views ci ci-function ci-flow ci-place check-floorplan check-floorplan-faults ir-estimate \
         power-sources early signoff bench model count clean FORCE
 .DELETE_ON_ERROR:
 
@@ -103,6 +104,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb $(call stamp,place)
 # --------------------------------------------------------------------------
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -115,7 +117,11 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb $(call stamp,groute)
 $(BUILD)/5_route.odb: $(BUILD)/5_1_global_route.odb $(call stamp,droute)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/5_2_detail_route.log flow/detail_route.tcl
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(call stamp,finish)
+# The last repairs on extracted parasitics, rerouting only what they touch
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb $(call stamp,eco)
+	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(call stamp,finish)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(call stamp,gds)
@@ -173,8 +179,12 @@ count:
 	@mkdir -p $(BUILD)
 	COUNT_REPORT=$(BUILD)/count.rpt yosys -q -c scripts/count_cells.tcl
 
+# From a clean checkout this builds every stage. The flow takes longer than
+# one working session (run 16: about 3 hours to global routing and 3 more
+# for detailed routing), so a build folder that is kept is not emptied:
+# the content stamps redo each stage whose inputs differ, and the run
+# resumes from the last stage that is still current.
 signoff:
-	rm -rf $(BUILD)
 	$(MAKE) final gds views
 	signoff run $(CONFIG) -j $(THREADS); verdict=$$?; \
 	$(MAKE) -k check-floorplan vt-mix scan-shift four-state power-ratios; checks=$$?; \

@@ -1,0 +1,134 @@
+# ==========================================================================
+# eco.tcl: last timing repairs on the routed database
+# ==========================================================================
+#
+# Repairs setup and then hold on the parasitics extracted from the routed
+# wires, and routes only what the repairs touched: new cells and resized
+# ones are legalized with every other cell locked, and only the nets whose
+# pins were added, removed or moved lose their wires before the
+# incremental global route and detailed routing. With nothing to repair,
+# the database is written back unchanged.
+
+source flow/open.tcl
+source flow/report.tcl
+open_stage $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set reports [file join [file dirname $::env(STAGE_OUT)] reports]
+file mkdir $reports
+
+# --------------------------------------------------------------------------
+# Parasitics of the routed wires
+# --------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname $::env(STAGE_OUT)]_in.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
+set setup_goal [expr {$::env(SETUP_MARGIN_PS) * 1e-12}]
+set hold_goal [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]
+if {$setup_before >= $setup_goal && $hold_before >= $hold_goal} {
+    puts "eco: nothing to repair"
+    write_db $::env(STAGE_OUT)
+    exit
+}
+
+# --------------------------------------------------------------------------
+# Snapshot: each instance's master and place, each net's pins
+# --------------------------------------------------------------------------
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+    }
+    return [lsort $pins]
+}
+
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set signatures {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    dict set signatures [$net getName] [net_signature $net]
+}
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+global_route -start_incremental
+if {$setup_before < $setup_goal} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+        -max_passes $::env(REPAIR_MAX_PASSES)
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+# Only new and resized cells move: every other cell is locked while the
+# placer legalizes, and placed again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Reroute what changed
+# --------------------------------------------------------------------------
+set touched 0
+set added_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+        incr added_cells
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr touched
+}
+puts "eco: $added_cells cells added, $touched nets to reroute"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+
+# --------------------------------------------------------------------------
+# Timing after the reroute
+# --------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+puts [format "eco: after, setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+stage_report 5_3_eco
+write_db $::env(STAGE_OUT)

@@ -124,7 +124,7 @@ reused after a fresh checkout.
 | `make four-state` | the four-state reset simulation of the RTL in Icarus                     |
 | `make scan-shift` | a shift through every scan chain of the final netlist (`SHIFT_NETLIST=` for another) |
 | `make vt-mix`, `make power-ratios` | the Vt mix and the idle and partial-load power ratios on the final database |
-| `make signoff` | every stage to GDS from an empty build folder, the full sign-off, then the project's own checks |
+| `make signoff` | every stage to GDS (from a clean checkout, all of them; over a kept build folder, those whose inputs changed), the full sign-off, then the project's own checks |
 
 ## Documents
 
