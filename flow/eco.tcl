@@ -5,9 +5,10 @@
 # Repairs setup and then hold on the parasitics extracted from the routed
 # wires, and routes only what the repairs touched: new cells and resized
 # ones are legalized with every other cell locked, and only the nets whose
-# pins were added, removed or moved lose their wires before the
-# incremental global route and detailed routing. With nothing to repair,
-# the database is written back unchanged.
+# pins were added, removed or moved, and the nets that detailed routing
+# left in violations, lose their wires before the incremental global route
+# and detailed routing. With nothing to repair, the database is written
+# back unchanged.
 
 source flow/open.tcl
 source flow/report.tcl
@@ -35,7 +36,27 @@ set hold_before [sta::worst_slack_cmd min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 set setup_goal [expr {$::env(SETUP_MARGIN_PS) * 1e-12}]
 set hold_goal [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]
-if {$setup_before >= $setup_goal && $hold_before >= $hold_goal} {
+
+# The nets that detailed routing left in violations are rerouted too.
+set drc_nets {}
+set drc_report [file join $reports 5_route_drc.rpt]
+if {![file exists $drc_report]} {
+    error "eco: no detailed routing report $drc_report"
+}
+set file [open $drc_report]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                dict set drc_nets $name 1
+            }
+        }
+    }
+}
+close $file
+puts "eco: [dict size $drc_nets] signal nets named in $drc_report"
+
+if {$setup_before >= $setup_goal && $hold_before >= $hold_goal && [dict size $drc_nets] == 0} {
     puts "eco: nothing to repair"
     write_db $::env(STAGE_OUT)
     exit
@@ -73,7 +94,9 @@ if {$setup_before < $setup_goal} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
         -max_passes $::env(REPAIR_MAX_PASSES)
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+if {$hold_before < $hold_goal} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+}
 
 # Only new and resized cells move: every other cell is locked while the
 # placer legalizes, and placed again afterwards.
@@ -107,7 +130,8 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    if {![dict exists $drc_nets $name] && [dict exists $signatures $name]
+        && [dict get $signatures $name] eq [net_signature $net]} {
         continue
     }
     set wire [$net getWire]
