@@ -2,13 +2,13 @@
 # eco.tcl: last timing repairs on the routed database
 # ==========================================================================
 #
-# Repairs setup and then hold on the parasitics extracted from the routed
-# wires, and routes only what the repairs touched: new cells and resized
-# ones are legalized with every other cell locked, and only the nets whose
-# pins were added, removed or moved, and the nets that detailed routing
-# left in violations, lose their wires before the incremental global route
-# and detailed routing. With nothing to repair, the database is written
-# back unchanged.
+# Repairs slew and capacitance, setup and then hold on the parasitics
+# extracted from the routed wires, and routes only what the repairs
+# touched: new cells and resized ones are legalized with every other cell
+# locked, and only the nets whose pins were added, removed or moved, and
+# the nets that detailed routing left in violations, lose their wires
+# before the incremental global route and detailed routing. With nothing
+# to repair, the database is written back unchanged.
 
 source flow/open.tcl
 source flow/report.tcl
@@ -33,7 +33,9 @@ read_spef -corner fast $spef
 
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" \
+    [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}] $electrical_before]
 set setup_goal [expr {$::env(SETUP_MARGIN_PS) * 1e-12}]
 set hold_goal [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]
 
@@ -56,7 +58,8 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts "eco: [dict size $drc_nets] signal nets named in $drc_report"
 
-if {$setup_before >= $setup_goal && $hold_before >= $hold_goal && [dict size $drc_nets] == 0} {
+if {$setup_before >= $setup_goal && $hold_before >= $hold_goal && $electrical_before == 0
+    && [dict size $drc_nets] == 0} {
     puts "eco: nothing to repair"
     write_db $::env(STAGE_OUT)
     exit
@@ -90,6 +93,11 @@ foreach net [$block getNets] {
 # Repair
 # --------------------------------------------------------------------------
 global_route -start_incremental
+# Run 16's extracted wires left 418 ps of slew at gate enables against the
+# 320 ps limit, which global-route parasitics had not shown.
+if {$electrical_before > 0} {
+    repair_design
+}
 if {$setup_before < $setup_goal} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
         -max_passes $::env(REPAIR_MAX_PASSES)
