@@ -113,11 +113,122 @@ section 3::
 5. Detailed routing
 ===================
 
-Detailed routing of run 16's repaired global route, with the six passes
-and 12 threads of commit 36cf493, had not finished when this record was
-last changed.
+Detailed routing ran from the repaired global route of section 4 with the
+flow of commit 36cf493: six passes after the first, 12 threads, signals on
+M2 to M7. It took 2 hours 33 minutes (pin access 13 minutes, track
+assignment 1 minute) and peaked at 34.9 GB. The router's counts after each
+pass::
 
-6. Next
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 115839.
+   [INFO DRT-0199]   Number of violations = 32934.
+   [INFO DRT-0199]   Number of violations = 30369.
+   [INFO DRT-0199]   Number of violations = 2825.
+   [INFO DRT-0199]   Number of violations = 553.
+   [INFO DRT-0199]   Number of violations = 153.
+   [INFO DRT-0199]   Number of violations = 70.
+   [INFO DRT-0267] cpu time = 26:50:04, elapsed time = 02:33:02, memory = 27247.74 (MB), peak = 34948.11 (MB)
+
+The first three passes took 48, 41 and 38 minutes, and the last three
+about a minute each. Of the 70 violations that remain, 48 lie in one
+20 um square (x 40 to 60 um, y 100 to 120 um), at the foot of the second
+SRAM of the top row from the left; by kind they are 24 end-of-line
+keep-outs on M2 and M4, 16 shorts on M2 to M4, 19 spacing markers on M1
+to M4 and 5 cut spacings. The wire is 2.11 m long, with 2.77 million
+vias, and M8 and M9 carry no signal. Antenna checking found nothing, as
+the kit has no antenna rules.
+
+6. Finish, GDS and timing on extracted parasitics
+=================================================
+
+The finish stage (fill, views and extraction, ``flow/finish.tcl``) ran on
+the routed database itself with 8 threads, since the ECO stage between
+them (``flow/eco.tcl``, commit 6729cc7) was written while this run was
+routing and has not run. The GDS was streamed from its DEF with the
+platform's layer map; the SRAMs stay empty cells, as the kit has no
+layout for them. ``16_route.png`` shows the cells by unit on the final
+database and ``16_route_metal.png`` M4 to M7 of the GDS.
+
+The stage report on the extracted parasitics, at SS for setup::
+
+   == 6_final
+   worst slack max -116.1
+   tns max -37607.9
+   worst slack min -47.3
+   tns min -1033.2
+   Design area 38157 um^2 57% utilization.
+
+   u_rtx.lane_busy[9]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1570.97 1687.02 -116.05 (VIOLATED)
+   u_rtx.lane_busy[5]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1569.12 1675.41 -106.29 (VIOLATED)
+   u_select.u_fss_ram.u_macro/raddr_in[0] (fakeregfile_128x64) 1542.17 1645.52 -103.35 (VIOLATED)
+   _290175__copy3/ENA (ICGx3_ASAP7_75t_R) 1478.01 1569.84  -91.83 (VIOLATED)
+
+Against global routing (-91.3 ps, TNS -6.8 ns), the extracted wires cost
+the worst path 25 ps and the sum 31 ns: the retransmit lanes' busy bits,
+launched by the selector's stage 5 registers, now lead, ahead of the FSS
+read address and the stage 5 gate enables. Hold at FF is -25.9 ps (a scan
+input of the selector's settings and the stage 5 registers), and the
+-47.3 ps above is the worst that ``report_worst_slack -min`` gives over
+both corners, whose endpoint this record has not traced. The slew limit of 320 ps
+is broken at gate enables (up to 418.7 ps at ``_290278__copy1/ENA``) and
+at a few nets that the extraction found longer than the global route.
+
+7. Useful skew, probed on the global route
+==========================================
+
+A later clock for the FSS read port and the stage 5 gates was tried on
+run 16's global-route database, with delay chains of ``BUFx4_ASAP7_75t_L``
+built by ``flow/useful_skew.tcl`` and judged on global-route parasitics
+without repair (1 or 2 threads, beside the detailed routing):
+
+=====================  ==========  ==========  ==========
+Stages (FSS, gates)    0, 0        4, 3        5, 4
+=====================  ==========  ==========  ==========
+Setup WNS (ps)         -91.3       -68.2       -94.9
+FSS read address (ps)  -91.3       above -34   +58.5
+Gate enables (ps)      -71.2       -36.0       -36.0
+Lane 0 busy bit (ps)   -18.2       -68.2       -94.9
+Hold WNS (ps)          +2.4        -98.5       -125.1
+=====================  ==========  ==========  ==========
+
+A stage gives about 30 ps. The chains went on the gates that clock
+registers named ``u_select.s5_*`` (six clock pins on five leaf nets). The
+enable that they share also drives copies that clock the selector's
+``grant_*`` registers (``_290175__copy5`` and ``copy7``), which were left
+alone and stay at -36.0 ps. The stage 5 registers do not all have slack
+after them, as the tree database had suggested: their ``s5_flow`` bits
+launch into the retransmit lanes' busy bits, which lead with 3 or 4
+stages. The hold misses are at the inputs of the delayed stage 5
+registers. Commit 68e2662 takes 4 stages for the FSS read clock and 2
+for the stage 5 gates, built after the tree and ahead of its repair,
+which splits the gates' delay between their enables and the busy bits;
+the enable path itself (23 to 30 levels from ``u_intake.pick_valid``) is
+left as it is.
+
+8. Sign-off run
+===============
+
+``signoff run signoff/lundy_txe.toml --record -j 10`` started on the final
+database and GDS of section 6 with the configuration of commit 70bb6c5.
+It had not finished when this record was last changed; its first lines::
+
+   FAIL  size         1 of 2 items passed, 108 s
+           fail cells: 1.5074e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  structure    7 of 7 items passed, 162 s
+   OPEN  rtl          0 of 1 items passed, 908 s
+           error run: read_slang: yosys exited with -9: no output; ...
+   PASS  placement    4 of 4 items passed, 2004 s
+
+The size check counts run 16's synthesized netlist at 150,740 cells
+without buffers and ties, 0.5% over its bar of 1.5 times the planned
+100,000. The RTL check's reader was killed by the kernel for memory at
+21 GB, with the rest of the run beside it (the kernel killed a global
+routing run of the next netlist first, at 6.5 GB); its second reader,
+Yosys's own, stops at the package import in a module header
+(``rtl/txe_ring_frame.sv`` line 6).
+
+9. Next
 =======
 
 The FSS read address and the gate enables lose 100 to 150 ps to the clock (section 3), which a later clock

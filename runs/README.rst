@@ -53,9 +53,12 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               ``scan_en`` tree by
               location (-306.7 ps with
               the chain)
-16   392afa4  frozen RTL from an empty    groute       -91.3      -6.8         +2.4       0           n/a      38,157
+16   392afa4  frozen RTL from an empty    final (k)    -116.1     -37.6        -47.3      0           70       38,157
               build folder (placement
-              -22.1 ps, tree -103.5 ps)
+              -22.1 ps, tree -103.5 ps,
+              global route -91.3 ps and
+              +2.4 ps), six detailed
+              passes, GDS, sign-off run
 16a  392afa4  run 16's tree, global       groute (j)   -149.7     -30.5        -77.4      0           n/a      37,878
               routing without repairs
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
@@ -79,13 +82,19 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
 (j) timing on global-route parasitics without repair after routing; area
     is the tree's.
 
+(k) timing on the extracted parasitics of the finish stage, which ran on
+    the routed database without the ECO stage; hold is the worst of both
+    corners (-25.9 ps at FF).
+
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record, except run 09,
 whose routing and earlier stages are run 08's.
 
 Area is that of standard cells and SRAMs. Overflow is the global router's
 and DRC the detailed router's count. The placement picture of run 02 is
-``3_place.png``, and the routed picture of run 09 is ``09_route.png``.
+``3_place.png``, the routed picture of run 09 is ``09_route.png``, and run
+16's are ``16_route.png`` (cells by unit) and ``16_route_metal.png`` (M4 to
+M7 of its GDS).
 
 2. Records
 ==========
@@ -120,5 +129,7 @@ The records of the runs are listed below.
 * ``14_placement_met.rst``: shorter selector and retransmit paths (run 14),
   and the ``scan_en`` tree that brought placement within 5% of the period
   (run 15).
-* ``16_frozen_netlist.rst``: the frozen netlist through the tree and
-  global routing without overflow, with repairs (16) and without (16a).
+* ``16_frozen_netlist.rst``: the frozen netlist through the tree, global
+  routing without overflow, with repairs (16) and without (16a), detailed
+  routing to 70 violations, the GDS and the full sign-off run, and the
+  useful-skew probes on its global route.
