@@ -8,7 +8,7 @@ acks, retransmits on timeout and returns completions in posting order. It is
 one flat block, `lundy_txe`, in the asap7 kit at 900 MHz, with 12 SRAM
 macros.
 
-![lundy_txe after the clock tree, cells coloured by unit: intake blue, selector red, ack green, completion purple, retransmit yellow, tags cyan, unassigned and repair cells white (run 16)](runs/16_cts.png)
+![lundy_txe after detailed routing, cells coloured by unit: intake blue, selector red, ack green, completion purple, retransmit yellow, tags cyan, unassigned and repair cells white, SRAMs grey (run 16)](runs/16_route.png)
 
 **Status: not signed off.** The RTL is complete at full size and frozen at
 commit 392afa4, with the outline that 53% gives on its netlist (core 317.52 x
@@ -16,29 +16,42 @@ commit 392afa4, with the outline that 53% gives on its netlist (core 317.52 x
 which Icarus could not compile and which then found an unknown completion
 grant: 67f9327 (forms that Icarus elaborates, proven equivalent) and 8fc1776
 (no grant for a read continued from a discarded read). Run 16 read the RTL
-before them.
+before them and is the first run of the frozen netlist to reach a GDS: its
+detailed routing left 70 violations, and its full `signoff run` (commit
+70bb6c5) was under way at this commit.
 
 Closed:
 
 - all twelve testbench runs, with the throughput and latency targets, and
   99.8% line and 99.6% branch coverage at the frozen RTL;
 - placement within 5% of the period (-22.1 ps at SS, run 16);
-- global routing without overflow, and hold met on its parasitics after
-  repair (run 16, +2.4 ps);
-- the project's own floorplan, scan chain, Vt mix and four-state checks,
-  each seen to fail on its planted faults.
+- global routing without overflow (run 16);
+- in run 16's sign-off run: the design, structure, placement, grid,
+  equivalence (final against synthesized netlist), bench, coverage,
+  crossings, mutant and gate-level simulation checks, and the rule deck on
+  the 146 of 726 windows that the check draws (no marker outside the rules
+  that stock blocks break too);
+- the project's own floorplan, scan chain, Vt mix (11.0% SLVT on run 16's
+  final database) and four-state checks, each seen to fail on its planted
+  faults.
 
 Open:
 
-- setup on global-route parasitics after repair (-91.3 ps, TNS -6.8 ns,
-  run 16), where only the FSS read address and the selector's stage 5 leaf
-  gate enables miss by more than 48 ps, both late by their clocks;
-- detailed routing (run 16's was under way at this commit), GDS and a full
-  `signoff run` of the frozen netlist: run 09 (RTL 8a1f824) is still the
-  only run that reached a GDS and a full sign-off run, over an overflowing
-  route;
-- power ratios, sign-off IR drop on the doubled mesh, the scan shift on a
-  final netlist, and `make signoff` from a clean checkout;
+- setup on extracted parasitics: -116.1 ps, TNS -37.6 ns at SS on run 16's
+  final database, led by the retransmit lanes' busy bits, the FSS read
+  address and the selector's stage 5 gate enables; hold -25.9 ps at FF;
+  slews up to 418.7 ps at gate enables against 320;
+- detailed routing: 70 violations after six passes (48 in one 20 um square
+  below a top-row SRAM); the ECO stage that should reroute them and repair
+  timing on the routed database is written but has not run;
+- the size check: 150,740 cells without buffers and ties against 150,000;
+- the RTL check, whose reader runs out of the machine's memory beside the
+  rest of the sign-off run;
+- the rest of run 16's sign-off run (timing in both modes, LVS, power, IR,
+  clocks, electrical and the record), the power ratios, and `make signoff`
+  from a clean checkout, which takes longer than a working session;
+- the next netlist (current RTL, with useful skew for the FSS read clock
+  and the stage 5 gates) was in global routing at this commit;
 - CI time: 74 minutes against its 20.
 
 `signoff/pending` lists every open item with its figure.
@@ -63,21 +76,22 @@ targets named, at the commit or on the run named.
 | Testbench runs                                | all pass               | 12 of 12                           | bench, 965f325              |
 | Mutants caught, all modules / control         | 85% / 70%              | 29 of 30 (96.7%) / 20 of 20; 26 of 30 at 24ccc65 before the bench cases for three survivors (a) | mutants, 965f325 |
 | Coverage, lines / branches                    | 90% each               | 99.76% (2,459 of 2,465) / 99.62% (1,046 of 1,050) | coverage, 965f325 |
-| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 167,990 after synthesis; the size check passed on 152,021 | synthesis, run 16; sign-off, run 09 |
+| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 167,990 after synthesis; the size check fails at 150,740 without buffers and ties (it passed on run 09's netlist) | synthesis and sign-off, run 16; sign-off, run 09 |
 | Setup at SS, func, after placement            | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps             | run 16                      |
 | Setup at SS, func, after the clock tree       | met, routed            | -103.5 ps, TNS -1.76 ns            | run 16                      |
 | Hold, func, after the clock tree              | 0 or more              | -22.7 ps at PMM bank 1's write data, TNS -0.96 ns, 14,013 hold buffers | run 16 |
 | Global routing overflow                       | 0                      | 0, wirelength 2.52 m (2,051 in run 12) | run 16, 16a |
 | Setup and hold on global-route parasitics     | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before | run 16, 16a |
-| Detailed routing violations                   | 0                      | 250,851 after one pass over run 08's overflow | run 09 |
+| Setup and hold on extracted parasitics        | met, routed            | setup -116.1 ps (TNS -37.6 ns) at SS, hold -25.9 ps at FF | run 16, finish stage |
+| Detailed routing violations                   | 0                      | 70 after six passes (115,839 after the first) | run 16 |
 | Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
-| SLVT share of cells                           | 25% at most            | 10.2% of 186,942 cells after the clock tree and repair | run 16, `make vt-mix` |
+| SLVT share of cells                           | 25% at most            | 11.0% of 190,585 cells on the final database | run 16, `make vt-mix` |
 | Scan chains                                   | 16, clk chains within 10% | 15 x 2,219 or 2,220 on clk, 33,446 flops, 7 lockup latches | run 16, `make check-floorplan` |
 | Scan shift through every chain                | all chains pass        | 16 of 16, 29,039 flops, on run 09's final netlist (b) | `make scan-shift`, run 09 |
 | Control outputs known after reset (Icarus)    | none unknown           | none unknown (871 clk samples); Icarus could not compile 392afa4 (c) | `make four-state`, 8fc1776 |
 | CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | passes in 74 minutes on a shared machine (mutants 73, coverage 37, the flow part about 47); failed at c757ef5 in `make four-state` (c) | 965f325 |
 | Setup and hold in both modes, SS and FF       | met, routed            | setup -1,609 ps, hold -620 ps on the dirty route | run 09, sign-off |
-| DRC and LVS of the GDS                        | clean                  | 20 rules broken, 5,425 shorts on the dirty route | run 09, sign-off |
+| DRC and LVS of the GDS                        | clean                  | DRC: no marker in the judged rules on 146 of 726 windows (run 16); LVS: 5,425 shorts on run 09's dirty route, run 16's not yet reported | run 16 and run 09, sign-off |
 | Full-load power (test=full_load window, TT)   | reported               | 122.9 mW with the SRAM estimates; standard cells 39.0 mW (d) | run 09, sign-off power |
 | Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | VDD 4.08%, VSS 2.80% on run 09's grid; 2.10% and 1.58% estimated for the doubled M8 and M9 mesh | run 09, sign-off ir; `make ir-estimate`, run 12 placement |
 | Idle standard-cell power                      | 15% of full load       | not reached                        |                             |
