@@ -87,12 +87,12 @@ targets named, at the commit or on the run named.
 | Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
 | SLVT share of cells                           | 25% at most            | 11.0% of 190,585 cells on the final database | run 16, `make vt-mix` |
 | Scan chains                                   | 16, clk chains within 10% | 15 x 2,219 or 2,220 on clk, 33,446 flops, 7 lockup latches | run 16, `make check-floorplan` |
-| Scan shift through every chain                | all chains pass        | 16 of 16, 29,039 flops, on run 09's final netlist (b) | `make scan-shift`, run 09 |
-| Control outputs known after reset (Icarus)    | none unknown           | none unknown (871 clk samples); Icarus could not compile 392afa4 (c) | `make four-state`, 8fc1776 |
-| CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | passes in 74 minutes on a shared machine (mutants 73, coverage 37, the flow part about 47); failed at c757ef5 in `make four-state` (c) | 965f325 |
+| Scan shift through every chain                | all chains pass        | 16 of 16, 33,446 flops, 24 SRAM enables low at every shift edge, on run 16's final netlist | `make scan-shift`, run 16 |
+| Control outputs known after reset (Icarus)    | none unknown           | none unknown (871 clk samples); Icarus could not compile 392afa4 (b) | `make four-state`, 8fc1776 |
+| CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | passes in 74 minutes on a shared machine (mutants 73, coverage 37, the flow part about 47); failed at c757ef5 in `make four-state` (b) | 965f325 |
 | Setup and hold in both modes, SS and FF       | met, routed            | setup -1,609 ps, hold -620 ps on the dirty route | run 09, sign-off |
 | DRC and LVS of the GDS                        | clean                  | DRC: no marker in the judged rules on 146 of 726 windows (run 16); LVS: 5,425 shorts on run 09's dirty route, run 16's not yet reported | run 16 and run 09, sign-off |
-| Full-load power (test=full_load window, TT)   | reported               | 122.9 mW with the SRAM estimates; standard cells 39.0 mW (d) | run 09, sign-off power |
+| Full-load power (test=full_load window, TT)   | reported               | 122.9 mW with the SRAM estimates; standard cells 39.0 mW (c) | run 09, sign-off power |
 | Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | VDD 4.08%, VSS 2.80% on run 09's grid; 2.10% and 1.58% estimated for the doubled M8 and M9 mesh | run 09, sign-off ir; `make ir-estimate`, run 12 placement |
 | Idle standard-cell power                      | 15% of full load       | not reached                        |                             |
 | Partial-load standard-cell power              | 40% of full load       | not reached                        |                             |
@@ -103,15 +103,11 @@ retransmit deadline (test=retransmit) and `u_cpl.candidate_twice[255]`
 one survivor at 965f325 is a wake term of the selector stuck at 1, which
 only keeps its root gate open.
 
-(b) written from run 09's final database after 35 nets that shared their
-names with the tree's delay buffers were renamed; the flow no longer gives
-them those names.
-
-(c) the selector and intake passes after be52bc7 brought in an assignment to
+(b) the selector and intake passes after be52bc7 brought in an assignment to
 a member of an unpacked array's element and a whole unpacked array copied
 from a port, which Icarus 13 does not elaborate; 67f9327 rewrites both.
 
-(d) sign-off's power figure (power_mw) of run 09's final netlist (dirty
+(c) sign-off's power figure (power_mw) of run 09's final netlist (dirty
 route), whose SRAM part is the requirements' estimate; the standard-cell
 part is summed from its per-instance table. The activity has no cell
 delays, so glitches are left out.
