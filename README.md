@@ -28,28 +28,32 @@ Closed:
 - global routing without overflow (run 16);
 - in run 16's sign-off run: the design, structure, placement, grid,
   equivalence (final against synthesized netlist), bench, coverage,
-  crossings, mutant and gate-level simulation checks, and the rule deck on
+  crossings, mutant, gate-level simulation, parasitics and corners checks,
+  setup in shift, and the rule deck on
   the 146 of 726 windows that the check draws (no marker outside the rules
   that stock blocks break too);
 - the project's own floorplan, scan chain, Vt mix (11.0% SLVT on run 16's
-  final database) and four-state checks, each seen to fail on its planted
-  faults.
+  final database), scan shift (all 16 chains of run 16's final netlist)
+  and four-state checks, each seen to fail on its planted faults.
 
 Open:
 
-- setup on extracted parasitics: -116.1 ps, TNS -37.6 ns at SS on run 16's
-  final database, led by the retransmit lanes' busy bits, the FSS read
-  address and the selector's stage 5 gate enables; hold -25.9 ps at FF;
-  slews up to 418.7 ps at gate enables against 320;
+- timing in sign-off (run 16): setup -116.1 ps at SS in func (1,278
+  endpoints, TNS -37.6 ns), led by the retransmit lanes' busy bits, the
+  FSS read address and the selector's stage 5 gate enables; hold -25.3 ps
+  at FF; 538 pins over the 320 ps slew limit at SS (up to 418.7 ps at gate
+  enables);
 - detailed routing: 70 violations after six passes (48 in one 20 um square
   below a top-row SRAM); the ECO stage that should reroute them and repair
   timing on the routed database is written but has not run;
 - the size check: 150,740 cells without buffers and ties against 150,000;
 - the RTL check, whose reader runs out of the machine's memory beside the
   rest of the sign-off run;
-- the rest of run 16's sign-off run (timing in both modes, LVS, power, IR,
-  clocks, electrical and the record), the power ratios, and `make signoff`
-  from a clean checkout, which takes longer than a working session;
+- LVS: 7 shorts between signal nets, at the router's violations;
+- the rest of run 16's sign-off run (power, IR, clocks, routing and the
+  record) was still running at this commit; the power ratios and `make
+  signoff` from a clean checkout, which takes longer than a working
+  session, have not run;
 - the next netlist (current RTL, with useful skew for the FSS read clock
   and the stage 5 gates) was in global routing at this commit;
 - CI time: 74 minutes against its 20.
@@ -90,8 +94,8 @@ targets named, at the commit or on the run named.
 | Scan shift through every chain                | all chains pass        | 16 of 16, 33,446 flops, 24 SRAM enables low at every shift edge, on run 16's final netlist | `make scan-shift`, run 16 |
 | Control outputs known after reset (Icarus)    | none unknown           | none unknown (871 clk samples); Icarus could not compile 392afa4 (b) | `make four-state`, 8fc1776 |
 | CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | passes in 74 minutes on a shared machine (mutants 73, coverage 37, the flow part about 47); failed at c757ef5 in `make four-state` (b) | 965f325 |
-| Setup and hold in both modes, SS and FF       | met, routed            | setup -1,609 ps, hold -620 ps on the dirty route | run 09, sign-off |
-| DRC and LVS of the GDS                        | clean                  | DRC: no marker in the judged rules on 146 of 726 windows (run 16); LVS: 5,425 shorts on run 09's dirty route, run 16's not yet reported | run 16 and run 09, sign-off |
+| Setup and hold in both modes, SS and FF       | met, routed            | setup -116.1 ps at SS in func (1,278 endpoints, TNS -37.6 ns), met in shift; hold -25.3 ps at FF, -20.4 ps at SS; 538 pins over the slew limit at SS | run 16, sign-off |
+| DRC and LVS of the GDS                        | clean                  | DRC: no marker in the judged rules on 146 of 726 windows; LVS: 7 shorts between signal nets, at the router's 70 violations (5,425 in run 09) | run 16, sign-off |
 | Full-load power (test=full_load window, TT)   | reported               | 122.9 mW with the SRAM estimates; standard cells 39.0 mW (c) | run 09, sign-off power |
 | Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | VDD 4.08%, VSS 2.80% on run 09's grid; 2.10% and 1.58% estimated for the doubled M8 and M9 mesh | run 09, sign-off ir; `make ir-estimate`, run 12 placement |
 | Idle standard-cell power                      | 15% of full load       | not reached                        |                             |
