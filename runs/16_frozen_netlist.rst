@@ -209,8 +209,9 @@ left as it is.
 ===============
 
 ``signoff run signoff/lundy_txe.toml --record -j 10`` started on the final
-database and GDS of section 6 with the configuration of commit 70bb6c5.
-It had not finished when this record was last changed; its first lines::
+database and GDS of section 6 with the configuration of commit 70bb6c5,
+beside the next netlist's global routing (4 threads). It had not finished
+when this record was last changed. Its lines so far, shortened::
 
    FAIL  size         1 of 2 items passed, 108 s
            fail cells: 1.5074e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
@@ -219,22 +220,49 @@ It had not finished when this record was last changed; its first lines::
    OPEN  rtl          0 of 1 items passed, 908 s
            error run: read_slang: yosys exited with -9: no output; ...
    PASS  placement    4 of 4 items passed, 2004 s
+   PASS  equiv        6 of 6 items passed, 4095 s
+   PASS  grid         7 of 7 items passed, 4234 s
+   PASS  bench        16 of 16 items passed, 4434 s
+   PASS  coverage     3 of 3 items passed, 5015 s
+   PASS  crossings    6 of 6 items passed, 5128 s
+   FAIL  gatesim      24 of 25 items passed, 5500 s
+           fail pending/*: nothing fails under the pending row lundy_txe:gatesim: remove the row
+   FAIL  drc          3 of 4 items passed, 6501 s
+           fail pending/*: nothing fails under the pending row lundy_txe:drc: remove the row
+           note: the deck ran on 146 of the die's 726 windows; --seed draws others
+           note: 107897 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 6589 s
+   OPEN  electrical   7 of 13 items passed, 8623 s
+           fail slew/func/SS: 538 pins over; worst _290278__copy1/ENA 0.4187 ns (at most 0.32), ...
+   PASS  parasitics   3 of 3 items passed, 8642 s
+   OPEN  slack        29 of 36 items passed, 8653 s
+           fail setup/func/SS: -0.11605 ns (at least 0), u_select.u_state.dec_word_count[4]$_DFFE_PP_/QN to u_rtx.lane_busy[9]$_SDFF_PP0_/D; 1278 of 70116 endpoints miss, by 37.61 ns in all
+           fail hold/func/FF: -0.025282 ns (at least 0), u_intake.pick_index[4]$_DFF_P_/QN to u_select.s5_index[4]$_DFFE_PP_/D; 195 of 70079 endpoints miss, by 1.004 ns in all
+   PASS  corners      11 of 11 items passed, 8654 s
+   OPEN  lvs          6 of 7 items passed, 9050 s
+           fail shorts: 7 shorts: _099476_ to net40596, net38108 to net38143, _001766_ to _001847_ to _005508_ to _005895_, ...
 
-The size check counts run 16's synthesized netlist at 150,740 cells
-without buffers and ties, 0.5% over its bar of 1.5 times the planned
-100,000. The RTL check's reader was killed by the kernel for memory at
-21 GB, with the rest of the run beside it (the kernel killed a global
-routing run of the next netlist first, at 6.5 GB); its second reader,
-Yosys's own, stops at the package import in a module header
-(``rtl/txe_ring_frame.sv`` line 6).
+The two rows of ``signoff/pending`` that nothing fails under any more
+(gatesim and drc) were removed. Hold also misses at SS (-20.4 ps, a scan
+input of the selector's settings) and at TT (-16.5 ps), and in shift as
+in func; setup in shift is met. The size check counts run 16's
+synthesized netlist at 150,740 cells without buffers and ties, 0.5% over
+its bar of 1.5 times the planned 100,000. The RTL check's reader was
+killed by the kernel for memory at 21 GB, with the rest of the run beside
+it (the kernel killed the global routing run beside it first, at 6.5 GB);
+its second reader, Yosys's own, stops at the package import in a module
+header (``rtl/txe_ring_frame.sv`` line 6). The LVS shorts lie at the
+detailed router's remaining violations: nets ``_001766_`` and
+``_001847_`` lead the DRC report's list.
 
 9. Next
 =======
 
-The FSS read address and the gate enables lose 100 to 150 ps to the clock (section 3), which a later clock
-for the FSS read port and the stage 5 gate can give back, since the paths
-after them have slack. On the tree database (estimated parasitics) the
-FSS read data has 830.6 ps of setup slack and 151.0 ps of hold slack, and
-the stage 5 registers have at least 842 ps of setup slack into and out of
-them, while their hold slack is -13.1 ps already, so a later gate clock
-needs hold buffers at their inputs.
+The ECO stage (``flow/eco.tcl``) is written for what this run left:
+slews, setup and hold on extracted parasitics, and the nets in the
+router's violations, rerouted incrementally. The next netlist, from the
+current RTL with the useful skew of section 7, placed at -4.0 ps and
+reached -87.6 ps after the tree (the gate copies that clock the
+selector's ``grant_*`` registers lead) and -63.2 ps (TNS -1.42 ns) after
+setup repair on global-route parasitics, where this run had -91.3 ps and
+-6.8 ns; its hold repair was running when this record was last changed.
