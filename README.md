@@ -69,8 +69,11 @@ commit 965f325 (the frozen RTL with the two changes after freeze, and the
 bench cases for the mutant survivors); the coverage at 24ccc65, the frozen
 RTL itself, was 99.76% and 99.62%. `runs/README.rst` lists the flow runs with the commit
 of the RTL that each read: run 09 read 8a1f824, run 12 759b6e1 and run 16
-392afa4 (flow of 24ccc65). The own checks' figures come from the make
-targets named, at the commit or on the run named.
+392afa4 (flow of 24ccc65 to global routing, detailed routing at 36cf493,
+finish without the ECO stage). Rows marked "sign-off" for run 16 come from
+its full `signoff run` at commit 70bb6c5, which had reported through LVS
+when these figures were written. The own checks' figures come from the
+make targets named, at the commit or on the run named.
 
 | Target (requirements)                         | Limit                  | Measured                           | Run                         |
 |-----------------------------------------------|------------------------|------------------------------------|-----------------------------|
