@@ -28,8 +28,9 @@ Closed:
 - global routing without overflow (run 16);
 - in run 16's sign-off run: the design, structure, placement, grid,
   equivalence (final against synthesized netlist), bench, coverage,
-  crossings, mutant, gate-level simulation, parasitics and corners checks,
-  setup in shift, and the rule deck on
+  crossings, mutant, gate-level simulation, parasitics, corners, SDC,
+  constrained, exceptions, macros and power checks, setup in shift, and
+  the rule deck on
   the 146 of 726 windows that the check draws (no marker outside the rules
   that stock blocks break too);
 - the project's own floorplan, scan chain, Vt mix (11.0% SLVT on run 16's
@@ -50,10 +51,14 @@ Open:
 - the RTL check, whose reader runs out of the machine's memory beside the
   rest of the sign-off run;
 - LVS: 7 shorts between signal nets, at the router's violations;
-- the rest of run 16's sign-off run (power, IR, clocks, routing and the
-  record) was still running at this commit; the power ratios and `make
-  signoff` from a clean checkout, which takes longer than a working
-  session, have not run;
+- IR drop (run 16): VSS 2.51% against 2.4%; VDD not measured, as one of
+  the configuration's bump points lies on no VDD wire;
+- clocks (run 16): clock slew up to 335 ps at TT against 60 ps behind the
+  leaf gates, and port register skew 57.3 ps against 55.6 ps at one
+  register;
+- run 16's routing check and record were still running at this commit;
+  the power ratios and `make signoff` from a clean checkout, which takes
+  longer than a working session, have not run;
 - the next netlist (current RTL, with useful skew for the FSS read clock
   and the stage 5 gates) was in global routing at this commit;
 - CI time: 74 minutes against its 20.
@@ -72,7 +77,7 @@ of the RTL that each read: run 09 read 8a1f824, run 12 759b6e1 and run 16
 392afa4 (flow of 24ccc65 to global routing, detailed routing at 36cf493,
 finish without the ECO stage). Rows marked "sign-off" for run 16 come from
 its full `signoff run` at commit 70bb6c5, which had reported through LVS
-when these figures were written. The own checks' figures come from the
+and the clocks, power and IR checks when these figures were written. The own checks' figures come from the
 make targets named, at the commit or on the run named.
 
 | Target (requirements)                         | Limit                  | Measured                           | Run                         |
@@ -100,7 +105,7 @@ make targets named, at the commit or on the run named.
 | Setup and hold in both modes, SS and FF       | met, routed            | setup -116.1 ps at SS in func (1,278 endpoints, TNS -37.6 ns), met in shift; hold -25.3 ps at FF, -20.4 ps at SS; 538 pins over the slew limit at SS | run 16, sign-off |
 | DRC and LVS of the GDS                        | clean                  | DRC: no marker in the judged rules on 146 of 726 windows; LVS: 7 shorts between signal nets, at the router's 70 violations (5,425 in run 09) | run 16, sign-off |
 | Full-load power (test=full_load window, TT)   | reported               | 122.9 mW with the SRAM estimates; standard cells 39.0 mW (c) | run 09, sign-off power |
-| Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | VDD 4.08%, VSS 2.80% on run 09's grid; 2.10% and 1.58% estimated for the doubled M8 and M9 mesh | run 09, sign-off ir; `make ir-estimate`, run 12 placement |
+| Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | VSS 2.51% (17.6 mV) on the doubled mesh; VDD not measured (a bump point off the VDD straps); run 09: VDD 4.08%, VSS 2.80% on the old mesh | run 16 and run 09, sign-off ir |
 | Idle standard-cell power                      | 15% of full load       | not reached                        |                             |
 | Partial-load standard-cell power              | 40% of full load       | not reached                        |                             |
 
