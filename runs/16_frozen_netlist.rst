@@ -242,8 +242,24 @@ when this record was last changed. Its lines so far, shortened::
    OPEN  lvs          6 of 7 items passed, 9050 s
            fail shorts: 7 shorts: _099476_ to net40596, net38108 to net38143, _001766_ to _001847_ to _005508_ to _005895_, ...
 
-The two rows of ``signoff/pending`` that nothing fails under any more
-(gatesim and drc) were removed. Hold also misses at SS (-20.4 ps, a scan
+Later lines, shortened::
+
+   FAIL  exceptions   3 of 4 items passed, 14098 s   (only the pending row)
+   FAIL  constrained  19 of 20 items passed, 14100 s (only the pending row)
+   OPEN  clocks       13 of 16 items passed, 14100 s
+           fail port_skew/func/SS/clk: 0.057303 ns (at most 0.05555), u_intake.seg_slot[0][244]$_SDFFCE_PP0P_/CLK at 0.495, mean 0.5523; 1 of 462 port registers over
+           fail slew/func/TT: 335.29 ps (at most 60), u_intake.seg_chunk[3626]$_DFFE_PP_/CLK; 13595 of 33453 pins over
+   PASS  sdc          21 of 21 items passed, 14101 s
+   PASS  macros       19 of 19 items passed, 14464 s
+   PASS  power        4 of 4 items passed, 14736 s
+   OPEN  ir           0 of 2 items passed, 15060 s
+           fail drop/VSS: 2.5094 % (at most 2.4), 17.6 mV at clkbuf_leaf_10_ack_gclk (141.696, 210.06)
+           error drop/VDD: power.sources: ['M9', 25.76, 21.0] lies on no wire of VDD
+
+The rows of ``signoff/pending`` that nothing fails under any more
+(gatesim, drc, constrained and exceptions) were removed. The VDD drop was
+not measured because one of the bump points that ``flow/power_sources.py``
+wrote lies off the VDD straps near the core's corner. Hold also misses at SS (-20.4 ps, a scan
 input of the selector's settings) and at TT (-16.5 ps), and in shift as
 in func; setup in shift is met. The size check counts run 16's
 synthesized netlist at 150,740 cells without buffers and ties, 0.5% over
