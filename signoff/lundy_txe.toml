@@ -131,113 +131,221 @@ workload = "$workload"
 from_ns  = "$window_start"
 to_ns    = "$window_end"
 sources.VDD = [
-  ["M9", 25.760, 21.000],
-  ["M9", 25.760, 25.000],
-  ["M9", 25.760, 29.000],
-  ["M9", 25.760, 121.000],
-  ["M9", 25.760, 125.000],
-  ["M9", 25.760, 129.000],
-  ["M9", 79.760, 71.000],
-  ["M9", 79.760, 75.000],
-  ["M9", 79.760, 79.000],
-  ["M9", 68.960, 71.000],
-  ["M9", 68.960, 75.000],
-  ["M9", 68.960, 79.000],
-  ["M9", 79.760, 171.000],
-  ["M9", 79.760, 175.000],
-  ["M9", 79.760, 179.000],
-  ["M9", 68.960, 171.000],
-  ["M9", 68.960, 175.000],
-  ["M9", 68.960, 179.000],
-  ["M9", 122.960, 21.000],
-  ["M9", 122.960, 25.000],
-  ["M9", 122.960, 29.000],
-  ["M9", 122.960, 121.000],
-  ["M9", 122.960, 125.000],
-  ["M9", 122.960, 129.000],
-  ["M9", 176.960, 71.000],
-  ["M9", 176.960, 75.000],
-  ["M9", 176.960, 79.000],
-  ["M9", 176.960, 171.000],
-  ["M9", 176.960, 175.000],
-  ["M9", 176.960, 179.000],
-  ["M9", 230.960, 21.000],
-  ["M9", 230.960, 25.000],
-  ["M9", 230.960, 29.000],
-  ["M9", 220.160, 21.000],
-  ["M9", 220.160, 25.000],
-  ["M9", 220.160, 29.000],
-  ["M9", 230.960, 121.000],
-  ["M9", 230.960, 125.000],
-  ["M9", 230.960, 129.000],
-  ["M9", 220.160, 121.000],
-  ["M9", 220.160, 125.000],
-  ["M9", 220.160, 129.000],
-  ["M9", 274.160, 71.000],
-  ["M9", 274.160, 75.000],
-  ["M9", 274.160, 79.000],
-  ["M9", 274.160, 171.000],
-  ["M9", 274.160, 175.000],
-  ["M9", 274.160, 179.000],
+  ["M9", 28.460, 21.000],
+  ["M9", 28.460, 25.000],
+  ["M9", 28.460, 29.000],
+  ["M9", 23.060, 21.000],
+  ["M9", 23.060, 25.000],
+  ["M9", 23.060, 29.000],
+  ["M9", 17.660, 21.000],
+  ["M9", 17.660, 25.000],
+  ["M9", 17.660, 29.000],
+  ["M9", 28.460, 121.000],
+  ["M9", 28.460, 125.000],
+  ["M9", 28.460, 129.000],
+  ["M9", 23.060, 121.000],
+  ["M9", 23.060, 125.000],
+  ["M9", 23.060, 129.000],
+  ["M9", 17.660, 121.000],
+  ["M9", 17.660, 125.000],
+  ["M9", 17.660, 129.000],
+  ["M9", 82.460, 71.000],
+  ["M9", 82.460, 75.000],
+  ["M9", 82.460, 79.000],
+  ["M9", 77.060, 71.000],
+  ["M9", 77.060, 75.000],
+  ["M9", 77.060, 79.000],
+  ["M9", 71.660, 71.000],
+  ["M9", 71.660, 75.000],
+  ["M9", 71.660, 79.000],
+  ["M9", 82.460, 171.000],
+  ["M9", 82.460, 175.000],
+  ["M9", 82.460, 179.000],
+  ["M9", 77.060, 171.000],
+  ["M9", 77.060, 175.000],
+  ["M9", 77.060, 179.000],
+  ["M9", 71.660, 171.000],
+  ["M9", 71.660, 175.000],
+  ["M9", 71.660, 179.000],
+  ["M9", 131.060, 21.000],
+  ["M9", 131.060, 25.000],
+  ["M9", 131.060, 29.000],
+  ["M9", 125.660, 21.000],
+  ["M9", 125.660, 25.000],
+  ["M9", 125.660, 29.000],
+  ["M9", 120.260, 21.000],
+  ["M9", 120.260, 25.000],
+  ["M9", 120.260, 29.000],
+  ["M9", 131.060, 121.000],
+  ["M9", 131.060, 125.000],
+  ["M9", 131.060, 129.000],
+  ["M9", 125.660, 121.000],
+  ["M9", 125.660, 125.000],
+  ["M9", 125.660, 129.000],
+  ["M9", 120.260, 121.000],
+  ["M9", 120.260, 125.000],
+  ["M9", 120.260, 129.000],
+  ["M9", 179.660, 71.000],
+  ["M9", 179.660, 75.000],
+  ["M9", 179.660, 79.000],
+  ["M9", 174.260, 71.000],
+  ["M9", 174.260, 75.000],
+  ["M9", 174.260, 79.000],
+  ["M9", 168.860, 71.000],
+  ["M9", 168.860, 75.000],
+  ["M9", 168.860, 79.000],
+  ["M9", 179.660, 171.000],
+  ["M9", 179.660, 175.000],
+  ["M9", 179.660, 179.000],
+  ["M9", 174.260, 171.000],
+  ["M9", 174.260, 175.000],
+  ["M9", 174.260, 179.000],
+  ["M9", 168.860, 171.000],
+  ["M9", 168.860, 175.000],
+  ["M9", 168.860, 179.000],
+  ["M9", 228.260, 21.000],
+  ["M9", 228.260, 25.000],
+  ["M9", 228.260, 29.000],
+  ["M9", 222.860, 21.000],
+  ["M9", 222.860, 25.000],
+  ["M9", 222.860, 29.000],
+  ["M9", 217.460, 21.000],
+  ["M9", 217.460, 25.000],
+  ["M9", 217.460, 29.000],
+  ["M9", 228.260, 121.000],
+  ["M9", 228.260, 125.000],
+  ["M9", 228.260, 129.000],
+  ["M9", 222.860, 121.000],
+  ["M9", 222.860, 125.000],
+  ["M9", 222.860, 129.000],
+  ["M9", 217.460, 121.000],
+  ["M9", 217.460, 125.000],
+  ["M9", 217.460, 129.000],
+  ["M9", 282.260, 71.000],
+  ["M9", 282.260, 75.000],
+  ["M9", 282.260, 79.000],
+  ["M9", 276.860, 71.000],
+  ["M9", 276.860, 75.000],
+  ["M9", 276.860, 79.000],
+  ["M9", 271.460, 71.000],
+  ["M9", 271.460, 75.000],
+  ["M9", 271.460, 79.000],
+  ["M9", 282.260, 171.000],
+  ["M9", 282.260, 175.000],
+  ["M9", 282.260, 179.000],
+  ["M9", 276.860, 171.000],
+  ["M9", 276.860, 175.000],
+  ["M9", 276.860, 179.000],
+  ["M9", 271.460, 171.000],
+  ["M9", 271.460, 175.000],
+  ["M9", 271.460, 179.000],
 ]
 sources.VSS = [
   ["M9", 31.160, 71.000],
   ["M9", 31.160, 75.000],
   ["M9", 31.160, 79.000],
+  ["M9", 25.760, 71.000],
+  ["M9", 25.760, 75.000],
+  ["M9", 25.760, 79.000],
   ["M9", 20.360, 71.000],
   ["M9", 20.360, 75.000],
   ["M9", 20.360, 79.000],
   ["M9", 31.160, 171.000],
   ["M9", 31.160, 175.000],
   ["M9", 31.160, 179.000],
+  ["M9", 25.760, 171.000],
+  ["M9", 25.760, 175.000],
+  ["M9", 25.760, 179.000],
   ["M9", 20.360, 171.000],
   ["M9", 20.360, 175.000],
   ["M9", 20.360, 179.000],
+  ["M9", 79.760, 21.000],
+  ["M9", 79.760, 25.000],
+  ["M9", 79.760, 29.000],
   ["M9", 74.360, 21.000],
   ["M9", 74.360, 25.000],
   ["M9", 74.360, 29.000],
+  ["M9", 68.960, 21.000],
+  ["M9", 68.960, 25.000],
+  ["M9", 68.960, 29.000],
+  ["M9", 79.760, 121.000],
+  ["M9", 79.760, 125.000],
+  ["M9", 79.760, 129.000],
   ["M9", 74.360, 121.000],
   ["M9", 74.360, 125.000],
   ["M9", 74.360, 129.000],
+  ["M9", 68.960, 121.000],
+  ["M9", 68.960, 125.000],
+  ["M9", 68.960, 129.000],
   ["M9", 128.360, 71.000],
   ["M9", 128.360, 75.000],
   ["M9", 128.360, 79.000],
+  ["M9", 122.960, 71.000],
+  ["M9", 122.960, 75.000],
+  ["M9", 122.960, 79.000],
   ["M9", 117.560, 71.000],
   ["M9", 117.560, 75.000],
   ["M9", 117.560, 79.000],
   ["M9", 128.360, 171.000],
   ["M9", 128.360, 175.000],
   ["M9", 128.360, 179.000],
+  ["M9", 122.960, 171.000],
+  ["M9", 122.960, 175.000],
+  ["M9", 122.960, 179.000],
   ["M9", 117.560, 171.000],
   ["M9", 117.560, 175.000],
   ["M9", 117.560, 179.000],
   ["M9", 182.360, 21.000],
   ["M9", 182.360, 25.000],
   ["M9", 182.360, 29.000],
+  ["M9", 176.960, 21.000],
+  ["M9", 176.960, 25.000],
+  ["M9", 176.960, 29.000],
   ["M9", 171.560, 21.000],
   ["M9", 171.560, 25.000],
   ["M9", 171.560, 29.000],
   ["M9", 182.360, 121.000],
   ["M9", 182.360, 125.000],
   ["M9", 182.360, 129.000],
+  ["M9", 176.960, 121.000],
+  ["M9", 176.960, 125.000],
+  ["M9", 176.960, 129.000],
   ["M9", 171.560, 121.000],
   ["M9", 171.560, 125.000],
   ["M9", 171.560, 129.000],
+  ["M9", 230.960, 71.000],
+  ["M9", 230.960, 75.000],
+  ["M9", 230.960, 79.000],
   ["M9", 225.560, 71.000],
   ["M9", 225.560, 75.000],
   ["M9", 225.560, 79.000],
+  ["M9", 220.160, 71.000],
+  ["M9", 220.160, 75.000],
+  ["M9", 220.160, 79.000],
+  ["M9", 230.960, 171.000],
+  ["M9", 230.960, 175.000],
+  ["M9", 230.960, 179.000],
   ["M9", 225.560, 171.000],
   ["M9", 225.560, 175.000],
   ["M9", 225.560, 179.000],
+  ["M9", 220.160, 171.000],
+  ["M9", 220.160, 175.000],
+  ["M9", 220.160, 179.000],
   ["M9", 279.560, 21.000],
   ["M9", 279.560, 25.000],
   ["M9", 279.560, 29.000],
+  ["M9", 274.160, 21.000],
+  ["M9", 274.160, 25.000],
+  ["M9", 274.160, 29.000],
   ["M9", 268.760, 21.000],
   ["M9", 268.760, 25.000],
   ["M9", 268.760, 29.000],
   ["M9", 279.560, 121.000],
   ["M9", 279.560, 125.000],
   ["M9", 279.560, 129.000],
+  ["M9", 274.160, 121.000],
+  ["M9", 274.160, 125.000],
+  ["M9", 274.160, 129.000],
   ["M9", 268.760, 121.000],
   ["M9", 268.760, 125.000],
   ["M9", 268.760, 129.000],
