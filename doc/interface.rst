@@ -251,7 +251,7 @@ When desc_ready or cpl_ready is low, the engine holds its output and stalls
 internally. wr_ready falls when the intake pipeline is stalled or when the
 request in front finds no tag. ack_ready can fall while the retire work of
 earlier acks is queued, which happens when acks retire more than
-``RETIRE_WIDTH`` (8) packets a cycle on average, and while a ring access or
+``RETIRE_WIDTH`` (4) packets a cycle on average, and while a ring access or
 a retransmit scan takes the ack pipeline's memories.
 
 The engine has 1,024 tags. One tag is held by every message chunk in flight,

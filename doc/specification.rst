@@ -37,7 +37,7 @@ Parameter           Value     Meaning
 ``NUM_TAGS``        1024      message chunks in flight
 ``CHUNK_PACKETS``   32        packets per chunk; a longer message takes
                               one tag per chunk
-``RETIRE_WIDTH``    8         packets retired per ack cycle, legal 4 to 16
+``RETIRE_WIDTH``    4         packets retired per ack cycle, legal 4 to 16
 PSN width           24 bits   serial arithmetic modulo 2^24
 ==================  ========  ================================================
 
@@ -47,8 +47,14 @@ and the retire work of larger acks queues behind it. The first synthesis
 counted 200,655 cells without clock gates, of which the retire lanes and
 the PMM bank queues that ``RETIRE_WIDTH`` sizes were about 15,000, so no
 value from 4 to 16 brings the block near the estimate of 50,000. The value
-stays at 8, which keeps a full window's ack (32 packets) to four cycles of
-retire work, and the size is reduced in the units instead.
+was 8 until freeze, which kept a full window's ack (32 packets) to four
+cycles of retire work. After freeze, sign-off's size check read 150,740
+cells without buffers and ties on the frozen netlist, against its bar of
+150,000, so the value became 4, the legal value nearest the estimate: the
+netlist of the current RTL then has 148,848 such cells (150,727 at 8). A
+full window's ack now takes eight cycles of retire work. With the change,
+the bench passed all 16 of sign-off's bench items, and its full-load run
+still reached 1,000 descriptors and 1,000 acks per 1,000 cycles.
 
 3 Units
 =======
@@ -185,11 +191,12 @@ Cell area after freeze is 52.9% of this core. The flow keeps the outline from
 then on, and an RTL change after freeze needs a reason from a report, a
 review or a failing test.
 
-Two changes followed freeze, both for the failing four-state check. Commit
-67f9327 rewrites two statements that Icarus cannot elaborate in forms that
-simulate the same (proven equivalent by Yosys). Commit 8fc1776 drops the
-grant of a completion read continued from a discarded read, whose tag can be
-unknown (Message side, section 6.2).
+Three changes followed freeze. Two were for the failing four-state check.
+Commit 67f9327 rewrites two statements that Icarus cannot elaborate in forms
+that simulate the same (proven equivalent by Yosys). Commit 8fc1776 drops
+the grant of a completion read continued from a discarded read, whose tag
+can be unknown (Message side, section 6.2). The third sets ``RETIRE_WIDTH``
+to 4 for the failing size check (section 2).
 
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and

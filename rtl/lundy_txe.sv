@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module lundy_txe #(
-  parameter int RETIRE_WIDTH = 8
+  parameter int RETIRE_WIDTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
