@@ -33,10 +33,11 @@ proc is_gate {inst} {
 # --------------------------------------------------------------------------
 # Leaf gates
 # --------------------------------------------------------------------------
-# Each leaf gate drives its registers without a tree below it. A gate with
-# more than the fanout limit is split into copies on the same enable, each
-# with a compact group of registers, and every gate is placed at the
-# centre of its registers and sized by their count.
+# A leaf gate with more than the fanout limit is split into copies on the
+# same enable, each with a compact group of registers, and every gate is
+# placed at the centre of its registers and sized by their count. The leaf
+# buffers below (buffer_leaf_gates) then take the registers, and each gate
+# is sized again by its buffer count.
 proc split_sinks {sinks limit} {
     if {[llength $sinks] <= $limit} {
         return [list $sinks]
@@ -130,4 +131,62 @@ proc build_leaf_gates {block limit} {
         }
     }
     puts "clock_structure: [llength $gates] leaf gates, $copies copies added for at most $limit registers each"
+}
+
+# --------------------------------------------------------------------------
+# Leaf buffers
+# --------------------------------------------------------------------------
+# A leaf gate drove up to 24 registers over routed low-metal wires, and
+# run 16's sign-off read up to 335 ps of clock slew at TT behind the gates
+# (13,595 of 33,453 clock pins over the 60 ps limit), where the tree
+# builder's own leaf buffers met it. Every leaf gate therefore drives
+# buffers only, each with a compact group of at most `limit` registers at
+# its centre, so that every register behind a gate sees the same gate and
+# buffer stage, and the gate itself drives a short, light net.
+proc leaf_buffer_gate_cell {count} {
+    if {$count <= 2} {
+        return ICGx2_ASAP7_75t_R
+    }
+    return ICGx3_ASAP7_75t_R
+}
+
+proc buffer_leaf_gates {block cell limit} {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[is_gate $inst] && ![is_root_gate $inst]} {
+            lappend gates $inst
+        }
+    }
+    set buffers 0
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set sinks [clock_sinks $net]
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set groups [split_sinks $sinks $limit]
+        set index 0
+        foreach group $groups {
+            set name "[$gate getName]_leaf$index"
+            set buffer [odb::dbInst_create $block [clock_master $cell] $name]
+            # Verilog gives nets and instances one name space, so the net
+            # takes a suffix of its own.
+            set output [odb::dbNet_create $block "${name}_y"]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            place_at_centre $buffer $group
+            incr buffers
+            incr index
+        }
+        $gate swapMaster [clock_master [leaf_buffer_gate_cell [llength $groups]]]
+    }
+    puts "clock_structure: [llength $gates] leaf gates drive $buffers leaf buffers of at most $limit registers each"
 }

@@ -17,6 +17,7 @@ source flow/clock_structure.tcl
 set root_nets [place_clock_roots $block $::env(CLOCK_ROOT_BUFFER)]
 build_clock_trunk $block $::env(CLOCK_ROOT_BUFFER) $::env(CLOCK_TRUNK_STEP_UM)
 build_leaf_gates $block $::env(LEAF_GATE_FANOUT)
+buffer_leaf_gates $block $::env(LEAF_BUFFER_CELL) $::env(LEAF_BUFFER_FANOUT)
 detailed_placement
 
 # --------------------------------------------------------------------------

@@ -114,14 +114,23 @@ export HOLD_MARGIN_PS     = 5
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
-# Leaf gates drive their registers directly, split into copies of at most
-# this many. Branches are balanced with buffers of about 20 ps at SS. The
-# trunk from the clock port to the roots has a buffer every 35 um. The tree
-# builder balances leaf gates against plain registers inside each tree
-# (CLOCK_GATE_INSERTION), and balance_leaves, which splits and delays leaf
-# nets by script instead, is left off.
+# Leaf gates are split into copies of at most LEAF_GATE_FANOUT registers,
+# and each copy drives leaf buffers of at most LEAF_BUFFER_FANOUT registers
+# (flow/clock_leaf.tcl). Run 16's sign-off read clock slew over the 60 ps
+# limit at TT on 13,595 register clock pins of the routed run, behind gates
+# that drove up to 24 registers. A probe on the tree database of the
+# current RTL (TT views, estimated wires) counted 13,212 such pins; with
+# leaf buffers of 8 it counted 55 with BUFx4 and 4 with BUFx8 (worst
+# 87.6 ps), and with BUFx4 buffers of 6, 45. Branches are balanced with
+# buffers of about 20 ps at SS. The trunk from the clock port to the roots
+# has a buffer every 35 um. The tree builder balances leaf gates against
+# plain registers inside each tree (CLOCK_GATE_INSERTION), and
+# balance_leaves, which splits and delays leaf nets by script instead, is
+# left off.
 export CLOCK_ROOT_BUFFER          = BUFx12_ASAP7_75t_L
 export LEAF_GATE_FANOUT           = 24
+export LEAF_BUFFER_CELL           = BUFx8_ASAP7_75t_L
+export LEAF_BUFFER_FANOUT         = 8
 export CLOCK_DELAY_BUFFER         = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_STAGE_PS       = 20
 export CLOCK_BALANCE_TOLERANCE_PS = 10

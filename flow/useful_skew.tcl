@@ -5,11 +5,12 @@
 # USEFUL_SKEW is a list of pairs: a target and a number of delay stages of
 # CLOCK_DELAY_BUFFER. A target is either a clock pin (instance/pin), or
 # "gates:PATTERN", which names every clock gate that drives the clock pin
-# of a register matching PATTERN. Each target's clock pins get a chain of
-# their own, placed at their centre, so that nothing else on their leaf
-# net moves. The tree builder ignores set_clock_latency on pins, so the
-# skew is built after the tree and ahead of timing repair, which then
-# mends the hold paths into the later registers.
+# of a register matching PATTERN, directly or through its leaf buffer.
+# Each target's clock pins get a chain of their own, placed at their
+# centre, so that nothing else on their leaf net moves. The tree builder
+# ignores set_clock_latency on pins, so the skew is built after the tree
+# and ahead of timing repair, which then mends the hold paths into the
+# later registers.
 #
 # Needs clock_leaf.tcl (clock_master, is_gate) and clock_structure.tcl
 # (delay_group).
@@ -24,9 +25,21 @@ proc useful_skew_gates {block pattern} {
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
             continue
         }
+        # The register hangs on its gate's net, or on a leaf buffer below it.
         foreach iterm [[$clock_pin getNet] getITerms] {
-            if {[$iterm isOutputSignal] && [is_gate [$iterm getInst]]} {
-                dict set gates [[$iterm getInst] getName] 1
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                set input_net [[$driver findITerm A] getNet]
+                foreach upper [$input_net getITerms] {
+                    if {[$upper isOutputSignal] && [is_gate [$upper getInst]]} {
+                        dict set gates [[$upper getInst] getName] 1
+                    }
+                }
+            } elseif {[is_gate $driver]} {
+                dict set gates [$driver getName] 1
             }
         }
     }
