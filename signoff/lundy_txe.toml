@@ -9,17 +9,20 @@ design  = "design.json"
 # times the estimate, so every tool gets four times its default time.
 patience = 4
 
-# The power run's workload and the FIGURE lines that bound its steady state.
-# make power-ratios measures the other workloads with -D, one --out folder each.
+# The build folder of the judged run, the power run's workload and the
+# FIGURE lines that bound its steady state. make power-ratios measures the
+# other workloads with -D, one --out folder each, and -D build= judges a
+# run kept in another folder.
 [vars]
+build        = "build/lundy_txe"
 workload     = "test=full_load"
 window_start = "steady_start_ns"
 window_end   = "steady_end_ns"
 
 [files]
-synth = "build/lundy_txe/synth.v"
-odb   = "build/lundy_txe/6_final.odb"
-gds   = "build/lundy_txe/6_final.gds"
+synth = "$build/synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
