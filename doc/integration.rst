@@ -90,3 +90,10 @@ static drop at 1.25 times the full-load power is a budget for the whole
 supply path. The block was analysed with ideal bumps, so its figure is its
 own share of the drop, and the package and the top's grid must fit in the
 rest.
+
+The analysis assumes the bump array centred on the block, with as many
+rows and columns of whole pads as fit (7 columns and 5 rows on the frozen
+outline) and VDD at the lower left bump, as the specification's section 9
+gives. The hottest logic and the FAS and WB SRAMs sit at the north edge: an
+array that leaves that edge without a row within about 10 um raises the
+block's drop (VDD 2.70% on run 16 with the first row 41 um from it).

@@ -222,6 +222,14 @@ straps over its M4 supply pins. VDD and VSS bumps alternate on a 50 um
 checkerboard over the block. Each bump lands on a 16 um pad, and it feeds
 the grid where the rail's M9 straps cross the pad.
 
+The block asks of the package that the bump array be centred on the die,
+with as many rows and columns of whole pads as fit (7 columns at x 10.92
++ 50k um and 5 rows at y 8 + 50k um on the frozen outline) and VDD at the
+lower left bump, so that a row lies 8 um from the north edge, where FAS
+and WB meet the hottest logic. An array that starts half a pitch in from
+the lower left corner leaves the north 41 um without a row, and run 16's
+drop on VDD peaked there at 2.70% (setting ``BUMP_ARRAY`` of the flow).
+
 The requirement of 3% static drop at 1.25 times the full-load power is held
 as 2.4% at the full-load power, because static drop scales with the current.
 The SRAM power in the analysis is the requirements' estimate, counted once

@@ -58,6 +58,32 @@ set pitch [expr {int($::env(BUMP_PITCH_UM) * $dbu)}]
 set half_pad [expr {$::env(BUMP_PAD_UM) * $dbu / 2}]
 set die  [$block getDieArea]
 set core [$block getCoreArea]
+
+# Bump centres along one side of the die, by BUMP_ARRAY as in
+# power_sources.py: centred on the die with whole pads, or from half a
+# pitch in at the lower left corner.
+proc bump_axis {low high pitch pad} {
+    switch -- $::env(BUMP_ARRAY) {
+        centred {
+            set count [expr {($high - $low - int($pad)) / $pitch + 1}]
+            set first [expr {($low + $high) / 2 - $pitch * ($count - 1) / 2}]
+        }
+        corner {
+            set count [expr {($high - $low - $pitch / 2) / $pitch + 1}]
+            set first [expr {$low + $pitch / 2}]
+        }
+        default {
+            error "ir_estimate: BUMP_ARRAY is $::env(BUMP_ARRAY), not centred or corner"
+        }
+    }
+    set centres {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend centres [expr {$first + $pitch * $index}]
+    }
+    return $centres
+}
+set columns [bump_axis [$die xMin] [$die xMax] $pitch [expr {2 * $half_pad}]]
+set rows    [bump_axis [$die yMin] [$die yMax] $pitch [expr {2 * $half_pad}]]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     set straps {}
@@ -70,9 +96,9 @@ foreach name {VDD VSS} {
     }
     set points {}
     set column 0
-    for {set x [expr {[$die xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    foreach x $columns {
         set row 0
-        for {set y [expr {[$die yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+        foreach y $rows {
             set bump_net [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
             if {$bump_net eq $name} {
                 foreach strap $straps {

@@ -38,19 +38,34 @@ for name in straps:
 # --------------------------------------------------------------------------
 # Bumps
 # --------------------------------------------------------------------------
-# VDD and VSS bumps alternate in a checkerboard at the bump pitch, the first
-# half a pitch in from the die's lower left corner. Each bump lands on a
-# square pad and feeds the straps of its rail that cross the pad, at the
-# pad's centre line and a quarter pad to either side.
+# VDD and VSS bumps alternate in a checkerboard at the bump pitch. With
+# BUMP_ARRAY = centred the array is centred on the die, with as many rows
+# and columns as fit whole pads on it, and the lower left bump is VDD; with
+# BUMP_ARRAY = corner the first bump sits half a pitch in from the die's
+# lower left corner. Each bump lands on a square pad and feeds the straps of
+# its rail that cross the pad, at the pad's centre line and a quarter pad to
+# either side. flow/ir_estimate.tcl places the bumps by the same rule.
 die = block.getDieArea()
 core = block.getCoreArea()
+arrangement = flowdb.setting("BUMP_ARRAY")
+
+
+def axis(low, high):
+    """Bump centres along one side of the die, from low to high."""
+    if arrangement == "centred":
+        count = int((high - low - pad) // pitch) + 1
+        first = (low + high) / 2 - pitch * (count - 1) / 2
+    elif arrangement == "corner":
+        count = int((high - low - pitch / 2) // pitch) + 1
+        first = low + pitch / 2
+    else:
+        sys.exit(f"power_sources: BUMP_ARRAY is {arrangement!r}, not centred or corner")
+    return [first + pitch * index for index in range(count)]
+
+
 points = {"VDD": [], "VSS": []}
-column = 0
-x = um(die.xMin()) + pitch / 2
-while x < um(core.xMax()):
-    row = 0
-    y = um(die.yMin()) + pitch / 2
-    while y < um(core.yMax()):
+for column, x in enumerate(axis(um(die.xMin()), um(die.xMax()))):
+    for row, y in enumerate(axis(um(die.yMin()), um(die.yMax()))):
         net = "VDD" if (row + column) % 2 == 0 else "VSS"
         for xa, ya, xb, yb in straps[net]:
             centre = (xa + xb) / 2
@@ -59,10 +74,6 @@ while x < um(core.xMax()):
             for feed_y in (y - pad / 4, y, y + pad / 4):
                 if ya <= feed_y <= yb:
                     points[net].append((round(centre, 3), round(feed_y, 3)))
-        row += 1
-        y += pitch
-    column += 1
-    x += pitch
 
 for net, found in points.items():
     if not found:
@@ -74,7 +85,7 @@ for net, found in points.items():
 # --------------------------------------------------------------------------
 # The workload and its window come from [vars], so that each workload is
 # measured by a -D on the command line.
-lines = [BEGIN, f"# Bumps at {pitch:g} um pitch on {pad:g} um pads, from {source}.", "[power]"]
+lines = [BEGIN, f"# Bumps at {pitch:g} um pitch on {pad:g} um pads ({arrangement} array), from {source}.", "[power]"]
 lines += ['workload = "$workload"', 'from_ns  = "$window_start"', 'to_ns    = "$window_end"']
 for net, found in points.items():
     lines.append(f"sources.{net} = [")

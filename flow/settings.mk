@@ -75,6 +75,17 @@ export IR_CELL_POWER_MW  = 39.0
 export IR_SRAM_POWER_MW  = fas_ram 8.97 wb_ram 8.97 fss_ram 8.97 pmm_bank 7.57 mt_bank 5.56 qc_ram 4.55
 
 # --------------------------------------------------------------------------
+# Bumps
+# --------------------------------------------------------------------------
+# Where the package's bump array meets the block, for the drop analysis
+# (flow/power_sources.py, flow/ir_estimate.tcl): centred on the die, with
+# as many rows and columns of whole 16 um pads as fit and VDD at the lower
+# left, or corner, the first bump half a pitch in from the lower left.
+# Corner leaves 41 um of the north edge, where FAS and WB meet the hottest
+# logic, without a bump row; centred puts a row 8 um from each edge.
+export BUMP_ARRAY        = centred
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 export SCAN_CHAINS       = 16

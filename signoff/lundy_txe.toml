@@ -128,229 +128,319 @@ names  = ["ack_data[63]"]
 reason = "SACK bit 31 names PSN CUM_PSN + 32, which always lies at or beyond the span of at most 32, and such bits are ignored (interface, section 3.2)"
 
 # --- begin: written by flow/power_sources.py, do not edit by hand ---
-# Bumps at 50 um pitch on 16 um pads, from build/lundy_txe/2_floorplan.odb.
+# Bumps at 50 um pitch on 16 um pads (centred array), from build/lundy_txe/2_floorplan.odb.
 [power]
 workload = "$workload"
 from_ns  = "$window_start"
 to_ns    = "$window_end"
 sources.VDD = [
-  ["M9", 28.460, 21.000],
-  ["M9", 28.460, 25.000],
-  ["M9", 28.460, 29.000],
-  ["M9", 23.060, 21.000],
-  ["M9", 23.060, 25.000],
-  ["M9", 23.060, 29.000],
-  ["M9", 17.660, 21.000],
-  ["M9", 17.660, 25.000],
-  ["M9", 17.660, 29.000],
-  ["M9", 28.460, 121.000],
-  ["M9", 28.460, 125.000],
-  ["M9", 28.460, 129.000],
-  ["M9", 23.060, 121.000],
-  ["M9", 23.060, 125.000],
-  ["M9", 23.060, 129.000],
-  ["M9", 17.660, 121.000],
-  ["M9", 17.660, 125.000],
-  ["M9", 17.660, 129.000],
-  ["M9", 82.460, 71.000],
-  ["M9", 82.460, 75.000],
-  ["M9", 82.460, 79.000],
-  ["M9", 77.060, 71.000],
-  ["M9", 77.060, 75.000],
-  ["M9", 77.060, 79.000],
-  ["M9", 71.660, 71.000],
-  ["M9", 71.660, 75.000],
-  ["M9", 71.660, 79.000],
-  ["M9", 82.460, 171.000],
-  ["M9", 82.460, 175.000],
-  ["M9", 82.460, 179.000],
-  ["M9", 77.060, 171.000],
-  ["M9", 77.060, 175.000],
-  ["M9", 77.060, 179.000],
-  ["M9", 71.660, 171.000],
-  ["M9", 71.660, 175.000],
-  ["M9", 71.660, 179.000],
-  ["M9", 131.060, 21.000],
-  ["M9", 131.060, 25.000],
-  ["M9", 131.060, 29.000],
-  ["M9", 125.660, 21.000],
-  ["M9", 125.660, 25.000],
-  ["M9", 125.660, 29.000],
-  ["M9", 120.260, 21.000],
-  ["M9", 120.260, 25.000],
-  ["M9", 120.260, 29.000],
-  ["M9", 131.060, 121.000],
-  ["M9", 131.060, 125.000],
-  ["M9", 131.060, 129.000],
-  ["M9", 125.660, 121.000],
-  ["M9", 125.660, 125.000],
-  ["M9", 125.660, 129.000],
-  ["M9", 120.260, 121.000],
-  ["M9", 120.260, 125.000],
-  ["M9", 120.260, 129.000],
-  ["M9", 179.660, 71.000],
-  ["M9", 179.660, 75.000],
-  ["M9", 179.660, 79.000],
-  ["M9", 174.260, 71.000],
-  ["M9", 174.260, 75.000],
-  ["M9", 174.260, 79.000],
-  ["M9", 168.860, 71.000],
-  ["M9", 168.860, 75.000],
-  ["M9", 168.860, 79.000],
-  ["M9", 179.660, 171.000],
-  ["M9", 179.660, 175.000],
-  ["M9", 179.660, 179.000],
-  ["M9", 174.260, 171.000],
-  ["M9", 174.260, 175.000],
-  ["M9", 174.260, 179.000],
-  ["M9", 168.860, 171.000],
-  ["M9", 168.860, 175.000],
-  ["M9", 168.860, 179.000],
-  ["M9", 228.260, 21.000],
-  ["M9", 228.260, 25.000],
-  ["M9", 228.260, 29.000],
-  ["M9", 222.860, 21.000],
-  ["M9", 222.860, 25.000],
-  ["M9", 222.860, 29.000],
-  ["M9", 217.460, 21.000],
-  ["M9", 217.460, 25.000],
-  ["M9", 217.460, 29.000],
-  ["M9", 228.260, 121.000],
-  ["M9", 228.260, 125.000],
-  ["M9", 228.260, 129.000],
-  ["M9", 222.860, 121.000],
-  ["M9", 222.860, 125.000],
-  ["M9", 222.860, 129.000],
-  ["M9", 217.460, 121.000],
-  ["M9", 217.460, 125.000],
-  ["M9", 217.460, 129.000],
-  ["M9", 282.260, 71.000],
-  ["M9", 282.260, 75.000],
-  ["M9", 282.260, 79.000],
-  ["M9", 276.860, 71.000],
-  ["M9", 276.860, 75.000],
-  ["M9", 276.860, 79.000],
-  ["M9", 271.460, 71.000],
-  ["M9", 271.460, 75.000],
-  ["M9", 271.460, 79.000],
-  ["M9", 282.260, 171.000],
-  ["M9", 282.260, 175.000],
-  ["M9", 282.260, 179.000],
-  ["M9", 276.860, 171.000],
-  ["M9", 276.860, 175.000],
-  ["M9", 276.860, 179.000],
-  ["M9", 271.460, 171.000],
-  ["M9", 271.460, 175.000],
-  ["M9", 271.460, 179.000],
+  ["M9", 17.660, 4.000],
+  ["M9", 17.660, 8.000],
+  ["M9", 17.660, 12.000],
+  ["M9", 12.260, 4.000],
+  ["M9", 12.260, 8.000],
+  ["M9", 12.260, 12.000],
+  ["M9", 6.860, 4.000],
+  ["M9", 6.860, 8.000],
+  ["M9", 6.860, 12.000],
+  ["M9", 17.660, 104.000],
+  ["M9", 17.660, 108.000],
+  ["M9", 17.660, 112.000],
+  ["M9", 12.260, 104.000],
+  ["M9", 12.260, 108.000],
+  ["M9", 12.260, 112.000],
+  ["M9", 6.860, 104.000],
+  ["M9", 6.860, 108.000],
+  ["M9", 6.860, 112.000],
+  ["M9", 17.660, 204.000],
+  ["M9", 17.660, 208.000],
+  ["M9", 17.660, 212.000],
+  ["M9", 12.260, 204.000],
+  ["M9", 12.260, 208.000],
+  ["M9", 12.260, 212.000],
+  ["M9", 6.860, 204.000],
+  ["M9", 6.860, 208.000],
+  ["M9", 6.860, 212.000],
+  ["M9", 66.260, 54.000],
+  ["M9", 66.260, 58.000],
+  ["M9", 66.260, 62.000],
+  ["M9", 60.860, 54.000],
+  ["M9", 60.860, 58.000],
+  ["M9", 60.860, 62.000],
+  ["M9", 55.460, 54.000],
+  ["M9", 55.460, 58.000],
+  ["M9", 55.460, 62.000],
+  ["M9", 66.260, 154.000],
+  ["M9", 66.260, 158.000],
+  ["M9", 66.260, 162.000],
+  ["M9", 60.860, 154.000],
+  ["M9", 60.860, 158.000],
+  ["M9", 60.860, 162.000],
+  ["M9", 55.460, 154.000],
+  ["M9", 55.460, 158.000],
+  ["M9", 55.460, 162.000],
+  ["M9", 114.860, 4.000],
+  ["M9", 114.860, 8.000],
+  ["M9", 114.860, 12.000],
+  ["M9", 109.460, 4.000],
+  ["M9", 109.460, 8.000],
+  ["M9", 109.460, 12.000],
+  ["M9", 104.060, 4.000],
+  ["M9", 104.060, 8.000],
+  ["M9", 104.060, 12.000],
+  ["M9", 114.860, 104.000],
+  ["M9", 114.860, 108.000],
+  ["M9", 114.860, 112.000],
+  ["M9", 109.460, 104.000],
+  ["M9", 109.460, 108.000],
+  ["M9", 109.460, 112.000],
+  ["M9", 104.060, 104.000],
+  ["M9", 104.060, 108.000],
+  ["M9", 104.060, 112.000],
+  ["M9", 114.860, 204.000],
+  ["M9", 114.860, 208.000],
+  ["M9", 114.860, 212.000],
+  ["M9", 109.460, 204.000],
+  ["M9", 109.460, 208.000],
+  ["M9", 109.460, 212.000],
+  ["M9", 104.060, 204.000],
+  ["M9", 104.060, 208.000],
+  ["M9", 104.060, 212.000],
+  ["M9", 168.860, 54.000],
+  ["M9", 168.860, 58.000],
+  ["M9", 168.860, 62.000],
+  ["M9", 163.460, 54.000],
+  ["M9", 163.460, 58.000],
+  ["M9", 163.460, 62.000],
+  ["M9", 158.060, 54.000],
+  ["M9", 158.060, 58.000],
+  ["M9", 158.060, 62.000],
+  ["M9", 168.860, 154.000],
+  ["M9", 168.860, 158.000],
+  ["M9", 168.860, 162.000],
+  ["M9", 163.460, 154.000],
+  ["M9", 163.460, 158.000],
+  ["M9", 163.460, 162.000],
+  ["M9", 158.060, 154.000],
+  ["M9", 158.060, 158.000],
+  ["M9", 158.060, 162.000],
+  ["M9", 217.460, 4.000],
+  ["M9", 217.460, 8.000],
+  ["M9", 217.460, 12.000],
+  ["M9", 212.060, 4.000],
+  ["M9", 212.060, 8.000],
+  ["M9", 212.060, 12.000],
+  ["M9", 206.660, 4.000],
+  ["M9", 206.660, 8.000],
+  ["M9", 206.660, 12.000],
+  ["M9", 217.460, 104.000],
+  ["M9", 217.460, 108.000],
+  ["M9", 217.460, 112.000],
+  ["M9", 212.060, 104.000],
+  ["M9", 212.060, 108.000],
+  ["M9", 212.060, 112.000],
+  ["M9", 206.660, 104.000],
+  ["M9", 206.660, 108.000],
+  ["M9", 206.660, 112.000],
+  ["M9", 217.460, 204.000],
+  ["M9", 217.460, 208.000],
+  ["M9", 217.460, 212.000],
+  ["M9", 212.060, 204.000],
+  ["M9", 212.060, 208.000],
+  ["M9", 212.060, 212.000],
+  ["M9", 206.660, 204.000],
+  ["M9", 206.660, 208.000],
+  ["M9", 206.660, 212.000],
+  ["M9", 266.060, 54.000],
+  ["M9", 266.060, 58.000],
+  ["M9", 266.060, 62.000],
+  ["M9", 260.660, 54.000],
+  ["M9", 260.660, 58.000],
+  ["M9", 260.660, 62.000],
+  ["M9", 255.260, 54.000],
+  ["M9", 255.260, 58.000],
+  ["M9", 255.260, 62.000],
+  ["M9", 266.060, 154.000],
+  ["M9", 266.060, 158.000],
+  ["M9", 266.060, 162.000],
+  ["M9", 260.660, 154.000],
+  ["M9", 260.660, 158.000],
+  ["M9", 260.660, 162.000],
+  ["M9", 255.260, 154.000],
+  ["M9", 255.260, 158.000],
+  ["M9", 255.260, 162.000],
+  ["M9", 314.660, 4.000],
+  ["M9", 314.660, 8.000],
+  ["M9", 314.660, 12.000],
+  ["M9", 309.260, 4.000],
+  ["M9", 309.260, 8.000],
+  ["M9", 309.260, 12.000],
+  ["M9", 303.860, 4.000],
+  ["M9", 303.860, 8.000],
+  ["M9", 303.860, 12.000],
+  ["M9", 314.660, 104.000],
+  ["M9", 314.660, 108.000],
+  ["M9", 314.660, 112.000],
+  ["M9", 309.260, 104.000],
+  ["M9", 309.260, 108.000],
+  ["M9", 309.260, 112.000],
+  ["M9", 303.860, 104.000],
+  ["M9", 303.860, 108.000],
+  ["M9", 303.860, 112.000],
+  ["M9", 314.660, 204.000],
+  ["M9", 314.660, 208.000],
+  ["M9", 314.660, 212.000],
+  ["M9", 309.260, 204.000],
+  ["M9", 309.260, 208.000],
+  ["M9", 309.260, 212.000],
+  ["M9", 303.860, 204.000],
+  ["M9", 303.860, 208.000],
+  ["M9", 303.860, 212.000],
 ]
 sources.VSS = [
-  ["M9", 31.160, 71.000],
-  ["M9", 31.160, 75.000],
-  ["M9", 31.160, 79.000],
-  ["M9", 25.760, 71.000],
-  ["M9", 25.760, 75.000],
-  ["M9", 25.760, 79.000],
-  ["M9", 20.360, 71.000],
-  ["M9", 20.360, 75.000],
-  ["M9", 20.360, 79.000],
-  ["M9", 31.160, 171.000],
-  ["M9", 31.160, 175.000],
-  ["M9", 31.160, 179.000],
-  ["M9", 25.760, 171.000],
-  ["M9", 25.760, 175.000],
-  ["M9", 25.760, 179.000],
-  ["M9", 20.360, 171.000],
-  ["M9", 20.360, 175.000],
-  ["M9", 20.360, 179.000],
-  ["M9", 79.760, 21.000],
-  ["M9", 79.760, 25.000],
-  ["M9", 79.760, 29.000],
-  ["M9", 74.360, 21.000],
-  ["M9", 74.360, 25.000],
-  ["M9", 74.360, 29.000],
-  ["M9", 68.960, 21.000],
-  ["M9", 68.960, 25.000],
-  ["M9", 68.960, 29.000],
-  ["M9", 79.760, 121.000],
-  ["M9", 79.760, 125.000],
-  ["M9", 79.760, 129.000],
-  ["M9", 74.360, 121.000],
-  ["M9", 74.360, 125.000],
-  ["M9", 74.360, 129.000],
-  ["M9", 68.960, 121.000],
-  ["M9", 68.960, 125.000],
-  ["M9", 68.960, 129.000],
-  ["M9", 128.360, 71.000],
-  ["M9", 128.360, 75.000],
-  ["M9", 128.360, 79.000],
-  ["M9", 122.960, 71.000],
-  ["M9", 122.960, 75.000],
-  ["M9", 122.960, 79.000],
-  ["M9", 117.560, 71.000],
-  ["M9", 117.560, 75.000],
-  ["M9", 117.560, 79.000],
-  ["M9", 128.360, 171.000],
-  ["M9", 128.360, 175.000],
-  ["M9", 128.360, 179.000],
-  ["M9", 122.960, 171.000],
-  ["M9", 122.960, 175.000],
-  ["M9", 122.960, 179.000],
-  ["M9", 117.560, 171.000],
-  ["M9", 117.560, 175.000],
-  ["M9", 117.560, 179.000],
-  ["M9", 182.360, 21.000],
-  ["M9", 182.360, 25.000],
-  ["M9", 182.360, 29.000],
-  ["M9", 176.960, 21.000],
-  ["M9", 176.960, 25.000],
-  ["M9", 176.960, 29.000],
-  ["M9", 171.560, 21.000],
-  ["M9", 171.560, 25.000],
-  ["M9", 171.560, 29.000],
-  ["M9", 182.360, 121.000],
-  ["M9", 182.360, 125.000],
-  ["M9", 182.360, 129.000],
-  ["M9", 176.960, 121.000],
-  ["M9", 176.960, 125.000],
-  ["M9", 176.960, 129.000],
-  ["M9", 171.560, 121.000],
-  ["M9", 171.560, 125.000],
-  ["M9", 171.560, 129.000],
-  ["M9", 230.960, 71.000],
-  ["M9", 230.960, 75.000],
-  ["M9", 230.960, 79.000],
-  ["M9", 225.560, 71.000],
-  ["M9", 225.560, 75.000],
-  ["M9", 225.560, 79.000],
-  ["M9", 220.160, 71.000],
-  ["M9", 220.160, 75.000],
-  ["M9", 220.160, 79.000],
-  ["M9", 230.960, 171.000],
-  ["M9", 230.960, 175.000],
-  ["M9", 230.960, 179.000],
-  ["M9", 225.560, 171.000],
-  ["M9", 225.560, 175.000],
-  ["M9", 225.560, 179.000],
-  ["M9", 220.160, 171.000],
-  ["M9", 220.160, 175.000],
-  ["M9", 220.160, 179.000],
-  ["M9", 279.560, 21.000],
-  ["M9", 279.560, 25.000],
-  ["M9", 279.560, 29.000],
-  ["M9", 274.160, 21.000],
-  ["M9", 274.160, 25.000],
-  ["M9", 274.160, 29.000],
-  ["M9", 268.760, 21.000],
-  ["M9", 268.760, 25.000],
-  ["M9", 268.760, 29.000],
-  ["M9", 279.560, 121.000],
-  ["M9", 279.560, 125.000],
-  ["M9", 279.560, 129.000],
-  ["M9", 274.160, 121.000],
-  ["M9", 274.160, 125.000],
-  ["M9", 274.160, 129.000],
-  ["M9", 268.760, 121.000],
-  ["M9", 268.760, 125.000],
-  ["M9", 268.760, 129.000],
+  ["M9", 14.960, 54.000],
+  ["M9", 14.960, 58.000],
+  ["M9", 14.960, 62.000],
+  ["M9", 9.560, 54.000],
+  ["M9", 9.560, 58.000],
+  ["M9", 9.560, 62.000],
+  ["M9", 4.160, 54.000],
+  ["M9", 4.160, 58.000],
+  ["M9", 4.160, 62.000],
+  ["M9", 14.960, 154.000],
+  ["M9", 14.960, 158.000],
+  ["M9", 14.960, 162.000],
+  ["M9", 9.560, 154.000],
+  ["M9", 9.560, 158.000],
+  ["M9", 9.560, 162.000],
+  ["M9", 4.160, 154.000],
+  ["M9", 4.160, 158.000],
+  ["M9", 4.160, 162.000],
+  ["M9", 63.560, 4.000],
+  ["M9", 63.560, 8.000],
+  ["M9", 63.560, 12.000],
+  ["M9", 58.160, 4.000],
+  ["M9", 58.160, 8.000],
+  ["M9", 58.160, 12.000],
+  ["M9", 63.560, 104.000],
+  ["M9", 63.560, 108.000],
+  ["M9", 63.560, 112.000],
+  ["M9", 58.160, 104.000],
+  ["M9", 58.160, 108.000],
+  ["M9", 58.160, 112.000],
+  ["M9", 63.560, 204.000],
+  ["M9", 63.560, 208.000],
+  ["M9", 63.560, 212.000],
+  ["M9", 58.160, 204.000],
+  ["M9", 58.160, 208.000],
+  ["M9", 58.160, 212.000],
+  ["M9", 117.560, 54.000],
+  ["M9", 117.560, 58.000],
+  ["M9", 117.560, 62.000],
+  ["M9", 112.160, 54.000],
+  ["M9", 112.160, 58.000],
+  ["M9", 112.160, 62.000],
+  ["M9", 106.760, 54.000],
+  ["M9", 106.760, 58.000],
+  ["M9", 106.760, 62.000],
+  ["M9", 117.560, 154.000],
+  ["M9", 117.560, 158.000],
+  ["M9", 117.560, 162.000],
+  ["M9", 112.160, 154.000],
+  ["M9", 112.160, 158.000],
+  ["M9", 112.160, 162.000],
+  ["M9", 106.760, 154.000],
+  ["M9", 106.760, 158.000],
+  ["M9", 106.760, 162.000],
+  ["M9", 166.160, 4.000],
+  ["M9", 166.160, 8.000],
+  ["M9", 166.160, 12.000],
+  ["M9", 160.760, 4.000],
+  ["M9", 160.760, 8.000],
+  ["M9", 160.760, 12.000],
+  ["M9", 155.360, 4.000],
+  ["M9", 155.360, 8.000],
+  ["M9", 155.360, 12.000],
+  ["M9", 166.160, 104.000],
+  ["M9", 166.160, 108.000],
+  ["M9", 166.160, 112.000],
+  ["M9", 160.760, 104.000],
+  ["M9", 160.760, 108.000],
+  ["M9", 160.760, 112.000],
+  ["M9", 155.360, 104.000],
+  ["M9", 155.360, 108.000],
+  ["M9", 155.360, 112.000],
+  ["M9", 166.160, 204.000],
+  ["M9", 166.160, 208.000],
+  ["M9", 166.160, 212.000],
+  ["M9", 160.760, 204.000],
+  ["M9", 160.760, 208.000],
+  ["M9", 160.760, 212.000],
+  ["M9", 155.360, 204.000],
+  ["M9", 155.360, 208.000],
+  ["M9", 155.360, 212.000],
+  ["M9", 214.760, 54.000],
+  ["M9", 214.760, 58.000],
+  ["M9", 214.760, 62.000],
+  ["M9", 209.360, 54.000],
+  ["M9", 209.360, 58.000],
+  ["M9", 209.360, 62.000],
+  ["M9", 203.960, 54.000],
+  ["M9", 203.960, 58.000],
+  ["M9", 203.960, 62.000],
+  ["M9", 214.760, 154.000],
+  ["M9", 214.760, 158.000],
+  ["M9", 214.760, 162.000],
+  ["M9", 209.360, 154.000],
+  ["M9", 209.360, 158.000],
+  ["M9", 209.360, 162.000],
+  ["M9", 203.960, 154.000],
+  ["M9", 203.960, 158.000],
+  ["M9", 203.960, 162.000],
+  ["M9", 268.760, 4.000],
+  ["M9", 268.760, 8.000],
+  ["M9", 268.760, 12.000],
+  ["M9", 263.360, 4.000],
+  ["M9", 263.360, 8.000],
+  ["M9", 263.360, 12.000],
+  ["M9", 257.960, 4.000],
+  ["M9", 257.960, 8.000],
+  ["M9", 257.960, 12.000],
+  ["M9", 268.760, 104.000],
+  ["M9", 268.760, 108.000],
+  ["M9", 268.760, 112.000],
+  ["M9", 263.360, 104.000],
+  ["M9", 263.360, 108.000],
+  ["M9", 263.360, 112.000],
+  ["M9", 257.960, 104.000],
+  ["M9", 257.960, 108.000],
+  ["M9", 257.960, 112.000],
+  ["M9", 268.760, 204.000],
+  ["M9", 268.760, 208.000],
+  ["M9", 268.760, 212.000],
+  ["M9", 263.360, 204.000],
+  ["M9", 263.360, 208.000],
+  ["M9", 263.360, 212.000],
+  ["M9", 257.960, 204.000],
+  ["M9", 257.960, 208.000],
+  ["M9", 257.960, 212.000],
+  ["M9", 317.360, 54.000],
+  ["M9", 317.360, 58.000],
+  ["M9", 317.360, 62.000],
+  ["M9", 311.960, 54.000],
+  ["M9", 311.960, 58.000],
+  ["M9", 311.960, 62.000],
+  ["M9", 306.560, 54.000],
+  ["M9", 306.560, 58.000],
+  ["M9", 306.560, 62.000],
+  ["M9", 317.360, 154.000],
+  ["M9", 317.360, 158.000],
+  ["M9", 317.360, 162.000],
+  ["M9", 311.960, 154.000],
+  ["M9", 311.960, 158.000],
+  ["M9", 311.960, 162.000],
+  ["M9", 306.560, 154.000],
+  ["M9", 306.560, 158.000],
+  ["M9", 306.560, 162.000],
 ]
 # --- end: written by flow/power_sources.py ---
