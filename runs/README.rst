@@ -61,6 +61,10 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               passes, GDS, sign-off run
 16a  392afa4  run 16's tree, global       groute (j)   -149.7     -30.5        -77.4      0           n/a      37,878
               routing without repairs
+17   a2f1068  RETIRE_WIDTH 4, leaf        groute (l)   -219.2     -18.7        -108.1     531         n/a      n/a
+              buffers below every leaf
+              gate (placement -30.9 ps,
+              tree -87.7 ps)
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
@@ -85,6 +89,9 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
 (k) timing on the extracted parasitics of the finish stage, which ran on
     the routed database without the ECO stage; hold is the worst of both
     corners (-25.9 ps at FF).
+(l) the first global route before repair: WNS -219.2 ps and TNS -18.7 ns
+    at SS, hold -108.1 ps before its repair; after setup repair -111.2 ps
+    (517 endpoints). Hold repair was running when this row was written.
 
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record, except run 09,
@@ -133,3 +140,6 @@ The records of the runs are listed below.
   routing without overflow, with repairs (16) and without (16a), detailed
   routing to 70 violations, the GDS and the full sign-off run, and the
   useful-skew probes on its global route.
+* ``17_leaf_buffers.rst``: RETIRE_WIDTH 4 for the size check, leaf
+  buffers below every leaf gate, the centred bump array, and run 17
+  through the tree to a global route that overflowed.

@@ -12,20 +12,25 @@ macros.
 
 **Status: not signed off.** The RTL is complete at full size and frozen at
 commit 392afa4, with the outline that 53% gives on its netlist (core 317.52 x
-211.68 um). Two RTL changes followed freeze, both for the four-state check,
-which Icarus could not compile and which then found an unknown completion
-grant: 67f9327 (forms that Icarus elaborates, proven equivalent) and 8fc1776
-(no grant for a read continued from a discarded read). Run 16 read the RTL
-before them and is the first run of the frozen netlist to reach a GDS: its
-detailed routing left 70 violations, and its full `signoff run` (commit
-70bb6c5) was under way at this commit.
+211.68 um). Three RTL changes followed freeze: 67f9327 (forms that Icarus
+elaborates, proven equivalent) and 8fc1776 (no grant for a read continued
+from a discarded read), both for the four-state check, and a2f1068
+(RETIRE_WIDTH 8 to 4), for sign-off's size check, which now passes.
+Run 16 read the RTL before them and is the first run of the frozen netlist
+to reach a GDS and a full `signoff run`. Run 17 (RTL a2f1068, with leaf
+buffers below every leaf clock gate and the bump array centred on the die)
+reached global routing with the flow of commit fd72d8d, with an overflow of
+531 and setup -111.2 ps after repair; it has not been routed in detail
+(`runs/17_leaf_buffers.rst`).
 
 Closed:
 
 - all twelve testbench runs, with the throughput and latency targets, and
   99.8% line and 99.6% branch coverage at the frozen RTL;
 - placement within 5% of the period (-22.1 ps at SS, run 16);
-- global routing without overflow (run 16);
+- global routing without overflow (run 16; run 17 overflowed by 531);
+- the size check: 165,919 cells after synthesis at RETIRE_WIDTH 4
+  (`signoff run --only size` on run 17's netlist);
 - in run 16's sign-off run: the design, structure, placement, grid,
   equivalence (final against synthesized netlist), bench, coverage,
   crossings, mutant, gate-level simulation, parasitics, corners, SDC,
@@ -47,20 +52,23 @@ Open:
 - detailed routing: 70 violations after six passes (48 in one 20 um square
   below a top-row SRAM); the ECO stage that should reroute them and repair
   timing on the routed database is written but has not run;
-- the size check: 150,740 cells without buffers and ties against 150,000;
 - the RTL check, whose reader runs out of the machine's memory beside the
   rest of the sign-off run;
 - LVS: 7 shorts between signal nets, at the router's violations;
-- IR drop (run 16): VSS 2.51% against 2.4%; VDD not measured, as one of
-  the configuration's bump points lies on no VDD wire;
+- IR drop (run 16, bump array half a pitch in from the lower left): VSS
+  within 2.4%, VDD 2.70% in the north channel between FAS and WB; the
+  array centred on the die, which puts a row 8 um from the north edge, has
+  not been judged by sign-off;
 - clocks (run 16): clock slew up to 335 ps at TT against 60 ps behind the
   leaf gates, and port register skew 57.3 ps against 55.6 ps at one
-  register;
-- run 16's routing check and record were still running at this commit;
+  register; leaf buffers of at most 8 registers (run 17's flow) brought a
+  probe on run 16's tree to 4 pins over 60 ps, not yet judged by sign-off;
+- run 17's global route: overflow 531 at SRAM pin edges, setup -111.2 ps
+  after repair;
+- run 16's sign-off run did not report its routing check and record
+  before the machine that held its build folder was replaced;
   the power ratios and `make signoff` from a clean checkout, which takes
   longer than a working session, have not run;
-- the next netlist (current RTL, with useful skew for the FSS read clock
-  and the stage 5 gates) was in global routing at this commit;
 - CI time: 74 minutes against its 20.
 
 `signoff/pending` lists every open item with its figure.
@@ -88,12 +96,12 @@ make targets named, at the commit or on the run named.
 | Testbench runs                                | all pass               | 12 of 12                           | bench, 965f325              |
 | Mutants caught, all modules / control         | 85% / 70%              | 29 of 30 (96.7%) / 20 of 20; 26 of 30 at 24ccc65 before the bench cases for three survivors (a) | mutants, 965f325 |
 | Coverage, lines / branches                    | 90% each               | 99.76% (2,459 of 2,465) / 99.62% (1,046 of 1,050) | coverage, 965f325 |
-| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 167,990 after synthesis; the size check fails at 150,740 without buffers and ties (it passed on run 09's netlist) | synthesis and sign-off, run 16; sign-off, run 09 |
-| Setup at SS, func, after placement            | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps             | run 16                      |
-| Setup at SS, func, after the clock tree       | met, routed            | -103.5 ps, TNS -1.76 ns            | run 16                      |
+| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 165,919 after synthesis at RETIRE_WIDTH 4, and the size check passes; 167,990 at RETIRE_WIDTH 8, where it failed at 150,740 without buffers and ties | sign-off size, run 17 (a2f1068); run 16 |
+| Setup at SS, func, after placement            | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps (run 16); -30.9 ps, TNS -1.02 ns (run 17) | run 16, run 17 |
+| Setup at SS, func, after the clock tree       | met, routed            | -103.5 ps, TNS -1.76 ns (run 16); -87.7 ps, TNS -2.25 ns (run 17) | run 16, run 17 |
 | Hold, func, after the clock tree              | 0 or more              | -22.7 ps at PMM bank 1's write data, TNS -0.96 ns, 14,013 hold buffers | run 16 |
-| Global routing overflow                       | 0                      | 0, wirelength 2.52 m (2,051 in run 12) | run 16, 16a |
-| Setup and hold on global-route parasitics     | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before | run 16, 16a |
+| Global routing overflow                       | 0                      | 0, wirelength 2.52 m (run 16); 531 with leaf buffers (run 17) | run 16, 16a, 17 |
+| Setup and hold on global-route parasitics     | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before (run 16, 16a); run 17: -219.2 ps before and -111.2 ps after setup repair, hold -108.1 ps before its repair | run 16, 16a, 17 |
 | Setup and hold on extracted parasitics        | met, routed            | setup -116.1 ps (TNS -37.6 ns) at SS, hold -25.9 ps at FF | run 16, finish stage |
 | Detailed routing violations                   | 0                      | 70 after six passes (115,839 after the first) | run 16 |
 | Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
@@ -105,7 +113,7 @@ make targets named, at the commit or on the run named.
 | Setup and hold in both modes, SS and FF       | met, routed            | setup -116.1 ps at SS in func (1,278 endpoints, TNS -37.6 ns), met in shift; hold -25.3 ps at FF, -20.4 ps at SS; 538 pins over the slew limit at SS | run 16, sign-off |
 | DRC and LVS of the GDS                        | clean                  | DRC: no marker in the judged rules on 146 of 726 windows; LVS: 7 shorts between signal nets, at the router's 70 violations (5,425 in run 09) | run 16, sign-off |
 | Full-load power (test=full_load window, TT)   | reported               | 122.9 mW with the SRAM estimates; standard cells 39.0 mW (c) | run 09, sign-off power |
-| Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | VSS 2.51% (17.6 mV) on the doubled mesh; VDD not measured (a bump point off the VDD straps); run 09: VDD 4.08%, VSS 2.80% on the old mesh | run 16 and run 09, sign-off ir |
+| Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | array from the lower left: VSS within 2.4%, VDD 2.70% (18.9 mV); array centred on the die: not judged by sign-off (own estimate on run 17's placement in `runs/17_leaf_buffers.rst`) | run 16, sign-off ir |
 | Idle standard-cell power                      | 15% of full load       | not reached                        |                             |
 | Partial-load standard-cell power              | 40% of full load       | not reached                        |                             |
 
@@ -146,6 +154,7 @@ reused after a fresh checkout.
 | `make four-state` | the four-state reset simulation of the RTL in Icarus                     |
 | `make scan-shift` | a shift through every scan chain of the final netlist (`SHIFT_NETLIST=` for another) |
 | `make vt-mix`, `make power-ratios` | the Vt mix and the idle and partial-load power ratios on the final database |
+| `signoff run signoff/lundy_txe.toml -D build=build/NAME` | sign-off on a run kept in another build folder |
 | `make signoff` | every stage to GDS (from a clean checkout, all of them; over a kept build folder, those whose inputs changed), the full sign-off, then the project's own checks |
 
 ## Documents
