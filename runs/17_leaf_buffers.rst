@@ -69,10 +69,16 @@ edges. On its parasitics, setup repair took the worst path from -219.2 ps
 (a selector gate copy's enable) to -111.2 ps (FSS read address), and hold
 repair started at -108.1 ps on 4,754 endpoints, the worst a scan input
 (``u_intake.seg_chunk[2425]/SI``). Against run 16 at the same point
-(-91.3 ps after repair, no overflow), the leaf buffers have cost about
-20 ps of setup and the routing margin at the SRAM pin edges; whether the
-extra hold buffers or the leaf buffers' own nets take the tracks there
-has not been traced.
+(-91.3 ps after repair, no overflow), run 17 is about 20 ps worse in setup
+and has lost the routing margin at the SRAM pin edges. A count of the
+tree database's cells in the two boxes (a short OpenDB script, not kept)
+found, in x 220 to 246, y 150 to 172 um at PMM queue 1's pins, 104 hold
+buffers beside 90 logic cells and no leaf buffer (4% of the box's area in
+cells), and in x 38 to 62, y 120 to 144 um at the MT banks, 55 hold
+buffers and 27 leaf buffers among 1,478 logic cells (34%). So the hold
+buffers on the SRAM pins, rather than the leaf buffers, crowd the PMM
+edge; run 16's cells in the same boxes were not counted, since its
+database was lost.
 
 4. Leaf buffer probe (run 16's tree database)
 =============================================
