@@ -10,6 +10,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 source flow/clock_structure.tcl
+source flow/hold_repair.tcl
 
 # --------------------------------------------------------------------------
 # Roots and leaf gates
@@ -76,7 +77,7 @@ if {$::env(SETUP_REPAIR)} {
         -max_passes $::env(REPAIR_MAX_PASSES)
 }
 if {$::env(HOLD_REPAIR)} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+    repair_hold
 }
 detailed_placement
 check_placement -verbose

@@ -12,6 +12,7 @@
 
 source flow/open.tcl
 source flow/report.tcl
+source flow/hold_repair.tcl
 open_stage $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_constraints
@@ -103,7 +104,7 @@ if {$setup_before < $setup_goal} {
         -max_passes $::env(REPAIR_MAX_PASSES)
 }
 if {$hold_before < $hold_goal} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+    repair_hold
 }
 
 # Only new and resized cells move: every other cell is locked while the

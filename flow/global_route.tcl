@@ -4,6 +4,7 @@
 
 source flow/open.tcl
 source flow/report.tcl
+source flow/hold_repair.tcl
 open_stage $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_constraints
@@ -48,7 +49,7 @@ if {$::env(GROUTE_REPAIR)} {
     # Each hold buffer reroutes its nets at once: run 16's hold repair here
     # took about an hour for 3,475 buffers, so it is a setting.
     if {$::env(HOLD_REPAIR) && $::env(GROUTE_HOLD_REPAIR)} {
-        repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+        repair_hold
     }
     global_route -start_incremental
     detailed_placement

@@ -38,6 +38,13 @@ export SYNTH_PERIOD_PS = 1111
 export DFF_LIB_FILE    = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 export LEAF_GATE_CELL  = ICGx1_ASAP7_75t_R
 export LEAF_GATE_MIN   = 4
+# The selector's stage 5 registers load on the grant, 23 to 30 levels from
+# the intake's pick_valid. As gated registers their enable met a leaf gate
+# clocked 130 to 210 ps ahead of its registers (run 16: pick_valid clocked
+# at 586 to 630 ps, the gate copies at 418 to 456 ps), and it missed setup
+# by 92 to 103 ps after the tree and by 88 ps in run 17 with leaf buffers.
+# Their enable becomes a multiplexer at the flops' own data inputs.
+export UNGATED_REGISTERS = u_select.s5_*
 export TIEHI_CELL      = TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL      = TIELOx1_ASAP7_75t_L L
 export ABC_DRIVER_CELL = BUFx2_ASAP7_75t_L
@@ -157,9 +164,18 @@ export CLOCK_GATE_INSERTION       = 1
 # repair, gave about 30 ps a stage: 4 stages on the FSS read clock leave
 # its address above -33 ps, with 668 ps left on the read data. The stage 5
 # registers launch into the retransmit lanes' busy bits (-68.2 ps with 3
-# stages on their gates, -94.9 ps with 4), so their gates take 2 stages,
-# which splits about 80 ps between the enables and those paths.
-export USEFUL_SKEW = u_select.u_fss_ram.u_macro/rclk 4 gates:u_select.s5_* 2
+# stages on their gates, -94.9 ps with 4). Those registers now have no gate
+# (UNGATED_REGISTERS) and take no stages, so they launch with the other
+# flops again.
+export USEFUL_SKEW = u_select.u_fss_ram.u_macro/rclk 4
+
+# --------------------------------------------------------------------------
+# Hold buffers
+# --------------------------------------------------------------------------
+# The kit's delay cells, freed for hold repair alone (flow/hold_repair.tcl).
+# The first Vt of the list is left out: the repair chooses the least leaky
+# flavour, and RVT gives more delay for the same area.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # --------------------------------------------------------------------------
 # Routing

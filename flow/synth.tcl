@@ -47,6 +47,17 @@ opt -purge
 # --------------------------------------------------------------------------
 # Leaf clock gates
 # --------------------------------------------------------------------------
+# Registers that UNGATED_REGISTERS names keep their enable as a multiplexer
+# in front of the flop and get no gate: a leaf gate is clocked ahead of its
+# registers by the tree below it, so its enable has that much less of the
+# cycle than a flop's data input.
+foreach pattern $::env(UNGATED_REGISTERS) {
+    set selection [list c:$pattern t:\$_*DFF*E_* %i]
+    select -assert-min 1 {*}$selection
+    select -count {*}$selection
+    dffunmap -ce-only {*}$selection
+}
+
 # SE is tied low here and moved to scan_en by the scan step.
 clockgate -pos $::env(LEAF_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(LEAF_GATE_MIN)
 
