@@ -43,8 +43,11 @@ export LEAF_GATE_MIN   = 4
 # clocked 130 to 210 ps ahead of its registers (run 16: pick_valid clocked
 # at 586 to 630 ps, the gate copies at 418 to 456 ps), and it missed setup
 # by 92 to 103 ps after the tree and by 88 ps in run 17 with leaf buffers.
-# Their enable becomes a multiplexer at the flops' own data inputs.
-export UNGATED_REGISTERS = u_select.s5_*
+# Their enable becomes a multiplexer at the flops' own data inputs. The
+# selector state's grant word registers load on the same grant, and with
+# the stage 5 registers ungated their gate enables led run 18's tree stage
+# (-121.1 ps at SS).
+export UNGATED_REGISTERS = u_select.s5_* u_select.u_state.grant_*
 export TIEHI_CELL      = TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL      = TIELOx1_ASAP7_75t_L L
 export ABC_DRIVER_CELL = BUFx2_ASAP7_75t_L
