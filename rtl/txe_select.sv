@@ -181,6 +181,8 @@ module txe_select (
   logic [5:0]   member_next   [4];
   logic [5:0]   member_credit [4];
   logic         member_enable [4];
+  logic [3:0]   member_busy;
+  logic         dec_busy;
   logic [5:0]   new_credit;
   logic         new_enable;
 
@@ -201,6 +203,7 @@ module txe_select (
     .grant_count          (member_next),
     .grant_credit         (member_credit),
     .grant_enable         (member_enable),
+    .grant_busy           (member_busy),
     .dec_flow             (span_dec_flow),
     .dec_count            (dec_count),
     .dec_credit           (dec_credit),
@@ -209,6 +212,7 @@ module txe_select (
     .dec_new_count        (dec_base),
     .dec_new_credit       (dec_credit_final),
     .dec_new_enable       (dec_enable_final),
+    .dec_new_busy         (dec_busy),
     .config_flow          (config_port_flow),
     .config_count         (config_port_count),
     .config_enable        (config_port_enable),
@@ -273,11 +277,13 @@ module txe_select (
   // decrement and credit of this cycle that meet it. All four go to the
   // grant's pending register with the one-hot choice, which selects there.
   logic [5:0] dec_step;
+  logic [5:0] dec_wrap_count;
   logic       member_full  [4];
   logic       member_idle  [4];
   logic       member_first [4];
 
-  assign dec_step = 6'd1 - span_dec_count;
+  assign dec_step       = 6'd1 - span_dec_count;
+  assign dec_wrap_count = span_dec_count - 6'd1;
 
   always_comb begin
     for (int member = 0; member < 4; member++) begin
@@ -289,6 +295,15 @@ module txe_select (
                                                  : (peer_count[member] <= 6'd3);
       member_idle[member]   = peer_count[member] == 6'd0;
       member_first[member]  = member_dec[member] && (peer_count[member] == span_dec_count);
+    end
+  end
+
+  // A new count is 0 only when the old one is 63, or D - 1 with a decrement
+  // of D. The compare runs beside the adder, so the busy bit that the
+  // pending register takes does not wait for the sum.
+  always_comb begin
+    for (int member = 0; member < 4; member++) begin
+      member_busy[member] = peer_count[member] != (member_dec[member] ? dec_wrap_count : 6'd63);
     end
   end
 
@@ -348,6 +363,7 @@ module txe_select (
   // The decrement's word leaves out a grant of the same flow, whose own
   // word includes the decrement and takes precedence in the array.
   assign dec_base         = dec_count - span_dec_count;
+  assign dec_busy         = dec_count != span_dec_count;
   assign dec_credit_final = dec_hits_config ? new_credit : dec_credit;
   assign dec_enable_final = (dec_hits_config && config_write_apply) ? ring_enable : dec_enable;
   assign dec_write        = span_dec_valid;

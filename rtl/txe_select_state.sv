@@ -20,6 +20,7 @@ module txe_select_state (
   input  logic [5:0]      grant_count  [4],
   input  logic [5:0]      grant_credit [4],
   input  logic            grant_enable [4],
+  input  logic [3:0]      grant_busy,
 
   // ------------------------------------------------------------------------
   // Decrement read and write
@@ -32,6 +33,7 @@ module txe_select_state (
   input  logic [5:0]      dec_new_count,
   input  logic [5:0]      dec_new_credit,
   input  logic            dec_new_enable,
+  input  logic            dec_new_busy,
 
   // ------------------------------------------------------------------------
   // Credit read and write
@@ -97,18 +99,22 @@ module txe_select_state (
   // word is formed from these registers in its pending cycle. The grant
   // port registers the new count of all four flows of the peer with the
   // one-hot choice, so that neither the room nor the choice's select lies
-  // on the selection loop.
+  // on the selection loop. The grant and decrement ports also register
+  // whether each new count is above 0, because a compare of the pending
+  // count would lie on the path through flow_busy to all 256 flows.
   logic       grant_pending;
   logic [5:0] grant_pending_peer;
   logic [3:0] grant_pending_hot;
   logic [5:0] grant_word_count  [4];
   logic [5:0] grant_word_credit [4];
   logic       grant_word_enable [4];
+  logic [3:0] grant_word_busy;
   logic       dec_pending;
   logic [7:0] dec_pending_flow;
   logic [5:0] dec_word_count;
   logic [5:0] dec_word_credit;
   logic       dec_word_enable;
+  logic       dec_word_busy;
   logic       config_pending;
   logic [7:0] config_pending_flow;
   logic [5:0] config_word_count;
@@ -132,6 +138,7 @@ module txe_select_state (
     if (grant_write) begin
       grant_pending_peer <= grant_peer;
       grant_pending_hot  <= grant_hot;
+      grant_word_busy    <= grant_busy;
       // Icarus cannot load a whole unpacked array from a port, so the
       // members are copied one by one.
       for (int member = 0; member < 4; member++) begin
@@ -145,6 +152,7 @@ module txe_select_state (
       dec_word_count   <= dec_new_count;
       dec_word_credit  <= dec_new_credit;
       dec_word_enable  <= dec_new_enable;
+      dec_word_busy    <= dec_new_busy;
     end
     if (config_write) begin
       config_pending_flow <= config_flow;
@@ -355,17 +363,8 @@ module txe_select_state (
   logic [6:0]         setting_source;
   logic [2*FLOWS-1:0] flow_room;
   logic [PEERS-1:0]   grant_peer_hit;
-  logic [3:0]         grant_word_busy;
-  logic               dec_word_busy;
   logic               config_word_busy;
 
-  always_comb begin
-    for (int member = 0; member < 4; member++) begin
-      grant_word_busy[member] = grant_word_count[member] != 6'd0;
-    end
-  end
-
-  assign dec_word_busy    = dec_word_count != 6'd0;
   assign config_word_busy = config_word_count != 6'd0;
 
   assign setting_source = rst ? 7'd0 : setting_word;
@@ -457,6 +456,15 @@ module txe_select_state (
 
   grant_one_flow: assert property (@(posedge clk)
     rst || !grant_pending || $onehot(grant_pending_hot));
+
+  for (genvar member = 0; member < 4; member++) begin : g_busy_check
+    grant_busy_exact: assert property (@(posedge clk)
+      !reset_seen || rst || !grant_pending
+      || (grant_word_busy[member] == (grant_word_count[member] != 6'd0)));
+  end
+
+  dec_busy_exact: assert property (@(posedge clk)
+    !reset_seen || rst || !dec_pending || (dec_word_busy == (dec_word_count != 6'd0)));
 
   // A grant's count is one above the decrement's and the credit's of the
   // same flow and cycle, less the decrement where it meets one.

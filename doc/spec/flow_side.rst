@@ -223,16 +223,22 @@ is formed in its pending cycle from these registers. The array takes the
 three pending words at the next edge, so every write of the array comes
 from a register. This keeps the selection loop within the pending registers
 and the choice, and leaves the 64-to-1 peer read, the room arithmetic and
-the write to 256 flows as separate register-to-register paths. The pending
-registers are listed below.
+the write to 256 flows as separate register-to-register paths. The grant
+and decrement ports also register a busy bit, which is 1 when the new
+count is above 0, so that ``flow_busy`` takes a pending word's busy state
+from a flop and not from a compare of its count. The busy bit is formed
+beside the new count and not from it: a grant takes a count to 0 only
+from 63, or from ``D - 1`` with a decrement of ``D``, and a decrement only
+from ``D``. The pending registers are listed below.
 
 ==================  ============================  =================================
 Register            Loaded from                   Contents
 ==================  ============================  =================================
 grant pending       grant port, cycle ``c``       peer, one-hot choice, and count,
-                                                  CREDIT, ENABLE of each of the
-                                                  peer's four flows
-decrement pending   decrement port, cycle ``c``   flow, count, CREDIT, ENABLE
+                                                  CREDIT, ENABLE and busy bit of
+                                                  each of the peer's four flows
+decrement pending   decrement port, cycle ``c``   flow, count, CREDIT, ENABLE,
+                                                  busy bit
 credit pending      credit port, cycle ``c``      flow, count, CREDIT, ENABLE
 ==================  ============================  =================================
 
