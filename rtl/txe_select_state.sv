@@ -312,6 +312,10 @@ module txe_select_state (
     .value  (span_value)
   );
 
+  // A credit write keeps the count, and the array takes every pending word
+  // at the edge that follows it. While a credit word is pending, the array
+  // therefore already holds its count, so the count reads and flow_busy
+  // take only the grant's and the decrement's words.
   function automatic logic [5:0] pending_count(input logic [7:0] flow,
                                                input logic [5:0] stored,
                                                input logic       grant_hit_valid,
@@ -319,16 +323,11 @@ module txe_select_state (
                                                input logic [5:0] grant_hit_count,
                                                input logic       dec_hit_valid,
                                                input logic [7:0] dec_hit_flow,
-                                               input logic [5:0] dec_hit_count,
-                                               input logic       config_hit_valid,
-                                               input logic [7:0] config_hit_flow,
-                                               input logic [5:0] config_hit_count);
+                                               input logic [5:0] dec_hit_count);
     if (grant_hit_valid && (grant_hit_flow == flow)) begin
       return grant_hit_count;
     end else if (dec_hit_valid && (dec_hit_flow == flow)) begin
       return dec_hit_count;
-    end else if (config_hit_valid && (config_hit_flow == flow)) begin
-      return config_hit_count;
     end
     return stored;
   endfunction
@@ -343,19 +342,16 @@ module txe_select_state (
 
   assign dec_count       = pending_count(dec_flow, ~dec_value[5:0],
                                          grant_live, grant_pending_flow, grant_word[5:0],
-                                         dec_live, dec_pending_flow, dec_word_count,
-                                         config_live, config_pending_flow, config_word_count);
+                                         dec_live, dec_pending_flow, dec_word_count);
   assign dec_credit      = dec_setting[5:0] ^ 6'd32;
   assign dec_enable      = !dec_setting[6];
   assign config_count    = pending_count(config_flow, ~config_value[5:0],
                                          grant_live, grant_pending_flow, grant_word[5:0],
-                                         dec_live, dec_pending_flow, dec_word_count,
-                                         config_live, config_pending_flow, config_word_count);
+                                         dec_live, dec_pending_flow, dec_word_count);
   assign config_enable   = config_config ? config_word_enable : config_value[6];
   assign span_read_count = pending_count(span_read_flow, ~span_value,
                                          grant_live, grant_pending_flow, grant_word[5:0],
-                                         dec_live, dec_pending_flow, dec_word_count,
-                                         config_live, config_pending_flow, config_word_count);
+                                         dec_live, dec_pending_flow, dec_word_count);
 
   // ------------------------------------------------------------------------
   // Array writes from the pending registers
@@ -363,9 +359,6 @@ module txe_select_state (
   logic [6:0]         setting_source;
   logic [2*FLOWS-1:0] flow_room;
   logic [PEERS-1:0]   grant_peer_hit;
-  logic               config_word_busy;
-
-  assign config_word_busy = config_word_count != 6'd0;
 
   assign setting_source = rst ? 7'd0 : setting_word;
 
@@ -419,9 +412,8 @@ module txe_select_state (
     // Busy flows and room codes see the pending word.
     assign flow_room[2*flow +: 2] = pending_hit ? ~pending_usage[7:6] : ~usage[flow][7:6];
 
-    assign flow_busy[flow] = grant_hit  ? grant_word_busy[flow % 4]
-                           : dec_hit    ? dec_word_busy
-                           : config_hit ? config_word_busy
+    assign flow_busy[flow] = grant_hit ? grant_word_busy[flow % 4]
+                           : dec_hit   ? dec_word_busy
                            : (usage[flow][5:0] != 6'd0);
   end
 
@@ -465,6 +457,9 @@ module txe_select_state (
 
   dec_busy_exact: assert property (@(posedge clk)
     !reset_seen || rst || !dec_pending || (dec_word_busy == (dec_word_count != 6'd0)));
+
+  config_count_held: assert property (@(posedge clk)
+    !reset_seen || rst || !config_pending || (config_word_count == usage[config_pending_flow][5:0]));
 
   // A grant's count is one above the decrement's and the credit's of the
   // same flow and cycle, less the decrement where it meets one.

@@ -261,18 +261,29 @@ grant (peer read, four flows)      ``pick_peer``                       peer comp
                                                                        flows, per member
 FLOW_CONFIG read                   ``access_addr[7:2]`` in a cycle     as the grant read, member ``access_addr[1:0]``
                                    without a pick
-decrement                          ``span_dec_flow``                   flow compared with each pending flow
-credit                             ``credit_load_flow`` when an ack    flow compared with each pending flow, CREDIT
-                                   credit is offered, else             and ENABLE from the credit pending register
-                                   ``access_addr[7:0]``
-span (``span_read_count``)         ``span_read_flow``                  flow compared with each pending flow
-``flow_busy``                      every flow                          decode of each pending flow, per flow
+decrement                          ``span_dec_flow``                   flow compared with the grant and decrement
+                                                                       pending flows, CREDIT and ENABLE from the
+                                                                       credit pending register
+credit                             ``credit_load_flow`` when an ack    flow compared with the grant and decrement
+                                   credit is offered, else             pending flows, ENABLE from the credit pending
+                                   ``access_addr[7:0]``                register
+span (``span_read_count``)         ``span_read_flow``                  flow compared with the grant and decrement
+                                                                       pending flows
+``flow_busy``                      every flow                          decode of the grant and decrement pending
+                                                                       flows, per flow
 ``peer_room``                      every flow                          decode of each pending flow, per flow
 =================================  ==================================  ================================================
 
 The compares do not wait for the array read. The grant, decrement and
 credit reads also return CREDIT and ENABLE, which only the credit pending
 register can hold.
+
+A credit write keeps the count, and the array takes every pending word at
+the next edge. While a credit word is pending, the array therefore already
+holds its count, so the counts of the decrement, credit and span reads and
+``flow_busy`` take nothing from the credit pending register. The peer read
+and ``peer_room`` still take the credit word, whose room code differs from
+the array's.
 
 3.6 Register access
 ^^^^^^^^^^^^^^^^^^^
