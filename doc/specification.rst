@@ -198,6 +198,24 @@ the grant of a completion read continued from a discarded read, whose tag
 can be unknown (Message side, section 6.2). The third sets ``RETIRE_WIDTH``
 to 4 for the failing size check (section 2).
 
+Two more changes shorten setup paths of the selector that layout repair
+did not close. Sign-off's timing of the routed run 16 failed by 116 ps from
+the decrement pending count, through its compare with 0 and ``flow_busy``,
+to a retransmit lane's busy bit (run 16 record, section 8). Commit 1cd4d40
+registers a busy bit beside the new count in the grant and decrement
+pending registers. Commit b706812 leaves the credit pending word out of
+``flow_busy`` and of the count reads, because the array already holds its
+count (Flow side, section 3.5). Neither changes a cycle at the ports. The
+testbench passes all 16 of sign-off's bench items with both. Yosys proves
+the selector with the first equivalent to that of commit 52cce74, and with
+the second all of it but ``flow_busy``, which an induction proof in
+SymbiYosys shows equal to its earlier form in every state after a reset.
+The FSS read address, which misses by about 100 ps after routing, is left
+as it is. Its path runs through the peer decode, the 64-to-1 peer read, the
+forwarding, the four-way choice and the address multiplexer, and neither a
+decode that takes ``pick_valid`` last nor a compare written as a sum of
+products shortened it beyond the spread of synthesis.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the
