@@ -33,13 +33,14 @@ proc is_gate {inst} {
 # --------------------------------------------------------------------------
 # Leaf gates
 # --------------------------------------------------------------------------
-# A leaf gate with more than the fanout limit is split into copies on the
-# same enable, each with a compact group of registers, and every gate is
-# placed at the centre of its registers and sized by their count. The leaf
-# buffers below (buffer_leaf_gates) then take the registers, and each gate
-# is sized again by its buffer count.
-proc split_sinks {sinks limit} {
-    if {[llength $sinks] <= $limit} {
+# A leaf gate with more than the fanout limit, or whose registers spread
+# wider than LEAF_GATE_SPAN_UM, is split into copies on the same enable,
+# each with a compact group of registers, and every gate is placed at the
+# centre of its registers and sized by their count. The leaf buffers below
+# (buffer_leaf_gates) then take the registers, and each gate is sized
+# again by its buffer count.
+proc split_sinks {sinks limit span_um} {
+    if {[llength $sinks] <= 1} {
         return [list $sinks]
     }
     set xs {}
@@ -51,6 +52,10 @@ proc split_sinks {sinks limit} {
     }
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [[ord::get_db_block] micronsToDbu $span_um]
+    if {[llength $sinks] <= $limit && $width + $height <= $span} {
+        return [list $sinks]
+    }
     set axis [expr {$width >= $height ? 1 : 2}]
     set keyed {}
     foreach iterm $sinks {
@@ -66,7 +71,7 @@ proc split_sinks {sinks limit} {
     foreach entry [lrange $sorted $half end] {
         lappend high [lindex $entry 0]
     }
-    return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
+    return [concat [split_sinks $low $limit $span_um] [split_sinks $high $limit $span_um]]
 }
 
 proc leaf_gate_cell {count} {
@@ -105,7 +110,7 @@ proc build_leaf_gates {block limit} {
         if {$net eq "NULL"} {
             continue
         }
-        set groups [split_sinks [clock_sinks $net] $limit]
+        set groups [split_sinks [clock_sinks $net] $limit $::env(LEAF_GATE_SPAN_UM)]
         set index 0
         foreach group $groups {
             if {$index == 0} {
@@ -142,7 +147,13 @@ proc build_leaf_gates {block limit} {
 # builder's own leaf buffers met it. Every leaf gate therefore drives
 # buffers only, each with a compact group of at most `limit` registers at
 # its centre, so that every register behind a gate sees the same gate and
-# buffer stage, and the gate itself drives a short, light net.
+# buffer stage, and the gate itself drives a short, light net. Split by
+# count alone, run 18's tree database held 650 clock nets longer than
+# 60 um (half perimeter), up to 148 um from a gate to its buffers. On
+# global-route parasitics such nets cost far more than the tree stage's
+# estimate (116 ps at FF on a 174 um net of the tree builder), and hold
+# there fell from -16.3 to -86.8 ps. Both splits therefore also cut groups
+# by their span.
 proc leaf_buffer_gate_cell {count} {
     if {$count <= 2} {
         return ICGx2_ASAP7_75t_R
@@ -167,7 +178,7 @@ proc buffer_leaf_gates {block cell limit} {
         if {[llength $sinks] == 0} {
             continue
         }
-        set groups [split_sinks $sinks $limit]
+        set groups [split_sinks $sinks $limit $::env(LEAF_BUFFER_SPAN_UM)]
         set index 0
         foreach group $groups {
             set name "[$gate getName]_leaf$index"
