@@ -39,7 +39,7 @@ proc is_gate {inst} {
 # centre of its registers and sized by their count. The leaf buffers below
 # (buffer_leaf_gates) then take the registers, and each gate is sized
 # again by its buffer count.
-proc split_sinks {sinks limit span_um} {
+proc split_sinks {sinks limit {span_um ""}} {
     if {[llength $sinks] <= 1} {
         return [list $sinks]
     }
@@ -52,8 +52,8 @@ proc split_sinks {sinks limit span_um} {
     }
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set span [[ord::get_db_block] micronsToDbu $span_um]
-    if {[llength $sinks] <= $limit && $width + $height <= $span} {
+    set compact [expr {$span_um eq "" || $width + $height <= [[ord::get_db_block] micronsToDbu $span_um]}]
+    if {[llength $sinks] <= $limit && $compact} {
         return [list $sinks]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
