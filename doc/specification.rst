@@ -280,7 +280,9 @@ centre, the farthest point from a bump row.
 Every unit has a root clock gate whose enable is an OR of the unit's own
 valid and busy registers, the valid of requests arriving from other units
 and its ring access. Synthesis adds leaf gates on register
-enables. In idle only the gate enables, the port registers, the reset
+enables, except on the selector's stage 5 and grant word registers, whose
+enable comes from the grant too late for a gate clocked ahead of them and
+is a multiplexer at the flops instead. In idle only the gate enables, the port registers, the reset
 pipeline and the ring slave's input stage are clocked, and no SRAM enable
 toggles. Idle, partial-load and full-load power is measured on the routed
 netlist from the testbench runs ``test=idle``, ``test=partial_load`` and

@@ -143,20 +143,23 @@ export HOLD_MARGIN_PS     = 5
 # current RTL (TT views, estimated wires) counted 13,212 such pins; with
 # leaf buffers of 8 it counted 55 with BUFx4 and 4 with BUFx8 (worst
 # 87.6 ps), and with BUFx4 buffers of 6, 45. Branches are balanced with
-# buffers of about 20 ps at SS. The splits also cut any group whose
+# buffers of about 20 ps at SS. The splits can also cut any group whose
 # registers span more than LEAF_GATE_SPAN_UM or LEAF_BUFFER_SPAN_UM (half
-# perimeter): at 40 um for both, the gates' copies rose from 359 to 3,440
-# on run 19's placement, each a load on a late enable. The trunk from
-# the clock port to the roots has a buffer every 35 um. The tree builder
-# balances leaf gates against plain registers inside each tree
-# (CLOCK_GATE_INSERTION), and balance_leaves, which splits and delays leaf
-# nets by script instead, is left off.
+# perimeter). Run 20 cut at 80 and 40 um: clock nets over 60 um fell from
+# 650 to 213, but with 1,109 gate copies and 5,998 leaf buffers its tree
+# missed setup by 79.0 ps (run 19: 48.0 ps), and its global route read
+# hold -145.0 ps behind a 120 um net of the tree builder, against
+# -67.4 ps. The spans are therefore set beyond the die, which splits by
+# count alone as in run 19. The trunk from the clock port to the roots has
+# a buffer every 35 um. The tree builder balances leaf gates against plain
+# registers inside each tree (CLOCK_GATE_INSERTION), and balance_leaves,
+# which splits and delays leaf nets by script instead, is left off.
 export CLOCK_ROOT_BUFFER          = BUFx12_ASAP7_75t_L
 export LEAF_GATE_FANOUT           = 24
 export LEAF_BUFFER_CELL           = BUFx8_ASAP7_75t_L
 export LEAF_BUFFER_FANOUT         = 8
-export LEAF_GATE_SPAN_UM          = 80
-export LEAF_BUFFER_SPAN_UM        = 40
+export LEAF_GATE_SPAN_UM          = 1000
+export LEAF_BUFFER_SPAN_UM        = 1000
 export CLOCK_DELAY_BUFFER         = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_STAGE_PS       = 20
 export CLOCK_BALANCE_TOLERANCE_PS = 10

@@ -44,8 +44,9 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               run 11's enables
 13   759b6e1  synthesis buffers removed,  CTS          -253.9     -216         -67.7      n/a         n/a      37,160
               timing-driven placement,
-              clock trunk, gate insertion
-              delay in the tree (13b)
+              clock trunk, gate
+              insertion delay in the
+              tree (13b)
 14   1aa905d  selector and retransmit     CTS          -204.2     -25.6        -33.6      n/a         n/a      36,906
               paths, doubled M8 and M9
               mesh (placement -84.5 ps)
@@ -65,6 +66,16 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               buffers below every leaf
               gate (placement -30.9 ps,
               tree -87.7 ps)
+18   a2f1068  delay cells for hold,       groute (m)   -212.0     -108.5       -86.8      489         n/a      38,380
+              stage 5 registers ungated
+              (tree -121.1 ps)
+19   a2f1068  grant word registers        groute (m)   -267.1     -86.6        -67.4      534         n/a      38,321
+              ungated (placement
+              -60.6 ps, tree -48.0 ps)
+20   5e58319  busy bits in flops, leaf    groute (m)   -274.2     -150.4       -145.0     n/a         n/a      38,783
+              groups split by span
+              (placement -29.4 ps,
+              tree -79.0 ps)
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
@@ -92,6 +103,13 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
 (l) the first global route before repair: WNS -219.2 ps and TNS -18.7 ns
     at SS, hold -108.1 ps before its repair; after setup repair -111.2 ps
     (517 endpoints). Hold repair was running when this row was written.
+
+(m) timing on a side global route of the tree database without repair
+    (section 4 of ``18_clock_spans.rst``); the overflow is the flow's
+    global-route stage's, whose repair was stopped; area is the tree's.
+    Run 19 ran with 6 threads to the tree and run 20 with 10 from the
+    place stage on. Run 20's flow stage of global routing did not run, and
+    its side route printed no overflow count.
 
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record, except run 09,
@@ -143,3 +161,7 @@ The records of the runs are listed below.
 * ``17_leaf_buffers.rst``: RETIRE_WIDTH 4 for the size check, leaf
   buffers below every leaf gate, the centred bump array, and run 17
   through the tree to a global route that overflowed.
+* ``18_clock_spans.rst``: delay cells for hold repair, the selector's
+  stage 5 and grant word registers without clock gates (runs 18 and 19),
+  the gap between the tree's estimate and the global route, and leaf
+  groups split by span (run 20).

@@ -16,19 +16,30 @@ commit 392afa4, with the outline that 53% gives on its netlist (core 317.52 x
 elaborates, proven equivalent) and 8fc1776 (no grant for a read continued
 from a discarded read), both for the four-state check, and a2f1068
 (RETIRE_WIDTH 8 to 4), for sign-off's size check, which now passes.
-Run 16 read the RTL before them and is the first run of the frozen netlist
-to reach a GDS and a full `signoff run`. Run 17 (RTL a2f1068, with leaf
-buffers below every leaf clock gate and the bump array centred on the die)
-reached global routing with the flow of commit fd72d8d, with an overflow of
-531 and setup -111.2 ps after repair; it has not been routed in detail
-(`runs/17_leaf_buffers.rst`).
+Two more, 7b31c12 and 6ee6d99, take the selector's pending-word compares
+out of the path that led run 16's sign-off timing (specification, section
+8); the testbench passes with them, and Yosys and SymbiYosys proofs show
+the selector unchanged at its outputs (the second through an induction on
+`flow_busy`). Run 16 read the RTL before all of them and is the first run
+of the frozen netlist to reach a GDS and a full `signoff run`. Runs 17 to
+20 reached global routing and stopped there (`runs/17_leaf_buffers.rst`,
+`runs/18_clock_spans.rst`): hold repair with the kit's delay cells and the
+selector's grant registers without clock gates brought run 19's tree to
+-48.0 ps, but every global route since run 17 overflows (489 and 534 in
+runs 18 and 19, below the MT stack and along the south edge), and on
+global-route parasitics setup read 90 to 220 ps and hold 50 to 150 ps
+worse than the tree stage's estimate, much of it behind long clock nets. The flow's figures below come from the
+commits that `runs/README.rst` names for each run; this README's text is
+of the commit that adds run 20's record.
 
 Closed:
 
 - all twelve testbench runs, with the throughput and latency targets, and
   99.8% line and 99.6% branch coverage at the frozen RTL;
-- placement within 5% of the period (-22.1 ps at SS, run 16);
-- global routing without overflow (run 16; run 17 overflowed by 531);
+- placement within 5% of the period (-22.1 ps at SS in run 16, -29.4 ps
+  in run 20; run 19's missed by 4.6 ps);
+- global routing without overflow in run 16 only (runs 17 to 19
+  overflowed by 531, 489 and 534);
 - the size check: 165,919 cells after synthesis at RETIRE_WIDTH 4
   (`signoff run --only size` on run 17's netlist);
 - in run 16's sign-off run: the design, structure, placement, grid,
@@ -63,8 +74,10 @@ Open:
   leaf gates, and port register skew 57.3 ps against 55.6 ps at one
   register; leaf buffers of at most 8 registers (run 17's flow) brought a
   probe on run 16's tree to 4 pins over 60 ps, not yet judged by sign-off;
-- run 17's global route: overflow 531 at SRAM pin edges, setup -111.2 ps
-  after repair;
+- global routing of the current flow: overflow of 489 to 534 (runs 18 and
+  19) below the MT stack and along the south edge, setup -267.1 ps and
+  hold -67.4 ps on run 19's global route without repair, and repair on
+  global-route parasitics too slow to finish in a session;
 - run 16's sign-off run did not report its routing check and record
   before the machine that held its build folder was replaced;
   the power ratios and `make signoff` from a clean checkout, which takes
@@ -97,11 +110,11 @@ make targets named, at the commit or on the run named.
 | Mutants caught, all modules / control         | 85% / 70%              | 29 of 30 (96.7%) / 20 of 20; 26 of 30 at 24ccc65 before the bench cases for three survivors (a) | mutants, 965f325 |
 | Coverage, lines / branches                    | 90% each               | 99.76% (2,459 of 2,465) / 99.62% (1,046 of 1,050) | coverage, 965f325 |
 | Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 165,919 after synthesis at RETIRE_WIDTH 4, and the size check passes; 167,990 at RETIRE_WIDTH 8, where it failed at 150,740 without buffers and ties | sign-off size, run 17 (a2f1068); run 16 |
-| Setup at SS, func, after placement            | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps (run 16); -30.9 ps, TNS -1.02 ns (run 17) | run 16, run 17 |
-| Setup at SS, func, after the clock tree       | met, routed            | -103.5 ps, TNS -1.76 ns (run 16); -87.7 ps, TNS -2.25 ns (run 17) | run 16, run 17 |
-| Hold, func, after the clock tree              | 0 or more              | -22.7 ps at PMM bank 1's write data, TNS -0.96 ns, 14,013 hold buffers | run 16 |
-| Global routing overflow                       | 0                      | 0, wirelength 2.52 m (run 16); 531 with leaf buffers (run 17) | run 16, 16a, 17 |
-| Setup and hold on global-route parasitics     | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before (run 16, 16a); run 17: -219.2 ps before and -111.2 ps after setup repair, hold -108.1 ps before its repair | run 16, 16a, 17 |
+| Setup at SS, func, after placement            | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps (run 16); -30.9 ps (run 17); -35.2 ps (run 18); -60.6 ps (run 19); -29.4 ps, TNS -0.21 ns (run 20) | run 16 to 20 |
+| Setup at SS, func, after the clock tree       | met, routed            | -103.5 ps, TNS -1.76 ns (run 16); -87.7 ps (run 17); -121.1 ps (run 18); -48.0 ps, TNS -3.89 ns (run 19); -79.0 ps, TNS -23.2 ns (run 20) | run 16 to 20 |
+| Hold, func, after the clock tree              | 0 or more              | -22.7 ps, 14,013 hold buffers (run 16); -13.7 ps, 10,104 delay cells (run 19); +3.8 ps, 9,149 delay cells (run 20) | run 16, 19, 20 |
+| Global routing overflow                       | 0                      | 0, wirelength 2.52 m (run 16); 531, 489 and 534 (runs 17 to 19) | run 16 to 19 |
+| Setup and hold on global-route parasitics     | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before (run 16, 16a); run 17: -219.2 ps before and -111.2 ps after setup repair, hold -108.1 ps before its repair; without repair -212.0 ps and -86.8 ps (run 18), -267.1 ps and -67.4 ps (run 19), -274.2 ps and -145.0 ps (run 20) | run 16 to 20 |
 | Setup and hold on extracted parasitics        | met, routed            | setup -116.1 ps (TNS -37.6 ns) at SS, hold -25.9 ps at FF | run 16, finish stage |
 | Detailed routing violations                   | 0                      | 70 after six passes (115,839 after the first) | run 16 |
 | Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
