@@ -67,7 +67,8 @@ the grant word registers (``_286445_/ENA``, -121.1 ps from
 from ``u_tags.tag_ready`` (-30 to -45 ps). With those registers ungated
 too, run 19's tree came to -48.0 ps, the first tree within 5% of the
 period; its worst endpoints are now the grant word registers' data inputs
-(-48.0 to -43.1 ps), where the enable's multiplexer sits. Run 19's
+(-48.0 to -43.1 ps), where the enable's multiplexer sits. ``19_cts.png`` shows run 19's tree database by unit (completion purple
+below the MT stack, intake blue in the south-west). Run 19's
 placement missed its 56 ps bound at the write data of PMM bank 2
 (-60.6 ps, ideal clocks), then the grant word registers (-44.6 ps).
 

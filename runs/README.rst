@@ -119,7 +119,7 @@ Area is that of standard cells and SRAMs. Overflow is the global router's
 and DRC the detailed router's count. The placement picture of run 02 is
 ``3_place.png``, the routed picture of run 09 is ``09_route.png``, and run
 16's are ``16_route.png`` (cells by unit) and ``16_route_metal.png`` (M4 to
-M7 of its GDS).
+M7 of its GDS). ``19_cts.png`` shows run 19's tree database by unit.
 
 2. Records
 ==========
