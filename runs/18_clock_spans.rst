@@ -161,8 +161,11 @@ Hold missed at 1,311 endpoints, the worst (-145.0 ps, intake
 (195.2 ps at FF), a net of the tree builder that spans 120 um from three
 leaf gates at the west edge to a gate copy at x 106 um, and a gate copy
 of 87.8 ps. Setup, TNS -150.4 ns, is led by the enables of gate copies
-(-274.2 ps). The router asked for a layer adjustment of 0% against 6% in
-run 19, so the extra clock cells also crowded the route. Clock nets over
+(-274.2 ps). The flow's own global-route stage, which ran beside the
+side route until it was stopped in its repair, overflowed by 411 (M4 236,
+M6 142, M5 21, M2 6, M7 5, M3 1) against 534 in run 19, while the side
+route's router asked for a layer adjustment of 0% against 6% in run 19
+(a larger maximum overflow in one place). Clock nets over
 60 um fell from 650 to 213, and those left are the tree builder's own
 (up to 296 um, ``clknet_1_1_1_clk_ungated``). The span limits did not pay
 at global routing, and the commit of this record sets them beyond the die,

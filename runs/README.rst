@@ -72,7 +72,7 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
 19   a2f1068  grant word registers        groute (m)   -267.1     -86.6        -67.4      534         n/a      38,321
               ungated (placement
               -60.6 ps, tree -48.0 ps)
-20   5e58319  busy bits in flops, leaf    groute (m)   -274.2     -150.4       -145.0     n/a         n/a      38,783
+20   5e58319  busy bits in flops, leaf    groute (m)   -274.2     -150.4       -145.0     411         n/a      38,783
               groups split by span
               (placement -29.4 ps,
               tree -79.0 ps)
@@ -108,8 +108,7 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
     (section 4 of ``18_clock_spans.rst``); the overflow is the flow's
     global-route stage's, whose repair was stopped; area is the tree's.
     Run 19 ran with 6 threads to the tree and run 20 with 10 from the
-    place stage on. Run 20's flow stage of global routing did not run, and
-    its side route printed no overflow count.
+    place stage on.
 
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record, except run 09,

@@ -25,8 +25,8 @@ of the frozen netlist to reach a GDS and a full `signoff run`. Runs 17 to
 20 reached global routing and stopped there (`runs/17_leaf_buffers.rst`,
 `runs/18_clock_spans.rst`): hold repair with the kit's delay cells and the
 selector's grant registers without clock gates brought run 19's tree to
--48.0 ps, but every global route since run 17 overflows (489 and 534 in
-runs 18 and 19, below the MT stack and along the south edge), and on
+-48.0 ps, but every global route since run 17 overflows (489, 534 and 411 in
+runs 18 to 20, below the MT stack and along the south edge), and on
 global-route parasitics setup read 90 to 220 ps and hold 50 to 150 ps
 worse than the tree stage's estimate, much of it behind long clock nets. The flow's figures below come from the
 commits that `runs/README.rst` names for each run; this README's text is
@@ -38,8 +38,8 @@ Closed:
   99.8% line and 99.6% branch coverage at the frozen RTL;
 - placement within 5% of the period (-22.1 ps at SS in run 16, -29.4 ps
   in run 20; run 19's missed by 4.6 ps);
-- global routing without overflow in run 16 only (runs 17 to 19
-  overflowed by 531, 489 and 534);
+- global routing without overflow in run 16 only (runs 17 to 20
+  overflowed by 531, 489, 534 and 411);
 - the size check: 165,919 cells after synthesis at RETIRE_WIDTH 4
   (`signoff run --only size` on run 17's netlist);
 - in run 16's sign-off run: the design, structure, placement, grid,
@@ -113,7 +113,7 @@ make targets named, at the commit or on the run named.
 | Setup at SS, func, after placement            | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps (run 16); -30.9 ps (run 17); -35.2 ps (run 18); -60.6 ps (run 19); -29.4 ps, TNS -0.21 ns (run 20) | run 16 to 20 |
 | Setup at SS, func, after the clock tree       | met, routed            | -103.5 ps, TNS -1.76 ns (run 16); -87.7 ps (run 17); -121.1 ps (run 18); -48.0 ps, TNS -3.89 ns (run 19); -79.0 ps, TNS -23.2 ns (run 20) | run 16 to 20 |
 | Hold, func, after the clock tree              | 0 or more              | -22.7 ps, 14,013 hold buffers (run 16); -13.7 ps, 10,104 delay cells (run 19); +3.8 ps, 9,149 delay cells (run 20) | run 16, 19, 20 |
-| Global routing overflow                       | 0                      | 0, wirelength 2.52 m (run 16); 531, 489 and 534 (runs 17 to 19) | run 16 to 19 |
+| Global routing overflow                       | 0                      | 0, wirelength 2.52 m (run 16); 531, 489, 534 and 411 (runs 17 to 20) | run 16 to 20 |
 | Setup and hold on global-route parasitics     | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before (run 16, 16a); run 17: -219.2 ps before and -111.2 ps after setup repair, hold -108.1 ps before its repair; without repair -212.0 ps and -86.8 ps (run 18), -267.1 ps and -67.4 ps (run 19), -274.2 ps and -145.0 ps (run 20) | run 16 to 20 |
 | Setup and hold on extracted parasitics        | met, routed            | setup -116.1 ps (TNS -37.6 ns) at SS, hold -25.9 ps at FF | run 16, finish stage |
 | Detailed routing violations                   | 0                      | 70 after six passes (115,839 after the first) | run 16 |
