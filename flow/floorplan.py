@@ -161,16 +161,33 @@ for inst in sram.values():
              min(x1, um(box.xMax()) + halo), min(y1, um(box.yMax()) + halo), soft=False)
 
 
+# Each channel's soft blockage reaches one channel width past its south
+# mouth. Run 22's global route overflowed below the MT stack, where the
+# placer had packed logic against the mouth.
 def channel_between(west_role, east_role):
     west = sram[west_role].getBBox()
     east = sram[east_role].getBBox()
-    blockage(um(west.xMax()) + halo, max(um(west.yMin()), um(east.yMin())),
+    blockage(um(west.xMax()) + halo, max(y0, max(um(west.yMin()), um(east.yMin())) - channel),
              um(east.xMin()) - halo, min(um(west.yMax()), um(east.yMax())), soft=True)
 
 
 for west_role, east_role in (("mt0", "mt2"), ("mt1", "mt3"), ("pmm0", "pmm1"),
                              ("pmm2", "pmm3"), ("fas", "wb")):
     channel_between(west_role, east_role)
+
+# QC and FSS face no partner, so the channel in front of their pins is
+# drawn alone. Run 22 overflowed at the ends of the FSS pin edge.
+def channel_in_front(role):
+    box = sram[role].getBBox()
+    if sram[role].getOrient() == "MY":
+        xa, xb = um(box.xMax()) + halo, um(box.xMax()) + halo + channel
+    else:
+        xa, xb = um(box.xMin()) - halo - channel, um(box.xMin()) - halo
+    blockage(max(x0, xa), um(box.yMin()), min(x1, xb), um(box.yMax()), soft=True)
+
+
+for role in ("qc", "fss"):
+    channel_in_front(role)
 
 # --------------------------------------------------------------------------
 # Pins

@@ -47,7 +47,14 @@ export LEAF_GATE_MIN   = 4
 # selector state's grant word registers load on the same grant, and with
 # the stage 5 registers ungated their gate enables led run 18's tree stage
 # (-121.1 ps at SS).
-export UNGATED_REGISTERS = u_select.s5_* u_select.u_state.grant_*
+# The registers at the data ports are ungated too. Behind their gates and
+# leaf buffers run 22's tree clocked them at 587 to 797 ps against 570 to
+# 616 ps for the ack skid, and sign-off allows 55.6 ps about their mean
+# (run 19: 138.6 ps). The output descriptor's gate enable also follows
+# desc_ready, and led run 23's tree stage at -274.4 ps.
+export UNGATED_REGISTERS = u_select.s5_* u_select.u_state.grant_* \
+                           u_intake.port_* u_intake.skid_* u_desc_out.output_data* \
+                           u_cpl.cpl_data* u_cpl.skid_*
 export TIEHI_CELL      = TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL      = TIELOx1_ASAP7_75t_L L
 export ABC_DRIVER_CELL = BUFx2_ASAP7_75t_L
@@ -225,6 +232,7 @@ export GROUTE_ALLOW_CONGESTION = 1
 export GROUTE_ITERATIONS       = 10
 export GROUTE_REPAIR           = 1
 export GROUTE_HOLD_REPAIR      = 1
-# Run 16's global routing ended without overflow, so detailed routing gets
-# more passes to clear its own violations.
-export DETAIL_ROUTE_ITERATIONS = 6
+# Run 19's detailed routing still lost a third of its violations with each
+# of its last passes (1,246, 578, 379), so the bound is well above seven.
+# The router stops by itself once no violation is left.
+export DETAIL_ROUTE_ITERATIONS = 20
