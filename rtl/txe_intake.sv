@@ -1001,7 +1001,13 @@ module txe_intake
   // ------------------------------------------------------------------------
   // Queue pick
   // ------------------------------------------------------------------------
-  logic [NUM_PEERS-1:0]  peer_open;
+  logic [NUM_PEERS-1:0]  peer_idle;
+  logic [NUM_PEERS-1:0]  peer_busy;
+  logic [NUM_PEERS-1:0]  pick_peer_hot;
+  logic [NUM_PEERS-1:0]  pick_peer_old_hot;
+  logic [NUM_PEERS-1:0]  choice_peer_hot;
+  logic [NUM_QUEUES-1:0] peer_match;
+  logic                  peer_kill;
   logic [NUM_QUEUES-1:0] peer_now;
   logic [NUM_QUEUES-1:0] peer_ready;
   logic [NUM_QUEUES-1:0] eligible;
@@ -1017,7 +1023,8 @@ module txe_intake
   logic                  direct_valid;
   logic [NUM_QUEUES-1:0] direct_hit;
   logic                  direct_offer;
-  logic                  choice_open;
+  logic                  choice_idle;
+  logic                  choice_busy;
   logic [NUM_QUEUES-1:0] chunk_end_hit;
   logic                  choice_ended;
   logic [5:0]            pick_peer_old;
@@ -1031,23 +1038,46 @@ module txe_intake
   // the field read of the choice. The peer test of the first cycle is
   // registered per queue one cycle early, so it can pass a peer that the
   // second cycle refuses.
+
+  // Peer decodes of the last two picks
+  // pick_peer_hot and pick_peer_old_hot are the decodes of pick_peer and of
+  // pick_peer_old with pick_valid_old, loaded beside those registers, so
+  // that the peer tests start from flops. With the decodes taken from
+  // pick_peer, synthesis folded pick_valid into them, ahead of the fanout
+  // of every peer to all queues.
+  always_ff @(posedge gclk) begin
+    for (int p = 0; p < NUM_PEERS; p++) begin
+      pick_peer_hot[p]     <= choice_peer_hot[p];
+      pick_peer_old_hot[p] <= !rst && pick_valid && pick_peer_hot[p];
+    end
+  end
+
+  // Peer test with and without this cycle's pick
   always_comb begin
     for (int p = 0; p < NUM_PEERS; p++) begin
-      logic [1:0] recent;
-      recent = 2'(pick_valid && pick_peer == 6'(p)) + 2'(pick_valid_old && pick_peer_old == 6'(p));
-      peer_open[p] = peer_room[2*p +: 2] > recent;
+      logic [1:0] room;
+      room         = peer_room[2*p +: 2];
+      peer_idle[p] = |room & ~(pick_peer_old_hot[p] && !room[1]);
+      peer_busy[p] = |room & ~((pick_peer_hot[p] || pick_peer_old_hot[p]) && !room[1])
+                   & ~(pick_peer_hot[p] && pick_peer_old_hot[p] && !room[0]);
     end
   end
 
   // Peer lookup per queue, by group of eight peers and then by peer
+  // The lookup reads the test without this cycle's pick. pick_valid enters
+  // after it, through peer_kill on the queues of pick_peer, because the
+  // two tests differ only at that peer.
+  assign peer_kill = pick_valid && !(|(pick_peer_hot & peer_busy));
+
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       logic [7:0] group;
       group = '0;
       for (int g = 0; g < 8; g++) begin
-        group |= peer_open[8*g +: 8] & {8{seg_chunk[q].peer[5:3] == 3'(g)}};
+        group |= peer_idle[8*g +: 8] & {8{seg_chunk[q].peer[5:3] == 3'(g)}};
       end
-      peer_now[q] = group[seg_chunk[q].peer[2:0]];
+      peer_match[q] = seg_chunk[q].peer == pick_peer;
+      peer_now[q]   = group[seg_chunk[q].peer[2:0]] && !(peer_match[q] && peer_kill);
     end
   end
 
@@ -1103,9 +1133,17 @@ module txe_intake
   // Field read, second cycle
   // The peer is tested again against the room of this cycle and the two
   // picks that it does not yet include. A choice that fails is dropped and
-  // its queue stays eligible. The test is taken from the per-queue lookup
-  // through the one-hot choice, so it does not wait for the field read.
-  assign choice_open = |(choice_hit & peer_now);
+  // its queue stays eligible. The test reads the chosen peer's two results
+  // through the peer field of the choice, and pick_valid selects one of
+  // them last. choice_hit is one-hot whenever choice_valid is 1.
+  always_comb begin
+    for (int p = 0; p < NUM_PEERS; p++) begin
+      choice_peer_hot[p] = pick_row.peer == 6'(p);
+    end
+  end
+
+  assign choice_idle = |(choice_peer_hot & peer_idle);
+  assign choice_busy = |(choice_peer_hot & peer_busy);
 
   // A queue can be chosen in the cycle its pick result arrives. If that
   // result ended its chunk, the choice is dropped here.
@@ -1122,7 +1160,7 @@ module txe_intake
       pick_valid     <= 1'b0;
       pick_valid_old <= 1'b0;
     end else begin
-      pick_valid     <= cfg_enable && choice_valid && choice_open && !choice_ended;
+      pick_valid     <= cfg_enable && choice_valid && !choice_ended && (pick_valid ? choice_busy : choice_idle);
       pick_valid_old <= pick_valid;
     end
   end
