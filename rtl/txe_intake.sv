@@ -861,6 +861,8 @@ module txe_intake
   logic                  load_start;
   logic                  load_take;
   logic [NUM_QUEUES-1:0] load_open;
+  logic [NUM_QUEUES-1:0] load_claim;
+  logic                  load_busy_next;
   logic [9:0]            load_tail;
   logic                  load_pending;
   logic [4:0]            load_queue_last_count;
@@ -878,9 +880,7 @@ module txe_intake
   // gives the same result as leaving it out on load_start because the round
   // robin is only taken while none is held or one starts.
   assign load_take          = !load_next_valid || load_start;
-  assign load_open          = load_request
-                            & ~(load_hit & {NUM_QUEUES{load_busy}})
-                            & ~(load_next_hit & {NUM_QUEUES{load_next_valid}});
+  assign load_open          = load_request & ~load_claim;
   assign load_twice         = {load_open, load_open & load_mask};
   assign load_below         = below_twice(load_twice);
   assign load_first         = load_twice & ~load_below;
@@ -924,7 +924,6 @@ module txe_intake
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      load_busy        <= 1'b0;
       load_next_valid  <= 1'b0;
       load_read        <= 1'b0;
       load_wait        <= 1'b0;
@@ -940,7 +939,6 @@ module txe_intake
         end
       end
       if (load_start) begin
-        load_busy <= 1'b1;
         load_read <= 1'b1;
       end
       if (emit_load_read && channel_free) begin
@@ -955,15 +953,45 @@ module txe_intake
         load_process     <= 1'b0;
         load_chunk_valid <= !load_skip && !load_last && load_fresh;
         load_first_valid <= !load_skip && (!load_last || load_reuse);
-        load_busy        <= !load_skip && (!load_last || load_reuse);
       end
       if (emit_load_chunk && channel_free) begin
         load_chunk_valid <= 1'b0;
       end
       if (emit_load_first && channel_free) begin
         load_first_valid <= 1'b0;
-        load_busy        <= 1'b0;
       end
+    end
+  end
+
+  always_comb begin
+    load_busy_next = load_busy;
+    if (load_start) begin
+      load_busy_next = 1'b1;
+    end
+    if (load_process) begin
+      load_busy_next = !load_skip && (!load_last || load_reuse);
+    end
+    if (emit_load_first && channel_free) begin
+      load_busy_next = 1'b0;
+    end
+    if (rst) begin
+      load_busy_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    load_busy <= load_busy_next;
+  end
+
+  // Queues held by the load engine, the running load while busy and the
+  // held choice while valid. They are kept in a flop per queue beside
+  // load_hit and load_next_hit, so that the round robin starts from
+  // registers that drive one queue each instead of from the two valid
+  // flops, which fan out to every queue.
+  always_ff @(posedge gclk) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      load_claim[q] <= (load_busy_next && (load_start ? load_next_hit[q] : load_hit[q]))
+                    || (!rst && (load_take ? load_select[q] : load_next_hit[q]));
     end
   end
 
