@@ -1050,6 +1050,8 @@ module txe_intake
   logic [NUM_QUEUES-1:0] round_hit;
   logic                  direct_valid;
   logic [NUM_QUEUES-1:0] direct_hit;
+  logic [NUM_QUEUES-1:0] round_hit_copy;
+  logic [NUM_QUEUES-1:0] direct_hit_copy;
   logic                  direct_offer;
   logic                  choice_idle;
   logic                  choice_busy;
@@ -1115,7 +1117,8 @@ module txe_intake
 
   assign eligible = seg_state_send
                   & peer_ready
-                  & ~choice_hit
+                  & ~round_hit_copy
+                  & ~direct_hit_copy
                   & ~pick_hit;
 
   // Round robin as one find-first over the masked and the full request side
@@ -1153,9 +1156,17 @@ module txe_intake
   // The one-hot registers are 0 without a choice, except the round robin
   // choice while cfg_enable is 0, so they exclude their queues unmasked. A
   // dropped choice therefore keeps its queue out for one more cycle.
-  always_ff @(posedge gclk) begin
+  (* keep *) always_ff @(posedge gclk) begin
     round_hit  <= choice_select;
     direct_hit <= s2_hit & {NUM_QUEUES{direct_offer && !choice_any}};
+  end
+
+  // The round robin excludes the choice through copies of the one-hot
+  // registers, because the originals also drive the field read and arrive
+  // late at every queue. keep on both stops synthesis from merging them.
+  (* keep *) always_ff @(posedge gclk) begin
+    round_hit_copy  <= choice_select;
+    direct_hit_copy <= s2_hit & {NUM_QUEUES{direct_offer && !choice_any}};
   end
 
   // Field read, second cycle
