@@ -347,6 +347,8 @@ module txe_intake
   logic                  choice_valid;
   logic [NUM_QUEUES-1:0] choice_hit;
   logic                  load_process;
+  logic                  load_process_queue;
+  logic                  load_process_port;
   logic [6:0]            load_queue;
   logic [NUM_QUEUES-1:0] load_hit;
   logic                  load_next_valid;
@@ -356,7 +358,7 @@ module txe_intake
   // per-queue enable waits for a decoder. A post and a load result never meet
   // in one cycle (stage 2 holds while a load result is processed), so they
   // share the main write port.
-  assign main_hit  = load_process ? load_hit : s2_hit;
+  assign main_hit  = load_process_queue ? load_hit : s2_hit;
   assign grant_hit = pick_hit_old;
 
   // reuse_queue and cancel_queue come with their one-hot form
@@ -632,7 +634,7 @@ module txe_intake
 
   assign s2_block = (s2_pending && !tag_ready[0])
                   || post_more
-                  || load_process
+                  || load_process_port
                   || (load_busy && load_queue == s2_queue)
                   || (cancel_valid && cancel_queue == s2_queue)
                   || (pick_valid_old && pick_queue_old == s2_queue);
@@ -983,6 +985,16 @@ module txe_intake
     load_busy <= load_busy_next;
   end
 
+  // Copies of load_process select the queue and the data of the main write
+  // port, so that neither waits for the fanout tree of the original. The
+  // port copy also holds stage 2, so that synthesis still sees a post and
+  // a load result exclude each other on the port. keep stops synthesis
+  // from merging them back.
+  (* keep *) always_ff @(posedge gclk) begin
+    load_process_queue <= !rst && !load_process && load_wait && mt_rvalid;
+    load_process_port  <= !rst && !load_process && load_wait && mt_rvalid;
+  end
+
   // Queues held by the load engine, the running load while busy and the
   // held choice while valid. They are kept in a flop per queue beside
   // load_hit and load_next_hit, so that the round robin starts from
@@ -1246,7 +1258,7 @@ module txe_intake
 
   always_comb begin
     main_chunk = '0;
-    if (load_process) begin
+    if (load_process_port) begin
       main_state_write      = 1'b1;
       main_state            = load_skip ? ((load_follow == LINK_VALID) ? SEG_LOAD : SEG_IDLE) : SEG_SEND;
       main_chunk_write      = !load_skip;
