@@ -347,6 +347,8 @@ module txe_intake
   logic                  choice_valid;
   logic [NUM_QUEUES-1:0] choice_hit;
   logic                  load_process;
+  logic                  load_process_queue;
+  logic                  load_process_port;
   logic [6:0]            load_queue;
   logic [NUM_QUEUES-1:0] load_hit;
   logic                  load_next_valid;
@@ -356,7 +358,7 @@ module txe_intake
   // per-queue enable waits for a decoder. A post and a load result never meet
   // in one cycle (stage 2 holds while a load result is processed), so they
   // share the main write port.
-  assign main_hit  = load_process ? load_hit : s2_hit;
+  assign main_hit  = load_process_queue ? load_hit : s2_hit;
   assign grant_hit = pick_hit_old;
 
   // reuse_queue and cancel_queue come with their one-hot form
@@ -632,7 +634,7 @@ module txe_intake
 
   assign s2_block = (s2_pending && !tag_ready[0])
                   || post_more
-                  || load_process
+                  || load_process_port
                   || (load_busy && load_queue == s2_queue)
                   || (cancel_valid && cancel_queue == s2_queue)
                   || (pick_valid_old && pick_queue_old == s2_queue);
@@ -861,6 +863,8 @@ module txe_intake
   logic                  load_start;
   logic                  load_take;
   logic [NUM_QUEUES-1:0] load_open;
+  logic [NUM_QUEUES-1:0] load_claim;
+  logic                  load_busy_next;
   logic [9:0]            load_tail;
   logic                  load_pending;
   logic [4:0]            load_queue_last_count;
@@ -878,9 +882,7 @@ module txe_intake
   // gives the same result as leaving it out on load_start because the round
   // robin is only taken while none is held or one starts.
   assign load_take          = !load_next_valid || load_start;
-  assign load_open          = load_request
-                            & ~(load_hit & {NUM_QUEUES{load_busy}})
-                            & ~(load_next_hit & {NUM_QUEUES{load_next_valid}});
+  assign load_open          = load_request & ~load_claim;
   assign load_twice         = {load_open, load_open & load_mask};
   assign load_below         = below_twice(load_twice);
   assign load_first         = load_twice & ~load_below;
@@ -924,7 +926,6 @@ module txe_intake
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      load_busy        <= 1'b0;
       load_next_valid  <= 1'b0;
       load_read        <= 1'b0;
       load_wait        <= 1'b0;
@@ -940,7 +941,6 @@ module txe_intake
         end
       end
       if (load_start) begin
-        load_busy <= 1'b1;
         load_read <= 1'b1;
       end
       if (emit_load_read && channel_free) begin
@@ -955,15 +955,55 @@ module txe_intake
         load_process     <= 1'b0;
         load_chunk_valid <= !load_skip && !load_last && load_fresh;
         load_first_valid <= !load_skip && (!load_last || load_reuse);
-        load_busy        <= !load_skip && (!load_last || load_reuse);
       end
       if (emit_load_chunk && channel_free) begin
         load_chunk_valid <= 1'b0;
       end
       if (emit_load_first && channel_free) begin
         load_first_valid <= 1'b0;
-        load_busy        <= 1'b0;
       end
+    end
+  end
+
+  always_comb begin
+    load_busy_next = load_busy;
+    if (load_start) begin
+      load_busy_next = 1'b1;
+    end
+    if (load_process) begin
+      load_busy_next = !load_skip && (!load_last || load_reuse);
+    end
+    if (emit_load_first && channel_free) begin
+      load_busy_next = 1'b0;
+    end
+    if (rst) begin
+      load_busy_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    load_busy <= load_busy_next;
+  end
+
+  // Copies of load_process select the queue and the data of the main write
+  // port, so that neither waits for the fanout tree of the original. The
+  // port copy also holds stage 2, so that synthesis still sees a post and
+  // a load result exclude each other on the port. keep stops synthesis
+  // from merging them back.
+  (* keep *) always_ff @(posedge gclk) begin
+    load_process_queue <= !rst && !load_process && load_wait && mt_rvalid;
+    load_process_port  <= !rst && !load_process && load_wait && mt_rvalid;
+  end
+
+  // Queues held by the load engine, the running load while busy and the
+  // held choice while valid. They are kept in a flop per queue beside
+  // load_hit and load_next_hit, so that the round robin starts from
+  // registers that drive one queue each instead of from the two valid
+  // flops, which fan out to every queue.
+  always_ff @(posedge gclk) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      load_claim[q] <= (load_busy_next && (load_start ? load_next_hit[q] : load_hit[q]))
+                    || (!rst && (load_take ? load_select[q] : load_next_hit[q]));
     end
   end
 
@@ -1001,7 +1041,13 @@ module txe_intake
   // ------------------------------------------------------------------------
   // Queue pick
   // ------------------------------------------------------------------------
-  logic [NUM_PEERS-1:0]  peer_open;
+  logic [NUM_PEERS-1:0]  peer_idle;
+  logic [NUM_PEERS-1:0]  peer_busy;
+  logic [NUM_PEERS-1:0]  pick_peer_hot;
+  logic [NUM_PEERS-1:0]  pick_peer_old_hot;
+  logic [NUM_PEERS-1:0]  choice_peer_hot;
+  logic [NUM_QUEUES-1:0] peer_match;
+  logic                  peer_kill;
   logic [NUM_QUEUES-1:0] peer_now;
   logic [NUM_QUEUES-1:0] peer_ready;
   logic [NUM_QUEUES-1:0] eligible;
@@ -1016,8 +1062,11 @@ module txe_intake
   logic [NUM_QUEUES-1:0] round_hit;
   logic                  direct_valid;
   logic [NUM_QUEUES-1:0] direct_hit;
+  logic [NUM_QUEUES-1:0] round_hit_copy;
+  logic [NUM_QUEUES-1:0] direct_hit_copy;
   logic                  direct_offer;
-  logic                  choice_open;
+  logic                  choice_idle;
+  logic                  choice_busy;
   logic [NUM_QUEUES-1:0] chunk_end_hit;
   logic                  choice_ended;
   logic [5:0]            pick_peer_old;
@@ -1031,23 +1080,46 @@ module txe_intake
   // the field read of the choice. The peer test of the first cycle is
   // registered per queue one cycle early, so it can pass a peer that the
   // second cycle refuses.
+
+  // Peer decodes of the last two picks
+  // pick_peer_hot and pick_peer_old_hot are the decodes of pick_peer and of
+  // pick_peer_old with pick_valid_old, loaded beside those registers, so
+  // that the peer tests start from flops. With the decodes taken from
+  // pick_peer, synthesis folded pick_valid into them, ahead of the fanout
+  // of every peer to all queues.
+  always_ff @(posedge gclk) begin
+    for (int p = 0; p < NUM_PEERS; p++) begin
+      pick_peer_hot[p]     <= choice_peer_hot[p];
+      pick_peer_old_hot[p] <= !rst && pick_valid && pick_peer_hot[p];
+    end
+  end
+
+  // Peer test with and without this cycle's pick
   always_comb begin
     for (int p = 0; p < NUM_PEERS; p++) begin
-      logic [1:0] recent;
-      recent = 2'(pick_valid && pick_peer == 6'(p)) + 2'(pick_valid_old && pick_peer_old == 6'(p));
-      peer_open[p] = peer_room[2*p +: 2] > recent;
+      logic [1:0] room;
+      room         = peer_room[2*p +: 2];
+      peer_idle[p] = |room & ~(pick_peer_old_hot[p] && !room[1]);
+      peer_busy[p] = |room & ~((pick_peer_hot[p] || pick_peer_old_hot[p]) && !room[1])
+                   & ~(pick_peer_hot[p] && pick_peer_old_hot[p] && !room[0]);
     end
   end
 
   // Peer lookup per queue, by group of eight peers and then by peer
+  // The lookup reads the test without this cycle's pick. pick_valid enters
+  // after it, through peer_kill on the queues of pick_peer, because the
+  // two tests differ only at that peer.
+  assign peer_kill = pick_valid && !(|(pick_peer_hot & peer_busy));
+
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       logic [7:0] group;
       group = '0;
       for (int g = 0; g < 8; g++) begin
-        group |= peer_open[8*g +: 8] & {8{seg_chunk[q].peer[5:3] == 3'(g)}};
+        group |= peer_idle[8*g +: 8] & {8{seg_chunk[q].peer[5:3] == 3'(g)}};
       end
-      peer_now[q] = group[seg_chunk[q].peer[2:0]];
+      peer_match[q] = seg_chunk[q].peer == pick_peer;
+      peer_now[q]   = group[seg_chunk[q].peer[2:0]] && !(peer_match[q] && peer_kill);
     end
   end
 
@@ -1057,7 +1129,8 @@ module txe_intake
 
   assign eligible = seg_state_send
                   & peer_ready
-                  & ~choice_hit
+                  & ~round_hit_copy
+                  & ~direct_hit_copy
                   & ~pick_hit;
 
   // Round robin as one find-first over the masked and the full request side
@@ -1095,17 +1168,33 @@ module txe_intake
   // The one-hot registers are 0 without a choice, except the round robin
   // choice while cfg_enable is 0, so they exclude their queues unmasked. A
   // dropped choice therefore keeps its queue out for one more cycle.
-  always_ff @(posedge gclk) begin
+  (* keep *) always_ff @(posedge gclk) begin
     round_hit  <= choice_select;
     direct_hit <= s2_hit & {NUM_QUEUES{direct_offer && !choice_any}};
+  end
+
+  // The round robin excludes the choice through copies of the one-hot
+  // registers, because the originals also drive the field read and arrive
+  // late at every queue. keep on both stops synthesis from merging them.
+  (* keep *) always_ff @(posedge gclk) begin
+    round_hit_copy  <= choice_select;
+    direct_hit_copy <= s2_hit & {NUM_QUEUES{direct_offer && !choice_any}};
   end
 
   // Field read, second cycle
   // The peer is tested again against the room of this cycle and the two
   // picks that it does not yet include. A choice that fails is dropped and
-  // its queue stays eligible. The test is taken from the per-queue lookup
-  // through the one-hot choice, so it does not wait for the field read.
-  assign choice_open = |(choice_hit & peer_now);
+  // its queue stays eligible. The test reads the chosen peer's two results
+  // through the peer field of the choice, and pick_valid selects one of
+  // them last. choice_hit is one-hot whenever choice_valid is 1.
+  always_comb begin
+    for (int p = 0; p < NUM_PEERS; p++) begin
+      choice_peer_hot[p] = pick_row.peer == 6'(p);
+    end
+  end
+
+  assign choice_idle = |(choice_peer_hot & peer_idle);
+  assign choice_busy = |(choice_peer_hot & peer_busy);
 
   // A queue can be chosen in the cycle its pick result arrives. If that
   // result ended its chunk, the choice is dropped here.
@@ -1122,7 +1211,7 @@ module txe_intake
       pick_valid     <= 1'b0;
       pick_valid_old <= 1'b0;
     end else begin
-      pick_valid     <= cfg_enable && choice_valid && choice_open && !choice_ended;
+      pick_valid     <= cfg_enable && choice_valid && !choice_ended && (pick_valid ? choice_busy : choice_idle);
       pick_valid_old <= pick_valid;
     end
   end
@@ -1169,7 +1258,7 @@ module txe_intake
 
   always_comb begin
     main_chunk = '0;
-    if (load_process) begin
+    if (load_process_port) begin
       main_state_write      = 1'b1;
       main_state            = load_skip ? ((load_follow == LINK_VALID) ? SEG_LOAD : SEG_IDLE) : SEG_SEND;
       main_chunk_write      = !load_skip;
