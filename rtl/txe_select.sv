@@ -551,14 +551,17 @@ module txe_select (
   logic [15:0] s6_cookie;
   logic [2:0]  s6_mtu;
   logic [47:0] s6_word;
+  logic [9:0]  s6_word_carry;
   logic        s6_hit_last;
   logic        s6_hit_older;
   logic        last_valid;
   logic [7:0]  last_flow;
   logic [23:0] last_psn;
+  logic [4:0]  last_carry;
   logic        older_valid;
   logic [7:0]  older_flow;
   logic [23:0] older_psn;
+  logic [4:0]  older_carry;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -572,7 +575,8 @@ module txe_select (
 
   always_ff @(posedge gclk) begin
     if (s5_valid || s5_ring) begin
-      s6_word <= {fss_read_data[55:32], fss_read_data[23:0]};
+      s6_word       <= {fss_read_data[55:32], fss_read_data[23:0]};
+      s6_word_carry <= {psn_group_carry(fss_read_data[55:32]), psn_group_carry(fss_read_data[23:0])};
     end
     if (s5_valid) begin
       s6_flow       <= s5_flow;
@@ -612,14 +616,57 @@ module txe_select (
 
   logic [23:0] s6_psn;
   logic [23:0] s6_psn_next;
+  logic [23:0] s6_write_psn;
   logic [23:0] ring_psn_low;
   logic [23:0] ring_psn_high;
+
+  // The FSS write data takes PSN + 1 of every candidate before the select,
+  // so that the select and s6_flow[0] come after the carry. The carry into
+  // each 4-bit group is a register loaded beside its PSN, which leaves a
+  // chain of three bits at most. Synthesis would fold a combinational
+  // lookahead back into one 24-bit chain.
+  function automatic logic [23:0] psn_increment(input logic [23:0] psn,
+                                                input logic [4:0]  group_carry);
+    logic [5:0]  group_in;
+    logic [23:0] group_bits;
+    logic [23:0] carry;
+    group_in = {group_carry, 1'b1};
+    for (int position = 0; position < 24; position++) begin
+      group_bits      = ((24'd1 << position) - 24'd1) & ~((24'd1 << (4*(position/4))) - 24'd1);
+      carry[position] = group_in[position/4] && (&(psn | ~group_bits));
+    end
+    return psn ^ carry;
+  endfunction
+
+  // Carry into bits 4, 8, 12, 16 and 20 of PSN + 1
+  function automatic logic [4:0] psn_group_carry(input logic [23:0] psn);
+    logic [4:0] group_carry;
+    for (int group = 0; group < 5; group++) begin
+      group_carry[group] = &(psn | ~((24'd1 << (4*group + 4)) - 24'd1));
+    end
+    return group_carry;
+  endfunction
+
+  // The same carries for PSN + 2, formed from PSN. The low bits of PSN + 1
+  // are all ones exactly when those of PSN are all ones above a 0 at bit 0.
+  function automatic logic [4:0] psn_next_group_carry(input logic [23:0] psn);
+    logic [4:0] group_carry;
+    for (int group = 0; group < 5; group++) begin
+      group_carry[group] = !psn[0] && (&(psn | ~((24'd1 << (4*group + 4)) - 24'd2)));
+    end
+    return group_carry;
+  endfunction
 
   assign s6_psn      = s6_hit_last  ? last_psn
                      : s6_hit_older ? older_psn
                      : s6_flow[0]   ? s6_word[47:24]
                      : s6_word[23:0];
   assign s6_psn_next = s6_psn + 24'd1;
+
+  assign s6_write_psn = s6_hit_last  ? psn_increment(last_psn, last_carry)
+                      : s6_hit_older ? psn_increment(older_psn, older_carry)
+                      : s6_flow[0]   ? psn_increment(s6_word[47:24], s6_word_carry[9:5])
+                      : psn_increment(s6_word[23:0], s6_word_carry[4:0]);
 
   assign ring_psn_low  = forward_psn({ring_flow[7:1], 1'b0}, s6_word[23:0],
                                      last_valid, last_flow, last_psn,
@@ -639,10 +686,12 @@ module txe_select (
   end
 
   always_ff @(posedge gclk) begin
-    last_flow  <= s6_flow;
-    last_psn   <= s6_psn_next;
-    older_flow <= last_flow;
-    older_psn  <= last_psn;
+    last_flow   <= s6_flow;
+    last_psn    <= s6_psn_next;
+    last_carry  <= psn_next_group_carry(s6_psn);
+    older_flow  <= last_flow;
+    older_psn   <= last_psn;
+    older_carry <= last_carry;
   end
 
   // ------------------------------------------------------------------------
@@ -655,7 +704,7 @@ module txe_select (
 
   assign fss_write_enable  = s6_valid || init_valid;
   assign fss_write_address = init_valid ? init_addr : s6_flow[7:1];
-  assign fss_write_data    = init_valid ? 64'd0 : {8'd0, s6_psn_next, 8'd0, s6_psn_next};
+  assign fss_write_data    = init_valid ? 64'd0 : {8'd0, s6_write_psn, 8'd0, s6_write_psn};
   assign fss_write_mask    = init_valid ? {64{1'b1}}
                            : s6_flow[0] ? {{32{1'b1}}, 32'd0}
                            : {32'd0, {32{1'b1}}};
