@@ -198,6 +198,7 @@ module txe_select (
     .peer_credit          (peer_credit),
     .peer_enable          (peer_enable),
     .grant_write          (grant_write),
+    .grant_load           (pick_valid),
     .grant_peer           (pick_peer),
     .grant_hot            (chosen_hot),
     .grant_count          (member_next),
@@ -519,9 +520,12 @@ module txe_select (
   end
 
   // With no packet outstanding on the flow the slot word holds no other
-  // live slot, so the PMM bank writes it without a read.
+  // live slot, so the PMM bank writes it without a read. These registers
+  // load on every pick rather than on the grant, which comes late from the
+  // peer read. Stage 6 takes them only after a grant, so a refused pick's
+  // values are never used.
   always_ff @(posedge gclk) begin
-    if (grant) begin
+    if (pick_valid) begin
       s5_flow       <= grant_flow;
       s5_full       <= {member_full[3], member_full[2], member_full[1], member_full[0]};
       s5_queue      <= pick_queue;

@@ -15,6 +15,7 @@ module txe_select_state (
   output logic [5:0]      peer_credit [4],
   output logic            peer_enable [4],
   input  logic            grant_write,
+  input  logic            grant_load,
   input  logic [5:0]      grant_peer,
   input  logic [3:0]      grant_hot,
   input  logic [5:0]      grant_count  [4],
@@ -101,7 +102,9 @@ module txe_select_state (
   // one-hot choice, so that neither the room nor the choice's select lies
   // on the selection loop. The grant and decrement ports also register
   // whether each new count is above 0, because a compare of the pending
-  // count would lie on the path through flow_busy to all 256 flows.
+  // count would lie on the path through flow_busy to all 256 flows. The
+  // grant's word registers load on grant_load, which is early and set on
+  // every grant, and are read only while grant_pending is set.
   logic       grant_pending;
   logic [5:0] grant_pending_peer;
   logic [3:0] grant_pending_hot;
@@ -135,7 +138,7 @@ module txe_select_state (
   end
 
   always_ff @(posedge clk) begin
-    if (grant_write) begin
+    if (grant_load) begin
       grant_pending_peer <= grant_peer;
       grant_pending_hot  <= grant_hot;
       grant_word_busy    <= grant_busy;
@@ -445,6 +448,9 @@ module txe_select_state (
     copy_matches: assert property (@(posedge clk)
       !reset_seen || ((count_copy_n[flow] == ~usage[flow][5:0]) && (setting_copy_n[flow] == ~setting[flow])));
   end
+
+  grant_loads_word: assert property (@(posedge clk)
+    rst || !grant_write || grant_load);
 
   grant_one_flow: assert property (@(posedge clk)
     rst || !grant_pending || $onehot(grant_pending_hot));
