@@ -499,7 +499,9 @@ module txe_select (
   logic        s5_valid;
   logic        s5_ring;
   logic [7:0]  s5_flow;
-  logic [3:0]  s5_full;
+  logic [5:0]  s5_count [4];
+  logic [3:0]  s5_dec_member;
+  logic [5:0]  s5_dec_limit;
   logic [6:0]  s5_queue;
   logic [9:0]  s5_tag;
   logic [4:0]  s5_slot;
@@ -519,15 +521,17 @@ module txe_select (
     end
   end
 
-  // With no packet outstanding on the flow the slot word holds no other
-  // live slot, so the PMM bank writes it without a read. These registers
-  // load on every pick rather than on the grant, which comes late from the
-  // peer read. Stage 6 takes them only after a grant, so a refused pick's
-  // values are never used.
+  // These registers load on every pick rather than on the grant, which
+  // comes late from the peer read. Stage 6 takes them only after a grant,
+  // so a refused pick's values are never used. With no packet outstanding
+  // on the flow the slot word holds no other live slot, so the PMM bank
+  // writes it without a read. The full flag that says so is compared in
+  // stage 5 from the counts as read.
   always_ff @(posedge gclk) begin
     if (pick_valid) begin
       s5_flow       <= grant_flow;
-      s5_full       <= {member_full[3], member_full[2], member_full[1], member_full[0]};
+      s5_dec_member <= member_dec;
+      s5_dec_limit  <= span_dec_count + 6'd3;
       s5_queue      <= pick_queue;
       s5_tag        <= pick_tag;
       s5_slot       <= pick_slot;
@@ -536,6 +540,9 @@ module txe_select (
       s5_last       <= pick_last;
       s5_cookie     <= pick_cookie;
       s5_mtu        <= pick_mtu;
+      for (int member = 0; member < 4; member++) begin
+        s5_count[member] <= peer_count[member];
+      end
     end
   end
 
@@ -584,7 +591,8 @@ module txe_select (
     end
     if (s5_valid) begin
       s6_flow       <= s5_flow;
-      s6_full       <= s5_full[s5_flow[1:0]];
+      s6_full       <= s5_dec_member[s5_flow[1:0]] ? (s5_count[s5_flow[1:0]] <= s5_dec_limit)
+                                                     : (s5_count[s5_flow[1:0]] <= 6'd3);
       s6_queue      <= s5_queue;
       s6_tag        <= s5_tag;
       s6_slot       <= s5_slot;
