@@ -198,6 +198,7 @@ module txe_select (
     .peer_credit          (peer_credit),
     .peer_enable          (peer_enable),
     .grant_write          (grant_write),
+    .grant_load           (pick_valid),
     .grant_peer           (pick_peer),
     .grant_hot            (chosen_hot),
     .grant_count          (member_next),
@@ -498,7 +499,9 @@ module txe_select (
   logic        s5_valid;
   logic        s5_ring;
   logic [7:0]  s5_flow;
-  logic [3:0]  s5_full;
+  logic [5:0]  s5_count [4];
+  logic [3:0]  s5_dec_member;
+  logic [5:0]  s5_dec_limit;
   logic [6:0]  s5_queue;
   logic [9:0]  s5_tag;
   logic [4:0]  s5_slot;
@@ -518,12 +521,17 @@ module txe_select (
     end
   end
 
-  // With no packet outstanding on the flow the slot word holds no other
-  // live slot, so the PMM bank writes it without a read.
+  // These registers load on every pick rather than on the grant, which
+  // comes late from the peer read. Stage 6 takes them only after a grant,
+  // so a refused pick's values are never used. With no packet outstanding
+  // on the flow the slot word holds no other live slot, so the PMM bank
+  // writes it without a read. The full flag that says so is compared in
+  // stage 5 from the counts as read.
   always_ff @(posedge gclk) begin
-    if (grant) begin
+    if (pick_valid) begin
       s5_flow       <= grant_flow;
-      s5_full       <= {member_full[3], member_full[2], member_full[1], member_full[0]};
+      s5_dec_member <= member_dec;
+      s5_dec_limit  <= span_dec_count + 6'd3;
       s5_queue      <= pick_queue;
       s5_tag        <= pick_tag;
       s5_slot       <= pick_slot;
@@ -532,6 +540,9 @@ module txe_select (
       s5_last       <= pick_last;
       s5_cookie     <= pick_cookie;
       s5_mtu        <= pick_mtu;
+      for (int member = 0; member < 4; member++) begin
+        s5_count[member] <= peer_count[member];
+      end
     end
   end
 
@@ -551,14 +562,17 @@ module txe_select (
   logic [15:0] s6_cookie;
   logic [2:0]  s6_mtu;
   logic [47:0] s6_word;
+  logic [9:0]  s6_word_carry;
   logic        s6_hit_last;
   logic        s6_hit_older;
   logic        last_valid;
   logic [7:0]  last_flow;
   logic [23:0] last_psn;
+  logic [4:0]  last_carry;
   logic        older_valid;
   logic [7:0]  older_flow;
   logic [23:0] older_psn;
+  logic [4:0]  older_carry;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -572,11 +586,13 @@ module txe_select (
 
   always_ff @(posedge gclk) begin
     if (s5_valid || s5_ring) begin
-      s6_word <= {fss_read_data[55:32], fss_read_data[23:0]};
+      s6_word       <= {fss_read_data[55:32], fss_read_data[23:0]};
+      s6_word_carry <= {psn_group_carry(fss_read_data[55:32]), psn_group_carry(fss_read_data[23:0])};
     end
     if (s5_valid) begin
       s6_flow       <= s5_flow;
-      s6_full       <= s5_full[s5_flow[1:0]];
+      s6_full       <= s5_dec_member[s5_flow[1:0]] ? (s5_count[s5_flow[1:0]] <= s5_dec_limit)
+                                                     : (s5_count[s5_flow[1:0]] <= 6'd3);
       s6_queue      <= s5_queue;
       s6_tag        <= s5_tag;
       s6_slot       <= s5_slot;
@@ -612,14 +628,57 @@ module txe_select (
 
   logic [23:0] s6_psn;
   logic [23:0] s6_psn_next;
+  logic [23:0] s6_write_psn;
   logic [23:0] ring_psn_low;
   logic [23:0] ring_psn_high;
+
+  // The FSS write data takes PSN + 1 of every candidate before the select,
+  // so that the select and s6_flow[0] come after the carry. The carry into
+  // each 4-bit group is a register loaded beside its PSN, which leaves a
+  // chain of three bits at most. Synthesis would fold a combinational
+  // lookahead back into one 24-bit chain.
+  function automatic logic [23:0] psn_increment(input logic [23:0] psn,
+                                                input logic [4:0]  group_carry);
+    logic [5:0]  group_in;
+    logic [23:0] group_bits;
+    logic [23:0] carry;
+    group_in = {group_carry, 1'b1};
+    for (int position = 0; position < 24; position++) begin
+      group_bits      = ((24'd1 << position) - 24'd1) & ~((24'd1 << (4*(position/4))) - 24'd1);
+      carry[position] = group_in[position/4] && (&(psn | ~group_bits));
+    end
+    return psn ^ carry;
+  endfunction
+
+  // Carry into bits 4, 8, 12, 16 and 20 of PSN + 1
+  function automatic logic [4:0] psn_group_carry(input logic [23:0] psn);
+    logic [4:0] group_carry;
+    for (int group = 0; group < 5; group++) begin
+      group_carry[group] = &(psn | ~((24'd1 << (4*group + 4)) - 24'd1));
+    end
+    return group_carry;
+  endfunction
+
+  // The same carries for PSN + 2, formed from PSN. The low bits of PSN + 1
+  // are all ones exactly when those of PSN are all ones above a 0 at bit 0.
+  function automatic logic [4:0] psn_next_group_carry(input logic [23:0] psn);
+    logic [4:0] group_carry;
+    for (int group = 0; group < 5; group++) begin
+      group_carry[group] = !psn[0] && (&(psn | ~((24'd1 << (4*group + 4)) - 24'd2)));
+    end
+    return group_carry;
+  endfunction
 
   assign s6_psn      = s6_hit_last  ? last_psn
                      : s6_hit_older ? older_psn
                      : s6_flow[0]   ? s6_word[47:24]
                      : s6_word[23:0];
   assign s6_psn_next = s6_psn + 24'd1;
+
+  assign s6_write_psn = s6_hit_last  ? psn_increment(last_psn, last_carry)
+                      : s6_hit_older ? psn_increment(older_psn, older_carry)
+                      : s6_flow[0]   ? psn_increment(s6_word[47:24], s6_word_carry[9:5])
+                      : psn_increment(s6_word[23:0], s6_word_carry[4:0]);
 
   assign ring_psn_low  = forward_psn({ring_flow[7:1], 1'b0}, s6_word[23:0],
                                      last_valid, last_flow, last_psn,
@@ -639,10 +698,12 @@ module txe_select (
   end
 
   always_ff @(posedge gclk) begin
-    last_flow  <= s6_flow;
-    last_psn   <= s6_psn_next;
-    older_flow <= last_flow;
-    older_psn  <= last_psn;
+    last_flow   <= s6_flow;
+    last_psn    <= s6_psn_next;
+    last_carry  <= psn_next_group_carry(s6_psn);
+    older_flow  <= last_flow;
+    older_psn   <= last_psn;
+    older_carry <= last_carry;
   end
 
   // ------------------------------------------------------------------------
@@ -655,7 +716,7 @@ module txe_select (
 
   assign fss_write_enable  = s6_valid || init_valid;
   assign fss_write_address = init_valid ? init_addr : s6_flow[7:1];
-  assign fss_write_data    = init_valid ? 64'd0 : {8'd0, s6_psn_next, 8'd0, s6_psn_next};
+  assign fss_write_data    = init_valid ? 64'd0 : {8'd0, s6_write_psn, 8'd0, s6_write_psn};
   assign fss_write_mask    = init_valid ? {64{1'b1}}
                            : s6_flow[0] ? {{32{1'b1}}, 32'd0}
                            : {32'd0, {32{1'b1}}};
