@@ -216,6 +216,49 @@ forwarding, the four-way choice and the address multiplexer, and neither a
 decode that takes ``pick_valid`` last nor a compare written as a sum of
 products shortened it beyond the spread of synthesis.
 
+Further changes shorten setup paths that run 23's placement missed, on the
+placement estimate with signal wires scaled to the global route (worst
+-134.1 ps, 1,557 endpoints). Each was measured by flat synthesis and
+OpenSTA at SS with ideal clocks and no wires, and none changes a cycle at
+the ports.
+
+In the intake, the decodes of the last two picks are held in flops beside
+``pick_peer`` and ``pick_peer_old`` (``pick_peer_hot``,
+``pick_peer_old_hot``). The second cycle of the pick reads the chosen
+peer's room with and without the current pick through the decoded peer
+field of the choice, and ``pick_valid`` selects between the two last. The
+per-queue lookup that feeds ``peer_ready`` reads the room without the
+current pick, and ``pick_valid`` then clears the queues of ``pick_peer``.
+The loop from ``pick_valid`` to itself fell from 759 to 336 ps in the
+probe. The load round robin starts from ``load_claim``, a flop per queue
+that holds the running load and the held choice, in place of ``load_hit``
+and ``load_next_hit`` masked by their valid flops, which fan out to every
+queue. The pick round robin excludes the choice through copies of
+``round_hit`` and ``direct_hit``, and two copies of ``load_process``
+select the queue and the data of the main write port. Copies and
+originals carry ``keep``, because flat synthesis merges equal registers.
+Yosys proves each intake change equivalent to the one before it, with the
+meaning of every added register written over the earlier registers, and
+SymbiYosys proves by induction that these meanings hold in every state
+after a reset and that the choice registers are one-hot whenever
+``choice_valid`` is 1.
+
+In the selector, the FSS write data is formed from PSN + 1 of each of the
+four forwarding candidates, so that the select and ``s6_flow[0]`` come
+after the increment. The carry into each 4-bit group is held in a register
+beside its PSN, because synthesis folds a combinational lookahead back
+into one 24-bit chain (write data 713 to 475 ps). The stage 5 registers
+and the grant's pending word load on ``pick_valid`` instead of on the
+grant. Their values are read only after a grant, and the grant reached
+about 130 multiplexer selects only after the peer read (``s5_cookie`` 765
+to 308 ps). The four counts as read are registered, and the PMM slot's
+full flag is compared in stage 5, out of the selection cycle. Yosys
+proves each selector change equivalent to commit 6e42cfd, with the FSS
+macro replaced by its ports. The paths through the peer read and the
+choice, the FSS read address among them (762 to 745 ps), gain no more
+than the spread of synthesis, which moves unchanged paths by about 60 ps
+from one run to the next.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the

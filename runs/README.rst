@@ -89,9 +89,17 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               -52.5 ps, hold -7.0 ps;
               after repair -86.7 ps,
               -54.2 ps)
-23   5e58319  run 22's floorplan, signal  place        -134.1     -48.2        +1.3       n/a         n/a      36,957
+23   5e58319  run 22's floorplan, signal  groute (p)   -192.2     -20.4        -132.5     858         n/a      39,146
               wires of the estimate
-              times 1.5
+              times 1.5 (placement
+              -134.1 ps, tree
+              -274.4 ps, TNS -113.6 ns)
+24   5e58319  run 23's netlist, channels  groute (p)   -203.6     -32.8        -76.0      710         n/a      39,262
+              in front of QC and FSS
+              and past each channel
+              mouth (placement
+              -116.7 ps, tree
+              -237.1 ps, TNS -135.7 ns)
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
@@ -135,6 +143,11 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
     current RTL; detailed routing took 12 threads.
 (o) the global-route stage's own figures before repair; area is the
     tree's.
+(p) the global-route stage's own figures with its repairs turned off
+    (``GROUTE_REPAIR=0``, written to a side database); area is the
+    tree's. Run 24 took run 23's synthesis and scan databases, and its
+    tree and global route ran the stage scripts directly, because the
+    synthesis settings had changed after its placement.
 
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record, except run 09,
@@ -195,3 +208,6 @@ The records of the runs are listed below.
   judged by a subset of the sign-off checks, the ECO stage's first run,
   and the tree with compact macro-sink groups (run 21) and a driver at
   each SRAM clock pin (run 22) to its global route.
+* ``24_floorplan_channels.rst``: the scaled estimate through the tree and
+  global route (run 23), the channels in front of QC and FSS and past the
+  channel mouths (run 24), and the ungated port registers.
