@@ -32,23 +32,42 @@ module txe_tags
 );
 
   logic [NUM_TAGS-1:0] free_map;
+  logic [NUM_TAGS-1:0] free_map_next;
+  logic [31:0]         free_group;
+  logic [4:0]          group_first_bit [32];
   logic [31:0]         group_any;
   logic [31:0]         group_first;
   logic [4:0]          first_group;
-  logic                found;
-  logic [31:0]         group_bits;
-  logic [31:0]         bit_first;
   logic [4:0]          first_bit;
+  logic                found;
   logic [9:0]          found_tag;
   logic [1:0]          ready_kept;
   logic [9:0]          kept_tag0;
   logic                refill;
   logic [31:0]         taken_group;
   logic [31:0]         taken_bit;
+  logic [31:0]         taken_free;
+  logic [31:0]         taken_rest_bits;
+  logic [4:0]          taken_first;
   logic                taken_rest;
   logic                taken_seen;
   logic [1:0]          tag_ready_next;
   logic                tag_short;
+
+  // Lowest set bit as an index, 0 when none
+  function automatic logic [4:0] first_of(input logic [31:0] bits);
+    logic [31:0] below;
+    logic [31:0] first;
+    below = bits << 1;
+    for (int step = 1; step < 32; step = step * 2) begin
+      below = below | (below << step);
+    end
+    first    = bits & ~below;
+    first_of = '0;
+    for (int b = 0; b < 32; b++) begin
+      first_of |= first[b] ? 5'(b) : 5'd0;
+    end
+  endfunction
 
   // ------------------------------------------------------------------------
   // Find first free tag
@@ -57,10 +76,20 @@ module txe_tags
   // later, so that tag_take, which arrives late from the intake, loads a
   // few flops here instead of the whole map. Until then the find skips it:
   // its group counts as free only with another free tag (taken_rest), and
-  // its bit is masked after the group select.
+  // its bit is masked in taken_free, the group's copy of the map.
+  //
+  // Every group's OR (free_group) is registered from the next state of the
+  // map, and the first free bit is found in every group at once, so that
+  // the group pick selects an index at its end and not 32 bits of the map
+  // ahead of a find.
+  assign taken_rest_bits = taken_free & ~taken_bit;
+  assign taken_rest      = |taken_rest_bits;
+  assign taken_first     = first_of(taken_rest_bits);
+
   always_comb begin
     for (int g = 0; g < 32; g++) begin
-      group_any[g] = taken_group[g] ? taken_rest : |free_map[32*g +: 32];
+      group_any[g]       = taken_group[g] ? taken_rest : free_group[g];
+      group_first_bit[g] = first_of(free_map[32*g +: 32]);
     end
   end
 
@@ -76,28 +105,14 @@ module txe_tags
   assign taken_seen = |(group_first & taken_group);
 
   always_comb begin
-    group_bits = '0;
-    for (int g = 0; g < 32; g++) begin
-      group_bits |= free_map[32*g +: 32] & {32{group_first[g]}};
-    end
-    group_bits &= ~(taken_bit & {32{taken_seen}});
-  end
-
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int b = 0; b < 32; b++) begin
-      bit_first[b] = group_bits[b] && !seen;
-      seen         = seen || group_bits[b];
-    end
-  end
-
-  always_comb begin
     first_group = '0;
     first_bit   = '0;
-    for (int i = 0; i < 32; i++) begin
-      first_group |= group_first[i] ? 5'(i) : 5'd0;
-      first_bit   |= bit_first[i] ? 5'(i) : 5'd0;
+    for (int g = 0; g < 32; g++) begin
+      first_group |= group_first[g] ? 5'(g) : 5'd0;
+      first_bit   |= group_first[g] ? group_first_bit[g] : 5'd0;
+    end
+    if (taken_seen) begin
+      first_bit = taken_first;
     end
   end
 
@@ -149,24 +164,42 @@ module txe_tags
     end
   end
 
-  // Free tags left in the group of the taken tag, including a tag freed in
-  // the same cycle
+  // The taken tag's bit, and the map of its group with a tag freed in the
+  // same cycle
   always_ff @(posedge gclk) begin
-    taken_bit  <= bit_first;
-    taken_rest <= |(group_bits & ~bit_first) || |(group_first & set_group);
+    taken_bit <= found ? 32'(1) << first_bit : '0;
+  end
+
+  logic [31:0] first_group_free;
+
+  always_comb begin
+    first_group_free = '0;
+    for (int g = 0; g < 32; g++) begin
+      first_group_free |= free_map_next[32*g +: 32] & {32{group_first[g]}};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    taken_free <= first_group_free;
   end
 
   // Tags 0 to 127 start as the tail tags of queues 0 to 127.
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      free_map <= {{(NUM_TAGS - NUM_QUEUES){1'b1}}, {NUM_QUEUES{1'b0}}};
-    end else begin
-      for (int g = 0; g < 32; g++) begin
-        for (int b = 0; b < 32; b++) begin
-          free_map[32*g + b] <= (free_map[32*g + b] & ~(taken_group[g] & taken_bit[b]))
-                              | (set_group[g] & set_bit[b]);
-        end
+  always_comb begin
+    for (int g = 0; g < 32; g++) begin
+      for (int b = 0; b < 32; b++) begin
+        free_map_next[32*g + b] = (free_map[32*g + b] & ~(taken_group[g] & taken_bit[b]))
+                                | (set_group[g] & set_bit[b]);
       end
+    end
+    if (rst) begin
+      free_map_next = {{(NUM_TAGS - NUM_QUEUES){1'b1}}, {NUM_QUEUES{1'b0}}};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    free_map <= free_map_next;
+    for (int g = 0; g < 32; g++) begin
+      free_group[g] <= |free_map_next[32*g +: 32];
     end
   end
 
