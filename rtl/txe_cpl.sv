@@ -800,7 +800,6 @@ module txe_cpl
   // ------------------------------------------------------------------------
   // Walk: process the registered entry
   // ------------------------------------------------------------------------
-  assign entry_parked   = parked[entry_queue];
   assign entry_last     = entry[F_ERROR] || entry[F_CHUNK +: 7] == entry[F_LAST +: 7];
   assign entry_continues = entry_last ? !entry[F_PENDING] : !entry[F_WAIT];
   assign entry_cancel   = !entry_parked && entry_last && entry[F_PENDING];
@@ -827,6 +826,19 @@ module txe_cpl
           end
         end
       end
+    end
+  end
+
+  // Parked bit of the next entry, from the next state of the parked bits
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      entry_parked <= 1'b0;
+    end else if (entry_valid && entry_hit[read_queue]) begin
+      entry_parked <= entry_cancel;
+    end else if (unpark_valid && unpark_queue == read_queue) begin
+      entry_parked <= 1'b0;
+    end else begin
+      entry_parked <= parked[read_queue];
     end
   end
 
