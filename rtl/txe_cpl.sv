@@ -652,6 +652,8 @@ module txe_cpl
   logic [2*NUM_QUEUES-1:0] candidate_first;
   logic [NUM_QUEUES-1:0]   walk_hit;
   logic [NUM_QUEUES-1:0]   walk_mask;
+  logic [NUM_QUEUES-1:0]   walk_mask_kept;
+  logic [NUM_QUEUES-1:0]   walk_issue_above;
   logic [2:0]              fifo_count;
   logic                    walk_credit;
   logic                    spec_credit;
@@ -696,6 +698,18 @@ module txe_cpl
                    && !(entry_valid && entry_hit[q]);
     end
   end
+
+  // Mask of the queues after the last pick. It is formed from the issued
+  // pick in stage R and kept from then on, so that the end of the pick
+  // drives no 128-bit select or enable.
+  always_comb begin
+    walk_issue_above = walk_issue_hit << 1;
+    for (int step = 1; step < NUM_QUEUES; step = step * 2) begin
+      walk_issue_above = walk_issue_above | (walk_issue_above << step);
+    end
+  end
+
+  assign walk_mask = walk_issue_valid ? walk_issue_above : walk_mask_kept;
 
   always_comb begin
     candidate_twice = '0;
@@ -753,15 +767,12 @@ module txe_cpl
       walk_issue_valid <= 1'b0;
       read_valid       <= 1'b0;
       entry_valid      <= 1'b0;
-      walk_mask        <= '0;
+      walk_mask_kept   <= '0;
     end else begin
       walk_issue_valid <= walk_valid;
       read_valid       <= direct_grant && (walk_issue_valid || read_good);
       entry_valid      <= read_valid && read_good;
-      if (walk_valid) begin
-        walk_mask <= candidate_below[NUM_QUEUES] ? candidate_below[0 +: NUM_QUEUES]
-                                                 : candidate_below[NUM_QUEUES +: NUM_QUEUES];
-      end
+      walk_mask_kept   <= walk_mask;
     end
   end
 
@@ -769,7 +780,7 @@ module txe_cpl
     if (rst) begin
       walk_issue_hit <= '0;
     end else begin
-      walk_issue_hit <= walk_hit & {NUM_QUEUES{walk_valid}};
+      walk_issue_hit <= walk_hit & {NUM_QUEUES{walk_credit}};
     end
   end
 
