@@ -326,8 +326,19 @@ module txe_cpl
     end
   end
 
-  assign handled    = single_taken | (dec_load ? dec_match : '0);
-  assign stage_free = !stage_valid || (stage_bits & ~handled) == '0;
+  // dec_grant comes late from the MT arbiter, so the stage is checked for
+  // both outcomes and the grant selects last.
+  logic stage_free_granted;
+  logic stage_free_waiting;
+  logic stage_clear_load;
+  logic stage_clear_hold;
+
+  assign handled            = single_taken | (dec_load ? dec_match : '0);
+  assign stage_clear_load   = (stage_bits & ~(single_taken | dec_match)) == '0;
+  assign stage_clear_hold   = (stage_bits & ~single_taken) == '0;
+  assign stage_free_granted = !stage_valid || (|pending_dec ? stage_clear_load : stage_clear_hold);
+  assign stage_free_waiting = !stage_valid || (|pending_dec && !dec_request_valid ? stage_clear_load : stage_clear_hold);
+  assign stage_free         = dec_grant ? stage_free_granted : stage_free_waiting;
 
   always_ff @(posedge gclk) begin
     if (rst || rst_early) begin
@@ -439,36 +450,41 @@ module txe_cpl
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      single_first_valid  <= 1'b0;
-      single_second_valid <= 1'b0;
-    end else if (stage_free && skid_valid) begin
-      single_first_valid  <= skid_first[10];
-      single_second_valid <= skid_second[10];
-    end else if (stage_free && retire_take) begin
-      single_first_valid  <= retire_first[10];
-      single_second_valid <= retire_second[10];
+  // Contents loaded into a free stage, with stage_free taken last
+  logic [RANK_BITS*RETIRE_WIDTH-1:0] loaded_rank;
+  logic [10:0]                       loaded_first;
+  logic [10:0]                       loaded_second;
+
+  always_comb begin
+    if (skid_valid) begin
+      loaded_rank   = skid_rank;
+      loaded_first  = skid_first;
+      loaded_second = skid_second;
+    end else if (retire_take) begin
+      loaded_rank   = retire_rank;
+      loaded_first  = retire_first;
+      loaded_second = retire_second;
     end else begin
-      single_first_valid  <= kept_first[10];
-      single_second_valid <= kept_second[10];
+      loaded_rank   = kept_rank;
+      loaded_first  = kept_first;
+      loaded_second = kept_second;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (stage_free && skid_valid) begin
-      single_rank       <= skid_rank;
-      single_first_tag  <= skid_first[9:0];
-      single_second_tag <= skid_second[9:0];
-    end else if (stage_free && retire_take) begin
-      single_rank       <= retire_rank;
-      single_first_tag  <= retire_first[9:0];
-      single_second_tag <= retire_second[9:0];
+    if (rst) begin
+      single_first_valid  <= 1'b0;
+      single_second_valid <= 1'b0;
     end else begin
-      single_rank       <= kept_rank;
-      single_first_tag  <= kept_first[9:0];
-      single_second_tag <= kept_second[9:0];
+      single_first_valid  <= stage_free ? loaded_first[10] : kept_first[10];
+      single_second_valid <= stage_free ? loaded_second[10] : kept_second[10];
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    single_rank       <= stage_free ? loaded_rank : kept_rank;
+    single_first_tag  <= stage_free ? loaded_first[9:0] : kept_first[9:0];
+    single_second_tag <= stage_free ? loaded_second[9:0] : kept_second[9:0];
   end
 
   // ------------------------------------------------------------------------

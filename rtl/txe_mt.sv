@@ -114,7 +114,11 @@ module txe_mt (
   assign ring_take   = {4{ring_valid}} & ring_bank & ~write_next;
   assign intake_take = {4{intake_valid}} & intake_bank & ~write_next & ~ring_take
                      & ~({4{intake_is_write}} & (issue_dec | issue_link));
-  assign dec_take    = {4{dec_valid}} & dec_bank & ~write_next & ~ring_take & ~intake_take;
+  // The countdown's grant is written without the other takes in series,
+  // because it leads the retire stage's free check in the completion unit.
+  assign dec_take    = {4{dec_valid}} & dec_bank
+                     & ~(write_next | ({4{ring_valid}} & ring_bank)
+                         | ({4{intake_valid}} & intake_bank & ~({4{intake_is_write}} & (issue_dec | issue_link))));
   assign chunk_take  = {4{chunk_valid}} & chunk_bank & ~write_next & ~ring_take & ~intake_take
                      & ~dec_take;
 
