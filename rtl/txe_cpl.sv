@@ -643,19 +643,61 @@ module txe_cpl
   // tag of that read, so one lookup serves both stages.
   assign entry_next  = entry[F_NEXT +: 10];
   assign lookup_tag  = entry_next;
-  // The done map is read by a one-hot group select and then by bit.
-  logic [31:0] lookup_bits;
+  // The group of the done map that holds the next tag is read in stage R,
+  // where the bank output arrives early, and registered with a one-hot
+  // decode of the bit. The map's set and clear of that cycle are kept
+  // beside it (the clear is entry_done and free_tag) and applied here.
+  logic        entry_done;
+  logic [31:0] entry_next_group;
+  logic [31:0] entry_next_bit;
+  logic [31:0] read_next_group;
+  logic        done_a_valid;
+  logic [9:0]  done_a_tag;
+  logic        done_b_valid;
+  logic [9:0]  done_b_tag;
+  logic        lookup_map;
+  logic        lookup_event;
 
   always_comb begin
-    lookup_bits = '0;
+    read_next_group = '0;
     for (int g = 0; g < 32; g++) begin
-      lookup_bits |= done_map[32*g +: 32] & {32{lookup_tag[9:5] == 5'(g)}};
+      read_next_group |= done_map[32*g +: 32] & {32{read_word[F_NEXT + 5 +: 5] == 5'(g)}};
     end
   end
 
-  assign lookup_done = lookup_bits[lookup_tag[4:0]]
-                     | (event_a_valid && event_a_tag == lookup_tag)
-                     | (event_b_valid && event_b_tag == lookup_tag);
+  always_ff @(posedge gclk) begin
+    entry_next_group <= rst ? '0 : read_next_group;
+    entry_next_bit   <= 32'(1) << read_word[F_NEXT +: 5];
+    done_a_valid     <= !rst && event_a_valid;
+    done_a_tag       <= event_a_tag;
+    done_b_valid     <= !rst && event_b_valid;
+    done_b_tag       <= event_b_tag;
+  end
+
+  assign lookup_map = (|(entry_next_group & entry_next_bit) && !(entry_done && free_tag == lookup_tag))
+                    || (done_a_valid && done_a_tag == lookup_tag)
+                    || (done_b_valid && done_b_tag == lookup_tag);
+
+  // Events of this cycle, each tag compared apart and the valids last
+  logic lookup_dec;
+  logic lookup_first;
+  logic lookup_second;
+  logic lookup_zero;
+
+  assign lookup_dec    = dec_done_tag == lookup_tag;
+  assign lookup_first  = single_first_valid && single_first_tag == lookup_tag;
+  assign lookup_second = single_second_valid && single_second_tag == lookup_tag;
+  assign lookup_zero   = zero_done_tag == lookup_tag;
+
+  always_comb begin
+    if (dec_done_valid) begin
+      lookup_event = lookup_dec || (zero_done_valid ? lookup_zero : lookup_first);
+    end else begin
+      lookup_event = lookup_first || (zero_done_valid ? lookup_zero : lookup_second);
+    end
+  end
+
+  assign lookup_done = lookup_map || lookup_event;
 
   // ------------------------------------------------------------------------
   // Walk: pick a ready queue
@@ -1059,8 +1101,6 @@ module txe_cpl
   // entry_done is the OR of free_valid, cancel_valid and reuse_valid in a
   // flop of its own, because reuse_valid also fans out to every queue of
   // the intake.
-  logic entry_done;
-
   always_ff @(posedge gclk) begin
     entry_done <= !rst && entry_valid;
   end
