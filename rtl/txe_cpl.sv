@@ -326,8 +326,19 @@ module txe_cpl
     end
   end
 
-  assign handled    = single_taken | (dec_load ? dec_match : '0);
-  assign stage_free = !stage_valid || (stage_bits & ~handled) == '0;
+  // dec_grant comes late from the MT arbiter, so the stage is checked for
+  // both outcomes and the grant selects last.
+  logic stage_free_granted;
+  logic stage_free_waiting;
+  logic stage_clear_load;
+  logic stage_clear_hold;
+
+  assign handled            = single_taken | (dec_load ? dec_match : '0);
+  assign stage_clear_load   = (stage_bits & ~(single_taken | dec_match)) == '0;
+  assign stage_clear_hold   = (stage_bits & ~single_taken) == '0;
+  assign stage_free_granted = !stage_valid || (|pending_dec ? stage_clear_load : stage_clear_hold);
+  assign stage_free_waiting = !stage_valid || (|pending_dec && !dec_request_valid ? stage_clear_load : stage_clear_hold);
+  assign stage_free         = dec_grant ? stage_free_granted : stage_free_waiting;
 
   always_ff @(posedge gclk) begin
     if (rst || rst_early) begin
@@ -439,36 +450,41 @@ module txe_cpl
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      single_first_valid  <= 1'b0;
-      single_second_valid <= 1'b0;
-    end else if (stage_free && skid_valid) begin
-      single_first_valid  <= skid_first[10];
-      single_second_valid <= skid_second[10];
-    end else if (stage_free && retire_take) begin
-      single_first_valid  <= retire_first[10];
-      single_second_valid <= retire_second[10];
+  // Contents loaded into a free stage, with stage_free taken last
+  logic [RANK_BITS*RETIRE_WIDTH-1:0] loaded_rank;
+  logic [10:0]                       loaded_first;
+  logic [10:0]                       loaded_second;
+
+  always_comb begin
+    if (skid_valid) begin
+      loaded_rank   = skid_rank;
+      loaded_first  = skid_first;
+      loaded_second = skid_second;
+    end else if (retire_take) begin
+      loaded_rank   = retire_rank;
+      loaded_first  = retire_first;
+      loaded_second = retire_second;
     end else begin
-      single_first_valid  <= kept_first[10];
-      single_second_valid <= kept_second[10];
+      loaded_rank   = kept_rank;
+      loaded_first  = kept_first;
+      loaded_second = kept_second;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (stage_free && skid_valid) begin
-      single_rank       <= skid_rank;
-      single_first_tag  <= skid_first[9:0];
-      single_second_tag <= skid_second[9:0];
-    end else if (stage_free && retire_take) begin
-      single_rank       <= retire_rank;
-      single_first_tag  <= retire_first[9:0];
-      single_second_tag <= retire_second[9:0];
+    if (rst) begin
+      single_first_valid  <= 1'b0;
+      single_second_valid <= 1'b0;
     end else begin
-      single_rank       <= kept_rank;
-      single_first_tag  <= kept_first[9:0];
-      single_second_tag <= kept_second[9:0];
+      single_first_valid  <= stage_free ? loaded_first[10] : kept_first[10];
+      single_second_valid <= stage_free ? loaded_second[10] : kept_second[10];
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    single_rank       <= stage_free ? loaded_rank : kept_rank;
+    single_first_tag  <= stage_free ? loaded_first[9:0] : kept_first[9:0];
+    single_second_tag <= stage_free ? loaded_second[9:0] : kept_second[9:0];
   end
 
   // ------------------------------------------------------------------------
@@ -627,19 +643,61 @@ module txe_cpl
   // tag of that read, so one lookup serves both stages.
   assign entry_next  = entry[F_NEXT +: 10];
   assign lookup_tag  = entry_next;
-  // The done map is read by a one-hot group select and then by bit.
-  logic [31:0] lookup_bits;
+  // The group of the done map that holds the next tag is read in stage R,
+  // where the bank output arrives early, and registered with a one-hot
+  // decode of the bit. The map's set and clear of that cycle are kept
+  // beside it (the clear is entry_done and free_tag) and applied here.
+  logic        entry_done;
+  logic [31:0] entry_next_group;
+  logic [31:0] entry_next_bit;
+  logic [31:0] read_next_group;
+  logic        done_a_valid;
+  logic [9:0]  done_a_tag;
+  logic        done_b_valid;
+  logic [9:0]  done_b_tag;
+  logic        lookup_map;
+  logic        lookup_event;
 
   always_comb begin
-    lookup_bits = '0;
+    read_next_group = '0;
     for (int g = 0; g < 32; g++) begin
-      lookup_bits |= done_map[32*g +: 32] & {32{lookup_tag[9:5] == 5'(g)}};
+      read_next_group |= done_map[32*g +: 32] & {32{read_word[F_NEXT + 5 +: 5] == 5'(g)}};
     end
   end
 
-  assign lookup_done = lookup_bits[lookup_tag[4:0]]
-                     | (event_a_valid && event_a_tag == lookup_tag)
-                     | (event_b_valid && event_b_tag == lookup_tag);
+  always_ff @(posedge gclk) begin
+    entry_next_group <= rst ? '0 : read_next_group;
+    entry_next_bit   <= 32'(1) << read_word[F_NEXT +: 5];
+    done_a_valid     <= !rst && event_a_valid;
+    done_a_tag       <= event_a_tag;
+    done_b_valid     <= !rst && event_b_valid;
+    done_b_tag       <= event_b_tag;
+  end
+
+  assign lookup_map = (|(entry_next_group & entry_next_bit) && !(entry_done && free_tag == lookup_tag))
+                    || (done_a_valid && done_a_tag == lookup_tag)
+                    || (done_b_valid && done_b_tag == lookup_tag);
+
+  // Events of this cycle, each tag compared apart and the valids last
+  logic lookup_dec;
+  logic lookup_first;
+  logic lookup_second;
+  logic lookup_zero;
+
+  assign lookup_dec    = dec_done_tag == lookup_tag;
+  assign lookup_first  = single_first_valid && single_first_tag == lookup_tag;
+  assign lookup_second = single_second_valid && single_second_tag == lookup_tag;
+  assign lookup_zero   = zero_done_tag == lookup_tag;
+
+  always_comb begin
+    if (dec_done_valid) begin
+      lookup_event = lookup_dec || (zero_done_valid ? lookup_zero : lookup_first);
+    end else begin
+      lookup_event = lookup_first || (zero_done_valid ? lookup_zero : lookup_second);
+    end
+  end
+
+  assign lookup_done = lookup_map || lookup_event;
 
   // ------------------------------------------------------------------------
   // Walk: pick a ready queue
@@ -652,6 +710,8 @@ module txe_cpl
   logic [2*NUM_QUEUES-1:0] candidate_first;
   logic [NUM_QUEUES-1:0]   walk_hit;
   logic [NUM_QUEUES-1:0]   walk_mask;
+  logic [NUM_QUEUES-1:0]   walk_mask_kept;
+  logic [NUM_QUEUES-1:0]   walk_issue_above;
   logic [2:0]              fifo_count;
   logic                    walk_credit;
   logic                    spec_credit;
@@ -696,6 +756,18 @@ module txe_cpl
                    && !(entry_valid && entry_hit[q]);
     end
   end
+
+  // Mask of the queues after the last pick. It is formed from the issued
+  // pick in stage R and kept from then on, so that the end of the pick
+  // drives no 128-bit select or enable.
+  always_comb begin
+    walk_issue_above = walk_issue_hit << 1;
+    for (int step = 1; step < NUM_QUEUES; step = step * 2) begin
+      walk_issue_above = walk_issue_above | (walk_issue_above << step);
+    end
+  end
+
+  assign walk_mask = walk_issue_valid ? walk_issue_above : walk_mask_kept;
 
   always_comb begin
     candidate_twice = '0;
@@ -753,15 +825,12 @@ module txe_cpl
       walk_issue_valid <= 1'b0;
       read_valid       <= 1'b0;
       entry_valid      <= 1'b0;
-      walk_mask        <= '0;
+      walk_mask_kept   <= '0;
     end else begin
       walk_issue_valid <= walk_valid;
       read_valid       <= direct_grant && (walk_issue_valid || read_good);
       entry_valid      <= read_valid && read_good;
-      if (walk_valid) begin
-        walk_mask <= candidate_below[NUM_QUEUES] ? candidate_below[0 +: NUM_QUEUES]
-                                                 : candidate_below[NUM_QUEUES +: NUM_QUEUES];
-      end
+      walk_mask_kept   <= walk_mask;
     end
   end
 
@@ -769,7 +838,7 @@ module txe_cpl
     if (rst) begin
       walk_issue_hit <= '0;
     end else begin
-      walk_issue_hit <= walk_hit & {NUM_QUEUES{walk_valid}};
+      walk_issue_hit <= walk_hit & {NUM_QUEUES{walk_credit}};
     end
   end
 
@@ -800,7 +869,6 @@ module txe_cpl
   // ------------------------------------------------------------------------
   // Walk: process the registered entry
   // ------------------------------------------------------------------------
-  assign entry_parked   = parked[entry_queue];
   assign entry_last     = entry[F_ERROR] || entry[F_CHUNK +: 7] == entry[F_LAST +: 7];
   assign entry_continues = entry_last ? !entry[F_PENDING] : !entry[F_WAIT];
   assign entry_cancel   = !entry_parked && entry_last && entry[F_PENDING];
@@ -827,6 +895,19 @@ module txe_cpl
           end
         end
       end
+    end
+  end
+
+  // Parked bit of the next entry, from the next state of the parked bits
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      entry_parked <= 1'b0;
+    end else if (entry_valid && entry_hit[read_queue]) begin
+      entry_parked <= entry_cancel;
+    end else if (unpark_valid && unpark_queue == read_queue) begin
+      entry_parked <= 1'b0;
+    end else begin
+      entry_parked <= parked[read_queue];
     end
   end
 
@@ -1020,8 +1101,6 @@ module txe_cpl
   // entry_done is the OR of free_valid, cancel_valid and reuse_valid in a
   // flop of its own, because reuse_valid also fans out to every queue of
   // the intake.
-  logic entry_done;
-
   always_ff @(posedge gclk) begin
     entry_done <= !rst && entry_valid;
   end
