@@ -168,19 +168,23 @@ module txe_pmm_queue (
     return (pointer >= 4'(DEPTH)) ? pointer - 4'(DEPTH) : pointer;
   endfunction
 
+  // The entry at read_pointer is never read back, because the head is kept
+  // in the front registers. Held requests are therefore written without
+  // waiting for the pop: one that is popped straight from the register
+  // lands at read_pointer or beyond write_pointer, where no read sees it.
   logic [3:0] read_entry;
 
-  assign read_entry = wrap(write_pointer + {3'd0, store_write});
+  assign read_entry = wrap(write_pointer + {3'd0, write_push_held});
 
   always_ff @(posedge clk) begin
-    if (store_write) begin
+    if (write_push_held) begin
       entry_kind[write_pointer]  <= KIND_WRITE;
       entry_flow[write_pointer]  <= write_flow_held;
       entry_slot[write_pointer]  <= write_slot_held;
       entry_value[write_pointer] <= write_value_held;
       entry_full[write_pointer]  <= write_full_held;
     end
-    if (store_read) begin
+    if (read_push_held) begin
       entry_kind[read_entry]  <= read_kind_held;
       entry_flow[read_entry]  <= read_flow_held;
       entry_slot[read_entry]  <= read_info_held[2:0];
@@ -199,13 +203,22 @@ module txe_pmm_queue (
   logic        head_full;
   logic        head_valid;
 
+  // The oldest stored entry is kept in the front registers, loaded from the
+  // same next state as the FIFO, so that the port schedule and the SRAM
+  // inputs do not wait for a read multiplexer on read_pointer.
+  logic [1:0]  front_kind;
+  logic [7:0]  front_flow;
+  logic [2:0]  front_slot;
+  logic [15:0] front_value;
+  logic        front_full;
+
   always_comb begin
     head_valid = (stored != 4'd0) || write_push_held || read_push_held;
-    head_kind  = entry_kind[read_pointer];
-    head_flow  = entry_flow[read_pointer];
-    head_slot  = entry_slot[read_pointer];
-    head_value = entry_value[read_pointer];
-    head_full  = entry_full[read_pointer];
+    head_kind  = front_kind;
+    head_flow  = front_flow;
+    head_slot  = front_slot;
+    head_value = front_value;
+    head_full  = front_full;
     if (bypass && write_push_held) begin
       head_kind  = KIND_WRITE;
       head_flow  = write_flow_held;
@@ -218,6 +231,75 @@ module txe_pmm_queue (
       head_slot  = read_info_held[2:0];
       head_value = {8'd0, read_info_held};
       head_full  = 1'b0;
+    end
+  end
+
+  // Front next state
+  // The entry after the head is read on the pointer alone, and the pop
+  // selects last. With at most one entry left after the pop, the front
+  // takes the first request stored in this cycle.
+  logic        advance;
+  logic        front_from_request;
+  logic [1:0]  following_kind;
+  logic [7:0]  following_flow;
+  logic [2:0]  following_slot;
+  logic [15:0] following_value;
+  logic        following_full;
+  logic [1:0]  request_kind;
+  logic [7:0]  request_flow;
+  logic [2:0]  request_slot;
+  logic [15:0] request_value;
+  logic        request_full;
+
+  assign advance            = pop && !bypass;
+  assign front_from_request = advance ? (stored == 4'd1) : (stored == 4'd0);
+
+  always_comb begin
+    following_kind  = entry_kind[0];
+    following_flow  = entry_flow[0];
+    following_slot  = entry_slot[0];
+    following_value = entry_value[0];
+    following_full  = entry_full[0];
+    for (int index = 0; index < DEPTH - 1; index++) begin
+      if (read_pointer == 4'(index)) begin
+        following_kind  = entry_kind[index + 1];
+        following_flow  = entry_flow[index + 1];
+        following_slot  = entry_slot[index + 1];
+        following_value = entry_value[index + 1];
+        following_full  = entry_full[index + 1];
+      end
+    end
+  end
+
+  always_comb begin
+    if (write_push_held && !(bypass && pop)) begin
+      request_kind  = KIND_WRITE;
+      request_flow  = write_flow_held;
+      request_slot  = write_slot_held;
+      request_value = write_value_held;
+      request_full  = write_full_held;
+    end else begin
+      request_kind  = read_kind_held;
+      request_flow  = read_flow_held;
+      request_slot  = read_info_held[2:0];
+      request_value = {8'd0, read_info_held};
+      request_full  = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_from_request) begin
+      front_kind  <= request_kind;
+      front_flow  <= request_flow;
+      front_slot  <= request_slot;
+      front_value <= request_value;
+      front_full  <= request_full;
+    end else if (advance) begin
+      front_kind  <= following_kind;
+      front_flow  <= following_flow;
+      front_slot  <= following_slot;
+      front_value <= following_value;
+      front_full  <= following_full;
     end
   end
 
