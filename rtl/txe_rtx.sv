@@ -648,23 +648,50 @@ module txe_rtx (
   end
 
   // Held expiry and window copies, each kept up to date by accepted acks
+  // Each entry's next value is formed for a burst start and for none, and
+  // burst_begin, which waits for the slot read, selects last.
+  logic [7:0]  held_flow_next   [2][2];
+  logic [23:0] held_start_next  [2][2];
+  logic [23:0] held_oldest_next [2][2];
+  logic [5:0]  held_span_next   [2][2];
+  logic [31:0] held_map_next    [2][2];
+
+  always_comb begin
+    for (int begun = 0; begun < 2; begun++) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        logic [1:0] source;
+        source = 2'(entry) + 2'(begun);
+        held_flow_next[begun][entry]   = held_flow[entry];
+        held_start_next[begun][entry]  = held_start[entry];
+        held_oldest_next[begun][entry] = held_oldest[entry];
+        held_span_next[begun][entry]   = held_span[entry];
+        held_map_next[begun][entry]    = held_map[entry];
+        if (expiry_confirmed && (held_count - 2'(begun) == 2'(entry))) begin
+          held_flow_next[begun][entry]   = probe_flow;
+          held_start_next[begun][entry]  = probe_oldest;
+          held_oldest_next[begun][entry] = probe_oldest;
+          held_span_next[begun][entry]   = probe_span;
+          held_map_next[begun][entry]    = probe_map;
+        end else if (source < 2'd2) begin
+          held_flow_next[begun][entry]   = held_flow[source[0]];
+          held_start_next[begun][entry]  = held_start[source[0]];
+          held_span_next[begun][entry]   = held_span[source[0]];
+          held_oldest_next[begun][entry] = updates(held_flow[source[0]]) ? flow_update_oldest
+                                                                          : held_oldest[source[0]];
+          held_map_next[begun][entry]    = updates(held_flow[source[0]]) ? flow_update_map
+                                                                          : held_map[source[0]];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
     for (int entry = 0; entry < 2; entry++) begin
-      logic [1:0] source;
-      source = 2'(entry) + 2'(burst_begin);
-      if (expiry_confirmed && (held_count - 2'(burst_begin) == 2'(entry))) begin
-        held_flow[entry]   <= probe_flow;
-        held_start[entry]  <= probe_oldest;
-        held_oldest[entry] <= probe_oldest;
-        held_span[entry]   <= probe_span;
-        held_map[entry]    <= probe_map;
-      end else if (source < 2'd2) begin
-        held_flow[entry]   <= held_flow[source[0]];
-        held_start[entry]  <= held_start[source[0]];
-        held_span[entry]   <= held_span[source[0]];
-        held_oldest[entry] <= updates(held_flow[source[0]]) ? flow_update_oldest : held_oldest[source[0]];
-        held_map[entry]    <= updates(held_flow[source[0]]) ? flow_update_map : held_map[source[0]];
-      end
+      held_flow[entry]   <= held_flow_next[burst_begin][entry];
+      held_start[entry]  <= held_start_next[burst_begin][entry];
+      held_oldest[entry] <= held_oldest_next[burst_begin][entry];
+      held_span[entry]   <= held_span_next[burst_begin][entry];
+      held_map[entry]    <= held_map_next[burst_begin][entry];
     end
 
     if (burst_begin) begin
