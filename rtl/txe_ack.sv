@@ -424,7 +424,17 @@ module txe_ack #(
   logic        s3_in_window;
   logic        s3_accept;
 
-  assign span_read_flow = s2_flow;
+  // The selector decodes the count read from its own copy of the stage 2
+  // flow, so the stage's other loads stay off that decode.
+  logic [7:0] span_flow;
+
+  (* keep *) always_ff @(posedge gclk) begin
+    if (issue) begin
+      span_flow <= issue_flow;
+    end
+  end
+
+  assign span_read_flow = span_flow;
 
   // The jobs and the job that stage 4 pushes at this edge are summed in
   // stage 2, one cycle before the check. A job that pops at this edge stays
@@ -557,15 +567,29 @@ module txe_ack #(
     end
   end
 
-  // Ring reads take both halves of the word, forwarded like the rest.
+  // Ring reads take either half of the word, forwarded like the rest. The
+  // half is chosen before the forwarding, and the write of stage 4, whose
+  // valid waits for the probe, is taken last.
+  flow_state_t ring_stored;
+  flow_state_t ring_behind;
+  flow_state_t ring_state;
+  logic        ring_hit4;
+
+  assign ring_stored = reg_addr[0] ? s3_stored_high : s3_stored_low;
+  assign ring_behind = forward_state(reg_addr[0],
+                                     ring_stored,
+                                     1'b0, 1'b0, s4_state_new,
+                                     hit_last_valid, last_flow[0], last_state,
+                                     hit_older_valid, older_half, older_state);
+  assign ring_hit4   = hit4_valid && (s4_flow[0] == reg_addr[0]);
+  assign ring_state  = ring_hit4 ? s4_state_new : ring_behind;
+
   always_ff @(posedge gclk) begin
     if (s3_valid) begin
       if (s3_op == OP_WB) begin
-        s4_ring_data <= reg_addr[0] ? s3_state_high.map : s3_state_low.map;
-      end else if (reg_addr[0]) begin
-        s4_ring_data <= {2'd0, s3_state_high.stamp, s3_state_high.oldest};
+        s4_ring_data <= ring_state.map;
       end else begin
-        s4_ring_data <= {2'd0, s3_state_low.stamp, s3_state_low.oldest};
+        s4_ring_data <= {2'd0, ring_state.stamp, ring_state.oldest};
       end
     end
   end
@@ -575,7 +599,6 @@ module txe_ack #(
   logic [31:0] sack_placed;
   logic [31:0] acked;
   logic [31:0] retire_mask;
-  logic [31:0] map_placed;
   logic        probe_hit;
 
   always_comb begin
@@ -590,13 +613,30 @@ module txe_ack #(
   assign sack_placed = ({s4_sack[30:0], 1'b0} << s4_advance) & span_mask;
   assign acked       = advance_mask | sack_placed;
   assign retire_mask = acked & ~s4_map;
-  assign map_placed  = s4_map | sack_placed;
+
+  // The new map is the old one and the placed SACK bits, both shifted down
+  // by the advance. The SACK bits return to their own positions, so only
+  // the bound of the span and of the word, less the advance, is formed.
+  logic [31:0] sack_kept;
+  logic [31:0] sack_reach;
+  logic [5:0]  reach_limit;
+  logic [6:0]  reach;
+
+  assign sack_kept   = {s4_sack[30:0], 1'b0};
+  assign reach_limit = (s4_span > 6'd32) ? 6'd32 : s4_span;
+  assign reach       = {1'b0, reach_limit} - {1'b0, s4_advance};
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      sack_reach[bit_index] = !reach[6] && (reach[5:0] > 6'(bit_index));
+    end
+  end
 
   assign probe_hit     = (s4_op == OP_PROBE) && probe_live && (s4_span != 6'd0);
   assign s4_writes     = s4_valid && (s4_accept || probe_hit);
   assign s4_new_oldest = s4_accept ? s4_cum : s4_oldest;
   assign s4_new_stamp  = ((s4_accept && (s4_advance != 6'd0)) || probe_hit) ? timer_now : s4_stamp;
-  assign s4_new_map    = s4_accept ? (map_placed >> s4_advance) : s4_map;
+  assign s4_new_map    = s4_accept ? ((s4_map >> s4_advance) | (sack_kept & sack_reach)) : s4_map;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -714,15 +754,14 @@ module txe_ack #(
   // A job is an accepted ack that advances OLDEST or retires packets. At
   // its head the PMM reads of all its banks are queued, and the span
   // decrement goes to the selector in the same cycle.
-  logic [4:0]  job_base  [JOB_DEPTH];
-  logic [31:0] job_mask  [JOB_DEPTH];
+  logic [31:0] job_spread [JOB_DEPTH];
+  logic [31:0] push_rotated;
+  logic [31:0] push_spread;
+  logic [1:0]  push_flow_sum;
   logic [2:0]  job_write_pointer;
   logic        job_push;
   logic [7:0]  head_flow;
-  logic [4:0]  head_base;
-  logic [31:0] head_mask;
   logic [5:0]  head_advance;
-  logic [31:0] head_rotated;
   logic [31:0] head_banks;
   logic        head_valid;
   logic        retire_push_ready;
@@ -730,8 +769,6 @@ module txe_ack #(
   assign job_push     = s4_valid && s4_accept && ((s4_advance != 6'd0) || (retire_mask != 32'd0));
   assign head_valid   = job_count != 3'd0;
   assign head_flow    = job_flow[job_read_pointer[1:0]];
-  assign head_base    = job_base[job_read_pointer[1:0]];
-  assign head_mask    = job_mask[job_read_pointer[1:0]];
   assign head_advance = job_advance[job_read_pointer[1:0]];
 
   always_ff @(posedge gclk) begin
@@ -767,28 +804,30 @@ module txe_ack #(
   always_ff @(posedge gclk) begin
     if (job_push) begin
       job_flow[job_write_pointer[1:0]]    <= s4_flow;
-      job_base[job_write_pointer[1:0]]    <= s4_oldest[4:0];
-      job_mask[job_write_pointer[1:0]]    <= retire_mask;
+      job_spread[job_write_pointer[1:0]]  <= push_spread;
       job_advance[job_write_pointer[1:0]] <= s4_advance;
     end
   end
 
   // Position i of the mask is PSN base + i. Its bank is that PSN's low bits
-  // plus the flow's, and its slot within the word is PSN[4:2].
-  logic [1:0] head_flow_sum;
-
-  assign head_rotated  = (head_mask << head_base) | (head_mask >> (6'd32 - {1'b0, head_base}));
-  assign head_flow_sum = head_flow[1:0] + head_flow[3:2];
+  // plus the flow's, and its slot within the word is PSN[4:2]. The mask is
+  // put in bank order when the job is pushed, so the PMM reads at the head
+  // take it from the job entry directly.
+  assign push_rotated  = (retire_mask << s4_oldest[4:0])
+                       | (retire_mask >> (6'd32 - {1'b0, s4_oldest[4:0]}));
+  assign push_flow_sum = s4_flow[1:0] + s4_flow[3:2];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       logic [1:0] lane;
-      lane = 2'(bank) - head_flow_sum;
+      lane = 2'(bank) - push_flow_sum;
       for (int slot = 0; slot < 8; slot++) begin
-        head_banks[8*bank + slot] = head_rotated[{3'(slot), lane}];
+        push_spread[8*bank + slot] = push_rotated[{3'(slot), lane}];
       end
     end
   end
+
+  assign head_banks = job_spread[job_read_pointer[1:0]];
 
   assign job_pop        = head_valid && retire_push_ready;
   assign span_dec_valid = job_pop && (head_advance != 6'd0);
