@@ -189,16 +189,17 @@ module txe_rtx (
   // use. A lane whose deadline is loaded in that cycle is taken as not
   // expired, because the load always leaves the flow unexpired.
   logic [15:0]      following_hot;
+  logic [15:0]      second_hot;
   logic [LANES-1:0] busy_current;
   logic [LANES-1:0] busy_following;
   logic [LANES-1:0] late_current;
   logic [LANES-1:0] late_following;
-  logic [15:0]      load_group [3];
   logic [LANES-1:0] load_lane  [3];
   logic [2:0]       load_valid;
   logic [7:0]       load_flow  [3];
 
   assign following_hot = {scan_hot[14:0], scan_hot[15]};
+  assign second_hot    = {scan_hot[13:0], scan_hot[15:14]};
   assign load_valid    = {expiry_load, timer_rearm_valid, timer_arm_valid};
   assign load_flow[0]  = timer_arm_flow;
   assign load_flow[1]  = timer_rearm_flow;
@@ -206,47 +207,70 @@ module txe_rtx (
 
   always_comb begin
     for (int event_index = 0; event_index < 3; event_index++) begin
-      load_group[event_index] = 16'(1) << load_flow[event_index][7:4];
       load_lane[event_index]  = LANES'(1) << load_flow[event_index][3:0];
     end
   end
 
-  // Both candidate groups are selected by one-hot AND-OR, and scan_advance
-  // picks between them last.
+  // Lane deadline copies
+  // The deadlines of the current and the following group are kept per
+  // lane beside the array, so that the deadline check starts from flops.
+  // The group after the following one is read by one-hot AND-OR for the
+  // copy of the following group, and scan_advance picks last. Loads are
+  // matched on scan_group, which keeps scan_hot and its fanout across the
+  // array off the check.
+  logic [5:0]       deadline_current   [LANES];
+  logic [5:0]       deadline_following [LANES];
+  logic [5:0]       deadline_second    [LANES];
+  logic [LANES-1:0] loaded_current;
+  logic [LANES-1:0] loaded_following;
+  logic [LANES-1:0] loaded_second;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic       busy_now;
       logic       busy_after;
-      logic [5:0] deadline_now;
-      logic [5:0] deadline_after;
-      logic [5:0] late_now;
-      logic [5:0] late_after;
-      logic       loaded_now;
-      logic       loaded_after;
-      busy_now       = 1'b0;
-      busy_after     = 1'b0;
-      deadline_now   = '0;
-      deadline_after = '0;
+      logic [5:0] distance_now;
+      logic [5:0] distance_after;
+      busy_now              = 1'b0;
+      busy_after            = 1'b0;
+      deadline_second[lane] = '0;
       for (int group = 0; group < 16; group++) begin
-        busy_now       |= scan_hot[group] & busy[16*group + lane];
-        busy_after     |= following_hot[group] & busy[16*group + lane];
-        deadline_now   |= {6{scan_hot[group]}} & deadline[16*group + lane];
-        deadline_after |= {6{following_hot[group]}} & deadline[16*group + lane];
+        busy_now              |= scan_hot[group] & busy[16*group + lane];
+        busy_after            |= following_hot[group] & busy[16*group + lane];
+        deadline_second[lane] |= {6{second_hot[group]}} & deadline[16*group + lane];
       end
-      loaded_now   = 1'b0;
-      loaded_after = 1'b0;
+      loaded_current[lane]   = 1'b0;
+      loaded_following[lane] = 1'b0;
+      loaded_second[lane]    = 1'b0;
       for (int event_index = 0; event_index < 3; event_index++) begin
-        loaded_now   |= load_valid[event_index] && load_lane[event_index][lane]
-                     && ((load_group[event_index] & scan_hot) != '0);
-        loaded_after |= load_valid[event_index] && load_lane[event_index][lane]
-                     && ((load_group[event_index] & following_hot) != '0);
+        loaded_current[lane]   |= load_valid[event_index] && load_lane[event_index][lane]
+                               && (load_flow[event_index][7:4] == scan_group);
+        loaded_following[lane] |= load_valid[event_index] && load_lane[event_index][lane]
+                               && (load_flow[event_index][7:4] == scan_group + 4'd1);
+        loaded_second[lane]    |= load_valid[event_index] && load_lane[event_index][lane]
+                               && (load_flow[event_index][7:4] == scan_group + 4'd2);
       end
-      late_now             = now - deadline_now;
-      late_after           = now - deadline_after;
+      distance_now         = now - deadline_current[lane];
+      distance_after       = now - deadline_following[lane];
       busy_current[lane]   = busy_now;
       busy_following[lane] = busy_after;
-      late_current[lane]   = !loaded_now && !late_now[5];
-      late_following[lane] = !loaded_after && !late_after[5];
+      late_current[lane]   = !loaded_current[lane] && !distance_now[5];
+      late_following[lane] = !loaded_following[lane] && !distance_after[5];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst) begin
+        deadline_current[lane]   <= '0;
+        deadline_following[lane] <= '0;
+      end else if (scan_advance) begin
+        deadline_current[lane]   <= loaded_following[lane] ? deadline_value : deadline_following[lane];
+        deadline_following[lane] <= loaded_second[lane] ? deadline_value : deadline_second[lane];
+      end else begin
+        deadline_current[lane]   <= loaded_current[lane] ? deadline_value : deadline_current[lane];
+        deadline_following[lane] <= loaded_following[lane] ? deadline_value : deadline_following[lane];
+      end
     end
   end
 
