@@ -259,6 +259,60 @@ choice, the FSS read address among them (762 to 745 ps), gain no more
 than the spread of synthesis, which moves unchanged paths by about 60 ps
 from one run to the next.
 
+In the tag allocator, the OR of every group of the free map is registered
+and the first free tag of every group is found at once, so that the group
+pick selects a tag index at its end. The map word of the group that holds
+the tag taken in the previous cycle is registered beside it, and
+``taken_rest`` is formed from that copy (``tag_next0`` 750 to 619 ps). A
+SymbiYosys miter of the old and new ``txe_tags`` proves them equal at the
+ports by k-induction of depth 2, under the unit's own rule that a freed
+tag is never free already.
+
+In the completion unit, the parked bit of the entry is registered from
+the next state of the parked bits at ``read_queue``. The round-robin mask
+is formed from the issued pick in stage R and kept from then on, and
+``walk_issue_hit`` is gated by the FIFO credit alone. The countdown grant
+selects the retire stage's free check last, and ``txe_mt`` writes that
+grant without the other takes in series. The done-map group of the next
+tag is read in stage R, where the bank output arrives early, and that
+cycle's set and clear are applied to it in stage P. The walk's issue
+reaches 679 ps instead of 762 ps and ``ready`` 590 ps instead of 691 ps.
+After each change Yosys proves ``txe_cpl`` with ``txe_mt`` equivalent to
+the one before it (``equiv_simple`` and ``equiv_induct`` over two steps).
+A SymbiYosys miter of the unit against its earlier form from reset, with
+free bank data, finds no difference in the first two cycles; its full
+induction did not finish in 30 minutes and is not counted as a proof.
+
+In the ack unit, each PMM queue keeps its head entry in front registers,
+which load from the entry after the head or from the request stored in
+that cycle. Held requests are written into the FIFO without waiting for
+the pop, because the entry at the read pointer is never read back (queue
+entries 750 to 443 ps, the banks' write data 691 to 554 ps). Each job's
+retire mask is put in bank order when the job is pushed (the PMM read
+requests 769 to 592 ps). The selector's count read gets its own copy of
+the stage 2 flow, the new SACK map is formed with one shift instead of
+two, and the stage 4 write is taken last in the ring read. In the
+retransmit unit, each held expiry entry is formed for a burst start and
+for none, and ``burst_begin`` selects between them at the flops
+(``held_map`` 676 to 551 ps). The deadlines of the current and the
+following sweep group are kept in registers beside the array, so that
+the deadline check starts from flops and ``scan_hot`` no longer reaches
+``lane_late``. A SymbiYosys miter proves the PMM queue equal to its
+earlier form by k-induction of depth 2, with the SRAM address and write
+data compared where the bank takes them and the queue's no-overflow rule
+assumed of its inputs. A second miter proves the retransmit unit with the
+held entries. Yosys proves the ack unit in two steps and the deadline
+copies in one, with an added equivalence between each new register and
+the old state it stands for. Miters of the whole ack unit did not finish
+in 40 minutes and are not counted as proofs. The path from the
+``ack_valid`` port to ``ack_ready``, which none of these changes touches,
+reads 790 ps in the probe against 745 ps before.
+
+The testbench passes all 16 of sign-off's bench items with each unit's
+changes and with all of them together. With all of them, flat synthesis
+gives 173,543 cells and 33,498 um2 against 165,782 cells and 32,611 um2,
+inside the frozen outline.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the
