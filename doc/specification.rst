@@ -311,7 +311,9 @@ reads 790 ps in the probe against 745 ps before.
 The testbench passes all 16 of sign-off's bench items with each unit's
 changes and with all of them together. With all of them, flat synthesis
 gives 173,543 cells and 33,498 um2 against 165,782 cells and 32,611 um2,
-inside the frozen outline.
+inside the frozen outline. Sign-off's size check then reads 155,440 cells
+without buffers and ties against its 150,000 (148,500 before), so the
+size target of section 2 is missed until the added logic is made smaller.
 
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and

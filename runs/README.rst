@@ -100,6 +100,12 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               mouth (placement
               -116.7 ps, tree
               -237.1 ps, TNS -135.7 ns)
+25   dbbabd4  timing changes in six       groute (o)   -53.5      -0.30        -72.8      0           n/a      39,886
+              units, ungated port
+              registers, run 24's
+              floorplan (placement
+              -72.3 ps, tree -103.3 ps,
+              TNS -14.0 ns)
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
@@ -158,7 +164,8 @@ and DRC the detailed router's count. The placement picture of run 02 is
 ``3_place.png``, the routed picture of run 09 is ``09_route.png``, and run
 16's are ``16_route.png`` (cells by unit) and ``16_route_metal.png`` (M4 to
 M7 of its GDS). ``19_cts.png`` shows run 19's tree database by unit and
-``19_route.png`` its final database.
+``19_route.png`` its final database; ``25_cts.png`` shows run 25's tree
+database.
 
 2. Records
 ==========
@@ -211,3 +218,5 @@ The records of the runs are listed below.
 * ``24_floorplan_channels.rst``: the scaled estimate through the tree and
   global route (run 23), the channels in front of QC and FSS and past the
   channel mouths (run 24), and the ungated port registers.
+* ``25_timing_changes.rst``: the thirteen RTL timing changes after run 23,
+  and run 25 through its tree to a global route without overflow.
