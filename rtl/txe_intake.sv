@@ -1059,11 +1059,9 @@ module txe_intake
   logic [NUM_QUEUES-1:0] choice_select;
   logic                  choice_any;
   logic                  round_valid;
-  logic [NUM_QUEUES-1:0] round_hit;
   logic                  direct_valid;
-  logic [NUM_QUEUES-1:0] direct_hit;
-  logic [NUM_QUEUES-1:0] round_hit_copy;
-  logic [NUM_QUEUES-1:0] direct_hit_copy;
+  logic [NUM_QUEUES-1:0] direct_select;
+  logic [NUM_QUEUES-1:0] choice_hit_copy;
   logic                  direct_offer;
   logic                  choice_idle;
   logic                  choice_busy;
@@ -1129,8 +1127,7 @@ module txe_intake
 
   assign eligible = seg_state_send
                   & peer_ready
-                  & ~round_hit_copy
-                  & ~direct_hit_copy
+                  & ~choice_hit_copy
                   & ~pick_hit;
 
   // Round robin as one find-first over the masked and the full request side
@@ -1143,7 +1140,6 @@ module txe_intake
   assign choice_select  = eligible_first[NUM_QUEUES +: NUM_QUEUES] | eligible_first[0 +: NUM_QUEUES];
   assign choice_any     = cfg_enable && |eligible;
   assign choice_valid   = round_valid || direct_valid;
-  assign choice_hit     = round_hit | direct_hit;
 
   // A message posted to an idle queue becomes the choice at once when no
   // other queue is eligible. This keeps the uncontended schedule at the
@@ -1165,20 +1161,22 @@ module txe_intake
     end
   end
 
-  // The one-hot registers are 0 without a choice, except the round robin
-  // choice while cfg_enable is 0, so they exclude their queues unmasked. A
-  // dropped choice therefore keeps its queue out for one more cycle.
+  // The choice registers are 0 without a choice, except for the round
+  // robin's choice while cfg_enable is 0, so they exclude their queues
+  // unmasked. A dropped choice therefore keeps its queue out for one more
+  // cycle. The round robin's and the direct choice are used only together,
+  // so one register holds both.
+  assign direct_select = s2_hit & {NUM_QUEUES{direct_offer && !choice_any}};
+
   (* keep *) always_ff @(posedge gclk) begin
-    round_hit  <= choice_select;
-    direct_hit <= s2_hit & {NUM_QUEUES{direct_offer && !choice_any}};
+    choice_hit <= choice_select | direct_select;
   end
 
-  // The round robin excludes the choice through copies of the one-hot
-  // registers, because the originals also drive the field read and arrive
-  // late at every queue. keep on both stops synthesis from merging them.
+  // The round robin excludes the choice through a copy of choice_hit,
+  // because the original also drives the field read and arrives late at
+  // every queue. keep on both stops synthesis from merging them.
   (* keep *) always_ff @(posedge gclk) begin
-    round_hit_copy  <= choice_select;
-    direct_hit_copy <= s2_hit & {NUM_QUEUES{direct_offer && !choice_any}};
+    choice_hit_copy <= choice_select | direct_select;
   end
 
   // Field read, second cycle
@@ -1543,5 +1541,6 @@ module txe_intake
         else $error("txe_intake: chunk end and reuse of one queue in one cycle");
     end
   end
+
 
 endmodule
