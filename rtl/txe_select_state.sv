@@ -86,9 +86,11 @@ module txe_select_state (
 
   // The decrement, credit and span reads take a copy of the count and
   // setting, so that their trees and the peer read's can be placed apart
-  // and share no flop output. The copy is stored inverted, which keeps
-  // synthesis from merging it with the array.
-  logic [5:0] count_copy_n   [FLOWS];
+  // and share no flop output. The setting copy is stored inverted, which
+  // keeps synthesis from merging it with the array. The count copy's data
+  // is written as an AND-OR of the pending words instead, because its
+  // inverse needed a write multiplexer of its own in every flow.
+  logic [5:0] count_copy     [FLOWS];
   logic [6:0] setting_copy_n [FLOWS];
 
   // ------------------------------------------------------------------------
@@ -248,9 +250,9 @@ module txe_select_state (
 
   for (genvar flow = 0; flow < FLOWS; flow++) begin : g_words
     assign full_words[15*flow +: 15] = ~{setting[flow], usage[flow]};
-    assign dec_words[13*flow +: 13]  = {setting_copy_n[flow], count_copy_n[flow]};
-    assign config_words[7*flow +: 7] = {setting_copy_n[flow][6], count_copy_n[flow]};
-    assign span_words[6*flow +: 6]   = count_copy_n[flow];
+    assign dec_words[13*flow +: 13]  = {setting_copy_n[flow], ~count_copy[flow]};
+    assign config_words[7*flow +: 7] = {setting_copy_n[flow][6], ~count_copy[flow]};
+    assign span_words[6*flow +: 6]   = ~count_copy[flow];
   end
 
   // Peer read, one multiplexer for each of the four flows
@@ -377,6 +379,7 @@ module txe_select_state (
     logic       config_hit;
     logic       pending_hit;
     logic [7:0] pending_usage;
+    logic [5:0] copy_count;
 
     assign grant_hit     = grant_peer_hit[flow / 4] && grant_pending_hot[flow % 4];
     assign dec_hit       = dec_live && (dec_pending_flow == 8'(flow));
@@ -400,9 +403,13 @@ module txe_select_state (
       end
     end
 
+    assign copy_count = ({6{grant_hit}} & grant_word_member[flow % 4][5:0])
+                      | ({6{dec_hit && !grant_hit}} & dec_word_count)
+                      | ({6{config_hit && !grant_hit && !dec_hit}} & config_word_count);
+
     always_ff @(posedge clk) begin
       if (rst || pending_hit) begin
-        count_copy_n[flow] <= ~pending_usage[5:0];
+        count_copy[flow] <= copy_count;
       end
     end
 
@@ -446,7 +453,7 @@ module txe_select_state (
 
   for (genvar flow = 0; flow < FLOWS; flow++) begin : g_copy_check
     copy_matches: assert property (@(posedge clk)
-      !reset_seen || ((count_copy_n[flow] == ~usage[flow][5:0]) && (setting_copy_n[flow] == ~setting[flow])));
+      !reset_seen || ((count_copy[flow] == usage[flow][5:0]) && (setting_copy_n[flow] == ~setting[flow])));
   end
 
   grant_loads_word: assert property (@(posedge clk)
