@@ -147,16 +147,30 @@ module txe_rtx (
                      | (timer_rearm_valid ? (FLOWS'(1) << timer_rearm_flow) : '0)
                      | (expiry_load       ? (FLOWS'(1) << expiry_flow)      : '0);
 
+  // The reset goes through the write data of each group of 16 flows, so
+  // that no flop of the array needs a gate of its own for it. Each group's
+  // data is gated by its own load, so that synthesis keeps a net for every
+  // group and buffers it, instead of one net with 256 loads per bit.
+  logic [15:0] group_load;
+  logic [5:0]  deadline_source [16];
+
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      group_load[group] = (timer_arm_valid && timer_arm_flow[7:4] == 4'(group))
+                       || (timer_rearm_valid && timer_rearm_flow[7:4] == 4'(group))
+                       || (expiry_load && expiry_flow[7:4] == 4'(group));
+      deadline_source[group] = (group_load[group] && !rst) ? deadline_value : '0;
+    end
+  end
+
   for (genvar flow = 0; flow < FLOWS; flow++) begin : g_deadline
     logic load;
 
     assign load = load_select[flow];
 
     always_ff @(posedge gclk) begin
-      if (rst) begin
-        deadline[flow] <= '0;
-      end else if (load) begin
-        deadline[flow] <= deadline_value;
+      if (rst || load) begin
+        deadline[flow] <= deadline_source[flow / 16];
       end
     end
   end
