@@ -1303,16 +1303,31 @@ module txe_intake
 
   assign cancel_clear = cancel_valid && cancel_pending && cancel_tail == cancel_tag;
 
+  // The reset value of each tail is its queue number. It goes through two
+  // shared copies of the write data, one forced to 0 and one to 1 during
+  // rst, so that no tail flop needs a gate of its own for the reset.
+  logic [9:0] tail_clear;
+  logic [9:0] tail_set;
+
+  assign tail_clear = rst ? 10'h000 : main_tail;
+  assign tail_set   = rst ? 10'h3ff : main_tail;
+
+  always_ff @(posedge gclk) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (rst || (main_tail_write && main_hit[q])) begin
+        tail[q] <= (tail_set & 10'(q)) | (tail_clear & ~10'(q));
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        tail[q]    <= 10'(q);
         pending[q] <= 1'b0;
       end
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
         if (main_tail_write && main_hit[q]) begin
-          tail[q]    <= main_tail;
           pending[q] <= main_pending;
         end
         if (cancel_clear && cancel_hit[q]) begin
@@ -1541,6 +1556,5 @@ module txe_intake
         else $error("txe_intake: chunk end and reuse of one queue in one cycle");
     end
   end
-
 
 endmodule
