@@ -876,18 +876,29 @@ module txe_cpl
   assign entry_advance  = !entry_cancel && !entry_reuse;
   assign entry_complete = !entry_parked && entry_last;
 
+  // The reset value of each head is its queue number. It goes through two
+  // shared copies of the next tag, one forced to 0 and one to 1 during rst,
+  // so that no head flop needs a gate of its own for the reset.
+  logic [9:0] head_clear;
+  logic [9:0] head_set;
+
+  assign head_clear = rst ? 10'h000 : entry_next;
+  assign head_set   = rst ? 10'h3ff : entry_next;
+
+  always_ff @(posedge gclk) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (rst || (entry_valid && entry_hit[q] && entry_advance)) begin
+        head[q] <= (head_set & 10'(q)) | (head_clear & ~10'(q));
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (rst) begin
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        head[q] <= 10'(q);
-      end
       parked <= '0;
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
         if (entry_valid && entry_hit[q]) begin
-          if (entry_advance) begin
-            head[q] <= entry_next;
-          end
           parked[q] <= entry_cancel;
         end else begin
           if (unpark_valid && unpark_queue == 7'(q)) begin
@@ -947,23 +958,21 @@ module txe_cpl
   logic [31:0] clear_group;
   logic [31:0] clear_bit;
 
-  assign set_a_group = event_a_valid ? 32'(1) << event_a_tag[9:5] : '0;
+  // During rst the clear covers the whole map and the sets are off, so that
+  // the reset goes through the decodes and not through every bit.
+  assign set_a_group = (event_a_valid && !rst) ? 32'(1) << event_a_tag[9:5] : '0;
   assign set_a_bit   = 32'(1) << event_a_tag[4:0];
-  assign set_b_group = event_b_valid ? 32'(1) << event_b_tag[9:5] : '0;
+  assign set_b_group = (event_b_valid && !rst) ? 32'(1) << event_b_tag[9:5] : '0;
   assign set_b_bit   = 32'(1) << event_b_tag[4:0];
-  assign clear_group = entry_valid ? 32'(1) << entry_tag[9:5] : '0;
-  assign clear_bit   = 32'(1) << entry_tag[4:0];
+  assign clear_group = rst ? '1 : entry_valid ? 32'(1) << entry_tag[9:5] : '0;
+  assign clear_bit   = rst ? '1 : 32'(1) << entry_tag[4:0];
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
-      done_map <= '0;
-    end else begin
-      for (int g = 0; g < 32; g++) begin
-        for (int b = 0; b < 32; b++) begin
-          done_map[32*g + b] <= (done_map[32*g + b] & ~(clear_group[g] & clear_bit[b]))
-                              | (set_a_group[g] & set_a_bit[b])
-                              | (set_b_group[g] & set_b_bit[b]);
-        end
+    for (int g = 0; g < 32; g++) begin
+      for (int b = 0; b < 32; b++) begin
+        done_map[32*g + b] <= (done_map[32*g + b] & ~(clear_group[g] & clear_bit[b]))
+                            | (set_a_group[g] & set_a_bit[b])
+                            | (set_b_group[g] & set_b_bit[b]);
       end
     end
   end
