@@ -55,18 +55,34 @@ module txe_tags
   logic                tag_short;
 
   // Lowest set bit as an index, 0 when none
+  // Each level keeps the lower half's index while that half has a set bit
+  // and otherwise takes the upper half's, which is 0 when it has none.
   function automatic logic [4:0] first_of(input logic [31:0] bits);
-    logic [31:0] below;
-    logic [31:0] first;
-    below = bits << 1;
-    for (int step = 1; step < 32; step = step * 2) begin
-      below = below | (below << step);
+    logic [15:0] any1;
+    logic [15:0] index1;
+    logic [7:0]  any2;
+    logic [1:0]  index2 [8];
+    logic [3:0]  any3;
+    logic [2:0]  index3 [4];
+    logic [1:0]  any4;
+    logic [3:0]  index4 [2];
+    for (int n = 0; n < 16; n++) begin
+      any1[n]   = bits[2*n] | bits[2*n+1];
+      index1[n] = !bits[2*n] & bits[2*n+1];
     end
-    first    = bits & ~below;
-    first_of = '0;
-    for (int b = 0; b < 32; b++) begin
-      first_of |= first[b] ? 5'(b) : 5'd0;
+    for (int n = 0; n < 8; n++) begin
+      any2[n]   = any1[2*n] | any1[2*n+1];
+      index2[n] = any1[2*n] ? {1'b0, index1[2*n]} : {any1[2*n+1], index1[2*n+1]};
     end
+    for (int n = 0; n < 4; n++) begin
+      any3[n]   = any2[2*n] | any2[2*n+1];
+      index3[n] = any2[2*n] ? {1'b0, index2[2*n]} : {any2[2*n+1], index2[2*n+1]};
+    end
+    for (int n = 0; n < 2; n++) begin
+      any4[n]   = any3[2*n] | any3[2*n+1];
+      index4[n] = any3[2*n] ? {1'b0, index3[2*n]} : {any3[2*n+1], index3[2*n+1]};
+    end
+    first_of = any4[0] ? {1'b0, index4[0]} : {any4[1], index4[1]};
   endfunction
 
   // ------------------------------------------------------------------------
