@@ -315,6 +315,27 @@ inside the frozen outline. Sign-off's size check then reads 155,440 cells
 without buffers and ties against its 150,000 (148,500 before), so the
 size target of section 2 is missed until the added logic is made smaller.
 
+Six further changes bring the flat netlist back under the size limit
+without changing a cycle at the ports. The intake keeps its round-robin
+and direct choices in one register, ``choice_hit``, with one copy for the
+eligible vector, because both were read only as their OR. The selector
+stores its count copy in true polarity (``count_copy``) and writes it from
+the pending words, so that every flow needs one write multiplexer instead
+of two. The retransmit deadlines, the intake tails and the completion
+heads take their reset through shared write data instead of a gate on
+every flop, and the deadline data is split into groups of 16 flows so
+that each net can be buffered. The done map takes its reset through its
+group and bit decodes, and the tag allocator finds the first free bit of
+each group with a tree of halves. Yosys proves each change equivalent to
+the form before it (``equiv_simple`` and ``equiv_induct`` over two steps).
+Sign-off's size check reads 147,703 cells without buffers and ties on the
+netlist of these changes, and the testbench passes all 16 of sign-off's
+bench items. In the synthesis probe the paths shortened above stay within
+the spread of synthesis of their earlier figures, except the pick loop
+(287 to 377 ps) and the FSS write data (475 to 544 ps), which keep wide
+margins; the intake's ``s2_seg``, from the QC read data, reads 753 ps and
+ranged from 628 to 753 ps from one synthesis to the next.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the

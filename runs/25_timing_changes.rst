@@ -91,13 +91,34 @@ further. The stage's setup repair then took setup to -24.1 ps::
 
     final | 2 | 129 | 3 | 1 | 0 | +0.0% | -24.144 | -1266.2 | -33.7 | 2 | u_select.busy_any$_SDFF_PP0_/D
 
-and its hold repair started on 3,008 endpoints (-72.8 ps, most of them
-scan inputs), which was running when this record was written.
+and its hold repair worked on 3,008 endpoints (-72.8 ps, most of them
+scan inputs). The stage took 55 minutes, against 2 hours 42 minutes for
+run 22's, and its report reads::
 
-4. Not run
+    == 5_1_global_route
+    worst slack max -29.4
+    tns max -56.0
+    worst slack min -15.7
+    tns min -35.9
+    Design area 40198 um^2 60% utilization.
+
+with RSZ-0064 (hold not repaired within its margin at every endpoint).
+Detailed routing (up to 20 passes) started from this database and was
+running when this record was written.
+
+4. Size
+=======
+
+The thirteen changes raised sign-off's size count (cells without buffers
+and ties) from 148,500 to 155,440 against its 150,000. Six later changes
+(a502285 to 8054bb4, merged at b273d94, section 8 of the specification)
+bring it to 147,703, where the size check passes. Run 25 read the RTL
+before them; no run has placed the RTL of b273d94.
+
+5. Not run
 ==========
 
-Run 25 has not been routed in detail or judged by sign-off. The size check
-fails on its netlist. The ``ack_valid`` path to ``ack_ready``, which none
+Run 25 has not been routed in detail to the end or judged by sign-off.
+The size check fails on its netlist and passes on the later RTL. The ``ack_valid`` path to ``ack_ready``, which none
 of the changes touches, reads 790 ps in the synthesis probe against 745 ps
 before them and now misses after the tree.

@@ -23,10 +23,12 @@ on the merged RTL. Run 25, the first run of that RTL, places at -72.3 ps
 (TNS -1.5 ns, 136 endpoints) on the estimate with signal wires scaled to
 the global route, against -116.7 ps (TNS -40.1 ns) for run 24 on the
 earlier RTL; only the FSS read address, which gets its useful skew at the
-tree, misses the 56 ps target there. The changes cost cells: sign-off's
-size check now reads 155,440 cells without buffers and ties against its
-150,000 (148,500 before them), so the size check, closed before, is open
-again. The floorplan now draws a channel in front of QC and FSS and past
+tree, misses the 56 ps target there. Its global route ends without
+overflow at -53.5 ps before repair and -29.4 ps (hold -15.7 ps) after it.
+The timing changes cost cells (sign-off's size check read 155,440 cells
+without buffers and ties against its 150,000 on run 25's netlist), and six
+later changes, merged at b273d94 and also proven and benched, bring the
+count to 147,703; no run has placed that RTL yet. The floorplan now draws a channel in front of QC and FSS and past
 each channel mouth (run 24: overflow 858 to 710), and the port registers
 are ungated for the clocks check's port skew. No run of the current RTL
 has been routed in detail. Run 19 (RTL a2f1068) is the latest routed run
@@ -43,6 +45,8 @@ Closed:
   RTL;
 - global routing without overflow in runs 16 and 25 (runs 17 to 20 and
   22 to 24 overflowed by 531, 489, 534, 411, 622, 858 and 710);
+- the size check on the RTL of b273d94: 147,703 cells without buffers and
+  ties against 150,000 (`signoff run --only size` on its flat netlist);
 - IR drop in sign-off on run 19's final database with the bump array
   centred on the die: VSS 1.59%, VDD 1.68% against 2.4%;
 - in run 16's sign-off run: the design, structure, placement, grid,
@@ -59,9 +63,6 @@ Closed:
 
 Open:
 
-- the size check: 155,440 cells without buffers and ties on run 25's
-  netlist (173,543 cells) against 150,000; it passed with 148,500 before
-  the timing changes after run 23;
 - timing in sign-off (run 19, RTL a2f1068, no ECO stage): setup
   -170.1 ps at SS in func (1,604 endpoints, TNS -61.1 ns); hold -17.8 ps
   at FF (225 endpoints); 1,056 pins over the 320 ps slew limit at SS (up
@@ -72,7 +73,8 @@ Open:
   718 endpoints, the selector's busy and pending-count reads and the
   ``ack_valid`` input path), hold +3.7 ps; its global route ends without
   overflow and reads setup -53.5 ps (TNS -0.30 ns) and hold -72.8 ps
-  before its repairs, which were running when this README was written;
+  before its repairs and -29.4 ps (TNS -0.06 ns) and -15.7 ps after them;
+  its detailed routing was running when this README was written;
 - the ECO stage on the routed database: on run 19 its repairs reached
   -72.9 ps setup and +0.5 ps hold before its reroute was killed for
   memory beside other runs; it needs the machine to itself;
@@ -124,12 +126,12 @@ make targets named, at the commit or on the run named.
 | Testbench runs                                | all pass               | 12 of 12                           | bench, 965f325              |
 | Mutants caught, all modules / control         | 85% / 70%              | 29 of 30 (96.7%) / 20 of 20; 26 of 30 at 24ccc65 before the bench cases for three survivors (a) | mutants, 965f325 |
 | Coverage, lines / branches                    | 90% each               | 99.76% (2,459 of 2,465) / 99.62% (1,046 of 1,050) | coverage, 965f325 |
-| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 173,543 after synthesis of the current RTL, 155,440 without buffers and ties, so the size check fails; 165,919 at RETIRE_WIDTH 4 (a2f1068), where it passed; 167,990 at RETIRE_WIDTH 8, where it failed at 150,740 | sign-off size, run 25 (dbbabd4); run 17; run 16 |
+| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 165,780 after synthesis of the current RTL, 147,703 without buffers and ties, and the size check passes; 173,543 and 155,440 at dbbabd4 (run 25), where it failed; 165,919 at RETIRE_WIDTH 4 (a2f1068); 167,990 at RETIRE_WIDTH 8, where it failed at 150,740 | sign-off size, b273d94; run 25; run 17; run 16 |
 | Setup at SS, func, after placement            | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps (run 16); -30.9 ps (run 17); -35.2 ps (run 18); -60.6 ps (run 19); -29.4 ps, TNS -0.21 ns (run 20); on the estimate with signal wires times 1.5: -134.1 ps, TNS -48.2 ns (run 23), -116.7 ps, TNS -40.1 ns (run 24, channels), -72.3 ps, TNS -1.5 ns at the FSS read address, the rest -51.2 ps or better (run 25, current RTL) | run 16 to 20, 23 to 25 |
 | Setup at SS, func, after the clock tree       | met, routed            | -103.5 ps, TNS -1.76 ns (run 16); -87.7 ps (run 17); -121.1 ps (run 18); -48.0 ps, TNS -3.89 ns (run 19); -79.0 ps, TNS -23.2 ns (run 20); -57.1 ps, TNS -7.7 ns (run 21); -52.5 ps, TNS -10.4 ns (run 22); on the scaled estimate -274.4 ps (run 23), -237.1 ps (run 24), -103.3 ps, TNS -14.0 ns (run 25, current RTL) | run 16 to 25 |
 | Hold, func, after the clock tree              | 0 or more              | -22.7 ps, 14,013 hold buffers (run 16); -13.7 ps, 10,104 delay cells (run 19); +3.8 ps, 9,149 delay cells (run 20); -67.7 ps, 11,718 delay cells (run 21); -7.0 ps, 10,453 delay cells (run 22); +3.7 ps, 9,026 delay cells (run 25) | run 16 to 25 |
 | Global routing overflow                       | 0                      | 0, wirelength 2.52 m (run 16); 531, 489, 534 and 411 (runs 17 to 20); 622 (run 22); 858 (run 23); 710 with the channels at QC, FSS and the channel mouths (run 24); 0, wirelength 2.66 m (run 25, current RTL) | run 16 to 25 |
-| Setup and hold on global-route parasitics     | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before (run 16, 16a); run 17: -219.2 ps before and -111.2 ps after setup repair, hold -108.1 ps before its repair; without repair -212.0 ps and -86.8 ps (run 18), -267.1 ps and -67.4 ps (run 19), -274.2 ps and -145.0 ps (run 20); run 19's stage: -195.2 ps before and -91.4 ps after setup repair, -142.7 ps after its last reroute, hold -14.6 ps after repair; run 22's stage -232.1 ps and -91.4 ps before repair, -86.7 ps (TNS -5.2 ns) and -54.2 ps after; without repair -192.2 ps and -132.5 ps (run 23), -203.6 ps and -76.0 ps (run 24); run 25's stage before repair -53.5 ps (TNS -0.30 ns) and -72.8 ps (TNS -9.3 ns) | run 16 to 25 |
+| Setup and hold on global-route parasitics     | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before (run 16, 16a); run 17: -219.2 ps before and -111.2 ps after setup repair, hold -108.1 ps before its repair; without repair -212.0 ps and -86.8 ps (run 18), -267.1 ps and -67.4 ps (run 19), -274.2 ps and -145.0 ps (run 20); run 19's stage: -195.2 ps before and -91.4 ps after setup repair, -142.7 ps after its last reroute, hold -14.6 ps after repair; run 22's stage -232.1 ps and -91.4 ps before repair, -86.7 ps (TNS -5.2 ns) and -54.2 ps after; without repair -192.2 ps and -132.5 ps (run 23), -203.6 ps and -76.0 ps (run 24); run 25's stage -53.5 ps (TNS -0.30 ns) and -72.8 ps (TNS -9.3 ns) before repair, -29.4 ps (TNS -0.06 ns) and -15.7 ps after | run 16 to 25 |
 | Setup and hold on extracted parasitics        | met, routed            | setup -116.1 ps (TNS -37.6 ns) at SS, hold -25.9 ps at FF; setup -170.1 ps (TNS -61.0 ns) at SS, hold -17.8 ps at FF (run 19, no ECO stage) | run 16 and 19, finish stage |
 | Detailed routing violations                   | 0                      | 70 after six passes (115,839 after the first); 379 after seven passes (126,896 after the first) in run 19 | run 16, 19 |
 | Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
