@@ -119,6 +119,7 @@ before them; no run has placed the RTL of b273d94.
 ==========
 
 Run 25 has not been routed in detail to the end or judged by sign-off.
-The size check fails on its netlist and passes on the later RTL. The ``ack_valid`` path to ``ack_ready``, which none
-of the changes touches, reads 790 ps in the synthesis probe against 745 ps
-before them and now misses after the tree.
+The size check fails on its netlist and passes on the later RTL. The
+``ack_valid`` path to ``ack_ready``, which none of the changes touches,
+reads 790 ps in the synthesis probe against 745 ps before them and now
+misses after the tree.
