@@ -103,7 +103,8 @@ run 22's, and its report reads::
     Design area 40198 um^2 60% utilization.
 
 with RSZ-0064 (hold not repaired within its margin at every endpoint).
-Detailed routing (up to 20 passes) started from this database and was
+Detailed routing (up to 20 passes) started from this database; its first
+three passes left 126,813, 37,903 and 35,383 violations, and it was still
 running when this record was written.
 
 4. Size
@@ -113,7 +114,9 @@ The thirteen changes raised sign-off's size count (cells without buffers
 and ties) from 148,500 to 155,440 against its 150,000. Six later changes
 (a502285 to 8054bb4, merged at b273d94, section 8 of the specification)
 bring it to 147,703, where the size check passes. Run 25 read the RTL
-before them; no run has placed the RTL of b273d94.
+before them. Run 26 placed the RTL of b273d94 (3 threads, beside run 25's
+detailed routing) at -58.9 ps, TNS -8.0 ns, area 37,198 um2, against run
+25's -72.3 ps and -1.5 ns; it went no further.
 
 5. Not run
 ==========
