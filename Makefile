@@ -186,12 +186,12 @@ count:
 # resumes from the last stage that is still current.
 signoff:
 	$(MAKE) final gds views
-	signoff run $(CONFIG) -j $(THREADS); verdict=$$?; \
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS); verdict=$$?; \
 	$(MAKE) -k check-floorplan vt-mix scan-shift four-state power-ratios; checks=$$?; \
 	test $$verdict -eq 0 -a $$checks -eq 0
 
 bench:
-	signoff run $(CONFIG) --only design,bench --out build/signoff-bench
+	signoff run $(CONFIG) -D build=$(BUILD) --only design,bench --out $(BUILD)/signoff-bench
 
 model:
 	model/murphi/run.sh

@@ -4,7 +4,7 @@
 
 .PHONY: power-ratios power-ratios-fault vt-mix vt-mix-fault
 
-POWER_OUT   := build/signoff-power
+POWER_OUT    = $(BUILD)/signoff-power
 POWER_CASES := tests/cases/power_ratios
 VT_CASES    := tests/cases/vt_mix
 
@@ -14,11 +14,11 @@ VT_CASES    := tests/cases/vt_mix
 # One power run of the sign-off command for each workload, over the window
 # that its test marks with FIGURE lines
 power-ratios: $(BUILD)/6_final.odb
-	signoff run $(CONFIG) --only power --out $(POWER_OUT)/full_load -j $(THREADS) \
+	signoff run $(CONFIG) -D build=$(BUILD) --only power --out $(POWER_OUT)/full_load -j $(THREADS) \
 	    -D workload=test=full_load -D window_start=steady_start_ns -D window_end=steady_end_ns
-	signoff run $(CONFIG) --only power --out $(POWER_OUT)/partial_load -j $(THREADS) \
+	signoff run $(CONFIG) -D build=$(BUILD) --only power --out $(POWER_OUT)/partial_load -j $(THREADS) \
 	    -D workload=test=partial_load -D window_start=steady_start_ns -D window_end=steady_end_ns
-	signoff run $(CONFIG) --only power --out $(POWER_OUT)/idle -j $(THREADS) \
+	signoff run $(CONFIG) -D build=$(BUILD) --only power --out $(POWER_OUT)/idle -j $(THREADS) \
 	    -D workload=test=idle -D window_start=idle_start_ns -D window_end=idle_end_ns
 	python3 scripts/power_ratios.py $(POWER_OUT)/full_load $(POWER_OUT)/partial_load $(POWER_OUT)/idle
 
