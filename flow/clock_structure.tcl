@@ -53,6 +53,17 @@ proc place_clock_roots {block root_buffer} {
 }
 
 # --------------------------------------------------------------------------
+# Clones left by the tree builder
+# --------------------------------------------------------------------------
+proc check_clock_clones {block} {
+    foreach inst [$block getInsts] {
+        if {[string match clone_* [$inst getName]]} {
+            error "clock_structure: the tree builder cloned a clock driver ([$inst getName])"
+        }
+    }
+}
+
+# --------------------------------------------------------------------------
 # Clock trunk
 # --------------------------------------------------------------------------
 # The clock port lies on the south edge and the roots at the core centre.

@@ -39,11 +39,28 @@ set_wire_rc -clock -layer M5
 # leaf gates' registers against the plain ones inside each tree: run 13
 # went from -353.6 ps at placement to -253.9 ps after the tree with it.
 set insertion_flag [expr {$::env(CLOCK_GATE_INSERTION) ? "" : "-no_insertion_delay"}]
+
+# The tree builder clones any unfixed driver of a listed net, or gate below
+# it, whose sinks lie in clusters far apart, and builds no tree below the
+# clone. Run 26 got a copy of the ungated root beside the output descriptor,
+# driving its 82 registers directly at 250 ps before the mean arrival.
+# Drivers and gates are therefore held FIRM while the tree is built.
+set held {}
+foreach inst [$block getInsts] {
+    if {([is_gate $inst] || [$inst getName] eq "clk_ungated_root") && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
 clock_tree_synthesis -clk_nets [concat $root_nets ring_clk] {*}$insertion_flag \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none \
     -macro_clustering_size $::env(CLOCK_MACRO_CLUSTER_SIZE) \
     -macro_clustering_max_diameter $::env(CLOCK_MACRO_CLUSTER_UM) \
     -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_clock_clones $block
 
 set ::clock_tree_built 1
 read_constraints
