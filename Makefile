@@ -35,7 +35,9 @@ INPUTS_place     = flow/place.tcl flow/fanout_tree.tcl flow/clock_leaf.tcl flow/
 INPUTS_cts       = flow/cts.tcl flow/hold_repair.tcl flow/open.tcl flow/report.tcl $(wildcard constraints/*.sdc) flow/clock_leaf.tcl flow/clock_structure.tcl flow/useful_skew.tcl $(SET),Placement,Clock\ tree,Hold\ buffers,Routing
 INPUTS_groute    = flow/global_route.tcl flow/hold_repair.tcl flow/open.tcl flow/report.tcl $(SET),Placement,Hold\ buffers,Routing,Route\ passes
 INPUTS_droute    = flow/detail_route.tcl flow/open.tcl $(SET),Routing,Route\ passes
+INPUTS_extract   = flow/extract.tcl flow/open.tcl $(SET),Routing
 INPUTS_eco       = flow/eco.tcl flow/hold_repair.tcl flow/open.tcl flow/report.tcl $(wildcard constraints/*.sdc) $(SET),Placement,Hold\ buffers,Routing,Route\ passes
+INPUTS_ecoroute  = flow/eco_route.tcl flow/open.tcl $(SET),Routing,Route\ passes
 INPUTS_finish    = flow/finish.tcl flow/open.tcl flow/report.tcl $(SET),Routing
 INPUTS_gds       = flow/stream_gds.py $(SET)
 INPUTS_ci        = flow/ci_legalize.tcl flow/open.tcl $(wildcard constraints/*.sdc) $(SET),Placement,Routing
@@ -117,9 +119,17 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb $(call stamp,groute)
 $(BUILD)/5_route.odb: $(BUILD)/5_1_global_route.odb $(call stamp,droute)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/5_2_detail_route.log flow/detail_route.tcl
 
-# The last repairs on extracted parasitics, rerouting only what they touch
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb $(call stamp,eco)
-	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+# The last repairs on extracted parasitics, rerouting only what they
+# touch. Extraction, repair and routing each take a session of their own,
+# so that no session holds timing data and the router together.
+$(BUILD)/5_3_eco_in.spef: $(BUILD)/5_route.odb $(call stamp,extract)
+	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/5_3_extract.log flow/extract.tcl
+
+$(BUILD)/5_3_eco_repair.odb: $(BUILD)/5_route.odb $(BUILD)/5_3_eco_in.spef $(call stamp,eco)
+	STAGE_IN=$< STAGE_OUT=$@ ECO_SPEF=$(BUILD)/5_3_eco_in.spef $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco_repair.odb $(call stamp,ecoroute)
+	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/5_3_eco_route.log flow/eco_route.tcl
 
 $(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(call stamp,finish)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl

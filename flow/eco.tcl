@@ -3,12 +3,15 @@
 # ==========================================================================
 #
 # Repairs slew and capacitance, setup and then hold on the parasitics
-# extracted from the routed wires, and routes only what the repairs
-# touched: new cells and resized ones are legalized with every other cell
-# locked, and only the nets whose pins were added, removed or moved, and
-# the nets that detailed routing left in violations, lose their wires
-# before the incremental global route and detailed routing. With nothing
-# to repair, the database is written back unchanged.
+# extracted from the routed wires (flow/extract.tcl). New cells and
+# resized ones are legalized with every other cell locked, and only the
+# nets whose pins were added, removed or moved, and the nets that detailed
+# routing left in violations, lose their wires and get new guides.
+# flow/eco_route.tcl routes them in a session of its own.
+#
+# Run 25's ECO in one session held 29 GB of timing data and the global
+# route when detailed routing began, and was killed for memory at 47 GB.
+# Extraction, repair and routing now each end their session.
 
 source flow/open.tcl
 source flow/report.tcl
@@ -25,12 +28,9 @@ file mkdir $reports
 # --------------------------------------------------------------------------
 # Parasitics of the routed wires
 # --------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(STAGE_OUT)]_in.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+set summary [file rootname $::env(STAGE_OUT)].nets
 
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
@@ -63,6 +63,9 @@ if {$setup_before >= $setup_goal && $hold_before >= $hold_goal && $electrical_be
     && [dict size $drc_nets] == 0} {
     puts "eco: nothing to repair"
     write_db $::env(STAGE_OUT)
+    set file [open $summary w]
+    puts $file 0
+    close $file
     exit
 }
 
@@ -151,17 +154,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $added_cells cells added, $touched nets to reroute"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
-
-# --------------------------------------------------------------------------
-# Timing after the reroute
-# --------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-puts [format "eco: after, setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
-    [expr {[sta::worst_slack_cmd min] * 1e12}]]
-stage_report 5_3_eco
 write_db $::env(STAGE_OUT)
+set file [open $summary w]
+puts $file $touched
+close $file
