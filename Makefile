@@ -36,8 +36,8 @@ INPUTS_cts       = flow/cts.tcl flow/hold_repair.tcl flow/open.tcl flow/report.t
 INPUTS_groute    = flow/global_route.tcl flow/hold_repair.tcl flow/open.tcl flow/report.tcl $(SET),Placement,Hold\ buffers,Routing,Route\ passes
 INPUTS_droute    = flow/detail_route.tcl flow/open.tcl $(SET),Routing,Route\ passes
 INPUTS_extract   = flow/extract.tcl flow/open.tcl $(SET),Routing
-INPUTS_eco       = flow/eco.tcl flow/hold_repair.tcl flow/open.tcl flow/report.tcl $(wildcard constraints/*.sdc) $(SET),Placement,Hold\ buffers,Routing,Route\ passes
-INPUTS_ecoroute  = flow/eco_route.tcl flow/open.tcl $(SET),Routing,Route\ passes
+INPUTS_eco       = flow/eco.tcl flow/eco_clear.tcl flow/hold_repair.tcl flow/open.tcl flow/report.tcl $(wildcard constraints/*.sdc) $(SET),Placement,Hold\ buffers,Routing,Route\ passes
+INPUTS_ecoroute  = flow/eco_route.tcl flow/eco_clear.tcl flow/open.tcl $(SET),Routing,Route\ passes
 INPUTS_finish    = flow/finish.tcl flow/open.tcl flow/report.tcl $(SET),Routing
 INPUTS_gds       = flow/stream_gds.py $(SET)
 INPUTS_ci        = flow/ci_legalize.tcl flow/open.tcl $(wildcard constraints/*.sdc) $(SET),Placement,Routing
@@ -128,8 +128,16 @@ $(BUILD)/5_3_eco_in.spef: $(BUILD)/5_route.odb $(call stamp,extract)
 $(BUILD)/5_3_eco_repair.odb: $(BUILD)/5_route.odb $(BUILD)/5_3_eco_in.spef $(call stamp,eco)
 	STAGE_IN=$< STAGE_OUT=$@ ECO_SPEF=$(BUILD)/5_3_eco_in.spef $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
 
+# A routing attempt that stops on pins without an access point (DRT-1231)
+# names them for the next one, which clears the wires around them.
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco_repair.odb $(call stamp,ecoroute)
-	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/5_3_eco_route.log flow/eco_route.tcl
+	rm -f $(BUILD)/5_3_eco.pins
+	for attempt in 1 2 3; do \
+	    STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/5_3_eco_route_$$attempt.log flow/eco_route.tcl && exit 0; \
+	    grep -o 'DRT-1231\] Pin [^ ]*' $(LOGS)/5_3_eco_route_$$attempt.log | cut -d' ' -f3 > $(BUILD)/5_3_eco.new_pins; \
+	    test -s $(BUILD)/5_3_eco.new_pins || exit 1; \
+	    cat $(BUILD)/5_3_eco.new_pins >> $(BUILD)/5_3_eco.pins; \
+	done; exit 1
 
 $(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(call stamp,finish)
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl

@@ -16,6 +16,7 @@
 source flow/open.tcl
 source flow/report.tcl
 source flow/hold_repair.tcl
+source flow/eco_clear.tcl
 open_stage $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_constraints
@@ -133,46 +134,16 @@ check_placement -verbose
 # Cells beside a new, resized or moved cell lose their wires too. Run 25's
 # ECO routing stopped after 14 minutes on two pins of untouched flops beside
 # new hold buffers, which had no access point left (DRT-1231).
-set micron [$block getDbUnitsPerMicron]
-set reach [expr {$micron}]
-set bin [expr {5 * $micron}]
-set cells_by_bin {}
+set changed {}
 foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set column [expr {([$box xMin] - $reach) / $bin}]} {$column <= ([$box xMax] + $reach) / $bin} {incr column} {
-        dict lappend cells_by_bin "$column,[expr {[$box yMin] / $bin}]" $inst
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend changed $inst
     }
 }
 set neighbour_nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set row [expr {$y0 / $bin - 1}]} {$row <= $y1 / $bin} {incr row} {
-        for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
-            if {![dict exists $cells_by_bin "$column,$row"]} {
-                continue
-            }
-            foreach other [dict get $cells_by_bin "$column,$row"] {
-                set near [$other getBBox]
-                if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
-                    continue
-                }
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        dict set neighbour_nets [$net getName] 1
-                    }
-                }
-            }
-        }
-    }
+foreach name [nets_around $block $changed [$block getDbUnitsPerMicron]] {
+    dict set neighbour_nets $name 1
 }
 puts "eco: [dict size $neighbour_nets] nets on cells beside the changed ones"
 
