@@ -201,13 +201,14 @@ module txe_rtx (
   // registered, formed from the following group in the cycle in which the
   // sweep advances. The check uses the tick count of the cycle before its
   // use. A lane whose deadline is loaded in that cycle is taken as not
-  // expired, because the load always leaves the flow unexpired.
+  // expired, because the load always leaves the flow unexpired. The lane
+  // checks are kept nets, so that scan_advance selects after them.
   logic [15:0]      following_hot;
   logic [15:0]      second_hot;
-  logic [LANES-1:0] busy_current;
-  logic [LANES-1:0] busy_following;
-  logic [LANES-1:0] late_current;
-  logic [LANES-1:0] late_following;
+  (* keep *) logic [LANES-1:0] busy_current;
+  (* keep *) logic [LANES-1:0] busy_following;
+  (* keep *) logic [LANES-1:0] late_current;
+  (* keep *) logic [LANES-1:0] late_following;
   logic [LANES-1:0] load_lane  [3];
   logic [2:0]       load_valid;
   logic [7:0]       load_flow  [3];
@@ -333,19 +334,31 @@ module txe_rtx (
     end
   end
 
-  assign probe_start = (live_hits != '0) && !probe_valid && (!probe_outstanding || probe_done)
-                    && held_room;
+  // Advance for both values of held_room
+  // held_room depends on the held span and on a probe that ends in this
+  // cycle, so it is the last term of the advance and selects last.
+  logic probe_open;
+  logic advance_with_room;
+  logic advance_without_room;
+
+  assign probe_open  = !probe_valid && (!probe_outstanding || probe_done);
+  assign probe_start = (live_hits != '0) && probe_open && held_room;
 
   always_comb begin
-    scan_advance = 1'b0;
+    advance_with_room    = 1'b0;
+    advance_without_room = 1'b0;
     if (hits == '0) begin
-      scan_advance = any_busy && (lane_expired == '0);
+      advance_with_room    = any_busy && (lane_expired == '0);
+      advance_without_room = any_busy && (lane_expired == '0);
     end else if (live_hits == '0) begin
-      scan_advance = 1'b1;
-    end else if (probe_start) begin
-      scan_advance = live_single;
+      advance_with_room    = 1'b1;
+      advance_without_room = 1'b1;
+    end else begin
+      advance_with_room    = probe_open && live_single;
     end
   end
+
+  assign scan_advance = held_room ? advance_with_room : advance_without_room;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -610,18 +623,29 @@ module txe_rtx (
   // that the probe start does not wait for the burst. With at most one
   // entry taken, the PSNs ahead are the walker's and those of that entry or
   // of the probe ending now.
-  logic [5:0] queued_span;
-  logic       walk_short;
+  function automatic logic short_walk(input logic [5:0] left, input logic [5:0] queued);
+    return (left[5:2] == 4'd0) && (queued[5:2] == 4'd0)
+        && ({1'b0, left[1:0]} + {1'b0, queued[1:0]} <= 3'd2);
+  endfunction
+
+  function automatic logic room_without_expiry(input logic [1:0] count,
+                                               input logic [5:0] left,
+                                               input logic [5:0] span);
+    return (count == 2'd0) ? short_walk(left, 6'd0)
+         : (count == 2'd1) && short_walk(left, span);
+  endfunction
+
+  // Room with and without a probe ending now
+  // The room without one is registered from the next entry count, walker
+  // and head span, and the probe's end selects last, so that the span
+  // compare stays off the sweep's advance.
+  logic room_if_expiry;
+  logic room_if_none;
 
   assign held_valid      = held_count != 2'd0;
   assign held_count_next = held_count + 2'(expiry_confirmed) - 2'(burst_begin);
-  assign queued_span     = (held_count != 2'd0) ? held_span[0]
-                         : expiry_confirmed     ? probe_span
-                         : 6'd0;
-  assign walk_short      = (burst_left[5:2] == 4'd0) && (queued_span[5:2] == 4'd0)
-                        && ({1'b0, burst_left[1:0]} + {1'b0, queued_span[1:0]} <= 3'd2);
-  assign held_room       = ((held_count == 2'd0) || ((held_count == 2'd1) && !expiry_confirmed))
-                        && walk_short;
+  assign room_if_expiry  = (held_count == 2'd0) && short_walk(burst_left, probe_span);
+  assign held_room       = expiry_confirmed ? room_if_expiry : room_if_none;
 
   // Burst state, formed as next values for the busy flag below.
   // rtx_desc_ready follows desc_ready, which arrives late in the cycle, so
@@ -731,6 +755,9 @@ module txe_rtx (
       held_span[entry]   <= held_span_next[burst_begin][entry];
       held_map[entry]    <= held_map_next[burst_begin][entry];
     end
+
+    room_if_none <= room_without_expiry(rst ? 2'd0 : held_count_next, burst_left_next,
+                                        held_span_next[burst_begin][0]);
 
     if (burst_begin) begin
       burst_flow <= held_flow[0];
