@@ -834,6 +834,16 @@ module txe_cpl
     end
   end
 
+  // Copy of entry_valid for the head loads
+  // The 128 head enables each drive a leaf clock gate, whose enable is due
+  // early, so they get their own copy and not the end of entry_valid's
+  // buffer tree.
+  (* keep *) logic entry_valid_head;
+
+  always_ff @(posedge gclk) begin
+    entry_valid_head <= !rst && read_valid && read_good;
+  end
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       walk_issue_hit <= '0;
@@ -866,14 +876,25 @@ module txe_cpl
     entry       <= read_word;
   end
 
+  // Last-chunk and continue flags of the entry
+  // They are registered from the read word beside the entry, because
+  // entry_advance feeds the load enable of every head and so every head's
+  // leaf clock gate, whose enable is due early.
+  logic read_word_last;
+
+  assign read_word_last = read_word[F_ERROR] || read_word[F_CHUNK +: 7] == read_word[F_LAST +: 7];
+
+  always_ff @(posedge gclk) begin
+    entry_last      <= read_word_last;
+    entry_continues <= read_word_last ? !read_word[F_PENDING] : !read_word[F_WAIT];
+  end
+
   // ------------------------------------------------------------------------
   // Walk: process the registered entry
   // ------------------------------------------------------------------------
-  assign entry_last     = entry[F_ERROR] || entry[F_CHUNK +: 7] == entry[F_LAST +: 7];
-  assign entry_continues = entry_last ? !entry[F_PENDING] : !entry[F_WAIT];
   assign entry_cancel   = !entry_parked && entry_last && entry[F_PENDING];
   assign entry_reuse    = !entry_parked && !entry_last && entry[F_WAIT];
-  assign entry_advance  = !entry_cancel && !entry_reuse;
+  assign entry_advance  = entry_parked || entry_continues;
   assign entry_complete = !entry_parked && entry_last;
 
   // The reset value of each head is its queue number. It goes through two
@@ -887,7 +908,7 @@ module txe_cpl
 
   always_ff @(posedge gclk) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (rst || (entry_valid && entry_hit[q] && entry_advance)) begin
+      if (rst || (entry_valid_head && entry_hit[q] && entry_advance)) begin
         head[q] <= (head_set & 10'(q)) | (head_clear & ~10'(q));
       end
     end
