@@ -336,6 +336,26 @@ the spread of synthesis of their earlier figures, except the pick loop
 margins; the intake's ``s2_seg``, from the QC read data, reads 753 ps and
 ranged from 628 to 753 ps from one synthesis to the next.
 
+Run 26's tree, the first of these changes, missed by up to 170.7 ps, and
+two later changes shorten the paths that the area changes had lengthened
+in the retransmit and completion units. The retransmit unit's room check
+for a new probe fed ``scan_advance``, which reaches every lane register.
+The room without a probe ending in the same cycle depends only on the
+entry count, the walker and the head span, so it is registered as
+``room_if_none`` from their next values, and ``held_room`` selects last
+between the two forms of the advance. The ``held_span`` paths into the
+lanes (-123.6 ps in run 26) then no longer exist. Each completion head
+loads through its own leaf clock gate, whose enable included the
+last-chunk compare on the entry word and the end of the ``entry_valid``
+buffer tree. The last-chunk and continue flags are now registered from
+the read word beside the entry (``entry_last``, ``entry_continues``), and
+the head enables take a kept copy of ``entry_valid``
+(``entry_valid_head``), which brings the probe arrival at those enables
+from 405 ps to 256 ps. Yosys proves both changes (``equiv_simple`` and
+``equiv_induct`` over two steps, 3,800 and 9,783 cells, the completion
+unit with its MT banks as shared black boxes). Sign-off's size check
+reads 148,048 cells, and the testbench passes all 16 bench items.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the
