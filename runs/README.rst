@@ -100,12 +100,16 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               mouth (placement
               -116.7 ps, tree
               -237.1 ps, TNS -135.7 ns)
-25   dbbabd4  timing changes in six       groute (o)   -53.5      -0.30        -72.8      0           n/a      39,886
+25   dbbabd4  timing changes in six       final (q)    -93.9      -1.43        -26.0      0           3        40,198
               units, ungated port
               registers, run 24's
               floorplan (placement
               -72.3 ps, tree -103.3 ps,
-              TNS -14.0 ns)
+              global route -53.5 ps
+              before repair)
+26   b273d94  area changes; tree without  CTS          -158.4     -65.6        -27.3      n/a         n/a      39,461
+              clones (first tree with
+              a cloned root -189.1 ps)
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
@@ -154,6 +158,11 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
     tree's. Run 24 took run 23's synthesis and scan databases, and its
     tree and global route ran the stage scripts directly, because the
     synthesis settings had changed after its placement.
+(q) sign-off's slack check on the final database, finished from the routed
+    database without the ECO stage, whose detailed routing did not
+    complete (``26_eco_sessions.rst``); hold is the worst of both corners
+    (FF). The DRC count is the detailed router's after its 13th pass. Its
+    ECO, finish and GDS ran the stage scripts directly.
 
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record, except run 09,
@@ -165,7 +174,7 @@ and DRC the detailed router's count. The placement picture of run 02 is
 16's are ``16_route.png`` (cells by unit) and ``16_route_metal.png`` (M4 to
 M7 of its GDS). ``19_cts.png`` shows run 19's tree database by unit and
 ``19_route.png`` its final database; ``25_cts.png`` shows run 25's tree
-database.
+database and ``25_final.png`` its final database.
 
 2. Records
 ==========
@@ -220,3 +229,6 @@ The records of the runs are listed below.
   channel mouths (run 24), and the ungated port registers.
 * ``25_timing_changes.rst``: the thirteen RTL timing changes after run 23,
   and run 25 through its tree to a global route without overflow.
+* ``26_eco_sessions.rst``: run 25's detailed routing, its ECO in three
+  sessions and the pins without an access point, its final database
+  judged by a sign-off subset, and run 26's cloned clock root.

@@ -8,97 +8,81 @@ acks, retransmits on timeout and returns completions in posting order. It is
 one flat block, `lundy_txe`, in the asap7 kit at 900 MHz, with 12 SRAM
 macros.
 
-![lundy_txe after detailed routing, cells coloured by unit: intake blue, selector red, ack green, completion purple, retransmit yellow, tags cyan, unassigned and repair cells white, SRAMs grey (run 19's final database)](runs/19_route.png)
+![lundy_txe after detailed routing, cells coloured by unit: intake blue, selector red, ack green, completion purple, retransmit yellow, tags cyan, unassigned and repair cells white, SRAMs grey (run 25's final database)](runs/25_final.png)
 
 **Status: not signed off.** The RTL is complete at full size and frozen at
 commit 392afa4, with the outline that 53% gives on its netlist (core 317.52 x
-211.68 um). The changes after freeze, each with its reason, are listed in
-section 8 of the specification. The last thirteen (from f50eec5 to
-1578998, merged at dbbabd4) shorten the setup paths that run 23's
-placement missed in the intake, the selector, the tag allocator, the
-completion unit, the ack unit's PMM queues and the retransmit scan; none
-changes a cycle at the ports, each unit's change is proven equivalent by
-Yosys or SymbiYosys, and the testbench passes all of sign-off's bench items
-on the merged RTL. Run 25, the first run of that RTL, places at -72.3 ps
-(TNS -1.5 ns, 136 endpoints) on the estimate with signal wires scaled to
-the global route, against -116.7 ps (TNS -40.1 ns) for run 24 on the
-earlier RTL; only the FSS read address, which gets its useful skew at the
-tree, misses the 56 ps target there. Its global route ends without
-overflow at -53.5 ps before repair and -29.4 ps (hold -15.7 ps) after it.
-The timing changes cost cells (sign-off's size check read 155,440 cells
-without buffers and ties against its 150,000 on run 25's netlist), and six
-later changes, merged at b273d94 and also proven and benched, bring the
-count to 147,703; no run has placed that RTL yet. The floorplan now draws a channel in front of QC and FSS and past
-each channel mouth (run 24: overflow 858 to 710), and the port registers
-are ungated for the clocks check's port skew. No run of the current RTL
-has been routed in detail. Run 19 (RTL a2f1068) is the latest routed run
-judged by sign-off (`runs/21_sram_clock_drivers.rst`): setup -170.1 ps,
-hold -17.8 ps, clock slew over its limit at 81 clock pins and IR within
-its limit on both rails. The flow's figures below come from the commits
-that `runs/README.rst` names for each run; this README's text is of the
-commit that adds run 25's record.
+211.68 um). The changes after freeze, each with its reason and proof, are
+listed in section 8 of the specification. Thirteen timing changes (merged at
+dbbabd4) were followed by six area changes (merged at b273d94) that bring
+sign-off's size count back under its limit, and by two timing changes in the
+retransmit and completion units (merged at 94ef9b9, size count 148,048).
+Run 25 (RTL dbbabd4) is the latest routed run: its detailed routing
+converged to 3 violations in 13 passes, and sign-off judged its final
+database without the ECO stage (`runs/26_eco_sessions.rst`): LVS passes,
+setup misses by 93.9 ps at 99 endpoints and hold by 26.0 ps, and 96 pins
+exceed the slew limit at SS. The ECO's repairs on that database reach
+-12.5 ps setup and +5.0 ps hold, but its detailed routing has not completed
+(memory, then pins without an access point; the stage now runs in three
+sessions and retries around such pins). Run 26 of the RTL of b273d94
+showed that the area changes lengthen selector, retransmit and tag paths
+(tree -158.4 ps against run 25's -103.3 ps) and that the tree builder
+could clone a clock root, which the flow now prevents. The flow's figures
+below come from the commits that `runs/README.rst` names for each run;
+this README's text is of the commit that adds run 26's record.
 
 Closed:
 
 - all twelve testbench runs, with the throughput and latency targets, on
   the current RTL, and 99.8% line and 99.6% branch coverage at the frozen
   RTL;
-- global routing without overflow in runs 16 and 25 (runs 17 to 20 and
-  22 to 24 overflowed by 531, 489, 534, 411, 622, 858 and 710);
-- the size check on the RTL of b273d94: 147,703 cells without buffers and
-  ties against 150,000 (`signoff run --only size` on its flat netlist);
+- LVS in sign-off on run 25's GDS (RTL dbbabd4): every pin and port on its
+  net, no short (run 16 had 7);
+- global routing without overflow in runs 16 and 25, and run 25's detailed
+  routing converged to 3 violations in 13 passes;
+- the size check: 147,703 cells without buffers and ties on the RTL of
+  b273d94 against 150,000, and 148,048 with the two later changes (by the
+  same `signoff run --only size` on each flat netlist);
 - IR drop in sign-off on run 19's final database with the bump array
   centred on the die: VSS 1.59%, VDD 1.68% against 2.4%;
-- in run 16's sign-off run: the design, structure, placement, grid,
-  equivalence (final against synthesized netlist), bench, coverage,
-  crossings, mutant, gate-level simulation, parasitics, corners, SDC,
-  constrained, exceptions, macros and power checks, setup in shift, and
-  the rule deck on
-  the 146 of 726 windows that the check draws (no marker outside the rules
-  that stock blocks break too);
+- in run 25's sign-off subset: the structure, equivalence, placement,
+  power, crossings, parasitics and corners checks; in run 16's full run
+  the design, grid, bench, coverage, mutant, gate-level simulation, SDC,
+  constrained, exceptions and macros checks too, and the rule deck on the
+  146 of 726 windows that the check draws;
 - the project's own floorplan, scan chain, Vt mix (11.0% SLVT on run 16's
-  final database), scan shift (all 16 chains of run 16's final netlist)
-  and four-state (current RTL) checks, each seen to fail on its planted
-  faults.
+  final database), scan shift (all 16 chains of run 16's final netlist),
+  four-state (current RTL) and tree clone checks, each seen to fail on a
+  bad input.
 
 Open:
 
-- timing in sign-off (run 19, RTL a2f1068, no ECO stage): setup
-  -170.1 ps at SS in func (1,604 endpoints, TNS -61.1 ns); hold -17.8 ps
-  at FF (225 endpoints); 1,056 pins over the 320 ps slew limit at SS (up
-  to 480 ps); no run of the current RTL has been judged;
-- placement within 5% of the period: run 25 reads -72.3 ps at the FSS read
-  address on the scaled estimate, every other endpoint -51.2 ps or better;
-- the tree and global route of run 25: tree -103.3 ps (TNS -14.0 ns,
-  718 endpoints, the selector's busy and pending-count reads and the
-  ``ack_valid`` input path), hold +3.7 ps; its global route ends without
-  overflow and reads setup -53.5 ps (TNS -0.30 ns) and hold -72.8 ps
-  before its repairs and -29.4 ps (TNS -0.06 ns) and -15.7 ps after them;
-  its detailed routing was running when this README was written;
-- the ECO stage on the routed database: on run 19 its repairs reached
-  -72.9 ps setup and +0.5 ps hold before its reroute was killed for
-  memory beside other runs; it needs the machine to itself;
-- detailed routing: 379 violations after seven passes on run 19 (290 of
-  them between the QC bank and the MT stack, 81 before the FSS pin edge),
-  70 on run 16; the floorplan now has channels at those places and the
-  router may take 20 passes, which no run has used yet;
-- the RTL check, which reads the final database, and no final database of
-  the current RTL exists;
-- LVS: 7 shorts between signal nets on run 16's GDS; run 19's GDS has not
-  been judged;
-- clocks (run 19): port register skew 138.6 ps at SS against 55.6 ps
-  (163 of 462 port registers, the intake's behind leaf gates and leaf
-  buffers), and clock slew up to 132.2 ps at TT against 60 ps at 81 clock
-  pins; the port registers are now ungated (run 22's tree clocked the
-  gated ones up to 797 ps against 584 ps for the ungated), which no
-  routed run has judged;
-- the hold gap between the tree's estimate and the global route (about
-  85 ps, in the clock wires) is not addressed; run 25's route reads hold
-  -72.8 ps before repair against +3.7 ps on the tree's estimate;
-- the routing, LVS, DRC and logic checks on run 19, the power ratios and
-  `make signoff` from a clean checkout, which takes longer than a working
-  session, have not run;
-- CI time: 47.5 minutes (2,851 s) in CI's run at commit 6e42cfd against
+- timing in sign-off on run 25's final database (no ECO): setup -93.9 ps
+  at SS in func (99 endpoints, TNS -1.43 ns, from the selector's pending
+  flow to the retransmit lanes' busy bits), met in shift; hold -26.0 ps at
+  FF (154 endpoints), -18.7 ps at SS; 96 pins over the 320 ps slew limit at
+  SS (up to 445.5 ps), 19 at TT and 17 at FF;
+- the ECO on a routed database: on run 25 its repairs reach -12.5 ps setup
+  (one endpoint, `u_select.busy_any`) and +5.0 ps hold, but its detailed
+  routing has not completed: killed for memory in one session with the
+  timing data (fixed by three sessions), stopped on pins without an access
+  point (now retried around them), and killed for memory beside other
+  work;
+- the current RTL: run 26's tree of b273d94 reads -158.4 ps (TNS -65.6 ns),
+  led by selector, retransmit and tag paths that the area changes
+  lengthened; the two merged changes remove the retransmit ones in the
+  synthesis probe, and no run has placed them yet; the selector's changes
+  were not proven and stay out;
+- the clocks, routing and IR checks of run 25's sign-off subset had not
+  reported when this README was written (see `signoff/pending`);
+- the RTL check, which reads a final database of the current RTL;
+- the power ratios: run 25's partial-load and idle power runs gave
+  33.7 mW and 1.9 mW of standard cells; the full-load figure of the same
+  database had not been written, and against run 19's 40.6 mW the partial
+  load would fail its 40%;
+- `make signoff` from a clean checkout, which takes longer than a working
+  session, and the rule deck on a current GDS, have not run;
+- CI time: 38.9 minutes (2,332 s) in CI's run at commit 2d19398 against
   its 20.
 
 `signoff/pending` lists every open item with its figure.
@@ -126,26 +110,26 @@ make targets named, at the commit or on the run named.
 | Testbench runs                                | all pass               | 12 of 12                           | bench, 965f325              |
 | Mutants caught, all modules / control         | 85% / 70%              | 29 of 30 (96.7%) / 20 of 20; 26 of 30 at 24ccc65 before the bench cases for three survivors (a) | mutants, 965f325 |
 | Coverage, lines / branches                    | 90% each               | 99.76% (2,459 of 2,465) / 99.62% (1,046 of 1,050) | coverage, 965f325 |
-| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 165,780 after synthesis of the current RTL, 147,703 without buffers and ties, and the size check passes; 173,543 and 155,440 at dbbabd4 (run 25), where it failed; 165,919 at RETIRE_WIDTH 4 (a2f1068); 167,990 at RETIRE_WIDTH 8, where it failed at 150,740 | sign-off size, b273d94; run 25; run 17; run 16 |
+| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 148,048 without buffers and ties on the current RTL (94ef9b9), where the size check passes; 165,780 after synthesis and 147,703 at b273d94; 173,543 and 155,440 at dbbabd4 (run 25), where it failed; 165,919 at RETIRE_WIDTH 4 (a2f1068); 167,990 at RETIRE_WIDTH 8, where it failed at 150,740 | sign-off size, 94ef9b9 and b273d94; run 25; run 17; run 16 |
 | Setup at SS, func, after placement            | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps (run 16); -30.9 ps (run 17); -35.2 ps (run 18); -60.6 ps (run 19); -29.4 ps, TNS -0.21 ns (run 20); on the estimate with signal wires times 1.5: -134.1 ps, TNS -48.2 ns (run 23), -116.7 ps, TNS -40.1 ns (run 24, channels), -72.3 ps, TNS -1.5 ns at the FSS read address, the rest -51.2 ps or better (run 25, current RTL) | run 16 to 20, 23 to 25 |
 | Setup at SS, func, after the clock tree       | met, routed            | -103.5 ps, TNS -1.76 ns (run 16); -87.7 ps (run 17); -121.1 ps (run 18); -48.0 ps, TNS -3.89 ns (run 19); -79.0 ps, TNS -23.2 ns (run 20); -57.1 ps, TNS -7.7 ns (run 21); -52.5 ps, TNS -10.4 ns (run 22); on the scaled estimate -274.4 ps (run 23), -237.1 ps (run 24), -103.3 ps, TNS -14.0 ns (run 25, current RTL) | run 16 to 25 |
 | Hold, func, after the clock tree              | 0 or more              | -22.7 ps, 14,013 hold buffers (run 16); -13.7 ps, 10,104 delay cells (run 19); +3.8 ps, 9,149 delay cells (run 20); -67.7 ps, 11,718 delay cells (run 21); -7.0 ps, 10,453 delay cells (run 22); +3.7 ps, 9,026 delay cells (run 25) | run 16 to 25 |
 | Global routing overflow                       | 0                      | 0, wirelength 2.52 m (run 16); 531, 489, 534 and 411 (runs 17 to 20); 622 (run 22); 858 (run 23); 710 with the channels at QC, FSS and the channel mouths (run 24); 0, wirelength 2.66 m (run 25, current RTL) | run 16 to 25 |
 | Setup and hold on global-route parasitics     | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before (run 16, 16a); run 17: -219.2 ps before and -111.2 ps after setup repair, hold -108.1 ps before its repair; without repair -212.0 ps and -86.8 ps (run 18), -267.1 ps and -67.4 ps (run 19), -274.2 ps and -145.0 ps (run 20); run 19's stage: -195.2 ps before and -91.4 ps after setup repair, -142.7 ps after its last reroute, hold -14.6 ps after repair; run 22's stage -232.1 ps and -91.4 ps before repair, -86.7 ps (TNS -5.2 ns) and -54.2 ps after; without repair -192.2 ps and -132.5 ps (run 23), -203.6 ps and -76.0 ps (run 24); run 25's stage -53.5 ps (TNS -0.30 ns) and -72.8 ps (TNS -9.3 ns) before repair, -29.4 ps (TNS -0.06 ns) and -15.7 ps after | run 16 to 25 |
-| Setup and hold on extracted parasitics        | met, routed            | setup -116.1 ps (TNS -37.6 ns) at SS, hold -25.9 ps at FF; setup -170.1 ps (TNS -61.0 ns) at SS, hold -17.8 ps at FF (run 19, no ECO stage) | run 16 and 19, finish stage |
-| Detailed routing violations                   | 0                      | 70 after six passes (115,839 after the first); 379 after seven passes (126,896 after the first) in run 19 | run 16, 19 |
+| Setup and hold on extracted parasitics        | met, routed            | setup -116.1 ps (TNS -37.6 ns) at SS, hold -25.9 ps at FF; setup -170.1 ps (TNS -61.0 ns) at SS, hold -17.8 ps at FF (run 19, no ECO stage); setup -93.9 ps (TNS -1.63 ns), hold -26.0 ps (run 25, no ECO stage) | run 16, 19 and 25, finish stage |
+| Detailed routing violations                   | 0                      | 70 after six passes (115,839 after the first); 379 after seven passes (126,896 after the first) in run 19; 3 after 13 passes (126,813 after the first) in run 25 | run 16, 19, 25 |
 | Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
 | SLVT share of cells                           | 25% at most            | 11.0% of 190,585 cells on the final database | run 16, `make vt-mix` |
 | Scan chains                                   | 16, clk chains within 10% | 15 x 2,219 or 2,220 on clk, 33,446 flops, 7 lockup latches | run 16, `make check-floorplan` |
 | Scan shift through every chain                | all chains pass        | 16 of 16, 33,446 flops, 24 SRAM enables low at every shift edge, on run 16's final netlist | `make scan-shift`, run 16 |
 | Control outputs known after reset (Icarus)    | none unknown           | none unknown (871 clk samples); Icarus could not compile 392afa4 (b) | `make four-state`, 8fc1776 |
-| CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | passes in 47.5 minutes (2,851 s) in CI's run at commit 6e42cfd; 54 minutes (3,233 s) at 7f194c1; 74 minutes at 965f325 on a shared machine (mutants 73, coverage 37, the flow part about 47); failed at c757ef5 in `make four-state` (b) | 6e42cfd, 7f194c1, 965f325 |
-| Setup and hold in both modes, SS and FF       | met, routed            | run 19: setup -170.1 ps at SS in func (1,604 endpoints, TNS -61.1 ns), met in shift and at TT and FF; hold -17.8 ps at FF, -10.3 ps at SS, -3.2 ps at TT, the same in shift; 1,056 pins over the slew limit at SS. Run 16: setup -116.1 ps, hold -25.3 ps, 538 slew misses | run 19 and 16, sign-off |
-| DRC and LVS of the GDS                        | clean                  | DRC: no marker in the judged rules on 146 of 726 windows; LVS: 7 shorts between signal nets, at the router's 70 violations (5,425 in run 09) | run 16, sign-off |
+| CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | passes in 38.9 minutes (2,332 s) in CI's run at commit 2d19398; 47.5 minutes (2,851 s) at 6e42cfd; 54 minutes (3,233 s) at 7f194c1; 74 minutes at 965f325 on a shared machine (mutants 73, coverage 37, the flow part about 47); failed at c757ef5 in `make four-state` (b) | 2d19398, 6e42cfd, 7f194c1, 965f325 |
+| Setup and hold in both modes, SS and FF       | met, routed            | run 25 (no ECO): setup -93.9 ps at SS in func (99 endpoints, TNS -1.43 ns), met in shift; hold -26.0 ps at FF, -18.7 ps at SS, -16.0 ps at TT, the same in shift; 96 pins over the slew limit at SS. Run 19: setup -170.1 ps, hold -17.8 ps, 1,056 slew misses. Run 16: setup -116.1 ps, hold -25.3 ps, 538 slew misses | run 25, 19 and 16, sign-off |
+| DRC and LVS of the GDS                        | clean                  | DRC: no marker in the judged rules on 146 of 726 windows (run 16); LVS: passes on run 25's GDS; 7 shorts between signal nets on run 16's, at the router's 70 violations | run 16 and 25, sign-off |
 | Full-load power (test=full_load window, TT)   | reported               | 124.5 mW with the SRAM estimates; standard cells 40.6 mW (c) | run 19, sign-off power |
 | Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | array centred on the die: VSS 1.59% (11.1 mV), VDD 1.68% (11.7 mV); array from the lower left (run 16): VSS within 2.4%, VDD 2.70% | run 19, sign-off ir |
-| Idle standard-cell power                      | 15% of full load       | not reached                        |                             |
-| Partial-load standard-cell power              | 40% of full load       | not reached                        |                             |
+| Idle standard-cell power                      | 15% of full load       | 1.899 mW of standard cells on test=idle, no SRAM enable toggles; ratio not formed (full-load report of the same database not written) | run 25, sign-off power |
+| Partial-load standard-cell power              | 40% of full load       | 33.699 mW of standard cells on test=partial_load; ratio not formed (about 83% against run 19's full load, which would fail) | run 25, sign-off power |
 
 (a) the lane 0 term of `u_cpl.kept_first` (test=errors), bit 2 of a
 retransmit deadline (test=retransmit) and `u_cpl.candidate_twice[255]`
