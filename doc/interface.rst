@@ -102,7 +102,8 @@ A request with any MBZ bit set is malformed. It sends no packet, sets
 ERROR.WR_MALFORMED, and completes with status MALFORMED in posting order.
 A request to a queue whose QC.ENABLE bit is 0 sends no packet, sets
 ERROR.WR_DISABLED, and completes with status DISABLED in posting order.
-A malformed request to a disabled queue completes as MALFORMED.
+A malformed request to a disabled queue completes as MALFORMED and sets
+only ERROR.WR_MALFORMED.
 
 3.2 Ack record
 --------------
@@ -196,7 +197,7 @@ retired.
 
 Every accepted work request produces exactly one completion. Completions of
 one queue leave in the order in which their work requests were accepted. The
-order between queues is free.
+order between queues is free. Completion latency has no stated bound.
 
 Every packet of an OK message is sent exactly once as a new descriptor
 (RETRANSMIT 0), in packet index order within the message. Messages of one
@@ -251,15 +252,18 @@ When desc_ready or cpl_ready is low, the engine holds its output and stalls
 internally. wr_ready falls when the intake pipeline is stalled or when the
 request in front finds no tag. ack_ready can fall while the retire work of
 earlier acks is queued, which happens when acks retire more than
-``RETIRE_WIDTH`` (4) packets a cycle on average, and while a ring access or
+``RETIRE_WIDTH`` (4) packets a cycle on average or more than
+``RETIRE_WIDTH`` / 4 packets a cycle in one PMM bank (the bank of a packet
+is given in section 4 of the specification), and while a ring access or
 a retransmit scan takes the ack pipeline's memories.
 
 The engine has 1,024 tags. One tag is held by every message chunk in flight,
 and each queue keeps one more tag in reserve as its tail. A request takes a
 free tag if there is one. Otherwise it takes its own queue's reserved tail,
 and that queue then has none until a tag frees. A request to a queue whose
-tail is already taken, while no tag is free, waits at the port with wr_ready
-0 until a completion frees a tag, and the requests behind it wait too. So at
+tail is already taken, while no tag is free, is accepted and waits in the
+intake with up to three requests behind it, and wr_ready then stays 0 until
+a completion frees a tag. So at
 least 896 messages can be in flight in any pattern, and 1,024 when each of
 the last 128 falls on a queue of its own.
 
@@ -282,7 +286,10 @@ fixed as follows.
   cycle of the memory's port and the pipeline stalls for that cycle. A ring
   read returns the word as written by every pipeline update accepted before
   it. The order of a ring write to QC against a work request on the same
-  queue is free: the request sees either the old or the new word.
+  queue is free: the request sees either the old or the new word. A request
+  reads QC when it leaves the port register, which can be many cycles after
+  its transfer while the intake is held, and a QC write that lands before
+  then applies to it.
 - A done event and a completion head advance on one tag in the same cycle:
   the head advance sees the done event, so the completion is not delayed.
 - A ring access during the core's init sequence: answered with status ERROR
@@ -314,7 +321,8 @@ A reset of one domain alone creates no access and no response. A ring request
 pending in the core when the ring slave is reset completes in the core, and
 its response is discarded. A ring request pending when the core reset starts,
 and every request that arrives while the core is in reset or init, is answered
-with status ERROR. Each request gets exactly one response. When both resets
+with status ERROR. Each request gets exactly one response, except one
+pending when the ring slave is reset, whose response is discarded. When both resets
 are asserted together, the handshake between the two domains is idle once
 both have ended.
 
@@ -353,7 +361,8 @@ read data or 0) fills the next empty slot after the access has finished. The
 slave executes one request at a time. A request for this node that arrives
 while another is pending is answered at once in its own slot with OP BUSY,
 DATA 0, and is not executed. The master must send it again later. Each
-request gets exactly one response.
+request gets exactly one response, except one pending when the ring slave is
+reset, whose response is discarded.
 
 5.3 Access to the core
 ----------------------

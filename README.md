@@ -111,12 +111,12 @@ make targets named, at the commit or on the run named.
 | Mutants caught, all modules / control         | 85% / 70%              | 29 of 30 (96.7%) / 20 of 20; 26 of 30 at 24ccc65 before the bench cases for three survivors (a) | mutants, 965f325 |
 | Coverage, lines / branches                    | 90% each               | 99.76% (2,459 of 2,465) / 99.62% (1,046 of 1,050) | coverage, 965f325 |
 | Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 148,048 without buffers and ties on the current RTL (94ef9b9), where the size check passes; 165,780 after synthesis and 147,703 at b273d94; 173,543 and 155,440 at dbbabd4 (run 25), where it failed; 165,919 at RETIRE_WIDTH 4 (a2f1068); 167,990 at RETIRE_WIDTH 8, where it failed at 150,740 | sign-off size, 94ef9b9 and b273d94; run 25; run 17; run 16 |
-| Setup at SS, func, after placement            | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps (run 16); -30.9 ps (run 17); -35.2 ps (run 18); -60.6 ps (run 19); -29.4 ps, TNS -0.21 ns (run 20); on the estimate with signal wires times 1.5: -134.1 ps, TNS -48.2 ns (run 23), -116.7 ps, TNS -40.1 ns (run 24, channels), -72.3 ps, TNS -1.5 ns at the FSS read address, the rest -51.2 ps or better (run 25, current RTL) | run 16 to 20, 23 to 25 |
-| Setup at SS, func, after the clock tree       | met, routed            | -103.5 ps, TNS -1.76 ns (run 16); -87.7 ps (run 17); -121.1 ps (run 18); -48.0 ps, TNS -3.89 ns (run 19); -79.0 ps, TNS -23.2 ns (run 20); -57.1 ps, TNS -7.7 ns (run 21); -52.5 ps, TNS -10.4 ns (run 22); on the scaled estimate -274.4 ps (run 23), -237.1 ps (run 24), -103.3 ps, TNS -14.0 ns (run 25, current RTL) | run 16 to 25 |
+| Setup at SS, func, after placement (d)        | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps (run 16); -30.9 ps (run 17); -35.2 ps (run 18); -60.6 ps (run 19); -29.4 ps, TNS -0.21 ns (run 20); on the estimate with signal wires times 1.5: -134.1 ps, TNS -48.2 ns (run 23), -116.7 ps, TNS -40.1 ns (run 24, channels), -72.3 ps, TNS -1.5 ns at the FSS read address, the rest -51.2 ps or better (run 25, current RTL) | run 16 to 20, 23 to 25 |
+| Setup at SS, func, after the clock tree (d)   | met, routed            | -103.5 ps, TNS -1.76 ns (run 16); -87.7 ps (run 17); -121.1 ps (run 18); -48.0 ps, TNS -3.89 ns (run 19); -79.0 ps, TNS -23.2 ns (run 20); -57.1 ps, TNS -7.7 ns (run 21); -52.5 ps, TNS -10.4 ns (run 22); on the scaled estimate -274.4 ps (run 23), -237.1 ps (run 24), -103.3 ps, TNS -14.0 ns (run 25, current RTL) | run 16 to 25 |
 | Hold, func, after the clock tree              | 0 or more              | -22.7 ps, 14,013 hold buffers (run 16); -13.7 ps, 10,104 delay cells (run 19); +3.8 ps, 9,149 delay cells (run 20); -67.7 ps, 11,718 delay cells (run 21); -7.0 ps, 10,453 delay cells (run 22); +3.7 ps, 9,026 delay cells (run 25) | run 16 to 25 |
 | Global routing overflow                       | 0                      | 0, wirelength 2.52 m (run 16); 531, 489, 534 and 411 (runs 17 to 20); 622 (run 22); 858 (run 23); 710 with the channels at QC, FSS and the channel mouths (run 24); 0, wirelength 2.66 m (run 25, current RTL) | run 16 to 25 |
-| Setup and hold on global-route parasitics     | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before (run 16, 16a); run 17: -219.2 ps before and -111.2 ps after setup repair, hold -108.1 ps before its repair; without repair -212.0 ps and -86.8 ps (run 18), -267.1 ps and -67.4 ps (run 19), -274.2 ps and -145.0 ps (run 20); run 19's stage: -195.2 ps before and -91.4 ps after setup repair, -142.7 ps after its last reroute, hold -14.6 ps after repair; run 22's stage -232.1 ps and -91.4 ps before repair, -86.7 ps (TNS -5.2 ns) and -54.2 ps after; without repair -192.2 ps and -132.5 ps (run 23), -203.6 ps and -76.0 ps (run 24); run 25's stage -53.5 ps (TNS -0.30 ns) and -72.8 ps (TNS -9.3 ns) before repair, -29.4 ps (TNS -0.06 ns) and -15.7 ps after | run 16 to 25 |
-| Setup and hold on extracted parasitics        | met, routed            | setup -116.1 ps (TNS -37.6 ns) at SS, hold -25.9 ps at FF; setup -170.1 ps (TNS -61.0 ns) at SS, hold -17.8 ps at FF (run 19, no ECO stage); setup -93.9 ps (TNS -1.63 ns), hold -26.0 ps (run 25, no ECO stage) | run 16, 19 and 25, finish stage |
+| Setup and hold on global-route parasitics (d) | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before (run 16, 16a); run 17: -219.2 ps before and -111.2 ps after setup repair, hold -108.1 ps before its repair; without repair -212.0 ps and -86.8 ps (run 18), -267.1 ps and -67.4 ps (run 19), -274.2 ps and -145.0 ps (run 20); run 19's stage: -195.2 ps before and -91.4 ps after setup repair, -142.7 ps after its last reroute, hold -14.6 ps after repair; run 22's stage -232.1 ps and -91.4 ps before repair, -86.7 ps (TNS -5.2 ns) and -54.2 ps after; without repair -192.2 ps and -132.5 ps (run 23), -203.6 ps and -76.0 ps (run 24); run 25's stage -53.5 ps (TNS -0.30 ns) and -72.8 ps (TNS -9.3 ns) before repair, -29.4 ps (TNS -0.06 ns) and -15.7 ps after | run 16 to 25 |
+| Setup and hold on extracted parasitics (d)    | met, routed            | setup -116.1 ps (TNS -37.6 ns) at SS, hold -25.9 ps at FF; setup -170.1 ps (TNS -61.0 ns) at SS, hold -17.8 ps at FF (run 19, no ECO stage); setup -93.9 ps (TNS -1.63 ns), hold -26.0 ps (run 25, no ECO stage) | run 16, 19 and 25, finish stage |
 | Detailed routing violations                   | 0                      | 70 after six passes (115,839 after the first); 379 after seven passes (126,896 after the first) in run 19; 3 after 13 passes (126,813 after the first) in run 25 | run 16, 19, 25 |
 | Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
 | SLVT share of cells                           | 25% at most            | 11.0% of 190,585 cells on the final database | run 16, `make vt-mix` |
@@ -124,7 +124,7 @@ make targets named, at the commit or on the run named.
 | Scan shift through every chain                | all chains pass        | 16 of 16, 33,446 flops, 24 SRAM enables low at every shift edge, on run 16's final netlist | `make scan-shift`, run 16 |
 | Control outputs known after reset (Icarus)    | none unknown           | none unknown (871 clk samples); Icarus could not compile 392afa4 (b) | `make four-state`, 8fc1776 |
 | CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | passes in 38.9 minutes (2,332 s) in CI's run at commit 2d19398; 47.5 minutes (2,851 s) at 6e42cfd; 54 minutes (3,233 s) at 7f194c1; 74 minutes at 965f325 on a shared machine (mutants 73, coverage 37, the flow part about 47); failed at c757ef5 in `make four-state` (b) | 2d19398, 6e42cfd, 7f194c1, 965f325 |
-| Setup and hold in both modes, SS and FF       | met, routed            | run 25 (no ECO): setup -93.9 ps at SS in func (99 endpoints, TNS -1.43 ns), met in shift; hold -26.0 ps at FF, -18.7 ps at SS, -16.0 ps at TT, the same in shift; 96 pins over the slew limit at SS. Run 19: setup -170.1 ps, hold -17.8 ps, 1,056 slew misses. Run 16: setup -116.1 ps, hold -25.3 ps, 538 slew misses | run 25, 19 and 16, sign-off |
+| Setup and hold in both modes, SS and FF (d)   | met, routed            | run 25 (no ECO): setup -93.9 ps at SS in func (99 endpoints, TNS -1.43 ns), met in shift; hold -26.0 ps at FF, -18.7 ps at SS, -16.0 ps at TT, the same in shift; 96 pins over the slew limit at SS. Run 19: setup -170.1 ps, hold -17.8 ps, 1,056 slew misses. Run 16: setup -116.1 ps, hold -25.3 ps, 538 slew misses | run 25, 19 and 16, sign-off |
 | DRC and LVS of the GDS                        | clean                  | DRC: no marker in the judged rules on 146 of 726 windows (run 16); LVS: passes on run 25's GDS; 7 shorts between signal nets on run 16's, at the router's 70 violations | run 16 and 25, sign-off |
 | Full-load power (test=full_load window, TT)   | reported               | 124.5 mW with the SRAM estimates; standard cells 40.6 mW (c) | run 19, sign-off power |
 | Static IR drop per rail at full load          | 2.4% (3% at 1.25x)     | array centred on the die: VSS 1.59% (11.1 mV), VDD 1.68% (11.7 mV); array from the lower left (run 16): VSS within 2.4%, VDD 2.70% | run 19, sign-off ir |
@@ -145,6 +145,10 @@ from a port, which Icarus 13 does not elaborate; 67f9327 rewrites both.
 router violations left), whose SRAM part is the requirements' estimate; the standard-cell
 part is summed from its per-instance table. The activity has no cell
 delays, so glitches are left out.
+
+(d) estimates: the SRAM views exist only at the typical corner and are
+derated by 10% at every corner (specification, section 7), so every timing
+figure in these rows is an estimate.
 
 ## Building
 
