@@ -110,6 +110,10 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
 26   b273d94  area changes; tree without  CTS          -158.4     -65.6        -27.3      n/a         n/a      39,461
               clones (first tree with
               a cloned root -189.1 ps)
+27   94ef9b9  retransmit probe room and   CTS          -230.9     -80.6        -51.9      n/a         n/a      39,485
+              completion head loads
+              registered (placement
+              -151.5 ps, TNS -12.8 ns)
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
