@@ -23,7 +23,8 @@ The bench is built from the parts listed below.
 Part                 Function
 ===================  =========================================================
 Clocks               ``clk`` at ``+period_ns`` (1.111 ns), ``ring_clk`` at
-                     10 ns with a 3.7 ns offset, so the two phases drift
+                     ``+ring_period_ns`` (10 ns) with a 3.7 ns offset, so
+                     the two phases drift
 Port drivers         valid/ready sources for work requests and acks, ready
                      patterns for descriptors and completions, the two resets
 Request generator    full-load, partial-load and random posting patterns
@@ -203,9 +204,15 @@ Run                Drives                             Checks beyond the scoreboa
                    packet and 20% ack loss on 32      read back as written; the held
                    flows; a four-packet burst on      burst sends all four packets
                    flow 24 held by desc_ready at 0    in PSN order within 100 cycles
-                   for 24 cycles, right after a       of desc_ready rising
-                   burst on flow 20 at least 40 PSNs
-                   away
+                   for 24 cycles, right after a       of desc_ready rising;
+                   burst on flow 20 at least 40 PSNs  CNT_TIMEOUT up by 16 or more
+                   away; four 32-packet messages to   within 96 cycles of the last
+                   each of peers 10 to 13 at          re-arm, and each flow's first
+                   RTX_TIMEOUT 31 and RTX_PRESCALE    retransmit within 656 cycles
+                   200, then RTX_TIMEOUT 1 and        of its re-arm
+                   RTX_PRESCALE 15, and 260 cycles
+                   later an ack moving OLDEST by one
+                   on each of the 16 flows
 ``backpressure``   desc_ready and cpl_ready toggling  output records held while       R7
                    every cycle, then random at 50%,   ready is 0; every transfer
                    15% and 10%, with gaps in          counted once
@@ -219,13 +226,19 @@ Run                Drives                             Checks beyond the scoreboa
                    with MBZ bits; cumulative PSN      requests; packets beyond the
                    beyond NEXT, at NEXT and behind    span are retransmitted; the
                    OLDEST; selective bits beyond the  eight messages of each round
-                   span; 32 rounds of one ack that    complete within 500 cycles
-                   retires four two-packet and then
-                   four single-packet messages on
+                   span; 32 rounds of one ack that    complete within 500 cycles;
+                   retires four two-packet and then   each request of the pairs
+                   four single-packet messages on     completes within 500 cycles
                    flow 36, with 24 MALFORMED
                    requests on idle queues from 16
                    cycles before the ack to 15 after
-                   it
+                   it; after refused requests on two
+                   queues in turn, two MALFORMED or
+                   two DISABLED requests on one
+                   queue 0 to 16 idle cycles apart,
+                   and a MALFORMED request behind an
+                   OK message acked from 10 cycles
+                   before it to 6 after it
 ``ring``           a scan chain probe and both        read-back values and masks,     S4
                    resets; every register field,      ERROR for unmapped and
                    unmapped addresses, writes to      read-only, BUSY, debug windows
@@ -233,8 +246,13 @@ Run                Drives                             Checks beyond the scoreboa
                    requests back to back, 40% to 80%  a debug read with scan_en 1
                    foreign frames, ``ring_node_id``   returns the previous read's
                    42; FSS, FAS and WB debug reads    word, and the memory is
-                   with scan_en 1 where no chain is   unchanged after it
-                   stitched
+                   with scan_en 1 where no chain is   unchanged after it; the write
+                   stitched; 1,200 acks on flow 36,   answered while the acks still
+                   one an edge, each loading a        come, and read back
+                   credit of 20 to 31 with OLDEST
+                   unchanged, and a FLOW_CONFIG
+                   write of flow 40 50 cycles into
+                   them
 ``window``         a peer held at 32 on all four      128 packets in flight exactly   R2, R4
                    flows; credits and enables from    and other peers unaffected;
                    the ring and from an ack; credits  exact packet counts under each
@@ -260,8 +278,15 @@ Run                Drives                             Checks beyond the scoreboa
                    starts, all in mid-traffic; a      RING_STATUS allows; reset
                    ring reset alone while a           values; exactly one ERROR; no
                    FLOW_CONFIG write waits in the     response for the dropped write
-                   core behind 300 acks that load     and exact reads after it
-                   credits on another flow
+                   core behind 300 acks that load     and exact reads after it; each
+                   credits on another flow; 21        write answered OK with DATA 0
+                   one-cycle ring resets 0 to 6 ring  and read back as written
+                   edges after the slave takes a
+                   FSS_DEBUG, PMM_DEBUG or CONTROL
+                   read, with ring_clk at 10.117 ns,
+                   each followed by a FLOW_CONFIG
+                   write of peer 38 at the first or
+                   second edge handled after it
 ``random``         four phases of random posting,     the whole scoreboard            \-
                    lengths, MTU, loss, ack loss, ack
                    credits, ready patterns and
@@ -285,6 +310,23 @@ single-packet retires (*Flow side*, section 4.5). Across the 32 offsets the
 done events of the malformed requests, the countdown done events and the
 single-packet retires meet in the completion stage (*Message side*, section
 6.1).
+
+Four later steps hold bounds that the table only names. In
+``test=errors`` each history posts refused requests on the two queues in
+turn, each completing before the next, so that freed tags are taken again
+and the queue's next tags hold completed error words of both queues. In
+``test=resets`` the ring clock runs at 10.117 ns for the one-cycle resets.
+Its edges then move by about 0.12 ns against the core clock every ring
+cycle, so the 21 rounds meet the crossing at different phases. In
+``test=ring`` the write takes one cycle of the ack pipeline's memories
+(*lundy_txe interface*, section 4.4), so the ack stream cannot hold it back.
+Its response must come within the ring monitor's 80 ring cycles (about 720
+core cycles, several hundred more than the crossing takes) while the stream
+still runs. In ``test=retransmit`` each of the sixteen flows must time out
+within two ticks and 64 cycles of its re-arm (96 cycles), after which
+CNT_TIMEOUT is read. A flow's first retransmit may then wait behind one
+burst of at most 32 packets of each of the sixteen flows, and reading 3 of
+section 4 adds 48 cycles, which gives 656 cycles from the re-arm.
 
 Every run starts from both resets, ends with a drain in which the network
 heals and every request must complete, and then reads the counters and ERROR
@@ -312,6 +354,8 @@ Figure                            Run            Meaning
 ``order_tags_in_turn``,           order          requests in flight with no ack
 ``order_tags_distinct_tail``,                    in each tag pattern
 ``order_tags_random``
+``together_timeouts``             retransmit     timeouts counted within 96
+                                                 cycles of the sixteen re-arms
 ``cycles``                        every run      core cycles of the run
 ================================  =============  ==============================
 

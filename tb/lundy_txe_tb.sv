@@ -35,6 +35,18 @@ module lundy_txe_tb;
   localparam int     HELD_LIMIT       = 100;
   localparam int     ZERO_REQUESTS    = 24;
   localparam int     ZERO_LEAD        = 16;
+  localparam int     SHORT_ROUNDS     = 21;
+  localparam int     SHORT_FLOW       = 155;
+  localparam real    SHORT_PERIOD     = 10.117;
+  localparam int     STREAM_ACKS      = 1200;
+  localparam int     STREAM_LEAD      = 50;
+  localparam int     TOGETHER_PEER    = 10;
+  localparam int     TOGETHER_WAIT    = 260;
+  localparam int     TOGETHER_TAKEN   = 96;
+  localparam int     REFUSED_QUEUE    = 100;
+  localparam int     REFUSED_HISTORY  = 2;
+  localparam int     REFUSED_GAP_MAX  = 16;
+  localparam int     REFUSED_ACK_LEAD = 10;
   localparam int     STEADY_WARMUP    = 800;
   localparam int     STEADY_CYCLES    = 4000;
   localparam int     IDLE_CYCLES      = 3000;
@@ -46,6 +58,10 @@ module lundy_txe_tb;
   localparam int READY_TOGGLE = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_LOW    = 3;
+
+  localparam int REFUSED_MALFORMED = 0;
+  localparam int REFUSED_DISABLED  = 1;
+  localparam int REFUSED_BEHIND_OK = 2;
 
   localparam int GENERATOR_OFF     = 0;
   localparam int GENERATOR_FULL    = 1;
@@ -157,13 +173,17 @@ module lundy_txe_tb;
   end
 
   // The ring clock starts off the core clock's phase, so the two drift.
+  // ring_period is read at every edge, so a run can change it.
+  real ring_period = 10.0;
+
   initial begin : ring_clock
+    void'($value$plusargs("ring_period_ns=%f", ring_period));
     #(3.7);
     forever begin
       ring_clk = 1'b1;
-      #(5.0);
+      #(ring_period / 2.0);
       ring_clk = 1'b0;
-      #(5.0);
+      #(ring_period / 2.0);
     end
   end
 
@@ -292,6 +312,7 @@ module lundy_txe_tb;
   longint       burst_last_cycle   [NUM_FLOWS];
   longint       burst_start        [NUM_FLOWS];
   int           retransmit_seen    [NUM_FLOWS];
+  longint       first_retransmit   [NUM_FLOWS];
   bit           log_retransmits   = 1'b0;
   logic [31:0]  retransmit_log    [$];
 
@@ -550,6 +571,7 @@ module lundy_txe_tb;
       burst_last_cycle[flow]   = 0;
       burst_start[flow]        = 0;
       retransmit_seen[flow]    = 0;
+      first_retransmit[flow]   = 0;
       drop_psn[flow]           = -1;
       for (int slot = 0; slot < SLOTS; slot++) begin
         packet_valid[flow][slot]   = 1'b0;
@@ -928,6 +950,7 @@ module lundy_txe_tb;
     flow = int'(record[7:0]);
     psn  = record[31:8];
     slot = int'(psn[5:0]);
+    if (first_retransmit[flow] < 0) first_retransmit[flow] = cycle;
     count_desc_rtx++;
     total_retransmits++;
     retransmit_seen[flow]++;
@@ -1296,11 +1319,17 @@ module lundy_txe_tb;
     ring_in_valid_next = 1'b0;
     ring_in_data_next  = '0;
     ring_rst_n_next    = !ring_reset_hold;
+    // ring_reset_request edges sample ring_rst_n low. A frame waiting in
+    // ring_master goes out with the first of them, where it is still handled.
     if (ring_reset_state == 0 && ring_reset_request > 0) begin
       ring_rst_n_next    = 1'b0;
-      ring_reset_left    = ring_reset_request;
+      ring_reset_left    = ring_reset_request - 1;
       ring_reset_request = 0;
-      ring_reset_state   = 1;
+      ring_reset_state   = (ring_reset_left == 0) ? 2 : 1;
+      if (ring_master.size() > 0 && !ring_quiet) begin
+        ring_in_valid_next = 1'b1;
+        ring_in_data_next  = ring_master.pop_front();
+      end
     end else if (ring_reset_state == 1) begin
       ring_rst_n_next = 1'b0;
       if (ring_reset_noise && chance(60)) begin
@@ -2547,6 +2576,51 @@ module lundy_txe_tb;
     flow_blackhole[other] = 1'b0;
     wait_completed(id, 2000);
     check_counters();
+
+    // Sixteen full windows whose deadlines are re-armed within 16 cycles of
+    // each other at a timeout of one 16-cycle tick. Each flow must time out
+    // within two ticks and 64 cycles of its re-arm, and its first
+    // retransmit must leave behind at most one 32-packet burst of each of
+    // the sixteen flows.
+    set_timeout(31, 200);
+    for (int peer = TOGETHER_PEER; peer < TOGETHER_PEER + 4; peer++) begin
+      mute_peer(peer, 1'b1);
+      for (int k = 0; k < 4; k++) post(40 + 4 * (peer - TOGETHER_PEER) + k, peer, WINDOW);
+    end
+    wait_posted(2000);
+    wait_all_sent(3000);
+    set_timeout(1, 15);
+    start = cycle;
+    reg_read(REG_CNT_TIMEOUT, status, timeouts);
+    if (cycle - start < TOGETHER_WAIT) tick(TOGETHER_WAIT - int'(cycle - start));
+    for (int f = TOGETHER_PEER * 4; f < TOGETHER_PEER * 4 + 16; f++) begin
+      first_retransmit[f] = -1;
+      send_ack(f, flow_oldest[f] + 24'd1, 32'd0, 0, 1'b0);
+    end
+    while (ack_manual.size() != 0 || ack_valid) tick(1);
+    last = 0;
+    for (int f = TOGETHER_PEER * 4; f < TOGETHER_PEER * 4 + 16; f++) begin
+      if (span_of(f) != WINDOW - 1)
+        fail($sformatf("flow %0d: span %0d after the re-arming ack, %0d expected", f, span_of(f), WINDOW - 1));
+      if (timer_arm[f] > last) last = timer_arm[f];
+    end
+    tick(int'(last + TOGETHER_TAKEN - cycle));
+    reg_read(REG_CNT_TIMEOUT, status, data);
+    $display("FIGURE together_timeouts %0d", data - timeouts);
+    if (status != RING_OK || data - timeouts < 32'd16)
+      fail($sformatf("CNT_TIMEOUT rose by %0d within %0d cycles of re-arming 16 flows at cycle %0d, 16 expected",
+                     data - timeouts, TOGETHER_TAKEN, last));
+    gap = TOGETHER_TAKEN + TIMER_LATE + 16 * WINDOW;
+    while (cycle <= last + gap) tick(1);
+    for (int f = TOGETHER_PEER * 4; f < TOGETHER_PEER * 4 + 16; f++)
+      if (first_retransmit[f] < 0 || first_retransmit[f] - timer_arm[f] > gap)
+        fail($sformatf("flow %0d: re-armed at cycle %0d, first retransmit %0s", f, timer_arm[f],
+                       first_retransmit[f] < 0 ? $sformatf("not seen within %0d cycles", gap)
+                                               : $sformatf("%0d cycles later, %0d allowed", first_retransmit[f] - timer_arm[f], gap)));
+    for (int peer = TOGETHER_PEER; peer < TOGETHER_PEER + 4; peer++) mute_peer(peer, 1'b0);
+    drain(8000);
+    set_timeout(3, 15);
+    check_counters();
   endtask
 
   // ------------------------------------------------------------------------
@@ -2785,6 +2859,86 @@ module lundy_txe_tb;
     for (int k = 1; k < 4; k++) set_flow(flow + k, 32, 1'b1);
     set_timeout(2, 15);
     check_counters();
+
+    // Packet-less requests on a queue whose next tags hold completed error
+    // words of another queue, 0 to 16 idle cycles apart: two MALFORMED, two
+    // DISABLED, and one MALFORMED behind an OK message that completes near it
+    mute_peer(12, 1'b1);
+    for (int gap = 0; gap <= REFUSED_GAP_MAX; gap++)
+      refused_pair(REFUSED_QUEUE, REFUSED_QUEUE + 1, gap, REFUSED_MALFORMED);
+    set_queue(REFUSED_QUEUE + 2, 1'b0);
+    for (int gap = 0; gap <= REFUSED_GAP_MAX; gap++)
+      refused_pair(REFUSED_QUEUE + 2, REFUSED_QUEUE + 3, gap, REFUSED_DISABLED);
+    set_queue(REFUSED_QUEUE + 2, 1'b1);
+    for (int gap = 0; gap <= REFUSED_GAP_MAX; gap++)
+      refused_pair(REFUSED_QUEUE + 4, REFUSED_QUEUE + 5, gap, REFUSED_BEHIND_OK);
+    mute_peer(12, 1'b0);
+    drain(2000);
+    check_counters();
+  endtask
+
+  // Post a request with MBZ bit 7 or 15 set, or a plain one, and wait for
+  // its completion.
+  task automatic post_refused(input int queue, input int bit_index);
+    logic [127:0] record;
+    int id;
+    record = make_work_request(queue, 12, 0, 16'(random32()));
+    if (bit_index > 0) record[bit_index] = 1'b1;
+    wr_list.push_back(record);
+    wait_posted(1000);
+    id = last_list_id;
+    wait_completed(id, 1000);
+  endtask
+
+  // The history posts on the other queue and on the queue in turn, each
+  // request completing before the next, so that freed tags are taken again
+  // and the queue's next tags hold completed error words.
+  task automatic refused_pair(input int queue, input int other, input int gap, input int kind);
+    logic [127:0] first;
+    logic [127:0] second;
+    int id;
+    int flow;
+    int offset;
+    for (int round = 0; round < REFUSED_HISTORY; round++) begin
+      post_refused(other, 7);
+      post_refused(queue, kind == REFUSED_DISABLED ? 0 : 7);
+    end
+    first  = make_work_request(queue, 12, 0, 16'(random32()));
+    second = make_work_request(queue, 12, 0, 16'(random32()));
+    if (kind != REFUSED_DISABLED) begin
+      first[7]   = 1'b1;
+      second[15] = 1'b1;
+    end
+    id = message_count % MESSAGE_LIMIT;
+    case (kind)
+      REFUSED_MALFORMED, REFUSED_DISABLED: begin
+        wr_list.push_back(first);
+        tick(gap + 1);
+        wr_list.push_back(second);
+      end
+      default: begin
+        // The ack goes in REFUSED_ACK_LEAD cycles before the request at gap
+        // 0 and 16 - REFUSED_ACK_LEAD cycles after it at gap 16.
+        post_one(queue, 12, 1, id);
+        wait_sent(id, 500);
+        flow = int'(last_new_flow[queue]);
+        tick(10);
+        offset = gap - REFUSED_ACK_LEAD;
+        if (offset < 0) begin
+          send_ack(flow, flow_next[flow], 32'd0, 0, 1'b0);
+          tick(-offset);
+          wr_list.push_back(second);
+        end else begin
+          wr_list.push_back(second);
+          tick(offset);
+          send_ack(flow, flow_next[flow], 32'd0, 0, 1'b0);
+        end
+      end
+    endcase
+    wait_posted(1000);
+    wait_acks_taken(500);
+    wait_completed(id, 500);
+    wait_completed(last_list_id, 500);
   endtask
 
   // ------------------------------------------------------------------------
@@ -2832,6 +2986,7 @@ module lundy_txe_tb;
     logic [15:0] read_only [9];
     logic [15:0] windows [10];
     int id;
+    longint start;
     unmapped  = '{16'h0002, 16'h000f, 16'h0014, 16'h001f, 16'h0027, 16'h0100, 16'h10ff + 16'd1,
                   16'h1fff, 16'h2100, 16'h3300, 16'h5800, 16'h6000, 16'h8000, 16'hffff};
     read_only = '{REG_RING_ID, REG_RING_STATUS, REG_CNT_WR, REG_CNT_ACK, REG_CNT_TIMEOUT,
@@ -2965,6 +3120,25 @@ module lundy_txe_tb;
     wait_completed(id, 1000);
     for (int k = 1; k < 4; k++) set_flow(44 + k, 32, 1'b1);
     set_timeout(8, 255);
+    drain(2000);
+    check_counters();
+
+    // A FLOW_CONFIG write of flow 40 while flow 36 takes an ack at every
+    // edge, each loading a credit with OLDEST unchanged. The write must be
+    // answered within the ring monitor's limit while the acks still come.
+    for (int i = 0; i < STREAM_ACKS; i++)
+      ack_manual.push_back(make_ack(36, flow_oldest[36], 32'd0, 20 + i % 12, 1'b1));
+    tick(STREAM_LEAD);
+    start = cycle;
+    reg_set(REG_FLOW_CONFIG + 16'd40, 32'h0000_012f);
+    if (ack_manual.size() == 0)
+      fail($sformatf("RING write of FLOW_CONFIG 40 under an ack stream: answered %0d cycles after the request, after the stream ended",
+                     cycle - start));
+    reg_check(REG_FLOW_CONFIG + 16'd40, 1'b1);
+    wait_acks_taken(2 * STREAM_ACKS);
+    set_flow(36, 32, 1'b1);
+    set_flow(40, 32, 1'b1);
+    reg_check(REG_FLOW_CONFIG + 16'd36, 1'b1);
     drain(2000);
     check_counters();
   endtask
@@ -3272,6 +3446,7 @@ module lundy_txe_tb;
     logic [63:0] frame;
     bit lost;
     int id;
+    real base_period;
     set_timeout(4, 15);
     reset_traffic();
     generator_skip[9] = 1'b1;
@@ -3327,7 +3502,7 @@ module lundy_txe_tb;
     ring_master.push_back(frame);
     while (ring_master.size() != 0) ring_tick(1);
     ring_reset_noise   = 1'b1;
-    ring_reset_request = 6;
+    ring_reset_request = 7;
     while (ring_reset_state == 0) ring_tick(1);
     frame    = {2'b01, ring_node_id, 2'b00, ring_tag, REG_RTX_PRESCALE, random32()};
     ring_tag = ring_tag + 6'd1;
@@ -3359,7 +3534,7 @@ module lundy_txe_tb;
     ring_tag  = ring_tag + 6'd1;
     ring_master.push_back(frame);
     while (ring_master.size() != 0) ring_tick(1);
-    ring_reset_request = 6;
+    ring_reset_request = 7;
     while (ring_reset_state == 0) ring_tick(1);
     while (ring_reset_state != 0 || ring_in_reset) ring_tick(1);
     ring_responses.delete();
@@ -3380,7 +3555,7 @@ module lundy_txe_tb;
     tick(1000);
     stop_ring_background();
     core_reset_count   = 20;
-    ring_reset_request = 3;
+    ring_reset_request = 4;
     present_during_reset();
     while (ring_reset_state != 0 || ring_in_reset) ring_tick(1);
     ring_background = 1'b1;
@@ -3415,6 +3590,66 @@ module lundy_txe_tb;
     tick(500);
     drain(6000);
     check_counters();
+
+    // One-cycle ring resets 0 to 6 ring edges after the slave takes a read,
+    // each followed by a FLOW_CONFIG write and its read-back. The ring clock
+    // runs at 10.117 ns here, so the edges drift across the core clock's
+    // phase from one round to the next.
+    stop_ring_background();
+    base_period = ring_period;
+    ring_period = SHORT_PERIOD;
+    for (int round = 0; round < SHORT_ROUNDS; round++)
+      short_ring_reset(round % 7, (round / 7) % 2, round % 3, round);
+    ring_period = base_period;
+    for (int k = 0; k < 4; k++) set_flow(SHORT_FLOW - k, 32, 1'b1);
+    ring_background = 1'b1;
+    drain(2000);
+    check_counters();
+  endtask
+
+  // The read is taken at ring edge r, ring_rst_n is sampled low at edge
+  // r + delay only, and the write is sampled at edge r + delay + 2 + late,
+  // the first or second edge at which the slave handles frames again. The
+  // read's response may come before the reset or not at all.
+  task automatic short_ring_reset(input int delay, input int late, input int kind, input int round);
+    logic [63:0] frame;
+    logic [15:0] address;
+    logic [15:0] target;
+    logic [31:0] value;
+    logic [1:0]  status;
+    logic [31:0] data;
+    bit lost;
+    case (kind)
+      0:       address = 16'h3000 + 16'h1b;
+      1:       address = 16'h4000 + 16'(random_range(0, 16'hfff));
+      default: address = REG_CONTROL;
+    endcase
+    target = REG_FLOW_CONFIG + 16'(SHORT_FLOW - round % 4);
+    value  = 32'h0000_0100 | 32'(1 + (round * 7) % 40);
+    while (ring_lock) ring_tick(1);
+    ring_lock = 1'b1;
+    frame    = {2'b01, ring_node_id, 2'b00, ring_tag, address, random32()};
+    ring_tag = ring_tag + 6'd1;
+    ring_master.push_back(frame);
+    if (delay == 0) ring_reset_request = 1;
+    while (ring_master.size() != 0) ring_tick(1);
+    if (delay > 0) begin
+      ring_tick(delay - 1);
+      ring_reset_request = 1;
+    end
+    while (ring_reset_state == 0) ring_tick(1);
+    ring_tick(late);
+    frame    = {2'b01, ring_node_id, 2'b01, ring_tag, target, value};
+    ring_tag = ring_tag + 6'd1;
+    ring_exchange(frame, status, data, lost);
+    ring_responses.delete();
+    ring_response_cycles.delete();
+    ring_lock = 1'b0;
+    if (lost || status != RING_OK || data != 0)
+      fail($sformatf("one-cycle ring reset %0d edges after a read of %h: write of %h to %h gave status %0d data %h lost %0d",
+                     delay, address, value, target, status, data, lost));
+    else apply_write(target, value);
+    reg_expect(1'b0, target, 32'd0, RING_OK, 1'b1, value);
   endtask
 
   // ------------------------------------------------------------------------
