@@ -48,7 +48,7 @@ $(STAMPS)/%.sha: FORCE
 FORCE:
 
 .PHONY: all synth units floorplan place cts route eco final gds views ci ci-function ci-flow ci-place check-floorplan check-floorplan-faults ir-estimate \
-        power-sources early signoff bench model count clean FORCE
+        power-sources early signoff bench bench-misses model count clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -210,6 +210,26 @@ signoff:
 
 bench:
 	signoff run $(CONFIG) -D build=$(BUILD) --only design,bench --out $(BUILD)/signoff-bench
+
+# Runs outside sign-off's list, for the throughput and capacity that the
+# RTL does not reach yet. Each prints its figures and verdict, and the
+# target fails when any of them fails. The C++ is compiled at -O0 because
+# the bench's one large function takes most of an -Os build, and the runs
+# are short.
+MISSES_DIR  = $(BUILD)/bench-misses
+MISSES_RUNS = retire_rate random_queues capacity
+
+bench-misses:
+	@mkdir -p $(MISSES_DIR)
+	verilator --binary --timing -Wno-fatal -O1 --output-split 20000 -j $(THREADS) --timescale 1ns/1ps \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+	    --top-module lundy_txe_tb -Mdir $(MISSES_DIR)/obj $(SOURCES) sim/macros/*.sv tb/lundy_txe_tb.sv \
+	    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(MISSES_DIR)/build.log 2>&1
+	@failed=0; for run in $(MISSES_RUNS); do \
+	    $(MISSES_DIR)/obj/Vlundy_txe_tb +test=$$run > $(MISSES_DIR)/$$run.log 2>&1; \
+	    grep -E '^(FIGURE|BENCH)' $(MISSES_DIR)/$$run.log | sed "s/^/$$run: /"; \
+	    grep -q '^BENCH PASS' $(MISSES_DIR)/$$run.log || failed=1; \
+	done; exit $$failed
 
 model:
 	model/murphi/run.sh

@@ -43,6 +43,12 @@ module lundy_txe_tb;
   localparam int     TOGETHER_PEER    = 10;
   localparam int     TOGETHER_WAIT    = 260;
   localparam int     TOGETHER_TAKEN   = 96;
+  localparam int     RETIRE_DEFAULT   = 4;
+  localparam real    RETIRE_RATE_MIN  = 0.95;
+  localparam real    RETIRE_MARGIN    = 1.05;
+  localparam int     SPREAD_WARMUP    = 3000;
+  localparam int     SPREAD_CYCLES    = 10000;
+  localparam int     SPREAD_ACK_DELAY = 40;
   localparam int     REFUSED_QUEUE    = 100;
   localparam int     REFUSED_HISTORY  = 2;
   localparam int     REFUSED_GAP_MAX  = 16;
@@ -67,6 +73,7 @@ module lundy_txe_tb;
   localparam int GENERATOR_FULL    = 1;
   localparam int GENERATOR_PARTIAL = 2;
   localparam int GENERATOR_RANDOM  = 3;
+  localparam int GENERATOR_SPREAD  = 4;
 
   localparam int EXPECT_NONE  = 0;
   localparam int EXPECT_FRAME = 1;
@@ -361,6 +368,7 @@ module lundy_txe_tb;
   int           generator_long_percent = 0;
   int           generator_long_packets = 100;
   int           generator_malformed_percent = 0;
+  int           generator_turn_queues  = 0;
   bit           generator_skip [NUM_QUEUES];
 
   bit           core_reset_hold   = 1'b1;
@@ -1022,6 +1030,12 @@ module lundy_txe_tb;
                                                  : random_range(1, generator_max_packets);
         record = make_work_request(queue, peer, length_for(packets, control_mtu), 16'(random32()));
         if (chance(generator_malformed_percent)) record[malformed_bit(random_range(0, 78))] = 1'b1;
+      end
+      GENERATOR_SPREAD: begin
+        queue  = (generator_turn_queues > 0) ? int'(generator_count % generator_turn_queues)
+                                             : random_range(0, NUM_QUEUES - 1);
+        peer   = random_range(0, NUM_PEERS - 1);
+        record = make_work_request(queue, peer, random_range(0, 256), 16'(random32()));
       end
       default: return 1'b0;
     endcase
@@ -3752,23 +3766,182 @@ module lundy_txe_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Test: retire_rate
+  // ------------------------------------------------------------------------
+  // Four 32-packet messages to every peer, sent with the network muted, so
+  // that every flow holds a full window.
+  task automatic fill_windows();
+    for (int peer = 0; peer < NUM_PEERS; peer++)
+      for (int k = 0; k < FLOWS_PER_PEER; k++) post((FLOWS_PER_PEER * peer + k) % NUM_QUEUES, peer, WINDOW);
+    wait_posted(20000);
+    wait_all_sent(20000);
+    for (int flow = 0; flow < NUM_FLOWS; flow++)
+      if (span_of(flow) != WINDOW) fail($sformatf("flow %0d: span %0d, a full window expected", flow, span_of(flow)));
+  endtask
+
+  // Edges from the first transfer of the queued acks to the last, both
+  // counted
+  task automatic time_acks(output longint edges);
+    longint first;
+    longint offered;
+    offered = cycle;
+    while (last_ack_fire <= offered) tick(1);
+    first = last_ack_fire;
+    while (ack_manual.size() != 0 || ack_valid) tick(1);
+    edges = last_ack_fire - first + 1;
+  endtask
+
+  task automatic test_retire_rate();
+    int width;
+    longint edges;
+    real rate;
+    real per_ack;
+    int acks;
+    string pattern;
+    logic [23:0] oldest [NUM_FLOWS];
+    width = RETIRE_DEFAULT;
+    void'($value$plusargs("retire_width=%d", width));
+    set_timeout(31, 65535);
+    for (int peer = 0; peer < NUM_PEERS; peer++) mute_peer(peer, 1'b1);
+
+    // Acks of RETIRE_WIDTH packets. The first half of each window is acked
+    // across the flows in turn, the second half flow by flow.
+    fill_windows();
+    for (int flow = 0; flow < NUM_FLOWS; flow++) oldest[flow] = flow_oldest[flow];
+    for (int order = 0; order < 2; order++) begin
+      if (order == 0) begin
+        for (int step = 1; step * width <= WINDOW / 2; step++)
+          for (int flow = 0; flow < NUM_FLOWS; flow++)
+            send_ack(flow, oldest[flow] + 24'(step * width), 32'd0, 0, 1'b0);
+      end else begin
+        for (int flow = 0; flow < NUM_FLOWS; flow++)
+          for (int step = 1; step * width <= WINDOW / 2; step++)
+            send_ack(flow, oldest[flow] + 24'(WINDOW / 2 + step * width), 32'd0, 0, 1'b0);
+      end
+      if (order == 0) pattern = "across";
+      else pattern = "along";
+      acks = ack_manual.size();
+      time_acks(edges);
+      rate = real'(acks) / real'(edges);
+      $display("FIGURE retire_acks_per_cycle_%s %0.3f", pattern, rate);
+      if (rate < RETIRE_RATE_MIN)
+        fail($sformatf("retire rate: %0d acks of %0d packets each, %s the flows, took %0d cycles (%0.3f a cycle), %0.2f required",
+                       acks, width, pattern, edges, rate, RETIRE_RATE_MIN));
+      wait_acks_taken(1000);
+    end
+
+    // Whole-window acks
+    fill_windows();
+    for (int flow = 0; flow < NUM_FLOWS; flow++)
+      send_ack(flow, flow_oldest[flow] + 24'(WINDOW), 32'd0, 0, 1'b0);
+    acks = ack_manual.size();
+    time_acks(edges);
+    per_ack = real'(edges) / real'(acks);
+    $display("FIGURE retire_cycles_per_window_ack %0.2f", per_ack);
+    if (per_ack > real'(WINDOW) / real'(width) * RETIRE_MARGIN)
+      fail($sformatf("retire rate: %0d whole-window acks took %0d cycles (%0.2f an ack), %0.2f allowed at RETIRE_WIDTH %0d",
+                     acks, edges, per_ack, real'(WINDOW) / real'(width) * RETIRE_MARGIN, width));
+    for (int peer = 0; peer < NUM_PEERS; peer++) mute_peer(peer, 1'b0);
+    drain(4000);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: random_queues
+  // ------------------------------------------------------------------------
+  task automatic measure_spread(input int turn_queues, string pattern);
+    real start_ns;
+    real end_ns;
+    longint desc_rate;
+    longint ack_rate;
+    longint wr_rate;
+    generator_turn_queues = turn_queues;
+    generator_mode        = GENERATOR_SPREAD;
+    measure_window(SPREAD_WARMUP, SPREAD_CYCLES, start_ns, end_ns);
+    desc_rate = window_desc * 1000 / SPREAD_CYCLES;
+    ack_rate  = window_ack * 1000 / SPREAD_CYCLES;
+    wr_rate   = window_wr * 1000 / SPREAD_CYCLES;
+    $display("FIGURE %s_desc_per_kcycle %0d", pattern, desc_rate);
+    $display("FIGURE %s_ack_per_kcycle %0d", pattern, ack_rate);
+    $display("FIGURE %s_wr_per_kcycle %0d", pattern, wr_rate);
+    if (desc_rate < 995 || ack_rate < 995 || wr_rate < 995)
+      fail($sformatf("%s: %0d descriptors, %0d acks and %0d work requests per 1,000 cycles, 995 each required",
+                     pattern, desc_rate, ack_rate, wr_rate));
+    drain(6000);
+  endtask
+
+  task automatic test_random_queues();
+    int seed;
+    seed = 7;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (longint'(seed) * 64'h9e37_79b9_7f4a_7c15);
+    void'(random32());
+    net_delay_min = SPREAD_ACK_DELAY;
+    net_delay_max = SPREAD_ACK_DELAY;
+    measure_spread(0, "random_queues");
+    measure_spread(4, "four_queues");
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test: capacity
+  // ------------------------------------------------------------------------
+  // Single-packet requests with acks held until neither a request nor a
+  // descriptor has been transferred for TAG_WAIT cycles. A request is in
+  // flight once its descriptor has left.
+  task automatic fill_messages(input int queues, string pattern);
+    int desc_base;
+    int transfer_base;
+    int sent;
+    int quiet;
+    desc_base     = int'(count_desc_new);
+    transfer_base = message_count;
+    net_hold = 1'b1;
+    for (int i = 0; i < NUM_TAGS + 64; i++) post(i % queues, i % NUM_PEERS, 1);
+    sent  = 0;
+    quiet = 0;
+    while (quiet < TAG_WAIT) begin
+      tick(1);
+      quiet = (last_wr_fire == cycle || int'(count_desc_new) != sent || wr_list.size() == 0) ? 0 : quiet + 1;
+      sent  = int'(count_desc_new);
+    end
+    $display("FIGURE capacity_%s %0d", pattern, int'(count_desc_new) - desc_base);
+    $display("FIGURE capacity_%s_transfers %0d", pattern, message_count - transfer_base);
+    if (int'(count_desc_new) - desc_base < NUM_TAGS)
+      fail($sformatf("capacity, %s: %0d messages in flight when wr_ready stayed 0, %0d required",
+                     pattern, int'(count_desc_new) - desc_base, NUM_TAGS));
+    release_held_acks();
+    drain(20000);
+  endtask
+
+  task automatic test_capacity();
+    set_timeout(31, 65535);
+    fill_messages(1, "one_queue");
+    fill_messages(8, "eight_queues");
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------------
   initial begin : main
     #(0.01);
     case (test_name)
-      "full_load":    watchdog = 80000;
-      "partial_load": watchdog = 20000;
-      "idle":         watchdog = 30000;
-      "latency":      watchdog = 40000;
-      "order":        watchdog = 120000;
-      "retransmit":   watchdog = 60000;
-      "backpressure": watchdog = 60000;
-      "errors":       watchdog = 60000;
-      "ring":         watchdog = 60000;
-      "window":       watchdog = 80000;
-      "resets":       watchdog = 80000;
-      "random":       watchdog = 120000;
+      "full_load":     watchdog = 80000;
+      "partial_load":  watchdog = 20000;
+      "idle":          watchdog = 30000;
+      "latency":       watchdog = 40000;
+      "order":         watchdog = 120000;
+      "retransmit":    watchdog = 60000;
+      "backpressure":  watchdog = 60000;
+      "errors":        watchdog = 60000;
+      "ring":          watchdog = 60000;
+      "window":        watchdog = 80000;
+      "resets":        watchdog = 80000;
+      "random":        watchdog = 120000;
+      "retire_rate":   watchdog = 60000;
+      "random_queues": watchdog = 60000;
+      "capacity":      watchdog = 40000;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -3777,18 +3950,21 @@ module lundy_txe_tb;
     ring_node_id = (test_name == "ring") ? 6'd42 : 6'd13;
     startup();
     case (test_name)
-      "full_load":    test_full_load();
-      "partial_load": test_partial_load();
-      "idle":         test_idle();
-      "latency":      test_latency();
-      "order":        test_order();
-      "retransmit":   test_retransmit();
-      "backpressure": test_backpressure();
-      "errors":       test_errors();
-      "ring":         test_ring();
-      "window":       test_window();
-      "resets":       test_resets();
-      "random":       test_random();
+      "full_load":     test_full_load();
+      "partial_load":  test_partial_load();
+      "idle":          test_idle();
+      "latency":       test_latency();
+      "order":         test_order();
+      "retransmit":    test_retransmit();
+      "backpressure":  test_backpressure();
+      "errors":        test_errors();
+      "ring":          test_ring();
+      "window":        test_window();
+      "resets":        test_resets();
+      "random":        test_random();
+      "retire_rate":   test_retire_rate();
+      "random_queues": test_random_queues();
+      "capacity":      test_capacity();
       default: ;
     endcase
     if (outstanding != 0) fail($sformatf("end of test: %0d work requests without completion", outstanding));
