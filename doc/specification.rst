@@ -356,6 +356,13 @@ from 405 ps to 256 ps. Yosys proves both changes (``equiv_simple`` and
 unit with its MT banks as shared black boxes). Sign-off's size check
 reads 148,048 cells, and the testbench passes all 16 bench items.
 
+A DISABLED or MALFORMED request could complete with the cookie and status
+that an earlier request had left in its tag's word. The intake sent the
+zero-packet done event in the cycle after the grant of the ERROR word's
+write, where the walk still kept a speculative read of the old word. The
+event now comes two cycles after the grant (Message side, section 6.3),
+which delays only the completion of such a request.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the

@@ -827,24 +827,33 @@ module txe_intake
 
   // The done event of a zero-packet chunk follows its entry write, or the
   // load that stepped over it.
+  // An entry write granted in cycle g lands at the end of g + 1, and a
+  // speculative walk read issued in g returns the old word in g + 1. The
+  // event is therefore sent in g + 2, so that the walk never keeps that
+  // read.
   logic       skip_done;
   logic [9:0] skip_tag;
   logic       zero_write;
+  logic       zero_written;
+  logic [9:0] zero_written_tag;
 
   assign zero_write = mt_valid && mt_ready && mt_zero;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
+      zero_written    <= 1'b0;
       zero_done_valid <= 1'b0;
       skip_done       <= 1'b0;
     end else begin
-      zero_done_valid <= zero_write || skip_done;
-      skip_done       <= (load_process && load_skip) || (skip_done && zero_write);
+      zero_written    <= zero_write;
+      zero_done_valid <= zero_written || skip_done;
+      skip_done       <= (load_process && load_skip) || (skip_done && zero_written);
     end
   end
 
   always_ff @(posedge gclk) begin
-    zero_done_tag <= zero_write ? mt_tag : skip_tag;
+    zero_written_tag <= mt_tag;
+    zero_done_tag    <= zero_written ? zero_written_tag : skip_tag;
     if (load_process) begin
       skip_tag <= load_tag;
     end
@@ -1504,7 +1513,7 @@ module txe_intake
   assign wake = wake_reset | port_valid | skid_valid | s1_valid | s2_valid | post_pending | mt_valid
               | hold_valid | load_busy | queue_any_busy | choice_valid | pick_valid | pick_valid_old
               | ring_pending | ring_wait | reg_valid | init_valid | pick_result_valid
-              | cancel_valid | mt_rvalid | zero_done_valid | skip_done | unpark_valid
+              | cancel_valid | mt_rvalid | zero_written | zero_done_valid | skip_done | unpark_valid
               | err_wr_malformed | err_wr_disabled | reg_done | count_wr_step;
 
   // Wake check
@@ -1529,7 +1538,7 @@ module txe_intake
     || (wake == (rst | port_valid | skid_valid | s1_valid | s2_valid | post_busy | mt_valid
                  | hold_valid | load_busy | queue_recent | choice_valid | pick_valid | pick_valid_old
                  | ring_pending | ring_wait | reg_valid | init_valid | pick_result_valid
-                 | reuse_valid | cancel_valid | mt_rvalid | zero_done_valid | skip_done
+                 | reuse_valid | cancel_valid | mt_rvalid | zero_written | zero_done_valid | skip_done
                  | unpark_valid | err_wr_malformed | err_wr_disabled | reg_done
                  | count_wr_step)));
 

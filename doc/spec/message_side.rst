@@ -440,7 +440,11 @@ queues complete at one a cycle through stage S. A speculative read in D
 always continues the valid entry in P, so one done lookup of the NEXT of P
 serves both stages. It includes the events of the same cycle, so a done
 event and a head advance on one tag in the same cycle make the queue ready
-at once.
+at once. A done event must therefore not reach the walk before the word
+that it marks can be read. A read issued in the cycle in which an entry
+write is granted still returns the old word, so a done event comes no
+earlier than two cycles after the grant of its word's last write (section
+6.3).
 
 The pick of stage S ends in a one-hot register of the picked queue. The
 round robin keeps the queues after the last pick as a mask, taken from the
@@ -459,11 +463,19 @@ FIFO count with each possible number of reads in flight.
 6.3 Zero-packet chunks
 ----------------------
 
-A DISABLED or MALFORMED request is written as an ERROR word. Its done event is
-sent after its entry write is granted when the segmenter will never read it
-(queue idle, or the current message is the queue's last), and otherwise by the
-load engine when it steps over the word. The walk therefore never frees an
-entry that the segmenter still has to read.
+A DISABLED or MALFORMED request is written as an ERROR word. When the
+segmenter will never read the word (queue idle, or the current message is the
+queue's last), its done event is sent by the intake two cycles after the
+entry write is granted. Otherwise the load engine sends it when it steps over
+the word. The walk therefore never frees an entry that the segmenter still
+has to read.
+
+The entry write granted in cycle ``g`` lands at the end of ``g + 1``, and a
+speculative walk read of the same tag issued in ``g`` returns the old word in
+``g + 1``. The intake registers the grant once more (``zero_written``) and
+sends the event in ``g + 2``, where no read of the old word is left. A load
+engine event follows its own read of the word, and the countdown and
+single-packet retire events follow the ack of a packet sent from the chunk.
 
 6.4 Completion port
 -------------------
