@@ -363,6 +363,21 @@ write, where the walk still kept a speculative read of the old word. The
 event now comes two cycles after the grant (Message side, section 6.3),
 which delays only the completion of such a request.
 
+A FLOW_CONFIG write waited for a cycle without an ack credit load of
+another flow, so a steady run of such loads held its response. The write
+now takes the credit port in its ``access_valid`` cycle, and the displaced
+ack credit is held for a cycle (Flow side, section 3.6, which also gives
+the one case in which a write still waits). The write's decode and apply
+flag are registered, so the credit port's flow select leaves flops and
+``access_addr`` no longer passes a compare with ``credit_load_flow`` on its
+way to the selects. With both repairs the testbench passes every run with
+assertions, ``test=full_load`` reports 1,000 descriptors and 1,000 acks per
+1,000 cycles, and ``test=random`` passes seeds 1 to 20, of which seeds 4, 9
+and 11 failed before with a completion of the wrong cookie. Sign-off's size
+check reads 148,907 cells against 148,048. Synthesis of each changed unit
+alone gives the selector 35,396 cells against 35,498 and the intake 57,009
+against 57,165, so the difference lies in the spread of flat synthesis.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the

@@ -145,11 +145,9 @@ module txe_select (
   assign ring_credit = access_wdata[5:0];
   assign ring_enable = access_wdata[8];
 
-  logic config_write;
   logic config_read;
 
-  assign config_write = access_valid && ring_write && ring_config;
-  assign config_read  = access_valid && !ring_write && ring_config;
+  assign config_read = access_valid && !ring_write && ring_config;
 
   // ------------------------------------------------------------------------
   // Flow state array
@@ -229,29 +227,74 @@ module txe_select (
   // ------------------------------------------------------------------------
   // Credit and enable writes
   // ------------------------------------------------------------------------
-  // A ring write waits while an ack loads the credit of another flow, and
-  // wins over an ack credit on the same flow. The port's flow is therefore
-  // the ack's whenever an ack credit is offered.
-  logic config_write_wait;
-  logic config_write_active;
-  logic config_write_apply;
-  logic credit_conflict;
+  // A ring write takes the credit port in its access_valid cycle, and an
+  // ack credit of another flow in that cycle is held and written one cycle
+  // later. Every newer ack credit then waits a cycle behind the held one
+  // until a cycle brings no credit or one of the held flow, which replaces
+  // it. A ring write that finds a credit held waits for the hold to empty.
+  // An ack credit of the ring's own flow is replaced by the ring's CREDIT.
+  logic       config_write;
+  logic       config_write_wait;
+  logic       config_write_active;
+  logic       config_write_apply;
+  logic       credit_held_valid;
+  logic [7:0] credit_held_flow;
+  logic [5:0] credit_held_value;
+  logic       credit_load_merge;
+  logic       credit_load_held;
+  logic       config_write_next;
+  logic       config_wait_next;
 
   assign config_write_active = config_write || config_write_wait;
-  assign credit_conflict     = credit_load_valid && (credit_load_flow != ring_flow);
-  assign config_write_apply  = config_write_active && !credit_conflict;
+  assign credit_load_merge   = credit_held_valid && (credit_load_flow == credit_held_flow);
+  assign credit_load_held    = credit_load_valid
+                            && (credit_held_valid ? !credit_load_merge
+                                                  : config_write_active && (credit_load_flow != ring_flow));
+
+  // The write's decode and its apply flag are registered, so that the
+  // credit port's flow select and the selects behind it leave flops.
+  assign config_write_next = reg_valid && reg_write && (reg_addr[15:8] == 8'h10);
+  assign config_wait_next  = config_write_active && credit_held_valid;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      config_write_wait <= 1'b0;
+      config_write       <= 1'b0;
+      config_write_wait  <= 1'b0;
+      config_write_apply <= 1'b0;
+      credit_held_valid  <= 1'b0;
     end else begin
-      config_write_wait <= config_write_active && !config_write_apply;
+      config_write       <= config_write_next;
+      config_write_wait  <= config_wait_next;
+      config_write_apply <= (config_write_next || config_wait_next) && !credit_load_held;
+      credit_held_valid  <= credit_load_held;
     end
   end
 
-  assign config_port_write = config_write_active || credit_load_valid;
-  assign config_port_flow  = credit_load_valid ? credit_load_flow : ring_flow;
-  assign new_credit        = config_write_apply ? ring_credit : credit_load_value;
+  always_ff @(posedge gclk) begin
+    if (credit_load_valid) begin
+      credit_held_flow  <= credit_load_flow;
+      credit_held_value <= credit_load_value;
+    end
+  end
+
+  always_comb begin
+    if (config_write_apply) begin
+      config_port_flow = ring_flow;
+    end else if (credit_held_valid) begin
+      config_port_flow = credit_held_flow;
+    end else begin
+      config_port_flow = credit_load_flow;
+    end
+    if (config_write_apply) begin
+      new_credit = ring_credit;
+    end else if (credit_held_valid && !(credit_load_valid && credit_load_merge)) begin
+      new_credit = credit_held_value;
+    end else begin
+      new_credit = credit_load_value;
+    end
+  end
+
+  assign config_port_write = config_write_active || credit_load_valid || credit_held_valid;
   assign new_enable        = config_write_apply ? ring_enable : config_port_enable;
 
   // ------------------------------------------------------------------------
@@ -842,7 +885,7 @@ module txe_select (
     end else begin
       enable_seen  <= cfg_enable;
       stop_seen    <= slot_write_stop || new_desc_stop;
-      room_refresh <= span_dec_valid || credit_load_valid;
+      room_refresh <= span_dec_valid || credit_load_valid || credit_held_valid;
     end
   end
 
@@ -858,7 +901,7 @@ module txe_select (
              || pick_result_valid || timer_arm_valid || s5_valid || s5_ring
              || s6_valid || s6_ring || last_valid || older_valid || new_desc_valid
              || access_valid || fss_ring_pending || config_read_pending || config_write_wait
-             || reg_done || slot_write_stop || new_desc_stop
+             || credit_held_valid || reg_done || slot_write_stop || new_desc_stop
              || stop_seen || room_refresh || (enable_seen != cfg_enable);
 
   // Wake check
@@ -874,7 +917,7 @@ module txe_select (
                  || pick_result_valid || timer_arm_valid || s5_valid || s5_ring
                  || s6_valid || s6_ring || last_valid || older_valid || new_desc_valid
                  || access_valid || fss_ring_pending || config_read_pending || config_write_wait
-                 || reg_done || slot_write_stop || new_desc_stop
+                 || credit_held_valid || reg_done || slot_write_stop || new_desc_stop
                  || stop_seen || room_refresh || (enable_seen != cfg_enable))));
 
   // ------------------------------------------------------------------------
@@ -882,6 +925,9 @@ module txe_select (
   // ------------------------------------------------------------------------
   busy_count_exact: assert property (@(posedge clk)
     !reset_seen || rst || (busy_flows == 9'($countones(flow_busy))));
+
+  config_apply_exact: assert property (@(posedge gclk)
+    rst || (config_write_apply == (config_write_active && !credit_held_valid)));
 
   // The timer arm and the busy count agree with the choice.
   arm_matches_grant: assert property (@(posedge gclk)

@@ -264,9 +264,9 @@ FLOW_CONFIG read                   ``access_addr[7:2]`` in a cycle     as the gr
 decrement                          ``span_dec_flow``                   flow compared with the grant and decrement
                                                                        pending flows, CREDIT and ENABLE from the
                                                                        credit pending register
-credit                             ``credit_load_flow`` when an ack    flow compared with the grant and decrement
-                                   credit is offered, else             pending flows, ENABLE from the credit pending
-                                   ``access_addr[7:0]``                register
+credit                             the held credit's flow, else        flow compared with the grant and decrement
+                                   ``access_addr[7:0]`` for a ring     pending flows, ENABLE from the credit pending
+                                   write, else ``credit_load_flow``    register
 span (``span_read_count``)         ``span_read_flow``                  flow compared with the grant and decrement
                                                                        pending flows
 ``flow_busy``                      every flow                          decode of the grant and decrement pending
@@ -297,12 +297,26 @@ array that the address selects. Every use of the access in the selector
 reads these registers, so each access below starts one cycle after
 ``reg_valid``, in the ``access_valid`` cycle.
 
-A FLOW_CONFIG write is applied in its ``access_valid`` cycle and
-``reg_done`` follows at the next edge. While an ack loads the credit of another flow, the
-write waits. An ack credit of the same flow is replaced by the ring's
-CREDIT. The credit port's flow is therefore ``credit_load_flow`` whenever an
-ack credit is offered, and ``access_addr[7:0]`` otherwise. A write to any
-address other than FLOW_CONFIG is answered ERROR at the next edge.
+A FLOW_CONFIG write takes the credit port in its ``access_valid`` cycle,
+and ``reg_done`` follows at the next edge. An ack credit of the same flow in
+that cycle is replaced by the ring's CREDIT. An ack credit of another flow
+is held in a register (``credit_held_valid``, ``credit_held_flow``,
+``credit_held_value``) and written one cycle later, which is the stall of
+the ack's credit load that the ring access causes. A write to any address
+other than FLOW_CONFIG is answered ERROR at the next edge.
+
+While a credit is held, it takes the credit port ahead of every other
+writer. An ack credit that arrives in that cycle replaces the held one when
+both are for the same flow, and is held in its place otherwise, so each
+later credit waits one cycle until a cycle brings no credit load or one of
+the held flow. A FLOW_CONFIG write that finds a credit held waits for the
+hold to empty (``config_write_wait``). So a write is applied in its
+``access_valid`` cycle unless an earlier write displaced an ack credit and
+credit loads have since arrived in every cycle, each for a flow other than
+the one before it. No credit load is lost, and the credits of one flow are
+written in the order of their acks. The credit port's flow is the held
+credit's when one is held, ``access_addr[7:0]`` for a ring write, and
+``credit_load_flow`` otherwise.
 
 A FLOW_CONFIG read and an FSS_DEBUG read each wait for a cycle without a
 pick (section 3.2). The FLOW_CONFIG read then takes the peer read port and
@@ -660,12 +674,11 @@ PMM          one request in the bank queue and one read cycle of the bank
 
 A FLOW_CONFIG write takes effect at the end of the cycle in which
 ``access_valid`` is 1, one cycle after ``reg_valid``, and a selection in
-that cycle uses the old value. The
-array has one credit write port, so when an ack loads the credit of another
-flow in that cycle, the write waits for the first cycle without such a
-load. ``reg_done`` follows the cycle in which the write takes effect. A
-FLOW_CONFIG read returns the flow as it is in the first cycle without a
-pick.
+that cycle uses the old value. The array has one credit write port, so an
+ack that loads the credit of another flow in that cycle is held for a cycle
+(section 3.6). ``reg_done`` follows the cycle in which the write takes
+effect. A FLOW_CONFIG read returns the flow as it is in the first cycle
+without a pick.
 
 9 Meeting on one flow or word
 -----------------------------
@@ -677,7 +690,7 @@ Requests                                    Outcome
 ==========================================  ===================================================
 grant and ack decrement on one flow         both applied in one cycle
 ring FLOW_CONFIG write and ack credit       the ring write is kept
-ring write and ack credit of other flows    the ring write waits for a cycle without a credit load
+ring write and ack credit of other flows    ring write applied, ack credit held a cycle
 two acks on one flow, back to back          the second sees the first's OLDEST, map and span
 acks on both flows of one word              each writes its own half by mask
 probe and ack on one flow                   an ack ahead of the probe cancels the expiry
