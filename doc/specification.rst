@@ -366,17 +366,21 @@ which delays only the completion of such a request.
 A FLOW_CONFIG write waited for a cycle without an ack credit load of
 another flow, so a steady run of such loads held its response. The write
 now takes the credit port in its ``access_valid`` cycle, and the displaced
-ack credit is held for a cycle (Flow side, section 3.6, which also gives
-the one case in which a write still waits). The write's decode and apply
-flag are registered, so the credit port's flow select leaves flops and
-``access_addr`` no longer passes a compare with ``credit_load_flow`` on its
-way to the selects. With both repairs the testbench passes every run with
-assertions, ``test=full_load`` reports 1,000 descriptors and 1,000 acks per
-1,000 cycles, and ``test=random`` passes seeds 1 to 20, of which seeds 4, 9
-and 11 failed before with a completion of the wrong cookie. Sign-off's size
-check reads 148,907 cells against 148,048. Synthesis of each changed unit
-alone gives the selector 35,396 cells against 35,498 and the intake 57,009
-against 57,165, so the difference lies in the spread of flat synthesis.
+ack credit is held for a cycle. A write that finds an ack credit still held
+makes the ack unit skip one issue cycle (``credit_stall``), which empties
+the hold, so every write is applied within six cycles of its
+``access_valid`` cycle whatever the acks carry (Flow side, section 3.6).
+The write's decode and apply flag are registered, so the credit port's
+flow select leaves flops and ``access_addr`` no longer passes a compare
+with ``credit_load_flow`` on its way to the selects. With both repairs the
+testbench passes every run with assertions, ``test=full_load`` reports
+1,000 descriptors and 1,000 acks per 1,000 cycles, and ``test=random``
+passes seeds 1 to 20, of which seeds 4, 9 and 11 failed before with a
+completion of the wrong cookie. Sign-off's size check reads 149,349 cells
+against 148,048. Synthesis of each changed unit alone gives the selector
+35,131 cells against 36,080, the ack unit 24,304 against 24,188 and the
+intake 57,009 against 57,165, so most of the difference lies in the spread
+of flat synthesis.
 
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and

@@ -492,6 +492,7 @@ module lundy_txe #(
   logic          credit_load_valid;
   logic [7:0]    credit_load_flow;
   logic [5:0]    credit_load_value;
+  logic          credit_stall;
 
   // PMM slot writes and reads
   logic          slot_write_valid;
@@ -574,6 +575,7 @@ module lundy_txe #(
     .credit_load_valid (credit_load_valid),
     .credit_load_flow  (credit_load_flow),
     .credit_load_value (credit_load_value),
+    .credit_stall      (credit_stall),
     .span_read_flow    (span_read_flow),
     .span_read_count   (span_read_count),
     .flow_busy         (flow_busy),
@@ -623,6 +625,7 @@ module lundy_txe #(
     .credit_load_valid   (credit_load_valid),
     .credit_load_flow    (credit_load_flow),
     .credit_load_value   (credit_load_value),
+    .credit_stall        (credit_stall),
     .slot_write_valid    (slot_write_valid),
     .slot_write_flow     (slot_write_flow),
     .slot_write_psn      (slot_write_psn),

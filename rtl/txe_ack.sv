@@ -49,6 +49,7 @@ module txe_ack #(
   output logic                       credit_load_valid,
   output logic [7:0]                 credit_load_flow,
   output logic [5:0]                 credit_load_value,
+  input  logic                       credit_stall,
   input  logic                       slot_write_valid,
   input  logic [7:0]                 slot_write_flow,
   input  logic [4:0]                 slot_write_psn,
@@ -173,7 +174,8 @@ module txe_ack #(
   // ------------------------------------------------------------------------
   // Order of the read port: a ring read, then a retransmit probe, then an
   // ack. An ack is issued only when the job queue can take the job of
-  // every ack already in the pipeline.
+  // every ack already in the pipeline, and not while the selector asks for
+  // a cycle without a credit load (credit_stall).
   logic       s2_valid;
   logic [1:0] s2_op;
   logic       s3_valid;
@@ -199,7 +201,7 @@ module txe_ack #(
 
   assign issue_ring  = ring_fas_pending;
   assign issue_probe = !issue_ring && probe_valid;
-  assign issue_ack   = !issue_ring && !probe_valid && (skid_count != 2'd0) && job_room;
+  assign issue_ack   = !issue_ring && !probe_valid && !credit_stall && (skid_count != 2'd0) && job_room;
   assign issue       = issue_ring || issue_probe || issue_ack;
   assign skid_pop    = issue_ack;
   assign probe_ready = issue_probe;

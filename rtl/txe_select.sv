@@ -54,6 +54,7 @@ module txe_select (
   input  logic            credit_load_valid,
   input  logic [7:0]      credit_load_flow,
   input  logic [5:0]      credit_load_value,
+  output logic            credit_stall,
 
   // ------------------------------------------------------------------------
   // Span read, busy flows and timer arm
@@ -291,6 +292,19 @@ module txe_select (
       new_credit = credit_held_value;
     end else begin
       new_credit = credit_load_value;
+    end
+  end
+
+  // Stall request
+  // A write that starts to wait makes the ack unit skip one issue slot. The
+  // slot reaches the credit port four cycles later as a cycle without a
+  // credit load, which empties the hold, so the write lands at most six
+  // cycles after access_valid whatever the acks carry.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      credit_stall <= 1'b0;
+    end else begin
+      credit_stall <= config_write && !config_write_wait && credit_held_valid;
     end
   end
 
@@ -928,6 +942,10 @@ module txe_select (
 
   config_apply_exact: assert property (@(posedge gclk)
     rst || (config_write_apply == (config_write_active && !credit_held_valid)));
+
+  // The stall is raised only while the write waits, which keeps the clock.
+  stall_while_waiting: assert property (@(posedge clk)
+    !reset_seen || rst || !credit_stall || config_write_wait);
 
   // The timer arm and the busy count agree with the choice.
   arm_matches_grant: assert property (@(posedge gclk)

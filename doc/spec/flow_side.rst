@@ -309,14 +309,19 @@ While a credit is held, it takes the credit port ahead of every other
 writer. An ack credit that arrives in that cycle replaces the held one when
 both are for the same flow, and is held in its place otherwise, so each
 later credit waits one cycle until a cycle brings no credit load or one of
-the held flow. A FLOW_CONFIG write that finds a credit held waits for the
-hold to empty (``config_write_wait``). So a write is applied in its
-``access_valid`` cycle unless an earlier write displaced an ack credit and
-credit loads have since arrived in every cycle, each for a flow other than
-the one before it. No credit load is lost, and the credits of one flow are
+the held flow. No credit load is lost, and the credits of one flow are
 written in the order of their acks. The credit port's flow is the held
 credit's when one is held, ``access_addr[7:0]`` for a ring write, and
 ``credit_load_flow`` otherwise.
+
+A FLOW_CONFIG write that finds a credit held waits for the hold to empty
+(``config_write_wait``). In the first cycle of the wait the selector
+registers ``credit_stall``, and ack stage 1 issues no ack in the following
+cycle (section 4.1). That gap reaches the credit port four cycles later as
+a cycle without a credit load, which empties the hold. A write is therefore
+applied no later than six cycles after its ``access_valid`` cycle, whatever
+the acks carry. Each such write costs the ack path one issue cycle, so
+``ack_ready`` can fall for a cycle.
 
 A FLOW_CONFIG read and an FSS_DEBUG read each wait for a cycle without a
 pick (section 3.2). The FLOW_CONFIG read then takes the peer read port and
@@ -378,7 +383,8 @@ Stage  Step
 Stage 1 issues, in order of priority, a ring read of FAS or WB, a
 retransmit probe, or the ack at the head of the skid buffer. An ack is
 issued only when the job queue (4 entries) has room for a job from every ack
-in stages 2 to 4 and this one.
+in stages 2 to 4 and this one, and not while ``credit_stall`` is 1
+(section 3.6).
 
 The span used at stage 3 is the selector's count of the flow, read through
 ``span_read_flow`` in stage 2 and registered, less the advance ``D`` of
@@ -675,8 +681,9 @@ PMM          one request in the bank queue and one read cycle of the bank
 A FLOW_CONFIG write takes effect at the end of the cycle in which
 ``access_valid`` is 1, one cycle after ``reg_valid``, and a selection in
 that cycle uses the old value. The array has one credit write port, so an
-ack that loads the credit of another flow in that cycle is held for a cycle
-(section 3.6). ``reg_done`` follows the cycle in which the write takes
+ack that loads the credit of another flow in that cycle is held for a cycle,
+and a write that finds an ack credit already held waits for it as section
+3.6 describes. ``reg_done`` follows the cycle in which the write takes
 effect. A FLOW_CONFIG read returns the flow as it is in the first cycle
 without a pick.
 
@@ -691,6 +698,7 @@ Requests                                    Outcome
 grant and ack decrement on one flow         both applied in one cycle
 ring FLOW_CONFIG write and ack credit       the ring write is kept
 ring write and ack credit of other flows    ring write applied, ack credit held a cycle
+ring write and a held ack credit            ring write waits, one ack issue is skipped
 two acks on one flow, back to back          the second sees the first's OLDEST, map and span
 acks on both flows of one word              each writes its own half by mask
 probe and ack on one flow                   an ack ahead of the probe cancels the expiry
@@ -739,6 +747,7 @@ Signal                         From, to    Width  Meaning
 ``flow_busy``                  S > R       256    flow ``f`` has packets in flight (combinational)
 ``span_dec_valid/flow/count``  A > S       1/8/6  OLDEST advance of a job (combinational)
 ``credit_load_*``              A > S       1/8/6  CREDIT of an accepted ack
+``credit_stall``               S > A       1      skip one ack issue, a FLOW_CONFIG write waits
 ``slot_write_*``               S > A       1/8/5  flow, PSN[4:0], full flag, 16-bit slot value
 ``slot_write_stop``            A > S       1      a bank queue holds 5 or more (combinational)
 ``timer_arm_valid/flow``       S > R       1/8    flow that can leave span 0 (section 3.7)
