@@ -254,8 +254,9 @@ request in front finds no tag. ack_ready can fall while the retire work of
 earlier acks is queued, which happens when acks retire more than
 ``RETIRE_WIDTH`` (4) packets a cycle on average or more than
 ``RETIRE_WIDTH`` / 4 packets a cycle in one PMM bank (the bank of a packet
-is given in section 4 of the specification), and while a ring access or
-a retransmit scan takes the ack pipeline's memories.
+is given in section 4 of the specification), while a ring access or a
+retransmit scan takes the ack pipeline's memories, and for a cycle while a
+FLOW_CONFIG write waits for the selector's credit port.
 
 The engine has 1,024 tags. One tag is held by every message chunk in flight,
 and each queue keeps one more tag in reserve as its tail. A request takes a
