@@ -52,17 +52,22 @@ module txe_ring_frame
   // ------------------------------------------------------------------------
   // Frame handling leaves reset with the port register, so the first frame
   // after ring_rst_n is sampled high is handled. The toggle is loaded for
-  // the two later stages, and the status covers all three plus one cycle:
-  // it rises one cycle before the first load and falls one cycle after the
-  // last, so the core never sees a running ring with a stale toggle.
+  // stages 1 and 2 and one cycle after them (handshake_tail), so that the
+  // last load takes done_toggle as sampled a full ring cycle after
+  // ring_in_reset rose, when the core has stopped flipping it even after a
+  // one-cycle reset. The status rises one cycle before the first load and
+  // falls one cycle after the last, so the core never sees a running ring
+  // with a stale toggle.
   logic frame_reset;
+  logic handshake_tail;
   logic handshake_reset;
 
   assign frame_reset     = ring_reset_stage[0];
-  assign handshake_reset = ring_reset_stage[1] | ring_reset_stage[2];
+  assign handshake_reset = ring_reset_stage[1] | ring_reset_stage[2] | handshake_tail;
 
   always_ff @(posedge ring_clk) begin
-    ring_in_reset <= |ring_reset_stage;
+    handshake_tail <= ring_reset_stage[2];
+    ring_in_reset  <= frame_reset | handshake_reset;
   end
 
   // ------------------------------------------------------------------------
@@ -151,13 +156,15 @@ module txe_ring_frame
   // ------------------------------------------------------------------------
   // Zero while the core reads in reset, so a joint reset ends idle. The
   // core copies the toggle throughout its own reset and init, which lasts
-  // far longer than the crossing.
+  // far longer than the crossing. A request taken at the edge that samples
+  // ring_rst_n low is dropped without a flip, because the flip would reach
+  // the core together with ring_in_reset and start it or not by chance.
   always_ff @(posedge ring_clk) begin
     if (core_in_reset_sync) begin
       request_toggle <= 1'b0;
     end else if (handshake_reset) begin
       request_toggle <= done_toggle_sync;
-    end else if (access_state == ACCESS_DECODE && !decode_done) begin
+    end else if (access_state == ACCESS_DECODE && !decode_done && !frame_reset) begin
       request_toggle <= ~request_toggle;
     end
   end

@@ -157,8 +157,10 @@ unit ``rst``       clk         the unit's own copy of core stage   all other sta
                                ``core_ready``
 ring stage 0       ring_clk    port register                       frame handling and the access state
 ring stages 1, 2   ring_clk    pipeline                            request toggle load
+handshake tail     ring_clk    ``handshake_tail``, a register of   request toggle load
+                               ring stage 2
 ``ring_in_reset``  ring_clk    register of the OR of stages 0 to   status sent to the core
-                               2
+                               2 and the handshake tail
 =================  ==========  ==================================  ========================================
 
 ``rst_early`` rises with the port register and falls with the last stage.
@@ -218,12 +220,12 @@ Edge               Event
 E'                 ring stage 0 is set
 E' + 1             ``ring_out_valid`` is 0 and ``ring_in`` is ignored from this
                    edge on; the access state returns to idle, so a pending
-                   access or a waiting response is dropped; ``ring_in_reset``
-                   is set
-E' + 2 to R' + 2   the request toggle is loaded (section 7)
+                   access or a waiting response is dropped, and a request
+                   taken at E' never reaches the core; ``ring_in_reset`` is set
+E' + 2 to R' + 3   the request toggle is loaded (section 7)
 R'                 ring stage 0 is cleared
 R' + 1             the first frame after the reset is handled normally
-R' + 3             ``ring_in_reset`` is cleared; a request taken at R' + 1
+R' + 4             ``ring_in_reset`` is cleared; a request taken at R' + 1
                    flips the request toggle here at the earliest
 =================  ==============================================================
 
@@ -377,18 +379,31 @@ other's toggle while the other's status is set. The rules are as follows.
   rises.
 - The ring side loads ``request_toggle`` with 0 whenever it sees
   ``core_in_reset``, and with the synchronized ``done_toggle`` while its
-  stages 1 or 2 are set.
+  stage 1, its stage 2 or the handshake tail is set.
+- The ring side does not flip ``request_toggle`` for a request taken at E'.
 - The ring side answers ERROR to a request that finds ``core_in_reset``
   set and to an access that is waiting when it appears.
 
 ``ring_in_reset`` is set one ring cycle before the first toggle load and
 cleared one ring cycle after the last, so the core never sees a running
-ring slave with a toggle from before its reset. The core flips
-``done_toggle`` at most three ``clk`` cycles after ``ring_in_reset`` is set,
-and the ring side loads at two edges at least, the second of which sees
-that flip. The core's status lasts at least 133 ``clk`` cycles, far longer
-than the few ring cycles that the ring side needs to zero its toggle. The
-outcome of each reset case is listed below.
+ring slave with a toggle from before its reset. The core can still flip
+``done_toggle`` until ``ring_in_reset`` has passed its two ``clk`` flops,
+which is at most three ``clk`` cycles (3.3 ns) after E' + 1. The last load
+is at R' + 3 and takes ``done_toggle`` as the ring side sampled it at
+R' + 1, which is at least one ring cycle after E' + 1 for a reset of any
+length. The last flip therefore comes at least 6.7 ns before that sample,
+and the two toggles are equal when the reset ends. This rule needs three
+``clk`` cycles to be shorter than one ``ring_clk`` cycle.
+
+A request taken at E' would flip ``request_toggle`` at E' + 1, in the same
+edge that sets ``ring_in_reset``, and the core would start it or not
+depending on which synchronizer resolves first. It is therefore dropped
+without a flip. A request taken at E' - 1 flips at E', a full ring cycle
+ahead of the status, so the core always executes it.
+
+The core's status lasts at least 133 ``clk`` cycles, far longer than the
+few ring cycles that the ring side needs to zero its toggle. The outcome of
+each reset case is listed below.
 
 ==========================================  ====================================================
 Case                                        Outcome
@@ -402,10 +417,12 @@ before edge E                               crossing is seen first
 ``ring_rst_n`` alone, no access open        no access and no response
 ``ring_rst_n`` alone, access open           the access completes in the core, its response
                                             is discarded, and no second access is made
+``ring_rst_n`` alone, request taken at E'   no access and no response
 ``ring_rst_n`` alone, response waiting      the response is discarded
 both asserted together                      both toggles are 0 once both have ended, and the
                                             first request after that is executed normally
-first request after ``ring_rst_n``          handled from edge R' + 1
+first request after ``ring_rst_n``          taken from edge R' + 1 and passed to the core
+                                            from R' + 4
 first request after ``rst_n``               executed once RING_STATUS reads 0
 ==========================================  ====================================================
 
