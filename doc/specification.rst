@@ -356,6 +356,23 @@ from 405 ps to 256 ps. Yosys proves both changes (``equiv_simple`` and
 unit with its MT banks as shared black boxes). Sign-off's size check
 reads 148,048 cells, and the testbench passes all 16 bench items.
 
+A ring reset held for a single ring cycle could leave the two handshake
+toggles unequal, so the next request was answered OK without being
+executed, or an access was executed twice (Clocks, resets and register
+ring, section 7). The ring side's last load of ``request_toggle`` took
+``done_toggle`` as sampled at the edge that sets ``ring_in_reset``, before
+the core had stopped flipping it. Commit 13da10e loads the toggle for one
+more ring cycle through ``handshake_tail`` and holds ``ring_in_reset`` one
+cycle longer, so the first request after a ring reset reaches the core at
+R' + 4 instead of R' + 3. A request taken at E' no longer flips the toggle,
+because the core executed it or not by chance. A simulation of the ring
+slave alone fails 6,720 of 1,123,200 cases before the change and none
+after. It covers a unit that answers after 0 to 24 cycles, resets of one
+to three cycles at every position around an open access, and 24 clock
+phases at ring periods of 10 and 10.117 ns. The change adds one
+``ring_clk`` flop and nothing on ``clk``. The testbench passes all 12 runs,
+and sign-off's size check reads 148,191 cells against 148,048 before.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the
