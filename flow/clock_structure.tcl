@@ -208,12 +208,15 @@ proc balance_branches {block root_nets cell stage_delay tolerance} {
 # Leaf balancing
 # --------------------------------------------------------------------------
 # Each tree is built with its leaf gates as plain sinks, so registers behind
-# a leaf gate are clocked a gate delay and a net later than registers on the
-# same leaf buffer (run 12: 70 to 130 ps from the 5th to the 95th
-# percentile within a unit). Direct sinks that share a leaf net with gates
-# get a delay chain of their own, and then every leaf buffer is delayed to
-# the 95th percentile of the leaves' mean arrivals. ring_clk keeps its own
-# tree.
+# a leaf gate and its leaf buffer are clocked later than registers on the
+# registers that a root gate's own tree (NAME_regs) clocks directly. On run
+# 27's tree the selector's 427 direct registers had a median arrival of
+# 490.9 ps at SS and its 7,436 gated ones 586.2 ps, and the worst setup path
+# ended at a direct register. Direct registers are therefore delayed to the
+# median arrival of the gated registers below the same root: a leaf buffer
+# with direct sinks alone is delayed at its input, and direct sinks that
+# share a leaf net with gates get a delay chain of their own. ring_clk
+# keeps its own tree.
 proc sink_arrivals {iterm} {
     set arrivals {}
     foreach name [branch_sinks $iterm] {
@@ -231,6 +234,11 @@ proc sink_arrivals {iterm} {
 
 proc mean {values} {
     return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
 proc delay_group {block driver_net sinks stages cell name} {
@@ -262,75 +270,65 @@ proc delay_group {block driver_net sinks stages cell name} {
 
 proc balance_leaves {block cell stage_delay tolerance} {
     estimate_parasitics -placement
-    puts "clock_structure: [clock format [clock seconds] -format %T] leaf balancing starts"
     set leaves {}
     foreach inst [$block getInsts] {
-        if {[string match clkbuf_leaf_* [$inst getName]] && ![string match *ring_clk* [$inst getName]]} {
-            lappend leaves $inst
+        if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree] && ![string match *ring_clk* $tree]} {
+            lappend leaves [list $inst $tree]
         }
     }
 
-    # Direct sinks against the gates on the same leaf net. Every leaf is
-    # measured before any is changed, so that timing is updated once.
-    set splits {}
-    foreach leaf $leaves {
-        set net [[$leaf findITerm Y] getNet]
+    # Every leaf is measured before any is changed, so that timing is
+    # updated once.
+    set measured {}
+    foreach entry $leaves {
+        lassign $entry leaf tree
         set direct {}
         set direct_arrivals {}
-        set gate_arrivals {}
-        foreach iterm [clock_sinks $net] {
+        set gated 0
+        foreach iterm [clock_sinks [[$leaf findITerm Y] getNet]] {
             set arrivals [sink_arrivals $iterm]
             if {[llength $arrivals] == 0} {
                 continue
             }
             if {[is_gate [$iterm getInst]]} {
-                lappend gate_arrivals [mean $arrivals]
+                lappend gated_arrivals($tree) {*}$arrivals
+                set gated 1
             } else {
                 lappend direct $iterm
                 lappend direct_arrivals {*}$arrivals
             }
         }
-        if {[llength $direct] == 0 || [llength $gate_arrivals] == 0} {
+        if {[llength $direct] > 0} {
+            lappend measured [list $leaf $tree $direct [mean $direct_arrivals] $gated]
+        }
+    }
+
+    set added 0
+    set delayed 0
+    foreach entry $measured {
+        lassign $entry leaf tree direct arrival gated
+        set base [regsub {_regs$} $tree ""]
+        if {![info exists gated_arrivals($base)]} {
             continue
         }
-        set gap [expr {[mean $gate_arrivals] - [mean $direct_arrivals]}]
-        set stages [expr {int(($gap - $tolerance) / $stage_delay + 0.5)}]
-        if {$stages > 0} {
-            lappend splits [list $net $direct $stages [$leaf getName]]
+        set target [median $gated_arrivals($base)]
+        set stages [expr {int(($target - $arrival - $tolerance) / $stage_delay + 0.5)}]
+        if {$stages <= 0} {
+            continue
         }
-    }
-    set added 0
-    foreach split $splits {
-        lassign $split net direct stages name
-        delay_group $block $net $direct $stages $cell $name
+        if {$gated} {
+            delay_group $block [[$leaf findITerm Y] getNet] $direct $stages $cell [$leaf getName]
+        } else {
+            delay_branch $block [$leaf findITerm A] $stages $cell
+        }
+        incr delayed
         incr added $stages
     }
-    set groups [llength $splits]
-    puts "clock_structure: [clock format [clock seconds] -format %T] $groups direct groups split"
-    estimate_parasitics -placement
-
-    # Every leaf buffer against the others
-    set means {}
-    foreach leaf $leaves {
-        set arrivals [sink_arrivals [$leaf findITerm A]]
-        if {[llength $arrivals] > 0} {
-            lappend means [list $leaf [mean $arrivals]]
-        }
+    foreach tree [lsort [array names gated_arrivals]] {
+        puts [format "clock_structure: tree %s, gated registers' median %.1f ps" $tree [median $gated_arrivals($tree)]]
     }
-    set sorted [lsort -real -index 1 $means]
-    set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}] 1]
-    set delayed 0
-    foreach entry $means {
-        lassign $entry leaf arrival
-        set stages [expr {int(($target - $arrival - $tolerance) / $stage_delay + 0.5)}]
-        if {$stages > 0} {
-            delay_branch $block [$leaf findITerm A] $stages $cell
-            incr delayed
-            incr added $stages
-        }
-    }
-    puts [format "clock_structure: %d direct groups split, %d of %d leaves delayed to %.1f ps, %d delay buffers" \
-        $groups $delayed [llength $leaves] $target $added]
+    puts [format "clock_structure: %s %d of %d leaves with direct registers delayed, %d delay buffers" \
+        [clock format [clock seconds] -format %T] $delayed [llength $measured] $added]
     return $added
 }
 

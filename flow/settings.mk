@@ -163,8 +163,12 @@ export HOLD_MARGIN_PS     = 5
 # -67.4 ps. The spans are therefore set beyond the die, which splits by
 # count alone as in run 19. The trunk from the clock port to the roots has
 # a buffer every 35 um. The tree builder balances leaf gates against plain
-# registers inside each tree (CLOCK_GATE_INSERTION), and balance_leaves,
-# which splits and delays leaf nets by script instead, is left off.
+# registers inside each tree (CLOCK_GATE_INSERTION), but each root gate's
+# directly clocked registers have a tree of their own, which run 27 clocked
+# 95 ps ahead of the gated ones. balance_leaves (CLOCK_LEAF_BALANCE) delays
+# them to the gated registers' median: on run 27's placement the tree then
+# read -189.5 ps against -230.9 ps, and hold -24.6 ps against -51.9 ps
+# after repair, for 1,920 delay buffers.
 export CLOCK_ROOT_BUFFER          = BUFx12_ASAP7_75t_L
 export LEAF_GATE_FANOUT           = 24
 export LEAF_BUFFER_CELL           = BUFx8_ASAP7_75t_L
@@ -175,7 +179,7 @@ export CLOCK_DELAY_BUFFER         = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_STAGE_PS       = 20
 export CLOCK_BALANCE_TOLERANCE_PS = 10
 export CLOCK_TRUNK_STEP_UM        = 35
-export CLOCK_LEAF_BALANCE         = 0
+export CLOCK_LEAF_BALANCE         = 1
 export CLOCK_GATE_INSERTION       = 1
 # The tree builder takes every sink that is not a register (leaf gates,
 # leaf buffers, SRAM clock pins) as a macro sink, and by default groups
