@@ -74,7 +74,7 @@ The findings of the first review are listed below.
      - moderate
      - Pre-allocated tail tags cap messages in flight at 896.
      - With no free tag a request takes its queue's tail with the next link pending.
-     - ``test=order``, all 1,024 tags filled
+     - ``test=order``, 1,024 in flight only when the last 128 fall on distinct queues, and at least 896 in any pattern; 1,024 in any pattern (requirement 5) is not met, and ``test=capacity`` outside the sign-off list measures it
    * - R10
      - moderate
      - A ring write during init is overwritten.
