@@ -356,6 +356,27 @@ from 405 ps to 256 ps. Yosys proves both changes (``equiv_simple`` and
 unit with its MT banks as shared black boxes). Sign-off's size check
 reads 148,048 cells, and the testbench passes all 16 bench items.
 
+Run 27 missed setup most on ``busy_any`` (-230.9 ps after the tree),
+``peer_room`` and ``empty_seen``. ``busy_any`` and ``empty_seen`` both
+waited for the decrement's count read, its compare with ``D`` and an AND
+with ``span_dec_valid``. The empty event is now formed in the next cycle
+from ``dec_seen`` and ``dec_busy_seen``, which hold ``span_dec_valid`` and
+the decrement's busy bit. They have the same inputs as the decrement
+pending flag and ``dec_word_busy``, so synthesis merges them, and the
+``empty_seen`` register no longer exists. ``busy_any`` takes the busy bit
+directly. Yosys proves the selector equal to its earlier form
+(``equiv_struct`` and ``equiv_induct`` over two steps, 1,643 cells, with
+the flow state array and the FSS macro as shared cut points). In the
+probe ``busy_any`` reads 690 ps against 724 ps, and the compare ends
+at ``dec_word_busy`` (650 ps) instead of ``empty_seen`` (679 ps). The
+256-to-1 read is unchanged, because its flow comes from the ack unit's
+job queue in the same cycle. A per-peer sum that adds the pending rooms
+after the stored ones gained 19 ps on ``peer_room`` in the probe for
+about 1,000 cells, and is not used. Sign-off's size check reads 149,149
+cells on this netlist. The selector loses one register, and the rest of
+the rise is the spread of synthesis. The testbench passes the full_load,
+random, window, retransmit and errors runs.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the

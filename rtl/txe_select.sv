@@ -379,12 +379,16 @@ module txe_select (
   // does not wait for the choice. A grant wakes a flow exactly when an open
   // flow of the peer is idle, because an idle flow is then the least loaded.
   // A decrement that empties its flow leaves it busy when the grant takes
-  // the same flow, which is known only from the registered choice.
+  // the same flow, which is known only from the registered choice. The
+  // empty event is kept as the decrement's valid and busy bit, which the
+  // decrement's pending register also holds, so the busy compare ends at
+  // those flops and not behind an AND with span_dec_valid.
   logic [8:0] busy_flows_last;
   logic [8:0] busy_flows;
   logic       grant_wakes;
-  logic       dec_empties;
   logic       wake_seen;
+  logic       dec_seen;
+  logic       dec_busy_seen;
   logic       empty_seen;
   logic       empty_granted;
   logic [3:0] dec_member_seen;
@@ -397,7 +401,7 @@ module txe_select (
     end
   end
 
-  assign dec_empties   = span_dec_valid && (dec_count == span_dec_count);
+  assign empty_seen    = dec_seen && !dec_busy_seen;
   assign empty_granted = (dec_member_seen & chosen_seen) != 4'd0;
   assign busy_flows    = busy_flows_last + {8'd0, wake_seen} - {8'd0, empty_seen && !empty_granted};
 
@@ -405,17 +409,24 @@ module txe_select (
     if (rst) begin
       busy_flows_last <= '0;
       wake_seen       <= 1'b0;
-      empty_seen      <= 1'b0;
+      dec_seen        <= 1'b0;
       dec_member_seen <= '0;
       chosen_seen     <= '0;
       busy_any        <= 1'b0;
     end else begin
       busy_flows_last <= busy_flows;
       wake_seen       <= pick_valid && grant_wakes;
-      empty_seen      <= dec_empties;
+      dec_seen        <= span_dec_valid;
       dec_member_seen <= member_dec & {4{pick_valid}};
       chosen_seen     <= chosen_hot & {4{pick_valid}};
-      busy_any        <= grant || (busy_flows > 9'd1) || ((busy_flows == 9'd1) && !dec_empties);
+      busy_any        <= grant || (busy_flows > 9'd1)
+                      || ((busy_flows == 9'd1) && (!span_dec_valid || dec_busy));
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (span_dec_valid) begin
+      dec_busy_seen <= dec_busy;
     end
   end
 
