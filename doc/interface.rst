@@ -230,16 +230,22 @@ steady state.
 
 Each flow with packets in flight has a retransmit deadline. The deadline is
 armed when the span leaves 0, re-armed whenever an accepted ack moves
-OLDEST forward, re-armed after each timeout, and cleared when the span
-returns to 0. Time is counted in ticks of ``RTX_PRESCALE + 1`` cycles. A
-flow times out when RTX_TIMEOUT ticks have passed since the deadline was
-last armed. The timeout is taken between RTX_TIMEOUT and RTX_TIMEOUT + 1
-ticks after the arm event, plus up to 64 cycles of scan delay.
+OLDEST forward, re-armed after each timeout and again when its burst
+starts, and cleared when the span returns to 0. Time is counted in ticks of
+``RTX_PRESCALE + 1`` cycles. A flow times out when RTX_TIMEOUT ticks have
+passed since the deadline was last armed. The timeout is taken between
+RTX_TIMEOUT and RTX_TIMEOUT + 1 ticks after the arm event, plus up to 64
+cycles of scan delay.
 
 On a timeout, every packet from OLDEST to NEXT - 1 whose selective-ack bit is
 clear is sent again with its original FLOW, PSN, QUEUE, COOKIE, INDEX, FIRST,
 LAST, MTU and TAG, and RETRANSMIT set, in PSN order. CNT_TIMEOUT counts the
-timeout. There is one retransmission of each such packet per timeout period.
+timeout. Bursts of different flows are sent one after the other, and each
+covers OLDEST to NEXT - 1 as they stand when it starts. A flow that times out
+again before its burst has started is sent one burst for both, and
+CNT_TIMEOUT counts both timeouts. A burst that has not started is not sent
+if an accepted ack moves its flow's OLDEST first. There is one
+retransmission of each such packet per timeout period.
 A queued retransmit is dropped if, when it is sent, its PSN lies behind
 OLDEST or its selective-ack bit is set. A packet is never retransmitted more
 than 24 cycles after an accepted ack that acknowledges it, with desc_ready

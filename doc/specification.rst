@@ -420,6 +420,25 @@ cells on this netlist. The selector loses one register, and the rest of
 the rise is the spread of synthesis. The testbench passes the full_load,
 random, window, retransmit and errors runs.
 
+Flows that expired together took their timeouts one by one, because a probe,
+and so a timeout, started only while the retransmit unit's queue of held
+expiries had room, and bursts drained it at about one packet in four cycles.
+Probes now start without that room, one every second cycle, and each is
+followed through ack stages 2 to 4 by its own registers. A confirmed expiry
+starts its burst at once when the single held entry is free, and otherwise
+sets a mark kept beside the flow's deadline, which every arm and re-arm
+clears. A fetch walks the marks one group of 16 flows at a time and starts
+the flow's burst from OLDEST as it then stands (*lundy_txe interface*,
+section 4.2). In the testbench's case of sixteen flows re-armed within 16
+cycles at a one-tick timeout, every timeout is taken within 64 cycles of its
+re-arm. Before the change CNT_TIMEOUT rose by one in those 96 cycles, and
+in a scratch simulation of the same case the eighth flow's timeout came
+4,522 cycles after its re-arm. With probes one every
+second cycle, the 64-cycle scan delay holds while no more than about 20
+flows fall due within one 16-cycle sweep. The testbench passes all 12 runs.
+No equivalence proof applies, because the behaviour changes. Sign-off's size
+check reads 149,627 cells on the netlist with every change of this section.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the

@@ -325,8 +325,9 @@ core cycles, several hundred more than the crossing takes) while the stream
 still runs. In ``test=retransmit`` each of the sixteen flows must time out
 within two ticks and 64 cycles of its re-arm (96 cycles), after which
 CNT_TIMEOUT is read. A flow's first retransmit may then wait behind one
-burst of at most 32 packets of each of the sixteen flows, and reading 3 of
-section 4 adds 48 cycles, which gives 656 cycles from the re-arm.
+burst of at most 32 packets of each of the sixteen flows, which reading 3 of
+section 4 allows 16 cycles a retransmit, and 48 cycles more, which gives
+8,336 cycles from the re-arm.
 
 Every run starts from both resets, ends with a drain in which the network
 heals and every request must complete, and then reads the counters and ERROR

@@ -137,9 +137,11 @@ module txe_rtx (
   // ------------------------------------------------------------------------
   // Six bits hold a deadline up to 32 ticks ahead with no alias; a deadline
   // 32 or more ticks behind the tick count reads as not expired.
-  logic [5:0] deadline [FLOWS];
-  logic       expiry_load;
-  logic [7:0] expiry_flow;
+  logic [5:0]       deadline [FLOWS];
+  logic [FLOWS-1:0] pending;
+  logic             expiry_load;
+  logic [7:0]       expiry_flow;
+  logic             expiry_mark;
 
   logic [FLOWS-1:0] load_select;
 
@@ -153,6 +155,8 @@ module txe_rtx (
   // group and buffers it, instead of one net with 256 loads per bit.
   logic [15:0] group_load;
   logic [5:0]  deadline_source [16];
+  logic [15:0] mark_group;
+  logic [15:0] mark_lane;
 
   always_comb begin
     for (int group = 0; group < 16; group++) begin
@@ -160,6 +164,10 @@ module txe_rtx (
                        || (timer_rearm_valid && timer_rearm_flow[7:4] == 4'(group))
                        || (expiry_load && expiry_flow[7:4] == 4'(group));
       deadline_source[group] = (group_load[group] && !rst) ? deadline_value : '0;
+      mark_group[group]      = expiry_mark && !rst && (expiry_flow[7:4] == 4'(group));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      mark_lane[lane] = expiry_flow[3:0] == 4'(lane);
     end
   end
 
@@ -168,9 +176,12 @@ module txe_rtx (
 
     assign load = load_select[flow];
 
+    // The pending mark shares the deadline's load, so that every arm and
+    // re-arm clears it.
     always_ff @(posedge gclk) begin
       if (rst || load) begin
         deadline[flow] <= deadline_source[flow / 16];
+        pending[flow]  <= mark_group[flow / 16] && mark_lane[flow % 16];
       end
     end
   end
@@ -193,9 +204,7 @@ module txe_rtx (
   logic             live_single;
   logic [1:0]       live_count;
   logic             probe_start;
-  logic             probe_outstanding;
   logic             held_valid;
-  logic             held_room;
 
   // The in-flight bit and the deadline check of each lane of the group are
   // registered, formed from the following group in the cycle in which the
@@ -334,31 +343,25 @@ module txe_rtx (
     end
   end
 
-  // Advance for both values of held_room
-  // held_room depends on the held span and on a probe that ends in this
-  // cycle, so it is the last term of the advance and selects last.
+  // A probe starts whatever the state of the burst, so that every expiry is
+  // taken within the scan delay. Probes follow each other every second
+  // cycle through the ack pipeline, and the burst is fed from the pending
+  // flows below.
   logic probe_open;
-  logic advance_with_room;
-  logic advance_without_room;
 
-  assign probe_open  = !probe_valid && (!probe_outstanding || probe_done);
-  assign probe_start = (live_hits != '0) && probe_open && held_room;
+  assign probe_open  = !probe_valid;
+  assign probe_start = (live_hits != '0) && probe_open;
 
   always_comb begin
-    advance_with_room    = 1'b0;
-    advance_without_room = 1'b0;
+    scan_advance = 1'b0;
     if (hits == '0) begin
-      advance_with_room    = any_busy && (lane_expired == '0);
-      advance_without_room = any_busy && (lane_expired == '0);
+      scan_advance = any_busy && (lane_expired == '0);
     end else if (live_hits == '0) begin
-      advance_with_room    = 1'b1;
-      advance_without_room = 1'b1;
+      scan_advance = 1'b1;
     end else begin
-      advance_with_room    = probe_open && live_single;
+      scan_advance = probe_open && live_single;
     end
   end
-
-  assign scan_advance = held_room ? advance_with_room : advance_without_room;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -393,11 +396,28 @@ module txe_rtx (
   // ------------------------------------------------------------------------
   // Probe
   // ------------------------------------------------------------------------
-  // The probe reads the flow's FAS and WB words through the ack pipeline.
-  // A deadline load on the flow after the probe starts means an ack moved
-  // OLDEST first, so probe_live falls and the expiry is not confirmed.
+  // An expiry probe reads the flow's FAS and WB words through the ack
+  // pipeline. A deadline load on the flow after the probe starts means an
+  // ack moved OLDEST first, so probe_live falls and the expiry is not
+  // confirmed. A fetch probe reads the same words for the burst of a
+  // pending flow and holds probe_live low, so that it writes no STAMP.
+  // The pipeline never holds, so each probe is followed through stages 2
+  // to 4 by its own registers.
   logic       stale;
+  logic       probe_fetch;
+  logic       probe_outstanding;
   logic [7:0] start_flow;
+  logic       fetch_start;
+  logic [7:0] fetch_flow;
+
+  logic       stage_valid [2:4];
+  logic [7:0] stage_flow  [2:4];
+  logic       stage_fetch [2:4];
+  logic       stage_stale [2:4];
+  logic [7:0] done_flow;
+  logic       done_fetch;
+  logic       done_stale;
+  logic [7:0] next_flow;
 
   function automatic logic loaded(input logic [7:0] flow,
                                   input logic       arm_valid,
@@ -407,54 +427,101 @@ module txe_rtx (
     return (arm_valid && (arm_flow == flow)) || (rearm_valid && (rearm_flow == flow));
   endfunction
 
+  // Every deadline load counts, the end of a fetch among them, because a
+  // fetch re-arms its flow.
+  function automatic logic loaded_now(input logic [7:0] flow);
+    return loaded(flow, timer_arm_valid, timer_arm_flow, timer_rearm_valid, timer_rearm_flow)
+        || (expiry_load && (expiry_flow == flow));
+  endfunction
+
   assign start_flow = {scan_group, lowest_lane};
+  assign next_flow  = probe_start ? start_flow : fetch_flow;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      probe_valid       <= 1'b0;
-      probe_outstanding <= 1'b0;
-      stale             <= 1'b0;
-    end else begin
-      if (probe_start) begin
-        probe_valid <= 1'b1;
-      end else if (probe_ready) begin
-        probe_valid <= 1'b0;
-      end
-      if (probe_ready) begin
-        probe_outstanding <= 1'b1;
-      end else if (probe_done) begin
-        probe_outstanding <= 1'b0;
-      end
-      if (probe_start) begin
-        stale <= loaded(start_flow, timer_arm_valid, timer_arm_flow,
-                        timer_rearm_valid, timer_rearm_flow);
-      end else begin
-        stale <= stale || loaded(probe_flow, timer_arm_valid, timer_arm_flow,
-                                 timer_rearm_valid, timer_rearm_flow);
-      end
+      probe_valid <= 1'b0;
+    end else if (probe_start || fetch_start) begin
+      probe_valid <= 1'b1;
+    end else if (probe_ready) begin
+      probe_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (probe_start) begin
-      probe_flow <= start_flow;
+    if (probe_start || fetch_start) begin
+      probe_flow <= next_flow;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      probe_fetch <= 1'b0;
+      stale       <= 1'b0;
+    end else if (probe_start || fetch_start) begin
+      probe_fetch <= fetch_start;
+      stale       <= loaded_now(next_flow);
+    end else begin
+      stale       <= stale || loaded_now(probe_flow);
+    end
+  end
+
+  // Stages 2 to 4
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      stage_valid[2]    <= 1'b0;
+      stage_valid[3]    <= 1'b0;
+      stage_valid[4]    <= 1'b0;
+      stage_fetch[2]    <= 1'b0;
+      stage_fetch[3]    <= 1'b0;
+      stage_fetch[4]    <= 1'b0;
+      stage_stale[2]    <= 1'b0;
+      stage_stale[3]    <= 1'b0;
+      stage_stale[4]    <= 1'b0;
+      probe_outstanding <= 1'b0;
+    end else begin
+      stage_valid[2]    <= probe_ready;
+      stage_valid[3]    <= stage_valid[2];
+      stage_valid[4]    <= stage_valid[3];
+      stage_fetch[2]    <= probe_fetch;
+      stage_fetch[3]    <= stage_fetch[2];
+      stage_fetch[4]    <= stage_fetch[3];
+      stage_stale[2]    <= stale || loaded_now(probe_flow);
+      stage_stale[3]    <= stage_stale[2] || loaded_now(stage_flow[2]);
+      stage_stale[4]    <= stage_stale[3] || loaded_now(stage_flow[3]);
+      probe_outstanding <= probe_ready || stage_valid[2] || stage_valid[3];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    stage_flow[2] <= probe_flow;
+    stage_flow[3] <= stage_flow[2];
+    stage_flow[4] <= stage_flow[3];
+    if (stage_valid[4]) begin
+      done_flow  <= stage_flow[4];
+      done_fetch <= stage_fetch[4];
+      done_stale <= stage_stale[4] || loaded_now(stage_flow[4]);
     end
   end
 
   // The load events arrive from registers, so a load in the cycle that the
-  // probe reaches stage 4 of the ack pipeline is still seen.
-  assign probe_live = !stale && !loaded(probe_flow, timer_arm_valid, timer_arm_flow,
-                                        timer_rearm_valid, timer_rearm_flow);
+  // probe reaches stage 4 of the ack pipeline is still seen. A fetch that
+  // meets a load is dropped in the same way.
+  assign probe_live = !stage_fetch[4] && !stage_stale[4] && !loaded_now(stage_flow[4]);
 
   // ------------------------------------------------------------------------
   // Timeout count and re-arm
   // ------------------------------------------------------------------------
+  // A fetch probe is never confirmed, because its probe_live is low. Its
+  // end re-arms the flow and clears the mark.
   logic        expiry_confirmed;
+  logic        held_match;
+  logic        push;
   logic [31:0] count_timeout;
 
   assign expiry_confirmed = probe_done && probe_confirmed;
-  assign expiry_load      = expiry_confirmed;
-  assign expiry_flow      = probe_flow;
+  assign expiry_load      = probe_done && (probe_confirmed || done_fetch);
+  assign expiry_flow      = done_flow;
+  assign expiry_mark      = expiry_confirmed && !held_match && !push;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -465,10 +532,74 @@ module txe_rtx (
   end
 
   // ------------------------------------------------------------------------
+  // Pending flows
+  // ------------------------------------------------------------------------
+  // A confirmed expiry that cannot enter the burst entry at once marks its
+  // flow pending, unless the flow's burst is held and has not started. The
+  // fetch walks the flows in turn and probes the next pending one when the
+  // entry is free. Its result is the burst, from OLDEST to NEXT - 1 as the
+  // fetch reads them, and its end re-arms the flow and clears the mark.
+  logic             fetch_room;
+  logic             fetch_outstanding;
+  logic [3:0]       fetch_group;
+  logic [3:0]       fetch_first;
+  logic [15:0]      fetch_lanes;
+  logic [15:0]      fetch_lowest;
+  logic [3:0]       fetch_lane;
+  logic             fetch_found;
+
+  // Fetch
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      fetch_lanes[lane] = pending[{fetch_group, 4'(lane)}] && (4'(lane) >= fetch_first);
+    end
+  end
+
+  assign fetch_lowest = fetch_lanes & (~fetch_lanes + 16'd1);
+  assign fetch_found  = fetch_lanes != '0;
+
+  always_comb begin
+    fetch_lane = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (fetch_lowest[lane]) begin
+        fetch_lane = 4'(lane);
+      end
+    end
+  end
+
+  assign fetch_flow  = {fetch_group, fetch_lane};
+  // A fetch never starts as a probe ends, so that an expiry entering the
+  // burst entry at once cannot take the entry that the fetch counted on.
+  assign fetch_start = fetch_found && probe_open && (live_hits == '0) && !fetch_outstanding
+                    && fetch_room && !probe_done;
+
+  // The fetch ends in the cycle after its probe, so that the next one sees
+  // the mark that the probe wrote.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      fetch_outstanding <= 1'b0;
+      fetch_group       <= '0;
+      fetch_first       <= '0;
+    end else begin
+      if (fetch_start) begin
+        fetch_outstanding <= 1'b1;
+      end else if (probe_done && done_fetch) begin
+        fetch_outstanding <= 1'b0;
+      end
+      if (fetch_start && (fetch_lane != 4'd15)) begin
+        fetch_first <= fetch_lane + 4'd1;
+      end else if (fetch_start || !fetch_found) begin
+        fetch_group <= fetch_group + 4'd1;
+        fetch_first <= '0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Burst
   // ------------------------------------------------------------------------
-  // A confirmed expiry is held until the walker and stage A are free, so the
-  // next flow's probe runs while the previous burst is still sending. The
+  // A fetched burst is held until the walker and stage A are free, so the
+  // next flow's fetch runs while the previous burst is still sending. The
   // walker steps through the span one PSN a cycle and feeds stage A (slot
   // read), stage B (chunk read) and stage C (descriptor offer). Each stage
   // has at most one read outstanding, so every response belongs to exactly
@@ -507,16 +638,13 @@ module txe_rtx (
     return flow_update_valid && (flow_update_flow == flow);
   endfunction
 
-  // Held expiries, two deep, so that a probe can start as the one before it
-  // ends. The walk covers the span seen by the probe from the OLDEST seen by
-  // the probe, and only the window copy follows later acks.
-  logic [1:0]  held_count;
-  logic [1:0]  held_count_next;
-  logic [7:0]  held_flow   [2];
-  logic [23:0] held_start  [2];
-  logic [23:0] held_oldest [2];
-  logic [5:0]  held_span   [2];
-  logic [31:0] held_map    [2];
+  // Held burst. The walk covers the span seen by the fetch from the OLDEST
+  // seen by the fetch, and only the window copy follows later acks.
+  logic [7:0]  held_flow;
+  logic [23:0] held_start;
+  logic [23:0] held_oldest;
+  logic [5:0]  held_span;
+  logic [31:0] held_map;
 
   // Walker and window copies
   logic [7:0]  burst_flow;
@@ -616,36 +744,22 @@ module txe_rtx (
   assign burst_begin = held_valid && (burst_left == 6'd0) && a_open
                     && !(b_valid && b_old) && !(c_valid && c_old);
 
-  // A new probe needs a free entry when it ends, and starts only when at
-  // most two PSNs are still to be walked ahead of it. A probe that ran far
-  // ahead of its burst would miss the packets sent on its flow meanwhile.
-  // The entry count leaves out a burst that starts in the same cycle, so
-  // that the probe start does not wait for the burst. With at most one
-  // entry taken, the PSNs ahead are the walker's and those of that entry or
-  // of the probe ending now.
-  function automatic logic short_walk(input logic [5:0] left, input logic [5:0] queued);
-    return (left[5:2] == 4'd0) && (queued[5:2] == 4'd0)
-        && ({1'b0, left[1:0]} + {1'b0, queued[1:0]} <= 3'd2);
-  endfunction
+  // A fetch starts only when the entry is free and at most two PSNs are
+  // still to be walked, because a fetch that ran far ahead of its burst
+  // would miss the packets sent on its flow meanwhile. Nothing else takes
+  // the entry, so the fetch's result always finds it free.
+  assign fetch_room = !held_valid && (burst_left[5:2] == 4'd0) && (burst_left[1:0] != 2'd3);
+  // A confirmed expiry enters the free entry at once when no fetch holds
+  // it, and its load then clears any earlier mark of the flow. An ack that
+  // moves OLDEST before the burst starts drops the burst.
+  logic held_keep;
 
-  function automatic logic room_without_expiry(input logic [1:0] count,
-                                               input logic [5:0] left,
-                                               input logic [5:0] span);
-    return (count == 2'd0) ? short_walk(left, 6'd0)
-         : (count == 2'd1) && short_walk(left, span);
-  endfunction
-
-  // Room with and without a probe ending now
-  // The room without one is registered from the next entry count, walker
-  // and head span, and the probe's end selects last, so that the span
-  // compare stays off the sweep's advance.
-  logic room_if_expiry;
-  logic room_if_none;
-
-  assign held_valid      = held_count != 2'd0;
-  assign held_count_next = held_count + 2'(expiry_confirmed) - 2'(burst_begin);
-  assign room_if_expiry  = (held_count == 2'd0) && short_walk(burst_left, probe_span);
-  assign held_room       = expiry_confirmed ? room_if_expiry : room_if_none;
+  assign held_match = held_valid && (held_flow == done_flow);
+  assign push       = probe_done && (done_fetch ? (!done_stale && (probe_span != 6'd0))
+                                                : (probe_confirmed && fetch_room
+                                                   && !fetch_outstanding));
+  assign held_keep  = held_valid && !burst_begin
+                   && !(timer_rearm_valid && (timer_rearm_flow == held_flow));
 
   // Burst state, formed as next values for the busy flag below.
   // rtx_desc_ready follows desc_ready, which arrives late in the cycle, so
@@ -668,7 +782,7 @@ module txe_rtx (
     b_valid_next    = b_valid;
 
     if (burst_begin) begin
-      burst_left_next = held_span[0];
+      burst_left_next = held_span;
     end else if (walk_step) begin
       burst_left_next = burst_left - 6'd1;
     end
@@ -696,12 +810,13 @@ module txe_rtx (
   assign c_valid_if_ready   = !rst && b_move;
   assign c_valid_if_waiting = !rst && (b_move || c_stays);
   assign c_valid_next       = rtx_desc_ready ? c_valid_if_ready : c_valid_if_waiting;
-  assign busy_if_ready      = !rst && ((held_count_next != 2'd0) || (burst_left_next != 6'd0)
+  assign busy_if_ready      = !rst && (held_keep || push
+                                       || (burst_left_next != 6'd0)
                                        || a_valid_next || b_valid_next || b_move);
   assign busy_if_waiting    = busy_if_ready || c_valid_if_waiting;
 
   always_ff @(posedge gclk) begin
-    held_count <= rst ? 2'd0 : held_count_next;
+    held_valid <= !rst && (push || held_keep);
     burst_left <= burst_left_next;
     a_valid    <= a_valid_next;
     b_valid    <= b_valid_next;
@@ -709,59 +824,22 @@ module txe_rtx (
     burst_busy <= rtx_desc_ready ? busy_if_ready : busy_if_waiting;
   end
 
-  // Held expiry and window copies, each kept up to date by accepted acks
-  // Each entry's next value is formed for a burst start and for none, and
-  // burst_begin, which waits for the slot read, selects last.
-  logic [7:0]  held_flow_next   [2][2];
-  logic [23:0] held_start_next  [2][2];
-  logic [23:0] held_oldest_next [2][2];
-  logic [5:0]  held_span_next   [2][2];
-  logic [31:0] held_map_next    [2][2];
-
-  always_comb begin
-    for (int begun = 0; begun < 2; begun++) begin
-      for (int entry = 0; entry < 2; entry++) begin
-        logic [1:0] source;
-        source = 2'(entry) + 2'(begun);
-        held_flow_next[begun][entry]   = held_flow[entry];
-        held_start_next[begun][entry]  = held_start[entry];
-        held_oldest_next[begun][entry] = held_oldest[entry];
-        held_span_next[begun][entry]   = held_span[entry];
-        held_map_next[begun][entry]    = held_map[entry];
-        if (expiry_confirmed && (held_count - 2'(begun) == 2'(entry))) begin
-          held_flow_next[begun][entry]   = probe_flow;
-          held_start_next[begun][entry]  = probe_oldest;
-          held_oldest_next[begun][entry] = probe_oldest;
-          held_span_next[begun][entry]   = probe_span;
-          held_map_next[begun][entry]    = probe_map;
-        end else if (source < 2'd2) begin
-          held_flow_next[begun][entry]   = held_flow[source[0]];
-          held_start_next[begun][entry]  = held_start[source[0]];
-          held_span_next[begun][entry]   = held_span[source[0]];
-          held_oldest_next[begun][entry] = updates(held_flow[source[0]]) ? flow_update_oldest
-                                                                          : held_oldest[source[0]];
-          held_map_next[begun][entry]    = updates(held_flow[source[0]]) ? flow_update_map
-                                                                          : held_map[source[0]];
-        end
-      end
-    end
-  end
-
+  // Held burst and window copies, each kept up to date by accepted acks
   always_ff @(posedge gclk) begin
-    for (int entry = 0; entry < 2; entry++) begin
-      held_flow[entry]   <= held_flow_next[burst_begin][entry];
-      held_start[entry]  <= held_start_next[burst_begin][entry];
-      held_oldest[entry] <= held_oldest_next[burst_begin][entry];
-      held_span[entry]   <= held_span_next[burst_begin][entry];
-      held_map[entry]    <= held_map_next[burst_begin][entry];
+    if (push) begin
+      held_flow   <= done_flow;
+      held_start  <= probe_oldest;
+      held_oldest <= probe_oldest;
+      held_span   <= probe_span;
+      held_map    <= probe_map;
+    end else if (updates(held_flow)) begin
+      held_oldest <= flow_update_oldest;
+      held_map    <= flow_update_map;
     end
-
-    room_if_none <= room_without_expiry(rst ? 2'd0 : held_count_next, burst_left_next,
-                                        held_span_next[burst_begin][0]);
 
     if (burst_begin) begin
-      burst_flow <= held_flow[0];
-      burst_psn  <= held_start[0];
+      burst_flow <= held_flow;
+      burst_psn  <= held_start;
       drain_flow <= burst_flow;
     end else if (walk_step) begin
       burst_psn <= burst_psn + 24'd1;
@@ -779,8 +857,8 @@ module txe_rtx (
     drain_oldest_next  = drain_oldest;
     drain_map_next     = drain_map;
     if (burst_begin) begin
-      window_oldest_next = updates(held_flow[0]) ? flow_update_oldest : held_oldest[0];
-      window_map_next    = updates(held_flow[0]) ? flow_update_map : held_map[0];
+      window_oldest_next = updates(held_flow) ? flow_update_oldest : held_oldest;
+      window_map_next    = updates(held_flow) ? flow_update_map : held_map;
       drain_oldest_next  = updates(burst_flow) ? flow_update_oldest : window_oldest;
       drain_map_next     = updates(burst_flow) ? flow_update_map : window_map;
     end else begin
@@ -879,17 +957,17 @@ module txe_rtx (
 
   // Windows in order: accepted ack, held head, window copy, drain copy
   assign acked_b[0]    = acknowledged(b_psn, flow_update_oldest, flow_update_map);
-  assign acked_b[1]    = acknowledged(b_psn, held_oldest[0], held_map[0]);
+  assign acked_b[1]    = acknowledged(b_psn, held_oldest, held_map);
   assign acked_b[2]    = acknowledged(b_psn, window_oldest, window_map);
   assign acked_b[3]    = acknowledged(b_psn, drain_oldest, drain_map);
   assign acked_c[0]    = acknowledged(c_psn, flow_update_oldest, flow_update_map);
-  assign acked_c[1]    = acknowledged(c_psn, held_oldest[0], held_map[0]);
+  assign acked_c[1]    = acknowledged(c_psn, held_oldest, held_map);
   assign acked_c[2]    = acknowledged(c_psn, window_oldest, window_map);
   assign acked_c[3]    = acknowledged(c_psn, drain_oldest, drain_map);
   assign acked_next    = b_move ? acked_b : acked_c;
   assign window_update = updates(burst_flow);
   assign drain_update  = updates(drain_flow);
-  assign head_update   = updates(held_flow[0]);
+  assign head_update   = updates(held_flow);
 
   assign window_next_acked = burst_begin ? (head_update ? acked_next[0] : acked_next[1])
                                          : (window_update ? acked_next[0] : acked_next[2]);
@@ -954,9 +1032,9 @@ module txe_rtx (
   wake_matches_reference: assert property (@(posedge clk)
     !(reset_seen || rst)
     || (wake == (rst || (flow_busy != '0) || timer_arm_valid || timer_rearm_valid || probe_valid
-                 || probe_outstanding || probe_done || held_valid || (burst_left != 6'd0)
-                 || a_valid || b_valid || c_valid || flow_update_valid
-                 || (hits != '0) || reg_done)));
+                 || stage_valid[2] || stage_valid[3] || stage_valid[4] || probe_done
+                 || held_valid || (burst_left != 6'd0) || a_valid || b_valid || c_valid
+                 || flow_update_valid || (hits != '0) || reg_done)));
 
   // ------------------------------------------------------------------------
   // Assertions
@@ -993,6 +1071,9 @@ module txe_rtx (
     rst || (scan_hot == (16'(1) << scan_group)));
 
   held_no_overflow: assert property (@(posedge gclk)
-    rst || !(expiry_confirmed && (held_count == 2'd2) && !burst_begin));
+    rst || !(push && held_valid));
+
+  probe_in_step: assert property (@(posedge gclk)
+    rst || (probe_done == (reset_seen && $past(stage_valid[4]))));
 
 endmodule

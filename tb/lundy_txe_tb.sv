@@ -2375,6 +2375,7 @@ module lundy_txe_tb;
     int retransmits;
     int other;
     int gap;
+    int waiting;
     int target;
     int peer;
     longint last;
@@ -2593,9 +2594,9 @@ module lundy_txe_tb;
 
     // Sixteen full windows whose deadlines are re-armed within 16 cycles of
     // each other at a timeout of one 16-cycle tick. Each flow must time out
-    // within two ticks and 64 cycles of its re-arm, and its first
-    // retransmit must leave behind at most one 32-packet burst of each of
-    // the sixteen flows.
+    // within two ticks and 64 cycles of its re-arm. Its first retransmit
+    // may wait behind one 32-packet burst of each of the sixteen flows, at
+    // RTX_SLOT cycles a retransmit as for every other timeout.
     set_timeout(31, 200);
     for (int peer = TOGETHER_PEER; peer < TOGETHER_PEER + 4; peer++) begin
       mute_peer(peer, 1'b1);
@@ -2624,8 +2625,14 @@ module lundy_txe_tb;
     if (status != RING_OK || data - timeouts < 32'd16)
       fail($sformatf("CNT_TIMEOUT rose by %0d within %0d cycles of re-arming 16 flows at cycle %0d, 16 expected",
                      data - timeouts, TOGETHER_TAKEN, last));
-    gap = TOGETHER_TAKEN + TIMER_LATE + 16 * WINDOW;
-    while (cycle <= last + gap) tick(1);
+    gap = TOGETHER_TAKEN + TIMER_LATE + RTX_SLOT * 16 * WINDOW;
+    while (cycle <= last + gap) begin
+      waiting = 0;
+      for (int f = TOGETHER_PEER * 4; f < TOGETHER_PEER * 4 + 16; f++)
+        if (first_retransmit[f] < 0) waiting++;
+      if (waiting == 0) break;
+      tick(1);
+    end
     for (int f = TOGETHER_PEER * 4; f < TOGETHER_PEER * 4 + 16; f++)
       if (first_retransmit[f] < 0 || first_retransmit[f] - timer_arm[f] > gap)
         fail($sformatf("flow %0d: re-armed at cycle %0d, first retransmit %0s", f, timer_arm[f],

@@ -26,7 +26,7 @@ Module              State                                        Memories
 ``txe_select``      count, credit, enable, room of 256 flows     FSS (``u_fss_ram``)
 ``txe_ack``         ack skid, stages 2 to 4, job queue, retire   FAS (``u_fas_ram``), WB (``u_wb_ram``)
 ``txe_pmm``         four bank queues with their data registers   ``u_pmm_bank0`` to ``u_pmm_bank3``
-``txe_rtx``         256 deadlines of 6 bits, scan, burst         none
+``txe_rtx``         256 deadlines and pending marks, burst       none
 ``txe_desc_out``    new FIFO (6), output register                none
 ==================  ==========================================  ================================
 
@@ -531,6 +531,12 @@ flow has packets in flight. A deadline is loaded with
   an ack decrement that empties an open flow of the peer (section 3.7).
 - An accepted ack moves OLDEST.
 - An expiry of the flow is confirmed.
+- A fetch of the flow's burst ends (section 6.3).
+
+Each flow also has a pending mark, which is written with every deadline load
+through the same clock gate. A confirmed expiry that cannot start its burst
+at once sets it, and every other load clears it. So an arm, or an ack that
+moves OLDEST, clears the mark of a burst that has not been fetched.
 
 A flow has expired when it has packets in flight and
 ``(now - deadline) mod 64`` is below 32. The deadline is then between
@@ -550,31 +556,47 @@ exact, because a loaded deadline lies at least one tick ahead of ``now``. A
 change of in-flight state and a new tick are seen one cycle late, and a probe
 of a flow whose span has just reached 0 is not confirmed. Each hit is checked
 again against its registered check, and the lowest one is sent as a probe into
-stage 1 of the ack pipeline. One probe is in flight at a time, and the next
-one can start in the cycle in which the previous one ends. A probe starts only
-when at most one of the two held-expiry entries is taken, counting the entry
-of a probe that ends in the same cycle and not the one that a burst start
-frees in it, and at most two PSNs are still to be walked ahead of it, because
-a probe that ran far ahead of its burst would leave out the packets sent on
-its flow in the meantime. The probe start therefore never waits for the burst.
-The sweep moves on with the probe of the group's last hit, so a group whose
-flows keep expiring never holds the sweep for longer than its own hits.
+stage 1 of the ack pipeline. A probe starts whenever no probe waits for stage
+1, whatever the state of the burst, so probes can follow each other every
+second cycle. The ack pipeline never holds, so ``txe_rtx`` follows each probe
+through stages 2 to 4 with its own flow, kind and stale registers. The sweep
+moves on with the probe of the group's last hit, so a group whose flows keep
+expiring never holds the sweep for longer than its own hits.
+
+The scan delay of a flow is at most the 16 cycles of one sweep, 2 cycles for
+every expired flow probed ahead of it and the 5 cycles from the probe start
+to its end. The 64-cycle scan delay of the interface therefore holds while no
+more than 20 flows expire within one sweep.
 
 The probe reads FAS and WB with the ack pipeline's forwarding. It is
 confirmed at stage 4 when the flow's span is not 0 and ``probe_live`` is 1.
 ``probe_live`` falls when the flow's deadline is loaded after the probe was
-started, because an ack that moved OLDEST first re-arms the flow. A
-confirmed probe writes STAMP, counts CNT_TIMEOUT, re-arms the deadline and
-is held until the burst can start.
+started, because an ack that moved OLDEST or a fetch has re-armed the flow.
+A confirmed probe writes STAMP, counts CNT_TIMEOUT and re-arms the deadline.
+Its result enters the held burst entry at once when the entry is free, no
+fetch is in flight and at most two PSNs are still to be walked. Otherwise it
+sets the flow's pending mark, unless the flow's burst is held and has not
+started, so that one burst covers both timeouts.
 
 6.3 Burst
 ^^^^^^^^^
 
-Confirmed expiries wait in a two-entry queue, and the head starts its burst
-when the walker is idle and stage A is empty or can pass its packet on. The
-walker steps through the PSNs from the probe's OLDEST for the probe's span,
-one PSN a cycle, and passes each packet through the three stages listed
-below.
+A fetch steps through the pending marks, one group of 16 flows a cycle
+and the flows of a group in turn. It sends the next pending flow as a fetch
+probe when no expiry probe is waiting, no other fetch is in flight, the
+held entry is free and at most two PSNs are still to be walked. A fetch
+that ran far ahead of the walker would leave out the packets sent on its
+flow in the meantime. A fetch probe reads OLDEST, the span and the map as an
+expiry probe does, but holds ``probe_live`` low, so it writes no STAMP and
+counts nothing. Its end re-arms the deadline and clears the mark, and a
+span that is not 0 enters the held entry. A fetch that meets a deadline
+load of its flow on the way is dropped, as is a held burst whose flow's
+OLDEST is moved by an ack before the burst starts.
+
+The held burst starts when the walker is idle and stage A is empty or can
+pass its packet on. The walker steps through the PSNs from the OLDEST and
+for the span that the probe or the fetch read, one PSN a cycle, and passes
+each packet through the three stages listed below.
 
 =====  ===================================================================
 Stage  Step
@@ -587,7 +609,7 @@ C      descriptor offered on ``rtx_desc_valid`` until the output takes it
 Each stage has at most one read outstanding, so a response always belongs
 to the packet in its stage, and a packet moves on as soon as the next stage
 is free. Stage A sets the pace at about one packet every four cycles. The
-probe of the next expired flow runs while a burst is sending, so one-packet
+probe or fetch of the next flow runs while a burst is sending, so one-packet
 bursts of different flows follow each other about every five cycles.
 
 The burst keeps the flow's OLDEST and map, updated from every accepted ack
@@ -722,11 +744,10 @@ The points below are not fixed by the interface and are decided here.
    so ``ack_ready`` falls only when it is full.
 3. FAS STAMP has 6 bits. An expiry is confirmed against the deadline loads
    that follow the probe, not against STAMP, which is kept for debug.
-4. Bursts of different flows are sent one after the other. A flow that
-   expires while other flows' bursts are queued waits for them, so the
-   64-cycle scan delay holds when the bursts ahead of it are short, which
-   is the case in the loss workloads of ``test=retransmit`` and
-   ``test=random``.
+4. Bursts of different flows are sent one after the other, and the pending
+   flows are fetched in turn. A timeout is taken within the scan delay
+   whatever the bursts ahead of it, but its burst waits for them, and the
+   fetch re-arms the flow so that the next timeout counts from the burst.
 5. FLOW_CONFIG.CREDIT is stored as written (0 to 63) and acts as
    ``min(CREDIT, 32)``. An ack's CREDIT is stored the same way.
 6. A ring write of FLOW_CONFIG and an ack credit load on one flow in one
@@ -754,7 +775,7 @@ Signal                         From, to    Width  Meaning
 ``timer_rearm_valid/flow``     A > R       1/8    accepted ack moved OLDEST
 ``timer_now``                  R > A       6      tick count, written as STAMP
 ``probe_valid/flow/ready``     R, A        1/8/1  probe request and its issue (ready combinational)
-``probe_live``                 R > A       1      no deadline load since the probe (combinational)
+``probe_live``                 R > A       1      no load since the expiry probe (combinational)
 ``probe_done/confirmed/...``   A > R       1/1    OLDEST, span and map seen by the probe
 ``flow_update_*``              A > R       1/8    new OLDEST and map of an accepted ack
 ``rtx_slot_read_*``            R, A        1/8/5  slot read request, ready combinational
