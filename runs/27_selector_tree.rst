@@ -52,11 +52,41 @@ u_tags        1,176    518.0     578.4     590.9
 ============  =======  ========  ========  ========
 
 The branches are balanced in their means, as the flow intends, but each
-unit's own tree spreads by 130 to 200 ps.
+unit's own tree spreads by 130 to 200 ps. Split by the driver of their
+clock pin, the selector's registers fall into two groups:
 
-3. What follows
-===============
+===========================================  =====  ======  ======  ======
+Registers of u_select                        Count  P10     Median  P90
+===========================================  =====  ======  ======  ======
+on the root gate's own tree (direct)         427    474.4   490.9   510.2
+behind a leaf gate and its leaf buffer       7,436  558.7   586.2   612.7
+===========================================  =====  ======  ======  ======
 
-The selector's decrement and peer-room paths need fewer levels of logic,
-and the spread inside each unit's tree needs study before a run is
-routed again. No detailed routing ran on this RTL.
+Each root gate drives a tree of its directly clocked registers (NAME_regs)
+beside the tree of its leaf gates, and the branch balancing evens out only
+the mean of both. ``busy_any`` and ``empty_seen`` have no enable, so they
+sit on the direct tree, 95 ps ahead of the registers that feed them.
+
+3. Run 27b
+==========
+
+``balance_leaves`` now measures the median arrival of the gated registers
+below each root gate and delays every leaf of the direct tree to it
+(CLOCK_LEAF_BALANCE on). Run 27b repeated the tree stage on run 27's
+placement database with it: 740 of 1,007 leaves took 1,920 delay buffers,
+and the selector's direct registers moved to a median of 606.8 ps against
+612.5 ps for the gated ones.
+
+=====================  ==========  ==========
+Tree stage             Run 27      Run 27b
+=====================  ==========  ==========
+WNS                    -230.9 ps   -189.5 ps
+TNS                    -80.6 ns    -74.2 ns
+Hold after repair      -51.9 ps    -24.6 ps
+Hold buffers           9,853       10,139
+=====================  ==========  ==========
+
+The worst endpoints are still in the selector (``busy_any``,
+``timer_arm_flow``, ``s5_flow`` and ``grant_word_count``, -189 to
+-180 ps), now from the access address and the decrement read. No detailed
+routing ran on this RTL.

@@ -114,6 +114,9 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               completion head loads
               registered (placement
               -151.5 ps, TNS -12.8 ns)
+27b  94ef9b9  run 27's placement, direct  CTS          -189.5     -74.2        -24.6      n/a         n/a      39,709
+              registers delayed to the
+              gated registers' median
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
