@@ -3471,8 +3471,15 @@ module lundy_txe_tb;
     set_timeout(4, 15);
     reset_traffic();
     generator_skip[9] = 1'b1;
+    // The reader keeps its own status, data and lost, because a fork that
+    // captures the task's variables keeps Verilator from flattening the bench
+    // into its root class. Sign-off compiles a long process outside the root
+    // with optimization, which takes most of an hour.
     fork
       begin
+        logic [1:0]  status;
+        logic [31:0] data;
+        bit          lost;
         while (!run_finished) begin
           ring_background_busy = 1'b1;
           if (ring_background) begin
