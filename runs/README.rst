@@ -117,6 +117,13 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
 27b  94ef9b9  run 27's placement, direct  CTS          -189.5     -74.2        -24.6      n/a         n/a      39,709
               registers delayed to the
               gated registers' median
+28   4460850  port repairs, busy_any from  groute (r)   -38.9      -1.43        -111.7     943         n/a      39,958
+              the busy bit, direct
+              registers balanced
+              (placement -114.1 ps,
+              tree -135.2 ps, global
+              route -126.6 ps before
+              repair)
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
@@ -171,6 +178,10 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
     (FF). The DRC count is the detailed router's after its 13th pass. Its
     ECO, finish and GDS ran the stage scripts directly.
 
+(r) the global-route stage's figures after its setup repair; hold is
+    before its repair, which had not finished when the run was stopped
+    after 38 minutes; area is the tree's.
+
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record, except run 09,
 whose routing and earlier stages are run 08's.
@@ -181,7 +192,8 @@ and DRC the detailed router's count. The placement picture of run 02 is
 16's are ``16_route.png`` (cells by unit) and ``16_route_metal.png`` (M4 to
 M7 of its GDS). ``19_cts.png`` shows run 19's tree database by unit and
 ``19_route.png`` its final database; ``25_cts.png`` shows run 25's tree
-database and ``25_final.png`` its final database.
+database and ``25_final.png`` its final database, and ``28_cts.png`` run
+28's tree database.
 
 2. Records
 ==========
@@ -239,3 +251,7 @@ The records of the runs are listed below.
 * ``26_eco_sessions.rst``: run 25's detailed routing, its ECO in three
   sessions and the pins without an access point, its final database
   judged by a sign-off subset, and run 26's cloned clock root.
+* ``27_selector_tree.rst``: run 27's selector paths, the early directly
+  clocked registers of each root gate, and run 27b's tree with them
+  delayed.
+* ``28_repairs.rst``: run 28 of the repaired RTL through global routing.

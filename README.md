@@ -8,41 +8,42 @@ acks, retransmits on timeout and returns completions in posting order. It is
 one flat block, `lundy_txe`, in the asap7 kit at 900 MHz, with 12 SRAM
 macros.
 
-![lundy_txe after detailed routing, cells coloured by unit: intake blue, selector red, ack green, completion purple, retransmit yellow, tags cyan, unassigned and repair cells white, SRAMs grey (run 25's final database)](runs/25_final.png)
+![lundy_txe after the clock tree, cells coloured by unit: intake blue, selector red, ack green, completion purple, retransmit yellow, tags cyan, output descriptors pink, ring grey, unassigned, clock and repair cells white, SRAMs dark grey with their keep-outs hatched (run 28's tree database, RTL 4460850; run 25's routed final database is runs/25_final.png)](runs/28_cts.png)
 
-**Status: not signed off.** The RTL is complete at full size and frozen at
-commit 392afa4, with the outline that 53% gives on its netlist (core 317.52 x
-211.68 um). The changes after freeze, each with its reason and proof, are
-listed in section 8 of the specification. Thirteen timing changes (merged at
-dbbabd4) were followed by six area changes (merged at b273d94) that bring
-sign-off's size count back under its limit, and by two timing changes in the
-retransmit and completion units (merged at 94ef9b9, size count 148,048).
-Run 25 (RTL dbbabd4) is the latest routed run: its detailed routing
-converged to 3 violations in 13 passes, and sign-off judged its final
-database without the ECO stage (`runs/26_eco_sessions.rst`): LVS passes,
-setup misses by 93.9 ps at 99 endpoints and hold by 26.0 ps, and 96 pins
-exceed the slew limit at SS. The ECO's repairs on that database reach
--12.5 ps setup and +5.0 ps hold, but its detailed routing has not completed
-(memory, then pins without an access point; the stage now runs in three
-sessions and retries around such pins). Run 26 of the RTL of b273d94
-showed that the area changes lengthen selector, retransmit and tag paths
-(tree -158.4 ps against run 25's -103.3 ps) and that the tree builder
-could clone a clock root, which the flow now prevents. The flow's figures
-below come from the commits that `runs/README.rst` names for each run;
-this README's text is of the commit that adds run 26's record.
+**Status: not signed off.** The RTL is complete at full size and was frozen
+at commit 392afa4, with the outline that 53% gives on its netlist (core
+317.52 x 211.68 um). The changes after freeze, each with its reason and its
+proof or test, are listed in section 8 of the specification. The latest are
+repairs of faults found at the ports (a packet-less request completing with
+another request's cookie, a one-cycle ring reset losing or repeating an
+access, a FLOW_CONFIG write held off without limit by ack credit loads,
+timeouts of flows that expire together taken thousands of cycles late) and a
+proven selector timing change, merged at 4460850. The testbench has a
+failing case for each fault on the earlier RTL, and all 12 of its runs pass
+on the current one; the size check reads 149,627 cells against 150,000.
+Three throughput and capacity requirements are not met, and `make
+bench-misses` measures them. Run 25 (RTL dbbabd4) is the latest routed run:
+sign-off judged its final database without the ECO stage
+(`runs/26_eco_sessions.rst`), with LVS passing, setup 93.9 ps short at 99
+endpoints, hold 26.0 ps short and 96 slew misses. Run 28 is the current
+RTL's run; it reached global routing, where setup repair left -38.9 ps
+and the router an overflow of 943, and it has not been routed in detail or judged by
+sign-off (`runs/28_repairs.rst`). The flow's figures below come from the commits
+that `runs/README.rst` names for each run; this README's text is of the
+commit that adds run 28's record.
 
 Closed:
 
-- all twelve testbench runs, with the throughput and latency targets, on
-  the current RTL, and 99.8% line and 99.6% branch coverage at the frozen
-  RTL;
+- sign-off's bench, coverage and mutant checks on the current RTL (at
+  1b935f1): all twelve testbench runs with the throughput and latency
+  targets of the full-load and latency runs, 99.71% of lines and 99.47% of
+  branches, and 27 of 30 mutants (19 of 20 in control logic) caught;
 - LVS in sign-off on run 25's GDS (RTL dbbabd4): every pin and port on its
   net, no short (run 16 had 7);
 - global routing without overflow in runs 16 and 25, and run 25's detailed
   routing converged to 3 violations in 13 passes;
-- the size check: 147,703 cells without buffers and ties on the RTL of
-  b273d94 against 150,000, and 148,048 with the two later changes (by the
-  same `signoff run --only size` on each flat netlist);
+- the size check: 149,627 cells without buffers and ties on the current RTL
+  against 150,000 (`signoff run --only size` on its flat netlist);
 - IR drop in sign-off on run 19's final database with the bump array
   centred on the die: VSS 1.59%, VDD 1.68% against 2.4%;
 - in run 25's sign-off subset: the structure, equivalence, placement,
@@ -52,37 +53,39 @@ Closed:
   146 of 726 windows that the check draws;
 - the project's own floorplan, scan chain, Vt mix (11.0% SLVT on run 16's
   final database), scan shift (all 16 chains of run 16's final netlist),
-  four-state (current RTL) and tree clone checks, each seen to fail on a
-  bad input.
+  four-state and tree clone checks, each seen to fail on a bad input.
 
 Open:
 
-- timing in sign-off on run 25's final database (no ECO): setup -93.9 ps
-  at SS in func (99 endpoints, TNS -1.43 ns, from the selector's pending
-  flow to the retransmit lanes' busy bits), met in shift; hold -26.0 ps at
-  FF (154 endpoints), -18.7 ps at SS; 96 pins over the 320 ps slew limit at
-  SS (up to 445.5 ps), 19 at TT and 17 at FF;
-- the ECO on a routed database: on run 25 its repairs reach -12.5 ps setup
-  (one endpoint, `u_select.busy_any`) and +5.0 ps hold, but its detailed
-  routing has not completed: killed for memory in one session with the
-  timing data (fixed by three sessions), stopped on pins without an access
-  point (now retried around them), and killed for memory beside other
-  work;
-- the current RTL: run 26's tree of b273d94 reads -158.4 ps (TNS -65.6 ns),
-  led by selector, retransmit and tag paths that the area changes
-  lengthened; the two merged changes remove the retransmit ones in the
-  synthesis probe, and no run has placed them yet; the selector's changes
-  were not proven and stay out;
-- the clocks, routing and IR checks of run 25's sign-off subset had not
-  reported when this README was written (see `signoff/pending`);
-- the RTL check, which reads a final database of the current RTL;
-- the power ratios: run 25's partial-load and idle power runs gave
-  33.7 mW and 1.9 mW of standard cells; the full-load figure of the same
-  database had not been written, and against run 19's 40.6 mW the partial
-  load would fail its 40%;
+- ack retire throughput (requirement 6): acks retiring 4 packets each are
+  taken at 0.944 a cycle across the flows and 0.654 flow by flow, and a
+  whole-window ack takes 13.71 cycles against 8 (`test=retire_rate`);
+- full load with requests on random queues (requirements 3 and 8): 925
+  descriptors, 926 acks and 925 requests per 1,000 cycles against 995, and
+  125 with four queues posting every fourth cycle (`test=random_queues`);
+- message capacity (requirement 5): 897 messages in flight on one queue
+  and 904 on eight queues against 1,024; the interface document promises
+  896 in any pattern (`test=capacity`);
+- with many flows due together, timeouts are probed one every second
+  cycle, so the 64 cycles of scan delay hold only while no more than about
+  20 flows fall due within one sweep (reasoned from the RTL, not measured);
+- timing on the current RTL (run 28, `runs/28_repairs.rst`): -135.2 ps
+  (TNS -35.1 ns) after the tree, -126.6 ps before and -38.9 ps after setup
+  repair on global-route parasitics, hold -111.7 ps before its repair (which
+  had not finished after 38 minutes when the run was stopped), and
+  global routing overflowed by 943 below the PMM row where run 25 had
+  none; the selector's stage 5 choice and grant words lead; run 25's final database (older RTL, no ECO) read
+  setup -93.9 ps at SS, hold -26.0 ps at FF and 96 slew misses in sign-off;
+- the ECO on a routed database: on run 25 its repairs reached -12.5 ps setup
+  and +5.0 ps hold, but its detailed routing has not completed (memory,
+  then pins without an access point, which it now retries around);
+- the RTL check, the clocks and routing checks, IR drop on a current
+  database, and the power ratios (run 25's partial-load and idle runs gave
+  33.7 mW and 1.9 mW of standard cells; no full-load figure of the same
+  database exists), all of which need a final database of the current RTL;
 - `make signoff` from a clean checkout, which takes longer than a working
   session, and the rule deck on a current GDS, have not run;
-- CI time: 38.9 minutes (2,332 s) in CI's run at commit 2d19398 against
+- CI time: 48.4 minutes (2,906 s) in CI's run at commit f739d88 against
   its 20.
 
 `signoff/pending` lists every open item with its figure.
@@ -91,10 +94,9 @@ Open:
 
 Figures come from the runs named in each row. Bench, mutant and coverage
 figures are from `signoff run signoff/lundy_txe.toml --only
-lock,design,bench,mutants,coverage` inside `make ci` in a clean clone of
-commit 965f325 (the frozen RTL with the two changes after freeze, and the
-bench cases for the mutant survivors); the coverage at 24ccc65, the frozen
-RTL itself, was 99.76% and 99.62%. `runs/README.rst` lists the flow runs with the commit
+lock,design,bench,mutants,coverage`, the checks of `make ci`, run at commit
+1b935f1 (the RTL of 4460850) in a kept checkout; the coverage at 24ccc65,
+the frozen RTL itself, was 99.76% and 99.62%. `runs/README.rst` lists the flow runs with the commit
 of the RTL that each read: run 09 read 8a1f824, run 12 759b6e1 and run 16
 392afa4 (flow of 24ccc65 to global routing, detailed routing at 36cf493,
 finish without the ECO stage). Rows marked "sign-off" for run 16 come from
@@ -104,13 +106,16 @@ make targets named, at the commit or on the run named.
 
 | Target (requirements)                         | Limit                  | Measured                           | Run                         |
 |-----------------------------------------------|------------------------|------------------------------------|-----------------------------|
-| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000                               | bench `test=full_load`, 965f325 |
-| Acks per 1,000 cycles, full load              | 995 or more            | 1000                               | bench `test=full_load`, 965f325 |
-| Work request to first descriptor              | 9 cycles at most       | 9                                  | bench `test=latency`, 965f325 |
-| Testbench runs                                | all pass               | 12 of 12                           | bench, 965f325              |
-| Mutants caught, all modules / control         | 85% / 70%              | 29 of 30 (96.7%) / 20 of 20; 26 of 30 at 24ccc65 before the bench cases for three survivors (a) | mutants, 965f325 |
-| Coverage, lines / branches                    | 90% each               | 99.76% (2,459 of 2,465) / 99.62% (1,046 of 1,050) | coverage, 965f325 |
-| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 148,048 without buffers and ties on the current RTL (94ef9b9), where the size check passes; 165,780 after synthesis and 147,703 at b273d94; 173,543 and 155,440 at dbbabd4 (run 25), where it failed; 165,919 at RETIRE_WIDTH 4 (a2f1068); 167,990 at RETIRE_WIDTH 8, where it failed at 150,740 | sign-off size, 94ef9b9 and b273d94; run 25; run 17; run 16 |
+| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000 | bench `test=full_load`, 1b935f1 |
+| Acks per 1,000 cycles, full load              | 995 or more            | 1000 | bench `test=full_load`, 1b935f1 |
+| Ack retire rate, RETIRE_WIDTH 4               | about one ack a cycle of 4 packets; 8 cycles a window ack | 0.944 acks a cycle across the flows, 0.654 flow by flow; 13.71 cycles a window ack (miss) | `make bench-misses` test=retire_rate, 4460850 |
+| Full load with requests on random queues      | 995 or more            | 925 descriptors, 926 acks, 925 requests; 125 with four queues each posting every fourth cycle (miss) | `make bench-misses` test=random_queues, 4460850 |
+| Messages in flight                            | 1,024                  | 897 on one queue, 904 on eight queues in turn; 896 certain in any pattern (miss) | `make bench-misses` test=capacity, 4460850 |
+| Work request to first descriptor              | 9 cycles at most       | 9 | bench `test=latency`, 1b935f1 |
+| Testbench runs                                | all pass               | 12 of 12 (16 of 16 bench items) | bench, 1b935f1 |
+| Mutants caught, all modules / control         | 85% / 70%              | 27 of 30 (90%) / 19 of 20 (95%); four survivors listed in `signoff/pending` (a); 29 of 30 / 20 of 20 at 965f325 | mutants, 1b935f1 |
+| Coverage, lines / branches                    | 90% each               | 99.71% / 99.47% | coverage, 1b935f1 |
+| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 149,627 without buffers and ties on the current RTL (4460850), where the size check passes; 148,048 at 94ef9b9; 165,780 after synthesis and 147,703 at b273d94; 173,543 and 155,440 at dbbabd4 (run 25), where it failed; 165,919 at RETIRE_WIDTH 4 (a2f1068); 167,990 at RETIRE_WIDTH 8, where it failed at 150,740 | sign-off size, 4460850, 94ef9b9 and b273d94; run 25; run 17; run 16 |
 | Setup at SS, func, after placement (d)        | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps (run 16); -30.9 ps (run 17); -35.2 ps (run 18); -60.6 ps (run 19); -29.4 ps, TNS -0.21 ns (run 20); on the estimate with signal wires times 1.5: -134.1 ps, TNS -48.2 ns (run 23), -116.7 ps, TNS -40.1 ns (run 24, channels), -72.3 ps, TNS -1.5 ns at the FSS read address, the rest -51.2 ps or better (run 25, current RTL) | run 16 to 20, 23 to 25 |
 | Setup at SS, func, after the clock tree (d)   | met, routed            | -103.5 ps, TNS -1.76 ns (run 16); -87.7 ps (run 17); -121.1 ps (run 18); -48.0 ps, TNS -3.89 ns (run 19); -79.0 ps, TNS -23.2 ns (run 20); -57.1 ps, TNS -7.7 ns (run 21); -52.5 ps, TNS -10.4 ns (run 22); on the scaled estimate -274.4 ps (run 23), -237.1 ps (run 24), -103.3 ps, TNS -14.0 ns (run 25, current RTL) | run 16 to 25 |
 | Hold, func, after the clock tree              | 0 or more              | -22.7 ps, 14,013 hold buffers (run 16); -13.7 ps, 10,104 delay cells (run 19); +3.8 ps, 9,149 delay cells (run 20); -67.7 ps, 11,718 delay cells (run 21); -7.0 ps, 10,453 delay cells (run 22); +3.7 ps, 9,026 delay cells (run 25) | run 16 to 25 |
@@ -123,7 +128,7 @@ make targets named, at the commit or on the run named.
 | Scan chains                                   | 16, clk chains within 10% | 15 x 2,219 or 2,220 on clk, 33,446 flops, 7 lockup latches | run 16, `make check-floorplan` |
 | Scan shift through every chain                | all chains pass        | 16 of 16, 33,446 flops, 24 SRAM enables low at every shift edge, on run 16's final netlist | `make scan-shift`, run 16 |
 | Control outputs known after reset (Icarus)    | none unknown           | none unknown (871 clk samples); Icarus could not compile 392afa4 (b) | `make four-state`, 8fc1776 |
-| CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | passes in 38.9 minutes (2,332 s) in CI's run at commit 2d19398; 47.5 minutes (2,851 s) at 6e42cfd; 54 minutes (3,233 s) at 7f194c1; 74 minutes at 965f325 on a shared machine (mutants 73, coverage 37, the flow part about 47); failed at c757ef5 in `make four-state` (b) | 2d19398, 6e42cfd, 7f194c1, 965f325 |
+| CI (`.ci/run`) in a clean clone, empty HOME   | passes, about 20 minutes | passes in 48.4 minutes (2,906 s) in CI's run at commit f739d88, 38.9 minutes (2,332 s) at 2d19398; 47.5 minutes (2,851 s) at 6e42cfd; 54 minutes (3,233 s) at 7f194c1; 74 minutes at 965f325 on a shared machine (mutants 73, coverage 37, the flow part about 47); failed at c757ef5 in `make four-state` (b) | f739d88, 2d19398, 6e42cfd, 7f194c1, 965f325 |
 | Setup and hold in both modes, SS and FF (d)   | met, routed            | run 25 (no ECO): setup -93.9 ps at SS in func (99 endpoints, TNS -1.43 ns), met in shift; hold -26.0 ps at FF, -18.7 ps at SS, -16.0 ps at TT, the same in shift; 96 pins over the slew limit at SS. Run 19: setup -170.1 ps, hold -17.8 ps, 1,056 slew misses. Run 16: setup -116.1 ps, hold -25.3 ps, 538 slew misses | run 25, 19 and 16, sign-off |
 | DRC and LVS of the GDS                        | clean                  | DRC: no marker in the judged rules on 146 of 726 windows (run 16); LVS: passes on run 25's GDS; 7 shorts between signal nets on run 16's, at the router's 70 violations | run 16 and 25, sign-off |
 | Full-load power (test=full_load window, TT)   | reported               | 124.5 mW with the SRAM estimates; standard cells 40.6 mW (c) | run 19, sign-off power |
@@ -131,11 +136,14 @@ make targets named, at the commit or on the run named.
 | Idle standard-cell power                      | 15% of full load       | 1.899 mW of standard cells on test=idle, no SRAM enable toggles; ratio not formed (full-load report of the same database not written) | run 25, sign-off power |
 | Partial-load standard-cell power              | 40% of full load       | 33.699 mW of standard cells on test=partial_load; ratio not formed (about 83% against run 19's full load, which would fail) | run 25, sign-off power |
 
-(a) the lane 0 term of `u_cpl.kept_first` (test=errors), bit 2 of a
-retransmit deadline (test=retransmit) and `u_cpl.candidate_twice[255]`
-(test=latency); each run fails on a copy of the RTL with its mutant. The
-one survivor at 965f325 is a wake term of the selector stuck at 1, which
-only keeps its root gate open.
+(a) at 1b935f1 four mutants survive: `!room[1]` inverted in
+`u_intake.peer_idle`, bit 1 of `u_rtx.deadline_source[13]` stuck at 0, the
+selector's wake term stuck at 1 (which only keeps its root gate open, and
+was the one survivor at 965f325) and `core_state != CORE_IDLE` inverted in
+`u_ring.u_core.orphan`; none has a better test yet. At 24ccc65 three
+others survived (the lane 0 term of `u_cpl.kept_first`, bit 2 of a
+retransmit deadline and `u_cpl.candidate_twice[255]`), which test=errors,
+test=retransmit and test=latency catch since.
 
 (b) the selector and intake passes after be52bc7 brought in an assignment to
 a member of an unpacked array's element and a whole unpacked array copied
@@ -165,6 +173,7 @@ reused after a fresh checkout.
 |----------------|-----------------------------------------------------------------------------|
 | `make ci`      | the test command: lock, design, bench, mutants and coverage, beside the flow through global placement and chain stitching, the floorplan check with its planted faults, the early sign-off, the four-state simulation, and the planted failing inputs of the project's own checks |
 | `make bench`   | the testbench runs on the RTL                                               |
+| `make bench-misses` | the three runs of requirements the RTL does not meet yet (retire rate, random queues, capacity), outside sign-off's list |
 | `make model`   | the Murphi protocol models (outside CI)                                     |
 | `make place`   | synthesis, scan replacement, floorplan, grid, placement and repair          |
 | `make count`   | per-unit cell count of the RTL                                              |
