@@ -420,121 +420,50 @@ cells on this netlist. The selector loses one register, and the rest of
 the rise is the spread of synthesis. The testbench passes the full_load,
 random, window, retransmit and errors runs.
 
-Flows that expired together took their timeouts one by one, because a probe,
-and so a timeout, started only while the retransmit unit's queue of held
-expiries had room, and bursts drained it at about one packet in four cycles.
-Probes then started without that room, one every second cycle, and each is
-followed through ack stages 2 to 4 by its own registers. A confirmed expiry
-started its burst at once when the single held entry was free, and otherwise
-set a mark kept beside the flow's deadline, which every arm and re-arm
-clears. A fetch walks the marks one group of 16 flows at a time and starts
-the flow's burst from OLDEST as it then stands (*lundy_txe interface*,
-section 4.2). In the testbench's case of sixteen flows re-armed within 16
-cycles at a one-tick timeout, every timeout is taken within 64 cycles of its
-re-arm. Before the change CNT_TIMEOUT rose by one in those 96 cycles, and
-in a scratch simulation of the same case the eighth flow's timeout came
-4,522 cycles after its re-arm. The testbench passes all 12 runs.
-No equivalence proof applies, because the behaviour changes. Sign-off's size
-check reads 149,627 cells on the netlist with every change of this section.
+The retransmit scan serves timeouts of any number of flows within a stated
+delay and starts the waiting bursts in turn. Flows that expired together
+had their timeouts taken one by one, and a flow that waited for its burst
+could wait without bound, because a probe, and so a timeout, needed room in
+the unit's single held expiry and an expiry that found it free went ahead
+of every waiting flow. The scan now works as follows (Flow side, sections
+6.2 and 6.3):
 
-That change left two faults. Probes one every second cycle could not keep
-up when many flows fell due together. With 256 one-packet flows sent within
-390 cycles, 16-cycle ticks, a four-tick timeout and no acks, a simulation
-measured scan delays of up to 512 cycles while the flows first fell due and
-up to 1,537 cycles later on, because a deadline 32 ticks old reads as not
-expired. A marked flow could also wait without bound for its burst, because
-the fetch needed a cycle without a live hit and an expiry that found the
-held entry free went ahead of every marked flow. Under 18% loss on all 64
-peers at timeouts of 160 to 200 cycles, one flow waited 11,120 cycles while
-another flow started nine bursts.
+- A probe starts in the cycle in which the ack pipeline takes the one
+  before it, so probes can follow each other in every cycle. After three
+  probe starts in a row the scan yields one cycle to a waiting fetch or
+  ack record.
+- A confirmed expiry enters the held entry at once only while no flow is
+  marked. Otherwise it sets the mark kept beside the flow's deadline, and
+  the fetch serves the marked flows in a round robin over flow numbers,
+  starting each burst from OLDEST as it then stands. A fetch is dropped
+  only by an arm or a re-arm of its own flow.
+- A marked flow has had no arm or re-arm since its mark, so its next
+  expiry is taken without a probe. The scan re-arms it through the expiry
+  load with its mark kept and counts it in CNT_TIMEOUT, at the cost of one
+  scan cycle.
+- A cycle that the scan leaves to the acks is owed to the ack at the skid
+  head. When a ring access or a cycle of ``credit_stall`` takes it, the
+  next probe is held at stage 1 for one cycle (``probe_hold``) and the ack
+  issues then, so an ack waits for at most two yields.
 
-A probe now starts in the cycle in which the ack pipeline takes the one
-before it, so probes can follow each other in every cycle. After three
-probe starts in a row the scan yields one cycle to a waiting fetch or ack
-record, so it keeps three cycles in four. An expiry enters the held entry at once only while no flow is
-marked, and the fetch serves the marked flows in a round robin over flow
-numbers. A fetch is dropped only by an arm or a re-arm of its flow, so an
-expiry confirmed during the fetch of its own flow is served by that burst
-(Flow side, sections 6.2 and 6.3). The interface states the scan delay for
-any number of flows and the order of the bursts (*lundy_txe interface*,
-section 4.2). In the same simulations the largest scan delay is 275 cycles
-while the 256 flows first fall due and 308 cycles later on (360 with a
-duplicate ack offered in every cycle), against the 404 cycles stated.
-Between a timeout and the start of its burst no other flow started more
-than one burst, apart from a burst already held. Under 18% loss the longest
-wait for a burst is 8,197 cycles, because about 230 flows stay marked while
-the bursts, at about one packet in four cycles in stage A, send 2,707
-retransmits in 15,000 cycles. Every retransmit in these simulations still
-leaves within 24 cycles of an ack that acknowledges it. The testbench
-passes all 12 runs. Sign-off's size check reads 148,723 cells on this
-netlist, against 149,627 before, which is within the spread of flat
-synthesis.
+The *lundy_txe interface*, section 4.2, states the resulting scan delay for
+any number of flows due together (404 cycles with all 256 due, never more
+than 424) and the order of the bursts. ``test=retransmit`` holds the design
+to both: sixteen flows re-armed within 16 cycles at a one-tick timeout must
+each time out within 64 cycles, 256 one-packet flows with no acks must have
+every timeout taken within the stated bound, and under 18% loss on all 64
+peers, once a flow's timeout is due, every other flow may start one burst in
+its turn and one already held before that flow's burst starts. On the
+current RTL the run reads the figures below. No equivalence proof applies,
+because the behaviour changes.
 
-Under 18% loss with a four-tick timeout and 40-cycle ticks, about 230 flows
-stayed marked while they waited for their bursts, and each expired again
-every four ticks. Every such expiry was probed, so the scan held stage 1 of
-the ack pipeline three cycles in four and the acks queued. Flows then went
-unacknowledged and timed out in turn, and the drain of the testbench's
-burst order case failed with 402 work requests without completion and
-1,689 acks queued in its receiver. A marked flow has had no arm or re-arm
-since its mark, so its expiry is now taken without a probe. The scan reads
-each lane's mark with the sweep, takes a marked hit in a cycle whose next
-cycle has no probe or fetch end, and re-arms the flow in that cycle
-through the expiry load with its mark kept, counting it in CNT_TIMEOUT
-(Flow side, section 6.2). A local timeout costs one scan cycle, as a probe
-start does, so the scan delay of the *lundy_txe interface*, section 4.2,
-still holds. The figures of ``test=retransmit`` are listed below.
-
-==============================  ==========  ==========
-Figure                          Before      After
-==============================  ==========  ==========
-together_timeouts               32          34
-scan_bound_timeouts             646         667
-burst_order_bursts              497         356
-drain of the burst order case   failed      passed
-cycles                          46,159      40,421
-==============================  ==========  ==========
-
-No equivalence proof applies, because the behaviour changes. The
-testbench passes all 12 runs.
-
-That change still had two faults. The scan delay counted only the flows that
-fall due within it, but the sweep can first reach flows that were already due
-and not yet probed when a flow falls due. With 255 flows due in one tick and
-a duplicate ack offered in every cycle, a flow that falls due one tick later,
-while about 80 of them are still unprobed, waits about 120 cycles for its
-probe, against the 64 that the old statement gave. The interface now counts
-those flows too (*lundy_txe interface*, section 4.2), and the limits of 404
-and 424 cycles are unchanged. A ring read of FAS or WB, or a cycle of
-``credit_stall``, could also take the cycle that the scan had left to an ack,
-and a ring read started the run of three probes again. The ack then waited
-for further yields, which a ready fetch took in turn, and a retransmit could
-leave 27 cycles after an ack that acknowledged it. A cycle that the scan
-leaves to the acks is now owed to the ack at the skid head. When a ring
-access takes it, the next probe is held at stage 1 for one cycle and the ack
-issues then (``probe_hold``), and a cycle in which the probe cannot issue no
-longer breaks the run (Flow side, section 6.2). Each hold follows a ring
-access and takes one cycle from the scan, which the scan delay already
-allows for. An ack now waits for at most two yields.
-
-A scratch simulation covers the case with 256 one-packet flows that receive
-no acks, 16-cycle ticks, a one-tick timeout and ring reads of FAS in a loop.
-Each of 1,500 trials offers a duplicate ack on one flow and then an ack of
-the whole span of a marked flow one, two or three places ahead of the flow
-whose fetch has just started. The results are listed below. A run that fails
-stops at the testbench's limit of 10 errors.
-
-===========================================  ===============  ===========
-Trials with the acked flow                   Before           After
-===========================================  ===============  ===========
-1 ahead, longest wait in the skid buffer     23 cycles        16 cycles
-1 ahead, longest ack to retransmit           23 cycles        20 cycles
-2 ahead, longest ack to retransmit           27 cycles        21 cycles
-2 ahead, retransmits over 24 cycles          10, run failed   0
-3 ahead, retransmits over 24 cycles          10, run failed   0
-===========================================  ===============  ===========
-
-The testbench passes all 12 runs with the change.
+==============================  ==========
+Figure (``test=retransmit``)    Reading
+==============================  ==========
+together_timeouts               34
+scan_bound_timeouts             667
+burst_order_bursts              356
+==============================  ==========
 
 The pick round robin could take a queue in the cycle in which the pick
 result for its chunk's last packet arrived, and that choice was dropped
