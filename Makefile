@@ -213,24 +213,32 @@ bench:
 
 # Runs outside sign-off's list, which allows twelve: the retire rate, and
 # the random-queue throughput and capacity that the RTL does not reach
-# yet. Each prints its figures and verdict, and the
-# target fails when any of them fails. The C++ is compiled at -O0 because
-# the bench's one large function takes most of an -Os build, and the runs
-# are short.
+# yet. The retire rate also runs on a second build, at the RETIRE_WIDTH
+# of WIDE_RETIRE. Each prints its figures and verdict, and the target fails
+# when any of them fails. The C++ is compiled at -O0 because the bench's one
+# large function takes most of an -Os build, and the runs are short.
 MISSES_DIR  = $(BUILD)/bench-misses
 MISSES_RUNS = retire_rate random_queues capacity
+WIDE_RETIRE = 16
+
+misses_build = verilator --binary --timing -Wno-fatal -O1 --output-split 20000 -j $(THREADS) --timescale 1ns/1ps \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" +define+RTL_PARAMETERS -GRETIRE_WIDTH=$(1) \
+	    --top-module lundy_txe_tb -Mdir $(MISSES_DIR)/obj_$(1) $(SOURCES) sim/macros/*.sv tb/lundy_txe_tb.sv \
+	    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(MISSES_DIR)/build_$(1).log 2>&1
+
+misses_run = $(MISSES_DIR)/obj_$(1)/Vlundy_txe_tb +test=$(2) > $(MISSES_DIR)/$(2)_$(1).log 2>&1; \
+	    grep -E '^(FIGURE|BENCH)' $(MISSES_DIR)/$(2)_$(1).log | sed "s/^/$(2) at $(1): /"; \
+	    grep -q '^BENCH PASS' $(MISSES_DIR)/$(2)_$(1).log || failed=1
 
 bench-misses:
 	@mkdir -p $(MISSES_DIR)
-	verilator --binary --timing -Wno-fatal -O1 --output-split 20000 -j $(THREADS) --timescale 1ns/1ps \
-	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
-	    --top-module lundy_txe_tb -Mdir $(MISSES_DIR)/obj $(SOURCES) sim/macros/*.sv tb/lundy_txe_tb.sv \
-	    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(MISSES_DIR)/build.log 2>&1
+	$(call misses_build,4)
+	$(call misses_build,$(WIDE_RETIRE))
 	@failed=0; for run in $(MISSES_RUNS); do \
-	    $(MISSES_DIR)/obj/Vlundy_txe_tb +test=$$run > $(MISSES_DIR)/$$run.log 2>&1; \
-	    grep -E '^(FIGURE|BENCH)' $(MISSES_DIR)/$$run.log | sed "s/^/$$run: /"; \
-	    grep -q '^BENCH PASS' $(MISSES_DIR)/$$run.log || failed=1; \
-	done; exit $$failed
+	    $(call misses_run,4,$${run}); \
+	done; \
+	$(call misses_run,$(WIDE_RETIRE),retire_rate); \
+	exit $$failed
 
 model:
 	model/murphi/run.sh

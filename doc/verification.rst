@@ -598,8 +598,10 @@ Three more runs hold the throughput and capacity rules that the RTL does not
 meet yet. They are part of the same testbench, but they are not in the run
 list of ``design.json``, so sign-off and CI do not run them. ``make
 bench-misses`` builds the testbench with Verilator into
-``$(BUILD)/bench-misses``, runs the three, prints their figures and verdicts,
-and fails when any of them fails. The runs are listed below.
+``$(BUILD)/bench-misses`` twice, at RETIRE_WIDTH 4 and at RETIRE_WIDTH 16
+(``WIDE_RETIRE``). It runs the three at 4 and ``test=retire_rate`` at 16,
+prints their figures and verdicts, and fails when any of them fails. The runs
+are listed below.
 
 =================  ============================================  ===========================
 Run                Drives and checks                             Rule
@@ -613,7 +615,17 @@ Run                Drives and checks                             Rule
                    taken at 0.95 acks a cycle or more. After a
                    second fill, one whole-window ack per flow
                    must take no more than 32 / RETIRE_WIDTH
-                   cycles with 5% margin
+                   cycles with 5% margin. Both cases are then
+                   repeated on mixed windows. From both
+                   resets, RTX_TIMEOUT 31 and RTX_PRESCALE
+                   65535, request i of 256 goes on queue i mod
+                   128 to peer i mod 64, with a LENGTH of 32 x
+                   4,096 bytes less 0 to 4,000, so each flow's
+                   window holds packets of the four messages
+                   of its peer. Acks of RETIRE_WIDTH packets,
+                   but at most 8 (4 at RETIRE_WIDTH 4, 8 at
+                   16), go over flows 0 to 255 in four rounds
+                   and must be taken at 0.95 a cycle or more
 ``random_queues``  a work request at every edge, on a queue and  requirements 3 and 8;
                    to a peer drawn at random, LENGTH 0 to 256,   interface document, section
                    an ack 40 cycles after every descriptor,      4.1; *Message side*,
@@ -631,8 +643,12 @@ Run                Drives and checks                             Rule
                    be in flight in each phase
 =================  ============================================  ===========================
 
-RETIRE_WIDTH is taken from ``+retire_width`` (default 4, the value that the
-block is built with), because the bench does not reach inside the design.
+RETIRE_WIDTH is a parameter of the testbench (default 4, the design's
+default). A netlist has no parameters, so the testbench passes RETIRE_WIDTH
+to the design only when ``RTL_PARAMETERS`` is defined, as in the builds of
+``make bench-misses`` (``+define+RTL_PARAMETERS -GRETIRE_WIDTH=16``). Without
+it, a RETIRE_WIDTH other than 4 fails the run at its start.
+
 ``test=random_queues`` takes ``+seed`` as ``test=random`` does. The interface
 document allows 896 messages in flight in any pattern and one more on a
 single queue (section 4.3), so ``test=capacity`` holds the requirement and
@@ -646,7 +662,12 @@ Figure                            Run              Meaning
 ``retire_acks_per_cycle_across``  retire_rate      acks taken a cycle, across
                                                    the flows in turn
 ``retire_acks_per_cycle_along``   retire_rate      the same, flow by flow
-``retire_cycles_per_window_ack``  retire_rate      cycles a whole-window ack
+``retire_acks_per_cycle_mixed``   retire_rate      the same, on mixed windows
+``retire_cycles_per_window_ack``  retire_rate      cycles a whole-window ack,
+                                                   with ``_mixed`` for mixed
+                                                   windows
+``retire_mixed_ack_packets``      retire_rate      packets retired by each ack
+                                                   on mixed windows
 ``random_queues_wr_per_kcycle``   random_queues    requests per 1,000 cycles,
                                                    with ``_desc_`` and ``_ack_``
                                                    for descriptors and acks

@@ -4,7 +4,9 @@
 
 `timescale 1ns / 1ps
 
-module lundy_txe_tb;
+module lundy_txe_tb #(
+  parameter int RETIRE_WIDTH = 4
+);
 
   import txe_pkg::*;
 
@@ -58,6 +60,8 @@ module lundy_txe_tb;
   localparam int     ORDER_TRAFFIC    = 4000;
   localparam int     RETIRE_DEFAULT   = 4;
   localparam real    RETIRE_RATE_MIN  = 0.95;
+  localparam int     RETIRE_ACK_MAX   = 8;
+  localparam int     RETIRE_ROUNDS    = 4;
   localparam real    RETIRE_MARGIN    = 1.05;
   localparam int     SPREAD_WARMUP    = 3000;
   localparam int     SPREAD_CYCLES    = 10000;
@@ -138,7 +142,13 @@ module lundy_txe_tb;
   logic [15:0]  scan_in        = '0;
   logic [15:0]  scan_out;
 
+  // A netlist has no parameters, so the width reaches the design only in
+  // RTL builds that define RTL_PARAMETERS.
+`ifdef RTL_PARAMETERS
+  lundy_txe #(.RETIRE_WIDTH(RETIRE_WIDTH)) dut (
+`else
   lundy_txe dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .wr_valid       (wr_valid),
@@ -3069,6 +3079,7 @@ module lundy_txe_tb;
       wait_acks_taken(500);
       for (int i = 0; i < 8; i++) wait_completed((first + i) % MESSAGE_LIMIT, 500);
     end
+
     mute_peer(9, 1'b0);
     drain(2000);
     for (int k = 1; k < 4; k++) set_flow(flow + k, 32, 1'b1);
@@ -4038,16 +4049,59 @@ module lundy_txe_tb;
     edges = last_ack_fire - first + 1;
   endtask
 
-  task automatic test_retire_rate();
-    int width;
+  // Request i on queue i mod 128 to peer i mod 64, each of 32 packets at the
+  // reset MTU, from both resets with the network muted. Every flow then
+  // holds a full window drawn from the four messages of its peer.
+  task automatic fill_mixed_windows();
+    int length;
+    startup();
+    set_timeout(31, 65535);
+    for (int peer = 0; peer < NUM_PEERS; peer++) mute_peer(peer, 1'b1);
+    for (int i = 0; i < FLOWS_PER_PEER * NUM_PEERS; i++) begin
+      length = WINDOW * mtu_bytes(control_mtu) - random_range(0, 4000);
+      wr_list.push_back(make_work_request(i % NUM_QUEUES, i % NUM_PEERS, length, 16'(random32())));
+    end
+    wait_posted(20000);
+    wait_all_sent(20000);
+    for (int flow = 0; flow < NUM_FLOWS; flow++)
+      if (span_of(flow) != WINDOW) fail($sformatf("flow %0d: span %0d, a full window expected", flow, span_of(flow)));
+  endtask
+
+  task automatic judge_ack_rate(input string pattern, input int packets);
+    int acks;
     longint edges;
     real rate;
-    real per_ack;
+    acks = ack_manual.size();
+    time_acks(edges);
+    rate = real'(acks) / real'(edges);
+    $display("FIGURE retire_acks_per_cycle_%s %0.3f", pattern, rate);
+    if (rate < RETIRE_RATE_MIN)
+      fail($sformatf("retire rate, %s: %0d acks of %0d packets each took %0d cycles (%0.3f a cycle), %0.2f required at RETIRE_WIDTH %0d",
+                     pattern, acks, packets, edges, rate, RETIRE_RATE_MIN, RETIRE_WIDTH));
+    wait_acks_taken(1000);
+  endtask
+
+  task automatic judge_window_acks(input string figure);
     int acks;
-    string pattern;
+    longint edges;
+    real per_ack;
+    real allowed;
+    for (int flow = 0; flow < NUM_FLOWS; flow++)
+      send_ack(flow, flow_oldest[flow] + 24'(WINDOW), 32'd0, 0, 1'b0);
+    acks = ack_manual.size();
+    time_acks(edges);
+    per_ack = real'(edges) / real'(acks);
+    allowed = real'(WINDOW) / real'(RETIRE_WIDTH) * RETIRE_MARGIN;
+    $display("FIGURE %s %0.2f", figure, per_ack);
+    if (per_ack > allowed)
+      fail($sformatf("retire rate, %s: %0d whole-window acks took %0d cycles (%0.2f an ack), %0.2f allowed at RETIRE_WIDTH %0d",
+                     figure, acks, edges, per_ack, allowed, RETIRE_WIDTH));
+    wait_acks_taken(1000);
+  endtask
+
+  task automatic test_retire_rate();
+    int ack_packets;
     logic [23:0] oldest [NUM_FLOWS];
-    width = RETIRE_DEFAULT;
-    void'($value$plusargs("retire_width=%d", width));
     set_timeout(31, 65535);
     for (int peer = 0; peer < NUM_PEERS; peer++) mute_peer(peer, 1'b1);
 
@@ -4055,41 +4109,42 @@ module lundy_txe_tb;
     // across the flows in turn, the second half flow by flow.
     fill_windows();
     for (int flow = 0; flow < NUM_FLOWS; flow++) oldest[flow] = flow_oldest[flow];
-    for (int order = 0; order < 2; order++) begin
-      if (order == 0) begin
-        for (int step = 1; step * width <= WINDOW / 2; step++)
-          for (int flow = 0; flow < NUM_FLOWS; flow++)
-            send_ack(flow, oldest[flow] + 24'(step * width), 32'd0, 0, 1'b0);
-      end else begin
-        for (int flow = 0; flow < NUM_FLOWS; flow++)
-          for (int step = 1; step * width <= WINDOW / 2; step++)
-            send_ack(flow, oldest[flow] + 24'(WINDOW / 2 + step * width), 32'd0, 0, 1'b0);
-      end
-      if (order == 0) pattern = "across";
-      else pattern = "along";
-      acks = ack_manual.size();
-      time_acks(edges);
-      rate = real'(acks) / real'(edges);
-      $display("FIGURE retire_acks_per_cycle_%s %0.3f", pattern, rate);
-      if (rate < RETIRE_RATE_MIN)
-        fail($sformatf("retire rate: %0d acks of %0d packets each, %s the flows, took %0d cycles (%0.3f a cycle), %0.2f required",
-                       acks, width, pattern, edges, rate, RETIRE_RATE_MIN));
-      wait_acks_taken(1000);
-    end
+    for (int step = 1; step * RETIRE_WIDTH <= WINDOW / 2; step++)
+      for (int flow = 0; flow < NUM_FLOWS; flow++)
+        send_ack(flow, oldest[flow] + 24'(step * RETIRE_WIDTH), 32'd0, 0, 1'b0);
+    judge_ack_rate("across", RETIRE_WIDTH);
+    for (int flow = 0; flow < NUM_FLOWS; flow++)
+      for (int step = 1; step * RETIRE_WIDTH <= WINDOW / 2; step++)
+        send_ack(flow, oldest[flow] + 24'(WINDOW / 2 + step * RETIRE_WIDTH), 32'd0, 0, 1'b0);
+    judge_ack_rate("along", RETIRE_WIDTH);
 
     // Whole-window acks
     fill_windows();
-    for (int flow = 0; flow < NUM_FLOWS; flow++)
-      send_ack(flow, flow_oldest[flow] + 24'(WINDOW), 32'd0, 0, 1'b0);
-    acks = ack_manual.size();
-    time_acks(edges);
-    per_ack = real'(edges) / real'(acks);
-    $display("FIGURE retire_cycles_per_window_ack %0.2f", per_ack);
-    if (per_ack > real'(WINDOW) / real'(width) * RETIRE_MARGIN)
-      fail($sformatf("retire rate: %0d whole-window acks took %0d cycles (%0.2f an ack), %0.2f allowed at RETIRE_WIDTH %0d",
-                     acks, edges, per_ack, real'(WINDOW) / real'(width) * RETIRE_MARGIN, width));
+    judge_window_acks("retire_cycles_per_window_ack");
     for (int peer = 0; peer < NUM_PEERS; peer++) mute_peer(peer, 1'b0);
     drain(4000);
+    check_counters();
+
+    // Windows mixed from four messages. Each ack retires RETIRE_WIDTH
+    // packets, but no more than RETIRE_ACK_MAX, so 4 at RETIRE_WIDTH 4 and
+    // 8 at 16, and RETIRE_ROUNDS rounds go over the flows in turn.
+    ack_packets = (RETIRE_WIDTH < RETIRE_ACK_MAX) ? RETIRE_WIDTH : RETIRE_ACK_MAX;
+    $display("FIGURE retire_mixed_ack_packets %0d", ack_packets);
+    fill_mixed_windows();
+    for (int flow = 0; flow < NUM_FLOWS; flow++) oldest[flow] = flow_oldest[flow];
+    for (int round = 1; round <= RETIRE_ROUNDS; round++)
+      for (int flow = 0; flow < NUM_FLOWS; flow++)
+        send_ack(flow, oldest[flow] + 24'(round * ack_packets), 32'd0, 0, 1'b0);
+    judge_ack_rate("mixed", ack_packets);
+    for (int peer = 0; peer < NUM_PEERS; peer++) mute_peer(peer, 1'b0);
+    drain(8000);
+    check_counters();
+
+    // Whole-window acks on mixed windows
+    fill_mixed_windows();
+    judge_window_acks("retire_cycles_per_window_ack_mixed");
+    for (int peer = 0; peer < NUM_PEERS; peer++) mute_peer(peer, 1'b0);
+    drain(8000);
     check_counters();
   endtask
 
@@ -4186,7 +4241,7 @@ module lundy_txe_tb;
       "window":        watchdog = 80000;
       "resets":        watchdog = 80000;
       "random":        watchdog = 120000;
-      "retire_rate":   watchdog = 60000;
+      "retire_rate":   watchdog = 120000;
       "random_queues": watchdog = 60000;
       "capacity":      watchdog = 40000;
       default: begin
@@ -4194,6 +4249,10 @@ module lundy_txe_tb;
         finish_run();
       end
     endcase
+`ifndef RTL_PARAMETERS
+    if (RETIRE_WIDTH != RETIRE_DEFAULT)
+      fail($sformatf("RETIRE_WIDTH %0d reaches the design only with RTL_PARAMETERS defined", RETIRE_WIDTH));
+`endif
     ring_node_id = (test_name == "ring") ? 6'd42 : 6'd13;
     startup();
     case (test_name)
