@@ -248,18 +248,25 @@ Run                Drives                             Checks beyond the scoreboa
                    with MBZ bits; cumulative PSN      requests; packets beyond the
                    beyond NEXT, at NEXT and behind    span are retransmitted; the
                    OLDEST; selective bits beyond the  eight messages of each round
-                   span; 32 rounds of one ack that    complete within 500 cycles;
-                   retires four two-packet and then   each request of the pairs
-                   four single-packet messages on     completes within 500 cycles
-                   flow 36, with 24 MALFORMED
+                   span; 32 rounds of one ack that    complete within 500 cycles,
+                   retires four two-packet and then   and so do the two of each of
+                   four single-packet messages on     the 24 rounds and each request
+                   flow 36, with 24 MALFORMED         of the pairs
                    requests on idle queues from 16
                    cycles before the ack to 15 after
-                   it; after refused requests on two
-                   queues in turn, two MALFORMED or
-                   two DISABLED requests on one
-                   queue 0 to 16 idle cycles apart,
-                   and a MALFORMED request behind an
-                   OK message acked from 10 cycles
+                   it; 24 rounds of a three-packet
+                   message in PMM banks 1 to 3 of
+                   flow 36 and a single-packet one
+                   in bank 0, acked one after the
+                   other 1 to 8 cycles apart and 6
+                   to 8 cycles into 24 MALFORMED
+                   requests on idle queues; after
+                   refused requests on two queues in
+                   turn, two MALFORMED or two
+                   DISABLED requests on one queue 0
+                   to 16 idle cycles apart, and a
+                   MALFORMED request behind an OK
+                   message acked from 10 cycles
                    before it to 6 after it
 ``ring``           a scan chain probe and both        read-back values and masks,     S4
                    resets; every register field,      ERROR for unmapped and
@@ -337,7 +344,13 @@ messages and the second group the four
 single-packet retires (*Flow side*, section 4.5). Across the 32 offsets the
 done events of the malformed requests, the countdown done events and the
 single-packet retires meet in the completion stage (*Message side*, section
-6.1).
+6.1). In the 24 rounds that follow, the single packet lies in PMM bank 0,
+whose lowest slot is retire lane 0, and the three-packet message ahead of it
+in the other three banks, so the first ack brings one countdown and the
+second one single-packet retire in lane 0. For some gap and lead the retire
+enters the completion stage in the cycle of the countdown's done event, with
+a zero-packet done event beside it. Both done ports are then taken, and the
+retire must wait a cycle and still lead the lane order.
 
 Four later steps hold bounds that the table only names. In
 ``test=errors`` each history posts refused requests on the two queues in

@@ -37,6 +37,10 @@ module lundy_txe_tb #(
   localparam int     HELD_LIMIT       = 100;
   localparam int     ZERO_REQUESTS    = 24;
   localparam int     ZERO_LEAD        = 16;
+  localparam int     LANE_LEAD        = 6;
+  localparam int     LANE_LEAD_STEPS  = 3;
+  localparam int     LANE_GAP_MIN     = 1;
+  localparam int     LANE_GAP_MAX     = 8;
   localparam int     SHORT_ROUNDS     = 21;
   localparam int     SHORT_FLOW       = 155;
   localparam int     BUSY_PEERS       = 8;
@@ -2921,6 +2925,7 @@ module lundy_txe_tb #(
     int id;
     int flow;
     int first;
+    logic [1:0] lane_start;
     logic [127:0] record;
     logic [95:0] ack;
     set_timeout(2, 15);
@@ -3080,6 +3085,42 @@ module lundy_txe_tb #(
       for (int i = 0; i < 8; i++) wait_completed((first + i) % MESSAGE_LIMIT, 500);
     end
 
+    // Single-packet retire in lane 0 behind a countdown. A three-packet
+    // message fills PMM banks 1 to 3 of flow 36 and a single-packet one bank
+    // 0. The first ack retires the three-packet message, and the second,
+    // LANE_GAP_MIN to LANE_GAP_MAX cycles later, the single packet, while
+    // malformed requests on idle queues send zero-packet done events. Some
+    // gap puts the single packet in the completion stage in the cycle of the
+    // countdown's done event, with a zero-packet done event beside it.
+    lane_start = 2'd1 - 2'(flow) - 2'(flow >> 2);
+    if (flow_next[flow][1:0] != lane_start) begin
+      post_one(24, 9, int'(lane_start - flow_next[flow][1:0]), id);
+      wait_sent(id, 1000);
+      send_ack(flow, flow_next[flow], 32'd0, 0, 1'b0);
+      wait_completed(id, 500);
+    end
+    for (int lead = LANE_LEAD; lead < LANE_LEAD + LANE_LEAD_STEPS; lead++)
+      for (int gap = LANE_GAP_MIN; gap <= LANE_GAP_MAX; gap++) begin
+        post_one(24, 9, 3, first);
+        wait_sent(first, 1000);
+        post_one(25, 9, 1, id);
+        wait_sent(id, 1000);
+        tick(20);
+        for (int i = 0; i < ZERO_REQUESTS; i++) begin
+          record = make_work_request(64 + i, 9, 0, 16'(random32()));
+          record[malformed_bit(0)] = 1'b1;
+          wr_list.push_back(record);
+        end
+        tick(lead);
+        send_ack(flow, flow_next[flow] - 24'd1, 32'd0, 0, 1'b0);
+        tick(gap);
+        send_ack(flow, flow_next[flow], 32'd0, 0, 1'b0);
+        wait_posted(1000);
+        wait_acks_taken(500);
+        wait_completed(first, 500);
+        wait_completed(id, 500);
+        wait_completed(last_list_id, 500);
+      end
     mute_peer(9, 1'b0);
     drain(2000);
     for (int k = 1; k < 4; k++) set_flow(flow + k, 32, 1'b1);
