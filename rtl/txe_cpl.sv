@@ -407,10 +407,13 @@ module txe_cpl
   // Countdown merge table
   // ------------------------------------------------------------------------
   // Each entry holds a tag and the packets retired since its last DEC
-  // (0 stands for 32). Lanes of a tag in the table add to its entry, and the
-  // first missing tag takes a free entry with every lane equal to it, so a
-  // group leaves in one cycle unless it brings two new tags.
-  localparam int MERGE_ENTRIES = 4;
+  // (0 stands for 32). Lanes of a tag in the table add to its entry, and up
+  // to two missing tags take free entries, each with every lane equal to it,
+  // so a group leaves in one cycle unless it brings three new tags. Above
+  // RETIRE_WIDTH 8 the table has eight entries, because a peer's chunks,
+  // often in one bank, then arrive faster than that bank's DECs drain them.
+  localparam int MERGE_ENTRIES = (RETIRE_WIDTH > 8) ? 8 : 4;
+  localparam int MERGE_NEW     = 2;
 
   logic [MERGE_ENTRIES-1:0] merge_valid;
   logic [9:0]               merge_tag   [MERGE_ENTRIES];
@@ -419,15 +422,18 @@ module txe_cpl
   logic [RETIRE_WIDTH-1:0]  merge_hit   [MERGE_ENTRIES];
   logic [MERGE_ENTRIES-1:0] merge_touch;
   logic [MERGE_ENTRIES-1:0] merge_take;
-  logic                     merge_load;
   logic [RETIRE_WIDTH-1:0]  lane_found;
   logic [RETIRE_WIDTH-1:0]  lane_missing;
-  logic [RETIRE_WIDTH-1:0]  missing_seen;
-  logic [RETIRE_WIDTH-1:0]  missing_first;
-  logic [RETIRE_WIDTH-1:0]  new_lanes;
-  logic [9:0]               new_tag;
-  logic [4:0]               new_count;
-  logic [MERGE_ENTRIES-1:0] free_seen;
+  logic [RETIRE_WIDTH-1:0]  same_tag    [RETIRE_WIDTH];
+  logic [RETIRE_WIDTH-1:0]  missing_lead;
+  logic [RETIRE_WIDTH-1:0]  lead_left   [MERGE_NEW+1];
+  logic [RETIRE_WIDTH-1:0]  lead_pick   [MERGE_NEW];
+  logic [MERGE_ENTRIES-1:0] free_left   [MERGE_NEW+1];
+  logic [MERGE_ENTRIES-1:0] free_pick   [MERGE_NEW];
+  logic [MERGE_NEW-1:0]     new_load;
+  logic [RETIRE_WIDTH-1:0]  new_lanes   [MERGE_NEW];
+  logic [9:0]               new_tag     [MERGE_NEW];
+  logic [4:0]               new_count   [MERGE_NEW];
   logic [3:0]               rmw_banks;
   logic                     dec_grant;
   logic                     dec_valid;
@@ -445,50 +451,78 @@ module txe_cpl
     end
   end
 
-  // First missing tag and its equal lanes
-  assign lane_missing = pending_dec & ~lane_found;
-
+  // Lane tag compares, each pair once
   always_comb begin
-    missing_seen = lane_missing << 1;
-    for (int step = 1; step < RETIRE_WIDTH; step = step * 2) begin
-      missing_seen = missing_seen | (missing_seen << step);
-    end
-    missing_first = lane_missing & ~missing_seen;
-  end
-
-  always_comb begin
-    new_tag   = '0;
-    new_lanes = '0;
-    for (int j = 0; j < RETIRE_WIDTH; j++) begin
-      new_tag |= stage_tag[10*j +: 10] & {10{missing_first[j]}};
-    end
     for (int i = 0; i < RETIRE_WIDTH; i++) begin
-      for (int j = 0; j < RETIRE_WIDTH; j++) begin
-        if (i == j || (i < j ? stage_tag[10*i +: 10] == stage_tag[10*j +: 10]
-                             : stage_tag[10*j +: 10] == stage_tag[10*i +: 10])) begin
-          new_lanes[i] = new_lanes[i] | (pending_dec[i] && missing_first[j]);
-        end
+      same_tag[i][i] = 1'b1;
+      for (int j = i + 1; j < RETIRE_WIDTH; j++) begin
+        same_tag[i][j] = stage_tag[10*i +: 10] == stage_tag[10*j +: 10];
+        same_tag[j][i] = same_tag[i][j];
       end
     end
   end
 
-  assign new_count = 5'($countones(new_lanes));
+  // First missing lane of every missing tag
+  assign lane_missing = pending_dec & ~lane_found;
 
-  // Lowest free entry. An entry granted in this cycle is not yet free.
   always_comb begin
-    free_seen = ~merge_valid << 1;
-    for (int step = 1; step < MERGE_ENTRIES; step = step * 2) begin
-      free_seen = free_seen | (free_seen << step);
+    for (int j = 0; j < RETIRE_WIDTH; j++) begin
+      missing_lead[j] = lane_missing[j];
+      for (int i = 0; i < j; i++) begin
+        missing_lead[j] = missing_lead[j] && !(lane_missing[i] && same_tag[i][j]);
+      end
     end
   end
 
-  assign merge_load = |lane_missing && !(&merge_valid);
-  assign merge_take = ~merge_valid & ~free_seen & {MERGE_ENTRIES{merge_load}};
-  assign merged     = lane_found | (merge_load ? new_lanes : '0);
+  // Lowest missing tags into the lowest free entries. An entry granted in
+  // this cycle is not yet free.
+  always_comb begin
+    lead_left[0] = missing_lead;
+    free_left[0] = ~merge_valid;
+    merge_take   = '0;
+    for (int k = 0; k < MERGE_NEW; k++) begin
+      lead_pick[k]   = lead_left[k] & (~lead_left[k] + RETIRE_WIDTH'(1));
+      free_pick[k]   = free_left[k] & (~free_left[k] + MERGE_ENTRIES'(1));
+      lead_left[k+1] = lead_left[k] & ~lead_pick[k];
+      free_left[k+1] = free_left[k] & ~free_pick[k];
+      new_load[k]    = |lead_pick[k] && |free_pick[k];
+      merge_take    |= free_pick[k] & {MERGE_ENTRIES{new_load[k]}};
+      new_tag[k]     = '0;
+      for (int j = 0; j < RETIRE_WIDTH; j++) begin
+        new_tag[k] |= stage_tag[10*j +: 10] & {10{lead_pick[k][j]}};
+      end
+      for (int i = 0; i < RETIRE_WIDTH; i++) begin
+        new_lanes[k][i] = pending_dec[i] && |(lead_pick[k] & same_tag[i]);
+      end
+      new_count[k] = 5'($countones(new_lanes[k]));
+    end
+  end
+
+  always_comb begin
+    merged = lane_found;
+    for (int k = 0; k < MERGE_NEW; k++) begin
+      merged |= new_lanes[k] & {RETIRE_WIDTH{new_load[k]}};
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < MERGE_ENTRIES; e++) begin
       merge_touch[e] = merge_take[e] || |merge_hit[e];
+    end
+  end
+
+  // New tag and count of every entry, at most one from each free pick
+  logic [9:0] load_tag   [MERGE_ENTRIES];
+  logic [4:0] load_count [MERGE_ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < MERGE_ENTRIES; e++) begin
+      load_tag[e]   = '0;
+      load_count[e] = '0;
+      for (int k = 0; k < MERGE_NEW; k++) begin
+        load_tag[e]   |= new_tag[k] & {10{free_pick[k][e]}};
+        load_count[e] |= new_count[k] & {5{free_pick[k][e]}};
+      end
     end
   end
 
@@ -511,8 +545,8 @@ module txe_cpl
   always_ff @(posedge gclk) begin
     for (int e = 0; e < MERGE_ENTRIES; e++) begin
       if (merge_take[e]) begin
-        merge_tag[e]   <= new_tag;
-        merge_count[e] <= new_count;
+        merge_tag[e]   <= load_tag[e];
+        merge_count[e] <= load_count[e];
       end else if (dec_grant && merge_pick[e]) begin
         merge_count[e] <= 5'($countones(merge_hit[e]));
       end else begin
