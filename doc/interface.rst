@@ -266,18 +266,39 @@ When desc_ready or cpl_ready is low, the engine holds its output and stalls
 internally. wr_ready falls when the intake pipeline is stalled or when the
 request in front finds no tag. ack_ready can fall while the retire work of
 earlier acks is queued. A message takes one chunk (tag) for every 32 packets,
-and the retire work keeps up with the acks while they retire, on average:
+and the message table bank of a chunk is bits 1:0 of its tag (TAG of the
+descriptor). The retire work of an ack that retires n packets takes
+n / ``RETIRE_WIDTH`` cycles, rounded up, within the PMM bank limit below, and
+the work of the acks follows in the order in which they are accepted. A chunk of two or more packets is
+new in a cycle of retire work when packets of it retire in that cycle and
+none did in the two cycles of retire work before. The retire work keeps up
+with the acks while they retire, on average:
 
 - no more than ``RETIRE_WIDTH`` (4) packets a cycle,
 - no more than ``RETIRE_WIDTH`` / 4 packets a cycle in one PMM bank (the bank
   of a packet is given in section 4 of the specification),
 - no more than two chunk completions a cycle, counting chunks of one
   packet, chunks whose last packet retires and zero-packet requests,
-- packets of no more than one new chunk of two or more packets a cycle, and
-  of no more than one every third cycle among new chunks whose tags share
-  bits 1:0 (one message table bank), a bank budget that posts, loads and
-  ring reads of that bank share. Such a chunk is new unless a packet of it
-  was retired in one of the two cycles of retire work before.
+- no more than one new chunk a cycle,
+- no more than one new chunk every third cycle in one message table bank, a
+  bank budget that posts, loads and ring reads of that bank share.
+
+The engine holds up to four chunks (eight with ``RETIRE_WIDTH`` above 8) from
+their first retired packet until their countdown is issued to the message
+table, and takes up to two new chunks in one cycle. The last two limits therefore apply to the
+average over bursts of new chunks up to that size. Acks of
+``RETIRE_WIDTH`` consecutive packets or fewer are taken at about one a
+cycle, and larger acks at ``RETIRE_WIDTH`` packets a cycle, when the acks of
+a peer's flows follow each other, because most chunks of an ack were then
+retired by the ack before. This holds whether the acks go across the peer's
+four flows or along one flow, and when the chunks of a peer share one
+message table bank.
+
+The new chunks limit the rate when packets of several messages interleave on
+one flow and every ack brings chunks that are not held. With four messages
+interleaved on every flow and acks of 4 packets sent to the peers in turn,
+each ack brings about three new chunks, so the acks are taken at one in
+three cycles at most.
 
 ack_ready can also fall while a ring access or a retransmit scan takes the ack
 pipeline's memories, and for a cycle while a FLOW_CONFIG write waits for the

@@ -575,10 +575,11 @@ not by ``RETIRE_WIDTH``. The countdown moved one distinct tag a cycle into
 its DEC request, and every DEC held its bank for the read and for the
 write-back, so the acks of one flow, which carry the same tags again,
 queued on one bank. The countdown now goes through a merge table of four
-entries (Message side, section 6.1). Packets of a tag in the table add to
-its entry and take no MT cycle, the first new tag of a group takes a free
-entry, and one entry a cycle is offered to the arbiter, passing over an
-entry whose bank is given to an RMW write-back. The pairwise tag compares
+entries, eight above ``RETIRE_WIDTH`` 8 (Message side, section 6.1). Packets
+of a tag in the table add to its entry and take no MT cycle, the first two
+new tags of a group take free entries, and one entry a cycle is offered to
+the arbiter, passing over an entry whose bank is given to an RMW
+write-back. The pairwise tag compares
 of the retire stage and the DEC request register are removed. To pay for
 the table, ``txe_mt`` keeps the DEC count, the countdown subtraction and
 the LINK operands once and not per bank, and the retire stage ranks the
@@ -590,15 +591,11 @@ the testbench requires to reach 0.95 acks a cycle and 1.05 times
 ==============================  ==========  ==========  ==========  ==========
 ``RETIRE_WIDTH``                4, before   4, after    16, before  16, after
 ==============================  ==========  ==========  ==========  ==========
-acks a cycle, across the flows  0.944       0.987       0.856       0.952
-acks a cycle, flow by flow      0.654       1.000       0.908       0.992
-cycles a whole-window ack       13.71       7.72        2.27        2.00
+acks a cycle, across the flows  0.944       0.990       0.856       1.000
+acks a cycle, flow by flow      0.654       1.000       0.908       1.000
+cycles a whole-window ack       13.71       7.66        2.27        1.94
 ==============================  ==========  ==========  ==========  ==========
 
-At ``RETIRE_WIDTH`` 16 an ack of 16 packets that spans two new chunks takes
-two cycles, because the table takes one new tag a cycle, and this holds the
-across figure near its bar. The testbench passes all 12 runs at
-``RETIRE_WIDTH`` 4 and 16, and ``test=random`` passes seeds 1 to 11 at 4.
 No equivalence proof applies, because the behaviour changes. In a probe of
 ``txe_cpl`` alone (Yosys and OpenSTA at SS, ideal clocks and no wires) the
 retire stage's registers are reached at up to 537 ps against 483 ps before,
@@ -607,6 +604,33 @@ cells against 149,627, with 35 fewer registers, and ``txe_cpl`` with
 ``txe_mt`` synthesized alone gives 28,017 cells against 27,633. Two forms of
 the change that differ in a few gates read 149,180 and 150,806 cells, so
 the difference lies within the spread of flat synthesis.
+
+With one new tag a cycle and four entries, an ack group that brought several
+new chunks stayed in the stage for a cycle per chunk, and at ``RETIRE_WIDTH``
+16 the chunks of a peer, when they share one MT bank, filled the table
+before that bank's DECs drained it. The table therefore takes the first two
+new tags of a group in one cycle, and has eight entries above
+``RETIRE_WIDTH`` 8. The figures of ``test=retire_rate`` above are those of
+this form. In a run with request i on queue i mod 128 to peer i mod 64, so
+that every flow holds packets of its peer's four messages, and with acks
+across the flows, the figures are those below.
+
+=====================================  ==========  ==========
+Figure                                 before      after
+=====================================  ==========  ==========
+acks of 4 a cycle, ``RETIRE_WIDTH`` 4  0.966       0.990
+cycles a window ack, 4                 8.14        7.66
+acks of 8 a cycle, 16                  0.933       1.000
+cycles a window ack, 16                2.40        1.94
+=====================================  ==========  ==========
+
+With four entries at ``RETIRE_WIDTH`` 16 the window ack of this run still
+takes 2.39 cycles. The testbench passes all 12 runs at ``RETIRE_WIDTH`` 4,
+and sign-off's size check reads 146,459 cells against 146,696 before, within
+the spread of flat synthesis. On the flat synthesized netlist at SS with
+ideal clocks and no wires, the worst path into the retire stage, from a
+stage tag through the lane compares and the two free picks to the skid
+register, arrives at 666 ps, and the merge table's tags at 619 ps.
 
 The ack skid loaded its entries on ``ack_valid`` and ``ack_ready``, so the
 ack port, with 600 ps of input delay, drove the enable of their leaf clock

@@ -392,13 +392,15 @@ packets still held in the merge table (section 6.1) are not counted off yet.
 
 A retire group is taken into a stage register with a one-group skid behind the
 registered ``retire_ready``. Packets of chunks with more than one packet are
-counted in a merge table of four entries, each holding a tag and the packets
-retired since that tag's last DEC. In every cycle each lane whose tag is in the
-table adds to its entry, and the first lane whose tag is missing takes the
-lowest free entry together with every lane of the same tag. An entry granted
-in this cycle is not yet free. Lanes of a second missing tag, and missing lanes
-while the table is full, stay in the stage. The stage also sends up to two
-done events, and the group leaves when every packet is handled.
+counted in a merge table of four entries (eight when ``RETIRE_WIDTH`` is above
+8), each holding a tag and the packets retired since that tag's last DEC. In
+every cycle each lane whose tag is in the table adds to its entry. Of the
+missing tags, the two whose first lanes are lowest take the two lowest free
+entries, each together with every lane of the same tag. The first lane of each
+missing tag is found from the pairwise compares of the lane tags. An entry
+granted in this cycle is not yet free. Lanes of a third missing tag, and
+missing lanes while the table is full, stay in the stage. The stage also sends
+up to two done events, and the group leaves when every packet is handled.
 
 One entry a cycle is offered to the MT arbiter as a DEC with its count. It is
 chosen round robin among the entries that took no lanes in the cycle before
@@ -409,7 +411,9 @@ cycle of its grant stay in the entry with a new count, because the DEC carries
 the count registered before them. A tag is therefore held by one entry at
 most, and packets of a tag that is already in the table take no MT cycle. An
 entry takes lanes in cycle c, is offered at c + 2 at the earliest and is free
-at c + 3, so one new tag a cycle keeps three entries busy.
+at c + 3, so one new tag a cycle keeps three entries busy. The eight entries
+above ``RETIRE_WIDTH`` 8 hold the chunks of a peer, which often share one MT
+bank, while the DECs of that bank drain at two in four cycles.
 
 The two done ports take, in order: the DEC result (port A), the zero-packet
 done from the intake (port B), then single-packet retires. A DEC reaching
@@ -424,13 +428,14 @@ average. Beyond them the groups wait in the stage and ``retire_ready`` falls.
 Retire work                         Limit
 ==================================  ==========================================
 packets                             ``RETIRE_WIDTH`` a cycle (one group)
-tags not in the merge table         one a cycle
+tags not in the merge table         two a cycle into free entries, one a
+                                    cycle sustained (one DEC offer a cycle)
 single-packet chunks                two a cycle, less DEC and zero-packet done
                                     events in the same cycle
-DEC to one MT bank                  two in four cycles (read, read, two
-                                    write-backs), shared with the other
-                                    clients; the round-robin offer sustains
-                                    one in three
+DEC to one MT bank                  two in four cycles when two entries of
+                                    the bank are offered back to back (read,
+                                    read, two write-backs), otherwise one in
+                                    three, shared with the other clients
 ==================================  ==========================================
 
 Single-packet retires leave in lane order, lowest lane first. The tags of the
