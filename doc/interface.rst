@@ -295,10 +295,11 @@ four flows or along one flow, and when the chunks of a peer share one
 message table bank.
 
 The new chunks limit the rate when packets of several messages interleave on
-one flow and every ack brings chunks that are not held. With four messages
-interleaved on every flow and acks of 4 packets sent to the peers in turn,
-each ack brings about three new chunks, so the acks are taken at one in
-three cycles at most.
+one flow and every ack brings chunks that are not held. The acks are then
+taken at no more than one a cycle divided by the new chunks that each ack
+brings. With four messages interleaved on the one open flow of every peer
+and acks of 4 packets sent to the peers in turn, for example, each ack
+brings about four new chunks, and about one ack is taken in four cycles.
 
 ack_ready can also fall while a ring access or a retransmit scan takes the ack
 pipeline's memories, and for a cycle while a FLOW_CONFIG write waits for the

@@ -625,7 +625,24 @@ cycles a window ack, 16                2.40        1.94
 =====================================  ==========  ==========
 
 With four entries at ``RETIRE_WIDTH`` 16 the window ack of this run still
-takes 2.39 cycles. The testbench passes all 12 runs at ``RETIRE_WIDTH`` 4,
+takes 2.39 cycles. Where every ack brings chunks that the table does not
+hold, the DEC rate sets the figure, as the two runs below show with acks of
+4 packets sent to the peers in turn. In the first, the windows are filled
+as in ``test=retire_rate`` and each ack brings one new chunk (2,080 for
+2,048 acks), and at ``RETIRE_WIDTH`` 4 the table is full with lanes waiting
+in 1,295 of the 3,384 cycles. In the second, only one flow of each peer is open and carries four
+interleaved messages of 8 packets, so each ack brings 3.8 new chunks on
+average and the one DEC offer a cycle is taken in 99% of the cycles.
+
+===========================================  ==========  ==========
+Acks a cycle                                 before      after
+===========================================  ==========  ==========
+one new chunk an ack, ``RETIRE_WIDTH`` 4     0.605       0.605
+one new chunk an ack, 16                     0.605       0.655
+3.8 new chunks an ack, one flow a peer, 4    0.260       0.260
+===========================================  ==========  ==========
+
+The testbench passes all 12 runs at ``RETIRE_WIDTH`` 4,
 and sign-off's size check reads 146,459 cells against 146,696 before, within
 the spread of flat synthesis. On the flat synthesized netlist at SS with
 ideal clocks and no wires, the worst path into the retire stage, from a
