@@ -269,10 +269,11 @@ earlier acks is queued. A message takes one chunk (tag) for every 32 packets,
 and the message table bank of a chunk is bits 1:0 of its tag (TAG of the
 descriptor). The retire work of an ack that retires n packets takes
 n / ``RETIRE_WIDTH`` cycles, rounded up, within the PMM bank limit below, and
-the work of the acks follows in the order in which they are accepted. A chunk of two or more packets is
-new in a cycle of retire work when packets of it retire in that cycle and
-none did in the two cycles of retire work before. The retire work keeps up
-with the acks while they retire, on average:
+the work of the acks follows in the order in which they are accepted. A
+chunk of two or more packets is new in a cycle of retire work when packets
+of it retire in that cycle and none did in the two cycles of retire work
+before. The retire work keeps up with the acks while they retire, on
+average:
 
 - no more than ``RETIRE_WIDTH`` (4) packets a cycle,
 - no more than ``RETIRE_WIDTH`` / 4 packets a cycle in one PMM bank (the bank
@@ -285,8 +286,9 @@ with the acks while they retire, on average:
 
 The engine holds up to four chunks (eight with ``RETIRE_WIDTH`` above 8) from
 their first retired packet until their countdown is issued to the message
-table, and takes up to two new chunks in one cycle. The last two limits therefore apply to the
-average over bursts of new chunks up to that size. Acks of
+table, and takes up to two new chunks in one cycle. The last two limits
+therefore apply to the average over bursts of new chunks up to that size.
+Acks of
 ``RETIRE_WIDTH`` consecutive packets or fewer are taken at about one a
 cycle, and larger acks at ``RETIRE_WIDTH`` packets a cycle, when the acks of
 a peer's flows follow each other, because most chunks of an ack were then
