@@ -45,6 +45,7 @@ module txe_ack #(
   output logic                       span_dec_valid,
   output logic                       span_dec_wake,
   output logic [7:0]                 span_dec_flow,
+  output logic [7:0]                 span_dec_next_flow,
   output logic [5:0]                 span_dec_count,
   output logic                       credit_load_valid,
   output logic [7:0]                 credit_load_flow,
@@ -753,10 +754,8 @@ module txe_ack #(
   logic        head_valid;
   logic        retire_push_ready;
 
-  assign job_push     = s4_valid && s4_accept && ((s4_advance != 6'd0) || (retire_mask != 32'd0));
-  assign head_valid   = job_count != 3'd0;
-  assign head_flow    = job_flow[job_read_pointer[1:0]];
-  assign head_advance = job_advance[job_read_pointer[1:0]];
+  assign job_push   = s4_valid && s4_accept && ((s4_advance != 6'd0) || (retire_mask != 32'd0));
+  assign head_valid = job_count != 3'd0;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -865,7 +864,6 @@ module txe_ack #(
   assign next_pointer   = job_read_pointer[1:0] + {1'b0, job_pop};
   assign next_from_push = job_push && (job_write_pointer[1:0] == next_pointer);
   assign next_banks     = next_from_push ? push_banks : job_banks[next_pointer];
-  assign head_need      = job_banks[job_read_pointer[1:0]];
   assign next_advance   = next_from_push ? s4_advance : job_advance[next_pointer];
   assign span_dec_next  = !rst && (next_count != 3'd0) && (next_advance != 6'd0)
                        && ((next_banks & ~room_next) == 4'd0);
@@ -873,6 +871,57 @@ module txe_ack #(
   always_ff @(posedge gclk) begin
     span_dec_wake <= span_dec_next;
   end
+
+  // Head registers
+  // The head's flow, advance and banks are registered from the next head,
+  // so the selector's decrement and the PMM push start at flops. During
+  // rst the read pointer returns to entry 0, which the registers follow.
+  // The entry is chosen by a compare per entry. Synthesis turned a plain
+  // indexed read with the push bypass into a read port with a registered
+  // pointer, which put the multiplexer back behind the flops.
+  logic [1:0] head_pointer_next;
+  logic       head_from_push;
+  logic [7:0] head_flow_next;
+  logic [5:0] head_advance_next;
+  logic [3:0] head_need_next;
+
+  assign head_pointer_next = rst ? 2'd0 : next_pointer;
+  assign head_from_push    = job_push && (job_write_pointer[1:0] == head_pointer_next);
+
+  always_comb begin
+    head_flow_next    = job_flow[0];
+    head_advance_next = job_advance[0];
+    head_need_next    = job_banks[0];
+    for (int entry = 1; entry < JOB_DEPTH; entry++) begin
+      if (head_pointer_next == 2'(entry)) begin
+        head_flow_next    = job_flow[entry];
+        head_advance_next = job_advance[entry];
+        head_need_next    = job_banks[entry];
+      end
+    end
+    if (head_from_push) begin
+      head_flow_next    = s4_flow;
+      head_advance_next = s4_advance;
+      head_need_next    = push_banks;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    head_flow    <= head_flow_next;
+    head_advance <= head_advance_next;
+    head_need    <= head_need_next;
+  end
+
+  // Next head flow for the selector's early read
+  // The selector reads the count of the next head's flow one cycle ahead.
+  // The select below waits for the pop but not for the push, so it is
+  // exact only when the queue holds a job in the next cycle. A queue that
+  // is empty after the pop can only take the job that stage 4 pushes.
+  logic [7:0] second_flow;
+
+  assign second_flow        = job_flow[job_read_pointer[1:0] + 2'd1];
+  assign span_dec_next_flow = job_pop ? ((job_count == 3'd1) ? s4_flow : second_flow)
+                                      : ((job_count == 3'd0) ? s4_flow : head_flow);
 
   // ------------------------------------------------------------------------
   // PMM
@@ -1102,6 +1151,15 @@ module txe_ack #(
 
   span_dec_wake_exact: assert property (@(posedge clk)
     !reset_seen || (span_dec_wake == span_dec_valid));
+
+  head_matches_queue: assert property (@(posedge clk)
+    !reset_seen
+    || ((head_flow == job_flow[job_read_pointer[1:0]])
+        && (head_advance == job_advance[job_read_pointer[1:0]])
+        && (head_need == job_banks[job_read_pointer[1:0]])));
+
+  next_flow_exact: assert property (@(posedge gclk)
+    rst || (next_count == 3'd0) || (span_dec_next_flow == (next_from_push ? s4_flow : job_flow[next_pointer])));
 
   job_banks_exact: assert property (@(posedge clk)
     !reset_seen || !head_valid

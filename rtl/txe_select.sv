@@ -5,6 +5,7 @@
 module txe_select (
   input  logic            clk,
   input  logic            gclk,
+  input  logic            ack_gclk,
   input  logic            rst,
   input  logic            rst_next,
   input  logic            rst_early,
@@ -50,6 +51,7 @@ module txe_select (
   input  logic            span_dec_valid,
   input  logic            span_dec_wake,
   input  logic [7:0]      span_dec_flow,
+  input  logic [7:0]      span_dec_next_flow,
   input  logic [5:0]      span_dec_count,
   input  logic            credit_load_valid,
   input  logic [7:0]      credit_load_flow,
@@ -190,6 +192,7 @@ module txe_select (
 
   txe_select_state u_state (
     .clk                  (gclk),
+    .dec_clk              (ack_gclk),
     .rst                  (rst),
     .peer_address         (peer_address),
     .peer_count           (peer_count),
@@ -205,6 +208,7 @@ module txe_select (
     .grant_enable         (member_enable),
     .grant_busy           (member_busy),
     .dec_flow             (span_dec_flow),
+    .dec_next_flow        (span_dec_next_flow),
     .dec_count            (dec_count),
     .dec_credit           (dec_credit),
     .dec_enable           (dec_enable),

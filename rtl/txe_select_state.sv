@@ -4,6 +4,7 @@
 
 module txe_select_state (
   input  logic            clk,
+  input  logic            dec_clk,
   input  logic            rst,
 
   // ------------------------------------------------------------------------
@@ -27,6 +28,7 @@ module txe_select_state (
   // Decrement read and write
   // ------------------------------------------------------------------------
   input  logic [7:0]      dec_flow,
+  input  logic [7:0]      dec_next_flow,
   output logic [5:0]      dec_count,
   output logic [5:0]      dec_credit,
   output logic            dec_enable,
@@ -219,7 +221,7 @@ module txe_select_state (
   // Address decode
   // ------------------------------------------------------------------------
   logic [PEERS-1:0] peer_select;
-  logic [FLOWS-1:0] dec_select;
+  logic [FLOWS-1:0] dec_next_select;
   logic [FLOWS-1:0] config_select;
   logic [FLOWS-1:0] span_select;
 
@@ -228,9 +230,9 @@ module txe_select_state (
       peer_select[peer] = peer_address == 6'(peer);
     end
     for (int flow = 0; flow < FLOWS; flow++) begin
-      dec_select[flow]    = dec_flow == 8'(flow);
-      config_select[flow] = config_flow == 8'(flow);
-      span_select[flow]   = span_read_flow == 8'(flow);
+      dec_next_select[flow] = dec_next_flow == 8'(flow);
+      config_select[flow]   = config_flow == 8'(flow);
+      span_select[flow]     = span_read_flow == 8'(flow);
     end
   end
 
@@ -295,14 +297,14 @@ module txe_select_state (
   end
 
   // Decrement, credit and span reads
-  logic [12:0] dec_value;
+  logic [12:0] dec_next_value;
   logic [6:0]  config_value;
   logic [5:0]  span_value;
 
   txe_select_read #(.ENTRIES(FLOWS), .WIDTH(13)) u_dec_read (
     .data   (dec_words),
-    .select (dec_select),
-    .value  (dec_value)
+    .select (dec_next_select),
+    .value  (dec_next_value)
   );
 
   txe_select_read #(.ENTRIES(FLOWS), .WIDTH(7)) u_config_read (
@@ -337,15 +339,49 @@ module txe_select_state (
     return stored;
   endfunction
 
+  // Decrement read one cycle ahead
+  // The decrement's flow is read in the cycle before its decrement, from
+  // the ack's next job head, and the words pending in that cycle are
+  // applied before the register, because they land in the array at the
+  // same edge. The register is clocked by the ack unit, whose clock runs
+  // in every cycle before a decrement while the selector's may stop. When
+  // the selector's clock stops, its array and pending words stay as they
+  // are, and applying them again in the decrement's cycle changes nothing.
+  logic [5:0] dec_next_count;
+  logic [6:0] dec_next_setting;
+  logic       dec_next_config;
+  logic [5:0] dec_early_count;
+  logic [6:0] dec_early_setting;
+
+  assign dec_next_config  = config_live && (config_pending_flow == dec_next_flow);
+  assign dec_next_setting = dec_next_config ? setting_word : ~dec_next_value[12:6];
+  assign dec_next_count   = pending_count(dec_next_flow, ~dec_next_value[5:0],
+                                          grant_live, grant_pending_flow, grant_word[5:0],
+                                          dec_live, dec_pending_flow, dec_word_count);
+
+  // The reset word is the one the array takes during rst.
+  always_ff @(posedge dec_clk) begin
+    if (rst) begin
+      dec_early_count   <= '0;
+      dec_early_setting <= '0;
+    end else begin
+      dec_early_count   <= dec_next_count;
+      dec_early_setting <= dec_next_setting;
+    end
+  end
+
+  // Decrement cycle
+  // The words pending in the decrement's own cycle are applied to the
+  // registered read, as they would be to the array.
   logic       dec_config;
   logic       config_config;
   logic [6:0] dec_setting;
 
   assign dec_config    = config_live && (config_pending_flow == dec_flow);
   assign config_config = config_live && (config_pending_flow == config_flow);
-  assign dec_setting   = dec_config ? setting_word : ~dec_value[12:6];
+  assign dec_setting   = dec_config ? setting_word : dec_early_setting;
 
-  assign dec_count       = pending_count(dec_flow, ~dec_value[5:0],
+  assign dec_count       = pending_count(dec_flow, dec_early_count,
                                          grant_live, grant_pending_flow, grant_word[5:0],
                                          dec_live, dec_pending_flow, dec_word_count);
   assign dec_credit      = dec_setting[5:0] ^ 6'd32;
@@ -455,6 +491,29 @@ module txe_select_state (
     copy_matches: assert property (@(posedge clk)
       !reset_seen || ((count_copy[flow] == usage[flow][5:0]) && (setting_copy_n[flow] == ~setting[flow])));
   end
+
+  // Reference decrement read, made in the decrement's own cycle
+  logic [12:0] dec_reference_value;
+  logic [6:0]  dec_reference_setting;
+  logic [5:0]  dec_reference_count;
+
+  always_comb begin
+    dec_reference_value = '0;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (dec_flow == 8'(flow)) begin
+        dec_reference_value = dec_words[13*flow +: 13];
+      end
+    end
+  end
+
+  assign dec_reference_setting = dec_config ? setting_word : ~dec_reference_value[12:6];
+  assign dec_reference_count   = pending_count(dec_flow, ~dec_reference_value[5:0],
+                                               grant_live, grant_pending_flow, grant_word[5:0],
+                                               dec_live, dec_pending_flow, dec_word_count);
+
+  early_read_exact: assert property (@(posedge clk)
+    !reset_seen || rst || !dec_write
+    || ((dec_count == dec_reference_count) && (dec_setting == dec_reference_setting)));
 
   grant_loads_word: assert property (@(posedge clk)
     rst || !grant_write || grant_load);

@@ -261,8 +261,8 @@ grant (peer read, four flows)      ``pick_peer``                       peer comp
                                                                        flows, per member
 FLOW_CONFIG read                   ``access_addr[7:2]`` in a cycle     as the grant read, member ``access_addr[1:0]``
                                    without a pick
-decrement                          ``span_dec_flow``                   flow compared with the grant and decrement
-                                                                       pending flows, CREDIT and ENABLE from the
+decrement                          ``span_dec_next_flow``, one cycle   flow compared with the pending flows in
+                                   ahead, then ``span_dec_flow``       both cycles, CREDIT and ENABLE from the
                                                                        credit pending register
 credit                             the held credit's flow, else        flow compared with the grant and decrement
                                    ``access_addr[7:0]`` for a ring     pending flows, ENABLE from the credit pending
@@ -277,6 +277,20 @@ span (``span_read_count``)         ``span_read_flow``                  flow comp
 The compares do not wait for the array read. The grant, decrement and
 credit reads also return CREDIT and ENABLE, which only the credit pending
 register can hold.
+
+The decrement read is made one cycle early, because the 256 flows' copy
+words are spread over much of the die and the read alone takes most of a
+cycle. In the cycle before a decrement the ack unit gives the flow of its
+next job head as ``span_dec_next_flow`` (section 4.4). The selector reads
+that flow's count, CREDIT and ENABLE from the copy, applies the words
+pending in that cycle, which the array takes at the same edge, and
+registers the result. In the decrement's cycle it applies the words then
+pending to the registered value, as for any other read, and subtracts
+``D``. The register resets to the array's reset word. It is clocked by
+the ack unit's ``gclk``, which runs in every cycle before a decrement,
+while the selector's clock can be stopped in that cycle. A stopped
+selector keeps its array and pending words, and applying the same pending
+words twice gives the same word, so the register is exact in either case.
 
 A credit write keeps the count, and the array takes every pending word at
 the next edge. While a credit word is pending, the array therefore already
@@ -452,6 +466,16 @@ kept with it when it is queued, so the PMM takes that decision from a
 register and not from the rotated mask. The selector can reuse a slot
 only after this decrement, so a reuse write always enters a bank queue
 behind the retire read of the same slot.
+
+The head's flow, ``D`` and needed banks are held in head registers, which
+load from the next head (the job that stage 4 pushes when the queue is
+empty after the pop, else the entry after a popped head, else the head
+itself). So
+``span_dec_flow`` and ``span_dec_count`` leave flops. ``span_dec_next_flow``
+gives the next head's flow one cycle ahead for the selector's early read
+(section 3.5). It selects with the pop but not with the push, so it is the
+next head's flow whenever the queue holds a job in the next cycle, and
+not used otherwise.
 
 4.5 Retire group
 ^^^^^^^^^^^^^^^^
