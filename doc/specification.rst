@@ -634,38 +634,43 @@ that flow's count and setting through the 256-to-1 read, whose flops are
 spread over much of the die, and then applied the pending words,
 subtracted ``D`` and compared. The read now takes place one cycle early
 (Flow side, section 3.5). The ack unit registers the head's flow, ``D``
-and needed banks and gives the next head's flow as
-``span_dec_next_flow`` (Flow side, section 4.4). The selector registers
-the read of that flow with the words pending in that cycle, on the ack
-unit's clock, and in the decrement's cycle applies the words then pending
-and subtracts. No value that the decrement uses changes in any cycle.
-The assertion ``early_read_exact`` compares the registered read with a
-read of the decrement's flow in its own cycle at every decrement, and
-``head_matches_queue`` and ``next_flow_exact`` hold the head registers
-and the next flow to the job queue. A planted fault that drops the
-pending words from the early read fails ``early_read_exact`` in
-``test=random`` and ``test=window``. The testbench passes all 12 runs and
-``test=retire_rate`` with every assertion enabled. In the synthesis probe
-(flat synthesis, OpenSTA at SS, ideal clocks and no wires) the paths
-change as listed below. Each figure is the arrival and the cells on the
-path, the launching flop included.
+and needed banks and the flow of the entry after the head, and gives the
+next head's flow as ``span_dec_next_flow`` (Flow side, section 4.4). The
+selector registers the read of that flow with the words pending in that
+cycle, on the ack unit's clock, and in the decrement's cycle applies the
+words then pending and subtracts. No value that the decrement uses
+changes in any cycle. The assertion ``early_read_exact`` compares the
+registered read with a read of the decrement's flow in its own cycle at
+every decrement, and ``head_matches_queue`` and ``next_flow_exact`` hold
+the head registers and the next flow to the job queue. A planted fault
+that drops the pending words from the early read fails
+``early_read_exact`` in ``test=random`` and ``test=window``. The testbench
+passes all 12 runs and ``test=retire_rate`` with every assertion enabled.
+In the synthesis probe (flat synthesis, OpenSTA at SS, ideal clocks and no
+wires) the paths change as listed below. Each figure is the arrival and
+the cells on the path, the launching flop included.
 
 ==============================  ===================  ===================
 Endpoint                        Before               After
 ==============================  ===================  ===================
-``busy_any``, from the          674.7 ps, 21 cells   314.2 ps, 11 cells
+``busy_any``, from the          674.7 ps, 21 cells   305.0 ps, 11 cells
 decrement
-``busy_any``, worst             706.0 ps, 21 cells   614.0 ps, 19 cells
-``dec_word_count``              663.1 ps, 20 cells   590.9 ps, 16 cells
-``dec_word_busy``               631.0 ps, 18 cells   448.3 ps, 12 cells
-``dec_early_count`` (new)       none                 672.9 ps, 19 cells
+``busy_any``, worst             706.0 ps, 21 cells   658.7 ps, 23 cells
+``dec_word_count``              663.1 ps, 20 cells   610.6 ps, 16 cells
+``dec_word_busy``               631.0 ps, 18 cells   467.9 ps, 12 cells
+``dec_early_count`` (new)       none                 668.2 ps, 17 cells
 ==============================  ===================  ===================
 
-The worst path to ``busy_any`` is now the peer read from ``pick_valid``.
-The early read starts at the job queue's read pointer and holds the
-256-to-1 read without the subtract and compare behind it.
-``dec_busy_seen`` is merged with ``dec_word_busy`` by synthesis. Sign-off's
-size check reads 147,641 cells against 146,696, with 31 more registers.
+The worst path to ``busy_any`` is now the peer read from ``pick_valid``,
+and ``dec_word_count`` starts at the compare of the decrement's flow with
+the pending flows. The early read starts at the job count, through the pop
+and the next-flow select, and ends at the register after the 256-to-1
+read, without the subtract and compare. ``dec_early_setting`` reads
+1,136 ps in the probe only because synthesis shares the array's setting
+write data, a net of 258 loads that the probe leaves unbuffered
+(``setting_copy_n`` reads 2,630 ps behind it). ``dec_busy_seen`` is merged
+with ``dec_word_busy`` by synthesis. Sign-off's size check reads 146,581
+cells against 146,696, with 39 more registers.
 
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and

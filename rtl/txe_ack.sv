@@ -906,10 +906,32 @@ module txe_ack #(
     end
   end
 
+  // Flow of the entry after the head, kept in the same way
+  logic [1:0] second_pointer_next;
+  logic       second_from_push;
+  logic [7:0] second_flow_next;
+  logic [7:0] second_flow;
+
+  assign second_pointer_next = head_pointer_next + 2'd1;
+  assign second_from_push    = job_push && (job_write_pointer[1:0] == second_pointer_next);
+
+  always_comb begin
+    second_flow_next = job_flow[0];
+    for (int entry = 1; entry < JOB_DEPTH; entry++) begin
+      if (second_pointer_next == 2'(entry)) begin
+        second_flow_next = job_flow[entry];
+      end
+    end
+    if (second_from_push) begin
+      second_flow_next = s4_flow;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     head_flow    <= head_flow_next;
     head_advance <= head_advance_next;
     head_need    <= head_need_next;
+    second_flow  <= second_flow_next;
   end
 
   // Next head flow for the selector's early read
@@ -917,9 +939,6 @@ module txe_ack #(
   // The select below waits for the pop but not for the push, so it is
   // exact only when the queue holds a job in the next cycle. A queue that
   // is empty after the pop can only take the job that stage 4 pushes.
-  logic [7:0] second_flow;
-
-  assign second_flow        = job_flow[job_read_pointer[1:0] + 2'd1];
   assign span_dec_next_flow = job_pop ? ((job_count == 3'd1) ? s4_flow : second_flow)
                                       : ((job_count == 3'd0) ? s4_flow : head_flow);
 
@@ -1156,7 +1175,8 @@ module txe_ack #(
     !reset_seen
     || ((head_flow == job_flow[job_read_pointer[1:0]])
         && (head_advance == job_advance[job_read_pointer[1:0]])
-        && (head_need == job_banks[job_read_pointer[1:0]])));
+        && (head_need == job_banks[job_read_pointer[1:0]])
+        && (second_flow == job_flow[job_read_pointer[1:0] + 2'd1])));
 
   next_flow_exact: assert property (@(posedge gclk)
     rst || (next_count == 3'd0) || (span_dec_next_flow == (next_from_push ? s4_flow : job_flow[next_pointer])));

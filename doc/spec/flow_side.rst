@@ -471,9 +471,11 @@ The head's flow, ``D`` and needed banks are held in head registers, which
 load from the next head (the job that stage 4 pushes when the queue is
 empty after the pop, else the entry after a popped head, else the head
 itself). So
-``span_dec_flow`` and ``span_dec_count`` leave flops. ``span_dec_next_flow``
+``span_dec_flow`` and ``span_dec_count`` leave flops. The flow of the entry
+after the head is held in a register of the same kind. ``span_dec_next_flow``
 gives the next head's flow one cycle ahead for the selector's early read
-(section 3.5). It selects with the pop but not with the push, so it is the
+(section 3.5). It selects among the head, the entry after it and stage 4's
+flow with the pop and the job count, but not with the push, so it is the
 next head's flow whenever the queue holds a job in the next cycle, and
 not used otherwise.
 
