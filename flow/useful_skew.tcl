@@ -5,7 +5,9 @@
 # USEFUL_SKEW is a list of pairs: a target and a number of delay stages of
 # CLOCK_DELAY_BUFFER. A target is either a clock pin (instance/pin), or
 # "gates:PATTERN", which names every clock gate that drives the clock pin
-# of a register matching PATTERN, directly or through its leaf buffer.
+# of a register matching PATTERN, directly or through its leaf buffer, or
+# "registers:PATTERN", which names the clock pins of the registers
+# matching PATTERN themselves.
 # Each target's clock pins get a chain of their own, placed at their
 # centre, so that nothing else on their leaf net moves. The tree builder
 # ignores set_clock_latency on pins, so the skew is built after the tree
@@ -50,6 +52,20 @@ proc useful_skew_gates {block pattern} {
     return $pins
 }
 
+proc useful_skew_registers {block pattern} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+            lappend pins $clock_pin
+        }
+    }
+    return $pins
+}
+
 proc useful_skew_pin {block name} {
     set slash [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
@@ -69,6 +85,8 @@ proc apply_useful_skew {block cell targets} {
     foreach {target stages} $targets {
         if {[string match gates:* $target]} {
             set pins [useful_skew_gates $block [string range $target 6 end]]
+        } elseif {[string match registers:* $target]} {
+            set pins [useful_skew_registers $block [string range $target 10 end]]
         } else {
             set pins [useful_skew_pin $block $target]
         }
