@@ -627,6 +627,31 @@ is reset through its set and clear decodes (proven equivalent by Yosys).
 The testbench passes all 12 runs and ``test=retire_rate``, and sign-off's
 size check reads 146,696 cells on the merged RTL.
 
+A load of a message written behind a sending queue took an MT read on the
+intake's channel, which the posts fill at one operation a cycle, so posts
+and loads took turns and stage 2 held for the posts. The intake now keeps a
+stage buffer of four entry words posted to queues that are not idle
+(Message side, section 4.5). A load of a buffered word reads the copy,
+takes no channel cycle and ends three cycles earlier. The effect on
+``test=random_queues`` (seed 7) is listed below, in requests per 1,000
+cycles.
+
+=====================  ==========  ==========
+Phase                  Before      After
+=====================  ==========  ==========
+random queues          952         971
+queues 0 to 3          587         606
+queues 0 to 3, sent    517         531
+=====================  ==========  ==========
+
+Both phases still miss the 995 of the *lundy_txe interface*, section 4.1,
+and the run fails. Each load result still holds stage 2 for a cycle,
+because it shares the per-queue main write port with every post to an idle
+queue, and the load engine still runs one load at a time. The testbench
+passes all 12 runs, ``test=retire_rate`` passes, and ``test=capacity``
+reads 897 and 904 as before. Sign-off's size check reads 147,968 cells
+against 146,696.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the

@@ -595,7 +595,9 @@ module txe_intake
   logic        load_fresh;
   logic        load_busy;
   logic        load_read;
+  logic        load_read_issue;
   logic        load_wait;
+  logic        load_rvalid;
   logic        load_reuse;
   logic [9:0]  load_tag;
   logic        load_first_valid;
@@ -620,7 +622,7 @@ module txe_intake
 
   // Post and load operations take turns when both wait, so that neither a
   // steady stream of posts nor a run of loads stalls the other.
-  assign load_op   = load_read || load_chunk_valid || load_first_valid;
+  assign load_op   = load_read_issue || load_chunk_valid || load_first_valid;
   assign post_emit = channel_free && post_busy && !(load_op && load_turn);
   assign post_more = (post_link_valid && (post_first_valid || post_chunk_valid))
                    || (post_first_valid && post_chunk_valid)
@@ -743,9 +745,9 @@ module txe_intake
   logic        emit_load_first;
   logic        emit_load_chunk;
 
-  assign emit_load_read  = !post_emit && load_read;
-  assign emit_load_chunk = !post_emit && !load_read && load_chunk_valid;
-  assign emit_load_first = !post_emit && !load_read && !load_chunk_valid && load_first_valid;
+  assign emit_load_read  = !post_emit && load_read_issue;
+  assign emit_load_chunk = !post_emit && !load_read_issue && load_chunk_valid;
+  assign emit_load_first = !post_emit && !load_read_issue && !load_chunk_valid && load_first_valid;
 
   // The channel register has a one-entry hold behind it, so that operations
   // are issued against a registered flag and mt_ready only moves the two
@@ -779,7 +781,7 @@ module txe_intake
       issue_op    = OP_WRITE;
       issue_tag   = post_chunk_tag;
       issue_wdata = post_chunk_word;
-    end else if (load_read) begin
+    end else if (load_read_issue) begin
       issue_op  = OP_READ;
       issue_tag = load_tag;
     end else if (load_chunk_valid) begin
@@ -860,6 +862,90 @@ module txe_intake
   end
 
   // ------------------------------------------------------------------------
+  // Stage buffer: posted words not yet loaded
+  // ------------------------------------------------------------------------
+  // A post to a queue that is not idle keeps a copy of its entry word here,
+  // and a load of that tag takes the copy instead of an MT read. The copy
+  // follows the intake's own LINK of the word. Every other change of an MT
+  // word needs its chunk loaded first, and a tag taken from the allocator
+  // drops any copy of it.
+  localparam int STAGE_ENTRIES = 4;
+
+  logic [STAGE_ENTRIES-1:0] stage_valid;
+  logic [9:0]               stage_tag  [STAGE_ENTRIES];
+  logic [56:0]              stage_word [STAGE_ENTRIES];
+  logic [STAGE_ENTRIES-1:0] stage_match;
+  logic [STAGE_ENTRIES-1:0] stage_free;
+  logic [STAGE_ENTRIES-1:0] stage_fill;
+  logic                     stage_hit;
+  logic                     stage_rvalid;
+  logic                     load_staged;
+  logic [56:0]              staged_word;
+  logic [56:0]              stage_hit_word;
+
+  always_comb begin
+    stage_hit_word = '0;
+    for (int e = 0; e < STAGE_ENTRIES; e++) begin
+      stage_match[e] = stage_valid[e] && stage_tag[e] == load_tag;
+      stage_hit_word |= stage_word[e] & {57{stage_match[e]}};
+    end
+  end
+
+  assign stage_hit       = load_read && !load_reuse && |stage_match;
+  assign load_read_issue = load_read && !stage_hit;
+  assign load_rvalid     = mt_rvalid || stage_rvalid;
+
+  // Lowest free entry
+  always_comb begin
+    for (int e = 0; e < STAGE_ENTRIES; e++) begin
+      stage_free[e] = !stage_valid[e];
+      for (int lower = 0; lower < e; lower++) begin
+        stage_free[e] = stage_free[e] && stage_valid[lower];
+      end
+    end
+  end
+
+  assign stage_fill = stage_free & {STAGE_ENTRIES{s2_post && s2_seg != SEG_IDLE}};
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      stage_valid  <= '0;
+      stage_rvalid <= 1'b0;
+    end else begin
+      stage_rvalid <= stage_hit;
+      for (int e = 0; e < STAGE_ENTRIES; e++) begin
+        if ((stage_hit && stage_match[e])
+            || (tag_take[0] && stage_tag[e] == tag_next0)
+            || (tag_take[1] && stage_tag[e] == tag_next1)
+            || (s2_post && stage_tag[e] == s2_entry_tag)) begin
+          stage_valid[e] <= 1'b0;
+        end
+        if (stage_fill[e]) begin
+          stage_valid[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int e = 0; e < STAGE_ENTRIES; e++) begin
+      if (stage_fill[e]) begin
+        stage_tag[e]  <= s2_entry_tag;
+        stage_word[e] <= s2_first_word[63:7];
+      end else if (s2_post && s2_pending && stage_tag[e] == s2_tail) begin
+        stage_word[e][F_NEXT - 7 +: 10] <= s2_entry_tag;
+        stage_word[e][F_PENDING - 7]    <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (stage_hit) begin
+      staged_word <= stage_hit_word;
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Load engine: next chunk or next message from MT
   // ------------------------------------------------------------------------
   logic [NUM_QUEUES-1:0] load_request;
@@ -903,7 +989,7 @@ module txe_intake
   // message fields and the chunk number of the chunk before. Only the
   // packet count of the last chunk has been used up by the countdown, and
   // it comes from the queue state.
-  assign load_word = mt_rdata;
+  assign load_word = load_staged ? {staged_word, load_queue} : mt_rdata;
 
   always_comb begin
     load_base = load_word;
@@ -940,6 +1026,7 @@ module txe_intake
       load_first_valid <= 1'b0;
       load_chunk_valid <= 1'b0;
       load_mask        <= '0;
+      load_staged      <= 1'b0;
     end else begin
       if (load_take) begin
         load_next_valid <= |load_open;
@@ -954,7 +1041,15 @@ module txe_intake
         load_read <= 1'b0;
         load_wait <= 1'b1;
       end
-      if (load_wait && mt_rvalid) begin
+      if (load_start) begin
+        load_staged <= 1'b0;
+      end
+      if (stage_hit) begin
+        load_read   <= 1'b0;
+        load_wait   <= 1'b1;
+        load_staged <= 1'b1;
+      end
+      if (load_wait && load_rvalid) begin
         load_wait    <= 1'b0;
         load_process <= 1'b1;
       end
@@ -998,8 +1093,8 @@ module txe_intake
   // a load result exclude each other on the port. keep stops synthesis
   // from merging them back.
   (* keep *) always_ff @(posedge gclk) begin
-    load_process_queue <= !rst && !load_process && load_wait && mt_rvalid;
-    load_process_port  <= !rst && !load_process && load_wait && mt_rvalid;
+    load_process_queue <= !rst && !load_process && load_wait && load_rvalid;
+    load_process_port  <= !rst && !load_process && load_wait && load_rvalid;
   end
 
   // Queues held by the load engine, the running load while busy and the

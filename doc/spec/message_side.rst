@@ -273,7 +273,9 @@ gives the same order as leaving it out when it starts, and keeps the start
 decision off the round robin.
 It reads the MT word of ``link`` (or of ``tag`` for REUSE) through the
 intake channel, so the read follows every earlier write and LINK of the
-intake. While the read is outstanding, the queue's tail, pending and
+intake. A load of a word held in the stage buffer (section 4.5) takes the
+buffered copy instead, issues no channel operation and has its response
+two cycles after the start in place of five. While the read is outstanding, the queue's tail, pending and
 last_count are copied from the load result port every cycle, and a cancel of
 the queue in that cycle clears the copied pending. The response is applied
 from these copies, so the load result only writes the per-queue state. At
@@ -308,6 +310,24 @@ moves only these two registers, and the issue decision, stage 2 and the
 per-queue state do not wait for the MT arbiter. Operations keep their order,
 and a refused cycle still costs one issue, because the hold is full in the
 cycle after it.
+
+4.5 Stage buffer
+----------------
+
+The stage buffer holds copies of up to four entry words that were posted to
+a queue that was not idle, each with its tag. A post takes the lowest free
+entry and is not copied when all four are taken. The copy is the word that
+the post writes to MT, without QUEUE, which the load takes from its own
+queue. A LINK of a pending tail is applied to the copy of the tail in the
+cycle of the post. An entry is freed by the load that takes it, by a later
+post of the same tag and by the allocation of its tag, so no copy outlives
+its word. No other client changes a word before its chunk is loaded, so the
+copy always equals the MT word.
+
+The buffer removes the channel cycle of most loads, so in
+``test=random_queues`` with requests on random queues the post and load
+operations no longer take turns. Every load result still holds stage 2 for
+one cycle (section 3.2), and the load engine still runs one load at a time.
 
 5 Message table access
 ======================
