@@ -652,6 +652,62 @@ passes all 12 runs, ``test=retire_rate`` passes, and ``test=capacity``
 reads 897 and 904 as before. Sign-off's size check reads 147,968 cells
 against 146,696.
 
+A load could miss the LINK of its own tail word. Stage 2 holds a post for a
+running load of its queue, but a load that starts in the cycle of the post
+is not yet running. When the post's tail was pending, its LINK then waited
+in the intake while the load's read of that tail, issued in the next cycle,
+could take the channel first on the turn of the loads. The read would
+return PENDING set, so the queue would go idle and the new message would
+never be sent. The stage buffer hides the case whenever it holds the tail. A LINK now goes
+ahead of any load operation on the channel (Message side, section 4.4). The
+case needs a post that takes a freed tag in the cycle in which a load of the
+same queue starts, and no testbench run produced it. An assertion now fails
+any MT read of a tag whose LINK is still queued in the intake. Without the
+change, both before the stage buffer and with it, ``test=random``,
+``test=random_queues`` (seeds 7, 1 and 2), ``test=order``, ``test=errors``
+and ``test=capacity`` pass it, although ``test=random_queues`` posts about
+80 pending LINKs with seed 7. The fault is therefore shown by the case
+above and not by a run.
+
+The stage buffer is now checked in every testbench run. The intake keeps an
+image of every MT word as it has decided it, and every load result, from MT
+or from the buffer, must equal the image of its tag. The top level compares
+every valid entry with the MT bank model once the intake's operations on
+its tag have landed (Message side, section 4.5). In ``test=random_queues``
+(seed 7), 1,713 loads were compared with the image, 297 of them from the
+buffer, and no check failed in any run listed below.
+
+The runs after the change are listed below. The 12 runs of the run list
+pass, and ``test=retire_rate`` passes (0.989 and 1.000 acks a cycle, 7.70
+cycles a window ack). ``test=capacity`` reads 897 and 904 as before. The
+``test=random_queues`` figures, in requests or descriptors per 1,000 cycles,
+equal those of the stage buffer alone for every seed, so the new channel
+order costs nothing there.
+
+=====  ============  ========================  ===========================
+Seed   Random        Queues 0 to 3, requests   Queues 0 to 3, descriptors
+=====  ============  ========================  ===========================
+7      971           606                       531
+1      970           655                       584
+2      974           840                       840
+=====  ============  ========================  ===========================
+
+Every phase still misses the 995 of the *lundy_txe interface*, section 4.1.
+Sign-off's size check reads 148,774 cells against 147,968, for a change of
+one gate in the channel order, so the difference lies within the spread of
+flat synthesis.
+
+A split of the per-queue write port was tried and left out. With the tail
+and pending bits on their own port, a load result of a last chunk and a
+post to a queue that is sending could share a cycle, but
+``test=random_queues`` read 971 and 606 exactly as before. Between cycles
+4,000 and 13,000 of the random phase (seed 7), stage 2 held 258 cycles. Of
+these, 69 were pick results of the same queue and 5 were running loads of
+the same queue, no other counted cause occurred, and the remaining 184 are
+load results and cancels, which were not counted apart. Most posts in this
+phase go to idle queues, and those write the segment fields, so the load
+result holds them on either form of the port.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the

@@ -753,4 +753,79 @@ module lundy_txe #(
     .desc_data      (desc_data)
   );
 
+  // ------------------------------------------------------------------------
+  // Stage buffer against MT (simulation only)
+  // ------------------------------------------------------------------------
+  // Every buffered word must equal its MT word once the intake has no
+  // operation on that tag queued and its last one has landed. The load
+  // that takes a copy is checked the same way.
+`ifndef SYNTHESIS
+  function automatic logic [63:0] mt_memory_word(input logic [9:0] tag);
+    case (tag[1:0])
+      2'd0:    return u_cpl.u_mt.g_bank[0].g_b0.u_mt_bank0.u_macro.memory[tag[9:2]];
+      2'd1:    return u_cpl.u_mt.g_bank[1].g_b1.u_mt_bank1.u_macro.memory[tag[9:2]];
+      2'd2:    return u_cpl.u_mt.g_bank[2].g_b2.u_mt_bank2.u_macro.memory[tag[9:2]];
+      default: return u_cpl.u_mt.g_bank[3].g_b3.u_mt_bank3.u_macro.memory[tag[9:2]];
+    endcase
+  endfunction
+
+  longint check_cycle;
+  longint intake_grant_cycle [1024];
+  longint stage_checks;
+  longint stage_hit_checks;
+  longint stage_hit_unsettled;
+
+  function automatic logic intake_settled(input logic [9:0] tag);
+    logic queued;
+    queued = (u_intake.post_link_valid && u_intake.post_link_tag == tag)
+          || (u_intake.post_first_valid && u_intake.post_first_tag == tag)
+          || (u_intake.post_chunk_valid && u_intake.post_chunk_tag == tag)
+          || (u_intake.load_first_valid && u_intake.load_first_tag == tag)
+          || (u_intake.load_chunk_valid && u_intake.load_chunk_tag == tag)
+          || (u_intake.hold_valid && u_intake.hold_tag == tag)
+          || (mt_valid && mt_tag == tag);
+    return !queued && check_cycle > intake_grant_cycle[tag] + 4;
+  endfunction
+
+  initial begin
+    check_cycle         = 0;
+    stage_checks        = 0;
+    stage_hit_checks    = 0;
+    stage_hit_unsettled = 0;
+    for (int t = 0; t < 1024; t++) begin
+      intake_grant_cycle[t] = 0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_cycle <= check_cycle + 1;
+    if (mt_valid && mt_ready) begin
+      intake_grant_cycle[mt_tag] <= check_cycle;
+    end
+    if (!intake_rst && !scan_en) begin
+      for (int e = 0; e < u_intake.STAGE_ENTRIES; e++) begin
+        if (u_intake.stage_valid[e] && intake_settled(u_intake.stage_tag[e])) begin
+          stage_checks <= stage_checks + 1;
+          assert (u_intake.stage_word[e] == 57'(mt_memory_word(u_intake.stage_tag[e]) >> 7))
+            else $error("lundy_txe: stage buffer word of tag %0d differs from MT", u_intake.stage_tag[e]);
+        end
+      end
+      if (u_intake.load_process && u_intake.load_staged) begin
+        if (intake_settled(u_intake.load_tag)) begin
+          stage_hit_checks <= stage_hit_checks + 1;
+          assert (u_intake.load_word == mt_memory_word(u_intake.load_tag))
+            else $error("lundy_txe: staged load of tag %0d differs from MT", u_intake.load_tag);
+        end else begin
+          stage_hit_unsettled <= stage_hit_unsettled + 1;
+        end
+      end
+    end
+  end
+
+  final begin
+    $display("lundy_txe: stage buffer checked in %0d cycles, %0d staged loads, %0d staged loads not settled",
+             stage_checks, stage_hit_checks, stage_hit_unsettled);
+  end
+`endif
+
 endmodule

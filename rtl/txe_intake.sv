@@ -621,9 +621,11 @@ module txe_intake
   logic load_turn;
 
   // Post and load operations take turns when both wait, so that neither a
-  // steady stream of posts nor a run of loads stalls the other.
+  // steady stream of posts nor a run of loads stalls the other. A LINK goes
+  // first, because a load of its queue can start in the cycle of the post
+  // and read the tail word in the next.
   assign load_op   = load_read_issue || load_chunk_valid || load_first_valid;
-  assign post_emit = channel_free && post_busy && !(load_op && load_turn);
+  assign post_emit = channel_free && post_busy && (post_link_valid || !(load_op && load_turn));
   assign post_more = (post_link_valid && (post_first_valid || post_chunk_valid))
                    || (post_first_valid && post_chunk_valid)
                    || (post_busy && !post_emit);
@@ -1636,6 +1638,83 @@ module txe_intake
                  | reuse_valid | cancel_valid | mt_rvalid | zero_written | zero_done_valid | skip_done
                  | unpark_valid | err_wr_malformed | err_wr_disabled | reg_done
                  | count_wr_step)));
+
+  // ------------------------------------------------------------------------
+  // MT word checks (simulation only)
+  // ------------------------------------------------------------------------
+  // word_image holds every MT word as the intake has decided it, posts from
+  // stage 2 and loads from the channel issue. Every load, from MT or from
+  // the stage buffer, must see that word, and a posted LINK must reach the
+  // channel ahead of any read of its word. A reused word is compared
+  // without its packet count, which the ack countdown has changed.
+`ifndef SYNTHESIS
+  logic [1023:0] link_queued;
+  logic [1023:0] image_valid;
+  logic [63:0]   word_image [1024];
+  logic [63:0]   image_mask;
+  longint        image_checks;
+  longint        image_staged_checks;
+  longint        link_posts;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      link_queued <= '0;
+      image_valid <= '0;
+    end else begin
+      if (mt_valid && mt_ready && mt_op == OP_LINK) begin
+        link_queued[mt_tag] <= 1'b0;
+      end
+      if (issue_valid && !post_emit && !emit_load_read) begin
+        image_valid[issue_tag] <= 1'b1;
+        word_image[issue_tag]  <= issue_wdata;
+      end
+      if (s2_post) begin
+        image_valid[s2_entry_tag] <= 1'b1;
+        word_image[s2_entry_tag]  <= s2_first_word;
+        if (s2_chunk_fresh) begin
+          image_valid[s2_chunk_tag] <= 1'b1;
+          word_image[s2_chunk_tag]  <= s2_chunk_word;
+        end
+        if (s2_pending) begin
+          link_queued[s2_tail]                <= 1'b1;
+          word_image[s2_tail][F_NEXT +: 10]   <= s2_entry_tag;
+          word_image[s2_tail][F_PENDING]      <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign image_mask = load_reuse ? ~(64'h1f << F_COUNT) : '1;
+
+  initial begin
+    image_checks        = 0;
+    image_staged_checks = 0;
+    link_posts          = 0;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst) begin
+      if (s2_post && s2_pending) begin
+        link_posts <= link_posts + 1;
+      end
+      if (load_process) begin
+        image_checks        <= image_checks + 1;
+        image_staged_checks <= image_staged_checks + 64'(load_staged);
+      end
+      assert (!(mt_valid && mt_ready && mt_op == OP_READ && link_queued[mt_tag]))
+        else $error("txe_intake: MT read of tag %0d passes its queued LINK", mt_tag);
+      assert (!load_process || (image_valid[load_tag]
+                                && ((load_word ^ word_image[load_tag]) & image_mask) == '0))
+        else $error("txe_intake: load of tag %0d reads %h, intake wrote %h", load_tag, load_word,
+                    word_image[load_tag]);
+    end
+  end
+
+  final begin
+    $display("txe_intake: %0d loads checked against the written word, %0d of them staged, %0d pending links posted",
+             image_checks, image_staged_checks, link_posts);
+  end
+`endif
 
   // ------------------------------------------------------------------------
   // Invariants

@@ -299,8 +299,12 @@ The intake sends one operation a cycle to ``txe_cpl`` on ``mt_valid``,
 ``mt_op`` (0 READ, 1 WRITE, 2 LINK), ``mt_tag`` and ``mt_wdata`` (LINK:
 bits 9:0 new NEXT, bits 16:10 queue). ``mt_ready`` is combinational from the
 MT arbiter and grants the bank for the next cycle. Post operations and load
-operations take turns when both wait. Read data returns on ``mt_rvalid`` and
-``mt_rdata`` three cycles after the grant.
+operations take turns when both wait, except that a LINK always goes first.
+A load can start in the cycle in which stage 2 posts a LINK to the load's
+own queue, because the running-load hold of section 3.2 sees only loads that
+started earlier. Its read of the pending tail is issued in the next cycle,
+and it must follow the LINK to find the new message. Read data returns on
+``mt_rvalid`` and ``mt_rdata`` three cycles after the grant.
 
 The channel register has a one-entry hold behind it. An operation is issued
 while the hold is empty. It enters the channel register when that register
@@ -323,6 +327,14 @@ cycle of the post. An entry is freed by the load that takes it, by a later
 post of the same tag and by the allocation of its tag, so no copy outlives
 its word. No other client changes a word before its chunk is loaded, so the
 copy always equals the MT word.
+
+Two checks in simulation hold the buffer to this. The intake keeps an image
+of every MT word as it has decided it, from stage 2 for posts and LINKs and
+from the channel issue for the load engine's writes, and every load result,
+from MT or from the buffer, must equal the image of its tag (without COUNT
+for a reused word). The top level compares every valid entry with the MT
+bank model in each cycle in which the intake has no operation on the tag
+queued and its last one was granted at least five cycles before.
 
 The buffer removes the channel cycle of most loads, so in
 ``test=random_queues`` with requests on random queues the post and load
