@@ -642,6 +642,42 @@ write data, a net of 258 loads that the probe leaves unbuffered
 with ``dec_word_busy`` by synthesis. Sign-off's size check reads 146,581
 cells against 146,696, with 39 more registers.
 
+A load of a message written behind a sending queue took an MT read on the
+intake's channel, which the posts fill at one operation a cycle, so posts
+and loads took turns and stage 2 held for the posts. The intake now keeps a
+stage buffer of four entry words posted to queues that are not idle
+(Message side, section 4.5). A load of a buffered word reads the copy,
+takes no channel cycle and ends three cycles earlier. A queued LINK also
+goes ahead of any load operation on the channel (Message side, section
+4.4). Without that order, a load that starts in the cycle of a post to its
+queue, where the post takes a freed tag and links a pending tail, could
+read the tail before its LINK, find PENDING set and leave the new message
+unsent. No testbench run produced this case, which rests on the reading of
+the RTL given here. An assertion fails any MT read of a tag whose LINK is
+still queued, the intake keeps an image of every MT word as it decided it
+and checks every load result against it, and the top level compares every
+valid buffer entry with the MT bank model once the intake's operations on
+its tag have landed. These checks run in every testbench run.
+
+``test=random_queues`` reads the figures below on this RTL, in requests or
+descriptors per 1,000 cycles. Every phase still misses the 995 of the
+*lundy_txe interface*, section 4.1, and the run fails. Each load result
+still holds stage 2 for a cycle, because it shares the per-queue main
+write port with every post to an idle queue, and the load engine still
+runs one load at a time.
+
+=====  ============  ========================  ===========================
+Seed   Random        Queues 0 to 3, requests   Queues 0 to 3, descriptors
+=====  ============  ========================  ===========================
+7      971           606                       531
+1      970           655                       584
+2      974           840                       840
+=====  ============  ========================  ===========================
+
+The testbench passes all 12 runs and ``test=retire_rate``, and
+``test=capacity`` reads 897 and 904. Sign-off's size check reads 148,774
+cells on the intake change alone.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the
