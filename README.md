@@ -117,16 +117,18 @@ make targets named, at the commit or on the run named.
 
 | Target (requirements)                         | Limit                  | Measured                           | Run                         |
 |-----------------------------------------------|------------------------|------------------------------------|-----------------------------|
-| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000 | bench `test=full_load`, 9416a15 |
-| Acks per 1,000 cycles, full load              | 995 or more            | 1000 | bench `test=full_load`, 9416a15 |
-| Ack retire rate, RETIRE_WIDTH 4               | about one ack a cycle of 4 packets; 8 cycles a window ack | 0.987 acks a cycle across the flows, 1.000 flow by flow; 7.72 cycles a window ack (0.944, 0.654 and 13.71 at 4460850); at RETIRE_WIDTH 16, 0.952, 0.992 and 2.00 cycles (a copy of the top with the width set, not in the repository) | `make bench-misses` test=retire_rate, 9416a15 |
-| Full load with requests on random queues      | 995 or more            | 952 descriptors, 952 acks, 952 requests; 517 descriptors and 587 requests with four queues each posting every fourth cycle (miss; 925 and 125 at 4460850) | `make bench-misses` test=random_queues, 9416a15 |
-| Messages in flight                            | 1,024                  | 897 on one queue, 904 on eight queues in turn; 896 certain in any pattern (miss) | `make bench-misses` test=capacity, 9416a15 |
-| Work request to first descriptor              | 9 cycles at most       | 9 | bench `test=latency`, 9416a15 |
-| Testbench runs                                | all pass               | 12 of 12 (16 of 16 bench items) | bench, 9416a15 |
-| Mutants caught, all modules / control         | 85% / 70%              | 27 of 30 (90%) / 20 of 20 (100%); three survivors listed in `signoff/pending` (a) | mutants, 9416a15 |
-| Coverage, lines / branches                    | 90% each               | 99.71% / 99.22% | coverage, 9416a15 |
-| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 146,696 without buffers and ties on the current RTL (9416a15), where the size check passes; 150,770 at 71ab22a before the savings, where it failed; 149,627 at 4460850; 148,048 at 94ef9b9; 165,780 after synthesis and 147,703 at b273d94; 173,543 and 155,440 at dbbabd4 (run 25), where it failed; 165,919 at RETIRE_WIDTH 4 (a2f1068); 167,990 at RETIRE_WIDTH 8, where it failed at 150,740 | sign-off size, 9416a15, 71ab22a, 4460850, 94ef9b9 and b273d94; run 25; run 17; run 16 |
+| Descriptors per 1,000 cycles, full load       | 995 or more            | 1000 | bench `test=full_load`, 663e912 |
+| Acks per 1,000 cycles, full load              | 995 or more            | 1000 | bench `test=full_load`, 663e912 |
+| Ack retire rate, RETIRE_WIDTH 4               | about one ack a cycle of 4 packets; 8 cycles a window ack | 0.994 acks a cycle across the flows, 1.000 flow by flow, 0.997 on windows mixed from four messages a peer; 7.66 cycles a window ack | `make bench-misses` test=retire_rate, 663e912 |
+| Ack retire rate, RETIRE_WIDTH 16              | about one ack a cycle of 8 packets; 2 cycles a window ack | 1.000 across the flows, 1.000 flow by flow, 1.000 on mixed windows; 1.94 cycles a window ack | `make bench-misses` test=retire_rate at 16, 663e912 |
+| Acks that each bring about four chunks not held | stated limit (interface 4.3) | 0.260 acks a cycle of 4 packets at RETIRE_WIDTH 4, one DEC of the single-port MT banks a chunk | scratch driver outside the repository, ea340e0 |
+| Full load with requests on random queues      | 995 or more            | 971 descriptors, 971 acks, 971 requests; 531 descriptors and 606 requests with four queues each posting every fourth cycle (miss) | `make bench-misses` test=random_queues, 663e912 |
+| Messages in flight                            | 1,024                  | 897 on one queue, 904 on eight queues in turn; 896 certain in any pattern (miss) | `make bench-misses` test=capacity, 663e912 |
+| Work request to first descriptor              | 9 cycles at most       | 9 | bench `test=latency`, 663e912 |
+| Testbench runs                                | all pass               | 12 of 12 (16 of 16 bench items) | bench, 663e912 |
+| Mutants caught, all modules / control         | 85% / 70%              | 28 of 30 (93.3%) / 20 of 20 (100%); two survivors listed in `signoff/pending` (a) | mutants, 663e912 |
+| Coverage, lines / branches                    | 90% each               | 99.73% / 99.27% | coverage, 663e912 |
+| Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 148,758 without buffers and ties on the current RTL (663e912), where the size check passes; 146,696 at 9416a15; 150,770 at 71ab22a before the savings, where it failed; 149,627 at 4460850; 148,048 at 94ef9b9; 165,780 after synthesis and 147,703 at b273d94; 173,543 and 155,440 at dbbabd4 (run 25), where it failed; 165,919 at RETIRE_WIDTH 4 (a2f1068); 167,990 at RETIRE_WIDTH 8, where it failed at 150,740 | sign-off size, 663e912, 9416a15, 71ab22a, 4460850, 94ef9b9 and b273d94; run 25; run 17; run 16 |
 | Setup at SS, func, after placement (d)        | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps (run 16); -30.9 ps (run 17); -35.2 ps (run 18); -60.6 ps (run 19); -29.4 ps, TNS -0.21 ns (run 20); on the estimate with signal wires times 1.5: -134.1 ps, TNS -48.2 ns (run 23), -116.7 ps, TNS -40.1 ns (run 24, channels), -72.3 ps, TNS -1.5 ns at the FSS read address, the rest -51.2 ps or better (run 25, current RTL); -131.2 ps, TNS -6.9 ns (run 29); -148.3 ps, TNS -4.6 ns (run 30, RTL 71ab22a) | run 16 to 20, 23 to 25, 29, 30 |
 | Setup at SS, func, after the clock tree (d)   | met, routed            | -103.5 ps, TNS -1.76 ns (run 16); -87.7 ps (run 17); -121.1 ps (run 18); -48.0 ps, TNS -3.89 ns (run 19); -79.0 ps, TNS -23.2 ns (run 20); -57.1 ps, TNS -7.7 ns (run 21); -52.5 ps, TNS -10.4 ns (run 22); on the scaled estimate -274.4 ps (run 23), -237.1 ps (run 24), -103.3 ps, TNS -14.0 ns (run 25, current RTL); -200.4 ps, TNS -54.4 ns (run 29); -178.9 ps, TNS -26.8 ns (run 30, RTL 71ab22a) | run 16 to 25, 29, 30 |
 | Hold, func, after the clock tree              | 0 or more              | -22.7 ps, 14,013 hold buffers (run 16); -13.7 ps, 10,104 delay cells (run 19); +3.8 ps, 9,149 delay cells (run 20); -67.7 ps, 11,718 delay cells (run 21); -7.0 ps, 10,453 delay cells (run 22); +3.7 ps, 9,026 delay cells (run 25); -42.3 ps, 10,343 delay cells (run 29); +3.2 ps, 9,858 delay cells (run 30) | run 16 to 25, 29, 30 |
@@ -147,15 +149,13 @@ make targets named, at the commit or on the run named.
 | Idle standard-cell power                      | 15% of full load       | 1.899 mW of standard cells on test=idle, no SRAM enable toggles; ratio not formed (full-load report of the same database not written) | run 25, sign-off power |
 | Partial-load standard-cell power              | 40% of full load       | 33.699 mW of standard cells on test=partial_load; ratio not formed (about 83% against run 19's full load, which would fail) | run 25, sign-off power |
 
-(a) at 9416a15 three mutants survive: a term of `u_cpl.kept_first` stuck
-at 0 (txe_cpl.sv line 343), `~write` stuck at 1 in `u_cpl.u_mt.read_last`
-(txe_mt.sv line 311) and the selector's wake term stuck at 1, which only
-keeps its root gate open and changes no output at the ports. The first two
-have no better test yet. The four survivors at 1b935f1 (the intake's
-`!room[1]`, a bit of `u_rtx.deadline_source[13]`, the wake term and
-`u_ring.u_core.orphan`) got checks in test=latency, test=retransmit and
-test=resets, which a mutant run of the bench without its burst-order check
-caught except the wake term.
+(a) at 663e912 two mutants survive: `~write` stuck at 1 in
+`u_cpl.u_mt.read_last` (txe_mt.sv line 311), which by reading of the RTL
+only keeps the completion unit's root gate open one cycle after an MT
+write, and the selector's wake term stuck at 1, which only keeps its root
+gate open and changes no output at the ports. The lane-0 term of
+`u_cpl.kept_first`, which survived at 9416a15, is caught by a directed
+case in test=errors.
 
 (b) the selector and intake passes after be52bc7 brought in an assignment to
 a member of an unpacked array's element and a whole unpacked array copied
@@ -185,7 +185,7 @@ reused after a fresh checkout.
 |----------------|-----------------------------------------------------------------------------|
 | `make ci`      | the test command: lock, design, bench, mutants and coverage, beside the flow through global placement and chain stitching, the floorplan check with its planted faults, the early sign-off, the four-state simulation, and the planted failing inputs of the project's own checks |
 | `make bench`   | the testbench runs on the RTL                                               |
-| `make bench-misses` | three runs outside sign-off's list: the retire rate, which passes, and the random-queue throughput and capacity, which the RTL does not meet yet |
+| `make bench-misses` | three runs outside sign-off's list: the retire rate at RETIRE_WIDTH 4 and 16 (`WIDE_RETIRE`), which passes, and the random-queue throughput and capacity, which the RTL does not meet yet |
 | `make model`   | the Murphi protocol models (outside CI)                                     |
 | `make place`   | synthesis, scan replacement, floorplan, grid, placement and repair          |
 | `make count`   | per-unit cell count of the RTL                                              |
