@@ -97,7 +97,17 @@ Open:
   unmarked flows and the 24-cycle bound under a probe storm with ring reads
   rest on reasoning and a scratch simulation, not on a bench case; the
   selector's wake term stuck at 1 survives the mutant check, because it
-  changes no output at the ports.
+  changes no output at the ports;
+- weaknesses of the latest RTL changes: the intake's LINK-before-load order
+  mends a case found by reading the RTL, which no bench run produced and no
+  directed case covers; the stage buffer is checked by simulation-only
+  comparisons with an image of every MT word and with the bank model in
+  every bench run, with no proof; the selector's early decrement read is
+  held exact by an assertion at every decrement, with no equivalence
+  proof; its registers run on the ack unit's clock, and their skew against
+  the selector's tree is judged only by the layout's timing; interface
+  4.3's rule that the chunk limits apply over bursts up to the table size
+  is checked in the retire-rate cases only.
 
 `signoff/pending` lists every open item with its figure.
 
