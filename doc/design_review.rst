@@ -256,3 +256,40 @@ through them. The findings are listed below.
      - The change list of the specification carried a conflict marker and a cut table border.
      - Repaired.
      - document build
+
+6 Findings in the latest repairs
+================================
+
+Cases worked through the early decrement read, the two-tag merge table and
+the intake's stage buffer, and a schedule of acks against the retire limits
+of the interface document, gave the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D7
+     - serious
+     - A load of a queue starts in the cycle in which a post to the same queue takes a freed tag and links the pending tail. The load's read of that tail takes the MT channel before the queued LINK, returns PENDING set, and the queue goes idle with the new message unsent.
+     - A queued LINK goes ahead of every load operation on the channel (Message side, section 4.4).
+     - an assertion that fails any MT read of a tag whose LINK is queued, in every bench run; no bench run produced the case, before or after the fix
+   * - D8
+     - serious
+     - The selector's clock is stopped in the cycle before a decrement (an ack's job arrives while no pick runs), so an early-read register on the selector's clock misses its load and the decrement uses a stale count.
+     - The early-read registers run on the ack unit's clock, which always runs in that cycle. With the selector's clock stopped, its array and pending words do not change, so the read is exact either way.
+     - ``early_read_exact``, which compares the early read with a read in the decrement's own cycle at every decrement
+   * - D9
+     - serious
+     - Scheduled by the retire limits of the interface document, section 4.3, alone, acks of four packets to the flows in turn were allowed at 0.44 a cycle at ``RETIRE_WIDTH`` 4, against about one a cycle in requirement 6 and 0.99 in the design, so the limits no longer carried the requirement.
+     - Section 4.3 states which chunks count as new, how many the engine holds and takes a cycle, the rates that follow for a peer's acks, and the limit of acks that each bring new chunks, with its figure.
+     - ``test=retire_rate`` at ``RETIRE_WIDTH`` 4 and 16 (``make bench-misses``)
+   * - D10
+     - minor
+     - With four messages interleaved on the one open flow of every peer, each ack of four packets brings about four chunks that the merge table does not hold, and acks are taken at 0.26 a cycle, set by one DEC of the single-port MT banks a chunk.
+     - None in the RTL. The limit and its figure are stated in section 4.3 of the interface document.
+     - a scratch driver outside the repository; not in the bench
