@@ -133,6 +133,14 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               intake repairs (placement
               -148.3 ps, tree
               -178.9 ps)
+31r  9416a15  rehearsal of run 31's flow  CTS          -216.0     -38.6        +4.4       n/a         n/a      39,389
+              (placement -206.5 ps)
+31   663e912  early decrement read, two-  groute (t)   -205.0     -11.38       -9.2       1,317       (u)      40,177
+              tag merge table, intake
+              stage buffer, ring read
+              skew (placement
+              -195.3 ps, tree
+              -204.1 ps)
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
@@ -197,6 +205,7 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
     (``29_groute_hold.rst``); area is the tree's.
 (t) the global-route stage's final report, after its repairs and the
     route of their cells; the overflow is that of its first route.
+(u) detailed routing of run 31 is recorded in ``31_final_rtl.rst``.
 
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record, except run 09,
@@ -209,7 +218,8 @@ and DRC the detailed router's count. The placement picture of run 02 is
 M7 of its GDS). ``19_cts.png`` shows run 19's tree database by unit and
 ``19_route.png`` its final database; ``25_cts.png`` shows run 25's tree
 database and ``25_final.png`` its final database, ``28_cts.png`` run
-28's tree database and ``30_cts.png`` run 30's.
+28's tree database, ``30_cts.png`` run 30's and ``31_cts.png`` run 31's;
+``31_congestion.png`` marks run 31's congested global-route cells.
 
 2. Records
 ==========
@@ -275,3 +285,5 @@ The records of the runs are listed below.
   routed parasitics read back from SPEF (run 29).
 * ``30_repaired_rtl.rst``: run 30 of the retransmit, retire and intake
   repairs through global routing.
+* ``31_final_rtl.rst``: run 31 of the merged RTL of 663e912 to layout, and
+  its rehearsal on 9416a15 (run 31r).
