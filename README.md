@@ -13,41 +13,43 @@ macros.
 **Status: not signed off.** The RTL is complete at full size and was frozen
 at commit 392afa4, with the outline that 53% gives on its netlist (core
 317.52 x 211.68 um). The changes after freeze, each with its reason and its
-proof or test, are listed in section 8 of the specification. The latest,
-merged at 9416a15, repair the retransmit scan (probes in every cycle, a
-stated scan delay for any number of flows due together, waiting flows
-served in turn, marked flows timed out without a probe, and an ack's turn
-kept when a ring access takes it), the ack retire rate (a merge table of
-retired packets by tag ahead of the MT banks) and the intake's pick round
-robin, and save about 4,900 cells in the intake, completion, PMM queue, ack
-and tag units with no change at the ports. All 12 testbench runs pass on this RTL, the
-retire rate is met at RETIRE_WIDTH 4 and 16, and the size check reads
-146,696 cells against 150,000. Full load with requests on random queues and
-the message capacity are not met (`make bench-misses`). No layout of this
-RTL exists yet. Run 30 read the RTL of 71ab22a (the retransmit, retire and
-intake repairs without the later retransmit changes and the savings) and
-reached the end of its global-route stage, with setup -121.7 ps, hold
--34.7 ps and an overflow of 1,465 around the selector; run 29 tried the
-flow changes on the RTL of 4460850 (`runs/29_groute_hold.rst`,
-`runs/30_repaired_rtl.rst`). Run 25 (RTL
-dbbabd4) is the latest routed run: sign-off judged its final database
-without the ECO stage (`runs/26_eco_sessions.rst`), with LVS passing, setup
-93.9 ps short at 99 endpoints, hold 26.0 ps short and 96 slew misses. The
-flow's figures below come from the commits that `runs/README.rst` names for
-each run; this README's text is of the commit that adds run 30's record.
+proof or test, are listed in section 8 of the specification. The current
+RTL (663e912) adds to the retransmit and retire repairs of 9416a15 a merge
+table that takes two new tags a cycle, so that the retire rate is met at
+RETIRE_WIDTH 4 and 16, the selector's decrement read one cycle early, and
+the intake's stage buffer of posted MT words with LINKs ahead of loads on
+the MT channel. All 12 testbench runs pass on it, sign-off's bench,
+coverage and mutant checks pass, and the size check reads 148,758 cells
+against 150,000. Full load with requests on random queues (971 per 1,000
+cycles) and the message capacity are not met (`make bench-misses`).
+
+Run 31 lays out this RTL (`runs/31_final_rtl.rst`). Its global-route stage
+ended at setup -205.0 ps (TNS -11.38 ns), hold -9.2 ps and an overflow of
+1,317, so timing is not met; the intake's paths behind the stage buffer,
+the selection loop and the completion walk lead. Its detailed routing was
+running when this text was written. Run 25 (RTL dbbabd4) is the latest
+run that sign-off judged as a final database, without the ECO stage
+(`runs/26_eco_sessions.rst`), with LVS passing, setup 93.9 ps short at 99
+endpoints, hold 26.0 ps short and 96 slew misses. The flow's figures below
+come from the commits that `runs/README.rst` names for each run; this
+README's text is of the commit that adds run 31's record.
 
 Closed:
 
 - sign-off's bench, coverage and mutant checks on the current RTL (at
-  9416a15): all twelve testbench runs with the throughput and latency
-  targets of the full-load and latency runs, 99.71% of lines and 99.22%
-  of branches, and 27 of 30 mutants (20 of 20 in control logic) caught;
-- ack retire throughput (requirement 6): 0.987 acks a cycle across the
-  flows and 1.000 flow by flow for acks of 4 packets, and 7.72 cycles a
-  whole-window ack, at RETIRE_WIDTH 4; 0.952, 0.992 and 2.00 cycles at
-  RETIRE_WIDTH 16 (`test=retire_rate`, outside sign-off's run list);
-- the size check: 146,696 cells without buffers and ties on the current RTL
-  against 150,000 (`signoff run --only size` on its flat netlist);
+  663e912): all twelve testbench runs with the throughput and latency
+  targets of the full-load and latency runs, 99.73% of lines and 99.27%
+  of branches, and 28 of 30 mutants (20 of 20 in control logic) caught;
+- ack retire throughput (requirement 6), in `test=retire_rate` outside
+  sign-off's run list: at RETIRE_WIDTH 4, 0.994 acks a cycle across the
+  flows, 1.000 flow by flow and 0.997 on windows mixed from four messages
+  a peer, and 7.66 cycles a whole-window ack; at RETIRE_WIDTH 16, 1.000,
+  1.000, 1.000 and 1.94 cycles (`make bench-misses`, which builds both
+  widths); acks that each bring chunks the merge table does not hold are
+  bound by one MT countdown a chunk, a limit that the interface document,
+  section 4.3, states with its figure;
+- the size check: 148,758 cells without buffers and ties on the current RTL
+  against 150,000 (`signoff run --only size` on run 31's flat netlist);
 - CI in a clean clone with an empty HOME: CI's run of the landing at
   cecd8e9 passed in 1,217 s (20.3 minutes), against about 20;
 - LVS in sign-off on run 25's GDS (RTL dbbabd4): every pin and port on its
@@ -67,17 +69,23 @@ Closed:
 
 Open:
 
-- full load with requests on random queues (requirements 3 and 8): 952
-  descriptors, 952 acks and 952 requests per 1,000 cycles against 995, and
-  517 descriptors and 587 requests with four queues posting every fourth
+- full load with requests on random queues (requirements 3 and 8): 971
+  descriptors, 971 acks and 971 requests per 1,000 cycles against 995, and
+  531 descriptors and 606 requests with four queues posting every fourth
   cycle, whose backlog then drains past the run's 6,000-cycle limit
-  (`test=random_queues`); a message written behind a sending queue is
-  loaded from MT by a load engine that runs one load at a time;
+  (`test=random_queues`); each load result of a message written behind a
+  sending queue holds the intake's stage 2 for a cycle, and the load
+  engine runs one load at a time;
 - message capacity (requirement 5): 897 messages in flight on one queue
   and 904 on eight queues against 1,024; the interface document promises
   896 in any pattern (`test=capacity`);
-- timing: run 30 (RTL 71ab22a, `runs/30_repaired_rtl.rst`) read -178.9 ps (TNS -26.8 ns) after the tree and -121.7 ps (TNS -1.16 ns) with hold -34.7 ps at the end of its global-route stage, whose first route overflowed by 1,465 around the FSS macro and the selector; the selector's decrement and grant paths lead
-  after the tree, and the tree stage's setup repair stops at its 200
+- timing: run 31 (current RTL, `runs/31_final_rtl.rst`) read -204.1 ps
+  (TNS -102.0 ns) after the tree and -205.0 ps (TNS -11.38 ns) with hold
+  -9.2 ps at the end of its global-route stage, whose first route
+  overflowed by 1,317, most of it at the south-edge pins; the intake's
+  segment words behind the stage buffer, the selection loop
+  (`grant_word_count`, `peer_room`) and the completion walk lead, and the
+  setup repairs of the tree and global-route stages stop at their 200
   passes; run 25's final database (older RTL, no ECO) read setup -93.9 ps
   at SS, hold -26.0 ps at FF and 96 slew misses in sign-off;
 - the ECO on a routed database: on run 25 its repairs reached -12.5 ps setup
@@ -139,11 +147,11 @@ make targets named, at the commit or on the run named.
 | Mutants caught, all modules / control         | 85% / 70%              | 28 of 30 (93.3%) / 20 of 20 (100%); two survivors listed in `signoff/pending` (a) | mutants, 663e912 |
 | Coverage, lines / branches                    | 90% each               | 99.73% / 99.27% | coverage, 663e912 |
 | Standard cells                                | about 50,000 (size check: 150,000 logic cells) | 148,758 without buffers and ties on the current RTL (663e912), where the size check passes; 146,696 at 9416a15; 150,770 at 71ab22a before the savings, where it failed; 149,627 at 4460850; 148,048 at 94ef9b9; 165,780 after synthesis and 147,703 at b273d94; 173,543 and 155,440 at dbbabd4 (run 25), where it failed; 165,919 at RETIRE_WIDTH 4 (a2f1068); 167,990 at RETIRE_WIDTH 8, where it failed at 150,740 | sign-off size, 663e912, 9416a15, 71ab22a, 4460850, 94ef9b9 and b273d94; run 25; run 17; run 16 |
-| Setup at SS, func, after placement (d)        | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps (run 16); -30.9 ps (run 17); -35.2 ps (run 18); -60.6 ps (run 19); -29.4 ps, TNS -0.21 ns (run 20); on the estimate with signal wires times 1.5: -134.1 ps, TNS -48.2 ns (run 23), -116.7 ps, TNS -40.1 ns (run 24, channels), -72.3 ps, TNS -1.5 ns at the FSS read address, the rest -51.2 ps or better (run 25, current RTL); -131.2 ps, TNS -6.9 ns (run 29); -148.3 ps, TNS -4.6 ns (run 30, RTL 71ab22a) | run 16 to 20, 23 to 25, 29, 30 |
-| Setup at SS, func, after the clock tree (d)   | met, routed            | -103.5 ps, TNS -1.76 ns (run 16); -87.7 ps (run 17); -121.1 ps (run 18); -48.0 ps, TNS -3.89 ns (run 19); -79.0 ps, TNS -23.2 ns (run 20); -57.1 ps, TNS -7.7 ns (run 21); -52.5 ps, TNS -10.4 ns (run 22); on the scaled estimate -274.4 ps (run 23), -237.1 ps (run 24), -103.3 ps, TNS -14.0 ns (run 25, current RTL); -200.4 ps, TNS -54.4 ns (run 29); -178.9 ps, TNS -26.8 ns (run 30, RTL 71ab22a) | run 16 to 25, 29, 30 |
-| Hold, func, after the clock tree              | 0 or more              | -22.7 ps, 14,013 hold buffers (run 16); -13.7 ps, 10,104 delay cells (run 19); +3.8 ps, 9,149 delay cells (run 20); -67.7 ps, 11,718 delay cells (run 21); -7.0 ps, 10,453 delay cells (run 22); +3.7 ps, 9,026 delay cells (run 25); -42.3 ps, 10,343 delay cells (run 29); +3.2 ps, 9,858 delay cells (run 30) | run 16 to 25, 29, 30 |
-| Global routing overflow                       | 0                      | 0, wirelength 2.52 m (run 16); 531, 489, 534 and 411 (runs 17 to 20); 622 (run 22); 858 (run 23); 710 with the channels at QC, FSS and the channel mouths (run 24); 0, wirelength 2.66 m (run 25, current RTL); 686, two congested cells at the QC corner, with the PMM mouth blockages (run 29); 1,465 around the FSS macro and the selector (run 30, RTL 71ab22a) | run 16 to 25, 29, 30 |
-| Setup and hold on global-route parasitics (d) | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before (run 16, 16a); run 17: -219.2 ps before and -111.2 ps after setup repair, hold -108.1 ps before its repair; without repair -212.0 ps and -86.8 ps (run 18), -267.1 ps and -67.4 ps (run 19), -274.2 ps and -145.0 ps (run 20); run 19's stage: -195.2 ps before and -91.4 ps after setup repair, -142.7 ps after its last reroute, hold -14.6 ps after repair; run 22's stage -232.1 ps and -91.4 ps before repair, -86.7 ps (TNS -5.2 ns) and -54.2 ps after; without repair -192.2 ps and -132.5 ps (run 23), -203.6 ps and -76.0 ps (run 24); run 25's stage -53.5 ps (TNS -0.30 ns) and -72.8 ps (TNS -9.3 ns) before repair, -29.4 ps (TNS -0.06 ns) and -15.7 ps after; run 29's stage -149.6 ps and -113.6 ps before repair, -38.9 ps and +5.0 ps after (hold on the routed parasitics read back); run 30's stage -181.6 ps and -92.4 ps before, -121.7 ps (TNS -1.16 ns) and -34.7 ps in the stage's final report, after a hold repair that reached +5.0 ps on the routed parasitics read back | run 16 to 25, 29, 30 |
+| Setup at SS, func, after placement (d)        | within 56 ps of 0      | -22.1 ps, TNS -34.8 ps (run 16); -30.9 ps (run 17); -35.2 ps (run 18); -60.6 ps (run 19); -29.4 ps, TNS -0.21 ns (run 20); on the estimate with signal wires times 1.5: -134.1 ps, TNS -48.2 ns (run 23), -116.7 ps, TNS -40.1 ns (run 24, channels), -72.3 ps, TNS -1.5 ns at the FSS read address, the rest -51.2 ps or better (run 25, current RTL); -131.2 ps, TNS -6.9 ns (run 29); -148.3 ps, TNS -4.6 ns (run 30, RTL 71ab22a); -195.3 ps, TNS -25.95 ns (run 31, current RTL) | run 16 to 20, 23 to 25, 29 to 31 |
+| Setup at SS, func, after the clock tree (d)   | met, routed            | -103.5 ps, TNS -1.76 ns (run 16); -87.7 ps (run 17); -121.1 ps (run 18); -48.0 ps, TNS -3.89 ns (run 19); -79.0 ps, TNS -23.2 ns (run 20); -57.1 ps, TNS -7.7 ns (run 21); -52.5 ps, TNS -10.4 ns (run 22); on the scaled estimate -274.4 ps (run 23), -237.1 ps (run 24), -103.3 ps, TNS -14.0 ns (run 25, current RTL); -200.4 ps, TNS -54.4 ns (run 29); -178.9 ps, TNS -26.8 ns (run 30, RTL 71ab22a); -204.1 ps, TNS -102.0 ns (run 31, current RTL) | run 16 to 25, 29 to 31 |
+| Hold, func, after the clock tree              | 0 or more              | -22.7 ps, 14,013 hold buffers (run 16); -13.7 ps, 10,104 delay cells (run 19); +3.8 ps, 9,149 delay cells (run 20); -67.7 ps, 11,718 delay cells (run 21); -7.0 ps, 10,453 delay cells (run 22); +3.7 ps, 9,026 delay cells (run 25); -42.3 ps, 10,343 delay cells (run 29); +3.2 ps, 9,858 delay cells (run 30); +4.3 ps, 9,692 delay cells (run 31) | run 16 to 25, 29 to 31 |
+| Global routing overflow                       | 0                      | 0, wirelength 2.52 m (run 16); 531, 489, 534 and 411 (runs 17 to 20); 622 (run 22); 858 (run 23); 710 with the channels at QC, FSS and the channel mouths (run 24); 0, wirelength 2.66 m (run 25, current RTL); 686, two congested cells at the QC corner, with the PMM mouth blockages (run 29); 1,465 around the FSS macro and the selector (run 30, RTL 71ab22a); 1,317, most congested cells at the south-edge pins (run 31, current RTL) | run 16 to 25, 29 to 31 |
+| Setup and hold on global-route parasitics (d) | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before (run 16, 16a); run 17: -219.2 ps before and -111.2 ps after setup repair, hold -108.1 ps before its repair; without repair -212.0 ps and -86.8 ps (run 18), -267.1 ps and -67.4 ps (run 19), -274.2 ps and -145.0 ps (run 20); run 19's stage: -195.2 ps before and -91.4 ps after setup repair, -142.7 ps after its last reroute, hold -14.6 ps after repair; run 22's stage -232.1 ps and -91.4 ps before repair, -86.7 ps (TNS -5.2 ns) and -54.2 ps after; without repair -192.2 ps and -132.5 ps (run 23), -203.6 ps and -76.0 ps (run 24); run 25's stage -53.5 ps (TNS -0.30 ns) and -72.8 ps (TNS -9.3 ns) before repair, -29.4 ps (TNS -0.06 ns) and -15.7 ps after; run 29's stage -149.6 ps and -113.6 ps before repair, -38.9 ps and +5.0 ps after (hold on the routed parasitics read back); run 30's stage -181.6 ps and -92.4 ps before, -121.7 ps (TNS -1.16 ns) and -34.7 ps in the stage's final report, after a hold repair that reached +5.0 ps on the routed parasitics read back; run 31's stage -385.7 ps and -107.9 ps before, -171.3 ps after setup repair, -205.0 ps (TNS -11.38 ns) and -9.2 ps in its final report | run 16 to 25, 29 to 31 |
 | Setup and hold on extracted parasitics (d)    | met, routed            | setup -116.1 ps (TNS -37.6 ns) at SS, hold -25.9 ps at FF; setup -170.1 ps (TNS -61.0 ns) at SS, hold -17.8 ps at FF (run 19, no ECO stage); setup -93.9 ps (TNS -1.63 ns), hold -26.0 ps (run 25, no ECO stage) | run 16, 19 and 25, finish stage |
 | Detailed routing violations                   | 0                      | 70 after six passes (115,839 after the first); 379 after seven passes (126,896 after the first) in run 19; 3 after 13 passes (126,813 after the first) in run 25 | run 16, 19, 25 |
 | Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
