@@ -176,7 +176,7 @@ Run                Drives                             Checks beyond the scoreboa
                    together                           over 200 cycles (reading 18)
 ``order``          long requests (40 to 100 packets   completion gaps of one queue    R3, R5,
                    at 256 bytes) ahead of short ones  printed; exactly the requests   R9, S1,
-                   on one queue with other queues     that section 4.3 gives a tag    S2
+                   on one queue with other queues     that section 4.3 gives a tag    S2, D7
                    posting; 48 completions of one     are sent, the rest wait with
                    queue released together; three     wr_ready 0; 1,024 in flight
                    tag patterns with acks held; one   when the last 128 fall on
@@ -191,7 +191,9 @@ Run                Drives                             Checks beyond the scoreboa
                    and 52 loaded with no tag for      packet 32; every message
                    their second chunk and a message   completes
                    posted behind each; a request
-                   completing with its link pending
+                   completing with its link pending;
+                   41 rounds of a post that links a
+                   pending tail (D7)
 ``retransmit``     RTX_TIMEOUT 3, RTX_PRESCALE 15;    exactly one retransmit for one  R11, S3
                    one lost packet; a flow losing     loss; three timeouts while the
                    everything; one unacked packet     flow loses everything; in B3,
@@ -597,6 +599,39 @@ S6      ``full_load``     the throughput checks
 In B1 the request on queue 3 is presented in the cycle after the completion
 that frees the tag, because a bench source can only react to a transfer at
 the next edge.
+
+Finding D7 of the design review (section 6) is held by the last step of
+``test=order``. Every peer is muted and single-packet requests on queues 8
+to 127 leave six tags free. Each round then posts an 8-packet message on
+queue 1 to peer 0, six single-packet messages behind it and one more
+request. The head and the first five behind it take the six free tags, so
+the sixth is written with its link pending, and the extra request waits in
+the intake for a tag. The first four messages behind the head are copied
+into the stage buffer (*Message side*, section 4.5), so the pending tail is
+read from MT. The oldest filler is acked a set number of cycles after the
+head's transfer, from 40 in the first round to 80 in the last, and its
+completion frees the tag that the waiting request takes. Peer 0 is then
+unmuted, every request of the round must complete in posting order with its
+own cookie, and one filler takes back the tag that the round leaves free.
+
+A build with a monitor inside the intake, outside the repository, shows that
+the round at 59 cycles posts the request in the cycle in which queue 1
+starts its load of the pending tail, and that the load reads the tail from
+MT in the cycle after the LINK. The rounds at 57 and 58 cycles post it one
+cycle ahead of the start. The round at 60 cycles posts it 7 cycles after the
+start, when the load has ended, because a post waits while a load of its
+queue runs (*Message side*, section 3.2).
+
+The run passes on the RTL with the LINK priority of *Message side*, section
+4.4, removed as well, with and without assertions. The turn on the MT
+channel passes to the loads only when a post is issued while a load
+operation waits, and it returns to the posts when that operation is issued.
+A load starts only after its predecessor has issued all of its operations,
+so in the first cycle of its read the turn belongs to the posts and a LINK
+posted in the cycle of the start goes first. A read that has already lost a
+turn can go ahead of a later LINK, but that LINK belongs to another queue,
+because a post waits while a load of its queue runs. The step therefore
+reaches the case of D7 but does not tell the two arbiters apart.
 
 7 Status
 ========

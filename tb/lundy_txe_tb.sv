@@ -62,6 +62,12 @@ module lundy_txe_tb #(
   localparam int     SCAN_LENGTH      = 100;
   localparam int     ORDER_TURNS      = 2;
   localparam int     ORDER_TRAFFIC    = 4000;
+  localparam int     LINK_QUEUE       = 1;
+  localparam int     LINK_PEER        = 0;
+  localparam int     LINK_BEHIND      = 6;
+  localparam int     LINK_HEAD        = 8;
+  localparam int     LINK_OFFSET_LOW  = 40;
+  localparam int     LINK_OFFSET_HIGH = 80;
   localparam int     RETIRE_DEFAULT   = 4;
   localparam real    RETIRE_RATE_MIN  = 0.95;
   localparam int     RETIRE_ACK_MAX   = 8;
@@ -2474,7 +2480,55 @@ module lundy_txe_tb #(
     post_one(7, 63, 3, id);
     wait_completed(id, 2000);
     drain(2000);
+
+    // A post that links a pending tail as its queue starts to load it
+    link_load_case();
     check_counters();
+  endtask
+
+  // A request to a queue with a pending tail waits for a freed tag, and the
+  // tag is freed at a swept offset, so that in some round the post falls in
+  // the cycle in which the queue starts to load that tail. The first four
+  // messages behind the head are copied into the intake's stage buffer, so
+  // the tail is the second one read from MT. Each round leaves one tag more
+  // free than it found, and one more filler takes it.
+  task automatic link_load_case();
+    int fill_first;
+    int head_id;
+    int last_id;
+    int round;
+    longint base;
+    for (int peer = 0; peer < NUM_PEERS; peer++) mute_peer(peer, 1'b1);
+    fill_first = message_count % MESSAGE_LIMIT;
+    fill_tags(NUM_TAGS - NUM_QUEUES - LINK_BEHIND, 8, NUM_QUEUES - 1, 1, NUM_PEERS - 1);
+    wait_posted(4000);
+    wait_all_sent(2000);
+
+    round = 0;
+    for (int offset = LINK_OFFSET_LOW; offset <= LINK_OFFSET_HIGH; offset++) begin
+      head_id = message_count % MESSAGE_LIMIT;
+      last_id = (head_id + LINK_BEHIND + 1) % MESSAGE_LIMIT;
+      post(LINK_QUEUE, LINK_PEER, LINK_HEAD);
+      for (int i = 0; i <= LINK_BEHIND; i++) post(LINK_QUEUE, LINK_PEER, 1);
+      while (message_count % MESSAGE_LIMIT == head_id) tick(1);
+      base = message_posted[head_id];
+      while (cycle < base + offset) tick(1);
+      ack_message((fill_first + round) % MESSAGE_LIMIT);
+      wait_completed((fill_first + round) % MESSAGE_LIMIT, 2000);
+      wait_posted(2000);
+      wait_sent(last_id, 2000);
+
+      // Release the round's messages, then take back the extra tag
+      mute_peer(LINK_PEER, 1'b0);
+      wait_completed(last_id, 2000);
+      mute_peer(LINK_PEER, 1'b1);
+      post(8 + round % (NUM_QUEUES - 8), 1 + round % (NUM_PEERS - 1), 1);
+      wait_posted(2000);
+      wait_all_sent(2000);
+      round++;
+    end
+    for (int peer = 0; peer < NUM_PEERS; peer++) mute_peer(peer, 1'b0);
+    drain(12000);
   endtask
 
   // ------------------------------------------------------------------------
