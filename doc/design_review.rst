@@ -274,10 +274,10 @@ of the interface document, gave the findings below.
      - Fix
      - Covered by
    * - D7
-     - serious
-     - A load of a queue starts in the cycle in which a post to the same queue takes a freed tag and links the pending tail. The load's read of that tail takes the MT channel before the queued LINK, returns PENDING set, and the queue goes idle with the new message unsent.
-     - A queued LINK goes ahead of every load operation on the channel (Message side, section 4.4).
-     - an assertion that fails any MT read of a tag whose LINK is queued, in every bench run; no bench run produced the case, before or after the fix
+     - none
+     - Suspected: a load of a queue starts in the cycle in which a post to the same queue takes a freed tag and links the pending tail, and the load's read of that tail takes the MT channel before the queued LINK, returns PENDING set, and leaves the new message unsent.
+     - None needed. The channel's turn passes to the loads only when a post is issued while a load operation waits, and returns to the posts when that operation issues, so at a load's first read the turn is with the posts and the LINK goes first. The priority of a queued LINK over loads (Message side, section 4.4) was added before this was seen and changes no cycle.
+     - ``test=order`` reaches the case (a post in the cycle of the load's start) and passes with and without the LINK priority; an assertion fails any MT read of a tag whose LINK is queued, in every bench run
    * - D8
      - serious
      - The selector's clock is stopped in the cycle before a decrement (an ack's job arrives while no pick runs), so an early-read register on the selector's clock misses its load and the decrement uses a stale count.

@@ -649,13 +649,14 @@ stage buffer of four entry words posted to queues that are not idle
 (Message side, section 4.5). A load of a buffered word reads the copy,
 takes no channel cycle and ends three cycles earlier. A queued LINK also
 goes ahead of any load operation on the channel (Message side, section
-4.4). Without that order, a load that starts in the cycle of a post to its
-queue, where the post takes a freed tag and links a pending tail, could
-read the tail before its LINK, find PENDING set and leave the new message
-unsent. No testbench run produced this case, which rests on the reading of
-the RTL given here. An assertion fails any MT read of a tag whose LINK is
-still queued, the intake keeps an image of every MT word as it decided it
-and checks every load result against it, and the top level compares every
+4.4). It guards a load that starts in the cycle of a post to its queue,
+where the post takes a freed tag and links a pending tail. The last step of
+``test=order`` reaches that case, and passes with and without the
+priority, because the channel's turn is with the posts whenever a load
+starts, so the priority changes no cycle. An assertion fails any MT read of
+a tag whose LINK is still queued, the intake keeps an image of every MT
+word as it decided it and checks every load result against it, and the
+top level compares every
 valid buffer entry with the MT bank model once the intake's operations on
 its tag have landed. These checks run in every testbench run.
 

@@ -303,7 +303,11 @@ operations take turns when both wait, except that a LINK always goes first.
 A load can start in the cycle in which stage 2 posts a LINK to the load's
 own queue, because the running-load hold of section 3.2 sees only loads that
 started earlier. Its read of the pending tail is issued in the next cycle,
-and it must follow the LINK to find the new message. Read data returns on
+and it must follow the LINK to find the new message. The turns alone
+already order them, because the turn passes to the loads only while a load
+operation waits behind a post, and a new load has none waiting, so the
+LINK's priority changes no cycle (``test=order`` reaches the case with and
+without it). Read data returns on
 ``mt_rvalid`` and ``mt_rdata`` three cycles after the grant.
 
 The channel register has a one-entry hold behind it. An operation is issued

@@ -17,8 +17,7 @@ proof or test, are listed in section 8 of the specification. The current
 RTL (663e912) adds to the retransmit and retire repairs of 9416a15 a merge
 table that takes two new tags a cycle, so that the retire rate is met at
 RETIRE_WIDTH 4 and 16, the selector's decrement read one cycle early, and
-the intake's stage buffer of posted MT words with LINKs ahead of loads on
-the MT channel. All 12 testbench runs pass on it, sign-off's bench,
+the intake's stage buffer of posted MT words. All 12 testbench runs pass on it, sign-off's bench,
 coverage and mutant checks pass, and the size check reads 148,758 cells
 against 150,000. Full load with requests on random queues (971 per 1,000
 cycles) and the message capacity are not met (`make bench-misses`).
@@ -106,9 +105,7 @@ Open:
   rest on reasoning and a scratch simulation, not on a bench case; the
   selector's wake term stuck at 1 survives the mutant check, because it
   changes no output at the ports;
-- weaknesses of the latest RTL changes: the intake's LINK-before-load order
-  mends a case found by reading the RTL, which no bench run produced and no
-  directed case covers; the stage buffer is checked by simulation-only
+- weaknesses of the latest RTL changes: the stage buffer is checked by simulation-only
   comparisons with an image of every MT word and with the bank model in
   every bench run, with no proof; the selector's early decrement read is
   held exact by an assertion at every decrement, with no equivalence
