@@ -80,14 +80,26 @@ the stage's repairs reached -171.3 ps setup and +3.6 ps hold before its
 last incremental route, after which its final report reads -205.0 ps
 (TNS -11.38 ns) and -9.2 ps.
 
-3. Not met, not run
+3. Detailed routing
+===================
+
+Detailed routing ran 20 passes with 12 threads in 1 hour 43 minutes (peak
+36.8 GB) and wrote ``5_route.odb`` with 2 violations left, both M4 metal
+spacing at y 171.8 um (x 18.9 and 32.9 um), and no antenna violation. The
+violation count after each pass is listed below::
+
+    143573 43903 40417 3976 995 428 233 192 103 43 13 13 3 3 3 3 2 2 2 2 2
+
+4. Not met, not run
 ===================
 
 Timing is not met at any stage and global routing overflows, so this run
-does not meet the flow's own rule for starting detailed routing. It went
+did not meet the flow's own rule for starting detailed routing. It went
 on to detailed routing because the routing, LVS, clock, electrical, power
 and IR checks of sign-off need a final database of the current RTL. The
-south-edge pin column, the intake's paths through the stage buffer, the
-selection loop (``grant_word_count``, ``peer_room``, ``timer_arm_valid``)
-and the completion walk need work before a run can close.
-``runs/31_cts.png`` shows the tree database by unit.
+ECO stage, the finish stage, the GDS and sign-off have not run on the
+routed database, which is kept outside the repository. The south-edge pin
+column, the intake's paths through the stage buffer, the selection loop
+(``grant_word_count``, ``peer_room``, ``timer_arm_valid``) and the
+completion walk need work before a run can close. ``runs/31_cts.png``
+shows the tree database by unit.

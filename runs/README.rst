@@ -135,7 +135,7 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               -178.9 ps)
 31r  9416a15  rehearsal of run 31's flow  CTS          -216.0     -38.6        +4.4       n/a         n/a      39,389
               (placement -206.5 ps)
-31   663e912  early decrement read, two-  groute (t)   -205.0     -11.38       -9.2       1,317       (u)      40,177
+31   663e912  early decrement read, two-  route (t)    -205.0     -11.38       -9.2       1,317       2 (u)    40,177
               tag merge table, intake
               stage buffer, ring read
               skew (placement
@@ -205,7 +205,8 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
     (``29_groute_hold.rst``); area is the tree's.
 (t) the global-route stage's final report, after its repairs and the
     route of their cells; the overflow is that of its first route.
-(u) detailed routing of run 31 is recorded in ``31_final_rtl.rst``.
+(u) 2 after 20 passes of detailed routing (``31_final_rtl.rst``); the
+    ECO and finish stages have not run.
 
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record, except run 09,

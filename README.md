@@ -25,8 +25,9 @@ cycles) and the message capacity are not met (`make bench-misses`).
 Run 31 lays out this RTL (`runs/31_final_rtl.rst`). Its global-route stage
 ended at setup -205.0 ps (TNS -11.38 ns), hold -9.2 ps and an overflow of
 1,317, so timing is not met; the intake's paths behind the stage buffer,
-the selection loop and the completion walk lead. Its detailed routing was
-running when this text was written. Run 25 (RTL dbbabd4) is the latest
+the selection loop and the completion walk lead. Its detailed routing
+converged to 2 violations in 20 passes; the ECO and finish stages, the GDS
+and sign-off have not run on it. Run 25 (RTL dbbabd4) is the latest
 run that sign-off judged as a final database, without the ECO stage
 (`runs/26_eco_sessions.rst`), with LVS passing, setup 93.9 ps short at 99
 endpoints, hold 26.0 ps short and 96 slew misses. The flow's figures below
@@ -150,7 +151,7 @@ make targets named, at the commit or on the run named.
 | Global routing overflow                       | 0                      | 0, wirelength 2.52 m (run 16); 531, 489, 534 and 411 (runs 17 to 20); 622 (run 22); 858 (run 23); 710 with the channels at QC, FSS and the channel mouths (run 24); 0, wirelength 2.66 m (run 25, current RTL); 686, two congested cells at the QC corner, with the PMM mouth blockages (run 29); 1,465 around the FSS macro and the selector (run 30, RTL 71ab22a); 1,317, most congested cells at the south-edge pins (run 31, current RTL) | run 16 to 25, 29 to 31 |
 | Setup and hold on global-route parasitics (d) | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before (run 16, 16a); run 17: -219.2 ps before and -111.2 ps after setup repair, hold -108.1 ps before its repair; without repair -212.0 ps and -86.8 ps (run 18), -267.1 ps and -67.4 ps (run 19), -274.2 ps and -145.0 ps (run 20); run 19's stage: -195.2 ps before and -91.4 ps after setup repair, -142.7 ps after its last reroute, hold -14.6 ps after repair; run 22's stage -232.1 ps and -91.4 ps before repair, -86.7 ps (TNS -5.2 ns) and -54.2 ps after; without repair -192.2 ps and -132.5 ps (run 23), -203.6 ps and -76.0 ps (run 24); run 25's stage -53.5 ps (TNS -0.30 ns) and -72.8 ps (TNS -9.3 ns) before repair, -29.4 ps (TNS -0.06 ns) and -15.7 ps after; run 29's stage -149.6 ps and -113.6 ps before repair, -38.9 ps and +5.0 ps after (hold on the routed parasitics read back); run 30's stage -181.6 ps and -92.4 ps before, -121.7 ps (TNS -1.16 ns) and -34.7 ps in the stage's final report, after a hold repair that reached +5.0 ps on the routed parasitics read back; run 31's stage -385.7 ps and -107.9 ps before, -171.3 ps after setup repair, -205.0 ps (TNS -11.38 ns) and -9.2 ps in its final report | run 16 to 25, 29 to 31 |
 | Setup and hold on extracted parasitics (d)    | met, routed            | setup -116.1 ps (TNS -37.6 ns) at SS, hold -25.9 ps at FF; setup -170.1 ps (TNS -61.0 ns) at SS, hold -17.8 ps at FF (run 19, no ECO stage); setup -93.9 ps (TNS -1.63 ns), hold -26.0 ps (run 25, no ECO stage) | run 16, 19 and 25, finish stage |
-| Detailed routing violations                   | 0                      | 70 after six passes (115,839 after the first); 379 after seven passes (126,896 after the first) in run 19; 3 after 13 passes (126,813 after the first) in run 25 | run 16, 19, 25 |
+| Detailed routing violations                   | 0                      | 70 after six passes (115,839 after the first); 379 after seven passes (126,896 after the first) in run 19; 3 after 13 passes (126,813 after the first) in run 25; 2 after 20 passes (143,573 after the first) in run 31 | run 16, 19, 25, 31 |
 | Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
 | SLVT share of cells                           | 25% at most            | 11.0% of 190,585 cells on the final database | run 16, `make vt-mix` |
 | Scan chains                                   | 16, clk chains within 10% | 15 x 2,219 or 2,220 on clk, 33,446 flops, 7 lockup latches | run 16, `make check-floorplan` |
