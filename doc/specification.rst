@@ -679,6 +679,71 @@ The testbench passes all 12 runs and ``test=retire_rate``, and
 ``test=capacity`` reads 897 and 904. Sign-off's size check reads 148,774
 cells on the intake change alone.
 
+The routed layout of run 31 missed setup by up to 229 ps, and four fifths of
+the failing endpoints and of the total negative slack lay in the selector.
+About half of each of these paths was wire and buffer delay over the 256
+flows' registers. Three changes shorten them without changing a cycle at the
+ports (Flow side, sections 3.4 to 3.6):
+
+- The peer read took its 64 selects from a decode of ``peer_address``, the
+  multiplexer of ``pick_peer`` and ``access_addr[7:2]``. It now takes them
+  as the AND-OR of ``pick_valid`` with ``pick_peer_hot``, the intake's
+  registered decode of ``pick_peer``, and with decodes loaded with
+  ``access_addr``.
+- The grant and decrement ports register the room of their new words,
+  summed in carry-save form beside the count's adder, so that the per-peer
+  sum behind ``peer_room`` starts at flops. The grant's path there carried
+  a hold buffer of 125 ps on ``grant_word_count``.
+- The credit read selects each flow as the AND of decodes of its two
+  halves, chosen by flops among decodes held with ``access_addr`` and with
+  the held credit and a decode of ``credit_load_flow``. The three-way flow
+  multiplexer and its decode leave the path to the read.
+
+The assertions ``peer_select_exact`` and ``config_select_exact`` compare
+each select with the decode of its flow, in every cycle after the reset and
+at every credit write, and ``grant_room_exact`` and ``dec_room_exact``
+compare each registered room with the room of the pending word's count,
+CREDIT and ENABLE. A planted fault in each of the four new terms fails its
+assertion in ``test=random``, ``test=window`` or ``test=ring``. The
+testbench passes all 12 runs and ``test=retire_rate`` with every assertion
+enabled, sign-off's bench check passes its 16 items, and every FIGURE and
+BENCH line of these runs and of ``test=random_queues`` equals that of the
+RTL before the change. The synthesis probe (flat synthesis, OpenSTA at SS,
+ideal clocks and no wires) reads the paths below, each as arrival and cells
+on the path, the launching flop included.
+
+==================================  ===================  ===================
+Path                                Before               After
+==================================  ===================  ===================
+``peer_room``, from the grant       659 ps, 19 cells     437 ps, 10 cells
+``peer_room``, from the decrement   669 ps, 19 cells     436 ps, 12 cells
+``peer_room``, worst                668 ps, 18 cells     658 ps, 18 cells
+``grant_word_count``                662 ps, 20 cells     674 ps, 22 cells
+``grant_word_room`` (new)           none                 684 ps, 21 cells
+``dec_word_count``                  566 ps, 17 cells     616 ps, 15 cells
+``dec_word_room`` (new)             none                 675 ps, 18 cells
+``config_word_count``               660 ps, 19 cells     656 ps, 17 cells
+``config_word_count``, from ring    607 ps, 16 cells     559 ps, 14 cells
+``timer_arm_valid``                 668 ps, 19 cells     684 ps, 21 cells
+==================================  ===================  ===================
+
+The probe has no wires, and synthesis sizes every path of the selection
+cycle to about 650 to 700 ps, so the peer read's gain lies in the buffer
+trees that layout adds. The read's select now follows one gate and one
+fanout tree after ``pick_valid`` instead of a multiplexer, a predecode and a
+second fanout tree. The worst ``peer_room`` path now starts at the credit
+word, whose room is still formed in its pending cycle. The new room
+registers end about 10 ps (grant) and 60 ps (decrement) after their counts
+in the probe, and ``dec_word_count`` had more than 119 ps of slack in run
+31's routed layout. The credit read itself is not retimed, and
+``config_word_count`` still waits for the 256-to-1 read in its cycle. A read
+one cycle early, as for the decrement, needs the flow of the next cycle's
+ack credit, which the ack unit holds only in its stage 4, and for a
+FLOW_CONFIG write the address one cycle before ``access_valid``. Sign-off's
+size check reads 148,349 cells against 148,758, with 34,000 registers
+against 33,957, and the difference in cells lies within the spread of flat
+synthesis.
+
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and
 completion logic that own them. The four PMM banks form a row against the

@@ -286,6 +286,7 @@ module lundy_txe #(
   logic         pick_valid;
   logic [6:0]   pick_queue;
   logic [5:0]   pick_peer;
+  logic [63:0]  pick_peer_hot;
   logic [9:0]   pick_tag;
   logic [4:0]   pick_slot;
   logic         pick_chunk_last;
@@ -372,6 +373,7 @@ module lundy_txe #(
     .pick_valid        (pick_valid),
     .pick_queue        (pick_queue),
     .pick_peer         (pick_peer),
+    .pick_peer_hot     (pick_peer_hot),
     .pick_tag          (pick_tag),
     .pick_slot         (pick_slot),
     .pick_chunk_last   (pick_chunk_last),
@@ -562,6 +564,7 @@ module lundy_txe #(
     .pick_valid          (pick_valid),
     .pick_queue          (pick_queue),
     .pick_peer           (pick_peer),
+    .pick_peer_hot       (pick_peer_hot),
     .pick_tag            (pick_tag),
     .pick_slot           (pick_slot),
     .pick_chunk_last     (pick_chunk_last),

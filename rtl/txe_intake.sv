@@ -48,6 +48,7 @@ module txe_intake
   output logic            pick_valid,
   output logic [6:0]      pick_queue,
   output logic [5:0]      pick_peer,
+  output logic [63:0]     pick_peer_hot,
   output logic [9:0]      pick_tag,
   output logic [4:0]      pick_slot,
   output logic            pick_chunk_last,
@@ -1147,7 +1148,6 @@ module txe_intake
   // ------------------------------------------------------------------------
   logic [NUM_PEERS-1:0]  peer_idle;
   logic [NUM_PEERS-1:0]  peer_busy;
-  logic [NUM_PEERS-1:0]  pick_peer_hot;
   logic [NUM_PEERS-1:0]  pick_peer_old_hot;
   logic [NUM_PEERS-1:0]  choice_peer_hot;
   logic [NUM_QUEUES-1:0] peer_match;

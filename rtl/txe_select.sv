@@ -33,6 +33,7 @@ module txe_select (
   input  logic            pick_valid,
   input  logic [6:0]      pick_queue,
   input  logic [5:0]      pick_peer,
+  input  logic [63:0]     pick_peer_hot,
   input  logic [9:0]      pick_tag,
   input  logic [4:0]      pick_slot,
   input  logic            pick_chunk_last,
@@ -117,6 +118,9 @@ module txe_select (
   logic        access_write;
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
+  logic [15:0] access_high_hot;
+  logic [15:0] access_low_hot;
+  logic [3:0]  access_quad_hot;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -129,8 +133,24 @@ module txe_select (
   always_ff @(posedge gclk) begin
     if (reg_valid) begin
       access_write <= reg_write;
-      access_addr  <= reg_addr;
       access_wdata <= reg_wdata;
+    end
+  end
+
+  // The one-hot decodes of the flow field are loaded with access_addr, so
+  // that the selects of the peer read and the credit read start at flops.
+  // The address also loads during rst, because the peer read takes its
+  // select from these decodes before the first access.
+  always_ff @(posedge gclk) begin
+    if (reg_valid || rst) begin
+      access_addr <= reg_addr;
+      for (int part = 0; part < 16; part++) begin
+        access_high_hot[part] <= reg_addr[7:4] == 4'(part);
+        access_low_hot[part]  <= reg_addr[3:0] == 4'(part);
+      end
+      for (int quad = 0; quad < 4; quad++) begin
+        access_quad_hot[quad] <= reg_addr[3:2] == 2'(quad);
+      end
     end
   end
 
@@ -158,6 +178,8 @@ module txe_select (
   logic         fss_ring_pending;
   logic         config_read_pending;
   logic [5:0]   peer_address;
+  logic [63:0]  ring_peer_select;
+  logic [63:0]  peer_select;
 
   logic         grant_write;
   logic [7:0]   grant_flow;
@@ -167,6 +189,8 @@ module txe_select (
   logic         dec_enable_final;
   logic         config_port_write;
   logic [7:0]   config_port_flow;
+  logic [15:0]  config_high_hot;
+  logic [15:0]  config_low_hot;
 
   logic [5:0]   peer_count     [4];
   logic [1:0]   peer_room_code [4];
@@ -182,19 +206,32 @@ module txe_select (
   logic [5:0]   member_next   [4];
   logic [5:0]   member_credit [4];
   logic         member_enable [4];
+  logic [1:0]   member_room   [4];
   logic [3:0]   member_busy;
   logic         dec_busy;
+  logic [1:0]   dec_room;
   logic [5:0]   new_credit;
   logic         new_enable;
 
   // A FLOW_CONFIG read takes the peer read port in a cycle without a pick.
+  // The read's select is formed from the two registered one-hot decodes,
+  // because a decode of peer_address after the multiplexer sat ahead of
+  // the read on the selection loop.
+  always_comb begin
+    for (int peer = 0; peer < 64; peer++) begin
+      ring_peer_select[peer] = access_high_hot[peer / 4] && access_quad_hot[peer % 4];
+    end
+  end
+
   assign peer_address = pick_valid ? pick_peer : ring_flow[7:2];
+  assign peer_select  = ({64{pick_valid}} & pick_peer_hot) | ({64{!pick_valid}} & ring_peer_select);
 
   txe_select_state u_state (
     .clk                  (gclk),
     .dec_clk              (ack_gclk),
     .rst                  (rst),
     .peer_address         (peer_address),
+    .peer_select          (peer_select),
     .peer_count           (peer_count),
     .peer_room            (peer_room_code),
     .peer_credit          (peer_credit),
@@ -206,6 +243,7 @@ module txe_select (
     .grant_count          (member_next),
     .grant_credit         (member_credit),
     .grant_enable         (member_enable),
+    .grant_room           (member_room),
     .grant_busy           (member_busy),
     .dec_flow             (span_dec_flow),
     .dec_next_flow        (span_dec_next_flow),
@@ -216,8 +254,11 @@ module txe_select (
     .dec_new_count        (dec_base),
     .dec_new_credit       (dec_credit_final),
     .dec_new_enable       (dec_enable_final),
+    .dec_new_room         (dec_room),
     .dec_new_busy         (dec_busy),
     .config_flow          (config_port_flow),
+    .config_high          (config_high_hot),
+    .config_low           (config_low_hot),
     .config_count         (config_port_count),
     .config_enable        (config_port_enable),
     .config_write         (config_port_write),
@@ -275,10 +316,25 @@ module txe_select (
     end
   end
 
+  // Halves of the flow decoded for the credit read
+  logic [15:0] load_high_hot;
+  logic [15:0] load_low_hot;
+  logic [15:0] held_high_hot;
+  logic [15:0] held_low_hot;
+
+  always_comb begin
+    for (int part = 0; part < 16; part++) begin
+      load_high_hot[part] = credit_load_flow[7:4] == 4'(part);
+      load_low_hot[part]  = credit_load_flow[3:0] == 4'(part);
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (credit_load_valid) begin
       credit_held_flow  <= credit_load_flow;
       credit_held_value <= credit_load_value;
+      held_high_hot     <= load_high_hot;
+      held_low_hot      <= load_low_hot;
     end
   end
 
@@ -298,6 +354,23 @@ module txe_select (
       new_credit = credit_load_value;
     end
   end
+
+  // The credit read's select is chosen among the decoded halves, so that
+  // the multiplexer of config_port_flow and the decode behind it stay off
+  // the read. Its select terms are flops.
+  logic select_ring;
+  logic select_held;
+  logic select_load;
+
+  assign select_ring     = config_write_apply;
+  assign select_held     = !config_write_apply && credit_held_valid;
+  assign select_load     = !config_write_apply && !credit_held_valid;
+  assign config_high_hot = ({16{select_ring}} & access_high_hot)
+                         | ({16{select_held}} & held_high_hot)
+                         | ({16{select_load}} & load_high_hot);
+  assign config_low_hot  = ({16{select_ring}} & access_low_hot)
+                         | ({16{select_held}} & held_low_hot)
+                         | ({16{select_load}} & load_low_hot);
 
   // Stall request
   // A write that starts to wait makes the ack unit skip one issue slot. The
@@ -369,6 +442,37 @@ module txe_select (
     end
   end
 
+  // Room after the grant
+  // The room of each member's new count is registered with the count, so
+  // that the pending word's room does not wait for a subtraction from the
+  // count register. It is the limit less the new count, which is
+  // limit + ~count + D with D the decrement of this cycle. The three
+  // operands are added in carry-save form ahead of one carry chain, to
+  // keep the sum about as deep as the count's own adder. The decrement's
+  // room below is formed the same way.
+  logic [7:0] room_limit [4];
+  logic [7:0] room_count [4];
+  logic [7:0] room_dec   [4];
+  logic [7:0] room_half  [4];
+  logic [6:0] room_carry [4];
+  logic [7:0] room_free  [4];
+
+  always_comb begin
+    for (int member = 0; member < 4; member++) begin
+      room_limit[member] = {2'd0, member_credit[member][5] ? 6'd32 : member_credit[member]};
+      room_count[member] = {2'd3, ~peer_count[member]};
+      room_dec[member]   = member_dec[member] ? {2'd0, span_dec_count} : 8'd0;
+      room_half[member]  = room_limit[member] ^ room_count[member] ^ room_dec[member];
+      room_carry[member] = (room_limit[member][6:0] & room_count[member][6:0])
+                         | (room_limit[member][6:0] & room_dec[member][6:0])
+                         | (room_count[member][6:0] & room_dec[member][6:0]);
+      room_free[member]  = room_half[member] + {room_carry[member], 1'b0};
+      member_room[member] = (!member_enable[member] || room_free[member][7]) ? 2'd0
+                          : (room_free[member][6:2] != 5'd0)                 ? 2'd3
+                          : room_free[member][1:0];
+    end
+  end
+
   // ------------------------------------------------------------------------
   // Least-loaded open flow of the picked peer
   // ------------------------------------------------------------------------
@@ -429,6 +533,26 @@ module txe_select (
   assign dec_credit_final = dec_hits_config ? new_credit : dec_credit;
   assign dec_enable_final = (dec_hits_config && config_write_apply) ? ring_enable : dec_enable;
   assign dec_write        = span_dec_valid;
+
+  // Room after the decrement, limit + ~count + D + 1
+  logic [7:0] dec_room_limit;
+  logic [7:0] dec_room_count;
+  logic [7:0] dec_room_step;
+  logic [7:0] dec_room_half;
+  logic [6:0] dec_room_carry;
+  logic [7:0] dec_room_free;
+
+  assign dec_room_limit = {2'd0, dec_credit_final[5] ? 6'd32 : dec_credit_final};
+  assign dec_room_count = {2'd3, ~dec_count};
+  assign dec_room_step  = {2'd0, span_dec_count};
+  assign dec_room_half  = dec_room_limit ^ dec_room_count ^ dec_room_step;
+  assign dec_room_carry = (dec_room_limit[6:0] & dec_room_count[6:0])
+                        | (dec_room_limit[6:0] & dec_room_step[6:0])
+                        | (dec_room_count[6:0] & dec_room_step[6:0]);
+  assign dec_room_free  = dec_room_half + {dec_room_carry, 1'b1};
+  assign dec_room       = (!dec_enable_final || dec_room_free[7]) ? 2'd0
+                        : (dec_room_free[6:2] != 5'd0)           ? 2'd3
+                        : dec_room_free[1:0];
 
   // ------------------------------------------------------------------------
   // Busy flow count
@@ -974,6 +1098,14 @@ module txe_select (
     rst || !s6_valid
         || ((s6_hit_last == (last_valid && (last_flow == s6_flow)))
             && (s6_hit_older == (older_valid && (older_flow == s6_flow)))));
+
+  peer_select_exact: assert property (@(posedge gclk)
+    !reset_seen || (peer_select == (64'd1 << peer_address)));
+
+  config_select_exact: assert property (@(posedge gclk)
+    rst || !config_port_write
+        || ((config_high_hot == (16'd1 << config_port_flow[7:4]))
+            && (config_low_hot == (16'd1 << config_port_flow[3:0]))));
 
   busy_any_exact: assert property (@(posedge clk)
     !reset_seen || rst || (busy_any == (flow_busy != '0)));

@@ -11,6 +11,7 @@ module txe_select_state (
   // Peer read and grant write
   // ------------------------------------------------------------------------
   input  logic [5:0]      peer_address,
+  input  logic [63:0]     peer_select,
   output logic [5:0]      peer_count  [4],
   output logic [1:0]      peer_room   [4],
   output logic [5:0]      peer_credit [4],
@@ -22,6 +23,7 @@ module txe_select_state (
   input  logic [5:0]      grant_count  [4],
   input  logic [5:0]      grant_credit [4],
   input  logic            grant_enable [4],
+  input  logic [1:0]      grant_room   [4],
   input  logic [3:0]      grant_busy,
 
   // ------------------------------------------------------------------------
@@ -36,12 +38,15 @@ module txe_select_state (
   input  logic [5:0]      dec_new_count,
   input  logic [5:0]      dec_new_credit,
   input  logic            dec_new_enable,
+  input  logic [1:0]      dec_new_room,
   input  logic            dec_new_busy,
 
   // ------------------------------------------------------------------------
   // Credit read and write
   // ------------------------------------------------------------------------
   input  logic [7:0]      config_flow,
+  input  logic [15:0]     config_high,
+  input  logic [15:0]     config_low,
   output logic [5:0]      config_count,
   output logic            config_enable,
   input  logic            config_write,
@@ -100,11 +105,13 @@ module txe_select_state (
   // ------------------------------------------------------------------------
   // A port's write lands in the array one edge after the port takes it.
   // Until then the word waits here and every read takes it from here. The
-  // ports register count, CREDIT and ENABLE only, and the room of a pending
-  // word is formed from these registers in its pending cycle. The grant
-  // port registers the new count of all four flows of the peer with the
-  // one-hot choice, so that neither the room nor the choice's select lies
-  // on the selection loop. The grant and decrement ports also register
+  // credit port registers count, CREDIT and ENABLE only, and the room of
+  // its word is formed from these registers in the pending cycle. The
+  // decrement port registers its room with the count. The grant port
+  // registers the new count and room of all four flows of the peer with
+  // the one-hot choice, so that neither the room nor the choice's select
+  // lies on the selection loop. The per-peer room sum then starts at flops
+  // for both words. The grant and decrement ports also register
   // whether each new count is above 0, because a compare of the pending
   // count would lie on the path through flow_busy to all 256 flows. The
   // grant's word registers load on grant_load, which is early and set on
@@ -115,12 +122,14 @@ module txe_select_state (
   logic [5:0] grant_word_count  [4];
   logic [5:0] grant_word_credit [4];
   logic       grant_word_enable [4];
+  logic [1:0] grant_word_room   [4];
   logic [3:0] grant_word_busy;
   logic       dec_pending;
   logic [7:0] dec_pending_flow;
   logic [5:0] dec_word_count;
   logic [5:0] dec_word_credit;
   logic       dec_word_enable;
+  logic [1:0] dec_word_room;
   logic       dec_word_busy;
   logic       config_pending;
   logic [7:0] config_pending_flow;
@@ -152,6 +161,7 @@ module txe_select_state (
         grant_word_count[member]  <= grant_count[member];
         grant_word_credit[member] <= grant_credit[member];
         grant_word_enable[member] <= grant_enable[member];
+        grant_word_room[member]   <= grant_room[member];
       end
     end
     if (dec_write) begin
@@ -159,6 +169,7 @@ module txe_select_state (
       dec_word_count   <= dec_new_count;
       dec_word_credit  <= dec_new_credit;
       dec_word_enable  <= dec_new_enable;
+      dec_word_room    <= dec_new_room;
       dec_word_busy    <= dec_new_busy;
     end
     if (config_write) begin
@@ -178,19 +189,9 @@ module txe_select_state (
   assign dec_live    = dec_pending && !rst;
   assign config_live = config_pending && !rst;
 
-  // Room of the pending words
-  logic [1:0] grant_word_room [4];
-  logic [1:0] dec_word_room;
+  // Room of the credit word
   logic [1:0] config_word_room;
 
-  always_comb begin
-    for (int member = 0; member < 4; member++) begin
-      grant_word_room[member] = room_of(grant_word_count[member], grant_word_credit[member],
-                                        grant_word_enable[member]);
-    end
-  end
-
-  assign dec_word_room    = room_of(dec_word_count, dec_word_credit, dec_word_enable);
   assign config_word_room = room_of(config_word_count, config_word_credit, config_word_enable);
 
   // Pending words in the stored form {room ^ 3, count}, and the chosen
@@ -220,18 +221,14 @@ module txe_select_state (
   // ------------------------------------------------------------------------
   // Address decode
   // ------------------------------------------------------------------------
-  logic [PEERS-1:0] peer_select;
   logic [FLOWS-1:0] dec_next_select;
   logic [FLOWS-1:0] config_select;
   logic [FLOWS-1:0] span_select;
 
   always_comb begin
-    for (int peer = 0; peer < PEERS; peer++) begin
-      peer_select[peer] = peer_address == 6'(peer);
-    end
     for (int flow = 0; flow < FLOWS; flow++) begin
       dec_next_select[flow] = dec_next_flow == 8'(flow);
-      config_select[flow]   = config_flow == 8'(flow);
+      config_select[flow]   = config_high[flow / 16] && config_low[flow % 16];
       span_select[flow]     = span_read_flow == 8'(flow);
     end
   end
@@ -515,6 +512,14 @@ module txe_select_state (
     !reset_seen || rst || !dec_write
     || ((dec_count == dec_reference_count) && (dec_setting == dec_reference_setting)));
 
+  // The grant's room, formed beside its adder, matches its stored fields.
+  for (genvar member = 0; member < 4; member++) begin : g_grant_room_check
+    grant_room_exact: assert property (@(posedge clk)
+      !reset_seen || rst || !grant_pending
+      || (grant_word_room[member] == room_of(grant_word_count[member], grant_word_credit[member],
+                                             grant_word_enable[member])));
+  end
+
   grant_loads_word: assert property (@(posedge clk)
     rst || !grant_write || grant_load);
 
@@ -526,6 +531,10 @@ module txe_select_state (
       !reset_seen || rst || !grant_pending
       || (grant_word_busy[member] == (grant_word_count[member] != 6'd0)));
   end
+
+  dec_room_exact: assert property (@(posedge clk)
+    !reset_seen || rst || !dec_pending
+    || (dec_word_room == room_of(dec_word_count, dec_word_credit, dec_word_enable)));
 
   dec_busy_exact: assert property (@(posedge clk)
     !reset_seen || rst || !dec_pending || (dec_word_busy == (dec_word_count != 6'd0)));

@@ -114,12 +114,12 @@ edge that starts cycle 0.
 =====  ==================================================================
 Cycle  Step
 =====  ==================================================================
-4      open check, least-loaded flow, new counts of the peer's four flows
-       and the one-hot choice into the grant's pending register, FSS read
-       of ``{peer, flow[1]}``, pick result registered
-5      room of the pending word formed, new word written from the pending
-       register into the flow state array, FSS data registered (both PSN
-       fields), forwarding compares registered
+4      open check, least-loaded flow, new counts and rooms of the peer's
+       four flows and the one-hot choice into the grant's pending
+       register, FSS read of ``{peer, flow[1]}``, pick result registered
+5      new word written from the pending register into the flow state
+       array, FSS data registered (both PSN fields), forwarding compares
+       registered
 6      PSN forwarded and assigned, FSS write of ``PSN + 1`` (one half by
        mask), PMM slot write queued, descriptor registered
 7      descriptor taken into the output register (empty FIFOs)
@@ -166,9 +166,11 @@ stage 6.
 
 Each flow has a count (6 bits), CREDIT (6 bits), ENABLE and a room code
 (2 bits) in flip-flops. The room code is ``min(3, min(CREDIT, 32) - count)``
-while the flow is open and 0 otherwise. It is computed in the cycle in which
-the flow's new word is pending (section 3.5), from the values that the flow
-has after every update of the cycle that formed the word, so it is exact.
+while the flow is open and 0 otherwise. It is computed from the values that
+the flow has after every update of the cycle that formed its new word, so it
+is exact. The room of a grant or a decrement is computed in its own cycle,
+and the room of a credit word in the cycle in which the word is pending
+(section 3.5).
 The open check, the least-loaded choice and ``peer_room`` read the stored
 codes and do no arithmetic per flow.
 
@@ -218,16 +220,21 @@ output.
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each write port loads a pending register with its flow, new count, CREDIT
-and ENABLE at the edge that ends its cycle. The room code of a pending word
-is formed in its pending cycle from these registers. The array takes the
-three pending words at the next edge, so every write of the array comes
-from a register. This keeps the selection loop within the pending registers
-and the choice, and leaves the 64-to-1 peer read, the room arithmetic and
-the write to 256 flows as separate register-to-register paths. The grant
-and decrement ports also register a busy bit, which is 1 when the new
-count is above 0, so that ``flow_busy`` takes a pending word's busy state
-from a flop and not from a compare of its count. The busy bit is formed
-beside the new count and not from it: a grant takes a count to 0 only
+and ENABLE at the edge that ends its cycle. The room code of a credit word
+is formed in its pending cycle from these registers. The grant port
+registers the room of each of the four flows beside its count, and the
+decrement port the room of its flow. The room is ``min(CREDIT, 32)`` less
+the new count (``count + 1 - D`` for a grant, ``count - D`` for a decrement
+of ``D``), summed in carry-save form beside the count's adder and limited to
+0 to 3, so that the room sum of section 3.2 starts at flops for both words.
+The array takes the three pending words at the next edge, so every write of
+the array comes from a register. This keeps the selection loop within the
+pending registers and the choice, and leaves the 64-to-1 peer read, the room
+arithmetic and the write to 256 flows as separate register-to-register
+paths. The grant and decrement ports also register a busy bit, which is 1
+when the new count is above 0, so that ``flow_busy`` takes a pending word's
+busy state from a flop and not from a compare of its count. The busy bit is
+formed beside the new count and not from it: a grant takes a count to 0 only
 from 63, or from ``D - 1`` with a decrement of ``D``, and a decrement only
 from ``D``. The pending registers are listed below.
 
@@ -235,10 +242,11 @@ from ``D``. The pending registers are listed below.
 Register            Loaded from                   Contents
 ==================  ============================  =================================
 grant pending       grant port, cycle ``c``       peer, one-hot choice, and count,
-                                                  CREDIT, ENABLE and busy bit of
-                                                  each of the peer's four flows
-decrement pending   decrement port, cycle ``c``   flow, count, CREDIT, ENABLE,
-                                                  busy bit
+                                                  room, CREDIT, ENABLE and busy
+                                                  bit of each of the peer's four
+                                                  flows
+decrement pending   decrement port, cycle ``c``   flow, count, room, CREDIT,
+                                                  ENABLE, busy bit
 credit pending      credit port, cycle ``c``      flow, count, CREDIT, ENABLE
 ==================  ============================  =================================
 
@@ -255,12 +263,12 @@ and the way each one takes a pending word are listed below.
 =================================  ==================================  ================================================
 Reader                             Address                             Forwarding
 =================================  ==================================  ================================================
-grant (peer read, four flows)      ``pick_peer``                       peer compared with the grant's peer and
+grant (peer read, four flows)      ``pick_peer_hot``                   peer compared with the grant's peer and
                                                                        member taken by its choice bit, ``{peer,
                                                                        member}`` compared with the other pending
                                                                        flows, per member
-FLOW_CONFIG read                   ``access_addr[7:2]`` in a cycle     as the grant read, member ``access_addr[1:0]``
-                                   without a pick
+FLOW_CONFIG read                   decodes of ``access_addr[7:2]`` in  as the grant read, member ``access_addr[1:0]``
+                                   a cycle without a pick
 decrement                          ``span_dec_next_flow``, one cycle   flow compared with the pending flows in
                                    ahead, then ``span_dec_flow``       both cycles, CREDIT and ENABLE from the
                                                                        credit pending register
@@ -277,6 +285,16 @@ span (``span_read_count``)         ``span_read_flow``                  flow comp
 The compares do not wait for the array read. The grant, decrement and
 credit reads also return CREDIT and ENABLE, which only the credit pending
 register can hold.
+
+The peer read and the credit read take their selects from one-hot decodes
+held in flops, so that no decode lies between a flop and the read. The
+peer read selects its peer from ``pick_peer_hot`` while ``pick_valid`` is 1
+and otherwise as the AND of decodes of ``access_addr[7:4]`` and
+``access_addr[3:2]`` loaded with ``access_addr``. The credit read selects
+each flow as the AND of the decodes of its upper and lower four bits. Each
+decode is taken from one loaded with ``access_addr`` for a ring write, from
+one loaded with the held credit's flow, or from a decode of
+``credit_load_flow``, and the terms that choose among them are flops.
 
 The decrement read is made one cycle early, because the 256 flows' copy
 words are spread over much of the die and the read alone takes most of a
@@ -309,7 +327,9 @@ registers that copy and ``reg_valid`` once more, as ``access_addr``,
 core's copy sits by the ring slave, across the die from the flow state
 array that the address selects. Every use of the access in the selector
 reads these registers, so each access below starts one cycle after
-``reg_valid``, in the ``access_valid`` cycle.
+``reg_valid``, in the ``access_valid`` cycle. ``access_addr`` and its
+one-hot decodes (section 3.5) also load while ``rst`` is asserted, so that
+the peer read's select matches the address from the reset on.
 
 A FLOW_CONFIG write takes the credit port in its ``access_valid`` cycle,
 and ``reg_done`` follows at the next edge. An ack credit of the same flow in

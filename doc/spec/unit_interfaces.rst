@@ -97,6 +97,7 @@ Signal                     Dir  Width  Meaning
 ``pick_valid``             M>F  1      a packet is offered in this cycle
 ``pick_queue``             M>F  7      its queue
 ``pick_peer``              M>F  6      its peer
+``pick_peer_hot``          M>F  64     one-hot decode of ``pick_peer``, registered
 ``pick_tag``               M>F  10     tag of its chunk
 ``pick_slot``              M>F  5      packet index within the chunk
 ``pick_chunk_last``        M>F  1      last packet of the chunk
