@@ -660,24 +660,59 @@ top level compares every
 valid buffer entry with the MT bank model once the intake's operations on
 its tag have landed. These checks run in every testbench run.
 
-``test=random_queues`` reads the figures below on this RTL, in requests or
-descriptors per 1,000 cycles. Every phase still misses the 995 of the
-*lundy_txe interface*, section 4.1, and the run fails. Each load result
-still holds stage 2 for a cycle, because it shares the per-queue main
-write port with every post to an idle queue, and the load engine still
-runs one load at a time.
+With the stage buffer alone, every phase of ``test=random_queues`` still
+missed the 995 of the *lundy_txe interface*, section 4.1 (the figures before
+in the table further below). The testbench passed all 12 runs and
+``test=retire_rate``, ``test=capacity`` read 897 and 904, and sign-off's
+size check read 148,774 cells.
 
-=====  ============  ========================  ===========================
-Seed   Random        Queues 0 to 3, requests   Queues 0 to 3, descriptors
-=====  ============  ========================  ===========================
-7      971           606                       531
-1      970           655                       584
-2      974           840                       840
-=====  ============  ========================  ===========================
+Each load result then held stage 2 for a cycle, because it shared the
+per-queue main write port with every post to an idle queue, and a post to a
+queue whose pick result arrived in the same cycle waited for one more. In
+the random phase these took about 20 and 8 of the 29 cycles lost in 1,000.
+A plain load result now waits in the load engine until stage 2 leaves the
+main port free, and it holds stage 2 only when another load waits to start
+or after 15 cycles. A waiting result of one packet with nothing linked
+behind it is offered to the pick from the load engine's registers, and its
+grant ends the load without any per-queue write. Posts to the loading queue
+pass a waiting result, and a post behind a message that the grant in the
+same cycle ends is taken as a post to an idle queue (*Message side*,
+sections 3.2, 4.1 to 4.3). The tail and pending fields got a port of their
+own, selected by the load only while it holds stage 2. No per-queue write
+waits for the word compare of the load result, whose follow is registered
+for the new selects.
+
+Assertions in simulation compare each of these with the state that it
+stands for. A result lands beside a post only when that post writes no main
+field, no post passes a result whose entry is unlinked, and the registered
+follow equals the one computed from the word. An offered result equals the
+intake's image of its MT word, and its grant is the end of its message with
+the follow that a landing would have written. A post linked behind a waiting
+result is found in the landed link or in the queue's LOAD after the grant,
+and a post taken as idle meets a grant that leaves its queue IDLE. They run
+in every testbench run, beside the image and bank checks of the stage
+buffer.
+
+``test=random_queues`` reads the figures below, each before and after the
+change, in requests or descriptors per 1,000 cycles. The random phase now
+passes at all three seeds. The phase on queues 0 to 3 still misses, because
+the load engine runs one load at a time and a queue's next message is
+loaded only after its current one ends. Its figures rise at seed 7 and fall
+at seeds 1 and 2, where its backlog still drains past the run's limit, and
+the run fails.
+
+=====  ==============  =========================  ===========================
+Seed   Random          Queues 0 to 3, requests    Queues 0 to 3, descriptors
+=====  ==============  =========================  ===========================
+7      971, 995        606, 741                   531, 674
+1      970, 996        655, 635                   584, 560
+2      974, 996        840, 619                   840, 542
+=====  ==============  =========================  ===========================
 
 The testbench passes all 12 runs and ``test=retire_rate``, and
-``test=capacity`` reads 897 and 904. Sign-off's size check reads 148,774
-cells on the intake change alone.
+``test=capacity`` reads 897 and 904. ``test=latency`` reads 9 cycles at
+most and 940 descriptors per 1,000 cycles with four queues to one peer, as
+before. Sign-off's size check reads 148,583 cells.
 
 The macros follow the data flow. The four MT banks form a 2 x 2 stack
 (84 um tall) against the north edge in the west half, next to the intake and

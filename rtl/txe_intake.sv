@@ -337,6 +337,7 @@ module txe_intake
   logic [6:0]            s2_queue;
   logic [NUM_QUEUES-1:0] s2_hit;
   logic [NUM_QUEUES-1:0] main_hit;
+  logic [NUM_QUEUES-1:0] tail_hit;
   logic [NUM_QUEUES-1:0] grant_hit;
   logic [NUM_QUEUES-1:0] reuse_hit;
   logic [NUM_QUEUES-1:0] cancel_hit;
@@ -350,18 +351,31 @@ module txe_intake
   logic                  choice_valid;
   logic [NUM_QUEUES-1:0] choice_hit;
   logic                  load_process;
-  logic                  load_process_queue;
-  logic                  load_process_port;
+  logic                  load_hold;
+  logic                  load_shared;
+  logic                  load_none;
+  logic                  load_land;
+  logic                  load_end;
+  logic                  seg_free;
+  logic                  offer_take;
+  logic                  offer_choice;
+  logic                  offer_busy;
+  logic                  offer_old;
+  logic                  offer_pick;
+  logic                  grant;
+  logic                  pick_last_old;
+  logic [1:0]            load_follow;
   logic [6:0]            load_queue;
   logic [NUM_QUEUES-1:0] load_hit;
   logic                  load_next_valid;
   logic [NUM_QUEUES-1:0] load_next_hit;
 
-  // The selects of the write ports are one-hot registers, so that no
-  // per-queue enable waits for a decoder. A post and a load result never meet
-  // in one cycle (stage 2 holds while a load result is processed), so they
-  // share the main write port.
-  assign main_hit  = load_process_queue ? load_hit : s2_hit;
+  // The selects of the write ports are one-hot registers or a 2:1 choice of
+  // two of them. A load result lands on the segment fields only in a cycle in
+  // which stage 2 writes none of them, and on the tail fields only while
+  // stage 2 is held for it.
+  assign main_hit  = load_land ? load_hit : s2_hit;
+  assign tail_hit  = load_hold ? load_hit : s2_hit;
   assign grant_hit = pick_hit_old;
 
   // reuse_queue and cancel_queue come with their one-hot form
@@ -453,15 +467,15 @@ module txe_intake
   end
 
   // Pick port
-  chunk_t     pick_row;
-  logic [4:0] pick_row_slot;
+  chunk_t     pick_read;
+  logic [4:0] pick_read_slot;
 
   always_comb begin
-    pick_row      = '0;
-    pick_row_slot = '0;
+    pick_read      = '0;
+    pick_read_slot = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      pick_row      |= seg_chunk[q] & {$bits(chunk_t){choice_hit[q]}};
-      pick_row_slot |= seg_slot[q] & {5{choice_hit[q]}};
+      pick_read      |= seg_chunk[q] & {$bits(chunk_t){choice_hit[q]}};
+      pick_read_slot |= seg_slot[q] & {5{choice_hit[q]}};
     end
   end
 
@@ -508,7 +522,16 @@ module txe_intake
   assign s2_status  = s2_malformed ? STATUS_MALFORMED : (!s2_enabled ? STATUS_DISABLED : STATUS_OK);
 
   assign s2_multi   = s2_status == STATUS_OK && s2_long;
-  assign s2_direct  = s2_status == STATUS_OK && s2_seg == SEG_IDLE;
+
+  // A queue whose message ends with the grant in this cycle counts as idle,
+  // so a post to it is loaded at once and not linked behind the end.
+  logic s2_ends;
+  logic s2_idle;
+
+  assign s2_ends    = grant_end && pick_last_old && pick_queue_old == s2_queue
+                   && s2_seg == SEG_SEND && s2_follow == LINK_NONE;
+  assign s2_idle    = s2_seg == SEG_IDLE || s2_ends;
+  assign s2_direct  = s2_status == STATUS_OK && s2_idle;
 
   // A zero-packet message is done at once unless the segmenter will still
   // read its entry on the way to its successor, in which case the load
@@ -518,7 +541,17 @@ module txe_intake
   logic s2_zero_now;
 
   assign s2_follows_last = s2_seg == SEG_SEND && s2_follow == LINK_NONE;
-  assign s2_zero_now     = s2_status != STATUS_OK && (s2_seg == SEG_IDLE || s2_follows_last);
+  assign s2_zero_now     = s2_status != STATUS_OK && (s2_idle || s2_follows_last);
+
+  // A post to a queue whose load result waits sees the queue in LOAD. It
+  // links behind the result when that has nothing behind it, as a post
+  // behind a sending last chunk does, but an error entry is then stepped
+  // over by the load engine and not done at once.
+  logic s2_behind_load;
+  logic s2_links;
+
+  assign s2_behind_load = load_shared && load_none && s2_queue == load_queue;
+  assign s2_links       = (s2_follows_last && !s2_zero_now && !s2_ends) || s2_behind_load;
 
   // Tags: the entry (when the tail is pending), the new tail, the second chunk
   always_comb begin
@@ -640,14 +673,13 @@ module txe_intake
 
   assign s2_block = (s2_pending && !tag_ready[0])
                   || post_more
-                  || load_process_port
-                  || (load_busy && load_queue == s2_queue)
-                  || (cancel_valid && cancel_queue == s2_queue)
-                  || (pick_valid_old && pick_queue_old == s2_queue);
+                  || load_hold
+                  || (load_busy && !load_shared && load_queue == s2_queue)
+                  || (cancel_valid && cancel_queue == s2_queue);
 
   assign s2_post  = s2_valid && !s2_block;
   assign s2_ready = !s2_valid || s2_post;
-  assign tag_take = s2_post ? s2_take : {1'b0, load_process && load_fresh && !load_skip};
+  assign tag_take = s2_post ? s2_take : {1'b0, load_land && load_fresh && !load_skip};
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -851,7 +883,7 @@ module txe_intake
     end else begin
       zero_written    <= zero_write;
       zero_done_valid <= zero_written || skip_done;
-      skip_done       <= (load_process && load_skip) || (skip_done && zero_written);
+      skip_done       <= (load_land && load_skip) || (skip_done && zero_written);
     end
   end
 
@@ -907,7 +939,7 @@ module txe_intake
     end
   end
 
-  assign stage_fill = stage_free & {STAGE_ENTRIES{s2_post && s2_seg != SEG_IDLE}};
+  assign stage_fill = stage_free & {STAGE_ENTRIES{s2_post && !s2_idle}};
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -969,8 +1001,9 @@ module txe_intake
   logic [63:0]           load_base;
   logic [6:0]            load_chunk;
   logic                  load_last;
-  logic [1:0]            load_follow;
   logic [4:0]            load_last_count;
+  logic [9:0]            load_tail_now;
+  logic                  load_pending_now;
 
   // The next load is chosen ahead by round robin and held as a one-hot
   // select, so that a load starts from registers. A queue stays in LOAD or
@@ -1055,7 +1088,7 @@ module txe_intake
         load_wait    <= 1'b0;
         load_process <= 1'b1;
       end
-      if (load_process) begin
+      if (load_end) begin
         load_process     <= 1'b0;
         load_chunk_valid <= !load_skip && !load_last && load_fresh;
         load_first_valid <= !load_skip && (!load_last || load_reuse);
@@ -1074,7 +1107,7 @@ module txe_intake
     if (load_start) begin
       load_busy_next = 1'b1;
     end
-    if (load_process) begin
+    if (load_end) begin
       load_busy_next = !load_skip && (!load_last || load_reuse);
     end
     if (emit_load_first && channel_free) begin
@@ -1089,14 +1122,55 @@ module txe_intake
     load_busy <= load_busy_next;
   end
 
-  // Copies of load_process select the queue and the data of the main write
-  // port, so that neither waits for the fanout tree of the original. The
-  // port copy also holds stage 2, so that synthesis still sees a post and
-  // a load result exclude each other on the port. keep stops synthesis
-  // from merging them back.
-  (* keep *) always_ff @(posedge gclk) begin
-    load_process_queue <= !rst && !load_process && load_wait && load_rvalid;
-    load_process_port  <= !rst && !load_process && load_wait && load_rvalid;
+  // Load result
+  // A plain result (last chunk, neither reused nor an error) takes no tag
+  // and no tail, so the load engine holds it until stage 2 leaves the main
+  // port free. It holds stage 2 itself only while another load waits or
+  // after LOAD_PATIENCE cycles. Posts to its queue pass it unless its own
+  // entry is unlinked, because a LINK would change the word that it holds.
+  localparam logic [3:0] LOAD_PATIENCE = 4'd15;
+
+  logic       load_plain;
+  logic       load_single;
+  logic       load_offered;
+  logic       load_entry;
+  logic [3:0] load_age;
+
+  assign load_plain   = !load_skip && load_last && !load_reuse;
+  assign load_offered = load_single && load_none;
+  assign load_entry   = !load_process && load_wait && load_rvalid;
+  assign seg_free     = !s2_valid || !(s2_seg == SEG_IDLE || (s2_seg == SEG_SEND && s2_follow == LINK_NONE)
+                                       || (s2_queue == load_queue && load_none));
+  assign load_land    = load_process && !offer_busy && (load_hold || seg_free);
+  assign load_end     = load_land || (grant && offer_old);
+
+  always_ff @(posedge gclk) begin
+    if (load_entry) begin
+      load_single <= load_plain && load_word[F_COUNT +: 5] == '0;
+      load_age    <= '0;
+    end else if (load_age != LOAD_PATIENCE) begin
+      load_age <= load_age + 4'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    load_shared <= !rst && (load_entry ? load_plain && !load_word[F_PENDING] : load_shared && !load_end);
+  end
+
+  // Follow NONE of the waiting result, registered from the tail that this
+  // cycle leaves, so that no per-queue port waits for the word compare
+  always_ff @(posedge gclk) begin
+    load_none <= (load_skip || load_last)
+              && (load_word[F_PENDING]
+                  || (load_word[F_NEXT +: 10] == load_tail_now
+                      && !(load_pending_now && !(cancel_clear && cancel_queue == load_queue))));
+  end
+
+  always_ff @(posedge gclk) begin
+    load_hold <= !rst && ((load_entry && !load_plain)
+                          || (load_process && !load_end
+                              && !(offer_take || offer_choice || (pick_valid && offer_pick))
+                              && (load_hold || load_age == LOAD_PATIENCE || load_next_valid)));
   end
 
   // Queues held by the load engine, the running load while busy and the
@@ -1121,12 +1195,14 @@ module txe_intake
       load_reuse <= start_reuse;
       load_tag   <= start_reuse ? start_tag : start_link;
     end
+    if (load_wait || load_process) begin
+      load_tail    <= load_tail_now;
+      load_pending <= load_pending_now && !(cancel_clear && cancel_queue == load_queue);
+    end
     if (load_wait) begin
-      load_tail             <= result_tail;
-      load_pending          <= result_pending && !(cancel_clear && cancel_queue == load_queue);
       load_queue_last_count <= result_last_count;
     end
-    if (load_process) begin
+    if (load_land) begin
       load_first_tag                 <= load_tag;
       load_first_word                <= load_base;
       load_first_word[F_COUNT +: 5]  <= load_last ? load_last_count : 5'd31;
@@ -1173,7 +1249,6 @@ module txe_intake
   logic [5:0]            pick_peer_old;
   logic [4:0]            pick_slot_old;
   logic                  pick_chunk_last_old;
-  logic                  pick_last_old;
   logic [4:0]            select_last_slot;
 
   // Arbitration, first cycle
@@ -1246,22 +1321,51 @@ module txe_intake
   assign eligible_first = eligible_twice & ~eligible_below;
   assign choice_select  = eligible_first[NUM_QUEUES +: NUM_QUEUES] | eligible_first[0 +: NUM_QUEUES];
   assign choice_any     = cfg_enable && |eligible;
-  assign choice_valid   = round_valid || direct_valid;
+  assign choice_valid   = round_valid || direct_valid || offer_choice;
 
   // A message posted to an idle queue becomes the choice at once when no
   // other queue is eligible. This keeps the uncontended schedule at the
   // length of a one-cycle pick.
   assign direct_offer = cfg_enable && s2_post && s2_direct;
 
+  // Offer of a waiting load result
+  // A plain one-packet result with nothing linked behind it goes to the
+  // choice ahead of the round robin, which keeps its mask for the next
+  // cycle. It is not offered while another load waits or when it can land
+  // now, and one offer at a time is on its way to a pick result.
+  logic [5:0] load_peer;
+  logic       offer_peer;
+
+  assign load_peer    = load_base[12:7];
+  assign offer_busy   = offer_choice || (pick_valid && offer_pick) || offer_old;
+  assign offer_take   = cfg_enable && load_process && load_offered && !load_next_valid && offer_peer
+                      && !offer_busy && !load_hold && !seg_free;
+
+  always_ff @(posedge gclk) begin
+    offer_peer <= peer_idle[load_peer] && !(load_peer == pick_peer && peer_kill);
+  end
+
   always_ff @(posedge gclk) begin
     if (rst) begin
-      round_valid  <= 1'b0;
-      direct_valid <= 1'b0;
-      pick_mask    <= '0;
+      offer_pick <= 1'b0;
+      offer_old  <= 1'b0;
     end else begin
-      round_valid  <= choice_any;
-      direct_valid <= direct_offer && !choice_any;
-      if (choice_any) begin
+      offer_pick <= offer_choice;
+      offer_old  <= pick_valid && offer_pick;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      round_valid    <= 1'b0;
+      direct_valid   <= 1'b0;
+      offer_choice   <= 1'b0;
+      pick_mask      <= '0;
+    end else begin
+      round_valid    <= choice_any && !offer_take;
+      direct_valid   <= direct_offer && !choice_any && !offer_take;
+      offer_choice   <= offer_take;
+      if (choice_any && !offer_take) begin
         pick_mask <= eligible_below[NUM_QUEUES] ? eligible_below[0 +: NUM_QUEUES]
                                                 : eligible_below[NUM_QUEUES +: NUM_QUEUES];
       end
@@ -1276,12 +1380,14 @@ module txe_intake
   assign direct_select = s2_hit & {NUM_QUEUES{direct_offer && !choice_any}};
 
   (* keep *) always_ff @(posedge gclk) begin
-    choice_hit <= choice_select | direct_select;
+    choice_hit <= offer_take ? load_hit : choice_select | direct_select;
   end
 
   // The round robin excludes the choice through a copy of choice_hit,
   // because the original also drives the field read and arrives late at
-  // every queue. keep on both stops synthesis from merging them.
+  // every queue. keep on both stops synthesis from merging them. The copy
+  // leaves out an offered load result, whose queue is not eligible, and
+  // keeps the round robin's choice that the offer displaced out for a cycle.
   (* keep *) always_ff @(posedge gclk) begin
     choice_hit_copy <= choice_select | direct_select;
   end
@@ -1291,7 +1397,27 @@ module txe_intake
   // picks that it does not yet include. A choice that fails is dropped and
   // its queue stays eligible. The test reads the chosen peer's two results
   // through the peer field of the choice, and pick_valid selects one of
-  // them last. choice_hit is one-hot whenever choice_valid is 1.
+  // them last. choice_hit is one-hot whenever choice_valid is 1. An offered
+  // load result is read from the load engine, which holds it until the load
+  // ends.
+  chunk_t     pick_row;
+  chunk_t     offer_row;
+  logic [4:0] pick_row_slot;
+
+  always_comb begin
+    offer_row            = '0;
+    offer_row.tag        = load_tag;
+    offer_row.chunk      = load_chunk;
+    offer_row.last_count = load_last_count;
+    offer_row.last_chunk = 1'b1;
+    offer_row.peer       = load_peer;
+    offer_row.cookie     = load_base[28:13];
+    offer_row.mtu        = load_base[31:29];
+  end
+
+  assign pick_row      = offer_choice ? offer_row : pick_read;
+  assign pick_row_slot = offer_choice ? 5'd0 : pick_read_slot;
+
   always_comb begin
     for (int p = 0; p < NUM_PEERS; p++) begin
       choice_peer_hot[p] = pick_row.peer == 6'(p);
@@ -1337,8 +1463,6 @@ module txe_intake
   // ------------------------------------------------------------------------
   // Per-queue state update
   // ------------------------------------------------------------------------
-  logic       grant;
-
   assign grant     = pick_result_valid && pick_result_grant;
   assign grant_end = grant && pick_chunk_last_old;
 
@@ -1355,9 +1479,10 @@ module txe_intake
   logic [9:0] main_tail;
   logic       main_pending;
 
+  // Segment fields
   always_comb begin
     main_chunk = '0;
-    if (load_process_port) begin
+    if (load_land) begin
       main_state_write      = 1'b1;
       main_state            = load_skip ? ((load_follow == LINK_VALID) ? SEG_LOAD : SEG_IDLE) : SEG_SEND;
       main_chunk_write      = !load_skip;
@@ -1371,9 +1496,6 @@ module txe_intake
       main_link_write       = 1'b1;
       main_link             = (load_fresh && !load_skip) ? tag_next0 : load_word[F_NEXT +: 10];
       main_follow           = load_follow;
-      main_tail_write       = load_fresh && !load_skip && load_pending && load_tail == load_tag;
-      main_tail             = tag_next0;
-      main_pending          = 1'b1;
     end else begin
       main_state_write      = s2_post && s2_direct;
       main_state            = SEG_SEND;
@@ -1385,7 +1507,7 @@ module txe_intake
       main_chunk.peer       = s2_peer;
       main_chunk.cookie     = s2_cookie;
       main_chunk.mtu        = s2_mtu;
-      main_link_write       = s2_post && (s2_direct || s2_follows_last);
+      main_link_write       = s2_post && (s2_direct || s2_follows_last || s2_behind_load);
       if (s2_direct && s2_multi) begin
         main_link   = s2_chunk_tag;
         main_follow = s2_chunk_fresh ? LINK_CHUNK : LINK_WAIT;
@@ -1396,11 +1518,28 @@ module txe_intake
         main_link   = s2_entry_tag;
         main_follow = LINK_VALID;
       end
-      main_tail_write       = s2_post;
-      main_tail             = s2_next_fresh ? s2_next_tag : s2_entry_tag;
-      main_pending          = !s2_next_fresh;
     end
   end
+
+  // Tail fields
+  always_comb begin
+    if (load_hold) begin
+      main_tail_write = load_land && load_fresh && !load_skip && load_pending && load_tail == load_tag;
+      main_tail       = tag_next0;
+      main_pending    = 1'b1;
+    end else begin
+      main_tail_write = s2_post;
+      main_tail       = s2_next_fresh ? s2_next_tag : s2_entry_tag;
+      main_pending    = !s2_next_fresh;
+    end
+  end
+
+  // The load engine's copy of its queue's tail takes this cycle's write
+  logic load_tail_write;
+
+  assign load_tail_write  = main_tail_write && (load_hold || s2_queue == load_queue);
+  assign load_tail_now    = load_tail_write ? main_tail : result_tail;
+  assign load_pending_now = load_tail_write ? main_pending : result_pending;
 
   assign cancel_clear = cancel_valid && cancel_pending && cancel_tail == cancel_tag;
 
@@ -1415,7 +1554,7 @@ module txe_intake
 
   always_ff @(posedge gclk) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (rst || (main_tail_write && main_hit[q])) begin
+      if (rst || (main_tail_write && tail_hit[q])) begin
         tail[q] <= (tail_set & 10'(q)) | (tail_clear & ~10'(q));
       end
     end
@@ -1428,7 +1567,7 @@ module txe_intake
       end
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (main_tail_write && main_hit[q]) begin
+        if (main_tail_write && tail_hit[q]) begin
           pending[q] <= main_pending;
         end
         if (cancel_clear && cancel_hit[q]) begin
@@ -1447,17 +1586,34 @@ module txe_intake
     end
   end
 
+  // Follow at a chunk end
+  // The grant of an offered load result reads the result's follow, because
+  // its queue still holds the follow of the message before. A post that
+  // links behind it in the same cycle makes it VALID, as if the link had
+  // been written first.
+  logic       grant_link;
+  logic [1:0] grant_follow [NUM_QUEUES];
+
+  assign grant_link = s2_post && s2_links && s2_queue == pick_queue_old;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      grant_follow[q] = (grant_link || (offer_old && !load_none)) ? LINK_VALID
+                                                                  : (offer_old ? LINK_NONE : seg_follow[q]);
+    end
+  end
+
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       seg_state_next[q] = seg_state[q];
       if (rst) begin
         seg_state_next[q] = SEG_IDLE;
-      end else if (grant_end && grant_hit[q]) begin
-        seg_state_next[q] = end_state(pick_last_old, seg_follow[q]);
-      end else if (reuse_valid && reuse_hit[q]) begin
-        seg_state_next[q] = SEG_REUSE;
       end else if (main_state_write && main_hit[q]) begin
         seg_state_next[q] = main_state;
+      end else if (grant_end && grant_hit[q]) begin
+        seg_state_next[q] = end_state(pick_last_old, grant_follow[q]);
+      end else if (reuse_valid && reuse_hit[q]) begin
+        seg_state_next[q] = SEG_REUSE;
       end
     end
   end
@@ -1504,10 +1660,10 @@ module txe_intake
         seg_link[q]   <= main_link;
         seg_follow[q] <= main_follow;
       end
-      if (grant && grant_hit[q]) begin
-        seg_slot[q] <= pick_slot_old + 5'd1;
-      end else if (main_chunk_write && main_hit[q]) begin
+      if (main_chunk_write && main_hit[q]) begin
         seg_slot[q] <= '0;
+      end else if (grant && grant_hit[q]) begin
+        seg_slot[q] <= pick_slot_old + 5'd1;
       end
     end
   end
@@ -1527,6 +1683,7 @@ module txe_intake
   } queue_copy_t;
 
   logic [6:0]  main_queue;
+  logic [6:0]  tail_queue;
   logic [6:0]  side_queue [2];
   queue_copy_t side_read  [2];
   queue_copy_t side_copy  [2];
@@ -1535,7 +1692,8 @@ module txe_intake
   logic [2:0]  copy_state;
   logic [1:0]  copy_follow;
 
-  assign main_queue    = load_process ? load_queue : s2_queue;
+  assign main_queue    = load_land ? load_queue : s2_queue;
+  assign tail_queue    = load_hold ? load_queue : s2_queue;
   assign side_queue[0] = s2_queue;
   assign side_queue[1] = s1_request[6:0];
   assign side_read[0]  = {s2_tail, s2_pending, s2_seg, s2_follow};
@@ -1547,19 +1705,20 @@ module txe_intake
     for (int side = 0; side < 2; side++) begin
       queue_copy_t copy;
       copy = side_read[side];
-      if (main_tail_write && main_queue == side_queue[side]) begin
+      if (main_tail_write && tail_queue == side_queue[side]) begin
         copy.tail    = main_tail;
         copy.pending = main_pending;
       end
       if (cancel_clear && cancel_queue == side_queue[side]) begin
         copy.pending = 1'b0;
       end
-      if (grant_end && pick_queue_old == side_queue[side]) begin
-        copy.state = end_state(pick_last_old, copy.follow);
+      if (main_state_write && main_queue == side_queue[side]) begin
+        copy.state = main_state;
+      end else if (grant_end && pick_queue_old == side_queue[side]) begin
+        copy.state = end_state(pick_last_old, (grant_link || (offer_old && !load_none)) ? LINK_VALID
+                                                                                        : (offer_old ? LINK_NONE : copy.follow));
       end else if (reuse_valid && reuse_queue == side_queue[side]) begin
         copy.state = SEG_REUSE;
-      end else if (main_state_write && main_queue == side_queue[side]) begin
-        copy.state = main_state;
       end
       if (main_link_write && main_queue == side_queue[side]) begin
         copy.follow = main_follow;
@@ -1697,14 +1856,14 @@ module txe_intake
       if (s2_post && s2_pending) begin
         link_posts <= link_posts + 1;
       end
-      if (load_process) begin
+      if (load_end) begin
         image_checks        <= image_checks + 1;
         image_staged_checks <= image_staged_checks + 64'(load_staged);
       end
       assert (!(mt_valid && mt_ready && mt_op == OP_READ && link_queued[mt_tag]))
         else $error("txe_intake: MT read of tag %0d passes its queued LINK", mt_tag);
-      assert (!load_process || (image_valid[load_tag]
-                                && ((load_word ^ word_image[load_tag]) & image_mask) == '0))
+      assert (!load_end || (image_valid[load_tag]
+                            && ((load_word ^ word_image[load_tag]) & image_mask) == '0))
         else $error("txe_intake: load of tag %0d reads %h, intake wrote %h", load_tag, load_word,
                     word_image[load_tag]);
     end
@@ -1713,6 +1872,97 @@ module txe_intake
   final begin
     $display("txe_intake: %0d loads checked against the written word, %0d of them staged, %0d pending links posted",
              image_checks, image_staged_checks, link_posts);
+  end
+
+  // Waiting load results
+  // Each check compares a bypass with the state that it stands for. A
+  // result lands beside a post only when the post writes no main field, a
+  // post passes only a result whose own entry is linked, and the registered
+  // follow is the one computed from the word. An offered result reads as its
+  // MT word, and its grant ends its message with the follow that a landing
+  // would have written. A post behind a waiting result is found in the
+  // landed link or behind the LOAD of the ended queue, and a post taken as
+  // idle meets a grant that leaves its queue IDLE.
+  longint     load_waits;
+  longint     offer_grants;
+  longint     grant_links;
+  longint     behind_posts;
+  longint     ending_posts;
+  logic       behind_valid;
+  logic [9:0] behind_tag;
+
+  always_ff @(posedge gclk) begin
+    if (rst || load_end) begin
+      behind_valid <= 1'b0;
+    end else if (s2_post && s2_behind_load) begin
+      behind_valid <= 1'b1;
+      behind_tag   <= s2_entry_tag;
+    end
+  end
+
+  initial begin
+    load_waits     = 0;
+    offer_grants   = 0;
+    grant_links    = 0;
+    behind_posts   = 0;
+    ending_posts   = 0;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst) begin
+      if (load_process && !load_end) begin
+        load_waits <= load_waits + 1;
+      end
+      if (grant && offer_old) begin
+        offer_grants <= offer_grants + 1;
+      end
+      if (grant_end && grant_link) begin
+        grant_links <= grant_links + 1;
+      end
+      if (s2_post && s2_behind_load) begin
+        behind_posts <= behind_posts + 1;
+      end
+      if (s2_post && s2_ends) begin
+        ending_posts <= ending_posts + 1;
+      end
+      assert (!(load_land && !load_hold && s2_post && (s2_direct || s2_follows_last)))
+        else $error("txe_intake: load result of queue %0d lands beside a post to an idle or ending queue", load_queue);
+      assert (!(load_process && s2_post && s2_queue == load_queue && !load_shared))
+        else $error("txe_intake: post to queue %0d while its unlinked load result waits", load_queue);
+      assert (!(load_land && load_plain && behind_valid)
+              || (main_link == behind_tag && main_follow == LINK_VALID))
+        else $error("txe_intake: load result of queue %0d lands without the link of the post behind it", load_queue);
+      assert (!(grant && offer_old && behind_valid)
+              || (seg_link[load_queue] == behind_tag && seg_state_next[load_queue] == SEG_LOAD))
+        else $error("txe_intake: offered result of queue %0d ends without the link of the post behind it", load_queue);
+      assert (!load_process || load_none == (load_follow == LINK_NONE))
+        else $error("txe_intake: registered follow of the load result of queue %0d differs", load_queue);
+      assert (!(load_process && !load_plain && !load_land))
+        else $error("txe_intake: load result of queue %0d that needs stage 2 waits", load_queue);
+      assert (!offer_choice || (load_process && load_single && seg_state[load_queue] == SEG_LOAD
+                                && offer_row.peer == word_image[load_tag][12:7]
+                                && offer_row.cookie == word_image[load_tag][28:13]
+                                && offer_row.mtu == word_image[load_tag][31:29]
+                                && offer_row.chunk == word_image[load_tag][F_CHUNK +: 7]
+                                && word_image[load_tag][F_COUNT +: 5] == '0
+                                && word_image[load_tag][F_LAST +: 7] == offer_row.chunk))
+        else $error("txe_intake: offered load result of tag %0d differs from its MT word", load_tag);
+      assert (!(grant && offer_old) || (load_process && pick_queue_old == load_queue && grant_end
+                                        && pick_last_old && (load_follow == LINK_NONE || behind_valid)))
+        else $error("txe_intake: grant of an offered load result of queue %0d is not its message end", load_queue);
+      assert (!(s2_post && s2_ends) || (seg_state[s2_queue] == SEG_SEND && !grant_link
+                                        && end_state(pick_last_old, grant_follow[s2_queue]) == SEG_IDLE))
+        else $error("txe_intake: post to queue %0d taken as idle while its message does not end", s2_queue);
+      assert (!(grant_end && grant_link) || (main_link_write && main_hit[pick_queue_old]
+                                             && main_link == s2_entry_tag && main_follow == LINK_VALID
+                                             && seg_state_next[pick_queue_old] == SEG_LOAD))
+        else $error("txe_intake: link behind the chunk end of queue %0d is lost", pick_queue_old);
+    end
+  end
+
+  final begin
+    $display("txe_intake: %0d cycles of waiting load results, %0d offered results granted, %0d links at a chunk end, %0d behind a waiting result, %0d posts at a message end",
+             load_waits, offer_grants, grant_links, behind_posts, ending_posts);
   end
 `endif
 

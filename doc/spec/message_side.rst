@@ -123,11 +123,15 @@ Condition                                       Reason
 ==============================================  =============================
 queue tail pending and no tag free              the entry needs a fresh tag
 earlier post operations still queued            one post in the channel
-load engine writing a queue's state             one writer per queue
-load running for the same queue                 the load reads the tail
+load result holding stage 2 (section 4.3)       it needs tags or the tail
+load running for the same queue, other than a   the load reads the tail
+waiting plain result with its entry linked
 cancel from the walk for the same queue         tail and pending change
-pick result of the same queue in this cycle     the chunk end reads the link
 ==============================================  =============================
+
+A post to a queue whose pick result grants the last packet of its message in
+the same cycle treats the queue as idle, because the grant ends the message,
+and its main write takes priority over the grant's state and slot.
 
 3.3 Tags taken by a post
 ------------------------
@@ -186,17 +190,22 @@ data, so each flip-flop is a plain enable flop. The ports are listed below.
 =============  ================================  =============================
 Port           Source                            Fields
 =============  ================================  =============================
-main           post in stage 2, or load result   every field except slot
-                                                 (slot is cleared)
+main           post in stage 2, or load result   every field except slot,
+                                                 tail and pending (slot is
+                                                 cleared)
+tail           post in stage 2, or load result   tail, pending
+               holding stage 2
 grant          pick result                       slot, and state at the end
                                                  of a chunk
 reuse          ``reuse_valid``                   state
 cancel         ``cancel_valid``                  pending (cleared)
 =============  ================================  =============================
 
-A post and a load result never share a cycle, because stage 2 holds while a
-load result is processed. A grant, a reuse and a main write meet only on
-different queues.
+A load result writes the main port only in a cycle in which stage 2 writes
+none of its fields (section 4.3), and the tail port only while it holds
+stage 2. A main write takes priority over a grant of the same queue, which
+meets it only behind the end of a message (section 3.2). A reuse and a main
+write meet only on different queues.
 
 The fields are read through one-hot AND-OR ports: the pick port (every chunk
 field and slot of the choice), the stage 1 port (tail, pending, state and
@@ -208,8 +217,9 @@ cancel port and the reuse write use ``event_queue_hit``, which ``txe_cpl``
 registers together with ``cancel_queue`` and ``reuse_queue``. The state is
 encoded so that one bit is set in SEND alone and another in LOAD and REUSE
 alone, and the two round robins take these state bits as their requests.
-The main port writes through the load select while a load result is
-processed and through the stage 2 select otherwise. The state after the
+The main port writes through the load select while a load result lands and
+through the stage 2 select otherwise, and the tail port through the load
+select while a load result holds stage 2. The state after the
 grant of a chunk's last packet is derived in each queue from its own follow
 field.
 
@@ -256,9 +266,18 @@ post when no queue is eligible, without the round robin and the first test.
 A queue is offered at most one packet every three cycles, and the aggregate
 rate is one a cycle with three or more queues sending.
 
+A waiting load result (section 4.3) of one packet with nothing linked behind
+it is taken as the choice ahead of the round robin when no other load waits
+to start, and the round robin keeps its mask for the next cycle. Its peer is
+tested one cycle early, as a queue's is, and its fields are read from the
+load engine. One such choice at a time is on its way to a pick result. Its
+grant ends the load without a write of the chunk, and the queue goes to IDLE,
+or to LOAD when a post has linked behind the result in the meantime.
+
 A grant advances the index. On the grant of a chunk's last packet the queue
 goes to LOAD (follow CHUNK, or VALID at the end of a message), to WAIT (follow
-WAIT), or to IDLE (follow NONE). A refusal changes nothing.
+WAIT), or to IDLE (follow NONE). A post that links behind a waiting load result
+in the cycle of its grant counts as VALID. A refusal changes nothing.
 
 4.3 Load engine
 ---------------
@@ -291,6 +310,24 @@ chunk comes from ``last_count`` because the countdown has used up COUNT. For a l
 PENDING is set or when NEXT equals the queue's tail and the tail is not
 pending, and VALID otherwise. An ERROR word is stepped over: its successor is
 loaded next, and its done event is sent now (section 6.3).
+
+A plain result, the last chunk of a message that is neither reused nor an
+ERROR word, takes no tag and writes no tail. It waits in the load engine
+until stage 2 writes none of the main port's fields, that is until stage 2
+is empty or holds a request whose queue is neither IDLE nor SEND with follow
+NONE. A request of the loaded queue keeps it waiting while the result has
+nothing linked behind it, because that request links behind it. When
+another load waits to start, or after 15 cycles, it holds stage 2 and lands
+in the next cycle, except while it is on its way to a pick result (section
+4.2). Every other result takes a tag or may move the tail, so it holds
+stage 2 and lands in its first cycle.
+
+Posts to the queue pass a waiting plain result unless the result's own entry
+is still PENDING, because a LINK would change the word that it holds. The
+tail and pending copies then take each cycle's write, so the result's follow
+includes those posts. The first post behind a result that has nothing
+behind it writes link and follow as a post behind a sending last chunk does,
+but an ERROR entry posted there is stepped over later and not done at once.
 
 4.4 MT channel
 --------------
@@ -342,8 +379,9 @@ queued and its last one was granted at least five cycles before.
 
 The buffer removes the channel cycle of most loads, so in
 ``test=random_queues`` with requests on random queues the post and load
-operations no longer take turns. Every load result still holds stage 2 for
-one cycle (section 3.2), and the load engine still runs one load at a time.
+operations no longer take turns. The load engine runs one load at a time, so
+with requests on queues 0 to 3 in turn the loads fall behind once messages
+queue up behind one another.
 
 5 Message table access
 ======================
