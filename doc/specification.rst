@@ -460,9 +460,9 @@ because the behaviour changes.
 ==============================  ==========
 Figure (``test=retransmit``)    Reading
 ==============================  ==========
-together_timeouts               37
+together_timeouts               32
 scan_bound_timeouts             668
-burst_order_bursts              357
+burst_order_bursts              351
 ==============================  ==========
 
 The pick round robin could take a queue in the cycle in which the pick

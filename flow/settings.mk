@@ -205,12 +205,11 @@ export SRAM_CLOCK_BUFFER          = BUFx8_ASAP7_75t_L
 # stages on their gates, -94.9 ps with 4). Those registers now have no gate
 # (UNGATED_REGISTERS) and take no stages, so they launch with the other
 # flops again.
-# The selector's ring read data loads from the peer read, whose address
-# follows pick_valid, and missed by 117 to 190 ps at run 31's placement and
-# on run 31's rehearsal tree (RTL 9416a15). Its next stage is the ring
-# frame's response register, a crossing with over 600 ps to spare, so its
-# 24 registers take 4 stages as well.
-export USEFUL_SKEW = u_select.u_fss_ram.u_macro/rclk 4 registers:u_select.reg_rdata* 4
+# The selector's ring read data registers are port registers, which
+# sign-off holds within 55.6 ps of the mean clock arrival: with 4 stages
+# they arrived 108 ps late in run 31 and failed that check. The peer read
+# that loads them now starts from registered selects, so they take none.
+export USEFUL_SKEW = u_select.u_fss_ram.u_macro/rclk 4
 
 # --------------------------------------------------------------------------
 # Hold buffers

@@ -90,16 +90,100 @@ violation count after each pass is listed below::
 
     143573 43903 40417 3976 995 428 233 192 103 43 13 13 3 3 3 3 2 2 2 2 2
 
-4. Not met, not run
+4. Finish, GDS and sign-off
+===========================
+
+The finish stage ran ``flow/finish.tcl`` on the routed database directly,
+without the ECO stage, because the ECO's repair and routing sessions need
+most of the machine's memory for more than an hour and would not have
+changed the verdict on setup. The GDS and both timing views followed. The
+finish stage's own report on the extracted parasitics reads::
+
+    == 6_final
+    worst slack max -228.9
+    tns max -24263.9
+    worst slack min -33.1
+    tns min -1068.7
+    Design area 40177 um^2 60% utilization.
+
+A full ``signoff run`` (version 1.6d, 8 jobs, 2 hours 45 minutes) then
+judged the final database and ended with ``SIGNOFF OPEN``: 23 checks
+passed, and rtl, routing, slack, clocks, electrical and record are open.
+The table below lists its verdicts.
+
+==============  =======  ==============================================
+Check           Verdict  Figure
+==============  =======  ==============================================
+lock, design    pass
+bench           pass     16 of 16 items
+coverage        pass
+mutants         pass     28 of 30, the two survivors of the pending list
+size            pass     148,758 against 150,000
+structure       pass
+crossings       pass
+equiv           pass     final netlist equal to the synthesised one
+rtl             error    the proof's Yosys was killed for memory (a)
+gatesim         pass     24 of 24 items
+lvs             pass     7 of 7 items
+drc             pass     146 of 726 windows drawn
+grid            pass
+placement       pass
+power           pass     full-load window of test=full_load
+ir              pass     VDD and VSS
+corners         pass
+parasitics      pass
+slack           open     setup -228.9 ps at SS in func, 481 of 71,138
+                         endpoints, TNS -26 ns; hold -33.1 ps at SS,
+                         -15.7 ps at TT, -21.5 ps at FF (192 endpoints)
+electrical      open     254 pins over the 320 ps slew limit at SS,
+                         49 at TT, 41 at FF, in both modes
+clocks          open     port register skew 108.0 ps at SS against
+                         55.6 ps (3 of 465, ``u_select.reg_rdata``);
+                         clock slew up to 116.0 ps at TT against 60 ps
+                         (109 of 33,964 pins)
+routing         open     the router's 2 M4 spacing violations at the
+                         MT bank macros (x 18.9 and 32.9 um, y 171.9 um)
+sdc, macros     pass
+constrained     pass
+exceptions      pass     6 exceptions, 280 endpoints
+record          open     no row in ``runs/signoff.csv``
+==============  =======  ==============================================
+
+The run's last lines read::
+
+    fail setup/func/SS: -0.22885 ns (at least 0), u_select.credit_held_flow[1]$_DFFE_PP_/QN
+        to u_select.u_state.config_word_count[4]$_DFFE_PP_/D; 481 of 71138 endpoints miss, by 26 ns in all
+    SIGNOFF OPEN lundy_txe (not signed off): 23 passed; open: rtl, routing, slack, clocks,
+        electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(a) the kernel killed the Yosys process of the RTL proof for memory
+(``Out of memory: Killed process ... yosys.bin ... anon-rss:14823440kB``)
+while two probes of 8 GB each ran beside sign-off. The check has to run
+again alone.
+
+The worst setup path runs from ``u_select.credit_held_flow`` through the
+256-to-1 credit read to ``u_select.u_state.config_word_count``, and the
+selector holds most of the missing endpoints: ``peer_room`` (128
+endpoints, TNS -11.7 ns, worst -171.5 ps), ``grant_word_count`` (-169.8
+ps), ``timer_arm_valid`` (-180.2 ps) and the FSS read address (-157.7
+ps). Of the intake's paths, which led after the tree, only ``pending``
+(-48.9 ps) is left after routing. The paths share one shape: about half
+of each is wire and buffer delay, because the selector's 256 flows of
+registers spread over the lower right quarter of the die
+(``runs/31_final.png``), and the peer read's select is decoded from a
+multiplexed address before a fanout of 60 gates a peer.
+
+Hold misses lie on scan-in pins at SS and on short register-to-register
+paths at FF. The port register skew comes from the flow itself: the four
+useful-skew stages that run 31 put on the selector's ring read data
+registers delay port registers, which sign-off holds near the mean
+arrival. The flow after this run puts no stages there.
+
+5. Not met, not run
 ===================
 
-Timing is not met at any stage and global routing overflows, so this run
-did not meet the flow's own rule for starting detailed routing. It went
-on to detailed routing because the routing, LVS, clock, electrical, power
-and IR checks of sign-off need a final database of the current RTL. The
-ECO stage, the finish stage, the GDS and sign-off have not run on the
-routed database, which is kept outside the repository. The south-edge pin
-column, the intake's paths through the stage buffer, the selection loop
-(``grant_word_count``, ``peer_room``, ``timer_arm_valid``) and the
-completion walk need work before a run can close. ``runs/31_cts.png``
-shows the tree database by unit.
+Timing, hold, slew, the clock checks and routing are not met, so the run
+is not signed off. The ECO stage was not run on this database, the RTL
+check has to run again alone, and the power ratios of the partial-load and
+idle workloads were not measured on it. Sign-off's full-load power reads
+129.73 mW with the SRAM estimates.
