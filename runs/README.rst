@@ -135,12 +135,23 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               -178.9 ps)
 31r  9416a15  rehearsal of run 31's flow  CTS          -216.0     -38.6        +4.4       n/a         n/a      39,389
               (placement -206.5 ps)
-31   663e912  early decrement read, two-  route (t)    -205.0     -11.38       -9.2       1,317       2 (u)    40,177
+31   663e912  early decrement read, two-  final (w)    -228.9     -26          -33.1      1,317       2 (u)    40,177
               tag merge table, intake
               stage buffer, ring read
               skew (placement
               -195.3 ps, tree
-              -204.1 ps)
+              -204.1 ps, global route
+              -205.0 ps)
+32a  1f0f9b3  selector reads from         CTS          -198.9     -84.1        -3.4 (x)   n/a         n/a      39,628
+              registered selects, run
+              31's flow (placement
+              -16.2 ps)
+32   d8cb347  run 32a's RTL and the       groute (t)   -58.4      -0.71        -2.4       1,506       n/a      40,298
+              intake's deferred load
+              results, no ring read
+              skew (placement
+              -108.3 ps, tree
+              -160.0 ps)
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
@@ -206,11 +217,17 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
 (t) the global-route stage's final report, after its repairs and the
     route of their cells; the overflow is that of its first route.
 (u) 2 after 20 passes of detailed routing (``31_final_rtl.rst``); the
-    ECO and finish stages have not run.
+    routing check of sign-off found the same two.
+(w) sign-off's slack check on the final database, finished from the routed
+    database without the ECO stage; hold is the worst of all corners (SS,
+    on scan-in pins).
+(x) the tree stage's own report; its global-route stage was killed for
+    memory.
 
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record, except run 09,
-whose routing and earlier stages are run 08's.
+whose routing and earlier stages are run 08's, and runs 31 and 32a, whose
+flow is that of 1e30705 (four stages on the ring read data registers).
 
 Area is that of standard cells and SRAMs. Overflow is the global router's
 and DRC the detailed router's count. The placement picture of run 02 is
@@ -220,7 +237,9 @@ M7 of its GDS). ``19_cts.png`` shows run 19's tree database by unit and
 ``19_route.png`` its final database; ``25_cts.png`` shows run 25's tree
 database and ``25_final.png`` its final database, ``28_cts.png`` run
 28's tree database, ``30_cts.png`` run 30's and ``31_cts.png`` run 31's;
-``31_congestion.png`` marks run 31's congested global-route cells.
+``31_congestion.png`` marks run 31's congested global-route cells, and
+``31_final.png`` shows its final database. ``32_cts.png`` shows run 32's
+tree database and ``32_congestion.png`` its congested global-route cells.
 
 2. Records
 ==========
@@ -286,5 +305,9 @@ The records of the runs are listed below.
   routed parasitics read back from SPEF (run 29).
 * ``30_repaired_rtl.rst``: run 30 of the retransmit, retire and intake
   repairs through global routing.
-* ``31_final_rtl.rst``: run 31 of the merged RTL of 663e912 to layout, and
-  its rehearsal on 9416a15 (run 31r).
+* ``31_final_rtl.rst``: run 31 of the merged RTL of 663e912 to layout, its
+  rehearsal on 9416a15 (run 31r), its finish without the ECO stage and its
+  full sign-off run.
+* ``32_selector_reads.rst``: the selector's reads from registered selects
+  and the intake's deferred load results through global routing (runs 32a
+  and 32).
