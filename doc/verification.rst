@@ -193,7 +193,10 @@ Run                Drives                             Checks beyond the scoreboa
                    posted behind each; a request
                    completing with its link pending;
                    41 rounds of a post that links a
-                   pending tail (D7)
+                   pending tail (D7); 16 rounds of
+                   a 16-packet message with one to
+                   four single-packet ones behind
+                   it, on queues 40 to 47 in pairs
 ``retransmit``     RTX_TIMEOUT 3, RTX_PRESCALE 15;    exactly one retransmit for one  R11, S3
                    one lost packet; a flow losing     loss; three timeouts while the
                    everything; one unacked packet     flow loses everything; in B3,
@@ -353,6 +356,26 @@ second one single-packet retire in lane 0. For some gap and lead the retire
 enters the completion stage in the cycle of the countdown's done event, with
 a zero-packet done event beside it. Both done ports are then taken, and the
 retire must wait a cycle and still lead the lane order.
+
+The last step of ``test=order`` is placed by the tag allocator and the stage
+buffer (*Message side*, sections 7.1 and 4.5). Each of its 16 rounds posts a
+16-packet message and one single-packet message behind it on an even queue
+from 40 to 46, and waits for both completions. It then posts a 16-packet
+message on the next queue with one to four single-packet messages behind it,
+and waits again. The single-packet message of the first half is the last load
+of the load engine (*Message side*, section 4.3) before the second half, and
+its tag is freed when it completes. The free map is searched from its lowest
+tag and no other request is in flight, so the freed tags come back as the
+entries of the posts behind the second long message. These entries are copied
+into the stage buffer while no load runs, and only the load of their own queue
+may take them. Every message must leave once, on its own queue and in posting
+order, and complete with its own cookie. A build with a monitor inside the
+intake, outside the repository, shows that 3 of the 16 rounds copy an entry at
+the tag of the last load. On a copy of the intake whose stage buffer serves
+that tag without a load running, queue 44 sends packets of a message of queue
+45 to peer 45, and queue 45 gets a completion before its packet is
+acknowledged and then one more than it has posted. With assertions built in,
+the intake's own check of the loaded word stops that run first.
 
 Four later steps hold bounds that the table only names. In
 ``test=errors`` each history posts refused requests on the two queues in

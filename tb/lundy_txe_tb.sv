@@ -68,6 +68,9 @@ module lundy_txe_tb #(
   localparam int     LINK_HEAD        = 8;
   localparam int     LINK_OFFSET_LOW  = 40;
   localparam int     LINK_OFFSET_HIGH = 80;
+  localparam int     RETURN_ROUNDS    = 16;
+  localparam int     RETURN_LONG      = 16;
+  localparam int     RETURN_SETTLE    = 10;
   localparam int     RETIRE_DEFAULT   = 4;
   localparam real    RETIRE_RATE_MIN  = 0.95;
   localparam int     RETIRE_ACK_MAX   = 8;
@@ -2483,6 +2486,9 @@ module lundy_txe_tb #(
 
     // A post that links a pending tail as its queue starts to load it
     link_load_case();
+
+    // A freed tag of the last load comes back behind a sending message
+    tag_return_case();
     check_counters();
   endtask
 
@@ -2529,6 +2535,36 @@ module lundy_txe_tb #(
     end
     for (int peer = 0; peer < NUM_PEERS; peer++) mute_peer(peer, 1'b0);
     drain(12000);
+  endtask
+
+  // The short message behind a long one is the last load before the second
+  // half, and its tag is freed when it completes. With the engine quiet the
+  // freed tags come back as the entries of the posts behind the second long
+  // message, which the stage buffer copies while no load runs. Every message
+  // must still leave once, on its own queue and in posting order.
+  task automatic tag_return_case();
+    int first;
+    int behind;
+    int queue;
+    for (int round = 0; round < RETURN_ROUNDS; round++) begin
+      queue = 40 + 2 * (round % 4);
+
+      first = message_count % MESSAGE_LIMIT;
+      post(queue, queue % NUM_PEERS, RETURN_LONG);
+      post(queue, queue % NUM_PEERS, 1);
+      wait_posted(2000);
+      wait_completed((first + 1) % MESSAGE_LIMIT, 3000);
+      tick(RETURN_SETTLE);
+
+      first  = message_count % MESSAGE_LIMIT;
+      behind = 1 + round % 4;
+      post(queue + 1, (queue + 1) % NUM_PEERS, RETURN_LONG);
+      for (int i = 0; i < behind; i++) post(queue + 1, (queue + 1) % NUM_PEERS, 1);
+      wait_posted(2000);
+      wait_completed((first + behind) % MESSAGE_LIMIT, 3000);
+      tick(RETURN_SETTLE);
+    end
+    drain(4000);
   endtask
 
   // ------------------------------------------------------------------------
