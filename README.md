@@ -177,7 +177,9 @@ write; the selector's wake term stuck at 1, which only keeps its root gate
 open and changes no output at the ports; scan_en stuck at 0 at the
 selector's root gate, which matters only in scan shift; and
 `u_intake.load_read` stuck at 1 in the stage buffer's hit, a control
-mutant that no bench case catches yet. The draw differs with the RTL: at
+mutant that a step added to `test=order` after the check ran fails in a
+scratch build with only that line mutated; sign-off's mutant check has not
+run again on the new bench. The draw differs with the RTL: at
 663e912 the first two were the only survivors.
 
 (b) the selector and intake passes after be52bc7 brought in an assignment to
