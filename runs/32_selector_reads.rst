@@ -83,13 +83,45 @@ at the south-edge pins that held 40 of run 31's 65
 (``runs/32_congestion.png``). ``runs/32_cts.png`` shows the tree database
 by unit.
 
-3. Not met, not run
+3. Detailed routing
 ===================
 
-Setup is 58.4 ps short and hold 2.4 ps short at the end of the
-global-route stage, and its first route overflows by 1,506, so by the
-flow's own rule detailed routing should wait. It started anyway, because
-the finish stage, the ECO and sign-off need a routed database of this RTL
-and the overflow is spread over single cells. The mutant check on this RTL
-catches 27 of 30 (19 of 20 in control logic); its survivors are listed in
-``signoff/pending``.
+Detailed routing ran 20 passes with 12 threads in 1 hour 21 minutes (peak
+36.5 GB) and left 2 violations and no antenna violation. The count after
+each pass is listed below::
+
+    136094 39576 35523 2537 377 198 122 62 7 7 7 2 2 2 2 2 2 2 2 2 2
+
+Both violations are the M4 spacing of run 31, in the same places: bank 0's
+``data_out[0]`` wire against the bank 1 macro (x 18.9 um) and bank 2's
+against bank 3 (x 32.9 um), both at y 171.8 um. They follow from the
+floorplan of the MT banks and not from this run's netlist.
+
+The finish stage then ran ``flow/finish.tcl`` on the routed database
+directly, without the ECO stage, and the GDS followed
+(``runs/32_final.png``). Its report on the extracted parasitics reads::
+
+    == 6_final
+    worst slack max -91.9
+    tns max -3605.6
+    worst slack min -29.1
+    tns min -468.6
+    Design area 40298 um^2 60% utilization.
+
+Against run 31's final database, setup went from -228.9 ps to -91.9 ps and
+the total from -24.3 ns to -3.6 ns. The worst endpoints are the grant
+word's count and room registers (-91.9 to -65.9 ps), two leaf gate enables
+(-77.8 and -71.7 ps) and ``peer_room`` (-58.5 ps). Hold is 29.1 ps short,
+where the ECO stage's hold repair on these parasitics belongs.
+
+4. Not met, not run
+===================
+
+Setup and hold are not met at the end of the global-route stage, and its
+first route overflowed by 1,506, so by the flow's own rule detailed
+routing should have waited. It started anyway, because the finish stage,
+the ECO and sign-off need a routed database of this RTL and the overflow
+was spread over single cells. The ECO stage and sign-off have not run on
+the routed database, which is kept outside the repository. The mutant
+check on this RTL catches 27 of 30 (19 of 20 in control logic). Its
+survivors are listed in ``signoff/pending``.

@@ -146,12 +146,13 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
               registered selects, run
               31's flow (placement
               -16.2 ps)
-32   d8cb347  run 32a's RTL and the       groute (t)   -58.4      -0.71        -2.4       1,506       n/a      40,298
+32   d8cb347  run 32a's RTL and the       final (y)    -91.9      -3.61        -29.1      1,506       2        40,298
               intake's deferred load
               results, no ring read
               skew (placement
               -108.3 ps, tree
-              -160.0 ps)
+              -160.0 ps, global route
+              -58.4 ps)
 ===  =======  ==========================  ===========  =========  ===========  =========  ==========  =======  ============
 
 (a) legalized after ``repair_design`` only; setup repair was stopped.
@@ -223,6 +224,9 @@ Run  RTL      What changed                Stage        WNS (ps)   TNS (ns)     H
     on scan-in pins).
 (x) the tree stage's own report; its global-route stage was killed for
     memory.
+(y) the finish stage's report on its extracted parasitics, finished from
+    the routed database without the ECO stage; the DRC count is the
+    detailed router's after 20 passes (``32_selector_reads.rst``).
 
 The RTL column names the commit whose RTL the run read. The flow scripts of
 each run are those of the commit that adds its record, except run 09,
@@ -239,7 +243,8 @@ database and ``25_final.png`` its final database, ``28_cts.png`` run
 28's tree database, ``30_cts.png`` run 30's and ``31_cts.png`` run 31's;
 ``31_congestion.png`` marks run 31's congested global-route cells, and
 ``31_final.png`` shows its final database. ``32_cts.png`` shows run 32's
-tree database and ``32_congestion.png`` its congested global-route cells.
+tree database, ``32_congestion.png`` its congested global-route cells and
+``32_final.png`` its final database.
 
 2. Records
 ==========
@@ -309,5 +314,5 @@ The records of the runs are listed below.
   rehearsal on 9416a15 (run 31r), its finish without the ECO stage and its
   full sign-off run.
 * ``32_selector_reads.rst``: the selector's reads from registered selects
-  and the intake's deferred load results through global routing (runs 32a
-  and 32).
+  and the intake's deferred load results through detailed routing and
+  finish (run 32), and the selector change alone to its tree (run 32a).

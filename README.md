@@ -8,7 +8,7 @@ acks, retransmits on timeout and returns completions in posting order. It is
 one flat block, `lundy_txe`, in the asap7 kit at 900 MHz, with 12 SRAM
 macros.
 
-![lundy_txe routed and filled, cells coloured by unit: intake blue, selector red, ack green, completion purple, retransmit yellow, tags cyan, output descriptors pink, ring grey, unassigned, clock and repair cells white, SRAMs dark grey with their keep-outs hatched (run 31's final database, RTL 663e912; run 32's tree database is runs/32_cts.png)](runs/31_final.png)
+![lundy_txe routed and filled, cells coloured by unit: intake blue, selector red, ack green, completion purple, retransmit yellow, tags cyan, output descriptors pink, ring grey, unassigned, clock and repair cells white, SRAMs dark grey with their keep-outs hatched (run 32's final database, RTL d8cb347; run 31's is runs/31_final.png)](runs/32_final.png)
 
 **Status: not signed off.** The RTL is complete at full size and was frozen
 at commit 392afa4, with the outline that 53% gives on its netlist (core
@@ -24,10 +24,12 @@ random case (995 per 1,000 cycles at seed 7) but not with four queues
 posting in turn, and the message capacity is not met (`make bench-misses`).
 
 Run 32 lays out the current RTL (`runs/32_selector_reads.rst`). Its
-global-route stage ends at setup -58.4 ps (TNS -0.71 ns, 45 endpoints) and
-hold -2.4 ps, against run 31's -205.0 ps and TNS -11.38 ns, and its
-overflow is spread over 12 single cells. Its detailed routing, ECO, finish
-and sign-off have not completed. Run 31 (RTL 663e912) is the latest run
+global-route stage ended at setup -58.4 ps (TNS -0.71 ns) and hold
+-2.4 ps, against run 31's -205.0 ps and TNS -11.38 ns. Its detailed
+routing converged to 2 violations in 20 passes, and its finish stage,
+without the ECO stage, reads setup -91.9 ps (TNS -3.61 ns) and hold
+-29.1 ps on the extracted parasitics, against run 31's -228.9 ps and TNS
+-24.3 ns. Its ECO stage and sign-off have not run. Run 31 (RTL 663e912) is the latest run
 that sign-off judged, by a full run on its final database without the ECO
 stage (`runs/31_final_rtl.rst`): 23 checks pass, among them DRC, LVS, IR
 drop, power, gate-level simulation and equivalence, and slack (setup
@@ -80,12 +82,16 @@ Open:
 - message capacity (requirement 5): 897 messages in flight on one queue
   and 904 on eight queues against 1,024; the interface document promises
   896 in any pattern (`test=capacity`);
-- timing: run 32 (current RTL) ends its global-route stage 58.4 ps short
-  of setup (45 endpoints, the selector's new grant room registers first)
-  and 2.4 ps short of hold, with an overflow of 1,506 spread over 12
-  cells; its detailed routing, ECO, finish and sign-off have not
-  completed; run 31's final database (older RTL, no ECO) read setup
-  -228.9 ps, hold -33.1 ps and 254 slew misses at SS in sign-off;
+- timing: run 32's final database (current RTL, no ECO stage) reads
+  setup -91.9 ps (TNS -3.61 ns) and hold -29.1 ps on the finish stage's
+  extracted parasitics, led by the selector's grant word count and room
+  registers, two leaf gate enables and `peer_room`; its ECO stage and
+  sign-off have not run; run 31's final database (older RTL, no ECO) read
+  setup -228.9 ps, hold -33.1 ps and 254 slew misses at SS in sign-off;
+- routing: runs 31 and 32 both leave 2 M4 spacing violations where an
+  MT bank's `data_out[0]` wire meets the next bank macro (x 18.9 and
+  32.9 um, y 171.8 um), which the MT banks' placement in the floorplan
+  causes;
 - the ECO on a routed database: on run 25 its repairs reached -12.5 ps setup
   and +5.0 ps hold, but its detailed routing has not completed (memory,
   then pins without an access point, which it now retries around); it was
@@ -155,8 +161,8 @@ make targets named, at the commit or on the run named.
 | Hold, func, after the clock tree              | 0 or more              | -22.7 ps, 14,013 hold buffers (run 16); -13.7 ps, 10,104 delay cells (run 19); +3.8 ps, 9,149 delay cells (run 20); -67.7 ps, 11,718 delay cells (run 21); -7.0 ps, 10,453 delay cells (run 22); +3.7 ps, 9,026 delay cells (run 25); -42.3 ps, 10,343 delay cells (run 29); +3.2 ps, 9,858 delay cells (run 30); +4.3 ps, 9,692 delay cells (run 31); +3.4 ps, 9,020 delay cells (run 32a); -3.4 ps, 9,739 delay cells (run 32) | run 16 to 25, 29 to 32 |
 | Global routing overflow                       | 0                      | 0, wirelength 2.52 m (run 16); 531, 489, 534 and 411 (runs 17 to 20); 622 (run 22); 858 (run 23); 710 with the channels at QC, FSS and the channel mouths (run 24); 0, wirelength 2.66 m (run 25, current RTL); 686, two congested cells at the QC corner, with the PMM mouth blockages (run 29); 1,465 around the FSS macro and the selector (run 30, RTL 71ab22a); 1,317, most congested cells at the south-edge pins (run 31); 1,506 over 12 scattered cells (run 32, current RTL) | run 16 to 25, 29 to 32 |
 | Setup and hold on global-route parasitics (d) | met, routed            | setup -91.3 ps (TNS -6.8 ns), hold +2.4 ps after repair; -149.7 ps and -77.4 ps before (run 16, 16a); run 17: -219.2 ps before and -111.2 ps after setup repair, hold -108.1 ps before its repair; without repair -212.0 ps and -86.8 ps (run 18), -267.1 ps and -67.4 ps (run 19), -274.2 ps and -145.0 ps (run 20); run 19's stage: -195.2 ps before and -91.4 ps after setup repair, -142.7 ps after its last reroute, hold -14.6 ps after repair; run 22's stage -232.1 ps and -91.4 ps before repair, -86.7 ps (TNS -5.2 ns) and -54.2 ps after; without repair -192.2 ps and -132.5 ps (run 23), -203.6 ps and -76.0 ps (run 24); run 25's stage -53.5 ps (TNS -0.30 ns) and -72.8 ps (TNS -9.3 ns) before repair, -29.4 ps (TNS -0.06 ns) and -15.7 ps after; run 29's stage -149.6 ps and -113.6 ps before repair, -38.9 ps and +5.0 ps after (hold on the routed parasitics read back); run 30's stage -181.6 ps and -92.4 ps before, -121.7 ps (TNS -1.16 ns) and -34.7 ps in the stage's final report, after a hold repair that reached +5.0 ps on the routed parasitics read back; run 31's stage -385.7 ps and -107.9 ps before, -171.3 ps after setup repair, -205.0 ps (TNS -11.38 ns) and -9.2 ps in its final report; run 32's stage -119.6 ps and -81.6 ps before, -58.4 ps (TNS -0.71 ns, 45 endpoints) and -2.4 ps in its final report | run 16 to 25, 29 to 32 |
-| Setup and hold on extracted parasitics (d)    | met, routed            | setup -116.1 ps (TNS -37.6 ns) at SS, hold -25.9 ps at FF; setup -170.1 ps (TNS -61.0 ns) at SS, hold -17.8 ps at FF (run 19, no ECO stage); setup -93.9 ps (TNS -1.63 ns), hold -26.0 ps (run 25, no ECO stage); setup -228.9 ps (TNS -24.3 ns), hold -33.1 ps (run 31, no ECO stage) | run 16, 19, 25 and 31, finish stage |
-| Detailed routing violations                   | 0                      | 70 after six passes (115,839 after the first); 379 after seven passes (126,896 after the first) in run 19; 3 after 13 passes (126,813 after the first) in run 25; 2 after 20 passes (143,573 after the first) in run 31 | run 16, 19, 25, 31 |
+| Setup and hold on extracted parasitics (d)    | met, routed            | setup -116.1 ps (TNS -37.6 ns) at SS, hold -25.9 ps at FF; setup -170.1 ps (TNS -61.0 ns) at SS, hold -17.8 ps at FF (run 19, no ECO stage); setup -93.9 ps (TNS -1.63 ns), hold -26.0 ps (run 25, no ECO stage); setup -228.9 ps (TNS -24.3 ns), hold -33.1 ps (run 31, no ECO stage); setup -91.9 ps (TNS -3.61 ns), hold -29.1 ps (run 32, current RTL, no ECO stage) | run 16, 19, 25, 31 and 32, finish stage |
+| Detailed routing violations                   | 0                      | 70 after six passes (115,839 after the first); 379 after seven passes (126,896 after the first) in run 19; 3 after 13 passes (126,813 after the first) in run 25; 2 after 20 passes (143,573 after the first) in run 31; 2 after 20 passes (136,094 after the first) in run 32 | run 16, 19, 25, 31, 32 |
 | Outline                                       | 3:2 at 53%             | core 317.52 x 211.68 um, 52.9% (frozen) | run 16              |
 | SLVT share of cells                           | 25% at most            | 11.0% of 190,585 cells on the final database | run 16, `make vt-mix` |
 | Scan chains                                   | 16, clk chains within 10% | 15 x 2,219 or 2,220 on clk, 33,446 flops, 7 lockup latches | run 16, `make check-floorplan` |
